@@ -1,0 +1,1992 @@
+module icr_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import icr_model_pkg::*;
+
+  // PORTS
+
+  logic        clk_core;
+  logic        clk_link;
+  logic        clk_ring;
+  logic        rst_core_n;
+  logic        rst_link_n;
+  logic        rst_ring_n;
+  logic        evt_in_valid;
+  logic        evt_in_ready;
+  logic [31:0] evt_in_data;
+  logic        link_out_valid;
+  logic        link_out_ready;
+  logic [63:0] link_out_data;
+  logic        ring_in_valid;
+  logic [31:0] ring_in_data;
+  logic        ring_out_valid;
+  logic [31:0] ring_out_data;
+  logic        scan_en;
+  logic        test_mode;
+  logic [7:0]  scan_in;
+  logic [7:0]  scan_out;
+
+  icr dut (
+    .clk_core       (clk_core),
+    .clk_link       (clk_link),
+    .clk_ring       (clk_ring),
+    .rst_core_n     (rst_core_n),
+    .rst_link_n     (rst_link_n),
+    .rst_ring_n     (rst_ring_n),
+    .evt_in_valid   (evt_in_valid),
+    .evt_in_ready   (evt_in_ready),
+    .evt_in_data    (evt_in_data),
+    .link_out_valid (link_out_valid),
+    .link_out_ready (link_out_ready),
+    .link_out_data  (link_out_data),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // RUN STATE
+
+  localparam int FAIL_PRINT_LIMIT = 40;
+  localparam int FAIL_STOP_LIMIT = 40;
+  localparam int NO_PROGRESS_CYCLES = 20000;
+
+  string       test_name;
+  int unsigned seed = 0;
+  real         core_period = 0;
+  real         watchdog_ns = 3.0e6;
+  icr_model    model;
+
+  int unsigned checks_passed = 0;
+  int unsigned checks_failed = 0;
+  string       notes [$];
+  longint unsigned core_cycle = 0;
+
+  // inputs defined from time zero
+  initial begin
+    rst_core_n = 1;
+    rst_link_n = 1;
+    rst_ring_n = 1;
+    evt_in_valid = 0;
+    evt_in_data = 0;
+    link_out_ready = 0;
+    ring_in_valid = 0;
+    ring_in_data = 0;
+    scan_en = 0;
+    test_mode = 0;
+    scan_in = 0;
+  end
+
+  function automatic void pass_check();
+    checks_passed++;
+  endfunction
+
+  function automatic void fail_check(string reason);
+    checks_failed++;
+    if (checks_failed <= FAIL_PRINT_LIMIT) begin
+      $display("BENCH FAIL %0.1f ns: %s", $realtime, reason);
+    end
+  endfunction
+
+  function automatic void check(bit condition, string reason);
+    if (condition) begin
+      pass_check();
+    end else begin
+      fail_check(reason);
+    end
+  endfunction
+
+  function automatic void note(string text);
+    notes.push_back(text);
+  endfunction
+
+  task automatic finish_run();
+    if (model != null) begin
+      note($sformatf("model: %0d events, %0d merges (same pixel %0d, edge %0d, corner %0d, across tiles %0d), %0d re-hits, %0d overflows, %0d events retired",
+                     model.total_events, model.total_merges, model.class_merges[0], model.class_merges[1],
+                     model.class_merges[2], model.cross_tile_merges, model.total_rehits, model.total_overflows,
+                     model.total_retired));
+    end
+    foreach (notes[index]) begin
+      $display("NOTE %s", notes[index]);
+    end
+    $display("FIGURE cycles %0d", core_cycle);
+    $display("%0d passed, %0d failed", checks_passed, checks_failed);
+    if (checks_failed == 0 && checks_passed > 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  function automatic string event_text(bit [31:0] value);
+    return $sformatf("(row %0d col %0d tag %0d q %0d)", value[31:24], value[23:16], value[15:10], value[9:0]);
+  endfunction
+
+  function automatic string word_text(bit [63:0] value);
+    return {event_text(value[31:0]), " ", event_text(value[63:32])};
+  endfunction
+
+  // CLOCKS
+
+  // Odd phase offsets keep the three clocks from lining up
+  initial begin
+    clk_core = 0;
+    core_period = 7.1428;
+    if (!$value$plusargs("period_ns=%f", core_period)) begin
+      note("no +period_ns given, clk_core runs at 7.1428 ns");
+    end
+    #1.3;
+    forever begin
+      #(core_period / 2.0);
+      clk_core = ~clk_core;
+    end
+  end
+
+  initial begin
+    clk_link = 0;
+    #2.9;
+    forever begin
+      #5.0;
+      clk_link = ~clk_link;
+    end
+  end
+
+  initial begin
+    clk_ring = 0;
+    #11.7;
+    forever begin
+      #25.0;
+      clk_ring = ~clk_ring;
+    end
+  end
+
+  // WATCHDOG
+
+  initial begin
+    forever begin
+      #1000;
+      if ($realtime > watchdog_ns) begin
+        fail_check($sformatf("watchdog: run still going at %0.0f ns", $realtime));
+        finish_run();
+      end
+      if (checks_failed >= FAIL_STOP_LIMIT) begin
+        note($sformatf("stopped after %0d failures", checks_failed));
+        finish_run();
+      end
+    end
+  end
+
+  // CORE SIDE
+
+  int              core_reset_request = 0;
+  int              core_reset_hold = 0;
+  int              core_reset_cycles = 0;
+  int              core_age = -1;
+  bit              core_judged = 0;
+  int unsigned     core_resets = 0;
+
+  bit [31:0]       source_data [$];
+  int              source_gap [$];
+  int              source_gap_left = -1;
+  bit              source_busy = 0;
+  bit              source_taken = 0;
+  bit [31:0]       source_current = 0;
+  int unsigned     beats_pushed = 0;
+  int unsigned     beats_accepted = 0;
+  longint unsigned accept_cycle [$];
+  real             accept_time [$];
+  bit [15:0]       last_accepted_row_tag = 0;
+  int unsigned     accepted_in_row = 0;
+  int unsigned     stall_position [9] = '{default: 0};
+  int unsigned     stall_cycles = 0;
+  int unsigned     stall_run = 0;
+  int unsigned     stall_lengths [33] = '{default: 0};
+
+  // Words that were expected when clk_core was reset: the link may still send a prefix of them
+  bit [63:0]       pre_reset_words [$];
+  bit              pre_reset_live = 0;
+  int unsigned     pre_reset_received = 0;
+
+  function automatic void core_reset_started();
+    core_resets++;
+    if (model != null) begin
+      foreach (model.words[index]) begin
+        pre_reset_words.push_back(model.words[index]);
+      end
+      model.words.delete();
+      model.reset_core();
+      pre_reset_live = 1;
+      pre_reset_received = 0;
+    end
+  endfunction
+
+  function automatic void accept_beat(bit [31:0] data);
+    if (model == null) begin
+      fail_check("a beat was accepted before the bench was ready");
+    end else begin
+      model.beat(data);
+    end
+    accept_cycle.push_back(core_cycle);
+    accept_time.push_back($realtime);
+    beats_accepted++;
+    if ({data[31:24], 2'b00, data[15:10]} == last_accepted_row_tag) begin
+      accepted_in_row++;
+    end else begin
+      accepted_in_row = 1;
+      last_accepted_row_tag = {data[31:24], 2'b00, data[15:10]};
+    end
+  endfunction
+
+  always @(negedge clk_core) begin
+    core_cycle++;
+
+    // outputs over the last cycle
+    if (core_judged) begin
+      if (evt_in_ready !== 1'b0 && evt_in_ready !== 1'b1) begin
+        fail_check("evt_in_ready is unknown");
+      end else if (rst_core_n === 1'b0 && evt_in_ready !== 1'b0) begin
+        fail_check("evt_in_ready is high while rst_core_n is low");
+      end else if (core_age == 0 && evt_in_ready !== 1'b0) begin
+        fail_check("evt_in_ready is high in the first clk_core cycle after the reset");
+      end
+    end
+
+    // reset control
+    if (core_reset_request > 0) begin
+      if (rst_core_n !== 1'b0) begin
+        rst_core_n = 0;
+        core_reset_started();
+      end
+      core_reset_hold = core_reset_request;
+      core_reset_request = 0;
+      core_reset_cycles = 0;
+      core_age = -1;
+    end else if (rst_core_n === 1'b0) begin
+      core_reset_cycles++;
+      core_judged = 1;
+      if (core_reset_cycles >= core_reset_hold) begin
+        rst_core_n = 1;
+        core_age = 0;
+      end
+    end else if (core_age >= 0 && core_age < 1000000) begin
+      core_age++;
+    end
+
+    // source
+    if (source_taken) begin
+      source_taken = 0;
+      source_busy = 0;
+    end
+    if (!source_busy && source_data.size() > 0) begin
+      if (source_gap_left < 0) begin
+        source_gap_left = source_gap[0];
+      end
+      if (source_gap_left == 0) begin
+        source_current = source_data.pop_front();
+        void'(source_gap.pop_front());
+        source_gap_left = -1;
+        source_busy = 1;
+      end else begin
+        source_gap_left--;
+      end
+    end
+    evt_in_valid = source_busy;
+    evt_in_data = source_busy ? source_current : $urandom();
+
+    if (source_busy && rst_core_n === 1'b1) begin
+      if (evt_in_ready === 1'b1) begin
+        source_taken = 1;
+        accept_beat(source_current);
+        if (stall_run > 0) begin
+          stall_lengths[stall_run > 32 ? 32 : stall_run]++;
+          stall_run = 0;
+        end
+      end else if (core_age > 2) begin
+        bit [15:0] row_tag;
+        row_tag = {source_current[31:24], 2'b00, source_current[15:10]};
+        stall_run++;
+        stall_cycles++;
+        stall_position[row_tag == last_accepted_row_tag ? (accepted_in_row > 8 ? 8 : accepted_in_row) : 0]++;
+        if (stall_run > NO_PROGRESS_CYCLES) begin
+          fail_check($sformatf("no beat accepted for %0d clk_core cycles", NO_PROGRESS_CYCLES));
+          finish_run();
+        end
+      end
+    end
+  end
+
+  // LINK SIDE
+
+  typedef enum int {LINK_READY, LINK_RANDOM, LINK_STALLED, LINK_PATTERN} link_mode_t;
+
+  int              link_reset_request = 0;
+  int              link_reset_hold = 0;
+  int              link_reset_cycles = 0;
+  int              link_age = -1;
+  bit              link_judged = 0;
+  int unsigned     link_resets = 0;
+  longint unsigned link_cycle = 0;
+
+  link_mode_t      link_mode = LINK_READY;
+  int              link_percent = 100;
+  int              link_pattern_high = 1;
+  int              link_pattern_low = 1;
+  int              link_pattern_count = 0;
+  bit              link_phases_stop = 0;
+
+  bit              link_waiting = 0;
+  bit [63:0]       link_waiting_data = 0;
+  int unsigned     words_received = 0;
+
+  // After a clk_link reset the next word shows how many words were lost
+  bit              link_skip_pending = 0;
+  int unsigned     link_reset_frames = 0;
+  int unsigned     words_lost = 0;
+
+  function automatic void link_reset_started();
+    link_resets++;
+    if (model != null) begin
+      link_skip_pending = 1;
+      link_reset_frames = model.frames_done;
+    end
+  endfunction
+
+  function automatic bit link_choose_ready();
+    case (link_mode)
+      LINK_READY: return 1;
+      LINK_RANDOM: return $urandom_range(99, 0) < link_percent;
+      LINK_STALLED: return 0;
+      default: begin
+        link_pattern_count++;
+        if (link_pattern_count >= link_pattern_high + link_pattern_low) begin
+          link_pattern_count = 0;
+        end
+        return link_pattern_count < link_pattern_high;
+      end
+    endcase
+  endfunction
+
+  function automatic void receive_word(bit [63:0] word);
+    bit [63:0] expected;
+    words_received++;
+    if ($isunknown(word)) begin
+      fail_check($sformatf("link_out_data is unknown in a transfer: %h", word));
+      return;
+    end
+    if (model == null) begin
+      fail_check($sformatf("a word left before the bench was ready: %s", word_text(word)));
+      return;
+    end
+
+    if (link_skip_pending) begin
+      int found;
+      link_skip_pending = 0;
+      found = -1;
+      foreach (model.words[index]) begin
+        if (found < 0 && model.words[index] == word) begin
+          found = index;
+        end
+      end
+      if (found < 0) begin
+        fail_check($sformatf("the first word after the clk_link reset is no word still expected (sent twice or out of order): %s",
+                             word_text(word)));
+        return;
+      end
+      for (int index = 0; index < found; index++) begin
+        void'(model.words.pop_front());
+      end
+      words_lost += found;
+      model.add_discards(found);
+      note($sformatf("clk_link reset %0d after power-up lost %0d words", link_resets - 1, found));
+      if (model.frames_done != link_reset_frames) begin
+        fail_check("bench: a frame ended before the words lost to a clk_link reset were known");
+      end
+    end
+
+    if (pre_reset_live) begin
+      if (pre_reset_words.size() > 0 && word == pre_reset_words[0]) begin
+        void'(pre_reset_words.pop_front());
+        pre_reset_received++;
+        pass_check();
+        return;
+      end
+      pre_reset_live = 0;
+      pre_reset_words.delete();
+    end
+
+    if (model.words.size() == 0) begin
+      fail_check($sformatf("unexpected word %s", word_text(word)));
+      return;
+    end
+    expected = model.words.pop_front();
+    if (word !== expected) begin
+      fail_check($sformatf("word %0d is %s, expected %s", words_received, word_text(word), word_text(expected)));
+    end else begin
+      pass_check();
+    end
+  endfunction
+
+  always @(negedge clk_link) begin
+    link_cycle++;
+
+    // outputs over the last cycle
+    if (link_judged) begin
+      if (link_out_valid !== 1'b0 && link_out_valid !== 1'b1) begin
+        fail_check("link_out_valid is unknown");
+      end else if (rst_link_n === 1'b0 && link_out_valid !== 1'b0) begin
+        fail_check("link_out_valid is high while rst_link_n is low");
+      end else if (link_age == 0 && link_out_valid !== 1'b0) begin
+        fail_check("link_out_valid is high in the first clk_link cycle after the reset");
+      end else if (link_waiting) begin
+        if (link_out_valid !== 1'b1) begin
+          fail_check("link_out_valid fell before its word was taken");
+        end else if (link_out_data !== link_waiting_data) begin
+          fail_check($sformatf("link_out_data changed while waiting: %s became %s", word_text(link_waiting_data),
+                               word_text(link_out_data)));
+        end
+      end
+    end
+    link_waiting = 0;
+
+    // reset control
+    if (link_reset_request > 0) begin
+      if (rst_link_n !== 1'b0) begin
+        rst_link_n = 0;
+        link_reset_started();
+      end
+      link_reset_hold = link_reset_request;
+      link_reset_request = 0;
+      link_reset_cycles = 0;
+      link_age = -1;
+    end else if (rst_link_n === 1'b0) begin
+      link_reset_cycles++;
+      link_judged = 1;
+      if (link_reset_cycles >= link_reset_hold) begin
+        rst_link_n = 1;
+        link_age = 0;
+      end
+    end else if (link_age >= 0 && link_age < 1000000) begin
+      link_age++;
+    end
+
+    // ready, and 1 in the first cycle after a reset
+    if (rst_link_n === 1'b1 && link_age == 0) begin
+      link_out_ready = 1;
+    end else begin
+      link_out_ready = link_choose_ready();
+    end
+
+    if (rst_link_n === 1'b1 && link_age > 0 && link_out_valid === 1'b1) begin
+      if (link_out_ready) begin
+        receive_word(link_out_data);
+      end else begin
+        link_waiting = 1;
+        link_waiting_data = link_out_data;
+      end
+    end
+  end
+
+  task automatic random_link_phases();
+    while (!link_phases_stop) begin
+      int choice;
+      int duration;
+      choice = $urandom_range(99, 0);
+      duration = $urandom_range(800, 100);
+      if (choice < 30) begin
+        link_mode = LINK_READY;
+      end else if (choice < 55) begin
+        link_mode = LINK_RANDOM;
+        link_percent = 85;
+      end else if (choice < 75) begin
+        link_mode = LINK_RANDOM;
+        link_percent = 45;
+      end else if (choice < 85) begin
+        link_mode = LINK_RANDOM;
+        link_percent = 15;
+      end else begin
+        link_mode = LINK_STALLED;
+        duration = $urandom_range(300, 50);
+      end
+      for (int cycle = 0; cycle < duration && !link_phases_stop; cycle++) begin
+        @(negedge clk_link);
+      end
+    end
+  endtask
+
+  // RING
+
+  int              ring_reset_request = 0;
+  int              ring_reset_hold = 0;
+  int              ring_reset_cycles = 0;
+  int              ring_reset_when_idle = 0;
+  int              ring_age = -1;
+  bit              ring_judged = 0;
+  int unsigned     ring_resets = 0;
+  longint unsigned ring_cycle = 0;
+
+  bit [31:0]       ring_send_word [$];
+  bit [31:0]       ring_release_word [$];
+  bit              ring_sent_valid = 0;
+  bit [31:0]       ring_sent_word = 0;
+  int              ring_sent_age = 0;
+  bit              ring_sent_check_data = 0;
+  bit [15:0]       ring_sent_expected = 0;
+  bit [31:0]       ring_answer [$];
+  bit              ring_answered [$];
+  bit              ring_busy = 0;
+  int unsigned     ring_words_lost_in_reset = 0;
+
+  function automatic bit [31:0] ring_word(int hop, bit write, bit response, bit [7:0] address, bit [15:0] data);
+    bit [31:0] word;
+    word[31:28] = hop[3:0];
+    word[27] = write;
+    word[26] = response;
+    word[25:24] = 2'b00;
+    word[23:16] = address;
+    word[15:0] = data;
+    return word;
+  endfunction
+
+  function automatic bit counter_address(bit [7:0] address);
+    return address >= ADDRESS_MERGES && address <= ADDRESS_FRAME;
+  endfunction
+
+  function automatic void ring_reset_started();
+    ring_resets++;
+    if (model != null) begin
+      model.reset_ring();
+    end
+  endfunction
+
+  function automatic void check_ring_forward(bit [31:0] sent, bit [31:0] received, bit check_data,
+                                             bit [15:0] expected_data);
+    bit [31:0] expected;
+    bit [31:0] mask;
+    mask = 32'hFFFF_FFFF;
+    expected = sent;
+    if (!sent[26] && sent[31:28] != 0) begin
+      expected[31:28] = sent[31:28] - 4'd1;
+    end else if (!sent[26]) begin
+      expected[26] = 1;
+      expected[15:0] = expected_data;
+      if (!check_data) begin
+        mask[15:0] = 16'h0000;
+      end
+    end
+    if ($isunknown(received)) begin
+      fail_check($sformatf("ring_out_data is unknown: %h", received));
+    end else if ((received & mask) !== (expected & mask)) begin
+      fail_check($sformatf("ring word %h came out as %h, expected %h", sent, received, expected));
+    end else begin
+      pass_check();
+    end
+  endfunction
+
+  always @(negedge clk_ring) begin
+    ring_cycle++;
+
+    // outputs over the last cycle
+    if (ring_judged && ring_out_valid !== 1'b0 && ring_out_valid !== 1'b1) begin
+      fail_check("ring_out_valid is unknown");
+    end else if (ring_judged && rst_ring_n === 1'b0 && ring_out_valid !== 1'b0) begin
+      fail_check("ring_out_valid is high while rst_ring_n is low");
+    end else if (ring_sent_valid) begin
+      bit answered;
+      answered = ring_out_valid === 1'b1;
+      if (answered && ring_sent_age >= -1 && ring_sent_age < 2) begin
+        fail_check($sformatf("the ring node took word %h while in reset or in the first cycle after it", ring_sent_word));
+      end else if (answered) begin
+        check_ring_forward(ring_sent_word, ring_out_data, ring_sent_check_data, ring_sent_expected);
+      end else if (ring_sent_age < -1 || ring_sent_age >= 3) begin
+        fail_check($sformatf("ring word %h was not forwarded one cycle later", ring_sent_word));
+      end else begin
+        ring_words_lost_in_reset++;
+      end
+      ring_answer.push_back(ring_out_data);
+      ring_answered.push_back(answered);
+    end else if (ring_judged && rst_ring_n === 1'b1 && ring_out_valid === 1'b1) begin
+      fail_check($sformatf("ring_out_valid is high without a word one cycle before (%h)", ring_out_data));
+    end
+
+    // reset control
+    if (ring_reset_when_idle > 0 && ring_send_word.size() == 0) begin
+      ring_reset_request = ring_reset_when_idle;
+      ring_reset_when_idle = 0;
+    end
+    if (ring_reset_request > 0) begin
+      if (rst_ring_n !== 1'b0) begin
+        rst_ring_n = 0;
+        ring_reset_started();
+      end
+      ring_reset_hold = ring_reset_request;
+      ring_reset_request = 0;
+      ring_reset_cycles = 0;
+      ring_age = -1;
+    end else if (rst_ring_n === 1'b0) begin
+      ring_reset_cycles++;
+      ring_judged = 1;
+      if (ring_reset_cycles >= ring_reset_hold) begin
+        rst_ring_n = 1;
+        ring_age = 0;
+      end
+    end else if (ring_age >= 0 && ring_age < 1000000) begin
+      ring_age++;
+    end
+
+    // next word, a release word in the first cycle after a reset
+    if (ring_send_word.size() > 0 || (ring_age == 0 && ring_release_word.size() > 0)) begin
+      bit [31:0] word;
+      if (ring_age == 0 && ring_release_word.size() > 0) begin
+        word = ring_release_word.pop_front();
+      end else begin
+        word = ring_send_word.pop_front();
+      end
+      ring_in_valid = 1;
+      ring_in_data = word;
+      ring_sent_valid = 1;
+      ring_sent_word = word;
+      ring_sent_age = rst_ring_n === 1'b1 ? ring_age : -1;
+      ring_sent_check_data = 0;
+      ring_sent_expected = 0;
+      if (!ring_judged) begin
+        ring_sent_age = -2;
+      end
+      if (!word[26] && word[31:28] == 0 && model != null) begin
+        if (word[27]) begin
+          if (ring_sent_age >= 3) begin
+            ring_sent_expected = model.write_register(word[23:16], word[15:0]);
+            ring_sent_check_data = !counter_address(word[23:16]);
+          end else begin
+            fail_check("bench: a register write was sent while the ring node may be in reset");
+          end
+        end else begin
+          ring_sent_expected = model.read_register(word[23:16]);
+          ring_sent_check_data = !counter_address(word[23:16]);
+        end
+      end
+    end else begin
+      ring_in_valid = 0;
+      ring_in_data = $urandom();
+      ring_sent_valid = 0;
+    end
+  end
+
+  task automatic ring_lock();
+    while (ring_busy) begin
+      @(negedge clk_ring);
+    end
+    ring_busy = 1;
+    ring_answer.delete();
+    ring_answered.delete();
+  endtask
+
+  task automatic ring_unlock();
+    ring_busy = 0;
+  endtask
+
+  task automatic ring_wait_answers(int count);
+    while (ring_answer.size() < count) begin
+      @(negedge clk_ring);
+    end
+  endtask
+
+  task automatic ring_request(input bit [31:0] word, output bit answered, output bit [31:0] answer);
+    ring_lock();
+    ring_send_word.push_back(word);
+    ring_wait_answers(1);
+    answered = ring_answered[0];
+    answer = ring_answer[0];
+    ring_unlock();
+  endtask
+
+  task automatic register_read(input bit [7:0] address, output bit [15:0] data);
+    bit        answered;
+    bit [31:0] answer;
+    ring_request(ring_word(0, 0, 0, address, 16'h0000), answered, answer);
+    data = answer[15:0];
+    if (!answered) begin
+      fail_check($sformatf("no answer to a read of register %h", address));
+    end
+  endtask
+
+  task automatic register_write(bit [7:0] address, bit [15:0] data);
+    bit        answered;
+    bit [31:0] answer;
+    ring_request(ring_word(0, 1, 0, address, data), answered, answer);
+    if (!answered) begin
+      fail_check($sformatf("no answer to a write of register %h", address));
+    end
+  endtask
+
+  task automatic register_expect(bit [7:0] address, bit [15:0] expected, string what);
+    bit [15:0] value;
+    register_read(address, value);
+    check(value === expected, $sformatf("%s: register %h reads %h, expected %h", what, address, value, expected));
+  endtask
+
+  // POWER-UP
+
+  // The resets start released and are asserted after four clk_ring cycles. From a random start an internal reset
+  // net may sit at 0, and in simulation only its falling edge clears a flop behind a closed clock gate.
+  initial begin
+    repeat (4) @(negedge clk_ring);
+    core_reset_request = 35;
+    link_reset_request = 30;
+    ring_reset_request = 3;
+  end
+
+  // COUNTERS OF EACH FRAME
+
+  bit          counter_watch_enable = 0;
+  bit          counter_watch_busy = 0;
+  int unsigned counters_checked = 0;
+
+  task automatic check_frame_counters();
+    int unsigned   index;
+    frame_counts_t counts;
+    bit [15:0]     frame_before;
+    bit [15:0]     frame_after;
+    bit [15:0]     merges;
+    bit [15:0]     rehits;
+    bit [15:0]     overflows;
+    bit [15:0]     discards;
+    bit [15:0]     expected_frame;
+    bit            shown;
+
+    index = model.frames_done - 1;
+    if (index > counters_checked) begin
+      fail_check($sformatf("bench: frames %0d to %0d ended too close together to read their counters",
+                           counters_checked, index - 1));
+    end
+    counts = model.frames[index];
+    expected_frame = {1'b1, 9'd0, counts.tag};
+    shown = 0;
+    for (int poll = 0; poll < 300 && !shown && model.frames_done == index + 1; poll++) begin
+      register_read(ADDRESS_FRAME, frame_before);
+      shown = frame_before === expected_frame;
+    end
+    if (!shown && model.frames_done != index + 1) begin
+      fail_check($sformatf("bench: frame %0d ended before the counters of frame %0d were read", index + 1, index));
+      counters_checked = model.frames_done;
+      return;
+    end
+    if (!shown) begin
+      fail_check($sformatf("FRAME never showed %h after frame %0d (tag %0d) ended, last read %h", expected_frame,
+                           index, counts.tag, frame_before));
+      counters_checked = model.frames_done;
+      return;
+    end
+    register_read(ADDRESS_MERGES, merges);
+    register_read(ADDRESS_REHITS, rehits);
+    register_read(ADDRESS_OVERFLOWS, overflows);
+    register_read(ADDRESS_DISCARDS, discards);
+    register_read(ADDRESS_FRAME, frame_after);
+    if (frame_after !== frame_before) begin
+      fail_check($sformatf("bench: frame %0d's counters were overwritten before they were read", index));
+    end else begin
+      check(merges === counts.merges[15:0], $sformatf("frame tag %0d: MERGES %0d, expected %0d", counts.tag, merges,
+                                                      counts.merges));
+      check(rehits === counts.rehits[15:0], $sformatf("frame tag %0d: REHITS %0d, expected %0d", counts.tag, rehits,
+                                                      counts.rehits));
+      check(overflows === counts.overflows[15:0], $sformatf("frame tag %0d: OVERFLOWS %0d, expected %0d", counts.tag,
+                                                            overflows, counts.overflows));
+      check(discards === counts.discards[15:0], $sformatf("frame tag %0d: DISCARDS %0d, expected %0d", counts.tag,
+                                                          discards, counts.discards));
+    end
+    counters_checked = index + 1;
+  endtask
+
+  initial begin
+    forever begin
+      @(negedge clk_ring);
+      if (counter_watch_enable && model != null && counters_checked < model.frames_done) begin
+        counter_watch_busy = 1;
+        check_frame_counters();
+        counter_watch_busy = 0;
+      end
+    end
+  end
+
+  task automatic pause_counter_watch();
+    counter_watch_enable = 0;
+    while (counter_watch_busy) begin
+      @(negedge clk_ring);
+    end
+  endtask
+
+  // TRAFFIC CONTROL
+
+  task automatic wait_beats(int unsigned count);
+    while (beats_accepted < count) begin
+      @(negedge clk_core);
+    end
+  endtask
+
+  task automatic wait_source_empty();
+    while (source_data.size() > 0 || source_busy) begin
+      @(negedge clk_core);
+    end
+  endtask
+
+  task automatic core_reset(int cycles);
+    core_reset_request = cycles;
+    @(negedge clk_core);
+    while (core_reset_request != 0 || rst_core_n !== 1'b1) begin
+      @(negedge clk_core);
+    end
+  endtask
+
+  task automatic link_reset(int cycles);
+    link_reset_request = cycles;
+    @(negedge clk_link);
+    while (link_reset_request != 0 || rst_link_n !== 1'b1) begin
+      @(negedge clk_link);
+    end
+  endtask
+
+  task automatic ring_reset(int cycles);
+    ring_reset_request = cycles;
+    @(negedge clk_ring);
+    while (ring_reset_request != 0 || rst_ring_n !== 1'b1) begin
+      @(negedge clk_ring);
+    end
+  endtask
+
+  // A write must reach clk_core well before the next frame starts
+  task automatic guarded_register_write(bit [7:0] address, bit [15:0] data);
+    int unsigned starts;
+    starts = model.frames_started;
+    register_write(address, data);
+    repeat (12) @(negedge clk_ring);
+    if (model.frames_started != starts) begin
+      fail_check($sformatf("bench: the write of register %h met a frame start", address));
+    end
+  endtask
+
+  task automatic write_at_beat(int unsigned beat, bit [7:0] address, bit [15:0] data);
+    fork
+      automatic int unsigned at_beat = beat;
+      automatic bit [7:0] at_address = address;
+      automatic bit [15:0] at_data = data;
+      begin
+        wait_beats(at_beat);
+        guarded_register_write(at_address, at_data);
+      end
+    join_none
+  endtask
+
+  task automatic power_up();
+    bit [15:0] identifier;
+    int        depth;
+    int        waited;
+
+    while (!(rst_ring_n === 1'b1 && ring_age >= 3 && rst_link_n === 1'b1 && rst_core_n === 1'b1 && core_age > 2)) begin
+      @(negedge clk_ring);
+    end
+    waited = 0;
+    while (evt_in_ready !== 1'b1) begin
+      @(negedge clk_core);
+      waited++;
+      if (waited > 5000) begin
+        fail_check("evt_in_ready never rose after power-up");
+        finish_run();
+      end
+    end
+    note($sformatf("evt_in_ready rose %0d clk_core cycles after rst_core_n", core_age));
+
+    register_read(ADDRESS_ID, identifier);
+    depth = identifier[7:4];
+    if (identifier[15:8] !== 8'h1C || (depth != 3 && depth != 4) || identifier[3:0] !== 4'h1) begin
+      fail_check($sformatf("ID reads %h", identifier));
+      depth = 4;
+    end else begin
+      pass_check();
+    end
+    model = new(depth);
+    note($sformatf("ring depth %0d from ID %h", depth, identifier));
+    check_all_registers("after power-up");
+    counter_watch_enable = 1;
+  endtask
+
+  task automatic check_all_registers(string what);
+    for (int address = 0; address < 8; address++) begin
+      register_expect(address[7:0], model.read_register(address[7:0]), what);
+    end
+    register_expect(8'h08, 16'h0000, what);
+    register_expect(8'h5A, 16'h0000, what);
+    register_expect(8'hFF, 16'h0000, what);
+  endtask
+
+  task automatic finish_traffic();
+    int waited;
+    wait_source_empty();
+    link_phases_stop = 1;
+    link_mode = LINK_READY;
+    waited = 0;
+    while (model.words.size() > 0 && waited < 40000) begin
+      @(negedge clk_link);
+      waited++;
+    end
+    if (model.words.size() > 0) begin
+      fail_check($sformatf("%0d expected words never came, the next is %s", model.words.size(),
+                           word_text(model.words[0])));
+    end else begin
+      pass_check();
+    end
+    repeat (300) @(negedge clk_link);
+    waited = 0;
+    while ((counters_checked < model.frames_done || counter_watch_busy) && waited < 3000) begin
+      @(negedge clk_ring);
+      waited++;
+    end
+    if (counters_checked < model.frames_done) begin
+      fail_check("the counters of the last frames were not read");
+    end
+    note($sformatf("%0d beats accepted, %0d words received, %0d stall cycles", beats_accepted, words_received,
+                   stall_cycles));
+  endtask
+
+  // FRAME BUILDING
+
+  int previous_count [256] = '{default: 0};
+  int previous_column [256][8] = '{default: '{default: 0}};
+  int previous_charge [256][8] = '{default: '{default: 0}};
+  int building_count [256] = '{default: 0};
+  int building_column [256][8] = '{default: '{default: 0}};
+  int building_charge [256][8] = '{default: '{default: 0}};
+  int saved_count [256] = '{default: 0};
+  int saved_column [256][8] = '{default: '{default: 0}};
+  int saved_charge [256][8] = '{default: '{default: 0}};
+
+  // Base events sit where no stored event is near, so the next frame can probe them alone
+  int previous_base_count [256] = '{default: 0};
+  int previous_base_column [256][8] = '{default: '{default: 0}};
+  int previous_base_charge [256][8] = '{default: '{default: 0}};
+  int base_count [256] = '{default: 0};
+  int base_column [256][8] = '{default: '{default: 0}};
+  int base_charge [256][8] = '{default: '{default: 0}};
+
+  int row_first_beat [256] = '{default: 0};
+  int frame_first_beat = 0;
+  int frame_last_beat = 0;
+
+  int plan_count [256] = '{default: 0};
+  int plan_column [256][8] = '{default: '{default: 0}};
+  int plan_charge [256][8] = '{default: '{default: 0}};
+  int plan_gap [256][8] = '{default: '{default: 0}};
+
+  function automatic int random_range(int low, int high);
+    return int'($urandom_range(high, low));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return $urandom_range(99, 0) < percent;
+  endfunction
+
+  function automatic int clamp_column(int column);
+    if (column < 0) return 0;
+    if (column > 255) return 255;
+    return column;
+  endfunction
+
+  function automatic void push_beat(bit [31:0] data, int gap);
+    source_data.push_back(data);
+    source_gap.push_back(gap);
+    beats_pushed++;
+  endfunction
+
+  function automatic void begin_frame();
+    for (int row = 0; row < 256; row++) begin
+      building_count[row] = 0;
+      base_count[row] = 0;
+      row_first_beat[row] = -1;
+    end
+    frame_first_beat = beats_pushed;
+  endfunction
+
+  function automatic void send_event(int row, int column, int tag, int charge, int gap);
+    if (row_first_beat[row] < 0) begin
+      row_first_beat[row] = beats_pushed;
+    end
+    push_beat(make_event(row, column, tag, charge), gap);
+    if (charge != 0 && building_count[row] < 8) begin
+      building_column[row][building_count[row]] = column;
+      building_charge[row][building_count[row]] = charge;
+      building_count[row]++;
+    end
+  endfunction
+
+  function automatic void send_base(int row, int column, int tag, int charge, int gap);
+    send_event(row, column, tag, charge, gap);
+    if (base_count[row] < 8) begin
+      base_column[row][base_count[row]] = column;
+      base_charge[row][base_count[row]] = charge;
+      base_count[row]++;
+    end
+  endfunction
+
+  function automatic void send_marker(int row, int tag, int gap);
+    send_event(row, random_range(0, 255), tag, 0, gap);
+  endfunction
+
+  function automatic void end_frame();
+    frame_last_beat = beats_pushed - 1;
+    for (int row = 0; row < 256; row++) begin
+      previous_count[row] = building_count[row];
+      previous_base_count[row] = base_count[row];
+      for (int index = 0; index < 8; index++) begin
+        previous_column[row][index] = building_column[row][index];
+        previous_charge[row][index] = building_charge[row][index];
+        previous_base_column[row][index] = base_column[row][index];
+        previous_base_charge[row][index] = base_charge[row][index];
+      end
+    end
+  endfunction
+
+  function automatic void save_previous();
+    for (int row = 0; row < 256; row++) begin
+      saved_count[row] = previous_count[row];
+      for (int index = 0; index < 8; index++) begin
+        saved_column[row][index] = previous_column[row][index];
+        saved_charge[row][index] = previous_charge[row][index];
+      end
+    end
+  endfunction
+
+  function automatic int random_gap(int percent);
+    if (chance(percent)) return random_range(1, 6);
+    return 0;
+  endfunction
+
+  function automatic int random_charge(int reference);
+    int choice;
+    int boundary;
+    choice = random_range(0, 9);
+    if (reference > 0 && choice == 9 && model != null) begin
+      boundary = int'(model.ceiling_register) - reference - random_range(0, 1);
+      if (boundary >= 1 && boundary <= 1023) return boundary;
+    end
+    if (choice <= 5) return random_range(20, 350);
+    if (choice <= 7) return random_range(350, 700);
+    return random_range(1, 1023);
+  endfunction
+
+  // An event of the previous frame in rows row - 1 to row + 1
+  function automatic bit pick_reference(int row, output int column, output int charge);
+    int total;
+    int pick;
+    total = 0;
+    column = 0;
+    charge = 0;
+    for (int near_row = row - 1; near_row <= row + 1; near_row++) begin
+      if (near_row >= 0 && near_row <= 255) total += previous_count[near_row];
+    end
+    if (total == 0) return 0;
+    pick = random_range(0, total - 1);
+    for (int near_row = row - 1; near_row <= row + 1; near_row++) begin
+      if (near_row >= 0 && near_row <= 255) begin
+        if (pick < previous_count[near_row]) begin
+          column = previous_column[near_row][pick];
+          charge = previous_charge[near_row][pick];
+          return 1;
+        end
+        pick -= previous_count[near_row];
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic bit column_is_free(int row, int column);
+    for (int near_row = row - 1; near_row <= row + 1; near_row++) begin
+      if (near_row < 0 || near_row > 255) continue;
+      for (int index = 0; index < previous_count[near_row]; index++) begin
+        if (previous_column[near_row][index] >= column - 1 && previous_column[near_row][index] <= column + 1) return 0;
+      end
+      for (int index = 0; index < building_count[near_row]; index++) begin
+        if (building_column[near_row][index] >= column - 2 && building_column[near_row][index] <= column + 2) return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  // A column in columns low to high with no previous event within one pixel
+  function automatic int free_column(int row, int low, int high);
+    int column;
+    for (int attempt = 0; attempt < 200; attempt++) begin
+      column = random_range(low, high);
+      if (column_is_free(row, column)) return column;
+    end
+    return -1;
+  endfunction
+
+  function automatic void random_frame(int tag, int minimum, int maximum, int near_percent, int cluster_percent,
+                                       int gap_percent);
+    int count;
+    int column;
+    int charge;
+    begin_frame();
+    for (int row = 0; row < 256; row++) begin
+      if (pick_reference(row, column, charge) && chance(cluster_percent)) begin
+        // a dense cluster on one stored event merges, then re-hits
+        count = random_range(2, 5);
+        for (int index = 0; index < count; index++) begin
+          send_event(row, clamp_column(column + random_range(-1, 1)), tag, random_range(20, 300),
+                     random_gap(gap_percent));
+        end
+        continue;
+      end
+      count = random_range(minimum, maximum);
+      if (count == 0) begin
+        send_marker(row, tag, random_gap(gap_percent));
+        continue;
+      end
+      for (int index = 0; index < count; index++) begin
+        if (chance(near_percent) && pick_reference(row, column, charge)) begin
+          send_event(row, clamp_column(column + random_range(-1, 1)), tag, random_charge(charge),
+                     random_gap(gap_percent));
+        end else if (chance(5)) begin
+          // crowd one tile to overflow its ring
+          send_event(row, 32 * (row % 8) + random_range(0, 31), tag, random_charge(0), random_gap(gap_percent));
+        end else begin
+          send_event(row, random_range(0, 255), tag, random_charge(0), random_gap(gap_percent));
+        end
+      end
+    end
+    end_frame();
+  endfunction
+
+  // Eight events in every row, offered back to back
+  function automatic void full_frame(int tag, int near_percent);
+    int column;
+    int charge;
+    begin_frame();
+    for (int row = 0; row < 256; row++) begin
+      for (int index = 0; index < 8; index++) begin
+        if (chance(near_percent) && pick_reference(row, column, charge)) begin
+          send_event(row, clamp_column(column + random_range(-1, 1)), tag, random_charge(charge), 0);
+        end else begin
+          send_event(row, random_range(0, 255), tag, random_charge(0), 0);
+        end
+      end
+    end
+    end_frame();
+  endfunction
+
+  function automatic void blank_frame(int tag, int gap);
+    begin_frame();
+    for (int row = 0; row < 256; row++) begin
+      send_marker(row, tag, gap);
+    end
+    end_frame();
+  endfunction
+
+  // Events with no stored event near them, so none merges
+  function automatic void sparse_frame(int tag, int count, int gap_percent);
+    int column;
+    begin_frame();
+    for (int row = 0; row < 256; row++) begin
+      for (int index = 0; index < count; index++) begin
+        column = free_column(row, 0, 255);
+        if (column < 0) column = random_range(0, 255);
+        send_base(row, column, tag, random_range(50, 250), random_gap(gap_percent));
+      end
+    end
+    end_frame();
+  endfunction
+
+  // One event in each tile of every row, none near a stored event
+  function automatic void spread_frame(int tag);
+    int column;
+    begin_frame();
+    for (int row = 0; row < 256; row++) begin
+      for (int tile = 0; tile < 8; tile++) begin
+        column = free_column(row, 32 * tile, 32 * tile + 31);
+        if (column < 0) column = 32 * tile + random_range(0, 31);
+        send_base(row, column, tag, random_range(50, 250), 0);
+      end
+    end
+    end_frame();
+  endfunction
+
+  // Probes on the base events of the previous frame with the given sums, plus new base events
+  function automatic void probe_frame(int tag, int sums [$], int extra_base, int gap_percent);
+    int probe;
+    int column;
+    int charge;
+    probe = 0;
+    begin_frame();
+    for (int row = 0; row < 256; row++) begin
+      int sent;
+      sent = 0;
+      for (int index = 0; index < previous_base_count[row] && sent < 6; index++) begin
+        charge = sums[probe % sums.size()] - previous_base_charge[row][index];
+        probe++;
+        if (charge < 1) charge = 1;
+        if (charge > 1023) charge = 1023;
+        send_event(row, previous_base_column[row][index], tag, charge, random_gap(gap_percent));
+        sent++;
+      end
+      for (int index = 0; index < extra_base && sent < 8; index++) begin
+        column = free_column(row, 0, 255);
+        if (column >= 0) begin
+          send_base(row, column, tag, random_range(60, 240), random_gap(gap_percent));
+          sent++;
+        end
+      end
+      if (sent == 0) begin
+        send_marker(row, tag, random_gap(gap_percent));
+      end
+    end
+    end_frame();
+  endfunction
+
+  function automatic void plan_clear();
+    for (int row = 0; row < 256; row++) begin
+      plan_count[row] = 0;
+    end
+  endfunction
+
+  function automatic void plan_add(int row, int column, int charge, int gap = 0);
+    plan_column[row][plan_count[row]] = column;
+    plan_charge[row][plan_count[row]] = charge;
+    plan_gap[row][plan_count[row]] = gap;
+    plan_count[row]++;
+  endfunction
+
+  // Rows skip_first to skip_last send nothing
+  function automatic void plan_send(int tag, int skip_first, int skip_last);
+    begin_frame();
+    for (int row = 0; row < 256; row++) begin
+      if (row >= skip_first && row <= skip_last) continue;
+      if (plan_count[row] == 0) begin
+        send_marker(row, tag, 0);
+      end
+      for (int index = 0; index < plan_count[row]; index++) begin
+        send_event(row, plan_column[row][index], tag, plan_charge[row][index], plan_gap[row][index]);
+      end
+    end
+    end_frame();
+  endfunction
+
+  // Extra cycles that beats first to last waited beyond one a cycle
+  function automatic longint stalls_between(int first, int last);
+    return longint'(accept_cycle[last] - accept_cycle[first]) - longint'(last - first);
+  endfunction
+
+  function automatic real cycles_per_row(int first, int last, int rows);
+    return real'(accept_cycle[last] - accept_cycle[first]) / real'(rows);
+  endfunction
+
+  // TESTS
+
+  task automatic test_workload();
+    int     preload_last;
+    int     full_first;
+    int     full_last;
+    int     idle_first;
+    int     idle_last;
+    longint events;
+    longint cycles;
+    longint rate;
+    int     shown;
+
+    power_up();
+    link_mode = LINK_READY;
+
+    // rows 240 to 255 stored first, so that the stretch crosses a frame boundary with retirement
+    begin_frame();
+    for (int row = 0; row < 256; row++) begin
+      if (row >= 240) begin
+        for (int index = 0; index < 8; index++) send_event(row, random_range(0, 255), 62, random_charge(0), 0);
+      end else begin
+        send_marker(row, 62, 0);
+      end
+    end
+    end_frame();
+    preload_last = frame_last_beat;
+
+    // tags 63 then 0 also cover the wrap of the tag
+    full_frame(63, 30);
+    full_frame(0, 30);
+    full_first = frame_first_beat;
+    full_last = frame_last_beat;
+
+    // beam-blanked frames: one marker per eight-cycle sensor row
+    blank_frame(1, 7);
+    blank_frame(2, 7);
+    idle_first = row_first_beat[8];
+    idle_last = frame_last_beat;
+
+    wait_beats(full_last + 1);
+    events = full_last - preload_last;
+    cycles = accept_cycle[full_last] - accept_cycle[preload_last];
+    rate = events * 1000 / cycles;
+    $display("FIGURE events_per_kcycle %0d", rate);
+    check(rate == 1000, $sformatf("full load accepted %0d events in %0d cycles", events, cycles));
+    shown = 0;
+    for (int beat = preload_last + 1; beat <= full_last && shown < 5; beat++) begin
+      if (accept_cycle[beat] - accept_cycle[beat - 1] != 1) begin
+        note($sformatf("full load: beat %0d waited %0d cycles", beat - preload_last,
+                       accept_cycle[beat] - accept_cycle[beat - 1] - 1));
+        shown++;
+      end
+    end
+
+    finish_traffic();
+    check(stalls_between(idle_first - 8, idle_last) == 7 * (idle_last - idle_first + 8),
+          $sformatf("blanked rows of eight cycles stalled: %0d cycles for %0d markers",
+                    accept_cycle[idle_last] - accept_cycle[idle_first - 8], idle_last - idle_first + 8));
+    $display("FIGURE full_start_ns %0d", $rtoi(accept_time[full_first]));
+    $display("FIGURE full_end_ns %0d", $rtoi(accept_time[full_last]));
+    $display("FIGURE idle_start_ns %0d", $rtoi(accept_time[idle_first]));
+    $display("FIGURE idle_end_ns %0d", $rtoi(accept_time[idle_last]));
+  endtask
+
+  task automatic test_random();
+    int tag;
+    bit merging_off;
+    power_up();
+    fork
+      random_link_phases();
+    join_none
+    tag = random_range(0, 63);
+    merging_off = 0;
+    for (int frame = 0; frame < 5; frame++) begin
+      random_frame(tag, 0, 8, 40, 6, 10);
+
+      // merging goes off for one frame at most, CEILING changes now and then
+      if (merging_off) begin
+        write_at_beat(row_first_beat[64], ADDRESS_CONTROL, 16'h0001);
+        merging_off = 0;
+      end else if (chance(15)) begin
+        write_at_beat(row_first_beat[64], ADDRESS_CONTROL, 16'h0000);
+        merging_off = 1;
+      end
+      if (chance(40)) begin
+        write_at_beat(row_first_beat[128], ADDRESS_CEILING, 16'(random_range(300, 1023)));
+      end
+      tag = (tag + (chance(10) ? 2 : 1)) % 64;
+    end
+    blank_frame(tag, 0);
+    send_marker(0, (tag + 1) % 64, 0);
+    finish_traffic();
+  endtask
+
+  task automatic test_corners();
+    int depth_loss;
+    power_up();
+    link_mode = LINK_RANDOM;
+    link_percent = 70;
+
+    // FRAME A: stored events for the probes of frame B
+    plan_clear();
+    plan_add(0, 10, 100);
+    plan_add(0, 60, 100);
+    plan_add(1, 11, 100);
+    plan_add(6, 31, 100);
+    plan_add(6, 33, 100);
+    plan_add(19, 64, 100);
+    plan_add(20, 63, 100);
+    plan_add(21, 64, 100);
+    plan_add(30, 95, 100);
+    plan_add(30, 96, 100);
+    plan_add(40, 127, 100);
+    plan_add(42, 128, 100);
+    plan_add(50, 150, 100);
+    plan_add(50, 150, 101);
+    plan_add(60, 0, 100);
+    plan_add(60, 255, 100);
+    plan_add(70, 223, 100);
+    plan_add(80, 10, 300);
+    plan_add(80, 20, 300);
+    plan_add(85, 10, 600);
+    for (int index = 0; index < 6; index++) plan_add(95, 3 + 2 * index, 11 + index);
+    plan_add(100, 50, 100);
+    plan_add(110, 50, 100);
+    plan_add(110, 51, 100);
+    plan_add(201, 5, 100);
+    plan_add(254, 100, 100);
+    plan_add(255, 40, 100);
+    plan_add(255, 101, 100);
+    plan_send(9, -1, -1);
+
+    // FRAME B: probes
+    plan_clear();
+    plan_add(0, 40, 100);       // row 0 has no row above, not row 255
+    plan_add(0, 11, 50);        // row 0 before row 1
+    plan_add(0, 11, 51);
+    plan_add(6, 32, 50);        // column 31 before 33 across a tile edge (Design review, R8)
+    plan_add(6, 32, 52);
+    for (int index = 0; index < 4; index++) plan_add(20, 64, 50 + index);
+    plan_add(30, 96, 50);       // same pixel first
+    plan_add(30, 96, 54);
+    plan_add(41, 128, 50);      // edge neighbour before corner
+    plan_add(41, 128, 55);
+    plan_add(50, 150, 50);      // older slot first
+    plan_add(50, 150, 56);
+    plan_add(60, 1, 50);
+    plan_add(60, 254, 57);
+    plan_add(70, 224, 58);
+    plan_add(80, 10, 300);      // a sum at the ceiling is kept
+    plan_add(80, 20, 299);      // one below merges
+    plan_add(85, 10, 500);      // 1100 would pass if cut to ten bits
+    for (int index = 0; index < 6; index++) plan_add(90, 100 + index, 21 + index);
+    plan_add(100, 50, 50);      // re-hits one and six cycles behind a merge (Design review, R4)
+    plan_add(100, 50, 60);
+    plan_add(100, 51, 70, 5);
+    plan_add(110, 50, 50);      // the next event takes the other slot
+    plan_add(110, 50, 60);
+    plan_add(255, 60, 50);      // row 255 has no row below
+    plan_add(255, 100, 59);
+    plan_send(10, 200, 202);
+
+    // FRAME C: tag 12 after tag 10, probes on kept events of frame B
+    plan_clear();
+    plan_add(0, 40, 50);
+    plan_add(20, 64, 10);
+    plan_add(85, 10, 10);
+    plan_add(90, 103, 50);
+    plan_add(100, 50, 10);
+    plan_add(255, 60, 10);
+    plan_send(12, -1, -1);
+
+    // FRAME D blanked, then one beat of frame E
+    blank_frame(13, 0);
+    send_marker(0, 14, 0);
+    finish_traffic();
+
+    // the directed cases must do what they claim
+    depth_loss = 6 - model.ring_depth;
+    check(model.frames.size() == 4, "bench: corner frames");
+    if (model.frames.size() == 4) begin
+      check(model.frames[0].overflows == depth_loss && model.frames[0].merges == 0, "bench: frame A counts");
+      check(model.frames[1].merges == 21 && model.frames[1].rehits == 5 && model.frames[1].overflows == depth_loss,
+            $sformatf("bench: frame B counts %0d %0d %0d", model.frames[1].merges, model.frames[1].rehits,
+                      model.frames[1].overflows));
+      check(model.frames[2].merges == 0 && model.frames[2].rehits == 0, "bench: frame C counts");
+    end
+  endtask
+
+  task automatic test_short_rows();
+    int first [7];
+    int last [7];
+    int rows_boundary;
+    int beats [7];
+    power_up();
+    link_mode = LINK_READY;
+
+    sparse_frame(20, 3, 0);
+    first[0] = frame_first_beat;
+    last[0] = frame_last_beat;
+    sparse_frame(21, 3, 0);
+    first[1] = frame_first_beat;
+    last[1] = frame_last_beat;
+    sparse_frame(22, 3, 0);
+    first[2] = frame_first_beat;
+    last[2] = frame_last_beat;
+    sparse_frame(23, 2, 0);
+    first[3] = frame_first_beat;
+    last[3] = frame_last_beat;
+    sparse_frame(24, 1, 0);
+    first[4] = frame_first_beat;
+    last[4] = frame_last_beat;
+    random_frame(25, 1, 3, 0, 0, 0);
+    first[5] = frame_first_beat;
+    last[5] = frame_last_beat;
+    blank_frame(26, 0);
+    send_marker(0, 27, 0);
+    finish_traffic();
+
+    // three-beat rows: no stall inside a frame, at most two cycles where rows 254 and 255 retire together
+    for (int frame = 0; frame < 3; frame++) begin
+      longint row_stalls;
+      longint boundary;
+      row_stalls = stalls_between(first[frame] + 6, last[frame]);
+      boundary = frame == 0 ? 0 : stalls_between(last[frame - 1], first[frame] + 6);
+      check(row_stalls == 0, $sformatf("three-beat rows, frame %0d: evt_in_ready fell for %0d cycles in rows 2 to 255",
+                                       frame, row_stalls));
+      check(boundary <= 2, $sformatf("three-beat rows, frame %0d: %0d stall cycles at the frame start", frame,
+                                     boundary));
+      note($sformatf("three-beat rows, frame %0d: %0d stall cycles in rows 2 to 255, %0d at the frame start", frame,
+                     row_stalls, boundary));
+    end
+    for (int frame = 3; frame < 6; frame++) begin
+      note($sformatf("frame %0d of %0d beats: %0d stall cycles, %0.2f cycles per row", frame,
+                     last[frame] - first[frame] + 1, stalls_between(first[frame], last[frame]),
+                     cycles_per_row(first[frame], last[frame], 255)));
+    end
+  endtask
+
+  task automatic test_blanked();
+    power_up();
+    link_mode = LINK_RANDOM;
+    link_percent = 80;
+
+    plan_clear();
+    plan_add(0, 5, 100);
+    plan_add(50, 128, 300);
+    plan_add(100, 70, 200);
+    plan_add(101, 71, 50);
+    plan_add(101, 72, 50);
+    plan_add(180, 31, 90);
+    plan_add(180, 32, 90);
+    plan_add(255, 250, 100);
+    plan_send(30, -1, -1);
+    blank_frame(31, 0);
+    blank_frame(32, 1);
+    plan_clear();
+    plan_add(0, 6, 100);
+    plan_add(50, 129, 100);
+    plan_add(100, 71, 100);
+    plan_add(100, 70, 10);
+    plan_add(101, 70, 50);
+    plan_add(180, 31, 20);
+    plan_add(255, 249, 100);
+    plan_send(33, -1, -1);
+    blank_frame(34, 0);
+    send_marker(0, 35, 0);
+    finish_traffic();
+
+    check(model.frames.size() == 5 && model.frames[3].merges == 0 && model.frames[3].rehits == 0,
+          "bench: frame after the blanked frames has candidates");
+    check(model.total_retired == 15, $sformatf("bench: %0d events retired", model.total_retired));
+  endtask
+
+  task automatic test_reset_core();
+    int  reset_row_beat;
+    int  second_reset_beat;
+    int  third_reset_beat;
+    int  sums_low [$];
+    int  sums_split [$];
+    bit  word_waiting;
+    power_up();
+    link_mode = LINK_READY;
+    sums_low = {200, 300};
+    sums_split = {300, 450};
+
+    // FIRST RESET: a word waits on the link port, the FIFO holds more
+    random_frame(40, 2, 6, 0, 0, 0);
+    save_previous();
+    random_frame(41, 2, 6, 40, 5, 0);
+    reset_row_beat = row_first_beat[90];
+
+    // the next frame sits on the pixels of both frames before the reset, where nothing may be stored
+    begin_frame();
+    for (int row = 0; row < 256; row++) begin
+      int sent;
+      sent = 0;
+      for (int index = 0; index < saved_count[row] && sent < 4; index++) begin
+        send_event(row, saved_column[row][index], 42, random_range(10, 60), 0);
+        sent++;
+      end
+      for (int index = 0; index < previous_count[row] && sent < 8; index++) begin
+        send_event(row, previous_column[row][index], 42, random_range(10, 60), 0);
+        sent++;
+      end
+      if (sent == 0) send_marker(row, 42, 0);
+    end
+    end_frame();
+    random_frame(43, 1, 3, 30, 5, 0);
+    write_at_beat(row_first_beat[64], ADDRESS_CEILING, 16'd350);
+
+    // SECOND RESET: CEILING 350 in use, link under backpressure
+    sparse_frame(44, 3, 0);
+    second_reset_beat = row_first_beat[120];
+    probe_frame(45, sums_split, 2, 0);
+
+    // THIRD RESET: CONTROL written while clk_core is in reset
+    probe_frame(46, sums_low, 2, 0);
+    third_reset_beat = row_first_beat[120];
+    probe_frame(47, sums_low, 0, 0);
+    blank_frame(48, 0);
+    send_marker(0, 49, 0);
+
+    wait_beats(reset_row_beat);
+    link_mode = LINK_STALLED;
+    repeat (40) @(negedge clk_link);
+    word_waiting = link_out_valid === 1'b1;
+    check(word_waiting, "no word waited on the link port before the clk_core reset");
+    core_reset(12);
+    repeat (80) @(negedge clk_link);
+    check(pre_reset_received == 0, "a word moved while link_out_ready was low");
+    link_mode = LINK_READY;
+    repeat (300) @(negedge clk_link);
+    check(pre_reset_received == (word_waiting ? 1 : 0),
+          $sformatf("%0d words from before the clk_core reset were sent, expected the one on the port",
+                    pre_reset_received));
+    note($sformatf("first clk_core reset at beat %0d", reset_row_beat));
+
+    wait_beats(second_reset_beat);
+    link_mode = LINK_RANDOM;
+    link_percent = 60;
+    core_reset(8);
+    repeat (200) @(negedge clk_link);
+    link_mode = LINK_READY;
+
+    wait_beats(third_reset_beat);
+    fork
+      core_reset(60);
+      begin
+        repeat (2) @(negedge clk_ring);
+        while (rst_core_n !== 1'b0) @(negedge clk_ring);
+        register_write(ADDRESS_CONTROL, 16'h0000);
+        check(rst_core_n === 1'b0, "bench: the CONTROL write did not fall inside the clk_core reset");
+      end
+    join
+    finish_traffic();
+
+    // the probes of the frames after the second and third resets
+    check(model.frames.size() >= 8, "bench: frames of the reset test");
+    if (model.frames.size() >= 8) begin
+      check(model.frames[5].merges > 0 && model.frames[5].rehits > 0,
+            $sformatf("bench: frame 45 has %0d merges and %0d re-hits", model.frames[5].merges,
+                      model.frames[5].rehits));
+      check(model.frames[7].merges == 0 && model.frames[7].rehits > 0,
+            $sformatf("bench: frame 47 has %0d merges and %0d re-hits", model.frames[7].merges,
+                      model.frames[7].rehits));
+    end
+  endtask
+
+  task automatic test_reset_link();
+    int loaded_beat;
+    int backpressure_beat;
+    power_up();
+    link_mode = LINK_READY;
+
+    random_frame(50, 3, 8, 0, 0, 0);
+    random_frame(51, 3, 8, 30, 5, 0);
+    loaded_beat = row_first_beat[80];
+    random_frame(52, 2, 6, 30, 5, 10);
+    backpressure_beat = row_first_beat[90];
+    blank_frame(53, 0);
+    send_marker(0, 54, 0);
+
+    // FIRST RESET: the link stalled before, so the FIFO holds words
+    wait_beats(loaded_beat);
+    link_mode = LINK_STALLED;
+    repeat (40) @(negedge clk_link);
+    check(link_out_valid === 1'b1, "no word waited on the link port before the clk_link reset");
+    link_reset(6);
+    link_mode = LINK_READY;
+
+    // SECOND RESET: under random backpressure
+    wait_beats(backpressure_beat);
+    link_mode = LINK_RANDOM;
+    link_percent = 60;
+    repeat (60) @(negedge clk_link);
+    link_reset(4);
+    repeat (100) @(negedge clk_link);
+    link_mode = LINK_READY;
+    finish_traffic();
+    check(link_resets == 3, $sformatf("bench: %0d clk_link resets", link_resets));
+    check(!link_skip_pending, "no word came after the last clk_link reset");
+    note($sformatf("%0d words lost to clk_link resets", words_lost));
+  endtask
+
+  task automatic test_reset_ring();
+    int        sums_q [$];
+    int        sums_r [$];
+    int        middle_beat;
+    frame_counts_t counts;
+    power_up();
+    link_mode = LINK_RANDOM;
+    link_percent = 80;
+    sums_q = {250, 450};
+    sums_r = {250, 320, 450, 590, 650};
+
+    register_write(ADDRESS_CEILING, 16'd300);
+    sparse_frame(60, 3, 5);
+    probe_frame(61, sums_q, 3, 5);
+    middle_beat = row_first_beat[100];
+    probe_frame(62, sums_r, 0, 5);
+    blank_frame(63, 7);
+    send_marker(0, 0, 0);
+
+    // RESET WITH A WRITE IN FLIGHT
+    wait_beats(middle_beat);
+    pause_counter_watch();
+    ring_lock();
+    ring_send_word.push_back(ring_word(0, 1, 0, ADDRESS_CEILING, 16'd341));
+    ring_send_word.push_back(ring_word(0, 1, 0, ADDRESS_CONTROL, 16'h0000));
+    ring_reset_when_idle = 4;
+    ring_wait_answers(2);
+    while (rst_ring_n === 1'b1) @(negedge clk_ring);
+
+    // words sent in reset and in the first cycle after it are lost
+    ring_send_word.push_back(ring_word(0, 0, 0, ADDRESS_ID, 16'h0000));
+    ring_send_word.push_back(ring_word(2, 0, 0, ADDRESS_ID, 16'h0000));
+    ring_release_word.push_back(ring_word(0, 0, 0, ADDRESS_ID, 16'h0000));
+    ring_wait_answers(5);
+    check(!ring_answered[2] && !ring_answered[3] && !ring_answered[4],
+          "the ring node answered a word sent in reset or in the first cycle after it");
+    ring_unlock();
+    note($sformatf("%0d ring words lost in and right after clk_ring resets", ring_words_lost_in_reset));
+    repeat (3) @(negedge clk_ring);
+    check_all_registers("after the clk_ring reset");
+    counter_watch_enable = 1;
+
+    // RESET WITH A SNAPSHOT IN FLIGHT
+    while (model.frames_done < 3) @(negedge clk_core);
+    pause_counter_watch();
+    counters_checked = model.frames_done;
+    counts = model.frames[2];
+    @(negedge clk_ring);
+    ring_reset(3);
+    repeat (3) @(negedge clk_ring);
+    for (int round = 0; round < 2; round++) begin
+      bit [15:0] values [6];
+      bit        reset_set;
+      bit        frame_set;
+      for (int attempt = 0; attempt < 3 && (attempt == 0 || values[0] != values[5]); attempt++) begin
+        register_read(ADDRESS_FRAME, values[0]);
+        register_read(ADDRESS_MERGES, values[1]);
+        register_read(ADDRESS_REHITS, values[2]);
+        register_read(ADDRESS_OVERFLOWS, values[3]);
+        register_read(ADDRESS_DISCARDS, values[4]);
+        register_read(ADDRESS_FRAME, values[5]);
+      end
+      reset_set = values[0] == 0 && values[1] == 0 && values[2] == 0 && values[3] == 0 && values[4] == 0;
+      frame_set = values[0] == {1'b1, 9'd0, counts.tag} && values[1] == counts.merges[15:0] &&
+                  values[2] == counts.rehits[15:0] && values[3] == counts.overflows[15:0] &&
+                  values[4] == counts.discards[15:0];
+      check(values[0] == values[5] && (reset_set || frame_set),
+            $sformatf("counters after a clk_ring reset during a snapshot: %h %h %h %h %h %h", values[0], values[1],
+                      values[2], values[3], values[4], values[5]));
+      note($sformatf("snapshot across the clk_ring reset, read %0d: %s", round,
+                     frame_set ? "completed" : "abandoned"));
+      if (frame_set) begin
+        model.merges_register = counts.merges[15:0];
+        model.rehits_register = counts.rehits[15:0];
+        model.overflows_register = counts.overflows[15:0];
+        model.discards_register = counts.discards[15:0];
+        model.frame_done_register = 1;
+        model.frame_tag_register = counts.tag;
+      end
+      repeat (30) @(negedge clk_ring);
+    end
+    counter_watch_enable = 1;
+    finish_traffic();
+
+    check(model.frames.size() >= 4 && model.frames[1].merges > 0 && model.frames[1].rehits > 0,
+          "bench: frame 61 probes");
+    if (model.frames.size() >= 4) begin
+      check(model.frames[2].merges > model.frames[2].rehits,
+            $sformatf("bench: frame 62 has %0d merges and %0d re-hits", model.frames[2].merges,
+                      model.frames[2].rehits));
+    end
+  endtask
+
+  task automatic test_registers();
+    int        sums_450 [$];
+    int        sums_400 [$];
+    int        sums_low [$];
+    int        sums_high [$];
+    int        middle_beat [5];
+    bit        answered;
+    bit [31:0] answer;
+    power_up();
+    link_mode = LINK_READY;
+
+    // FORWARDING: every kind of word, back to back
+    ring_lock();
+    for (int hop = 1; hop <= 3; hop++) begin
+      ring_send_word.push_back(ring_word(hop, 0, 0, ADDRESS_CONTROL, 16'h0000));
+      ring_send_word.push_back(ring_word(hop, 1, 0, ADDRESS_CEILING, 16'h0123));
+      ring_send_word.push_back(ring_word(hop, 1, 0, ADDRESS_CONTROL, 16'h0000));
+      ring_send_word.push_back(ring_word(hop, 0, 0, ADDRESS_FRAME, 16'hBEEF));
+    end
+    for (int index = 0; index < 8; index++) begin
+      bit [31:0] word;
+      word = ring_word(random_range(0, 15), 1, 1, 8'(random_range(0, 7)), 16'($urandom()));
+      word[25:24] = 2'(index);
+      ring_send_word.push_back(word);
+    end
+    ring_send_word.push_back(ring_word(2, 0, 0, ADDRESS_ID, 16'h0000) | 32'h0300_0000);
+    ring_send_word.push_back(ring_word(15, 1, 0, ADDRESS_CEILING, 16'h0055));
+    ring_send_word.push_back(ring_word(0, 1, 1, ADDRESS_CEILING, 16'h0077));
+    ring_wait_answers(23);
+    ring_unlock();
+    register_expect(ADDRESS_CEILING, 16'd600, "after words for other blocks");
+    register_expect(ADDRESS_CONTROL, 16'h0001, "after words for other blocks");
+
+    // WRITES: field masks, read-only and unknown addresses
+    register_write(ADDRESS_CONTROL, 16'hFFFE);
+    register_expect(ADDRESS_CONTROL, 16'h0000, "CONTROL written FFFE");
+    register_write(ADDRESS_CONTROL, 16'hFFFF);
+    register_expect(ADDRESS_CONTROL, 16'h0001, "CONTROL written FFFF");
+    register_write(ADDRESS_CEILING, 16'hFFFF);
+    register_expect(ADDRESS_CEILING, 16'h03FF, "CEILING written FFFF");
+    register_write(ADDRESS_CEILING, 16'h0000);
+    register_expect(ADDRESS_CEILING, 16'h0000, "CEILING written 0");
+    for (int address = ADDRESS_MERGES; address <= ADDRESS_ID; address++) begin
+      ring_request(ring_word(0, 1, 0, address[7:0], 16'h5A5A), answered, answer);
+      check(answered && answer[15:0] === model.read_register(address[7:0]),
+            $sformatf("write of read-only register %h answered %h", address, answer));
+    end
+    ring_request(ring_word(0, 1, 0, 8'h33, 16'hFFFF), answered, answer);
+    check(answered && answer[15:0] === 16'h0000, $sformatf("write of an unknown address answered %h", answer));
+    check_all_registers("after writes of read-only registers");
+
+    // write then read in the next cycle
+    ring_lock();
+    ring_send_word.push_back(ring_word(0, 1, 0, ADDRESS_CEILING, 16'd600));
+    ring_send_word.push_back(ring_word(0, 0, 0, ADDRESS_CEILING, 16'h0000));
+    ring_send_word.push_back(ring_word(1, 0, 0, ADDRESS_CEILING, 16'h0000));
+    ring_send_word.push_back(ring_word(0, 0, 0, ADDRESS_ID, 16'h0000));
+    ring_wait_answers(4);
+    check(ring_answer[1][15:0] == 16'd600, "CEILING read in the cycle after its write");
+    ring_unlock();
+
+    // CONFIGURATION AT FRAME STARTS
+    sums_450 = {450};
+    sums_400 = {450, 350};
+    sums_low = {150, 250};
+    sums_high = {1000, 1022, 1023};
+    sparse_frame(3, 3, 0);
+    probe_frame(4, sums_450, 3, 0);
+    middle_beat[0] = row_first_beat[100];
+    probe_frame(5, sums_400, 3, 0);
+    middle_beat[1] = row_first_beat[100];
+    probe_frame(6, sums_low, 3, 0);
+    middle_beat[2] = row_first_beat[100];
+    probe_frame(7, sums_high, 0, 0);
+    blank_frame(8, 0);
+    send_marker(0, 9, 0);
+    write_at_beat(middle_beat[0], ADDRESS_CEILING, 16'd400);
+    write_at_beat(middle_beat[1], ADDRESS_CONTROL, 16'h0000);
+    wait_beats(middle_beat[2]);
+    guarded_register_write(ADDRESS_CONTROL, 16'h0001);
+    guarded_register_write(ADDRESS_CEILING, 16'd1023);
+    finish_traffic();
+
+    check(model.frames.size() == 6, "bench: register test frames");
+    if (model.frames.size() == 6) begin
+      check(model.frames[1].rehits == 0 && model.frames[1].merges > 0, "bench: frame 4 merges at 600");
+      check(model.frames[2].rehits > 0 && model.frames[2].merges > 0, "bench: frame 5 splits at 400");
+      check(model.frames[3].merges == 0 && model.frames[3].rehits > 0, "bench: frame 6 with merging off");
+      check(model.frames[4].merges > 0 && model.frames[4].rehits > 0, "bench: frame 7 at 1023");
+    end
+  endtask
+
+  task automatic test_close_stall();
+    int    stalled_beat;
+    int    waited;
+    int    low_run;
+    int    lengths_seen;
+    string histogram;
+    power_up();
+    link_mode = LINK_READY;
+
+    spread_frame(1);
+    spread_frame(2);
+    stalled_beat = row_first_beat[8];
+    blank_frame(3, 0);
+    send_marker(0, 4, 0);
+
+    // fill the FIFO until the input stops
+    wait_beats(stalled_beat);
+    link_mode = LINK_STALLED;
+    waited = 0;
+    low_run = 0;
+    while (low_run < 30 && waited < 3000) begin
+      @(negedge clk_core);
+      waited++;
+      low_run = evt_in_ready === 1'b0 ? low_run + 1 : 0;
+    end
+    check(low_run >= 30, "the stalled link did not stop the input");
+    for (int position = 0; position < 9; position++) stall_position[position] = 0;
+    for (int length = 0; length < 33; length++) stall_lengths[length] = 0;
+
+    // short releases of the link at changing phases keep the FIFO full at row closes
+    for (int high = 1; high <= 3; high++) begin
+      for (int low = 2; low <= 11; low++) begin
+        link_mode = LINK_PATTERN;
+        link_pattern_high = high;
+        link_pattern_low = low;
+        repeat (60 + 7 * low) @(negedge clk_link);
+      end
+    end
+    link_mode = LINK_READY;
+    note($sformatf("stalls by beat position in the row: %0d %0d %0d %0d %0d %0d %0d %0d %0d", stall_position[0],
+                   stall_position[1], stall_position[2], stall_position[3], stall_position[4], stall_position[5],
+                   stall_position[6], stall_position[7], stall_position[8]));
+
+    // a stall of d cycles means the FIFO had room d cycles after the close was due
+    lengths_seen = 0;
+    for (int length = 1; length <= 16; length++) begin
+      if (stall_lengths[length] > 0) lengths_seen++;
+      histogram = {histogram, $sformatf(" %0d", stall_lengths[length])};
+    end
+    note($sformatf("stalls of 1 to 16 cycles:%s, longer %0d", histogram, stall_lengths[17]));
+    check(lengths_seen >= 10, $sformatf("bench: the link pattern gave only %0d stall lengths of 1 to 16 cycles",
+                                        lengths_seen));
+    finish_traffic();
+  endtask
+
+  task automatic test_dense_sparse();
+    int  first;
+    int  last;
+    real    early;
+    real    late;
+    longint stalled;
+    string  dropped;
+    power_up();
+    link_mode = LINK_READY;
+
+    spread_frame(5);
+    sparse_frame(6, 3, 0);
+    first = frame_first_beat;
+    last = frame_last_beat;
+    blank_frame(7, 0);
+    send_marker(0, 8, 0);
+    finish_traffic();
+
+    // the interface document expects 4 cycles per row at once and 5.6 once the FIFO is full
+    early = cycles_per_row(first + 3 * 2, first + 3 * 40, 38);
+    late = cycles_per_row(first + 3 * 235, first + 3 * 255, 20);
+    stalled = stalls_between(first, last);
+    dropped = stalled > 0 ? "dropped" : "never dropped";
+    note($sformatf("three-beat rows behind a dense frame: evt_in_ready %s, %0d stall cycles, %0.2f cycles per row at rows 2 to 40, %0.2f at rows 235 to 255",
+                   dropped, stalled, early, late));
+    check(early <= 4.4, $sformatf("rows 2 to 40 took %0.2f cycles per row, the bound gives 4", early));
+    check(late <= 6.2, $sformatf("rows 235 to 255 took %0.2f cycles per row, the link gives 5.6", late));
+  endtask
+
+  // MAIN
+
+  initial begin
+    $timeformat(-9, 1, " ns", 12);
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    void'($urandom(seed));
+    $display("NOTE test %s, seed %0d", test_name, seed);
+
+    case (test_name)
+      "workload": test_workload();
+      "random": test_random();
+      "corners": test_corners();
+      "short_rows": test_short_rows();
+      "blanked": test_blanked();
+      "reset_core": test_reset_core();
+      "reset_link": test_reset_link();
+      "reset_ring": test_reset_ring();
+      "registers": test_registers();
+      "close_stall": test_close_stall();
+      "dense_sparse": test_dense_sparse();
+      default: fail_check($sformatf("unknown test '%s'", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
