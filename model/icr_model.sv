@@ -240,8 +240,8 @@ package icr_model_pkg;
       for (int tile = 0; tile < 8; tile++) begin
         for (int slot = 0; slot < stored_count[row][tile]; slot++) begin
           bit [31:0] leaving;
-          leaving = make_event(row, 32 * tile + stored[row][tile][slot].column, stored_tag,
-                               stored[row][tile][slot].charge);
+          leaving = make_event(row, 32 * tile + int'(stored[row][tile][slot].column), int'(stored_tag),
+                               int'(stored[row][tile][slot].charge));
           total_retired++;
           if (have_pending) begin
             words.push_back({leaving, pending});
@@ -308,7 +308,7 @@ package icr_model_pkg;
               int    distance;
               int    rank;
               candidate = stored[stored_row][candidate_tile][slot];
-              candidate_column = 32 * candidate_tile + candidate.column;
+              candidate_column = 32 * candidate_tile + int'(candidate.column);
               if (candidate.charge == 0) begin
                 continue;
               end
@@ -378,8 +378,8 @@ package icr_model_pkg;
       int       column;
       bit [5:0] tag;
       bit [9:0] charge;
-      row = data[31:24];
-      column = data[23:16];
+      row = int'(data[31:24]);
+      column = int'(data[23:16]);
       tag = data[15:10];
       charge = data[9:0];
 
