@@ -1,0 +1,166 @@
+# OWN CHECKS
+# Targets that the sign-off command does not measure. Each check prints a PASS or FAIL line with its
+# figure and fails the make call on FAIL, and also when it can't run: a missing input, a crash, a
+# time-out or a log without a verdict. Each check-bad target builds a broken input from the current
+# one and passes only when the check rejects it.
+CHECKS_DIR ?= $(BUILD)/checks
+CHECKS_THREADS ?= 4
+CHECKS_TIMEOUT ?= 900
+CHECKS_SDC ?= constraints/icr_func.sdc
+
+# The newest layout: the routed one once it exists, else the placed one
+CHECKS_STAGE ?= $(if $(wildcard $(PNR_DIR)/final.def),final,5_detail_place)
+CHECKS_NETLIST ?= $(PNR_DIR)/$(CHECKS_STAGE).v
+CHECKS_DEF ?= $(PNR_DIR)/$(CHECKS_STAGE).def
+CHECKS_SPEF ?= $(wildcard $(PNR_DIR)/$(CHECKS_STAGE).spef)
+CHECKS_CHAINS ?= $(PNR_DIR)/scan_chains.txt
+
+# The clock report needs a built tree: the routed layout, else the one after clock tree synthesis
+CHECKS_CLOCK_STAGE ?= $(firstword $(if $(wildcard $(PNR_DIR)/final.def),final) $(if $(wildcard $(PNR_DIR)/6_cts.def),6_cts))
+CHECKS_CLOCK_DEF ?= $(if $(CHECKS_CLOCK_STAGE),$(PNR_DIR)/$(CHECKS_CLOCK_STAGE).def)
+CHECKS_CLOCK_SPEF ?= $(if $(CHECKS_CLOCK_STAGE),$(wildcard $(PNR_DIR)/$(CHECKS_CLOCK_STAGE).spef))
+CHECKS_CORNERS := slow typ fast
+
+# Gate-level simulation: the kit's cell and memory models, four states, no timing
+KIT_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+SRAM_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+CHECKS_MODELS := -DFUNCTIONAL $(KIT_VERILOG)/sg13g2_udp.v $(KIT_VERILOG)/sg13g2_stdcell.v \
+	$(SRAM_VERILOG)/RM_IHPSG13_1P_256x64_c2_bm_bist.v $(SRAM_VERILOG)/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
+	$(SRAM_VERILOG)/RM_IHPSG13_2P_256x32_c2_bm_bist.v $(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(SRAM_VERILOG)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+CHECKS_SIM = timeout $(CHECKS_TIMEOUT) poppy sim $(CHECKS_MODELS) -nospecify --threads $(CHECKS_THREADS)
+
+.PHONY: checks checks-bad gated-share gated-share-bad reset-sim reset-sim-bad scan-shift scan-shift-bad \
+	clock-report clock-report-bad idle-power idle-power-bad
+
+# Runs a check's command into a log, shows its verdict, and fails without a PASS line.
+# $(1) check name, $(2) log, $(3) command
+define check_run
+	@mkdir -p $(dir $(2))
+	@$(3) > $(2) 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL) $(1):|^  [^ ]' $(2) | head -n 20; \
+	if [ $$status -ne 0 ] || ! grep -q '^PASS $(1):' $(2); then \
+		grep -qE '^(PASS|FAIL) $(1):' $(2) || { echo "FAIL $(1): can't run (status $$status), see $(2)"; tail -n 5 $(2); }; \
+		exit 1; \
+	fi
+endef
+
+# Runs a check on a broken input and passes only on a FAIL verdict of the check itself.
+define check_rejects
+	@mkdir -p $(dir $(2))
+	@$(3) > $(2) 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL) $(1):|^  [^ ]' $(2) | head -n 20; \
+	if [ $$status -eq 0 ] || ! grep -q '^FAIL $(1):' $(2) || grep -q "^FAIL $(1): can't run" $(2); then \
+		echo "the $(1) check did not reject the broken input, see $(2)"; exit 1; \
+	fi; \
+	echo "the $(1) check rejects the broken input"
+endef
+
+checks: gated-share reset-sim scan-shift clock-report idle-power
+
+checks-bad: gated-share-bad reset-sim-bad scan-shift-bad clock-report-bad idle-power-bad
+
+# GATED SHARE
+gated-share: $(CHECKS_NETLIST)
+	$(call check_run,gated_share,$(CHECKS_DIR)/gated_share.log,\
+		python3 scripts/gated_share.py $(CHECKS_NETLIST) --table $(CHECKS_DIR)/gated_share.txt)
+
+gated-share-bad: $(CHECKS_NETLIST)
+	@mkdir -p $(CHECKS_DIR)/bad
+	python3 tests/cases/ungated_window.py $(CHECKS_NETLIST) $(CHECKS_DIR)/bad/ungated_window.v
+	$(call check_rejects,gated_share,$(CHECKS_DIR)/bad/gated_share.log,\
+		python3 scripts/gated_share.py $(CHECKS_DIR)/bad/ungated_window.v)
+
+# RESET SIMULATION
+reset-sim: $(CHECKS_NETLIST)
+	$(call check_run,reset_sim,$(CHECKS_DIR)/reset/sim.log,\
+		$(CHECKS_SIM) $(CHECKS_NETLIST) tests/reset_known_tb.sv --top reset_known_tb)
+
+reset-sim-bad: $(CHECKS_NETLIST)
+	@mkdir -p $(CHECKS_DIR)/bad
+	python3 tests/cases/lost_reset.py $(CHECKS_NETLIST) $(CHECKS_DIR)/bad/lost_reset.v
+	$(call check_rejects,reset_sim,$(CHECKS_DIR)/bad/reset_sim.log,\
+		$(CHECKS_SIM) $(CHECKS_DIR)/bad/lost_reset.v tests/reset_known_tb.sv --top reset_known_tb)
+
+# SCAN SHIFT
+$(CHECKS_DIR)/scan/chains.f: $(CHECKS_CHAINS) scripts/scan_chain_args.py
+	@mkdir -p $(dir $@)
+	@python3 scripts/scan_chain_args.py $(CHECKS_CHAINS) > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+
+scan-shift: $(CHECKS_NETLIST) $(CHECKS_DIR)/scan/chains.f
+	$(call check_run,scan_shift,$(CHECKS_DIR)/scan/sim.log,\
+		$(CHECKS_SIM) -f $(CHECKS_DIR)/scan/chains.f $(CHECKS_NETLIST) tests/scan_shift_tb.sv --top scan_shift_tb)
+
+scan-shift-bad: $(CHECKS_NETLIST) $(CHECKS_DIR)/scan/chains.f
+	@mkdir -p $(CHECKS_DIR)/bad
+	python3 tests/cases/broken_chain.py $(CHECKS_CHAINS) $(CHECKS_NETLIST) $(CHECKS_DIR)/bad/broken_chain.v
+	$(call check_rejects,scan_shift,$(CHECKS_DIR)/bad/scan_shift.log,\
+		$(CHECKS_SIM) -f $(CHECKS_DIR)/scan/chains.f $(CHECKS_DIR)/bad/broken_chain.v tests/scan_shift_tb.sv \
+		--top scan_shift_tb)
+
+# CLOCK REPORT
+# One timer session a corner, then the table of the trunk plan from the three
+define clock_latencies
+	@test -n "$(1)" || { echo "FAIL clock_report: can't run: no layout after clock tree synthesis"; exit 1; }
+	@mkdir -p $(2)
+	@for corner in $(CHECKS_CORNERS); do \
+		netlist=$$([ $$corner = slow ] && echo $(2)/clock.v); \
+		CLOCK_DEF=$(1) CLOCK_CORNER=$$corner CLOCK_SDC=$(CHECKS_SDC) CLOCK_SPEF=$(3) CLOCK_NETLIST=$$netlist \
+		CLOCK_DUMP=$(2)/latency_$$corner.txt timeout $(CHECKS_TIMEOUT) openroad -no_init -exit \
+		scripts/clock_latency.tcl > $(2)/latency_$$corner.log 2>&1 \
+		|| { grep '^FAIL' $(2)/latency_$$corner.log || tail -n 5 $(2)/latency_$$corner.log; \
+		echo "FAIL clock_report: can't run at $$corner, see $(2)/latency_$$corner.log"; exit 1; }; \
+	done
+endef
+
+clock-report: $(CHECKS_CLOCK_DEF)
+	$(call clock_latencies,$(CHECKS_CLOCK_DEF),$(CHECKS_DIR)/clock,$(CHECKS_CLOCK_SPEF))
+	$(call check_run,clock_report,$(CHECKS_DIR)/clock/report.log,\
+		python3 scripts/clock_report.py $(CHECKS_DIR)/clock/clock.v \
+		$(foreach corner,$(CHECKS_CORNERS),$(CHECKS_DIR)/clock/latency_$(corner).txt) \
+		--table $(CHECKS_DIR)/clock/trunk_plan.txt)
+
+clock-report-bad: $(CHECKS_CLOCK_DEF)
+	@test -n "$(CHECKS_CLOCK_DEF)" || { echo "no layout after clock tree synthesis"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)/bad/clock
+	CLOCK_BAD_SOURCE=$(CHECKS_CLOCK_DEF) CLOCK_BAD_DEF=$(CHECKS_DIR)/bad/clock/slow_leaf.def \
+		CLOCK_BAD_NETLIST=$(CHECKS_DIR)/bad/clock/slow_leaf.v openroad -no_init -exit tests/cases/slow_clock_leaf.tcl \
+		> $(CHECKS_DIR)/bad/clock/make.log 2>&1 || { tail -n 5 $(CHECKS_DIR)/bad/clock/make.log; exit 1; }
+	$(call clock_latencies,$(CHECKS_DIR)/bad/clock/slow_leaf.def,$(CHECKS_DIR)/bad/clock,)
+	$(call check_rejects,clock_report,$(CHECKS_DIR)/bad/clock/report.log,\
+		python3 scripts/clock_report.py $(CHECKS_DIR)/bad/clock/clock.v \
+		$(foreach corner,$(CHECKS_CORNERS),$(CHECKS_DIR)/bad/clock/latency_$(corner).txt))
+
+# IDLE POWER
+# The workload run on the netlist gives the activity. Its FIGURE lines bound the two windows, which
+# become one activity file each, and the timer weighs them on the layout.
+define power_run
+	@mkdir -p $(2)
+	@$(CHECKS_SIM) $(1) model/icr_model.sv tb/icr_tb.sv tests/power_dump.sv --top icr_tb --top power_dump \
+		+test=workload +vcd=$(2)/workload.vcd > $(2)/workload.log 2>&1 \
+		|| { tail -n 5 $(2)/workload.log; echo "FAIL idle_power: can't run the workload, see $(2)/workload.log"; exit 1; }
+endef
+
+define power_windows
+	@python3 scripts/vcd_windows.py $(2)/workload.vcd --scope icr_tb.dut --netlist $(1) --log $(3) \
+		--window full=full_start_ns:full_end_ns:$(2)/full.saif --window idle=idle_start_ns:idle_end_ns:$(2)/idle.saif
+	@rm -f $(2)/workload.vcd
+endef
+
+define power_command
+POWER_DEF=$(CHECKS_DEF) POWER_SDC=$(CHECKS_SDC) POWER_SPEF=$(CHECKS_SPEF) POWER_FULL=$(1)/full.saif \
+	POWER_IDLE=$(1)/idle.saif timeout $(CHECKS_TIMEOUT) openroad -no_init -exit scripts/idle_power.tcl
+endef
+
+idle-power: $(CHECKS_NETLIST) $(CHECKS_DEF)
+	$(call power_run,$(CHECKS_NETLIST),$(CHECKS_DIR)/power)
+	$(call power_windows,$(CHECKS_NETLIST),$(CHECKS_DIR)/power,$(CHECKS_DIR)/power/workload.log)
+	$(call check_run,idle_power,$(CHECKS_DIR)/power/power.log,$(call power_command,$(CHECKS_DIR)/power))
+
+# The same run, with an idle window that a broken log lays over the full-load stretch
+idle-power-bad: $(CHECKS_NETLIST) $(CHECKS_DEF)
+	$(call power_run,$(CHECKS_NETLIST),$(CHECKS_DIR)/bad/power)
+	python3 tests/cases/busy_idle.py $(CHECKS_DIR)/bad/power/workload.log $(CHECKS_DIR)/bad/power/busy_idle.log
+	$(call power_windows,$(CHECKS_NETLIST),$(CHECKS_DIR)/bad/power,$(CHECKS_DIR)/bad/power/busy_idle.log)
+	$(call check_rejects,idle_power,$(CHECKS_DIR)/bad/power/power.log,$(call power_command,$(CHECKS_DIR)/bad/power))
