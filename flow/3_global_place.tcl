@@ -1,0 +1,21 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+open_stage 2_scan_swap.odb
+read_constraints
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_dont_use $dont_use_cells
+
+# GLOBAL PLACEMENT
+# The scan data pins are still open here, so the chains do not pull the flops together.
+set options [list -density $place_density -pad_left $place_padding -pad_right $place_padding]
+if {$place_timing_driven} {
+  lappend options -timing_driven
+}
+global_placement {*}$options
+
+estimate_parasitics -placement
+check_constrained */$scan_data_pin
+report_design_area
+
+save_stage 3_global_place
+stage_done global_place

@@ -1,0 +1,162 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+open_stage 3_global_place.odb
+
+# FLOPS BY CLOCK
+set scan_masters [dict values $scan_flops]
+set flops {}
+foreach inst [[block] getInsts] {
+  if {[lsearch -exact $scan_masters [[$inst getMaster] getName]] >= 0} {
+    lappend flops $inst
+    set clock_of($inst) [flop_clock $inst]
+  }
+}
+
+# CHAINS
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc port_centre {name} {
+  set box [[lindex [[[block] findBTerm $name] getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Splits flops into groups of equal count by halving the longer side of their spread in turn.
+proc split_by_location {insts parts} {
+  if {$parts == 1} {
+    return [list $insts]
+  }
+  set keyed {}
+  set xs {}
+  set ys {}
+  foreach inst $insts {
+    lassign [centre $inst] x y
+    lappend keyed [list $x $y $inst]
+    lappend xs $x
+    lappend ys $y
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set index [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set sorted {}
+  foreach entry [lsort -integer -index $index $keyed] {
+    lappend sorted [lindex $entry 2]
+  }
+  set first_parts [expr {$parts / 2}]
+  set cut [expr {[llength $sorted] * $first_parts / $parts}]
+  return [concat [split_by_location [lrange $sorted 0 [expr {$cut - 1}]] $first_parts] \
+    [split_by_location [lrange $sorted $cut end] [expr {$parts - $first_parts}]]]
+}
+
+# Nearest-neighbour order from the flop closest to the chain's input.
+proc order_by_neighbour {insts start} {
+  set left {}
+  foreach inst $insts {
+    lassign [centre $inst] x y
+    lappend left [list $x $y $inst]
+  }
+  lassign $start x y
+  set order {}
+  while {[llength $left] > 0} {
+    set best 0
+    set best_distance inf
+    set index 0
+    foreach entry $left {
+      set distance [expr {abs([lindex $entry 0] - $x) + abs([lindex $entry 1] - $y)}]
+      if {$distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    lassign [lindex $left $best] x y inst
+    lappend order $inst
+    set left [lreplace $left $best $best]
+  }
+  return $order
+}
+
+proc net_of_output {inst} {
+  set iterm [$inst findITerm $::scan_output_pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [block] "scan_[[$inst getName]]"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+set chains [dict create]
+dict for {clock indices} $scan_chain_clocks {
+  set members {}
+  foreach inst $flops {
+    if {$clock_of($inst) eq $clock} {
+      lappend members $inst
+    }
+  }
+  if {[llength $members] == 0} {
+    stage_fail "no flops on $clock"
+  }
+  foreach group [split_by_location $members [llength $indices]] index $indices {
+    dict set chains $index [list $clock [order_by_neighbour $group [port_centre "scan_in\[$index\]"]]]
+  }
+}
+foreach inst $flops {
+  if {[lsearch -exact [dict keys $scan_chain_clocks] $clock_of($inst)] < 0} {
+    stage_fail "[$inst getName] is clocked by $clock_of($inst), which has no chain"
+  }
+}
+
+# A first stage at the end moves to the second place of its chain.
+dict for {index entry} $chains {
+  lassign $entry clock order
+  set moved 0
+  while {[first_stage [lindex $order end]]} {
+    if {[incr moved] >= [llength $order]} {
+      stage_fail "chain $index holds only first stages of synchronizers"
+    }
+    set order [linsert [lrange $order 0 end-1] 1 [lindex $order end]]
+  }
+  dict set chains $index [list $clock $order]
+}
+
+# STITCH
+dict for {index entry} $chains {
+  lassign $entry clock order
+  set previous [port_net "scan_in\[$index\]"]
+  foreach inst $order {
+    [$inst findITerm $scan_data_pin] connect $previous
+    set previous [net_of_output $inst]
+  }
+
+  set output [[block] findBTerm "scan_out\[$index\]"]
+  set tie_net [$output getNet]
+  $output disconnect
+  $output connect $previous
+  if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] <= 1 && [llength [$tie_net getBTerms]] == 0} {
+    foreach iterm [$tie_net getITerms] {
+      odb::dbInst_destroy [$iterm getInst]
+    }
+    odb::dbNet_destroy $tie_net
+  }
+}
+
+set file [open $build_dir/scan_chains.txt w]
+dict for {index entry} $chains {
+  lassign $entry clock order
+  puts $file "chain $index $clock [llength $order] scan_in\[$index\] scan_out\[$index\]"
+  foreach inst $order {
+    puts $file "  [$inst getName]"
+  }
+}
+close $file
+
+dict for {index entry} $chains {
+  lassign $entry clock order
+  puts [format "CHAIN %d %s %d flops, last %s" $index $clock [llength $order] [[lindex $order end] getName]]
+}
+
+save_stage 4_scan_stitch
+stage_done scan_stitch

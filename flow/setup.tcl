@@ -1,0 +1,252 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+set build_dir $::env(PNR_BUILD)
+set stage_start [clock seconds]
+
+proc stage_fail {message} {
+  puts "FAILED: $message"
+  exit 1
+}
+
+proc stage_done {name} {
+  puts [format "STAGE %s done in %d s" $name [expr {[clock seconds] - $::stage_start}]]
+}
+
+proc macro_view {master kind suffix} {
+  foreach folder [list $::kit_dir $::sram_dir] {
+    set path $folder/$kind/$master$suffix
+    if {[file exists $path]} {
+      return $path
+    }
+  }
+  stage_fail "no $kind view of $master"
+}
+
+# LIBRARIES
+proc read_libraries {} {
+  define_corners {*}[dict keys $::corners]
+  dict for {corner suffixes} $::corners {
+    lassign $suffixes cell_suffix macro_suffix
+    read_liberty -corner $corner $::kit_dir/lib/sg13g2_stdcell_$cell_suffix.lib
+    foreach master $::macro_masters {
+      read_liberty -corner $corner [macro_view $master lib _$macro_suffix.lib]
+    }
+  }
+}
+
+proc read_physical {} {
+  read_lef $::tech_lef
+  read_lef $::cell_lef
+  foreach master $::macro_masters {
+    read_lef [macro_view $master lef .lef]
+  }
+}
+
+proc open_stage {database} {
+  read_libraries
+  read_db $::build_dir/$database
+  source $::layer_rc
+}
+
+# An SDC line that matches nothing warns and goes on, so any warning while reading fails the stage.
+proc read_constraints {} {
+  utl::teeStringBegin
+  read_sdc $::env(PNR_SDC)
+  set messages [utl::teeStringEnd]
+  set warnings [regexp -all -inline -line {^.*WARNING.*$} $messages]
+  if {[llength $warnings] > 0} {
+    stage_fail "[llength $warnings] constraint warnings, first: [lindex $warnings 0]"
+  }
+}
+
+# Before stitching, the open scan data pins are the only endpoints allowed without a constraint.
+proc check_constrained {{open_pins {}}} {
+  utl::teeStringBegin
+  check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops
+  set messages [utl::teeStringEnd]
+  set faults {}
+  foreach line [split $messages \n] {
+    if {[string match "Warning:*" $line]} {
+      set heading $line
+    } elseif {[string trim $line] ne "" && ($open_pins eq "" || ![string match $open_pins [string trim $line]])} {
+      lappend faults "$heading [string trim $line]"
+    }
+  }
+  if {[llength $faults] > 0} {
+    stage_fail "timing setup is not clean, [llength $faults] items: [lindex $faults 0]"
+  }
+}
+
+# Every supply pin on its net, and every shape of each supply net joined to the pins of the block.
+proc check_supplies {args} {
+  foreach inst [[block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        stage_fail "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not connected"
+      }
+    }
+  }
+  foreach net [list $::power_net $::ground_net] {
+    if {[catch {check_power_grid -net $net {*}$args} result] || $result == 0} {
+      stage_fail "grid of $net is not connected: $result"
+    }
+  }
+}
+
+proc save_stage {name} {
+  write_db $::build_dir/$name.odb
+}
+
+# QUERIES
+proc block {} {
+  return [ord::get_db_block]
+}
+
+proc microns {value} {
+  return [expr {double($value) / [[block] getDbUnitsPerMicron]}]
+}
+
+proc database_units {value} {
+  return [expr {round($value * [[block] getDbUnitsPerMicron])}]
+}
+
+proc macro_instances {masters} {
+  set found {}
+  foreach inst [[block] getInsts] {
+    if {[lsearch -exact $masters [[$inst getMaster] getName]] >= 0} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc port_net {name} {
+  set bterm [[block] findBTerm $name]
+  if {$bterm eq "NULL"} {
+    stage_fail "no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [block] $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# The index of a macro is the number in its name that takes each value once among its kind.
+proc instance_index {insts count} {
+  set numbers {}
+  foreach inst $insts {
+    lappend numbers [regexp -all -inline {\d+} [$inst getName]]
+  }
+  set positions [llength [lindex $numbers 0]]
+  for {set position 0} {$position < $positions} {incr position} {
+    set values {}
+    foreach list $numbers {
+      lappend values [scan [lindex $list $position] %d]
+    }
+    set expected {}
+    for {set value 0} {$value < $count} {incr value} {
+      lappend expected $value
+    }
+    if {[lsort -integer $values] eq $expected} {
+      set map {}
+      foreach inst $insts value $values {
+        dict set map $value $inst
+      }
+      return $map
+    }
+  }
+  stage_fail "no index 0 to [expr {$count - 1}] in the names of [llength $insts] macros"
+}
+
+proc box_microns {box} {
+  return [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+}
+
+proc core_box {} {
+  return [box_microns [[block] getCoreArea]]
+}
+
+proc boxes_overlap {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [expr {$ax0 < $bx1 - 1e-6 && $bx0 < $ax1 - 1e-6 && $ay0 < $by1 - 1e-6 && $by0 < $ay1 - 1e-6}]
+}
+
+# SCAN QUERIES
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# A flop belongs to the clock port that its clock pin reaches back to, through clock gates, buffers
+# and inverters, so a gated clock stays with its master.
+proc clock_root {net} {
+  set start [$net getName]
+  if {[info exists ::clock_roots($start)]} {
+    return $::clock_roots($start)
+  }
+  for {set step 0} {$step < 64} {incr step} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        set ::clock_roots($start) [$bterm getName]
+        return [$bterm getName]
+      }
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs $iterm
+      }
+    }
+    set clock_input [$inst findITerm CLK]
+    if {$clock_input ne "NULL"} {
+      set net [$clock_input getNet]
+    } elseif {[llength $inputs] == 1} {
+      set net [[lindex $inputs 0] getNet]
+    } else {
+      break
+    }
+  }
+  stage_fail "clock net $start does not reach a clock port"
+}
+
+proc is_flop {inst} {
+  return [regexp {^sg13g2_s?df} [[$inst getMaster] getName]]
+}
+
+proc flop_clock {inst} {
+  return [clock_root [[$inst findITerm CLK] getNet]]
+}
+
+# A synchronizer's first stage takes its data straight from a flop of another clock or from a
+# constant. A chain must not end on one, because its output may be metastable.
+proc first_stage {inst} {
+  foreach pattern $::synchronizer_first_stage {
+    if {[string match $pattern [$inst getName]]} {
+      return 1
+    }
+  }
+  set driver [driver_of [[$inst findITerm D] getNet]]
+  while {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    set driver [driver_of [[[$driver getInst] findITerm A] getNet]]
+  }
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  set source [$driver getInst]
+  if {[string match *tie* [[$source getMaster] getName]]} {
+    return 1
+  }
+  return [expr {[is_flop $source] && [flop_clock $source] ne [flop_clock $inst]}]
+}
