@@ -1,0 +1,111 @@
+Design review
+=============
+
+The plan was reviewed twice before the RTL was written, by reading it and working concrete cases through it. Each row
+below is a fault shown by a failing case. The plan was fixed in every case, and no requirement was eased. R1 to R10 come
+from the first review, C1 to C4 from the second, which read the fixed plan and ran nothing. The last column names the
+testbench run (``+test=``) or the layout check that covers the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Short rows back to back at one beat per cycle. The read of row r + 3 was issued only after row r closed, so it
+       reached the window at cycle 8 while row r + 2 needed it at cycle n + 2. Rows under six beats stalled, and
+       two-beat rows ran at 333 events per 1000 cycles.
+     - serious
+     - Row r + 3 is prefetched into the bank capture registers as soon as they are free and moves into the window in
+       the cycle row r - 1 retires. The interface document derives the exact bound.
+     - short_rows (at the bound and one beat below), workload
+   * - R2
+     - An event kept in frame F - 1, then one or more blanked frames. The blanked rows did not rewrite the bank word,
+       so frame F + 1 read the old event again as frame F's, sent it once more per blanked frame, or merged a real
+       event into it.
+     - serious
+     - A 256-bit occupancy map of bank addresses. Only occupied rows are read, a row that closes with kept events
+       writes all eight banks, and one that closes empty clears its bit.
+     - blanked
+   * - R3
+     - The port register gated by a registered valid. After an idle cycle the first beat arrived while the enable was
+       still 0 and was lost. On a blanked frame every marker is such a beat, so rows never closed.
+     - serious
+     - S0 is ungated. MRG's enable includes S0 valid, and the link side's enable includes its output register's valid.
+     - blanked and short_rows on the RTL and the netlists, idle window of workload
+   * - R4
+     - A stored 300 and a new 400 with CEILING 600. The plan's re-hit rule could never hold under one reading and,
+       under another, depended on how many cycles separated two events.
+     - serious
+     - A re-hit is a kept event with at least one column-matched stored slot in its neighborhood, merged or not.
+     - corners (re-hit one cycle and several cycles behind a merge into the same slot), random seeds 1 and 2,
+       registers (REHITS)
+   * - R5
+     - A clk_link reset cleared the read pointer (290) asynchronously, and the core captured a torn Gray value and
+       counted more discarded words than the FIFO holds. A clk_core reset let the link side read old addresses again
+       and send words twice.
+     - serious
+     - No Gray pointer, macro control register or handshake data is cleared by one domain's reset. A reset of either
+       side starts a flush that zeroes both pointers synchronously while both ports are idle. The ring handshakes
+       follow the same rule.
+     - reset_core, reset_link, reset_ring (mid-traffic, with an access in the first cycle after each reset ends)
+   * - R6
+     - A clk_core reset at row 100 of frame T. Rows 100 to 255 were rewritten, but addresses 0 to 99 still held frame
+       T, which frame T + 1 then merged with or sent.
+     - serious
+     - The occupancy map of R2 is cleared by the reset, so there is no stored frame after it.
+     - reset_core, continued for two frames
+   * - R7
+     - Five kept events in one tile and row at depth 4. Overwriting in place left the ring as e5, e2, e3, e4 and broke
+       arrival order.
+     - minor
+     - The oldest slot is dropped and the others shift down, so slot 0 stays the oldest.
+     - corners (six kept events in one tile and row), random seeds 1 and 2
+   * - R8
+     - An event at column 32 with eligible slots at columns 31 and 33 in two tiles. The winner depended on tile order.
+     - minor
+     - Nearest first, then row, then column, then the older slot.
+     - corners (tile edge)
+   * - R9
+     - The ungated bank enable flop beside a far gate, clocked from the trunk tap, saw 0.65 to 0.8 ns of skew against
+       the sequencer.
+     - minor
+     - The flop takes its clock from a leaf balanced with its region.
+     - placed and routed timing of the gate enable paths
+   * - R10
+     - At depth 3 the FIFO row (1406 um) is wider than the bank block (1233 um), so a strip edge taken from the bank
+       block put the FIFO macros into the logic strip. At depth 4 the strip is 699 um, not 660.
+     - minor
+     - The strip edge comes from the wider of the two rows, and the channel heights from the outline.
+     - floorplan check in CI
+   * - C1
+     - The FIFO is full when row r closes. The close waits on the retire unit while row r + 1's first events, already
+       in S0 to S3, are inserted into row r's buffer and later written to bank address r.
+     - serious
+     - A beat that starts a new row enters S1 only when the close of the previous row can complete at once, so a due
+       close never waits.
+     - close_stall
+   * - C2
+     - A clk_core reset alone reset the core's copy of CEILING to its default while the register in clk_ring kept the
+       written value, and a write acknowledged during the reset was lost. The ceiling in use then differed from the
+       register.
+     - serious
+     - Every clk_core reset ends with a fresh transfer of CONTROL and CEILING, loaded before ``evt_in_ready`` rises.
+     - reset_core
+   * - C3
+     - A dense frame followed by three-beat rows. Each close retires four words at one word per cycle, and the FIFO
+       fills against the link, so rows stalled that the stated bound called free.
+     - minor
+     - The bound is derived from beats per row, retiring words per row, FIFO space and link rate. Eight-cycle sensor
+       rows never stall.
+     - dense_sparse, workload
+   * - C4
+     - A frame whose stored predecessor is not consecutive (a skipped tag). Merges were blocked, but re-hits were still
+       counted against the old frame.
+     - minor
+     - The consecutive-tag test qualifies the candidate itself, for merges and re-hits alike.
+     - corners (tag skip, both counters zero)

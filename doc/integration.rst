@@ -1,0 +1,154 @@
+Integration notes
+=================
+
+The chip carries four copies of ``icr``, one per 256x256 quadrant, each fed by its quadrant's zero-suppression block
+and feeding one lane of the output serializer. The copies are identical. They share one register ring and need no
+strap pins, because a ring request is addressed by hop count. The block is hardened flat and handed over as a hard
+macro on Metal1 to Metal5, with supply pins on TopMetal1. TopMetal2 is left to the chip.
+
+Pins
+----
+
++---------------------------+---------------------------------------------------------------------+-------+
+| edge                      | pins                                                                | count |
++===========================+=====================================================================+=======+
+| north, over the strip     | ``evt_in_valid``, ``evt_in_ready``, ``evt_in_data[31:0]``           | 34    |
++---------------------------+---------------------------------------------------------------------+-------+
+| east, south end           | ``link_out_valid``, ``link_out_ready``, ``link_out_data[63:0]``     | 66    |
++---------------------------+---------------------------------------------------------------------+-------+
+| east, beside the link     | ``clk_link``, ``rst_link_n``                                        | 2     |
++---------------------------+---------------------------------------------------------------------+-------+
+| west                      | ``ring_in_valid``, ``ring_in_data[31:0]``, ``ring_out_valid``,      | 68    |
+|                           | ``ring_out_data[31:0]``, ``clk_ring``, ``rst_ring_n``               |       |
++---------------------------+---------------------------------------------------------------------+-------+
+| southwest corner          | ``clk_core``, ``rst_core_n``                                        | 2     |
++---------------------------+---------------------------------------------------------------------+-------+
+| south, west end           | ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``     | 18    |
++---------------------------+---------------------------------------------------------------------+-------+
+| top, TopMetal1 straps     | VDD, VSS                                                            |       |
++---------------------------+---------------------------------------------------------------------+-------+
+
+The event pins are centered over the logic strip at 9.6 um, above the input unit. The link group starts 10 um above
+the core's south edge with clk_link and rst_link_n and climbs at 1.68 um, within the height of channel L and next to
+the output register. The ring group is centered on the west edge at 6.72 um, with clk_ring and rst_ring_n at its south
+end. clk_core and rst_core_n sit on the west edge 10 um above the core's south edge, where the trunk starts. The test
+pins run east along the south edge from 40 um at 4.8 um. All pins are on Metal3 (east and west) or Metal2 (north and
+south).
+
+Clocks and resets
+-----------------
+
+clk_core is the chip's 140 MHz clock from the pad beside the sensor interface. The zero-suppression block sends events
+on the same clock, and the budgets below assume that the chip delivers clk_core to both with the block's insertion
+delay balanced. The Liberty view gives that delay as the clock latency of the event pins. clk_link comes from the
+serializer at 100 MHz, and clk_ring is a 20 MHz clock shared by the four copies. The three are asynchronous to each
+other, and every crossing inside the block goes through a synchronizer or the FIFO.
+
+Each reset is active low and may be asserted and released asynchronously, because the block synchronizes the release.
+Each may be asserted alone, and the block then does what the interface document states for that domain. The chip must
+keep the other two clocks running while one domain leaves reset. A clk_core reset ends only after a flush acknowledged
+by clk_link and a configuration transfer from clk_ring, and a clk_link reset ends only after a flush acknowledged by
+clk_core. With ``test_mode`` at 1 the reset pins reach the flops directly, so the tester controls them.
+
+The configuration handshake assumes that three clk_core periods are shorter than one clk_ring period, which covers a
+clk_core reset that falls just as the ring ends a transfer. At 140 and 20 MHz that is 21.4 ns against 50 ns. The FIFO
+flush and the snapshots make no assumption on the clock ratio.
+
+In shift mode all three clocks run at 25 MHz from their pins and ``scan_en`` and ``test_mode`` are 1. Both must be 0 in
+functional mode.
+
+Budgets
+-------
+
+The event input and the link output keep their required budgets (input 3.2 ns, output 4.0 ns). The ready
+signals run against the data, and we chose their budgets as follows.
+
++--------------------+-----------+--------------------+-------------------------------------------------------------+
+| port               | direction | budget             | what the neighbor must meet                                 |
++====================+===========+====================+=============================================================+
+| ``evt_in_ready``   | out       | output 3.2 ns      | its path from our pin into its flop, with setup, within     |
+|                    |           |                    | 3.2 ns                                                      |
++--------------------+-----------+--------------------+-------------------------------------------------------------+
+| ``link_out_ready`` | in        | input 4.0 ns       | its ready at our pin within 4.0 ns of its clk_link edge     |
++--------------------+-----------+--------------------+-------------------------------------------------------------+
+| ``ring_*``         | both      | 25 ns each way     | the hop between two copies                                  |
++--------------------+-----------+--------------------+-------------------------------------------------------------+
+
+Both ready signals have a flop at the port inside the block, so these figures do not depend on the block's load. The
+minimum external delay is 0 ns on every port.
+
+Register ring
+-------------
+
+The four copies and the ring controller form one loop on clk_ring. The controller drives ``ring_in`` of copy 0, each
+copy's ``ring_out`` drives the next copy's ``ring_in``, and copy 3 returns to the controller. A request to copy k
+carries hop k, because each copy passes a request with hop less one and serves one with hop 0.
+
++-------+----------------------+-----------------------------------------------------+
+| copy  | hop in the request   | response at the controller                          |
++=======+======================+=====================================================+
+| 0     | 0                    | 4 clk_ring cycles after the request was sent        |
++-------+----------------------+-----------------------------------------------------+
+| 1     | 1                    | 4 cycles                                            |
++-------+----------------------+-----------------------------------------------------+
+| 2     | 2                    | 4 cycles                                            |
++-------+----------------------+-----------------------------------------------------+
+| 3     | 3                    | 4 cycles                                            |
++-------+----------------------+-----------------------------------------------------+
+
+Every copy adds one cycle, so every response returns after four cycles whatever its hop. A request with hop 4 or more
+returns as a request with its hop reduced by four, which tells the controller that no copy served it. A copy in reset
+forwards nothing, so the loop is broken until it is out of reset.
+
+Each hop is a synchronous path on clk_ring between two copies. The block uses at most 23.5 ns on each side of it
+(50 ns less the 25 ns budget and 1.5 ns of uncertainty), and the routed block's Liberty view gives the real figures,
+which are far smaller. The chip must close the hop with its wire and its clk_ring skew between neighboring copies,
+hold included.
+
+Drivers and loads
+-----------------
+
+The block's constraints assume the following drivers at its inputs and loads on its outputs. The chip must not exceed
+them, or it must time the ports again with its own figures.
+
++-------------------------------+-------------------------------+--------------------------------------------------+
+| ports                         | assumed                       | reason                                           |
++===============================+===============================+==================================================+
+| ``clk_core``, ``clk_link``,   | driven by sg13g2_buf_8        | a chip clock arrives from a strong buffer, and   |
+| ``clk_ring``                  |                               | drive 8 is the kit's largest                     |
++-------------------------------+-------------------------------+--------------------------------------------------+
+| every other input             | driven by sg13g2_buf_4        | ordinary logic of the neighbor                   |
++-------------------------------+-------------------------------+--------------------------------------------------+
+| every output                  | 20 fF                         | about 100 um of chip wire and one cell input     |
++-------------------------------+-------------------------------+--------------------------------------------------+
+| every net                     | fanout 8, transition 1.0 ns   | the kit's fanout limit, and the slow corner's    |
+|                               |                               | useful slew                                      |
++-------------------------------+-------------------------------+--------------------------------------------------+
+
+Power and IR drop
+-----------------
+
+The block's supply pins are its TopMetal1 straps, which cross the whole block north-south. Static drop inside the block,
+from these pins to any cell or macro, is at most 3% of the supply at the workload's power. The chip's drop from its pads
+to these pins adds to it, so the chip's grid must fit within its total budget less the block's 3%.
+
+Hand-off views
+--------------
+
+The Makefile builds the views from a clean checkout.
+
++-----------+------------------------------------------------------------------------------------------+
+| view      | content                                                                                  |
++===========+==========================================================================================+
+| GDS       | the routed block with the macros merged                                                  |
++-----------+------------------------------------------------------------------------------------------+
+| LEF       | the abstract: outline, pins, obstructions on Metal1 to Metal5, TopMetal1 supply pins     |
++-----------+------------------------------------------------------------------------------------------+
+| Liberty   | timing at the slow (1.08 V, 125 C) and fast corners, from the routed block               |
++-----------+------------------------------------------------------------------------------------------+
+| netlist   | the routed netlist with scan stitched                                                    |
++-----------+------------------------------------------------------------------------------------------+
+| SPEF      | extracted parasitics of the routed block                                                 |
++-----------+------------------------------------------------------------------------------------------+
+| SDC       | the functional and shift constraints                                                     |
++-----------+------------------------------------------------------------------------------------------+
