@@ -5,6 +5,7 @@ BUILD := build
 JOBS ?= 4
 
 include tools/tools.mk
+include tools/checks.mk
 
 .PHONY: all synth place route bench mutants coverage equiv early floorplan-check ci signoff clean
 
