@@ -39,8 +39,9 @@ Clocks and resets
 -----------------
 
 clk_core is the chip's 140 MHz clock from the pad beside the sensor interface. The zero-suppression block sends events
-on the same clock, and the budgets below assume that the chip delivers clk_core to both with the block's insertion
-delay balanced. The Liberty view gives that delay as the clock latency of the event pins. clk_link comes from the
+on the same clock, so the chip must balance its clk_core tree such that the neighbor's registers see the clock when
+the block's registers do on average. The Liberty view gives that mean arrival as the clock latency of the event pins.
+clk_link comes from the
 serializer at 100 MHz, and clk_ring is a 20 MHz clock shared by the four copies. The three are asynchronous to each
 other, and every crossing inside the block goes through a synchronizer or the FIFO.
 
@@ -60,8 +61,8 @@ functional mode.
 Budgets
 -------
 
-The event input and the link output keep their required budgets (input 3.2 ns, output 4.0 ns). The ready
-signals run against the data, and we chose their budgets as follows.
+The event input and the link output keep their required budgets (input 3.2 ns, output 4.0 ns). The ready signals run
+against the data, and we chose their budgets as follows.
 
 +--------------------+-----------+--------------------+-------------------------------------------------------------+
 | port               | direction | budget             | what the neighbor must meet                                 |
@@ -74,8 +75,10 @@ signals run against the data, and we chose their budgets as follows.
 | ``ring_*``         | both      | 25 ns each way     | the hop between two copies                                  |
 +--------------------+-----------+--------------------+-------------------------------------------------------------+
 
-Both ready signals have a flop at the port inside the block, so these figures do not depend on the block's load. The
-minimum external delay is 0 ns on every port.
+``evt_in_ready`` comes straight from a flop, and ``link_out_ready`` reaches only flop inputs through a few gates, so
+both budgets hold whatever the rest of the block does. Every budget counts from the mean clock arrival at the block's
+registers of that clock, which the Liberty view gives as the ports' clock latency. The minimum external delay is 0 ns
+on every port.
 
 Register ring
 -------------
@@ -84,21 +87,22 @@ The four copies and the ring controller form one loop on clk_ring. The controlle
 copy's ``ring_out`` drives the next copy's ``ring_in``, and copy 3 returns to the controller. A request to copy k
 carries hop k, because each copy passes a request with hop less one and serves one with hop 0.
 
-+-------+----------------------+-----------------------------------------------------+
-| copy  | hop in the request   | response at the controller                          |
-+=======+======================+=====================================================+
-| 0     | 0                    | 4 clk_ring cycles after the request was sent        |
-+-------+----------------------+-----------------------------------------------------+
-| 1     | 1                    | 4 cycles                                            |
-+-------+----------------------+-----------------------------------------------------+
-| 2     | 2                    | 4 cycles                                            |
-+-------+----------------------+-----------------------------------------------------+
-| 3     | 3                    | 4 cycles                                            |
-+-------+----------------------+-----------------------------------------------------+
++-------+----------------------+----------------------------------------+
+| copy  | hop in the request   | clk_ring cycles in the loop            |
++=======+======================+========================================+
+| 0     | 0                    | 4                                      |
++-------+----------------------+----------------------------------------+
+| 1     | 1                    | 4                                      |
++-------+----------------------+----------------------------------------+
+| 2     | 2                    | 4                                      |
++-------+----------------------+----------------------------------------+
+| 3     | 3                    | 4                                      |
++-------+----------------------+----------------------------------------+
 
-Every copy adds one cycle, so every response returns after four cycles whatever its hop. A request with hop 4 or more
-returns as a request with its hop reduced by four, which tells the controller that no copy served it. A copy in reset
-forwards nothing, so the loop is broken until it is out of reset.
+Each copy adds one clk_ring cycle, so every word spends four cycles in the loop, whatever its hop, and responses come
+back in the order of their requests. A request with hop 4 or more returns as a request with its hop reduced by four,
+which tells the controller that no copy served it. A copy in reset forwards nothing, so the loop is broken until it is
+out of reset.
 
 Each hop is a synchronous path on clk_ring between two copies. The block uses at most 23.5 ns on each side of it
 (50 ns less the 25 ns budget and 1.5 ns of uncertainty), and the routed block's Liberty view gives the real figures,
@@ -144,7 +148,8 @@ The Makefile builds the views from a clean checkout.
 +-----------+------------------------------------------------------------------------------------------+
 | LEF       | the abstract: outline, pins, obstructions on Metal1 to Metal5, TopMetal1 supply pins     |
 +-----------+------------------------------------------------------------------------------------------+
-| Liberty   | timing at the slow (1.08 V, 125 C) and fast corners, from the routed block               |
+| Liberty   | timing at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners, from the routed     |
+|           | block                                                                                    |
 +-----------+------------------------------------------------------------------------------------------+
 | netlist   | the routed netlist with scan stitched                                                    |
 +-----------+------------------------------------------------------------------------------------------+

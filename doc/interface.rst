@@ -170,8 +170,10 @@ is a registered copy of ``ring_in_valid``.
 | request, hop 0, read               | the word goes on with response 1 and data set to the register's value   |
 +------------------------------------+-------------------------------------------------------------------------+
 
-A reserved field is passed on as received. While ``rst_ring_n`` is low, or until its release has passed the
-synchronizer, the node takes nothing and ``ring_out_valid`` is 0.
+A reserved field is passed on as received, and an answer keeps hop 0 and the write bit as received. While
+``rst_ring_n`` is low the node takes nothing and ``ring_out_valid`` is 0. Of the words after the pin rises, those at
+the first two clk_ring edges are lost and those from the fourth edge on are taken. The third edge depends on the
+synchronizer (taken in RTL simulation).
 
 Valid/ready rules
 -----------------
@@ -182,8 +184,8 @@ clk_core and the link output on clk_link.
 - While valid is 1 and ready is 0, the sender must keep valid at 1 and the data unchanged.
 - Ready may rise and fall at any time, whatever valid does. The block never waits for ``evt_in_valid`` before raising
   ``evt_in_ready``, and ``link_out_valid`` never waits for ``link_out_ready``.
-- ``evt_in_ready`` and ``link_out_valid`` come straight from flops. ``link_out_ready`` and ``evt_in_valid`` are sampled
-  by flops at the port.
+- ``evt_in_ready`` and ``link_out_valid`` come straight from flops. ``evt_in_valid`` and ``link_out_ready`` reach only
+  flop inputs, through a few gates.
 - The block keeps ``link_out_valid`` and ``link_out_data`` stable until the word is taken. A reset of clk_link is the
   only exception.
 - ``evt_in_ready`` is 0 while clk_core is in reset and until the reset sequence below has ended.
@@ -233,60 +235,64 @@ example blanked frames of markers.
 
 Counters. MERGES, REHITS and OVERFLOWS count the events of one frame. When its row 255 closes, they are copied to the
 registers together with the frame's tag in FRAME, and cleared. DISCARDS counts the FIFO words dropped by resets of
-clk_link during the frame and is copied and cleared at the same time. The counters cannot overflow, because a frame
-holds at most 2,048 events.
+clk_link during the frame and is copied and cleared at the same time. All four count modulo 65,536. In legal traffic
+a frame holds at most 2,048 events, so the first three never wrap.
 
-Configuration. MERGE_EN and CEILING in use change only when the first beat of a new frame is accepted, to the values
-last written over the ring (see the meeting of a register write and a frame boundary below). A write therefore never
-changes the handling of a frame already open.
+Configuration. MERGE_EN and CEILING in use change only at the start of a frame, to the values last written over the
+ring (see the meeting of a register write and a frame boundary below). Every event of a frame is therefore judged with
+one pair of values, and a write never changes the handling of a frame already open.
 
 Throughput
 ----------
 
-The block accepts one beat per clk_core cycle. Rows of eight beats offered back to back at full rate, with
-``link_out_ready`` held at 1, never see ``evt_in_ready`` at 0, and the workload run measures 1000 events per 1000
-cycles. A sensor row lasts eight core cycles, so every real row stream meets the bound below.
+The block accepts one beat per clk_core cycle. ``evt_in_ready`` is a flop, so when the pipeline stops issuing beats the
+port register and one skid entry take the beats already on their way, and ``evt_in_ready`` falls at the edge that
+fills the skid. Rows of eight beats offered back to back at full rate, with ``link_out_ready`` held at 1, never see
+``evt_in_ready`` at 0, and the workload run measures 1000 events per 1000 cycles.
 
-A row of n beats offered at one beat per cycle runs without backpressure when three conditions hold. We count cycles
-from the edge at which the first beat of row r is accepted (cycle 0).
+A row change is admitted only when the close of the previous row can complete on time (see the specification). Closes
+are therefore at least three cycles apart, and the retire unit must have moved all but three words of the row before.
+For rows of b beats offered back to back, one beat per cycle, ``evt_in_ready`` stays at 1 exactly when all of the
+following hold:
 
-+--------+-------------------------------------------------------------------------------------------------------+
-| cycle  | event                                                                                                 |
-+========+=======================================================================================================+
-| 0      | first beat of row r in S0                                                                             |
-+--------+-------------------------------------------------------------------------------------------------------+
-| 3      | close of row r - 1 completes: stored row r - 2 to the retire unit, row r + 2 into the window, the     |
-|        | row buffer of row r - 1 into the bank write registers                                                 |
-+--------+-------------------------------------------------------------------------------------------------------+
-| 4      | banks write row r - 1 (occupied rows only)                                                            |
-+--------+-------------------------------------------------------------------------------------------------------+
-| 5      | banks read row r + 3 (occupied rows only)                                                             |
-+--------+-------------------------------------------------------------------------------------------------------+
-| 6      | row r + 3 captured at the bank pins                                                                   |
-+--------+-------------------------------------------------------------------------------------------------------+
-| 3 to   | retire unit writes the w words of stored row r - 2, one per cycle                                     |
-| 2 + w  |                                                                                                       |
-+--------+-------------------------------------------------------------------------------------------------------+
-| n - 1  | last beat of row r in S0                                                                              |
-+--------+-------------------------------------------------------------------------------------------------------+
-| n      | first beat of row r + 1 in S0; it may enter S1 only if the close of row r can complete at n + 3       |
-+--------+-------------------------------------------------------------------------------------------------------+
-| n + 3  | last event of row r leaves S3, close of row r completes                                               |
-+--------+-------------------------------------------------------------------------------------------------------+
+- b is at least 3,
+- every retiring stored row holds at most 2b events, so that its w words satisfy w <= b,
+- at the frame boundary, where the close of row 255 retires rows 254 and 255, max(w254, 1) + w255 <= 2b,
+- the FIFO never refuses a word.
 
-The conditions are:
+The first three follow cycle by cycle from the close. Let the first beat of row r + 1 issue with the close of row r in
+cycle D. The close takes effect at edge C = D + 3, the banks read row r + 4 at C + 1 and write row r at C + 2, and the
+capture registers are free again after C + 2. The next close may issue no earlier than cycle D + 3, when no token is in
+S2 or S3, and with b = 3 that is exactly the cycle of row r + 2's first beat. At C the retire unit takes stored row
+r - 1, w words, and moves one per cycle into its queue at C + 1 to C + w, while the queue hands one per cycle to the
+FIFO and so never holds more than one. The next close issues in cycle D + b = C + b - 3 and needs at most three words
+left, w - (b - 3) <= 3, which is w <= b. At the frame boundary the close of row 255 loads row 254, and row 255 follows
+when row 254's last word moves (one cycle later if row 254 is empty), so rows 254 and 255 share the time of the two
+closes after it.
 
-- the row r + 3 prefetch is captured by cycle n + 3, which needs n of at least 3,
-- the retire unit has finished the previous row's w words by cycle n + 3, which needs w no more than n, that is at
-  most 2n events in each retiring stored row,
-- the FIFO has room for each word when it is written.
+The last condition depends on the link. With ``link_out_ready`` at 1 the link takes one word per clk_link cycle, 0.714
+word per core cycle. Rows that retire w words every b cycles fill the 256-word FIFO from empty after about
+256 / (w/b - 0.714) cycles when w/b exceeds 0.714. Sensor rows last eight cycles and retire at most four words, 0.5 word
+per cycle, so the FIFO never fills while the link runs at full rate.
 
-The third condition depends on the link. With ``link_out_ready`` at 1 the link takes 100/140 = 0.714 word per core
-cycle. Rows that retire w words every n cycles fill the FIFO when w/n exceeds 0.714, after about 256 / (w/n - 0.714)
-cycles from empty. Eight-beat rows retire at most four words per eight cycles (0.5 word per cycle), so the FIFO never
-fills while the link runs. Three-beat rows behind a dense frame retire four words per row. They stall one cycle per row
-on the retire unit at once, and the FIFO fills after about 900 cycles, from when the link sets the pace at 5.6 cycles
-per row. Rows of two beats always stall, because the prefetch of row r + 3 is not captured in time.
+When a condition fails, rows take longer:
+
++--------------------------------------+--------------------------------------------------------------------------+
+| case                                 | cycles per row                                                           |
++======================================+==========================================================================+
+| b = 2 or b = 1                       | 3 (two beats or one beat per three cycles)                               |
++--------------------------------------+--------------------------------------------------------------------------+
+| w > b, FIFO with room                | w (the retire unit moves one word per cycle)                             |
++--------------------------------------+--------------------------------------------------------------------------+
+| FIFO full                            | w / 0.714, the link's pace                                               |
++--------------------------------------+--------------------------------------------------------------------------+
+
+For example, three-beat rows behind a dense frame (eight events, so four words, per stored row) take four cycles per
+row at first. At one word per cycle against 0.714 the FIFO fills after about 256 / 0.286 = 900 cycles, and from then on
+rows take 5.6 cycles. A stored frame with at most six events per row lets three-beat rows run at full rate.
+
+A word written into an empty FIFO reaches the link port at the fifth clk_link edge after the write, 51 to 57 ns after
+the clk_core edge at which the FIFO took it.
 
 Reset of one domain
 -------------------
@@ -294,6 +300,7 @@ Reset of one domain
 Each reset is asserted asynchronously and released at the second rising edge of its own clock after the pin rises.
 In simulation the reset acts on the falling edge of the pin, so a testbench must start with each reset pin high for a
 few cycles of its clock and then pull it low.
+
 In the tables, "edge n" is the n-th rising edge of the named clock after the event in the row above, unless a row
 says otherwise. A two-flop synchronizer shows a level at its second edge, or at its third if the first flop misses
 setup in silicon, which RTL simulation never shows. Gray pointers, macro control registers and handshake data keep
@@ -332,12 +339,15 @@ A reset of clk_core alone, with the link running:
 |                               | three cycles)                                                                   |
 +-------------------------------+---------------------------------------------------------------------------------+
 | fresh transfer loaded         | CONTROL and CEILING from the register file are in use (clk_core edge 20 after   |
-|                               | the release for a 30 ns pulse with the ring idle)                               |
+|                               | the release for a 30 ns pulse with the ring idle). The ring side starts the     |
+|                               | transfer during the reset, so after a reset longer than three clk_ring cycles   |
+|                               | it is loaded a few edges after the release.                                     |
 +-------------------------------+---------------------------------------------------------------------------------+
 
-``evt_in_ready`` rises once the write side runs and the fresh transfer is loaded. The first beat accepted then opens a
-frame with no stored frame, so its events are only kept. The word left on the port is sent once but is outside the
-FIFO's count. The words dropped by this reset are not counted anywhere, because the counters restart too.
+``evt_in_ready`` rises at the second clk_core edge after both the write side runs and the fresh values are in use, and
+the first beat can be taken at the next edge. That beat opens a frame at its own row with no stored frame, so its
+events are only kept. The word left on the port is sent once but is outside the FIFO's count. The words dropped by
+this reset are not counted anywhere, because the counters restart too.
 
 A reset of clk_link alone, with the core running:
 
@@ -368,9 +378,8 @@ that needs the retire unit waits, so ``evt_in_ready`` can fall.
 
 A reset of clk_ring alone:
 
-- ``ring_out_valid`` falls at assertion, and the node neither takes nor forwards words until its release. Words sent
-  to the block meanwhile are lost, including those for later blocks. The node forwards again from the first edge after
-  the release.
+- ``ring_out_valid`` falls at assertion, and the node neither takes nor forwards words until its release, as stated
+  under the ring protocol. Words sent to the block meanwhile are lost, including those for later blocks.
 - The register file returns to its reset values, and the first read after the release returns them.
 - The ring side waits three cycles after the release before it starts a handshake. At clk_ring edge 6 after the pin
   rises it sends the reset values of CONTROL and CEILING, and the core takes them at its next frame start.
@@ -386,31 +395,48 @@ report. A link reset before the word left on the port by a core reset is taken d
 When requests meet
 ------------------
 
-A merge and a retire on one slot. Stored row r - 1 retires when row r closes, and the close waits until the last event
-of row r has left S3. Every event that can merge into row r - 1 belongs to rows r - 2 to r, so its merge is written
-before the slot retires, and the output carries the sum. Events of row r + 1 never see row r - 1.
+A merge and a retire on one slot. Stored row r - 1 retires at the edge at which row r's close takes effect, and that
+close travels behind the last event of row r, which has been written by then. Every event that can merge into row
+r - 1 belongs to rows r - 2 to r, so its merge is written before the slot retires, and the output carries the sum.
+Events of row r + 1 never see row r - 1.
 
-A write and a read of one bank. A bank does one access per cycle and the sequencer never schedules both in one cycle.
-Address a is read for the stored frame three to four rows before row a of the open frame closes and writes it, so every
-read returns the stored frame's row, never the open frame's.
+A write and a read of one bank. A bank does one access per edge. Each close reads address r + 4 at edge C + 1 and
+writes address r at edge C + 2, and the next close comes no earlier than C + 3, so a read and a write never meet at one
+edge. Address a is read four closes before it is written, so every read returns the stored frame's row (or, for rows 0
+to 3 read at the end of a frame, the open frame's own rows, which become the stored frame), never a row of the frame
+being written. The capture registers take the read data at C + 2, the edge of the write, from the macro's output,
+which holds the read word until the next read.
 
-A register write and a frame boundary. The response of a write leaves the node in the cycle after the request entered
-it. The new value reaches clk_core through the handshake and is used from the first frame whose first beat is accepted
-after it arrives. A frame that starts close to the write uses either the old or the new value, and the testbench must
-accept both. A write of CONTROL and one of CEILING may take effect at different frame starts.
+A register write and a frame boundary. A write taken by the node at clk_ring edge w is in the core, staged, at the
+third clk_core edge after clk_ring edge w + 1, or one edge later when the synchronizer's first flop misses. If a
+transfer was already running, it is staged up to about seven clk_ring cycles later. The staged values go into use at
+the edge that loads the first beat of a new frame into the port register. That is the edge that accepts the beat,
+unless an older beat is still held there. A frame that starts at the edge that stages new values keeps the old ones.
+For a testbench:
 
-FIFO full and empty at once after a flush. While a flush runs, the write side reports no room and the read side
-reports empty, and neither uses its synchronized copy of the other pointer. When the flush ends both pointers are 0, so
-the write side sees 256 free words and the read side sees empty until the first new word has passed its synchronizer.
+- a frame whose first beat is accepted at least 10 clk_ring cycles after the write was taken uses the new value,
+- a frame whose first beat reached the port register before the write was taken uses the old value,
+- the one frame in between may use either, and every later frame uses the new value.
+
+Both registers travel in one transfer, but a write of CONTROL and a later write of CEILING may take effect at
+different frame starts.
+
+FIFO full and empty at once after a flush. While a flush runs, the write side refuses words as if full and the link
+side reads nothing as if empty, and neither uses its synchronized copy of the other pointer. After a clk_core reset the
+port may still show the one word left there, so the link shows a word while the FIFO behind it is empty and the core
+sees no room. When the flush ends both pointers are 0. The write side then sees 256 free words, because the word left
+on the port is outside the count, and the link side sees no word until the first new one has passed its synchronizer.
 No word is sent twice, and none is lost beyond those that the flush drops by rule.
 
 A ring request addressed here while a snapshot arrives. The snapshot writes MERGES, REHITS, OVERFLOWS, DISCARDS and
-FRAME in one clk_ring cycle, so every read returns the value of one frame. A read in the cycle of the update returns
-either frame's value. Reading FRAME before and after a group of reads shows whether a snapshot fell between them.
+FRAME at one clk_ring edge. A read that the node takes at that edge returns the values before the snapshot, and a read
+at any later edge returns the new ones. Every read therefore returns the value of one frame. Reading FRAME before and
+after a group of reads shows whether a snapshot fell between them.
 
-A merge and a re-hit decision on the same slot in consecutive cycles. An event that merges into slot s in one cycle
-marks s merged for the event behind it through the forwarding path. The next event cannot merge into s. If it finds no
-other eligible candidate it is kept, and it counts as a re-hit because s matched its column window.
+A merge and a re-hit judged on the same slot in consecutive cycles. An event that merges into slot s in S2 has s
+masked for the event behind it, which is in S2 one cycle later, and s is masked once more for the event after that,
+until the write lands. The next event cannot merge into s. If it finds no other eligible candidate it is kept, and it
+counts as a re-hit because s matched its column window.
 
 Two events picking the same slot in consecutive cycles. The second event sees the slot masked and takes its next
 candidate in the order above, or is kept. In both cases the result equals the sequential model.

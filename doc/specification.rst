@@ -15,53 +15,61 @@ specified in the interface document.
 Units and pipeline
 ------------------
 
-+-------------------+-------------------------------------------------------------------+---------------------+
-| unit              | job                                                               | flops at depth 4    |
-+===================+===================================================================+=====================+
-| ``icr_input``     | port register (ungated), skid buffer, row and frame tracking,     | 80                  |
-|                   | marker handling                                                   |                     |
-+-------------------+-------------------------------------------------------------------+---------------------+
-| ``icr_sequencer`` | row close, window advance, bank schedule, occupancy map, frame    | 400                 |
-|                   | boundary, gate enables                                            |                     |
-+-------------------+-------------------------------------------------------------------+---------------------+
-| ``icr_window``    | four row entries x eight tiles x ``RING_DEPTH`` slots, circular   | 2,048               |
-+-------------------+-------------------------------------------------------------------+---------------------+
-| ``icr_merge``     | gather (S1), decide (S2), write back (S3), counters               | 600                 |
-+-------------------+-------------------------------------------------------------------+---------------------+
-| ``icr_rowbuf``    | kept events of the open row, one ring per tile                    | 512                 |
-+-------------------+-------------------------------------------------------------------+---------------------+
-| ``icr_bank`` x8   | address, write data and read capture registers at the macro       | 8 x 140             |
-+-------------------+-------------------------------------------------------------------+---------------------+
-| ``icr_retire``    | compaction of a retiring row, packing into 64-bit words           | 600                 |
-+-------------------+-------------------------------------------------------------------+---------------------+
-| ``icr_fifo``      | dual-clock FIFO, Gray pointers, flush, two-entry output register  | 250                 |
-+-------------------+-------------------------------------------------------------------+---------------------+
-| ``icr_ring``      | ring node, register file, handshakes to clk_core                  | 300                 |
-+-------------------+-------------------------------------------------------------------+---------------------+
++-------------------+-------------------------------------------------------------------+-----------------------+
+| unit              | job                                                               | flops at depth 4      |
++===================+===================================================================+=======================+
+| ``icr_input``     | port register (ungated), one-entry skid buffer, row and frame     | 87                    |
+|                   | tracking, tile decode of the column window                        |                       |
++-------------------+-------------------------------------------------------------------+-----------------------+
+| ``icr_sequencer`` | admission of beats and closes, close tokens, window advance, bank | 306 (map 256)         |
+|                   | schedule, occupancy map, frame boundary, gate enables             |                       |
++-------------------+-------------------------------------------------------------------+-----------------------+
+| ``icr_window``    | four row entries x eight tiles x ``RING_DEPTH`` slots, circular,  | 2,108                 |
+|                   | with valid, tag and slot count per entry                          |                       |
++-------------------+-------------------------------------------------------------------+-----------------------+
+| ``icr_merge``     | gather (S1), pick (S2), write back (S3), counters                 | 535                   |
++-------------------+-------------------------------------------------------------------+-----------------------+
+| ``icr_rowbuf``    | kept events of the open row, one ring per tile                    | 504                   |
++-------------------+-------------------------------------------------------------------+-----------------------+
+| ``icr_bank`` x8   | address, write data and read capture registers at the macro, gate | 8 x 142               |
+|                   | enable and phase flops                                            |                       |
++-------------------+-------------------------------------------------------------------+-----------------------+
+| ``icr_retire``    | retiring row buffer, compaction, packing into 64-bit words,       | 794                   |
+|                   | four-word queue                                                   |                       |
++-------------------+-------------------------------------------------------------------+-----------------------+
+| ``icr_fifo``      | dual-clock FIFO, Gray pointers, flush, read-ahead output stage    | 122 core, 186 link    |
++-------------------+-------------------------------------------------------------------+-----------------------+
+| ``icr_ring``      | ring node, register file, handshakes to clk_core                  | 171 core, 138 ring    |
++-------------------+-------------------------------------------------------------------+-----------------------+
 
 Primitives sit behind wrappers. ``icr_bank_ram`` holds one RM_IHPSG13_1P_256x64_c2_bm_bist at depth 4 or one
 RM_IHPSG13_1P_256x48_c2_bm_bist at depth 3. ``icr_fifo_ram`` holds two RM_IHPSG13_2P_256x32_c2_bm_bist, each with
 32 bits of the word, written on port A by clk_core and read on port B by clk_link. ``icr_clock_gate`` holds
 sg13g2_slgcp_1, ``icr_sync`` is a two-flop synchronizer, and ``icr_reset_sync`` asserts asynchronously and releases
-through two flops. The BIST pins are tied off, the bit masks tied high and A_DLY/B_DLY tied to 1.
+at the second clock edge. The BIST pins are tied off, the bit masks tied high and A_DLY/B_DLY tied to 1.
 
 ``RING_DEPTH`` in ``icr_pkg`` is the number of slots per tile and row, 3 or 4. Throughput does not depend on it. We set
 it to the value whose synthesized cell count lies nearest 31,000. Synthesis gave 31,509 cells (6,089 flops, 57 clock
 gates, 0.530 mm2 of standard cells) at depth 4 and 25,592 cells (4,968 flops, 0.430 mm2) at depth 3, so
 ``RING_DEPTH`` is 4.
 
-An event spends four cycles from the port to its merged slot:
+A beat taken from the port at edge t passes four stages:
 
-- S0 registers the beat at the north pins.
-- S1 reads rows r-1, r and r+1 of the window for the tiles that columns c-1 to c+1 touch (at most two), so
-  3 x 2 x ``RING_DEPTH`` candidates. It precomputes each candidate's column match, charge sum and ceiling test.
-- S2 picks the winner among the eligible candidates in the order of the interface document (nearest first, then row,
-  then column, then the older slot), so that the choice never depends on tile boundaries.
-- S3 writes the merged flag and the sum into the window, or inserts the event into the row buffer of its tile.
+- S0 is the port register, which always holds the oldest beat. A beat that arrives while the port register's beat is
+  held goes into the skid entry behind it. The tiles that columns c-1 to c+1 touch (at most two, one even and one odd)
+  are decoded on the way in.
+- S1 (cycle t) issues the oldest beat, or holds it. It reads rows r-1, r and r+1 of the window for the two tiles, so
+  3 x 2 x ``RING_DEPTH`` candidates, and computes for each its column match (qualified by entry valid, the entry's tag,
+  rows 0 to 255 and a non-empty slot), its sum, and the ceiling test as charge < CEILING - q with MERGE_EN.
+- S2 (cycle t+1) masks the slot picked by the event now in S3 and the slot written at edge t+1, then picks the winner
+  in the order of the interface document (nearest first, then row, then column, then the older slot), so that the
+  choice never depends on tile boundaries.
+- S3 (cycle t+2) decodes the write-back and the counter increments. At edge t+3 the merged flag and the sum enter the
+  window slot, or the event enters its tile's ring in the row buffer.
 
-The merge is a loop of one cycle, because each decision must be visible to the next event's S2. A stored slot merges at
-most once, so the loop carries only merged flags. The slot that S2 picks in one cycle is masked for the event behind it
-by an ID compare, and the slot that S3 writes is forwarded the same way. Sums and ceiling tests stay outside the loop.
+The merge is a loop of one cycle, because each pick must be visible to the next event's pick. A stored slot merges
+at most once, so the loop carries only merged flags. The two masks by one-hot slot ID stand in for the writes that are
+still on their way. Sums and ceiling tests stay outside the loop, and the ceiling compare moved into S1 for that reason.
 The block then gives exactly the results of the sequential reference model, whatever the spacing of events.
 
 Candidates count only when the stored frame's tag is one less than the event's tag, modulo 64. This test qualifies the
@@ -72,59 +80,97 @@ depends on timing (Design review, R4).
 A kept event beyond ``RING_DEPTH`` in one tile and row drops the oldest slot of that ring. The others shift down so that
 slot 0 stays the oldest, and the loss is counted in OVERFLOWS (Design review, R7).
 
+The configuration in use switches at the edge that loads the first beat of a new frame into the port register. That
+beat and every later one gather with the new values, and every older beat has already gathered. The same edge counts
+as the frame start for the register ring.
+
 Row sequencing and the window
 -----------------------------
 
 The window is four row entries used as a circular buffer. While row r is open it holds stored rows r-1, r and r+1 and
-the staged row r+2. Row r+3 is prefetched into the bank read-capture registers as soon as they are free, which is once
-row r+2 has moved into the window (Design review, R1).
+the staged row r+2. Row r+3 waits in the bank capture registers. An entry's valid flag means that it holds an
+occupied row. An empty row only clears the flag and leaves the slot flops unclocked. Each entry also keeps its tag and
+the count of its occupied slots, which the retire unit needs.
 
-A row closes when a beat of another row arrives. The sequencer then waits until the last event of row r leaves S3. In
-one cycle it hands stored row r-1 to the retire unit, moves row r+3 from the capture registers into the freed entry,
-and copies the row buffer into the bank write registers. Events of row r+1 go on meanwhile, because rows r to r+2 are
-present.
+A row closes when a beat of another row is the oldest. The close travels as a token beside that beat, so it takes
+effect exactly when the last event of the closing row has been written. With D the cycle in which the token issues:
 
-The close must never wait once it is due, because row r+1's first events would otherwise reach S3 while row r's buffer
-is still open and be written to bank address r (Design review, C1). A beat that starts a new row therefore enters S1
-only when the close of the previous row can complete at once, which needs three things:
++-----------------+-----------------------------------------------------------------------------------------------+
+| when            | what happens                                                                                  |
++=================+===============================================================================================+
+| cycle D         | admission, then the token issues with the first beat of row r + 1                             |
++-----------------+-----------------------------------------------------------------------------------------------+
+| cycle D+1       | token in S2. Bank enables, window load strobe and retire entry are decoded and registered     |
+|                 | beside their regions.                                                                         |
++-----------------+-----------------------------------------------------------------------------------------------+
+| cycle D+2       | token in S3. Retire load, row buffer to bank write data, occupancy change and bank write are  |
+|                 | decided. At row 255 the counters are snapshotted.                                             |
++-----------------+-----------------------------------------------------------------------------------------------+
+| edge C = D+3    | entry (r-1) mod 4 takes row r+3 from the capture registers. The retire unit takes stored row  |
+|                 | r-1. The bank registers take read address r+4 and the write data. The row buffer is cleared   |
+|                 | and the occupancy bit of row r is set to whether row r kept events.                           |
++-----------------+-----------------------------------------------------------------------------------------------+
+| edge C+1        | the macros read row r+4, and the bank registers take the write of row r                       |
++-----------------+-----------------------------------------------------------------------------------------------+
+| edge C+2        | the macros write row r, and the capture registers take row r+4 from the macro pins            |
++-----------------+-----------------------------------------------------------------------------------------------+
+| edge C+3        | earliest edge for the next close                                                              |
++-----------------+-----------------------------------------------------------------------------------------------+
 
-- the retire unit can take the retiring row,
-- the bank write registers are free,
-- the prefetch of row r+3 has been captured.
+Reading first lets the next close follow three cycles later, and the capture registers are free again before it
+(Design review, R1). A row's last event, taken at edge t, is written at t+3, and the close follows at t+4 when the next
+row's first beat comes straight after it.
 
-Until then the beat waits in S0 and ``evt_in_ready`` falls. Each bank sees one read and one write per row, and a row
-lasts eight cycles at full load, so the single-port banks never hold up a full-rate stream. The shortest rows that
-run without backpressure are derived cycle by cycle in the interface document, where the testbench takes them from.
+The close must never wait once it is due, because the next row's first events would otherwise be inserted into the
+closing row's buffer and written to its bank address (Design review, C1). The first beat of a new row therefore issues
+only when the close can complete on time:
 
-Rows outside 0 to 255 are empty. Near a frame boundary, the stored rows 0 and 1 that the next frame needs are the open
-frame's own rows 0 and 1, written to the banks long before. They are staged into the entries that rows 256 and 257
-would have used. Stored rows 254 and 255 retire together after row 255 closes, and row 2 is staged next. A beat of a later row than the open
-one, or of a new frame before row 255 has closed, closes the rows in between one at a time as if each had sent a
-marker. Legal traffic never needs this, but the block stays consistent when a row is lost upstream.
+- no other close token is in S2 or S3, so the capture registers and the bank registers are free,
+- the retire unit can take the retiring row three edges ahead, which it can when at most three words of the row before
+  remain and those words and its queue together number at most four,
+- unless the close retires nothing.
+
+The retire unit's four-word queue makes the second condition independent of the FIFO, so a full FIFO holds up
+retirement and then admission, and never a close in progress. Until admission, the beat waits in S0 and
+``evt_in_ready`` falls once the skid entry is taken too. Each bank sees one read and one write per row, and a row lasts
+eight cycles at full load, so the single-port banks never hold up a full-rate stream. The interface document derives
+the rows that run without backpressure.
+
+Rows outside 0 to 255 are empty. Near a frame boundary, the stored rows 0 to 3 that the next frame needs are the open
+frame's own rows, written to the banks long before. They are read at the closes of rows 252 to 255 into the entries
+that rows 256 and up would have used. At the close of row 255 the retire unit takes stored row 254, and it takes row
+255 at the edge that moves row 254's last word (one edge later if row 254 is empty), at the latest with the close of
+row 0, whose entry row 255 holds. A beat of a later row than the open one, or of a new frame before row 255 has closed,
+sends one close token per row in between, as if each row had sent a marker, and rides the last one. Legal traffic
+never needs this, but the block stays consistent when a row is lost upstream.
 
 The sequencer keeps a 256-bit occupancy map, one bit per bank address, set when the row written there holds at least
 one event. A row is read from the banks only when its bit is set and otherwise loads as empty. When row r closes with
 kept events, all eight banks are written at address r, with zero words for empty tiles. When it closes with none, its
-bit is cleared and the banks are not written. Beam-blanked frames then cause no bank traffic, and an old event is never
-replayed (Design review, R2). A reset of clk_core clears the map, so after that reset there is no stored frame and the
-first frame is only kept, whatever the banks hold (Design review, R6).
+bit is cleared and the banks are not written. Beam-blanked frames then touch no bank, no slot and no occupancy bit, and
+an old event is never replayed (Design review, R2). A reset of clk_core clears the map, so after that reset there is
+no stored frame and the first frame is only kept, whatever the banks hold (Design review, R6). The same reset clears
+the entry valid flags, the row buffer counts, the counters and the retire unit's state. Data flops are not reset,
+because every use is qualified by a cleared flag or count.
 
 Memories and output
 -------------------
 
-The eight banks hold the stored frame. Bank t holds tile t (columns 32t to 32t+31) at address row. Row r of the stored
-frame is read three to four rows before it is needed, and the same address is then overwritten with the new frame's
-kept events when row r closes. A read of an address therefore always precedes its write within a frame. The macros
-give read data 5.2 to 5.4 ns after their clock at the slow corner. We capture it in flops next to the pins, with no
-logic in between, and move it to the window in the next cycle.
+The eight banks hold the stored frame. Bank t holds tile t (columns 32t to 32t+31) at address row. Row a is read at
+the close of row a-4 and written with the new frame's kept events at the close of row a, so a read of an address
+always precedes its write within a frame. The macros give read data 5.2 to 5.4 ns after their clock at the slow corner.
+We capture it in flops next to the pins, with no logic in between, and move it to the window at a later close. The
+bank control registers are never reset. An access cut short by a core reset may repeat once, which is harmless
+because the occupancy map is clear.
 
 The retire unit takes the valid slots of a retiring row in tile order, then slot order, and packs them two to a 64-bit
-word. A row of the stored frame holds at most eight events, because no sensor row sends more, so it makes at most four
-words. The unit writes one word per cycle into the FIFO, which holds 256 words. The link side reads one word per
-clk_link cycle while ``link_out_ready`` allows, through a two-entry output register, because the macro read is too slow
-to drive the port directly (see Timing budgets). At full load the retire unit writes four words per eight core cycles,
-0.5 word per core cycle, against 0.714 word per core cycle that the link can take, so the link is 70% busy. A full
-FIFO stops retirement, which stops the next row close, which stops S1 and drops ``evt_in_ready``.
+word, one word per cycle into its queue. A row of the stored frame holds at most eight events, because no sensor row
+sends more, so it makes at most four words. The queue passes one word per cycle to the FIFO while it has room. The
+FIFO holds 256 words, counted up to the link port. The link side reads ahead into a port register and a spare
+register, with the macro's output holding a third word, because the macro read is too slow to drive the port directly
+(see Timing budgets). It sends one word per clk_link cycle while ``link_out_ready`` is 1. At full load the retire unit
+writes four words per eight core cycles, 0.5 word per core cycle, against the 0.714 word per core cycle that the link
+can take, so the link is 70% busy.
 
 Register ring
 -------------
@@ -135,12 +181,25 @@ latency. A request is addressed by hop count, so four identical copies need no s
 counts the FIFO words that a reset of clk_link alone throws away. ID gives the ring depth, so that software can tell
 the variant. CEILING is 10 bits wide, so a merged sum, which is below the ceiling, always fits the 10-bit charge field.
 
-Writes reach clk_core through a request and acknowledge handshake and are held there until the next frame start, when
-they take effect. Counter snapshots come back through a handshake of the same kind at each frame end, with one holding
-register behind it. The data of a handshake is held stable while its request is up and is never cleared by one
-domain's reset. After a reset of clk_core, the core side asks for a fresh transfer of CONTROL and CEILING and loads
-both before ``evt_in_ready`` rises. The values in use then always equal the registers, including a write acknowledged
-while the core was in reset (Design review, C2).
+Both directions use a four-phase handshake of levels, each through a two-flop synchronizer, with data that is held
+still while the request is up and is never cleared by one domain's reset.
+
+- A write of CONTROL or CEILING marks the configuration as changed. When the ring side is idle it sends both values
+  together, and the core stages them three clk_core edges after the request rises. The staged values go into use at
+  the next frame start. A write that lands while a transfer runs is sent by the next one, about seven clk_ring cycles
+  later, so the last value written always arrives.
+- At each frame end the core sends MERGES, REHITS, OVERFLOWS, DISCARDS and the frame's tag as one 70-bit word, and the
+  ring side writes all five registers at one edge, two to three clk_ring cycles later. One holding register waits
+  behind a snapshot in flight. A third snapshot overwrites the held one, so the oldest and the latest survive. A
+  snapshot takes about six clk_ring and six clk_core cycles, far less than a frame.
+- A reset of clk_core sets a fetch request. The ring side answers with a transfer marked fresh, and the core puts
+  those values into use at once and only then raises its ready. The values in use then always equal the registers,
+  including a write acknowledged while the core was in reset (Design review, C2). A transfer that was already in
+  flight is staged but does not count as fresh.
+
+A reset of one side may leave the other acting on a stale synchronizer value for up to three of its own cycles. The
+configuration handshake therefore assumes that three clk_core periods are shorter than one clk_ring period (21.4 ns
+against 50 ns here). The snapshots and the FIFO flush need no such assumption.
 
 Reset of one domain
 -------------------
@@ -153,11 +212,12 @@ synchronizer, stops using its copy of the pointer and holds its port idle. Both 
 and the side that was reset keeps its port closed until the flush is acknowledged. Power-up, with both resets at once,
 is one such flush.
 
-- clk_core alone clears the window, row buffer, counters and occupancy map. ``evt_in_ready`` stays low until the flush,
-  the configuration transfer and the sequencer are done. The link side keeps the word already on its port until it is
-  taken and drops the rest of the FIFO.
-- clk_link alone holds ``link_out_valid`` low through the flush. The core side holds retirement meanwhile and adds the
-  words that were in the FIFO to DISCARDS.
+- clk_core alone clears the window flags, row buffer, counters, retire state and occupancy map. ``evt_in_ready`` stays
+  low until the flush is done and the fresh configuration is in use. The link side keeps the word already on its port
+  until it is taken, outside the FIFO's count, and drops the rest.
+- clk_link alone drops the port word and the read-ahead and holds ``link_out_valid`` low through the flush. The core
+  side holds retirement meanwhile and adds the words written and not taken at the port to DISCARDS. ``evt_in_ready``
+  stays up unless the held retirement stops admission.
 - clk_ring alone makes the node neither accept nor forward and returns the register file to its reset values, which
   clk_core takes at the next frame start. A transfer in flight completes or is abandoned whole.
 
@@ -171,37 +231,47 @@ strip and then east to a junction at the strip's east edge, at the height of cha
 N, channel S, channel L and the strip's regions. Each region's gate sits at its trunk tap, and the tree builder builds
 only the leaf trees below the gates.
 
-+-----------------+----------------------------------------------+-------------------------------------+
-| region          | contents                                     | enable                              |
-+=================+==============================================+=====================================+
-| IN              | skid buffer, row and frame tracking          | S0 valid or skid occupied           |
-+-----------------+----------------------------------------------+-------------------------------------+
-| MRG             | S1 to S3, counters                           | S0 to S3 valid                      |
-+-----------------+----------------------------------------------+-------------------------------------+
-| WIN             | window entries, with fine gates per entry    | load, write-back                    |
-|                 | and tile below                               |                                     |
-+-----------------+----------------------------------------------+-------------------------------------+
-| RB              | row buffer                                   | kept event, row close               |
-+-----------------+----------------------------------------------+-------------------------------------+
-| BANK0 to BANK7  | bank interface and macro clock               | bank access phase                   |
-+-----------------+----------------------------------------------+-------------------------------------+
-| RET             | retire and packer                            | retiring row pending                |
-+-----------------+----------------------------------------------+-------------------------------------+
-| FW              | FIFO write side                              | word to write                       |
-+-----------------+----------------------------------------------+-------------------------------------+
++-----------------+----------------------------------------------+----------------------------------------------+
+| region          | contents                                     | enable                                       |
++=================+==============================================+==============================================+
+| IN              | skid entry, row and frame tracking           | S0 valid or skid occupied                    |
++-----------------+----------------------------------------------+----------------------------------------------+
+| MRG             | S1 to S3, counters                           | a beat in S0 to S3, a slot written, frame    |
+|                 |                                              | end or a discard report                      |
++-----------------+----------------------------------------------+----------------------------------------------+
+| WIN             | window entries, with 32 fine gates per entry | entry load, write-back                       |
+|                 | and tile below                               |                                              |
++-----------------+----------------------------------------------+----------------------------------------------+
+| RB              | row buffer, with 8 fine gates per tile       | kept event, row close                        |
++-----------------+----------------------------------------------+----------------------------------------------+
+| BANK0 to BANK7  | bank interface and macro clock               | edges C to C+2 of a close that reads or      |
+|                 |                                              | writes                                       |
++-----------------+----------------------------------------------+----------------------------------------------+
+| RET             | retire buffer, packer and queue              | row loading, words left or queue occupied    |
++-----------------+----------------------------------------------+----------------------------------------------+
+| FW              | FIFO write side and the macros' port A       | word offered or pending, flush               |
++-----------------+----------------------------------------------+----------------------------------------------+
+| MAP             | occupancy map                                | the closing row changes its bit              |
++-----------------+----------------------------------------------+----------------------------------------------+
+| CFG             | staged and applied configuration, snapshot   | transfer capture, frame start, snapshot      |
+|                 | registers                                    |                                              |
++-----------------+----------------------------------------------+----------------------------------------------+
 
-The S0 port register, the sequencer's state, the synchronizers and the reset logic stay ungated. The occupancy map and
-the ring unit's clk_core registers have enables and sit behind gates. The ungated part is under 10% of clk_core flops.
-S0 stays ungated because an enable registered from ``evt_in_valid`` would miss the first beat after an idle cycle, and
-on a blanked frame every marker is such a beat (Design review, R3).
+The S0 port register, the close tokens and phase flops of the sequencer, the per-bank enable and phase flops, the
+window load strobes, the FIFO's flush state and the synchronizers and handshake levels stay ungated. That is 161 of
+5,765 clk_core flops, so 97.2% sit behind the 56 clk_core gates. S0 stays ungated because an enable registered from
+``evt_in_valid`` would miss the first beat after an idle cycle, and on a blanked frame every marker is such a beat
+(Design review, R3).
 
-The bank enables follow the row phase, so they are decoded one cycle early and registered in an ungated flop beside
-each gate. That flop takes its clock from a leaf balanced with its region, not from the trunk tap, so the path into it
-sees no more than the tree's skew (Design review, R9).
+The bank enables follow the row phase. Each bank has three ungated flops beside its gate (enable, load-read phase and
+load-write phase), decoded from the close token two cycles ahead. The window load strobes are built the same way. Such
+a flop takes its clock from a leaf balanced with its region, not from the trunk tap, so the path into it sees no more
+than the tree's skew (Design review, R9).
 
-The link side is gated by FIFO occupancy or a valid word in its output register, and its synchronizers stay ungated.
-On beam-blanked frames only markers arrive. IN toggles once per row, the banks skip empty rows, and the rest stays off.
-Standard-cell power must then be at most 15% of full load.
+The link side has one gate over its 160 data flops and the macros' port B, open during a flush and while a word is
+available, held or on its way. Its state, flush levels and synchronizers stay ungated. On beam-blanked frames only
+markers arrive. IN and MRG open for one beat per row, and the sequencer sends one close token per row that touches no
+bank, no window slot and no occupancy bit. Standard-cell power must then be at most 15% of full load.
 
 Floorplan
 ---------
@@ -310,9 +380,10 @@ down to these pins is outside this figure and adds to it (see the integration no
 Scan
 ----
 
-There are eight chains. Chains 0 to 5 are on clk_core, chain 6 on clk_link and chain 7 on clk_ring. No chain mixes
-clocks, so no lockup latch is needed, and no chain ends on a synchronizer's first stage. Flops are swapped after the
-floorplan and stitched by location after the first global placement. In shift mode ``scan_en`` and ``test_mode`` are
+There are eight chains. Chains 0 to 5 are on clk_core with 960 or 961 flops each, chain 6 on clk_link with 188 and
+chain 7 on clk_ring with 140. No chain mixes clocks, so no lockup latch is needed, and no chain ends on a synchronizer's
+first stage. Flops are swapped after the floorplan and stitched by location after the first global placement, the
+clk_core flops split into six areas by halving the longer side. The longest chain takes 38.4 us to load at 25 MHz. In shift mode ``scan_en`` and ``test_mode`` are
 1, every clock runs at 25 MHz from its own pin, and every clock gate is open through its test enable. ``test_mode``
 routes each reset pin around its synchronizer. The SRAMs are not tested in this block.
 
@@ -356,8 +427,10 @@ Port budgets. Every budget counts from the mean clock arrival at the registers o
 does not eat into it. The registers on port paths must then arrive within 0.3 ns of that mean.
 
 - ``evt_in_valid`` and ``evt_in_data`` arrive 3.2 ns after the mean. The port register may capture 0.3 ns early, so
-  setup keeps 7.1428 - 0.3 - 3.2 - 0.214 - 0.10 = 3.33 ns for the wire from the north pins. With a minimum input delay
-  of 0 ns and a capture up to 0.3 ns late, hold needs at most a few delay cells.
+  setup keeps 7.1428 - 0.3 - 3.2 - 0.214 - 0.10 = 3.33 ns behind the north pins. Most of it is wire, but the frame
+  start is decoded from the arriving beat and reaches the configuration registers and the ring unit's gate through
+  about 1.5 ns of logic, which leaves about 1.8 ns for the wire. With a minimum input delay of 0 ns and a capture up to
+  0.3 ns late, hold needs at most a few delay cells.
 - ``evt_in_ready`` must leave within 7.1428 - 3.2 - 0.214 = 3.73 ns. A flop up to 0.3 ns late, 0.35 ns clock-to-output
   and about 0.2 ns to the pin take 0.85 ns, a margin of 2.9 ns. We chose 3.2 ns, the budget of the data, so that the
   neighbor has as much time for our ready as we have for its data.
