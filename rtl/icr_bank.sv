@@ -1,4 +1,4 @@
-// One tile's bank: macro control registers, read capture and region gate.
+// Bank of one tile with its macro control registers, read capture and region gate.
 module icr_bank
   import icr_pkg::*;
 (

@@ -77,6 +77,7 @@ module icr_merge
   logic [2:0][1:0][RING_DEPTH-1:0][9:0]  gather_sum;
   logic [2:0][ENTRIES-1:0]               gather_entry;
   logic [1:0][TILES-1:0]                 gather_tile;
+  logic [1:0][2:0]                       gather_in_tile;
   logic [7:0]                            gather_column;
   logic [9:0]                            gather_charge;
 
@@ -88,6 +89,8 @@ module icr_merge
   logic [POSITIONS-1:0]                  position_any;
   logic [POSITIONS-1:0]                  position_win;
   logic [2:0][2:0]                       position_selected;
+  logic [2:0]                            row_selected;
+  logic [2:0]                            column_selected;
   logic [2:0][1:0][RING_DEPTH-1:0]       winner;
   logic                                  found;
   logic                                  any_candidate;
@@ -198,14 +201,15 @@ module icr_merge
   end
 
   always_ff @(posedge merge_clock) begin
-    gather_match  <= candidate_match;
-    gather_merged <= candidate_merged;
-    gather_under  <= candidate_under;
-    gather_sum    <= candidate_sum;
-    gather_entry  <= entry_select;
-    gather_tile   <= tile_select;
-    gather_column <= head_column;
-    gather_charge <= head_charge;
+    gather_match   <= candidate_match;
+    gather_merged  <= candidate_merged;
+    gather_under   <= candidate_under;
+    gather_sum     <= candidate_sum;
+    gather_entry   <= entry_select;
+    gather_tile    <= tile_select;
+    gather_in_tile <= in_tile;
+    gather_column  <= head_column;
+    gather_charge  <= head_charge;
   end
 
   // =========================================================================
@@ -296,17 +300,33 @@ module icr_merge
   assign found         = |position_any;
   assign any_candidate = |gather_match;
 
+  // The winning position alone gives the entry and the tile, so those bits
+  // of the loop skip the choice of the slot.
+  for (genvar index = 0; index < 3; index++) begin : selections
+    assign row_selected[index]    = |position_selected[index];
+    assign column_selected[index] = position_selected[0][index] || position_selected[1][index]
+                                 || position_selected[2][index];
+  end
+
   always_comb begin
     winner_entry = '0;
     winner_tile  = '0;
     winner_slot  = '0;
     winner_sum   = '0;
     for (int row = 0; row < 3; row++) begin
+      if (row_selected[row]) begin
+        winner_entry = winner_entry | gather_entry[row];
+      end
+    end
+    for (int parity = 0; parity < 2; parity++) begin
+      if (|(column_selected & gather_in_tile[parity])) begin
+        winner_tile = winner_tile | gather_tile[parity];
+      end
+    end
+    for (int row = 0; row < 3; row++) begin
       for (int parity = 0; parity < 2; parity++) begin
         for (int slot = 0; slot < RING_DEPTH; slot++) begin
           if (winner[row][parity][slot]) begin
-            winner_entry      = winner_entry | gather_entry[row];
-            winner_tile       = winner_tile | gather_tile[parity];
             winner_slot[slot] = 1'b1;
             winner_sum        = winner_sum | gather_sum[row][parity][slot];
           end

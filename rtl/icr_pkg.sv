@@ -1,4 +1,4 @@
-// Sizes shared by the rejector's units.
+// Sizes common to the rejector's units.
 package icr_pkg;
 
   // Slots per tile and row, 3 or 4

@@ -1,4 +1,4 @@
-// Retire unit: compacts a retiring row and packs it two events to a word.
+// Compaction of a retiring row into output words of two events each.
 module icr_retire
   import icr_pkg::*;
 (

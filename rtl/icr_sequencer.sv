@@ -98,13 +98,17 @@ module icr_sequencer (
   assign issue_beat    = head_valid && core_up && (!close_needed || (close_allowed && close_rides));
 
   // CLOSE PIPELINE
+  // The close of row 255 ends the frame; its strobe is a flop because it
+  // clears the counters and starts the snapshot.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       close_a_valid <= 1'b0;
       close_b_valid <= 1'b0;
+      frame_end     <= 1'b0;
     end else begin
       close_a_valid <= issue_close;
       close_b_valid <= close_a_valid;
+      frame_end     <= close_a_valid && (close_a_row == 8'd255);
     end
   end
 
@@ -127,10 +131,11 @@ module icr_sequencer (
   assign close_now        = close_b_valid;
   assign close_next       = close_a_valid;
   assign close_next_entry = close_a_row[1:0] - 2'd1;
-  assign frame_end   = close_b_valid && (close_b_row == 8'd255);
-  assign frame_tag   = close_b_tag;
+  assign frame_tag        = close_b_tag;
 
   // Prefetched row in the capture registers
+  // Rows r+4 of the closes of rows 252 to 255 are rows 0 to 3 of the frame
+  // now closing, so they carry its tag.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       capture_valid <= 1'b0;
@@ -148,7 +153,7 @@ module icr_sequencer (
   assign load_occupied = capture_valid;
   assign load_tag      = capture_tag;
 
-  // Retirement
+  // Row r-1 to the retire unit
   // The close of row 255 retires row 254 and marks row 255, which leaves
   // as soon as the retire unit is free, and at the latest with the close
   // of row 0, whose entry it holds.

@@ -31,13 +31,14 @@ module icr_window
   // Prefetched row load at a row close, announced a cycle ahead
   input  logic                                            load_next,
   input  logic [1:0]                                      load_next_entry,
-  input  logic                                            load_occupied,
-  input  logic [5:0]                                      load_tag,
+  input  logic                                            load_occupied,  // with load_next
+  input  logic [5:0]                                      load_tag,       // at the load
   input  logic [TILES-1:0][BANK_WIDTH-1:0]                load_data
 );
 
   logic                                  window_clock;
-  logic [ENTRIES-1:0]                    load_strobe;
+  logic [ENTRIES-1:0]                    load_strobe;    // entry loads at the next edge
+  logic [ENTRIES-1:0]                    fill_strobe;    // and the row it takes is occupied
   logic                                  load_valid;
   logic [RING_DEPTH-1:0][SLOT_WIDTH-1:0] slots [ENTRIES][TILES];
   logic [ENTRIES-1:0]                    entry_valid;
@@ -47,14 +48,16 @@ module icr_window
   logic [1:0][RING_DEPTH-1:0][SLOT_WIDTH-1:0] parity_slots [ENTRIES];
 
   // LOAD STROBES
-  // One flop per entry, registered a cycle ahead, drives the wide load of
-  // that entry and its gates.
+  // Flops per entry, registered a cycle ahead, drive the wide load of that
+  // entry and its gates.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       load_strobe <= '0;
+      fill_strobe <= '0;
     end else begin
       for (int entry = 0; entry < ENTRIES; entry++) begin
         load_strobe[entry] <= load_next && (load_next_entry == 2'(entry));
+        fill_strobe[entry] <= load_next && (load_next_entry == 2'(entry)) && load_occupied;
       end
     end
   end
@@ -80,7 +83,7 @@ module icr_window
       logic                                  tile_clock;
       logic [RING_DEPTH-1:0][SLOT_WIDTH-1:0] tile_slots;
 
-      assign load_hit  = load_strobe[entry] && load_occupied;
+      assign load_hit  = fill_strobe[entry];
       assign merge_hit = merge_valid && merge_entry[entry] && merge_tile[tile];
 
       icr_clock_gate tile_gate (
@@ -121,7 +124,7 @@ module icr_window
     end else begin
       for (int entry = 0; entry < ENTRIES; entry++) begin
         if (load_strobe[entry]) begin
-          entry_valid[entry] <= load_occupied;
+          entry_valid[entry] <= fill_strobe[entry];
         end
       end
     end
@@ -129,7 +132,7 @@ module icr_window
 
   always_ff @(posedge window_clock) begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (load_strobe[entry] && load_occupied) begin
+      if (fill_strobe[entry]) begin
         entry_tag[entry]   <= load_tag;
         entry_count[entry] <= load_count;
       end
