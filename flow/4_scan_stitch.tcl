@@ -109,16 +109,53 @@ foreach inst $flops {
   }
 }
 
-# A first stage at the end moves to the second place of its chain.
+# Each chain ends on a flop that its reset clears, so that scan_out is known after reset, and never on the first
+# stage of a synchronizer. The chosen flop moves from its place to the end.
+# A constant reset comes from a tie cell, possibly through the buffers and inverters that placement added.
+proc tied_off {net} {
+  for {set hops 0} {$hops < 32} {incr hops} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_tie* $master]} {
+      return 1
+    }
+    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+proc has_reset {inst} {
+  set iterm [$inst findITerm RESET_B]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return 0
+  }
+  return [expr {![tied_off [$iterm getNet]]}]
+}
+
 dict for {index entry} $chains {
   lassign $entry clock order
-  set moved 0
-  while {[first_stage [lindex $order end]]} {
-    if {[incr moved] >= [llength $order]} {
-      stage_fail "chain $index holds only first stages of synchronizers"
+  set last [llength $order]
+  while {[incr last -1] >= 0} {
+    set inst [lindex $order $last]
+    if {[has_reset $inst] && ![first_stage $inst]} {
+      break
     }
-    set order [linsert [lrange $order 0 end-1] 1 [lindex $order end]]
   }
+  if {$last < 0} {
+    stage_fail "chain $index holds no flop with a reset that is not a synchronizer's first stage"
+  }
+  set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
   dict set chains $index [list $clock $order]
 }
 
