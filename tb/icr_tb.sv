@@ -192,6 +192,17 @@ module icr_tb;
   bit              core_judged = 0;
   int unsigned     core_resets = 0;
 
+  // Start after a clk_core reset, which waits for the flush and for a fresh configuration from the ring side
+  localparam int   CORE_READY_EDGE = 11;        // first clk_core edge after rst_core_n rises that may show ready
+  localparam int   LINK_ACKNOWLEDGE_EDGE = 8;   // clk_link edge after rst_link_n rises that acknowledges a flush
+  localparam int   RING_TRANSFER_EDGE = 6;      // clk_ring edge after rst_ring_n rises that starts the transfer
+  bit              core_start_pending = 0;
+  bit              link_held_in_start = 0;
+  bit              ring_held_in_start = 0;
+  int unsigned     core_starts_after_link = 0;
+  int unsigned     core_starts_after_ring = 0;
+  int unsigned     ready_high_at_assertion = 0;
+
   bit [31:0]       source_data [$];
   int              source_gap [$];
   int              source_gap_left = -1;
@@ -253,16 +264,41 @@ module icr_tb;
         fail_check("evt_in_ready is unknown");
       end else if (rst_core_n === 1'b0 && evt_in_ready !== 1'b0) begin
         fail_check("evt_in_ready is high while rst_core_n is low");
-      end else if (core_age == 0 && evt_in_ready !== 1'b0) begin
-        fail_check("evt_in_ready is high in the first clk_core cycle after the reset");
+      end else if (core_age >= 0 && core_age + 1 < CORE_READY_EDGE && evt_in_ready !== 1'b0) begin
+        fail_check($sformatf("evt_in_ready is high at clk_core edge %0d after rst_core_n rose, before the flush can end",
+                             core_age + 1));
+      end else if (core_start_pending && link_held_in_start && (rst_link_n !== 1'b1 || link_age < LINK_ACKNOWLEDGE_EDGE - 1)
+                   && evt_in_ready !== 1'b0) begin
+        fail_check($sformatf("evt_in_ready rose before the link side could acknowledge the flush (clk_link age %0d)",
+                             link_age));
+      end else if (core_start_pending && ring_held_in_start && (rst_ring_n !== 1'b1 || ring_age < RING_TRANSFER_EDGE - 1)
+                   && evt_in_ready !== 1'b0) begin
+        fail_check($sformatf("evt_in_ready rose before the ring side could send the configuration (clk_ring age %0d)",
+                             ring_age));
       end
     end
+
+    // first rise after a clk_core reset
+    if (core_start_pending && rst_core_n === 1'b1 && evt_in_ready === 1'b1) begin
+      core_start_pending = 0;
+      if (link_held_in_start) core_starts_after_link++;
+      if (ring_held_in_start) core_starts_after_ring++;
+      note($sformatf("clk_core reset %0d: evt_in_ready rose at clk_core edge %0d after rst_core_n rose%s%s", core_resets - 1,
+                     core_age + 1, link_held_in_start ? $sformatf(", clk_link age %0d", link_age) : "",
+                     ring_held_in_start ? $sformatf(", clk_ring age %0d", ring_age) : ""));
+    end
+    if (rst_core_n === 1'b0 && rst_link_n === 1'b0) link_held_in_start = 1;
+    if (rst_core_n === 1'b0 && rst_ring_n === 1'b0) ring_held_in_start = 1;
 
     // reset control
     if (core_reset_request > 0) begin
       if (rst_core_n !== 1'b0) begin
+        if (evt_in_ready === 1'b1) ready_high_at_assertion++;
         rst_core_n = 0;
         core_reset_started();
+        core_start_pending = 1;
+        link_held_in_start = rst_link_n === 1'b0;
+        ring_held_in_start = rst_ring_n === 1'b0;
       end
       core_reset_hold = core_reset_request;
       core_reset_request = 0;
@@ -322,6 +358,22 @@ module icr_tb;
     end
   end
 
+  // Assertion acts at once, before the next clock edge
+  always @(negedge rst_core_n) begin
+    #(core_period / 4.0);
+    check(evt_in_ready === 1'b0, "evt_in_ready did not fall at the assertion of rst_core_n");
+  end
+
+  always @(negedge rst_link_n) begin
+    #2.0;
+    check(link_out_valid === 1'b0, "link_out_valid did not fall at the assertion of rst_link_n");
+  end
+
+  always @(negedge rst_ring_n) begin
+    #10.0;
+    check(ring_out_valid === 1'b0, "ring_out_valid did not fall at the assertion of rst_ring_n");
+  end
+
   // LINK SIDE
 
   typedef enum int {LINK_READY, LINK_RANDOM, LINK_STALLED, LINK_PATTERN} link_mode_t;
@@ -352,7 +404,7 @@ module icr_tb;
 
   function automatic void link_reset_started();
     link_resets++;
-    if (model != null) begin
+    if (model != null && model.words.size() > 0) begin
       link_skip_pending = 1;
       link_reset_frames = model.frames_done;
     end
@@ -768,6 +820,11 @@ module icr_tb;
     counts = model.frames[index];
     expected_frame = {1'b1, 9'd0, counts.tag};
     shown = 0;
+
+    // FRAME shows no change when a frame repeats the tag before it, so give the snapshot time to arrive
+    if (index > 0 && model.frames[index - 1].tag == counts.tag) begin
+      repeat (20) @(negedge clk_ring);
+    end
     for (int poll = 0; poll < 300 && !shown && model.frames_done == index + 1; poll++) begin
       register_read(ADDRESS_FRAME, frame_before);
       shown = frame_before === expected_frame;
@@ -1379,8 +1436,89 @@ module icr_tb;
     finish_traffic();
   endtask
 
+  // Frame E stores and frame F probes, each probe with one candidate or a tie that it must break. In rows 0 to 127
+  // every column is probed in both directions, with its candidate in the same row at column c + 1 or c - 1. Rows
+  // 128 to 159 hold corner candidates across every tile edge in both directions, and then ties across each edge.
+  function automatic int column_frames(int tag);
+    int merges;
+    int store_plan_count [256];
+    int store_plan_column [256][8];
+    plan_clear();
+    merges = 0;
+
+    // frame E
+    for (int row = 0; row < 256; row++) store_plan_count[row] = 0;
+    for (int pair = 0; pair < 64; pair++) begin
+      int position;
+      int side;
+      position = pair % 32;
+      side = pair < 32 ? 1 : -1;
+      for (int tile = 0; tile < 8; tile++) begin
+        int column;
+        column = 32 * tile + position;
+        if (column + side < 0 || column + side > 255) continue;
+        store_plan_column[2 * pair][store_plan_count[2 * pair]++] = column + side;
+      end
+    end
+    for (int edge_index = 1; edge_index < 8; edge_index++) begin
+      int edge_column;
+      edge_column = 32 * edge_index;
+      store_plan_column[129][store_plan_count[129]++] = edge_column;
+      store_plan_column[135][store_plan_count[135]++] = edge_column;
+      store_plan_column[137][store_plan_count[137]++] = edge_column - 1;
+      store_plan_column[143][store_plan_count[143]++] = edge_column - 1;
+    end
+    for (int edge_index = 1; edge_index < 8; edge_index++) begin
+      int edge_column;
+      int row;
+      edge_column = 32 * edge_index;
+      row = edge_index <= 4 ? 146 : 150;
+      store_plan_column[row][store_plan_count[row]++] = edge_column - 1;
+      store_plan_column[row][store_plan_count[row]++] = edge_column + 1;
+      row = edge_index <= 4 ? 154 : 158;
+      store_plan_column[row][store_plan_count[row]++] = edge_column - 2;
+      store_plan_column[row][store_plan_count[row]++] = edge_column;
+    end
+    for (int row = 0; row < 256; row++) begin
+      for (int index = 0; index < store_plan_count[row]; index++) begin
+        plan_add(row, store_plan_column[row][index], random_range(100, 250));
+      end
+    end
+    plan_send(tag, -1, -1);
+
+    // frame F
+    plan_clear();
+    for (int pair = 0; pair < 64; pair++) begin
+      int position;
+      int side;
+      position = pair % 32;
+      side = pair < 32 ? 1 : -1;
+      for (int tile = 0; tile < 8; tile++) begin
+        int column;
+        column = 32 * tile + position;
+        if (column + side < 0 || column + side > 255) continue;
+        plan_add(2 * pair, column, random_range(20, 300));
+        merges++;
+      end
+    end
+    for (int edge_index = 1; edge_index < 8; edge_index++) begin
+      int edge_column;
+      edge_column = 32 * edge_index;
+      plan_add(130, edge_column - 1, random_range(20, 300));
+      plan_add(134, edge_column - 1, random_range(20, 300));
+      plan_add(138, edge_column, random_range(20, 300));
+      plan_add(142, edge_column, random_range(20, 300));
+      plan_add(edge_index <= 4 ? 146 : 150, edge_column, random_range(20, 300));
+      plan_add(edge_index <= 4 ? 154 : 158, edge_column - 1, random_range(20, 300));
+      merges += 6;
+    end
+    plan_send(tag + 1, -1, -1);
+    return merges;
+  endfunction
+
   task automatic test_corners();
     int depth_loss;
+    int edge_merges;
     power_up();
     link_mode = LINK_RANDOM;
     link_percent = 70;
@@ -1457,15 +1595,21 @@ module icr_tb;
     plan_add(255, 60, 10);
     plan_send(12, -1, -1);
 
-    // FRAME D blanked, then one beat of frame E
+    // FRAME D blanked, frames E and F on every column and tile edge, then a blanked frame
     blank_frame(13, 0);
-    send_marker(0, 14, 0);
+    edge_merges = column_frames(14);
+    blank_frame(16, 0);
+    send_marker(0, 17, 0);
     finish_traffic();
 
     // the directed cases must do what they claim
     depth_loss = 6 - model.ring_depth;
-    check(model.frames.size() == 4, "bench: corner frames");
-    if (model.frames.size() == 4) begin
+    check(model.frames.size() == 7, "bench: corner frames");
+    if (model.frames.size() == 7) begin
+      check(model.frames[4].merges == 0 && model.frames[4].overflows == 0, "bench: frame E counts");
+      check(model.frames[5].merges == edge_merges && model.frames[5].rehits == 0 && model.frames[5].overflows == 0,
+            $sformatf("bench: frame F counts %0d %0d %0d, expected %0d merges", model.frames[5].merges,
+                      model.frames[5].rehits, model.frames[5].overflows, edge_merges));
       check(model.frames[0].overflows == depth_loss && model.frames[0].merges == 0, "bench: frame A counts");
       check(model.frames[1].merges == 21 && model.frames[1].rehits == 5 && model.frames[1].overflows == depth_loss,
             $sformatf("bench: frame B counts %0d %0d %0d", model.frames[1].merges, model.frames[1].rehits,
@@ -1652,6 +1796,66 @@ module icr_tb;
             $sformatf("bench: frame 47 has %0d merges and %0d re-hits", model.frames[7].merges,
                       model.frames[7].rehits));
     end
+    reset_core_held_starts();
+  endtask
+
+  // A clk_core reset inside a long reset of clk_link, then inside one of clk_ring. The flush waits for the link side
+  // and the fresh configuration for the ring side, so evt_in_ready stays low until each is released.
+  task automatic reset_core_held_starts();
+    int          sums [$];
+    int unsigned after_link;
+    int unsigned after_ring;
+    int unsigned frames_before;
+    sums = {450, 550};
+    after_link = core_starts_after_link;
+    after_ring = core_starts_after_ring;
+
+    // CONTROL 0 and CEILING 350 in the register file until the clk_ring reset
+    guarded_register_write(ADDRESS_CEILING, 16'd350);
+    fork
+      link_reset(150);
+      begin
+        repeat (20) @(negedge clk_link);
+        core_reset(10);
+      end
+    join
+    wait_core_start("the clk_core reset inside a clk_link reset");
+
+    pause_counter_watch();
+    fork
+      ring_reset(30);
+      begin
+        repeat (3) @(negedge clk_ring);
+        core_reset(10);
+      end
+    join
+    wait_core_start("the clk_core reset inside a clk_ring reset");
+    check_all_registers("after the clk_ring reset around a clk_core reset");
+    counter_watch_enable = 1;
+    check(core_starts_after_link == after_link + 1 && core_starts_after_ring == after_ring + 1,
+          "bench: the held starts were not seen");
+
+    // reset values in use, so sums under 600 merge
+    frames_before = model.frames.size();
+    sparse_frame(52, 3, 0);
+    probe_frame(53, sums, 0, 0);
+    blank_frame(54, 0);
+    send_marker(0, 55, 0);
+    finish_traffic();
+    check(model.frames.size() == frames_before + 3 && model.frames[frames_before + 1].merges > 0,
+          "bench: frame 53 has no merges");
+    check(ready_high_at_assertion >= 2, $sformatf("bench: evt_in_ready was high at only %0d clk_core resets",
+                                                  ready_high_at_assertion));
+  endtask
+
+  task automatic wait_core_start(string what);
+    int waited;
+    waited = 0;
+    while ((core_start_pending || rst_core_n !== 1'b1) && waited < 5000) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    check(!core_start_pending, $sformatf("evt_in_ready never rose after %s", what));
   endtask
 
   task automatic test_reset_link();
@@ -1788,6 +1992,7 @@ module icr_tb;
     int        sums_400 [$];
     int        sums_low [$];
     int        sums_high [$];
+    int        sums_split [$];
     int        middle_beat [5];
     bit        answered;
     bit [31:0] answer;
@@ -1849,6 +2054,7 @@ module icr_tb;
     sums_400 = {450, 350};
     sums_low = {150, 250};
     sums_high = {1000, 1022, 1023};
+    sums_split = {250, 450};
     sparse_frame(3, 3, 0);
     probe_frame(4, sums_450, 3, 0);
     middle_beat[0] = row_first_beat[100];
@@ -1858,22 +2064,54 @@ module icr_tb;
     middle_beat[2] = row_first_beat[100];
     probe_frame(7, sums_high, 0, 0);
     blank_frame(8, 0);
-    send_marker(0, 9, 0);
+
+    // A FRAME THAT REPEATS ITS TAG: row 0 again with tag 20 is a frame boundary, no event of the second frame has a
+    // candidate, and CEILING written in the first is in use from the boundary on
+    crowded_frame(20, 77);
+    middle_beat[3] = row_first_beat[100];
+    probe_frame(20, sums_450, 1, 0);
+    probe_frame(21, sums_split, 0, 0);
+    blank_frame(22, 0);
+    send_marker(0, 23, 0);
     write_at_beat(middle_beat[0], ADDRESS_CEILING, 16'd400);
     write_at_beat(middle_beat[1], ADDRESS_CONTROL, 16'h0000);
     wait_beats(middle_beat[2]);
     guarded_register_write(ADDRESS_CONTROL, 16'h0001);
     guarded_register_write(ADDRESS_CEILING, 16'd1023);
+    wait_beats(middle_beat[3]);
+    guarded_register_write(ADDRESS_CEILING, 16'd300);
     finish_traffic();
 
-    check(model.frames.size() == 6, "bench: register test frames");
-    if (model.frames.size() == 6) begin
+    check(model.frames.size() == 10, "bench: register test frames");
+    if (model.frames.size() == 10) begin
       check(model.frames[1].rehits == 0 && model.frames[1].merges > 0, "bench: frame 4 merges at 600");
       check(model.frames[2].rehits > 0 && model.frames[2].merges > 0, "bench: frame 5 splits at 400");
       check(model.frames[3].merges == 0 && model.frames[3].rehits > 0, "bench: frame 6 with merging off");
       check(model.frames[4].merges > 0 && model.frames[4].rehits > 0, "bench: frame 7 at 1023");
+      check(model.frames[6].tag == 20 && model.frames[7].tag == 20 && model.frames[6].overflows > 0,
+            "bench: frames of tag 20");
+      check(model.frames[7].merges == 0 && model.frames[7].rehits == 0, "bench: the repeated tag 20 found candidates");
+      check(model.frames[8].merges > 0 && model.frames[8].rehits > 0, "bench: frame 21 splits at 300");
     end
   endtask
+
+  // Three events a row with no stored event near, and one row that overflows a tile
+  function automatic void crowded_frame(int tag, int crowded_row);
+    int column;
+    begin_frame();
+    for (int row = 0; row < 256; row++) begin
+      if (row == crowded_row) begin
+        for (int index = 0; index < 5; index++) send_event(row, 64 + 3 * index, tag, random_range(50, 250), 0);
+        continue;
+      end
+      for (int index = 0; index < 3; index++) begin
+        column = free_column(row, 0, 255);
+        if (column < 0) column = random_range(0, 255);
+        send_base(row, column, tag, random_range(50, 250), 0);
+      end
+    end
+    end_frame();
+  endfunction
 
   task automatic test_close_stall();
     int    stalled_beat;
