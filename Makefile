@@ -18,7 +18,7 @@ bench:
 	signoff run signoff/icr.toml --only lock,design,bench --out $(BUILD)/signoff/bench -j $(JOBS)
 
 mutants:
-	signoff run signoff/icr.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/mutants -j $(JOBS)
+	signoff run signoff/icr.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/mutants -j $(JOBS)
 
 # BACK END
 place: $(PNR_PLACED_DEF)
