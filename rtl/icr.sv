@@ -35,6 +35,7 @@ module icr
   logic [31:0] head_data;
   logic [1:0]  head_even;
   logic [1:0]  head_odd;
+  logic [1:0]  gather_row;
   logic        close_needed;
   logic        close_rides;
   logic [7:0]  open_row;
@@ -55,6 +56,7 @@ module icr
   // WINDOW
   logic [2:0][1:0][RING_DEPTH-1:0][SLOT_WIDTH-1:0]        gather_slots;
   logic [2:0]                                             gather_valid;
+  logic [ENTRIES-1:0]                                     entry_valid;
   logic [2:0][5:0]                                        gather_tag;
   logic                                                   merge_valid;
   logic [ENTRIES-1:0]                                     merge_entry;
@@ -150,6 +152,7 @@ module icr
     .head_data   (head_data),
     .head_even   (head_even),
     .head_odd    (head_odd),
+    .gather_row  (gather_row),
     .close_needed(close_needed),
     .close_rides (close_rides),
     .open_row    (open_row),
@@ -177,6 +180,7 @@ module icr
     .issue_close         (issue_close),
     .rowbuf_nonempty     (rowbuf_nonempty),
     .pick_keep           (keep_valid),
+    .entry_valid         (entry_valid),
     .close_now           (close_now),
     .close_next          (close_next),
     .close_next_entry    (close_next_entry),
@@ -186,6 +190,7 @@ module icr
     .frame_tag           (frame_tag),
     .retire_load         (retire_load),
     .retire_entry        (retire_entry),
+    .retire_valid        (retire_valid),
     .retire_row          (retire_row),
     .bank_enable_next    (bank_enable_next),
     .bank_load_read_next (bank_load_read_next),
@@ -204,6 +209,7 @@ module icr
     .head_data       (head_data),
     .head_even       (head_even),
     .head_odd        (head_odd),
+    .gather_row      (gather_row),
     .issue_beat      (issue_beat),
     .gather_slots    (gather_slots),
     .gather_valid    (gather_valid),
@@ -232,7 +238,7 @@ module icr
     .clk            (clk_core),
     .rst_n          (core_reset_n),
     .scan_en        (scan_en),
-    .gather_row     (head_data[25:24]),
+    .gather_row     (gather_row),
     .gather_even    (head_even),
     .gather_odd     (head_odd),
     .gather_slots   (gather_slots),
@@ -240,7 +246,7 @@ module icr
     .gather_tag     (gather_tag),
     .retire_entry   (retire_entry),
     .retire_slots   (retire_slots),
-    .retire_valid   (retire_valid),
+    .entry_valid    (entry_valid),
     .retire_tag     (retire_tag),
     .retire_count   (retire_count),
     .merge_valid    (merge_valid),

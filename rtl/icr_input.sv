@@ -11,6 +11,7 @@ module icr_input (
   output logic [31:0] head_data,
   output logic [1:0]  head_even,        // even tile of columns c-1..c+1, halved
   output logic [1:0]  head_odd,         // odd tile of columns c-1..c+1, halved
+  output logic [1:0]  gather_row,       // row of the newest event, low bits
   output logic        close_needed,     // head beat lies beyond the open row
   output logic        close_rides,      // head beat opens the row after the next close
   output logic [7:0]  open_row,
@@ -24,6 +25,7 @@ module icr_input (
   logic        port_free;
   logic        port_load;
   logic [31:0] port_next;
+  logic        port_event;
   logic [2:0]  tile_next;
   logic        first_column;
   logic        last_column;
@@ -89,11 +91,21 @@ module icr_input (
     end
   end
 
+  // A marker loads only its row, tag and zero charge. Its column and the
+  // gather select keep the last event's, so that the gather read and S1
+  // stay still for beats that carry no event.
+  assign port_event = (port_next[9:0] != 10'd0);
+
   always_ff @(posedge clk) begin
     if (port_load) begin
-      head_data <= port_next;
-      head_even <= tile_next[0] ? tile_next[2:1] + 2'(last_column) : tile_next[2:1];
-      head_odd  <= tile_next[0] ? tile_next[2:1] : tile_next[2:1] - 2'(first_column);
+      head_data[31:24] <= port_next[31:24];
+      head_data[15:0]  <= port_next[15:0];
+    end
+    if (port_load && port_event) begin
+      head_data[23:16] <= port_next[23:16];
+      head_even        <= tile_next[0] ? tile_next[2:1] + 2'(last_column) : tile_next[2:1];
+      head_odd         <= tile_next[0] ? tile_next[2:1] : tile_next[2:1] - 2'(first_column);
+      gather_row       <= port_next[25:24];
     end
   end
 

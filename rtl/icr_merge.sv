@@ -9,6 +9,7 @@ module icr_merge
   input  logic [31:0]                                     head_data,
   input  logic [1:0]                                      head_even,
   input  logic [1:0]                                      head_odd,
+  input  logic [1:0]                                      gather_row,   // row of the newest event, low bits
   input  logic                                            issue_beat,
 
   // Window gather for the head beat
@@ -47,6 +48,7 @@ module icr_merge
   localparam int POSITION_ROW    [POSITIONS] = '{1, 0, 1, 1, 2, 0, 0, 2, 2};
   localparam int POSITION_COLUMN [POSITIONS] = '{1, 1, 0, 2, 1, 0, 2, 0, 2};
 
+  logic        head_event;
   logic        merge_clock;
 
   // S1
@@ -117,9 +119,13 @@ module icr_merge
   logic [RING_DEPTH-1:0]                 written_slot;
 
   // REGION GATE
+  // Row markers carry no charge and need nothing from S1 to S3. Only an
+  // event in the port register opens the region.
+  assign head_event = head_valid && (head_data[9:0] != 10'd0);
+
   icr_clock_gate merge_gate (
     .clk        (clk),
-    .enable     (head_valid || gather_event || pick_event || written_valid || frame_end || discard_valid),
+    .enable     (head_event || gather_event || pick_event || written_valid || frame_end || discard_valid),
     .test_enable(scan_en),
     .gclk       (merge_clock)
   );
@@ -160,7 +166,7 @@ module icr_merge
   // Slot identities, one-hot, so that the pick compares them in two levels
   for (genvar row = 0; row < 3; row++) begin : entry_selects
     for (genvar entry = 0; entry < ENTRIES; entry++) begin : entries
-      assign entry_select[row][entry] = (head_row[1:0] + 2'(row) - 2'd1 == 2'(entry));
+      assign entry_select[row][entry] = (gather_row + 2'(row) - 2'd1 == 2'(entry));
     end
   end
 

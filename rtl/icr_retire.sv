@@ -20,7 +20,9 @@ module icr_retire
 
   localparam int WORDS_WIDTH = $clog2(ROW_SLOTS / 2 + 1);
 
+  logic                        retire_load;
   logic                        retire_clock;
+  logic                        row_clock;
 
   logic [ROW_SLOTS-1:0]        pending;
   logic [14:0]                 events [ROW_SLOTS];   // {column in tile, charge}
@@ -45,9 +47,13 @@ module icr_retire
   logic                        pop;
 
   // REGION GATE
+  // A close of an empty stored row loads nothing and leaves the region
+  // shut. The pending flags are don't-care while no word is left.
+  assign retire_load = load && load_valid;
+
   icr_clock_gate retire_gate (
     .clk        (clk),
-    .enable     (load || (words_left != '0) || (queue_count != 3'd0)),
+    .enable     (retire_load || (words_left != '0) || (queue_count != 3'd0)),
     .test_enable(scan_en),
     .gclk       (retire_clock)
   );
@@ -70,14 +76,20 @@ module icr_retire
     end
   end
 
-  always_ff @(posedge retire_clock) begin
-    if (load) begin
-      row <= load_row;
-      tag <= load_tag;
-      for (int tile = 0; tile < TILES; tile++) begin
-        for (int slot = 0; slot < RING_DEPTH; slot++) begin
-          events[tile*RING_DEPTH + slot] <= load_slots[tile][slot][14:0];
-        end
+  // Row data, clocked only by the load of a stored row
+  icr_clock_gate row_gate (
+    .clk        (retire_clock),
+    .enable     (retire_load),
+    .test_enable(scan_en),
+    .gclk       (row_clock)
+  );
+
+  always_ff @(posedge row_clock) begin
+    row <= load_row;
+    tag <= load_tag;
+    for (int tile = 0; tile < TILES; tile++) begin
+      for (int slot = 0; slot < RING_DEPTH; slot++) begin
+        events[tile*RING_DEPTH + slot] <= load_slots[tile][slot][14:0];
       end
     end
   end

@@ -23,9 +23,11 @@ module icr_rowbuf
   logic [TILES-1:0]       occupied;
 
   // REGION GATE
+  // Clearing an empty buffer changes nothing. A close opens the region
+  // only when the row kept events.
   icr_clock_gate rowbuf_gate (
     .clk        (clk),
-    .enable     (insert_valid || clear),
+    .enable     (insert_valid || (clear && nonempty)),
     .test_enable(scan_en),
     .gclk       (rowbuf_clock)
   );

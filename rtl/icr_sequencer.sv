@@ -23,6 +23,7 @@ module icr_sequencer (
   // Row close, taking effect at the next edge
   input  logic        rowbuf_nonempty,
   input  logic        pick_keep,
+  input  logic [3:0]  entry_valid,      // window entries that hold a stored row
   output logic        close_now,
   output logic        close_next,       // a close takes effect at the edge after next
   output logic [1:0]  close_next_entry, // window entry it frees for the prefetched row
@@ -32,6 +33,7 @@ module icr_sequencer (
   output logic [5:0]  frame_tag,
   output logic        retire_load,
   output logic [1:0]  retire_entry,
+  output logic        retire_valid,     // the entry holds a stored row
   output logic [7:0]  retire_row,
 
   // Bank schedule
@@ -46,6 +48,9 @@ module icr_sequencer (
 
   logic         core_up;
 
+  logic         close_clock;
+  logic         close_busy;
+
   logic         close_retires;
   logic         close_allowed;
 
@@ -57,6 +62,7 @@ module icr_sequencer (
   logic [5:0]   close_b_tag;
   logic         close_b_read;
   logic         read_a;
+  logic         load_a;             // edge C loads a read or the write data
   logic         write_b;
 
   logic         capture_valid;
@@ -65,6 +71,8 @@ module icr_sequencer (
   logic         pending_last;
   logic         close_retire;
   logic         early_retire;
+  logic         retire_next;
+  logic [1:0]   retire_next_entry;
   logic [1:0]   close_entry;
 
   logic         write_phase;
@@ -98,9 +106,21 @@ module icr_sequencer (
   assign issue_beat    = head_valid && core_up && (!close_needed || (close_allowed && close_rides));
 
   // CLOSE PIPELINE
+  // Every register below changes only while a close is issued or on its
+  // way, or while row 255 waits to retire. The group has its own gate and
+  // stays shut between rows.
+  assign close_busy = issue_close || close_a_valid || close_b_valid || write_phase || pending_last;
+
+  icr_clock_gate close_gate (
+    .clk        (clk),
+    .enable     (close_busy),
+    .test_enable(scan_en),
+    .gclk       (close_clock)
+  );
+
   // The close of row 255 ends the frame; its strobe is a flop because it
   // clears the counters and starts the snapshot.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge close_clock or negedge rst_n) begin
     if (!rst_n) begin
       close_a_valid <= 1'b0;
       close_b_valid <= 1'b0;
@@ -112,7 +132,7 @@ module icr_sequencer (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge close_clock) begin
     if (issue_close) begin
       close_a_row <= open_row;
       close_a_tag <= open_tag;
@@ -136,7 +156,7 @@ module icr_sequencer (
   // Prefetched row in the capture registers
   // Rows r+4 of the closes of rows 252 to 255 are rows 0 to 3 of the frame
   // now closing, so they carry its tag.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge close_clock or negedge rst_n) begin
     if (!rst_n) begin
       capture_valid <= 1'b0;
       capture_tag   <= 6'd0;
@@ -163,12 +183,28 @@ module icr_sequencer (
   assign retire_entry = close_entry;
   assign retire_row   = early_retire ? 8'd255 : (close_b_row - 8'd1);
 
-  // Entry of the close in S3, else entry 3 for row 255
-  always_ff @(posedge clk) begin
-    close_entry <= close_a_valid ? close_next_entry : 2'd3;
+  // Entry of the close in S3, then entry 3 for row 255 after the frame
+  // end, and whether it holds a stored row. The entry moves only to one
+  // that holds a row, which keeps the wide retire read still on blanked
+  // frames. No load changes that entry's valid bit before it retires.
+  assign retire_next       = close_a_valid || frame_end;
+  assign retire_next_entry = close_a_valid ? close_next_entry : 2'd3;
+
+  always_ff @(posedge close_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      retire_valid <= 1'b0;
+    end else if (retire_next) begin
+      retire_valid <= entry_valid[retire_next_entry];
+    end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge close_clock) begin
+    if (retire_next && entry_valid[retire_next_entry]) begin
+      close_entry <= retire_next_entry;
+    end
+  end
+
+  always_ff @(posedge close_clock or negedge rst_n) begin
     if (!rst_n) begin
       pending_last <= 1'b0;
     end else if (frame_end) begin
@@ -183,7 +219,7 @@ module icr_sequencer (
   // C+1 reads and loads the write of row r, C+2 writes and captures.
   // The enable for each edge is registered one cycle ahead beside the
   // bank gates, so it is decoded from the close token two cycles ahead.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge close_clock or negedge rst_n) begin
     if (!rst_n) begin
       write_phase        <= 1'b0;
       write_phase_enable <= 1'b0;
@@ -195,10 +231,14 @@ module icr_sequencer (
     end
   end
 
-  assign bank_enable_next     = (close_a_valid && (read_a || rowbuf_nonempty || pick_keep))
+  // A close of an empty row with no stored row to read leaves the banks
+  // and their phase flops alone.
+  assign load_a = close_a_valid && (read_a || rowbuf_nonempty || pick_keep);
+
+  assign bank_enable_next     = load_a
                               || (close_b_valid && (close_b_read || write_b))
                               || write_phase;
-  assign bank_load_read_next  = close_a_valid;
+  assign bank_load_read_next  = load_a;
   assign bank_read_address    = close_b_row + 8'd4;
   assign bank_read_enable     = close_b_read;
   assign bank_load_write_next = close_b_valid && (close_b_read || write_b);

@@ -17,7 +17,7 @@ module icr_window
   // Retire read
   input  logic [1:0]                                      retire_entry,
   output logic [TILES-1:0][RING_DEPTH-1:0][SLOT_WIDTH-1:0] retire_slots,
-  output logic                                            retire_valid,
+  output logic [ENTRIES-1:0]                              entry_valid,    // entry holds a stored row
   output logic [5:0]                                      retire_tag,
   output logic [ROW_COUNT_WIDTH-1:0]                      retire_count,
 
@@ -41,7 +41,6 @@ module icr_window
   logic [ENTRIES-1:0]                    fill_strobe;    // and the row it takes is occupied
   logic                                  load_valid;
   logic [RING_DEPTH-1:0][SLOT_WIDTH-1:0] slots [ENTRIES][TILES];
-  logic [ENTRIES-1:0]                    entry_valid;
   logic [5:0]                            entry_tag [ENTRIES];
   logic [ROW_COUNT_WIDTH-1:0]            entry_count [ENTRIES];
   logic [ROW_COUNT_WIDTH-1:0]            load_count;
@@ -49,14 +48,15 @@ module icr_window
 
   // LOAD STROBES
   // Flops per entry, registered a cycle ahead, drive the wide load of that
-  // entry and its gates.
+  // entry and its gates. An empty row into an entry that is already empty
+  // changes nothing and strobes nothing.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       load_strobe <= '0;
       fill_strobe <= '0;
     end else begin
       for (int entry = 0; entry < ENTRIES; entry++) begin
-        load_strobe[entry] <= load_next && (load_next_entry == 2'(entry));
+        load_strobe[entry] <= load_next && (load_next_entry == 2'(entry)) && (load_occupied || entry_valid[entry]);
         fill_strobe[entry] <= load_next && (load_next_entry == 2'(entry)) && load_occupied;
       end
     end
@@ -161,7 +161,6 @@ module icr_window
     assign retire_slots[tile] = slots[retire_entry][tile];
   end
 
-  assign retire_valid = entry_valid[retire_entry];
   assign retire_tag   = entry_tag[retire_entry];
   assign retire_count = entry_count[retire_entry];
 

@@ -385,6 +385,7 @@ REGIONS = [
     (r"output_fifo\.write_gate", "FW"),
     (r"output_fifo\.read_gate", "FR"),
     (r"sequencer\.occupancy_gate", "OCC"),
+    (r"sequencer\.close_gate", "SEQ"),
     (r"ring\.core_gate", "RING"),
 ]
 
