@@ -1,0 +1,64 @@
+# CLOCK TREE AND ROUTING
+# Stages 6 to 9 follow the placement stages with the same stamps: each runs again only when the hash
+# of its inputs changes (the previous database, its script, the shared setup and settings, the
+# constraints and the tool's version).
+ROUTE_COMMON := $(PNR_COMMON) flow/route_settings.tcl flow/route_setup.tcl
+ROUTE_THREADS ?= 8
+ROUTE_FINAL := $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef
+ROUTE_GDS := $(PNR_DIR)/final.gds
+ROUTE_PICTURE := $(PNR_DIR)/final.png
+KIT_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds
+SRAM_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+# The memories' views as the flow takes them: the platform's copy first, else the kit's
+MACRO_MASTERS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+MACRO_LEFS := $(foreach master,$(MACRO_MASTERS),$(firstword $(wildcard $(KIT_PLATFORM)/lef/$(master).lef $(SRAM_LEF)/$(master).lef)))
+
+.PHONY: cts global-route detail-route final gds
+
+# stage, inputs beside the previous database, threads
+define route_stage
+$(PNR_DIR)/$(1).hash: $(2) pnr-hash
+	@mkdir -p $(PNR_DIR)/logs
+	@{ $(PNR_TOOL); sha256sum $(sort $(2) flow/$(1).tcl $(ROUTE_COMMON)); } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(PNR_DIR)/$(1).odb: $(PNR_DIR)/$(1).hash
+	@echo "routing stage $(1)"
+	@$(PNR_ENV) laypnr -threads $(3) -no_init -exit flow/$(1).tcl > $(PNR_DIR)/logs/$(1).log 2>&1 \
+		|| { tail -n 20 $(PNR_DIR)/logs/$(1).log; exit 1; }
+	@grep -E '^(FLOORPLAN|CONSTANTS|TAP|BRANCH|BALANCE|LATENCY|BACK|ROUTE|SETUP|HOLD|LIMITS|ANTENNA|DRC|STAGE)' \
+		$(PNR_DIR)/logs/$(1).log | grep -v '^LATENCY' || true
+endef
+
+$(eval $(call route_stage,6_cts,$(PNR_DIR)/5_detail_place.odb $(PNR_SDC_FILES),$(PNR_THREADS)))
+$(eval $(call route_stage,7_global_route,$(PNR_DIR)/6_cts.odb $(PNR_SDC_FILES),$(PNR_THREADS)))
+$(eval $(call route_stage,8_detail_route,$(PNR_DIR)/7_global_route.odb,$(ROUTE_THREADS)))
+$(eval $(call route_stage,9_finish,$(PNR_DIR)/8_detail_route.odb $(PNR_SDC_FILES),$(PNR_THREADS)))
+
+$(PNR_DIR)/6_cts.def $(PNR_DIR)/6_cts.v: $(PNR_DIR)/6_cts.odb
+	@test -s $@
+
+$(ROUTE_FINAL): $(PNR_DIR)/9_finish.odb
+	@test -s $@
+
+# The routed database with the cells' and memories' layouts, in KLayout
+$(ROUTE_GDS): $(PNR_DIR)/final.def flow/merge_gds.py
+	GDS_DEF=$(PNR_DIR)/final.def GDS_OUT=$@ GDS_MAP=$(KIT_PLATFORM)/sg13g2.map GDS_MACROS="$(KIT_PLATFORM)/gds $(SRAM_GDS)" \
+		GDS_LEFS="$(KIT_PLATFORM)/lef/sg13g2_tech.lef $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef $(MACRO_LEFS)" \
+		GDS_CELLS="$(KIT_PLATFORM)/gds/sg13g2_stdcell.gds" \
+		klayout -zz -r flow/merge_gds.py > $(PNR_DIR)/logs/merge_gds.log 2>&1 \
+		|| { tail -n 20 $(PNR_DIR)/logs/merge_gds.log; exit 1; }
+	@grep -E '^(GDS|PINS)' $(PNR_DIR)/logs/merge_gds.log || true
+
+$(ROUTE_PICTURE): $(PNR_DIR)/final.def flow/picture.tcl
+	PNR_BUILD=$(PNR_DIR) PNR_PICTURE_DEF=$< PNR_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -exit flow/picture.tcl > $(PNR_DIR)/logs/final_picture.log 2>&1 \
+		|| { tail -n 20 $(PNR_DIR)/logs/final_picture.log; exit 1; }
+	@test -s $@
+
+cts: $(PNR_DIR)/6_cts.def
+global-route: $(PNR_DIR)/7_global_route.odb
+detail-route: $(PNR_DIR)/8_detail_route.odb
+final: $(ROUTE_FINAL) $(ROUTE_PICTURE)
+gds: $(ROUTE_GDS)
