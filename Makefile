@@ -6,6 +6,7 @@ JOBS ?= 4
 
 include tools/tools.mk
 include tools/checks.mk
+include tools/release.mk
 
 .PHONY: all synth place route bench mutants coverage equiv early floorplan-check ci signoff clean
 
@@ -22,6 +23,8 @@ mutants:
 
 # BACK END
 place: $(PNR_PLACED_DEF)
+
+route: final gds
 
 early: $(PNR_PLACED_DEF)
 	signoff run signoff/icr.toml --early $(PNR_PLACED_DEF) --out $(BUILD)/signoff/early -j $(JOBS)

@@ -1,0 +1,579 @@
+source [file join [file dirname [info script]] route_setup.tcl]
+
+open_stage 5_detail_place.odb
+read_constraints
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_dont_use $dont_use_cells
+
+# PORTS AND CONSTANTS
+# Every switching port gets a buffer of its own, and the tie cells stay one per pin from here on.
+set_opt_config -keep_tie_cells 1 -keep_port_buffers 1
+buffer_ports -inputs -outputs
+repair_constants
+
+set database [ord::get_db]
+proc master {name} {
+  set found [$::database findMaster $name]
+  if {$found eq "NULL"} {
+    stage_fail "no cell $name"
+  }
+  return $found
+}
+
+proc clean_name {name} {
+  return [string trim [regsub -all {[^A-Za-z0-9]+} [string map {\\ ""} $name] _] _]
+}
+
+proc centroid {insts} {
+  set xs {}
+  set ys {}
+  foreach inst $insts {
+    lassign [inst_centre $inst] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [mean $xs] [mean $ys]]
+}
+
+proc place_at {inst point} {
+  lassign $point x y
+  $inst setLocation [database_units $x] [database_units $y]
+  $inst setPlacementStatus PLACED
+}
+
+# FLOORPLAN
+# Channels are the gaps of over 50 um between macro rows and below the lowest one; the strip ends at
+# the macros' west edge.
+lassign [core_box] core_x0 core_y0 core_x1 core_y1
+set strip_east $core_x1
+set rows {}
+foreach inst [macro_instances $macro_masters] {
+  lassign [box_microns [$inst getBBox]] x0 y0 x1 y1
+  lappend rows [list $y0 $y1]
+  set strip_east [expr {min($strip_east, $x0)}]
+}
+set channels {}
+set top $core_y0
+foreach row [lsort -real -index 0 $rows] {
+  lassign $row y0 y1
+  if {$y0 - $top > 50.0} {
+    lappend channels [expr {($top + $y0) / 2.0}]
+  }
+  set top [expr {max($top, $y1)}]
+}
+if {[llength $channels] != 3} {
+  stage_fail "[llength $channels] channels found, not L, S and N"
+}
+lassign $channels channel_l channel_s channel_n
+puts [format "FLOORPLAN strip east edge %.2f, channel middles L %.2f S %.2f N %.2f" $strip_east $channel_l \
+  $channel_s $channel_n]
+
+# TRUNK PLAN
+set clock_port [[block] findBTerm $trunk_clock]
+set clock_net [$clock_port getNet]
+lassign [box_microns [[lindex [$clock_port getBPins] 0] getBBox]] pin_x0 pin_y0 pin_x1 pin_y1
+set pin_y [expr {($pin_y0 + $pin_y1) / 2.0}]
+set west_x [expr {$core_x0 + $trunk_inset}]
+set junction_x [expr {$strip_east - $trunk_inset}]
+set east_x [expr {$core_x1 - $trunk_inset}]
+set trunk_paths [list \
+  main [list [list $west_x $pin_y] [list $west_x $channel_s] [list $junction_x $channel_s]] \
+  north [list [list $junction_x $channel_s] [list $junction_x $channel_n] [list $east_x $channel_n]] \
+  south [list [list $junction_x $channel_s] [list $east_x $channel_s]] \
+  low [list [list $junction_x $channel_s] [list $junction_x $channel_l] [list $east_x $channel_l]]]
+
+# Points at equal steps of at most the spacing along a path, its start left out
+proc path_points {vertices spacing} {
+  set lengths {}
+  set total 0.0
+  foreach from [lrange $vertices 0 end-1] to [lrange $vertices 1 end] {
+    set length [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+    lappend lengths $length
+    set total [expr {$total + $length}]
+  }
+  set count [expr {max(1, int(ceil($total / $spacing)))}]
+  set points {}
+  for {set step 1} {$step <= $count} {incr step} {
+    set remaining [expr {$total * $step / $count}]
+    foreach from [lrange $vertices 0 end-1] to [lrange $vertices 1 end] length $lengths {
+      if {$remaining <= $length + 1e-6} {
+        set share [expr {$length > 0 ? $remaining / $length : 0.0}]
+        lappend points [list [expr {[lindex $from 0] + $share * ([lindex $to 0] - [lindex $from 0])}] \
+          [expr {[lindex $from 1] + $share * ([lindex $to 1] - [lindex $from 1])}]]
+        break
+      }
+      set remaining [expr {$remaining - $length}]
+    }
+  }
+  return $points
+}
+
+# Nodes of the trunk: name, place and the node that drives it
+set nodes {}
+dict set nodes main_0 [list [lindex [dict get $trunk_paths main] 0] {}]
+foreach {path vertices} $trunk_paths {
+  set parent [expr {$path eq "main" ? "main_0" : $junction}]
+  set index 0
+  foreach point [path_points $vertices $trunk_spacing] {
+    incr index
+    set name ${path}_$index
+    dict set nodes $name [list $point $parent]
+    set parent $name
+  }
+  if {$path eq "main"} {
+    set junction $parent
+  }
+}
+
+# GROUPS OF SINKS
+# Each regional gate heads a group of its own; ungated registers are grouped by the unit they belong
+# to. A register that drives a gate's enable joins that gate's place, and so does the rest of its unit.
+set gates {}
+set loose {}
+foreach iterm [$clock_net getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] getName] eq $clock_gate_master} {
+    lappend gates $inst
+  } else {
+    set name [string map {\\ ""} [$inst getName]]
+    set unit [expr {[regexp {^([^.]+)\.} $name -> prefix] ? $prefix : $name}]
+    dict lappend loose $unit $iterm
+  }
+}
+
+set groups {}
+set anchors {}
+set enable_flops {}
+foreach gate $gates {
+  set loads {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  set key [clean_name [$gate getName]]
+  dict set groups $key [list gate $gate]
+  dict set anchors $key [centroid $loads]
+  set driver [driver_of [[$gate findITerm GATE] getNet]]
+  if {$driver ne "NULL" && [is_flop [$driver getInst]]} {
+    dict set enable_flops [$driver getInst] $key
+  }
+}
+dict for {unit iterms} $loose {
+  set key [clean_name $unit]
+  set insts [lmap iterm $iterms {$iterm getInst}]
+  dict set groups $key [list registers $iterms]
+  dict set anchors $key [centroid $insts]
+  foreach inst $insts {
+    if {[dict exists $enable_flops $inst]} {
+      dict set anchors $key [dict get $anchors [dict get $enable_flops $inst]]
+    }
+  }
+}
+
+proc nearest_node {anchor} {
+  lassign $anchor x y
+  set best ""
+  dict for {node entry} $::nodes {
+    lassign [lindex $entry 0] node_x node_y
+    set distance [expr {abs($node_x - $x) + abs($node_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $node
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+proc node_path {node} {
+  set path {}
+  while {$node ne ""} {
+    set path [linsert $path 0 $node]
+    set node [lindex [dict get $::nodes $node] 1]
+  }
+  return $path
+}
+
+# GATED BRANCHES
+# A gate that drives other gates, such as those of the row buffer's tiles in channels N and S, sits
+# where the trunk paths to its gates part, and its output follows the trunk to each of them with
+# buffers of its own. Its gates then stand at their own nodes like the regional ones.
+set branched {}
+foreach gate $gates {
+  set subgates {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [[$inst getMaster] getName] eq $clock_gate_master} {
+      lappend subgates $inst
+    }
+  }
+  if {[llength $subgates] < 2} {
+    continue
+  }
+  set placed {}
+  set common {}
+  foreach subgate $subgates {
+    set loads {}
+    foreach iterm [[[$subgate findITerm GCLK] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    set node [nearest_node [centroid $loads]]
+    dict lappend placed $node $subgate
+    set path [node_path $node]
+    if {$common eq ""} {
+      set common $path
+    } else {
+      set length 0
+      while {$length < [llength $common] && [lindex $common $length] eq [lindex $path $length]} {
+        incr length
+      }
+      set common [lrange $common 0 [expr {$length - 1}]]
+    }
+  }
+  dict set branched [clean_name [$gate getName]] [list $gate [lindex $common end] $placed]
+}
+
+# Each group hangs on the nearest trunk node, a branched gate where its paths part
+set taps {}
+dict for {key anchor} $anchors {
+  if {[dict exists $branched $key]} {
+    dict lappend taps [lindex [dict get $branched $key] 1] $key
+  } else {
+    dict lappend taps [nearest_node $anchor] $key
+  }
+}
+
+# Nodes with no tap at or beyond them are left out
+set all_nodes $nodes
+set used {}
+dict for {node keys} $taps {
+  while {$node ne "" && ![dict exists $used $node]} {
+    dict set used $node 1
+    set node [lindex [dict get $nodes $node] 1]
+  }
+}
+set nodes [dict filter $nodes script {node entry} {dict exists $used $node}]
+
+# TRUNK
+set trunk_master [master $trunk_buffer]
+set tap_master [master $tap_buffer]
+set trunk_insts {}
+set trunk_insts_extra {}
+set trunk_nets {}
+proc new_buffer {master name point} {
+  set inst [odb::dbInst_create [block] $master $name]
+  place_at $inst $point
+  set net [odb::dbNet_create [block] ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm X] connect $net
+  return $inst
+}
+
+dict for {node entry} $nodes {
+  set inst [new_buffer $trunk_master clock_trunk_$node [lindex $entry 0]]
+  dict set trunk_insts $node $inst
+  lappend trunk_nets [[$inst findITerm X] getNet]
+}
+dict for {node entry} $nodes {
+  set parent [lindex $entry 1]
+  set input [[dict get $trunk_insts $node] findITerm A]
+  if {$parent eq ""} {
+    $input connect $clock_net
+  } else {
+    $input connect [[[dict get $trunk_insts $parent] findITerm X] getNet]
+  }
+}
+
+# HEADS AT THE TAPS
+# Gates move to their tap; ungated registers get a buffer there. Enable registers stand beside their gate.
+set heads {}
+set tap_nets {}
+dict for {node keys} $taps {
+  set point [lindex [dict get $nodes $node] 0]
+  foreach key $keys {
+    lassign [dict get $groups $key] kind members
+    if {$kind eq "gate"} {
+      set head $members
+      place_at $head $point
+      [$head findITerm CLK] disconnect
+      set input [$head findITerm CLK]
+    } else {
+      set head [new_buffer $tap_master clock_tap_$key $point]
+      foreach iterm $members {
+        $iterm disconnect
+        $iterm connect [[$head findITerm X] getNet]
+        if {[dict exists $enable_flops [$iterm getInst]]} {
+          place_at [$iterm getInst] $point
+        }
+      }
+      set input [$head findITerm A]
+      lappend tap_nets [[$head findITerm X] getNet]
+    }
+    dict set heads $key [list $head $input]
+  }
+}
+
+# Pins beyond the fanout limit share extra buffers at the driver
+proc drive {net inputs point name} {
+  set level 0
+  while {[llength $inputs] > $::clock_fanout} {
+    incr level
+    set shares {}
+    for {set first 0} {$first < [llength $inputs]} {incr first $::clock_fanout} {
+      set extra [new_buffer [master $::tap_buffer] ${name}_${level}_[llength $shares] $point]
+      lappend ::trunk_insts_extra $extra
+      foreach input [lrange $inputs $first [expr {$first + $::clock_fanout - 1}]] {
+        $input connect [[$extra findITerm X] getNet]
+      }
+      lappend shares [$extra findITerm A]
+    }
+    set inputs $shares
+  }
+  foreach input $inputs {
+    $input connect $net
+  }
+}
+
+set branch_nets {}
+dict for {key entry} $branched {
+  lassign $entry gate common placed
+  set gate_net [[$gate findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$gate_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+      $iterm disconnect
+    }
+  }
+  set registers [lmap iterm $loads {expr {[[[$iterm getInst] getMaster] getName] ne $clock_gate_master ? $iterm : [continue]}}]
+  # The gate's own output is weak, so one strong buffer beside it drives the branches.
+  set root [new_buffer $trunk_master clock_branch_$key [lindex [dict get $all_nodes $common] 0]]
+  lappend trunk_insts_extra $root
+  [$root findITerm A] connect $gate_net
+  lappend branch_nets $gate_net
+  set branch [dict create $common [[$root findITerm X] getNet]]
+  set inputs [dict create]
+  foreach node [lsort -dictionary [dict keys $placed]] {
+    set path [node_path $node]
+    set path [lrange $path [lsearch -exact $path $common] end]
+    foreach parent [lrange $path 0 end-1] child [lrange $path 1 end] {
+      if {![dict exists $branch $child]} {
+        set buffer [new_buffer $trunk_master clock_branch_${key}_$child [lindex [dict get $all_nodes $child] 0]]
+        lappend trunk_insts_extra $buffer
+        dict set branch $child [[$buffer findITerm X] getNet]
+        dict lappend inputs $parent [$buffer findITerm A]
+      }
+    }
+    foreach subgate [dict get $placed $node] {
+      place_at $subgate [lindex [dict get $all_nodes $node] 0]
+      dict lappend inputs $node [$subgate findITerm CLK]
+    }
+  }
+  if {[llength $registers] > 0} {
+    set direct [new_buffer $tap_master clock_direct_$key [inst_centre $gate]]
+    foreach iterm $registers {
+      $iterm connect [[$direct findITerm X] getNet]
+    }
+    dict lappend inputs $common [$direct findITerm A]
+    lappend tap_nets [[$direct findITerm X] getNet]
+  }
+  dict for {node pins} $inputs {
+    set net [dict get $branch $node]
+    lappend branch_nets $net
+    drive $net $pins [lindex [dict get $all_nodes $node] 0] clock_branch_${key}_${node}_tap
+  }
+  puts "BRANCH $key at $common to [join [dict keys $placed] {, }]"
+}
+
+# A node drives the next nodes and its heads; beyond the fanout limit the heads share extra buffers.
+dict for {node entry} $nodes {
+  set net [[[dict get $trunk_insts $node] findITerm X] getNet]
+  set children [llength [$net getITerms]]
+  set inputs {}
+  foreach key [expr {[dict exists $taps $node] ? [dict get $taps $node] : {}}] {
+    lappend inputs [lindex [dict get $heads $key] 1]
+  }
+  set room [expr {$clock_fanout - ($children - 1)}]
+  if {[llength $inputs] > $room} {
+    set point [lindex $entry 0]
+    set count 0
+    while {[llength $inputs] > 0} {
+      incr count
+      set extra [new_buffer $tap_master clock_trunk_${node}_tap$count $point]
+      [$extra findITerm A] connect $net
+      lappend trunk_nets [[$extra findITerm X] getNet]
+      dict set trunk_insts ${node}_tap$count $extra
+      foreach input [lrange $inputs 0 [expr {$clock_fanout - 1}]] {
+        $input connect [[$extra findITerm X] getNet]
+      }
+      set inputs [lrange $inputs $clock_fanout end]
+    }
+  } else {
+    foreach input $inputs {
+      $input connect $net
+    }
+  }
+  if {[llength [$net getITerms]] - 1 > $clock_fanout} {
+    stage_fail "trunk node $node drives [expr {[llength [$net getITerms]] - 1}] pins"
+  }
+}
+if {[llength [$clock_net getITerms]] != 1} {
+  stage_fail "$trunk_clock still drives [llength [$clock_net getITerms]] pins beside the trunk"
+}
+dict for {node keys} $taps {
+  lassign [lindex [dict get $nodes $node] 0] x y
+  puts [format "TAP %-10s at %7.1f %7.1f: %s" $node $x $y [join $keys ", "]]
+}
+
+# Below a gate that drives both gates and registers, the registers get a buffer of their own, so
+# that they can be delayed like the gated branches beside them.
+foreach inst [[block] getInsts] {
+  if {[[$inst getMaster] getName] ne $clock_gate_master} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  set registers {}
+  set subgates 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[[[$iterm getInst] getMaster] getName] eq $clock_gate_master} {
+      incr subgates
+    } else {
+      lappend registers $iterm
+    }
+  }
+  set key [clean_name [$inst getName]]
+  if {[dict exists $branched $key]} {
+    continue
+  }
+  if {$subgates > 0 && [llength $registers] > 0} {
+    set direct [new_buffer $tap_master clock_direct_$key [inst_centre $inst]]
+    [$direct findITerm A] connect $net
+    foreach iterm $registers {
+      $iterm disconnect
+      $iterm connect [[$direct findITerm X] getNet]
+    }
+    lappend tap_nets [[$direct findITerm X] getNet]
+  }
+}
+
+# The other clocks' ungated registers beside a gate get a buffer of their own in the same way.
+foreach port {clk_link clk_ring} {
+  set net [port_net $port]
+  set registers {}
+  set gated 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      if {[[[$iterm getInst] getMaster] getName] eq $clock_gate_master} {
+        incr gated
+      } else {
+        lappend registers $iterm
+      }
+    }
+  }
+  if {$gated > 0 && [llength $registers] > 0} {
+    set tap [new_buffer $tap_master clock_tap_$port [centroid [lmap iterm $registers {$iterm getInst}]]]
+    foreach iterm $registers {
+      $iterm disconnect
+      $iterm connect [[$tap findITerm X] getNet]
+    }
+    [$tap findITerm A] connect $net
+    lappend tap_nets [[$tap findITerm X] getNet]
+  }
+}
+
+detailed_placement
+set branch_gates {}
+dict for {key entry} $branched {
+  dict for {node subgates} [lindex $entry 2] {
+    lappend branch_gates {*}$subgates
+  }
+}
+foreach inst [concat [dict values $trunk_insts] $trunk_insts_extra $branch_gates \
+    [lmap entry [dict values $heads] {lindex $entry 0}]] {
+  $inst setPlacementStatus LOCKED
+}
+
+# LEAF TREES
+# The tree builder builds below the taps only: below every clock gate, below the buffers of the
+# ungated groups, and the whole trees of clk_link and clk_ring. Each leaf tree is kept as short as it
+# can be, since the groups are balanced against each other below, and not by delaying the trees.
+foreach inst [[block] getInsts] {
+  set net [expr {[[$inst getMaster] getName] eq $clock_gate_master ? [[$inst findITerm GCLK] getNet] : "NULL"}]
+  if {$net ne "NULL" && [lsearch -exact $branch_nets $net] < 0} {
+    lappend tap_nets $net
+  }
+}
+foreach port {clk_link clk_ring} {
+  lappend tap_nets [port_net $port]
+}
+set tap_net_names [lmap net $tap_nets {$net getName}]
+clock_tree_synthesis -clk_nets $tap_net_names -sink_clustering_size $clock_fanout -buf_list $leaf_buffers \
+  -max_skew $leaf_max_skew -no_insertion_delay -no_tree_balance
+set_propagated_clock [all_clocks]
+
+# A net with ten registers or fewer may be left without a tree; one buffer then drives them.
+foreach name $tap_net_names {
+  set net [[block] findNet $name]
+  set driver [driver_of $net]
+  set driver_inst [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
+  if {$driver_inst ne "NULL" && [is_clock_repeater $driver_inst]} {
+    continue
+  }
+  set direct 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [is_clock_sink $iterm]} {
+      incr direct
+    }
+  }
+  if {$direct > 0} {
+    insert_buffer -net [get_nets [string map {\\ ""} $name]] -buffer_cell [lindex $leaf_buffers 0] \
+      -buffer_name clock_leaf_[clean_name $name] -net_name clock_leaf_[clean_name $name]_net
+    puts "LEAF buffer for $name, $direct registers"
+  }
+}
+
+# BALANCE
+# On the placement estimate here, and once more on the global routes
+balance_clock_leaves -placement
+detailed_placement
+
+# Hand-built parts of the tree stay as they are from here on
+set_dont_touch [get_cells [lmap inst [concat [dict values $trunk_insts] $trunk_insts_extra] \
+  {string map {\\ ""} [$inst getName]}]]
+set_dont_touch [get_nets [lmap net [concat $trunk_nets $branch_nets] {string map {\\ ""} [$net getName]}]]
+
+# TIMING REPAIR
+read_constraints_on_tree
+estimate_parasitics -placement
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+utl::teeStringBegin
+check_placement -verbose
+set placement_report [string trim [utl::teeStringEnd]]
+if {$placement_report ne ""} {
+  stage_fail "placement is not legal: [lindex [split $placement_report \n] 0]"
+}
+global_connect
+check_supplies
+
+# REPORTS
+estimate_parasitics -placement
+check_constrained
+report_design_area
+report_clock_leaves
+report_clock_skew -setup
+report_clock_skew -hold
+timing_summary cts $build_dir/6_cts.timing.txt
+
+save_outputs 6_cts
+stage_done clock_tree

@@ -1,0 +1,40 @@
+# CLOCK TREE
+# The clk_core trunk runs from the pin north along the west side of the strip, east at the height of
+# channel S to a junction at the strip's east edge, and on from there into channels N, S and L.
+set trunk_clock clk_core
+set trunk_buffer sg13g2_buf_8
+set trunk_spacing 600.0               ;# longest wire between two trunk buffers, um
+set trunk_inset 20.0                  ;# trunk distance from the core edge and from the strip edge, um
+set tap_buffer sg13g2_buf_4           ;# head of a group of ungated registers, or of extra taps
+set clock_gate_master sg13g2_slgcp_1
+set clock_fanout 8                    ;# the library's fanout limit binds the tree too
+set leaf_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set leaf_max_skew 0.15
+
+# Near regions wait for the far ones: a group whose mean latency lies more than the tolerance ahead
+# of the latest group gets delay cells in front of its head.
+set balance_tolerance 0.10
+set balance_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+set balance_rounds 6
+
+# Sinks that count as registers of a clock tree, by master and clock pin
+set clock_sink_pins {CLK A_CLK B_CLK}
+
+# TIMING REPAIR
+# Sign-off extracts 12% more capacitance than the flow's rules at the slow corner, so slew and
+# capacitance are repaired with more margin than in placement.
+set route_slew_margin 25
+set route_cap_margin 20
+# Hold into the SRAMs needs margin beyond the library's own figures.
+set hold_margin 0.10
+set setup_margin 0.0
+
+# GLOBAL ROUTE
+# Capacity cut per layer; crowding Metal2 slows detailed routing most.
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+
+# DETAILED ROUTE AND FINISH
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_threads 8

@@ -1,0 +1,314 @@
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] route_settings.tcl]
+
+# After the tree, port budgets count from the mean arrival at the registers, so the constraints
+# are read again with the tree in place.
+proc read_constraints_on_tree {} {
+  set ::clock_tree_built 1
+  read_constraints
+  set_propagated_clock [all_clocks]
+}
+
+proc open_routing_stage {database} {
+  open_stage $database
+  read_constraints_on_tree
+  set_routing_layers -signal [join $::signal_layers -] -clock [join $::clock_layers -]
+  set_dont_use $::dont_use_cells
+}
+
+# CLOCK QUERIES
+proc is_clock_sink {iterm} {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] getName] eq $::clock_gate_master} {
+    return 0
+  }
+  return [expr {[lsearch -exact $::clock_sink_pins [[$iterm getMTerm] getName]] >= 0}]
+}
+
+proc is_clock_repeater {inst} {
+  return [regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# Register clock pins below a net, through repeaters and clock gates
+proc sinks_below {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_clock_sink $iterm]} {
+      lappend found $iterm
+    } elseif {[[$inst getMaster] getName] eq $::clock_gate_master && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend found {*}[sinks_below [[$inst findITerm GCLK] getNet]]
+    } elseif {[is_clock_repeater $inst]} {
+      set next [output_net $inst]
+      if {$next ne "NULL"} {
+        lappend found {*}[sinks_below $next]
+      }
+    }
+  }
+  return $found
+}
+
+proc sta_pin {iterm} {
+  return [get_pins [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+}
+
+# Latest rising arrival at each pin over the corners, in ns
+proc arrivals {iterms} {
+  set times {}
+  foreach iterm $iterms {
+    set pin [sta_pin $iterm]
+    set time [get_property $pin arrival_max_rise]
+    if {$time ne "" && abs($time) < 1e6} {
+      lappend times $time
+    }
+  }
+  return $times
+}
+
+proc mean {values} {
+  if {[llength $values] == 0} {
+    return 0.0
+  }
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# CONSTANTS
+# Repairs buffer the nets of tie cells as if they switched, and the long buffered nets that result
+# break the slew limit at sign-off, which times constants too. Each pin behind a tie, through any
+# buffers and inverters, gets a tie of its own value beside it, and the buffers go.
+proc repair_constants {} {
+  set ties {sg13g2_tiehi {L_HI 1} sg13g2_tielo {L_LO 0}}
+  set repeaters {}
+  set loads {}
+  foreach inst [[block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $ties $master]} {
+      continue
+    }
+    lassign [dict get $ties $master] pin value
+    set queue [list [list [[$inst findITerm $pin] getNet] $value]]
+    while {[llength $queue] > 0} {
+      set queue [lassign $queue head]
+      lassign $head net level
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set load [$iterm getInst]
+        set kind [[$load getMaster] getName]
+        if {[regexp {^sg13g2_(buf|inv)_} $kind]} {
+          dict set repeaters $load 1
+          lappend queue [list [output_net $load] [expr {[string match sg13g2_inv_* $kind] ? 1 - $level : $level}]]
+        } else {
+          lappend loads [list $iterm $level]
+        }
+      }
+    }
+  }
+  set count 0
+  set replaced 0
+  foreach entry $loads {
+    lassign $entry iterm level
+    set net [$iterm getNet]
+    set driver [driver_of $net]
+    if {$driver ne "NULL" && [dict exists $ties [[[$driver getInst] getMaster] getName]] &&
+        [llength [$net getITerms]] == 2} {
+      continue
+    }
+    set master [expr {$level ? "sg13g2_tiehi" : "sg13g2_tielo"}]
+    set name constant_[incr count]
+    set tie [odb::dbInst_create [block] [[ord::get_db] findMaster $master] $name]
+    set box [[$iterm getInst] getBBox]
+    $tie setLocation [$box xMin] [$box yMin]
+    $tie setPlacementStatus PLACED
+    set tie_net [odb::dbNet_create [block] ${name}_net]
+    [$tie findITerm [lindex [dict get $ties $master] 0]] connect $tie_net
+    $iterm disconnect
+    $iterm connect $tie_net
+    incr replaced
+  }
+  set removed 1
+  set candidates [concat [dict keys $repeaters] [lmap inst [[block] getInsts] \
+    {expr {[dict exists $ties [[$inst getMaster] getName]] ? $inst : [continue]}}]]
+  while {$removed > 0} {
+    set removed 0
+    set kept {}
+    foreach inst $candidates {
+      set out [output_net $inst]
+      if {$out ne "NULL" && ([llength [$out getITerms]] > 1 || [llength [$out getBTerms]] > 0)} {
+        lappend kept $inst
+        continue
+      }
+      odb::dbInst_destroy $inst
+      if {$out ne "NULL" && [llength [$out getITerms]] == 0 && [llength [$out getBTerms]] == 0} {
+        odb::dbNet_destroy $out
+      }
+      incr removed
+    }
+    set candidates $kept
+  }
+  puts "CONSTANTS [llength $loads] pins behind ties, $replaced given a tie of their own, [dict size $repeaters] buffers and inverters on constants"
+}
+
+# CLOCK LEAVES
+# A leaf head drives registers only: a clock gate with no gate below it, or a buffer of the trunk's
+# ungated groups and of the registers beside gated branches. Delay cells stand in front of a head.
+proc drives_gate {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq $::clock_gate_master} {
+      return 1
+    }
+    if {[is_clock_repeater $inst] && [drives_gate [output_net $inst]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc clock_leaves {} {
+  set leaves {}
+  foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {[[$inst getMaster] getName] eq $::clock_gate_master} {
+      if {![drives_gate [[$inst findITerm GCLK] getNet]]} {
+        dict set leaves $name [list $inst [$inst findITerm CLK]]
+      }
+    } elseif {[string match clock_tap_* $name] || [string match clock_direct_* $name]} {
+      dict set leaves $name [list $inst [$inst findITerm A]]
+    }
+  }
+  return $leaves
+}
+
+proc leaf_latency {entry} {
+  lassign $entry head input
+  return [mean [arrivals [sinks_below [output_net $head]]]]
+}
+
+# Leaves that arrive early get delay cells in front of their head, as many of the largest cell that
+# fits as the gap takes, each clock against its own latest leaf. The delays are the slow corner's.
+proc balance_clock_leaves {estimate} {
+  set cell_delay {sg13g2_dlygate4sd3_1 0.60 sg13g2_dlygate4sd1_1 0.215 sg13g2_buf_2 0.11}
+  set tolerance $::balance_tolerance
+  set leaves [clock_leaves]
+  for {set round 1} {$round <= $::balance_rounds} {incr round} {
+    estimate_parasitics $estimate
+    set latency {}
+    set target {}
+    dict for {key entry} $leaves {
+      set clock [clock_root [[lindex $entry 1] getNet]]
+      set time [leaf_latency $entry]
+      dict set latency $key [list $clock $time]
+      if {![dict exists $target $clock] || $time > [dict get $target $clock]} {
+        dict set target $clock $time
+      }
+    }
+    set inserted 0
+    dict for {key value} $latency {
+      lassign $value clock time
+      set gap [expr {[dict get $target $clock] - $time - $tolerance / 2}]
+      if {$gap <= $tolerance / 2} {
+        continue
+      }
+      foreach {cell delay} $cell_delay {
+        if {$delay <= $gap} {
+          break
+        }
+      }
+      lassign [dict get $leaves $key] head input
+      set base balance_[string trim [regsub -all {[^A-Za-z0-9]+} [string map {\\ ""} $key] _] _]
+      # A hand-built net of the trunk is held for the repairs, and free only while a pad goes in.
+      for {set index 0} {$index < max(1, int($gap / $delay))} {incr index} {
+        set name ${base}_$round$index
+        set held [$input getNet]
+        set touched [$held isDoNotTouch]
+        $held setDoNotTouch 0
+        insert_buffer -load_pins [sta_pin $input] -buffer_cell $cell -location [inst_centre $head] \
+          -buffer_name $name -net_name ${name}_net
+        $held setDoNotTouch $touched
+        incr inserted
+      }
+    }
+    set targets [join [lmap {clock time} $target {format "%s %.3f" $clock $time}] ", "]
+    puts "BALANCE round $round: targets $targets ns, $inserted delay cells"
+    if {$inserted == 0} {
+      break
+    }
+  }
+}
+
+proc report_clock_leaves {} {
+  dict for {key entry} [clock_leaves] {
+    lassign $entry head input
+    set times [arrivals [sinks_below [output_net $head]]]
+    puts [format "LATENCY %-56s sinks %4d min %.3f mean %.3f max %.3f" [string map {\\ ""} $key] [llength $times] \
+      [tcl::mathfunc::min {*}$times] [mean $times] [tcl::mathfunc::max {*}$times]]
+  }
+}
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# TIMING SUMMARY
+proc group_slack {group delay corner} {
+  set worst [find_timing_paths -path_delay $delay -corner $corner -path_group [list $group] -group_path_count 1 \
+    -sort_by_slack]
+  if {[llength $worst] == 0} {
+    return [list none 0.0 0]
+  }
+  set failing [find_timing_paths -path_delay $delay -corner $corner -path_group [list $group] \
+    -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
+  set total 0.0
+  foreach path_end $failing {
+    set total [expr {$total + [get_property $path_end slack]}]
+  }
+  return [list [format %.3f [get_property [lindex $worst 0] slack]] $total [llength $failing]]
+}
+
+# One line per clock group: setup at the slow corner, hold at every corner
+proc timing_summary {stage file} {
+  set summary [open $file w]
+  foreach group [sta::path_group_names] {
+    if {$group eq "unconstrained"} {
+      continue
+    }
+    lassign [group_slack $group max $::setup_corner] wns tns count
+    set line [format "SETUP %s %s {%s} WNS %s TNS %.3f failing %d" $stage $::setup_corner $group $wns $tns $count]
+    puts $line
+    puts $summary $line
+    foreach corner [dict keys $::corners] {
+      lassign [group_slack $group min $corner] wns tns count
+      set line [format "HOLD %s %s {%s} WNS %s TNS %.3f failing %d" $stage $corner $group $wns $tns $count]
+      puts $line
+      puts $summary $line
+    }
+  }
+  close $summary
+  report_checks -path_delay max -corner $::setup_corner -group_path_count 3 -endpoint_path_count 1 \
+    -fields {slew capacitance fanout} -digits 3
+  report_checks -path_delay min -corner fast -group_path_count 3 -endpoint_path_count 1 -digits 3
+}
+
+proc save_outputs {name} {
+  save_stage $name
+  write_def $::build_dir/$name.def
+  write_verilog $::build_dir/$name.v
+}
