@@ -1,10 +1,14 @@
 include = "signoff/icr.limits.toml"
 design = "design.json"
 
+# The build folder, so that a second layout can be judged beside the first (-D build=FOLDER)
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/icr.v"
-def = "build/pnr/final.def"
-gds = "build/pnr/final.gds"
+synth = "$build/synth/icr.v"
+def = "$build/pnr/final.def"
+gds = "$build/pnr/final.gds"
 
 [[mode]]
 name = "func"
