@@ -36,7 +36,7 @@ testbench run (``+test=``) or the layout check that covers the fix.
        still 0 and was lost. On a blanked frame every marker is such a beat, so rows never closed.
      - serious
      - S0 is ungated. MRG's enable includes S0 valid, and the link side's enable includes its output register's valid.
-     - blanked and short_rows on the RTL and the netlists, idle window of workload
+     - blanked and short_rows on the RTL and the netlists, idle window of workload (run record I1)
    * - R4
      - A stored 300 and a new 400 with CEILING 600. The plan's re-hit rule could never hold under one reading and,
        under another, depended on how many cycles separated two events.
@@ -75,7 +75,8 @@ testbench run (``+test=``) or the layout check that covers the fix.
        the sequencer.
      - minor
      - The flop takes its clock from a leaf balanced with its region.
-     - placed and routed timing of the gate enable paths
+     - routed timing of the gate enable paths, with the enable flops at their gate's trunk node (run records R1 to
+       R3)
    * - R10
      - At depth 3 the FIFO row (1406 um) is wider than the bank block (1233 um), so a strip edge taken from the bank
        block put the FIFO macros into the logic strip. At depth 4 the strip is 699 um, not 660.

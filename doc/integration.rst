@@ -139,21 +139,62 @@ to these pins adds to it, so the chip's grid must fit within its total budget le
 Hand-off views
 --------------
 
-The Makefile builds the views from a clean checkout.
+The Makefile builds the views from the routed database with ``make handoff``, into ``build/handoff/``. Each view has a
+stamp of its inputs' contents and is rebuilt only when they change. The present views come from the routed layout of
+run R3 (run record R3), which carries the RTL before the changes for idle power.
 
-+-----------+------------------------------------------------------------------------------------------+
-| view      | content                                                                                  |
-+===========+==========================================================================================+
-| GDS       | the routed block with the macros merged                                                  |
-+-----------+------------------------------------------------------------------------------------------+
-| LEF       | the abstract: outline, pins, obstructions on Metal1 to Metal5, TopMetal1 supply pins     |
-+-----------+------------------------------------------------------------------------------------------+
-| Liberty   | timing at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners, from the routed     |
-|           | block                                                                                    |
-+-----------+------------------------------------------------------------------------------------------+
-| netlist   | the routed netlist with scan stitched                                                    |
-+-----------+------------------------------------------------------------------------------------------+
-| SPEF      | extracted parasitics of the routed block                                                 |
-+-----------+------------------------------------------------------------------------------------------+
-| SDC       | the functional and shift constraints                                                     |
-+-----------+------------------------------------------------------------------------------------------+
++----------+----------------------------+------------------------------------------------------------------------+
+| view     | files                      | content and how it is built                                            |
++==========+============================+========================================================================+
+| GDS      | icr.gds                    | the routed block with the macros merged, as the finish stage writes it |
++----------+----------------------------+------------------------------------------------------------------------+
+| LEF      | icr.lef                    | the abstract written from the routed database: outline 2373.84 x       |
+|          |                            | 1186.92 um, 190 signal pins at the edge on Metal2 and Metal3, VDD and  |
+|          |                            | VSS on TopMetal1, the whole block closed on Metal1 to Metal5 and no    |
+|          |                            | other obstruction layer, antenna figures of the pins                   |
++----------+----------------------------+------------------------------------------------------------------------+
+| Liberty  | icr_slow_1p08V_125C.lib,   | a timing model per corner, written from the routed database with that  |
+|          | icr_typ_1p20V_25C.lib,     | corner's libraries and SPEF, the functional constraints without their  |
+|          | icr_fast_1p32V_m40C.lib    | input drivers, and propagated clocks                                   |
++----------+----------------------------+------------------------------------------------------------------------+
+| netlist  | icr.v                      | the routed netlist with scan stitched, without fill cells and supply   |
+|          |                            | pins                                                                   |
++----------+----------------------------+------------------------------------------------------------------------+
+| SPEF     | icr_slow_1p08V_125C.spef   | parasitics extracted per corner with the kit's rules and via           |
+|          | and the same for typ and   | resistances, capacitance scaled by 1.12, 1.00 and 0.88 as sign-off     |
+|          | fast                       | does                                                                   |
++----------+----------------------------+------------------------------------------------------------------------+
+| SDC      | icr_func.sdc,              | each mode's constraints with the common file written in                |
+|          | icr_shift.sdc              |                                                                        |
++----------+----------------------------+------------------------------------------------------------------------+
+
+Each view is then read back in a fresh session and held to the RTL's ports, which are taken from an elaboration of the
+RTL itself. The abstract is read with the technology alone, the netlist with every SPEF on it, and each Liberty view
+alone and then timed in a design that holds only the block. The read back checks that every view has the 190 signal
+pins of the RTL with their directions, that no loaded net lacks parasitics, and that the corners come out in order,
+slow later than typical later than fast. It passed with 30 checks. ``make handoff-bad`` passes only when the read back
+rejects a broken view of each kind (an abstract without a pin, a SPEF without a net, a fast view with slow delays), and
+it did.
+
+The Liberty views give the clock tree inside the block, from the pin to the registers at zero input slew, and the
+shortest period that the block's own paths allow.
+
++--------+-----------------+-------------+-----------------+-------------+-----------------+
+| corner | clk_core tree   | clk_core    | clk_link tree   | clk_link    | clk_ring tree   |
+|        |                 | minimum     |                 | minimum     |                 |
+|        |                 | period      |                 | period      |                 |
++========+=================+=============+=================+=============+=================+
+| slow   | 2.15 to 2.45 ns | 6.99 ns     | 0.97 to 1.09 ns | 7.02 ns     | 0.24 to 0.25 ns |
++--------+-----------------+-------------+-----------------+-------------+-----------------+
+| typ    | 1.34 to 1.54 ns | 4.34 ns     | 0.64 to 0.72 ns | 4.20 ns     | 0.16 to 0.17 ns |
++--------+-----------------+-------------+-----------------+-------------+-----------------+
+| fast   | 0.87 to 1.03 ns | 2.86 ns     | 0.44 to 0.50 ns | 2.75 ns     | 0.11 to 0.13 ns |
++--------+-----------------+-------------+-----------------+-------------+-----------------+
+
+At the slow corner the outputs change 0.988 to 4.441 ns after their clock edge at the pin. The SPEF files differ from
+sign-off's own extraction of the same layout by 2.4% in total capacitance and 0.5% in total resistance.
+
+The views cover the functional mode only, and there is no Liberty view of the shift mode. The hand-off SDC files count
+their port budgets from the mean clock arrival at the block's registers, as the block's constraints do. That reading
+holds on the block's flat netlist, and the files read a script of the sign-off installation to find that reference,
+so they do not stand alone outside it. At the chip the Liberty views carry the clock tree and should be used instead.

@@ -301,6 +301,12 @@ Each reset is asserted asynchronously and released at the second rising edge of 
 In simulation the reset acts on the falling edge of the pin, so a testbench must start with each reset pin high for a
 few cycles of its clock and then pull it low.
 
+Assertion acts at once, between clock edges. When ``rst_core_n`` falls, ``evt_in_ready`` is 0 before the next
+clk_core edge, and no beat is taken at that edge. In the same way ``link_out_valid`` is 0 as soon as ``rst_link_n``
+falls, and ``ring_out_valid`` as soon as ``rst_ring_n`` falls. The testbench samples each output a short time after
+the pin falls (1.8 ns for clk_core, 2 ns for clk_link and 10 ns for clk_ring), with the pin falling just after a
+falling edge of its own clock.
+
 In the tables, "edge n" is the n-th rising edge of the named clock after the event in the row above, unless a row
 says otherwise. A two-flop synchronizer shows a level at its second edge, or at its third if the first flop misses
 setup in silicon, which RTL simulation never shows. Gray pointers, macro control registers and handshake data keep
@@ -349,6 +355,12 @@ the first beat can be taken at the next edge. That beat opens a frame at its own
 events are only kept. The word left on the port is sent once but is outside the FIFO's count. The words dropped by
 this reset are not counted anywhere, because the counters restart too.
 
+Counted from the pin, ``evt_in_ready`` is 0 at clk_core edges 1 to 10 after ``rst_core_n`` rises, whatever the other
+domains do, and it can first be 1 at edge 11. The release is at edge 2. The core sees the acknowledge at edge 4 at the
+earliest, which needs a link side that acknowledged during the reset. It zeroes its pointer and ends its request at
+edge 7, and the write side runs at edge 10. ``evt_in_ready`` is a flop that rises only after that. In the RTL
+simulations of the testbench it rose at edges 15 to 21 after resets in mid-traffic and at edge 31 at power-up.
+
 A reset of clk_link alone, with the core running:
 
 +-------------------------------+---------------------------------------------------------------------------------+
@@ -392,6 +404,22 @@ core started is absorbed into it. A link reset just after it acknowledged a flus
 discarded words. A core reset during a flush that the link started completes it as a core flush, without a discard
 report. A link reset before the word left on the port by a core reset is taken drops that word without a count.
 
+A clk_core reset while clk_link is in reset. When ``rst_link_n`` is low at any time while ``rst_core_n`` is low, the
+flush of the core reset needs the link side's acknowledge. The link side is released at clk_link edge 2 after
+``rst_link_n`` rises, sees the flush request two edges later and acknowledges at edge 8, as in the table of a clk_link
+reset. The core then still needs its own synchronizer and flush steps. ``evt_in_ready`` therefore stays 0 until
+clk_link edge 8 after ``rst_link_n`` rises, and the bound of edge 11 after ``rst_core_n`` rises holds as well. This is
+the case of a link reset absorbed into a flush that the core started, with the link held longer than the core, and no
+discard is reported. In RTL simulation, for a clk_core reset of 10 cycles inside a clk_link reset of 150 cycles,
+``evt_in_ready`` rose 15 clk_link cycles after ``rst_link_n`` rose.
+
+A clk_core reset while clk_ring is in reset. When ``rst_ring_n`` is low at any time while ``rst_core_n`` is low, the
+fresh configuration can only be the ring side's first transfer after its own release, which it sends at clk_ring
+edge 6 after ``rst_ring_n`` rises. ``evt_in_ready`` stays 0 until then, and the bound of edge 11 after ``rst_core_n``
+rises holds as well. The configuration in use is then the register file's reset value (CONTROL 0x0001, CEILING 600),
+whatever was written before the clk_ring reset. In RTL simulation, for a clk_core reset of 10 cycles inside a clk_ring
+reset of 30 cycles, ``evt_in_ready`` rose between clk_ring edges 6 and 7, four clk_core edges after edge 6.
+
 When requests meet
 ------------------
 
@@ -432,6 +460,20 @@ A ring request addressed here while a snapshot arrives. The snapshot writes MERG
 FRAME at one clk_ring edge. A read that the node takes at that edge returns the values before the snapshot, and a read
 at any later edge returns the new ones. Every read therefore returns the value of one frame. Reading FRAME before and
 after a group of reads shows whether a snapshot fell between them.
+
+A snapshot reaches the registers within 10 clk_ring cycles of the close of the frame's row 255, which issues with the
+next frame's first beat. The request crosses a two-flop synchronizer and the ring side writes at the next edge, about
+four clk_ring cycles in all. Behind a snapshot still in flight it takes about seven. Two snapshots are at least 256
+closes apart, three core cycles each, which is over 100 clk_ring cycles, so in legal traffic a snapshot never waits
+for another. The beat issues a few core cycles after it is accepted unless admission holds it (see Throughput), so
+with the link taking words a testbench can read the counters 10 clk_ring cycles after that beat is accepted.
+
+A frame that repeats its tag. A beat with the open frame's tag and a row below the open row starts a new frame, as
+stated under Function. The stored frame then has the new frame's own tag, not one less, so the new frame finds no
+candidates and counts no merges and no re-hits. Its configuration switches at its first beat like that of any frame,
+but without candidates no port shows which values it used. A value written during the earlier frame can be seen only
+from the next frame with a new tag. FRAME reads the same before and after the repeated frame's snapshot, so FRAME
+cannot show that snapshot land, and a testbench must wait the 10 clk_ring cycles above before it reads the counters.
 
 A merge and a re-hit judged on the same slot in consecutive cycles. An event that merges into slot s in S2 has s
 masked for the event behind it, which is in S2 one cycle later, and s is masked once more for the event after that,

@@ -18,16 +18,16 @@ Units and pipeline
 +-------------------+-------------------------------------------------------------------+-----------------------+
 | unit              | job                                                               | flops at depth 4      |
 +===================+===================================================================+=======================+
-| ``icr_input``     | port register (ungated), one-entry skid buffer, row and frame     | 87                    |
+| ``icr_input``     | port register (ungated), one-entry skid buffer, row and frame     | 89                    |
 |                   | tracking, tile decode of the column window                        |                       |
 +-------------------+-------------------------------------------------------------------+-----------------------+
-| ``icr_sequencer`` | admission of beats and closes, close tokens, window advance, bank | 306 (map 256)         |
-|                   | schedule, occupancy map, frame boundary, gate enables             |                       |
+| ``icr_sequencer`` | admission of beats and closes, close tokens, window advance, bank | 308 (map 256, close   |
+|                   | schedule, occupancy map, frame boundary, gate enables             | pipeline 51)          |
 +-------------------+-------------------------------------------------------------------+-----------------------+
 | ``icr_window``    | four row entries x eight tiles x ``RING_DEPTH`` slots, circular,  | 2,108                 |
 |                   | with valid, tag and slot count per entry                          |                       |
 +-------------------+-------------------------------------------------------------------+-----------------------+
-| ``icr_merge``     | gather (S1), pick (S2), write back (S3), counters                 | 535                   |
+| ``icr_merge``     | gather (S1), pick (S2), write back (S3), counters                 | 541                   |
 +-------------------+-------------------------------------------------------------------+-----------------------+
 | ``icr_rowbuf``    | kept events of the open row, one ring per tile                    | 504                   |
 +-------------------+-------------------------------------------------------------------+-----------------------+
@@ -51,13 +51,17 @@ at the second clock edge. The BIST pins are tied off, the bit masks tied high an
 ``RING_DEPTH`` in ``icr_pkg`` is the number of slots per tile and row, 3 or 4. Throughput does not depend on it. We set
 it to the value whose synthesized cell count lies nearest 31,000. Synthesis gave 31,509 cells (6,089 flops, 57 clock
 gates, 0.530 mm2 of standard cells) at depth 4 and 25,592 cells (4,968 flops, 0.430 mm2) at depth 3, so
-``RING_DEPTH`` is 4.
+``RING_DEPTH`` is 4. The RTL as it now stands synthesizes at depth 4 to 30,483 cells, of which 6,103 are flops and 59
+clock gates, with 0.521 mm2 of standard cells. The flop counts in the table are those of this netlist. Of its flops,
+5,775 are on clk_core, 188 on clk_link and 140 on clk_ring.
 
 A beat taken from the port at edge t passes four stages:
 
 - S0 is the port register, which always holds the oldest beat. A beat that arrives while the port register's beat is
   held goes into the skid entry behind it. The tiles that columns c-1 to c+1 touch (at most two, one even and one odd)
-  are decoded on the way in.
+  are decoded on the way in. For a marker the port register loads only row, tag and charge. The column, the tile pair
+  and the window row to gather from load only for an event, because nothing reads them for a marker, and the gather
+  logic of S1 then stays still while markers pass.
 - S1 (cycle t) issues the oldest beat, or holds it. It reads rows r-1, r and r+1 of the window for the two tiles, so
   3 x 2 x ``RING_DEPTH`` candidates, and computes for each its column match (qualified by entry valid, the entry's tag,
   rows 0 to 255 and a non-empty slot), its sum, and the ceiling test as charge < CEILING - q with MERGE_EN.
@@ -89,7 +93,8 @@ Row sequencing and the window
 
 The window is four row entries used as a circular buffer. While row r is open it holds stored rows r-1, r and r+1 and
 the staged row r+2. Row r+3 waits in the bank capture registers. An entry's valid flag means that it holds an
-occupied row. An empty row only clears the flag and leaves the slot flops unclocked. Each entry also keeps its tag and
+occupied row. An empty row loaded over an occupied one only clears the flag and leaves the slot flops unclocked. An
+empty row loaded into an empty entry changes nothing, so the load strobe is not sent at all. Each entry also keeps its tag and
 the count of its occupied slots, which the retire unit needs.
 
 A row closes when a beat of another row is the oldest. The close travels as a token beside that beat, so it takes
@@ -231,47 +236,235 @@ strip and then east to a junction at the strip's east edge, at the height of cha
 N, channel S, channel L and the strip's regions. Each region's gate sits at its trunk tap, and the tree builder builds
 only the leaf trees below the gates.
 
-+-----------------+----------------------------------------------+----------------------------------------------+
-| region          | contents                                     | enable                                       |
-+=================+==============================================+==============================================+
-| IN              | skid entry, row and frame tracking           | S0 valid or skid occupied                    |
-+-----------------+----------------------------------------------+----------------------------------------------+
-| MRG             | S1 to S3, counters                           | a beat in S0 to S3, a slot written, frame    |
-|                 |                                              | end or a discard report                      |
-+-----------------+----------------------------------------------+----------------------------------------------+
-| WIN             | window entries, with 32 fine gates per entry | entry load, write-back                       |
-|                 | and tile below                               |                                              |
-+-----------------+----------------------------------------------+----------------------------------------------+
-| RB              | row buffer, with 8 fine gates per tile       | kept event, row close                        |
-+-----------------+----------------------------------------------+----------------------------------------------+
-| BANK0 to BANK7  | bank interface and macro clock               | edges C to C+2 of a close that reads or      |
-|                 |                                              | writes                                       |
-+-----------------+----------------------------------------------+----------------------------------------------+
-| RET             | retire buffer, packer and queue              | row loading, words left or queue occupied    |
-+-----------------+----------------------------------------------+----------------------------------------------+
-| FW              | FIFO write side and the macros' port A       | word offered or pending, flush               |
-+-----------------+----------------------------------------------+----------------------------------------------+
-| MAP             | occupancy map                                | the closing row changes its bit              |
-+-----------------+----------------------------------------------+----------------------------------------------+
-| CFG             | staged and applied configuration, snapshot   | transfer capture, frame start, snapshot      |
-|                 | registers                                    |                                              |
-+-----------------+----------------------------------------------+----------------------------------------------+
++------------------+----------------------------------------------+----------------------------------------------+
+| region           | contents                                     | enable                                       |
++==================+==============================================+==============================================+
+| IN               | skid entry, row and frame tracking           | S0 valid or skid occupied                    |
++------------------+----------------------------------------------+----------------------------------------------+
+| MRG              | S1 to S3, counters                           | an event in S0, an event in S1 to S3, a slot |
+|                  |                                              | written, frame end or a discard report       |
++------------------+----------------------------------------------+----------------------------------------------+
+| WIN              | window entries, with 32 fine gates below,    | load of an occupied row or into a valid      |
+|                  | one per entry and tile                       | entry, write-back                            |
++------------------+----------------------------------------------+----------------------------------------------+
+| RB               | row buffer, with 8 fine gates per tile       | kept event, or the close of a buffer that    |
+|                  |                                              | holds events                                 |
++------------------+----------------------------------------------+----------------------------------------------+
+| BANK0 to BANK7   | bank interface and macro clock               | edges C to C+2 of a close that reads or      |
+|                  |                                              | writes                                       |
++------------------+----------------------------------------------+----------------------------------------------+
+| RET              | retire buffer, packer and queue, with the    | load of a stored row that holds events,      |
+|                  | row data under a fine gate                   | words left or queue occupied                 |
++------------------+----------------------------------------------+----------------------------------------------+
+| FW               | FIFO write side and the macros' port A       | word offered or pending, flush               |
++------------------+----------------------------------------------+----------------------------------------------+
+| OCC              | occupancy map                                | the closing row changes its bit              |
++------------------+----------------------------------------------+----------------------------------------------+
+| SEQ              | close pipeline of the sequencer              | a close issued or in S2 or S3, write phase,  |
+|                  |                                              | row 255 pending                              |
++------------------+----------------------------------------------+----------------------------------------------+
+| RING             | staged and applied configuration, snapshot   | transfer capture, frame start, snapshot      |
+|                  | registers                                    |                                              |
++------------------+----------------------------------------------+----------------------------------------------+
 
-The S0 port register, the close tokens and phase flops of the sequencer, the per-bank enable and phase flops, the
-window load strobes, the FIFO's flush state and the synchronizers and handshake levels stay ungated. That is 161 of
-5,765 clk_core flops, so 97.2% sit behind the 56 clk_core gates. S0 stays ungated because an enable registered from
-``evt_in_valid`` would miss the first beat after an idle cycle, and on a blanked frame every marker is such a beat
-(Design review, R3).
+The sequencer's close pipeline (SEQ) holds the close tokens, the frame end flag, the rows and tags of the closes on
+their way, the capture state, the stored frame's tag, the retire entry select and its valid flag, the pending close of
+row 255 and the write phase, 51 flops in all. They change only while a close is on its way. The retire unit loads a
+stored row only when the retiring entry holds events, and its row, tag and event registers (494 flops) sit behind a
+gate of their own inside RET that opens only for that load. The retire entry select moves only to an entry that holds
+a row, so the 512-bit read of the window does not switch for empty rows.
 
-The bank enables follow the row phase. Each bank has three ungated flops beside its gate (enable, load-read phase and
-load-write phase), decoded from the close token two cycles ahead. The window load strobes are built the same way. Such
-a flop takes its clock from a leaf balanced with its region, not from the trunk tap, so the path into it sees no more
-than the tree's skew (Design review, R9).
+The flops below stay ungated.
 
-The link side has one gate over its 160 data flops and the macros' port B, open during a flush and while a word is
-available, held or on its way. Its state, flush levels and synchronizers stay ungated. On beam-blanked frames only
-markers arrive. IN and MRG open for one beat per row, and the sequencer sends one close token per row that touches no
-bank, no window slot and no occupancy bit. Standard-cell power must then be at most 15% of full load.
++------------------+----------------+--------------------------------------------------------------------------+
+| unit             | ungated flops  | what                                                                     |
++==================+================+==========================================================================+
+| icr_input        | 41             | S0 port register and its control                                         |
++------------------+----------------+--------------------------------------------------------------------------+
+| icr_bank x8      | 8 x 3          | enable, load-read phase and load-write phase beside each gate            |
++------------------+----------------+--------------------------------------------------------------------------+
+| icr_fifo         | 29             | write side's flush state and synchronizers                               |
++------------------+----------------+--------------------------------------------------------------------------+
+| icr_ring         | 9              | clk_core side's synchronizers and handshake levels                       |
++------------------+----------------+--------------------------------------------------------------------------+
+| icr_window       | 8              | load strobes                                                             |
++------------------+----------------+--------------------------------------------------------------------------+
+| icr_reset_sync   | 2              | clk_core reset synchronizer                                              |
++------------------+----------------+--------------------------------------------------------------------------+
+| icr_sequencer    | 1              | start-up flag                                                            |
++------------------+----------------+--------------------------------------------------------------------------+
+| all              | 114 of 5,775   | 98.0% of clk_core flops behind the 58 clk_core gates                     |
++------------------+----------------+--------------------------------------------------------------------------+
+
+S0 stays ungated because an enable registered from ``evt_in_valid`` would miss the first beat after an idle cycle, and
+on a blanked frame every marker is such a beat (Design review, R3). The bank enables follow the row phase. Each bank has
+three ungated flops beside its gate (enable, load-read phase and load-write phase), decoded from the close token two
+cycles ahead. The window load strobes are built the same way. Such a flop takes its clock from a leaf balanced with its
+region, not from the trunk tap, so the path into it sees no more than the tree's skew (Design review, R9). Gating S0 or
+these flops would put an enable decoded far away on a gate again.
+
+The link side has one gate (FR) over its 160 data flops and the macros' port B, open during a flush and while a word
+is available, held or on its way. Its state, flush levels and synchronizers stay ungated, 28 flops. Counting both
+clocks there are 59 gates.
+
+On beam-blanked frames only markers arrive. IN opens for each marker, and SEQ opens for the three cycles of each close.
+MRG, WIN, RB, RET, OCC and the banks stay shut, because a marker brings nothing into S1 to S3, and an empty row loads no
+window entry, retires nothing, writes no bank and changes no occupancy bit. Standard-cell power must then be at most
+15% of full load. On the placed netlist, with placement parasitics at the typical corner and no clock tree, the estimate
+is 2.363 mW against 33.574 mW at full load, or 7.0% (run record I1). That estimate leaves out the trunk and the leaves that
+feed the 59 gates and the ungated flops every cycle, so the figure on the routed layout will be higher.
+
+Clock trunk as built
+~~~~~~~~~~~~~~~~~~~~
+
+The clock tree stage builds the trunk from queries of the placed design. The channels are the gaps of more than 50 um
+between macro rows and below the lowest row, and the strip ends at the macros' west edge. At depth 4 the middles of
+channels L, S and N lie at y = 102.1, 541.2 and 964.2 um and the strip edge at x = 742.1 um. The trunk keeps 20 um from
+the core's west edge, from the strip edge and from the core's east edge, and has four paths:
+
+- the main path from the clk_core pin at (43.0, 21.4) north to channel S and east to the junction at (722.1, 541.2),
+  1.20 mm,
+- the north path from the junction up to channel N and east along it, 2.03 mm,
+- the south path east along channel S, 1.61 mm,
+- the low path down to channel L and east along it, 2.05 mm.
+
+A sg13g2_buf_8 stands at the pin and then at equal steps of at most 600 um along each path, which gives steps of 599 um
+on the main path, 508 um on the north path, 536 um on the south path and 512 um on the low path. A node with no tap at
+or beyond it is left out, so the trunk has eleven buffers. Nodes are named by path and step in the table below.
+
+Each regional gate is placed at the trunk node nearest the centroid of its loads. The ungated registers of one unit
+share a sg13g2_buf_4 at the node nearest their centroid. A flop that drives a gate's enable stands at that gate's node
+with the rest of its unit's ungated flops, so it is clocked beside the gate (Design review, R9). The window and row
+buffer gates drive gates of their own. Each of them stands where the trunk paths to its sub-gates part, with a buf_8
+beside it and buf_8 copies of the trunk out to the nodes of its sub-gates, because a sg13g2_slgcp_1 that drove 500 um
+of wire alone took 1 ns. Registers that sit under such a gate beside its sub-gates get a buffer of their own, so that
+they can be delayed like the gated branches. The ungated registers of clk_link beside its gate get a buffer in the same
+way. A node drives at most eight pins, and extra buffers at the node take the rest.
+
++------------+----------------+--------------------------------------------------------------------------------+
+| trunk node | x, y um        | what hangs on it                                                               |
++============+================+================================================================================+
+| main_0     | 43.0, 21.4     | RING gate, the clk_core reset synchronizer and the ring unit's ungated flops,  |
+|            |                | at the pin                                                                     |
++------------+----------------+--------------------------------------------------------------------------------+
+| main_1     | 122.6, 541.2   | WIN gate (its fine gates at main_1 and main_2), MRG gate, IN gate and the      |
+|            |                | input unit's ungated flops                                                     |
++------------+----------------+--------------------------------------------------------------------------------+
+| main_2     | 722.1, 541.2   | RB gate (its tile gates at north_2, north_3, south_1 and south_2) and RET      |
+|            |                | gate, at the junction                                                          |
++------------+----------------+--------------------------------------------------------------------------------+
+| north_1    | 807.1, 964.2   | BANK0                                                                          |
++------------+----------------+--------------------------------------------------------------------------------+
+| north_2    | 1315.1, 964.2  | BANK2                                                                          |
++------------+----------------+--------------------------------------------------------------------------------+
+| north_3    | 1823.1, 964.2  | BANK1 and BANK3                                                                |
++------------+----------------+--------------------------------------------------------------------------------+
+| south_1    | 1258.4, 541.2  | BANK4 and BANK6                                                                |
++------------+----------------+--------------------------------------------------------------------------------+
+| south_2    | 1794.7, 541.2  | BANK5 and BANK7                                                                |
++------------+----------------+--------------------------------------------------------------------------------+
+| low_1      | 794.9, 102.1   | FW gate and the ungated flops of the FIFO write side, the sequencer and the    |
+|            |                | window                                                                         |
++------------+----------------+--------------------------------------------------------------------------------+
+| low_3      | 1819.0, 102.1  | OCC gate                                                                       |
++------------+----------------+--------------------------------------------------------------------------------+
+
+The tree builder builds only below the taps: below every gate, below the buffers of the ungated groups, and the whole
+trees of clk_link and clk_ring. It uses sg13g2_buf_4, buf_8 and buf_16 at a fanout of at most 8, with no insertion
+delay target and no balancing of its own. Balancing is done afterwards, leaf by leaf. A leaf (a gate without sub-gates,
+or a buffer of an ungated group) whose mean latency lies more than 0.10 ns ahead of the latest leaf of its clock gets
+delay cells in front of its head, in up to six rounds. On the placement estimate the target was 2.382 ns for clk_core
+and 1.230 ns for clk_link, reached with 181 delay cells. On the global routes it was 2.502 and 1.121 ns, with 33 more.
+This is why the gates near the pin (IN, MRG and RING) see 1.4 to 1.6 ns at their clock pins, while the window gate at
+the same node sees 0.35 ns. The window's leaves, below its fine gates and branch buffers, are the latest of clk_core,
+so the other regions wait for them.
+
+The table gives the measured latency per region of clk_core on the routed layout, with extracted parasitics and the
+constraints' derates. The gate column is the latest rising arrival at the regional gate's clock pin, and the flops
+column the earliest and latest arrival at the region's register clock pins, in ns.
+
++----------+---------------+-------+--------+---------------+--------+---------------+--------+---------------+
+| region   | tap x, y um   | flops | slow   | slow flops    | typ    | typ flops     | fast   | fast flops    |
+|          |               |       | gate   |               | gate   |               | gate   |               |
++==========+===============+=======+========+===============+========+===============+========+===============+
+| IN       | 122.6, 541.2  | 48    | 1.641  | 2.439 / 2.446 | 1.029  | 1.544 / 1.549 | 0.693  | 1.044 / 1.049 |
++----------+---------------+-------+--------+---------------+--------+---------------+--------+---------------+
+| MRG      | 122.6, 541.2  | 541   | 1.419  | 2.346 / 2.402 | 0.893  | 1.485 / 1.519 | 0.603  | 1.006 / 1.030 |
++----------+---------------+-------+--------+---------------+--------+---------------+--------+---------------+
+| WIN      | 122.6, 541.2  | 2100  | 0.345  | 2.341 / 2.483 | 0.220  | 1.489 / 1.580 | 0.149  | 0.995 / 1.063 |
++----------+---------------+-------+--------+---------------+--------+---------------+--------+---------------+
+| RB       | 722.1, 541.2  | 504   | 0.630  | 2.335 / 2.466 | 0.404  | 1.500 / 1.575 | 0.272  | 1.002 / 1.055 |
++----------+---------------+-------+--------+---------------+--------+---------------+--------+---------------+
+| BANK0    | 807.1, 964.2  | 139   | 1.518  | 2.380 / 2.389 | 0.959  | 1.511 / 1.515 | 0.640  | 1.016 / 1.020 |
++----------+---------------+-------+--------+---------------+--------+---------------+--------+---------------+
+| BANK1    | 1823.1, 964.2 | 139   | 1.503  | 2.331 / 2.355 | 0.958  | 1.492 / 1.502 | 0.645  | 0.996 / 1.004 |
++----------+---------------+-------+--------+---------------+--------+---------------+--------+---------------+
+| BANK2    | 1315.1, 964.2 | 139   | 1.281  | 2.304 / 2.324 | 0.815  | 1.465 / 1.477 | 0.544  | 0.977 / 0.986 |
++----------+---------------+-------+--------+---------------+--------+---------------+--------+---------------+
+| BANK3    | 1823.1, 964.2 | 139   | 1.385  | 2.282 / 2.296 | 0.886  | 1.455 / 1.466 | 0.598  | 0.982 / 0.993 |
++----------+---------------+-------+--------+---------------+--------+---------------+--------+---------------+
+| BANK4    | 1258.4, 541.2 | 139   | 1.432  | 2.356 / 2.370 | 0.907  | 1.495 / 1.501 | 0.605  | 1.004 / 1.008 |
++----------+---------------+-------+--------+---------------+--------+---------------+--------+---------------+
+| BANK5    | 1794.7, 541.2 | 139   | 1.554  | 2.395 / 2.408 | 0.989  | 1.526 / 1.535 | 0.668  | 1.028 / 1.034 |
++----------+---------------+-------+--------+---------------+--------+---------------+--------+---------------+
+| BANK6    | 1258.4, 541.2 | 139   | 1.430  | 2.327 / 2.368 | 0.906  | 1.487 / 1.502 | 0.605  | 1.001 / 1.009 |
++----------+---------------+-------+--------+---------------+--------+---------------+--------+---------------+
+| BANK7    | 1794.7, 541.2 | 139   | 1.545  | 2.390 / 2.405 | 0.983  | 1.523 / 1.537 | 0.662  | 1.022 / 1.038 |
++----------+---------------+-------+--------+---------------+--------+---------------+--------+---------------+
+| RET      | 722.1, 541.2  | 794   | 1.131  | 2.264 / 2.341 | 0.714  | 1.438 / 1.490 | 0.474  | 0.955 / 0.992 |
++----------+---------------+-------+--------+---------------+--------+---------------+--------+---------------+
+| FW       | 794.9, 102.1  | 93    | 1.601  | 2.382 / 2.392 | 1.019  | 1.520 / 1.526 | 0.689  | 1.028 / 1.033 |
++----------+---------------+-------+--------+---------------+--------+---------------+--------+---------------+
+| OCC      | 1819.0, 102.1 | 256   | 1.602  | 2.380 / 2.396 | 1.021  | 1.521 / 1.532 | 0.690  | 1.020 / 1.029 |
++----------+---------------+-------+--------+---------------+--------+---------------+--------+---------------+
+| RING     | 43.0, 21.4    | 162   | 1.605  | 2.354 / 2.361 | 1.011  | 1.488 / 1.492 | 0.688  | 1.011 / 1.015 |
++----------+---------------+-------+--------+---------------+--------+---------------+--------+---------------+
+| ungated  | several       | 162   |        | 2.304 / 2.451 |        | 1.460 / 1.543 |        | 0.983 / 1.047 |
++----------+---------------+-------+--------+---------------+--------+---------------+--------+---------------+
+
+The clk_link tree is built by the tree builder alone from the pin on the east edge, with its gate (FR) and ungated
+flops balanced the same way.
+
++----------+---------------+-------+--------+---------------+--------+---------------+--------+---------------+
+| region   | tap x, y um   | flops | slow   | slow flops    | typ    | typ flops     | fast   | fast flops    |
+|          |               |       | gate   |               | gate   |               | gate   |               |
++==========+===============+=======+========+===============+========+===============+========+===============+
+| FR       |               | 160   | 0.252  | 1.153 / 1.163 | 0.166  | 0.752 / 0.758 | 0.116  | 0.518 / 0.523 |
++----------+---------------+-------+--------+---------------+--------+---------------+--------+---------------+
+| ungated  |               | 28    |        | 1.141 / 1.143 |        | 0.721 / 0.723 |        | 0.486 / 0.488 |
++----------+---------------+-------+--------+---------------+--------+---------------+--------+---------------+
+
+Insertion delay is the latest arrival at a register clock pin, flops and SRAM clock pins alike, and skew is the spread
+of those arrivals, which is pessimistic against the skew of any one path.
+
++----------+--------+-------+-------------+--------------+---------+------------+
+| clock    | corner | sinks | earliest ns | insertion ns | skew ns | limits ns  |
++==========+========+=======+=============+==============+=========+============+
+| clk_core | slow   | 5782  | 2.184       | 2.483        | 0.299   | 3.0 / 0.6  |
++----------+--------+-------+-------------+--------------+---------+------------+
+| clk_core | typ    | 5782  | 1.391       | 1.580        | 0.190   | 3.0 / 0.6  |
++----------+--------+-------+-------------+--------------+---------+------------+
+| clk_core | fast   | 5782  | 0.931       | 1.063        | 0.132   | 3.0 / 0.6  |
++----------+--------+-------+-------------+--------------+---------+------------+
+| clk_link | slow   | 190   | 1.044       | 1.163        | 0.119   | 2.7 / 0.5  |
++----------+--------+-------+-------------+--------------+---------+------------+
+| clk_link | typ    | 190   | 0.680       | 0.758        | 0.078   | 2.7 / 0.5  |
++----------+--------+-------+-------------+--------------+---------+------------+
+| clk_link | fast   | 190   | 0.467       | 0.523        | 0.055   | 2.7 / 0.5  |
++----------+--------+-------+-------------+--------------+---------+------------+
+| clk_ring | slow   | 140   | 0.363       | 0.366        | 0.004   |            |
++----------+--------+-------+-------------+--------------+---------+------------+
+| clk_ring | typ    | 140   | 0.231       | 0.236        | 0.005   |            |
++----------+--------+-------+-------------+--------------+---------+------------+
+| clk_ring | fast   | 140   | 0.154       | 0.161        | 0.007   |            |
++----------+--------+-------+-------------+--------------+---------+------------+
+
+The latest clk_core register sees 2.483 ns at the slow corner, inside the 2.8 ns of the budget below and 0.52 ns inside
+the limit, and skew is half the 0.6 ns allowed.
+
+This layout was routed from the netlist of the RTL before the changes for idle power (5,772 clk_core flops, 57 gates),
+so its sequencer's close pipeline is still among the ungated flops (162, or 97.2% gated) and the SEQ gate has no tap
+yet. Placed from the current netlist, that gate goes to the node nearest its loads like the others.
 
 Floorplan
 ---------
@@ -412,7 +605,8 @@ Trunk insertion budget. The farthest sinks are the clock pins of banks 1 and 3, 
 the junction at the strip edge, 423 um north to the middle of channel N and 1211 um east along it, 2.88 mm in all. We
 give the buffered trunk 2.0 ns (0.69 ns/mm at the slow corner) and the gate and leaf tree 0.8 ns, so the farthest
 region sees 2.8 ns against the 3.0 ns limit. The near regions are delayed to arrive no earlier than 2.2 ns, which keeps
-skew within 0.6 ns. At depth 3 the same path is 2.66 mm, which leaves more margin.
+skew within 0.6 ns. At depth 3 the same path is 2.66 mm, which leaves more margin. As built, the latest clk_core
+register sees 2.483 ns and the earliest 2.184 ns at the slow corner (see Clock trunk as built).
 
 Register paths on clk_core. Clock-to-output of a flop (0.35 ns) and setup (0.10 ns) take 0.45 ns, and uncertainty
 takes 0.214 ns. OCV costs 5% on each side of the clock path that launch and capture do not share. Inside one region
@@ -463,3 +657,34 @@ idle-power script uses. Our own scripts measure what the sign-off command does n
 - a scan shift simulation through every chain,
 - a four-state reset simulation in which no control output is unknown after reset,
 - the floorplan check in CI (utilization, keep-outs, pin sides, macro orientation, chains, routing layers).
+
+The verification document gives the testbench's runs, coverage and mutants. The table gives the latest result of each
+own check. Idle power, the gated share and the reset simulation have not been measured on a routed layout of the
+current RTL yet, and the scan shift simulation not on a routed netlist. The reset simulation failed on the first
+placed netlist, where six chains ended on flops without a reset and left ``scan_out`` unknown. The scan stitch now ends
+every chain on a flop that its reset clears, and no result on a stitched netlist is recorded since.
+
++------------------------+------------------------+------------------------------+------------------------------+
+| check                  | target                 | result                       | measured on                  |
++========================+========================+==============================+==============================+
+| starting utilization   | 54%, 2:1               | 54.09%, core 2328.48 x       | floorplan of the RTL of      |
+| and outline            |                        | 1164.24 um                   | commit 4c2035a               |
++------------------------+------------------------+------------------------------+------------------------------+
+| insertion delay and    | 3.0 / 0.6 ns clk_core, | 2.483 / 0.299 ns and 1.163 / | routed layout R3, extracted  |
+| skew, slow corner      | 2.7 / 0.5 ns clk_link  | 0.119 ns, PASS at every      |                              |
+|                        |                        | corner                       |                              |
++------------------------+------------------------+------------------------------+------------------------------+
+| gated clk_core flops   | at least 90%           | 98.0%, 114 of 5,775 ungated  | synthesized netlist of       |
+|                        |                        |                              | commit ccaa130               |
++------------------------+------------------------+------------------------------+------------------------------+
+|                        |                        | 97.2%, 162 of 5,772 ungated  | routed layout R3             |
++------------------------+------------------------+------------------------------+------------------------------+
+| idle against full-load | at most 15%            | 7.0%, estimate               | placed netlist of commit     |
+| power                  |                        |                              | ccaa130, no clock tree       |
++------------------------+------------------------+------------------------------+------------------------------+
+| scan shift             | every chain            | PASS, 8 chains, 6,089 flops  | placed netlist of the first  |
+|                        |                        |                              | placement                    |
++------------------------+------------------------+------------------------------+------------------------------+
+| four-state reset       | no control output      | PASS                         | synthesized netlist of       |
+|                        | unknown                |                              | commit ccaa130               |
++------------------------+------------------------+------------------------------+------------------------------+

@@ -14,5 +14,37 @@ only show what the tree and the hold repair must cover. Area is the standard-cel
 | P1   | c55473d    | detailed         | +0.512  | 0       | -0.661     |          |     | 529,856       |
 |      |            | placement        |         |         | (ideal)    |          |     |               |
 +------+------------+------------------+---------+---------+------------+----------+-----+---------------+
+| I1   | ccaa130    | detailed         | +0.499  | 0       | -0.654     |          |     | 520,842       |
+|      |            | placement, idle  |         |         | (ideal)    |          |     |               |
+|      |            | power            |         |         |            |          |     |               |
++------+------------+------------------+---------+---------+------------+----------+-----+---------------+
+| C1   | 4c2035a    | clock tree, 300  | +0.34   | 0       | +0.19 /    |          |     |               |
+|      |            | um trunk         |         |         | +0.10      |          |     |               |
++------+------------+------------------+---------+---------+------------+----------+-----+---------------+
+| C2   | 4c2035a    | clock tree, 600  | +0.52   | 0       | +0.19 /    |          |     |               |
+|      |            | um trunk         |         |         | +0.10      |          |     |               |
++------+------------+------------------+---------+---------+------------+----------+-----+---------------+
+| R1   | 4c2035a    | finish           | +0.44   | 0       | +0.18 /    | 0        | 0   |               |
+|      |            |                  |         |         | +0.06      |          |     |               |
++------+------------+------------------+---------+---------+------------+----------+-----+---------------+
+| R2   | 4c2035a    | finish           | +0.63   | 0       | +0.18 /    | 0        | 0   |               |
+|      |            |                  |         |         | +0.085     |          |     |               |
++------+------------+------------------+---------+---------+------------+----------+-----+---------------+
+| R3   | 4c2035a    | finish, hand-off | +0.222  | 0       | +0.17 /    | 0        | 0   | 756,000       |
+|      |            |                  |         |         | +0.058     |          |     |               |
++------+------------+------------------+---------+---------+------------+----------+-----+---------------+
+| R4   | 4c2035a    | finish, setup    | +0.188  | 0       | +0.17 /    | 0        | 0   |               |
+|      |            | repair after     |         |         | +0.021     |          |     |               |
+|      |            | route            |         |         |            |          |     |               |
++------+------------+------------------+---------+---------+------------+----------+-----+---------------+
+| F1   | 686f4ab    | finish, GDS      | +0.059  | 0       | +0.088 /   | 0        | 0   |               |
+|      |            | (frozen RTL)     |         |         | +0.053     |          |     |               |
++------+------------+------------------+---------+---------+------------+----------+-----+---------------+
 
-Records: ``s1_depth.rst``, ``p1_placement.rst``.
+After the clock tree, hold is given at the slow and the fast corner. The clock tree and routing runs use the RTL of
+commit 4c2035a, before the changes for idle power, with their stages run from the working tree before their commit
+(d5e3fa9). R3's area is that of the movable cells after global routing. I1's figures are estimates on our own placed
+build, at the typical corner for power and without a clock tree.
+
+Records: ``s1_depth.rst``, ``p1_placement.rst``, ``i1_idle_power.rst``, ``c1_trunk.rst``, ``r1_route.rst``,
+``r2_route.rst``, ``r3_route.rst`` (also R4), and ``freeze.rst`` for the RTL freeze, ``f1_frozen.rst`` for the layout of the frozen RTL.

@@ -1,0 +1,246 @@
+Verification
+============
+
+We verify the block at its ports against a sequential reference model. The model follows the function of the
+interface document beat by beat and keeps the register file. The testbench was written from the interface document by
+an engineer who did not write the RTL. It drives clk_core at 7.1428 ns, clk_link at 10.0 ns and clk_ring at 50.0 ns
+with phase offsets that keep the three from lining up, and it uses only the ports of ``icr``. Every output word, every
+per-frame counter and every register read is compared with the model, and the port rules of the interface document
+are checked in every run where they apply. The ring depth is read from the ID register, so the same testbench runs at
+depth 4 and depth 3.
+
+The sign-off command runs the twelve runs on the RTL in Verilator, from an all-ones start, together with line and
+branch coverage and its mutants. The same runs pass in the four-state simulator and, by hand, in Verilator from
+zeros, all ones and four random starts.
+
+Runs
+----
+
+Each run powers up with the resets released, asserts them after four clk_ring cycles and releases them in turn, since
+from a random start a reset that is low from the first edge gives no falling edge and leaves gated flops uncleared.
+The figures are those of the sign-off command's runs on the RTL of commit ccaa130.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 24 12
+
+   * - run
+     - what it drives
+     - what it shows
+     - checks
+   * - workload
+     - Rows 240 to 255 stored, then two full-rate frames of eight events per row (tags 63 and 0, across the tag
+       wrap), then two beam-blanked frames of one marker per eight-cycle row
+     - ``FIGURE events_per_kcycle 1000``, blanked rows keep their pace, the windows for full-load and idle power
+     - 2,131
+   * - random, seeds 1 and 2
+     - Five random frames with merges, re-hits and overflows, MERGE_EN off for a frame at times, CEILING changes, a
+       skipped tag, random link phases
+     - 709 and 445 merges, 471 and 895 re-hits, 16 and 12 overflows, all as the model gives
+     - 2,587 and 2,713
+   * - corners
+     - Probes on every column 0 to 255 in both directions, corner candidates across all seven tile edges, ties across
+       every edge, six kept events in one tile and row, a tag skip, re-hits one and several cycles behind a merge
+     - 573 merges (54 across tiles), tie order, overflow order, a tag skip with no candidates
+     - 439
+   * - short_rows
+     - Three-beat rows for three frames, then two-beat, one-beat and mixed rows
+     - No stall in rows 2 to 255 of three-beat frames, about three cycles per row below that
+     - 2,515
+   * - blanked
+     - Events, two blanked frames, then events beside the old ones, then a blanked frame
+     - Each of 15 events leaves once, nothing merges with a row that blanked frames skipped
+     - 102
+   * - reset_core
+     - Three clk_core resets in mid-traffic with a word waiting on the link, writes during a reset, then one inside a
+       clk_link reset of 150 cycles and one inside a clk_ring reset of 30 cycles
+     - Only the port word survives, the written values are in use after each reset, ready waits for the link's
+       acknowledge and for the ring's transfer
+     - 3,189
+   * - reset_link
+     - Two clk_link resets, one with the FIFO filled by a stalled link, one under random backpressure
+     - 40 and 13 words lost, matched by DISCARDS, none sent twice
+     - 1,950
+   * - reset_ring
+     - clk_ring resets with words on the ring and a snapshot in flight, then frames at the reset values
+     - Words in reset lost, snapshots completed whole, reset values in use at the next frame start
+     - 1,419
+   * - registers
+     - Every register read and written, CEILING at several values around the sums, MERGE_EN off and on, a frame that
+       repeats its tag with CEILING written in the frame before it
+     - Reset values, masks, read-only addresses, the repeated-tag frame without merges, the next frame merging at the
+       new ceiling
+     - 4,078
+   * - close_stall
+     - A stalled link that fills the FIFO, then short link releases at changing phases, so that rows close with the
+       FIFO full
+     - Stalls of every length from 1 to 16 cycles and longer, with no event of the next row written into the
+       closing one
+     - 2,115
+   * - dense_sparse
+     - A dense frame of eight events per row, then three-beat rows
+     - 3.97 cycles per row at rows 2 to 40 and 5.60 at rows 235 to 255, against 4 and 5.6 from the interface
+       document
+     - 1,602
+
+The port rules checked in every run are the following.
+
+- While ``link_out_valid`` is 1 and the word is not taken, valid and data stay unchanged, except at a clk_link reset.
+- No output that the testbench samples is unknown, and no word carries unknown bits.
+- ``evt_in_ready``, ``link_out_valid`` and ``ring_out_valid`` are 0 while their reset is low, and ``link_out_valid`` is
+  0 in the first clk_link cycle after the release.
+- ``evt_in_ready``, ``link_out_valid`` and ``ring_out_valid`` fall at the assertion of their reset, before the next
+  edge of their clock.
+- ``evt_in_ready`` is 0 at clk_core edges 1 to 10 after ``rst_core_n`` rises, until clk_link edge 8 after
+  ``rst_link_n`` rises when the link was in reset with the core, and until clk_ring edge 6 after ``rst_ring_n`` rises
+  when the ring was.
+- Ring words taken in reset and at the first two clk_ring edges after the release are lost, and those from the fourth
+  edge on are forwarded or served.
+- After a clk_link reset, the words missing at the port equal the increase of DISCARDS, and after a clk_core reset the
+  link sends only a prefix of the words expected before it.
+- Rows of three or more beats at one beat per cycle never see ``evt_in_ready`` at 0 inside a frame, and at most two
+  stall cycles at a frame start.
+- The counters of a frame that repeats the tag before it are read 20 clk_ring cycles after the next frame's first beat
+  is accepted, twice the bound of the interface document.
+
+Coverage
+--------
+
++-------------+--------------------+-----------+
+| measure     | covered            | bar       |
++=============+====================+===========+
+| lines       | 592 of 598, 99.0%  | 90%       |
++-------------+--------------------+-----------+
+| branches    | 251 of 256, 98.0%  | 90%       |
++-------------+--------------------+-----------+
+
+The branches that no run reaches are these:
+
+- the FIFO write side's case of a link request that arrives as the core ends its own flush (``icr_fifo.sv`` line 110),
+- the default arms of the write and read flush state machines (lines 116 and 234), which no legal state reaches,
+- the test-mode bypass of the reset synchronizer, which functional runs never select,
+- a snapshot that is due while an earlier one is still in flight (``icr_ring.sv`` line 315). Frame ends are more than
+  100 clk_ring cycles apart, so in legal traffic a snapshot never waits.
+
+Mutants
+-------
+
+The sign-off command draws its own mutants of the RTL, a general set and a set in control logic, and runs the twelve
+runs on each.
+
++-------------------------------------+---------------------+---------------------+--------------------+
+| RTL and testbench                   | all                 | control             | proved equivalent  |
++=====================================+=====================+=====================+====================+
+| first testbench                     | 25 of 30, 83.3%,    | 16 of 20, 80%       | 1 and 1            |
+|                                     | under the bar       |                     |                    |
++-------------------------------------+---------------------+---------------------+--------------------+
+| port rules added (commit 9af750f),  | 28 of 30, 93.3%     | 17 of 20, 85%       | 1 and 0            |
+| RTL before commit ccaa130           |                     |                     |                    |
++-------------------------------------+---------------------+---------------------+--------------------+
+| commit ccaa130                      | 28 of 30, 93.3%     | 17 of 20, 85%       | 1 and 0            |
++-------------------------------------+---------------------+---------------------+--------------------+
+
+The bars are 85% for all mutants and 70% for control, and the last column counts the mutants proved equivalent in
+each set. The nine survivors of the first draw were each applied by hand
+to a copy of the RTL and run through all twelve runs from an all-ones start. Five of them led to the port rules above,
+and the testbench now fails each of them.
+
++-----------------------------------------------+-------------------+---------------------------------------------------+
+| survivor of the first draw                    | runs that fail    | first failure                                     |
++===============================================+===================+===================================================+
+| configuration ready stuck at 1 in the core's  | reset_core        | ``evt_in_ready rose before the ring side could    |
+| start-up                                      |                   | send the configuration``                          |
++-----------------------------------------------+-------------------+---------------------------------------------------+
+| core reset synchronizer released and never    | all twelve        | ``evt_in_ready did not fall at the assertion of   |
+| reset                                         |                   | rst_core_n``                                      |
++-----------------------------------------------+-------------------+---------------------------------------------------+
+| column bit 5 of the port register stuck at 1  | corners           | the probe at column 223 did not merge into        |
+|                                               |                   | column 224                                        |
++-----------------------------------------------+-------------------+---------------------------------------------------+
+| FIFO flush term stuck in the core's start-up  | reset_core        | ``evt_in_ready is high at clk_core edge 7 after   |
+|                                               |                   | rst_core_n rose``                                 |
++-----------------------------------------------+-------------------+---------------------------------------------------+
+| core start-up flag never reset                | all twelve        | ``evt_in_ready is high at clk_core edge 6 after   |
+|                                               |                   | rst_core_n rose``                                 |
++-----------------------------------------------+-------------------+---------------------------------------------------+
+
+The same change in the link and ring reset synchronizers fails all twelve runs for the link and reset_ring for the
+ring.
+
+Open survivors
+~~~~~~~~~~~~~~
+
+Five mutants survive on commit ccaa130, and one more survived the draw before it. None of them changes anything at a
+port, for the reasons below, so no test at the ports can catch them. They stay open. Except for the first, each was
+also applied by hand and passes all twelve runs and at least 20 random seeds.
+
+- ``icr_input.sv`` line 97, charge bit 4 stuck at 1 in the event test of the port register. Every marker then also
+  loads the column, the tile pair and the gather row, which only events use. A marker brings nothing into S1 to S3, so
+  only power changes. This one was judged from the RTL and not applied by hand.
+- ``icr_retire.sv`` line 154, column bit 3 of tile 0 slot 3 inverted on the path that builds a word's older event.
+  The row buffer fills a tile's slots from slot 0 without gaps, because a kept event and a merged sum never have charge
+  0, and the banks and the window copy whole words. Slot 3 of tile 0 therefore holds an event only when slots 0 to 2
+  do, and those three leave first, so slot 3 is always the newer event of the row's second word. At depth 3 the same
+  index is tile 1 slot 0 and would be seen, but sign-off runs at depth 4.
+- ``icr_input.sv`` line 83, the row term of the frame start stuck at 0. A frame that repeats its tag still closes the
+  old frame, because the sequencer tracks rows on its own, but its configuration does not switch at its first beat.
+  That frame has no candidates, so MERGE_EN and CEILING change nothing it does, and the next frame with a new tag
+  switches to the same values with or without the mutant. The registers run has such a frame, with a write before it.
+- ``icr_retire.sv`` line 56, the words-left term of the retire gate stuck at 1. The gate is then always open. The
+  extra edges come only while no words are left, the queue is empty and no stored row loads, so nothing moves, and a
+  load of an empty row writes values that nothing reads before the next load rewrites them. The row data sit behind
+  their own gate, which the mutant does not touch.
+- ``icr_sequencer.sv`` line 229, the write term of the bank write phase stuck at 1. A row that closes with no kept
+  events then writes the empty row buffer's zeros to its bank address. That address's occupancy bit is cleared as
+  before, and it is read only once a later close has written all eight banks again, so the zero word is never read.
+  The write uses the bank cycle that a normal write would, so it delays nothing.
+- ``icr_input.sv`` line 73, in the draw before, a column bit stuck at 0 in the first-column test of the tile decode.
+  The test then also holds at column 1 of a tile, where it only chooses the odd tile. For such a column c in an even
+  tile, columns c - 1 to c + 1 lie in that tile, so every candidate of the odd tile is masked and none can match. The
+  corners run probes every neighbor of every such column, and the mutant passes it.
+
+Checks seen to fail
+-------------------
+
+Every check of the testbench and every own script was seen to fail once on a bad input.
+
++--------------------------------------+------------------------------------------------------------------------------+
+| check                                | bad input and result                                                         |
++======================================+==============================================================================+
+| reference model                      | A directed test of 50 checks, kept outside the repository, fails 3 checks    |
+|                                      | with the ceiling compare mutated. Nine model mutations (ceiling compare,     |
+|                                      | column order, re-hit rule, tag test, overflow order, configuration switch,   |
+|                                      | slot order, row padding, corner before edge) each fail at least one run.     |
++--------------------------------------+------------------------------------------------------------------------------+
+| testbench protocol and timing checks | 14 bench mutations, one per check, each fail at least one run                |
++--------------------------------------+------------------------------------------------------------------------------+
+| repeated-tag frame                   | the model without the boundary of a lower row in the same tag fails the      |
+|                                      | registers run with 58 failures                                               |
++--------------------------------------+------------------------------------------------------------------------------+
+| gating for idle power                | five RTL mutants of the new enables (close entry, load strobe, retire valid, |
+|                                      | retire select, column load) each fail the testbench                          |
++--------------------------------------+------------------------------------------------------------------------------+
+| share of gated clk_core flops        | window flops moved to clk_core give FAIL at 60.8%                            |
++--------------------------------------+------------------------------------------------------------------------------+
+| four-state reset simulation          | a FIFO state register with its reset tied off gives FAIL with evt_in_ready   |
+|                                      | and link_out_valid unknown                                                   |
++--------------------------------------+------------------------------------------------------------------------------+
+| scan shift simulation                | one scan input of chain 3 moved one flop ahead gives FAIL at cycle 959       |
++--------------------------------------+------------------------------------------------------------------------------+
+| clock report                         | bank 5 leaf buffers swapped for delay cells give FAIL at 4.725 ns insertion  |
+|                                      | and 1.636 ns skew                                                            |
++--------------------------------------+------------------------------------------------------------------------------+
+| idle power                           | a log whose idle window lies on the full-load stretch gives FAIL at 100%     |
++--------------------------------------+------------------------------------------------------------------------------+
+| floorplan check                      | bank 2 turned to R0, an event pin on the south edge and the scan inputs of   |
+|                                      | two chains swapped give FAIL on macros, pins and chains                      |
++--------------------------------------+------------------------------------------------------------------------------+
+| equivalence                          | two output bits swapped in the netlist give not equivalent                   |
++--------------------------------------+------------------------------------------------------------------------------+
+
+What was not run
+----------------
+
+The snapshot bound of 10 clk_ring cycles is derived from the RTL and not measured, and the testbench waits twice as
+long. The testbench is run at depth 3 by hand only. The gate-level runs of the testbench on the routed netlist belong
+to sign-off and are recorded with it in the runs.
