@@ -7,8 +7,6 @@ link_design $design_top
 read_constraints
 
 # OUTLINE
-# The core holds the synthesized cells and the macros at the starting utilization, 2:1 with the long
-# side east-west. The margins are in the same ratio, so the die is 2:1 too.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [[block] getInsts] {
@@ -20,7 +18,6 @@ foreach inst [[block] getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $start_utilization}]
 
 foreach lib [[ord::get_db] getLibs] {
   set found [$lib findSite $cell_site]
@@ -28,10 +25,9 @@ foreach lib [[ord::get_db] getLibs] {
     set site $found
   }
 }
-set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
-set core_height [expr {round(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
-set core_width [expr {round($aspect_ratio * $core_height / $site_width) * $site_width}]
+
+lassign $core_size core_width core_height
 lassign $core_margin margin_x margin_y
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]

@@ -27,9 +27,12 @@ set supply_pins {
 }
 
 # FLOORPLAN
+# The outline is fixed: the frozen synthesis's cells and macros at the starting utilization, 2:1 on rows
+# and sites. The die adds margins in the same ratio, so it is 2:1 too.
 set start_utilization 0.54
 set aspect_ratio 2.0
-set core_margin {22.68 11.34}         ;# x and y; twice as wide in x keeps die and core both 2:1
+set core_size {2320.80 1160.46}
+set core_margin {22.68 11.34}
 
 # Tracks on Metal1 to Metal5 at the cells' own grid; the kit's pitches miss their pins.
 set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}

@@ -16,6 +16,12 @@ set target_top_layer Metal5
 set target_supply_layer TopMetal1
 set target_orientations {R0 MX}
 
+# The outline is fixed at RTL freeze, die and core boxes in um, and the die area has a ceiling. The
+# rows start on the 0.48 um site grid, so the core lies 0.36 um inside the margin east and west.
+set target_die {0 0 2366.16 1183.14}
+set target_core {23.04 11.34 2343.36 1171.80}
+set target_die_area 2800000
+
 set failures 0
 set checks 0
 proc verdict {name faults detail} {
@@ -88,20 +94,26 @@ read_def $placed_def
 set faults {}
 lassign [box_microns [[block] getDieArea]] die_x0 die_y0 die_x1 die_y1
 lassign [box_microns [[block] getCoreArea]] core_x0 core_y0 core_x1 core_y1
-foreach {name width height} [list die [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] \
-    core [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}]] {
-  set ratio [expr {$width / $height}]
-  if {abs($ratio / $target_aspect - 1) > $aspect_tolerance} {
-    lappend faults [format "%s is %.2f x %.2f um, %.3f:1" $name $width $height $ratio]
+foreach {name box target} [list die [list $die_x0 $die_y0 $die_x1 $die_y1] $target_die \
+    core [list $core_x0 $core_y0 $core_x1 $core_y1] $target_core] {
+  foreach value $box fixed $target {
+    if {abs($value - $fixed) > 0.0005} {
+      lappend faults [format "%s box is %s um, not %s" $name [join [lmap v $box {format %.2f $v}] " "] $target]
+      break
+    }
   }
+}
+set die_area [expr {($die_x1 - $die_x0) * ($die_y1 - $die_y0)}]
+if {$die_area > $target_die_area} {
+  lappend faults [format "die area %.0f um2 over %d" $die_area $target_die_area]
 }
 set area 0.0
 foreach inst [[block] getInsts] {
   set area [expr {$area + [cell_area $inst]}]
 }
 set placed [expr {$area / (($core_x1 - $core_x0) * ($core_y1 - $core_y0))}]
-verdict outline $faults [format "die %.2f x %.2f um, placed utilization %.4f" \
-  [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] $placed]
+verdict outline $faults [format "die %.2f x %.2f um, %.0f um2, placed utilization %.4f" \
+  [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] $die_area $placed]
 
 # MACROS
 # Every macro keeps its outline or is mirrored about x, and its pin edge faces a channel at least

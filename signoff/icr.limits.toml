@@ -52,3 +52,7 @@ output_ns = [0.0, 25.0]
 [[goal]]
 figure = "bench_events_per_kcycle"
 min = 1000
+
+[[goal]]
+figure = "die_area_um2"
+max = 2800000

@@ -47,4 +47,8 @@ $link_input disconnect
 $core_input connect $link_net
 $link_input connect $core_net
 
+# A die 10 um wider than the fixed outline
+set die [[block] getDieArea]
+[block] setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] + 10000}] [$die yMax]]
+
 write_def $::env(PNR_BAD_DEF)
