@@ -38,6 +38,11 @@ if {[llength $kept] > 0} {
 }
 puts "SCAN swapped $swapped flops"
 
+# CONSTANTS
+# Every constant pin gets its own tie before placement, which then puts each tie beside its load, and
+# timing-driven placement has no constant net to buffer.
+repair_constants
+
 # POWER GRID
 source [file join [file dirname [info script]] power_grid.tcl]
 

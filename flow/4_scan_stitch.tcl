@@ -111,28 +111,37 @@ foreach inst $flops {
 
 # Each chain ends on a flop that its reset clears, so that scan_out is known after reset, and never on the first
 # stage of a synchronizer. The chosen flop moves from its place to the end.
-# A constant reset comes from a tie cell, possibly through the buffers and inverters that placement added.
+# A reset pin is constant when its net leads back to a tie cell through buffers and inverters, and live when it
+# leads to a port or to logic. A net without a driver, with two, or in a loop stops the stage.
 proc tied_off {net} {
-  for {set hops 0} {$hops < 32} {incr hops} {
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
+  set seen {}
+  while {1} {
+    if {[dict exists $seen [$net getName]]} {
+      stage_fail "reset net [$net getName] leads round in a loop of buffers"
+    }
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return 0
       }
     }
-    if {$driver eq "NULL"} {
-      return 0
+    set drivers [lsearch -all -inline -not [lmap iterm [$net getITerms] \
+      {expr {[$iterm isOutputSignal] ? [$iterm getInst] : "NULL"}}] NULL]
+    if {[llength $drivers] != 1} {
+      stage_fail "reset net [$net getName] has [llength $drivers] drivers"
     }
-    set master [[$driver getMaster] getName]
+    set master [[[lindex $drivers 0] getMaster] getName]
     if {[string match sg13g2_tie* $master]} {
       return 1
     }
-    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
+    if {![regexp {^sg13g2_(buf|inv)_} $master]} {
       return 0
     }
-    set net [[$driver findITerm A] getNet]
+    set net [[[lindex $drivers 0] findITerm A] getNet]
+    if {$net eq "NULL"} {
+      stage_fail "$master [[lindex $drivers 0] getName] on a reset net has no input"
+    }
   }
-  return 0
 }
 
 proc has_reset {inst} {

@@ -29,15 +29,6 @@ proc is_clock_repeater {inst} {
   return [regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]
 }
 
-proc output_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getNet]
-    }
-  }
-  return NULL
-}
-
 # Register clock pins below a net, through repeaters and clock gates
 proc sinks_below {net} {
   set found {}
@@ -82,84 +73,6 @@ proc mean {values} {
     return 0.0
   }
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
-
-# CONSTANTS
-# Repairs buffer the nets of tie cells as if they switched, and the long buffered nets that result
-# break the slew limit at sign-off, which times constants too. Each pin behind a tie, through any
-# buffers and inverters, gets a tie of its own value beside it, and the buffers go.
-proc repair_constants {} {
-  set ties {sg13g2_tiehi {L_HI 1} sg13g2_tielo {L_LO 0}}
-  set repeaters {}
-  set loads {}
-  foreach inst [[block] getInsts] {
-    set master [[$inst getMaster] getName]
-    if {![dict exists $ties $master]} {
-      continue
-    }
-    lassign [dict get $ties $master] pin value
-    set queue [list [list [[$inst findITerm $pin] getNet] $value]]
-    while {[llength $queue] > 0} {
-      set queue [lassign $queue head]
-      lassign $head net level
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        set load [$iterm getInst]
-        set kind [[$load getMaster] getName]
-        if {[regexp {^sg13g2_(buf|inv)_} $kind]} {
-          dict set repeaters $load 1
-          lappend queue [list [output_net $load] [expr {[string match sg13g2_inv_* $kind] ? 1 - $level : $level}]]
-        } else {
-          lappend loads [list $iterm $level]
-        }
-      }
-    }
-  }
-  set count 0
-  set replaced 0
-  foreach entry $loads {
-    lassign $entry iterm level
-    set net [$iterm getNet]
-    set driver [driver_of $net]
-    if {$driver ne "NULL" && [dict exists $ties [[[$driver getInst] getMaster] getName]] &&
-        [llength [$net getITerms]] == 2} {
-      continue
-    }
-    set master [expr {$level ? "sg13g2_tiehi" : "sg13g2_tielo"}]
-    set name constant_[incr count]
-    set tie [odb::dbInst_create [block] [[ord::get_db] findMaster $master] $name]
-    set box [[$iterm getInst] getBBox]
-    $tie setLocation [$box xMin] [$box yMin]
-    $tie setPlacementStatus PLACED
-    set tie_net [odb::dbNet_create [block] ${name}_net]
-    [$tie findITerm [lindex [dict get $ties $master] 0]] connect $tie_net
-    $iterm disconnect
-    $iterm connect $tie_net
-    incr replaced
-  }
-  set removed 1
-  set candidates [concat [dict keys $repeaters] [lmap inst [[block] getInsts] \
-    {expr {[dict exists $ties [[$inst getMaster] getName]] ? $inst : [continue]}}]]
-  while {$removed > 0} {
-    set removed 0
-    set kept {}
-    foreach inst $candidates {
-      set out [output_net $inst]
-      if {$out ne "NULL" && ([llength [$out getITerms]] > 1 || [llength [$out getBTerms]] > 0)} {
-        lappend kept $inst
-        continue
-      }
-      odb::dbInst_destroy $inst
-      if {$out ne "NULL" && [llength [$out getITerms]] == 0 && [llength [$out getBTerms]] == 0} {
-        odb::dbNet_destroy $out
-      }
-      incr removed
-    }
-    set candidates $kept
-  }
-  puts "CONSTANTS [llength $loads] pins behind ties, $replaced given a tie of their own, [dict size $repeaters] buffers and inverters on constants"
 }
 
 # CLOCK LEAVES
