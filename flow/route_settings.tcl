@@ -38,3 +38,11 @@ set antenna_margin 10
 # DETAILED ROUTE AND FINISH
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_threads 8
+
+# ECO
+# The routed layout is timed with the kit's extraction, as at sign-off. There the flow read up to
+# 0.07 ns more setup slack than sign-off, on port paths whose budgets count from a register that the two
+# choose differently, and 0.01 ns more hold. Endpoints under these margins, and pins over a slew or
+# capacitance limit, are repaired on the routed database.
+set eco_setup_margin 0.10
+set eco_hold_margin 0.03

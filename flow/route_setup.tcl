@@ -225,3 +225,62 @@ proc save_outputs {name} {
   write_def $::build_dir/$name.def
   write_verilog $::build_dir/$name.v
 }
+
+# MEMORY READ PATHS
+# For each macro, its worst read path at the setup corner: the clock at the macro's pin and at the
+# capturing register, the access time, and how the rest splits into cells and wires over what distance.
+proc point_centre {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL"} {
+    return {}
+  }
+  set box [$iterm getBBox]
+  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc report_macro_reads {file} {
+  set report [open $file w]
+  puts $report [format "%-40s %8s %8s %8s %8s %8s %8s %8s %6s  %s" macro slack clock access cells wires capture \
+    "length" near endpoint]
+  foreach inst [macro_instances $::macro_masters] {
+    set name [$inst getName]
+    set paths [find_timing_paths -path_delay max -corner $::setup_corner -from [get_cells [string map {\\ ""} $name]] \
+      -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack]
+    if {[llength $paths] == 0} {
+      puts $report "$name no read paths"
+      continue
+    }
+    set worst [lindex $paths 0]
+    set near [llength [lsearch -all -inline -not [lmap path $paths {expr {[get_property $path slack] < 0.5}}] 0]]
+    set points [get_property $worst points]
+    set output [get_full_name [get_property [lindex $points 0] pin]]
+    regexp {^(.*)/([AB])_DOUT} $output -> macro port
+    set clock [get_property [get_pins $macro/${port}_CLK] arrival_max_rise]
+    set access [expr {[get_property [lindex $points 0] arrival] - $clock}]
+    set cells 0.0
+    set wires 0.0
+    set length 0.0
+    set previous [lindex $points 0]
+    foreach point [lrange $points 1 end] {
+      set pin [get_property $point pin]
+      set delay [expr {[get_property $point arrival] - [get_property $previous arrival]}]
+      set here [point_centre $pin]
+      set there [point_centre [get_property $previous pin]]
+      if {[get_property $pin direction] eq "input"} {
+        set wires [expr {$wires + $delay}]
+        if {$here ne {} && $there ne {}} {
+          set length [expr {$length + abs([lindex $here 0] - [lindex $there 0]) + abs([lindex $here 1] - [lindex $there 1])}]
+        }
+      } else {
+        set cells [expr {$cells + $delay}]
+      }
+      set previous $point
+    }
+    set capture_pin [get_property $worst endpoint_clock_pin]
+    set capture [expr {$capture_pin eq "" ? 0.0 : [get_property $capture_pin arrival_max_rise]}]
+    puts $report [format "%-40s %8.3f %8.3f %8.3f %8.3f %8.3f %8.3f %8.0f %6d  %s" [string map {\\ ""} $name] \
+      [get_property $worst slack] $clock $access $cells $wires $capture $length $near \
+      [get_full_name [get_property $worst endpoint]]]
+  }
+  close $report
+}

@@ -5,6 +5,9 @@ set tech_lef $kit_dir/lef/sg13g2_tech.lef
 set cell_lef $kit_dir/lef/sg13g2_stdcell.lef
 set cell_site CoreSite
 set layer_rc $kit_dir/setRC.tcl
+# Cut resistance in ohms, from the kit's technology LEF. The platform's RC script sets a thousandth of
+# these into the database, which left long nets' slew and delay short of sign-off's extraction.
+set cut_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
 
 # Corner names and the library suffixes of cells and memories
 set corners {

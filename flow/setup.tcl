@@ -46,6 +46,9 @@ proc open_stage {database} {
   read_libraries
   read_db $::build_dir/$database
   source $::layer_rc
+  dict for {name ohms} $::cut_resistance {
+    [[ord::get_db_tech] findLayer $name] setResistance $ohms
+  }
 }
 
 # An SDC line that matches nothing warns and goes on, so any warning while reading fails the stage.

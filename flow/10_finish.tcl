@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] route_setup.tcl]
 
-open_routing_stage 8_detail_route.odb
+open_routing_stage 9_eco.odb
 
 # PARASITICS
 # The kit's extraction rules, on the routed wires. Timing reads the written file back for every
@@ -42,5 +42,5 @@ report_clock_skew -hold
 save_stage final
 write_def $build_dir/final.def
 write_verilog -remove_cells [lmap cell $fill_cells {get_lib_cells */$cell}] $build_dir/final.v
-save_stage 9_finish
+save_stage 10_finish
 stage_done finish
