@@ -5,6 +5,7 @@
 # a second make call, which sees the routed layout that this call has built.
 RELEASE_DIR ?= $(BUILD)/release
 RELEASE_SIGNOFF_DIR ?= $(BUILD)/signoff/icr
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff release-build
 
@@ -12,7 +13,7 @@ release-build: synth place final gds handoff
 
 signoff: release-build
 	@mkdir -p $(RELEASE_DIR)
-	signoff run signoff/icr.toml -j $(JOBS) --out $(RELEASE_SIGNOFF_DIR) > $(RELEASE_DIR)/signoff.log 2>&1; \
+	signoff run signoff/icr.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out $(RELEASE_SIGNOFF_DIR) > $(RELEASE_DIR)/signoff.log 2>&1; \
 		echo $$? > $(RELEASE_DIR)/signoff.status
 	+mkdir -p $(RELEASE_DIR) && { $(MAKE) --no-print-directory -k checks > $(RELEASE_DIR)/checks.log 2>&1; \
 		echo $$? > $(RELEASE_DIR)/checks.status; }

@@ -1,5 +1,5 @@
 # CLOCK TREE AND ROUTING
-# Stages 6 to 9 follow the placement stages with the same stamps: each runs again only when the hash
+# Stages 6 to 10 follow the placement stages with the same stamps: each runs again only when the hash
 # of its inputs changes (the previous database, its script, the shared setup and settings, the
 # constraints and the tool's version).
 ROUTE_COMMON := $(PNR_COMMON) flow/route_settings.tcl flow/route_setup.tcl
@@ -14,7 +14,7 @@ SRAM_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 MACRO_MASTERS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 MACRO_LEFS := $(foreach master,$(MACRO_MASTERS),$(firstword $(wildcard $(KIT_PLATFORM)/lef/$(master).lef $(SRAM_LEF)/$(master).lef)))
 
-.PHONY: cts global-route detail-route final gds
+.PHONY: cts global-route detail-route eco final gds
 
 # stage, inputs beside the previous database, threads
 define route_stage
@@ -27,19 +27,20 @@ $(PNR_DIR)/$(1).odb: $(PNR_DIR)/$(1).hash
 	@echo "routing stage $(1)"
 	@$(PNR_ENV) laypnr -threads $(3) -no_init -exit flow/$(1).tcl > $(PNR_DIR)/logs/$(1).log 2>&1 \
 		|| { tail -n 20 $(PNR_DIR)/logs/$(1).log; exit 1; }
-	@grep -E '^(FLOORPLAN|CONSTANTS|TAP|BRANCH|BALANCE|LATENCY|BACK|ROUTE|SETUP|HOLD|LIMITS|ANTENNA|DRC|STAGE)' \
+	@grep -E '^(FLOORPLAN|CONSTANTS|TAP|BRANCH|BALANCE|LATENCY|BACK|ROUTE|SETUP|HOLD|LIMITS|ANTENNA|DRC|ECO|STAGE)' \
 		$(PNR_DIR)/logs/$(1).log | grep -v '^LATENCY' || true
 endef
 
 $(eval $(call route_stage,6_cts,$(PNR_DIR)/5_detail_place.odb $(PNR_SDC_FILES),$(PNR_THREADS)))
 $(eval $(call route_stage,7_global_route,$(PNR_DIR)/6_cts.odb $(PNR_SDC_FILES),$(PNR_THREADS)))
 $(eval $(call route_stage,8_detail_route,$(PNR_DIR)/7_global_route.odb,$(ROUTE_THREADS)))
-$(eval $(call route_stage,9_finish,$(PNR_DIR)/8_detail_route.odb $(PNR_SDC_FILES),$(PNR_THREADS)))
+$(eval $(call route_stage,9_eco,$(PNR_DIR)/8_detail_route.odb $(PNR_SDC_FILES),$(ROUTE_THREADS)))
+$(eval $(call route_stage,10_finish,$(PNR_DIR)/9_eco.odb $(PNR_SDC_FILES),$(PNR_THREADS)))
 
 $(PNR_DIR)/6_cts.def $(PNR_DIR)/6_cts.v: $(PNR_DIR)/6_cts.odb
 	@test -s $@
 
-$(ROUTE_FINAL): $(PNR_DIR)/9_finish.odb
+$(ROUTE_FINAL): $(PNR_DIR)/10_finish.odb
 	@test -s $@
 
 # The routed database with the cells' and memories' layouts, in KLayout
@@ -60,5 +61,6 @@ $(ROUTE_PICTURE): $(PNR_DIR)/final.def flow/picture.tcl
 cts: $(PNR_DIR)/6_cts.def
 global-route: $(PNR_DIR)/7_global_route.odb
 detail-route: $(PNR_DIR)/8_detail_route.odb
+eco: $(PNR_DIR)/9_eco.odb
 final: $(ROUTE_FINAL) $(ROUTE_PICTURE)
 gds: $(ROUTE_GDS)
