@@ -196,17 +196,19 @@ proc group_slack {group delay corner} {
   return [list [format %.3f [get_property [lindex $worst 0] slack]] $total [llength $failing]]
 }
 
-# One line per clock group: setup at the slow corner, hold at every corner
+# One line per clock group and corner, setup and hold
 proc timing_summary {stage file} {
   set summary [open $file w]
   foreach group [sta::path_group_names] {
     if {$group eq "unconstrained"} {
       continue
     }
-    lassign [group_slack $group max $::setup_corner] wns tns count
-    set line [format "SETUP %s %s {%s} WNS %s TNS %.3f failing %d" $stage $::setup_corner $group $wns $tns $count]
-    puts $line
-    puts $summary $line
+    foreach corner [dict keys $::corners] {
+      lassign [group_slack $group max $corner] wns tns count
+      set line [format "SETUP %s %s {%s} WNS %s TNS %.3f failing %d" $stage $corner $group $wns $tns $count]
+      puts $line
+      puts $summary $line
+    }
     foreach corner [dict keys $::corners] {
       lassign [group_slack $group min $corner] wns tns count
       set line [format "HOLD %s %s {%s} WNS %s TNS %.3f failing %d" $stage $corner $group $wns $tns $count]
