@@ -30,7 +30,7 @@ $(PNR_DIR)/$(1).odb: $(PNR_DIR)/$(1).hash
 	@echo "placement stage $(1)"
 	@$(PNR_RUN) flow/$(1).tcl > $(PNR_DIR)/logs/$(1).log 2>&1 \
 		|| { tail -n 20 $(PNR_DIR)/logs/$(1).log; exit 1; }
-	@grep -E '^(OUTLINE|STRIP|CHANNEL|SCAN|CHAIN|SETUP|TARGET|STAGE)' $(PNR_DIR)/logs/$(1).log || true
+	@grep -E '^(OUTLINE|STRIP|CHANNEL|CONSTANTS|SCAN|CHAIN|SETUP|TARGET|STAGE)' $(PNR_DIR)/logs/$(1).log || true
 endef
 
 $(eval $(call pnr_stage,1_floorplan,$(PNR_NETLIST) $(PNR_SDC_FILES)))
