@@ -171,12 +171,17 @@ Open survivors
 ~~~~~~~~~~~~~~
 
 Five mutants survive on commit ccaa130, and one more survived the draw before it. None of them changes anything at a
-port, for the reasons below, so no test at the ports can catch them. They stay open. Except for the first, each was
-also applied by hand and passes all twelve runs and at least 20 random seeds.
+port, for the reasons below. Three of them only spend power, and each breaks a rule of the specification that the
+power rules below check inside the design. Applied by hand, each of the three fails all twelve runs with the power
+rules bound in. They still count as survivors in the sign-off figures, because the sign-off bench may not reach inside
+the design and the sign-off command simulates its mutants on a flat netlist that has lost the RTL's internal names.
+With the power rules in the bench's file list, the design check failed on ``25 places where the bench reaches inside
+the design`` and the mutant bench did not build. The other three survivors change nothing that a rule of the
+specification governs, and each was applied by hand and passes all twelve runs and at least 20 random seeds.
 
 - ``icr_input.sv`` line 97, charge bit 4 stuck at 1 in the event test of the port register. Every marker then also
   loads the column, the tile pair and the gather row, which only events use. A marker brings nothing into S1 to S3, so
-  only power changes. This one was judged from the RTL and not applied by hand.
+  only power changes. Applied by hand, it passes the port checks of all twelve runs and fails the marker rule in each.
 - ``icr_retire.sv`` line 154, column bit 3 of tile 0 slot 3 inverted on the path that builds a word's older event.
   The row buffer fills a tile's slots from slot 0 without gaps, because a kept event and a merged sum never have charge
   0, and the banks and the window copy whole words. Slot 3 of tile 0 therefore holds an event only when slots 0 to 2
@@ -189,15 +194,43 @@ also applied by hand and passes all twelve runs and at least 20 random seeds.
 - ``icr_retire.sv`` line 56, the words-left term of the retire gate stuck at 1. The gate is then always open. The
   extra edges come only while no words are left, the queue is empty and no stored row loads, so nothing moves, and a
   load of an empty row writes values that nothing reads before the next load rewrites them. The row data sit behind
-  their own gate, which the mutant does not touch.
+  their own gate, which the mutant does not touch. The RET gate rule fails in every run.
 - ``icr_sequencer.sv`` line 229, the write term of the bank write phase stuck at 1. A row that closes with no kept
   events then writes the empty row buffer's zeros to its bank address. That address's occupancy bit is cleared as
   before, and it is read only once a later close has written all eight banks again, so the zero word is never read.
-  The write uses the bank cycle that a normal write would, so it delays nothing.
+  The write uses the bank cycle that a normal write would, so it delays nothing. The bank write rule fails in every
+  run, for example with ``bank 0 wrote address 252, a row that closed with no kept events`` in the corners run.
 - ``icr_input.sv`` line 73, in the draw before, a column bit stuck at 0 in the first-column test of the tile decode.
   The test then also holds at column 1 of a tile, where it only chooses the odd tile. For such a column c in an even
   tile, columns c - 1 to c + 1 lie in that tile, so every candidate of the odd tile is masked and none can match. The
   corners run probes every neighbor of every such column, and the mutant passes it.
+
+The sign-off command's run after the power rules were written, on the RTL of commit ccaa130 with the testbench
+unchanged, gave the figures of the last row of the table above again: 28 of 30 and 17 of 20, with the same five
+survivors.
+
+Power rules
+-----------
+
+Three rules of the specification concern only power, so no port shows them:
+
+- a marker loads only row, tag and charge into the port register and leaves the column, the tile pair and the gather
+  row as they were (Units and pipeline),
+- the RET gate is shut in every cycle in which no stored row with events loads, no word of the last row is left and
+  the queue is empty (Clock structure and gating),
+- a row that closes with no kept events writes no bank (Row sequencing and the window).
+
+Each is a concurrent assertion on signals inside ``icr``, bound into the testbench and checked at every clk_core edge
+from the first core reset on. A bank write is an edge at which the bank's gate enable, memory enable and write are all
+set, and its address must have its occupancy bit set. The first access of each bank after a core reset is exempt,
+because it may repeat an access that the reset cut short after the map was cleared. Without that exemption the
+reset_core run fails at such a repeat, in banks 0 and 1 at address 106.
+
+The own check runs the twelve runs of the testbench on the RTL in the simulator with the rules bound in, and passes
+when every run passes. It passes on the RTL of commit ccaa130. The same files build in Verilator, where the twelve runs
+also pass, run by hand. Its bad inputs are three copies of the RTL, each with one of the three power survivors
+applied, and each copy fails all twelve runs in both simulators. The simulator goes on after a failed assertion, and
+there every run of a bad copy still ends with ``BENCH PASS`` from the port checks.
 
 Checks seen to fail
 -------------------
@@ -216,6 +249,9 @@ Every check of the testbench and every own script was seen to fail once on a bad
 +--------------------------------------+------------------------------------------------------------------------------+
 | repeated-tag frame                   | the model without the boundary of a lower row in the same tag fails the      |
 |                                      | registers run with 58 failures                                               |
++--------------------------------------+------------------------------------------------------------------------------+
+| power rules                          | the three power survivors, each applied to a copy of the RTL, fail all       |
+|                                      | twelve runs                                                                  |
 +--------------------------------------+------------------------------------------------------------------------------+
 | gating for idle power                | five RTL mutants of the new enables (close entry, load strobe, retire valid, |
 |                                      | retire select, column load) each fail the testbench                          |
@@ -242,5 +278,6 @@ What was not run
 ----------------
 
 The snapshot bound of 10 clk_ring cycles is derived from the RTL and not measured, and the testbench waits twice as
-long. The testbench is run at depth 3 by hand only. The gate-level runs of the testbench on the routed netlist belong
-to sign-off and are recorded with it in the runs.
+long. The testbench is run at depth 3 by hand only. The power rules run with the own checks, on the RTL only, and are
+not part of CI. The gate-level runs of the testbench on the routed netlist belong to sign-off and are recorded with it
+in the runs.
