@@ -164,8 +164,9 @@ run R3 (run record R3), which carries the RTL before the changes for idle power.
 |          | and the same for typ and   | resistances, capacitance scaled by 1.12, 1.00 and 0.88 as sign-off     |
 |          | fast                       | does                                                                   |
 +----------+----------------------------+------------------------------------------------------------------------+
-| SDC      | icr_func.sdc,              | each mode's constraints with the common file written in                |
-|          | icr_shift.sdc              |                                                                        |
+| SDC      | icr_func_slow_1p08V_125C.\ | each mode's constraints for one corner, with the common file written   |
+|          | sdc and the same for typ,  | in and the port budgets counted from that corner's mean clock arrival  |
+|          | fast and the shift mode    | at the registers, written as numbers                                   |
 +----------+----------------------------+------------------------------------------------------------------------+
 
 Each view is then read back in a fresh session and held to the RTL's ports, which are taken from an elaboration of the
@@ -195,6 +196,10 @@ At the slow corner the outputs change 0.988 to 4.441 ns after their clock edge a
 sign-off's own extraction of the same layout by 2.4% in total capacitance and 0.5% in total resistance.
 
 The views cover the functional mode only, and there is no Liberty view of the shift mode. The hand-off SDC files count
-their port budgets from the mean clock arrival at the block's registers, as the block's constraints do. That reading
-holds on the block's flat netlist, and the files read a script of the sign-off installation to find that reference,
-so they do not stand alone outside it. At the chip the Liberty views carry the clock tree and should be used instead.
+their port budgets from the mean clock arrival at the block's registers, as the block's constraints do. Each file
+carries that arrival, early and late, as measured on the netlist with its corner's SPEF, and adds it to every port
+delay. A timer adds no clock latency to a port delay, so the budgets read the same on the flat netlist and against
+the Liberty view, whose arcs hold the tree. The arrival differs by about 1.6 ns between the slow and fast corners, so
+each corner has a file of its own. The files source nothing and name no helper or path of the build machine, and the
+read back fails when one does. It also times every data port of the netlist with each file alone and with the
+block's own constraints, and fails when a setup or hold slack differs by more than 5 ps.

@@ -346,5 +346,149 @@ proc check_order {} {
     {*}$slow {*}$typical {*}$fast]
 }
 
+# CONSTRAINTS
+# A hand-off SDC stands alone: it sources nothing and names no helper proc and no path of this machine.
+proc sdc_faults {path} {
+  set faults {}
+  set number 0
+  foreach line [split [read_file $path] \n] {
+    incr number
+    set code [string trim [regsub {(^|;)\s*#.*$} $line ""]]
+    foreach {label pattern} {
+      "a file sourced" {(^|[\s;\[])source\s}
+      "a helper proc" {at_mean_arrival|mean_clock_arrival|clock_arrival::|(^|[\s;\[])proc\s}
+      "a machine path" {(^|[\s\{\["'=])(~?/[^\s/\}\]]|\$(::)?env\()}
+    } {
+      if {[regexp $pattern $code]} {
+        lappend faults "$label on line $number"
+      }
+    }
+  }
+  return $faults
+}
+
+proc timed {slack} {
+  return [expr {[string is double -strict $slack] && abs($slack) < 1e6}]
+}
+
+# Worst setup and hold slack of the paths through each data port
+proc port_slacks {} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    lappend clock_ports {*}[lmap port [get_property $clock sources] {get_full_name $port}]
+  }
+  set slacks {}
+  foreach port [concat [all_inputs] [all_outputs]] {
+    set name [get_full_name $port]
+    if {$name in $clock_ports} {
+      continue
+    }
+    dict set slacks $name [list [get_property $port slack_max] [get_property $port slack_min]]
+  }
+  return $slacks
+}
+
+# The netlist with this corner's SPEF and libraries, and one SDC: the hand-off file alone, or the
+# project's constraints with the sign-off helper, which finds its reference on the propagated tree.
+proc check_sdc {} {
+  set label $::env(HANDOFF_MODE)_$::env(HANDOFF_CORNER)
+  set kind $::env(HANDOFF_CONSTRAINTS)
+  if {$kind eq "handoff"} {
+    set faults [sdc_faults $::env(HANDOFF_VIEW)]
+    verdict sdc_names_$label [expr {[llength $faults] == 0}] \
+      [expr {[llength $faults] == 0 ? "[file tail $::env(HANDOFF_VIEW)] sources nothing and names no helper or path" : \
+        "[llength $faults] faults: [join [lrange $faults 0 3] {, }]"}]
+  }
+  read_physical
+  read_corner_libraries $::env(HANDOFF_CORNER)
+  read_verilog $::env(HANDOFF_NETLIST)
+  link_design $::design_top
+  read_spef $::env(HANDOFF_SPEF)
+  set ::clock_tree_built 1
+  read_quietly sdc_read_${kind}_$label {read_sdc $::env(HANDOFF_VIEW)}
+  set_propagated_clock [all_clocks]
+
+  set slacks [port_slacks]
+  set lines [list "sdc $::env(HANDOFF_MODE) $::env(HANDOFF_CORNER) $kind"]
+  set timed 0
+  dict for {port values} $slacks {
+    lappend lines [join [list port $port {*}$values] " "]
+    if {[timed [lindex $values 0]] || [timed [lindex $values 1]]} {
+      incr timed
+    }
+  }
+  write_file $::env(HANDOFF_SLACKS) "[join $lines \n]\n"
+  verdict sdc_ports_${kind}_$label [expr {$timed > 0}] "[dict size $slacks] data ports, $timed with timed paths"
+}
+
+# The two readings of each mode and corner must give every data port the same slack, setup and hold.
+# The hand-off counts from the mean arrival itself and the helper from the register nearest to it, so
+# they may part by a few picoseconds.
+set slack_tolerance 0.005
+
+proc slack_gap {a b} {
+  if {![timed $a] || ![timed $b]} {
+    return [expr {[timed $a] == [timed $b] ? 0.0 : "inf"}]
+  }
+  return [expr {abs($a - $b)}]
+}
+
+proc check_sdc_match {} {
+  set readings {}
+  foreach path $::env(HANDOFF_SLACKS) {
+    set lines [split [string trim [read_file $path]] \n]
+    lassign [lindex $lines 0] word mode corner kind
+    set slacks {}
+    foreach line [lrange $lines 1 end] {
+      lassign $line word port setup hold
+      dict set slacks $port [list $setup $hold]
+    }
+    dict set readings ${mode}_$corner $kind $slacks
+  }
+  set report {}
+  dict for {label kinds} $readings {
+    if {![dict exists $kinds handoff] || ![dict exists $kinds project]} {
+      verdict sdc_match_$label 0 "only the [dict keys $kinds] reading"
+      continue
+    }
+    set handoff [dict get $kinds handoff]
+    set project [dict get $kinds project]
+    set worst {setup {0.0 -} hold {0.0 -}}
+    set missing {}
+    dict for {port values} $project {
+      if {![dict exists $handoff $port]} {
+        lappend missing $port
+        continue
+      }
+      foreach side {setup hold} mine [dict get $handoff $port] theirs $values {
+        set gap [slack_gap $mine $theirs]
+        lappend report [format "%-24s %-18s %-5s %10s %10s %8s" $label $port $side $mine $theirs \
+          [expr {$gap eq "inf" ? "inf" : [format %.4f $gap]}]]
+        if {$gap eq "inf" || $gap > [lindex [dict get $worst $side] 0]} {
+          dict set worst $side [list $gap $port]
+        }
+      }
+    }
+    set within [expr {[llength $missing] == 0}]
+    set parts {}
+    foreach side {setup hold} {
+      lassign [dict get $worst $side] gap port
+      if {$gap eq "inf" || $gap > $::slack_tolerance} {
+        set within 0
+      }
+      lappend parts [format "%s differs by at most %s ns (%s)" $side \
+        [expr {$gap eq "inf" ? "inf" : [format %.4f $gap]}] $port]
+    }
+    if {[llength $missing] > 0} {
+      lappend parts "[llength $missing] ports missing[examples $missing]"
+    }
+    verdict sdc_match_$label $within "[dict size $project] ports against the helper's reading, [join $parts {, }]"
+  }
+  if {[info exists ::env(HANDOFF_MATCH_REPORT)]} {
+    write_file $::env(HANDOFF_MATCH_REPORT) [format "%-24s %-18s %-5s %10s %10s %8s\n%s\n" \
+      "mode and corner" port check hand-off helper gap [join $report \n]]
+  }
+}
+
 check_$check
 finish

@@ -99,5 +99,23 @@ foreach pin $pins {
   }
   puts $dump "pin [get_full_name $pin] $latest"
 }
+
+# GATE ENABLES
+# The worst setup path into the enable of every clock gate, with its slack, arrival and required time
+set gates 0
+foreach inst [get_cells -hierarchical -filter "ref_name == $clock_gate_master" *] {
+  set enable [get_pins -of_objects $inst -filter "name == GATE"]
+  set path_ends [find_timing_paths -to $enable -path_delay max -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $path_ends] == 0} {
+    puts $dump "enable [get_full_name $inst] none"
+    continue
+  }
+  set path_end [lindex $path_ends 0]
+  set start [get_full_name [get_property $path_end startpoint]]
+  set slack [get_property $path_end slack]
+  set arrival [get_property [lindex [get_property $path_end points] end] arrival]
+  puts $dump [format "enable %s %.4f %s %.4f %.4f" [get_full_name $inst] $slack $start $arrival [expr {$arrival + $slack}]]
+  incr gates
+}
 close $dump
-puts "clock latency at $corner: [llength $pins] clock pins, $parasitics"
+puts "clock latency at $corner: [llength $pins] clock pins, $gates gate enables, $parasitics"

@@ -13,6 +13,8 @@ LIMITS = {
     "clk_link": (2.7, 0.5),
 }
 CORNERS = ("slow", "typ", "fast")
+CORNER_NAMES = {"slow": "slow corner (1.08 V, 125 C)", "typ": "typical corner (1.20 V, 25 C)",
+                "fast": "fast corner (1.32 V, -40 C)"}
 
 
 def read_dump(path):
@@ -21,6 +23,7 @@ def read_dump(path):
     corner = None
     parasitics = None
     latency = {}
+    enables = {}
     with open(path, encoding="utf-8") as handle:
         for number, line in enumerate(handle, 1):
             words = line.split()
@@ -31,11 +34,15 @@ def read_dump(path):
             elif len(words) == 3 and words[0] == "pin":
                 name = words[1].replace("\\", "")
                 latency[name] = None if words[2] == "none" else float(words[2])
+            elif len(words) == 3 and words[0] == "enable" and words[2] == "none":
+                enables[words[1].replace("\\", "")] = None
+            elif len(words) == 6 and words[0] == "enable":
+                enables[words[1].replace("\\", "")] = (float(words[2]), words[3].replace("\\", ""))
             else:
                 raise CheckError(f"{path} line {number} unparsed: {line.strip()[:60]}")
     if corner is None or not latency:
         raise CheckError(f"{path} holds no latencies")
-    return corner, parasitics, latency
+    return corner, parasitics, latency, enables
 
 
 def spread(values):
@@ -46,6 +53,76 @@ def figure(value):
     return "-" if value is None else f"{value:.3f}"
 
 
+def grid_table(title, header, rows):
+    widths = [max(len(str(row[column])) for row in [header] + rows) for column in range(len(header))]
+    rule = "+" + "+".join("-" * (width + 2) for width in widths) + "+"
+
+    def line(row):
+        return "|" + "|".join(f" {str(cell):<{width}} " for cell, width in zip(row, widths)) + "|"
+
+    lines = [f".. table:: {title}", ""]
+    body = [rule, line(header), rule.replace("-", "=")]
+    for row in rows:
+        body += [line(row), rule]
+    return lines + ["   " + text for text in body] + [""]
+
+
+def trunk_plan(sinks, gates, corners, estimate):
+    """RST tables: latency per region at each corner, and the gate enables at the slow corner."""
+    gated = {root for _, root, _ in gates.values()}
+    regions = {}
+    for pin, (kind, root, above) in sinks.items():
+        if above:
+            region = region_of(above[0])
+        else:
+            region = "ungated" if root in gated else "all"
+        entry = regions.setdefault((root, region), {"gate": above[0] if above else None, "pins": []})
+        entry["pins"].append(pin)
+    order = sorted(regions, key=lambda key: (key[0], key[1] in ("ungated", "all"), region_order(key[1])))
+    note = ", placement estimate" if estimate else ""
+
+    text = []
+    for corner in CORNERS:
+        latency = corners[corner][1]
+        rows = []
+        for clock, region in order:
+            entry = regions[(clock, region)]
+            low, high = spread([latency[pin] for pin in entry["pins"]])
+            if entry["gate"]:
+                gate = latency[gates[entry["gate"]][0]]
+                trunk = figure(gate)
+                below = f"{figure(low - gate)} / {figure(high - gate)}"
+            else:
+                trunk = below = "-"
+            rows.append([clock, region, len(entry["pins"]), trunk, below, figure(low), figure(high)])
+        text += grid_table(f"Clock latency per region at the {CORNER_NAMES[corner]}, in ns{note}",
+                           ["clock", "region", "sinks", "trunk to gate", "gate to sinks", "earliest sink",
+                            "latest sink"], rows)
+
+    enables = corners["slow"][2]
+    groups = {}
+    for name, (pin, root, above) in gates.items():
+        region = region_of(above[0] if above else name)
+        groups.setdefault((root, region), []).append((name, above))
+    rows = []
+    for clock, region in sorted(groups, key=lambda key: (key[0], region_order(key[1]))):
+        members = groups[(clock, region)]
+        for label, chosen in (("regional", [name for name, above in members if not above]),
+                              ("fine", [name for name, above in members if above])):
+            timed = [name for name in chosen if enables.get(name)]
+            if not chosen:
+                continue
+            if not timed:
+                rows.append([clock, region, label, len(chosen), chosen[0], "no timed path", "-"])
+                continue
+            worst = min(timed, key=lambda name: enables[name][0])
+            slack, start = enables[worst]
+            rows.append([clock, region, label, len(chosen), worst, start, f"{slack:.3f}"])
+    text += grid_table(f"Gate enables at the {CORNER_NAMES['slow']}, worst setup path of each group{note}",
+                       ["clock", "region", "gates", "count", "worst gate", "enable from", "slack ns"], rows)
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser(description="clock insertion delay, skew and latency per region")
     parser.add_argument("netlist")
@@ -53,6 +130,7 @@ def main():
     parser.add_argument("--top", default="icr")
     parser.add_argument("--liberty", nargs="+", default=None)
     parser.add_argument("--table", help="file for the table of the trunk plan")
+    parser.add_argument("--rst", help="file for the trunk plan's tables in reStructuredText")
     arguments = parser.parse_args()
 
     try:
@@ -80,23 +158,25 @@ def main():
 
         corners = {}
         for path in arguments.dumps:
-            corner, parasitics, latency = read_dump(path)
+            corner, parasitics, latency, enables = read_dump(path)
             missing = [pin for pin in list(sinks) + [entry[0] for entry in gates.values()] if pin not in latency]
             if missing:
                 raise CheckError(f"{len(missing)} clock pins have no latency at {corner}, first {missing[0]}")
             unclocked = [pin for pin in sinks if latency[pin] is None]
             if unclocked:
                 raise CheckError(f"{len(unclocked)} clock pins see no clock at {corner}, first {unclocked[0]}")
-            corners[corner] = (parasitics, latency)
+            corners[corner] = (parasitics, latency, enables)
         if sorted(corners) != sorted(CORNERS):
             raise CheckError(f"corners {sorted(corners)}, expected {', '.join(CORNERS)}")
+        if arguments.rst and not corners["slow"][2]:
+            raise CheckError("no gate enables at the slow corner")
     except CheckError as error:
         print(f"FAIL clock_report: can't run: {error}")
         return 2
 
     lines = []
     verdicts = []
-    estimate = any(parasitics != "extracted" for parasitics, _ in corners.values())
+    estimate = any(parasitics != "extracted" for parasitics, _, _ in corners.values())
 
     # CLOCKS
     clocks = sorted({root for _, root, _ in sinks.values()})
@@ -148,6 +228,9 @@ def main():
     if arguments.table:
         with open(arguments.table, "w", encoding="utf-8") as handle:
             handle.write("\n".join(lines) + "\n")
+    if arguments.rst:
+        with open(arguments.rst, "w", encoding="utf-8") as handle:
+            handle.write("\n".join(trunk_plan(sinks, gates, corners, estimate)))
 
     failed = 0
     note = " (estimate: no extracted parasitics)" if estimate else ""
