@@ -15,11 +15,13 @@ CHECKS_DEF ?= $(PNR_DIR)/$(CHECKS_STAGE).def
 CHECKS_SPEF ?= $(wildcard $(PNR_DIR)/$(CHECKS_STAGE).spef)
 CHECKS_CHAINS ?= $(PNR_DIR)/scan_chains.txt
 
-# The clock report needs a built tree: the routed layout, else the one after clock tree synthesis
+# The clock report needs a built tree: the routed layout, else the one after clock tree synthesis. The
+# routed layout is timed with the hand-off SPEF of each corner, and the other with a placement estimate.
 CHECKS_CLOCK_STAGE ?= $(firstword $(if $(wildcard $(PNR_DIR)/final.def),final) $(if $(wildcard $(PNR_DIR)/6_cts.def),6_cts))
 CHECKS_CLOCK_DEF ?= $(if $(CHECKS_CLOCK_STAGE),$(PNR_DIR)/$(CHECKS_CLOCK_STAGE).def)
-CHECKS_CLOCK_SPEF ?= $(if $(CHECKS_CLOCK_STAGE),$(wildcard $(PNR_DIR)/$(CHECKS_CLOCK_STAGE).spef))
 CHECKS_CORNERS := slow typ fast
+CHECKS_CLOCK_SPEF ?= $(if $(filter final,$(CHECKS_CLOCK_STAGE)),$(HANDOFF_SPEF))
+CHECKS_TRUNK_PLAN := $(CHECKS_DIR)/clock/trunk_plan.rst
 
 # Gate-level simulation: the kit's cell and memory models, four states, no timing
 KIT_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
@@ -31,7 +33,7 @@ CHECKS_MODELS := -DFUNCTIONAL $(KIT_VERILOG)/sg13g2_udp.v $(KIT_VERILOG)/sg13g2_
 CHECKS_SIM = timeout $(CHECKS_TIMEOUT) poppy sim $(CHECKS_MODELS) -nospecify --threads $(CHECKS_THREADS)
 
 .PHONY: checks checks-bad gated-share gated-share-bad reset-sim reset-sim-bad scan-shift scan-shift-bad \
-	clock-report clock-report-bad idle-power idle-power-bad
+	clock-report clock-report-bad trunk-plan idle-power idle-power-bad power-rules power-rules-bad
 
 # Runs a check's command into a log, shows its verdict, and fails without a PASS line.
 # $(1) check name, $(2) log, $(3) command
@@ -100,13 +102,15 @@ scan-shift-bad: $(CHECKS_NETLIST) $(CHECKS_DIR)/scan/chains.f
 		--top scan_shift_tb)
 
 # CLOCK REPORT
-# One timer session a corner, then the table of the trunk plan from the three
+# One timer session a corner, then the table of the trunk plan from the three. The SPEF files, when
+# given, are those of the corners in order.
 define clock_latencies
 	@test -n "$(1)" || { echo "FAIL clock_report: can't run: no layout after clock tree synthesis"; exit 1; }
 	@mkdir -p $(2)
 	@for corner in $(CHECKS_CORNERS); do \
 		netlist=$$([ $$corner = slow ] && echo $(2)/clock.v); \
-		CLOCK_DEF=$(1) CLOCK_CORNER=$$corner CLOCK_SDC=$(CHECKS_SDC) CLOCK_SPEF=$(3) CLOCK_NETLIST=$$netlist \
+		spef=$$(echo "$(join $(addsuffix :,$(CHECKS_CORNERS)),$(3))" | tr ' ' '\n' | sed -n "s/^$$corner://p"); \
+		CLOCK_DEF=$(1) CLOCK_CORNER=$$corner CLOCK_SDC=$(CHECKS_SDC) CLOCK_SPEF=$$spef CLOCK_NETLIST=$$netlist \
 		CLOCK_DUMP=$(2)/latency_$$corner.txt timeout $(CHECKS_TIMEOUT) openroad -no_init -exit \
 		scripts/clock_latency.tcl > $(2)/latency_$$corner.log 2>&1 \
 		|| { grep '^FAIL' $(2)/latency_$$corner.log || tail -n 5 $(2)/latency_$$corner.log; \
@@ -114,12 +118,17 @@ define clock_latencies
 	done
 endef
 
-clock-report: $(CHECKS_CLOCK_DEF)
+clock-report: $(CHECKS_CLOCK_DEF) $(CHECKS_CLOCK_SPEF)
 	$(call clock_latencies,$(CHECKS_CLOCK_DEF),$(CHECKS_DIR)/clock,$(CHECKS_CLOCK_SPEF))
 	$(call check_run,clock_report,$(CHECKS_DIR)/clock/report.log,\
 		python3 scripts/clock_report.py $(CHECKS_DIR)/clock/clock.v \
 		$(foreach corner,$(CHECKS_CORNERS),$(CHECKS_DIR)/clock/latency_$(corner).txt) \
-		--table $(CHECKS_DIR)/clock/trunk_plan.txt)
+		--table $(CHECKS_DIR)/clock/trunk_plan.txt --rst $(CHECKS_TRUNK_PLAN))
+
+# The trunk plan's tables for the specification: latency per region at each corner, gate enables at slow
+trunk-plan: clock-report
+	@test -s $(CHECKS_TRUNK_PLAN)
+	@echo "trunk plan: $(CHECKS_TRUNK_PLAN)"
 
 clock-report-bad: $(CHECKS_CLOCK_DEF)
 	@test -n "$(CHECKS_CLOCK_DEF)" || { echo "no layout after clock tree synthesis"; exit 1; }
@@ -164,3 +173,32 @@ idle-power-bad: $(CHECKS_NETLIST) $(CHECKS_DEF)
 	python3 tests/cases/busy_idle.py $(CHECKS_DIR)/bad/power/workload.log $(CHECKS_DIR)/bad/power/busy_idle.log
 	$(call power_windows,$(CHECKS_NETLIST),$(CHECKS_DIR)/bad/power,$(CHECKS_DIR)/bad/power/busy_idle.log)
 	$(call check_rejects,idle_power,$(CHECKS_DIR)/bad/power/power.log,$(call power_command,$(CHECKS_DIR)/bad/power))
+
+# POWER RULES
+# The testbench's runs on the RTL with the rules of tests/icr_power_rules.sv bound in. They read
+# signals inside the design, which the sign-off bench may not, so they run here and not in it.
+POWER_RULES_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+# $(1) RTL files, $(2) log folder
+define power_rules_sim
+timeout $(CHECKS_TIMEOUT) python3 scripts/power_rules.py --logs $(2) -- poppy sim $(CHECKS_MODELS) -nospecify \
+	--timescale 1ns/1ps --threads $(CHECKS_THREADS) --top icr_tb $(1) model/icr_model.sv tb/icr_tb.sv \
+	tests/icr_power_rules.sv
+endef
+
+# $(1) name of the break
+define power_rules_reject
+	python3 tests/cases/power_rule_breaks.py $(1) rtl $(CHECKS_DIR)/bad/rules/$(1)/rtl
+	$(call check_rejects,power_rules,$(CHECKS_DIR)/bad/rules/$(1)/rules.log,\
+		$(call power_rules_sim,$(patsubst rtl/%,$(CHECKS_DIR)/bad/rules/$(1)/rtl/%,$(POWER_RULES_RTL)),\
+		$(CHECKS_DIR)/bad/rules/$(1)))
+endef
+
+power-rules:
+	$(call check_run,power_rules,$(CHECKS_DIR)/rules/rules.log,\
+		$(call power_rules_sim,$(POWER_RULES_RTL),$(CHECKS_DIR)/rules))
+
+power-rules-bad:
+	$(call power_rules_reject,marker_load)
+	$(call power_rules_reject,retire_gate)
+	$(call power_rules_reject,empty_write)
