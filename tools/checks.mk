@@ -58,9 +58,9 @@ define check_rejects
 	echo "the $(1) check rejects the broken input"
 endef
 
-checks: gated-share reset-sim scan-shift clock-report idle-power
+checks: gated-share reset-sim scan-shift clock-report idle-power power-rules
 
-checks-bad: gated-share-bad reset-sim-bad scan-shift-bad clock-report-bad idle-power-bad
+checks-bad: gated-share-bad reset-sim-bad scan-shift-bad clock-report-bad idle-power-bad power-rules-bad
 
 # GATED SHARE
 gated-share: $(CHECKS_NETLIST)
