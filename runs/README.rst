@@ -40,11 +40,24 @@ only show what the tree and the hold repair must cover. Area is the standard-cel
 | F1   | 686f4ab    | finish, GDS      | +0.059  | 0       | +0.088 /   | 0        | 0   |               |
 |      |            | (frozen RTL)     |         |         | +0.053     |          |     |               |
 +------+------------+------------------+---------+---------+------------+----------+-----+---------------+
+| F1   | 686f4ab    | whole sign-off   | -0.0118 |         | +0.0769    |          | 0   | 784,330       |
+| s/o  |            | run              |         |         |            |          |     |               |
++------+------------+------------------+---------+---------+------------+----------+-----+---------------+
+| F2   | 9e48ec5    | make signoff     | +0.397  | 0       | +0.154 /   | 0        | 0   |               |
+|      |            | from a clean     |         |         | +0.067     |          |     |               |
+|      |            | checkout, ECO    |         |         |            |          |     |               |
++------+------------+------------------+---------+---------+------------+----------+-----+---------------+
+| F2   | 9e48ec5    | whole sign-off   | +0.333  |         | +0.159 /   |          | 0   | 785,238       |
+| s/o  |            | run: SIGNOFF     |         |         | +0.057     |          |     |               |
+|      |            | PASS             |         |         |            |          |     |               |
++------+------------+------------------+---------+---------+------------+----------+-----+---------------+
 
+Rows marked s/o are sign-off's own figures, over all path groups, with its extraction; the others are the flow's.
 After the clock tree, hold is given at the slow and the fast corner. The clock tree and routing runs use the RTL of
 commit 4c2035a, before the changes for idle power, with their stages run from the working tree before their commit
 (d5e3fa9). R3's area is that of the movable cells after global routing. I1's figures are estimates on our own placed
 build, at the typical corner for power and without a clock tree.
 
 Records: ``s1_depth.rst``, ``p1_placement.rst``, ``i1_idle_power.rst``, ``c1_trunk.rst``, ``r1_route.rst``,
-``r2_route.rst``, ``r3_route.rst`` (also R4), and ``freeze.rst`` for the RTL freeze, ``f1_frozen.rst`` for the layout of the frozen RTL.
+``r2_route.rst``, ``r3_route.rst`` (also R4), and ``freeze.rst`` for the RTL freeze, ``f1_frozen.rst`` for the layout of the frozen RTL, ``f2_closure.rst`` for its closure and ``n1_macro_gap.rst``
+for the NW.b1 study of the macro gaps.
