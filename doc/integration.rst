@@ -6,63 +6,171 @@ and feeding one lane of the output serializer. The copies are identical. They sh
 strap pins, because a ring request is addressed by hop count. The block is hardened flat and handed over as a hard
 macro on Metal1 to Metal5, with supply pins on TopMetal1. TopMetal2 is left to the chip.
 
+Every figure below comes from F2, the routed layout that ``make signoff`` builds from a clean checkout of commit
+9e48ec5, with its sign-off run and own checks (run record F2), unless the text names another source. Sign-off gave
+SIGNOFF PASS on F2, with 28 checks passed and 6 not applicable, and every own check passed.
+
+Outline
+-------
+
+The outline is fixed at 2366.16 x 1183.14 um (2.80 mm2), a 2:1 rectangle with its long side east-west. The core is
+2320.32 x 1160.46 um and starts at (23.04, 11.34) um. On F2 the standard cells and macros fill 64.0% of the core. The
+block is closed to the chip on Metal1 to Metal5 over its whole area, so the chip routes across it only on TopMetal2.
+
 Pins
 ----
 
-+---------------------------+---------------------------------------------------------------------+-------+
-| edge                      | pins                                                                | count |
-+===========================+=====================================================================+=======+
-| north, over the strip     | ``evt_in_valid``, ``evt_in_ready``, ``evt_in_data[31:0]``           | 34    |
-+---------------------------+---------------------------------------------------------------------+-------+
-| east, south end           | ``link_out_valid``, ``link_out_ready``, ``link_out_data[63:0]``     | 66    |
-+---------------------------+---------------------------------------------------------------------+-------+
-| east, beside the link     | ``clk_link``, ``rst_link_n``                                        | 2     |
-+---------------------------+---------------------------------------------------------------------+-------+
-| west                      | ``ring_in_valid``, ``ring_in_data[31:0]``, ``ring_out_valid``,      | 68    |
-|                           | ``ring_out_data[31:0]``, ``clk_ring``, ``rst_ring_n``               |       |
-+---------------------------+---------------------------------------------------------------------+-------+
-| southwest corner          | ``clk_core``, ``rst_core_n``                                        | 2     |
-+---------------------------+---------------------------------------------------------------------+-------+
-| south, west end           | ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``     | 18    |
-+---------------------------+---------------------------------------------------------------------+-------+
-| top, TopMetal1 straps     | VDD, VSS                                                            |       |
-+---------------------------+---------------------------------------------------------------------+-------+
+Coordinates are in um from the die's southwest corner, at the pin's center on F2. Every signal pin is 0.26 um wide and
+1.0 um deep, at the die edge.
 
-The event pins are centered over the logic strip at 9.6 um, above the input unit. The link group starts 10 um above
-the core's south edge with clk_link and rst_link_n and climbs at 1.68 um, within the height of channel L and next to
-the output register. The ring group is centered on the west edge at 6.72 um, with clk_ring and rst_ring_n at its south
-end. clk_core and rst_core_n sit on the west edge 10 um above the core's south edge, where the trunk starts. The test
-pins run east along the south edge from 40 um at 4.8 um. All pins are on Metal3 (east and west) or Metal2 (north and
-south).
++-----------------+-------+----------------------------------------------------+--------------------+-------+--------+
+| edge            | count | pins, in order from the first                      | first to last      | pitch | layer  |
++=================+=======+====================================================+====================+=======+========+
+| north           | 34    | ``evt_in_valid``, ``evt_in_ready``,                | x 220.44 to 537.24 | 9.60  | Metal2 |
+|                 |       | ``evt_in_data[0]`` to ``[31]``                     |                    |       |        |
++-----------------+-------+----------------------------------------------------+--------------------+-------+--------+
+| east            | 68    | ``clk_link``, ``rst_link_n``, ``link_out_valid``,  | y 21.42 to 133.98  | 1.68  | Metal3 |
+|                 |       | ``link_out_ready``, ``link_out_data[0]`` to        |                    |       |        |
+|                 |       | ``[63]``                                           |                    |       |        |
++-----------------+-------+----------------------------------------------------+--------------------+-------+--------+
+| west            | 68    | ``clk_ring``, ``rst_ring_n``, ``ring_in_valid``,   | y 366.24 to 816.90 | 6.72  | Metal3 |
+|                 |       | ``ring_in_data``, ``ring_out_valid``,              |                    |       |        |
+|                 |       | ``ring_out_data``                                  |                    |       |        |
++-----------------+-------+----------------------------------------------------+--------------------+-------+--------+
+| west, south end | 2     | ``clk_core``, ``rst_core_n``                       | y 21.42 and 24.78  | 3.36  | Metal3 |
++-----------------+-------+----------------------------------------------------+--------------------+-------+--------+
+| south, west end | 18    | ``scan_en``, ``test_mode``, ``scan_in[0]`` to      | x 33.24 to 114.84  | 4.80  | Metal2 |
+|                 |       | ``[7]``, ``scan_out[0]`` to ``[7]``                |                    |       |        |
++-----------------+-------+----------------------------------------------------+--------------------+-------+--------+
 
-Clocks and resets
------------------
+The event pins are centered over the logic strip, above the input unit. The link group sits within the height of
+channel L, next to the output register. The ring group is centered on the west edge. clk_core and rst_core_n are 10 um
+above the core's south edge, where the clock trunk starts. The supply pins are 3.2 um TopMetal1 straps over the whole
+height of the block, VSS from x = 40.64 um and VDD from x = 79.04 um, each net every 76.8 um, so the nets alternate
+every 38.4 um.
 
-clk_core is the chip's 140 MHz clock from the pad beside the sensor interface. The zero-suppression block sends events
-on the same clock, so the chip must balance its clk_core tree such that the neighbor's registers see the clock when
-the block's registers do on average. The Liberty view gives that mean arrival as the clock latency of the event pins.
-clk_link comes from the
-serializer at 100 MHz, and clk_ring is a 20 MHz clock shared by the four copies. The three are asynchronous to each
-other, and every crossing inside the block goes through a synchronizer or the FIFO.
+Clocks
+------
 
-Each reset is active low and may be asserted and released asynchronously, because the block synchronizes the release.
-Each may be asserted alone, and the block then does what the interface document states for that domain. The chip must
-keep the other two clocks running while one domain leaves reset. A clk_core reset ends only after a flush acknowledged
-by clk_link and a configuration transfer from clk_ring, and a clk_link reset ends only after a flush acknowledged by
-clk_core. With ``test_mode`` at 1 the reset pins reach the flops directly, so the tester controls them.
++--------------+---------------------------+----------------------+---------------------------------------------------+
+| clock        | enters at                 | frequency            | source on the chip                                |
++==============+===========================+======================+===================================================+
+| ``clk_core`` | west edge, y = 21.42 um,  | 140 MHz (7.1428 ns)  | the chip clock pad beside the sensor interface    |
+|              | at the southwest corner   |                      |                                                   |
++--------------+---------------------------+----------------------+---------------------------------------------------+
+| ``clk_link`` | east edge, y = 21.42 um   | 100 MHz (10.0 ns)    | the output serializer                             |
++--------------+---------------------------+----------------------+---------------------------------------------------+
+| ``clk_ring`` | west edge, y = 366.24 um  | 20 MHz (50.0 ns)     | the ring controller, shared by the four copies    |
++--------------+---------------------------+----------------------+---------------------------------------------------+
+
+The three clocks are asynchronous to each other, and every crossing inside the block goes through a synchronizer or
+the FIFO. Inside the block clk_core runs on a planned trunk to regional clock gates, and clk_link and clk_ring on
+trees of their own (see the specification, section Clock trunk as built). Port budgets count from the mean arrival of
+the clock at the block's registers, which is given below for F2, early and late with the 5% derates, as the hand-off
+SDC files state it.
+
++----------+-------------------+-------------------+-------------------+
+| clock    | slow ns           | typical ns        | fast ns           |
++==========+===================+===================+===================+
+| clk_core | 2.495 / 2.758     | 1.553 / 1.717     | 1.028 / 1.136     |
++----------+-------------------+-------------------+-------------------+
+| clk_link | 0.753 / 0.832     | 0.478 / 0.528     | 0.323 / 0.357     |
++----------+-------------------+-------------------+-------------------+
+| clk_ring | 0.336 / 0.371     | 0.214 / 0.237     | 0.144 / 0.160     |
++----------+-------------------+-------------------+-------------------+
+
+The zero-suppression block sends events on clk_core, so the chip must balance its clk_core tree such that the
+neighbor's registers see the clock when the block's registers do on average, 2.626 ns after the pin at the slow
+corner on F2. The Liberty views carry the block's own tree as clock tree paths of the clock pins.
+
+Resets
+------
+
+Each reset is active low and may be asserted and released asynchronously, because the block synchronizes the release
+on its own clock. Each may be asserted alone, and the block then does what the interface document states for that
+domain, in short:
+
++----------------+----------------------------------------------------------------------------------------------------+
+| reset alone    | what the block does                                                                                |
++================+====================================================================================================+
+| ``rst_core_n`` | ``evt_in_ready`` is 0 from assertion until the FIFO flush and the configuration transfer from      |
+|                | clk_ring are done. Window, row buffer, counters, retire state and occupancy map are cleared, so    |
+|                | the first frame after the reset is only kept. The link side keeps the word already on its port     |
+|                | until it is taken and drops the rest of the FIFO.                                                  |
++----------------+----------------------------------------------------------------------------------------------------+
+| ``rst_link_n`` | ``link_out_valid`` is 0 through the flush, and the port word and the read-ahead are dropped. The   |
+|                | core side holds retirement meanwhile and counts the words lost in DISCARDS. ``evt_in_ready`` stays |
+|                | 1 unless the held retirement stops admission.                                                      |
++----------------+----------------------------------------------------------------------------------------------------+
+| ``rst_ring_n`` | The node neither accepts nor forwards, so the ring loop is broken until the release. The register  |
+|                | file returns to its reset values, which clk_core takes at the next frame start. A transfer in      |
+|                | flight completes or is abandoned whole.                                                            |
++----------------+----------------------------------------------------------------------------------------------------+
+
+The chip must keep the other two clocks running while one domain leaves reset. A clk_core reset ends only after a flush
+acknowledged by clk_link and a configuration transfer from clk_ring, and a clk_link reset ends only after a flush
+acknowledged by clk_core. In the workload run on the routed netlist, ``evt_in_ready`` rose 30 clk_core cycles after
+``rst_core_n`` at power-up. With ``test_mode`` at 1 the reset pins reach the flops directly, so the tester controls
+them.
 
 The configuration handshake assumes that three clk_core periods are shorter than one clk_ring period, which covers a
 clk_core reset that falls just as the ring ends a transfer. At 140 and 20 MHz that is 21.4 ns against 50 ns. The FIFO
 flush and the snapshots make no assumption on the clock ratio.
 
-In shift mode all three clocks run at 25 MHz from their pins and ``scan_en`` and ``test_mode`` are 1. Both must be 0 in
-functional mode.
+Each raw reset reaches only its own synchronizer, and the constraints bound that net by one period of its clock. On F2
+sign-off reads a recovery slack of 6.737 ns for ``rst_core_n``, 9.450 ns for ``rst_link_n`` and 49.586 ns for
+``rst_ring_n`` at the slow corner.
 
-Budgets
--------
+Port timing
+-----------
+
+The block is signed off in two modes. In the functional mode ``scan_en`` and ``test_mode`` are 0. In the shift mode
+both are 1, every clock runs at 25 MHz (40 ns) from its own pin, every clock gate is open and the three resets are held
+released. The budgets below are the largest delay outside the block, counted from the mean clock arrival at the
+block's registers. The smallest is 0 ns on every port. The slacks are sign-off's on F2, the worst port of each group,
+setup at the slow corner and hold at the fast corner, which is the smaller hold on every group.
+
++-----------------------------+----------+-----------+-----------------+-----------------+-------------------+
+| ports                       | clock    | direction | func budget     | func setup /    | shift setup /     |
+|                             |          |           |                 | hold slack ns   | hold slack ns     |
++=============================+==========+===========+=================+=================+===================+
+| ``evt_in_valid``,           | clk_core | in        | 3.2 ns          | 0.333 / 0.147   | 32.205 / 0.147    |
+| ``evt_in_data``             |          |           |                 |                 |                   |
++-----------------------------+----------+-----------+-----------------+-----------------+-------------------+
+| ``evt_in_ready``            | clk_core | out       | 3.2 ns          | 2.260 / 0.441   | 34.131 / 0.441    |
++-----------------------------+----------+-----------+-----------------+-----------------+-------------------+
+| ``link_out_valid``,         | clk_link | out       | 4.0 ns          | 4.763 / 0.165   | 33.863 / 0.165    |
+| ``link_out_data``           |          |           |                 |                 |                   |
++-----------------------------+----------+-----------+-----------------+-----------------+-------------------+
+| ``link_out_ready``          | clk_link | in        | 4.0 ns          | 3.116 / 0.225   | 32.216 / 0.225    |
++-----------------------------+----------+-----------+-----------------+-----------------+-------------------+
+| ``ring_in_valid``,          | clk_ring | in        | 25 ns           | 19.343 / 0.126  | 9.643 / 0.126     |
+| ``ring_in_data``            |          |           |                 |                 |                   |
++-----------------------------+----------+-----------+-----------------+-----------------+-------------------+
+| ``ring_out_valid``,         | clk_ring | out       | 25 ns           | 22.535 / 0.198  | 12.834 / 0.198    |
+| ``ring_out_data``           |          |           |                 |                 |                   |
++-----------------------------+----------+-----------+-----------------+-----------------+-------------------+
+| ``scan_in[5:0]``            | clk_core | in        | 1.786 ns        | 3.075 / 0.133   | 26.732 / 0.133    |
++-----------------------------+----------+-----------+-----------------+-----------------+-------------------+
+| ``scan_out[5:0]``           | clk_core | out       | 1.786 ns        | 1.559 / 0.260   | 25.216 / 0.260    |
++-----------------------------+----------+-----------+-----------------+-----------------+-------------------+
+| ``scan_in[6]``              | clk_link | in        | 2.5 ns          | 5.844 / 0.299   | 27.444 / 0.299    |
++-----------------------------+----------+-----------+-----------------+-----------------+-------------------+
+| ``scan_out[6]``             | clk_link | out       | 2.5 ns          | 5.149 / 0.622   | 26.749 / 0.622    |
++-----------------------------+----------+-----------+-----------------+-----------------+-------------------+
+| ``scan_in[7]``              | clk_ring | in        | 12.5 ns         | 35.337 / 0.123  | 28.137 / 0.123    |
++-----------------------------+----------+-----------+-----------------+-----------------+-------------------+
+| ``scan_out[7]``             | clk_ring | out       | 12.5 ns         | 35.217 / 0.215  | 28.017 / 0.215    |
++-----------------------------+----------+-----------+-----------------+-----------------+-------------------+
+
+In the shift mode the event, link and ring ports keep their functional budgets and the scan ports get 10 ns, a quarter
+of the 40 ns period. ``scan_en`` and ``test_mode`` are constant in each mode and are not timed as data. The worst
+setup path of the whole block on F2 is a port path, from ``evt_in_data[25]`` to the enable of the register ring's
+clock gate, with 0.333 ns at the slow corner. Timed with the hand-off SDC files and SPEF, the worst port of each group
+comes within 0.033 ns of these figures.
 
 The event input and the link output keep their required budgets (input 3.2 ns, output 4.0 ns). The ready signals run
-against the data, and we chose their budgets as follows.
+against the data, and their budgets are our choice.
 
 +--------------------+-----------+--------------------+-------------------------------------------------------------+
 | port               | direction | budget             | what the neighbor must meet                                 |
@@ -76,9 +184,7 @@ against the data, and we chose their budgets as follows.
 +--------------------+-----------+--------------------+-------------------------------------------------------------+
 
 ``evt_in_ready`` comes straight from a flop, and ``link_out_ready`` reaches only flop inputs through a few gates, so
-both budgets hold whatever the rest of the block does. Every budget counts from the mean clock arrival at the block's
-registers of that clock, which the Liberty view gives as the ports' clock latency. The minimum external delay is 0 ns
-on every port.
+both budgets hold whatever the rest of the block does.
 
 Register ring
 -------------
@@ -105,9 +211,9 @@ which tells the controller that no copy served it. A copy in reset forwards noth
 out of reset.
 
 Each hop is a synchronous path on clk_ring between two copies. The block uses at most 23.5 ns on each side of it
-(50 ns less the 25 ns budget and 1.5 ns of uncertainty), and the routed block's Liberty view gives the real figures,
-which are far smaller. The chip must close the hop with its wire and its clk_ring skew between neighboring copies,
-hold included.
+(50 ns less the 25 ns budget and 1.5 ns of uncertainty). On F2 the ring outputs change 0.994 to 1.357 ns after
+clk_ring at the pin (slow corner), and the ring inputs keep 19.3 ns of setup slack. The chip must close the hop with
+its wire and its clk_ring skew between neighboring copies, hold included.
 
 Drivers and loads
 -----------------
@@ -132,24 +238,99 @@ them, or it must time the ports again with its own figures.
 Power and IR drop
 -----------------
 
-The block's supply pins are its TopMetal1 straps, which cross the whole block north-south. Static drop inside the block,
-from these pins to any cell or macro, is at most 3% of the supply at the workload's power. The chip's drop from its pads
-to these pins adds to it, so the chip's grid must fit within its total budget less the block's 3%.
+The block's supply pins are its TopMetal1 straps. The specification gives the block 3% of the supply as static drop,
+from these pins to any cell or macro, at the workload's power. The chip's drop from its pads to these pins adds to it,
+so the chip's grid must fit within its total budget less the block's 3%. On F2 sign-off measured 0.067% on VDD
+(0.80 mV, at the trunk buffer of the clock junction) and 0.046% on VSS (0.56 mV), static, with ideal supplies at the
+TopMetal1 pins and each instance drawing its power from sign-off's power check (21.49 mW in all, below). The full-rate
+stretch draws about twice that power, so its drop should be about twice as large, still far inside the 3%. That
+figure was not measured.
+
+All power figures are at the typical corner (1.20 V, 25 C) with activity from the testbench's workload run without cell
+delays, so glitch power is left out and the figures are estimates. The own idle-power check splits the run into its
+full-rate stretch and its beam-blanked frames.
+
++----------------------------------------+-----------+-------------------------------------------------------------+
+| figure on F2                           | mW        | source                                                      |
++========================================+===========+=============================================================+
+| full load, standard cells              | 31.86     | own idle-power check, full-rate stretch (22.6 to 37.2 us)   |
++----------------------------------------+-----------+-------------------------------------------------------------+
+| full load, SRAMs                       | 10.62     | the same                                                    |
++----------------------------------------+-----------+-------------------------------------------------------------+
+| idle, standard cells                   | 3.99      | the same, blanked frames (52.3 to 66.5 us), 12.5% of full   |
+|                                        |           | load against the 15% allowed                                |
++----------------------------------------+-----------+-------------------------------------------------------------+
+| idle, SRAMs                            | 0.002     | the same                                                    |
++----------------------------------------+-----------+-------------------------------------------------------------+
+| sign-off, whole workload               | 21.49     | sign-off's power check, averaged from 22.6 to 66.5 us over  |
+|                                        |           | the full-rate stretch, the blanked frames and the traffic   |
+|                                        |           | between them (clock 6.95, SRAMs 3.56, leakage 0.01)         |
++----------------------------------------+-----------+-------------------------------------------------------------+
+
+At full load one copy therefore draws about 42.5 mW, or 35 mA at 1.2 V, and four copies about 170 mW. The chip's grid
+must carry that current into the straps of every copy.
+
+Scan and test
+-------------
+
+Eight scan chains run from ``scan_in[k]`` to ``scan_out[k]``. No chain mixes clocks, and none holds a lockup latch, so
+a chip that joins chains of different clocks must add its own.
+
++---------+----------+--------+
+| chain   | clock    | flops  |
++=========+==========+========+
+| 0       | clk_core | 962    |
++---------+----------+--------+
+| 1       | clk_core | 962    |
++---------+----------+--------+
+| 2       | clk_core | 963    |
++---------+----------+--------+
+| 3       | clk_core | 962    |
++---------+----------+--------+
+| 4       | clk_core | 963    |
++---------+----------+--------+
+| 5       | clk_core | 963    |
++---------+----------+--------+
+| 6       | clk_link | 188    |
++---------+----------+--------+
+| 7       | clk_ring | 140    |
++---------+----------+--------+
+
+The own scan shift check on F2 shifted a pattern through every chain of the routed netlist and got it back intact after
+exactly the chain length. To shift, the tester sets ``scan_en`` and ``test_mode`` to 1, holds the three resets high and
+runs every clock at 25 MHz from its pin. ``scan_en`` makes every scan flop take its scan input and opens every clock
+gate through its test enable. ``test_mode`` routes each reset pin around its synchronizer, so the resets act directly
+on the flops. Both must be 0 in functional mode. A capture cycle with ``test_mode`` at 1 and ``scan_en`` at 0 is not
+one of the signed-off modes, so its timing is not checked. The SRAMs are not tested in this block, and their BIST pins
+are tied off inside.
+
+What the chip must provide
+--------------------------
+
+- clk_core at 140 MHz to the pin at the southwest corner, balanced with the zero-suppression block as given under
+  Clocks, and clk_link at 100 MHz and clk_ring at 20 MHz to their pins, each from a driver no weaker than sg13g2_buf_8.
+- The three resets, each asserted alone or together, with the other clocks running while one domain leaves reset.
+- ``scan_en`` and ``test_mode`` held at 0 in functional mode, and the shift conditions of the section above in test.
+- The neighbors' timing within the port budgets, against the mean clock arrivals above, and within the drivers and
+  loads assumed.
+- The register ring loop through the four copies, with each hop closed on clk_ring, hold included.
+- VDD and VSS on TopMetal2 down onto the TopMetal1 straps, with the chip's drop within its budget less the block's 3%,
+  for about 42.5 mW a copy at full load.
+- No wire of the chip on Metal1 to Metal5 over the block.
 
 Hand-off views
 --------------
 
 The Makefile builds the views from the routed database with ``make handoff``, into ``build/handoff/``. Each view has a
-stamp of its inputs' contents and is rebuilt only when they change. The present views come from the routed layout of
-run R3 (run record R3), which carries the RTL before the changes for idle power.
+stamp of its inputs' contents and is rebuilt only when they change. The views described here are those of F2.
 
 +----------+----------------------------+------------------------------------------------------------------------+
 | view     | files                      | content and how it is built                                            |
 +==========+============================+========================================================================+
 | GDS      | icr.gds                    | the routed block with the macros merged, as the finish stage writes it |
 +----------+----------------------------+------------------------------------------------------------------------+
-| LEF      | icr.lef                    | the abstract written from the routed database: outline 2373.84 x       |
-|          |                            | 1186.92 um, 190 signal pins at the edge on Metal2 and Metal3, VDD and  |
+| LEF      | icr.lef                    | the abstract written from the routed database: outline 2366.16 x       |
+|          |                            | 1183.14 um, 190 signal pins at the edge on Metal2 and Metal3, VDD and  |
 |          |                            | VSS on TopMetal1, the whole block closed on Metal1 to Metal5 and no    |
 |          |                            | other obstruction layer, antenna figures of the pins                   |
 +----------+----------------------------+------------------------------------------------------------------------+
@@ -173,33 +354,67 @@ Each view is then read back in a fresh session and held to the RTL's ports, whic
 RTL itself. The abstract is read with the technology alone, the netlist with every SPEF on it, and each Liberty view
 alone and then timed in a design that holds only the block. The read back checks that every view has the 190 signal
 pins of the RTL with their directions, that no loaded net lacks parasitics, and that the corners come out in order,
-slow later than typical later than fast. It passed with 30 checks. ``make handoff-bad`` passes only when the read back
-rejects a broken view of each kind (an abstract without a pin, a SPEF without a net, a fast view with slow delays), and
-it did.
+slow later than typical later than fast. On F2 it passed with 66 checks. ``make handoff-bad`` passes only when the read
+back rejects a broken view of each kind (an abstract without a pin, a SPEF without a net, a fast view with slow
+delays). It was not part of the F2 run.
 
 The Liberty views give the clock tree inside the block, from the pin to the registers at zero input slew, and the
-shortest period that the block's own paths allow.
+shortest period that the block's own paths allow. On F2, in ns:
 
-+--------+-----------------+-------------+-----------------+-------------+-----------------+
-| corner | clk_core tree   | clk_core    | clk_link tree   | clk_link    | clk_ring tree   |
-|        |                 | minimum     |                 | minimum     |                 |
-|        |                 | period      |                 | period      |                 |
-+========+=================+=============+=================+=============+=================+
-| slow   | 2.15 to 2.45 ns | 6.99 ns     | 0.97 to 1.09 ns | 7.02 ns     | 0.24 to 0.25 ns |
-+--------+-----------------+-------------+-----------------+-------------+-----------------+
-| typ    | 1.34 to 1.54 ns | 4.34 ns     | 0.64 to 0.72 ns | 4.20 ns     | 0.16 to 0.17 ns |
-+--------+-----------------+-------------+-----------------+-------------+-----------------+
-| fast   | 0.87 to 1.03 ns | 2.86 ns     | 0.44 to 0.50 ns | 2.75 ns     | 0.11 to 0.13 ns |
-+--------+-----------------+-------------+-----------------+-------------+-----------------+
++--------+-----------------+-------------+-----------------+-------------+-----------------+-------------+
+| corner | clk_core tree   | clk_core    | clk_link tree   | clk_link    | clk_ring tree   | clk_ring    |
+|        |                 | minimum     |                 | minimum     |                 | minimum     |
+|        |                 | period      |                 | period      |                 | period      |
++========+=================+=============+=================+=============+=================+=============+
+| slow   | 2.462 to 2.693  | 6.803       | 0.615 to 0.758  | 7.022       | 0.235 to 0.241  | 4.981       |
++--------+-----------------+-------------+-----------------+-------------+-----------------+-------------+
+| typ    | 1.524 to 1.677  | 4.134       | 0.399 to 0.490  | 4.204       | 0.158 to 0.164  | 3.622       |
++--------+-----------------+-------------+-----------------+-------------+-----------------+-------------+
+| fast   | 1.000 to 1.115  | 2.711       | 0.276 to 0.338  | 2.751       | 0.115 to 0.122  | 2.850       |
++--------+-----------------+-------------+-----------------+-------------+-----------------+-------------+
 
-At the slow corner the outputs change 0.988 to 4.441 ns after their clock edge at the pin. The SPEF files differ from
-sign-off's own extraction of the same layout by 2.4% in total capacitance and 0.5% in total resistance.
+With the hand-off SDC and propagated clocks, the outputs change 0.994 to 6.373 ns after their clock edge at the pin at
+the slow corner, 0.616 to 3.835 ns at typical and 0.405 to 2.428 ns at fast. At the slow corner, by group:
+
++------------------------------------------+----------+--------------------+
+| outputs                                  | clock    | after the edge, ns |
++==========================================+==========+====================+
+| ``evt_in_ready``                         | clk_core | 3.779 to 4.222     |
++------------------------------------------+----------+--------------------+
+| ``link_out_valid``, ``link_out_data``    | clk_link | 1.282 to 1.784     |
++------------------------------------------+----------+--------------------+
+| ``ring_out_valid``, ``ring_out_data``    | clk_ring | 0.994 to 1.357     |
++------------------------------------------+----------+--------------------+
+| ``scan_out[5:0]``                        | clk_core | 3.275 to 6.373     |
++------------------------------------------+----------+--------------------+
+| ``scan_out[6]``                          | clk_link | 2.627 to 2.913     |
++------------------------------------------+----------+--------------------+
+| ``scan_out[7]``                          | clk_ring | 1.028 to 1.173     |
++------------------------------------------+----------+--------------------+
+
+The SPEF files come from the flow's extraction. At the slow corner the hand-off SPEF holds 656.8 pF of total net
+capacitance against 642.7 pF in sign-off's own extraction of F2, 2.2% more, and its total resistance is 0.5% lower.
 
 The views cover the functional mode only, and there is no Liberty view of the shift mode. The hand-off SDC files count
 their port budgets from the mean clock arrival at the block's registers, as the block's constraints do. Each file
 carries that arrival, early and late, as measured on the netlist with its corner's SPEF, and adds it to every port
 delay. A timer adds no clock latency to a port delay, so the budgets read the same on the flat netlist and against
-the Liberty view, whose arcs hold the tree. The arrival differs by about 1.6 ns between the slow and fast corners, so
-each corner has a file of its own. The files source nothing and name no helper or path of the build machine, and the
+the Liberty view, whose arcs hold the tree. The arrival differs by about 1.5 ns between the slow and fast corners, so
+each corner has a file of its own. The files source nothing and name no sign-off procedure or path of the build machine, and the
 read back fails when one does. It also times every data port of the netlist with each file alone and with the
-block's own constraints, and fails when a setup or hold slack differs by more than 5 ps.
+block's own constraints, and fails when a setup or hold slack differs by more than 5 ps. On F2 the largest difference
+was 4.9 ps.
+
+Well spacing between the bank macros
+------------------------------------
+
+The macros of rows B and C, and of rows D and E, stand back to back at the floorplan's 2.0 um gap. The kit's KLayout
+deck, run with ``scripts/macro_gap_drc.py`` on each macro alone and on back-to-back pairs (B over C and D over E, at
+2.0 um and at gaps from 0.5 to 2.52 um), finds no NW.b1 marker. The macros' NWell stripes reach their facing edges, so
+across the gap the wells are 2.0 um apart, more than the 1.8 um that NW.b1 requires between wells of different nets.
+The deck treats the two wells as one net, so a pair breaks only the same-net spacing NW.b, and that only below a
+0.62 um gap. The kit's deck found no NW.b1 marker on the routed layout of the frozen RTL either.
+
+Sign-off's own well check reports 1,479 NW.b1 markers on F2, all inside the bank macros of rows B, C and D. They lie on
+the 1.66 um P-well strips between each macro's own NWell stripes, within about 73 um of its back edge. Sign-off does
+not count them, because the macros are black boxes to it, and its DRC group passes.

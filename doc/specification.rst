@@ -271,8 +271,9 @@ The sequencer's close pipeline (SEQ) holds the close tokens, the frame end flag,
 their way, the capture state, the stored frame's tag, the retire entry select and its valid flag, the pending close of
 row 255 and the write phase, 51 flops in all. They change only while a close is on its way. The retire unit loads a
 stored row only when the retiring entry holds events, and its row, tag and event registers (494 flops) sit behind a
-gate of their own inside RET that opens only for that load. The retire entry select moves only to an entry that holds
-a row, so the 512-bit read of the window does not switch for empty rows.
+gate of their own inside RET that opens only for that load. The RET gate itself must be shut in every cycle in which
+no stored row with events loads, no word of the last row is left and the queue is empty. The retire entry select moves
+only to an entry that holds a row, so the 512-bit read of the window does not switch for empty rows.
 
 The flops below stay ungated.
 
@@ -317,122 +318,141 @@ feed the 59 gates and the ungated flops every cycle, so the figure on the routed
 Clock trunk as built
 ~~~~~~~~~~~~~~~~~~~~
 
+This is the clock structure of F2, the routed layout that ``make signoff`` builds from a clean checkout of commit
+9e48ec5 (run record F2). Every figure in this section is from F2.
+
 The clock tree stage builds the trunk from queries of the placed design. The channels are the gaps of more than 50 um
-between macro rows and below the lowest row, and the strip ends at the macros' west edge. At depth 4 the middles of
-channels L, S and N lie at y = 102.1, 541.2 and 964.2 um and the strip edge at x = 742.1 um. The trunk keeps 20 um from
-the core's west edge, from the strip edge and from the core's east edge, and has four paths:
+between macro rows and below the lowest row, and the strip ends at the macros' west edge. On F2 the middles of channels
+L, S and N lie at y = 102.1, 541.2 and 962.3 um and the strip edge at x = 734.4 um. The trunk keeps 20 um from the
+core's west edge, from the strip edge and from the core's east edge, and has four paths:
 
-- the main path from the clk_core pin at (43.0, 21.4) north to channel S and east to the junction at (722.1, 541.2),
-  1.20 mm,
-- the north path from the junction up to channel N and east along it, 2.03 mm,
+- the main path from the clk_core pin on the west edge at y = 21.4 um, north 519.8 um to channel S and east 671.4 um
+  to the junction at (714.4, 541.2), 1.19 mm in all,
+- the north path from the junction up 421.0 um to channel N and east along it, 2.03 mm,
 - the south path east along channel S, 1.61 mm,
-- the low path down to channel L and east along it, 2.05 mm.
+- the low path from the junction down 439.2 um to channel L and east along it, 2.05 mm.
 
-A sg13g2_buf_8 stands at the pin and then at equal steps of at most 600 um along each path, which gives steps of 599 um
-on the main path, 508 um on the north path, 536 um on the south path and 512 um on the low path. A node with no tap at
-or beyond it is left out, so the trunk has eleven buffers. Nodes are named by path and step in the table below.
+A sg13g2_buf_8 stands at the pin and then at equal steps of at most 600 um along each path, which gives steps of 595.6
+um on the main path, 507.5 um on the north path, 536.3 um on the south path and 512.0 um on the low path. A node with no
+tap at or beyond it is left out (north_4, south_3 and low_4), so the trunk has eleven buffers, named ``clock_trunk_``
+and the node, and each is legalized to a site beside its node.
+
+.. figure:: ../runs/f2_trunk.png
+   :width: 100%
+
+   The clk_core trunk of F2: the routed nets of the clk_core pin and of the eleven trunk buffers, labelled by node,
+   over the macros. Standard cells and the other nets are not drawn.
 
 Each regional gate is placed at the trunk node nearest the centroid of its loads. The ungated registers of one unit
-share a sg13g2_buf_4 at the node nearest their centroid. A flop that drives a gate's enable stands at that gate's node
-with the rest of its unit's ungated flops, so it is clocked beside the gate (Design review, R9). The window and row
-buffer gates drive gates of their own. Each of them stands where the trunk paths to its sub-gates part, with a buf_8
-beside it and buf_8 copies of the trunk out to the nodes of its sub-gates, because a sg13g2_slgcp_1 that drove 500 um
-of wire alone took 1 ns. Registers that sit under such a gate beside its sub-gates get a buffer of their own, so that
-they can be delayed like the gated branches. The ungated registers of clk_link beside its gate get a buffer in the same
-way. A node drives at most eight pins, and extra buffers at the node take the rest.
+share a sg13g2_buf_4 at the node nearest their centroid. A flop that drives a regional gate's enable stands at that
+gate's node with the rest of its unit's ungated flops, so each bank's enable flop is clocked beside its gate from a leaf
+balanced with its region (Design review, R9). The window's eight strobes, which drive the WIN gate and its fine gates,
+hang on low_1 instead and stand in the south of the strip, 0.55 to 0.77 mm (Manhattan) from the WIN gate. The window and
+row buffer gates drive gates of their own. Each of them stands where the trunk paths to its sub-gates part (WIN at
+main_1, RB at main_2), with a buf_8 beside it and buf_8 copies of the trunk out to the nodes of its sub-gates, because a
+sg13g2_slgcp_1 that drove 500 um of wire alone took 1 ns. Registers that sit under such a gate beside its sub-gates get
+a buffer of their own, so that they can be delayed like the gated branches. The ungated registers of clk_link beside its
+gate get a buffer in the same way. A node drives at most eight pins, and no node of F2 needed more.
 
-+------------+----------------+--------------------------------------------------------------------------------+
-| trunk node | x, y um        | what hangs on it                                                               |
-+============+================+================================================================================+
-| main_0     | 43.0, 21.4     | RING gate, the clk_core reset synchronizer and the ring unit's ungated flops,  |
-|            |                | at the pin                                                                     |
-+------------+----------------+--------------------------------------------------------------------------------+
-| main_1     | 122.6, 541.2   | WIN gate (its fine gates at main_1 and main_2), MRG gate, IN gate and the      |
-|            |                | input unit's ungated flops                                                     |
-+------------+----------------+--------------------------------------------------------------------------------+
-| main_2     | 722.1, 541.2   | RB gate (its tile gates at north_2, north_3, south_1 and south_2) and RET      |
-|            |                | gate, at the junction                                                          |
-+------------+----------------+--------------------------------------------------------------------------------+
-| north_1    | 807.1, 964.2   | BANK0                                                                          |
-+------------+----------------+--------------------------------------------------------------------------------+
-| north_2    | 1315.1, 964.2  | BANK2                                                                          |
-+------------+----------------+--------------------------------------------------------------------------------+
-| north_3    | 1823.1, 964.2  | BANK1 and BANK3                                                                |
-+------------+----------------+--------------------------------------------------------------------------------+
-| south_1    | 1258.4, 541.2  | BANK4 and BANK6                                                                |
-+------------+----------------+--------------------------------------------------------------------------------+
-| south_2    | 1794.7, 541.2  | BANK5 and BANK7                                                                |
-+------------+----------------+--------------------------------------------------------------------------------+
-| low_1      | 794.9, 102.1   | FW gate and the ungated flops of the FIFO write side, the sequencer and the    |
-|            |                | window                                                                         |
-+------------+----------------+--------------------------------------------------------------------------------+
-| low_3      | 1819.0, 102.1  | OCC gate                                                                       |
-+------------+----------------+--------------------------------------------------------------------------------+
++------------+---------------+-----------------------------------------------------------------------------------------+
+| trunk node | x, y um       | what hangs on it                                                                        |
++============+===============+=========================================================================================+
+| main_0     | 43.0, 21.4    | RING gate and the clk_core reset synchronizer, at the pin                               |
++------------+---------------+-----------------------------------------------------------------------------------------+
+| main_1     | 118.8, 541.2  | IN, MRG and WIN gates (16 of the 32 window fine gates), the ungated flops of the input  |
+|            |               | unit, of the ring unit and of the sequencer                                             |
++------------+---------------+-----------------------------------------------------------------------------------------+
+| main_2     | 714.4, 541.2  | the junction: RB gate (its tile gate 4), BANK6, the other 16 window fine gates          |
++------------+---------------+-----------------------------------------------------------------------------------------+
+| north_1    | 800.9, 962.3  | BANK0 and BANK2, row buffer tile gate 0                                                 |
++------------+---------------+-----------------------------------------------------------------------------------------+
+| north_2    | 1308.4, 962.3 | row buffer tile gate 2, and the trunk on to north_3                                     |
++------------+---------------+-----------------------------------------------------------------------------------------+
+| north_3    | 1815.9, 962.3 | BANK1 and BANK3, row buffer tile gates 1 and 3                                          |
++------------+---------------+-----------------------------------------------------------------------------------------+
+| south_1    | 1250.7, 541.2 | BANK4, row buffer tile gate 6                                                           |
++------------+---------------+-----------------------------------------------------------------------------------------+
+| south_2    | 1787.0, 541.2 | BANK5 and BANK7, row buffer tile gates 5 and 7                                          |
++------------+---------------+-----------------------------------------------------------------------------------------+
+| low_1      | 787.2, 102.1  | OCC and SEQ gates, the window's ungated load and fill strobes                           |
++------------+---------------+-----------------------------------------------------------------------------------------+
+| low_2      | 1299.3, 102.1 | RET gate                                                                                |
++------------+---------------+-----------------------------------------------------------------------------------------+
+| low_3      | 1811.3, 102.1 | FW gate and the ungated flops of the FIFO write side                                    |
++------------+---------------+-----------------------------------------------------------------------------------------+
 
 The tree builder builds only below the taps: below every gate, below the buffers of the ungated groups, and the whole
-trees of clk_link and clk_ring. It uses sg13g2_buf_4, buf_8 and buf_16 at a fanout of at most 8, with no insertion
-delay target and no balancing of its own. Balancing is done afterwards, leaf by leaf. A leaf (a gate without sub-gates,
-or a buffer of an ungated group) whose mean latency lies more than 0.10 ns ahead of the latest leaf of its clock gets
-delay cells in front of its head, in up to six rounds. On the placement estimate the target was 2.382 ns for clk_core
-and 1.230 ns for clk_link, reached with 181 delay cells. On the global routes it was 2.502 and 1.121 ns, with 33 more.
-This is why the gates near the pin (IN, MRG and RING) see 1.4 to 1.6 ns at their clock pins, while the window gate at
-the same node sees 0.35 ns. The window's leaves, below its fine gates and branch buffers, are the latest of clk_core,
-so the other regions wait for them.
+trees of clk_link and clk_ring. It uses sg13g2_buf_4, buf_8 and buf_16 at a fanout of at most 8, with no insertion delay
+target and no balancing of its own. Balancing is done afterwards, leaf by leaf. A leaf (a gate without sub-gates, or a
+buffer of an ungated group) whose mean latency lies more than 0.10 ns ahead of the latest leaf of its clock gets delay
+cells in front of its head, in up to six rounds. On the placement estimate the target was 2.629 ns for clk_core and
+0.846 ns for clk_link, reached with 195 delay cells in four rounds. On the global routes it was 2.756 and 0.816 ns, with
+41 more, so F2 holds 236 (110 sg13g2_buf_2, 70 sg13g2_dlygate4sd1_1 and 56 sg13g2_dlygate4sd3_1). This is why the gates
+of IN, MRG and RING see 1.77 to 2.08 ns at their clock pins at the slow corner, while the window gate at main_1 sees
+0.37 ns. The window's and row buffer's leaves, below their fine gates and branch buffers, are among the latest of
+clk_core, so the other regions wait for them.
 
-The table gives the measured latency per region of clk_core on the routed layout, with extracted parasitics and the
-constraints' derates. The gate column is the latest rising arrival at the regional gate's clock pin, and the flops
-column the earliest and latest arrival at the region's register clock pins, in ns.
+The table gives the measured latency per region of clk_core, from the clock report of the own checks on the routed
+layout, with the hand-off SPEF of each corner and the constraints' derates. The gate column is the latest rising arrival
+at the regional gate's clock pin, and the sinks column the earliest and latest arrival at the region's register and SRAM
+clock pins, in ns. The node is that of the regional gate.
 
-+----------+---------------+-------+--------+---------------+--------+---------------+--------+---------------+
-| region   | tap x, y um   | flops | slow   | slow flops    | typ    | typ flops     | fast   | fast flops    |
-|          |               |       | gate   |               | gate   |               | gate   |               |
-+==========+===============+=======+========+===============+========+===============+========+===============+
-| IN       | 122.6, 541.2  | 48    | 1.641  | 2.439 / 2.446 | 1.029  | 1.544 / 1.549 | 0.693  | 1.044 / 1.049 |
-+----------+---------------+-------+--------+---------------+--------+---------------+--------+---------------+
-| MRG      | 122.6, 541.2  | 541   | 1.419  | 2.346 / 2.402 | 0.893  | 1.485 / 1.519 | 0.603  | 1.006 / 1.030 |
-+----------+---------------+-------+--------+---------------+--------+---------------+--------+---------------+
-| WIN      | 122.6, 541.2  | 2100  | 0.345  | 2.341 / 2.483 | 0.220  | 1.489 / 1.580 | 0.149  | 0.995 / 1.063 |
-+----------+---------------+-------+--------+---------------+--------+---------------+--------+---------------+
-| RB       | 722.1, 541.2  | 504   | 0.630  | 2.335 / 2.466 | 0.404  | 1.500 / 1.575 | 0.272  | 1.002 / 1.055 |
-+----------+---------------+-------+--------+---------------+--------+---------------+--------+---------------+
-| BANK0    | 807.1, 964.2  | 139   | 1.518  | 2.380 / 2.389 | 0.959  | 1.511 / 1.515 | 0.640  | 1.016 / 1.020 |
-+----------+---------------+-------+--------+---------------+--------+---------------+--------+---------------+
-| BANK1    | 1823.1, 964.2 | 139   | 1.503  | 2.331 / 2.355 | 0.958  | 1.492 / 1.502 | 0.645  | 0.996 / 1.004 |
-+----------+---------------+-------+--------+---------------+--------+---------------+--------+---------------+
-| BANK2    | 1315.1, 964.2 | 139   | 1.281  | 2.304 / 2.324 | 0.815  | 1.465 / 1.477 | 0.544  | 0.977 / 0.986 |
-+----------+---------------+-------+--------+---------------+--------+---------------+--------+---------------+
-| BANK3    | 1823.1, 964.2 | 139   | 1.385  | 2.282 / 2.296 | 0.886  | 1.455 / 1.466 | 0.598  | 0.982 / 0.993 |
-+----------+---------------+-------+--------+---------------+--------+---------------+--------+---------------+
-| BANK4    | 1258.4, 541.2 | 139   | 1.432  | 2.356 / 2.370 | 0.907  | 1.495 / 1.501 | 0.605  | 1.004 / 1.008 |
-+----------+---------------+-------+--------+---------------+--------+---------------+--------+---------------+
-| BANK5    | 1794.7, 541.2 | 139   | 1.554  | 2.395 / 2.408 | 0.989  | 1.526 / 1.535 | 0.668  | 1.028 / 1.034 |
-+----------+---------------+-------+--------+---------------+--------+---------------+--------+---------------+
-| BANK6    | 1258.4, 541.2 | 139   | 1.430  | 2.327 / 2.368 | 0.906  | 1.487 / 1.502 | 0.605  | 1.001 / 1.009 |
-+----------+---------------+-------+--------+---------------+--------+---------------+--------+---------------+
-| BANK7    | 1794.7, 541.2 | 139   | 1.545  | 2.390 / 2.405 | 0.983  | 1.523 / 1.537 | 0.662  | 1.022 / 1.038 |
-+----------+---------------+-------+--------+---------------+--------+---------------+--------+---------------+
-| RET      | 722.1, 541.2  | 794   | 1.131  | 2.264 / 2.341 | 0.714  | 1.438 / 1.490 | 0.474  | 0.955 / 0.992 |
-+----------+---------------+-------+--------+---------------+--------+---------------+--------+---------------+
-| FW       | 794.9, 102.1  | 93    | 1.601  | 2.382 / 2.392 | 1.019  | 1.520 / 1.526 | 0.689  | 1.028 / 1.033 |
-+----------+---------------+-------+--------+---------------+--------+---------------+--------+---------------+
-| OCC      | 1819.0, 102.1 | 256   | 1.602  | 2.380 / 2.396 | 1.021  | 1.521 / 1.532 | 0.690  | 1.020 / 1.029 |
-+----------+---------------+-------+--------+---------------+--------+---------------+--------+---------------+
-| RING     | 43.0, 21.4    | 162   | 1.605  | 2.354 / 2.361 | 1.011  | 1.488 / 1.492 | 0.688  | 1.011 / 1.015 |
-+----------+---------------+-------+--------+---------------+--------+---------------+--------+---------------+
-| ungated  | several       | 162   |        | 2.304 / 2.451 |        | 1.460 / 1.543 |        | 0.983 / 1.047 |
-+----------+---------------+-------+--------+---------------+--------+---------------+--------+---------------+
++---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
+| region  | node    | sinks | slow   | slow sinks    | typ    | typ sinks     | fast   | fast sinks    |
+|         |         |       | gate   |               | gate   |               | gate   |               |
++=========+=========+=======+========+===============+========+===============+========+===============+
+| IN      | main_1  | 48    | 2.081  | 2.780 / 2.786 | 1.296  | 1.734 / 1.740 | 0.869  | 1.158 / 1.164 |
++---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
+| MRG     | main_1  | 541   | 1.769  | 2.715 / 2.741 | 1.104  | 1.707 / 1.722 | 0.743  | 1.150 / 1.162 |
++---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
+| WIN     | main_1  | 2100  | 0.372  | 2.708 / 2.848 | 0.229  | 1.687 / 1.772 | 0.151  | 1.106 / 1.185 |
++---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
+| RB      | main_2  | 504   | 0.705  | 2.764 / 2.864 | 0.433  | 1.704 / 1.783 | 0.279  | 1.099 / 1.175 |
++---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
+| BANK0   | north_1 | 140   | 1.740  | 2.695 / 2.827 | 1.078  | 1.669 / 1.761 | 0.708  | 1.094 / 1.165 |
++---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
+| BANK1   | north_3 | 140   | 1.860  | 2.708 / 2.874 | 1.150  | 1.682 / 1.786 | 0.752  | 1.105 / 1.183 |
++---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
+| BANK2   | north_1 | 140   | 1.876  | 2.648 / 2.783 | 1.158  | 1.639 / 1.736 | 0.757  | 1.074 / 1.150 |
++---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
+| BANK3   | north_3 | 140   | 1.770  | 2.633 / 2.770 | 1.095  | 1.648 / 1.735 | 0.714  | 1.093 / 1.155 |
++---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
+| BANK4   | south_1 | 140   | 1.846  | 2.668 / 2.812 | 1.146  | 1.667 / 1.768 | 0.757  | 1.105 / 1.182 |
++---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
+| BANK5   | south_2 | 140   | 1.961  | 2.733 / 2.861 | 1.224  | 1.703 / 1.792 | 0.814  | 1.125 / 1.192 |
++---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
+| BANK6   | main_2  | 140   | 1.544  | 2.630 / 2.746 | 0.954  | 1.628 / 1.706 | 0.624  | 1.068 / 1.126 |
++---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
+| BANK7   | south_2 | 140   | 1.668  | 2.670 / 2.835 | 1.035  | 1.665 / 1.779 | 0.679  | 1.097 / 1.182 |
++---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
+| RET     | low_2   | 794   | 1.137  | 2.714 / 2.778 | 0.698  | 1.687 / 1.737 | 0.449  | 1.108 / 1.150 |
++---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
+| FW      | low_3   | 95    | 1.903  | 2.696 / 2.854 | 1.177  | 1.675 / 1.777 | 0.772  | 1.099 / 1.173 |
++---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
+| OCC     | low_1   | 256   | 2.030  | 2.829 / 2.850 | 1.254  | 1.764 / 1.777 | 0.825  | 1.171 / 1.181 |
++---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
+| SEQ     | low_1   | 51    | 1.922  | 2.712 / 2.730 | 1.188  | 1.694 / 1.711 | 0.780  | 1.121 / 1.140 |
++---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
+| RING    | main_0  | 162   | 1.938  | 2.686 / 2.695 | 1.206  | 1.683 / 1.690 | 0.812  | 1.136 / 1.143 |
++---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
+| ungated | several | 114   |        | 2.684 / 2.802 |        | 1.664 / 1.741 |        | 1.100 / 1.167 |
++---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
 
-The clk_link tree is built by the tree builder alone from the pin on the east edge, with its gate (FR) and ungated
-flops balanced the same way.
+clk_link and clk_ring have no trunk. The tree builder builds the clk_link tree from the pin on the east edge, with its
+gate (FR, at (2083.7, 30.2) um, over the link side's 160 data flops and the FIFO macros' port B) and its 28 ungated
+flops balanced against each other as above. clk_ring has no gate, and the tree builder's tree from the west pin, 22
+buffers in two levels, drives its 140 flops directly.
 
-+----------+---------------+-------+--------+---------------+--------+---------------+--------+---------------+
-| region   | tap x, y um   | flops | slow   | slow flops    | typ    | typ flops     | fast   | fast flops    |
-|          |               |       | gate   |               | gate   |               | gate   |               |
-+==========+===============+=======+========+===============+========+===============+========+===============+
-| FR       |               | 160   | 0.252  | 1.153 / 1.163 | 0.166  | 0.752 / 0.758 | 0.116  | 0.518 / 0.523 |
-+----------+---------------+-------+--------+---------------+--------+---------------+--------+---------------+
-| ungated  |               | 28    |        | 1.141 / 1.143 |        | 0.721 / 0.723 |        | 0.486 / 0.488 |
-+----------+---------------+-------+--------+---------------+--------+---------------+--------+---------------+
++----------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
+| clock    | region  | sinks | slow   | slow sinks    | typ    | typ sinks     | fast   | fast sinks    |
+|          |         |       | gate   |               | gate   |               | gate   |               |
++==========+=========+=======+========+===============+========+===============+========+===============+
+| clk_link | FR      | 162   | 0.037  | 0.711 / 0.865 | 0.023  | 0.456 / 0.554 | 0.015  | 0.311 / 0.379 |
++----------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
+| clk_link | ungated | 28    |        | 0.782 / 0.786 |        | 0.487 / 0.490 |        | 0.320 / 0.323 |
++----------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
+| clk_ring | all     | 140   |        | 0.374 / 0.380 |        | 0.239 / 0.245 |        | 0.160 / 0.168 |
++----------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
 
 Insertion delay is the latest arrival at a register clock pin, flops and SRAM clock pins alike, and skew is the spread
 of those arrivals, which is pessimistic against the skew of any one path.
@@ -440,39 +460,104 @@ of those arrivals, which is pessimistic against the skew of any one path.
 +----------+--------+-------+-------------+--------------+---------+------------+
 | clock    | corner | sinks | earliest ns | insertion ns | skew ns | limits ns  |
 +==========+========+=======+=============+==============+=========+============+
-| clk_core | slow   | 5782  | 2.184       | 2.483        | 0.299   | 3.0 / 0.6  |
+| clk_core | slow   | 5785  | 2.630       | 2.874        | 0.244   | 3.0 / 0.6  |
 +----------+--------+-------+-------------+--------------+---------+------------+
-| clk_core | typ    | 5782  | 1.391       | 1.580        | 0.190   | 3.0 / 0.6  |
+| clk_core | typ    | 5785  | 1.628       | 1.792        | 0.164   | 3.0 / 0.6  |
 +----------+--------+-------+-------------+--------------+---------+------------+
-| clk_core | fast   | 5782  | 0.931       | 1.063        | 0.132   | 3.0 / 0.6  |
+| clk_core | fast   | 5785  | 1.068       | 1.192        | 0.124   | 3.0 / 0.6  |
 +----------+--------+-------+-------------+--------------+---------+------------+
-| clk_link | slow   | 190   | 1.044       | 1.163        | 0.119   | 2.7 / 0.5  |
+| clk_link | slow   | 190   | 0.711       | 0.865        | 0.154   | 2.7 / 0.5  |
 +----------+--------+-------+-------------+--------------+---------+------------+
-| clk_link | typ    | 190   | 0.680       | 0.758        | 0.078   | 2.7 / 0.5  |
+| clk_link | typ    | 190   | 0.456       | 0.554        | 0.098   | 2.7 / 0.5  |
 +----------+--------+-------+-------------+--------------+---------+------------+
-| clk_link | fast   | 190   | 0.467       | 0.523        | 0.055   | 2.7 / 0.5  |
+| clk_link | fast   | 190   | 0.311       | 0.379        | 0.067   | 2.7 / 0.5  |
 +----------+--------+-------+-------------+--------------+---------+------------+
-| clk_ring | slow   | 140   | 0.363       | 0.366        | 0.004   |            |
+| clk_ring | slow   | 140   | 0.374       | 0.380        | 0.005   |            |
 +----------+--------+-------+-------------+--------------+---------+------------+
-| clk_ring | typ    | 140   | 0.231       | 0.236        | 0.005   |            |
+| clk_ring | typ    | 140   | 0.239       | 0.245        | 0.006   |            |
 +----------+--------+-------+-------------+--------------+---------+------------+
-| clk_ring | fast   | 140   | 0.154       | 0.161        | 0.007   |            |
+| clk_ring | fast   | 140   | 0.160       | 0.168        | 0.008   |            |
 +----------+--------+-------+-------------+--------------+---------+------------+
 
-The latest clk_core register sees 2.483 ns at the slow corner, inside the 2.8 ns of the budget below and 0.52 ns inside
-the limit, and skew is half the 0.6 ns allowed.
+The latest clk_core register sees 2.874 ns at the slow corner (in BANK1), 0.126 ns inside the 3.0 ns limit and 0.074 ns
+over the 2.8 ns planned for trunk, gate and leaf in the timing budgets. Skew is 0.244 ns of the 0.6 ns allowed.
 
-This layout was routed from the netlist of the RTL before the changes for idle power (5,772 clk_core flops, 57 gates),
-so its sequencer's close pipeline is still among the ungated flops (162, or 97.2% gated) and the SEQ gate has no tap
-yet. Placed from the current netlist, that gate goes to the node nearest its loads like the others.
+The gate enables are decoded in the units and registered as section Clock structure and gating states. The table gives
+sign-off's slack on F2 for the enable pin of each gate, or the worst of a group of fine gates: setup at the slow corner
+and hold at the fast corner, each the worst path into that pin, with the start of the setup path.
+
++----------+-------+------------------------------------+------------------------------------+---------+--------+
+| region   | gates | enable                             | setup path from                    | setup   | hold   |
+|          |       |                                    |                                    | slow ns | fast   |
+|          |       |                                    |                                    |         | ns     |
++==========+=======+====================================+====================================+=========+========+
+| IN       | 1     | S0 valid or skid occupied          | ``event_input.head_valid``         | 5.243   | 0.391  |
++----------+-------+------------------------------------+------------------------------------+---------+--------+
+| MRG      | 1     | an event in S0 to S3, a slot       | ``event_input.head_data[5]`` (S0)  | 1.113   | 0.691  |
+|          |       | written, frame end, a discard      |                                    |         |        |
+|          |       | report                             |                                    |         |        |
++----------+-------+------------------------------------+------------------------------------+---------+--------+
+| WIN      | 1     | load of an occupied row or into a  | ``window.load_strobe[0]``          | 2.839   | 1.228  |
+|          |       | valid entry, write-back            |                                    |         |        |
++----------+-------+------------------------------------+------------------------------------+---------+--------+
+| WIN fine | 32    | the same per entry and tile        | ``window.fill_strobe[1]``          | 1.410   | 0.639  |
++----------+-------+------------------------------------+------------------------------------+---------+--------+
+| RB       | 1     | kept event, close of a buffer that | ``rowbuf.count[3][1]``             | 0.882   | 1.378  |
+|          |       | holds events                       |                                    |         |        |
++----------+-------+------------------------------------+------------------------------------+---------+--------+
+| RB fine  | 8     | the same per tile                  | ``merge.pick_event``               | 3.103   | 0.686  |
++----------+-------+------------------------------------+------------------------------------+---------+--------+
+| BANK0    | 1     | edges C to C+2 of a close that     | ``banks[0].bank.enable``           | 4.905   | 0.569  |
+|          |       | reads or writes                    |                                    |         |        |
++----------+-------+------------------------------------+------------------------------------+---------+--------+
+| BANK1    | 1     | the same                           | ``banks[1].bank.enable``           | 5.156   | 0.521  |
++----------+-------+------------------------------------+------------------------------------+---------+--------+
+| BANK2    | 1     | the same                           | ``banks[2].bank.enable``           | 5.106   | 0.520  |
++----------+-------+------------------------------------+------------------------------------+---------+--------+
+| BANK3    | 1     | the same                           | ``banks[3].bank.enable``           | 5.015   | 0.580  |
++----------+-------+------------------------------------+------------------------------------+---------+--------+
+| BANK4    | 1     | the same                           | ``banks[4].bank.enable``           | 5.160   | 0.494  |
++----------+-------+------------------------------------+------------------------------------+---------+--------+
+| BANK5    | 1     | the same                           | ``banks[5].bank.enable``           | 5.494   | 0.388  |
++----------+-------+------------------------------------+------------------------------------+---------+--------+
+| BANK6    | 1     | the same                           | ``banks[6].bank.enable``           | 4.794   | 0.618  |
++----------+-------+------------------------------------+------------------------------------+---------+--------+
+| BANK7    | 1     | the same                           | ``banks[7].bank.enable``           | 4.947   | 0.607  |
++----------+-------+------------------------------------+------------------------------------+---------+--------+
+| RET      | 1     | load of a stored row that holds    | ``sequencer.close_b_row[2]``       | 1.192   | 0.980  |
+|          |       | events, words left, queue occupied |                                    |         |        |
++----------+-------+------------------------------------+------------------------------------+---------+--------+
+| RET fine | 1     | load of a stored row that holds    | ``sequencer.close_b_row[2]``       | 2.476   | 0.656  |
+|          |       | events                             |                                    |         |        |
++----------+-------+------------------------------------+------------------------------------+---------+--------+
+| FW       | 1     | word offered or pending, flush     | ``retire.queue_count[1]``          | 3.625   | 0.562  |
++----------+-------+------------------------------------+------------------------------------+---------+--------+
+| OCC      | 1     | the closing row changes its bit    | ``sequencer.close_b_row[2]``       | 0.508   | 0.632  |
++----------+-------+------------------------------------+------------------------------------+---------+--------+
+| SEQ      | 1     | a close issued or in S2 or S3,     | ``event_input.head_data[10]`` (S0) | 0.873   | 0.613  |
+|          |       | write phase, row 255 pending       |                                    |         |        |
++----------+-------+------------------------------------+------------------------------------+---------+--------+
+| RING     | 1     | transfer capture, frame start,     | port ``evt_in_data[25]``           | 0.333   | 0.597  |
+|          |       | snapshot                           |                                    |         |        |
++----------+-------+------------------------------------+------------------------------------+---------+--------+
+| FR       | 1     | word available, held or on its     | ``output_fifo.ram_read``           | 4.671   | 0.520  |
+|          |       | way, flush (clk_link)              |                                    |         |        |
++----------+-------+------------------------------------+------------------------------------+---------+--------+
+
+The RING gate's worst enable path starts at the event input port, because the frame start that switches the
+configuration is decoded from the beat on its way into the port register. That path is the worst setup path of the whole
+block, and its 3.2 ns input budget counts from the mean clk_core arrival at the registers. The clock report of the own
+checks reads only register paths into the gates, on the hand-off SPEF, and finds them 0.01 to 0.27 ns below sign-off's
+figures (OCC 0.301 ns, SEQ 0.602 ns and RB 0.733 ns are its lowest).
 
 Floorplan
 ---------
 
 The block is a 2:1 rectangle, long side east-west, at 54% starting utilization, which is the synthesized standard-cell
-area plus the macro area over the core area. The floorplan script derives the outline from the synthesized area, finds
-macros by master name, places them from the core's edges, and derives the strip's east edge and the channel heights
-from what the outline leaves (Design review, R10).
+area plus the macro area over the core area. The outline was derived once from the synthesis of the frozen RTL and is
+now fixed: the die is 2366.16 x 1183.14 um (2.7995 mm2, against the specification's goal of at most 2.8 mm2). The
+floorplan script takes die and core as numbers, finds macros by master name, places them from the core's edges, and
+derives the strip's east edge and the channel heights from what the outline leaves (Design review, R10).
 
 ::
 
@@ -503,8 +588,8 @@ of those tracks, to leave room for the clock branches, the gate enables and the 
 Channel L must hold the 68 link and clk_link pins on the east edge at 1.68 um (four Metal3 tracks), 10 um clear of the
 corner below and of the FIFO macros' pin edge above, which needs 68 x 1.68 + 20 = 134.2 um.
 
-The table derives the outline at both depths from the synthesized area (0.530 mm2 of cells at depth 4 and 0.430 mm2
-at depth 3, against 0.50 and 0.42 mm2 estimated before synthesis). The die adds 22.68 um east and west and 11.34 um
+The table derives the outline at both depths from the synthesized area (0.521 mm2 of cells from the frozen RTL at
+depth 4, and 0.430 mm2 from an earlier synthesis at depth 3, against 0.50 and 0.42 mm2 estimated before synthesis). The die adds 22.68 um east and west and 11.34 um
 north and south, so that die and core are both 2:1.
 
 +---------------------------------+---------------------------------------+---------------------------------------+
@@ -517,29 +602,29 @@ north and south, so that die and core are both 2:1.
 | macro area                      | 8 x 93,181 + 2 x 96,267 um2           | 8 x 70,850 + 2 x 96,267 um2           |
 |                                 | = 0.938 mm2                           | = 0.759 mm2                           |
 +---------------------------------+---------------------------------------+---------------------------------------+
-| standard cells                  | 0.530 mm2                             | 0.430 mm2                             |
+| standard cells                  | 0.521 mm2                             | 0.430 mm2                             |
 +---------------------------------+---------------------------------------+---------------------------------------+
-| core at 54%                     | 1.468 / 0.54 = 2.718 mm2              | 1.190 / 0.54 = 2.203 mm2              |
+| core at 54%                     | 1.459 / 0.54 = 2.702 mm2              | 1.190 / 0.54 = 2.203 mm2              |
 +---------------------------------+---------------------------------------+---------------------------------------+
-| core, 2:1 on rows and sites     | 2328.48 x 1164.24 um                  | 2101.44 x 1050.84 um                  |
+| core, 2:1 on rows and sites     | 2320.80 x 1160.46 um                  | 2101.44 x 1050.84 um                  |
 +---------------------------------+---------------------------------------+---------------------------------------+
-| die                             | 2373.84 x 1186.92 um                  | 2146.80 x 1073.52 um                  |
+| die                             | 2366.16 x 1183.14 um                  | 2146.80 x 1073.52 um                  |
 +---------------------------------+---------------------------------------+---------------------------------------+
 | bank block width                | 2 x 784.48 + 40 = 1608.96 um          | 2 x 596.48 + 40 = 1232.96 um          |
 +---------------------------------+---------------------------------------+---------------------------------------+
 | FIFO row width                  | 2 x 702.83 + 40 = 1445.66 um          | 1445.66 um                            |
 +---------------------------------+---------------------------------------+---------------------------------------+
-| strip width                     | 2328.48 - 1608.96 = 719.5 um          | 2101.44 - 1445.66 = 655.8 um          |
+| strip width                     | 2320.80 - 1608.96 = 711.8 um          | 2101.44 - 1445.66 = 655.8 um          |
 +---------------------------------+---------------------------------------+---------------------------------------+
 | macro stack height              | 4 x 118.78 + 136.97 + 2 x 2           | 616.09 um                             |
 |                                 | = 616.09 um                           |                                       |
 +---------------------------------+---------------------------------------+---------------------------------------+
-| height left for channels        | 1164.24 - 616.09 = 548.15 um          | 1050.84 - 616.09 = 434.75 um          |
+| height left for channels        | 1160.46 - 616.09 = 544.37 um          | 1050.84 - 616.09 = 434.75 um          |
 +---------------------------------+---------------------------------------+---------------------------------------+
-| channels L and S                | 548.15 / 3 = 182.7, 48 rows           | 434.75 / 3 = 144.9, 38 rows           |
+| channels L and S                | 544.37 / 3 = 181.5, 48 rows           | 434.75 / 3 = 144.9, 38 rows           |
 |                                 | = 181.44 um                           | = 143.64 um                           |
 +---------------------------------+---------------------------------------+---------------------------------------+
-| channel N                       | 548.15 - 2 x 181.44 = 185.27 um       | 434.75 - 2 x 143.64 = 147.47 um       |
+| channel N                       | 544.37 - 2 x 181.44 = 181.49 um       | 434.75 - 2 x 143.64 = 147.47 um       |
 +---------------------------------+---------------------------------------+---------------------------------------+
 | wires at channel S's mouth      | 560 in 181.44 um, 65% of the tracks   | 432 in 143.64 um, 63% of the tracks   |
 +---------------------------------+---------------------------------------+---------------------------------------+
@@ -547,16 +632,17 @@ north and south, so that die and core are both 2:1.
 +---------------------------------+---------------------------------------+---------------------------------------+
 
 At depth 4 the die coordinates are channel L 11.3 to 192.8 um, row E 192.8 to 329.8, row D 331.8 to 450.5, channel S
-450.5 to 632.0, rows C and B 632.0 to 871.5, channel N 871.5 to 1056.8 and row A 1056.8 to 1175.6. The bank block
-starts at x = 742.1 um. Rows are cut 5 um from every macro edge, no cells are placed within 10 um of a macro's pin
-edge, and the 40 um gap between the two macros of a row is kept free for wires between the channels. During global
-placement the channels are held to 55% density, because their mouths would otherwise fill as densely as the strip and
-run short of tracks.
+450.5 to 632.0, rows C and B 632.0 to 871.5, channel N 871.5 to 1053.0 and row A 1053.0 to 1171.8. The rows start on
+the 0.48 um site grid, so the core's rows run from x = 23.04 to 2343.36 um, and the bank block starts at x = 734.4 um.
+Rows are cut 5 um from every macro edge, no cells are placed within 10 um of a macro's pin edge, and the 40 um gap
+between the two macros of a row is kept free for wires between the channels. During global placement the channels
+are held to 55% density, because their mouths would otherwise fill as densely as the strip and run short of tracks.
 
-The channels get the bank interface flops and the FIFO sides, about a quarter of the flops. The strip (719.5 x 1164.2
-um, 0.84 mm2) holds the rest, about 0.40 mm2 of cells, so it starts near 48% density. The floorplan script recomputes
-every row of the table from the synthesized area, and the floorplan check in CI holds the placed design to the
-utilization, the pin sides, the macro orientations, the keep-outs and the routing layers.
+The channels get the bank interface flops and the FIFO sides, about a quarter of the flops. The strip (711.8 x 1160.5
+um, 0.83 mm2) holds the rest, about 0.40 mm2 of cells, so it starts near 48% density. The floorplan script recomputes
+the channel rows of the table from the fixed outline, and the floorplan check in CI holds the placed design to the
+die and core boxes, the die-area goal, the utilization, the pin sides, the macro orientations, the keep-outs and the
+routing layers.
 
 Power grid
 ----------
@@ -612,8 +698,9 @@ Register paths on clk_core. Clock-to-output of a flop (0.35 ns) and setup (0.10 
 takes 0.214 ns. OCV costs 5% on each side of the clock path that launch and capture do not share. Inside one region
 the unshared part is the leaf below the gate (at most 0.8 ns), so 0.08 ns, and the merge loop keeps about 6.3 ns for
 logic and wire. Between regions the unshared part reaches about 2.3 ns, so OCV costs 0.23 ns, skew up to 0.6 ns, and
-about 5.6 ns is left. The bank read path has 7.1428 - 0.214 - 0.10 - 0.08 = 6.75 ns for the macro's 5.4 ns, a margin
-of 1.3 ns, which is why the capture flops sit at the pins. The gate enable flop of R9 is launched from the leaf at
+about 5.6 ns is left. The bank read path has 7.1428 - 0.214 - 0.50 - 0.08 = 6.35 ns for the macro's 5.45 ns, because the scan flop that
+captures the read data needs 0.50 ns of setup at the slow corner. That leaves 0.9 ns for the wire and its buffers to
+the capture flop, and the margin that the layout keeps is given under Closure margins. The gate enable flop of R9 is launched from the leaf at
 2.8 ns and captured at the gate on the tap at 2.0 ns, which leaves 7.1428 - 0.8 - 0.214 - 0.35 - 0.2 = 5.6 ns for a
 local wire.
 
@@ -643,6 +730,35 @@ request is up. Each is bounded by 7.1428 ns, the faster period of the two clocks
 two steps at once and held data settles before its request is seen. A raw reset pin reaches only the clear pins of its
 synchronizer and is bounded by one period of its own clock.
 
+Closure margins
+---------------
+
+Sign-off times the slow corner with 1.12 times the nominal capacitance and the fast corner with 0.88 times it, while
+the flow extracts the nominal rules with the kit's via resistance. On the final layout F2 the flow read setup 0.064 ns
+better than sign-off at the slow corner and hold 0.010 ns better at the fast corner. The ECO stage after detailed
+routing therefore repairs every endpoint under 0.10 ns of setup or 0.03 ns of hold, and every pin over a slew or
+capacitance limit, so that a layout that the flow calls met is met at sign-off. Hold into the SRAMs is repaired with
+0.10 ns from the clock tree on.
+
+Each class of path keeps the following setup margin at sign-off on F2 (slow corner, functional mode).
+
++------------------------------------------+-------------+-------------------------------------------------------+
+| class                                    | margin      | what sets it                                          |
++==========================================+=============+=======================================================+
+| event input to the ring unit's gate      | 0.333 ns    | 3.2 ns input budget and about 1.5 ns of frame decode, |
+| enable                                   |             | the worst path of the block                           |
++------------------------------------------+-------------+-------------------------------------------------------+
+| bank read data to the capture flops      | 0.346 ns    | 5.45 ns macro access and 0.50 ns scan flop setup;     |
+|                                          |             | wires and buffers take 0.53 to 0.76 ns                |
++------------------------------------------+-------------+-------------------------------------------------------+
+| FIFO read data to the output register    | about 3 ns  | 10 ns clk_link period                                 |
+| (clk_link)                               |             |                                                       |
++------------------------------------------+-------------+-------------------------------------------------------+
+| hold, all corners                        | 0.057 ns    | fast corner, after repair with the margins above      |
++------------------------------------------+-------------+-------------------------------------------------------+
+
+The gate enables' slack is given with the trunk plan (Clock trunk as built).
+
 Figures and own checks
 ----------------------
 
@@ -656,35 +772,30 @@ idle-power script uses. Our own scripts measure what the sign-off command does n
 - standard-cell power on blanked frames against full load (at most 15%),
 - a scan shift simulation through every chain,
 - a four-state reset simulation in which no control output is unknown after reset,
+- the testbench's runs on the RTL with assertions on the marker load, the RET gate and the bank writes,
 - the floorplan check in CI (utilization, keep-outs, pin sides, macro orientation, chains, routing layers).
 
-The verification document gives the testbench's runs, coverage and mutants. The table gives the latest result of each
-own check. Idle power, the gated share and the reset simulation have not been measured on a routed layout of the
-current RTL yet, and the scan shift simulation not on a routed netlist. The reset simulation failed on the first
-placed netlist, where six chains ended on flops without a reset and left ``scan_out`` unknown. The scan stitch now ends
-every chain on a flop that its reset clears, and no result on a stitched netlist is recorded since.
+The verification document gives the testbench's runs, coverage and mutants. The table gives the result of each own
+check on the routed layout F2, from the ``make signoff`` run on a clean checkout of commit 9e48ec5.
 
-+------------------------+------------------------+------------------------------+------------------------------+
-| check                  | target                 | result                       | measured on                  |
-+========================+========================+==============================+==============================+
-| starting utilization   | 54%, 2:1               | 54.09%, core 2328.48 x       | floorplan of the RTL of      |
-| and outline            |                        | 1164.24 um                   | commit 4c2035a               |
-+------------------------+------------------------+------------------------------+------------------------------+
-| insertion delay and    | 3.0 / 0.6 ns clk_core, | 2.483 / 0.299 ns and 1.163 / | routed layout R3, extracted  |
-| skew, slow corner      | 2.7 / 0.5 ns clk_link  | 0.119 ns, PASS at every      |                              |
-|                        |                        | corner                       |                              |
-+------------------------+------------------------+------------------------------+------------------------------+
-| gated clk_core flops   | at least 90%           | 98.0%, 114 of 5,775 ungated  | synthesized netlist of       |
-|                        |                        |                              | commit ccaa130               |
-+------------------------+------------------------+------------------------------+------------------------------+
-|                        |                        | 97.2%, 162 of 5,772 ungated  | routed layout R3             |
-+------------------------+------------------------+------------------------------+------------------------------+
-| idle against full-load | at most 15%            | 7.0%, estimate               | placed netlist of commit     |
-| power                  |                        |                              | ccaa130, no clock tree       |
-+------------------------+------------------------+------------------------------+------------------------------+
-| scan shift             | every chain            | PASS, 8 chains, 6,089 flops  | placed netlist of the first  |
-|                        |                        |                              | placement                    |
-+------------------------+------------------------+------------------------------+------------------------------+
-| four-state reset       | no control output      | PASS                         | synthesized netlist of       |
-|                        | unknown                |                              | commit ccaa130               |
-+------------------------+------------------------+------------------------------+------------------------------+
++------------------------+------------------------+------------------------------------------------------------+
+| check                  | target                 | result on F2                                               |
++========================+========================+============================================================+
+| outline                | die 2366.16 x 1183.14  | PASS, the fixed boxes, 2,799,499 um2, starting utilization |
+|                        | um, at most 2.8 mm2    | 54.2%                                                      |
++------------------------+------------------------+------------------------------------------------------------+
+| insertion delay and    | 3.0 / 0.6 ns clk_core, | 2.874 / 0.244 ns and 0.865 / 0.154 ns at slow, PASS at     |
+| skew                   | 2.7 / 0.5 ns clk_link  | every corner                                               |
++------------------------+------------------------+------------------------------------------------------------+
+| gated clk_core flops   | at least 90%           | 98.0%, 114 of 5,775 ungated                                |
++------------------------+------------------------+------------------------------------------------------------+
+| idle against full-load | at most 15%            | 12.5%, 3.99 of 31.86 mW of standard-cell power, with the   |
+| power                  |                        | extracted parasitics of the layout                         |
++------------------------+------------------------+------------------------------------------------------------+
+| scan shift             | every chain            | PASS, 8 chains, 6,103 flops                                |
++------------------------+------------------------+------------------------------------------------------------+
+| four-state reset       | no control output      | PASS, every chain ends on a flop that its reset clears     |
+|                        | unknown                |                                                            |
++------------------------+------------------------+------------------------------------------------------------+
+| power rules            | every run passes       | PASS, 12 runs on the RTL                                   |
++------------------------+------------------------+------------------------------------------------------------+
