@@ -398,10 +398,10 @@ capacitance against 642.7 pF in sign-off's own extraction of F2, 2.2% more, and 
 The views cover the functional mode only, and there is no Liberty view of the shift mode. The hand-off SDC files count
 their port budgets from the mean clock arrival at the block's registers, as the block's constraints do. Each file
 carries that arrival, early and late, as measured on the netlist with its corner's SPEF, and adds it to every port
-delay. A timer adds no clock latency to a port delay, so the budgets read the same on the flat netlist and against
-the Liberty view, whose arcs hold the tree. The arrival differs by about 1.5 ns between the slow and fast corners, so
-each corner has a file of its own. The files source nothing and name no sign-off procedure or path of the build machine, and the
-read back fails when one does. It also times every data port of the netlist with each file alone and with the
+delay. A timer adds no clock latency to a port delay, so the budgets read the same on the flat netlist and against the
+Liberty view, whose arcs hold the tree. The arrival differs by about 1.5 ns between the slow and fast corners, so each
+corner has a file of its own. The files source nothing and name no sign-off procedure or path of the build machine,
+and the read back fails when one does. It also times every data port of the netlist with each file alone and with the
 block's own constraints, and fails when a setup or hold slack differs by more than 5 ps. On F2 the largest difference
 was 4.9 ps.
 
