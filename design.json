@@ -15,6 +15,7 @@
     "rtl/icr_bank.sv",
     "rtl/icr_retire.sv",
     "rtl/icr_fifo.sv",
+    "rtl/icr_revision_bit.sv",
     "rtl/icr_ring.sv",
     "rtl/icr.sv"
   ],

@@ -33,8 +33,9 @@ module icr_ring
   localparam logic [7:0]  ADDRESS_ID        = 8'h07;
   localparam logic [9:0]  CEILING_RESET     = 10'd600;
 
-  // Block code 0x1C, ring depth in bits 7:4, version 1
-  localparam logic [15:0] IDENTIFIER        = 16'h1C00 | 16'(RING_DEPTH << 4) | 16'h0001;
+  // Block code 0x1C, ring depth in bits 7:4, metal revision in bits 3:0 (2 for release 1.1)
+  localparam logic [15:0] IDENTIFIER        = 16'h1C00 | 16'(RING_DEPTH << 4);
+  localparam logic [3:0]  REVISION          = 4'd2;
 
   // CROSSING SIGNALS
   logic        config_request;      // clk_ring, config_data is stable while it is high
@@ -79,6 +80,7 @@ module icr_ring
   logic        write_ceiling;
   logic [15:0] register_value;
   logic [31:0] word_out;
+  logic [3:0]  revision_value;
 
   icr_sync #(.WIDTH(3)) ring_level_sync (
     .clk  (clk_ring),
@@ -113,6 +115,13 @@ module icr_ring
   assign write_control  = word_addressed && word_write && (word_address == ADDRESS_CONTROL);
   assign write_ceiling  = word_addressed && word_write && (word_address == ADDRESS_CEILING);
 
+  // Each bit is changed in metal alone by moving its load to the other tie of its pair.
+  for (genvar index = 0; index < 4; index++) begin : revision
+    icr_revision_bit #(.VALUE(REVISION[index])) revision_bit (
+      .value(revision_value[index])
+    );
+  end
+
   // Register value after the write
   always_comb begin
     case (word_address)
@@ -123,7 +132,7 @@ module icr_ring
       ADDRESS_OVERFLOWS: register_value = overflows;
       ADDRESS_DISCARDS:  register_value = discards;
       ADDRESS_FRAME:     register_value = {frame_done, 9'd0, frame_tag};
-      ADDRESS_ID:        register_value = IDENTIFIER;
+      ADDRESS_ID:        register_value = {IDENTIFIER[15:4], revision_value};
       default:           register_value = 16'd0;
     endcase
   end
