@@ -65,6 +65,26 @@ foreach gate $gates {
 }
 set_dont_touch $gates
 
+# Each revision bit has a tie of either value, and both stay with a net of their own, the unused one a stub,
+# so that a later release changes the bit in metal alone. The nets under dont_touch keep the constant from
+# being folded into the read logic, which would leave the used tie without a load.
+set revision_ties [get_cells -hierarchical *revision_bit.*_tie]
+if {![llength $revision_ties] || [llength $revision_ties] % 2} {
+    error "revision ties come in pairs, found [llength $revision_ties]"
+}
+foreach tie $revision_ties {
+    set master [get_property $tie ref_name]
+    if {$master ni {sg13g2_tiehi sg13g2_tielo}} {
+        error "[get_full_name $tie] is $master, no tie cell"
+    }
+}
+set revision_nets [get_nets -hierarchical {*revision_bit.high *revision_bit.low}]
+if {[llength $revision_nets] != [llength $revision_ties]} {
+    error "[llength $revision_ties] revision ties but [llength $revision_nets] kept revision nets"
+}
+set_dont_touch $revision_ties
+set_dont_touch $revision_nets
+
 read_sdc -read_dir /opt/signoff constraints/icr_func.sdc
 
 # A late derate 5% above layout's leaves room for what placement and the tree lose.
