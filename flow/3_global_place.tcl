@@ -13,6 +13,9 @@ if {$place_timing_driven} {
 }
 global_placement {*}$options
 
+# Revision ties beside their loads, fixed
+source [file join [file dirname [info script]] revision.tcl]
+
 estimate_parasitics -placement
 check_constrained */$scan_data_pin
 report_design_area

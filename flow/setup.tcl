@@ -267,14 +267,17 @@ proc output_net {inst} {
 # Synthesis leaves one tie cell of each value behind a buffer tree, and repairs buffer the nets of tie
 # cells as if they switched. Long buffered constant nets break the slew limit at sign-off, which times
 # constants too. Each pin behind a tie, through any buffers and inverters, gets a tie of its own value
-# (beside it once placed), and the buffers go.
+# (beside it once placed), and the buffers go. The ties of the revision bits are left as they are, the
+# unused one of each pair with its stub net, so that a bit can later be changed in metal alone.
+set revision_ties *revision_bit*
+
 proc repair_constants {} {
   set ties {sg13g2_tiehi {L_HI 1} sg13g2_tielo {L_LO 0}}
   set repeaters {}
   set loads {}
   foreach inst [[block] getInsts] {
     set master [[$inst getMaster] getName]
-    if {![dict exists $ties $master]} {
+    if {![dict exists $ties $master] || [string match $::revision_ties [$inst getName]]} {
       continue
     }
     lassign [dict get $ties $master] pin value
@@ -324,7 +327,8 @@ proc repair_constants {} {
   }
   set removed 1
   set candidates [concat [dict keys $repeaters] [lmap inst [[block] getInsts] \
-    {expr {[dict exists $ties [[$inst getMaster] getName]] ? $inst : [continue]}}]]
+    {expr {[dict exists $ties [[$inst getMaster] getName]] &&
+      ![string match $::revision_ties [$inst getName]] ? $inst : [continue]}}]]
   while {$removed > 0} {
     set removed 0
     set kept {}
