@@ -25,6 +25,7 @@ package icr_model_pkg;
   localparam bit [7:0] ADDRESS_ID        = 8'h07;
 
   localparam bit [9:0] CEILING_RESET = 10'd600;
+  localparam bit [3:0] METAL_REVISION = 4'd2;  // ID bits 3:0, raised by every release that changes the layout
 
   function automatic bit [31:0] make_event(int row, int column, int tag, int charge);
     bit [31:0] word;
@@ -147,10 +148,7 @@ package icr_model_pkg;
     // REGISTERS
 
     function bit [15:0] identifier();
-      bit [15:0] value;
-      value = 16'h1C01;
-      value[7:4] = ring_depth[3:0];
-      return value;
+      return {8'h1C, ring_depth[3:0], METAL_REVISION};
     endfunction
 
     function bit [15:0] read_register(bit [7:0] address);

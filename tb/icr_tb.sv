@@ -939,6 +939,8 @@ module icr_tb;
     join_none
   endtask
 
+  localparam bit [3:0] EXPECTED_METAL_REVISION = 4'd2;  // ID bits 3:0, set in metal
+
   task automatic power_up();
     bit [15:0] identifier;
     int        depth;
@@ -960,7 +962,7 @@ module icr_tb;
 
     register_read(ADDRESS_ID, identifier);
     depth = identifier[7:4];
-    if (identifier[15:8] !== 8'h1C || (depth != 3 && depth != 4) || identifier[3:0] !== 4'h1) begin
+    if (identifier[15:8] !== 8'h1C || (depth != 3 && depth != 4) || identifier[3:0] !== EXPECTED_METAL_REVISION) begin
       fail_check($sformatf("ID reads %h", identifier));
       depth = 4;
     end else begin
