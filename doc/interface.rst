@@ -146,9 +146,14 @@ and a read of an unknown address returns 0.
 +------+-------------+--------+---------+-----------------------------------------------------------------------+
 | 0x06 | FRAME       | RO     | 0x0000  | [15] a frame has completed since the clk_ring reset, [5:0] its tag    |
 +------+-------------+--------+---------+-----------------------------------------------------------------------+
-| 0x07 | ID          | RO     | 0x1C41  | [15:8] 0x1C, [7:4] ``RING_DEPTH``, [3:0] version 1 (0x1C31 at         |
-|      |             |        |         | depth 3)                                                              |
+| 0x07 | ID          | RO     | 0x1C42  | [15:8] 0x1C, [7:4] ``RING_DEPTH``, [3:0] metal revision, 2 in release |
+|      |             |        |         | 1.1 (0x1C32 at depth 3)                                               |
 +------+-------------+--------+---------+-----------------------------------------------------------------------+
+
+ID bits 3:0 hold the metal revision of the layout. Release 1.0 reads 1 and release 1.1 reads 2, and every later
+release that changes the layout raises it by one. Bits 15:4 do not change between releases. Each of the four bits
+comes from a tie-high and tie-low pair and is set by metal and vias alone, so a change made in metal alone raises the
+revision too. Software can therefore tell apart the metal revisions of one set of base layers.
 
 Ring protocol
 -------------
