@@ -183,8 +183,9 @@ Register ring
 The ring node and the register file run on clk_ring. A word addressed to a later block is forwarded with one cycle of
 latency. A request is addressed by hop count, so four identical copies need no strap pins. The registers are CONTROL
 (MERGE_EN only) and CEILING for writing, and MERGES, REHITS, OVERFLOWS, DISCARDS, FRAME and ID for reading. DISCARDS
-counts the FIFO words that a reset of clk_link alone throws away. ID gives the ring depth, so that software can tell
-the variant. CEILING is 10 bits wide, so a merged sum, which is below the ceiling, always fits the 10-bit charge field.
+counts the FIFO words that a reset of clk_link alone throws away. ID gives the ring depth and the metal revision, so
+that software can tell the variant and the release. CEILING is 10 bits wide, so a merged sum, which is below the
+ceiling, always fits the 10-bit charge field.
 
 Both directions use a four-phase handshake of levels, each through a two-flop synchronizer, with data that is held
 still while the request is up and is never cleared by one domain's reset.
@@ -758,6 +759,126 @@ Each class of path keeps the following setup margin at sign-off on F2 (slow corn
 +------------------------------------------+-------------+-------------------------------------------------------+
 
 The gate enables' slack is given with the trunk plan (Clock trunk as built).
+
+Spare cells and metal revision
+------------------------------
+
+Release 1.1 is the block of release 1.0, with the same outline and targets, plus spare cells and a revision in the ID
+register that metal alone can change. Once the base layers of a release are ordered, a fix must be made in metal and vias
+alone. A spare input is then moved from its tie to a net of the design, and a spare output gets a new net. Cells are
+never added, removed, moved or resized.
+
+Spare groups
+~~~~~~~~~~~~
+
+Every spare cell belongs to a group, and every instance name starts with ``spare_``. A group holds the cells below, 16
+or 17 in all.
+
++------------------------------------------+--------+-------------------------------------------------------+
+| cell                                     | count  | connection in the base layers                         |
++==========================================+========+=======================================================+
+| scan flop with reset, the design's kind  | 2      | clock, reset and scan as described below, D tied low  |
++------------------------------------------+--------+-------------------------------------------------------+
+| NAND2, NOR2, AND2, OR2, XOR2, MUX2       | 1 each | inputs tied, output open                              |
++------------------------------------------+--------+-------------------------------------------------------+
+| AOI21, OAI21                             | 1 each | inputs tied, output open                              |
++------------------------------------------+--------+-------------------------------------------------------+
+| inverter, medium drive                   | 2      | input tied, output open                               |
++------------------------------------------+--------+-------------------------------------------------------+
+| buffer, medium drive                     | 1      | input tied, output open                               |
++------------------------------------------+--------+-------------------------------------------------------+
+| antenna diode (sg13g2_antennanp)         | 1 or 2 | unconnected                                           |
++------------------------------------------+--------+-------------------------------------------------------+
+| tie-high, tie-low                        | 1 each | drive the group's tied inputs                         |
++------------------------------------------+--------+-------------------------------------------------------+
+
+The groups stand on a grid over the standard-cell area, which is the logic strip and channels N, S and L, so that
+every standard cell has a group within 150 um. A square grid of pitch p reaches every point within p / sqrt(2), so
+its pitch may be at most 212 um. A channel of height h needs only one line of groups along its middle, which at
+pitch p reaches every point within sqrt((p/2)^2 + (h/2)^2). With h = 181.44 um that allows a pitch of up to 238.9 um.
+The channels run 1608.96 um from the strip edge to the core's east edge. West of the FIFO row, between channel L and
+row D, lies a notch of 163.3 x 139.0 um that neither the strip's grid nor channel L's line reaches, so it gets a
+group of its own. At depth 4 this gives the following grid, with each group in the middle of its tile.
+
++-------------------+------------------------+------------------+------------------+---------------------------+
+| area              | size                   | groups           | pitch            | farthest point            |
++===================+========================+==================+==================+===========================+
+| logic strip       | 711.8 x 1160.5 um      | 4 x 6 = 24       | 177.9 x 193.4 um | 131.4 um                  |
++-------------------+------------------------+------------------+------------------+---------------------------+
+| channels N, S, L  | 1608.96 x 181.44 um    | 3 x 7 = 21       | 229.9 um         | 146.4 um                  |
+| each              |                        |                  |                  |                           |
++-------------------+------------------------+------------------+------------------+---------------------------+
+| notch west of the | 163.3 x 139.0 um       | 1                |                  | 106.6 um                  |
+| FIFO row          |                        |                  |                  |                           |
++-------------------+------------------------+------------------+------------------+---------------------------+
+| all               |                        | 46               |                  |                           |
++-------------------+------------------------+------------------+------------------+---------------------------+
+
+The grid is finer in the strip, where the logic is densest, than in the channels. The 46 groups hold 736 to 782
+cells, about 2.5% of the 30,473 cells of the release 1.0 synthesis, so the distance rule and not a share of the cell
+count sets their number. Measured along the routing grid (Manhattan), the farthest cell lies 186 um from its group in
+the strip and 206 um in a channel, which bounds the wire from a cell to the nearest spares. The numbers of groups and
+spare cells on the layout are given in the run record of the release 1.1 layout in ``runs/``.
+
+Spare flops
+~~~~~~~~~~~
+
+A leaf of the clock tree drives at most eight sinks and no buffer can be added in metal alone, so a spare flop that is
+not clocked when the trees are built can never be clocked (Design review, E3). The spare flops are therefore sinks of
+the tree from the start:
+
+- each hangs on a leaf of the clock of the logic around it, below that region's gate where the logic is gated and on
+  an ungated leaf where it is not,
+- groups beside the link side in channel L and beside the ring node in the strip take clk_link and clk_ring, and the
+  rest take clk_core,
+- each is reset by the synchronized reset of its clock's domain, and its D input is tied low,
+- each is in the scan chain of its clock and is stitched by location with the other flops, so a spare flop taken into
+  use stays testable. The chain lengths given under Scan grow by the spare flops of each clock.
+
+The spare flops load the leaves they hang on. On F2 clk_core had 126 ps of insertion delay left at the slow corner
+(2.874 ns against 3.0 ns), and the spare flops must fit in that headroom.
+
+Scan does not reach the combinational spares. Their tied inputs and open outputs are not observed, and the tie cells
+and the antenna diodes have no logic to test, so their faults stay untested until a spare is wired into the design.
+
+Antennas
+~~~~~~~~
+
+An ECO net to a spare input can break the kit's antenna ratio, as a net of some 250 um can. The layout flow's repair
+adds a diode cell, which a metal-only change may not do (Design review, E5). Each group therefore holds one or two
+unconnected antenna diodes. On an antenna marker the ECO stage first moves the net's long run to another layer. Where
+that does not clear the marker, a diode of the nearest group is wired to the net, and the stage fails if the marker
+still stands.
+
+Metal revision
+~~~~~~~~~~~~~~
+
+ID bits 3:0 (see the interface document) give the metal revision, 2 in release 1.1. Each bit is a tie-high and
+tie-low pair behind a wrapper, as the clock gates and synchronizers are. Both ties drive a net of their own from
+synthesis on, the one that the bit does not use as a stub without a load. Both are kept through synthesis and the tie
+stage, placed beside the bit's load in the ring unit's read path and fixed there. A bit changes by moving the load pin
+from one net to the other, in metal and vias alone, and no cell appears or disappears. A tie with an open output would
+have no connected pin. The frozen comparison would not see it, and the tie stage would delete it or placement would
+put it anywhere, so that a changed bit would show as one cell added and one removed (Design review, E2).
+
+The metal-only change
+~~~~~~~~~~~~~~~~~~~~~
+
+A change after release keeps the released RTL and scripts as they are, so that make rebuilds the base database of
+the release (Design review, E1). The change itself consists of:
+
+- a committed description of the connection changes, which a script applies to the routed base database. It changes
+  connections only and reroutes the changed nets, and it fails on any cell added, removed, moved or resized and on any
+  router or antenna marker,
+- any RTL or test change as a patch in ``eco/``, which make applies to a copy of the sources. The copy is synthesized,
+  and the equivalence checks read that synthesis,
+- a sign-off configuration of its own with the same limits, a frozen table against the base layers and its own
+  targets.
+
+The release record holds a digest of the base layers, taken over every instance with its cell, place and orientation,
+fill included, together with the versions of the tools and the kit. The ECO stage refuses to start on a base whose
+digest differs. Without it a base rebuilt with another router or kit would be compared with itself and pass, while
+the metal no longer fits the released base (Design review, E4).
 
 Figures and own checks
 ----------------------
