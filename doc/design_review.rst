@@ -3,8 +3,10 @@ Design review
 
 The plan was reviewed twice before the RTL was written, by reading it and working concrete cases through it. Each row
 below is a fault shown by a failing case. The plan was fixed in every case, and no requirement was eased. R1 to R10 come
-from the first review, C1 to C4 from the second, which read the fixed plan and ran nothing. The last column names the
-testbench run (``+test=``) or the layout check that covers the fix.
+from the first review, C1 to C4 from the second, which read the fixed plan and ran nothing. A third review read the
+plan of release 1.1 (spare cells, a revision that metal alone can change, and the form of a later metal-only change),
+and E1 to E5 come from it. The last column names the testbench run (``+test=``), the layout check or the run that
+covers the fix.
 
 .. list-table::
    :header-rows: 1
@@ -110,3 +112,42 @@ testbench run (``+test=``) or the layout check that covers the fix.
      - minor
      - The consecutive-tag test qualifies the candidate itself, for merges and re-hits alike.
      - corners (tag skip, both counters zero)
+   * - E1
+     - The next release changes the RTL. A clean ``make signoff`` synthesizes again, the stage hashes then redo every
+       layout stage, and the result is a new layout that fails the base-layer comparison. A drill that keeps the RTL
+       as it was never reaches the rtl, equiv and gatesim checks.
+     - serious
+     - The released RTL and scripts stay as they are, so make rebuilds the base. The change is a script on that
+       database, any RTL change a patch in ``eco/`` applied to a copy whose synthesis the equivalence checks read, and
+       its own sign-off configuration holds a frozen table. A rehearsal in this form raises the revision.
+     - the rehearsal's whole sign-off run with the frozen check (run record in ``runs/``)
+   * - E2
+     - A bit of the revision moved to the other tie. A tie with an open output has no connected pin, so the frozen
+       check does not see it, and the tie stage deletes it or placement puts it anywhere. The change then shows as one
+       cell added and one removed.
+     - serious
+     - Each tie of a pair drives a net of its own from synthesis on, the unused one a stub, and both are kept and
+       fixed beside their load.
+     - the rehearsal's frozen figures (cells_added and cells_removed 0), the testbench's read of ID in every run
+   * - E3
+     - A spare flop taken into use. The leaves are built to a fanout of 8, so its clock pin has no leaf to join, and
+       no buffer can be added. A spare flop outside the chains stays untestable once used.
+     - serious
+     - The spare flops hang on leaves of their region's clock and on their domain's synchronized reset when the trees
+       are built, and they sit in the scan chains of their clock. The 126 ps of clk_core insertion headroom at the
+       slow corner is budgeted with them.
+     - the second drill, which clocks a spare clk_ring flop into use, the clock report and the scan shift with the
+       spares in
+   * - E4
+     - The router or the kit changes before the metal-only change is made. The frozen check compares the change with
+       whatever the rebuild gives and passes, while the metal no longer fits the released base.
+     - serious
+     - The release record holds a digest of the base layers and the versions of the tools and the kit. The ECO stage
+       refuses a start whose digest differs.
+     - the ECO stage run on a start with one cell moved, which it refuses
+   * - E5
+     - An ECO net of some 250 um to a spare input exceeds the kit's antenna ratio. The flow's repair adds a diode
+       cell, which a metal-only change may not.
+     - minor
+     - Each spare group holds unconnected antenna diodes, and the ECO stage tries another layer before it fails.
+     - the spare map and the antenna check of the drills
