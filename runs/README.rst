@@ -60,4 +60,4 @@ build, at the typical corner for power and without a clock tree.
 
 Records: ``s1_depth.rst``, ``p1_placement.rst``, ``i1_idle_power.rst``, ``c1_trunk.rst``, ``r1_route.rst``,
 ``r2_route.rst``, ``r3_route.rst`` (also R4), and ``freeze.rst`` for the RTL freeze, ``f1_frozen.rst`` for the layout of the frozen RTL, ``f2_closure.rst`` for its closure and ``n1_macro_gap.rst``
-for the NW.b1 study of the macro gaps, ``v1_release.rst`` for the release run on the tag v1.0.
+for the NW.b1 study of the macro gaps, ``v1_release.rst`` for the release run on commit a8c7ed4 (release 1.0).

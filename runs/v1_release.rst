@@ -1,14 +1,15 @@
 Release 1.0
 ===========
 
-The tag v1.0 is commit a8c7ed4. Its build inputs (RTL, constraints, flow, scripts, tools and sign-off configuration)
-are those of commit 9e48ec5, whose ``make signoff`` on a clean checkout is run F2. It adds the record of that run and
-the documents that take their figures from it.
+Release 1.0 is commit a8c7ed4. A fresh clone carries no tag, so the release is named by that commit, and a tag such
+as v1.0 on it is optional. Its build inputs (RTL, constraints, flow, scripts, tools and sign-off configuration) are
+those of commit 9e48ec5, whose ``make signoff`` on a clean checkout is run F2. It adds the record of that run and the
+documents that take their figures from it.
 
-The release bars were run in a clone of the tag, beside the lock folder: ``make release-build`` (synthesis to GDS with
-the ECO stage, and the hand-off views), then ``signoff run signoff/icr.toml --release -j 8``. The build folder was the
-one that ``make release-build`` had filled from an empty folder for a first release run on commit 9e48ec5, and every
-stage's input hashes matched, so nothing was built again. Excerpt:
+The release bars were run in a clone checked out at commit a8c7ed4, beside the lock folder: ``make release-build``
+(synthesis to GDS with the ECO stage, and the hand-off views), then ``signoff run signoff/icr.toml --release -j 8``. The
+build folder was the one that ``make release-build`` had filled from an empty folder for a first release run on commit
+9e48ec5, and every stage's input hashes matched, so nothing was built again. Excerpt:
 
 ::
 
@@ -21,5 +22,5 @@ stage's input hashes matched, so nothing was built again. Excerpt:
   SIGNOFF PASS icr: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 The figures equal those of run F2. A first release run on commit 9e48ec5 itself passed every group but record, since
-``runs/signoff.csv`` at that commit still held F1's figures; the tag was therefore placed on the commit that holds the
-F2 record. The own checks were not run again on the tag; they passed on F2, from the same build inputs.
+``runs/signoff.csv`` at that commit still held F1's figures. Release 1.0 is therefore the commit that holds the F2
+record. The own checks were not run again on that commit. They passed on F2, from the same build inputs.
