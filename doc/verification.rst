@@ -6,8 +6,11 @@ interface document beat by beat and keeps the register file. The testbench was w
 an engineer who did not write the RTL. It drives clk_core at 7.1428 ns, clk_link at 10.0 ns and clk_ring at 50.0 ns
 with phase offsets that keep the three from lining up, and it uses only the ports of ``icr``. Every output word, every
 per-frame counter and every register read is compared with the model, and the port rules of the interface document
-are checked in every run where they apply. The ring depth is read from the ID register, so the same testbench runs at
-depth 4 and depth 3.
+are checked in every run where they apply. Every run reads the ID register after power-up and expects block code
+0x1C in bits 15:8, a ring depth of 3 or 4 in bits 7:4 and metal revision 2, that of release 1.1, in bits 3:0. The model
+takes the depth from that read, so the same testbench runs at depth 4 and depth 3. The expected revision is one
+constant in the testbench and one in the model, raised with every release that changes the layout. On the RTL of
+release 1.0, which gives revision 1, every run failed on its reads of ID and on nothing else.
 
 The sign-off command runs the twelve runs on the RTL in Verilator, from an all-ones start, together with line and
 branch coverage and its mutants. The same runs pass in the four-state simulator and, by hand, in Verilator from
