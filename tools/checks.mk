@@ -60,7 +60,7 @@ endef
 
 checks: gated-share reset-sim scan-shift clock-report idle-power power-rules
 
-checks-bad: gated-share-bad reset-sim-bad scan-shift-bad clock-report-bad idle-power-bad power-rules-bad
+checks-bad: gated-share-bad reset-sim-bad scan-shift-bad clock-report-bad idle-power-bad power-rules-bad eco-start-bad
 
 # GATED SHARE
 gated-share: $(CHECKS_NETLIST)

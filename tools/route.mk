@@ -14,7 +14,7 @@ SRAM_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 MACRO_MASTERS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 MACRO_LEFS := $(foreach master,$(MACRO_MASTERS),$(firstword $(wildcard $(KIT_PLATFORM)/lef/$(master).lef $(SRAM_LEF)/$(master).lef)))
 
-.PHONY: cts global-route detail-route eco final gds
+.PHONY: cts global-route detail-route timing-eco final gds
 
 # stage, inputs beside the previous database, threads
 define route_stage
@@ -43,12 +43,13 @@ $(PNR_DIR)/6_cts.def $(PNR_DIR)/6_cts.v: $(PNR_DIR)/6_cts.odb
 $(ROUTE_FINAL): $(PNR_DIR)/10_finish.odb
 	@test -s $@
 
-# The routed database with the cells' and memories' layouts, in KLayout
+# The routed database with the cells' and memories' layouts, in KLayout; the DEF and the GDS follow
+GDS_MERGE = GDS_MAP=$(KIT_PLATFORM)/sg13g2.map GDS_MACROS="$(KIT_PLATFORM)/gds $(SRAM_GDS)" \
+	GDS_LEFS="$(KIT_PLATFORM)/lef/sg13g2_tech.lef $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef $(MACRO_LEFS)" \
+	GDS_CELLS="$(KIT_PLATFORM)/gds/sg13g2_stdcell.gds" klayout -zz -r flow/merge_gds.py
+
 $(ROUTE_GDS): $(PNR_DIR)/final.def flow/merge_gds.py
-	GDS_DEF=$(PNR_DIR)/final.def GDS_OUT=$@ GDS_MAP=$(KIT_PLATFORM)/sg13g2.map GDS_MACROS="$(KIT_PLATFORM)/gds $(SRAM_GDS)" \
-		GDS_LEFS="$(KIT_PLATFORM)/lef/sg13g2_tech.lef $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef $(MACRO_LEFS)" \
-		GDS_CELLS="$(KIT_PLATFORM)/gds/sg13g2_stdcell.gds" \
-		klayout -zz -r flow/merge_gds.py > $(PNR_DIR)/logs/merge_gds.log 2>&1 \
+	GDS_DEF=$(PNR_DIR)/final.def GDS_OUT=$@ $(GDS_MERGE) > $(PNR_DIR)/logs/merge_gds.log 2>&1 \
 		|| { tail -n 20 $(PNR_DIR)/logs/merge_gds.log; exit 1; }
 	@grep -E '^(GDS|PINS)' $(PNR_DIR)/logs/merge_gds.log || true
 
@@ -61,6 +62,6 @@ $(ROUTE_PICTURE): $(PNR_DIR)/final.def flow/picture.tcl
 cts: $(PNR_DIR)/6_cts.def
 global-route: $(PNR_DIR)/7_global_route.odb
 detail-route: $(PNR_DIR)/8_detail_route.odb
-eco: $(PNR_DIR)/9_eco.odb
+timing-eco: $(PNR_DIR)/9_eco.odb
 final: $(ROUTE_FINAL) $(ROUTE_PICTURE)
 gds: $(ROUTE_GDS)

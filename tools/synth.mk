@@ -6,15 +6,17 @@ SYNTH_NETLIST := $(SYNTH_DIR)/icr.v
 SYNTH_REPORT := $(SYNTH_DIR)/cells.rpt
 SYNTH_STAGES := $(SYNTH_DIR)/stages
 
-SYNTH_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# An ECO synthesizes its patched copy through the design description of that copy.
+SYNTH_DESIGN ?= design.json
+SYNTH_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(SYNTH_DESIGN)"))["files"]))')
 ifeq ($(strip $(SYNTH_RTL)),)
-$(error design.json lists no RTL files)
+$(error $(SYNTH_DESIGN) lists no RTL files)
 endif
 
 # Synthesis reads a copy of the sources, which the equivalence check reads too, so both see the same text.
 # RING_DEPTH empty keeps the package's own value, else the copy of the package gets this depth.
 RING_DEPTH ?=
-SYNTH_PACKAGE := rtl/icr_pkg.sv
+SYNTH_PACKAGE := $(filter %/icr_pkg.sv,$(SYNTH_RTL))
 SYNTH_COPY := $(SYNTH_DIR)/rtl
 SYNTH_SOURCES := $(addprefix $(SYNTH_COPY)/,$(notdir $(SYNTH_RTL)))
 SYNTH_DEPTH := $(or $(RING_DEPTH),$(shell sed -n -E 's/.*RING_DEPTH[[:space:]]*=[[:space:]]*([0-9]+).*/\1/p' $(SYNTH_PACKAGE) | head -n 1))

@@ -1,0 +1,100 @@
+# BASE RECORD
+# What the released base was built with: the digest of its base layers, the versions of the tools
+# that built it and the kit's version data. The release commits the record as eco/base_record.txt.
+TOOL_VERSIONS := $(BUILD)/tool_versions.txt
+BASE_LAYOUT ?= $(PNR_DIR)/10_finish.odb
+BASE_RECORD := $(PNR_DIR)/base_record.txt
+BASE_VIEWS := $(KIT_PLATFORM)/lef/sg13g2_tech.lef $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef \
+	$(KIT_PLATFORM)/gds/sg13g2_stdcell.gds $(KIT_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(KIT_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(MACRO_LEFS) $(foreach master,$(MACRO_MASTERS),$(firstword $(wildcard $(KIT_PLATFORM)/gds/$(master).gds $(SRAM_GDS)/$(master).gds)))
+
+.PHONY: tool-versions base-record eco eco-start-bad
+
+# Synthesis, the router and the GDS merge build the base.
+$(TOOL_VERSIONS): tool-versions
+	@mkdir -p $(@D)
+	@{ gatesyn --version && laypnr --version && klayout -v; } > $@.new \
+		|| { rm -f $@.new; echo "a tool of the base gave no version"; exit 1; }
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BASE_RECORD): $(BASE_LAYOUT) $(TOOL_VERSIONS) scripts/base_digest.tcl scripts/base_record.py
+	@mkdir -p $(PNR_DIR)/logs
+	BASE_LAYOUT=$(BASE_LAYOUT) BASE_DIGEST=$(PNR_DIR)/base_digest.txt BASE_INSTANCES=$(PNR_DIR)/base_instances.txt \
+		laypnr -threads $(PNR_THREADS) -no_init -exit scripts/base_digest.tcl > $(PNR_DIR)/logs/base_digest.log 2>&1 \
+		|| { tail -n 20 $(PNR_DIR)/logs/base_digest.log; exit 1; }
+	@grep '^BASE' $(PNR_DIR)/logs/base_digest.log
+	python3 scripts/base_record.py --digest $(PNR_DIR)/base_digest.txt --tools $(TOOL_VERSIONS) --layout $(BASE_LAYOUT) \
+		$(addprefix --view ,$(BASE_VIEWS)) --out $@
+
+base-record: $(BASE_RECORD)
+
+# METAL-ONLY ECO
+# make eco ECO=NAME takes eco/NAME/: its description eco.tcl, its patches (*.patch, applied in name
+# order with patch -p1 to a copy of rtl/, tb/, model/ and design.json) and its sign-off configuration
+# icr.toml. The copy is synthesized on its own, the description is applied to the released base, and
+# the result is signed off. The router cures antennas on the changed nets with metal bridges alone.
+ECO ?=
+ECO_SOURCE := eco/$(ECO)
+ECO_DIR := $(BUILD)/eco/$(ECO)
+ECO_COPY := $(ECO_DIR)/src
+ECO_BASE_RECORD ?= eco/base_record.txt
+ECO_START ?= $(PNR_DIR)/10_finish.odb
+ECO_ROUTE_OPTIONS := -bridge_antennas
+ECO_SIGNOFF_DIR := $(BUILD)/signoff/eco-$(ECO)
+ECO_SIGNOFF_FLAGS ?=
+ECO_STAGE_INPUTS := $(ECO_START) $(ECO_SOURCE)/eco.tcl $(ECO_BASE_RECORD) flow/eco_metal.tcl scripts/base_digest.tcl \
+	$(ROUTE_COMMON) $(PNR_SDC_FILES)
+ECO_STAGE = PNR_BUILD=$(PNR_DIR) PNR_SDC=$(PNR_SDC) ECO_START=$(1) ECO_DESCRIPTION=$(2) ECO_BASE_RECORD=$(3) \
+	ECO_OUT=$(4) ECO_ROUTE_OPTIONS="$(ECO_ROUTE_OPTIONS)" laypnr -threads $(ROUTE_THREADS) -no_init -exit flow/eco_metal.tcl
+
+ifneq ($(strip $(ECO)),)
+$(ECO_DIR)/stage.hash: $(ECO_STAGE_INPUTS) pnr-hash
+	@test -f $(ECO_BASE_RECORD) || { echo "no base record $(ECO_BASE_RECORD): the release commits the one that make base-record writes"; exit 1; }
+	@mkdir -p $(@D)
+	@{ $(PNR_TOOL); echo $(ECO_ROUTE_OPTIONS); sha256sum $(sort $(ECO_STAGE_INPUTS)); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_DIR)/final.def: $(ECO_DIR)/stage.hash
+	@echo "metal-only ECO $(ECO)"
+	@$(call ECO_STAGE,$(ECO_START),$(ECO_SOURCE)/eco.tcl,$(ECO_BASE_RECORD),$(ECO_DIR)) > $(ECO_DIR)/eco_metal.log 2>&1 \
+		|| { grep -E '^(ECO|FAILED)' $(ECO_DIR)/eco_metal.log; tail -n 5 $(ECO_DIR)/eco_metal.log; rm -f $@; exit 1; }
+	@grep -E '^(ECO|STAGE)' $(ECO_DIR)/eco_metal.log
+
+$(ECO_DIR)/final.gds: $(ECO_DIR)/final.def flow/merge_gds.py
+	GDS_DEF=$< GDS_OUT=$@ $(GDS_MERGE) > $(ECO_DIR)/merge_gds.log 2>&1 || { tail -n 20 $(ECO_DIR)/merge_gds.log; exit 1; }
+	@grep -E '^(GDS|PINS)' $(ECO_DIR)/merge_gds.log || true
+endif
+
+# The copy is made anew on every call, so a patch that no longer applies stops the ECO.
+eco:
+	@test -n "$(ECO)" || { echo "make eco ECO=NAME, with NAME a folder under eco/"; exit 1; }
+	@for file in eco.tcl icr.toml; do \
+		test -f $(ECO_SOURCE)/$$file || { echo "no $(ECO_SOURCE)/$$file"; exit 1; }; done
+	@test -f $(ECO_BASE_RECORD) || { echo "no base record $(ECO_BASE_RECORD): the release commits the one that make base-record writes"; exit 1; }
+	rm -rf $(ECO_COPY)
+	mkdir -p $(ECO_COPY)
+	cp -r rtl tb model design.json $(ECO_COPY)/
+	@for patch in $(sort $(wildcard $(ECO_SOURCE)/*.patch)); do \
+		echo "patch $$patch"; patch -p1 -s -d $(ECO_COPY) --no-backup-if-mismatch < $$patch || exit 1; done
+	python3 scripts/eco_design.py $(ECO_COPY)
+	+$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_DIR)/synth SYNTH_DESIGN=$(ECO_COPY)/design.json
+	+$(MAKE) --no-print-directory $(ECO_DIR)/final.def $(ECO_DIR)/final.gds ECO=$(ECO)
+	signoff run $(ECO_SOURCE)/icr.toml -j $(JOBS) $(ECO_SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_DIR)
+
+# The stage must refuse a start with one cell moved against the record of the base it was moved in.
+ECO_BAD_DIR := $(BUILD)/eco/start-bad
+eco-start-bad: $(ECO_START) $(BASE_RECORD)
+	@mkdir -p $(ECO_BAD_DIR)/start
+	PNR_BUILD=$(PNR_DIR) ECO_BAD_SOURCE=$(ECO_START) ECO_BAD_START=$(ECO_BAD_DIR)/start/10_finish.odb \
+		laypnr -threads $(PNR_THREADS) -no_init -exit tests/cases/moved_cell.tcl > $(ECO_BAD_DIR)/make.log 2>&1 \
+		|| { tail -n 20 $(ECO_BAD_DIR)/make.log; exit 1; }
+	@grep '^MOVED' $(ECO_BAD_DIR)/make.log
+	@echo "revision 0 1" > $(ECO_BAD_DIR)/eco.tcl
+	@if $(call ECO_STAGE,$(ECO_BAD_DIR)/start/10_finish.odb,$(ECO_BAD_DIR)/eco.tcl,$(BASE_RECORD),$(ECO_BAD_DIR)/out) \
+		> $(ECO_BAD_DIR)/eco_metal.log 2>&1; then \
+		echo "the metal-only stage accepted a start with a moved cell, see $(ECO_BAD_DIR)/eco_metal.log"; exit 1; fi
+	@grep -E '^FAILED' $(ECO_BAD_DIR)/eco_metal.log
+	@grep -q '^FAILED: the start is not the released base' $(ECO_BAD_DIR)/eco_metal.log \
+		|| { echo "the stage failed for another reason, see $(ECO_BAD_DIR)/eco_metal.log"; exit 1; }
+	@echo "the metal-only stage refuses the moved start"
