@@ -378,7 +378,9 @@ dict for {name place} $places_after {
     puts "ECO resized cell $name: [lindex [dict get $places_before $name] 0] to [lindex $place 0]"
   } elseif {[dict get $places_before $name] ne $place} {
     dict incr figures cells_moved
-    puts "ECO moved cell $name: [lrange [dict get $places_before $name] 1 2] to [lrange $place 1 2]"
+    lassign [dict get $places_before $name] master from from_orient
+    puts [format "ECO moved cell %s: %.2f %.2f %s to %.2f %.2f %s um" $name [microns [lindex $from 0]] \
+      [microns [lindex $from 1]] $from_orient [microns [lindex $place 1 0]] [microns [lindex $place 1 1]] [lindex $place 2]]
   }
 }
 dict for {name place} $places_before {
