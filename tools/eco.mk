@@ -34,6 +34,7 @@ base-record: $(BASE_RECORD)
 # order with patch -p1 to a copy of rtl/, tb/, model/ and design.json) and its sign-off configuration
 # icr.toml. The copy is synthesized on its own, the description is applied to the released base, and
 # the result is signed off. The router cures antennas on the changed nets with metal bridges alone.
+# Tools or a kit that differ from the record are noted; only a different base stops the ECO.
 ECO ?=
 ECO_SOURCE := eco/$(ECO)
 ECO_DIR := $(BUILD)/eco/$(ECO)
@@ -48,9 +49,11 @@ ECO_STAGE_INPUTS := $(ECO_START) $(ECO_SOURCE)/eco.tcl $(ECO_BASE_RECORD) flow/e
 ECO_STAGE = PNR_BUILD=$(PNR_DIR) PNR_SDC=$(PNR_SDC) ECO_START=$(1) ECO_DESCRIPTION=$(2) ECO_BASE_RECORD=$(3) \
 	ECO_OUT=$(4) ECO_ROUTE_OPTIONS="$(ECO_ROUTE_OPTIONS)" laypnr -threads $(ROUTE_THREADS) -no_init -exit flow/eco_metal.tcl
 
+$(ECO_BASE_RECORD):
+	@echo "no base record $@: the release commits the one that make base-record writes"; exit 1
+
 ifneq ($(strip $(ECO)),)
 $(ECO_DIR)/stage.hash: $(ECO_STAGE_INPUTS) pnr-hash
-	@test -f $(ECO_BASE_RECORD) || { echo "no base record $(ECO_BASE_RECORD): the release commits the one that make base-record writes"; exit 1; }
 	@mkdir -p $(@D)
 	@{ $(PNR_TOOL); echo $(ECO_ROUTE_OPTIONS); sha256sum $(sort $(ECO_STAGE_INPUTS)); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -71,7 +74,7 @@ eco:
 	@test -n "$(ECO)" || { echo "make eco ECO=NAME, with NAME a folder under eco/"; exit 1; }
 	@for file in eco.tcl icr.toml; do \
 		test -f $(ECO_SOURCE)/$$file || { echo "no $(ECO_SOURCE)/$$file"; exit 1; }; done
-	@test -f $(ECO_BASE_RECORD) || { echo "no base record $(ECO_BASE_RECORD): the release commits the one that make base-record writes"; exit 1; }
+	@test -f $(ECO_BASE_RECORD) || $(MAKE) --no-print-directory $(ECO_BASE_RECORD)
 	rm -rf $(ECO_COPY)
 	mkdir -p $(ECO_COPY)
 	cp -r rtl tb model design.json $(ECO_COPY)/
@@ -79,7 +82,12 @@ eco:
 		echo "patch $$patch"; patch -p1 -s -d $(ECO_COPY) --no-backup-if-mismatch < $$patch || exit 1; done
 	python3 scripts/eco_design.py $(ECO_COPY)
 	+$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_DIR)/synth SYNTH_DESIGN=$(ECO_COPY)/design.json
-	+$(MAKE) --no-print-directory $(ECO_DIR)/final.def $(ECO_DIR)/final.gds ECO=$(ECO)
+	+$(MAKE) --no-print-directory $(ECO_DIR)/final.def $(ECO_DIR)/final.gds $(BASE_RECORD) ECO=$(ECO)
+	@grep -E '^(tool|kit) ' $(ECO_BASE_RECORD) > $(ECO_DIR)/versions_released.txt || true
+	@grep -E '^(tool|kit) ' $(BASE_RECORD) > $(ECO_DIR)/versions_now.txt
+	@cmp -s $(ECO_DIR)/versions_released.txt $(ECO_DIR)/versions_now.txt \
+		|| { echo "ECO note: tools or kit differ from the released base's (< released, > now)"; \
+		diff $(ECO_DIR)/versions_released.txt $(ECO_DIR)/versions_now.txt | grep '^[<>]'; }
 	signoff run $(ECO_SOURCE)/icr.toml -j $(JOBS) $(ECO_SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_DIR)
 
 # The stage must refuse a start with one cell moved against the record of the base it was moved in.
