@@ -207,21 +207,25 @@ proc eco_revision {bit value} {
     dict set loads $tie_value [lmap iterm [[dict get $nets $tie_value] getITerms] \
       {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
   }
+  set moving [dict get $loads [expr {1 - $value}]]
+  if {[llength [dict get $loads $value]] > 0 && [llength $moving] > 0} {
+    error "revision bit $bit has load pins on both ties"
+  }
   if {[llength [dict get $loads $value]] > 0} {
     error "revision bit $bit reads $value already"
   }
-  set from [dict get $nets [expr {1 - $value}]]
-  set to [dict get $nets $value]
-  if {[llength [dict get $loads [expr {1 - $value}]]] == 0} {
+  if {[llength $moving] == 0} {
     error "revision bit $bit has no load pins on either tie"
   }
-  foreach iterm [dict get $loads [expr {1 - $value}]] {
+  set from [dict get $nets [expr {1 - $value}]]
+  set to [dict get $nets $value]
+  foreach iterm $moving {
     touch $iterm $from
     $iterm disconnect
     $iterm connect $to
     touch $iterm $to
   }
-  puts "ECO revision bit $bit to $value: [llength [dict get $loads [expr {1 - $value}]]] pins from [$from getName] to [$to getName]"
+  puts "ECO revision bit $bit to $value: [llength $moving] pins from [$from getName] to [$to getName]"
 }
 
 # EDITS
