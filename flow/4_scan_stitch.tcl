@@ -82,7 +82,7 @@ proc net_of_output {inst} {
   set iterm [$inst findITerm $::scan_output_pin]
   set net [$iterm getNet]
   if {$net eq "NULL"} {
-    set net [odb::dbNet_create [block] "scan_[[$inst getName]]"]
+    set net [odb::dbNet_create [block] "scan_[$inst getName]"]
     $iterm connect $net
   }
   return $net
