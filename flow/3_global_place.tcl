@@ -6,15 +6,17 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $dont_use_cells
 
 # GLOBAL PLACEMENT
-# The scan data pins are still open here, so the chains do not pull the flops together.
+# The scan data pins are still open here, so the chains do not pull the flops together. The spare
+# groups stand fixed before the placement that is kept, and their flops get clocks at the stitch.
 set options [list -density $place_density -pad_left $place_padding -pad_right $place_padding]
 if {$place_timing_driven} {
   lappend options -timing_driven
 }
+source [file join [file dirname [info script]] spares.tcl]
 global_placement {*}$options
 
 estimate_parasitics -placement
-check_constrained */$scan_data_pin
+check_constrained [list */$scan_data_pin $spare_prefix*]
 report_design_area
 
 save_stage 3_global_place

@@ -1,6 +1,220 @@
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] route_settings.tcl]
 
 open_stage 3_global_place.odb
+
+# SPARE FLOPS
+# The spare flops join the clocks of the design flops around them before the tree is built, so that
+# the tree builder takes them as sinks: a leaf built to the fanout limit takes no further flop in metal
+# alone. They join the chains of their clock below like any flop.
+proc inst_point {inst} {
+  set box [$inst getBBox]
+  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc reset_source {net} {
+  for {set step 0} {$step < 64} {incr step} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+set spare_groups {}
+set design_flops {}
+foreach inst [[block] getInsts] {
+  if {![is_flop $inst]} {
+    continue
+  }
+  if {[regexp "^$spare_prefix\(\\d+\)_" [$inst getName] -> id]} {
+    dict lappend spare_groups $id $inst
+    continue
+  }
+  set clock [flop_clock $inst]
+  set reset [$inst findITerm RESET_B]
+  set source [expr {[$reset getNet] eq "NULL" ? "" : [reset_source [$reset getNet]]}]
+  dict lappend design_flops $clock [list $inst [inst_point $inst] $source]
+}
+
+# The synchronized reset of a clock is the source that most of its flops share
+set domain_reset {}
+dict for {clock members} $design_flops {
+  set counts {}
+  foreach member $members {
+    if {[lindex $member 2] ne ""} {
+      dict incr counts [lindex $member 2]
+    }
+  }
+  dict set domain_reset $clock [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
+}
+
+proc group_point {insts} {
+  set xs {}
+  set ys {}
+  foreach inst $insts {
+    lassign [inst_point $inst] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+    [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+}
+
+proc nearest {members point {reset ""}} {
+  lassign $point x y
+  set best ""
+  set best_distance inf
+  foreach member $members {
+    if {$reset ne "" && [lindex $member 2] ne $reset} {
+      continue
+    }
+    lassign [lindex $member 1] mx my
+    set distance [expr {hypot($mx - $x, $my - $y)}]
+    if {$distance < $best_distance} {
+      set best [lindex $member 0]
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# Each clock takes the group with the most of its flops within reach, the smallest clock first, so that
+# clk_link and clk_ring get spare flops beside their own logic. The other groups take the clock of the
+# nearest design flop.
+set sizes {}
+foreach clock [dict keys $scan_chain_clocks] {
+  if {![dict exists $design_flops $clock]} {
+    stage_fail "no design flops on $clock"
+  }
+  lappend sizes [list [llength [dict get $design_flops $clock]] $clock]
+}
+set group_clock {}
+foreach clock [lmap entry [lsort -integer -index 0 $sizes] {lindex $entry 1}] {
+  set best ""
+  set best_count 0
+  dict for {id insts} $spare_groups {
+    if {[dict exists $group_clock $id]} {
+      continue
+    }
+    lassign [group_point $insts] x y
+    set count 0
+    foreach member [dict get $design_flops $clock] {
+      lassign [lindex $member 1] mx my
+      if {hypot($mx - $x, $my - $y) < $spare_reach} {
+        incr count
+      }
+    }
+    if {$count > $best_count} {
+      set best $id
+      set best_count $count
+    }
+  }
+  if {$best eq ""} {
+    stage_fail "no spare group lies within reach of a flop on $clock"
+  }
+  dict set group_clock $best $clock
+}
+set all_design_flops [concat {*}[dict values $design_flops]]
+dict for {id insts} $spare_groups {
+  if {![dict exists $group_clock $id]} {
+    dict set group_clock $id [flop_clock [nearest $all_design_flops [group_point $insts]]]
+  }
+}
+
+# A spare flop takes the clock net of the nearest design flop whose leaf tree keeps its depth with one
+# sink more: a leaf of 64 flops takes a third level of buffers for a 65th, and comes about 0.1 ns
+# later. A leaf is the loads of a gate, or one unit's flops on the trunk clock's own net, which the
+# tree stage gives a tap of their own.
+proc unit_of {inst} {
+  set name [string map {\\ ""} [$inst getName]]
+  return [expr {[regexp {^([^.]+)\.} $name -> prefix] ? $prefix : $name}]
+}
+
+proc leaf_sinks {net unit} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ([$net getName] ne $::trunk_clock || [unit_of [$iterm getInst]] eq $unit)} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc tree_depth {sinks} {
+  set depth 0
+  for {set reach 1} {$reach < $sinks} {set reach [expr {$reach * $::clock_fanout}]} {
+    incr depth
+  }
+  return $depth
+}
+
+proc clock_with_room {members point} {
+  lassign $point x y
+  set order [lsort -real -index 0 [lmap member $members {list [expr {hypot([lindex $member 1 0] - $x, \
+    [lindex $member 1 1] - $y)}] [lindex $member 0]}]]
+  set shallowest ""
+  foreach entry $order {
+    lassign $entry distance flop
+    if {$distance > $::spare_reach} {
+      break
+    }
+    set net [[$flop findITerm CLK] getNet]
+    set sinks [leaf_sinks $net [unit_of $flop]]
+    set depth [tree_depth [expr {$sinks + 1}]]
+    if {$depth == [tree_depth $sinks]} {
+      return $net
+    }
+    if {$shallowest eq "" || $depth < [lindex $shallowest 0]} {
+      set shallowest [list $depth $net]
+    }
+  }
+  # Without room nearby, the shallowest leaf grows, since balancing delays it anyway.
+  if {$shallowest eq ""} {
+    return [[[lindex $order 0 1] findITerm CLK] getNet]
+  }
+  puts [format "  no leaf with room within reach of %.1f %.1f, one of depth %d takes the spare" $x $y \
+    [lindex $shallowest 0]]
+  return [lindex $shallowest 1]
+}
+
+set scan_enable [port_net scan_en]
+set spare_flop_count {}
+dict for {id insts} $spare_groups {
+  set clock [dict get $group_clock $id]
+  set members [dict get $design_flops $clock]
+  foreach inst $insts {
+    set point [inst_point $inst]
+    set clock_net [clock_with_room $members $point]
+    set reset_flop [nearest $members $point [dict get $domain_reset $clock]]
+    if {$reset_flop eq ""} {
+      stage_fail "no flop on $clock takes the reset [dict get $domain_reset $clock]"
+    }
+    [$inst findITerm CLK] connect $clock_net
+    [$inst findITerm RESET_B] connect [[$reset_flop findITerm RESET_B] getNet]
+    [$inst findITerm $scan_enable_pin] connect $scan_enable
+    dict incr spare_flop_count $clock
+  }
+  lassign [group_point $insts] x y
+  puts [format "  spare group %s at %.1f %.1f on %s (%s)" $id $x $y $clock [[[[lindex $insts 0] findITerm CLK] getNet] getName]]
+}
+foreach clock [dict keys $scan_chain_clocks] {
+  if {![dict exists $spare_flop_count $clock]} {
+    stage_fail "no spare flop on $clock"
+  }
+}
+puts "SPARES flops by clock: $spare_flop_count"
 
 # FLOPS BY CLOCK
 set scan_masters [dict values $scan_flops]
@@ -201,7 +415,9 @@ close $file
 
 dict for {index entry} $chains {
   lassign $entry clock order
-  puts [format "CHAIN %d %s %d flops, last %s" $index $clock [llength $order] [[lindex $order end] getName]]
+  set spares [llength [lsearch -all [lmap inst $order {string match $spare_prefix* [$inst getName]}] 1]]
+  puts [format "CHAIN %d %s %d flops, %d of them spares, last %s" $index $clock [llength $order] $spares \
+    [[lindex $order end] getName]]
 }
 
 save_stage 4_scan_stitch

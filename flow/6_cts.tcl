@@ -130,6 +130,7 @@ foreach {path vertices} $trunk_paths {
 # to. A register that drives a gate's enable joins that gate's place, and so does the rest of its unit.
 set gates {}
 set loose {}
+set spare_sinks {}
 foreach iterm [$clock_net getITerms] {
   if {![$iterm isInputSignal]} {
     continue
@@ -137,11 +138,31 @@ foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
   if {[[$inst getMaster] getName] eq $clock_gate_master} {
     lappend gates $inst
+  } elseif {[string match $spare_prefix* [$inst getName]]} {
+    lappend spare_sinks $iterm
   } else {
     set name [string map {\\ ""} [$inst getName]]
     set unit [expr {[regexp {^([^.]+)\.} $name -> prefix] ? $prefix : $name}]
     dict lappend loose $unit $iterm
   }
+}
+
+# A spare flop joins the unit of the nearest ungated register.
+set registers $loose
+foreach iterm $spare_sinks {
+  lassign [inst_centre [$iterm getInst]] x y
+  set best ""
+  dict for {unit iterms} $registers {
+    foreach other $iterms {
+      lassign [inst_centre [$other getInst]] other_x other_y
+      set distance [expr {hypot($other_x - $x, $other_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $unit
+        set best_distance $distance
+      }
+    }
+  }
+  dict lappend loose $best $iterm
 }
 
 set groups {}
@@ -549,6 +570,12 @@ detailed_placement
 set_dont_touch [get_cells [lmap inst [concat [dict values $trunk_insts] $trunk_insts_extra] \
   {string map {\\ ""} [$inst getName]}]]
 set_dont_touch [get_nets [lmap net [concat $trunk_nets $branch_nets] {string map {\\ ""} [$net getName]}]]
+
+# The spare flops are sinks of the tree now, and timing repair leaves them alone from here on like the
+# rest of their groups.
+set spare_flop_names [lmap inst [[block] getInsts] \
+  {expr {[string match $spare_prefix* [$inst getName]] && [is_flop $inst] ? [$inst getName] : [continue]}}]
+set_dont_touch [get_cells $spare_flop_names]
 
 # TIMING REPAIR
 read_constraints_on_tree

@@ -113,6 +113,31 @@ set scan_output_pin Q
 # from a tie cell, or whose name matches one of these.
 set synchronizer_first_stage {*_sync.first_stage* *_sync/first_stage*}
 
+# SPARES
+# Groups of spare cells let a later fix be made in metal and vias alone. Each group holds flops of the
+# scan master that most design flops use, the gates below, and a tie of each value for their inputs.
+set spare_prefix spare_
+set spare_reach 150.0                 ;# um, most from a group centre to any standard cell centre
+set spare_share 0.02                  ;# of the design's cells, ties left out, shared out by where they lie
+set spare_flops 2
+set spare_cells {
+  nand2 sg13g2_nand2_1
+  nor2 sg13g2_nor2_1
+  and2 sg13g2_and2_1
+  or2 sg13g2_or2_1
+  xor2 sg13g2_xor2_1
+  mux2 sg13g2_mux2_1
+  a21oi sg13g2_a21oi_1
+  o21ai sg13g2_o21ai_1
+  inv_0 sg13g2_inv_2
+  inv_1 sg13g2_inv_2
+  buf sg13g2_buf_4
+  diode sg13g2_antennanp
+}
+set spare_ties {tiehi {sg13g2_tiehi L_HI high} tielo {sg13g2_tielo L_LO low}}
+set spare_high_pins {B B1}            ;# inputs on the high tie; all others on the low one
+set spare_rows 2                      ;# rows of a group, stacked
+
 # GLOBAL PLACEMENT
 # The cells fill about 0.60 of the free area, so the density leaves them evenly spread.
 set place_density 0.62

@@ -62,7 +62,8 @@ proc read_constraints {} {
   }
 }
 
-# Before stitching, the open scan data pins are the only endpoints allowed without a constraint.
+# Before stitching, the open scan data pins and the spare flops are the only endpoints allowed without
+# a constraint.
 proc check_constrained {{open_pins {}}} {
   utl::teeStringBegin
   check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops
@@ -71,7 +72,7 @@ proc check_constrained {{open_pins {}}} {
   foreach line [split $messages \n] {
     if {[string match "Warning:*" $line]} {
       set heading $line
-    } elseif {[string trim $line] ne "" && ($open_pins eq "" || ![string match $open_pins [string trim $line]])} {
+    } elseif {[string trim $line] ne "" && 1 ni [lmap pattern $open_pins {string match $pattern [string trim $line]}]} {
       lappend faults "$heading [string trim $line]"
     }
   }
@@ -275,6 +276,10 @@ proc repair_constants {} {
   foreach inst [[block] getInsts] {
     set master [[$inst getMaster] getName]
     if {![dict exists $ties $master]} {
+      continue
+    }
+    # Spare groups keep their own ties
+    if {[string match $::spare_prefix* [$inst getName]]} {
       continue
     }
     lassign [dict get $ties $master] pin value
