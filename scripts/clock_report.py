@@ -5,7 +5,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from gatelevel import (CheckError, ClockTracer, Connectivity, clock_sinks, default_liberty, read_cells,  # noqa: E402
-                       read_netlist, region_of, region_order)
+                       read_netlist, region_of, region_order, spare_prefix)
 
 # Insertion delay and skew limits per clock, in ns
 LIMITS = {
@@ -140,6 +140,7 @@ def main():
         if connectivity.missing_masters:
             raise CheckError("cells without a library view: " + " ".join(sorted(connectivity.missing_masters)[:5]))
         tracer = ClockTracer(connectivity)
+        prefix = spare_prefix()
 
         # STRUCTURE
         sinks = {}
@@ -220,6 +221,24 @@ def main():
                 row += f"  {figure(gate):>10} {figure(low):>6} {figure(high):>6}"
             lines.append(row)
 
+    # SPARES
+    # Spare flops are sinks like the design's and count in the figures above; here they stand apart.
+    lines.append("")
+    lines.append("Spare flops per clock: latest arrival at their clock pins against the design flops' (ns)")
+    lines.append("")
+    lines.append(f"{'clock':<10} {'corner':<6} {'spares':>6} {'min':>7} {'max':>7} {'design max':>11}")
+    spare_counts = {}
+    for clock in clocks:
+        spare_pins = [pin for pin, (kind, root, _) in sinks.items() if root == clock and pin.startswith(prefix)]
+        design_pins = [pin for pin, (kind, root, _) in sinks.items() if root == clock and not pin.startswith(prefix)]
+        spare_counts[clock] = len(spare_pins)
+        for corner in CORNERS:
+            latency = corners[corner][1]
+            low, high = spread([latency[pin] for pin in spare_pins])
+            _, design_high = spread([latency[pin] for pin in design_pins])
+            lines.append(f"{clock:<10} {corner:<6} {len(spare_pins):>6} {figure(low):>7} {figure(high):>7} "
+                         f"{figure(design_high):>11}")
+
     lines.append("")
     for corner in CORNERS:
         lines.append(f"Parasitics at {corner}: {corners[corner][0]}")
@@ -238,7 +257,8 @@ def main():
         good = insertion <= insertion_limit and skew <= skew_limit
         failed += 0 if good else 1
         print(f"{'PASS' if good else 'FAIL'} clock_report: {clock} at {corner}: insertion {insertion:.3f} ns "
-              f"(limit {insertion_limit:.1f}), skew {skew:.3f} ns (limit {skew_limit:.1f}){note}")
+              f"(limit {insertion_limit:.1f}), skew {skew:.3f} ns (limit {skew_limit:.1f}), "
+              f"{spare_counts[clock]} spare flops among the sinks{note}")
     return 1 if failed else 0
 
 

@@ -5,7 +5,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from gatelevel import (CheckError, ClockTracer, Connectivity, clock_sinks, default_liberty, read_cells,  # noqa: E402
-                       read_netlist, region_of, region_order)
+                       read_netlist, region_of, region_order, spare_prefix)
 
 TARGET_PERCENT = 90.0
 
@@ -29,6 +29,7 @@ def main():
         if arguments.clock not in netlist.inputs:
             raise CheckError(f"no input {arguments.clock}")
         tracer = ClockTracer(connectivity)
+        prefix = spare_prefix()
 
         flops = {}
         macros = {}
@@ -46,7 +47,11 @@ def main():
         print(f"FAIL gated_share: can't run: {error}")
         return 2
 
-    clocked = {name: gates for name, (root, gates) in flops.items() if root == arguments.clock}
+    # Spare flops sit on the clock of the design flops around them and are counted apart.
+    spares = {name: gates for name, (root, gates) in flops.items()
+              if root == arguments.clock and name.startswith(prefix)}
+    clocked = {name: gates for name, (root, gates) in flops.items()
+               if root == arguments.clock and not name.startswith(prefix)}
     if not clocked:
         print(f"FAIL gated_share: no flop on {arguments.clock}")
         return 1
@@ -76,10 +81,13 @@ def main():
     lines.append(f"{'ungated':<8} {'(straight from the ' + arguments.clock + ' tree)':<44} {len(clocked) - len(gated):>6}")
     for unit in sorted(ungated):
         lines.append(f"{'':<8}   {unit:<42} {ungated[unit]:>6}")
+    spares_gated = sum(1 for gates in spares.values() if gates)
+    lines.append(f"{'spares':<8} {'(counted apart, ' + str(spares_gated) + ' behind gates)':<44} {len(spares):>6}")
     other = sorted({root for root, _ in flops.values()} - {arguments.clock})
     for root in other:
-        count = sum(1 for value in flops.values() if value[0] == root)
-        lines.append(f"{'other':<8} {'flops on ' + root:<44} {count:>6}")
+        count = sum(1 for name, value in flops.items() if value[0] == root and not name.startswith(prefix))
+        spare_count = sum(1 for name, value in flops.items() if value[0] == root and name.startswith(prefix))
+        lines.append(f"{'other':<8} {'flops on ' + root + ' (and ' + str(spare_count) + ' spares)':<44} {count:>6}")
 
     detail = [f"{'gate':<56} {'flops':>6}"]
     per_gate = {}
@@ -94,8 +102,9 @@ def main():
             handle.write("\n".join(lines) + "\n\nflops under each gate (innermost)\n" + "\n".join(detail) + "\n")
 
     verdict = "PASS" if share >= arguments.target else "FAIL"
-    print(f"{verdict} gated_share: {share:.1f}% of {len(clocked)} {arguments.clock} flops behind regional gates "
-          f"({len(gated)} gated, target >= {arguments.target:g}%)")
+    print(f"{verdict} gated_share: {share:.1f}% of {len(clocked)} {arguments.clock} design flops behind regional gates "
+          f"({len(gated)} gated, target >= {arguments.target:g}%); {len(spares)} spare flops counted apart, "
+          f"{spares_gated} of them gated")
     return 0 if verdict == "PASS" else 1
 
 

@@ -390,6 +390,18 @@ REGIONS = [
 ]
 
 
+def spare_prefix():
+    """The name prefix of spare cells, from the flow's settings."""
+    path = os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, "flow", "settings.tcl")
+    if not os.path.isfile(path):
+        raise CheckError(f"no settings {path}")
+    with open(path, encoding="utf-8") as handle:
+        match = re.search(r"^set spare_prefix (\S+)", handle.read(), re.M)
+    if not match:
+        raise CheckError(f"no spare_prefix in {path}")
+    return match.group(1)
+
+
 def default_liberty():
     kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
     paths = [os.path.join(kit, "sg13g2_stdcell", "lib", "sg13g2_stdcell_typ_1p20V_25C.lib")]

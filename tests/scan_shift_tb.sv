@@ -60,6 +60,7 @@ module scan_shift_tb;
 
   // CHAINS
   int lengths [CHAINS];
+  int spares [CHAINS];                   // spare flops among them
   int clocks [CHAINS];                   // 0 clk_core, 1 clk_link, 2 clk_ring
   int errors [CHAINS];
   int first_error [CHAINS];
@@ -98,19 +99,23 @@ module scan_shift_tb;
   initial begin
     int    failed;
     int    flops;
+    int    spare_flops;
     string summary;
     failed = 0;
     flops = 0;
+    spare_flops = 0;
     summary = "";
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (!$value$plusargs($sformatf("length%0d=%%d", chain), lengths[chain]) ||
-          !$value$plusargs($sformatf("clock%0d=%%d", chain), clocks[chain]) || lengths[chain] < 1) begin
-        $display("FAIL scan_shift: no length or clock for chain %0d", chain);
+          !$value$plusargs($sformatf("clock%0d=%%d", chain), clocks[chain]) ||
+          !$value$plusargs($sformatf("spares%0d=%%d", chain), spares[chain]) || lengths[chain] < 1) begin
+        $display("FAIL scan_shift: no length, clock or spare count for chain %0d", chain);
         $error("missing chain arguments");
         $finish;
       end
       errors[chain] = 0;
       flops += lengths[chain];
+      spare_flops += spares[chain];
     end
     if ($test$plusargs("seed")) begin
       int seed;
@@ -132,14 +137,15 @@ module scan_shift_tb;
         $display("  chain %0d (length %0d): %0d wrong samples, first at shift cycle %0d", chain, lengths[chain],
                  errors[chain], first_error[chain]);
       end
-      summary = {summary, $sformatf(" %0d:%0d", chain, lengths[chain])};
+      summary = {summary, $sformatf(" %0d:%0d+%0d", chain, lengths[chain] - spares[chain], spares[chain])};
     end
     if (failed > 0) begin
-      $display("FAIL scan_shift: %0d of %0d chains lost or reordered the pattern (lengths%s)", failed, CHAINS, summary);
+      $display("FAIL scan_shift: %0d of %0d chains lost or reordered the pattern (design and spare flops%s)", failed, CHAINS,
+               summary);
       $error("scan shift failed");
     end else begin
-      $display("PASS scan_shift: %0d chains, %0d flops, each pattern of length + %0d bits arrived intact after exactly the chain length (lengths%s)",
-               CHAINS, flops, EXTRA, summary);
+      $display("PASS scan_shift: %0d chains, %0d flops of which %0d spares, each pattern of length + %0d bits arrived intact after exactly the chain length (design and spare flops%s)",
+               CHAINS, flops, spare_flops, EXTRA, summary);
     end
     $finish;
   end
