@@ -1,0 +1,47 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+read_physical
+read_def $::env(PNR_PICTURE_DEF)
+
+# Spare gates in one colour, spare flops in one colour per clock, each group numbered above its
+# cells. Wires and the supply grid are left out so that the groups show over the cells.
+set flop_colours [dict create]
+set colour 1
+foreach clock [dict keys $scan_chain_clocks] {
+  dict set flop_colours $clock $colour
+  incr colour
+}
+set groups {}
+set highlights {}
+foreach inst [[block] getInsts] {
+  if {![regexp "^[string map {* \\*} $spare_prefix](\\d+)_" [$inst getName] -> id]} {
+    continue
+  }
+  set colour 0
+  if {[is_flop $inst]} {
+    set colour [dict get $flop_colours [flop_clock $inst]]
+    dict set groups $id [flop_clock $inst]
+  }
+  lappend highlights [$inst getName] $colour
+  lassign [box_microns [$inst getBBox]] x0 y0 x1 y1
+  dict lappend group_boxes $id [list $x0 $y0 $x1 $y1]
+}
+
+gui::show {
+  gui::fit
+  foreach control {Nets/Power Nets/Ground Nets/Signal Nets/Clock Nets/Reset} {
+    gui::set_display_controls $control visible false
+  }
+  gui::set_display_controls "Misc/Scale bar" visible true
+  foreach {name colour} $highlights {
+    gui::highlight_inst $name $colour
+  }
+  dict for {id boxes} $group_boxes {
+    set x0 [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]]
+    set x1 [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]]
+    set y1 [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
+    gui::add_label [expr {($x0 + $x1) / 2}] [expr {$y1 + 2}] "$id [dict get $groups $id]" "bottom center" white 14
+  }
+  save_image -resolution 1.0 $::env(PNR_PICTURE)
+  exit
+} false
