@@ -33,7 +33,8 @@ CHECKS_MODELS := -DFUNCTIONAL $(KIT_VERILOG)/sg13g2_udp.v $(KIT_VERILOG)/sg13g2_
 CHECKS_SIM = timeout $(CHECKS_TIMEOUT) poppy sim $(CHECKS_MODELS) -nospecify --threads $(CHECKS_THREADS)
 
 .PHONY: checks checks-bad gated-share gated-share-bad reset-sim reset-sim-bad scan-shift scan-shift-bad \
-	clock-report clock-report-bad trunk-plan idle-power idle-power-bad power-rules power-rules-bad
+	clock-report clock-report-bad trunk-plan idle-power idle-power-bad power-rules power-rules-bad spare-check \
+	spare-check-bad
 
 # Runs a check's command into a log, shows its verdict, and fails without a PASS line.
 # $(1) check name, $(2) log, $(3) command
@@ -58,9 +59,9 @@ define check_rejects
 	echo "the $(1) check rejects the broken input"
 endef
 
-checks: gated-share reset-sim scan-shift clock-report idle-power power-rules
+checks: gated-share reset-sim scan-shift clock-report idle-power power-rules spare-check
 
-checks-bad: gated-share-bad reset-sim-bad scan-shift-bad clock-report-bad idle-power-bad power-rules-bad
+checks-bad: gated-share-bad reset-sim-bad scan-shift-bad clock-report-bad idle-power-bad power-rules-bad spare-check-bad
 
 # GATED SHARE
 gated-share: $(CHECKS_NETLIST)
@@ -202,3 +203,27 @@ power-rules-bad:
 	$(call power_rules_reject,marker_load)
 	$(call power_rules_reject,retire_gate)
 	$(call power_rules_reject,empty_write)
+
+# SPARES
+# The spare groups of the layout: names, contents, placement, reach, connections and a flop on every
+# clock of the chains. $(1) layout
+define spare_check
+PNR_BUILD=$(PNR_DIR) SPARE_DEF=$(1) SPARE_FLOORPLAN_DEF=$(PNR_DIR)/1_floorplan.def timeout $(CHECKS_TIMEOUT) \
+	openroad -no_init -exit scripts/check_spares.tcl
+endef
+
+spare-check: $(CHECKS_DEF) $(PNR_DIR)/1_floorplan.def
+	$(call check_run,spares,$(CHECKS_DIR)/spares/check.log,$(call spare_check,$(CHECKS_DEF)))
+
+# The same layout with one group removed, a gate moved away and left unplaced, an input cut from its
+# tie and a diode taken out
+spare-check-bad: $(CHECKS_DEF) $(PNR_DIR)/1_floorplan.def
+	@mkdir -p $(CHECKS_DIR)/bad/spares
+	PNR_BUILD=$(PNR_DIR) SPARE_BAD_SOURCE=$(CHECKS_DEF) SPARE_BAD_DEF=$(CHECKS_DIR)/bad/spares/faults.def \
+		openroad -no_init -exit tests/cases/spare_faults.tcl > $(CHECKS_DIR)/bad/spares/make.log 2>&1 \
+		|| { tail -n 5 $(CHECKS_DIR)/bad/spares/make.log; exit 1; }
+	$(call check_rejects,spares,$(CHECKS_DIR)/bad/spares/check.log,\
+		$(call spare_check,$(CHECKS_DIR)/bad/spares/faults.def))
+	@for item in groups placement reach connections; do \
+		grep -q "^FAIL spares: $$item:" $(CHECKS_DIR)/bad/spares/check.log || { echo "no $$item fault found"; exit 1; }; \
+	done

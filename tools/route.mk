@@ -7,6 +7,7 @@ ROUTE_THREADS ?= 8
 ROUTE_FINAL := $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef
 ROUTE_GDS := $(PNR_DIR)/final.gds
 ROUTE_PICTURE := $(PNR_DIR)/final.png
+SPARE_PICTURE := $(PNR_DIR)/spares.png
 KIT_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds
 SRAM_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
@@ -14,7 +15,7 @@ SRAM_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 MACRO_MASTERS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 MACRO_LEFS := $(foreach master,$(MACRO_MASTERS),$(firstword $(wildcard $(KIT_PLATFORM)/lef/$(master).lef $(SRAM_LEF)/$(master).lef)))
 
-.PHONY: cts global-route detail-route eco final gds
+.PHONY: cts global-route detail-route eco final gds spare-picture
 
 # stage, inputs beside the previous database, threads
 define route_stage
@@ -58,9 +59,17 @@ $(ROUTE_PICTURE): $(PNR_DIR)/final.def flow/picture.tcl
 		|| { tail -n 20 $(PNR_DIR)/logs/final_picture.log; exit 1; }
 	@test -s $@
 
+# The spare groups over the routed layout, flops coloured by clock
+$(SPARE_PICTURE): $(PNR_DIR)/final.def flow/spare_picture.tcl
+	PNR_BUILD=$(PNR_DIR) PNR_PICTURE_DEF=$< PNR_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -exit flow/spare_picture.tcl > $(PNR_DIR)/logs/spare_picture.log 2>&1 \
+		|| { tail -n 20 $(PNR_DIR)/logs/spare_picture.log; exit 1; }
+	@test -s $@
+
 cts: $(PNR_DIR)/6_cts.def
 global-route: $(PNR_DIR)/7_global_route.odb
 detail-route: $(PNR_DIR)/8_detail_route.odb
 eco: $(PNR_DIR)/9_eco.odb
-final: $(ROUTE_FINAL) $(ROUTE_PICTURE)
+final: $(ROUTE_FINAL) $(ROUTE_PICTURE) $(SPARE_PICTURE)
+spare-picture: $(SPARE_PICTURE)
 gds: $(ROUTE_GDS)
