@@ -4,7 +4,8 @@ read_physical
 read_def $::env(PNR_PICTURE_DEF)
 
 # Spare gates in one colour, spare flops in one colour per clock, each group numbered above its
-# cells. Wires and the supply grid are left out so that the groups show over the cells.
+# cells, with its clock where that is not the clock of most groups. Wires and the supply grid are
+# left out so that the groups show over the cells.
 set flop_colours [dict create]
 set colour 1
 foreach clock [dict keys $scan_chain_clocks] {
@@ -13,6 +14,7 @@ foreach clock [dict keys $scan_chain_clocks] {
 }
 set groups {}
 set highlights {}
+set group_boxes {}
 foreach inst [[block] getInsts] {
   if {![regexp "^[string map {* \\*} $spare_prefix](\\d+)_" [$inst getName] -> id]} {
     continue
@@ -27,6 +29,12 @@ foreach inst [[block] getInsts] {
   dict lappend group_boxes $id [list $x0 $y0 $x1 $y1]
 }
 
+set group_counts {}
+foreach clock [dict values $groups] {
+  dict incr group_counts $clock
+}
+set usual [lindex [lsort -stride 2 -index 1 -integer -decreasing $group_counts] 0]
+
 gui::show {
   gui::fit
   foreach control {Nets/Power Nets/Ground Nets/Signal Nets/Clock Nets/Reset} {
@@ -40,7 +48,11 @@ gui::show {
     set x0 [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]]
     set x1 [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]]
     set y1 [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
-    gui::add_label [expr {($x0 + $x1) / 2}] [expr {$y1 + 2}] "$id [dict get $groups $id]" "bottom center" white 14
+    set label $id
+    if {[dict get $groups $id] ne $usual} {
+      append label " " [dict get $groups $id]
+    }
+    gui::add_label [expr {($x0 + $x1) / 2}] [expr {$y1 + 2}] $label "bottom center" white 14
   }
   save_image -resolution 1.0 $::env(PNR_PICTURE)
   exit
