@@ -51,6 +51,9 @@ only show what the tree and the hold repair must cover. Area is the standard-cel
 | s/o  |            | run: SIGNOFF     |         |         | +0.057     |          |     |               |
 |      |            | PASS             |         |         |            |          |     |               |
 +------+------------+------------------+---------+---------+------------+----------+-----+---------------+
+| S2   | d1fedeb    | finish, spare    | +0.183  | 0       | +0.179 /   | 0        | 0   | 798,755       |
+|      |            | groups           |         |         | +0.081     |          |     |               |
++------+------------+------------------+---------+---------+------------+----------+-----+---------------+
 
 Rows marked s/o are sign-off's own figures, over all path groups, with its extraction; the others are the flow's.
 After the clock tree, hold is given at the slow and the fast corner. The clock tree and routing runs use the RTL of
@@ -60,4 +63,4 @@ build, at the typical corner for power and without a clock tree.
 
 Records: ``s1_depth.rst``, ``p1_placement.rst``, ``i1_idle_power.rst``, ``c1_trunk.rst``, ``r1_route.rst``,
 ``r2_route.rst``, ``r3_route.rst`` (also R4), and ``freeze.rst`` for the RTL freeze, ``f1_frozen.rst`` for the layout of the frozen RTL, ``f2_closure.rst`` for its closure and ``n1_macro_gap.rst``
-for the NW.b1 study of the macro gaps, ``v1_release.rst`` for the release run on the tag v1.0.
+for the NW.b1 study of the macro gaps, ``v1_release.rst`` for the release run on the tag v1.0, and ``s2_spares.rst`` for the spare groups of release 1.1.
