@@ -798,12 +798,18 @@ its pitch may be at most 212 um. A channel of height h needs only one line of gr
 pitch p reaches every point within sqrt((p/2)^2 + (h/2)^2). With h = 181.44 um that allows a pitch of up to 238.9 um.
 The channels run 1608.96 um from the strip edge to the core's east edge. West of the FIFO row, between channel L and
 row D, lies a notch of 163.3 x 139.0 um that neither the strip's grid nor channel L's line reaches, so it gets a
-group of its own. At depth 4 this gives the following grid, with each group in the middle of its tile.
+group of its own.
+
+The reach sets the least number of groups in each area. The share of the cell count then sets how many more an area
+takes: a first untimed global placement counts the design cells in each area, and each area gets its share of 2% of
+them, at 16 cells a group, but never fewer groups than the reach needs. The channels need about twice their share for
+the reach alone, and the strip, with 70% of the logic, takes its share, so its grid is the denser one. At depth 4 this
+gives the following grid, with each group in the middle of its tile.
 
 +-------------------+------------------------+------------------+------------------+---------------------------+
 | area              | size                   | groups           | pitch            | farthest point            |
 +===================+========================+==================+==================+===========================+
-| logic strip       | 711.8 x 1160.5 um      | 4 x 6 = 24       | 177.9 x 193.4 um | 131.4 um                  |
+| logic strip       | 711.8 x 1160.5 um      | 4 x 7 = 28       | 177.8 x 165.2 um | 121.4 um                  |
 +-------------------+------------------------+------------------+------------------+---------------------------+
 | channels N, S, L  | 1608.96 x 181.44 um    | 3 x 7 = 21       | 229.9 um         | 146.4 um                  |
 | each              |                        |                  |                  |                           |
@@ -811,14 +817,13 @@ group of its own. At depth 4 this gives the following grid, with each group in t
 | notch west of the | 163.3 x 139.0 um       | 1                |                  | 106.6 um                  |
 | FIFO row          |                        |                  |                  |                           |
 +-------------------+------------------------+------------------+------------------+---------------------------+
-| all               |                        | 46               |                  |                           |
+| all               |                        | 50               |                  |                           |
 +-------------------+------------------------+------------------+------------------+---------------------------+
 
-The grid is finer in the strip, where the logic is densest, than in the channels. The 46 groups hold 736 to 782
-cells, about 2.5% of the 30,473 cells of the release 1.0 synthesis, so the distance rule and not a share of the cell
-count sets their number. Measured along the routing grid (Manhattan), the farthest cell lies 186 um from its group in
-the strip and 206 um in a channel, which bounds the wire from a cell to the nearest spares. The numbers of groups and
-spare cells on the layout are given in the run record of the release 1.1 layout in ``runs/``.
+The 50 groups hold 800 cells, 2.65% of the 30,169 cells of the release 1.1 synthesis and about 2% of the routed
+layout's cells without fill and ties. Measured along the routing grid (Manhattan), the farthest cell lies 171 um from
+its group in the strip and 206 um in a channel, which bounds the wire from a cell to the nearest spares. The measured
+reach and the layout's counts are given in the run record of the release 1.1 layout in ``runs/``.
 
 Spare flops
 ~~~~~~~~~~~
@@ -846,9 +851,9 @@ Antennas
 
 An ECO net to a spare input can break the kit's antenna ratio, as a net of some 250 um can. The layout flow's repair
 adds a diode cell, which a metal-only change may not do (Design review, E5). Each group therefore holds one or two
-unconnected antenna diodes. On an antenna marker the ECO stage first moves the net's long run to another layer. Where
-that does not clear the marker, a diode of the nearest group is wired to the net, and the stage fails if the marker
-still stands.
+unconnected antenna diodes. On an antenna marker the ECO stage first lets the router bridge the net's long run on a
+higher layer, then routes the net again with its lowest layer raised to Metal3 and to Metal4. Where the marker still
+stands the stage fails, and the change is described again with a diode of the nearest group wired to the net.
 
 Metal revision
 ~~~~~~~~~~~~~~
