@@ -736,9 +736,11 @@ Closure margins
 
 Sign-off times the slow corner with 1.12 times the nominal capacitance and the fast corner with 0.88 times it, while
 the flow extracts the nominal rules with the kit's via resistance. On the final layout F2 the flow read setup 0.064 ns
-better than sign-off at the slow corner and hold 0.010 ns better at the fast corner. The ECO stage after detailed
-routing therefore repairs every endpoint under 0.10 ns of setup or 0.03 ns of hold, and every pin over a slew or
-capacitance limit, so that a layout that the flow calls met is met at sign-off. Hold into the SRAMs is repaired with
+better than sign-off at the slow corner and hold 0.010 ns better at the fast corner. With the spare groups of
+release 1.1 the worst path became a 670 um bank read, which the flow read 0.089 ns better than sign-off, and a
+0.10 ns margin left 0.034 ns at sign-off. The ECO stage after detailed routing therefore repairs every endpoint under
+0.22 ns of setup or 0.03 ns of hold, and every pin over a slew or capacitance limit, so that a layout that the flow
+calls met is met at sign-off with room for a metal-only change to reroute a few nets. Hold into the SRAMs is repaired with
 0.10 ns from the clock tree on.
 
 Each class of path keeps the following setup margin at sign-off on F2 (slow corner, functional mode).

@@ -40,9 +40,10 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_threads 8
 
 # ECO
-# The routed layout is timed with the kit's extraction, as at sign-off. There the flow read up to
-# 0.07 ns more setup slack than sign-off, on port paths whose budgets count from a register that the two
-# choose differently, and 0.01 ns more hold. Endpoints under these margins, and pins over a slew or
+# The routed layout is timed with the kit's extraction, as at sign-off, which scales capacitance by 1.12 at
+# the slow corner. With the spare groups in, the flow read a 670 um bank read path 0.089 ns better than
+# sign-off, and a 0.10 ns margin left 0.034 ns there. At 0.22 ns sign-off kept 0.179 ns of setup, room for
+# a metal-only change to reroute a few nets. Endpoints under these margins, and pins over a slew or
 # capacitance limit, are repaired on the routed database.
-set eco_setup_margin 0.10
+set eco_setup_margin 0.22
 set eco_hold_margin 0.03
