@@ -8,6 +8,10 @@ CHECKS_THREADS ?= 4
 CHECKS_TIMEOUT ?= 900
 CHECKS_SDC ?= constraints/icr_func.sdc
 
+# The testbench, model and RTL list: the project's own, or the patched copy of an ECO
+CHECKS_SOURCE ?= .
+CHECKS_BENCH := $(CHECKS_SOURCE)/model/icr_model.sv $(CHECKS_SOURCE)/tb/icr_tb.sv
+
 # The newest layout: the routed one once it exists, else the placed one
 CHECKS_STAGE ?= $(if $(wildcard $(PNR_DIR)/final.def),final,5_detail_place)
 CHECKS_NETLIST ?= $(PNR_DIR)/$(CHECKS_STAGE).v
@@ -147,7 +151,7 @@ clock-report-bad: $(CHECKS_CLOCK_DEF)
 # become one activity file each, and the timer weighs them on the layout.
 define power_run
 	@mkdir -p $(2)
-	@$(CHECKS_SIM) $(1) model/icr_model.sv tb/icr_tb.sv tests/power_dump.sv --top icr_tb --top power_dump \
+	@$(CHECKS_SIM) $(1) $(CHECKS_BENCH) tests/power_dump.sv --top icr_tb --top power_dump \
 		+test=workload +vcd=$(2)/workload.vcd > $(2)/workload.log 2>&1 \
 		|| { tail -n 5 $(2)/workload.log; echo "FAIL idle_power: can't run the workload, see $(2)/workload.log"; exit 1; }
 endef
@@ -178,12 +182,12 @@ idle-power-bad: $(CHECKS_NETLIST) $(CHECKS_DEF)
 # POWER RULES
 # The testbench's runs on the RTL with the rules of tests/icr_power_rules.sv bound in. They read
 # signals inside the design, which the sign-off bench may not, so they run here and not in it.
-POWER_RULES_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+POWER_RULES_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('$(CHECKS_SOURCE)/design.json'))['files']))")
 
 # $(1) RTL files, $(2) log folder
 define power_rules_sim
 timeout $(CHECKS_TIMEOUT) python3 scripts/power_rules.py --logs $(2) -- poppy sim $(CHECKS_MODELS) -nospecify \
-	--timescale 1ns/1ps --threads $(CHECKS_THREADS) --top icr_tb $(1) model/icr_model.sv tb/icr_tb.sv \
+	--timescale 1ns/1ps --threads $(CHECKS_THREADS) --top icr_tb $(1) $(CHECKS_BENCH) \
 	tests/icr_power_rules.sv
 endef
 

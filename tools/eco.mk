@@ -106,3 +106,20 @@ eco-start-bad: $(ECO_START) $(BASE_RECORD)
 	@grep -q '^FAILED: the start is not the released base' $(ECO_BAD_DIR)/eco_metal.log \
 		|| { echo "the stage failed for another reason, see $(ECO_BAD_DIR)/eco_metal.log"; exit 1; }
 	@echo "the metal-only stage refuses the moved start"
+
+# OWN CHECKS OF AN ECO
+# The ECO's layout gets hand-off views of its own, whose extraction the clock report and the idle power
+# read. The checks then run on its routed netlist with the patched testbench, model and RTL. The scan
+# chains are those of the base, and the scan shift simulation finds any that the ECO broke.
+ECO_HANDOFF_DIR := $(ECO_DIR)/handoff
+
+.PHONY: eco-checks
+
+eco-checks:
+	@test -n "$(ECO)" || { echo "make eco-checks ECO=NAME, after make eco ECO=NAME"; exit 1; }
+	@test -f $(ECO_DIR)/final.def || { echo "no ECO layout $(ECO_DIR)/final.def: make eco ECO=$(ECO) first"; exit 1; }
+	+$(MAKE) --no-print-directory handoff ECO=$(ECO) HANDOFF_SOURCE=$(ECO_DIR)/final HANDOFF_DIR=$(ECO_HANDOFF_DIR)
+	+$(MAKE) --no-print-directory -k checks ECO=$(ECO) HANDOFF_DIR=$(ECO_HANDOFF_DIR) CHECKS_DIR=$(ECO_DIR)/checks \
+		CHECKS_SOURCE=$(ECO_COPY) CHECKS_NETLIST=$(ECO_DIR)/final.v CHECKS_DEF=$(ECO_DIR)/final.def \
+		CHECKS_SPEF=$(ECO_HANDOFF_DIR)/$(HANDOFF_TOP)_typ_1p20V_25C.spef CHECKS_CLOCK_STAGE=final \
+		CHECKS_CLOCK_DEF=$(ECO_DIR)/final.def
