@@ -127,6 +127,23 @@ proc touch {iterm net} {
   incr ::changes
 }
 
+# Spares, revision ties and their nets carry dont_touch against repair, which also refuses an edit of
+# their pins. The flags are lifted for the one edit and set again after it.
+proc edit_pin {iterm net action} {
+  set inst [$iterm getInst]
+  set inst_flag [$inst isDoNotTouch]
+  set net_flag [$net isDoNotTouch]
+  $inst setDoNotTouch 0
+  $net setDoNotTouch 0
+  if {$action eq "connect"} {
+    $iterm connect $net
+  } else {
+    $iterm disconnect
+  }
+  $inst setDoNotTouch $inst_flag
+  $net setDoNotTouch $net_flag
+}
+
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -150,7 +167,7 @@ proc eco_connect {inst_name pin net_name} {
   if {[$iterm isOutputSignal] && [net_driver $net] ne ""} {
     error "$net_name is driven by [net_driver $net] already"
   }
-  $iterm connect $net
+  edit_pin $iterm $net connect
   touch $iterm $net
   puts "ECO connect $inst_name/$pin to $net_name"
 }
@@ -162,7 +179,7 @@ proc eco_disconnect {inst_name pin} {
     error "$inst_name/$pin is not connected"
   }
   touch $iterm $net
-  $iterm disconnect
+  edit_pin $iterm $net disconnect
   puts "ECO disconnect $inst_name/$pin from [$net getName]"
 }
 
@@ -221,8 +238,8 @@ proc eco_revision {bit value} {
   set to [dict get $nets $value]
   foreach iterm $moving {
     touch $iterm $from
-    $iterm disconnect
-    $iterm connect $to
+    edit_pin $iterm $from disconnect
+    edit_pin $iterm $to connect
     touch $iterm $to
   }
   puts "ECO revision bit $bit to $value: [llength $moving] pins from [$from getName] to [$to getName]"
