@@ -1,6 +1,7 @@
 # BASE RECORD
 # What the released base was built with: the digest of its base layers, the versions of the tools
-# that built it and the kit's version data. The release commits the record as eco/base_record.txt.
+# that built it and the kit's version data. The release commits the record as tools/base_record.txt,
+# beside the tools that it names.
 TOOL_VERSIONS := $(BUILD)/tool_versions.txt
 BASE_LAYOUT ?= $(PNR_DIR)/10_finish.odb
 BASE_RECORD := $(PNR_DIR)/base_record.txt
@@ -39,7 +40,7 @@ ECO ?=
 ECO_SOURCE := eco/$(ECO)
 ECO_DIR := $(BUILD)/eco/$(ECO)
 ECO_COPY := $(ECO_DIR)/src
-ECO_BASE_RECORD ?= eco/base_record.txt
+ECO_BASE_RECORD ?= tools/base_record.txt
 ECO_START ?= $(PNR_DIR)/10_finish.odb
 ECO_ROUTE_OPTIONS := -bridge_antennas
 ECO_SIGNOFF_DIR := $(BUILD)/signoff/eco-$(ECO)
