@@ -18,7 +18,7 @@ holds:
 - the kit's version data (the newest heading of its change log and the revision and date of the cell library)
   and the checksum of every kit view that the layout reads.
 
-The release commits this file as ``eco/base_record.txt``. The ECO stage computes the digest of its start again
+The release commits this file as ``tools/base_record.txt``, beside the tools whose versions it holds. The ECO stage computes the digest of its start again
 and refuses a start whose digest differs, because new metal drawn over another placement would not fit the
 released masks. The start's sorted instances are left in ``build/eco/NAME/start_instances.txt`` and can be
 compared with ``build/pnr/base_instances.txt`` of the released build. ``make eco-start-bad`` moves one cell in a
@@ -100,7 +100,7 @@ Make rule
 1. copies ``rtl/``, ``tb/``, ``model/`` and ``design.json`` to ``build/eco/NAME/src`` and applies the patches;
 2. points the copy's ``design.json`` at the copied files, with paths from the project's root;
 3. synthesizes the copy with the release's synthesis script into ``build/eco/NAME/synth``;
-4. builds the released base if it is not built, and runs the stage on it against ``eco/base_record.txt``;
+4. builds the released base if it is not built, and runs the stage on it against ``tools/base_record.txt``;
 5. merges the GDS and runs ``signoff run eco/NAME/icr.toml --out build/signoff/eco-NAME``.
 
 ``ECO_SIGNOFF_FLAGS`` passes options to the sign-off command, for example
