@@ -120,7 +120,7 @@ covers the fix.
      - The released RTL and scripts stay as they are, so make rebuilds the base. The change is a script on that
        database, any RTL change a patch in ``eco/`` applied to a copy whose synthesis the equivalence checks read, and
        its own sign-off configuration holds a frozen table. A rehearsal in this form raises the revision.
-     - the rehearsal's whole sign-off run with the frozen check (run record in ``runs/``)
+     - drill D1, a metal revision 3 with its whole sign-off run and the frozen check (run record D1)
    * - E2
      - A bit of the revision moved to the other tie. A tie with an open output has no connected pin, so the frozen
        check does not see it, and the tie stage deletes it or placement puts it anywhere. The change then shows as one
@@ -128,7 +128,7 @@ covers the fix.
      - serious
      - Each tie of a pair drives a net of its own from synthesis on, the unused one a stub, and both are kept and
        fixed beside their load.
-     - the rehearsal's frozen figures (cells_added and cells_removed 0), the testbench's read of ID in every run
+     - drill D1's frozen figures (cells_added and cells_removed 0), the testbench's read of ID in every run
    * - E3
      - A spare flop taken into use. The leaves are built to a fanout of 8, so its clock pin has no leaf to join, and
        no buffer can be added. A spare flop outside the chains stays untestable once used.
@@ -136,7 +136,7 @@ covers the fix.
      - The spare flops hang on leaves of their region's clock and on their domain's synchronized reset when the trees
        are built, and they sit in the scan chains of their clock. The 126 ps of clk_core insertion headroom at the
        slow corner is budgeted with them.
-     - the second drill, which clocks a spare clk_ring flop into use, the clock report and the scan shift with the
+     - drill D2, which clocks a spare clk_ring flop into use, and run F3's clock report and scan shift with the
        spares in
    * - E4
      - The router or the kit changes before the metal-only change is made. The frozen check compares the change with
@@ -144,10 +144,10 @@ covers the fix.
      - serious
      - The release record holds a digest of the base layers and the versions of the tools and the kit. The ECO stage
        refuses a start whose digest differs.
-     - the ECO stage run on a start with one cell moved, which it refuses
+     - ``make eco-start-bad`` on run F3's base, a start with one cell moved, which the stage refuses
    * - E5
      - An ECO net of some 250 um to a spare input exceeds the kit's antenna ratio. The flow's repair adds a diode
        cell, which a metal-only change may not.
      - minor
      - Each spare group holds unconnected antenna diodes, and the ECO stage tries another layer before it fails.
-     - the spare map and the antenna check of the drills
+     - the spare map of run F3 and the antenna check of drills D1 and D2

@@ -18,11 +18,11 @@ holds:
 - the kit's version data (the newest heading of its change log and the revision and date of the cell library)
   and the checksum of every kit view that the layout reads.
 
-The release commits this file as ``tools/base_record.txt``, beside the tools whose versions it holds. The ECO stage computes the digest of its start again
-and refuses a start whose digest differs, because new metal drawn over another placement would not fit the
-released masks. The start's sorted instances are left in ``build/eco/NAME/start_instances.txt`` and can be
-compared with ``build/pnr/base_instances.txt`` of the released build. ``make eco-start-bad`` moves one cell in a
-copy of the base and passes only when the stage refuses it.
+The release commits this file as ``tools/base_record.txt``, beside the tools whose versions it holds. The ECO stage
+computes the digest of its start again and refuses a start whose digest differs, because new metal drawn over
+another placement would not fit the released masks. The start's sorted instances are left in
+``build/eco/NAME/start_instances.txt`` and can be compared with ``build/pnr/base_instances.txt`` of the released
+build. ``make eco-start-bad`` moves one cell in a copy of the base and passes only when the stage refuses it.
 
 Form of an ECO
 --------------
@@ -105,8 +105,9 @@ Make rule
 
 ``ECO_SIGNOFF_FLAGS`` passes options to the sign-off command, for example
 ``ECO_SIGNOFF_FLAGS="--only frozen,lvs,antenna,routing,electrical"`` while working, and ``ECO_BASE_RECORD`` names
-another record. The rule stops at once when the record is missing. ``make signoff`` makes every ECO under
-``eco/`` after the release's own sign-off and fails when one of them fails.
+another record. The rule stops at once when the record is missing. ``make eco-checks ECO=NAME`` then builds the ECO's hand-off views and runs the own checks on its routed netlist,
+with the patched testbench, model and RTL. ``make signoff`` makes every ECO under ``eco/`` and its own checks after
+the release's own sign-off, and fails when one of them fails.
 
 Sign-off configuration
 ----------------------
@@ -139,8 +140,7 @@ stays in the list unless the ECO changes a clock net.
 Status
 ------
 
-No ECO of the design is committed. The stage, the rule and the configuration above were tried on a scratch copy
-of the routed base that held stand-in cells for one spare group and one revision bit. That copy is not part of the
-design. There a revision bit moved to the other tie and a spare buffer put in series passed the frozen, LVS,
-antenna, routing and electrical checks. The step that raises the lowest layer was exercised only on a net marked
-as an offender by hand, since no change there broke the antenna rule.
+No ECO of the design is committed. Two drills in this form ran on a scratch clone of release 1.1 and are not
+released: a metal revision 3 with its whole sign-off, and a spare buffer and a spare clk_ring flop wired into the ring
+unit (``runs/d1_drills.rst``). The step that raises the lowest layer was exercised only on a net marked as an
+offender by hand, since no change so far broke the antenna rule.

@@ -54,6 +54,29 @@ only show what the tree and the hold repair must cover. Area is the standard-cel
 | S2   | d1fedeb    | finish, spare    | +0.183  | 0       | +0.179 /   | 0        | 0   | 798,755       |
 |      |            | groups           |         |         | +0.081     |          |     |               |
 +------+------------+------------------+---------+---------+------------+----------+-----+---------------+
+| S3   | f2bd62e    | finish, spares   | +0.123  | 0       | +0.072 /   | 0        | 0   |               |
+|      |            | and revision,    |         |         | +0.048     |          |     |               |
+|      |            | ECO margin 0.10  |         |         |            |          |     |               |
++------+------------+------------------+---------+---------+------------+----------+-----+---------------+
+| S3   | f2bd62e    | slack, clocks,   | +0.034  |         | +0.025     |          |     |               |
+| s/o  |            | electrical       |         |         |            |          |     |               |
++------+------------+------------------+---------+---------+------------+----------+-----+---------------+
+| F3   | 44a2081    | make signoff     | +0.271  | 0       | +0.234 /   | 0        | 0   |               |
+|      |            | from a clean     |         |         | +0.114     |          |     |               |
+|      |            | checkout, ECO    |         |         |            |          |     |               |
+|      |            | margin 0.22      |         |         |            |          |     |               |
++------+------------+------------------+---------+---------+------------+----------+-----+---------------+
+| F3   | 44a2081    | whole sign-off   | +0.179  |         | +0.245 /   |          | 0   | 812,356       |
+| s/o  |            | run: SIGNOFF     |         |         | +0.100     |          |     |               |
+|      |            | PASS             |         |         |            |          |     |               |
++------+------------+------------------+---------+---------+------------+----------+-----+---------------+
+| D1   | caf76cd    | metal-only ECO,  | +0.179  |         | +0.100     |          | 0   |               |
+| s/o  | (scratch)  | revision 3,      |         |         |            |          |     |               |
+|      |            | whole sign-off   |         |         |            |          |     |               |
++------+------------+------------------+---------+---------+------------+----------+-----+---------------+
+| D2   | caf76cd    | metal-only ECO,  | +0.179  |         | +0.100     |          | 0   |               |
+| s/o  | (scratch)  | ring spares      |         |         |            |          |     |               |
++------+------------+------------------+---------+---------+------------+----------+-----+---------------+
 
 Rows marked s/o are sign-off's own figures, over all path groups, with its extraction; the others are the flow's.
 After the clock tree, hold is given at the slow and the fast corner. The clock tree and routing runs use the RTL of
@@ -62,5 +85,8 @@ commit 4c2035a, before the changes for idle power, with their stages run from th
 build, at the typical corner for power and without a clock tree.
 
 Records: ``s1_depth.rst``, ``p1_placement.rst``, ``i1_idle_power.rst``, ``c1_trunk.rst``, ``r1_route.rst``,
-``r2_route.rst``, ``r3_route.rst`` (also R4), and ``freeze.rst`` for the RTL freeze, ``f1_frozen.rst`` for the layout of the frozen RTL, ``f2_closure.rst`` for its closure and ``n1_macro_gap.rst``
-for the NW.b1 study of the macro gaps, ``v1_release.rst`` for the release run on commit a8c7ed4 (release 1.0), and ``s2_spares.rst`` for the spare groups of release 1.1.
+``r2_route.rst``, ``r3_route.rst`` (also R4), and ``freeze.rst`` for the RTL freeze, ``f1_frozen.rst`` for the layout
+of the frozen RTL, ``f2_closure.rst`` for its closure and ``n1_macro_gap.rst`` for the NW.b1 study of the macro gaps,
+``v1_release.rst`` for the release run on commit a8c7ed4 (release 1.0), ``s2_spares.rst`` for the spare groups of
+release 1.1, ``f3_release.rst`` for release 1.1 with the ECO margin of S3, and ``d1_drills.rst`` for the two metal-only
+change drills.

@@ -57,3 +57,15 @@ On that commit the sign-off command's design check passed (14 of 14 items). The 
 reads ID as 0x1C42 at depth 4 on the RTL, on the synthesized netlist and on the routed netlist. Its only failures
 there are its own checks, which still expect version 1 (0x1C41), so the bench fails until it expects revision 2. The
 sign-off command's bench, coverage and mutant checks were not run again for this record.
+
+With the testbench and model expecting revision 2 (commit f7a1e79), the sign-off command's front-end checks on the
+merged tree (commit a939423) gave::
+
+  PASS  lock         2 of 2 items passed
+  PASS  design       14 of 14 items passed
+  PASS  bench        17 of 17 items passed
+  PASS  coverage     3 of 3 items passed
+  PASS  mutants      2 of 2 items passed
+
+The same five mutants survived as at the first freeze. Run F3 repeated these checks in its whole sign-off, with lines
+at 99.0% and branches at 98.1%, and 28 of 30 and 17 of 20 mutants caught.
