@@ -276,11 +276,20 @@ Every check of the testbench and every own script was seen to fail once on a bad
 +--------------------------------------+------------------------------------------------------------------------------+
 | equivalence                          | two output bits swapped in the netlist give not equivalent                   |
 +--------------------------------------+------------------------------------------------------------------------------+
+| spare check                          | one group removed, a gate moved away and left unplaced, an input cut from    |
+|                                      | its tie and a diode taken out give FAIL on groups, placement, reach and      |
+|                                      | connections                                                                  |
++--------------------------------------+------------------------------------------------------------------------------+
+| metal-only ECO stage, base digest    | the released base with one inverter moved by one site is refused as not the  |
+|                                      | released base (run F3)                                                       |
++--------------------------------------+------------------------------------------------------------------------------+
+| ID read                              | the release 1.0 RTL (revision 1) fails every run on its reads of ID          |
++--------------------------------------+------------------------------------------------------------------------------+
 
 What was not run
 ----------------
 
 The snapshot bound of 10 clk_ring cycles is derived from the RTL and not measured, and the testbench waits twice as
 long. The testbench is run at depth 3 by hand only. The power rules run with the own checks, on the RTL only, and are
-not part of CI. The gate-level runs of the testbench on the routed netlist belong to sign-off and are recorded with it
+not part of CI. The ECO stage's bad start and the own checks of an ECO need a routed base and run outside CI. The gate-level runs of the testbench on the routed netlist belong to sign-off and are recorded with it
 in the runs.
