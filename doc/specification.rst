@@ -314,16 +314,17 @@ MRG, WIN, RB, RET, OCC and the banks stay shut, because a marker brings nothing 
 window entry, retires nothing, writes no bank and changes no occupancy bit. Standard-cell power must then be at most
 15% of full load. On the placed netlist, with placement parasitics at the typical corner and no clock tree, the estimate
 is 2.363 mW against 33.574 mW at full load, or 7.0% (run record I1). That estimate leaves out the trunk and the leaves that
-feed the 59 gates and the ungated flops every cycle, so the figure on the routed layout will be higher.
+feed the 59 gates and the ungated flops every cycle, so the figure on the routed layout is higher, 12.8% on F3 (see
+Figures and own checks).
 
 Clock trunk as built
 ~~~~~~~~~~~~~~~~~~~~
 
-This is the clock structure of F2, the routed layout that ``make signoff`` builds from a clean checkout of commit
-9e48ec5 (run record F2). Every figure in this section is from F2.
+This is the clock structure of F3, the routed layout with the spare groups and revision bits of release 1.1 that
+``make signoff`` builds from a clean checkout of commit 44a2081. Every figure in this section is from F3.
 
 The clock tree stage builds the trunk from queries of the placed design. The channels are the gaps of more than 50 um
-between macro rows and below the lowest row, and the strip ends at the macros' west edge. On F2 the middles of channels
+between macro rows and below the lowest row, and the strip ends at the macros' west edge. On F3 the middles of channels
 L, S and N lie at y = 102.1, 541.2 and 962.3 um and the strip edge at x = 734.4 um. The trunk keeps 20 um from the
 core's west edge, from the strip edge and from the core's east edge, and has four paths:
 
@@ -341,118 +342,122 @@ and the node, and each is legalized to a site beside its node.
 .. figure:: ../runs/f2_trunk.png
    :width: 100%
 
-   The clk_core trunk of F2: the routed nets of the clk_core pin and of the eleven trunk buffers, labelled by node,
-   over the macros. Standard cells and the other nets are not drawn.
+   The clk_core trunk as drawn from F2, the layout of release 1.0: the routed nets of the clk_core pin and of the
+   eleven trunk buffers, labelled by node, over the macros. Standard cells and the other nets are not drawn. F3 has the
+   same eleven buffers at the same nodes, and only the taps on them differ (see the table below).
 
 Each regional gate is placed at the trunk node nearest the centroid of its loads. The ungated registers of one unit
 share a sg13g2_buf_4 at the node nearest their centroid. A flop that drives a regional gate's enable stands at that
 gate's node with the rest of its unit's ungated flops, so each bank's enable flop is clocked beside its gate from a leaf
 balanced with its region (Design review, R9). The window's eight strobes, which drive the WIN gate and its fine gates,
-hang on low_1 instead and stand in the south of the strip, 0.55 to 0.77 mm (Manhattan) from the WIN gate. The window and
-row buffer gates drive gates of their own. Each of them stands where the trunk paths to its sub-gates part (WIN at
-main_1, RB at main_2), with a buf_8 beside it and buf_8 copies of the trunk out to the nodes of its sub-gates, because a
-sg13g2_slgcp_1 that drove 500 um of wire alone took 1 ns. Registers that sit under such a gate beside its sub-gates get
-a buffer of their own, so that they can be delayed like the gated branches. The ungated registers of clk_link beside its
-gate get a buffer in the same way. A node drives at most eight pins, and no node of F2 needed more.
+hang on main_0 instead and stand in the southwest of the strip, 0.35 to 0.63 mm (Manhattan) from the WIN gate. The
+window and row buffer gates drive gates of their own. Each of them stands where the trunk paths to its sub-gates part
+(WIN at main_1, RB at main_2), with a buf_8 beside it and buf_8 copies of the trunk out to the nodes of its sub-gates,
+because a sg13g2_slgcp_1 that drove 500 um of wire alone took 1 ns. Registers that sit under such a gate beside its
+sub-gates get a buffer of their own, so that they can be delayed like the gated branches. The ungated registers of
+clk_link beside its gate get a buffer in the same way. A node drives at most eight pins, and no node of F3 needed more.
 
 +------------+---------------+-----------------------------------------------------------------------------------------+
 | trunk node | x, y um       | what hangs on it                                                                        |
 +============+===============+=========================================================================================+
-| main_0     | 43.0, 21.4    | RING gate and the clk_core reset synchronizer, at the pin                               |
+| main_0     | 43.0, 21.4    | RING gate, the clk_core reset synchronizer, the ungated flops of the ring unit and the  |
+|            |               | window's ungated load and fill strobes, at the pin                                      |
 +------------+---------------+-----------------------------------------------------------------------------------------+
 | main_1     | 118.8, 541.2  | IN, MRG and WIN gates (16 of the 32 window fine gates), the ungated flops of the input  |
-|            |               | unit, of the ring unit and of the sequencer                                             |
+|            |               | unit and of the sequencer                                                               |
 +------------+---------------+-----------------------------------------------------------------------------------------+
-| main_2     | 714.4, 541.2  | the junction: RB gate (its tile gate 4), BANK6, the other 16 window fine gates          |
+| main_2     | 714.4, 541.2  | the junction: RB gate, the other 16 window fine gates                                   |
 +------------+---------------+-----------------------------------------------------------------------------------------+
-| north_1    | 800.9, 962.3  | BANK0 and BANK2, row buffer tile gate 0                                                 |
+| north_1    | 800.9, 962.3  | BANK0 and BANK2, row buffer tile gates 0 and 2                                          |
 +------------+---------------+-----------------------------------------------------------------------------------------+
-| north_2    | 1308.4, 962.3 | row buffer tile gate 2, and the trunk on to north_3                                     |
+| north_2    | 1308.4, 962.3 | the trunk and the row buffer branch on to north_3                                       |
 +------------+---------------+-----------------------------------------------------------------------------------------+
 | north_3    | 1815.9, 962.3 | BANK1 and BANK3, row buffer tile gates 1 and 3                                          |
 +------------+---------------+-----------------------------------------------------------------------------------------+
-| south_1    | 1250.7, 541.2 | BANK4, row buffer tile gate 6                                                           |
+| south_1    | 1250.7, 541.2 | BANK4 and BANK6, row buffer tile gates 4 and 6                                          |
 +------------+---------------+-----------------------------------------------------------------------------------------+
 | south_2    | 1787.0, 541.2 | BANK5 and BANK7, row buffer tile gates 5 and 7                                          |
 +------------+---------------+-----------------------------------------------------------------------------------------+
-| low_1      | 787.2, 102.1  | OCC and SEQ gates, the window's ungated load and fill strobes                           |
+| low_1      | 787.2, 102.1  | OCC and SEQ gates                                                                       |
 +------------+---------------+-----------------------------------------------------------------------------------------+
-| low_2      | 1299.3, 102.1 | RET gate                                                                                |
+| low_2      | 1299.3, 102.1 | RET and FW gates                                                                        |
 +------------+---------------+-----------------------------------------------------------------------------------------+
-| low_3      | 1811.3, 102.1 | FW gate and the ungated flops of the FIFO write side                                    |
+| low_3      | 1811.3, 102.1 | the ungated flops of the FIFO write side                                                |
 +------------+---------------+-----------------------------------------------------------------------------------------+
 
 The tree builder builds only below the taps: below every gate, below the buffers of the ungated groups, and the whole
 trees of clk_link and clk_ring. It uses sg13g2_buf_4, buf_8 and buf_16 at a fanout of at most 8, with no insertion delay
 target and no balancing of its own. Balancing is done afterwards, leaf by leaf. A leaf (a gate without sub-gates, or a
 buffer of an ungated group) whose mean latency lies more than 0.10 ns ahead of the latest leaf of its clock gets delay
-cells in front of its head, in up to six rounds. On the placement estimate the target was 2.629 ns for clk_core and
-0.846 ns for clk_link, reached with 195 delay cells in four rounds. On the global routes it was 2.756 and 0.816 ns, with
-41 more, so F2 holds 236 (110 sg13g2_buf_2, 70 sg13g2_dlygate4sd1_1 and 56 sg13g2_dlygate4sd3_1). This is why the gates
-of IN, MRG and RING see 1.77 to 2.08 ns at their clock pins at the slow corner, while the window gate at main_1 sees
-0.37 ns. The window's and row buffer's leaves, below their fine gates and branch buffers, are among the latest of
-clk_core, so the other regions wait for them.
+cells in front of its head, in up to six rounds. On the placement estimate the target settled at 2.647 ns for clk_core
+and 0.820 ns for clk_link, reached with 211 delay cells in four rounds. On the global routes it was 2.802 and 0.786 ns,
+with 51 more in two rounds, so F3 holds 262 (132 sg13g2_buf_2, 71 sg13g2_dlygate4sd1_1 and 59 sg13g2_dlygate4sd3_1).
+This is why the gates of IN, MRG and RING see 1.76 to 2.00 ns at their clock pins at the slow corner, while the window
+gate at main_1 sees 0.39 ns. The window's and row buffer's leaves, below their fine gates and branch buffers, are among
+the latest of clk_core, so the other regions wait for them.
 
-The table gives the measured latency per region of clk_core, from the clock report of the own checks on the routed
-layout, with the hand-off SPEF of each corner and the constraints' derates. The gate column is the latest rising arrival
-at the regional gate's clock pin, and the sinks column the earliest and latest arrival at the region's register and SRAM
-clock pins, in ns. The node is that of the regional gate.
+The spare flops hang on leaves of the regions around them (see Spare flops), so the sinks below include them: 94 on
+clk_core, 88 of them behind its gates, 4 on clk_link and 2 on clk_ring. The table gives the measured latency per
+region of clk_core, from the clock report of the own checks on the routed layout, with the hand-off SPEF of each
+corner and the constraints' derates. The gate column is the latest rising arrival at the regional gate's clock pin,
+and the sinks column the earliest and latest arrival at the region's register and SRAM clock pins, in ns. The node is
+that of the regional gate.
 
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
 | region  | node    | sinks | slow   | slow sinks    | typ    | typ sinks     | fast   | fast sinks    |
 |         |         |       | gate   |               | gate   |               | gate   |               |
 +=========+=========+=======+========+===============+========+===============+========+===============+
-| IN      | main_1  | 48    | 2.081  | 2.780 / 2.786 | 1.296  | 1.734 / 1.740 | 0.869  | 1.158 / 1.164 |
+| IN      | main_1  | 48    | 1.999  | 2.783 / 2.791 | 1.246  | 1.745 / 1.751 | 0.837  | 1.175 / 1.182 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| MRG     | main_1  | 541   | 1.769  | 2.715 / 2.741 | 1.104  | 1.707 / 1.722 | 0.743  | 1.150 / 1.162 |
+| MRG     | main_1  | 560   | 1.764  | 2.772 / 2.806 | 1.101  | 1.740 / 1.766 | 0.741  | 1.169 / 1.195 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| WIN     | main_1  | 2100  | 0.372  | 2.708 / 2.848 | 0.229  | 1.687 / 1.772 | 0.151  | 1.106 / 1.185 |
+| WIN     | main_1  | 2104  | 0.391  | 2.754 / 2.946 | 0.242  | 1.707 / 1.829 | 0.159  | 1.120 / 1.211 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| RB      | main_2  | 504   | 0.705  | 2.764 / 2.864 | 0.433  | 1.704 / 1.783 | 0.279  | 1.099 / 1.175 |
+| RB      | main_2  | 530   | 0.711  | 2.796 / 2.948 | 0.437  | 1.729 / 1.825 | 0.280  | 1.127 / 1.195 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| BANK0   | north_1 | 140   | 1.740  | 2.695 / 2.827 | 1.078  | 1.669 / 1.761 | 0.708  | 1.094 / 1.165 |
+| BANK0   | north_1 | 141   | 1.854  | 2.764 / 2.891 | 1.152  | 1.711 / 1.799 | 0.761  | 1.119 / 1.187 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| BANK1   | north_3 | 140   | 1.860  | 2.708 / 2.874 | 1.150  | 1.682 / 1.786 | 0.752  | 1.105 / 1.183 |
+| BANK1   | north_3 | 140   | 1.764  | 2.790 / 2.931 | 1.096  | 1.731 / 1.829 | 0.721  | 1.134 / 1.207 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| BANK2   | north_1 | 140   | 1.876  | 2.648 / 2.783 | 1.158  | 1.639 / 1.736 | 0.757  | 1.074 / 1.150 |
+| BANK2   | north_1 | 140   | 1.865  | 2.690 / 2.836 | 1.159  | 1.674 / 1.772 | 0.765  | 1.103 / 1.174 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| BANK3   | north_3 | 140   | 1.770  | 2.633 / 2.770 | 1.095  | 1.648 / 1.735 | 0.714  | 1.093 / 1.155 |
+| BANK3   | north_3 | 140   | 1.761  | 2.664 / 2.794 | 1.095  | 1.657 / 1.748 | 0.720  | 1.092 / 1.164 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| BANK4   | south_1 | 140   | 1.846  | 2.668 / 2.812 | 1.146  | 1.667 / 1.768 | 0.757  | 1.105 / 1.182 |
+| BANK4   | south_1 | 140   | 1.965  | 2.751 / 2.881 | 1.218  | 1.708 / 1.796 | 0.803  | 1.127 / 1.193 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| BANK5   | south_2 | 140   | 1.961  | 2.733 / 2.861 | 1.224  | 1.703 / 1.792 | 0.814  | 1.125 / 1.192 |
+| BANK5   | south_2 | 142   | 2.083  | 2.777 / 2.898 | 1.297  | 1.739 / 1.823 | 0.860  | 1.160 / 1.223 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| BANK6   | main_2  | 140   | 1.544  | 2.630 / 2.746 | 0.954  | 1.628 / 1.706 | 0.624  | 1.068 / 1.126 |
+| BANK6   | south_1 | 142   | 1.757  | 2.763 / 2.908 | 1.088  | 1.714 / 1.809 | 0.714  | 1.123 / 1.198 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| BANK7   | south_2 | 140   | 1.668  | 2.670 / 2.835 | 1.035  | 1.665 / 1.779 | 0.679  | 1.097 / 1.182 |
+| BANK7   | south_2 | 140   | 1.804  | 2.756 / 2.865 | 1.116  | 1.717 / 1.794 | 0.730  | 1.127 / 1.187 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| RET     | low_2   | 794   | 1.137  | 2.714 / 2.778 | 0.698  | 1.687 / 1.737 | 0.449  | 1.108 / 1.150 |
+| RET     | low_2   | 819   | 1.140  | 2.875 / 2.928 | 0.700  | 1.777 / 1.820 | 0.449  | 1.161 / 1.206 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| FW      | low_3   | 95    | 1.903  | 2.696 / 2.854 | 1.177  | 1.675 / 1.777 | 0.772  | 1.099 / 1.173 |
+| FW      | low_2   | 95    | 1.900  | 2.753 / 2.896 | 1.170  | 1.703 / 1.799 | 0.762  | 1.114 / 1.184 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| OCC     | low_1   | 256   | 2.030  | 2.829 / 2.850 | 1.254  | 1.764 / 1.777 | 0.825  | 1.171 / 1.181 |
+| OCC     | low_1   | 262   | 2.033  | 2.868 / 2.876 | 1.255  | 1.780 / 1.793 | 0.823  | 1.175 / 1.191 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| SEQ     | low_1   | 51    | 1.922  | 2.712 / 2.730 | 1.188  | 1.694 / 1.711 | 0.780  | 1.121 / 1.140 |
+| SEQ     | low_1   | 53    | 2.011  | 2.831 / 2.858 | 1.244  | 1.763 / 1.776 | 0.818  | 1.165 / 1.178 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| RING    | main_0  | 162   | 1.938  | 2.686 / 2.695 | 1.206  | 1.683 / 1.690 | 0.812  | 1.136 / 1.143 |
+| RING    | main_0  | 163   | 1.940  | 2.794 / 2.811 | 1.211  | 1.751 / 1.763 | 0.819  | 1.179 / 1.188 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| ungated | several | 114   |        | 2.684 / 2.802 |        | 1.664 / 1.741 |        | 1.100 / 1.167 |
+| ungated | several | 120   |        | 2.739 / 2.890 |        | 1.706 / 1.804 |        | 1.135 / 1.205 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
 
 clk_link and clk_ring have no trunk. The tree builder builds the clk_link tree from the pin on the east edge, with its
-gate (FR, at (2083.7, 30.2) um, over the link side's 160 data flops and the FIFO macros' port B) and its 28 ungated
-flops balanced against each other as above. clk_ring has no gate, and the tree builder's tree from the west pin, 22
-buffers in two levels, drives its 140 flops directly.
+gate (FR, at (2115.8, 11.3) um, over the link side's 160 data flops and the FIFO macros' port B) and its 28 ungated
+flops balanced against each other as above. clk_ring has no gate, and the tree builder's tree from the west pin, 21
+buffers in two levels, drives its 142 flops directly.
 
 +----------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
 | clock    | region  | sinks | slow   | slow sinks    | typ    | typ sinks     | fast   | fast sinks    |
 |          |         |       | gate   |               | gate   |               | gate   |               |
 +==========+=========+=======+========+===============+========+===============+========+===============+
-| clk_link | FR      | 162   | 0.037  | 0.711 / 0.865 | 0.023  | 0.456 / 0.554 | 0.015  | 0.311 / 0.379 |
+| clk_link | FR      | 166   | 0.038  | 0.719 / 0.848 | 0.024  | 0.464 / 0.545 | 0.016  | 0.315 / 0.375 |
 +----------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| clk_link | ungated | 28    |        | 0.782 / 0.786 |        | 0.487 / 0.490 |        | 0.320 / 0.323 |
+| clk_link | ungated | 28    |        | 0.780 / 0.783 |        | 0.486 / 0.488 |        | 0.320 / 0.322 |
 +----------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| clk_ring | all     | 140   |        | 0.374 / 0.380 |        | 0.239 / 0.245 |        | 0.160 / 0.168 |
+| clk_ring | all     | 142   |        | 0.397 / 0.413 |        | 0.249 / 0.268 |        | 0.166 / 0.186 |
 +----------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
 
 Insertion delay is the latest arrival at a register clock pin, flops and SRAM clock pins alike, and skew is the spread
@@ -461,30 +466,31 @@ of those arrivals, which is pessimistic against the skew of any one path.
 +----------+--------+-------+-------------+--------------+---------+------------+
 | clock    | corner | sinks | earliest ns | insertion ns | skew ns | limits ns  |
 +==========+========+=======+=============+==============+=========+============+
-| clk_core | slow   | 5785  | 2.630       | 2.874        | 0.244   | 3.0 / 0.6  |
+| clk_core | slow   | 5879  | 2.664       | 2.948        | 0.284   | 3.0 / 0.6  |
 +----------+--------+-------+-------------+--------------+---------+------------+
-| clk_core | typ    | 5785  | 1.628       | 1.792        | 0.164   | 3.0 / 0.6  |
+| clk_core | typ    | 5879  | 1.657       | 1.829        | 0.173   | 3.0 / 0.6  |
 +----------+--------+-------+-------------+--------------+---------+------------+
-| clk_core | fast   | 5785  | 1.068       | 1.192        | 0.124   | 3.0 / 0.6  |
+| clk_core | fast   | 5879  | 1.092       | 1.223        | 0.132   | 3.0 / 0.6  |
 +----------+--------+-------+-------------+--------------+---------+------------+
-| clk_link | slow   | 190   | 0.711       | 0.865        | 0.154   | 2.7 / 0.5  |
+| clk_link | slow   | 194   | 0.719       | 0.848        | 0.129   | 2.7 / 0.5  |
 +----------+--------+-------+-------------+--------------+---------+------------+
-| clk_link | typ    | 190   | 0.456       | 0.554        | 0.098   | 2.7 / 0.5  |
+| clk_link | typ    | 194   | 0.464       | 0.545        | 0.081   | 2.7 / 0.5  |
 +----------+--------+-------+-------------+--------------+---------+------------+
-| clk_link | fast   | 190   | 0.311       | 0.379        | 0.067   | 2.7 / 0.5  |
+| clk_link | fast   | 194   | 0.315       | 0.375        | 0.061   | 2.7 / 0.5  |
 +----------+--------+-------+-------------+--------------+---------+------------+
-| clk_ring | slow   | 140   | 0.374       | 0.380        | 0.005   |            |
+| clk_ring | slow   | 142   | 0.397       | 0.413        | 0.016   |            |
 +----------+--------+-------+-------------+--------------+---------+------------+
-| clk_ring | typ    | 140   | 0.239       | 0.245        | 0.006   |            |
+| clk_ring | typ    | 142   | 0.249       | 0.268        | 0.019   |            |
 +----------+--------+-------+-------------+--------------+---------+------------+
-| clk_ring | fast   | 140   | 0.160       | 0.168        | 0.008   |            |
+| clk_ring | fast   | 142   | 0.166       | 0.186        | 0.021   |            |
 +----------+--------+-------+-------------+--------------+---------+------------+
 
-The latest clk_core register sees 2.874 ns at the slow corner (in BANK1), 0.126 ns inside the 3.0 ns limit and 0.074 ns
-over the 2.8 ns planned for trunk, gate and leaf in the timing budgets. Skew is 0.244 ns of the 0.6 ns allowed.
+The latest clk_core register sees 2.948 ns at the slow corner (in RB, with the latest of WIN 2 ps earlier), 0.052 ns
+inside the 3.0 ns limit and 0.148 ns over the 2.8 ns planned for trunk, gate and leaf in the timing budgets. Skew is
+0.284 ns of the 0.6 ns allowed. The latest spare flop sees 2.946 ns.
 
 The gate enables are decoded in the units and registered as section Clock structure and gating states. The table gives
-sign-off's slack on F2 for the enable pin of each gate, or the worst of a group of fine gates: setup at the slow corner
+sign-off's slack on F3 for the enable pin of each gate, or the worst of a group of fine gates: setup at the slow corner
 and hold at the fast corner, each the worst path into that pin, with the start of the setup path.
 
 +----------+-------+------------------------------------+------------------------------------+---------+--------+
@@ -492,64 +498,66 @@ and hold at the fast corner, each the worst path into that pin, with the start o
 |          |       |                                    |                                    | slow ns | fast   |
 |          |       |                                    |                                    |         | ns     |
 +==========+=======+====================================+====================================+=========+========+
-| IN       | 1     | S0 valid or skid occupied          | ``event_input.head_valid``         | 5.243   | 0.391  |
+| IN       | 1     | S0 valid or skid occupied          | ``event_input.head_valid``         | 4.505   | 0.602  |
 +----------+-------+------------------------------------+------------------------------------+---------+--------+
-| MRG      | 1     | an event in S0 to S3, a slot       | ``event_input.head_data[5]`` (S0)  | 1.113   | 0.691  |
+| MRG      | 1     | an event in S0 to S3, a slot       | ``sequencer.frame_end``            | 1.596   | 0.894  |
 |          |       | written, frame end, a discard      |                                    |         |        |
 |          |       | report                             |                                    |         |        |
 +----------+-------+------------------------------------+------------------------------------+---------+--------+
-| WIN      | 1     | load of an occupied row or into a  | ``window.load_strobe[0]``          | 2.839   | 1.228  |
+| WIN      | 1     | load of an occupied row or into a  | ``window.load_strobe[0]``          | 2.782   | 1.162  |
 |          |       | valid entry, write-back            |                                    |         |        |
 +----------+-------+------------------------------------+------------------------------------+---------+--------+
-| WIN fine | 32    | the same per entry and tile        | ``window.fill_strobe[1]``          | 1.410   | 0.639  |
+| WIN fine | 32    | the same per entry and tile        | ``window.fill_strobe[1]``          | 1.472   | 0.703  |
 +----------+-------+------------------------------------+------------------------------------+---------+--------+
-| RB       | 1     | kept event, close of a buffer that | ``rowbuf.count[3][1]``             | 0.882   | 1.378  |
+| RB       | 1     | kept event, close of a buffer that | ``rowbuf.count[5][2]``             | 1.570   | 1.251  |
 |          |       | holds events                       |                                    |         |        |
 +----------+-------+------------------------------------+------------------------------------+---------+--------+
-| RB fine  | 8     | the same per tile                  | ``merge.pick_event``               | 3.103   | 0.686  |
+| RB fine  | 8     | the same per tile                  | ``merge.pick_event``               | 3.388   | 0.743  |
 +----------+-------+------------------------------------+------------------------------------+---------+--------+
-| BANK0    | 1     | edges C to C+2 of a close that     | ``banks[0].bank.enable``           | 4.905   | 0.569  |
+| BANK0    | 1     | edges C to C+2 of a close that     | ``banks[0].bank.enable``           | 5.273   | 0.462  |
 |          |       | reads or writes                    |                                    |         |        |
 +----------+-------+------------------------------------+------------------------------------+---------+--------+
-| BANK1    | 1     | the same                           | ``banks[1].bank.enable``           | 5.156   | 0.521  |
+| BANK1    | 1     | the same                           | ``banks[1].bank.enable``           | 5.060   | 0.560  |
 +----------+-------+------------------------------------+------------------------------------+---------+--------+
-| BANK2    | 1     | the same                           | ``banks[2].bank.enable``           | 5.106   | 0.520  |
+| BANK2    | 1     | the same                           | ``banks[2].bank.enable``           | 5.025   | 0.525  |
 +----------+-------+------------------------------------+------------------------------------+---------+--------+
-| BANK3    | 1     | the same                           | ``banks[3].bank.enable``           | 5.015   | 0.580  |
+| BANK3    | 1     | the same                           | ``banks[3].bank.enable``           | 5.308   | 0.485  |
 +----------+-------+------------------------------------+------------------------------------+---------+--------+
-| BANK4    | 1     | the same                           | ``banks[4].bank.enable``           | 5.160   | 0.494  |
+| BANK4    | 1     | the same                           | ``banks[4].bank.enable``           | 5.196   | 0.477  |
 +----------+-------+------------------------------------+------------------------------------+---------+--------+
-| BANK5    | 1     | the same                           | ``banks[5].bank.enable``           | 5.494   | 0.388  |
+| BANK5    | 1     | the same                           | ``banks[5].bank.enable``           | 5.473   | 0.386  |
 +----------+-------+------------------------------------+------------------------------------+---------+--------+
-| BANK6    | 1     | the same                           | ``banks[6].bank.enable``           | 4.794   | 0.618  |
+| BANK6    | 1     | the same                           | ``banks[6].bank.enable``           | 5.186   | 0.507  |
 +----------+-------+------------------------------------+------------------------------------+---------+--------+
-| BANK7    | 1     | the same                           | ``banks[7].bank.enable``           | 4.947   | 0.607  |
+| BANK7    | 1     | the same                           | ``banks[7].bank.enable``           | 4.803   | 0.644  |
 +----------+-------+------------------------------------+------------------------------------+---------+--------+
-| RET      | 1     | load of a stored row that holds    | ``sequencer.close_b_row[2]``       | 1.192   | 0.980  |
+| RET      | 1     | load of a stored row that holds    | ``sequencer.close_b_row[5]``       | 1.345   | 0.980  |
 |          |       | events, words left, queue occupied |                                    |         |        |
 +----------+-------+------------------------------------+------------------------------------+---------+--------+
-| RET fine | 1     | load of a stored row that holds    | ``sequencer.close_b_row[2]``       | 2.476   | 0.656  |
+| RET fine | 1     | load of a stored row that holds    | ``sequencer.close_b_row[5]``       | 1.803   | 0.759  |
 |          |       | events                             |                                    |         |        |
 +----------+-------+------------------------------------+------------------------------------+---------+--------+
-| FW       | 1     | word offered or pending, flush     | ``retire.queue_count[1]``          | 3.625   | 0.562  |
+| FW       | 1     | word offered or pending, flush     | ``retire.queue_count[1]``          | 3.299   | 0.679  |
 +----------+-------+------------------------------------+------------------------------------+---------+--------+
-| OCC      | 1     | the closing row changes its bit    | ``sequencer.close_b_row[2]``       | 0.508   | 0.632  |
+| OCC      | 1     | the closing row changes its bit    | ``sequencer.close_b_row[2]``       | 0.802   | 0.637  |
 +----------+-------+------------------------------------+------------------------------------+---------+--------+
-| SEQ      | 1     | a close issued or in S2 or S3,     | ``event_input.head_data[10]`` (S0) | 0.873   | 0.613  |
+| SEQ      | 1     | a close issued or in S2 or S3,     | ``event_input.head_data[11]`` (S0) | 1.459   | 0.568  |
 |          |       | write phase, row 255 pending       |                                    |         |        |
 +----------+-------+------------------------------------+------------------------------------+---------+--------+
-| RING     | 1     | transfer capture, frame start,     | port ``evt_in_data[25]``           | 0.333   | 0.597  |
+| RING     | 1     | transfer capture, frame start,     | port ``evt_in_data[24]``           | 0.278   | 0.623  |
 |          |       | snapshot                           |                                    |         |        |
 +----------+-------+------------------------------------+------------------------------------+---------+--------+
-| FR       | 1     | word available, held or on its     | ``output_fifo.ram_read``           | 4.671   | 0.520  |
+| FR       | 1     | word available, held or on its     | ``output_fifo.ram_read``           | 5.007   | 0.516  |
 |          |       | way, flush (clk_link)              |                                    |         |        |
 +----------+-------+------------------------------------+------------------------------------+---------+--------+
 
 The RING gate's worst enable path starts at the event input port, because the frame start that switches the
-configuration is decoded from the beat on its way into the port register. That path is the worst setup path of the whole
-block, and its 3.2 ns input budget counts from the mean clk_core arrival at the registers. The clock report of the own
-checks reads only register paths into the gates, on the hand-off SPEF, and finds them 0.01 to 0.27 ns below sign-off's
-figures (OCC 0.301 ns, SEQ 0.602 ns and RB 0.733 ns are its lowest).
+configuration is decoded from the beat on its way into the port register. Its 3.2 ns input budget counts from the mean
+clk_core arrival at the registers. On F3 only five bank read paths of the whole block have less setup slack (see
+Closure margins). The clock report of the own checks reads only register paths into the gates, on the hand-off SPEF,
+and finds them 0.015 to 0.235 ns below sign-off's figures, with the same start points (OCC 0.567 ns, RING 0.588 ns on
+a register path and RET 1.168 ns are its lowest). ``make trunk-plan`` writes its tables, per corner and with its
+enable slacks, to ``build/checks/clock/trunk_plan.rst``.
 
 Floorplan
 ---------
@@ -660,10 +668,11 @@ down to these pins is outside this figure and adds to it (see the integration no
 Scan
 ----
 
-There are eight chains. Chains 0 to 5 are on clk_core with 960 or 961 flops each, chain 6 on clk_link with 188 and
-chain 7 on clk_ring with 140. No chain mixes clocks, so no lockup latch is needed, and no chain ends on a synchronizer's
-first stage. Flops are swapped after the floorplan and stitched by location after the first global placement, the
-clk_core flops split into six areas by halving the longer side. The longest chain takes 38.4 us to load at 25 MHz. In shift mode ``scan_en`` and ``test_mode`` are
+There are eight chains. On F3 chains 0 to 5 are on clk_core with 978 or 979 flops each, of which 10 to 20 are spare
+flops, chain 6 on clk_link with 192 (4 spare) and chain 7 on clk_ring with 142 (2 spare). No chain mixes clocks, so no
+lockup latch is needed, and no chain ends on a synchronizer's first stage. Flops are swapped after the floorplan and
+stitched by location after the first global placement, the clk_core flops split into six areas by halving the longer
+side. The longest chain (979 flops) takes 39.2 us to load at 25 MHz. In shift mode ``scan_en`` and ``test_mode`` are
 1, every clock runs at 25 MHz from its own pin, and every clock gate is open through its test enable. ``test_mode``
 routes each reset pin around its synchronizer. The SRAMs are not tested in this block.
 
@@ -692,8 +701,8 @@ Trunk insertion budget. The farthest sinks are the clock pins of banks 1 and 3, 
 the junction at the strip edge, 423 um north to the middle of channel N and 1211 um east along it, 2.88 mm in all. We
 give the buffered trunk 2.0 ns (0.69 ns/mm at the slow corner) and the gate and leaf tree 0.8 ns, so the farthest
 region sees 2.8 ns against the 3.0 ns limit. The near regions are delayed to arrive no earlier than 2.2 ns, which keeps
-skew within 0.6 ns. At depth 3 the same path is 2.66 mm, which leaves more margin. As built, the latest clk_core
-register sees 2.483 ns and the earliest 2.184 ns at the slow corner (see Clock trunk as built).
+skew within 0.6 ns. At depth 3 the same path is 2.66 mm, which leaves more margin. As built on F3, the latest clk_core
+register sees 2.948 ns and the earliest 2.664 ns at the slow corner (see Clock trunk as built).
 
 Register paths on clk_core. Clock-to-output of a flop (0.35 ns) and setup (0.10 ns) take 0.45 ns, and uncertainty
 takes 0.214 ns. OCV costs 5% on each side of the clock path that launch and capture do not share. Inside one region
@@ -743,21 +752,24 @@ release 1.1 the worst path became a 670 um bank read, which the flow read 0.089 
 calls met is met at sign-off with room for a metal-only change to reroute a few nets. Hold into the SRAMs is repaired with
 0.10 ns from the clock tree on.
 
-Each class of path keeps the following setup margin at sign-off on F2 (slow corner, functional mode).
+Each class of path keeps the following setup margin at sign-off on F3 (slow corner, functional mode).
 
 +------------------------------------------+-------------+-------------------------------------------------------+
 | class                                    | margin      | what sets it                                          |
 +==========================================+=============+=======================================================+
-| event input to the ring unit's gate      | 0.333 ns    | 3.2 ns input budget and about 1.5 ns of frame decode, |
-| enable                                   |             | the worst path of the block                           |
+| bank read data to the capture flops      | 0.179 ns    | 5.45 ns macro access and 0.50 ns scan flop setup, the |
+|                                          |             | worst path of the block (bank 6). Wires and buffers   |
+|                                          |             | take 0.90 ns on it at sign-off, and the flow reads    |
+|                                          |             | 0.61 to 0.83 ns on the worst path of each bank        |
 +------------------------------------------+-------------+-------------------------------------------------------+
-| bank read data to the capture flops      | 0.346 ns    | 5.45 ns macro access and 0.50 ns scan flop setup;     |
-|                                          |             | wires and buffers take 0.53 to 0.76 ns                |
+| event input to the ring unit's gate      | 0.278 ns    | 3.2 ns input budget and about 1.5 ns of frame decode  |
+| enable                                   |             |                                                       |
 +------------------------------------------+-------------+-------------------------------------------------------+
-| FIFO read data to the output register    | about 3 ns  | 10 ns clk_link period                                 |
+| FIFO read data to the output register    | 3.066 ns    | 10 ns clk_link period                                 |
 | (clk_link)                               |             |                                                       |
 +------------------------------------------+-------------+-------------------------------------------------------+
-| hold, all corners                        | 0.057 ns    | fast corner, after repair with the margins above      |
+| hold, all corners                        | 0.100 ns    | fast corner, into an address pin of a FIFO macro,     |
+|                                          |             | after repair with the margins above                   |
 +------------------------------------------+-------------+-------------------------------------------------------+
 
 The gate enables' slack is given with the trunk plan (Clock trunk as built).
@@ -840,10 +852,12 @@ the tree from the start:
   rest take clk_core,
 - each is reset by the synchronized reset of its clock's domain, and its D input is tied low,
 - each is in the scan chain of its clock and is stitched by location with the other flops, so a spare flop taken into
-  use stays testable. The chain lengths given under Scan grow by the spare flops of each clock.
+  use stays testable. The chain lengths given under Scan include them.
 
-The spare flops load the leaves they hang on. On F2 clk_core had 126 ps of insertion delay left at the slow corner
-(2.874 ns against 3.0 ns), and the spare flops must fit in that headroom.
+The spare flops load the leaves they hang on. On F2, the layout of release 1.0, clk_core had 126 ps of insertion delay
+left at the slow corner (2.874 ns against 3.0 ns), and the spare flops must fit in that headroom. On F3, with 94 spare
+flops on the clk_core leaves, the latest clk_core register sees 2.948 ns, 52 ps inside the limit, and the latest spare
+flop 2.946 ns (see Clock trunk as built).
 
 Scan does not reach the combinational spares. Their tied inputs and open outputs are not observed, and the tie cells
 and the antenna diodes have no logic to test, so their faults stay untested until a spare is wired into the design.
@@ -901,29 +915,37 @@ idle-power script uses. Our own scripts measure what the sign-off command does n
 - a scan shift simulation through every chain,
 - a four-state reset simulation in which no control output is unknown after reset,
 - the testbench's runs on the RTL with assertions on the marker load, the RET gate and the bank writes,
+- the spare check (groups, placement, reach, connections and clocks of the spare cells),
 - the floorplan check in CI (utilization, keep-outs, pin sides, macro orientation, chains, routing layers).
 
 The verification document gives the testbench's runs, coverage and mutants. The table gives the result of each own
-check on the routed layout F2, from the ``make signoff`` run on a clean checkout of commit 9e48ec5.
+check on the routed layout F3, from the ``make signoff`` run on a clean checkout of commit 44a2081. The floorplan check
+runs in CI and was not part of that run, so the outline row gives the figures of the layout and sign-off's goal check.
 
 +------------------------+------------------------+------------------------------------------------------------+
-| check                  | target                 | result on F2                                               |
+| check                  | target                 | result on F3                                               |
 +========================+========================+============================================================+
-| outline                | die 2366.16 x 1183.14  | PASS, the fixed boxes, 2,799,499 um2, starting utilization |
-|                        | um, at most 2.8 mm2    | 54.2%                                                      |
+| outline                | die 2366.16 x 1183.14  | the fixed boxes, 2,799,499 um2 (PASS in sign-off's goal    |
+|                        | um, at most 2.8 mm2    | check), starting utilization 54.2%, 54.65% with the spare  |
+|                        |                        | groups                                                     |
 +------------------------+------------------------+------------------------------------------------------------+
-| insertion delay and    | 3.0 / 0.6 ns clk_core, | 2.874 / 0.244 ns and 0.865 / 0.154 ns at slow, PASS at     |
-| skew                   | 2.7 / 0.5 ns clk_link  | every corner                                               |
+| insertion delay and    | 3.0 / 0.6 ns clk_core, | 2.948 / 0.284 ns and 0.848 / 0.129 ns at slow, PASS at     |
+| skew                   | 2.7 / 0.5 ns clk_link  | every corner, spare flops among the sinks                  |
 +------------------------+------------------------+------------------------------------------------------------+
-| gated clk_core flops   | at least 90%           | 98.0%, 114 of 5,775 ungated                                |
+| gated clk_core flops   | at least 90%           | 98.0%, 114 of 5,775 design flops ungated. The 94 spare     |
+|                        |                        | flops are counted apart, 88 of them gated                  |
 +------------------------+------------------------+------------------------------------------------------------+
-| idle against full-load | at most 15%            | 12.5%, 3.99 of 31.86 mW of standard-cell power, with the   |
+| idle against full-load | at most 15%            | 12.8%, 4.128 of 32.343 mW of standard-cell power, with the |
 | power                  |                        | extracted parasitics of the layout                         |
 +------------------------+------------------------+------------------------------------------------------------+
-| scan shift             | every chain            | PASS, 8 chains, 6,103 flops                                |
+| scan shift             | every chain            | PASS, 8 chains, 6,203 flops of which 100 spare flops       |
 +------------------------+------------------------+------------------------------------------------------------+
-| four-state reset       | no control output      | PASS, every chain ends on a flop that its reset clears     |
-|                        | unknown                |                                                            |
+| four-state reset       | no control output      | PASS, none unknown after the last release, ``scan_out``    |
+|                        | unknown                | all 0                                                      |
 +------------------------+------------------------+------------------------------------------------------------+
 | power rules            | every run passes       | PASS, 12 runs on the RTL                                   |
++------------------------+------------------------+------------------------------------------------------------+
+| spare cells            | a group within 150 um  | PASS, 50 groups of 16 cells, the farthest standard cell    |
+|                        | of every standard cell | 145.1 um from a group center, connections and clocks as    |
+|                        |                        | specified (94 clk_core, 4 clk_link, 2 clk_ring flops)      |
 +------------------------+------------------------+------------------------------------------------------------+
