@@ -6,21 +6,22 @@ and feeding one lane of the output serializer. The copies are identical. They sh
 strap pins, because a ring request is addressed by hop count. The block is hardened flat and handed over as a hard
 macro on Metal1 to Metal5, with supply pins on TopMetal1. TopMetal2 is left to the chip.
 
-Every figure below comes from F2, the routed layout that ``make signoff`` builds from a clean checkout of commit
-9e48ec5, with its sign-off run and own checks (run record F2), unless the text names another source. Sign-off gave
-SIGNOFF PASS on F2, with 28 checks passed and 6 not applicable, and every own check passed.
+Every figure below comes from F3, the routed layout with the spare groups and revision bits of release 1.1 that
+``make signoff`` builds from a clean checkout of commit 44a2081, with its sign-off run and own checks, unless the text
+names another source. Sign-off gave SIGNOFF PASS on F3, with 29 checks passed and 5 not applicable, and every own check
+passed.
 
 Outline
 -------
 
 The outline is fixed at 2366.16 x 1183.14 um (2.80 mm2), a 2:1 rectangle with its long side east-west. The core is
-2320.32 x 1160.46 um and starts at (23.04, 11.34) um. On F2 the standard cells and macros fill 64.0% of the core. The
+2320.32 x 1160.46 um and starts at (23.04, 11.34) um. On F3 the standard cells and macros fill 65.0% of the core. The
 block is closed to the chip on Metal1 to Metal5 over its whole area, so the chip routes across it only on TopMetal2.
 
 Pins
 ----
 
-Coordinates are in um from the die's southwest corner, at the pin's center on F2. Every signal pin is 0.26 um wide and
+Coordinates are in um from the die's southwest corner, at the pin's center on F3. Every signal pin is 0.26 um wide and
 1.0 um deep, at the die edge.
 
 +-----------------+-------+----------------------------------------------------+--------------------+-------+--------+
@@ -66,22 +67,22 @@ Clocks
 The three clocks are asynchronous to each other, and every crossing inside the block goes through a synchronizer or
 the FIFO. Inside the block clk_core runs on a planned trunk to regional clock gates, and clk_link and clk_ring on
 trees of their own (see the specification, section Clock trunk as built). Port budgets count from the mean arrival of
-the clock at the block's registers, which is given below for F2, early and late with the 5% derates, as the hand-off
+the clock at the block's registers, which is given below for F3, early and late with the 5% derates, as the hand-off
 SDC files state it.
 
 +----------+-------------------+-------------------+-------------------+
 | clock    | slow ns           | typical ns        | fast ns           |
 +==========+===================+===================+===================+
-| clk_core | 2.495 / 2.758     | 1.553 / 1.717     | 1.028 / 1.136     |
+| clk_core | 2.558 / 2.828     | 1.591 / 1.758     | 1.051 / 1.161     |
 +----------+-------------------+-------------------+-------------------+
-| clk_link | 0.753 / 0.832     | 0.478 / 0.528     | 0.323 / 0.357     |
+| clk_link | 0.743 / 0.821     | 0.473 / 0.523     | 0.321 / 0.355     |
 +----------+-------------------+-------------------+-------------------+
-| clk_ring | 0.336 / 0.371     | 0.214 / 0.237     | 0.144 / 0.160     |
+| clk_ring | 0.362 / 0.400     | 0.231 / 0.256     | 0.157 / 0.174     |
 +----------+-------------------+-------------------+-------------------+
 
 The zero-suppression block sends events on clk_core, so the chip must balance its clk_core tree such that the
-neighbor's registers see the clock when the block's registers do on average, 2.626 ns after the pin at the slow
-corner on F2. The Liberty views carry the block's own tree as clock tree paths of the clock pins.
+neighbor's registers see the clock when the block's registers do on average, 2.693 ns after the pin at the slow
+corner on F3. The Liberty views carry the block's own tree as clock tree paths of the clock pins.
 
 Resets
 ------
@@ -117,8 +118,8 @@ The configuration handshake assumes that three clk_core periods are shorter than
 clk_core reset that falls just as the ring ends a transfer. At 140 and 20 MHz that is 21.4 ns against 50 ns. The FIFO
 flush and the snapshots make no assumption on the clock ratio.
 
-Each raw reset reaches only its own synchronizer, and the constraints bound that net by one period of its clock. On F2
-sign-off reads a recovery slack of 6.737 ns for ``rst_core_n``, 9.450 ns for ``rst_link_n`` and 49.586 ns for
+Each raw reset reaches only its own synchronizer, and the constraints bound that net by one period of its clock. On F3
+sign-off reads a recovery slack of 6.741 ns for ``rst_core_n``, 9.453 ns for ``rst_link_n`` and 49.491 ns for
 ``rst_ring_n`` at the slow corner.
 
 Port timing
@@ -127,47 +128,49 @@ Port timing
 The block is signed off in two modes. In the functional mode ``scan_en`` and ``test_mode`` are 0. In the shift mode
 both are 1, every clock runs at 25 MHz (40 ns) from its own pin, every clock gate is open and the three resets are held
 released. The budgets below are the largest delay outside the block, counted from the mean clock arrival at the
-block's registers. The smallest is 0 ns on every port. The slacks are sign-off's on F2, the worst port of each group,
+block's registers. The smallest is 0 ns on every port. The slacks are sign-off's on F3, the worst port of each group,
 setup at the slow corner and hold at the fast corner, which is the smaller hold on every group.
 
 +-----------------------------+----------+-----------+-----------------+-----------------+-------------------+
 | ports                       | clock    | direction | func budget     | func setup /    | shift setup /     |
 |                             |          |           |                 | hold slack ns   | hold slack ns     |
 +=============================+==========+===========+=================+=================+===================+
-| ``evt_in_valid``,           | clk_core | in        | 3.2 ns          | 0.333 / 0.147   | 32.205 / 0.147    |
+| ``evt_in_valid``,           | clk_core | in        | 3.2 ns          | 0.278 / 0.173   | 32.149 / 0.173    |
 | ``evt_in_data``             |          |           |                 |                 |                   |
 +-----------------------------+----------+-----------+-----------------+-----------------+-------------------+
-| ``evt_in_ready``            | clk_core | out       | 3.2 ns          | 2.260 / 0.441   | 34.131 / 0.441    |
+| ``evt_in_ready``            | clk_core | out       | 3.2 ns          | 2.657 / 0.310   | 34.529 / 0.310    |
 +-----------------------------+----------+-----------+-----------------+-----------------+-------------------+
-| ``link_out_valid``,         | clk_link | out       | 4.0 ns          | 4.763 / 0.165   | 33.863 / 0.165    |
+| ``link_out_valid``,         | clk_link | out       | 4.0 ns          | 4.767 / 0.169   | 33.867 / 0.169    |
 | ``link_out_data``           |          |           |                 |                 |                   |
 +-----------------------------+----------+-----------+-----------------+-----------------+-------------------+
-| ``link_out_ready``          | clk_link | in        | 4.0 ns          | 3.116 / 0.225   | 32.216 / 0.225    |
+| ``link_out_ready``          | clk_link | in        | 4.0 ns          | 3.083 / 0.225   | 32.183 / 0.225    |
 +-----------------------------+----------+-----------+-----------------+-----------------+-------------------+
-| ``ring_in_valid``,          | clk_ring | in        | 25 ns           | 19.343 / 0.126  | 9.643 / 0.126     |
+| ``ring_in_valid``,          | clk_ring | in        | 25 ns           | 21.340 / 0.196  | 11.640 / 0.196    |
 | ``ring_in_data``            |          |           |                 |                 |                   |
 +-----------------------------+----------+-----------+-----------------+-----------------+-------------------+
-| ``ring_out_valid``,         | clk_ring | out       | 25 ns           | 22.535 / 0.198  | 12.834 / 0.198    |
+| ``ring_out_valid``,         | clk_ring | out       | 25 ns           | 22.583 / 0.237  | 12.883 / 0.237    |
 | ``ring_out_data``           |          |           |                 |                 |                   |
 +-----------------------------+----------+-----------+-----------------+-----------------+-------------------+
-| ``scan_in[5:0]``            | clk_core | in        | 1.786 ns        | 3.075 / 0.133   | 26.732 / 0.133    |
+| ``scan_in[5:0]``            | clk_core | in        | 1.786 ns        | 3.176 / 0.153   | 26.834 / 0.153    |
 +-----------------------------+----------+-----------+-----------------+-----------------+-------------------+
-| ``scan_out[5:0]``           | clk_core | out       | 1.786 ns        | 1.559 / 0.260   | 25.216 / 0.260    |
+| ``scan_out[5:0]``           | clk_core | out       | 1.786 ns        | 2.510 / 0.322   | 26.167 / 0.322    |
 +-----------------------------+----------+-----------+-----------------+-----------------+-------------------+
-| ``scan_in[6]``              | clk_link | in        | 2.5 ns          | 5.844 / 0.299   | 27.444 / 0.299    |
+| ``scan_in[6]``              | clk_link | in        | 2.5 ns          | 5.805 / 0.325   | 27.405 / 0.325    |
 +-----------------------------+----------+-----------+-----------------+-----------------+-------------------+
-| ``scan_out[6]``             | clk_link | out       | 2.5 ns          | 5.149 / 0.622   | 26.749 / 0.622    |
+| ``scan_out[6]``             | clk_link | out       | 2.5 ns          | 4.601 / 0.777   | 26.201 / 0.777    |
 +-----------------------------+----------+-----------+-----------------+-----------------+-------------------+
-| ``scan_in[7]``              | clk_ring | in        | 12.5 ns         | 35.337 / 0.123  | 28.137 / 0.123    |
+| ``scan_in[7]``              | clk_ring | in        | 12.5 ns         | 35.373 / 0.109  | 28.173 / 0.109    |
 +-----------------------------+----------+-----------+-----------------+-----------------+-------------------+
-| ``scan_out[7]``             | clk_ring | out       | 12.5 ns         | 35.217 / 0.215  | 28.017 / 0.215    |
+| ``scan_out[7]``             | clk_ring | out       | 12.5 ns         | 35.230 / 0.221  | 28.030 / 0.221    |
 +-----------------------------+----------+-----------+-----------------+-----------------+-------------------+
 
 In the shift mode the event, link and ring ports keep their functional budgets and the scan ports get 10 ns, a quarter
 of the 40 ns period. ``scan_en`` and ``test_mode`` are constant in each mode and are not timed as data. The worst
-setup path of the whole block on F2 is a port path, from ``evt_in_data[25]`` to the enable of the register ring's
-clock gate, with 0.333 ns at the slow corner. Timed with the hand-off SDC files and SPEF, the worst port of each group
-comes within 0.033 ns of these figures.
+setup path through a port on F3 runs from ``evt_in_data[24]`` to the enable of the register ring's clock gate, with
+0.278 ns at the slow corner. Only five bank read paths inside the block have less slack, down to 0.179 ns (see the
+specification, section Closure margins). Timed with the hand-off SDC files and SPEF, the worst port of each group
+comes within 0.038 ns of these figures, except the ring inputs, which read 0.132 ns less (21.208 ns in the functional
+mode).
 
 The event input and the link output keep their required budgets (input 3.2 ns, output 4.0 ns). The ready signals run
 against the data, and their budgets are our choice.
@@ -211,9 +214,9 @@ which tells the controller that no copy served it. A copy in reset forwards noth
 out of reset.
 
 Each hop is a synchronous path on clk_ring between two copies. The block uses at most 23.5 ns on each side of it
-(50 ns less the 25 ns budget and 1.5 ns of uncertainty). On F2 the ring outputs change 0.994 to 1.357 ns after
-clk_ring at the pin (slow corner), and the ring inputs keep 19.3 ns of setup slack. The chip must close the hop with
-its wire and its clk_ring skew between neighboring copies, hold included.
+(50 ns less the 25 ns budget and 1.5 ns of uncertainty). On F3 the ring outputs keep 22.6 ns and the ring inputs
+21.3 ns of setup slack at the slow corner. The chip must close the hop with its wire and its clk_ring skew between
+neighboring copies, hold included.
 
 Drivers and loads
 -----------------
@@ -240,34 +243,34 @@ Power and IR drop
 
 The block's supply pins are its TopMetal1 straps. The specification gives the block 3% of the supply as static drop,
 from these pins to any cell or macro, at the workload's power. The chip's drop from its pads to these pins adds to it,
-so the chip's grid must fit within its total budget less the block's 3%. On F2 sign-off measured 0.067% on VDD
-(0.80 mV, at the trunk buffer of the clock junction) and 0.046% on VSS (0.56 mV), static, with ideal supplies at the
-TopMetal1 pins and each instance drawing its power from sign-off's power check (21.49 mW in all, below). The full-rate
-stretch draws about twice that power, so its drop should be about twice as large, still far inside the 3%. That
-figure was not measured.
+so the chip's grid must fit within its total budget less the block's 3%. On F3 sign-off measured 0.054% on VDD (0.65 mV,
+beside the trunk node main_1 in the strip) and 0.039% on VSS (0.47 mV, beside the trunk node south_1), static, with
+ideal supplies at the TopMetal1 pins and each instance drawing its power from sign-off's power check (21.67 mW in all,
+below). The full-rate stretch draws about twice that power, so its drop should be about twice as large, still far inside
+the 3%. That figure was not measured.
 
 All power figures are at the typical corner (1.20 V, 25 C) with activity from the testbench's workload run without cell
 delays, so glitch power is left out and the figures are estimates. The own idle-power check splits the run into its
 full-rate stretch and its beam-blanked frames.
 
 +----------------------------------------+-----------+-------------------------------------------------------------+
-| figure on F2                           | mW        | source                                                      |
+| figure on F3                           | mW        | source                                                      |
 +========================================+===========+=============================================================+
-| full load, standard cells              | 31.86     | own idle-power check, full-rate stretch (22.6 to 37.2 us)   |
+| full load, standard cells              | 32.34     | own idle-power check, full-rate stretch (22.6 to 37.2 us)   |
 +----------------------------------------+-----------+-------------------------------------------------------------+
 | full load, SRAMs                       | 10.62     | the same                                                    |
 +----------------------------------------+-----------+-------------------------------------------------------------+
-| idle, standard cells                   | 3.99      | the same, blanked frames (52.3 to 66.5 us), 12.5% of full   |
+| idle, standard cells                   | 4.13      | the same, blanked frames (52.3 to 66.5 us), 12.8% of full   |
 |                                        |           | load against the 15% allowed                                |
 +----------------------------------------+-----------+-------------------------------------------------------------+
 | idle, SRAMs                            | 0.002     | the same                                                    |
 +----------------------------------------+-----------+-------------------------------------------------------------+
-| sign-off, whole workload               | 21.49     | sign-off's power check, averaged from 22.6 to 66.5 us over  |
+| sign-off, whole workload               | 21.67     | sign-off's power check, averaged from 22.6 to 66.5 us over  |
 |                                        |           | the full-rate stretch, the blanked frames and the traffic   |
-|                                        |           | between them (clock 6.95, SRAMs 3.56, leakage 0.01)         |
+|                                        |           | between them (clock 7.16, SRAMs 3.56, leakage 0.01)         |
 +----------------------------------------+-----------+-------------------------------------------------------------+
 
-At full load one copy therefore draws about 42.5 mW, or 35 mA at 1.2 V, and four copies about 170 mW. The chip's grid
+At full load one copy therefore draws about 43.0 mW, or 36 mA at 1.2 V, and four copies about 172 mW. The chip's grid
 must carry that current into the straps of every copy.
 
 Scan and test
@@ -276,33 +279,54 @@ Scan and test
 Eight scan chains run from ``scan_in[k]`` to ``scan_out[k]``. No chain mixes clocks, and none holds a lockup latch, so
 a chip that joins chains of different clocks must add its own.
 
-+---------+----------+--------+
-| chain   | clock    | flops  |
-+=========+==========+========+
-| 0       | clk_core | 962    |
-+---------+----------+--------+
-| 1       | clk_core | 962    |
-+---------+----------+--------+
-| 2       | clk_core | 963    |
-+---------+----------+--------+
-| 3       | clk_core | 962    |
-+---------+----------+--------+
-| 4       | clk_core | 963    |
-+---------+----------+--------+
-| 5       | clk_core | 963    |
-+---------+----------+--------+
-| 6       | clk_link | 188    |
-+---------+----------+--------+
-| 7       | clk_ring | 140    |
-+---------+----------+--------+
++---------+----------+--------+---------------+
+| chain   | clock    | flops  | of them spare |
++=========+==========+========+===============+
+| 0       | clk_core | 978    | 10            |
++---------+----------+--------+---------------+
+| 1       | clk_core | 978    | 18            |
++---------+----------+--------+---------------+
+| 2       | clk_core | 978    | 12            |
++---------+----------+--------+---------------+
+| 3       | clk_core | 978    | 14            |
++---------+----------+--------+---------------+
+| 4       | clk_core | 978    | 20            |
++---------+----------+--------+---------------+
+| 5       | clk_core | 979    | 20            |
++---------+----------+--------+---------------+
+| 6       | clk_link | 192    | 4             |
++---------+----------+--------+---------------+
+| 7       | clk_ring | 142    | 2             |
++---------+----------+--------+---------------+
 
-The own scan shift check on F2 shifted a pattern through every chain of the routed netlist and got it back intact after
-exactly the chain length. To shift, the tester sets ``scan_en`` and ``test_mode`` to 1, holds the three resets high and
-runs every clock at 25 MHz from its pin. ``scan_en`` makes every scan flop take its scan input and opens every clock
-gate through its test enable. ``test_mode`` routes each reset pin around its synchronizer, so the resets act directly
-on the flops. Both must be 0 in functional mode. A capture cycle with ``test_mode`` at 1 and ``scan_en`` at 0 is not
-one of the signed-off modes, so its timing is not checked. The SRAMs are not tested in this block, and their BIST pins
-are tied off inside.
+Each chain holds spare flops of its clock among the design flops (see Spare cells and metal revision), 100 in all, so
+that a spare flop taken into use stays testable. The own scan shift check on F3 shifted a pattern through every chain of
+the routed netlist and got it back intact after exactly the chain length. To shift, the tester sets ``scan_en`` and
+``test_mode`` to 1, holds the three resets high and runs every clock at 25 MHz from its pin. ``scan_en`` makes every
+scan flop take its scan input and opens every clock gate through its test enable. ``test_mode`` routes each reset pin
+around its synchronizer, so the resets act directly on the flops. Both must be 0 in functional mode. A capture cycle
+with ``test_mode`` at 1 and ``scan_en`` at 0 is not one of the signed-off modes, so its timing is not checked. The SRAMs
+are not tested in this block, and their BIST pins are tied off inside.
+
+Spare cells and metal revision
+------------------------------
+
+Release 1.1 adds 50 groups of spare cells, 800 cells in all, so that a fix after the base layers are ordered can be
+made in metal and vias alone. Each group holds two scan flops, eight logic gates, two inverters, a buffer, one or two
+antenna diodes and its own tie cells. The groups stand on a grid over the standard-cell area, so that every standard
+cell has a group within 150 um (145.1 um at most on F3). The 100 spare flops are clocked and reset with the logic
+around them, 94 on clk_core, 4 on clk_link and 2 on clk_ring, and sit in the scan chains above. The other spares have
+their inputs tied and their outputs open.
+
+The spares change nothing that the chip connects to. The pins, the outline, the abstract's obstructions and the
+TopMetal1 supply straps are those of release 1.0. The spare flops are clocked like the design flops, so the power and IR
+drop figures above include them.
+
+ID bits 3:0, read over the register ring, hold the metal revision. Release 1.0 reads 1 and release 1.1 reads 2, so ID
+reads 0x1C42 (0x1C in bits 15:8 and the ring depth 4 in bits 7:4). Each bit is a pair of tie cells whose load is moved
+from one to the other in metal and vias alone, so a later metal-only change raises the revision without a new base
+layer, and software can tell the metal revisions of one set of base layers apart. The testbench's runs on the routed
+netlist of F3 read 0x1C42.
 
 What the chip must provide
 --------------------------
@@ -315,14 +339,14 @@ What the chip must provide
   loads assumed.
 - The register ring loop through the four copies, with each hop closed on clk_ring, hold included.
 - VDD and VSS on TopMetal2 down onto the TopMetal1 straps, with the chip's drop within its budget less the block's 3%,
-  for about 42.5 mW a copy at full load.
+  for about 43.0 mW a copy at full load.
 - No wire of the chip on Metal1 to Metal5 over the block.
 
 Hand-off views
 --------------
 
 The Makefile builds the views from the routed database with ``make handoff``, into ``build/handoff/``. Each view has a
-stamp of its inputs' contents and is rebuilt only when they change. The views described here are those of F2.
+stamp of its inputs' contents and is rebuilt only when they change. The views described here are those of F3.
 
 +----------+----------------------------+------------------------------------------------------------------------+
 | view     | files                      | content and how it is built                                            |
@@ -354,56 +378,41 @@ Each view is then read back in a fresh session and held to the RTL's ports, whic
 RTL itself. The abstract is read with the technology alone, the netlist with every SPEF on it, and each Liberty view
 alone and then timed in a design that holds only the block. The read back checks that every view has the 190 signal
 pins of the RTL with their directions, that no loaded net lacks parasitics, and that the corners come out in order,
-slow later than typical later than fast. On F2 it passed with 66 checks. ``make handoff-bad`` passes only when the read
+slow later than typical later than fast. On F3 it passed with 66 checks. ``make handoff-bad`` passes only when the read
 back rejects a broken view of each kind (an abstract without a pin, a SPEF without a net, a fast view with slow
-delays). It was not part of the F2 run.
+delays). It was not part of the F3 run.
 
 The Liberty views give the clock tree inside the block, from the pin to the registers at zero input slew, and the
-shortest period that the block's own paths allow. On F2, in ns:
+shortest period that the block's own paths allow. On F3, in ns:
 
 +--------+-----------------+-------------+-----------------+-------------+-----------------+-------------+
 | corner | clk_core tree   | clk_core    | clk_link tree   | clk_link    | clk_ring tree   | clk_ring    |
 |        |                 | minimum     |                 | minimum     |                 | minimum     |
 |        |                 | period      |                 | period      |                 | period      |
 +========+=================+=============+=================+=============+=================+=============+
-| slow   | 2.462 to 2.693  | 6.803       | 0.615 to 0.758  | 7.022       | 0.235 to 0.241  | 4.981       |
+| slow   | 2.494 to 2.759  | 6.965       | 0.622 to 0.741  | 6.954       | 0.263 to 0.281  | 5.134       |
 +--------+-----------------+-------------+-----------------+-------------+-----------------+-------------+
-| typ    | 1.524 to 1.677  | 4.134       | 0.399 to 0.490  | 4.204       | 0.158 to 0.164  | 3.622       |
+| typ    | 1.549 to 1.711  | 4.245       | 0.406 to 0.480  | 4.171       | 0.174 to 0.193  | 3.757       |
 +--------+-----------------+-------------+-----------------+-------------+-----------------+-------------+
-| fast   | 1.000 to 1.115  | 2.711       | 0.276 to 0.338  | 2.751       | 0.115 to 0.122  | 2.850       |
+| fast   | 1.021 to 1.144  | 2.772       | 0.279 to 0.334  | 2.737       | 0.125 to 0.143  | 2.951       |
 +--------+-----------------+-------------+-----------------+-------------+-----------------+-------------+
 
-With the hand-off SDC and propagated clocks, the outputs change 0.994 to 6.373 ns after their clock edge at the pin at
-the slow corner, 0.616 to 3.835 ns at typical and 0.405 to 2.428 ns at fast. At the slow corner, by group:
+With the hand-off SDC and propagated clocks, the outputs change 0.891 to 5.496 ns after their clock edge at the pin at
+the slow corner, 0.559 to 3.325 ns at typical and 0.372 to 2.128 ns at fast. The read back records these ranges over
+all outputs only.
 
-+------------------------------------------+----------+--------------------+
-| outputs                                  | clock    | after the edge, ns |
-+==========================================+==========+====================+
-| ``evt_in_ready``                         | clk_core | 3.779 to 4.222     |
-+------------------------------------------+----------+--------------------+
-| ``link_out_valid``, ``link_out_data``    | clk_link | 1.282 to 1.784     |
-+------------------------------------------+----------+--------------------+
-| ``ring_out_valid``, ``ring_out_data``    | clk_ring | 0.994 to 1.357     |
-+------------------------------------------+----------+--------------------+
-| ``scan_out[5:0]``                        | clk_core | 3.275 to 6.373     |
-+------------------------------------------+----------+--------------------+
-| ``scan_out[6]``                          | clk_link | 2.627 to 2.913     |
-+------------------------------------------+----------+--------------------+
-| ``scan_out[7]``                          | clk_ring | 1.028 to 1.173     |
-+------------------------------------------+----------+--------------------+
-
-The SPEF files come from the flow's extraction. At the slow corner the hand-off SPEF holds 656.8 pF of total net
-capacitance against 642.7 pF in sign-off's own extraction of F2, 2.2% more, and its total resistance is 0.5% lower.
+The SPEF files come from the flow's extraction. At the slow corner the hand-off SPEF holds 657.8 pF of total net
+capacitance against 642.5 pF in sign-off's own extraction of F3, 2.4% more, and its total resistance is 0.5% lower.
 
 The views cover the functional mode only, and there is no Liberty view of the shift mode. The hand-off SDC files count
 their port budgets from the mean clock arrival at the block's registers, as the block's constraints do. Each file
 carries that arrival, early and late, as measured on the netlist with its corner's SPEF, and adds it to every port
 delay. A timer adds no clock latency to a port delay, so the budgets read the same on the flat netlist and against the
-Liberty view, whose arcs hold the tree. The arrival differs by about 1.5 ns between the slow and fast corners, so each
+Liberty view, whose arcs hold the tree. The arrival differs by about 1.6 ns between the slow and fast corners, so each
 corner has a file of its own. The files source nothing and name no sign-off procedure or path of the build machine,
 and the read back fails when one does. It also times every data port of the netlist with each file alone and with the
-block's own constraints, and fails when a setup or hold slack differs by more than 5 ps. On F2 the largest difference
-was 4.9 ps.
+block's own constraints, and fails when a setup or hold slack differs by more than 5 ps. On F3 the largest difference
+was 2.8 ps.
 
 Well spacing between the bank macros
 ------------------------------------
@@ -415,6 +424,6 @@ across the gap the wells are 2.0 um apart, more than the 1.8 um that NW.b1 requi
 The deck treats the two wells as one net, so a pair breaks only the same-net spacing NW.b, and that only below a
 0.62 um gap. The kit's deck found no NW.b1 marker on the routed layout of the frozen RTL either.
 
-Sign-off's own well check reports 1,479 NW.b1 markers on F2, all inside the bank macros of rows B, C and D. They lie on
+Sign-off's own well check reports 1,479 NW.b1 markers on F3, all inside the bank macros of rows B, C and D. They lie on
 the 1.66 um P-well strips between each macro's own NWell stripes, within about 73 um of its back edge. Sign-off does
 not count them, because the macros are black boxes to it, and its DRC group passes.
