@@ -48,12 +48,12 @@ RM_IHPSG13_1P_256x48_c2_bm_bist at depth 3. ``icr_fifo_ram`` holds two RM_IHPSG1
 sg13g2_slgcp_1, ``icr_sync`` is a two-flop synchronizer, and ``icr_reset_sync`` asserts asynchronously and releases
 at the second clock edge. The BIST pins are tied off, the bit masks tied high and A_DLY/B_DLY tied to 1.
 
-``RING_DEPTH`` in ``icr_pkg`` is the number of slots per tile and row, 3 or 4. Throughput does not depend on it. We set
-it to the value whose synthesized cell count lies nearest 31,000. Synthesis gave 31,509 cells (6,089 flops, 57 clock
-gates, 0.530 mm2 of standard cells) at depth 4 and 25,592 cells (4,968 flops, 0.430 mm2) at depth 3, so
-``RING_DEPTH`` is 4. The RTL as it now stands synthesizes at depth 4 to 30,483 cells, of which 6,103 are flops and 59
-clock gates, with 0.521 mm2 of standard cells. The flop counts in the table are those of this netlist. Of its flops,
-5,775 are on clk_core, 188 on clk_link and 140 on clk_ring.
+``RING_DEPTH`` in ``icr_pkg`` is the number of slots per tile and row, 3 or 4. Throughput does not depend on it. We
+set it to the value whose synthesized cell count lies nearest 31,000. Synthesis gave 31,509 cells (6,089 flops, 57
+clock gates, 0.530 mm2 of standard cells) at depth 4 and 25,592 cells (4,968 flops, 0.430 mm2) at depth 3, so
+``RING_DEPTH`` is 4. The RTL of release 1.1 synthesizes at depth 4 to 30,179 cells (run F3), of which 6,103 are flops,
+59 clock gates and 8 the revision ties, with 0.521 mm2 of standard cells. The flop counts in the table are those of
+this netlist. Of its flops, 5,775 are on clk_core, 188 on clk_link and 140 on clk_ring.
 
 A beat taken from the port at edge t passes four stages:
 
@@ -834,9 +834,10 @@ gives the following grid, with each group in the middle of its tile.
 | all               |                        | 50               |                  |                           |
 +-------------------+------------------------+------------------+------------------+---------------------------+
 
-The 50 groups hold 800 cells, 2.65% of the 30,169 cells of the release 1.1 synthesis and about 2% of the routed
-layout's cells without fill and ties. Measured along the routing grid (Manhattan), the farthest cell lies 171 um from
-its group in the strip and 206 um in a channel, which bounds the wire from a cell to the nearest spares. The measured
+The 50 groups hold 800 cells, 2.65% of the 30,169 design cells that the first placement counts (ties left out) and
+about 2% of the routed layout's cells without fill and ties. On the routed layout of run F3 the farthest cell lies
+145.1 um from a group centre. Measured along the routing grid (Manhattan), the grid leaves at most 171 um from a cell
+to its group in the strip and 206 um in a channel, which bounds the wire from a cell to the nearest spares. The measured
 reach and the layout's counts are given in the run record of the release 1.1 layout in ``runs/``.
 
 Spare flops
