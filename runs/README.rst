@@ -70,7 +70,7 @@ only show what the tree and the hold repair must cover. Area is the standard-cel
 | s/o  |            | run: SIGNOFF     |         |         | +0.100     |          |     |               |
 |      |            | PASS             |         |         |            |          |     |               |
 +------+------------+------------------+---------+---------+------------+----------+-----+---------------+
-| D1   | caf76cd    | metal-only ECO,  | +0.179  |         | +0.100     |          | 0   |               |
+| D1   | 2be2072    | metal-only ECO,  | +0.179  |         | +0.100     |          | 0   |               |
 | s/o  | (scratch)  | revision 3,      |         |         |            |          |     |               |
 |      |            | whole sign-off   |         |         |            |          |     |               |
 +------+------------+------------------+---------+---------+------------+----------+-----+---------------+

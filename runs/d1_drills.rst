@@ -1,13 +1,13 @@
 D1 and D2: metal-only change drills on release 1.1
 ==================================================
 
-Both drills ran on a scratch clone of commit caf76cd, whose build inputs equal those of F3 (44a2081). Its own build of
-the base gave the digest of F3's base record (eb4fd771) line for line, so the drills started from the released base.
-Each drill was written in the form of an ECO (``eco/NAME/`` with a description, any patches and a sign-off
-configuration) and made with ``make eco ECO=NAME``. Neither is released, and neither is committed as an ECO of the
-design. The description and patch lines below are the whole of each drill apart from its configuration, which
-includes the locked limits and the shared settings and holds this frozen table and goals of 0 for cells added,
-removed, moved and resized::
+Both drills ran on a scratch clone of commit caf76cd (D1's whole run on 2be2072), whose build inputs equal those of F3
+(44a2081). Its own build of the base gave the digest of F3's base record (eb4fd771) line for line, so the drills
+started from the released base. Each drill was written in the form of an ECO (``eco/NAME/`` with a description, any
+patches and a sign-off configuration) and made with ``make eco ECO=NAME``. Neither is released, and neither is
+committed as an ECO of the design. The description and patch lines below are the whole of each drill apart from its
+configuration, which includes the locked limits and the shared settings and holds this frozen table and goals of 0 for
+cells added, removed, moved and resized::
 
   [frozen]
   start = "build/pnr/final.def"
@@ -43,7 +43,29 @@ The stage gave::
   ECO nets_rerouted 2
   ECO antenna violations 0, router markers 0
 
-D1_WHOLE_RUN
+The whole ``signoff run eco/revision3/icr.toml`` (own ``--out``, 27 minutes at eight threads) gave SIGNOFF PASS.
+Its equivalence, RTL and gate-level checks read the synthesis of the patched copy, and every testbench run read ID as
+revision 3 on the RTL and on both netlists::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  equiv        6 of 6 items passed, 106 s
+  PASS  frozen       6 of 6 items passed, 135 s
+  PASS  bench        17 of 17 items passed, 270 s
+  PASS  gatesim      24 of 24 items passed, 530 s
+  PASS  rtl          7 of 7 items passed, 575 s
+  PASS  drc          3 of 3 items passed, 1627 s
+  PASS  goals        6 of 6 items passed, 0 s
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF PASS icr: 31 passed; not applicable: rebuilt, levels, faults
+
+Frozen's figures were cells_added, cells_removed, cells_resized and cells_moved 0 and nets_rerouted 2. Setup
+(+0.179 ns), hold (+0.100 ns) and power (21.67 mW) equal F3's. A first whole run, from the scratch clone before it
+took F3's ``runs/signoff.csv``, passed every other check and failed only record against the figures of F2, so the
+clone was brought up to the commit with F3's record (2be2072, the same build inputs) and the run repeated. That
+clone sat beside the locked limits, so lock was compared too. ``make eco-checks ECO=revision3`` then ran the own
+checks on the drill's routed netlist with the patched testbench, and every one passed (gated share 98.0%, reset
+simulation, scan shift of 8 chains with 100 spares, clock report 2.948 / 0.284 ns for clk_core at slow, idle power
+12.8%, power rules, spare check).
 
 D2: spare buffer and spare clk_ring flop
 ----------------------------------------
@@ -86,7 +108,7 @@ Figures
 +--------------------+-------------+---------------+-------------+---------------+-----------------+
 | drill              | cells_added | cells_removed | cells_moved | nets_rerouted | verdict         |
 +====================+=============+===============+=============+===============+=================+
-| D1, revision 3     | 0           | 0             | 0           | 2             | D1_VERDICT      |
+| D1, revision 3     | 0           | 0             | 0           | 2             | SIGNOFF PASS    |
 +--------------------+-------------+---------------+-------------+---------------+-----------------+
 | D2, ring spares    | 0           | 0             | 0           | 5             | 6 of 6 checks   |
 |                    |             |               |             |               | pass            |
@@ -97,5 +119,4 @@ Not checked
 
 No change of either drill needed the stage's antenna fallback, so the layer-raising step has not run on a real
 offender. D2's spare check was not run: it would fail by design, because the drill takes two spares off their ties.
-D2's function was not simulated, since it has no patch. The scratch clone did not sit beside the locked limits, so the
-lock check of D1 had nothing to compare.
+D2's function was not simulated, since it has no patch.
