@@ -88,5 +88,5 @@ Records: ``s1_depth.rst``, ``p1_placement.rst``, ``i1_idle_power.rst``, ``c1_tru
 ``r2_route.rst``, ``r3_route.rst`` (also R4), and ``freeze.rst`` for the RTL freeze, ``f1_frozen.rst`` for the layout
 of the frozen RTL, ``f2_closure.rst`` for its closure and ``n1_macro_gap.rst`` for the NW.b1 study of the macro gaps,
 ``v1_release.rst`` for the release run on commit a8c7ed4 (release 1.0), ``s2_spares.rst`` for the spare groups of
-release 1.1, ``f3_release.rst`` for release 1.1 with the ECO margin of S3, and ``d1_drills.rst`` for the two metal-only
-change drills.
+release 1.1, ``f3_release.rst`` for release 1.1 with the ECO margin of S3, ``d1_drills.rst`` for the two metal-only change
+drills, and ``v1_1_release.rst`` for the release run on commit 8c3bdc4 (release 1.1).
