@@ -10,7 +10,7 @@ BASE_VIEWS := $(KIT_PLATFORM)/lef/sg13g2_tech.lef $(KIT_PLATFORM)/lef/sg13g2_std
 	$(KIT_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(MACRO_LEFS) $(foreach master,$(MACRO_MASTERS),$(firstword $(wildcard $(KIT_PLATFORM)/gds/$(master).gds $(SRAM_GDS)/$(master).gds)))
 
-.PHONY: tool-versions base-record eco eco-start-bad
+.PHONY: tool-versions base-record eco-source eco-bench eco eco-start-bad
 
 # Synthesis, the router and the GDS merge build the base.
 $(TOOL_VERSIONS): tool-versions
@@ -71,17 +71,23 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/final.def flow/merge_gds.py
 endif
 
 # The copy is made anew on every call, so a patch that no longer applies stops the ECO.
-eco:
-	@test -n "$(ECO)" || { echo "make eco ECO=NAME, with NAME a folder under eco/"; exit 1; }
-	@for file in eco.tcl icr.toml; do \
-		test -f $(ECO_SOURCE)/$$file || { echo "no $(ECO_SOURCE)/$$file"; exit 1; }; done
-	@test -f $(ECO_BASE_RECORD) || $(MAKE) --no-print-directory $(ECO_BASE_RECORD)
+eco-source:
+	@test -n "$(ECO)" || { echo "make $@ ECO=NAME, with NAME a folder under eco/"; exit 1; }
+	@test -f $(ECO_SOURCE)/icr.toml || { echo "no $(ECO_SOURCE)/icr.toml"; exit 1; }
 	rm -rf $(ECO_COPY)
 	mkdir -p $(ECO_COPY)
 	cp -r rtl tb model design.json $(ECO_COPY)/
 	@for patch in $(sort $(wildcard $(ECO_SOURCE)/*.patch)); do \
 		echo "patch $$patch"; patch -p1 -s -d $(ECO_COPY) --no-backup-if-mismatch < $$patch || exit 1; done
 	python3 scripts/eco_design.py $(ECO_COPY)
+
+# The patched copy's bench, mutants and coverage under the ECO's configuration, as CI runs them
+eco-bench: eco-source
+	signoff run $(ECO_SOURCE)/icr.toml --only lock,design,bench,mutants,coverage -j $(JOBS) --out $(BUILD)/signoff/eco-$(ECO)-bench
+
+eco: eco-source
+	@test -f $(ECO_SOURCE)/eco.tcl || { echo "no $(ECO_SOURCE)/eco.tcl"; exit 1; }
+	@test -f $(ECO_BASE_RECORD) || $(MAKE) --no-print-directory $(ECO_BASE_RECORD)
 	+$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_DIR)/synth SYNTH_DESIGN=$(ECO_COPY)/design.json
 	+$(MAKE) --no-print-directory $(ECO_DIR)/final.def $(ECO_DIR)/final.gds $(BASE_RECORD) ECO=$(ECO)
 	@grep -E '^(tool|kit) ' $(ECO_BASE_RECORD) > $(ECO_DIR)/versions_released.txt || true
