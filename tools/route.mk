@@ -8,6 +8,7 @@ ROUTE_FINAL := $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final.odb $(PN
 ROUTE_GDS := $(PNR_DIR)/final.gds
 ROUTE_PICTURE := $(PNR_DIR)/final.png
 SPARE_PICTURE := $(PNR_DIR)/spares.png
+TRUNK_PICTURE := $(PNR_DIR)/trunk.png
 KIT_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds
 SRAM_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
@@ -15,7 +16,7 @@ SRAM_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 MACRO_MASTERS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 MACRO_LEFS := $(foreach master,$(MACRO_MASTERS),$(firstword $(wildcard $(KIT_PLATFORM)/lef/$(master).lef $(SRAM_LEF)/$(master).lef)))
 
-.PHONY: cts global-route detail-route timing-eco final gds spare-picture
+.PHONY: cts global-route detail-route timing-eco final gds spare-picture trunk-picture
 
 # stage, inputs beside the previous database, threads
 define route_stage
@@ -67,10 +68,18 @@ $(SPARE_PICTURE): $(PNR_DIR)/final.def flow/spare_picture.tcl
 		|| { tail -n 20 $(PNR_DIR)/logs/spare_picture.log; exit 1; }
 	@test -s $@
 
+# The clk_core trunk's routed nets over the macros, each buffer labelled by its node
+$(TRUNK_PICTURE): $(PNR_DIR)/final.def flow/trunk_picture.tcl
+	PNR_BUILD=$(PNR_DIR) PNR_PICTURE_DEF=$< PNR_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -exit flow/trunk_picture.tcl > $(PNR_DIR)/logs/trunk_picture.log 2>&1 \
+		|| { tail -n 20 $(PNR_DIR)/logs/trunk_picture.log; exit 1; }
+	@test -s $@
+
 cts: $(PNR_DIR)/6_cts.def
 global-route: $(PNR_DIR)/7_global_route.odb
 detail-route: $(PNR_DIR)/8_detail_route.odb
 timing-eco: $(PNR_DIR)/9_eco.odb
 final: $(ROUTE_FINAL) $(ROUTE_PICTURE) $(SPARE_PICTURE)
 spare-picture: $(SPARE_PICTURE)
+trunk-picture: $(TRUNK_PICTURE)
 gds: $(ROUTE_GDS)
