@@ -339,12 +339,12 @@ um on the main path, 507.5 um on the north path, 536.3 um on the south path and 
 tap at or beyond it is left out (north_4, south_3 and low_4), so the trunk has eleven buffers, named ``clock_trunk_``
 and the node, and each is legalized to a site beside its node.
 
-.. figure:: ../runs/f2_trunk.png
+.. figure:: ../runs/f3_trunk.png
    :width: 100%
 
-   The clk_core trunk as drawn from F2, the layout of release 1.0: the routed nets of the clk_core pin and of the
-   eleven trunk buffers, labelled by node, over the macros. Standard cells and the other nets are not drawn. F3 has the
-   same eleven buffers at the same nodes, and only the taps on them differ (see the table below).
+   The clk_core trunk of F3: the routed nets of the clk_core pin and of the eleven trunk buffers, labelled by node,
+   over the macros. Standard cells and the other nets are not drawn. ``make trunk-picture`` draws it with
+   ``flow/trunk_picture.tcl`` from the routed DEF, here that of the base with digest eb4fd771.
 
 Each regional gate is placed at the trunk node nearest the centroid of its loads. The ungated registers of one unit
 share a sg13g2_buf_4 at the node nearest their centroid. A flop that drives a regional gate's enable stands at that
