@@ -127,7 +127,8 @@ Registers
 ---------
 
 The register file is in the clk_ring domain. Unused bits read 0. A write to a read-only or unknown address is ignored,
-and a read of an unknown address returns 0.
+and a read of an unknown address returns 0. The table gives release 1.2. Release 1.1 has the same registers, but its
+FRAME reads 0 in bits 14:13 and its ID reads 0x1C42.
 
 +------+-------------+--------+---------+-----------------------------------------------------------------------+
 | addr | name        | access | reset   | bits                                                                  |
@@ -144,16 +145,60 @@ and a read of an unknown address returns 0.
 +------+-------------+--------+---------+-----------------------------------------------------------------------+
 | 0x05 | DISCARDS    | RO     | 0x0000  | [15:0] FIFO words discarded by clk_link resets in that frame          |
 +------+-------------+--------+---------+-----------------------------------------------------------------------+
-| 0x06 | FRAME       | RO     | 0x0000  | [15] a frame has completed since the clk_ring reset, [5:0] its tag    |
+| 0x06 | FRAME       | RO     | 0x0000  | [15] a frame has completed since the clk_ring reset, [14] LOST,       |
+|      |             |        |         | [13] NEW, [5:0] the tag of the last completed frame                   |
 +------+-------------+--------+---------+-----------------------------------------------------------------------+
-| 0x07 | ID          | RO     | 0x1C42  | [15:8] 0x1C, [7:4] ``RING_DEPTH``, [3:0] metal revision, 2 in release |
-|      |             |        |         | 1.1 (0x1C32 at depth 3)                                               |
+| 0x07 | ID          | RO     | 0x1C43  | [15:8] 0x1C, [7:4] ``RING_DEPTH``, [3:0] metal revision, 3 in release |
+|      |             |        |         | 1.2 (0x1C33 at depth 3)                                               |
 +------+-------------+--------+---------+-----------------------------------------------------------------------+
 
-ID bits 3:0 hold the metal revision of the layout. Release 1.0 reads 1 and release 1.1 reads 2, and every later
-release that changes the layout raises it by one. Bits 15:4 do not change between releases. Each of the four bits
+ID bits 3:0 hold the metal revision of the layout. Release 1.0 reads 1, release 1.1 reads 2 and release 1.2 reads 3,
+and every later release that changes the layout raises it by one. Bits 15:4 do not change between releases. Each of the four bits
 comes from a tie-high and tie-low pair and is set by metal and vias alone, so a change made in metal alone raises the
 revision too. Software can therefore tell apart the metal revisions of one set of base layers.
+
+Status bits of FRAME
+--------------------
+
+Software that polls the counters more slowly than frames end (one frame every 14.7 us, about 294 clk_ring cycles)
+must know whether the counters are new and whether a snapshot was overwritten before it was read. The tag wraps after
+64 frames, in under a millisecond, so it cannot tell. Two read-only bits of FRAME do.
+
++-----------+------+------------------------------------------------------------+------------------------+
+| bit       | name | set                                                        | cleared                |
++===========+======+============================================================+========================+
+| FRAME[13] | NEW  | at the clk_ring edge at which a snapshot is written        | by a read of FRAME     |
++-----------+------+------------------------------------------------------------+------------------------+
+| FRAME[14] | LOST | when a snapshot is written while NEW is 1                  | by a read of FRAME     |
++-----------+------+------------------------------------------------------------+------------------------+
+
+- Both are 0 after a clk_ring reset, with the rest of the register file.
+- A read of FRAME is a read request that the node takes at hop 0 with FRAME's address. A write to FRAME is ignored
+  and clears nothing, and its answer carries FRAME's value with both bits, as the answer of every write does. A word
+  that the node passes on, or does not take, clears nothing.
+- A read taken at the edge at which a snapshot is written returns the values before the snapshot, as every register
+  does. After that edge NEW is 1 and LOST is 0.
+- With ``capture`` for a snapshot written at an edge and ``read`` for a read of FRAME taken at it, the bits after the
+  edge are ``NEW' = capture | (NEW & !read)`` and ``LOST' = !read & (LOST | (capture & NEW))``.
+
+Software reads a consistent set of counters as follows:
+
+1. read FRAME, whose NEW and LOST tell whether a snapshot came since the last read of FRAME and whether one of them was
+   overwritten unread,
+2. read the counters it needs,
+3. read FRAME again.
+
+The group, from the first read of FRAME to the last, belongs to one frame exactly when the last read shows NEW at 0.
+Otherwise a snapshot was written at the first read's edge or between the two reads, and software reads the group
+again. Release 1.1 has no status bits, and there the two reads of FRAME are compared instead. That comparison does
+not work on release 1.2. When NEW is 1 at the first read, that read clears it, so the two reads differ and good
+counters are thrown away.
+
+The ring has no retry. A read of FRAME whose answer is lost after the node took it, for example in a later copy's
+clk_ring reset, has still cleared NEW and LOST, and what they showed is gone. The next read of FRAME shows NEW at 0
+unless another snapshot came, even if the snapshot that had set NEW was never read, and a LOST that was set is not
+shown again. The counters themselves are kept, and a group whose answers all arrive is still judged correctly by its
+last read of FRAME.
 
 Ring protocol
 -------------
@@ -463,8 +508,8 @@ No word is sent twice, and none is lost beyond those that the flush drops by rul
 
 A ring request addressed here while a snapshot arrives. The snapshot writes MERGES, REHITS, OVERFLOWS, DISCARDS and
 FRAME at one clk_ring edge. A read that the node takes at that edge returns the values before the snapshot, and a read
-at any later edge returns the new ones. Every read therefore returns the value of one frame. Reading FRAME before and
-after a group of reads shows whether a snapshot fell between them.
+at any later edge returns the new ones. Every read therefore returns the value of one frame, and NEW in the last read
+of FRAME shows whether a snapshot fell inside a group of reads (see Status bits of FRAME).
 
 A snapshot reaches the registers within 10 clk_ring cycles of the close of the frame's row 255, which issues with the
 next frame's first beat. The request crosses a two-flop synchronizer and the ring side writes at the next edge, about
@@ -477,8 +522,9 @@ A frame that repeats its tag. A beat with the open frame's tag and a row below t
 stated under Function. The stored frame then has the new frame's own tag, not one less, so the new frame finds no
 candidates and counts no merges and no re-hits. Its configuration switches at its first beat like that of any frame,
 but without candidates no port shows which values it used. A value written during the earlier frame can be seen only
-from the next frame with a new tag. FRAME reads the same before and after the repeated frame's snapshot, so FRAME
-cannot show that snapshot land, and a testbench must wait the 10 clk_ring cycles above before it reads the counters.
+from the next frame with a new tag. The repeated frame's snapshot writes the same tag into FRAME, so only NEW shows
+that it landed. Release 1.1 has no NEW, and there a testbench must wait the 10 clk_ring cycles above before it reads
+the counters.
 
 A merge and a re-hit judged on the same slot in consecutive cycles. An event that merges into slot s in S2 has s
 masked for the event behind it, which is in S2 one cycle later, and s is masked once more for the event after that,
