@@ -187,6 +187,18 @@ counts the FIFO words that a reset of clk_link alone throws away. ID gives the r
 that software can tell the variant and the release. CEILING is 10 bits wide, so a merged sum, which is below the
 ceiling, always fits the 10-bit charge field.
 
+From release 1.2 on, FRAME also holds two status bits, NEW and LOST. A snapshot sets them and a read of FRAME clears
+them, so that software that polls more slowly than frames end can tell new counters from old ones and see a snapshot
+that was overwritten unread. The interface document gives their rules. The node decodes two signals from the word it
+takes:
+
+- the answer's select (valid, request, hop 0, FRAME's address), which puts FRAME's value with both bits into the
+  answer of a read or a write,
+- the clear (that select and not write), which clears both bits.
+
+One decode cannot serve both, because a write to FRAME clears nothing but its answer must still show NEW (Design
+review, G3). NEW and LOST are cleared by the clk_ring reset with the rest of the register file.
+
 Both directions use a four-phase handshake of levels, each through a two-flop synchronizer, with data that is held
 still while the request is up and is never cleared by one domain's reset.
 
@@ -875,9 +887,9 @@ stands the stage fails, and the change is described again with a diode of the ne
 Metal revision
 ~~~~~~~~~~~~~~
 
-ID bits 3:0 (see the interface document) give the metal revision, 2 in release 1.1. Each bit is a tie-high and
-tie-low pair behind a wrapper, as the clock gates and synchronizers are. Both ties drive a net of their own from
-synthesis on, the one that the bit does not use as a stub without a load. Both are kept through synthesis and the tie
+ID bits 3:0 (see the interface document) give the metal revision, 2 in release 1.1 and 3 in release 1.2. Each bit
+is a tie-high and tie-low pair behind a wrapper, as the clock gates and synchronizers are. Both ties drive a net of
+their own from synthesis on, the one that the bit does not use as a stub without a load. Both are kept through synthesis and the tie
 stage, placed beside the bit's load in the ring unit's read path and fixed there. A bit changes by moving the load pin
 from one net to the other, in metal and vias alone, and no cell appears or disappears. A tie with an open output would
 have no connected pin. The frozen comparison would not see it, and the tie stage would delete it or placement would
@@ -901,6 +913,52 @@ The release record holds a digest of the base layers, taken over every instance 
 fill included, together with the versions of the tools and the kit. The ECO stage refuses to start on a base whose
 digest differs. Without it a base rebuilt with another router or kit would be compared with itself and pass, while
 the metal no longer fits the released base (Design review, E4).
+
+Release 1.2
+-----------
+
+Release 1.2 adds the status bits NEW and LOST to FRAME and raises the metal revision to 3, so ID reads 0x1C43. It is a
+metal-only change on the base layers of release 1.1, with the same outline, pins and targets.
+
+Build and sign-off
+~~~~~~~~~~~~~~~~~~
+
+- The released ``rtl/``, ``tb/``, ``model/`` and flow stay as they are, so make rebuilds the base of release 1.1 to
+  its recorded digest (eb4fd771, the base of run F3).
+- The change is the ECO ``eco/frame_status``. Its patches change a copy of ``rtl/``, ``tb/`` and ``model/``. The RTL
+  patch adds the two status flops, the select and the clear and revision 3 to the ring unit. The patches of the
+  testbench and the model must follow the interface document and add the cases of Design review G3 and G4.
+- Its description lists the connection changes that the ECO stage applies to the routed base.
+- Its own sign-off configuration includes the locked limits. Its ``[frozen]`` table keeps ``base_layers``, ``ports``,
+  ``pins``, ``pin_order``, ``outline`` and ``clock_tree`` against the base, and its goals are 0 cells added, removed,
+  moved and resized.
+- Equivalence, the testbench on the RTL and the netlists, and the mutants judge the patched copy. ``make signoff``
+  builds the base, checks its digest, applies the ECO and signs off both, with the own checks on the ECO's routed
+  netlist.
+- CI must also make the patched copy and run the ECO configuration's lock, design, bench, mutants and coverage checks
+  (``make eco-bench ECO=frame_status``), which need no layout, so that a landing cannot break the patch or its tests
+  unseen (Design review, G2).
+- The hand-off views of release 1.2 come from the ECO's database.
+
+Mapping onto the spares
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The change is mapped onto the spare cells of release 1.1 as follows. The spare list, the nets and the hold buffers
+of the mapping are still being chosen, so no figures of the ECO are given yet.
+
+- The two clk_ring spare flops of group 04, at the west edge beside the ring unit, hold NEW and LOST. They are the
+  only spare flops on clk_ring, so none is left for a later change of the ring's state.
+- Gates of group 04 and the groups next to it build the answer's select and the clear as separate signals, the two
+  next-state functions and bits 13 and 14 of the read multiplexer. Those bits read 0 in release 1.1, so synthesis may
+  have left no leg of the multiplexer for them, and the ECO then builds it from spares.
+- A net that the ECO taps (the snapshot capture, the address decode, ``ring_in_valid``) must stay within the fanout
+  limit of 8. A net that is already at the limit is split by a spare buffer.
+- Paths from ``ring_in_*`` (minimum input delay 0 ns) through the decode to the two flops are short. Hold on them is
+  met with spare buffers or inverters in series, never with an added cell.
+- No clock net, reset net or chain order changes. The two flops already hang on a clk_ring leaf and the domain's
+  synchronized reset, and they stay in scan chain 7, so they stay testable.
+- The spare check must read the spares that the ECO uses from its description, check the rest as before, and report
+  the spare flops left on each clock, none on clk_ring after release 1.2 (Design review, G1).
 
 Figures and own checks
 ----------------------
