@@ -323,10 +323,23 @@ TopMetal1 supply straps are those of release 1.0. The spare flops are clocked li
 drop figures above include them.
 
 ID bits 3:0, read over the register ring, hold the metal revision. Release 1.0 reads 1 and release 1.1 reads 2, so ID
-reads 0x1C42 (0x1C in bits 15:8 and the ring depth 4 in bits 7:4). Each bit is a pair of tie cells whose load is moved
+reads 0x1C42 on release 1.1 (0x1C in bits 15:8 and the ring depth 4 in bits 7:4). Each bit is a pair of tie cells whose load is moved
 from one to the other in metal and vias alone, so a later metal-only change raises the revision without a new base
 layer, and software can tell the metal revisions of one set of base layers apart. The testbench's runs on the routed
 netlist of F3 read 0x1C42.
+
+Release 1.2
+-----------
+
+Release 1.2 is a metal-only change on the base layers of release 1.1. FRAME gains two status bits, NEW and LOST, and
+ID reads 0x1C43 (metal revision 3). Software that reads the counters must use the sequence of the interface document
+(section Status bits of FRAME), which keeps a group of reads only when the last read of FRAME shows NEW at 0. The
+comparison of FRAME before and after a group, which served release 1.1, throws good counters away on release 1.2.
+Release 1.1 reads 0 in FRAME bits 14:13, and software tells the releases apart by ID.
+
+The pins, the outline, the abstract's obstructions and the TopMetal1 supply straps do not change. NEW and LOST are
+held in the two spare flops on clk_ring (group 04, beside the ring unit), so no spare flop is left on that clock. A
+later change that needs more state in the ring unit therefore needs a new base.
 
 What the chip must provide
 --------------------------
