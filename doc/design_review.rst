@@ -5,8 +5,9 @@ The plan was reviewed twice before the RTL was written, by reading it and workin
 below is a fault shown by a failing case. The plan was fixed in every case, and no requirement was eased. R1 to R10 come
 from the first review, C1 to C4 from the second, which read the fixed plan and ran nothing. A third review read the
 plan of release 1.1 (spare cells, a revision that metal alone can change, and the form of a later metal-only change),
-and E1 to E5 come from it. The last column names the testbench run (``+test=``), the layout check or the run that
-covers the fix.
+and E1 to E5 come from it. A fourth read the plan of release 1.2 (status bits NEW and LOST in FRAME, made in metal
+alone), and G1 to G4 come from it. The last column names the testbench run (``+test=``), the layout check or the run
+that covers the fix.
 
 .. list-table::
    :header-rows: 1
@@ -151,3 +152,36 @@ covers the fix.
      - minor
      - Each spare group holds unconnected antenna diodes, and the ECO stage tries another layer before it fails.
      - the spare map of run F3 and the antenna check of drills D1 and D2
+   * - G1
+     - The own checks on the ECO's routed layout. The spare check wants every spare flop's D on its tie and every spare
+       gate's output open, and the ECO has rewired both clk_ring flops and several spare gates, so the release target
+       stops.
+     - serious
+     - The spare check reads the spares that the ECO uses from its description, checks the rest as before, and reports
+       the spare flops left on each clock.
+     - the own checks on the ECO's routed netlist in the release 1.2 sign-off run, and the spare check seen to fail on
+       an ECO that uses a spare its description does not list
+   * - G2
+     - CI judges only the released configuration. A landing that edits ``tb/`` until the patch no longer applies, or a
+       patch whose test expects NEW wrongly, passes CI and first fails in the release run.
+     - minor
+     - CI applies the patches to a copy and runs the ECO configuration's lock, design, bench, mutants and coverage
+       checks.
+     - CI's step on the patched copy (``make eco-bench ECO=frame_status``)
+   * - G3
+     - NEW is 1 and a write to FRAME arrives at hop 0. The interface answers a write with the register's value, 0xA0tt
+       (tag tt), but a netlist whose answer uses the clear's decode, which leaves writes out, answers 0x80tt, and
+       equivalence fails on ``ring_out_data[13]``.
+     - serious
+     - The answer's select (valid, request, hop 0, FRAME's address) and the clear (that select and not write) are
+       separate signals, at the cost of one more spare gate.
+     - a bench case of a write to FRAME with NEW at 1, and equivalence of the ECO's netlist with the patched RTL in
+       the release 1.2 sign-off run
+   * - G4
+     - A snapshot lands, then software reads FRAME (NEW 1), the counters and FRAME again (NEW 0). The two reads of
+       FRAME differ only because the first one cleared NEW, so the rule of release 1.1 throws good counters away, and
+       the bench's own check of that rule trips the same way.
+     - serious
+     - The interface replaces the rule. A group of reads belongs to one frame exactly when FRAME, read after the
+       group, shows NEW at 0.
+     - a bench case with a snapshot landing inside a group of reads and one without, checked by the new rule
