@@ -323,10 +323,10 @@ TopMetal1 supply straps are those of release 1.0. The spare flops are clocked li
 drop figures above include them.
 
 ID bits 3:0, read over the register ring, hold the metal revision. Release 1.0 reads 1 and release 1.1 reads 2, so ID
-reads 0x1C42 on release 1.1 (0x1C in bits 15:8 and the ring depth 4 in bits 7:4). Each bit is a pair of tie cells whose load is moved
-from one to the other in metal and vias alone, so a later metal-only change raises the revision without a new base
-layer, and software can tell the metal revisions of one set of base layers apart. The testbench's runs on the routed
-netlist of F3 read 0x1C42.
+reads 0x1C42 on release 1.1 (0x1C in bits 15:8 and the ring depth 4 in bits 7:4). Each bit is a pair of tie cells whose
+load is moved from one to the other in metal and vias alone, so a later metal-only change raises the revision without a
+new base layer, and software can tell the metal revisions of one set of base layers apart. The testbench's runs on the
+routed netlist of F3 read 0x1C42.
 
 Release 1.2
 -----------

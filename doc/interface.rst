@@ -152,10 +152,10 @@ FRAME reads 0 in bits 14:13 and its ID reads 0x1C42.
 |      |             |        |         | 1.2 (0x1C33 at depth 3)                                               |
 +------+-------------+--------+---------+-----------------------------------------------------------------------+
 
-ID bits 3:0 hold the metal revision of the layout. Release 1.0 reads 1, release 1.1 reads 2 and release 1.2 reads 3,
-and every later release that changes the layout raises it by one. Bits 15:4 do not change between releases. Each of the four bits
-comes from a tie-high and tie-low pair and is set by metal and vias alone, so a change made in metal alone raises the
-revision too. Software can therefore tell apart the metal revisions of one set of base layers.
+ID bits 3:0 hold the metal revision of the layout. Release 1.0 reads 1, release 1.1 reads 2 and release 1.2 reads 3, and
+every later release that changes the layout raises it by one. Bits 15:4 do not change between releases. Each of the four
+bits comes from a tie-high and tie-low pair and is set by metal and vias alone, so a change made in metal alone raises
+the revision too. Software can therefore tell apart the metal revisions of one set of base layers.
 
 Status bits of FRAME
 --------------------

@@ -887,13 +887,13 @@ stands the stage fails, and the change is described again with a diode of the ne
 Metal revision
 ~~~~~~~~~~~~~~
 
-ID bits 3:0 (see the interface document) give the metal revision, 2 in release 1.1 and 3 in release 1.2. Each bit
-is a tie-high and tie-low pair behind a wrapper, as the clock gates and synchronizers are. Both ties drive a net of
-their own from synthesis on, the one that the bit does not use as a stub without a load. Both are kept through synthesis and the tie
-stage, placed beside the bit's load in the ring unit's read path and fixed there. A bit changes by moving the load pin
-from one net to the other, in metal and vias alone, and no cell appears or disappears. A tie with an open output would
-have no connected pin. The frozen comparison would not see it, and the tie stage would delete it or placement would
-put it anywhere, so that a changed bit would show as one cell added and one removed (Design review, E2).
+ID bits 3:0 (see the interface document) give the metal revision, 2 in release 1.1 and 3 in release 1.2. Each bit is a
+tie-high and tie-low pair behind a wrapper, as the clock gates and synchronizers are. Both ties drive a net of their own
+from synthesis on, the one that the bit does not use as a stub without a load. Both are kept through synthesis and the
+tie stage, placed beside the bit's load in the ring unit's read path and fixed there. A bit changes by moving the load
+pin from one net to the other, in metal and vias alone, and no cell appears or disappears. A tie with an open output
+would have no connected pin. The frozen comparison would not see it, and the tie stage would delete it or placement
+would put it anywhere, so that a changed bit would show as one cell added and one removed (Design review, E2).
 
 The metal-only change
 ~~~~~~~~~~~~~~~~~~~~~
