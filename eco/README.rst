@@ -140,7 +140,12 @@ stays in the list unless the ECO changes a clock net.
 Status
 ------
 
-No ECO of the design is committed. Two drills in this form ran on a scratch clone of release 1.1 and are not
-released: a metal revision 3 with its whole sign-off, and a spare buffer and a spare clk_ring flop wired into the ring
-unit (``runs/d1_drills.rst``). The step that raises the lowest layer was exercised only on a net marked as an
-offender by hand, since no change so far broke the antenna rule.
+``eco/frame_status`` is the ECO of release 1.2. It adds the status bits NEW and LOST to FRAME and raises the metal
+revision to 3 (see the specification, section Release 1.2). Its RTL patch and sign-off configuration are committed.
+The description of its connection changes and the patches of the testbench and the model are not, so
+``make eco ECO=frame_status`` stops at the missing ``eco.tcl``.
+
+Two drills in this form ran earlier on a scratch clone of release 1.1 and are not released: a metal revision 3 with
+its whole sign-off, and a spare buffer and a spare clk_ring flop wired into the ring unit (``runs/d1_drills.rst``).
+The step that raises the lowest layer was exercised only on a net marked as an offender by hand, since no change so
+far broke the antenna rule.
