@@ -12,7 +12,21 @@ foreach clock [dict keys $scan_chain_clocks] {
   dict set flop_colours $clock $colour
   incr colour
 }
+# An ECO's picture marks the spares that its description uses in a colour of their own.
+set used_spares {}
+if {[info exists ::env(PNR_PICTURE_ECO)]} {
+  set description [open $::env(PNR_PICTURE_ECO)]
+  foreach line [split [read $description] \n] {
+    if {[regexp {^\s*(connect|disconnect)\s+\{?([^\s\}]+)} $line -> command name]} {
+      dict set used_spares $name 1
+    }
+  }
+  close $description
+}
+set used_colour 7
+
 set groups {}
+set used_counts {}
 set highlights {}
 set group_boxes {}
 foreach inst [[block] getInsts] {
@@ -23,6 +37,10 @@ foreach inst [[block] getInsts] {
   if {[is_flop $inst]} {
     set colour [dict get $flop_colours [flop_clock $inst]]
     dict set groups $id [flop_clock $inst]
+  }
+  if {[dict exists $used_spares [$inst getName]]} {
+    set colour $used_colour
+    dict incr used_counts $id
   }
   lappend highlights [$inst getName] $colour
   lassign [box_microns [$inst getBBox]] x0 y0 x1 y1
@@ -51,6 +69,9 @@ gui::show {
     set label $id
     if {[dict get $groups $id] ne $usual} {
       append label " " [dict get $groups $id]
+    }
+    if {[dict exists $used_counts $id]} {
+      append label " (" [dict get $used_counts $id] " used)"
     }
     gui::add_label [expr {($x0 + $x1) / 2}] [expr {$y1 + 2}] $label "bottom center" white 14
   }
