@@ -119,14 +119,45 @@ eco-start-bad: $(ECO_START) $(BASE_RECORD)
 # read. The checks then run on its routed netlist with the patched testbench, model and RTL. The scan
 # chains are those of the base, and the scan shift simulation finds any that the ECO broke.
 ECO_HANDOFF_DIR := $(ECO_DIR)/handoff
+ECO_COMPARE := $(ECO_DIR)/handoff_compare.txt
+ECO_COMPARE_BAD := $(ECO_DIR)/handoff_bad
 
-.PHONY: eco-checks
+.PHONY: eco-checks eco-views-compare eco-views-compare-bad eco-picture
+
+# The ECO's views against the base's: outline, pins, obstructions, Liberty pins, ports and cells must be
+# equal; connections, parasitics and antenna figures are listed.
+eco-views-compare:
+	python3 scripts/compare_handoff.py $(HANDOFF_DIR) $(ECO_HANDOFF_DIR) --top $(HANDOFF_TOP) --out $(ECO_COMPARE)
+
+eco-views-compare-bad:
+	@rm -rf $(ECO_COMPARE_BAD) && mkdir -p $(ECO_COMPARE_BAD)
+	cp $(ECO_HANDOFF_DIR)/$(HANDOFF_TOP)* $(ECO_COMPARE_BAD)/
+	python3 tests/cases/moved_view_pin.py $(ECO_COMPARE_BAD)/$(HANDOFF_TOP).lef
+	@if python3 scripts/compare_handoff.py $(HANDOFF_DIR) $(ECO_COMPARE_BAD) --top $(HANDOFF_TOP) > $(ECO_COMPARE_BAD)/compare.log; then \
+		cat $(ECO_COMPARE_BAD)/compare.log; echo "the comparison passed a LEF with a moved pin"; exit 1; fi
+	@grep '^FAIL lef_pins' $(ECO_COMPARE_BAD)/compare.log
+	@echo "the comparison rejects a moved pin"
+
+# Spare map of the ECO, the spares that its description uses in a colour of their own
+ECO_PICTURE := $(ECO_DIR)/spares.png
+$(ECO_PICTURE): $(ECO_DIR)/final.def flow/spare_picture.tcl $(ECO_SOURCE)/eco.tcl
+	PNR_BUILD=$(PNR_DIR) PNR_PICTURE_DEF=$< PNR_PICTURE=$@ PNR_PICTURE_ECO=$(ECO_SOURCE)/eco.tcl QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -exit flow/spare_picture.tcl > $(ECO_DIR)/spare_picture.log 2>&1 \
+		|| { tail -n 20 $(ECO_DIR)/spare_picture.log; exit 1; }
+	@test -s $@
+
+eco-picture:
+	@test -n "$(ECO)" || { echo "make eco-picture ECO=NAME"; exit 1; }
+	+$(MAKE) --no-print-directory $(ECO_PICTURE) ECO=$(ECO)
 
 eco-checks:
 	@test -n "$(ECO)" || { echo "make eco-checks ECO=NAME, after make eco ECO=NAME"; exit 1; }
 	@test -f $(ECO_DIR)/final.def || { echo "no ECO layout $(ECO_DIR)/final.def: make eco ECO=$(ECO) first"; exit 1; }
 	+$(MAKE) --no-print-directory handoff ECO=$(ECO) HANDOFF_SOURCE=$(ECO_DIR)/final HANDOFF_DIR=$(ECO_HANDOFF_DIR)
-	+$(MAKE) --no-print-directory -k checks ECO=$(ECO) HANDOFF_DIR=$(ECO_HANDOFF_DIR) CHECKS_DIR=$(ECO_DIR)/checks \
+	+$(MAKE) --no-print-directory -k checks ECO=$(ECO) HANDOFF_SOURCE=$(ECO_DIR)/final HANDOFF_DIR=$(ECO_HANDOFF_DIR) \
+		CHECKS_DIR=$(ECO_DIR)/checks \
 		CHECKS_SOURCE=$(ECO_COPY) CHECKS_NETLIST=$(ECO_DIR)/final.v CHECKS_DEF=$(ECO_DIR)/final.def \
 		CHECKS_SPEF=$(ECO_HANDOFF_DIR)/$(HANDOFF_TOP)_typ_1p20V_25C.spef CHECKS_CLOCK_STAGE=final \
 		CHECKS_CLOCK_DEF=$(ECO_DIR)/final.def
+	+$(MAKE) --no-print-directory handoff
+	+$(MAKE) --no-print-directory eco-views-compare eco-views-compare-bad eco-picture ECO=$(ECO)
