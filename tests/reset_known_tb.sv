@@ -18,6 +18,8 @@ module reset_known_tb;
   logic        evt_in_ready;
   logic        link_out_valid;
   logic [63:0] link_out_data;
+  logic        ring_in_valid = 0;
+  logic [31:0] ring_in_data = '0;
   logic        ring_out_valid;
   logic [31:0] ring_out_data;
   logic [7:0]  scan_out;
@@ -35,8 +37,8 @@ module reset_known_tb;
     .link_out_valid(link_out_valid),
     .link_out_ready(1'b1),
     .link_out_data (link_out_data),
-    .ring_in_valid (1'b0),
-    .ring_in_data  (32'd0),
+    .ring_in_valid (ring_in_valid),
+    .ring_in_data  (ring_in_data),
     .ring_out_valid(ring_out_valid),
     .ring_out_data (ring_out_data),
     .scan_en       (1'b0),
@@ -82,6 +84,31 @@ module reset_known_tb;
     release_ns = $realtime;
   end
 
+  // FRAME READ
+  // One read of FRAME at hop 0 once the outputs have settled. Its answer holds every status bit of the
+  // register, so a status flop that its reset misses shows as an unknown answer.
+  localparam logic [7:0] ADDRESS_FRAME = 8'h06;
+  logic [31:0] frame_answer;
+  bit          frame_answered = 0;
+
+  initial begin
+    wait (release_ns > 0.0);
+    #(SETTLE_NS);
+    @(negedge clk_ring);
+    ring_in_data  = {4'd0, 1'b0, 1'b0, 2'b00, ADDRESS_FRAME, 16'd0};
+    ring_in_valid = 1;
+    @(negedge clk_ring);
+    ring_in_valid = 0;
+    ring_in_data  = '0;
+  end
+
+  always @(negedge clk_ring) begin
+    if (ring_out_valid === 1'b1 && !frame_answered) begin
+      frame_answer   = ring_out_data;
+      frame_answered = 1;
+    end
+  end
+
   // WATCH
   string names [4] = '{"evt_in_ready", "link_out_valid", "ring_out_valid", "scan_out"};
   real   last_unknown [4] = '{0.0, 0.0, 0.0, 0.0};
@@ -124,13 +151,17 @@ module reset_known_tb;
       end
       if (last_unknown[index] - release_ns > known_after) known_after = last_unknown[index] - release_ns;
     end
-    values = $sformatf("evt_in_ready %b, link_out_valid %b, ring_out_valid %b, scan_out %b", evt_in_ready,
-                       link_out_valid, ring_out_valid, scan_out);
+    if (!frame_answered || $isunknown(frame_answer)) begin
+      $display("  the answer to a read of FRAME is %s (%h)", frame_answered ? "unknown" : "missing", frame_answer);
+      failed = 1;
+    end
+    values = $sformatf("evt_in_ready %b, link_out_valid %b, ring_out_valid %b, scan_out %b, FRAME answer %h",
+                       evt_in_ready, link_out_valid, ring_out_valid, scan_out, frame_answer);
     if (failed || samples == 0) begin
       $display("FAIL reset_sim: a control output is unknown after reset (%s)", values);
       $error("control output unknown");
     end else begin
-      $display("PASS reset_sim: no control output unknown in the %0.0f ns watched, last unknown %0.1f ns after the last release (%s)",
+      $display("PASS reset_sim: no control output unknown in the %0.0f ns watched, last unknown %0.1f ns after the last release, FRAME read back known (%s)",
                WATCH_NS, known_after, values);
     end
     $finish;

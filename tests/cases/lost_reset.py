@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-# Writes a copy of a netlist in which the flops of one register have lost their reset: their
-# reset pins are tied inactive. With the link side's state register so broken, the four-state
+# Writes a copy of a netlist in which the flops of one register, or one flop, have lost their reset:
+# their reset pins are tied inactive. With the link side's state register so broken, the four-state
 # reset simulation must find link_out_valid unknown.
 import re
 import sys
@@ -14,7 +14,7 @@ def main():
     with open(source, encoding="utf-8") as handle:
         text = handle.read()
 
-    flop = re.compile(r"(\n\s*sg13g2_s?dfrbpq?_\d+\s+\\" + re.escape(register) + r"\[[^\n]*?\((?:[^;]*?))"
+    flop = re.compile(r"(\n\s*sg13g2_s?dfrbpq?_\d+\s+\\?" + re.escape(register) + r"[\[ ][^\n]*?\((?:[^;]*?))"
                       r"\.RESET_B\(([^()]*)\)", re.S)
     text, count = flop.subn(lambda match: match.group(1) + ".RESET_B(1'b1)", text)
     if count == 0:
