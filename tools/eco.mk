@@ -122,7 +122,17 @@ ECO_HANDOFF_DIR := $(ECO_DIR)/handoff
 ECO_COMPARE := $(ECO_DIR)/handoff_compare.txt
 ECO_COMPARE_BAD := $(ECO_DIR)/handoff_bad
 
-.PHONY: eco-checks eco-views-compare eco-views-compare-bad eco-picture
+.PHONY: eco-checks eco-views-compare eco-views-compare-bad eco-picture eco-reset-sim-bad
+
+# The first spare flop that the description wires up loses its reset in a copy of the ECO's netlist, and the
+# reset simulation must then find the answer to a read of FRAME unknown.
+ECO_RESET_FLOP = $(shell grep -oE '^connect spare_[0-9]+_flop_[0-9]+ D ' $(ECO_SOURCE)/eco.tcl | head -n 1 | cut -d ' ' -f 2)
+eco-reset-sim-bad:
+	@test -n "$(ECO_RESET_FLOP)" || { echo "ECO $(ECO) wires up no spare flop, so there is no reset to take away"; exit 1; }
+	@mkdir -p $(ECO_DIR)/checks/bad
+	python3 tests/cases/lost_reset.py $(ECO_DIR)/final.v $(ECO_DIR)/checks/bad/lost_reset.v $(ECO_RESET_FLOP)
+	$(call check_rejects,reset_sim,$(ECO_DIR)/checks/bad/reset_sim.log,\
+		$(CHECKS_SIM) $(ECO_DIR)/checks/bad/lost_reset.v tests/reset_known_tb.sv --top reset_known_tb)
 
 # The ECO's views against the base's: outline, pins, obstructions, Liberty pins, ports and cells must be
 # equal; connections, parasitics and antenna figures are listed.
@@ -160,4 +170,4 @@ eco-checks:
 		CHECKS_SPEF=$(ECO_HANDOFF_DIR)/$(HANDOFF_TOP)_typ_1p20V_25C.spef CHECKS_CLOCK_STAGE=final \
 		CHECKS_CLOCK_DEF=$(ECO_DIR)/final.def
 	+$(MAKE) --no-print-directory handoff
-	+$(MAKE) --no-print-directory eco-views-compare eco-views-compare-bad eco-picture ECO=$(ECO)
+	+$(MAKE) --no-print-directory eco-views-compare eco-views-compare-bad eco-reset-sim-bad eco-picture ECO=$(ECO)
