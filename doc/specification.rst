@@ -943,22 +943,68 @@ Build and sign-off
 Mapping onto the spares
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The change is mapped onto the spare cells of release 1.1 as follows. The spare list, the nets and the hold buffers
-of the mapping are still being chosen, so no figures of the ECO are given yet.
+The new logic reuses three nets of the released ring unit and builds the rest from the spares of groups 04 and 08.
+Group 04 lies about 70 um from the ring unit's FRAME decode, and group 08 between 90 and 130 um from the answer
+flops of bits 13 and 14.
+The reused nets were found by simulating the released netlist's ring cone with random words and matching each net
+against the wanted functions:
 
-- The two clk_ring spare flops of group 04, at the west edge beside the ring unit, hold NEW and LOST. They are the
-  only spare flops on clk_ring, so none is left for a later change of the ring's state.
-- Gates of group 04 and the groups next to it build the answer's select and the clear as separate signals, the two
-  next-state functions and bits 13 and 14 of the read multiplexer. Those bits read 0 in release 1.1, so synthesis may
-  have left no leg of the multiplexer for them, and the ECO then builds it from spares.
-- A net that the ECO taps (the snapshot capture, the address decode, ``ring_in_valid``) must stay within the fanout
-  limit of 8. A net that is already at the limit is split by a spare buffer.
-- Paths from ``ring_in_*`` (minimum input delay 0 ns) through the decode to the two flops are short. Hold on them is
-  met with spare buffers or inverters in series, never with an added cell.
-- No clock net, reset net or chain order changes. The two flops already hang on a clk_ring leaf and the domain's
+- ``_03163_``, hop 0, not a response and FRAME's address (the existing decode, 6 loads before the change),
+- ``net19238`` and ``net19225``, ``ring_in_valid`` and the write flag after their input buffers (4 loads each),
+- ``_03635_``, the snapshot capture (3 loads).
+
++----------------------+---------------------------------------+-------------------------------------------------+
+| spare                | function                              | inputs                                          |
++======================+=======================================+=================================================+
+| ``spare_04_nand2``   | select, inverted                      | ``_03163_``, valid                              |
++----------------------+---------------------------------------+-------------------------------------------------+
+| ``spare_04_inv_0``   | answer's select                       | inverted select                                 |
++----------------------+---------------------------------------+-------------------------------------------------+
+| ``spare_04_nor2``    | clear (select and not write)          | inverted select, write flag                     |
++----------------------+---------------------------------------+-------------------------------------------------+
+| ``spare_04_or2``     | NEW or capture                        | NEW, capture                                    |
++----------------------+---------------------------------------+-------------------------------------------------+
+| ``spare_04_mux2``    | next NEW                              | clear selects capture over NEW or capture       |
++----------------------+---------------------------------------+-------------------------------------------------+
+| ``spare_04_flop_0``  | NEW                                   | next NEW                                        |
++----------------------+---------------------------------------+-------------------------------------------------+
+| ``spare_04_a21oi``   | LOST held, inverted                   | capture and NEW, LOST                           |
++----------------------+---------------------------------------+-------------------------------------------------+
+| ``spare_04_o21ai``   | next LOST (a NOR2, B1 on the high tie)| clear, LOST held inverted                       |
++----------------------+---------------------------------------+-------------------------------------------------+
+| ``spare_04_flop_1``  | LOST                                  | next LOST                                       |
++----------------------+---------------------------------------+-------------------------------------------------+
+| ``spare_08_a21oi``   | answer bit 13, inverted               | select and NEW, old D of bit 13                 |
++----------------------+---------------------------------------+-------------------------------------------------+
+| ``spare_08_inv_0``   | answer bit 13                         | the above                                       |
++----------------------+---------------------------------------+-------------------------------------------------+
+| ``spare_08_and2``    | select and LOST                       | select, LOST                                    |
++----------------------+---------------------------------------+-------------------------------------------------+
+| ``spare_08_or2``     | answer bit 14                         | old D of bit 14, select and LOST                |
++----------------------+---------------------------------------+-------------------------------------------------+
+
+Notes on the mapping:
+
+- The answer flops of bits 13 and 14 load on ``ring_in_valid`` through a multiplexer, and for FRAME's address their
+  old data input is 0. The status bit is therefore ORed in after the multiplexer, ahead of the D pin, and a word that
+  is not taken leaves the flop as it was, because the select holds ``ring_in_valid``.
+- The select answers a read and a write alike, while the clear leaves writes out. They are separate nets from one
+  NAND2 (Design review, G3).
+- Every tapped net stays below the fanout limit of 8 after the change: the decode goes from 6 loads to 7, valid and
+  the write flag from 4 to 5, the capture from 3 to 6, the two flop outputs carry 4 and 3 loads. No net needed a
+  spare buffer to split it. A valid net at the limit (``net3``, ``net5``, ``net7``) was passed over for
+  ``net19238``.
+- Hold on the paths from ``ring_in_*`` (minimum input delay 0 ns) is met without series buffers. At the fast corner
+  the shortest new path (``ring_in_valid`` through the input buffer, the NAND2, the NOR2 and the MUX2 to NEW) has a
+  hold slack of +0.300 ns, and the answer flops have +0.344 ns (bit 13) and +0.365 ns (bit 14), from a timing run
+  on the layout of run E1 with the sign-off's extraction. A spare buffer in series would only add delay.
+- No clock net, reset net or chain order changes. Both flops already hang on a clk_ring leaf and the domain's
   synchronized reset, and they stay in scan chain 7, so they stay testable.
-- The spare check must read the spares that the ECO uses from its description, check the rest as before, and report
-  the spare flops left on each clock, none on clk_ring after release 1.2 (Design review, G1).
+- The metal revision moves the load of ID bit 0 from its low tie to its high tie.
+- Group 04 keeps its AND2, XOR2, buffer, one inverter and the antenna diode, and group 08 everything but the four
+  cells above. After release 1.2 no spare flop is left on clk_ring. The spare check reads the spares that the ECO uses
+  from its description, checks the rest as before, and reports the spare flops left on each clock (Design review,
+  G1).
 
 Figures and own checks
 ----------------------
