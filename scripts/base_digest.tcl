@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] layout_procs.tcl]
+
 # BASE LAYERS
 # One line per instance (name, master, origin in database units, orientation), fill and taps
 # included, sorted. Names lose their escapes, so a database and its DEF give the same lines.
@@ -63,16 +65,7 @@ if {[info exists ::env(BASE_LAYOUT)]} {
   }
   if {[file extension $layout] eq ".def"} {
     source [file join [file dirname [info script]] .. flow settings.tcl]
-    read_lef $tech_lef
-    read_lef $cell_lef
-    foreach master $macro_masters {
-      foreach folder [list $kit_dir $sram_dir] {
-        if {[file exists $folder/lef/$master.lef]} {
-          read_lef $folder/lef/$master.lef
-          break
-        }
-      }
-    }
+    read_kit_views
     read_def $layout
   } else {
     read_db $layout

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] .. flow setup.tcl]
+source [file join [file dirname [info script]] layout_procs.tcl]
 
 set placed_def [expr {[info exists ::env(PNR_CHECK_DEF)] ? $::env(PNR_CHECK_DEF) : "$build_dir/5_detail_place.def"}]
 set floorplan_def [expr {[info exists ::env(PNR_CHECK_FLOORPLAN_DEF)] ? $::env(PNR_CHECK_FLOORPLAN_DEF) : "$build_dir/1_floorplan.def"}]
@@ -24,23 +25,6 @@ set target_die_area 2800000
 
 set failures 0
 set checks 0
-proc verdict {name faults detail} {
-  incr ::checks
-  if {[llength $faults] == 0} {
-    puts "PASS $name: $detail"
-    return
-  }
-  incr ::failures
-  puts "FAIL $name: [llength $faults] faults, $detail"
-  foreach fault [lrange $faults 0 9] {
-    puts "  $fault"
-  }
-}
-
-proc cell_area {inst} {
-  set master [$inst getMaster]
-  return [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
-}
 
 read_physical
 

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] .. flow setup.tcl]
 source [file join [file dirname [info script]] .. flow route_settings.tcl]
+source [file join [file dirname [info script]] layout_procs.tcl]
 
 proc check_fail {message} {
   puts "FAIL spares: can't run: $message"
@@ -18,22 +19,6 @@ foreach name {SPARE_DEF SPARE_FLOORPLAN_DEF} {
 }
 
 set failures 0
-proc verdict {item faults detail} {
-  if {[llength $faults] == 0} {
-    puts "PASS spares: $item: $detail"
-    return
-  }
-  incr ::failures
-  puts "FAIL spares: $item: [llength $faults] faults, $detail"
-  foreach fault [lrange $faults 0 9] {
-    puts "  $fault"
-  }
-}
-
-proc cell_area {inst} {
-  set master [$inst getMaster]
-  return [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
-}
 
 proc core_area {} {
   lassign [core_box] x0 y0 x1 y1
@@ -130,7 +115,7 @@ foreach inst $design {
     lappend faults "[$inst getName] ([[$inst getMaster] getName]) is tied and open like a spare but has no prefix"
   }
 }
-verdict names $faults "[dict size $groups] groups named $spare_prefix<number>_<cell>"
+verdict "spares: names" $faults "[dict size $groups] groups named $spare_prefix<number>_<cell>"
 
 # GROUPS
 set faults {}
@@ -147,7 +132,7 @@ dict for {id cells} $groups {
     }
   }
 }
-verdict groups $faults "[dict size $groups] groups of [dict size $kinds] cells each, flops of $flop_master"
+verdict "spares: groups" $faults "[dict size $groups] groups of [dict size $kinds] cells each, flops of $flop_master"
 
 # PLACEMENT
 # Fixed, on a row with its orientation and on its sites, and the cells of a group abutting in stacked rows
@@ -223,7 +208,7 @@ dict for {id cells} $groups {
   dict set centres $id [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
     [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
 }
-verdict placement $faults "every spare fixed on the sites of its row, each group abutting in stacked rows"
+verdict "spares: placement" $faults "every spare fixed on the sites of its row, each group abutting in stacked rows"
 
 # REACH
 set faults {}
@@ -246,7 +231,7 @@ foreach inst [[block] getInsts] {
     lappend faults [format "%s at %.1f %.1f lies %.1f um from the nearest group" [$inst getName] $x $y $nearest]
   }
 }
-verdict reach $faults [format "%d standard cells, fill included, the farthest %.1f um from a group centre (limit %.0f um)" \
+verdict "spares: reach" $faults [format "%d standard cells, fill included, the farthest %.1f um from a group centre (limit %.0f um)" \
   $cells $worst $spare_reach]
 
 # CONNECTIONS
@@ -416,7 +401,7 @@ dict for {id cells} $groups {
     }
   }
 }
-verdict connections $faults "inputs on their group's ties, outputs open, flops on clock, reset, scan enable and chain"
+verdict "spares: connections" $faults "inputs on their group's ties, outputs open, flops on clock, reset, scan enable and chain"
 
 # DOMAINS
 set faults {}
@@ -425,7 +410,7 @@ foreach clock [dict keys $scan_chain_clocks] {
     lappend faults "no spare flop on $clock"
   }
 }
-verdict domains $faults [join [lmap clock [dict keys $scan_chain_clocks] \
+verdict "spares: domains" $faults [join [lmap clock [dict keys $scan_chain_clocks] \
   {format "%s %d" $clock [expr {[dict exists $domains $clock] ? [llength [dict get $domains $clock]] : 0}]}] ", "]
 
 # TOTALS

@@ -1,20 +1,12 @@
 # Writes a copy of a layout after clock tree synthesis in which the leaf buffers of bank 5's flops
 # are delay cells, so that the region arrives late. The clock report must then fail on skew.
 source [file join [file dirname [info script]] .. .. flow settings.tcl]
+source [file join [file dirname [info script]] .. .. scripts layout_procs.tcl]
 
 set delay_master sg13g2_dlygate4sd3_1
 set region_prefix {banks[5].}
 
-read_lef $tech_lef
-read_lef $cell_lef
-foreach master $macro_masters {
-  foreach folder [list $kit_dir $sram_dir] {
-    if {[file exists $folder/lef/$master.lef]} {
-      read_lef $folder/lef/$master.lef
-      break
-    }
-  }
-}
+read_kit_views
 read_def $::env(CLOCK_BAD_SOURCE)
 
 set block [ord::get_db_block]
