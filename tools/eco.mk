@@ -19,7 +19,7 @@ $(TOOL_VERSIONS): tool-versions
 		|| { rm -f $@.new; echo "a tool of the base gave no version"; exit 1; }
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(BASE_RECORD): $(BASE_LAYOUT) $(TOOL_VERSIONS) scripts/base_digest.tcl scripts/base_record.py
+$(BASE_RECORD): $(BASE_LAYOUT) $(TOOL_VERSIONS) scripts/base_digest.tcl scripts/layout_procs.tcl scripts/base_record.py
 	@mkdir -p $(PNR_DIR)/logs
 	BASE_LAYOUT=$(BASE_LAYOUT) BASE_DIGEST=$(PNR_DIR)/base_digest.txt BASE_INSTANCES=$(PNR_DIR)/base_instances.txt \
 		laypnr -threads $(PNR_THREADS) -no_init -exit scripts/base_digest.tcl > $(PNR_DIR)/logs/base_digest.log 2>&1 \
@@ -46,7 +46,7 @@ ECO_ROUTE_OPTIONS := -bridge_antennas
 ECO_SIGNOFF_DIR := $(BUILD)/signoff/eco-$(ECO)
 ECO_SIGNOFF_FLAGS ?=
 ECO_STAGE_INPUTS := $(ECO_START) $(ECO_SOURCE)/eco.tcl $(ECO_BASE_RECORD) flow/eco_metal.tcl scripts/base_digest.tcl \
-	$(ROUTE_COMMON) $(PNR_SDC_FILES)
+	scripts/layout_procs.tcl $(ROUTE_COMMON) $(PNR_SDC_FILES)
 ECO_STAGE = PNR_BUILD=$(PNR_DIR) PNR_SDC=$(PNR_SDC) ECO_START=$(1) ECO_DESCRIPTION=$(2) ECO_BASE_RECORD=$(3) \
 	ECO_OUT=$(4) ECO_ROUTE_OPTIONS="$(ECO_ROUTE_OPTIONS)" laypnr -threads $(ROUTE_THREADS) -no_init -exit flow/eco_metal.tcl
 
