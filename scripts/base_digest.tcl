@@ -56,10 +56,12 @@ proc base_digest_lines {digest} {
 
 # STANDALONE
 # BASE_LAYOUT is a routed database or a DEF (read with the kit's LEF views); the digest and counts go
-# to BASE_DIGEST, the sorted instances to BASE_INSTANCES.
-if {[info exists ::env(BASE_LAYOUT)]} {
-  set layout $::env(BASE_LAYOUT)
-  if {![file exists $layout]} {
+# to BASE_DIGEST, the sorted instances to BASE_INSTANCES. The script runs only when BASE_DIGEST is set,
+# because make exports a BASE_LAYOUT given on its command line, and the ECO stage sources this file
+# for its procs alone.
+if {[info exists ::env(BASE_DIGEST)]} {
+  set layout [expr {[info exists ::env(BASE_LAYOUT)] ? $::env(BASE_LAYOUT) : ""}]
+  if {$layout eq "" || ![file exists $layout]} {
     puts "FAILED: no layout $layout"
     exit 1
   }
