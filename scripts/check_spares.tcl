@@ -17,8 +17,57 @@ foreach name {SPARE_DEF SPARE_FLOORPLAN_DEF} {
     check_fail "no layout in $name"
   }
 }
+if {![info exists ::env(SPARE_GROUPS)] || ![file exists $::env(SPARE_GROUPS)]} {
+  check_fail "no record of the group centres in SPARE_GROUPS"
+}
 
 set failures 0
+
+# ECO DESCRIPTION
+# The spares that a metal-only change uses are the instances with the prefix that the connect and
+# disconnect commands of its description name. The description runs in a safe interpreter with these
+# commands, as in the ECO stage, but they only take note.
+set description [expr {[info exists ::env(SPARE_ECO_DESCRIPTION)] ? $::env(SPARE_ECO_DESCRIPTION) : ""}]
+set listed {}
+
+proc note_spare {name} {
+  set name [string map {\\ ""} $name]
+  if {[string match $::spare_prefix* $name]} {
+    dict set ::listed $name 1
+  }
+}
+
+proc note_connect {inst pin net} {
+  note_spare $inst
+}
+
+proc note_disconnect {inst pin} {
+  note_spare $inst
+}
+
+proc note_create_net {name} {
+}
+
+proc note_revision {bit value} {
+}
+
+if {$description ne ""} {
+  if {![file exists $description]} {
+    check_fail "no ECO description $description"
+  }
+  set interpreter [interp create -safe]
+  foreach command {connect disconnect create_net revision} {
+    interp alias $interpreter $command {} note_$command
+  }
+  set file [open $description]
+  set text [read $file]
+  close $file
+  $interpreter eval [list set description_text $text]
+  if {[$interpreter eval {catch $description_text message options}]} {
+    check_fail "$description line [$interpreter eval {dict get $options -errorline}]: [$interpreter eval {set message}]"
+  }
+  interp delete $interpreter
+}
 
 proc core_area {} {
   lassign [core_box] x0 y0 x1 y1
@@ -208,7 +257,30 @@ dict for {id cells} $groups {
   dict set centres $id [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
     [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
 }
-verdict "spares: placement" $faults "every spare fixed on the sites of its row, each group abutting in stacked rows"
+
+# Each group's box keeps the centre at which the flow placed it.
+set recorded {}
+set file [open $::env(SPARE_GROUPS)]
+foreach line [split [string trim [read $file]] \n] {
+  if {![regexp "^[string map {* \\*} $spare_prefix](\\d+) (\\S+) (\\S+)$" $line -> id x y] ||
+      ![string is double $x] || ![string is double $y]} {
+    check_fail "unparsed line in $::env(SPARE_GROUPS): $line"
+  }
+  if {![dict exists $centres $id]} {
+    lappend faults "group $id of the record has no cells in the layout"
+  } elseif {hypot([lindex [dict get $centres $id] 0] - $x, [lindex [dict get $centres $id] 1] - $y) > 0.01} {
+    lappend faults [format "group %s has its centre at %.2f %.2f, not at %.2f %.2f" $id {*}[dict get $centres $id] $x $y]
+  }
+  dict set recorded $id 1
+}
+close $file
+foreach id [dict keys $centres] {
+  if {![dict exists $recorded $id]} {
+    lappend faults "group $id is not in the record"
+  }
+}
+verdict "spares: placement" $faults \
+  "every spare fixed on the sites of its row, each group abutting in stacked rows at its recorded centre"
 
 # REACH
 set faults {}
@@ -313,8 +385,92 @@ foreach {key count} [lsort -stride 2 -index 1 -integer -increasing $design_reset
   dict set domain_reset {*}$key
 }
 
+# What sets a spare cell apart, in the order found. {spare TEXT} is where it differs from an unused
+# spare, {kept TEXT} where it lost the clock, reset, scan enable or chain that a used flop keeps as well,
+# and {used TEXT} a fault of a used cell alone.
+proc chain_load {load} {
+  lassign $load kind value
+  return [expr {($kind eq "port" && [string match scan_out* $value]) ||
+    ($kind eq "pin" && [[$value getMTerm] getName] eq $::scan_data_pin && [is_flop [$value getInst]])}]
+}
+
+proc flop_findings {inst prefix tie_nets} {
+  set name [$inst getName]
+  set found {}
+  set data [[$inst findITerm D] getNet]
+  if {![dict exists $tie_nets low] || $data ne [dict get $tie_nets low]} {
+    lappend found [list spare "$name/D is not on ${prefix}_low"]
+  }
+  if {$data eq "NULL"} {
+    lappend found [list used "$name/D is open"]
+  }
+  set enable [[$inst findITerm $::scan_enable_pin] getNet]
+  if {$enable eq "NULL" || [source_of $enable] ne {port scan_en}} {
+    lappend found [list kept "$name/$::scan_enable_pin does not come from scan_en"]
+  }
+  if {[[$inst findITerm CLK] getNet] eq "NULL" || [catch {flop_clock $inst} clock]} {
+    return [lappend found [list kept "$name has no clock from a port"]]
+  }
+  if {![dict exists $::scan_chain_clocks $clock]} {
+    return [lappend found [list kept "$name runs on $clock, which has no chain"]]
+  }
+  dict lappend ::domains $clock $name
+  set source [reset_source $inst]
+  if {![dict exists $::domain_reset $clock] || $source ne [dict get $::domain_reset $clock]} {
+    lappend found [list kept "$name takes its reset from '$source', not the synchronized reset of $clock"]
+  }
+  set scan_data [[$inst findITerm $::scan_data_pin] getNet]
+  lassign [expr {$scan_data eq "NULL" ? {} : [source_of $scan_data]}] source_kind source
+  if {!($source_kind eq "port" && [string match scan_in* $source]) &&
+      !($source_kind eq "cell" && [is_flop $source])} {
+    lappend found [list kept "$name/$::scan_data_pin takes no flop output or scan input"]
+  }
+  set output [[$inst findITerm $::scan_output_pin] getNet]
+  set loads [expr {$output eq "NULL" ? {} : [loads_beyond_repeaters $output]}]
+  if {[llength $loads] != 1 || ![chain_load [lindex $loads 0]]} {
+    lappend found [list spare "$name/$::scan_output_pin drives [llength $loads] loads, not the next scan input alone"]
+  }
+  set next [llength [lsearch -all [lmap load $loads {chain_load $load}] 1]]
+  if {$next != 1} {
+    lappend found [list used "$name/$::scan_output_pin reaches $next scan inputs, not the next one alone"]
+  }
+  return $found
+}
+
+proc gate_findings {inst prefix tie_nets} {
+  set name [$inst getName]
+  set found {}
+  set outputs [llength [lsearch -all -inline [lmap other [$inst getITerms] {$other isOutputSignal}] 1]]
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm isOutputSignal]} {
+      if {![open_output $iterm]} {
+        lappend found [list spare "$name/$pin drives a load"]
+      }
+    } elseif {[$iterm isInputSignal]} {
+      set level [expr {$pin in $::spare_high_pins ? "high" : "low"}]
+      if {$outputs == 0} {
+        if {[$iterm getNet] ne "NULL"} {
+          lappend found [list spare "$name/$pin is connected to [[$iterm getNet] getName]"]
+        }
+      } else {
+        if {![dict exists $tie_nets $level] || [$iterm getNet] ne [dict get $tie_nets $level]} {
+          lappend found [list spare "$name/$pin is not on ${prefix}_$level"]
+        }
+        if {[$iterm getNet] eq "NULL"} {
+          lappend found [list used "$name/$pin is open"]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# A spare that the description lists is held to the kept items alone; every other spare is held to
+# all but the used ones, as an unused spare. A spare that differs from an unused one is in use.
 set faults {}
 set domains {}
+set in_use {}
 set scan_enable [[[block] findBTerm scan_en] getNet]
 dict for {id cells} $groups {
   set prefix $spare_prefix$id
@@ -324,7 +480,8 @@ dict for {id cells} $groups {
     if {![dict exists $cells $kind]} {
       continue
     }
-    set net [[[dict get $cells $kind] findITerm $pin] getNet]
+    set tie [dict get $cells $kind]
+    set net [[$tie findITerm $pin] getNet]
     if {$net eq "NULL" || [$net getName] ne "${prefix}_$level"} {
       lappend faults "$prefix $kind does not drive ${prefix}_$level"
       continue
@@ -332,7 +489,10 @@ dict for {id cells} $groups {
     dict set tie_nets $level $net
     foreach iterm [$net getITerms] {
       if {![string match ${prefix}_* [[$iterm getInst] getName]]} {
-        lappend faults "${prefix}_$level reaches [[$iterm getInst] getName] outside the group"
+        dict set in_use [$tie getName] 1
+        if {![dict exists $listed [$tie getName]]} {
+          lappend faults "${prefix}_$level reaches [[$iterm getInst] getName] outside the group"
+        }
       }
     }
     if {[llength [$net getITerms]] < 2 || [llength [$net getBTerms]] > 0} {
@@ -340,68 +500,25 @@ dict for {id cells} $groups {
     }
   }
   dict for {kind inst} $cells {
-    set name [$inst getName]
     if {[dict exists $spare_ties $kind]} {
       continue
     }
-    if {[is_flop $inst]} {
-      set data [[$inst findITerm D] getNet]
-      if {![dict exists $tie_nets low] || $data ne [dict get $tie_nets low]} {
-        lappend faults "$name/D is not on ${prefix}_low"
+    set name [$inst getName]
+    set found [expr {[is_flop $inst] ? [flop_findings $inst $prefix $tie_nets] : [gate_findings $inst $prefix $tie_nets]}]
+    set used [dict exists $listed $name]
+    foreach finding $found {
+      lassign $finding kind text
+      if {$kind eq "spare"} {
+        dict set in_use $name 1
       }
-      set enable [[$inst findITerm $scan_enable_pin] getNet]
-      if {$enable eq "NULL" || [source_of $enable] ne {port scan_en}} {
-        lappend faults "$name/$scan_enable_pin does not come from scan_en"
-      }
-      if {[[$inst findITerm CLK] getNet] eq "NULL" || [catch {flop_clock $inst} clock]} {
-        lappend faults "$name has no clock from a port"
-        continue
-      }
-      if {![dict exists $scan_chain_clocks $clock]} {
-        lappend faults "$name runs on $clock, which has no chain"
-        continue
-      }
-      dict lappend domains $clock $name
-      set source [reset_source $inst]
-      if {![dict exists $domain_reset $clock] || $source ne [dict get $domain_reset $clock]} {
-        lappend faults "$name takes its reset from '$source', not the synchronized reset of $clock"
-      }
-      set scan_data [[$inst findITerm $scan_data_pin] getNet]
-      lassign [expr {$scan_data eq "NULL" ? {} : [source_of $scan_data]}] source_kind source
-      if {!($source_kind eq "port" && [string match scan_in* $source]) &&
-          !($source_kind eq "cell" && [is_flop $source])} {
-        lappend faults "$name/$scan_data_pin takes no flop output or scan input"
-      }
-      set output [[$inst findITerm $scan_output_pin] getNet]
-      set loads [expr {$output eq "NULL" ? {} : [loads_beyond_repeaters $output]}]
-      lassign [lindex $loads 0] load_kind load
-      if {[llength $loads] != 1 || !(($load_kind eq "port" && [string match scan_out* $load]) ||
-          ($load_kind eq "pin" && [[$load getMTerm] getName] eq $scan_data_pin && [is_flop [$load getInst]]))} {
-        lappend faults "$name/$scan_output_pin drives [llength $loads] loads, not the next scan input alone"
-      }
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set pin [[$iterm getMTerm] getName]
-      if {[$iterm isOutputSignal]} {
-        if {![open_output $iterm]} {
-          lappend faults "$name/$pin drives a load"
-        }
-      } elseif {[$iterm isInputSignal]} {
-        set level [expr {$pin in $spare_high_pins ? "high" : "low"}]
-        set outputs [llength [lsearch -all -inline [lmap other [$inst getITerms] {$other isOutputSignal}] 1]]
-        if {$outputs == 0} {
-          if {[$iterm getNet] ne "NULL"} {
-            lappend faults "$name/$pin is connected to [[$iterm getNet] getName]"
-          }
-        } elseif {![dict exists $tie_nets $level] || [$iterm getNet] ne [dict get $tie_nets $level]} {
-          lappend faults "$name/$pin is not on ${prefix}_$level"
-        }
+      if {$kind eq "kept" || ($kind eq "spare" && !$used) || ($kind eq "used" && $used)} {
+        lappend faults $text
       }
     }
   }
 }
-verdict "spares: connections" $faults "inputs on their group's ties, outputs open, flops on clock, reset, scan enable and chain"
+verdict "spares: connections" $faults \
+  "inputs on their group's ties, outputs open, flops on clock, reset, scan enable and chain, used flops too"
 
 # DOMAINS
 set faults {}
@@ -412,6 +529,38 @@ foreach clock [dict keys $scan_chain_clocks] {
 }
 verdict "spares: domains" $faults [join [lmap clock [dict keys $scan_chain_clocks] \
   {format "%s %d" $clock [expr {[dict exists $domains $clock] ? [llength [dict get $domains $clock]] : 0}]}] ", "]
+
+# USE
+# Every spare in use is listed, and every listed spare is in use.
+set spares {}
+dict for {id cells} $groups {
+  foreach inst [dict values $cells] {
+    dict set spares [$inst getName] $inst
+  }
+}
+set origin [expr {$description eq "" ? "no ECO description" : $description}]
+set faults {}
+foreach name [lsort [dict keys $listed]] {
+  if {![dict exists $spares $name]} {
+    lappend faults "$origin names $name, which is no spare cell of this layout"
+  } elseif {![dict exists $in_use $name]} {
+    lappend faults "$name is listed in $origin but still wired as an unused spare"
+  }
+}
+foreach name [lsort [dict keys $in_use]] {
+  if {![dict exists $listed $name]} {
+    lappend faults [expr {$description eq "" ? "$name is wired into the design, and no ECO description is given" :
+      "$name is wired into the design, and $description does not list it"}]
+  }
+}
+set left {}
+dict for {clock names} $domains {
+  dict set left $clock [llength [lmap name $names {expr {[dict exists $in_use $name] ? [continue] : $name}}]]
+}
+verdict "spares: use" $faults [format "%s: %d spares in use%s; flops left unused: %s" $origin [dict size $in_use] \
+  [expr {[dict size $in_use] > 0 ? " ([join [lsort [dict keys $in_use]] {, }])" : ""}] \
+  [join [lmap clock [dict keys $scan_chain_clocks] \
+  {format "%s %d" $clock [expr {[dict exists $left $clock] ? [dict get $left $clock] : 0}]}] ", "]]
 
 # TOTALS
 set spare_count 0
