@@ -209,25 +209,47 @@ power-rules-bad:
 	$(call power_rules_reject,empty_write)
 
 # SPARES
-# The spare groups of the layout: names, contents, placement, reach, connections and a flop on every
-# clock of the chains. $(1) layout
+# The spare groups of the layout: names, contents, placement, reach, connections, a flop on every
+# clock of the chains, and the spares in use against those that an ECO's description lists. The
+# release's own layout is checked without a description. $(1) layout, $(2) description
+CHECKS_ECO_DESCRIPTION ?=
+
 define spare_check
-PNR_BUILD=$(PNR_DIR) SPARE_DEF=$(1) SPARE_FLOORPLAN_DEF=$(PNR_DIR)/1_floorplan.def timeout $(CHECKS_TIMEOUT) \
+PNR_BUILD=$(PNR_DIR) SPARE_DEF=$(1) SPARE_FLOORPLAN_DEF=$(PNR_DIR)/1_floorplan.def \
+	SPARE_GROUPS=$(PNR_DIR)/spare_groups.txt SPARE_ECO_DESCRIPTION=$(2) timeout $(CHECKS_TIMEOUT) \
 	openroad -no_init -exit scripts/check_spares.tcl
 endef
 
-spare-check: $(CHECKS_DEF) $(PNR_DIR)/1_floorplan.def
-	$(call check_run,spares,$(CHECKS_DIR)/spares/check.log,$(call spare_check,$(CHECKS_DEF)))
+spare-check: $(CHECKS_DEF) $(PNR_DIR)/1_floorplan.def $(PNR_DIR)/spare_groups.txt
+	$(call check_run,spares,$(CHECKS_DIR)/spares/check.log,$(call spare_check,$(CHECKS_DEF),$(CHECKS_ECO_DESCRIPTION)))
 
 # The same layout with one group removed, a gate moved away and left unplaced, an input cut from its
-# tie and a diode taken out
-spare-check-bad: $(CHECKS_DEF) $(PNR_DIR)/1_floorplan.def
+# tie and a diode taken out. Then a copy with a spare buffer and flop wired in as an ECO would wire
+# them: the check must name the buffer without a description and with one that lists another spare,
+# and must pass with the change's own description.
+SPARE_REWIRED := $(CHECKS_DIR)/bad/spares/rewired
+
+spare-check-bad: $(CHECKS_DEF) $(PNR_DIR)/1_floorplan.def $(PNR_DIR)/spare_groups.txt
 	@mkdir -p $(CHECKS_DIR)/bad/spares
 	PNR_BUILD=$(PNR_DIR) SPARE_BAD_SOURCE=$(CHECKS_DEF) SPARE_BAD_DEF=$(CHECKS_DIR)/bad/spares/faults.def \
 		openroad -no_init -exit tests/cases/spare_faults.tcl > $(CHECKS_DIR)/bad/spares/make.log 2>&1 \
 		|| { tail -n 5 $(CHECKS_DIR)/bad/spares/make.log; exit 1; }
 	$(call check_rejects,spares,$(CHECKS_DIR)/bad/spares/check.log,\
-		$(call spare_check,$(CHECKS_DIR)/bad/spares/faults.def))
+		$(call spare_check,$(CHECKS_DIR)/bad/spares/faults.def,))
 	@for item in groups placement reach connections; do \
 		grep -q "^FAIL spares: $$item:" $(CHECKS_DIR)/bad/spares/check.log || { echo "no $$item fault found"; exit 1; }; \
 	done
+	@mkdir -p $(SPARE_REWIRED)
+	PNR_BUILD=$(PNR_DIR) SPARE_BAD_SOURCE=$(CHECKS_DEF) SPARE_REWIRED_DIR=$(SPARE_REWIRED) \
+		openroad -no_init -exit tests/cases/spare_rewired.tcl > $(SPARE_REWIRED)/make.log 2>&1 \
+		|| { tail -n 5 $(SPARE_REWIRED)/make.log; exit 1; }
+	@grep '^REWIRED' $(SPARE_REWIRED)/make.log
+	$(call check_rejects,spares,$(SPARE_REWIRED)/unlisted.log,$(call spare_check,$(SPARE_REWIRED)/rewired.def,))
+	$(call check_rejects,spares,$(SPARE_REWIRED)/other.log,\
+		$(call spare_check,$(SPARE_REWIRED)/rewired.def,$(SPARE_REWIRED)/other.tcl))
+	@for case in unlisted other; do \
+		grep -q '^  spare_07_buf is wired into the design' $(SPARE_REWIRED)/$$case.log \
+		|| { echo "the spare check does not name spare_07_buf in the $$case case"; exit 1; }; \
+	done
+	$(call check_run,spares,$(SPARE_REWIRED)/listed.log,\
+		$(call spare_check,$(SPARE_REWIRED)/rewired.def,$(SPARE_REWIRED)/listed.tcl))

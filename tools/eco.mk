@@ -117,7 +117,8 @@ eco-start-bad: $(ECO_START) $(BASE_RECORD)
 # OWN CHECKS OF AN ECO
 # The ECO's layout gets hand-off views of its own, whose extraction the clock report and the idle power
 # read. The checks then run on its routed netlist with the patched testbench, model and RTL. The scan
-# chains are those of the base, and the scan shift simulation finds any that the ECO broke.
+# chains are those of the base, and the scan shift simulation finds any that the ECO broke. The spare
+# check takes the spares in use from the ECO's description.
 ECO_HANDOFF_DIR := $(ECO_DIR)/handoff
 
 .PHONY: eco-checks
@@ -128,5 +129,6 @@ eco-checks:
 	+$(MAKE) --no-print-directory handoff ECO=$(ECO) HANDOFF_SOURCE=$(ECO_DIR)/final HANDOFF_DIR=$(ECO_HANDOFF_DIR)
 	+$(MAKE) --no-print-directory -k checks ECO=$(ECO) HANDOFF_DIR=$(ECO_HANDOFF_DIR) CHECKS_DIR=$(ECO_DIR)/checks \
 		CHECKS_SOURCE=$(ECO_COPY) CHECKS_NETLIST=$(ECO_DIR)/final.v CHECKS_DEF=$(ECO_DIR)/final.def \
+		CHECKS_ECO_DESCRIPTION=$(ECO_SOURCE)/eco.tcl \
 		CHECKS_SPEF=$(ECO_HANDOFF_DIR)/$(HANDOFF_TOP)_typ_1p20V_25C.spef CHECKS_CLOCK_STAGE=final \
 		CHECKS_CLOCK_DEF=$(ECO_DIR)/final.def

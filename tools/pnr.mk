@@ -45,6 +45,9 @@ $(PNR_DIR)/1_floorplan.def: $(PNR_DIR)/1_floorplan.odb
 $(PNR_DIR)/scan_chains.txt: $(PNR_DIR)/4_scan_stitch.odb
 	@test -s $@
 
+$(PNR_DIR)/spare_groups.txt: $(PNR_DIR)/3_global_place.odb
+	@test -s $@
+
 $(PNR_PLACED_DEF) $(PNR_PLACED_NETLIST): $(PNR_DIR)/5_detail_place.odb
 	@test -s $@
 
