@@ -280,6 +280,11 @@ Every check of the testbench and every own script was seen to fail once on a bad
 |                                      | its tie and a diode taken out give FAIL on groups, placement, reach and      |
 |                                      | connections                                                                  |
 +--------------------------------------+------------------------------------------------------------------------------+
+| spare check on an ECO's layout       | the buffer and first flop of group 07 wired in as an ECO would give FAIL on  |
+|                                      | connections and use, naming ``spare_07_buf``, without a description and with |
+|                                      | one that lists ``spare_07_inv_0`` instead, and PASS with their own           |
+|                                      | description                                                                  |
++--------------------------------------+------------------------------------------------------------------------------+
 | metal-only ECO stage, base digest    | the released base with one inverter moved by one site is refused as not the  |
 |                                      | released base (run F3)                                                       |
 +--------------------------------------+------------------------------------------------------------------------------+
@@ -291,5 +296,6 @@ What was not run
 
 The snapshot bound of 10 clk_ring cycles is derived from the RTL and not measured, and the testbench waits twice as
 long. The testbench is run at depth 3 by hand only. The power rules run with the own checks, on the RTL only, and are
-not part of CI. The ECO stage's bad start and the own checks of an ECO need a routed base and run outside CI. The gate-level runs of the testbench on the routed netlist belong to sign-off and are recorded with it
+not part of CI. The ECO stage's bad start and the own checks of an ECO need a routed base and run outside CI. CI
+runs the bench, mutants and coverage of each ECO's patched copy, but builds no ECO layout. The gate-level runs of the testbench on the routed netlist belong to sign-off and are recorded with it
 in the runs.

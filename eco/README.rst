@@ -109,6 +109,16 @@ another record. The rule stops at once when the record is missing. ``make eco-ch
 with the patched testbench, model and RTL. ``make signoff`` makes every ECO under ``eco/`` and its own checks after
 the release's own sign-off, and fails when one of them fails.
 
+The spare check of an ECO takes the spares in use from its description, as every instance named ``spare_*`` in a
+``connect`` or ``disconnect``. These must keep their place and master, and a used flop must keep its clock, reset,
+scan enable and place in its chain. Every other spare must still have its inputs on its group's ties and its output
+open, so a spare wired in but not listed fails the check by name. The check reports the spare flops left unused on
+each clock.
+
+``make eco-bench ECO=NAME`` makes the patched copy and runs the ECO configuration's lock, design, bench, mutants and
+coverage checks, which need no layout. CI runs it for every folder under ``eco/`` that holds an ``icr.toml``, so a
+change of ``rtl/``, ``tb/`` or ``model/`` that breaks a patch or its tests fails CI.
+
 Sign-off configuration
 ----------------------
 
