@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] layout_procs.tcl]
+
 # BASE LAYERS
 # One line per instance (name, master, origin in database units, orientation), fill and taps
 # included, sorted. Names lose their escapes, so a database and its DEF give the same lines.
@@ -54,25 +56,18 @@ proc base_digest_lines {digest} {
 
 # STANDALONE
 # BASE_LAYOUT is a routed database or a DEF (read with the kit's LEF views); the digest and counts go
-# to BASE_DIGEST, the sorted instances to BASE_INSTANCES.
-if {[info exists ::env(BASE_LAYOUT)]} {
-  set layout $::env(BASE_LAYOUT)
-  if {![file exists $layout]} {
+# to BASE_DIGEST, the sorted instances to BASE_INSTANCES. The script runs only when BASE_DIGEST is set,
+# because make exports a BASE_LAYOUT given on its command line, and the ECO stage sources this file
+# for its procs alone.
+if {[info exists ::env(BASE_DIGEST)]} {
+  set layout [expr {[info exists ::env(BASE_LAYOUT)] ? $::env(BASE_LAYOUT) : ""}]
+  if {$layout eq "" || ![file exists $layout]} {
     puts "FAILED: no layout $layout"
     exit 1
   }
   if {[file extension $layout] eq ".def"} {
     source [file join [file dirname [info script]] .. flow settings.tcl]
-    read_lef $tech_lef
-    read_lef $cell_lef
-    foreach master $macro_masters {
-      foreach folder [list $kit_dir $sram_dir] {
-        if {[file exists $folder/lef/$master.lef]} {
-          read_lef $folder/lef/$master.lef
-          break
-        }
-      }
-    }
+    read_kit_views
     read_def $layout
   } else {
     read_db $layout
