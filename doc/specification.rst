@@ -1018,9 +1018,13 @@ idle-power script uses. Our own scripts measure what the sign-off command does n
 - the share of gated clk_core flops (at least 90%),
 - standard-cell power on blanked frames against full load (at most 15%),
 - a scan shift simulation through every chain,
-- a four-state reset simulation in which no control output is unknown after reset,
+- a four-state reset simulation in which no control output, and no bit of the answer to a read of FRAME, is
+  unknown after reset,
 - the testbench's runs on the RTL with assertions on the marker load, the RET gate and the bank writes,
-- the spare check (groups, placement, reach, connections and clocks of the spare cells),
+- the spare check (groups, placement, reach, connections and clocks of the spare cells, and on an ECO's layout the
+  spares that its description uses, with the spare flops left on each clock),
+- on an ECO's layout, the comparison of its hand-off views with the base's (outline, pins, obstructions, Liberty
+  pins, ports and cells equal),
 - the floorplan check in CI (utilization, keep-outs, pin sides, macro orientation, chains, routing layers).
 
 The verification document gives the testbench's runs, coverage and mutants. The table gives the result of each own

@@ -264,6 +264,12 @@ Every check of the testbench and every own script was seen to fail once on a bad
 | four-state reset simulation          | a FIFO state register with its reset tied off gives FAIL with evt_in_ready   |
 |                                      | and link_out_valid unknown                                                   |
 +--------------------------------------+------------------------------------------------------------------------------+
+| reset simulation of an ECO           | the NEW flop (``spare_04_flop_0``) of release 1.2 with its reset tied off    |
+|                                      | gives FAIL on the answer to the read of FRAME (0x0406X000)                   |
++--------------------------------------+------------------------------------------------------------------------------+
+| hand-off views of an ECO against the | the ECO's LEF with the clk_core pin moved up by 1 um gives FAIL on lef_pins  |
+| base                                 |                                                                              |
++--------------------------------------+------------------------------------------------------------------------------+
 | scan shift simulation                | one scan input of chain 3 moved one flop ahead gives FAIL at cycle 959       |
 +--------------------------------------+------------------------------------------------------------------------------+
 | clock report                         | bank 5 leaf buffers swapped for delay cells give FAIL at 4.725 ns insertion  |
