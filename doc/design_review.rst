@@ -182,6 +182,6 @@ that covers the fix.
        FRAME differ only because the first one cleared NEW, so the rule of release 1.1 throws good counters away, and
        the bench's own check of that rule trips the same way.
      - serious
-     - The interface replaces the rule. A group of reads belongs to one frame exactly when FRAME, read after the
-       group, shows NEW at 0.
+     - The interface replaces the rule. A group of reads is kept when FRAME, read after the group, shows NEW at 0.
+       A group whose last counter read meets the snapshot's edge is whole but still read again.
      - a bench case with a snapshot landing inside a group of reads and one without, checked by the new rule

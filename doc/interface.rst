@@ -188,9 +188,11 @@ Software reads a consistent set of counters as follows:
 2. read the counters it needs,
 3. read FRAME again.
 
-The group, from the first read of FRAME to the last, belongs to one frame exactly when the last read shows NEW at 0.
-Otherwise a snapshot was written at the first read's edge or between the two reads, and software reads the group
-again. Release 1.1 has no status bits, and there the two reads of FRAME are compared instead. That comparison does
+Software keeps the group, from the first read of FRAME to the last, only when the last read shows NEW at 0, and such a
+group always belongs to one frame. NEW at 1 means that a snapshot was written at the first read's edge or between the
+two reads, and software reads the group again. One such group is whole all the same: when the snapshot was written
+at the edge that took the group's last counter read, every answer still holds the older frame, and the group is read
+again needlessly. Release 1.1 has no status bits, and there the two reads of FRAME are compared instead. That comparison does
 not work on release 1.2. When NEW is 1 at the first read, that read clears it, so the two reads differ and good
 counters are thrown away.
 

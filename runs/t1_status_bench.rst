@@ -1,5 +1,5 @@
-Testbench of the FRAME status bits (release 1.2)
-================================================
+T1: testbench of the FRAME status bits (release 1.2)
+====================================================
 
 Release 1.2 adds two read-only bits to FRAME: NEW (bit 13), set by a snapshot and cleared by a read of FRAME, and
 LOST (bit 14), set by a snapshot written while NEW is 1. ID reads 0x1C43. The model and testbench changes are the
