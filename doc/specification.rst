@@ -927,7 +927,8 @@ Build and sign-off
   its recorded digest (eb4fd771, the base of run F3).
 - The change is the ECO ``eco/frame_status``. Its patches change a copy of ``rtl/``, ``tb/`` and ``model/``. The RTL
   patch adds the two status flops, the select and the clear and revision 3 to the ring unit. The patches of the
-  testbench and the model must follow the interface document and add the cases of Design review G3 and G4.
+  testbench and the model follow the interface document and add the cases of Design review G3 and G4 to the
+  ``registers`` run and a slow poll to the ``workload`` run (run T1).
 - Its description lists the connection changes that the ECO stage applies to the routed base.
 - Its own sign-off configuration includes the locked limits. Its ``[frozen]`` table keeps ``base_layers``, ``ports``,
   ``pins``, ``pin_order``, ``outline`` and ``clock_tree`` against the base, and its goals are 0 cells added, removed,
@@ -935,10 +936,11 @@ Build and sign-off
 - Equivalence, the testbench on the RTL and the netlists, and the mutants judge the patched copy. ``make signoff``
   builds the base, checks its digest, applies the ECO and signs off both, with the own checks on the ECO's routed
   netlist.
-- CI must also make the patched copy and run the ECO configuration's lock, design, bench, mutants and coverage checks
+- CI also makes the patched copy and runs the ECO configuration's lock, design, bench, mutants and coverage checks
   (``make eco-bench ECO=frame_status``), which need no layout, so that a landing cannot break the patch or its tests
   unseen (Design review, G2).
-- The hand-off views of release 1.2 come from the ECO's database.
+- The hand-off views of release 1.2 come from the ECO's database, and ``make eco-checks`` compares them with the
+  base's: outline, pins, obstructions, Liberty pins, ports and cells must be equal.
 
 Mapping onto the spares
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -151,9 +151,9 @@ Status
 ------
 
 ``eco/frame_status`` is the ECO of release 1.2. It adds the status bits NEW and LOST to FRAME and raises the metal
-revision to 3 (see the specification, section Release 1.2). Its RTL patch and sign-off configuration are committed.
-The description of its connection changes and the patches of the testbench and the model are not, so
-``make eco ECO=frame_status`` stops at the missing ``eco.tcl``.
+revision to 3 (see the specification, section Release 1.2). It holds the patches of the RTL, the model and the
+testbench, the description, which wires 13 spare cells of groups 04 and 08 and moves one revision bit, and its sign-off
+configuration. ``make signoff`` makes it on the rebuilt base after the base's own sign-off.
 
 Two drills in this form ran earlier on a scratch clone of release 1.1 and are not released: a metal revision 3 with
 its whole sign-off, and a spare buffer and a spare clk_ring flop wired into the ring unit (``runs/d1_drills.rst``).
