@@ -159,15 +159,16 @@ that covers the fix.
      - serious
      - The spare check reads the spares that the ECO uses from its description, checks the rest as before, and reports
        the spare flops left on each clock.
-     - the own checks on the ECO's routed netlist in the release 1.2 sign-off run, and the spare check seen to fail on
-       an ECO that uses a spare its description does not list
+     - the own checks on the ECO's routed netlist in runs E2 and F4, and the spare check's bad case in CI, which
+       fails on spares wired in that the description does not list
    * - G2
      - CI judges only the released configuration. A landing that edits ``tb/`` until the patch no longer applies, or a
        patch whose test expects NEW wrongly, passes CI and first fails in the release run.
      - minor
      - CI applies the patches to a copy and runs the ECO configuration's lock, design, bench, mutants and coverage
        checks.
-     - CI's step on the patched copy (``make eco-bench ECO=frame_status``)
+     - CI's step on the patched copy (``make eco-bench ECO=frame_status``), in the log of the landing of release
+       1.2
    * - G3
      - NEW is 1 and a write to FRAME arrives at hop 0. The interface answers a write with the register's value, 0xA0tt
        (tag tt), but a netlist whose answer uses the clear's decode, which leaves writes out, answers 0x80tt, and
@@ -175,8 +176,8 @@ that covers the fix.
      - serious
      - The answer's select (valid, request, hop 0, FRAME's address) and the clear (that select and not write) are
        separate signals, at the cost of one more spare gate.
-     - a bench case of a write to FRAME with NEW at 1, and equivalence of the ECO's netlist with the patched RTL in
-       the release 1.2 sign-off run
+     - the write to FRAME with NEW at 1 in ``+test=registers`` (run T1), and equivalence of the ECO's netlist with
+       the synthesis of the patched RTL in runs E2 and F4
    * - G4
      - A snapshot lands, then software reads FRAME (NEW 1), the counters and FRAME again (NEW 0). The two reads of
        FRAME differ only because the first one cleared NEW, so the rule of release 1.1 throws good counters away, and
@@ -184,4 +185,5 @@ that covers the fix.
      - serious
      - The interface replaces the rule. A group of reads is kept when FRAME, read after the group, shows NEW at 0.
        A group whose last counter read meets the snapshot's edge is whole but still read again.
-     - a bench case with a snapshot landing inside a group of reads and one without, checked by the new rule
+     - the groups of reads with and without a snapshot inside in ``+test=registers`` and the slow poll in
+       ``+test=workload`` (run T1)

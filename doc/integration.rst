@@ -427,6 +427,18 @@ and the read back fails when one does. It also times every data port of the netl
 block's own constraints, and fails when a setup or hold slack differs by more than 5 ps. On F3 the largest difference
 was 2.8 ps.
 
+The views of release 1.2 are built by ``make eco-checks ECO=frame_status`` from the ECO's routed database, into
+``build/eco/frame_status/handoff/``, read back in the same way, and compared with the views of the base. On the ECO's
+layout of run E2 the outline, the pins, the obstructions, the Liberty pins of every corner, the netlist's ports and
+its cells equal the base's. What differs:
+
+- 39 cell pins of the netlist are on another net (the spares in use, the two answer flops and the revision bit),
+- each SPEF holds 11 more nets, and 248 nets are new or changed their total capacitance by more than 1% (the rerouted
+  nets and their neighbours),
+- each SDC file differs only in the mean clock arrivals, by at most 0.6 ps,
+- the Liberty views time the outputs 0.892 to 5.505 ns after their clock at the slow corner, against 0.891 to
+  5.496 ns on the base, and the LEF's antenna figures are unchanged.
+
 Well spacing between the bank macros
 ------------------------------------
 

@@ -71,6 +71,15 @@ def spef_caps(path):
     return caps
 
 
+def readback_line(folder, name):
+    """The text of one item of a hand-off folder's read back."""
+    path = os.path.join(folder, "readback.txt")
+    for line in open(path, encoding="utf-8"):
+        if line.startswith(f"PASS {name}: "):
+            return line.split(": ", 1)[1].strip()
+    raise ValueError(f"{path}: no passed item {name}")
+
+
 def sdc_lines(path):
     return [line for line in open(path, encoding="utf-8").read().splitlines()
             if line.strip() and not line.startswith("#")]
@@ -137,6 +146,8 @@ def main():
             eco_lib_pins = liberty_pins(eco_lib)
             verdict(f"liberty_pins_{corner}", base_lib_pins == eco_lib_pins,
                     f"{len(eco_lib_pins)} pins and buses, {'equal' if base_lib_pins == eco_lib_pins else 'differ'}")
+            timings = [readback_line(folder, f"liberty_timing_{corner}") for folder in (options.base, options.eco)]
+            notes.append(f"{os.path.basename(eco_lib)}: {timings[1]} (base: {timings[0]})")
 
         # Netlist: the same ports and cells; connections are what a metal change may alter
         base_ports, base_cells = netlist(os.path.join(options.base, options.top + ".v"))
