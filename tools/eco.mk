@@ -142,7 +142,7 @@ eco-views-compare:
 
 eco-views-compare-bad:
 	@rm -rf $(ECO_COMPARE_BAD) && mkdir -p $(ECO_COMPARE_BAD)
-	cp $(ECO_HANDOFF_DIR)/$(HANDOFF_TOP)* $(ECO_COMPARE_BAD)/
+	cp $(ECO_HANDOFF_DIR)/$(HANDOFF_TOP)* $(ECO_HANDOFF_DIR)/readback.txt $(ECO_COMPARE_BAD)/
 	python3 tests/cases/moved_view_pin.py $(ECO_COMPARE_BAD)/$(HANDOFF_TOP).lef
 	@if python3 scripts/compare_handoff.py $(HANDOFF_DIR) $(ECO_COMPARE_BAD) --top $(HANDOFF_TOP) > $(ECO_COMPARE_BAD)/compare.log; then \
 		cat $(ECO_COMPARE_BAD)/compare.log; echo "the comparison passed a LEF with a moved pin"; exit 1; fi
