@@ -297,6 +297,23 @@ Every check of the testbench and every own script was seen to fail once on a bad
 | ID read                              | the release 1.0 RTL (revision 1) fails every run on its reads of ID          |
 +--------------------------------------+------------------------------------------------------------------------------+
 
+Release 1.2
+-----------
+
+The testbench and model of release 1.2 are the patches in ``eco/frame_status``, applied to a copy with the RTL
+patch, and the released ``tb/`` and ``model/`` stay as they are. The model steps NEW and LOST by their next-state
+rule and predicts both for every frame. The ``registers`` run gains the cases of the status bits: a read after each
+snapshot, two snapshots unread, a second read, a stream of back-to-back reads across a snapshot (a cover point counts
+the reads taken at the capture edge and fails the run at 0), a write to FRAME with NEW at 1, words at another hop and
+responses with FRAME's address, a clk_ring reset alone with both bits set, and groups of reads with and without a
+snapshot inside, judged by NEW in the FRAME read after the group. The ``workload`` run polls every 400 clk_ring cycles,
+slower than the frame rate, against the model. The counter watch of the other runs expects NEW on the first read that
+shows a snapshot. On the patched copy the twelve runs pass, the mutants score 28 of 30 and 17 of 20, and coverage is
+99.01% of lines and 98.08% of branches. With only the testbench and model patches on the RTL of release 1.1, every
+run fails on the ID read and the status bits. No drawn mutant fell in the new logic, so 61 hand-made changes of it
+were run, and every one failed a run. Run T1 records all of this. In runs E2 and F4 the twelve runs also passed on the
+synthesized and the routed netlist of the ECO.
+
 What was not run
 ----------------
 

@@ -77,6 +77,23 @@ only show what the tree and the hold repair must cover. Area is the standard-cel
 | D2   | caf76cd    | metal-only ECO,  | +0.179  |         | +0.100     |          | 0   |               |
 | s/o  | (scratch)  | ring spares      |         |         |            |          |     |               |
 +------+------------+------------------+---------+---------+------------+----------+-----+---------------+
+| T1   | 97412da    | testbench of the |         |         |            |          |     |               |
+|      |            | status bits, RTL |         |         |            |          |     |               |
++------+------------+------------------+---------+---------+------------+----------+-----+---------------+
+| E1   | 781f57d    | metal-only ECO   | +0.179  |         | +0.100     |          |     |               |
+| s/o  |            | frame_status,    |         |         |            |          |     |               |
+|      |            | layout checks    |         |         |            |          |     |               |
++------+------------+------------------+---------+---------+------------+----------+-----+---------------+
+| E2   | a1ef2ec    | ECO frame_status,| +0.179  |         | +0.100     |          | 0   | 812,356       |
+| s/o  |            | whole sign-off:  |         |         |            |          |     |               |
+|      |            | SIGNOFF PASS     |         |         |            |          |     |               |
++------+------------+------------------+---------+---------+------------+----------+-----+---------------+
+| F4   | 7c8de90    | make signoff     | +0.179  |         | +0.100     |          | 0   | 812,356       |
+| s/o  |            | from a clean     |         |         |            |          |     |               |
+|      |            | checkout, base   |         |         |            |          |     |               |
+|      |            | and ECO: SIGNOFF |         |         |            |          |     |               |
+|      |            | PASS             |         |         |            |          |     |               |
++------+------------+------------------+---------+---------+------------+----------+-----+---------------+
 
 Rows marked s/o are sign-off's own figures, over all path groups, with its extraction; the others are the flow's.
 After the clock tree, hold is given at the slow and the fast corner. The clock tree and routing runs use the RTL of
@@ -89,4 +106,7 @@ Records: ``s1_depth.rst``, ``p1_placement.rst``, ``i1_idle_power.rst``, ``c1_tru
 of the frozen RTL, ``f2_closure.rst`` for its closure and ``n1_macro_gap.rst`` for the NW.b1 study of the macro gaps,
 ``v1_release.rst`` for the release run on commit a8c7ed4 (release 1.0), ``s2_spares.rst`` for the spare groups of
 release 1.1, ``f3_release.rst`` for release 1.1 with the ECO margin of S3, ``d1_drills.rst`` for the two metal-only change
-drills, and ``v1_1_release.rst`` for the release run on commit 8c3bdc4 (release 1.1).
+drills, ``v1_1_release.rst`` for the release run on commit 8c3bdc4 (release 1.1), ``t1_status_bench.rst`` for the
+testbench of the FRAME status bits, ``e1_frame_status.rst`` for the ECO of release 1.2 on the main build (E1, E2) and
+``f4_release.rst`` for release 1.2 from a clean checkout. F4's row gives the ECO's layout, and its base gave F3's
+figures.
