@@ -108,5 +108,6 @@ of the frozen RTL, ``f2_closure.rst`` for its closure and ``n1_macro_gap.rst`` f
 release 1.1, ``f3_release.rst`` for release 1.1 with the ECO margin of S3, ``d1_drills.rst`` for the two metal-only change
 drills, ``v1_1_release.rst`` for the release run on commit 8c3bdc4 (release 1.1), ``t1_status_bench.rst`` for the
 testbench of the FRAME status bits, ``e1_frame_status.rst`` for the ECO of release 1.2 on the main build (E1, E2) and
-``f4_release.rst`` for release 1.2 from a clean checkout. F4's row gives the ECO's layout, and its base gave F3's
+``f4_release.rst`` for release 1.2 from a clean checkout, and ``v1_2_release.rst`` for the release run on commit
+43580b9 (release 1.2). F4's row gives the ECO's layout, and its base gave F3's
 figures.
