@@ -11,6 +11,7 @@ CHECKS_SDC ?= constraints/icr_func.sdc
 # The testbench, model and RTL list: the project's own, or the patched copy of an ECO
 CHECKS_SOURCE ?= .
 CHECKS_BENCH := $(CHECKS_SOURCE)/model/icr_model.sv $(CHECKS_SOURCE)/tb/icr_tb.sv
+CHECKS_TESTS ?= tests
 
 # The newest layout: the routed one once it exists, else the placed one
 CHECKS_STAGE ?= $(if $(wildcard $(PNR_DIR)/final.def),final,5_detail_place)
@@ -70,24 +71,24 @@ checks-bad: gated-share-bad reset-sim-bad scan-shift-bad clock-report-bad idle-p
 # GATED SHARE
 gated-share: $(CHECKS_NETLIST)
 	$(call check_run,gated_share,$(CHECKS_DIR)/gated_share.log,\
-		python3 scripts/gated_share.py $(CHECKS_NETLIST) --table $(CHECKS_DIR)/gated_share.txt)
+		python3 scripts/gated_share.py $(CHECKS_NETLIST) --top $(SYNTH_TOP) --table $(CHECKS_DIR)/gated_share.txt)
 
 gated-share-bad: $(CHECKS_NETLIST)
 	@mkdir -p $(CHECKS_DIR)/bad
 	python3 tests/cases/ungated_window.py $(CHECKS_NETLIST) $(CHECKS_DIR)/bad/ungated_window.v
 	$(call check_rejects,gated_share,$(CHECKS_DIR)/bad/gated_share.log,\
-		python3 scripts/gated_share.py $(CHECKS_DIR)/bad/ungated_window.v)
+		python3 scripts/gated_share.py $(CHECKS_DIR)/bad/ungated_window.v --top $(SYNTH_TOP))
 
 # RESET SIMULATION
 reset-sim: $(CHECKS_NETLIST)
 	$(call check_run,reset_sim,$(CHECKS_DIR)/reset/sim.log,\
-		$(CHECKS_SIM) $(CHECKS_NETLIST) tests/reset_known_tb.sv --top reset_known_tb)
+		$(CHECKS_SIM) $(CHECKS_NETLIST) $(CHECKS_TESTS)/reset_known_tb.sv --top reset_known_tb)
 
 reset-sim-bad: $(CHECKS_NETLIST)
 	@mkdir -p $(CHECKS_DIR)/bad
 	python3 tests/cases/lost_reset.py $(CHECKS_NETLIST) $(CHECKS_DIR)/bad/lost_reset.v
 	$(call check_rejects,reset_sim,$(CHECKS_DIR)/bad/reset_sim.log,\
-		$(CHECKS_SIM) $(CHECKS_DIR)/bad/lost_reset.v tests/reset_known_tb.sv --top reset_known_tb)
+		$(CHECKS_SIM) $(CHECKS_DIR)/bad/lost_reset.v $(CHECKS_TESTS)/reset_known_tb.sv --top reset_known_tb)
 
 # SCAN SHIFT
 $(CHECKS_DIR)/scan/chains.f: $(CHECKS_CHAINS) scripts/scan_chain_args.py
@@ -97,13 +98,13 @@ $(CHECKS_DIR)/scan/chains.f: $(CHECKS_CHAINS) scripts/scan_chain_args.py
 
 scan-shift: $(CHECKS_NETLIST) $(CHECKS_DIR)/scan/chains.f
 	$(call check_run,scan_shift,$(CHECKS_DIR)/scan/sim.log,\
-		$(CHECKS_SIM) -f $(CHECKS_DIR)/scan/chains.f $(CHECKS_NETLIST) tests/scan_shift_tb.sv --top scan_shift_tb)
+		$(CHECKS_SIM) -f $(CHECKS_DIR)/scan/chains.f $(CHECKS_NETLIST) $(CHECKS_TESTS)/scan_shift_tb.sv --top scan_shift_tb)
 
 scan-shift-bad: $(CHECKS_NETLIST) $(CHECKS_DIR)/scan/chains.f
 	@mkdir -p $(CHECKS_DIR)/bad
 	python3 tests/cases/broken_chain.py $(CHECKS_CHAINS) $(CHECKS_NETLIST) $(CHECKS_DIR)/bad/broken_chain.v
 	$(call check_rejects,scan_shift,$(CHECKS_DIR)/bad/scan_shift.log,\
-		$(CHECKS_SIM) -f $(CHECKS_DIR)/scan/chains.f $(CHECKS_DIR)/bad/broken_chain.v tests/scan_shift_tb.sv \
+		$(CHECKS_SIM) -f $(CHECKS_DIR)/scan/chains.f $(CHECKS_DIR)/bad/broken_chain.v $(CHECKS_TESTS)/scan_shift_tb.sv \
 		--top scan_shift_tb)
 
 # CLOCK REPORT
@@ -126,7 +127,7 @@ endef
 clock-report: $(CHECKS_CLOCK_DEF) $(CHECKS_CLOCK_SPEF)
 	$(call clock_latencies,$(CHECKS_CLOCK_DEF),$(CHECKS_DIR)/clock,$(CHECKS_CLOCK_SPEF))
 	$(call check_run,clock_report,$(CHECKS_DIR)/clock/report.log,\
-		python3 scripts/clock_report.py $(CHECKS_DIR)/clock/clock.v \
+		python3 scripts/clock_report.py $(CHECKS_DIR)/clock/clock.v --top $(SYNTH_TOP) \
 		$(foreach corner,$(CHECKS_CORNERS),$(CHECKS_DIR)/clock/latency_$(corner).txt) \
 		--table $(CHECKS_DIR)/clock/trunk_plan.txt --rst $(CHECKS_TRUNK_PLAN))
 
@@ -143,7 +144,7 @@ clock-report-bad: $(CHECKS_CLOCK_DEF)
 		> $(CHECKS_DIR)/bad/clock/make.log 2>&1 || { tail -n 5 $(CHECKS_DIR)/bad/clock/make.log; exit 1; }
 	$(call clock_latencies,$(CHECKS_DIR)/bad/clock/slow_leaf.def,$(CHECKS_DIR)/bad/clock,)
 	$(call check_rejects,clock_report,$(CHECKS_DIR)/bad/clock/report.log,\
-		python3 scripts/clock_report.py $(CHECKS_DIR)/bad/clock/clock.v \
+		python3 scripts/clock_report.py $(CHECKS_DIR)/bad/clock/clock.v --top $(SYNTH_TOP) \
 		$(foreach corner,$(CHECKS_CORNERS),$(CHECKS_DIR)/bad/clock/latency_$(corner).txt))
 
 # IDLE POWER
@@ -151,7 +152,7 @@ clock-report-bad: $(CHECKS_CLOCK_DEF)
 # become one activity file each, and the timer weighs them on the layout.
 define power_run
 	@mkdir -p $(2)
-	@$(CHECKS_SIM) $(1) $(CHECKS_BENCH) tests/power_dump.sv --top icr_tb --top power_dump \
+	@$(CHECKS_SIM) $(1) $(CHECKS_BENCH) $(CHECKS_TESTS)/power_dump.sv --top icr_tb --top power_dump \
 		+test=workload +vcd=$(2)/workload.vcd > $(2)/workload.log 2>&1 \
 		|| { tail -n 5 $(2)/workload.log; echo "FAIL idle_power: can't run the workload, see $(2)/workload.log"; exit 1; }
 endef
@@ -182,13 +183,13 @@ idle-power-bad: $(CHECKS_NETLIST) $(CHECKS_DEF)
 # POWER RULES
 # The testbench's runs on the RTL with the rules of tests/icr_power_rules.sv bound in. They read
 # signals inside the design, which the sign-off bench may not, so they run here and not in it.
-POWER_RULES_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('$(CHECKS_SOURCE)/design.json'))['files']))")
+POWER_RULES_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('$(CHECKS_SOURCE)/design.json'))['files']))")
 
 # $(1) RTL files, $(2) log folder
 define power_rules_sim
 timeout $(CHECKS_TIMEOUT) python3 scripts/power_rules.py --logs $(2) -- poppy sim $(CHECKS_MODELS) -nospecify \
 	--timescale 1ns/1ps --threads $(CHECKS_THREADS) --top icr_tb $(1) $(CHECKS_BENCH) \
-	tests/icr_power_rules.sv
+	$(CHECKS_TESTS)/icr_power_rules.sv
 endef
 
 # $(1) name of the break

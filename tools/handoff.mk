@@ -7,7 +7,7 @@ HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_THREADS ?= 4
 HANDOFF_SOURCE ?= $(PNR_DIR)/final
 HANDOFF_DATABASE := $(HANDOFF_SOURCE).odb
-HANDOFF_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])')
+HANDOFF_TOP := $(SYNTH_TOP)
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES := func shift
 HANDOFF_VIEW_MODE := func
@@ -108,7 +108,7 @@ $(eval $(call handoff_session,$(HANDOFF_LEF),lef,handoff_lef,HANDOFF_LEF=$$@))
 
 # RTL PORTS
 # The top module's ports as elaboration of the RTL sees them, with the kit's cells and memories as boxes
-$(eval $(call handoff_stamp,ports,design.json $(SYNTH_RTL) $(EQUIV_LIBS)))
+$(eval $(call handoff_stamp,ports,$(SYNTH_DESIGN) $(SYNTH_RTL) $(EQUIV_LIBS)))
 
 $(HANDOFF_WORK)/ports.json: $(HANDOFF_STAMPS)/ports.hash
 	@mkdir -p $(@D) $(HANDOFF_LOGS)

@@ -7,7 +7,7 @@ PNR_THREADS ?= 4
 PNR_NETLIST ?= $(SYNTH_NETLIST)
 PNR_SDC ?= constraints/icr_flow.sdc
 PNR_SDC_FILES := $(PNR_SDC) $(wildcard constraints/*.sdc)
-PNR_COMMON := flow/settings.tcl flow/setup.tcl
+PNR_COMMON := flow/settings.tcl flow/setup.tcl $(wildcard $(PNR_LEVEL)/settings.tcl)
 PNR_TOOL = laypnr --version
 PNR_ENV = PNR_BUILD=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC)
 PNR_RUN = $(PNR_ENV) laypnr -threads $(PNR_THREADS) -no_init -exit

@@ -2,7 +2,7 @@
 # Stages 6 to 10 follow the placement stages with the same stamps: each runs again only when the hash
 # of its inputs changes (the previous database, its script, the shared setup and settings, the
 # constraints and the tool's version).
-ROUTE_COMMON := $(PNR_COMMON) flow/route_settings.tcl flow/route_setup.tcl
+ROUTE_COMMON := $(PNR_COMMON) flow/route_settings.tcl flow/route_setup.tcl $(wildcard $(PNR_LEVEL)/route_settings.tcl)
 ROUTE_THREADS ?= 8
 ROUTE_FINAL := $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef
 ROUTE_GDS := $(PNR_DIR)/final.gds
@@ -46,7 +46,7 @@ $(ROUTE_FINAL): $(PNR_DIR)/10_finish.odb
 	@test -s $@
 
 # The routed database with the cells' and memories' layouts, in KLayout; the DEF and the GDS follow
-GDS_MERGE = GDS_MAP=$(KIT_PLATFORM)/sg13g2.map GDS_MACROS="$(KIT_PLATFORM)/gds $(SRAM_GDS)" \
+GDS_MERGE = GDS_TOP=$(SYNTH_TOP) GDS_MAP=$(KIT_PLATFORM)/sg13g2.map GDS_MACROS="$(KIT_PLATFORM)/gds $(SRAM_GDS)" \
 	GDS_LEFS="$(KIT_PLATFORM)/lef/sg13g2_tech.lef $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef $(MACRO_LEFS)" \
 	GDS_CELLS="$(KIT_PLATFORM)/gds/sg13g2_stdcell.gds" klayout -zz -r flow/merge_gds.py
 

@@ -2,12 +2,17 @@
 # The netlist is rebuilt when the content of the RTL, the constraints or the script changes, or the ring depth. A
 # stamp holds the hash of all of them and is rewritten only when that changes, so dates alone never trigger a run.
 SYNTH_DIR ?= $(BUILD)/synth
-SYNTH_NETLIST := $(SYNTH_DIR)/icr.v
+
+# An ECO synthesizes its patched copy through the design description of that copy, and a derivative level
+# through its own, which also names its top.
+SYNTH_DESIGN ?= design.json
+SYNTH_TOP := $(shell python3 -c 'import json; print(json.load(open("$(SYNTH_DESIGN)"))["top"])')
+ifeq ($(strip $(SYNTH_TOP)),)
+$(error $(SYNTH_DESIGN) names no top)
+endif
+SYNTH_NETLIST := $(SYNTH_DIR)/$(SYNTH_TOP).v
 SYNTH_REPORT := $(SYNTH_DIR)/cells.rpt
 SYNTH_STAGES := $(SYNTH_DIR)/stages
-
-# An ECO synthesizes its patched copy through the design description of that copy.
-SYNTH_DESIGN ?= design.json
 SYNTH_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(SYNTH_DESIGN)"))["files"]))')
 ifeq ($(strip $(SYNTH_RTL)),)
 $(error $(SYNTH_DESIGN) lists no RTL files)
@@ -26,9 +31,9 @@ SYNTH_HASH = $(shell cat $(SYNTH_INPUTS) | sha256sum | cut -d ' ' -f 1)
 
 .PHONY: synth-hash equiv
 
-$(SYNTH_DIR)/inputs.hash: synth-hash
+$(SYNTH_DIR)/inputs.hash: synth-hash $(LEVEL_PREPARE)
 	@mkdir -p $(@D)
-	@echo "$(SYNTH_HASH) depth $(SYNTH_DEPTH)" > $@.new
+	@echo "$(SYNTH_HASH) depth $(SYNTH_DEPTH)$(if $(filter-out icr,$(SYNTH_TOP)), top $(SYNTH_TOP))" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # The copy of the package must differ in the depth alone.
@@ -39,7 +44,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.hash
 	sed -i -E 's/(RING_DEPTH[[:space:]]*=[[:space:]]*)[0-9]+/\1$(SYNTH_DEPTH)/' $(SYNTH_COPY)/$(notdir $(SYNTH_PACKAGE))
 	test "$$(diff $(SYNTH_PACKAGE) $(SYNTH_COPY)/$(notdir $(SYNTH_PACKAGE)) | grep -c '^>')" -le 1
 	grep -q -E 'RING_DEPTH[[:space:]]*=[[:space:]]*$(SYNTH_DEPTH)\b' $(SYNTH_COPY)/$(notdir $(SYNTH_PACKAGE))
-	gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_DEPTH) $(SYNTH_SOURCES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	SYNTH_TOP=$(SYNTH_TOP) gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_DEPTH) $(SYNTH_SOURCES) > $(SYNTH_DIR)/synth.log 2>&1 \
 		|| { tail -n 20 $(SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
 	grep -E 'FLOW-040|PROOF-001' $(SYNTH_DIR)/synth.log
 	cat $(SYNTH_REPORT)
@@ -72,15 +77,15 @@ equiv: $(SYNTH_NETLIST)
 	test -s $(EQUIV_NETLIST)
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
-	gatesyn ref --top icr $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
+	gatesyn ref --top $(SYNTH_TOP) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
 		--findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(SYNTH_SOURCES)
 	tclsh tools/drop_ports.tcl $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v scan_out
 	cp -r $(SYNTH_STAGES) $(EQUIV_DIR)/in/stages
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
-	  echo "verilog_design1_top: 'icr'"; \
-	  echo "verilog_design2_top: 'icr'"; \
+	  echo "verilog_design1_top: '$(SYNTH_TOP)'"; \
+	  echo "verilog_design2_top: '$(SYNTH_TOP)'"; \
 	  echo "liberty_files: [$(EQUIV_LIB_LIST)]"; \
 	  echo "mode: replace"; \
 	  echo "golden_x: free"; \

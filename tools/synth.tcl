@@ -1,6 +1,7 @@
 # Output folder, ring depth of the sources, RTL files
 lassign $argv out_dir ring_depth
 set rtl_files [lrange $argv 2 end]
+set top [expr {[info exists ::env(SYNTH_TOP)] ? $::env(SYNTH_TOP) : "icr"}]
 set pdk $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set cells $pdk/sg13g2_stdcell
 set srams $pdk/sg13g2_sram
@@ -50,8 +51,8 @@ set_design_rules -needed_arms
 
 # DESIGN
 set_thread_count 4
-read_rtl -top icr $rtl_files
-link_design icr
+read_rtl -top $top $rtl_files
+link_design $top
 
 # The regional clock gates stand in the RTL and stay, also where an enable looks constant.
 set gates [get_cells -hierarchical *gate_cell]
@@ -94,7 +95,7 @@ set_layout_estimate -figures {derate 0.05}
 file mkdir $out_dir
 synthesize -effort high -stages $out_dir/stages
 
-write_netlist $out_dir/icr.v
+write_netlist $out_dir/$top.v
 
 # Paths within each clock, ports included, then the bounded crossings and resets
 foreach clock {clk_core clk_link clk_ring} {
