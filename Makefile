@@ -4,6 +4,7 @@
 BUILD := build
 JOBS ?= 4
 
+include tools/level.mk
 include tools/tools.mk
 include tools/checks.mk
 include tools/release.mk
@@ -15,11 +16,11 @@ all: place
 # FRONT END
 synth: $(SYNTH_NETLIST)
 
-bench:
-	signoff run signoff/icr.toml --only lock,design,bench --out $(BUILD)/signoff/bench -j $(JOBS)
+bench: $(LEVEL_PREPARE)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench -j $(JOBS)
 
-mutants:
-	signoff run signoff/icr.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/mutants -j $(JOBS)
+mutants: $(LEVEL_PREPARE)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/mutants -j $(JOBS)
 
 # BACK END
 place: $(PNR_PLACED_DEF)
@@ -27,7 +28,7 @@ place: $(PNR_PLACED_DEF)
 route: final gds
 
 early: $(PNR_PLACED_DEF)
-	signoff run signoff/icr.toml --early $(PNR_PLACED_DEF) --out $(BUILD)/signoff/early -j $(JOBS)
+	signoff run $(SIGNOFF_CONFIG) --early $(PNR_PLACED_DEF) --out $(BUILD)/signoff/early -j $(JOBS)
 
 floorplan-check: $(PNR_PLACED_DEF)
 	$(PNR_CHECK) scripts/check_floorplan.tcl

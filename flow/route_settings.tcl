@@ -47,3 +47,8 @@ set route_threads 8
 # capacitance limit, are repaired on the routed database.
 set eco_setup_margin 0.22
 set eco_hold_margin 0.03
+
+# LEVEL
+if {[info exists ::env(PNR_LEVEL)] && [file exists $::env(PNR_LEVEL)/route_settings.tcl]} {
+  source $::env(PNR_LEVEL)/route_settings.tcl
+}

@@ -153,3 +153,9 @@ set cap_margin 10
 # TIMING REPORT
 set report_path_count 5
 set wns_limit {clk_core -0.36 clk_link 0.0 clk_ring 0.0}
+
+# LEVEL
+# A derivative level's own values follow the block's.
+if {[info exists ::env(PNR_LEVEL)] && $::env(PNR_LEVEL) ne ""} {
+  source $::env(PNR_LEVEL)/settings.tcl
+}

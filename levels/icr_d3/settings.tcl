@@ -1,0 +1,2 @@
+# DESIGN
+set design_top icr_d3
