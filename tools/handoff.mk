@@ -8,6 +8,8 @@ HANDOFF_THREADS ?= 4
 HANDOFF_SOURCE ?= $(PNR_DIR)/final
 HANDOFF_DATABASE := $(HANDOFF_SOURCE).odb
 HANDOFF_TOP := $(SYNTH_TOP)
+# The constraints of each mode, which every level shares
+HANDOFF_MODE_SDC := constraints/icr
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES := func shift
 HANDOFF_VIEW_MODE := func
@@ -79,7 +81,7 @@ define handoff_constraints
 $(eval $(call handoff_stamp,sdc_$(1)_$(2),$(HANDOFF_NETLIST) $(HANDOFF_DIR)/$(HANDOFF_TOP)_$(2).spef \
 	$(wildcard constraints/*.sdc) flow/handoff_sdc.tcl $(HANDOFF_SETUP)))
 $(eval $(call handoff_session,$(HANDOFF_DIR)/$(HANDOFF_TOP)_$(1)_$(2).sdc,sdc_$(1)_$(2),handoff_sdc,\
-	HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_SDC_SOURCE=constraints/$(HANDOFF_TOP)_$(1).sdc HANDOFF_SDC=$$@ \
+	HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_SDC_SOURCE=$(HANDOFF_MODE_SDC)_$(1).sdc HANDOFF_SDC=$$@ \
 	HANDOFF_NETLIST=$(HANDOFF_NETLIST) HANDOFF_SPEF=$(HANDOFF_DIR)/$(HANDOFF_TOP)_$(2).spef \
 	HANDOFF_VIEW_SDC=$(HANDOFF_WORK)/$(HANDOFF_TOP)_$(1)_$(2)_views.sdc,$(HANDOFF_TIMER)))
 endef
@@ -169,7 +171,7 @@ $(HANDOFF_SLACK_DIR)/handoff_$(1)_$(2).txt: $(HANDOFF_DIR)/$(HANDOFF_TOP)_$(1)_$
 
 $(HANDOFF_SLACK_DIR)/project_$(1)_$(2).txt: $(wildcard constraints/*.sdc) $(HANDOFF_NETLIST) \
 	$(HANDOFF_DIR)/$(HANDOFF_TOP)_$(2).spef $(HANDOFF_WORK)/ports.json flow/handoff_readback.tcl $(HANDOFF_SETUP)
-	$$(call handoff_slack_session,constraints/$(HANDOFF_TOP)_$(1).sdc,$(1),$(2),project,$$@)
+	$$(call handoff_slack_session,$(HANDOFF_MODE_SDC)_$(1).sdc,$(1),$(2),project,$$@)
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_slacks,$(mode),$(corner)))))
 
