@@ -91,8 +91,8 @@ proc nearest {members point {reset ""}} {
 }
 
 # Each clock takes the group with the most of its flops within reach, the smallest clock first, so that
-# clk_link and clk_ring get spare flops beside their own logic. The other groups take the clock of the
-# nearest design flop.
+# clk_link and clk_ring get spare flops beside their own logic, and a clock listed in the settings takes
+# as many groups as they give. The other groups take the clock of the nearest design flop.
 set sizes {}
 foreach clock [dict keys $scan_chain_clocks] {
   if {![dict exists $design_flops $clock]} {
@@ -102,29 +102,32 @@ foreach clock [dict keys $scan_chain_clocks] {
 }
 set group_clock {}
 foreach clock [lmap entry [lsort -integer -index 0 $sizes] {lindex $entry 1}] {
-  set best ""
-  set best_count 0
-  dict for {id insts} $spare_groups {
-    if {[dict exists $group_clock $id]} {
-      continue
-    }
-    lassign [group_point $insts] x y
-    set count 0
-    foreach member [dict get $design_flops $clock] {
-      lassign [lindex $member 1] mx my
-      if {hypot($mx - $x, $my - $y) < $spare_reach} {
-        incr count
+  set wanted [expr {[dict exists $spare_clock_groups $clock] ? [dict get $spare_clock_groups $clock] : 1}]
+  for {set taken 0} {$taken < $wanted} {incr taken} {
+    set best ""
+    set best_count 0
+    dict for {id insts} $spare_groups {
+      if {[dict exists $group_clock $id]} {
+        continue
+      }
+      lassign [group_point $insts] x y
+      set count 0
+      foreach member [dict get $design_flops $clock] {
+        lassign [lindex $member 1] mx my
+        if {hypot($mx - $x, $my - $y) < $spare_reach} {
+          incr count
+        }
+      }
+      if {$count > $best_count} {
+        set best $id
+        set best_count $count
       }
     }
-    if {$count > $best_count} {
-      set best $id
-      set best_count $count
+    if {$best eq ""} {
+      stage_fail "no spare group lies within reach of a flop on $clock"
     }
+    dict set group_clock $best $clock
   }
-  if {$best eq ""} {
-    stage_fail "no spare group lies within reach of a flop on $clock"
-  }
-  dict set group_clock $best $clock
 }
 set all_design_flops [concat {*}[dict values $design_flops]]
 dict for {id insts} $spare_groups {

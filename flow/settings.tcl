@@ -137,6 +137,7 @@ set spare_cells {
 set spare_ties {tiehi {sg13g2_tiehi L_HI high} tielo {sg13g2_tielo L_LO low}}
 set spare_high_pins {B B1}            ;# inputs on the high tie; all others on the low one
 set spare_rows 2                      ;# rows of a group, stacked
+set spare_clock_groups {}             ;# clocks that take more than one group, with their counts
 
 # GLOBAL PLACEMENT
 # The cells fill about 0.60 of the free area, so the density leaves them evenly spread.

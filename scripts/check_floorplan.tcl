@@ -23,6 +23,13 @@ set target_die {0 0 2366.16 1183.14}
 set target_core {23.04 11.34 2343.36 1171.80}
 set target_die_area 2800000
 
+# A derivative level's outline comes from its own synthesis and stands in its settings.
+if {[info exists level_floorplan_targets]} {
+  dict for {name value} $level_floorplan_targets {
+    set $name $value
+  }
+}
+
 set failures 0
 set checks 0
 
