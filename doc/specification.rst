@@ -8,9 +8,9 @@ stored for one frame, and sent on when its row of the stored frame retires. Each
 exactly once, one frame after it arrived. A kept event beside a stored one is a true re-hit and is counted as such.
 
 The readout chip carries four copies, one per quadrant. We harden the block as one flat level with the top module
-``icr`` in IHP SG13G2. It runs at 140 MHz with one event per core cycle (140 M events/s), and a sensor row at
-68,000 frames per second lasts eight core cycles. What the ports and registers show, and the exact function, are
-specified in the interface document.
+``icr`` in IHP SG13G2. It runs at 140 MHz with one event per core cycle (140 M events/s), and a sensor row at 68,000
+frames per second lasts eight core cycles. The derivative ``icr_d3`` is the same block at ring depth 3 (see Derivative
+icr_d3). What the ports and registers show, and the exact function, are specified in the interface document.
 
 Units and pipeline
 ------------------
@@ -1007,6 +1007,94 @@ Notes on the mapping:
   cells above. After release 1.2 no spare flop is left on clk_ring. The spare check reads the spares that the ECO uses
   from its description, checks the rest as before, and reports the spare flops left on each clock (Design review,
   G1).
+
+Derivative icr_d3
+-----------------
+
+The derivative ``icr_d3`` is the block at ring depth 3, for a chip that gives up re-hit capacity in crowded tile rows
+to save area. It carries the function of release 1.2, with NEW and LOST in FRAME, and keeps the block's throughput,
+clocks, modes, corners, ports, port budgets, pin edges and pin order, clock tree limits, gating, idle power, IR drop
+and routing layers. We harden it flat as a level of its own. Its top module and every hand-off view (LEF macro,
+Liberty cell, GDS top cell, netlist module and SDC) are named ``icr_d3``, so that one chip library can hold both
+blocks (Design review, H1). The hierarchy below the top is the block's. Release 1.2 of ``icr`` stays as released.
+
+Function at depth 3
+~~~~~~~~~~~~~~~~~~~
+
+``RING_DEPTH`` is 3, and only what follows from it changes:
+
+- A bank word holds three 16-bit slots, so the banks are RM_IHPSG13_1P_256x48_c2_bm_bist macros (596.48 x 118.78
+  um). The write data and read data of each bank interface are 48 bits wide, beside the 8-bit address.
+- A tile row of a frame keeps at most three events. The fourth kept event of a tile row drops the oldest slot, the
+  other two move down so that slot 0 stays the oldest, and OVERFLOWS counts one.
+- The window holds four row entries of eight tiles with three slots each, and the row buffer holds a ring of three
+  slots per tile. S1 gathers 3 x 2 x 3 = 18 candidates for each event, against 24 at depth 4, and S2 picks among
+  them in the same order.
+- ID reads 0x1C31. Bits 15:8 hold the block code 0x1C, bits 7:4 the depth 3 and bits 3:0 the metal revision 1,
+  because this is the derivative's first layout. The testbench reads the depth from ID.
+
+Throughput, row sequencing, the occupancy map and the output format do not depend on the depth. The retire unit
+compacts three slots per tile instead of four, and a stored row still holds at most eight events and fills at most four
+output words.
+
+Sources and build
+~~~~~~~~~~~~~~~~~
+
+``rtl/``, ``tb/`` and ``model/`` stay as released, because the base of release 1.2 is built from them and the ECO's
+connection changes name nets of that synthesis. Make writes the derivative's sources into ``build/icr_d3/src``. It
+copies ``rtl/``, ``tb/``, ``model/`` and the benches of the own checks, applies the patches of ``eco/frame_status``,
+and then applies the derivative's patches in ``levels/icr_d3/`` in name order:
+
+- ``01_depth.patch`` sets ``RING_DEPTH`` to 3 in ``icr_pkg``,
+- ``02_top.patch`` renames the top module to ``icr_d3``, together with its instance in the testbench and in the
+  benches of the scan shift and reset simulations,
+- ``03_revision.patch`` sets the metal revision to 1 in the ring unit, the model and the testbench.
+
+No unit is copied, and a patch that no longer applies stops the build. The model and the testbench run at depth 3
+from the same copy.
+
+Every make target takes the derivative with ``LEVEL=icr_d3`` and builds it in ``build/icr_d3``. The level's make
+settings name the ECO whose function it carries and the depth. Its design file, ``designs/icr_d3.json``, names the top
+and the 256x48 bank macro, and synthesis, equivalence, the hand-off views and the GDS merge take the top from it. Its
+sign-off configuration, ``signoff/icr_d3.toml``, includes its locked limits and a common file of its own, because an
+included file cannot drop the block's entry for the 256x64 macro.
+
+The flow reads ``levels/icr_d3/settings.tcl`` after ``flow/settings.tcl``, and the derivative's top, outline and
+spare clock rule stand there. ``flow/settings.tcl``, the base's constraints and the base's floorplan check keep their
+numbers. A shared script takes a new setting only with the base's value as its default. Any change to a file that the
+base's build reads is followed by a rebuild of the base through routing, which must show its digest unchanged
+(eb4fd771) before the change lands, and ``make signoff`` checks that digest again (Design review, H2).
+
+``make signoff`` builds and signs off the base, the ECO of release 1.2 and the derivative. The derivative is held to
+the same own checks as the block: floorplan and outline, scan shift, reset simulation, gated share, clock report with
+latency per region, idle power, the spare check, and the hand-off views read back with the macro ``icr_d3``. CI runs the
+derivative's lock, design, bench, mutants and coverage checks on its patched copy, its flow through global placement
+with the early and floorplan checks, and the proof of that netlist against its RTL. These steps run beside the
+block's, in separate build folders (Design review, H3).
+
+Synthesis
+~~~~~~~~~
+
+The first synthesis of the derivative (run S4) was made at the slow corner with every register kept.
+
++-------------------------------------------+-------------------------------------------------------+
+| figure                                    | S4                                                    |
++===========================================+=======================================================+
+| cells                                     | 24,498                                                |
++-------------------------------------------+-------------------------------------------------------+
+| logic cells, buffers and ties left out    | 22,980, of them 4,984 flops, 59 clock gates and 10    |
+|                                           | macros                                                |
++-------------------------------------------+-------------------------------------------------------+
+| buffers                                   | 1,508                                                 |
++-------------------------------------------+-------------------------------------------------------+
+| ties                                      | 10                                                    |
++-------------------------------------------+-------------------------------------------------------+
+| standard-cell area                        | 423,176 um2                                           |
++-------------------------------------------+-------------------------------------------------------+
+| macro area                                | 759,332 um2                                           |
++-------------------------------------------+-------------------------------------------------------+
+| setup on clk_core, synthesis estimate     | met at 7.1428 ns with 0.010 ns to spare               |
++-------------------------------------------+-------------------------------------------------------+
 
 Figures and own checks
 ----------------------
