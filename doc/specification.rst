@@ -652,6 +652,9 @@ north and south, so that die and core are both 2:1.
 | link pins in channel L          | 134.2 of 181.44 um                    | 134.2 of 143.64 um                    |
 +---------------------------------+---------------------------------------+---------------------------------------+
 
+The depth-3 column is an estimate from before the derivative existed. The derivative ``icr_d3`` takes its outline from
+its own first synthesis (see Floorplan of icr_d3).
+
 At depth 4 the die coordinates are channel L 11.3 to 192.8 um, row E 192.8 to 329.8, row D 331.8 to 450.5, channel S
 450.5 to 632.0, rows C and B 632.0 to 871.5, channel N 871.5 to 1053.0 and row A 1053.0 to 1171.8. The rows start on
 the 0.48 um site grid, so the core's rows run from x = 23.04 to 2343.36 um, and the bank block starts at x = 734.4 um.
@@ -708,13 +711,13 @@ Timing budgets
 The three clocks are asynchronous to each other in functional mode. Setup is signed off at the slow corner (1.08 V,
 125 C) and hold at the slow and fast corners, with extracted parasitics and 5% OCV.
 
-Trunk insertion budget. The farthest sinks are the clock pins of banks 1 and 3, in the middle of their pin edges
-(386.5 um from the macro origin). At depth 4 the trunk runs 530 um north to the middle of channel S, 720 um east to
-the junction at the strip edge, 423 um north to the middle of channel N and 1211 um east along it, 2.88 mm in all. We
-give the buffered trunk 2.0 ns (0.69 ns/mm at the slow corner) and the gate and leaf tree 0.8 ns, so the farthest
-region sees 2.8 ns against the 3.0 ns limit. The near regions are delayed to arrive no earlier than 2.2 ns, which keeps
-skew within 0.6 ns. At depth 3 the same path is 2.66 mm, which leaves more margin. As built on F3, the latest clk_core
-register sees 2.948 ns and the earliest 2.664 ns at the slow corner (see Clock trunk as built).
+Trunk insertion budget. The farthest sinks are the clock pins of banks 1 and 3, in the middle of their pin edges (386.5
+um from the macro origin). At depth 4 the trunk runs 530 um north to the middle of channel S, 720 um east to the
+junction at the strip edge, 423 um north to the middle of channel N and 1211 um east along it, 2.88 mm in all. We give
+the buffered trunk 2.0 ns (0.69 ns/mm at the slow corner) and the gate and leaf tree 0.8 ns, so the farthest region sees
+2.8 ns against the 3.0 ns limit. The near regions are delayed to arrive no earlier than 2.2 ns, which keeps skew within
+0.6 ns. At depth 3 the same path is 2.66 mm, but the latest sinks lie in the strip (see Clocks of icr_d3). As built on
+F3, the latest clk_core register sees 2.948 ns and the earliest 2.664 ns at the slow corner (see Clock trunk as built).
 
 Register paths on clk_core. Clock-to-output of a flop (0.35 ns) and setup (0.10 ns) take 0.45 ns, and uncertainty
 takes 0.214 ns. OCV costs 5% on each side of the clock path that launch and capture do not share. Inside one region
@@ -1095,6 +1098,114 @@ The first synthesis of the derivative (run S4) was made at the slow corner with 
 +-------------------------------------------+-------------------------------------------------------+
 | setup on clk_core, synthesis estimate     | met at 7.1428 ns with 0.010 ns to spare               |
 +-------------------------------------------+-------------------------------------------------------+
+
+Floorplan of icr_d3
+~~~~~~~~~~~~~~~~~~~
+
+The outline follows the block's rule, applied to S4: a 2:1 core on rows and sites at 54% starting utilization, with
+the block's margins of 22.68 um east and west and 11.34 um north and south. The die-area goal of at most 2.31e6 um2
+comes from the estimate in the depth-3 column of the outline table under Floorplan. It stands in the derivative's
+locked limits already, because the derivative begins with frozen RTL, and a first layout with a larger outline must
+not become the goal (Design review, H6).
+
++---------------------------------------+-----------------------------------------------------------------------+
+| quantity                              | icr_d3                                                                |
++=======================================+=======================================================================+
+| standard cells                        | 423,176 um2 (S4)                                                      |
++---------------------------------------+-----------------------------------------------------------------------+
+| macros                                | 8 banks of 596.48 x 118.78 um and 2 FIFO macros of 702.83 x 136.97    |
+|                                       | um, 759,332 um2                                                       |
++---------------------------------------+-----------------------------------------------------------------------+
+| core at 54%                           | 1,182,508 / 0.54 = 2,189,830 um2                                      |
++---------------------------------------+-----------------------------------------------------------------------+
+| core, 2:1 on rows and sites           | 4,363 sites x 277 rows = 2094.24 x 1047.06 um                         |
++---------------------------------------+-----------------------------------------------------------------------+
+| die                                   | 2139.60 x 1069.74 um, 2,288,816 um2, against the goal of at most      |
+|                                       | 2.31e6 um2                                                            |
++---------------------------------------+-----------------------------------------------------------------------+
+| starting utilization                  | 0.5395                                                                |
++---------------------------------------+-----------------------------------------------------------------------+
+| FIFO row width                        | 2 x 702.83 + 40 = 1445.66 um                                          |
++---------------------------------------+-----------------------------------------------------------------------+
+| bank block width                      | 2 x 596.48 + 40 = 1232.96 um                                          |
++---------------------------------------+-----------------------------------------------------------------------+
+| strip width                           | 2094.24 - 1445.66 = 648.58 um                                         |
++---------------------------------------+-----------------------------------------------------------------------+
+| height left for channels              | 1047.06 - 616.09 = 430.97 um                                          |
++---------------------------------------+-----------------------------------------------------------------------+
+| channels L and S                      | 38 rows, 143.64 um each                                               |
++---------------------------------------+-----------------------------------------------------------------------+
+| channel N                             | 430.97 - 2 x 143.64 = 143.69 um                                       |
++---------------------------------------+-----------------------------------------------------------------------+
+
+The estimate under Floorplan was a die of 2146.80 x 1073.52 um from 0.430 mm2 of cells. The synthesized 0.423 mm2
+gives a die 7.20 um narrower and one row (3.78 um) lower. The macro stack is 616.09 um high, as at depth 4.
+
+The macro rows, their order and their orientations are the block's, and the floorplan script derives the strip edge
+and the channels from the outline as it does for the block (Design review, R10). The FIFO row is wider than the bank
+block, so it sets the strip's east edge, which lies at x = 671.14 um on the placed design of run P2. The bank block
+stands flush with the core's east edge above the FIFO row, so between the strip edge and the bank block a piece
+212.70 um wide (1445.66 - 1232.96) lies beside the bank rows. It takes standard cells of the strip's logic. On P2 the
+channels lie at these heights:
+
++-----------+-----------------------+------------+
+| channel   | y um                  | height um  |
++===========+=======================+============+
+| L         | 11.34 to 154.98       | 143.64     |
++-----------+-----------------------+------------+
+| S         | 412.73 to 556.37      | 143.64     |
++-----------+-----------------------+------------+
+| N         | 795.93 to 939.62      | 143.69     |
++-----------+-----------------------+------------+
+
+Channel L must hold the 68 link and clk_link pins at their pitch of 1.68 um with their clearances, 134.2 um, and it
+has 143.64 um, so the link pins keep the block's pitch. Channel S's mouth carries the interface wires of four banks,
+432 at depth 3, on 63% of its tracks, within the two thirds that the Floorplan section allows.
+
+The pins stay in the block's groups, on the same edges, in the same order, at the same pitch and on the same layers.
+Their positions follow the outline, because the floorplan script places each group from the outline: the event pins
+are centered over the strip, the ring group is centered on the west edge, and the link, clk_core and scan groups
+start 10 um from the core's corner at their end of the edge.
+
+On P2 the placed utilization is 0.6022, and the floorplan check (die box, utilization, macros, keep-outs, pins,
+chains and routing layers) passes. The power grid follows the block's rule over the derivative's outline.
+
+Bank read at depth 3
+~~~~~~~~~~~~~~~~~~~~
+
+The 256x48 macro's access at the slow corner is 5.259 to 5.568 ns, 0.108 ns slower than the 256x64 macro's across
+its table. The bank read budget of 7.1428 - 0.214 - 0.50 - 0.08 = 6.35 ns (see Timing budgets) therefore leaves
+about 0.79 ns for the wire and buffers to the capture flop. On F3 the worst bank read spent 0.90 ns on them, so with
+the same wiring the class would keep about 0.07 ns at sign-off, under the 0.22 ns to which the ECO stage repairs, and
+the macro's access cannot be repaired (Design review, H4). The capture flops are placed at the macro's pin edge,
+which is 596.48 um long at depth 3, and the class is read at placement.
+
+On P2, at the slow corner with ideal clocks, OCV and uncertainty, placement reads the following setup slack.
+
++----------+---------+--------------------------------------------------------------------------------------+
+| clock    | WNS ns  | worst path                                                                           |
++==========+=========+======================================================================================+
+| clk_core | +0.490  | read of bank 5 into its capture flop, with 5.530 ns of macro access, 0.477 ns in 5   |
+|          |         | cells and 0.090 ns of wire                                                           |
++----------+---------+--------------------------------------------------------------------------------------+
+| clk_link | +2.688  |                                                                                      |
++----------+---------+--------------------------------------------------------------------------------------+
+| clk_ring | +18.913 |                                                                                      |
++----------+---------+--------------------------------------------------------------------------------------+
+
+The bank 5 read spends 0.567 ns on cells and wire, within the 0.79 ns of the budget, so the RTL keeps the block's read
+timing. Should the class fall under the ECO margin at sign-off, the fix goes into the derivative's RTL patch, which
+then takes the read data one cycle later where the row phase allows, with the timing report as its reason. No timing
+exception is added for it.
+
+Clocks of icr_d3
+~~~~~~~~~~~~~~~~
+
+clk_core enters at the southwest corner, and the regions, gates and enables are the block's. The path to the far
+banks is shorter than the block's, but the latest sinks of the block lie in the strip (RB and WIN), whose trunk path
+shortens only a little. The trunk is therefore planned again from the derivative's own distances, the gate and leaf
+paths of WIN and RB are shortened, and the insertion headroom is set on the tree as built with the spare flops among
+its sinks (Design review, H5).
 
 Figures and own checks
 ----------------------
