@@ -1207,6 +1207,62 @@ shortens only a little. The trunk is therefore planned again from the derivative
 paths of WIN and RB are shortened, and the insertion headroom is set on the tree as built with the spare flops among
 its sinks (Design review, H5).
 
+Spare cells and scan of icr_d3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative has spare groups and metal revision bits as in release 1.1, and its groups are placed by the block's
+rules (see Spare groups). On P2 there are 45 groups of 16 cells, 720 cells or 2.94% of the 24,478 design cells.
+
++--------------------------------------------------+---------+
+| area                                             | groups  |
++==================================================+=========+
+| logic strip                                      | 4 x 6   |
++--------------------------------------------------+---------+
+| channels N, S and L                              | 6 each  |
++--------------------------------------------------+---------+
+| pieces between the strip edge and the bank block | 3       |
++--------------------------------------------------+---------+
+| all                                              | 45      |
++--------------------------------------------------+---------+
+
+Unlike the block, the derivative has no notch west of the FIFO row, because the FIFO row sets the strip edge. Release
+1.2 used both spare clk_ring flops of the block, and the block's stitch rule gives each small clock one group. The
+derivative's settings give clk_ring two groups beside the ring unit instead, and a third group takes clk_ring because
+the design flop nearest to it is in the ring logic. The base keeps its rule of one group. On P2 the spare flops are:
+
++----------+-------------+---------------------------------------------------------------+
+| clock    | spare flops | groups                                                        |
++==========+=============+===============================================================+
+| clk_core | 78          | 39                                                            |
++----------+-------------+---------------------------------------------------------------+
+| clk_link | 6           | 3                                                             |
++----------+-------------+---------------------------------------------------------------+
+| clk_ring | 6           | 3, two by the derivative's rule and one by its nearest flop   |
++----------+-------------+---------------------------------------------------------------+
+
+There are eight chains on the block's clocks, stitched by location after the first global placement, with the spare
+flops among the design flops. On P2 they hold:
+
++---------+----------+--------+
+| chain   | clock    | flops  |
++=========+==========+========+
+| 0       | clk_core | 788    |
++---------+----------+--------+
+| 1       | clk_core | 789    |
++---------+----------+--------+
+| 2       | clk_core | 789    |
++---------+----------+--------+
+| 3       | clk_core | 788    |
++---------+----------+--------+
+| 4       | clk_core | 789    |
++---------+----------+--------+
+| 5       | clk_core | 789    |
++---------+----------+--------+
+| 6       | clk_link | 194    |
++---------+----------+--------+
+| 7       | clk_ring | 148    |
++---------+----------+--------+
+
 Figures and own checks
 ----------------------
 
