@@ -3,7 +3,8 @@ Interface of the icr block
 
 The block takes 32-bit events on a valid/ready input on clk_core and sends 64-bit words of two events on a valid/ready
 output on clk_link. A register ring on clk_ring configures it and reads its counters. Everything a testbench needs to
-check the block from its ports is given here.
+check the block from its ports is given here. The derivative ``icr_d3`` is the same block at ring depth 3, and section
+Ring depth gives what differs.
 
 Ports
 -----
@@ -149,13 +150,15 @@ FRAME reads 0 in bits 14:13 and its ID reads 0x1C42.
 |      |             |        |         | [13] NEW, [5:0] the tag of the last completed frame                   |
 +------+-------------+--------+---------+-----------------------------------------------------------------------+
 | 0x07 | ID          | RO     | 0x1C43  | [15:8] 0x1C, [7:4] ``RING_DEPTH``, [3:0] metal revision, 3 in release |
-|      |             |        |         | 1.2 (0x1C33 at depth 3)                                               |
+|      |             |        |         | 1.2                                                                   |
 +------+-------------+--------+---------+-----------------------------------------------------------------------+
 
 ID bits 3:0 hold the metal revision of the layout. Release 1.0 reads 1, release 1.1 reads 2 and release 1.2 reads 3, and
 every later release that changes the layout raises it by one. Bits 15:4 do not change between releases. Each of the four
 bits comes from a tie-high and tie-low pair and is set by metal and vias alone, so a change made in metal alone raises
-the revision too. Software can therefore tell apart the metal revisions of one set of base layers.
+the revision too. Software can therefore tell apart the metal revisions of one set of base layers. The derivative
+``icr_d3`` has base layers of its own, so its revision starts again at 1, and bits 7:4 tell it apart from the block
+(see Ring depth).
 
 Status bits of FRAME
 --------------------
@@ -293,6 +296,34 @@ a frame holds at most 2,048 events, so the first three never wrap.
 Configuration. MERGE_EN and CEILING in use change only at the start of a frame, to the values last written over the
 ring (see the meeting of a register write and a frame boundary below). Every event of a frame is therefore judged with
 one pair of values, and a write never changes the handling of a frame already open.
+
+Ring depth
+----------
+
+``RING_DEPTH`` is the number of slots that one tile row of the stored frame holds. The block ``icr`` has depth 4. The
+derivative ``icr_d3`` has depth 3, with the ports, formats, registers, timing and function of release 1.2, NEW and LOST
+included. Only the following values differ.
+
++-----------------------------------------------+--------------------------+--------------------------+
+| item                                          | ``icr``, release 1.2     | ``icr_d3``, first layout |
++===============================================+==========================+==========================+
+| top module                                    | ``icr``                  | ``icr_d3``               |
++-----------------------------------------------+--------------------------+--------------------------+
+| ``RING_DEPTH``                                | 4                        | 3                        |
++-----------------------------------------------+--------------------------+--------------------------+
+| bank word                                     | 64 bits, slots 0 to 3    | 48 bits, slots 0 to 2    |
++-----------------------------------------------+--------------------------+--------------------------+
+| kept events that one tile row of a frame      | 4                        | 3                        |
+| holds                                         |                          |                          |
++-----------------------------------------------+--------------------------+--------------------------+
+| first kept event of a tile row that drops     | the fifth                | the fourth               |
+| slot 0 and counts in OVERFLOWS                |                          |                          |
++-----------------------------------------------+--------------------------+--------------------------+
+| ID                                            | 0x1C43                   | 0x1C31                   |
++-----------------------------------------------+--------------------------+--------------------------+
+
+A testbench takes the depth from ID bits 7:4. Throughput and its bounds below do not depend on the depth, because a
+sensor row sends at most eight events and a stored row therefore still fills at most four output words.
 
 Throughput
 ----------
