@@ -1,10 +1,11 @@
 Integration notes
 =================
 
-The chip carries four copies of ``icr``, one per 256x256 quadrant, each fed by its quadrant's zero-suppression block
-and feeding one lane of the output serializer. The copies are identical. They share one register ring and need no
-strap pins, because a ring request is addressed by hop count. The block is hardened flat and handed over as a hard
-macro on Metal1 to Metal5, with supply pins on TopMetal1. TopMetal2 is left to the chip.
+The chip carries four copies of ``icr``, one per 256x256 quadrant, each fed by its quadrant's zero-suppression block and
+feeding one lane of the output serializer. The copies are identical. They share one register ring and need no strap
+pins, because a ring request is addressed by hop count. The block is hardened flat and handed over as a hard macro on
+Metal1 to Metal5, with supply pins on TopMetal1. TopMetal2 is left to the chip. A chip that trades re-hit capacity for
+area can take the derivative ``icr_d3`` instead (see Derivative icr_d3).
 
 Every figure below comes from F3, the routed layout with the spare groups and revision bits of release 1.1 that
 ``make signoff`` builds from a clean checkout of commit 44a2081, with its sign-off run and own checks, unless the text
@@ -340,6 +341,43 @@ Release 1.1 reads 0 in FRAME bits 14:13, and software tells the releases apart b
 The pins, the outline, the abstract's obstructions and the TopMetal1 supply straps do not change. NEW and LOST are
 held in the two spare flops on clk_ring (group 04, beside the ring unit), so no spare flop is left on that clock. A
 later change that needs more state in the ring unit therefore needs a new base.
+
+Derivative icr_d3
+-----------------
+
+``icr_d3`` is the block at ring depth 3, for a chip that gives up re-hit capacity in crowded tile rows to save area.
+It has the function of release 1.2, NEW and LOST included, but a tile row of a frame keeps at most three events, and
+the fourth kept event drops the oldest one and counts in OVERFLOWS (interface document, section Ring depth). It is
+hardened as a separate level with its own layout, so the figures of F3 in these notes do not apply to it.
+
+What a chip sees differently:
+
+- The cell is named ``icr_d3`` in every hand-off view: the LEF macro, the Liberty cells, the GDS top cell, the netlist
+  module and the SDC files. No view of the derivative uses the name ``icr``, so both blocks can sit in one chip
+  library.
+- The outline is 2139.60 x 1069.74 um (2.29 mm2), against 2366.16 x 1183.14 um for ``icr``. It is still a 2:1
+  rectangle with its long side east-west, closed to the chip on Metal1 to Metal5, with its supply pins on TopMetal1.
+- The pins keep the block's groups, edges, order, pitch and layers. Their positions are scaled to the outline: the
+  event pins are centered over the derivative's logic strip, the ring group is centered on its west edge, and the
+  groups at the end of an edge start 10 um from the core's corner. The coordinates are those of the derivative's
+  abstract.
+- The abstract, with its obstructions and TopMetal1 straps, is written from the derivative's routed database.
+- Power, IR drop, the clock arrivals at the registers, the port slacks and the Liberty timing are measured on the
+  derivative's routed layout. The figures of the sections above are the block's and do not carry over.
+- ID reads 0x1C31, with the depth 3 in bits 7:4 and metal revision 1, its first layout, in bits 3:0. Software tells
+  the two blocks apart by ID.
+- The derivative has spare flops on clk_ring (six at placement, run P2), where release 1.2 of the block has none
+  left.
+
+What stays as in ``icr``:
+
+- the port list, its order in the module header, and the directions and widths of the ports,
+- the port budgets and the drivers and loads that the constraints assume,
+- the edge of every pin and the order of the pins along it,
+- the clocks, their frequencies and their entry points, the functional and shift modes, and the conditions for shift,
+- the resets and what each one does alone, and the register ring with its protocol and registers, so that a ring
+  controller addresses a copy of either block in the same way,
+- the list under What the chip must provide, with the derivative's power figure in place of the block's.
 
 What the chip must provide
 --------------------------
