@@ -6,8 +6,9 @@ below is a fault shown by a failing case. The plan was fixed in every case, and 
 from the first review, C1 to C4 from the second, which read the fixed plan and ran nothing. A third review read the
 plan of release 1.1 (spare cells, a revision that metal alone can change, and the form of a later metal-only change),
 and E1 to E5 come from it. A fourth read the plan of release 1.2 (status bits NEW and LOST in FRAME, made in metal
-alone), and G1 to G4 come from it. The last column names the testbench run (``+test=``), the layout check or the run
-that covers the fix.
+alone), and G1 to G4 come from it. A fifth read the plan of the derivative ``icr_d3`` (the block at ring depth 3 as a
+level of its own), and H1 to H6 come from it. The last column names the testbench run (``+test=``), the layout check or
+the run that covers the fix.
 
 .. list-table::
    :header-rows: 1
@@ -187,3 +188,59 @@ that covers the fix.
        A group whose last counter read meets the snapshot's edge is whole but still read again.
      - the groups of reads with and without a snapshot inside in ``+test=registers`` and the slow poll in
        ``+test=workload`` (run T1)
+   * - H1
+     - The derivative's copy of the sources sets only ``RING_DEPTH``. Synthesis, the flow settings, the Liberty writer
+       and the GDS merge all take the top ``icr``, so the derivative hands off ``MACRO icr SIZE 2146.80 BY 1073.52``
+       beside release 1.2's ``MACRO icr SIZE 2366.16 BY 1183.14``, and a chip library that holds both has two cells of
+       one name. Its sign-off still passes, because the command keys the level on the configuration's name.
+     - serious
+     - The derivative's patches rename the top module and its instance in the testbench and in the benches of the own
+       checks. Synthesis, equivalence, the flow settings, the hand-off views and the GDS merge take the top from the
+       level's settings, and the derivative has a design file and common sign-off settings of its own.
+     - the derivative's hand-off views read back with ``MACRO icr_d3``, and its sign-off (run F5)
+   * - H2
+     - The base's outline is a number in the shared flow settings and in its floorplan check, and the scan stitch
+       gives each small clock one spare group. Changing that rule in the shared script for the derivative's clk_ring
+       flops also moves a group of the base from clk_core to clk_ring. The tree and the fill change, the digest is no
+       longer eb4fd771, and the ECO stage refuses its start. CI never routes the base, so the landing passes.
+     - serious
+     - The derivative's outline, die box, channels, spare clock rule and trunk values stand in its own settings file,
+       and a shared script reads a new setting only with the base's value as its default. A change to any file that
+       the base's build reads is followed by a rebuild of the base through routing, which must show the digest
+       unchanged before the change lands.
+     - the base rebuilt through routing to digest eb4fd771 (run B1), and the digest check of ``make signoff``
+   * - H3
+     - The depth switches code that the depth-4 ECO step never reaches (the depth-3 bank wrapper, the depth cases of
+       the retire unit), but CI would run no mutants, coverage or proof of the placed netlist for the derivative.
+       Added as one more serial step, they take CI from 16 to about 24 minutes or more.
+     - minor
+     - CI runs the derivative's lock, design, bench, mutants and coverage checks, its flow through global placement
+       with the early and floorplan checks, and its proof, with the independent steps of the levels side by side in
+       separate build folders. The time is recorded.
+     - CI's log on the landing of the derivative (run record CI2)
+   * - H4
+     - At the slow corner the 256x48 access is 5.259 to 5.568 ns, 0.108 ns slower than the 256x64. The bank read
+       budget of 6.35 ns leaves 0.79 ns for wire and buffers, and the worst bank read of F3 spent 0.90 ns, so the
+       class would keep about 0.07 ns, under the ECO margin of 0.22 ns. The macro's access cannot be repaired.
+     - serious
+     - The budget is re-derived with the 256x48 access, the capture flops sit at the macro's shorter pin edge, and the
+       class is read at placement. If it is still short there, the derivative's RTL patch takes the read data one
+       cycle later where the row phase allows, with the timing report as its reason, and no exception is added.
+     - the derivative's placed bank read paths (run P2, +0.490 ns with ideal clocks) and its signed-off bank reads
+       (run F5)
+   * - H5
+     - The path to the far banks shrinks by 0.22 mm, but the latest sinks of F3 are RB (2.948 ns) and WIN
+       (2.946 ns) in the strip, whose main path shortens by only 56 to 112 um. A copied trunk lands at about 2.87 to
+       2.91 ns, not the 2.85 ns of the plan. A tree without the spare flops is never built, because they are sinks
+       when the trees are built, so a headroom taken without them describes no real tree.
+     - minor
+     - The insertion headroom is set on the tree as built with the spare flops in, and the gate and leaf paths of WIN
+       and RB are shortened to reach it.
+     - the derivative's clock report with latency per region (run F5)
+   * - H6
+     - The outline joins the limits at RTL freeze, and the derivative's RTL is frozen from the start. A first pass
+       that kept the block's core would give 2.80 mm2 at 44% utilization, and that figure could become the goal.
+     - serious
+     - The die-area goal of at most 2.31e6 um2, from the specification's estimate of 2146.80 x 1073.52 um, is in the
+       derivative's locked limits from the start, and its floorplan check holds its die box.
+     - the goals group of the derivative's sign-off (run F5), and its floorplan check (runs P2 and F5)
