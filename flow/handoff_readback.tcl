@@ -422,8 +422,9 @@ proc check_sdc {} {
 }
 
 # The two readings of each mode and corner must give every data port the same slack, setup and hold.
-# The hand-off counts from the mean arrival itself and the helper from the register nearest to it, so
-# they may part by a few picoseconds.
+# Both count from the register nearest the mean arrival, the hand-off with its arrival written as a
+# number, so they part only where that number is rounded or where the two choose different registers
+# of nearly equal arrival.
 set slack_tolerance 0.005
 
 proc slack_gap {a b} {

@@ -16,8 +16,10 @@ read_constraints
 set_propagated_clock [all_clocks]
 
 # CLOCK ARRIVAL
-# The mean arrival of each clock's active edge at its registers, early and late, with the mode's
-# drivers and derates. Memories and clock gates are no sinks of the tree, as for sign-off.
+# The arrival of each clock's active edge, early and late, at the register whose late arrival lies
+# nearest the mean of all its registers, with the mode's drivers and derates. The project's constraints
+# count port budgets from that register too, and where a tree's arrivals fall into two clusters the mean
+# itself lies away from every register. Memories and clock gates are no sinks of the tree, as for sign-off.
 proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
@@ -25,21 +27,24 @@ proc mean {values} {
 set arrivals {}
 foreach clock [all_clocks] {
   set name [get_name $clock]
-  set early {}
-  set late {}
+  set registers {}
   foreach edge {rise fall} {
     foreach pin [all_registers -${edge}_clock $clock -edge_triggered -clock_pins] {
       if {[get_property [get_cells -of_objects $pin] ref_name] in $macro_masters} {
         continue
       }
-      lappend early [get_property $pin arrival_min_$edge]
-      lappend late [get_property $pin arrival_max_$edge]
+      lappend registers [list [get_property $pin arrival_min_$edge] [get_property $pin arrival_max_$edge] \
+        [get_full_name $pin]]
     }
   }
-  if {[llength $late] == 0} {
+  if {[llength $registers] == 0} {
     stage_fail "$name reaches no register"
   }
-  dict set arrivals $name [list [format %.4f [mean $early]] [format %.4f [mean $late]] [llength $late]]
+  set centre [mean [lmap entry $registers {lindex $entry 1}]]
+  set nearest [lindex [lsort -real -index 0 [lmap entry [lsort -index 2 $registers] \
+    {list [expr {abs([lindex $entry 1] - $centre)}] {*}$entry}]] 0]
+  lassign $nearest gap early late pin
+  dict set arrivals $name [list [format %.4f $early] [format %.4f $late] [llength $registers] $pin]
 }
 
 # HAND-OFF TEXT
@@ -182,13 +187,13 @@ interp alias $recorder unknown {} record
 # The arrivals, where the constraints read the helper
 proc arrival_block {} {
   set lines [list \
-    "# Mean arrival of each clock at its registers on the routed tree at $::corner, early and late in ns," \
-    "# with the drivers and derates above. Each port delay below adds it, because a timer adds no clock" \
-    "# latency to a port delay, and a clock latency would move the registers too, whose tree the netlist" \
-    "# and the Liberty view's arcs already hold."]
+    "# Arrival of each clock at its register nearest the mean on the routed tree at $::corner, early and" \
+    "# late in ns, with the drivers and derates above. Each port delay below adds it, because a timer" \
+    "# adds no clock latency to a port delay, and a clock latency would move the registers too, whose" \
+    "# tree the netlist and the Liberty view's arcs already hold."]
   dict for {name values} $::arrivals {
-    lassign $values early late count
-    lappend lines "set ${name}_early $early" "set ${name}_late $late   ;# $count registers"
+    lassign $values early late count pin
+    lappend lines "set ${name}_early $early" "set ${name}_late $late   ;# $pin, of $count registers"
   }
   return $lines
 }
