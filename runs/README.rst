@@ -94,6 +94,24 @@ only show what the tree and the hold repair must cover. Area is the standard-cel
 |      |            | and ECO: SIGNOFF |         |         |            |          |     |               |
 |      |            | PASS             |         |         |            |          |     |               |
 +------+------------+------------------+---------+---------+------------+----------+-----+---------------+
+| S4   | 5cda179    | synthesis of     | +0.010  | 0       |            |          |     | 423,176       |
+|      |            | icr_d3, depth 3  | (est.)  |         |            |          |     |               |
++------+------------+------------------+---------+---------+------------+----------+-----+---------------+
+| P2   | 78a6491    | icr_d3, detailed | +0.490  | 0       | -0.645     |          |     |               |
+|      |            | placement        |         |         | (ideal)    |          |     |               |
++------+------------+------------------+---------+---------+------------+----------+-----+---------------+
+| R5   | 78a6491    | icr_d3, finish,  | +0.378  | 0       | +0.219 /   | 0        | 0   |               |
+|      |            | GDS              |         |         | +0.109     |          |     |               |
++------+------------+------------------+---------+---------+------------+----------+-----+---------------+
+| R5   | 78a6491    | icr_d3, whole    | +0.334  |         | +0.240 /   |          | 0   | 653,073       |
+| s/o  |            | sign-off: 29     |         |         | +0.089     |          |     |               |
+|      |            | passed, record   |         |         |            |          |     |               |
+|      |            | missing          |         |         |            |          |     |               |
++------+------------+------------------+---------+---------+------------+----------+-----+---------------+
+| B1   | 78a6491    | base rebuilt to  |         |         |            |          |     |               |
+|      |            | its digest       |         |         |            |          |     |               |
+|      |            | eb4fd771         |         |         |            |          |     |               |
++------+------------+------------------+---------+---------+------------+----------+-----+---------------+
 
 Rows marked s/o are sign-off's own figures, over all path groups, with its extraction; the others are the flow's.
 After the clock tree, hold is given at the slow and the fast corner. The clock tree and routing runs use the RTL of
@@ -111,3 +129,8 @@ testbench of the FRAME status bits, ``e1_frame_status.rst`` for the ECO of relea
 ``f4_release.rst`` for release 1.2 from a clean checkout, and ``v1_2_release.rst`` for the release run on commit
 43580b9 (release 1.2). F4's row gives the ECO's layout, and its base gave F3's
 figures.
+
+The derivative icr_d3 (ring depth 3) has ``s4_d3_synthesis.rst`` for its first synthesis and outline,
+``p2_d3_placement.rst`` for its floorplan and placement, ``r5_d3_first_pass.rst`` for its first routed layout with
+the whole sign-off and own checks, and ``b1_base_digest.rst`` for the rebuild of the block's base after the
+derivative's changes to shared scripts. Its rows give the derivative's figures, not the block's.
