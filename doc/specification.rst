@@ -1177,8 +1177,8 @@ The 256x48 macro's access at the slow corner is 5.259 to 5.568 ns, 0.108 ns slow
 its table. The bank read budget of 7.1428 - 0.214 - 0.50 - 0.08 = 6.35 ns (see Timing budgets) therefore leaves
 about 0.79 ns for the wire and buffers to the capture flop. On F3 the worst bank read spent 0.90 ns on them, so with
 the same wiring the class would keep about 0.07 ns at sign-off, under the 0.22 ns to which the ECO stage repairs, and
-the macro's access cannot be repaired (Design review, H4). The capture flops are placed at the macro's pin edge,
-which is 596.48 um long at depth 3, and the class is read at placement.
+the macro's access cannot be repaired (Design review, H4). The macro's pin edge is 596.48 um long at depth 3, 188
+um shorter than at depth 4, and the class is read at placement and again at every later step.
 
 On P2, at the slow corner with ideal clocks, OCV and uncertainty, placement reads the following setup slack.
 
@@ -1198,6 +1198,9 @@ timing. Should the class fall under the ECO margin at sign-off, the fix goes int
 then takes the read data one cycle later where the row phase allows, with the timing report as its reason. No timing
 exception is added for it.
 
+On the routed layout of run R5 the class kept +0.378 ns in the flow and +0.334 ns at sign-off (bank 3), against
++0.179 ns for the block's bank 6 read in F3. The read therefore stays in the block's cycle.
+
 Clocks of icr_d3
 ~~~~~~~~~~~~~~~~
 
@@ -1206,6 +1209,78 @@ banks is shorter than the block's, but the latest sinks of the block lie in the 
 shortens only a little. The trunk is therefore planned again from the derivative's own distances, the gate and leaf
 paths of WIN and RB are shortened, and the insertion headroom is set on the tree as built with the spare flops among
 its sinks (Design review, H5).
+
+The trunk script finds its nodes from the derivative's floorplan by query, as it does for the block. The main path
+turns east at the height of channel S, 57 um nearer the pin than in the block, and runs 63 um less to the junction at
+the strip's edge, so the branches of the window's gate (at main_1) and the row buffer's gate (at main_2) are shorter.
+The tree builder then builds only the leaf trees below the taps, and the balance step delays the early groups.
+
+.. figure:: ../runs/r5_d3_trunk.png
+   :width: 600
+
+   The clk_core trunk of run R5, each buffer named by its node.
+
+The clock report of R5, with the extracted parasitics of each corner, gives these latencies on clk_core. The latest
+register sees 2.676 ns at the slow corner, under the 2.85 ns set for the derivative, with the 78 spare flops of
+clk_core among the sinks.
+
++--------+--------+----------------------+----------------------+----------------------+
+| region | flops  | slow gate, min, max  | typ gate, min, max   | fast gate, min, max  |
++========+========+======================+======================+======================+
+| IN     | 48     | 1.655, 2.460, 2.466  | 1.023, 1.533, 1.540  | 0.678, 1.021, 1.030  |
++--------+--------+----------------------+----------------------+----------------------+
+| MRG    | 456    | 1.536, 2.539, 2.581  | 0.953, 1.594, 1.618  | 0.636, 1.073, 1.088  |
++--------+--------+----------------------+----------------------+----------------------+
+| WIN    | 1606   | 0.558, 2.466, 2.676  | 0.341, 1.532, 1.687  | 0.222, 1.008, 1.126  |
++--------+--------+----------------------+----------------------+----------------------+
+| RB     | 401    | 0.622, 2.483, 2.625  | 0.378, 1.534, 1.625  | 0.242, 0.993, 1.064  |
++--------+--------+----------------------+----------------------+----------------------+
+| BANK0  | 107    | 1.745, 2.604, 2.616  | 1.082, 1.627, 1.642  | 0.718, 1.086, 1.103  |
++--------+--------+----------------------+----------------------+----------------------+
+| BANK1  | 109    | 1.767, 2.569, 2.600  | 1.092, 1.593, 1.621  | 0.718, 1.051, 1.077  |
++--------+--------+----------------------+----------------------+----------------------+
+| BANK2  | 107    | 1.533, 2.498, 2.517  | 0.951, 1.551, 1.562  | 0.630, 1.021, 1.029  |
++--------+--------+----------------------+----------------------+----------------------+
+| BANK3  | 108    | 1.767, 2.642, 2.665  | 1.093, 1.640, 1.656  | 0.722, 1.079, 1.095  |
++--------+--------+----------------------+----------------------+----------------------+
+| BANK4  | 109    | 1.638, 2.532, 2.544  | 1.015, 1.576, 1.583  | 0.672, 1.043, 1.050  |
++--------+--------+----------------------+----------------------+----------------------+
+| BANK5  | 107    | 1.758, 2.550, 2.572  | 1.094, 1.593, 1.612  | 0.729, 1.057, 1.074  |
++--------+--------+----------------------+----------------------+----------------------+
+| BANK6  | 107    | 1.441, 2.502, 2.523  | 0.885, 1.555, 1.573  | 0.578, 1.032, 1.047  |
++--------+--------+----------------------+----------------------+----------------------+
+| BANK7  | 107    | 1.567, 2.560, 2.589  | 0.969, 1.587, 1.632  | 0.639, 1.046, 1.098  |
++--------+--------+----------------------+----------------------+----------------------+
+| RET    | 676    | 0.871, 2.469, 2.578  | 0.535, 1.534, 1.602  | 0.349, 0.997, 1.056  |
++--------+--------+----------------------+----------------------+----------------------+
+| FW     | 96     | 1.825, 2.566, 2.583  | 1.137, 1.610, 1.620  | 0.761, 1.075, 1.084  |
++--------+--------+----------------------+----------------------+----------------------+
+| OCC    | 260    | 1.738, 2.515, 2.525  | 1.079, 1.577, 1.584  | 0.717, 1.056, 1.063  |
++--------+--------+----------------------+----------------------+----------------------+
+| SEQ    | 51     | 1.666, 2.465, 2.476  | 1.029, 1.539, 1.545  | 0.681, 1.026, 1.032  |
++--------+--------+----------------------+----------------------+----------------------+
+| RING   | 162    | 1.592, 2.448, 2.458  | 0.996, 1.533, 1.542  | 0.676, 1.031, 1.042  |
++--------+--------+----------------------+----------------------+----------------------+
+| ungated| 115    | -, 2.448, 2.569      | -, 1.520, 1.591      | -, 1.014, 1.055      |
++--------+--------+----------------------+----------------------+----------------------+
+
++----------+--------+---------------------+----------------------+------------------+
+| clock    | corner | insertion ns        | skew ns              | limits ns        |
++==========+========+=====================+======================+==================+
+| clk_core | slow   | 2.676               | 0.301                | 3.0 / 0.6        |
++----------+--------+---------------------+----------------------+------------------+
+| clk_core | fast   | 1.126               | 0.163                | 3.0 / 0.6        |
++----------+--------+---------------------+----------------------+------------------+
+| clk_link | slow   | 1.105               | 0.174                | 2.7 / 0.5        |
++----------+--------+---------------------+----------------------+------------------+
+| clk_link | fast   | 0.456               | 0.077                | 2.7 / 0.5        |
++----------+--------+---------------------+----------------------+------------------+
+| clk_ring | slow   | 0.368               | 0.010                |                  |
++----------+--------+---------------------+----------------------+------------------+
+
+clk_link's gated flops (166, behind the FIFO read side's gate) arrive at 1.10 ns at slow and its 28 ungated flops at
+1.01 ns, two clusters whose mean lies away from every register. The hand-off SDC therefore counts port budgets from
+the register nearest the mean, as the project's constraints do.
 
 Spare cells and scan of icr_d3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1262,6 +1337,10 @@ flops among the design flops. On P2 they hold:
 +---------+----------+--------+
 | 7       | clk_ring | 148    |
 +---------+----------+--------+
+
+On the routed layout of R5 the spare check finds the farthest standard cell, fill included, 139.3 um from a group
+centre, and the scan shift simulation passes every chain with these design and spare flops: 780 + 8, 779 + 10,
+777 + 12, 776 + 12, 771 + 18, 771 + 18, 188 + 6 and 142 + 6, 5,074 flops in all, the 4,984 of S4 and 90 spares.
 
 Figures and own checks
 ----------------------
