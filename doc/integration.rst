@@ -369,6 +369,33 @@ What a chip sees differently:
 - The derivative has spare flops on clk_ring (six at placement, run P2), where release 1.2 of the block has none
   left.
 
+On the derivative's first routed layout (run R5) these figures were measured. Power is at the typical corner with the
+workload's activity and no cell delays, so it is an estimate, as for the block.
+
++------------------------------------------------+----------------------------------------------------------+
+| figure                                         | R5                                                       |
++================================================+==========================================================+
+| full load, standard cells                      | 27.79 mW (own idle-power check, full-rate stretch)       |
++------------------------------------------------+----------------------------------------------------------+
+| full load, SRAMs                               | 9.11 mW (the same)                                       |
++------------------------------------------------+----------------------------------------------------------+
+| idle, standard cells                           | 3.92 mW, 14.1% of full load against the 15% allowed      |
++------------------------------------------------+----------------------------------------------------------+
+| sign-off, whole workload                       | 18.85 mW (clock 6.32, SRAMs 3.01, leakage 0.01)          |
++------------------------------------------------+----------------------------------------------------------+
+| static IR drop at that power                   | 0.047% (0.56 mV), fed at the TopMetal1 pins              |
++------------------------------------------------+----------------------------------------------------------+
+| mean clock arrival at the registers, slow and  | clk_core 2.386 and 0.983 ns, clk_link 1.015 and 0.414    |
+| fast, sign-off                                 | ns, clk_ring 0.337 and 0.145 ns                          |
++------------------------------------------------+----------------------------------------------------------+
+| outputs after their clock edge at the pin,     | 0.910 to 5.973 ns slow, 0.563 to 3.651 ns typical,       |
+| Liberty views                                  | 0.370 to 2.337 ns fast                                   |
++------------------------------------------------+----------------------------------------------------------+
+
+At full load one copy of the derivative therefore draws about 36.9 mW, 31 mA at 1.2 V. ``make LEVEL=icr_d3 handoff``
+builds its views into ``build/icr_d3/handoff/`` with the file names of the block's views and ``icr_d3`` in place of
+``icr``. On R5 the read back passed all 66 checks, the abstract as ``MACRO icr_d3`` of 2139.6 by 1069.74 um.
+
 What stays as in ``icr``:
 
 - the port list, its order in the module header, and the directions and widths of the ports,
