@@ -37,7 +37,7 @@ CHECKS_MODELS := -DFUNCTIONAL $(KIT_VERILOG)/sg13g2_udp.v $(KIT_VERILOG)/sg13g2_
 	$(SRAM_VERILOG)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 CHECKS_SIM = timeout $(CHECKS_TIMEOUT) poppy sim $(CHECKS_MODELS) -nospecify --threads $(CHECKS_THREADS)
 
-.PHONY: checks checks-bad gated-share gated-share-bad reset-sim reset-sim-bad scan-shift scan-shift-bad \
+.PHONY: checks checks-bad floorplan-layout floorplan-layout-bad gated-share gated-share-bad reset-sim reset-sim-bad scan-shift scan-shift-bad \
 	clock-report clock-report-bad trunk-plan idle-power idle-power-bad power-rules power-rules-bad spare-check \
 	spare-check-bad
 
@@ -64,9 +64,39 @@ define check_rejects
 	echo "the $(1) check rejects the broken input"
 endef
 
-checks: gated-share reset-sim scan-shift clock-report idle-power power-rules spare-check
+checks: floorplan-layout gated-share reset-sim scan-shift clock-report idle-power power-rules spare-check
 
-checks-bad: gated-share-bad reset-sim-bad scan-shift-bad clock-report-bad idle-power-bad power-rules-bad spare-check-bad eco-start-bad
+checks-bad: floorplan-layout-bad gated-share-bad reset-sim-bad scan-shift-bad clock-report-bad idle-power-bad \
+	power-rules-bad spare-check-bad eco-start-bad
+
+# FLOORPLAN ON THE LAYOUT
+# CI's floorplan check on the newest layout: settings, starting utilization, outline and die box, macros,
+# keep-outs, pins, chains through the repair's buffers and delay cells, and routing layers.
+define floorplan_layout
+	@mkdir -p $(dir $(2))
+	@PNR_CHECK_DEF=$(1) $(PNR_CHECK) scripts/check_floorplan.tcl > $(2) 2>&1; echo $$? > $(2).status
+	@grep -E '^(PASS|FAIL) [a-z_]+:|^  [^ ]' $(2) | sed -E 's/^(PASS|FAIL) /\1 floorplan_/' | head -n 20
+	@grep -q '^floorplan check: ' $(2) || { echo "FAIL floorplan: can't run (status $$(cat $(2).status)), see $(2)"; \
+		tail -n 5 $(2); }
+endef
+
+floorplan-layout: $(CHECKS_DEF) $(PNR_DIR)/1_floorplan.def
+	$(call floorplan_layout,$(CHECKS_DEF),$(CHECKS_DIR)/floorplan/check.log)
+	@test "$$(cat $(CHECKS_DIR)/floorplan/check.log.status)" = 0 && grep -q '^floorplan check: 0 of ' $(CHECKS_DIR)/floorplan/check.log
+
+# The same layout with a grown die, a turned macro, a pin on the wrong edge, a chain into another clock's
+# and a signal wire on TopMetal1
+floorplan-layout-bad: $(CHECKS_DEF) $(PNR_DIR)/1_floorplan.def
+	@mkdir -p $(CHECKS_DIR)/bad/floorplan
+	PNR_BUILD=$(PNR_DIR) PNR_BAD_SOURCE=$(CHECKS_DEF) PNR_BAD_DEF=$(CHECKS_DIR)/bad/floorplan/layout.def \
+		openroad -no_init -exit tests/cases/floorplan_bad.tcl > $(CHECKS_DIR)/bad/floorplan/make.log 2>&1 \
+		|| { tail -n 5 $(CHECKS_DIR)/bad/floorplan/make.log; exit 1; }
+	$(call floorplan_layout,$(CHECKS_DIR)/bad/floorplan/layout.def,$(CHECKS_DIR)/bad/floorplan/check.log)
+	@test "$$(cat $(CHECKS_DIR)/bad/floorplan/check.log.status)" != 0 \
+		|| { echo "the floorplan check passed a bad layout"; exit 1; }
+	@for check in outline macros pins chains layers; do \
+		grep -q "^FAIL $$check:" $(CHECKS_DIR)/bad/floorplan/check.log || { echo "no $$check fault found"; exit 1; }; done
+	@echo "the floorplan check rejects the bad layout"
 
 # GATED SHARE
 gated-share: $(CHECKS_NETLIST)

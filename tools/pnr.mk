@@ -59,8 +59,8 @@ $(PNR_PICTURE): $(PNR_PLACED_DEF) flow/picture.tcl
 
 place: $(PNR_PICTURE) $(PNR_DIR)/1_floorplan.def $(PNR_DIR)/scan_chains.txt
 
-# The floorplan check must reject a layout with a grown die, a turned macro, a pin on the wrong edge and a chain
-# that crosses clocks.
+# The floorplan check must reject a layout with a grown die, a turned macro, a pin on the wrong edge, a chain
+# that crosses clocks and a signal wire on TopMetal1.
 PNR_BAD_DIR := $(PNR_DIR)/bad
 floorplan-check-bad: $(PNR_PLACED_DEF) $(PNR_DIR)/1_floorplan.def
 	@mkdir -p $(PNR_BAD_DIR)
@@ -71,6 +71,6 @@ floorplan-check-bad: $(PNR_PLACED_DEF) $(PNR_DIR)/1_floorplan.def
 		> $(PNR_BAD_DIR)/check.log 2>&1; then \
 		echo "the floorplan check passed a bad layout"; exit 1; fi
 	@grep -E '^(PASS|FAIL|  )' $(PNR_BAD_DIR)/check.log
-	@for check in outline macros pins chains; do \
+	@for check in outline macros pins chains layers; do \
 		grep -q "^FAIL $$check:" $(PNR_BAD_DIR)/check.log || { echo "no $$check fault found"; exit 1; }; done
 	@echo "the floorplan check rejects the bad layout"
