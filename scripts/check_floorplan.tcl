@@ -325,9 +325,9 @@ verdict pins $faults "$ports signal ports on their edges, supply pins on $target
 # SCAN CHAINS
 # Each chain runs from scan_in[k] over the scan data pins to scan_out[k], through buffers only,
 # on its own clock, and no chain ends on a synchronizer's first stage.
-# Repair puts buffers and pairs of inverters on these nets.
+# Repair puts buffers and pairs of inverters on these nets, and hold repair on a routed layout delay cells.
 proc buffer_output {inst} {
-  if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+  if {[regexp {^sg13g2_(buf|inv|dlygate4sd[0-9]+)_} [[$inst getMaster] getName]]} {
     return [[$inst findITerm [expr {[string match *inv* [[$inst getMaster] getName]] ? "Y" : "X"}]] getNet]
   }
   return NULL
@@ -450,9 +450,12 @@ foreach net [[block] getNets] {
   if {$wire eq "NULL"} {
     continue
   }
-  foreach shape [$wire getShapes] {
-    if {[lsearch $layer_order [[$shape getTechLayer] getName]] > [lsearch $layer_order $target_top_layer]} {
-      lappend faults "[$net getName] uses [[$shape getTechLayer] getName]"
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && [lsearch $layer_order [$layer getName]] > [lsearch $layer_order $target_top_layer]} {
+      lappend faults "[$net getName] uses [$layer getName]"
       break
     }
   }

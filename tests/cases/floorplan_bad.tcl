@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] .. .. flow setup.tcl]
 
 read_physical
-read_def $build_dir/5_detail_place.def
+read_def [expr {[info exists ::env(PNR_BAD_SOURCE)] ? $::env(PNR_BAD_SOURCE) : "$build_dir/5_detail_place.def"}]
 
 # A bank of row B turned back to R0, so that its pins face the bank below
 set bank [dict get [instance_index [macro_instances $bank_masters] 8] 2]
@@ -46,6 +46,18 @@ $core_input disconnect
 $link_input disconnect
 $core_input connect $link_net
 $link_input connect $core_net
+
+# A signal wire on TopMetal1, which belongs to the supplies, over the ring pins
+set net [port_net ring_out_valid]
+if {[$net getWire] eq "NULL"} {
+  odb::dbWire_create $net
+}
+set encoder [odb::dbWireEncoder]
+$encoder append [$net getWire]
+$encoder newPath [[ord::get_db_tech] findLayer TopMetal1] ROUTED
+$encoder addPoint [database_units 40.0] [database_units 500.0]
+$encoder addPoint [database_units 60.0] [database_units 500.0]
+$encoder end
 
 # A die 10 um wider than the fixed outline
 set die [[block] getDieArea]
