@@ -8,9 +8,9 @@ stored for one frame, and sent on when its row of the stored frame retires. Each
 exactly once, one frame after it arrived. A kept event beside a stored one is a true re-hit and is counted as such.
 
 The readout chip carries four copies, one per quadrant. We harden the block as one flat level with the top module
-``icr`` in IHP SG13G2. It runs at 140 MHz with one event per core cycle (140 M events/s), and a sensor row at
-68,000 frames per second lasts eight core cycles. What the ports and registers show, and the exact function, are
-specified in the interface document.
+``icr`` in IHP SG13G2. It runs at 140 MHz with one event per core cycle (140 M events/s), and a sensor row at 68,000
+frames per second lasts eight core cycles. The derivative ``icr_d3`` is the same block at ring depth 3 (see Derivative
+icr_d3). What the ports and registers show, and the exact function, are specified in the interface document.
 
 Units and pipeline
 ------------------
@@ -652,6 +652,9 @@ north and south, so that die and core are both 2:1.
 | link pins in channel L          | 134.2 of 181.44 um                    | 134.2 of 143.64 um                    |
 +---------------------------------+---------------------------------------+---------------------------------------+
 
+The depth-3 column is an estimate from before the derivative existed. The derivative ``icr_d3`` takes its outline from
+its own first synthesis (see Floorplan of icr_d3).
+
 At depth 4 the die coordinates are channel L 11.3 to 192.8 um, row E 192.8 to 329.8, row D 331.8 to 450.5, channel S
 450.5 to 632.0, rows C and B 632.0 to 871.5, channel N 871.5 to 1053.0 and row A 1053.0 to 1171.8. The rows start on
 the 0.48 um site grid, so the core's rows run from x = 23.04 to 2343.36 um, and the bank block starts at x = 734.4 um.
@@ -708,13 +711,13 @@ Timing budgets
 The three clocks are asynchronous to each other in functional mode. Setup is signed off at the slow corner (1.08 V,
 125 C) and hold at the slow and fast corners, with extracted parasitics and 5% OCV.
 
-Trunk insertion budget. The farthest sinks are the clock pins of banks 1 and 3, in the middle of their pin edges
-(386.5 um from the macro origin). At depth 4 the trunk runs 530 um north to the middle of channel S, 720 um east to
-the junction at the strip edge, 423 um north to the middle of channel N and 1211 um east along it, 2.88 mm in all. We
-give the buffered trunk 2.0 ns (0.69 ns/mm at the slow corner) and the gate and leaf tree 0.8 ns, so the farthest
-region sees 2.8 ns against the 3.0 ns limit. The near regions are delayed to arrive no earlier than 2.2 ns, which keeps
-skew within 0.6 ns. At depth 3 the same path is 2.66 mm, which leaves more margin. As built on F3, the latest clk_core
-register sees 2.948 ns and the earliest 2.664 ns at the slow corner (see Clock trunk as built).
+Trunk insertion budget. The farthest sinks are the clock pins of banks 1 and 3, in the middle of their pin edges (386.5
+um from the macro origin). At depth 4 the trunk runs 530 um north to the middle of channel S, 720 um east to the
+junction at the strip edge, 423 um north to the middle of channel N and 1211 um east along it, 2.88 mm in all. We give
+the buffered trunk 2.0 ns (0.69 ns/mm at the slow corner) and the gate and leaf tree 0.8 ns, so the farthest region sees
+2.8 ns against the 3.0 ns limit. The near regions are delayed to arrive no earlier than 2.2 ns, which keeps skew within
+0.6 ns. At depth 3 the same path is 2.66 mm, but the latest sinks lie in the strip (see Clocks of icr_d3). As built on
+F3, the latest clk_core register sees 2.948 ns and the earliest 2.664 ns at the slow corner (see Clock trunk as built).
 
 Register paths on clk_core. Clock-to-output of a flop (0.35 ns) and setup (0.10 ns) take 0.45 ns, and uncertainty
 takes 0.214 ns. OCV costs 5% on each side of the clock path that launch and capture do not share. Inside one region
@@ -1007,6 +1010,258 @@ Notes on the mapping:
   cells above. After release 1.2 no spare flop is left on clk_ring. The spare check reads the spares that the ECO uses
   from its description, checks the rest as before, and reports the spare flops left on each clock (Design review,
   G1).
+
+Derivative icr_d3
+-----------------
+
+The derivative ``icr_d3`` is the block at ring depth 3, for a chip that gives up re-hit capacity in crowded tile rows
+to save area. It carries the function of release 1.2, with NEW and LOST in FRAME, and keeps the block's throughput,
+clocks, modes, corners, ports, port budgets, pin edges and pin order, clock tree limits, gating, idle power, IR drop
+and routing layers. We harden it flat as a level of its own. Its top module and every hand-off view (LEF macro,
+Liberty cell, GDS top cell, netlist module and SDC) are named ``icr_d3``, so that one chip library can hold both
+blocks (Design review, H1). The hierarchy below the top is the block's. Release 1.2 of ``icr`` stays as released.
+
+Function at depth 3
+~~~~~~~~~~~~~~~~~~~
+
+``RING_DEPTH`` is 3, and only what follows from it changes:
+
+- A bank word holds three 16-bit slots, so the banks are RM_IHPSG13_1P_256x48_c2_bm_bist macros (596.48 x 118.78
+  um). The write data and read data of each bank interface are 48 bits wide, beside the 8-bit address.
+- A tile row of a frame keeps at most three events. The fourth kept event of a tile row drops the oldest slot, the
+  other two move down so that slot 0 stays the oldest, and OVERFLOWS counts one.
+- The window holds four row entries of eight tiles with three slots each, and the row buffer holds a ring of three
+  slots per tile. S1 gathers 3 x 2 x 3 = 18 candidates for each event, against 24 at depth 4, and S2 picks among
+  them in the same order.
+- ID reads 0x1C31. Bits 15:8 hold the block code 0x1C, bits 7:4 the depth 3 and bits 3:0 the metal revision 1,
+  because this is the derivative's first layout. The testbench reads the depth from ID.
+
+Throughput, row sequencing, the occupancy map and the output format do not depend on the depth. The retire unit
+compacts three slots per tile instead of four, and a stored row still holds at most eight events and fills at most four
+output words.
+
+Sources and build
+~~~~~~~~~~~~~~~~~
+
+``rtl/``, ``tb/`` and ``model/`` stay as released, because the base of release 1.2 is built from them and the ECO's
+connection changes name nets of that synthesis. Make writes the derivative's sources into ``build/icr_d3/src``. It
+copies ``rtl/``, ``tb/``, ``model/`` and the benches of the own checks, applies the patches of ``eco/frame_status``,
+and then applies the derivative's patches in ``levels/icr_d3/`` in name order:
+
+- ``01_depth.patch`` sets ``RING_DEPTH`` to 3 in ``icr_pkg``,
+- ``02_top.patch`` renames the top module to ``icr_d3``, together with its instance in the testbench and in the
+  benches of the scan shift and reset simulations,
+- ``03_revision.patch`` sets the metal revision to 1 in the ring unit, the model and the testbench.
+
+No unit is copied, and a patch that no longer applies stops the build. The model and the testbench run at depth 3
+from the same copy.
+
+Every make target takes the derivative with ``LEVEL=icr_d3`` and builds it in ``build/icr_d3``. The level's make
+settings name the ECO whose function it carries and the depth. Its design file, ``designs/icr_d3.json``, names the top
+and the 256x48 bank macro, and synthesis, equivalence, the hand-off views and the GDS merge take the top from it. Its
+sign-off configuration, ``signoff/icr_d3.toml``, includes its locked limits and a common file of its own, because an
+included file cannot drop the block's entry for the 256x64 macro.
+
+The flow reads ``levels/icr_d3/settings.tcl`` after ``flow/settings.tcl``, and the derivative's top, outline and
+spare clock rule stand there. ``flow/settings.tcl``, the base's constraints and the base's floorplan check keep their
+numbers. A shared script takes a new setting only with the base's value as its default. Any change to a file that the
+base's build reads is followed by a rebuild of the base through routing, which must show its digest unchanged
+(eb4fd771) before the change lands, and ``make signoff`` checks that digest again (Design review, H2).
+
+``make signoff`` builds and signs off the base, the ECO of release 1.2 and the derivative. The derivative is held to
+the same own checks as the block: floorplan and outline, scan shift, reset simulation, gated share, clock report with
+latency per region, idle power, the spare check, and the hand-off views read back with the macro ``icr_d3``. CI runs the
+derivative's lock, design, bench, mutants and coverage checks on its patched copy, its flow through global placement
+with the early and floorplan checks, and the proof of that netlist against its RTL. These steps run beside the
+block's, in separate build folders (Design review, H3).
+
+Synthesis
+~~~~~~~~~
+
+The first synthesis of the derivative (run S4) was made at the slow corner with every register kept.
+
++-------------------------------------------+-------------------------------------------------------+
+| figure                                    | S4                                                    |
++===========================================+=======================================================+
+| cells                                     | 24,498                                                |
++-------------------------------------------+-------------------------------------------------------+
+| logic cells, buffers and ties left out    | 22,980, of them 4,984 flops, 59 clock gates and 10    |
+|                                           | macros                                                |
++-------------------------------------------+-------------------------------------------------------+
+| buffers                                   | 1,508                                                 |
++-------------------------------------------+-------------------------------------------------------+
+| ties                                      | 10                                                    |
++-------------------------------------------+-------------------------------------------------------+
+| standard-cell area                        | 423,176 um2                                           |
++-------------------------------------------+-------------------------------------------------------+
+| macro area                                | 759,332 um2                                           |
++-------------------------------------------+-------------------------------------------------------+
+| setup on clk_core, synthesis estimate     | met at 7.1428 ns with 0.010 ns to spare               |
++-------------------------------------------+-------------------------------------------------------+
+
+Floorplan of icr_d3
+~~~~~~~~~~~~~~~~~~~
+
+The outline follows the block's rule, applied to S4: a 2:1 core on rows and sites at 54% starting utilization, with
+the block's margins of 22.68 um east and west and 11.34 um north and south. The die-area goal of at most 2.31e6 um2
+comes from the estimate in the depth-3 column of the outline table under Floorplan. It stands in the derivative's
+locked limits already, because the derivative begins with frozen RTL, and a first layout with a larger outline must
+not become the goal (Design review, H6).
+
++---------------------------------------+-----------------------------------------------------------------------+
+| quantity                              | icr_d3                                                                |
++=======================================+=======================================================================+
+| standard cells                        | 423,176 um2 (S4)                                                      |
++---------------------------------------+-----------------------------------------------------------------------+
+| macros                                | 8 banks of 596.48 x 118.78 um and 2 FIFO macros of 702.83 x 136.97    |
+|                                       | um, 759,332 um2                                                       |
++---------------------------------------+-----------------------------------------------------------------------+
+| core at 54%                           | 1,182,508 / 0.54 = 2,189,830 um2                                      |
++---------------------------------------+-----------------------------------------------------------------------+
+| core, 2:1 on rows and sites           | 4,363 sites x 277 rows = 2094.24 x 1047.06 um                         |
++---------------------------------------+-----------------------------------------------------------------------+
+| die                                   | 2139.60 x 1069.74 um, 2,288,816 um2, against the goal of at most      |
+|                                       | 2.31e6 um2                                                            |
++---------------------------------------+-----------------------------------------------------------------------+
+| starting utilization                  | 0.5395                                                                |
++---------------------------------------+-----------------------------------------------------------------------+
+| FIFO row width                        | 2 x 702.83 + 40 = 1445.66 um                                          |
++---------------------------------------+-----------------------------------------------------------------------+
+| bank block width                      | 2 x 596.48 + 40 = 1232.96 um                                          |
++---------------------------------------+-----------------------------------------------------------------------+
+| strip width                           | 2094.24 - 1445.66 = 648.58 um                                         |
++---------------------------------------+-----------------------------------------------------------------------+
+| height left for channels              | 1047.06 - 616.09 = 430.97 um                                          |
++---------------------------------------+-----------------------------------------------------------------------+
+| channels L and S                      | 38 rows, 143.64 um each                                               |
++---------------------------------------+-----------------------------------------------------------------------+
+| channel N                             | 430.97 - 2 x 143.64 = 143.69 um                                       |
++---------------------------------------+-----------------------------------------------------------------------+
+
+The estimate under Floorplan was a die of 2146.80 x 1073.52 um from 0.430 mm2 of cells. The synthesized 0.423 mm2
+gives a die 7.20 um narrower and one row (3.78 um) lower. The macro stack is 616.09 um high, as at depth 4.
+
+The macro rows, their order and their orientations are the block's, and the floorplan script derives the strip edge
+and the channels from the outline as it does for the block (Design review, R10). The FIFO row is wider than the bank
+block, so it sets the strip's east edge, which lies at x = 671.14 um on the placed design of run P2. The bank block
+stands flush with the core's east edge above the FIFO row, so between the strip edge and the bank block a piece
+212.70 um wide (1445.66 - 1232.96) lies beside the bank rows. It takes standard cells of the strip's logic. On P2 the
+channels lie at these heights:
+
++-----------+-----------------------+------------+
+| channel   | y um                  | height um  |
++===========+=======================+============+
+| L         | 11.34 to 154.98       | 143.64     |
++-----------+-----------------------+------------+
+| S         | 412.73 to 556.37      | 143.64     |
++-----------+-----------------------+------------+
+| N         | 795.93 to 939.62      | 143.69     |
++-----------+-----------------------+------------+
+
+Channel L must hold the 68 link and clk_link pins at their pitch of 1.68 um with their clearances, 134.2 um, and it
+has 143.64 um, so the link pins keep the block's pitch. Channel S's mouth carries the interface wires of four banks,
+432 at depth 3, on 63% of its tracks, within the two thirds that the Floorplan section allows.
+
+The pins stay in the block's groups, on the same edges, in the same order, at the same pitch and on the same layers.
+Their positions follow the outline, because the floorplan script places each group from the outline: the event pins
+are centered over the strip, the ring group is centered on the west edge, and the link, clk_core and scan groups
+start 10 um from the core's corner at their end of the edge.
+
+On P2 the placed utilization is 0.6022, and the floorplan check (die box, utilization, macros, keep-outs, pins,
+chains and routing layers) passes. The power grid follows the block's rule over the derivative's outline.
+
+Bank read at depth 3
+~~~~~~~~~~~~~~~~~~~~
+
+The 256x48 macro's access at the slow corner is 5.259 to 5.568 ns, 0.108 ns slower than the 256x64 macro's across
+its table. The bank read budget of 7.1428 - 0.214 - 0.50 - 0.08 = 6.35 ns (see Timing budgets) therefore leaves
+about 0.79 ns for the wire and buffers to the capture flop. On F3 the worst bank read spent 0.90 ns on them, so with
+the same wiring the class would keep about 0.07 ns at sign-off, under the 0.22 ns to which the ECO stage repairs, and
+the macro's access cannot be repaired (Design review, H4). The capture flops are placed at the macro's pin edge,
+which is 596.48 um long at depth 3, and the class is read at placement.
+
+On P2, at the slow corner with ideal clocks, OCV and uncertainty, placement reads the following setup slack.
+
++----------+---------+--------------------------------------------------------------------------------------+
+| clock    | WNS ns  | worst path                                                                           |
++==========+=========+======================================================================================+
+| clk_core | +0.490  | read of bank 5 into its capture flop, with 5.530 ns of macro access, 0.477 ns in 5   |
+|          |         | cells and 0.090 ns of wire                                                           |
++----------+---------+--------------------------------------------------------------------------------------+
+| clk_link | +2.688  |                                                                                      |
++----------+---------+--------------------------------------------------------------------------------------+
+| clk_ring | +18.913 |                                                                                      |
++----------+---------+--------------------------------------------------------------------------------------+
+
+The bank 5 read spends 0.567 ns on cells and wire, within the 0.79 ns of the budget, so the RTL keeps the block's read
+timing. Should the class fall under the ECO margin at sign-off, the fix goes into the derivative's RTL patch, which
+then takes the read data one cycle later where the row phase allows, with the timing report as its reason. No timing
+exception is added for it.
+
+Clocks of icr_d3
+~~~~~~~~~~~~~~~~
+
+clk_core enters at the southwest corner, and the regions, gates and enables are the block's. The path to the far
+banks is shorter than the block's, but the latest sinks of the block lie in the strip (RB and WIN), whose trunk path
+shortens only a little. The trunk is therefore planned again from the derivative's own distances, the gate and leaf
+paths of WIN and RB are shortened, and the insertion headroom is set on the tree as built with the spare flops among
+its sinks (Design review, H5).
+
+Spare cells and scan of icr_d3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative has spare groups and metal revision bits as in release 1.1, and its groups are placed by the block's
+rules (see Spare groups). On P2 there are 45 groups of 16 cells, 720 cells or 2.94% of the 24,478 design cells.
+
++--------------------------------------------------+---------+
+| area                                             | groups  |
++==================================================+=========+
+| logic strip                                      | 4 x 6   |
++--------------------------------------------------+---------+
+| channels N, S and L                              | 6 each  |
++--------------------------------------------------+---------+
+| pieces between the strip edge and the bank block | 3       |
++--------------------------------------------------+---------+
+| all                                              | 45      |
++--------------------------------------------------+---------+
+
+Unlike the block, the derivative has no notch west of the FIFO row, because the FIFO row sets the strip edge. Release
+1.2 used both spare clk_ring flops of the block, and the block's stitch rule gives each small clock one group. The
+derivative's settings give clk_ring two groups beside the ring unit instead, and a third group takes clk_ring because
+the design flop nearest to it is in the ring logic. The base keeps its rule of one group. On P2 the spare flops are:
+
++----------+-------------+---------------------------------------------------------------+
+| clock    | spare flops | groups                                                        |
++==========+=============+===============================================================+
+| clk_core | 78          | 39                                                            |
++----------+-------------+---------------------------------------------------------------+
+| clk_link | 6           | 3                                                             |
++----------+-------------+---------------------------------------------------------------+
+| clk_ring | 6           | 3, two by the derivative's rule and one by its nearest flop   |
++----------+-------------+---------------------------------------------------------------+
+
+There are eight chains on the block's clocks, stitched by location after the first global placement, with the spare
+flops among the design flops. On P2 they hold:
+
++---------+----------+--------+
+| chain   | clock    | flops  |
++=========+==========+========+
+| 0       | clk_core | 788    |
++---------+----------+--------+
+| 1       | clk_core | 789    |
++---------+----------+--------+
+| 2       | clk_core | 789    |
++---------+----------+--------+
+| 3       | clk_core | 788    |
++---------+----------+--------+
+| 4       | clk_core | 789    |
++---------+----------+--------+
+| 5       | clk_core | 789    |
++---------+----------+--------+
+| 6       | clk_link | 194    |
++---------+----------+--------+
+| 7       | clk_ring | 148    |
++---------+----------+--------+
 
 Figures and own checks
 ----------------------
