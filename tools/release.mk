@@ -40,7 +40,7 @@ release-verdicts:
 	@if [ -f $(HANDOFF_CHECKED) ]; then \
 		echo "HAND-OFF $(LEVEL) read back: $$(grep -c '^PASS ' $(HANDOFF_CHECKED)) checks passed, see $(HANDOFF_CHECKED)"; \
 	else echo "HAND-OFF $(LEVEL): not read back, no $(HANDOFF_CHECKED)"; fi
-	@echo "SIGN-OFF $(LEVEL): $$(tail -n 1 $(RELEASE_DIR)/signoff.log 2>/dev/null)," \
+	@echo "SIGN-OFF $(LEVEL): $$(tail -n 1 $(RELEASE_DIR)/signoff.log 2>/dev/null || echo no log)," \
 		"exit $$(cat $(RELEASE_DIR)/signoff.status 2>/dev/null || echo 'none, not run'), see $(RELEASE_SIGNOFF_DIR)"
 	@grep -sE '^(PASS|FAIL) [a-z_]+:' $(RELEASE_DIR)/checks.log | sed 's/^/OWN CHECK $(LEVEL) /'
 	@echo "OWN CHECKS $(LEVEL): exit $$(cat $(RELEASE_DIR)/checks.status 2>/dev/null || echo 'none, not run')," \
