@@ -314,11 +314,57 @@ run fails on the ID read and the status bits. No drawn mutant fell in the new lo
 were run, and every one failed a run. Run T1 records all of this. In runs E2 and F4 the twelve runs also passed on the
 synthesized and the routed netlist of the ECO.
 
+Derivative icr_d3
+-----------------
+
+The derivative's testbench is that of release 1.2, patched by ``levels/icr_d3/04_bench.patch`` on the copy that make
+builds for the level, and its model is release 1.2's, unchanged. The bench expects ID 0x1C31 and gives the model the
+depth of that read. The cases that depend on the depth live in the existing runs, and the bench derives their counts
+from the depth.
+
++----------------------------------------+-------------------+----------------------------------------------------+
+| case                                   | run               | checked                                            |
++========================================+===================+====================================================+
+| ID at power-up                         | all twelve        | 0x1C31: block code, depth 3 and revision 1         |
++----------------------------------------+-------------------+----------------------------------------------------+
+| ID with NEW and LOST set               | registers         | 0x1C31, and the next FRAME read shows both bits    |
++----------------------------------------+-------------------+----------------------------------------------------+
+| three, four and eight kept events in   | corners (frame G) | oldest slots dropped, OVERFLOWS 13 read over the   |
+| one tile, four in each of two tiles    |                   | ring, the last three events of each tile retired   |
+|                                        |                   | in order                                           |
++----------------------------------------+-------------------+----------------------------------------------------+
+| probes on dropped and kept slots       | corners (frame H) | no candidate beside a dropped slot, merges on the  |
+|                                        |                   | kept ones, 2 overflows                             |
++----------------------------------------+-------------------+----------------------------------------------------+
+| merges into full rings                 | corners (frame H) | slots 0 to 2 of one pixel back to back and then a  |
+|                                        |                   | re-hit, the newest slot alone under the ceiling    |
++----------------------------------------+-------------------+----------------------------------------------------+
+| window rows at the tile edges and at   | corners (frame H) | full rings in both tiles of three rows at each of  |
+| rows 0 and 255                         |                   | the seven edges (91 merges, 21 re-hits), and 8     |
+|                                        |                   | merges at row 0 and at row 255                     |
++----------------------------------------+-------------------+----------------------------------------------------+
+| words across tile edges                | corners (frame G) | the last slot of one tile paired with the first of |
+|                                        |                   | the next, or not                                   |
++----------------------------------------+-------------------+----------------------------------------------------+
+| row 0 after a repeated tag             | corners           | no candidate in the old row 255, whose tag is the  |
+|                                        |                   | one before the open frame's                        |
++----------------------------------------+-------------------+----------------------------------------------------+
+| ring words after a clk_ring reset      | reset_ring        | words at the first two edges after the pin rises   |
+|                                        |                   | are lost                                           |
++----------------------------------------+-------------------+----------------------------------------------------+
+
+On commit d6898c6 the twelve runs pass on the derivative's copy (corners with 695 checks and registers with 4,601),
+the mutants score 28 of 30 and 17 of 20, and coverage is 99.01% of lines and 98.08% of branches, the same figures as
+without the patch. Four survivors are those of release 1.2. The fifth, ``icr_retire.sv`` line 141 at tile 1 slot 1,
+is new at depth 3, and no input reaches it because a ring fills from slot 0. Faults of the merge masks and of the slot
+order of a full ring, which only the random runs caught before, now also fail the corners run. The last two cases
+answer two survivors of a second draw. Run T2 records all of this.
+
 What was not run
 ----------------
 
 The snapshot bound of 10 clk_ring cycles is derived from the RTL and not measured, and the testbench waits twice as
-long. The testbench is run at depth 3 by hand only. The power rules run with the own checks, on the RTL only, and are
-not part of CI. The ECO stage's bad start and the own checks of an ECO need a routed base and run outside CI. CI
+long. The testbench runs at depth 3 only on the derivative's copy, and the depth-4 bench lacks the last two cases of
+the section above. The power rules run with the own checks, on the RTL only, and are not part of CI. The ECO stage's bad start and the own checks of an ECO need a routed base and run outside CI. CI
 runs the bench, mutants and coverage of each ECO's patched copy, but builds no ECO layout. The gate-level runs of the testbench on the routed netlist belong to sign-off and are recorded with it
 in the runs.
