@@ -134,4 +134,5 @@ The derivative icr_d3 (ring depth 3) has ``s4_d3_synthesis.rst`` for its first s
 ``p2_d3_placement.rst`` for its floorplan and placement, ``r5_d3_first_pass.rst`` for its first routed layout with
 the whole sign-off and own checks, and ``b1_base_digest.rst`` for the rebuild of the block's base after the
 derivative's changes to shared scripts. Its rows give the derivative's figures, not the block's.
+``t2_d3_bench.rst`` records the testbench's depth-3 cases with their mutants and coverage, and
 ``ci2_levels.rst`` records CI with the derivative's steps in a stream of their own beside the block's and the ECO's.
