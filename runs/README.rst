@@ -112,6 +112,13 @@ only show what the tree and the hold repair must cover. Area is the standard-cel
 |      |            | its digest       |         |         |            |          |     |               |
 |      |            | eb4fd771         |         |         |            |          |     |               |
 +------+------------+------------------+---------+---------+------------+----------+-----+---------------+
+| F5   | 7ed90ac    | make signoff     | +0.334  |         | +0.089     |          | 0   | 653,073       |
+| s/o  |            | from a clean     |         |         |            |          |     |               |
+|      |            | checkout: block, |         |         |            |          |     |               |
+|      |            | ECO and icr_d3,  |         |         |            |          |     |               |
+|      |            | SIGNOFF PASS     |         |         |            |          |     |               |
+|      |            | each             |         |         |            |          |     |               |
++------+------------+------------------+---------+---------+------------+----------+-----+---------------+
 
 Rows marked s/o are sign-off's own figures, over all path groups, with its extraction; the others are the flow's.
 After the clock tree, hold is given at the slow and the fast corner. The clock tree and routing runs use the RTL of
@@ -132,7 +139,9 @@ figures.
 
 The derivative icr_d3 (ring depth 3) has ``s4_d3_synthesis.rst`` for its first synthesis and outline,
 ``p2_d3_placement.rst`` for its floorplan and placement, ``r5_d3_first_pass.rst`` for its first routed layout with
-the whole sign-off and own checks, and ``b1_base_digest.rst`` for the rebuild of the block's base after the
-derivative's changes to shared scripts. Its rows give the derivative's figures, not the block's.
+the whole sign-off and own checks, ``f5_levels_release_run.rst`` for the clean-checkout run of the block, its
+ECO and the derivative, and ``b1_base_digest.rst`` for the rebuild of the block's base after the
+derivative's changes to shared scripts. Their rows give the derivative's figures, not the block's (F5's row gives
+icr_d3's).
 ``t2_d3_bench.rst`` records the testbench's depth-3 cases with their mutants and coverage, and
 ``ci2_levels.rst`` records CI with the derivative's steps in a stream of their own beside the block's and the ECO's.
