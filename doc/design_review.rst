@@ -223,8 +223,8 @@ the run that covers the fix.
        budget of 6.35 ns leaves 0.79 ns for wire and buffers, and the worst bank read of F3 spent 0.90 ns, so the
        class would keep about 0.07 ns, under the ECO margin of 0.22 ns. The macro's access cannot be repaired.
      - serious
-     - The budget is re-derived with the 256x48 access, the capture flops sit at the macro's shorter pin edge, and the
-       class is read at placement. If it is still short there, the derivative's RTL patch takes the read data one
+     - The budget is re-derived with the 256x48 access, whose macro has a shorter pin edge, and the class is read at
+       placement. If it is still short there, the derivative's RTL patch takes the read data one
        cycle later where the row phase allows, with the timing report as its reason, and no exception is added.
      - the derivative's placed bank read paths (run P2, +0.490 ns with ideal clocks) and its signed-off bank reads
        (run F5)
