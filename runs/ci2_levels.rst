@@ -106,3 +106,7 @@ Not run
 - CI does not route the base, so it cannot show that the base keeps its digest after a change to a flow file that
   both levels read. Run B1 showed it for 78a6491 (eb4fd771), and ``make signoff`` prints it on every release run.
 - CI runs no spare check and no power rules on the derivative.
+
+A third run in a fresh clone of commit 7b5d12e, after run F5 had recorded the derivative's figures and the floorplan
+check had learned routed layouts, passed all 16 steps in 11.0 minutes. Its longest stream was icr_d3 at 659 s, 580 s
+of them in its bench, mutants and coverage.
