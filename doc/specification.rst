@@ -49,10 +49,12 @@ sg13g2_slgcp_1, ``icr_sync`` is a two-flop synchronizer, and ``icr_reset_sync`` 
 at the second clock edge. The BIST pins are tied off, the bit masks tied high and A_DLY/B_DLY tied to 1.
 
 ``RING_DEPTH`` in ``icr_pkg`` is the number of slots per tile and row, 3 or 4. Throughput does not depend on it. We
-set it to the value whose synthesized cell count lies nearest 31,000. Synthesis gave 31,509 cells (6,089 flops, 57
-clock gates, 0.530 mm2 of standard cells) at depth 4 and 25,592 cells (4,968 flops, 0.430 mm2) at depth 3, so
+set it to the value whose synthesized cell count lies nearest 31,000. Synthesis gave 31,499 cells (6,089 flops, 57
+clock gates, 0.530 mm2 of standard cells) at depth 4 and 25,582 cells (4,968 flops, 0.430 mm2) at depth 3, so
 ``RING_DEPTH`` is 4. The RTL of release 1.1 synthesizes at depth 4 to 30,179 cells (run F3), of which 6,103 are flops,
-59 clock gates and 8 the revision ties, with 0.521 mm2 of standard cells. The flop counts in the table are those of
+59 clock gates and 8 the revision ties, with 0.521 mm2 of standard cells. Every cell count in this document is a count
+of standard cells in the synthesized netlist, without the ten SRAM macros, which is the count that the sign-off record
+keeps. Run S1's report counted the macros too (31,509 and 25,592). The flop counts in the table are those of
 this netlist. Of its flops, 5,775 are on clk_core, 188 on clk_link and 140 on clk_ring.
 
 A beat taken from the port at edge t passes four stages:
@@ -1083,10 +1085,11 @@ The first synthesis of the derivative (run S4) was made at the slow corner with 
 +-------------------------------------------+-------------------------------------------------------+
 | figure                                    | S4                                                    |
 +===========================================+=======================================================+
-| cells                                     | 24,498                                                |
+| cells, the ten macros not counted         | 24,488                                                |
 +-------------------------------------------+-------------------------------------------------------+
-| logic cells, buffers and ties left out    | 22,980, of them 4,984 flops, 59 clock gates and 10    |
-|                                           | macros                                                |
+| logic cells, buffers and ties left out    | 22,970, of them 4,984 flops and 59 clock gates        |
++-------------------------------------------+-------------------------------------------------------+
+| SRAM macros                               | 10                                                    |
 +-------------------------------------------+-------------------------------------------------------+
 | buffers                                   | 1,508                                                 |
 +-------------------------------------------+-------------------------------------------------------+

@@ -20,8 +20,10 @@ We synthesized the full RTL at both depths at the slow corner with the functiona
 | estimated slack ns           | +0.02    | +0.002   |
 +------------------------------+----------+----------+
 
-Depth 4 lies 509 cells from 31,000 and depth 3 lies 5,408 below it, so the block is built at depth 4. Throughput does
-not depend on the depth. The estimate is the synthesis tool's own placement-free one, with ideal clocks.
+The cells row is the synthesis report's count, which includes the ten SRAM macros. Without them, the basis of every
+later count, depth 4 gives 31,499 cells and depth 3 gives 25,582. Depth 4 lies 499 cells from 31,000 and depth 3 lies
+5,418 below it, so the block is built at depth 4. Throughput does not
+depend on the depth. The estimate is the synthesis tool's own placement-free one, with ideal clocks.
 
 The worst clk_core paths were the FIFO's discard count, which decodes the synchronized Gray read pointer and subtracts
 it in one cycle, and the fan-out of the snapshot holding register's valid flag.

@@ -13,9 +13,9 @@ functional constraints and every register kept, in 40 s.
 +----------------------------------+-----------+-------------------------------+
 | figure                           | icr_d3    | icr base, synthesis of F4     |
 +==================================+===========+===============================+
-| cells                            | 24,498    | 30,189                        |
+| cells, ten macros not counted    | 24,488    | 30,179                        |
 +----------------------------------+-----------+-------------------------------+
-| logic cells (no buffers, ties)   | 22,980    | 27,951                        |
+| logic cells (no buffers, ties)   | 22,970    | 27,941                        |
 +----------------------------------+-----------+-------------------------------+
 | flops                            | 4,984     | 6,103                         |
 +----------------------------------+-----------+-------------------------------+
@@ -26,8 +26,10 @@ functional constraints and every register kept, in 40 s.
 | macro area um2                   | 759,332   | 937,978                       |
 +----------------------------------+-----------+-------------------------------+
 
-S1 counted 25,592 cells at depth 3 on an earlier RTL, without the revision ties, the FRAME status bits and the
-reset and gating changes that came after it. S4's count is the one that sets the outline.
+The synthesis report's count of 24,498 includes the ten SRAM macros. The table gives standard cells only, the count that
+the sign-off record keeps (``synth_cells``), for both levels. S1 counted 25,592 cells, macros
+included, at depth 3 on an earlier RTL, without the revision ties, the FRAME status bits and the reset and gating
+changes that came after it. S4's count is the one that sets the outline.
 
 Outline
 -------
