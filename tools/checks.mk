@@ -222,11 +222,18 @@ timeout $(CHECKS_TIMEOUT) python3 scripts/power_rules.py --logs $(2) -- poppy si
 	$(CHECKS_TESTS)/icr_power_rules.sv
 endef
 
+# The break is made in a copy of the RTL that the rules run on, the level's or the ECO's copy where
+# there is one. Every file of the design must come from that folder, or the simulation would mix the
+# broken copy with unbroken files.
+POWER_RULES_RTL_DIR := $(patsubst ./%,%,$(CHECKS_SOURCE)/rtl)
+
 # $(1) name of the break
 define power_rules_reject
-	python3 tests/cases/power_rule_breaks.py $(1) rtl $(CHECKS_DIR)/bad/rules/$(1)/rtl
+	@test -z "$(filter-out $(POWER_RULES_RTL_DIR)/%,$(POWER_RULES_RTL))" \
+		|| { echo "design files outside $(POWER_RULES_RTL_DIR): $(filter-out $(POWER_RULES_RTL_DIR)/%,$(POWER_RULES_RTL))"; exit 1; }
+	python3 tests/cases/power_rule_breaks.py $(1) $(POWER_RULES_RTL_DIR) $(CHECKS_DIR)/bad/rules/$(1)/rtl
 	$(call check_rejects,power_rules,$(CHECKS_DIR)/bad/rules/$(1)/rules.log,\
-		$(call power_rules_sim,$(patsubst rtl/%,$(CHECKS_DIR)/bad/rules/$(1)/rtl/%,$(POWER_RULES_RTL)),\
+		$(call power_rules_sim,$(patsubst $(POWER_RULES_RTL_DIR)/%,$(CHECKS_DIR)/bad/rules/$(1)/rtl/%,$(POWER_RULES_RTL)),\
 		$(CHECKS_DIR)/bad/rules/$(1)))
 endef
 
