@@ -143,6 +143,8 @@ puts $report [format "%-24s %10d" "macros" [dict get $counts macros]]
 puts $report [format "%-24s %10d" "buffers" [dict get $counts buffers]]
 puts $report [format "%-24s %10d" "ties" [dict get $counts ties]]
 puts $report [format "%-24s %10d" "cells" [dict get $counts cells]]
+# Standard cells without the macros are the count that the documents and the sign-off record give.
+puts $report [format "%-24s %10d" "standard cells" [expr {[dict get $counts cells] - [dict get $counts macros]}]]
 puts $report [format "%-24s %10.1f" "cell area um2" $cell_area]
 puts $report [format "%-24s %10.1f" "macro area um2" [dict get $areas macros]]
 puts $report [format "%-24s %10.1f" "area um2" [dict get $areas cells]]
