@@ -7,7 +7,8 @@ from the first review, C1 to C4 from the second, which read the fixed plan and r
 plan of release 1.1 (spare cells, a revision that metal alone can change, and the form of a later metal-only change),
 and E1 to E5 come from it. A fourth read the plan of release 1.2 (status bits NEW and LOST in FRAME, made in metal
 alone), and G1 to G4 come from it. A fifth read the plan of the derivative ``icr_d3`` (the block at ring depth 3 as a
-level of its own), and H1 to H6 come from it. The last column names the testbench run (``+test=``), the layout check or
+level of its own), and H1 to H6 come from it. A sixth read the derivative's first full pass (run F5) as a hand-off
+ahead of release 2.0, which carries both levels, and J1 to J7 come from it. The last column names the testbench run (``+test=``), the layout check or
 the run that covers the fix.
 
 .. list-table::
@@ -244,3 +245,58 @@ the run that covers the fix.
      - The die-area goal of at most 2.31e6 um2, from the specification's estimate of 2146.80 x 1073.52 um, is in the
        derivative's locked limits from the start, and its floorplan check holds its die box.
      - the goals group of the derivative's sign-off (run F5), and its floorplan check (runs P2 and F5)
+   * - J1
+     - The derivative's second mutant draw left two survivors (the row-above test of the merge unit, a ring reset
+       synchronizer that releases an edge early) that only two new cases kill. The code is the same at depth 4, but
+       the cases stood in the derivative's bench patch alone, and the block's corners run claimed row 0 and row 255
+       cases that it did not fully exercise.
+     - minor
+     - The two cases are in the block's bench, written for either depth, and the derivative's patch keeps only what
+       depth 3 needs. The corners run claims only what it runs.
+     - corners and reset_ring on the block's RTL and on the ECO's netlists, and the two planted faults failing them
+       (run T3)
+   * - J2
+     - The survivor at ``icr_retire.sv`` line 141 rests on the claim that slot 1 of a ring never holds an event without
+       slot 0. A later change that clears one slot of a ring would make the term live, and no test would notice.
+     - minor
+     - A testbench assertion over every ring at both depths, every cycle: slot k holds an event only when slot k - 1
+       does. It is seen to fail once on a planted fault.
+     - the twelve runs with the assertion, and its failing run (run T3)
+   * - J3
+     - Ten survivors of the derivative's draws with seeds 2 and 3 stood listed without tests. Two need a clk_core reset
+       across a frame end, which no run applied.
+     - minor
+     - Each survivor gets a case or a stated reason why no input reaches it. The reset_core run applies clk_core resets
+       at each row phase around a frame end.
+     - the same draws run again (run T3)
+   * - J4
+     - The GDS merge of each level writes structures besides the top cell, and the two bank macros share the names of
+       their sub-cells. Two structures of one name and different content in one chip library leave one block drawn
+       with the other's structure. The two RTL sets share module and package names with different contents.
+     - serious
+     - A run merges both levels' GDS into one library, compares every structure that shares a name, and reads both
+       abstracts, Liberty views and netlists in one session. What collides is renamed in the derivative's build or
+       listed. The integration notes say what a chip library can hold of both blocks, and that the two RTL sets are
+       never elaborated together.
+     - the one-library run (run L1)
+   * - J5
+     - A check that reads one of the block's files instead of the level's passes on the derivative for the wrong
+       reason. Only the routed floorplan check's bad case had run on ``icr_d3``.
+     - minor
+     - The hand-off views' bad case and every own check's bad case run once on the derivative's routed layout, and the
+       routed floorplan check's bad case runs on the block's.
+     - the bad cases on both layouts (run K1)
+   * - J6
+     - The derivative's idle share is 14.1% of full load against 15%, at the typical corner. At 125 C leakage rises
+       while the dynamic power of the full load falls, so the share at the hot corner is not known.
+     - minor
+     - Idle and full-load power are broken down by unit and by kind on the released layout, and the share is given at
+       the slow corner too, for the chip's thermal budget. The limit's corner stays the specification's.
+     - the breakdown of both levels (run I2)
+   * - J7
+     - The README gave the block's synthesis without the ten macros (30,179) and the derivative's with them (24,498),
+       while the sign-off record holds 24,488.
+     - minor
+     - Every document counts standard cells of the synthesized netlist without the ten macros, the count that the
+       sign-off record keeps.
+     - the README's tables against ``runs/signoff.csv``
