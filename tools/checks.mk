@@ -38,8 +38,8 @@ CHECKS_MODELS := -DFUNCTIONAL $(KIT_VERILOG)/sg13g2_udp.v $(KIT_VERILOG)/sg13g2_
 CHECKS_SIM = timeout $(CHECKS_TIMEOUT) poppy sim $(CHECKS_MODELS) -nospecify --threads $(CHECKS_THREADS)
 
 .PHONY: checks checks-bad floorplan-layout floorplan-layout-bad gated-share gated-share-bad reset-sim reset-sim-bad scan-shift scan-shift-bad \
-	clock-report clock-report-bad trunk-plan idle-power idle-power-bad power-rules power-rules-bad spare-check \
-	spare-check-bad
+	clock-report clock-report-bad trunk-plan idle-power idle-power-bad idle-breakdown idle-breakdown-bad power-rules \
+	power-rules-bad spare-check spare-check-bad
 
 # Runs a check's command into a log, shows its verdict, and fails without a PASS line.
 # $(1) check name, $(2) log, $(3) command
@@ -209,6 +209,73 @@ idle-power-bad: $(CHECKS_NETLIST) $(CHECKS_DEF)
 	python3 tests/cases/busy_idle.py $(CHECKS_DIR)/bad/power/workload.log $(CHECKS_DIR)/bad/power/busy_idle.log
 	$(call power_windows,$(CHECKS_NETLIST),$(CHECKS_DIR)/bad/power,$(CHECKS_DIR)/bad/power/busy_idle.log)
 	$(call check_rejects,idle_power,$(CHECKS_DIR)/bad/power/power.log,$(call power_command,$(CHECKS_DIR)/bad/power))
+
+# IDLE POWER BY UNIT AND KIND
+# The idle check's two windows weighed cell by cell, at the typical corner with the check's parasitics and
+# at the slow corner with the slow extraction, then summed by unit and kind. The cells must add up to the
+# totals in the idle check's log, so make idle-power runs first. A report for the chip's budget: it is not
+# part of make checks.
+BREAKDOWN_DIR = $(CHECKS_DIR)/power/breakdown
+BREAKDOWN_SLOW_SPEF ?= $(HANDOFF_DIR)/$(HANDOFF_TOP)_slow_1p08V_125C.spef
+
+# $(1) corner, $(2) SPEF, $(3) folder of the activity files, $(4) output folder
+define breakdown_session
+BREAKDOWN_DEF=$(CHECKS_DEF) BREAKDOWN_SDC=$(CHECKS_SDC) BREAKDOWN_SPEF=$(2) BREAKDOWN_FULL=$(3)/full.saif \
+	BREAKDOWN_IDLE=$(3)/idle.saif BREAKDOWN_CORNER=$(1) BREAKDOWN_OUT=$(4)/$(1).txt timeout $(CHECKS_TIMEOUT) \
+	openroad -threads $(CHECKS_THREADS) -no_init -exit scripts/idle_breakdown.tcl
+endef
+
+define breakdown_cells
+	@mkdir -p $(4)
+	@$(call breakdown_session,$(1),$(2),$(3),$(4)) > $(4)/$(1).log 2>&1 \
+		|| { grep '^FAIL' $(4)/$(1).log || tail -n 5 $(4)/$(1).log; \
+		echo "FAIL idle_breakdown: can't run at $(1), see $(4)/$(1).log"; exit 1; }
+	@grep -E '^(full|idle) window at' $(4)/$(1).log
+endef
+
+# $(1) folder of the activity files, $(2) folder of the cell figures, $(3) corners
+define breakdown_command
+python3 scripts/idle_breakdown.py $(CHECKS_NETLIST) --top $(SYNTH_TOP) $(foreach corner,$(3),--power $(corner)=$(2)/$(corner).txt) \
+	--full $(1)/full.saif --idle $(1)/idle.saif --check-log $(CHECKS_DIR)/power/power.log --table $(2)/tables.txt
+endef
+
+idle-breakdown: $(CHECKS_NETLIST) $(CHECKS_DEF)
+	$(call breakdown_cells,typ,$(CHECKS_SPEF),$(CHECKS_DIR)/power,$(BREAKDOWN_DIR))
+	$(call breakdown_cells,slow,$(BREAKDOWN_SLOW_SPEF),$(CHECKS_DIR)/power,$(BREAKDOWN_DIR))
+	$(call check_run,idle_breakdown,$(BREAKDOWN_DIR)/breakdown.log,\
+		$(call breakdown_command,$(CHECKS_DIR)/power,$(BREAKDOWN_DIR),typ slow))
+
+# An idle window with every toggle count doubled no longer adds up to the check's totals. A missing window
+# and a window cut by a broken line must stop the breakdown as unable to run.
+BREAKDOWN_BAD := $(CHECKS_DIR)/bad/breakdown
+
+# $(1) name, $(2) command
+define breakdown_refuses
+	@$(2) > $(BREAKDOWN_BAD)/$(1).log 2>&1; status=$$?; grep '^FAIL idle_breakdown' $(BREAKDOWN_BAD)/$(1).log; \
+	if [ $$status -eq 0 ] || ! grep -q "^FAIL idle_breakdown: can't run" $(BREAKDOWN_BAD)/$(1).log; then \
+		echo "the breakdown ran on the $(1) input, see $(BREAKDOWN_BAD)/$(1).log"; exit 1; fi
+endef
+
+idle-breakdown-bad: $(CHECKS_NETLIST) $(CHECKS_DEF)
+	@mkdir -p $(BREAKDOWN_BAD)/doubled $(BREAKDOWN_BAD)/missing $(BREAKDOWN_BAD)/garbled
+	python3 tests/cases/corrupt_activity.py doubled $(CHECKS_DIR)/power/idle.saif $(BREAKDOWN_BAD)/doubled/idle.saif
+	cp $(CHECKS_DIR)/power/full.saif $(BREAKDOWN_BAD)/doubled/full.saif
+	$(call breakdown_cells,typ,$(CHECKS_SPEF),$(BREAKDOWN_BAD)/doubled,$(BREAKDOWN_BAD)/doubled)
+	$(call check_rejects,idle_breakdown,$(BREAKDOWN_BAD)/doubled/breakdown.log,\
+		$(call breakdown_command,$(BREAKDOWN_BAD)/doubled,$(BREAKDOWN_BAD)/doubled,typ))
+	cp $(CHECKS_DIR)/power/full.saif $(BREAKDOWN_BAD)/missing/full.saif
+	rm -f $(BREAKDOWN_BAD)/missing/idle.saif
+	$(call breakdown_refuses,missing,\
+		$(call breakdown_session,typ,$(CHECKS_SPEF),$(BREAKDOWN_BAD)/missing,$(BREAKDOWN_BAD)/missing))
+	$(call breakdown_refuses,missing_tables,\
+		$(call breakdown_command,$(BREAKDOWN_BAD)/missing,$(BREAKDOWN_BAD)/doubled,typ))
+	python3 tests/cases/corrupt_activity.py garbled $(CHECKS_DIR)/power/idle.saif $(BREAKDOWN_BAD)/garbled/idle.saif
+	cp $(CHECKS_DIR)/power/full.saif $(BREAKDOWN_BAD)/garbled/full.saif
+	$(call breakdown_refuses,garbled,\
+		$(call breakdown_session,typ,$(CHECKS_SPEF),$(BREAKDOWN_BAD)/garbled,$(BREAKDOWN_BAD)/garbled))
+	$(call breakdown_refuses,garbled_tables,\
+		$(call breakdown_command,$(BREAKDOWN_BAD)/garbled,$(BREAKDOWN_BAD)/doubled,typ))
+	@echo "the breakdown rejects a changed window and refuses a missing or broken one"
 
 # POWER RULES
 # The testbench's runs on the RTL with the rules of tests/icr_power_rules.sv bound in. They read

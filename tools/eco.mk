@@ -123,7 +123,7 @@ ECO_HANDOFF_DIR := $(ECO_DIR)/handoff
 ECO_COMPARE := $(ECO_DIR)/handoff_compare.txt
 ECO_COMPARE_BAD := $(ECO_DIR)/handoff_bad
 
-.PHONY: eco-checks eco-views-compare eco-views-compare-bad eco-picture eco-reset-sim-bad
+.PHONY: eco-checks eco-views-compare eco-views-compare-bad eco-picture eco-reset-sim-bad eco-idle-breakdown
 
 # The first spare flop that the description wires up loses its reset in a copy of the ECO's netlist, and the
 # reset simulation must then find the answer to a read of FRAME unknown.
@@ -173,3 +173,10 @@ eco-checks:
 		CHECKS_CLOCK_DEF=$(ECO_DIR)/final.def
 	+$(MAKE) --no-print-directory handoff
 	+$(MAKE) --no-print-directory eco-views-compare eco-views-compare-bad eco-reset-sim-bad eco-picture ECO=$(ECO)
+
+# Idle power by unit and kind on the ECO's layout, from the windows and log of its idle check
+eco-idle-breakdown:
+	@test -n "$(ECO)" || { echo "make eco-idle-breakdown ECO=NAME, after make eco-checks ECO=NAME"; exit 1; }
+	+$(MAKE) --no-print-directory idle-breakdown ECO=$(ECO) HANDOFF_SOURCE=$(ECO_DIR)/final HANDOFF_DIR=$(ECO_HANDOFF_DIR) \
+		CHECKS_DIR=$(ECO_DIR)/checks CHECKS_SOURCE=$(ECO_COPY) CHECKS_NETLIST=$(ECO_DIR)/final.v \
+		CHECKS_DEF=$(ECO_DIR)/final.def CHECKS_SPEF=$(ECO_HANDOFF_DIR)/$(HANDOFF_TOP)_typ_1p20V_25C.spef
