@@ -228,11 +228,33 @@ def trace_clocks(design):
             root, gates = trace(net)
             if cell.kind == "flop":
                 flops[instance.name] = (root, gates)
-    # Every driver on a traced clock net is part of the clock network
+    # Cells that carry the clock to a regional gate, from the gate's clock pin up to the port
+    to_gates = set()
+    for instance in design.netlist.instances.values():
+        cell = design.cells[instance.master]
+        if cell.kind != "clock_gate":
+            continue
+        net = design.connectivity.net_of(instance.name, cell.clock_pin)
+        while net is not None and not net.startswith("1'b"):
+            driver = design.connectivity.driver.get(net)
+            if not driver or driver[0] == "port" or driver[0] in to_gates:
+                break
+            to_gates.add(driver[0])
+            upstream = design.cells[design.netlist.instances[driver[0]].master]
+            net = design.connectivity.net_of(driver[0], upstream.clock_pin if upstream.kind == "clock_gate"
+                                             else upstream.inputs[0])
+
+    # Every driver on a traced clock net is part of the clock network. Above the gates it is split into the
+    # path to the gates and the leaves of ungated registers alone.
     for net, (root, gates) in known.items():
         driver = design.connectivity.driver.get(net)
         if driver and driver[0] != "port" and not net.startswith("1'b") and root != "constant":
-            region = region_of(gates[0]) if gates else f"trunk {root}"
+            if gates:
+                region = region_of(gates[0])
+            elif driver[0] in to_gates:
+                region = f"{root} to gates"
+            else:
+                region = f"{root} ungated leaves"
             network[driver[0]] = region
     return flops, network
 
@@ -486,7 +508,8 @@ def main():
 
     # CLOCK TREE BY REGION
     rows = []
-    regions = sorted(set(clock_cells.values()), key=lambda region: (not region.startswith("trunk"), region_order(region)))
+    regions = sorted(set(clock_cells.values()),
+                     key=lambda region: (not region.startswith("clk_"), region_order(region)))
     for region in regions:
         members = [name for name, value in clock_cells.items() if value == region]
         values = []
@@ -499,6 +522,34 @@ def main():
                                ["cells", "full", "idle"]))
     report.append("")
 
+    # Leaves of ungated registers, by the units of the registers below them
+    below = {}
+
+    def sink_units(name):
+        if name not in below:
+            found = set()
+            for net in design.output_nets(name):
+                for load, _ in design.loads.get(net, []):
+                    if load in clock_cells:
+                        found |= sink_units(load)
+                    elif load:
+                        found.add(named.get(load, "unassigned"))
+            below[name] = frozenset(found)
+        return below[name]
+
+    sys.setrecursionlimit(10000)
+    groups = {}
+    for name, region in clock_cells.items():
+        if region.endswith("ungated leaves"):
+            key = f"{region.split()[0]}: " + " ".join(sorted(sink_units(name)))
+            entry = groups.setdefault(key, [0, 0.0])
+            entry[0] += 1
+            entry[1] += milliwatts(sum(power["typ"][1]["idle"][name][1:]))
+    rows = [[key] + values for key, values in sorted(groups.items(), key=lambda item: -item[1][1])]
+    report.extend(format_table("ungated leaves by the units of the registers below them, typ idle (cells, mW)", rows,
+                               ["cells", "idle"]))
+    report.append("")
+
     # WHAT SWITCHES
     toggles_full, duration_full = activity["full"]
     toggles_idle, duration_idle = activity["idle"]
@@ -508,8 +559,8 @@ def main():
     report.append(f"clk_core cycles: full {cycles['full']:.0f}, idle {cycles['idle']:.0f}")
 
     gate_rows = []
-    for name in sorted((name for name in netlist.instances if cells[netlist.instances[name].master].kind == "clock_gate"),
-                       key=lambda name: (region_order(region_of(name)), name)):
+    gates = [name for name, instance in netlist.instances.items() if cells[instance.master].kind == "clock_gate"]
+    for name in sorted(gates, key=lambda name: (region_order(region_of(name)), name)):
         values = []
         for window in WINDOWS:
             toggles = activity[window][0]
@@ -578,8 +629,8 @@ def main():
         entry[1] += idle
         entry[2] += 1 if idle else 0
     rows = [[row] + net_rows[row] for row in UNIT_ROWS + ["input ports"] if row in net_rows]
-    report.extend(format_table("data nets by driving unit: toggles (full, idle) and nets that toggle on a blanked frame",
-                               rows, ["full", "idle", "idle nets"]))
+    report.extend(format_table("data nets by driving unit: toggles (full, idle) and nets that toggle on a blanked "
+                               "frame", rows, ["full", "idle", "idle nets"]))
     report.append("")
     busiest.sort(reverse=True)
     report.append("busiest data nets on a blanked frame (toggles, net, unit, driver)")
@@ -626,8 +677,9 @@ def main():
     for line in verdicts:
         print(f"  {line}")
     verdict = "FAIL" if verdicts else "PASS"
-    summary = ", ".join(f"{corner} {100.0 * power[corner][1]['idle_tables'][2] / power[corner][1]['full_tables'][2]:.1f}%"
-                        for corner, _ in corners)
+    shares = [(corner, 100.0 * power[corner][1]["idle_tables"][2] / power[corner][1]["full_tables"][2])
+              for corner, _ in corners]
+    summary = ", ".join(f"{corner} {value:.1f}%" for corner, value in shares)
     print(f"{verdict} idle_breakdown: cells add up to the idle check's {check_idle:.3f} and {check_full:.3f} mW at typ "
           f"(within {SUM_TOLERANCE_MW} mW); idle share {summary}")
     return 0 if verdict == "PASS" else 1
