@@ -64,9 +64,9 @@ define check_rejects
 	echo "the $(1) check rejects the broken input"
 endef
 
-checks: floorplan-layout gated-share reset-sim scan-shift clock-report idle-power power-rules spare-check
+checks: floorplan-layout gated-share reset-sim scan-shift clock-report idle-power idle-breakdown power-rules spare-check
 
-checks-bad: floorplan-layout-bad gated-share-bad reset-sim-bad scan-shift-bad clock-report-bad idle-power-bad \
+checks-bad: floorplan-layout-bad gated-share-bad reset-sim-bad scan-shift-bad clock-report-bad idle-power-bad idle-breakdown-bad \
 	power-rules-bad spare-check-bad eco-start-bad
 
 # FLOORPLAN ON THE LAYOUT
