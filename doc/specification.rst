@@ -1355,7 +1355,8 @@ idle-power script uses. Our own scripts measure what the sign-off command does n
 - utilization and outline against this document,
 - insertion delay and skew per clock, and latency per region of the trunk,
 - the share of gated clk_core flops (at least 90%),
-- standard-cell power on blanked frames against full load (at most 15%),
+- standard-cell power on blanked frames against full load (at most 15%), and its breakdown by unit and by kind at
+  the typical and the slow corner, whose cells must add up to the idle check's totals,
 - a scan shift simulation through every chain,
 - a four-state reset simulation in which no control output, and no bit of the answer to a read of FRAME, is
   unknown after reset,
@@ -1397,3 +1398,17 @@ runs in CI and was not part of that run, so the outline row gives the figures of
 |                        | of every standard cell | 145.1 um from a group center, connections and clocks as    |
 |                        |                        | specified (94 clk_core, 4 clk_link, 2 clk_ring flops)      |
 +------------------------+------------------------+------------------------------------------------------------+
+
+Idle power by unit and kind
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The blanked frame's standard-cell power is mostly clock. In ``icr_d3`` 2.49 of its 3.92 mW is the clock network,
+2.10 mW of that the clk_core tree above the regional gates, which toggles every cycle (1.65 mW of it in the leaves of
+the ungated registers), and 0.95 mW is the clock pins of the ungated flops. Every regional gate stays shut on a
+blanked frame except those of the input stage (one edge in eight, for the row marker) and the sequencer (three edges
+in eight, for the row close). This floor does not depend on the ring depth, while full load falls by 4.5 mW at depth 3,
+so the share is 14.1% in ``icr_d3`` against 12.8% in the block. At the slow corner (1.08 V, 125 C) the shares are
+13.9% and 12.7%, because leakage rises about fourfold but stays near 1% of the blanked figure. The limit is judged at
+the typical corner, and the slow figures are given for the chip's thermal budget. All these figures come from run I2
+on the layouts of F5, with activity from a simulation without timing, and are estimates. The memories are outside
+them.
