@@ -45,12 +45,16 @@ $(PNR_DIR)/6_cts.def $(PNR_DIR)/6_cts.v: $(PNR_DIR)/6_cts.odb
 $(ROUTE_FINAL): $(PNR_DIR)/10_finish.odb
 	@test -s $@
 
-# The routed database with the cells' and memories' layouts, in KLayout; the DEF and the GDS follow
+# The routed database with the cells' and memories' layouts, in KLayout; the DEF and the GDS follow. A level
+# may name macros whose own structures take a suffix (GDS_OWN_MACROS, GDS_OWN_SUFFIX); the block names none.
+GDS_OWN_MACROS ?=
+GDS_OWN_SUFFIX ?=
 GDS_MERGE = GDS_TOP=$(SYNTH_TOP) GDS_MAP=$(KIT_PLATFORM)/sg13g2.map GDS_MACROS="$(KIT_PLATFORM)/gds $(SRAM_GDS)" \
 	GDS_LEFS="$(KIT_PLATFORM)/lef/sg13g2_tech.lef $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef $(MACRO_LEFS)" \
-	GDS_CELLS="$(KIT_PLATFORM)/gds/sg13g2_stdcell.gds" klayout -zz -r flow/merge_gds.py
+	GDS_CELLS="$(KIT_PLATFORM)/gds/sg13g2_stdcell.gds" GDS_OWN_MACROS="$(GDS_OWN_MACROS)" \
+	GDS_OWN_SUFFIX="$(GDS_OWN_SUFFIX)" klayout -zz -r flow/merge_gds.py
 
-$(ROUTE_GDS): $(PNR_DIR)/final.def flow/merge_gds.py
+$(ROUTE_GDS): $(PNR_DIR)/final.def flow/merge_gds.py $(wildcard $(LEVEL_SOURCE)/level.mk)
 	GDS_DEF=$(PNR_DIR)/final.def GDS_OUT=$@ $(GDS_MERGE) > $(PNR_DIR)/logs/merge_gds.log 2>&1 \
 		|| { tail -n 20 $(PNR_DIR)/logs/merge_gds.log; exit 1; }
 	@grep -E '^(GDS|PINS)' $(PNR_DIR)/logs/merge_gds.log || true
