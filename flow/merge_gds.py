@@ -54,6 +54,33 @@ for cell in list(layout.top_cells()):
     if cell.name != top_name:
         cell.prune_cell()
 
+# LEVEL'S OWN STRUCTURES
+# A macro that the block does not place can share sub-cell names with one that it does, drawn with another
+# hierarchy (the 256x48 and 256x64 banks). Every structure used only below such a macro takes the level's
+# suffix, so that the GDS of both can share a chip library. The macros keep their names.
+own_macros = environment.get("GDS_OWN_MACROS", "").split()
+own_suffix = environment.get("GDS_OWN_SUFFIX", "")
+if own_macros:
+    if not own_suffix:
+        sys.exit(f"GDS no suffix for the structures below {' '.join(own_macros)}")
+    below = set()
+    for name in own_macros:
+        if name not in placed:
+            sys.exit(f"GDS {name} is not placed in {top_name}")
+        below.update(layout.cell(name).called_cells())
+    elsewhere = set()
+    for index in top.each_child_cell():
+        if layout.cell(index).name not in own_macros:
+            elsewhere.add(index)
+            elsewhere.update(layout.cell(index).called_cells())
+    renamed = sorted(below - elsewhere, key=lambda index: layout.cell(index).name)
+    for index in renamed:
+        name = layout.cell(index).name + own_suffix
+        if layout.cell(name) is not None:
+            sys.exit(f"GDS {name} exists already")
+        layout.rename_cell(index, name)
+    print(f"GDS {len(renamed)} structures used only below {' '.join(own_macros)} take the suffix {own_suffix}")
+
 missing = []
 for name in sorted(placed):
     cell = layout.cell(name)

@@ -1,3 +1,9 @@
 # The derivative at ring depth 3 carries release 1.2's FRAME status bits.
 LEVEL_ECOS := frame_status
 RING_DEPTH := 3
+
+# The 256x48 bank macro shares the names of most of its sub-cells with the block's 256x64 but draws them with
+# another hierarchy. The structures used only below it take the level's name in the GDS, so that a chip
+# library can hold the GDS of both levels.
+GDS_OWN_MACROS := RM_IHPSG13_1P_256x48_c2_bm_bist
+GDS_OWN_SUFFIX := _icr_d3
