@@ -9,7 +9,7 @@ include tools/tools.mk
 include tools/checks.mk
 include tools/release.mk
 
-.PHONY: all synth place route bench mutants coverage equiv early floorplan-check ci signoff clean
+.PHONY: all synth place route bench mutants coverage equiv early floorplan-check library library-bad ci signoff clean
 
 all: place
 
@@ -32,6 +32,51 @@ early: $(PNR_PLACED_DEF)
 
 floorplan-check: $(PNR_PLACED_DEF)
 	$(PNR_CHECK) scripts/check_floorplan.tcl
+
+# CHIP LIBRARY
+# Release 1.2 of the block hands off the views of its ECO, and icr_d3 its own. The run merges both GDS into one
+# library and compares every structure that both name, then reads both abstracts, timing views of one corner
+# and netlists in one session. A shared structure that may differ goes into LIBRARY_LISTED with its reason.
+LIBRARY_DIR := build/library
+LIBRARY_BLOCK := icr build/eco/frame_status/handoff
+LIBRARY_DERIVATIVE := icr_d3 build/icr_d3/handoff
+LIBRARY_CORNER := slow_1p08V_125C
+LIBRARY_LISTED ?=
+LIBRARY_RUN = python3 scripts/one_library.py --corner $(LIBRARY_CORNER) $(if $(LIBRARY_LISTED),--listed $(LIBRARY_LISTED))
+
+library:
+	@mkdir -p $(LIBRARY_DIR)
+	@$(LIBRARY_RUN) --level $(LIBRARY_BLOCK) --level $(LIBRARY_DERIVATIVE) --out $(LIBRARY_DIR) \
+		> $(LIBRARY_DIR)/library.log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL) |^  ' $(LIBRARY_DIR)/library.log | head -n 40; \
+	if [ $$status -ne 0 ] || ! grep -q '^PASS library:' $(LIBRARY_DIR)/library.log; then \
+		grep -q '^FAIL library:' $(LIBRARY_DIR)/library.log || { echo "FAIL library: can't run (status $$status)"; \
+			tail -n 5 $(LIBRARY_DIR)/library.log; }; \
+		exit 1; \
+	fi
+
+# The run must refuse a missing view, and a derivative whose GDS has one shared structure altered, whose timing
+# view takes the block's library and cell names, and whose session prints a line that the run does not know.
+LIBRARY_BAD := $(LIBRARY_DIR)/bad
+LIBRARY_BAD_STRUCTURE := RM_IHPSG13_2P_BITKIT_CELL
+LIBRARY_BAD_FAULTS := "^FAIL inputs:" "^  $(LIBRARY_BAD_STRUCTURE) different: layer 8/0" "^FAIL gds_shared:" \
+	"^FAIL gds_library:" "^  clash liberty_cell icr " "^FAIL views_names:" "^  unparsed: " "^FAIL views_session:"
+library-bad:
+	@rm -rf $(LIBRARY_BAD) && mkdir -p $(LIBRARY_BAD)/icr_d3
+	@$(LIBRARY_RUN) --level $(LIBRARY_BLOCK) --level icr_d3 $(LIBRARY_BAD)/none --out $(LIBRARY_BAD)/missing \
+		> $(LIBRARY_BAD)/missing.log 2>&1 && { echo "the library run passed without views"; exit 1; } || true
+	cp $(word 2,$(LIBRARY_DERIVATIVE))/icr_d3.lef $(word 2,$(LIBRARY_DERIVATIVE))/icr_d3.v $(LIBRARY_BAD)/icr_d3/
+	python3 tests/cases/altered_structure.py $(word 2,$(LIBRARY_DERIVATIVE))/icr_d3.gds $(LIBRARY_BAD)/icr_d3/icr_d3.gds \
+		$(LIBRARY_BAD_STRUCTURE)
+	python3 tests/cases/clashing_liberty.py $(word 2,$(LIBRARY_DERIVATIVE))/icr_d3_$(LIBRARY_CORNER).lib \
+		$(LIBRARY_BAD)/icr_d3/icr_d3_$(LIBRARY_CORNER).lib $(word 2,$(LIBRARY_BLOCK))/icr_$(LIBRARY_CORNER).lib
+	@$(LIBRARY_RUN) --level $(LIBRARY_BLOCK) --level icr_d3 $(LIBRARY_BAD)/icr_d3 --session tests/cases/stray_line.tcl \
+		--out $(LIBRARY_BAD)/run > $(LIBRARY_BAD)/run.log 2>&1 && { echo "the library run passed bad views"; exit 1; } || true
+	@cat $(LIBRARY_BAD)/missing.log $(LIBRARY_BAD)/run.log > $(LIBRARY_BAD)/library.log
+	@grep -E '^(PASS|FAIL) |^  ' $(LIBRARY_BAD)/library.log | head -n 40
+	@for fault in $(LIBRARY_BAD_FAULTS); do \
+		grep -q "$$fault" $(LIBRARY_BAD)/library.log || { echo "no fault found: $$fault"; exit 1; }; done
+	@echo "the library run rejects the bad inputs"
 
 ci:
 	bash .ci/run
