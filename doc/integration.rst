@@ -353,8 +353,9 @@ hardened as a separate level with its own layout, so the figures of F3 in these 
 What a chip sees differently:
 
 - The cell is named ``icr_d3`` in every hand-off view: the LEF macro, the Liberty cells, the GDS top cell, the netlist
-  module and the SDC files. No view of the derivative uses the name ``icr``, so both blocks can sit in one chip
-  library.
+  module and the SDC files. No view of the derivative uses the name ``icr``, and every GDS structure below its top
+  is either equal to the block's structure of that name or named apart, so both blocks can sit in one chip library
+  (see One chip library).
 - The outline is 2139.60 x 1069.74 um (2.29 mm2), against 2366.16 x 1183.14 um for ``icr``. It is still a 2:1
   rectangle with its long side east-west, closed to the chip on Metal1 to Metal5, with its supply pins on TopMetal1.
 - The pins keep the block's groups, edges, order, pitch and layers. Their positions are scaled to the outline: the
@@ -503,6 +504,57 @@ its cells equal the base's. What differs:
 - each SDC file differs only in the mean clock arrivals, by at most 0.6 ps,
 - the Liberty views time the outputs 0.892 to 5.505 ns after their clock at the slow corner, against 0.891 to
   5.496 ns on the base, and the LEF's antenna figures are unchanged.
+
+One chip library
+----------------
+
+Each level ships the views of one folder, with file names that start with its top:
+
++------------------------------+------------------------------------+------------------------------------------------+
+| views                        | folder                             | built by                                       |
++==============================+====================================+================================================+
+| ``icr``, release 1.2 (ships) | ``build/eco/frame_status/handoff`` | ``make eco-checks ECO=frame_status``, from the |
+|                              |                                    | ECO's routed database                          |
++------------------------------+------------------------------------+------------------------------------------------+
+| ``icr_d3``, metal revision 1 | ``build/icr_d3/handoff``           | ``make LEVEL=icr_d3 handoff``                  |
+| (ships)                      |                                    |                                                |
++------------------------------+------------------------------------+------------------------------------------------+
+| ``icr``, base layers of      | ``build/handoff``                  | ``make handoff``, from the base's routed       |
+| release 1.1                  |                                    | database                                       |
++------------------------------+------------------------------------+------------------------------------------------+
+
+``make signoff`` builds all three. The views in ``build/handoff`` are those of the base that the ECO starts from, and
+the ECO's views are compared with them. They do not ship for release 1.2, because they lack its metal change.
+
+A chip library can hold the views of both shipped levels side by side:
+
+- LEF: the macros ``icr`` and ``icr_d3``. Each abstract holds only its own macro, and the kit's cells and memories
+  are not in it.
+- Liberty: the libraries ``icr_CORNER`` and ``icr_d3_CORNER`` (``icr_slow_1p08V_125C``, for example), each with one
+  cell named after its top.
+- Netlist: one flat module in each file, ``icr`` or ``icr_d3``, built from the kit's cells and memories by name.
+- SPEF and SDC: one file a corner, or a mode and corner, named after its top. They define no cell.
+- GDS: the top cells ``icr`` and ``icr_d3``. The structures below them that carry one name in both files are drawn
+  the same in both, down to every placement. These are the standard cells, the two-port FIFO macro with all its
+  sub-cells, the memories' shared library cells and vias, and the routing vias. The bank macros keep the kit's
+  names, ``RM_IHPSG13_1P_256x64_c2_bm_bist`` in ``icr`` and ``RM_IHPSG13_1P_256x48_c2_bm_bist`` in ``icr_d3``. Below the
+  256x48 macro, every structure that no other macro uses carries the suffix ``_icr_d3`` (101 structures). The kit's
+  two bank macros share 25 sub-cell names whose structures place differently named vias, although each pair draws
+  the same when flattened, and a library holds only one structure of a name.
+
+``make library`` merges the two shipped GDS files into one library in ``build/library``, in which each name holds one
+structure, and compares every structure that both files name, layer by layer and placement by placement. It then
+reads both abstracts, both slow timing views and both netlists in one OpenROAD session and links both tops side by
+side. It fails when a shared name holds different structures, when the merged library draws either top otherwise than
+its own GDS, or when a LEF macro, a Liberty library or cell, or a netlist module is named twice. On run L1 all 246
+shared structure names were equal, and no name clashed. A shared structure that is allowed to differ must be listed
+with its reason in a file given as ``LIBRARY_LISTED``, and none is listed.
+
+The RTL of the two levels cannot be elaborated together. Both keep the block's module and package names below the
+top (``icr_pkg`` and fifteen modules), with different contents: ``icr_pkg`` sets ``RING_DEPTH`` to 4 or 3, which the
+units follow (the bank wrapper picks its macro by it), and ``icr_ring`` holds each level's own metal revision. A chip
+therefore takes one kind of block for all four quadrants, and its RTL and simulation read that kind's sources alone. A
+library that serves chips of both kinds holds both sets of views, as above.
 
 Well spacing between the bank macros
 ------------------------------------
