@@ -10,6 +10,10 @@ SIGNOFF_FLAGS ?=
 # Every ECO under eco/ is then made on the base that this call built, with its own sign-off and own checks.
 RELEASE_ECOS := $(patsubst eco/%/eco.tcl,%,$(wildcard eco/*/eco.tcl))
 
+# Once every level is built, the shipped GDS and views of the block and of each level go into one chip
+# library, which must hold them without a clash.
+RELEASE_LIBRARY := library
+
 # Each derivative level follows in its own build folder, built to its hand-off views and judged in the same
 # way. The whole sign-off runs need most of the machine, so they go one after the other. A level whose build
 # stops has nothing to judge and fails the call at the end.
@@ -60,6 +64,7 @@ signoff: release-build
 	+@for level in $(RELEASE_LEVELS); do \
 		$(MAKE) --no-print-directory LEVEL=$$level release-level > $(RELEASE_DIR)/level-$$level.log 2>&1; \
 		echo $$? > $(RELEASE_DIR)/level-$$level.status; done
+	+@$(MAKE) --no-print-directory $(RELEASE_LIBRARY) > $(RELEASE_DIR)/library.log 2>&1; echo $$? > $(RELEASE_DIR)/library.status
 	+@$(MAKE) --no-print-directory release-verdicts; echo $$? > $(RELEASE_DIR)/verdicts.status
 	@built=$$(sed -n 's/^digest //p' $(BASE_RECORD) 2>/dev/null); recorded=$$(sed -n 's/^digest //p' $(ECO_BASE_RECORD)); \
 		echo "BASE DIGEST: $${built:-none} built, $$recorded in $(ECO_BASE_RECORD):" \
@@ -69,7 +74,10 @@ signoff: release-build
 	+@for level in $(RELEASE_LEVELS); do \
 		echo "LEVEL $$level: build and judgement exit $$(cat $(RELEASE_DIR)/level-$$level.status), see $(RELEASE_DIR)/level-$$level.log"; \
 		$(MAKE) --no-print-directory LEVEL=$$level release-verdicts; echo $$? > $(RELEASE_DIR)/level-$$level.verdicts.status; done
+	@echo "LIBRARY: $$(grep -sE '^(PASS|FAIL) library:' $(RELEASE_DIR)/library.log | tail -n 1 | grep . || echo 'no verdict')," \
+		"exit $$(cat $(RELEASE_DIR)/library.status), see $(RELEASE_DIR)/library.log"
 	@test "$$(cat $(RELEASE_DIR)/verdicts.status)" = 0
+	@test "$$(cat $(RELEASE_DIR)/library.status)" = 0
 	@test "$$(cat $(RELEASE_DIR)/base-record.status)" = 0
 	@test "$$(sed -n 's/^digest //p' $(BASE_RECORD))" = "$$(sed -n 's/^digest //p' $(ECO_BASE_RECORD))"
 	@for name in $(RELEASE_ECOS); do test "$$(cat $(RELEASE_DIR)/eco-$$name.status)" = 0 || exit 1; done
