@@ -119,6 +119,17 @@ only show what the tree and the hold repair must cover. Area is the standard-cel
 |      |            | SIGNOFF PASS     |         |         |            |          |     |               |
 |      |            | each             |         |         |            |          |     |               |
 +------+------------+------------------+---------+---------+------------+----------+-----+---------------+
+| K1   | cff7cce    | own checks' bad  |         |         |            |          |     |               |
+|      |            | cases on icr_d3, |         |         |            |          |     |               |
+|      |            | F5's layout      |         |         |            |          |     |               |
++------+------------+------------------+---------+---------+------------+----------+-----+---------------+
+| I2   | a4f6a3b    | idle power by    |         |         |            |          |     |               |
+|      |            | unit and kind,   |         |         |            |          |     |               |
+|      |            | F5's layouts     |         |         |            |          |     |               |
++------+------------+------------------+---------+---------+------------+----------+-----+---------------+
+| L1   | c46e64f    | both levels in   |         |         |            |          | 0   |               |
+|      |            | one chip library |         |         |            |          |     |               |
++------+------------+------------------+---------+---------+------------+----------+-----+---------------+
 
 Rows marked s/o are sign-off's own figures, over all path groups, with its extraction; the others are the flow's.
 After the clock tree, hold is given at the slow and the fast corner. The clock tree and routing runs use the RTL of
@@ -145,3 +156,6 @@ derivative's changes to shared scripts. Their rows give the derivative's figures
 icr_d3's).
 ``t2_d3_bench.rst`` records the testbench's depth-3 cases with their mutants and coverage, and
 ``ci2_levels.rst`` records CI with the derivative's steps in a stream of their own beside the block's and the ECO's.
+For release 2.0, ``k1_bad_cases.rst`` records the own checks' bad cases on the derivative's routed layout,
+``i2_idle_breakdown.rst`` the idle power of both levels by unit and kind at the typical and slow corners, and
+``l1_one_library.rst`` the run that puts both levels' views into one chip library.
