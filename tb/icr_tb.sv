@@ -653,7 +653,8 @@ module icr_tb;
       bit answered;
       answered = ring_out_valid === 1'b1;
       if (answered && ring_sent_age >= -1 && ring_sent_age < 2) begin
-        fail_check($sformatf("the ring node took word %h while in reset or in the first cycle after it", ring_sent_word));
+        fail_check($sformatf("the ring node took word %h while in reset or at the first two edges after it",
+                             ring_sent_word));
       end else if (answered) begin
         check_ring_forward(ring_sent_word, ring_out_data, ring_sent_check_data, ring_sent_expected);
       end else if (ring_sent_age < -1 || ring_sent_age >= 3) begin
@@ -692,10 +693,10 @@ module icr_tb;
       ring_age++;
     end
 
-    // next word, a release word in the first cycle after a reset
-    if (ring_send_word.size() > 0 || (ring_age == 0 && ring_release_word.size() > 0)) begin
+    // next word, release words at the first two edges after a reset
+    if (ring_send_word.size() > 0 || (ring_age inside {[0:1]} && ring_release_word.size() > 0)) begin
       bit [31:0] word;
-      if (ring_age == 0 && ring_release_word.size() > 0) begin
+      if (ring_age inside {[0:1]} && ring_release_word.size() > 0) begin
         word = ring_release_word.pop_front();
       end else begin
         word = ring_send_word.pop_front();
@@ -1559,9 +1560,10 @@ module icr_tb;
 
     // FRAME B: probes
     plan_clear();
-    plan_add(0, 40, 100);       // row 0 has no row above, not row 255
+    plan_add(0, 40, 100);       // row 0 finds nothing in stored row 255
     plan_add(0, 11, 50);        // row 0 before row 1
     plan_add(0, 11, 51);
+    plan_add(0, 60, 600);       // over the ceiling, kept as a re-hit
     plan_add(6, 32, 50);        // column 31 before 33 across a tile edge (Design review, R8)
     plan_add(6, 32, 52);
     for (int index = 0; index < 4; index++) plan_add(20, 64, 50 + index);
@@ -1583,7 +1585,7 @@ module icr_tb;
     plan_add(100, 51, 70, 5);
     plan_add(110, 50, 50);      // the next event takes the other slot
     plan_add(110, 50, 60);
-    plan_add(255, 60, 50);      // row 255 has no row below
+    plan_add(255, 60, 50);      // row 255 finds nothing in stored row 0 or in row 0 of this frame
     plan_add(255, 100, 59);
     plan_send(10, 200, 202);
 
@@ -1601,19 +1603,32 @@ module icr_tb;
     blank_frame(13, 0);
     edge_merges = column_frames(14);
     blank_frame(16, 0);
-    send_marker(0, 17, 0);
+
+    // FRAMES I AND J: frame I keeps (255, 10), and a blanked frame repeats its tag. The window still holds row 255 of
+    // I above row 0 of frame J, with the tag before J's, and (0, 10) of J must find no candidate in it.
+    plan_clear();
+    plan_add(255, 10, 100);
+    plan_send(17, -1, -1);
+    blank_frame(17, 0);
+    plan_clear();
+    plan_add(0, 10, 100);
+    plan_send(18, -1, -1);
+    blank_frame(19, 0);
+    send_marker(0, 20, 0);
     finish_traffic();
 
     // the directed cases must do what they claim
     depth_loss = 6 - model.ring_depth;
-    check(model.frames.size() == 7, "bench: corner frames");
-    if (model.frames.size() == 7) begin
+    check(model.frames.size() == 11, "bench: corner frames");
+    if (model.frames.size() == 11) begin
+      check(model.frames[9].merges == 0 && model.frames[9].rehits == 0,
+            "bench: row 0 of frame J found a candidate in row 255 of the repeated tag");
       check(model.frames[4].merges == 0 && model.frames[4].overflows == 0, "bench: frame E counts");
       check(model.frames[5].merges == edge_merges && model.frames[5].rehits == 0 && model.frames[5].overflows == 0,
             $sformatf("bench: frame F counts %0d %0d %0d, expected %0d merges", model.frames[5].merges,
                       model.frames[5].rehits, model.frames[5].overflows, edge_merges));
       check(model.frames[0].overflows == depth_loss && model.frames[0].merges == 0, "bench: frame A counts");
-      check(model.frames[1].merges == 21 && model.frames[1].rehits == 5 && model.frames[1].overflows == depth_loss,
+      check(model.frames[1].merges == 21 && model.frames[1].rehits == 6 && model.frames[1].overflows == depth_loss,
             $sformatf("bench: frame B counts %0d %0d %0d", model.frames[1].merges, model.frames[1].rehits,
                       model.frames[1].overflows));
       check(model.frames[2].merges == 0 && model.frames[2].rehits == 0, "bench: frame C counts");
@@ -1925,13 +1940,14 @@ module icr_tb;
     ring_wait_answers(2);
     while (rst_ring_n === 1'b1) @(negedge clk_ring);
 
-    // words sent in reset and in the first cycle after it are lost
+    // words sent in reset and at the first two edges after it are lost
     ring_send_word.push_back(ring_word(0, 0, 0, ADDRESS_ID, 16'h0000));
     ring_send_word.push_back(ring_word(2, 0, 0, ADDRESS_ID, 16'h0000));
     ring_release_word.push_back(ring_word(0, 0, 0, ADDRESS_ID, 16'h0000));
-    ring_wait_answers(5);
-    check(!ring_answered[2] && !ring_answered[3] && !ring_answered[4],
-          "the ring node answered a word sent in reset or in the first cycle after it");
+    ring_release_word.push_back(ring_word(1, 0, 0, ADDRESS_ID, 16'h0000));
+    ring_wait_answers(6);
+    check(!ring_answered[2] && !ring_answered[3] && !ring_answered[4] && !ring_answered[5],
+          "the ring node answered a word sent in reset or at the first two edges after it");
     ring_unlock();
     note($sformatf("%0d ring words lost in and right after clk_ring resets", ring_words_lost_in_reset));
     repeat (3) @(negedge clk_ring);
