@@ -66,6 +66,10 @@ module icr_tb;
   int unsigned checks_failed = 0;
   string       notes [$];
   longint unsigned core_cycle = 0;
+`ifdef ICR_RTL_CHECKS
+  localparam int   ORDER_DEPTH = icr_pkg::RING_DEPTH;
+  longint unsigned order_cycles = 0;             // clk_core cycles with the slot order checked
+`endif
 
   // inputs defined from time zero
   initial begin
@@ -112,6 +116,9 @@ module icr_tb;
                      model.class_merges[2], model.cross_tile_merges, model.total_rehits, model.total_overflows,
                      model.total_retired));
     end
+`ifdef ICR_RTL_CHECKS
+    note($sformatf("slot order checked in %0d clk_core cycles at ring depth %0d", order_cycles, ORDER_DEPTH));
+`endif
     foreach (notes[index]) begin
       $display("NOTE %s", notes[index]);
     end
@@ -783,6 +790,88 @@ module icr_tb;
     register_read(address, value);
     check(value === expected, $sformatf("%s: register %h reads %h, expected %h", what, address, value, expected));
   endtask
+
+`ifdef ICR_RTL_CHECKS
+  // SLOT ORDER
+  // A ring fills from slot 0 and drops slot 0 when it overflows, and a kept event or a merged sum never has charge 0,
+  // so slot k holds an event only when slot k - 1 does. Each clk_core cycle this is checked on every window entry
+  // that holds a stored row, every row buffer ring, every bank word that is being written, and the pending slots of
+  // every tile after the first in the retire unit. It reads names inside the design, which the sign-off bench may not
+  // and its netlists do not keep, so only RTL runs that define ICR_RTL_CHECKS carry it.
+  bit order_armed = 0;
+
+  function automatic bit ring_in_order(logic [ORDER_DEPTH*16-1:0] ring);
+    for (int slot = 1; slot < ORDER_DEPTH; slot++) begin
+      if (ring[16*slot +: 10] !== 10'd0 && ring[16*(slot-1) +: 10] === 10'd0) return 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic string ring_text(logic [ORDER_DEPTH*16-1:0] ring);
+    string text;
+    text = "";
+    for (int slot = 0; slot < ORDER_DEPTH; slot++) begin
+      text = {text, $sformatf(" %h", ring[16*slot +: 16])};
+    end
+    return text;
+  endfunction
+
+  function automatic bit order_active();
+    return order_armed && dut.core_reset_n === 1'b1;
+  endfunction
+
+  always @(negedge rst_core_n) begin
+    order_armed = 1;
+  end
+
+  always @(negedge clk_core) begin
+    if (order_active()) order_cycles++;
+  end
+
+  for (genvar tile = 0; tile < 8; tile++) begin : order_tiles
+    for (genvar entry = 0; entry < 4; entry++) begin : entries
+      always @(negedge clk_core) begin
+        if (order_active() && dut.window.entry_valid[entry] === 1'b1
+            && !ring_in_order(dut.window.entries[entry].tiles[tile].tile_slots)) begin
+          fail_check($sformatf("slot order: window entry %0d tile %0d holds slots%s", entry, tile,
+                               ring_text(dut.window.entries[entry].tiles[tile].tile_slots)));
+        end
+      end
+    end
+
+    always @(negedge clk_core) begin
+      if (order_active() && !ring_in_order(dut.rowbuf.write_data[tile])) begin
+        fail_check($sformatf("slot order: row buffer tile %0d holds slots%s", tile,
+                             ring_text(dut.rowbuf.write_data[tile])));
+      end
+      if (order_active() && dut.banks[tile].bank.memory_enable === 1'b1 && dut.banks[tile].bank.write === 1'b1
+          && !ring_in_order(dut.banks[tile].bank.data)) begin
+        fail_check($sformatf("slot order: bank %0d writes address %0d with slots%s", tile,
+                             dut.banks[tile].bank.address, ring_text(dut.banks[tile].bank.data)));
+      end
+    end
+  end
+
+  // The first tile with pending slots gives them up from slot 0, so only the tiles after it keep the order
+  always @(negedge clk_core) begin
+    if (order_active()) begin
+      logic [8*ORDER_DEPTH-1:0] pending;
+      bit                       earlier;
+      pending = dut.retire.pending;
+      earlier = 0;
+      for (int tile = 0; tile < 8; tile++) begin
+        for (int slot = 1; slot < ORDER_DEPTH && earlier; slot++) begin
+          if (pending[tile*ORDER_DEPTH + slot] !== 1'b0 && pending[tile*ORDER_DEPTH + slot - 1] === 1'b0) begin
+            fail_check($sformatf("slot order: retire unit tile %0d has slot %0d pending without slot %0d, pending %b",
+                                 tile, slot, slot - 1, pending));
+          end
+        end
+        if (pending[tile*ORDER_DEPTH +: ORDER_DEPTH] !== '0) earlier = 1;
+      end
+    end
+  end
+
+`endif
 
   // POWER-UP
 
