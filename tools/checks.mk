@@ -211,14 +211,15 @@ idle-power-bad: $(CHECKS_NETLIST) $(CHECKS_DEF)
 	$(call check_rejects,idle_power,$(CHECKS_DIR)/bad/power/power.log,$(call power_command,$(CHECKS_DIR)/bad/power))
 
 # POWER RULES
-# The testbench's runs on the RTL with the rules of tests/icr_power_rules.sv bound in. They read
+# The testbench's runs on the RTL with the rules of tests/icr_power_rules.sv bound in, and with the
+# testbench's own RTL checks (the slot order of every ring) turned on by ICR_RTL_CHECKS. They read
 # signals inside the design, which the sign-off bench may not, so they run here and not in it.
 POWER_RULES_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('$(CHECKS_SOURCE)/design.json'))['files']))")
 
 # $(1) RTL files, $(2) log folder
 define power_rules_sim
 timeout $(CHECKS_TIMEOUT) python3 scripts/power_rules.py --logs $(2) -- poppy sim $(CHECKS_MODELS) -nospecify \
-	--timescale 1ns/1ps --threads $(CHECKS_THREADS) --top icr_tb $(1) $(CHECKS_BENCH) \
+	--timescale 1ns/1ps --threads $(CHECKS_THREADS) -DICR_RTL_CHECKS --top icr_tb $(1) $(CHECKS_BENCH) \
 	$(CHECKS_TESTS)/icr_power_rules.sv
 endef
 
