@@ -1347,6 +1347,26 @@ On the routed layout of R5 the spare check finds the farthest standard cell, fil
 centre, and the scan shift simulation passes every chain with these design and spare flops: 780 + 8, 779 + 10,
 777 + 12, 776 + 12, 771 + 18, 771 + 18, 188 + 6 and 142 + 6, 5,074 flops in all, the 4,984 of S4 and 90 spares.
 
+Release 2.0
+-----------
+
+Release 2.0 is one commit that carries two levels. ``icr`` ships as release 1.2, the base layers of digest eb4fd771
+with the ECO ``eco/frame_status``, and its layout does not change. ``icr_d3`` ships at metal revision 1 (ID 0x1C31) as
+routed in its first full pass, run F5. The release changes no layer of either level. What it adds:
+
+- The block's testbench holds the two cases that the derivative's mutant draw called for, row 0 of a frame after a
+  repeated tag and ring words at the first two clk_ring edges after a reset, because they test code that is the same
+  at both depths. The derivative's bench patch keeps only what depth 3 alone needs (Design review, J1).
+- A testbench assertion checks every ring in every clk_core cycle at both depths: slot k holds an event only when
+  slot k - 1 does. It reads names inside the design, so the RTL runs of the power-rule check carry it, and the
+  sign-off bench, which also runs on netlists, does not (J2).
+- The derivative's GDS names the structures below its 256x48 bank macros apart from the block's, so that one chip
+  library can hold the GDS of both levels. The shapes are unchanged, and ``make library`` shows both levels in one
+  library without a clash (J4, run L1).
+- The own checks gain the idle power's breakdown by unit and kind at the typical and slow corners (J6, run I2), and
+  the power-rule check's bad cases now break the copy of the RTL that the level runs on (J5, run K1).
+- Cell counts are standard cells of the synthesized netlist without the ten SRAM macros, for both levels (J7).
+
 Figures and own checks
 ----------------------
 
