@@ -198,6 +198,13 @@ module icr_tb;
   int              core_age = -1;
   bit              core_judged = 0;
   int unsigned     core_resets = 0;
+`ifdef ICR_RTL_CHECKS
+  int unsigned     resets_in_close = 0;         // close token in S2 at the assertion
+  int unsigned     resets_with_last_pending = 0; // row 255 waiting to retire at the assertion
+`endif
+  int unsigned     core_trigger_beat = 0;       // assert rst_core_n once this many beats are accepted, 0 for never
+  int              core_trigger_delay = 0;      // clk_core cycles from that beat to the assertion
+  int              core_trigger_hold = 0;
 
   // Start after a clk_core reset, which waits for the flush and for a fresh configuration from the ring side
   localparam int   CORE_READY_EDGE = 11;        // first clk_core edge after rst_core_n rises that may show ready
@@ -227,6 +234,12 @@ module icr_tb;
   int unsigned     stall_run = 0;
   int unsigned     stall_lengths [33] = '{default: 0};
 
+  // A frame that ends just before a clk_core reset may lose its snapshot with the core's counters
+  localparam real  SNAPSHOT_WINDOW_NS = 500.0;  // 10 clk_ring cycles from the beat that ends the frame
+  real             frame_ended_at [$];
+  real             core_reset_time [$];
+  int unsigned     snapshots_lost_to_reset = 0;
+
   // Words that were expected when clk_core was reset: the link may still send a prefix of them
   bit [63:0]       pre_reset_words [$];
   bit              pre_reset_live = 0;
@@ -234,6 +247,7 @@ module icr_tb;
 
   function automatic void core_reset_started();
     core_resets++;
+    core_reset_time.push_back($realtime);
     if (model != null) begin
       foreach (model.words[index]) begin
         pre_reset_words.push_back(model.words[index]);
@@ -250,6 +264,9 @@ module icr_tb;
       fail_check("a beat was accepted before the bench was ready");
     end else begin
       model.beat(data);
+      while (frame_ended_at.size() < model.frames_done) begin
+        frame_ended_at.push_back($realtime);
+      end
     end
     accept_cycle.push_back(core_cycle);
     accept_time.push_back($realtime);
@@ -298,9 +315,21 @@ module icr_tb;
     if (rst_core_n === 1'b0 && rst_ring_n === 1'b0) ring_held_in_start = 1;
 
     // reset control
+    if (core_trigger_beat > 0 && beats_accepted >= core_trigger_beat) begin
+      if (core_trigger_delay > 0) begin
+        core_trigger_delay--;
+      end else begin
+        core_reset_request = core_trigger_hold;
+        core_trigger_beat = 0;
+      end
+    end
     if (core_reset_request > 0) begin
       if (rst_core_n !== 1'b0) begin
         if (evt_in_ready === 1'b1) ready_high_at_assertion++;
+`ifdef ICR_RTL_CHECKS
+        if (dut.sequencer.close_a_valid === 1'b1) resets_in_close++;
+        if (dut.sequencer.pending_last === 1'b1) resets_with_last_pending++;
+`endif
         rst_core_n = 0;
         core_reset_started();
         core_start_pending = 1;
@@ -890,6 +919,19 @@ module icr_tb;
   bit          counter_watch_busy = 0;
   int unsigned counters_checked = 0;
 
+  function automatic real reset_after_frame_end(int unsigned index);
+    foreach (core_reset_time[reset]) begin
+      if (core_reset_time[reset] >= frame_ended_at[index]) return core_reset_time[reset] - frame_ended_at[index];
+    end
+    return -1.0;
+  endfunction
+
+  function automatic bit snapshot_may_be_lost(int unsigned index);
+    real after;
+    after = reset_after_frame_end(index);
+    return after >= 0.0 && after <= SNAPSHOT_WINDOW_NS;
+  endfunction
+
   task automatic check_frame_counters();
     int unsigned   index;
     frame_counts_t counts;
@@ -918,6 +960,13 @@ module icr_tb;
     for (int poll = 0; poll < 300 && !shown && model.frames_done == index + 1; poll++) begin
       register_read(ADDRESS_FRAME, frame_before);
       shown = frame_before === expected_frame;
+    end
+    if (!shown && snapshot_may_be_lost(index)) begin
+      snapshots_lost_to_reset++;
+      note($sformatf("frame %0d (tag %0d) ended %0.1f ns before a clk_core reset, its snapshot is not in FRAME", index,
+                     counts.tag, reset_after_frame_end(index)));
+      counters_checked = index + 1;
+      return;
     end
     if (!shown && model.frames_done != index + 1) begin
       fail_check($sformatf("bench: frame %0d ended before the counters of frame %0d were read", index + 1, index));
@@ -1813,6 +1862,8 @@ module icr_tb;
     int  reset_row_beat;
     int  second_reset_beat;
     int  third_reset_beat;
+    int  discard_beat;
+    int unsigned lost_before;
     int  sums_low [$];
     int  sums_split [$];
     bit  word_waiting;
@@ -1845,6 +1896,7 @@ module icr_tb;
     end_frame();
     random_frame(43, 1, 3, 30, 5, 0);
     write_at_beat(row_first_beat[64], ADDRESS_CEILING, 16'd350);
+    discard_beat = row_first_beat[150];
 
     // SECOND RESET: CEILING 350 in use, link under backpressure
     sparse_frame(44, 3, 0);
@@ -1872,6 +1924,17 @@ module icr_tb;
           $sformatf("%0d words from before the clk_core reset were sent, expected the one on the port",
                     pre_reset_received));
     note($sformatf("first clk_core reset at beat %0d", reset_row_beat));
+
+    // A clk_link reset before the next flush. The word left on the port was taken outside the FIFO's count, so
+    // DISCARDS must count exactly the words lost here.
+    wait_beats(discard_beat);
+    link_mode = LINK_STALLED;
+    lost_before = words_lost;
+    repeat (40) @(negedge clk_link);
+    link_reset(4);
+    link_mode = LINK_READY;
+    repeat (100) @(negedge clk_link);
+    check(words_lost > lost_before, "bench: the clk_link reset after the first clk_core reset lost no words");
 
     wait_beats(second_reset_beat);
     link_mode = LINK_RANDOM;
@@ -1903,6 +1966,51 @@ module icr_tb;
                       model.frames[7].rehits));
     end
     reset_core_held_starts();
+    reset_core_frame_ends();
+  endtask
+
+  // A clk_core reset at each row phase of a frame end, at the first beat of rows 252 to 255 of one frame and of rows
+  // 0 to 3 of the next, in the cycle after that beat and two cycles later. The close of row 255, the frame end and
+  // the wait of row 255 for the retire unit all fall in this span.
+  task automatic reset_core_frame_ends();
+    int rows [8] = '{252, 253, 254, 255, 0, 1, 2, 3};
+    int tag;
+    int row;
+    int target;
+    int unsigned resets_before;
+    tag = 56;
+    resets_before = core_resets;
+    link_mode = LINK_RANDOM;
+    link_percent = 70;
+
+    for (int phase = 0; phase < 16; phase++) begin
+      row = rows[phase % 8];
+      random_frame(tag % 64, 1, 4, 40, 10, 0);
+      target = row_first_beat[row];
+      random_frame((tag + 1) % 64, 1, 4, 40, 10, 0);
+      if (row < 4) target = row_first_beat[row];
+      tag += 2;
+
+      core_trigger_delay = 2 * (phase / 8);
+      core_trigger_hold = 3 + phase % 4;
+      core_trigger_beat = target + 1;
+      while (core_trigger_beat != 0) begin
+        @(negedge clk_core);
+      end
+      wait_core_start($sformatf("the clk_core reset at row %0d of a frame end", row));
+      wait_source_empty();
+    end
+
+    link_mode = LINK_READY;
+    blank_frame(tag % 64, 0);
+    send_marker(0, (tag + 1) % 64, 0);
+    finish_traffic();
+    check(core_resets == resets_before + 16, $sformatf("bench: %0d clk_core resets around frame ends, expected 16",
+                                                       core_resets - resets_before));
+`ifdef ICR_RTL_CHECKS
+    note($sformatf("clk_core resets: %0d with a close in S2, %0d with row 255 waiting to retire", resets_in_close,
+                   resets_with_last_pending));
+`endif
   endtask
 
   // A clk_core reset inside a long reset of clk_link, then inside one of clk_ring. The flush waits for the link side
