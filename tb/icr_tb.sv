@@ -1970,10 +1970,11 @@ module icr_tb;
   endtask
 
   // A clk_core reset at each row phase of a frame end, at the first beat of rows 252 to 255 of one frame and of rows
-  // 0 to 3 of the next, in the cycle after that beat and two cycles later. The close of row 255, the frame end and
-  // the wait of row 255 for the retire unit all fall in this span.
+  // 0 to 3 of the next, in the cycle after that beat and two cycles later. Seven more fall one to eight cycles after
+  // the first beat of row 0, where the close of row 255 issues, ends the frame and waits for the retire unit.
   task automatic reset_core_frame_ends();
     int rows [8] = '{252, 253, 254, 255, 0, 1, 2, 3};
+    int late_delays [7] = '{1, 3, 4, 5, 6, 7, 8};
     int tag;
     int row;
     int target;
@@ -1983,15 +1984,18 @@ module icr_tb;
     link_mode = LINK_RANDOM;
     link_percent = 70;
 
-    for (int phase = 0; phase < 16; phase++) begin
-      row = rows[phase % 8];
-      random_frame(tag % 64, 1, 4, 40, 10, 0);
+    for (int phase = 0; phase < 23; phase++) begin
+      row = phase < 16 ? rows[phase % 8] : 0;
+      // full rows keep the retire unit busy after the late frame ends, so row 255 waits
+      if (phase < 16) random_frame(tag % 64, 1, 4, 40, 10, 0);
+      else full_frame(tag % 64, 40);
       target = row_first_beat[row];
-      random_frame((tag + 1) % 64, 1, 4, 40, 10, 0);
+      if (phase < 16) random_frame((tag + 1) % 64, 1, 4, 40, 10, 0);
+      else full_frame((tag + 1) % 64, 40);
       if (row < 4) target = row_first_beat[row];
       tag += 2;
 
-      core_trigger_delay = 2 * (phase / 8);
+      core_trigger_delay = phase < 16 ? 2 * (phase / 8) : late_delays[phase - 16];
       core_trigger_hold = 3 + phase % 4;
       core_trigger_beat = target + 1;
       while (core_trigger_beat != 0) begin
@@ -2005,7 +2009,7 @@ module icr_tb;
     blank_frame(tag % 64, 0);
     send_marker(0, (tag + 1) % 64, 0);
     finish_traffic();
-    check(core_resets == resets_before + 16, $sformatf("bench: %0d clk_core resets around frame ends, expected 16",
+    check(core_resets == resets_before + 23, $sformatf("bench: %0d clk_core resets around frame ends, expected 23",
                                                        core_resets - resets_before));
 `ifdef ICR_RTL_CHECKS
     note($sformatf("clk_core resets: %0d with a close in S2, %0d with row 255 waiting to retire", resets_in_close,

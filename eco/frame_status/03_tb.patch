@@ -506,7 +506,7 @@
      check(stalls_between(idle_first - 8, idle_last) == 7 * (idle_last - idle_first + 8),
            $sformatf("blanked rows of eight cycles stalled: %0d cycles for %0d markers",
                      accept_cycle[idle_last] - accept_cycle[idle_first - 8], idle_last - idle_first + 8));
-@@ -2163,19 +2541,25 @@
+@@ -2167,19 +2545,25 @@
        bit [15:0] values [6];
        bit        reset_set;
        bit        frame_set;
@@ -535,7 +535,7 @@
              $sformatf("counters after a clk_ring reset during a snapshot: %h %h %h %h %h %h", values[0], values[1],
                        values[2], values[3], values[4], values[5]));
        note($sformatf("snapshot across the clk_ring reset, read %0d: %s", round,
-@@ -2308,6 +2692,7 @@
+@@ -2312,6 +2696,7 @@
        check(model.frames[7].merges == 0 && model.frames[7].rehits == 0, "bench: the repeated tag 20 found candidates");
        check(model.frames[8].merges > 0 && model.frames[8].rehits > 0, "bench: frame 21 splits at 300");
      end
