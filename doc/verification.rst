@@ -55,10 +55,12 @@ The figures are those of the sign-off command's runs on the RTL of commit ccaa13
      - Each of 15 events leaves once, nothing merges with a row that blanked frames skipped
      - 102
    * - reset_core
-     - Three clk_core resets in mid-traffic with a word waiting on the link, writes during a reset, then one inside a
-       clk_link reset of 150 cycles and one inside a clk_ring reset of 30 cycles
-     - Only the port word survives, the written values are in use after each reset, ready waits for the link's
-       acknowledge and for the ring's transfer
+     - Three clk_core resets in mid-traffic with a word waiting on the link, a clk_link reset after that word was
+       taken, writes during a reset, one clk_core reset inside a clk_link reset of 150 cycles and one inside a
+       clk_ring reset of 30 cycles, then 23 clk_core resets around frame ends: at the first beat of rows 252 to 255
+       and 0 to 3, in the cycle after it and two cycles later, and one to eight cycles after the first beat of row 0
+     - Only the port word survives and DISCARDS leaves it out, the written values are in use after each reset, ready
+       waits for the link's acknowledge and for the ring's transfer, every frame after a reset matches the model
      - 3,189
    * - reset_link
      - Two clk_link resets, one with the FIFO filled by a stalled link, one under random backpressure
@@ -105,6 +107,21 @@ The port rules checked in every run are the following.
   stall cycles at a frame start.
 - The counters of a frame that repeats the tag before it are read 20 clk_ring cycles after the next frame's first beat
   is accepted, twice the bound of the interface document.
+- A frame whose ending beat was accepted at most 10 clk_ring cycles before a clk_core reset may lose its snapshot,
+  since the interface document does not say whether it keeps it. The run notes each such frame.
+
+Slot order assertion
+~~~~~~~~~~~~~~~~~~~~
+
+A ring fills from slot 0 and drops slot 0 when it overflows, and a kept event or a merged sum never has charge 0, so
+slot k holds an event only when slot k - 1 does. Several survivors rest on this. The testbench checks it at every
+clk_core edge on every window entry that holds a stored row, every row buffer ring, every bank word being written and
+the retire unit's pending slots of every tile after the first. The check reads names inside ``icr``, which the
+sign-off bench may not reach and its flat netlists do not keep, so it is compiled only with ``ICR_RTL_CHECKS``. The
+power rules check sets that name, so ``make power-rules`` and ``make LEVEL=icr_d3 power-rules`` carry it, and all
+twelve runs pass at depth 4 and 3. A row buffer that shows slot 0 of a full ring as empty fails it in every run at
+both depths. With the same name, reset_core counts the clk_core resets asserted with a close in S2 and with row 255
+waiting to retire (5 and 4 on commit d10dbe1).
 
 Coverage
 --------
@@ -207,6 +224,30 @@ specification governs, and each was applied by hand and passes all twelve runs a
   The test then also holds at column 1 of a tile, where it only chooses the odd tile. For such a column c in an even
   tile, columns c - 1 to c + 1 lie in that tile, so every candidate of the odd tile is masked and none can match. The
   corners run probes every neighbor of every such column, and the mutant passes it.
+
+The derivative's extra draws (seeds 2 and 3) left ten more survivors. One, the word left on the port by a clk_core
+reset counted in the FIFO (``icr_fifo.sv`` line 271), fails the DISCARDS case of reset_core. The others change nothing
+that a port shows:
+
+- ``icr_sequencer.sv`` lines 123 and 207, ``close_a_valid`` and ``pending_last`` never reset. At least two clk_core
+  edges fall inside every core reset, both flops keep the close gate open while set, and the first edge clears them
+  (``issue_close`` is 0, and the free retire unit takes the early retire). The reset sweep asserts resets in both
+  states.
+- ``icr_retire.sv`` line 159, the newer event at tile 0 slot 2, and line 141 at depth 3, tile 1 slot 1. By the slot
+  order above neither slot is ever the newer event of a word.
+- ``icr_retire.sv`` line 72, bit 4 of a row's word count. It needs 15 events in a stored row, and a row brings at most
+  eight beats.
+- ``icr_clock_gate.sv`` line 9, the FIFO's read gate always open. While its enable is low every flop behind it loads
+  its own value, except ``link_out_data`` while ``link_out_valid`` is 0.
+- ``icr_reset_sync.sv`` line 12, the core released one edge early. Ready then rises at edge 13 or later, inside the
+  bound of edge 11.
+- ``icr_bank.sv`` line 33, a bank enable never reset. The cut-short access is repeated at the first edge in reset
+  instead of the next first edge, with the same address and data.
+- ``icr_sequencer.sv`` line 222, the write phase stuck at 1. The close and bank gates stay open, and only power
+  changes.
+- ``icr_ring.sv`` line 234, the dirty flag's hold term inverted. Transfers then run back to back, and a write waits at
+  most one clk_ring cycle longer than behind a running transfer. Its margin to the testbench rule of 10 clk_ring cycles
+  was not measured, and it has no case.
 
 The sign-off command's run after the power rules were written, on the RTL of commit ccaa130 with the testbench
 unchanged, gave the figures of the last row of the table above again: 28 of 30 and 17 of 20, with the same five
@@ -357,14 +398,18 @@ On commit d6898c6 the twelve runs pass on the derivative's copy (corners with 69
 the mutants score 28 of 30 and 17 of 20, and coverage is 99.01% of lines and 98.08% of branches, the same figures as
 without the patch. Four survivors are those of release 1.2. The fifth, ``icr_retire.sv`` line 141 at tile 1 slot 1,
 is new at depth 3, and no input reaches it because a ring fills from slot 0. Faults of the merge masks and of the slot
-order of a full ring, which only the random runs caught before, now also fail the corners run. The last two cases
-answer two survivors of a second draw. Run T2 records all of this.
+order of a full ring, which only the random runs caught before, now also fail the corners run. Run T2 records all of
+this.
+
+The last two cases of the table answer two survivors of a second draw. They test code that is the same at depth 4, so
+they now stand in ``tb/`` (corners frames I and J, and reset_ring), and the derivative's patch keeps only what depth 3
+needs. On the depth-4 RTL, row 0 taken as having a row above fails corners and a ring reset released an edge early
+fails reset_ring. Run T3 records this and the answers to the survivors of the extra draws.
 
 What was not run
 ----------------
 
 The snapshot bound of 10 clk_ring cycles is derived from the RTL and not measured, and the testbench waits twice as
-long. The testbench runs at depth 3 only on the derivative's copy, and the depth-4 bench lacks the last two cases of
-the section above. The power rules run with the own checks, on the RTL only, and are not part of CI. The ECO stage's bad start and the own checks of an ECO need a routed base and run outside CI. CI
+long. The testbench runs at depth 3 only on the derivative's copy. The slot order assertion runs only on the RTL. The power rules run with the own checks, on the RTL only, and are not part of CI. The ECO stage's bad start and the own checks of an ECO need a routed base and run outside CI. CI
 runs the bench, mutants and coverage of each ECO's patched copy, but builds no ECO layout. The gate-level runs of the testbench on the routed netlist belong to sign-off and are recorded with it
 in the runs.
