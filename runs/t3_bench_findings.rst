@@ -166,6 +166,8 @@ block's gave 98.998% (593 of 599) and 98.062% (253 of 258). ``make eco-bench ECO
 ran on d98d098 and its mutants on d10dbe1. The seed 2 and 3 draws on d98d098 gave 27 of 30 and 18 of 20, and 29 of 30
 and 17 of 20, with the same survivors as on d10dbe1.
 
+``make bench JOBS=4`` on d10dbe1 gave ``PASS  bench  17 of 17 items passed, 116 s``.
+
 ``make power-rules`` and ``make LEVEL=icr_d3 power-rules`` on d10dbe1::
 
   PASS power_rules: all 12 runs pass with the rules bound in
