@@ -436,13 +436,16 @@ A reset of clk_core alone, with the link running:
 ``evt_in_ready`` rises at the second clk_core edge after both the write side runs and the fresh values are in use, and
 the first beat can be taken at the next edge. That beat opens a frame at its own row with no stored frame, so its
 events are only kept. The word left on the port is sent once but is outside the FIFO's count. The words dropped by
-this reset are not counted anywhere, because the counters restart too.
+this reset are not counted anywhere, because the counters restart too. A snapshot that has not reached the registers
+when ``rst_core_n`` falls is lost with the core's state, and the registers keep what they held, with NEW and LOST
+unchanged. The snapshot of a frame can therefore be lost when the beat that ended it was accepted at most 10
+clk_ring cycles before the assertion (see When requests meet).
 
 Counted from the pin, ``evt_in_ready`` is 0 at clk_core edges 1 to 10 after ``rst_core_n`` rises, whatever the other
 domains do, and it can first be 1 at edge 11. The release is at edge 2. The core sees the acknowledge at edge 4 at the
 earliest, which needs a link side that acknowledged during the reset. It zeroes its pointer and ends its request at
 edge 7, and the write side runs at edge 10. ``evt_in_ready`` is a flop that rises only after that. In the RTL
-simulations of the testbench it rose at edges 15 to 21 after resets in mid-traffic and at edge 31 at power-up.
+simulations of the testbench it rose at edges 15 to 31 after resets in mid-traffic and at edge 31 at power-up.
 
 A reset of clk_link alone, with the core running:
 

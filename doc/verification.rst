@@ -108,7 +108,7 @@ The port rules checked in every run are the following.
 - The counters of a frame that repeats the tag before it are read 20 clk_ring cycles after the next frame's first beat
   is accepted, twice the bound of the interface document.
 - A frame whose ending beat was accepted at most 10 clk_ring cycles before a clk_core reset may lose its snapshot,
-  since the interface document does not say whether it keeps it. The run notes each such frame.
+  as the interface document states under Reset of one domain. The run notes each such frame.
 
 Slot order assertion
 ~~~~~~~~~~~~~~~~~~~~

@@ -61,8 +61,8 @@ Three bench changes come with this run (commits d98d098 and d10dbe1):
 - reset_core applies a clk_link reset after the word left on the port by the first clk_core reset has been taken, and
   the counter watch compares that frame's DISCARDS with the words lost.
 - A frame whose ending beat was accepted at most 10 clk_ring cycles before a clk_core reset may lose its snapshot.
-  The interface document does not say whether it does. The RTL loses it at 7 of the 23 resets, 7 to 64 ns after the
-  beat, and the bench notes each such frame instead of failing.
+  The interface document did not say whether it does, and now states the loss under Reset of one domain. The RTL
+  loses it at 7 of the 23 resets, 7 to 64 ns after the beat, and the bench notes each such frame instead of failing.
 
 +------------------------------------------+--------+----------------------------------------------------------------+
 | survivor                                 | draw   | answer                                                         |
@@ -180,9 +180,8 @@ Not checked
 
 - The derivative's and the block's sign-off draws ran on d98d098, before the sweep gained its seven late resets. The
   late resets touch only reset_core and were run with the RTL checks, not in those draws.
-- The interface document does not state whether a frame that ends just before a clk_core reset keeps its snapshot.
-  The bench allows its loss within 10 clk_ring cycles of the ending beat. The document's statement that
-  ``evt_in_ready`` rose at edges 15 to 21 after resets in mid-traffic no longer covers the sweep, which sees edges 15
-  to 31.
+- The interface document now states that a snapshot not yet written when ``rst_core_n`` falls is lost, and the
+  bench allows that loss within 10 clk_ring cycles of the ending beat. Its figure for ``evt_in_ready`` after resets in
+  mid-traffic was edges 15 to 21, and now gives the sweep's 15 to 31.
 - The dirty flag survivor of ``icr_ring.sv`` has no case and no measured margin.
 - The new cases ran on RTL only, not on the ECO's netlists.
