@@ -1360,6 +1360,8 @@ routed in its first full pass, run F5. The release changes no layer of either le
 - A testbench assertion checks every ring in every clk_core cycle at both depths: slot k holds an event only when
   slot k - 1 does. It reads names inside the design, so the RTL runs of the power-rule check carry it, and the
   sign-off bench, which also runs on netlists, does not (J2).
+- The reset_core run applies clk_core resets at every row phase around frame ends. Each survivor of the derivative's
+  extra mutant draws is killed by a case or has a stated reason, and one is left open (J3, run T3).
 - The derivative's GDS names the structures below its 256x48 bank macros apart from the block's, so that one chip
   library can hold the GDS of both levels. The shapes are unchanged, and ``make library`` shows both levels in one
   library without a clash (J4, run L1).

@@ -130,6 +130,10 @@ only show what the tree and the hold repair must cover. Area is the standard-cel
 | L1   | c46e64f    | both levels in   |         |         |            |          | 0   |               |
 |      |            | one chip library |         |         |            |          |     |               |
 +------+------------+------------------+---------+---------+------------+----------+-----+---------------+
+| T3   | d10dbe1    | testbench: moved |         |         |            |          |     |               |
+|      |            | cases, slot      |         |         |            |          |     |               |
+|      |            | order, survivors |         |         |            |          |     |               |
++------+------------+------------------+---------+---------+------------+----------+-----+---------------+
 
 Rows marked s/o are sign-off's own figures, over all path groups, with its extraction; the others are the flow's.
 After the clock tree, hold is given at the slow and the fast corner. The clock tree and routing runs use the RTL of
@@ -158,4 +162,6 @@ icr_d3's).
 ``ci2_levels.rst`` records CI with the derivative's steps in a stream of their own beside the block's and the ECO's.
 For release 2.0, ``k1_bad_cases.rst`` records the own checks' bad cases on the derivative's routed layout,
 ``i2_idle_breakdown.rst`` the idle power of both levels by unit and kind at the typical and slow corners, and
-``l1_one_library.rst`` the run that puts both levels' views into one chip library.
+``l1_one_library.rst`` the run that puts both levels' views into one chip library, and ``t3_bench_findings.rst`` the
+testbench's cases moved from the derivative's patch, the slot order assertion and the survivors of the derivative's
+extra draws.
