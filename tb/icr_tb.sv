@@ -69,6 +69,7 @@ module icr_tb;
 `ifdef ICR_RTL_CHECKS
   localparam int   ORDER_DEPTH = icr_pkg::RING_DEPTH;
   longint unsigned order_cycles = 0;             // clk_core cycles with the slot order checked
+  int unsigned     releases_checked = 0;         // reset releases of the three domains
 `endif
 
   // inputs defined from time zero
@@ -117,7 +118,8 @@ module icr_tb;
                      model.total_retired));
     end
 `ifdef ICR_RTL_CHECKS
-    note($sformatf("slot order checked in %0d clk_core cycles at ring depth %0d", order_cycles, ORDER_DEPTH));
+    note($sformatf("slot order checked in %0d clk_core cycles at ring depth %0d, %0d reset releases checked",
+                   order_cycles, ORDER_DEPTH, releases_checked));
 `endif
     foreach (notes[index]) begin
       $display("NOTE %s", notes[index]);
@@ -821,12 +823,57 @@ module icr_tb;
   endtask
 
 `ifdef ICR_RTL_CHECKS
-  // SLOT ORDER
-  // A ring fills from slot 0 and drops slot 0 when it overflows, and a kept event or a merged sum never has charge 0,
-  // so slot k holds an event only when slot k - 1 does. Each clk_core cycle this is checked on every window entry
-  // that holds a stored row, every row buffer ring, every bank word that is being written, and the pending slots of
-  // every tile after the first in the retire unit. It reads names inside the design, which the sign-off bench may not
-  // and its netlists do not keep, so only RTL runs that define ICR_RTL_CHECKS carry it.
+  // RTL CHECKS
+  // These read names inside the design, which the sign-off bench may not and its netlists do not keep, so only RTL
+  // runs that define ICR_RTL_CHECKS carry them.
+
+  // Reset release at the second edge of the domain's own clock after its pin rises
+  bit release_armed [3] = '{default: 0};
+
+  always @(negedge rst_core_n) release_armed[0] = 1;
+  always @(negedge rst_link_n) release_armed[1] = 1;
+  always @(negedge rst_ring_n) release_armed[2] = 1;
+
+  always @(posedge rst_core_n) begin
+    if (release_armed[0]) begin
+      @(posedge clk_core) #1;
+      if (rst_core_n === 1'b1 && dut.core_reset_n !== 1'b0) fail_check("clk_core reset released at the first edge");
+      @(posedge clk_core) #1;
+      if (rst_core_n === 1'b1 && dut.core_reset_n !== 1'b1) begin
+        fail_check("clk_core reset not released at the second edge");
+      end
+      releases_checked++;
+    end
+  end
+
+  always @(posedge rst_link_n) begin
+    if (release_armed[1]) begin
+      @(posedge clk_link) #1;
+      if (rst_link_n === 1'b1 && dut.link_reset_n !== 1'b0) fail_check("clk_link reset released at the first edge");
+      @(posedge clk_link) #1;
+      if (rst_link_n === 1'b1 && dut.link_reset_n !== 1'b1) begin
+        fail_check("clk_link reset not released at the second edge");
+      end
+      releases_checked++;
+    end
+  end
+
+  always @(posedge rst_ring_n) begin
+    if (release_armed[2]) begin
+      @(posedge clk_ring) #1;
+      if (rst_ring_n === 1'b1 && dut.ring_reset_n !== 1'b0) fail_check("clk_ring reset released at the first edge");
+      @(posedge clk_ring) #1;
+      if (rst_ring_n === 1'b1 && dut.ring_reset_n !== 1'b1) begin
+        fail_check("clk_ring reset not released at the second edge");
+      end
+      releases_checked++;
+    end
+  end
+
+  // Slot order: a ring fills from slot 0 and drops slot 0 when it overflows, and a kept event or a merged sum never
+  // has charge 0, so slot k holds an event only when slot k - 1 does. Each clk_core cycle this is checked on every
+  // window entry that holds a stored row, every row buffer ring, every bank word that is being written, and the
+  // pending slots of every tile after the first in the retire unit.
   bit order_armed = 0;
 
   function automatic bit ring_in_order(logic [ORDER_DEPTH*16-1:0] ring);
@@ -2311,6 +2358,48 @@ module icr_tb;
             "bench: frames of tag 20");
       check(model.frames[7].merges == 0 && model.frames[7].rehits == 0, "bench: the repeated tag 20 found candidates");
       check(model.frames[8].merges > 0 && model.frames[8].rehits > 0, "bench: frame 21 splits at 300");
+    end
+    registers_staging();
+  endtask
+
+  // With no transfer running, a write taken at clk_ring edge w is staged at the third clk_core edge after edge w + 1,
+  // so a frame whose first beat is loaded five clk_core cycles later already uses it. CEILING goes to 500 and 300 in
+  // turn before six such frames, whose probes sum to 400 and merge only at 500. The writes fall at six clk_ring
+  // phases relative to the frame before, so that a transfer started for no reason would delay one of them.
+  task automatic registers_staging();
+    int frames_before;
+    frames_before = model.frames.size();
+
+    // rows 1 to 255 of the open frame of tag 23, with events in row 10
+    plan_clear();
+    for (int index = 0; index < 4; index++) plan_add(10, 30 + 60 * index, 100);
+    plan_send(23, 0, 0);
+
+    for (int round = 0; round < 6; round++) begin
+      int probe_row;
+      probe_row = 10 + 10 * round;
+      wait_source_empty();
+      repeat (20 + round) @(negedge clk_ring);
+      register_write(ADDRESS_CEILING, round % 2 == 0 ? 16'd500 : 16'd300);
+      @(posedge clk_ring);
+      repeat (5) @(negedge clk_core);
+      plan_clear();
+      for (int index = 0; index < 4; index++) plan_add(probe_row, 30 + 60 * index, 300);
+      for (int index = 0; index < 4; index++) plan_add(probe_row + 10, 30 + 60 * index, 100);
+      plan_send(24 + round, -1, -1);
+    end
+    blank_frame(30, 0);
+    send_marker(0, 31, 0);
+    finish_traffic();
+
+    check(model.frames.size() == frames_before + 8, "bench: frames of the staged writes");
+    if (model.frames.size() == frames_before + 8) begin
+      for (int round = 0; round < 6; round++) begin
+        check(model.frames[frames_before + 1 + round].merges == (round % 2 == 0 ? 4 : 0)
+              && model.frames[frames_before + 1 + round].rehits == (round % 2 == 0 ? 0 : 4),
+              $sformatf("bench: staged frame %0d has %0d merges", round,
+                        model.frames[frames_before + 1 + round].merges));
+      end
     end
   endtask
 

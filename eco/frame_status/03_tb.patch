@@ -1,6 +1,6 @@
 --- a/tb/icr_tb.sv
 +++ b/tb/icr_tb.sv
-@@ -233,6 +233,7 @@
+@@ -235,6 +235,7 @@
    int unsigned     stall_cycles = 0;
    int unsigned     stall_run = 0;
    int unsigned     stall_lengths [33] = '{default: 0};
@@ -8,7 +8,7 @@
  
    // A frame that ends just before a clk_core reset may lose its snapshot with the core's counters
    localparam real  SNAPSHOT_WINDOW_NS = 500.0;  // 10 clk_ring cycles from the beat that ends the frame
-@@ -263,7 +264,10 @@
+@@ -265,7 +266,10 @@
      if (model == null) begin
        fail_check("a beat was accepted before the bench was ready");
      end else begin
@@ -19,7 +19,7 @@
        while (frame_ended_at.size() < model.frames_done) begin
          frame_ended_at.push_back($realtime);
        end
-@@ -630,6 +634,9 @@
+@@ -632,6 +636,9 @@
    bit              ring_answered [$];
    bit              ring_busy = 0;
    int unsigned     ring_words_lost_in_reset = 0;
@@ -29,7 +29,7 @@
  
    function automatic bit [31:0] ring_word(int hop, bit write, bit response, bit [7:0] address, bit [15:0] data);
      bit [31:0] word;
-@@ -755,6 +762,9 @@
+@@ -757,6 +764,9 @@
            end else begin
              fail_check("bench: a register write was sent while the ring node may be in reset");
            end
@@ -39,7 +39,7 @@
          end else begin
            ring_sent_expected = model.read_register(word[23:16]);
            ring_sent_check_data = !counter_address(word[23:16]);
-@@ -762,7 +772,7 @@
+@@ -764,7 +774,7 @@
        end
      end else begin
        ring_in_valid = 0;
@@ -48,7 +48,7 @@
        ring_sent_valid = 0;
      end
    end
-@@ -915,6 +925,8 @@
+@@ -962,6 +972,8 @@
  
    // COUNTERS OF EACH FRAME
  
@@ -57,7 +57,7 @@
    bit          counter_watch_enable = 0;
    bit          counter_watch_busy = 0;
    int unsigned counters_checked = 0;
-@@ -943,6 +955,7 @@
+@@ -990,6 +1002,7 @@
      bit [15:0]     discards;
      bit [15:0]     expected_frame;
      bit            shown;
@@ -65,7 +65,7 @@
  
      index = model.frames_done - 1;
      if (index > counters_checked) begin
-@@ -952,6 +965,7 @@
+@@ -999,6 +1012,7 @@
      counts = model.frames[index];
      expected_frame = {1'b1, 9'd0, counts.tag};
      shown = 0;
@@ -73,7 +73,7 @@
  
      // FRAME shows no change when a frame repeats the tag before it, so give the snapshot time to arrive
      if (index > 0 && model.frames[index - 1].tag == counts.tag) begin
-@@ -959,7 +973,8 @@
+@@ -1006,7 +1020,8 @@
      end
      for (int poll = 0; poll < 300 && !shown && model.frames_done == index + 1; poll++) begin
        register_read(ADDRESS_FRAME, frame_before);
@@ -83,7 +83,7 @@
      end
      if (!shown && snapshot_may_be_lost(index)) begin
        snapshots_lost_to_reset++;
-@@ -979,14 +994,25 @@
+@@ -1026,14 +1041,25 @@
        counters_checked = model.frames_done;
        return;
      end
@@ -110,7 +110,7 @@
        check(merges === counts.merges[15:0], $sformatf("frame tag %0d: MERGES %0d, expected %0d", counts.tag, merges,
                                                        counts.merges));
        check(rehits === counts.rehits[15:0], $sformatf("frame tag %0d: REHITS %0d, expected %0d", counts.tag, rehits,
-@@ -1078,7 +1104,7 @@
+@@ -1125,7 +1151,7 @@
      join_none
    endtask
  
@@ -119,7 +119,7 @@
  
    task automatic power_up();
      bit [15:0] identifier;
-@@ -1173,6 +1199,7 @@
+@@ -1220,6 +1246,7 @@
  
    int row_first_beat [256] = '{default: 0};
    int frame_first_beat = 0;
@@ -127,7 +127,7 @@
    int frame_last_beat = 0;
  
    int plan_count [256] = '{default: 0};
-@@ -1207,6 +1234,7 @@
+@@ -1254,6 +1281,7 @@
        row_first_beat[row] = -1;
      end
      frame_first_beat = beats_pushed;
@@ -135,7 +135,7 @@
    endfunction
  
    function automatic void send_event(int row, int column, int tag, int charge, int gap);
-@@ -1482,6 +1510,347 @@
+@@ -1529,6 +1557,347 @@
      return real'(accept_cycle[last] - accept_cycle[first]) / real'(rows);
    endfunction
  
@@ -483,7 +483,7 @@
    // TESTS
  
    task automatic test_workload();
-@@ -1498,6 +1867,12 @@
+@@ -1545,6 +1914,12 @@
      power_up();
      link_mode = LINK_READY;
  
@@ -496,7 +496,7 @@
      // rows 240 to 255 stored first, so that the stretch crosses a frame boundary with retirement
      begin_frame();
      for (int row = 0; row < 256; row++) begin
-@@ -1538,6 +1913,9 @@
+@@ -1585,6 +1960,9 @@
      end
  
      finish_traffic();
@@ -506,7 +506,7 @@
      check(stalls_between(idle_first - 8, idle_last) == 7 * (idle_last - idle_first + 8),
            $sformatf("blanked rows of eight cycles stalled: %0d cycles for %0d markers",
                      accept_cycle[idle_last] - accept_cycle[idle_first - 8], idle_last - idle_first + 8));
-@@ -2167,19 +2545,25 @@
+@@ -2214,19 +2592,25 @@
        bit [15:0] values [6];
        bit        reset_set;
        bit        frame_set;
@@ -535,11 +535,11 @@
              $sformatf("counters after a clk_ring reset during a snapshot: %h %h %h %h %h %h", values[0], values[1],
                        values[2], values[3], values[4], values[5]));
        note($sformatf("snapshot across the clk_ring reset, read %0d: %s", round,
-@@ -2312,6 +2696,7 @@
-       check(model.frames[7].merges == 0 && model.frames[7].rehits == 0, "bench: the repeated tag 20 found candidates");
+@@ -2360,6 +2744,7 @@
        check(model.frames[8].merges > 0 && model.frames[8].rehits > 0, "bench: frame 21 splits at 300");
      end
+     registers_staging();
 +    registers_status();
    endtask
  
-   // Three events a row with no stored event near, and one row that overflows a tile
+   // With no transfer running, a write taken at clk_ring edge w is staged at the third clk_core edge after edge w + 1,
