@@ -49,6 +49,32 @@ module icr_power_rules;
                   icr_tb.dut.banks[tile].bank.address);
   end
 
+  // BANK GATES
+  // A bank's gate passes only edges C to C + 2 of a close, C being the edge at which the close takes effect.
+  for (genvar tile = 0; tile < 8; tile++) begin : bank_gates
+    bank_gate_in_close: assert property (
+      @(posedge icr_tb.clk_core) disable iff (!armed || !icr_tb.dut.core_reset_n)
+      icr_tb.dut.banks[tile].bank.enable
+      |-> (icr_tb.dut.sequencer.close_b_valid || $past(icr_tb.dut.sequencer.close_b_valid)
+           || $past(icr_tb.dut.sequencer.close_b_valid, 2)))
+      else $error("bank %0d gate open with no close at this edge or the two before", tile);
+  end
+
+  // LINK GATE
+  // The read side's gate passes an edge only during a flush, or while a word is available, held or on its way.
+  bit link_armed = 0;
+
+  always @(negedge icr_tb.dut.link_reset_n) begin
+    link_armed = 1;
+  end
+
+  link_gate_shut: assert property (
+    @(posedge icr_tb.dut.output_fifo.read_clock) disable iff (!link_armed || !icr_tb.dut.link_reset_n)
+    icr_tb.scan_en || !icr_tb.dut.output_fifo.read_running || icr_tb.dut.output_fifo.word_available
+    || icr_tb.dut.output_fifo.link_out_valid || icr_tb.dut.output_fifo.spare_valid
+    || icr_tb.dut.output_fifo.held_valid || icr_tb.dut.output_fifo.ram_read)
+    else $error("the link gate passed an edge with no flush and no word available, held or on its way");
+
 endmodule
 
 bind icr_tb icr_power_rules power_rules ();

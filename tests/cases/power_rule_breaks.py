@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-# Writes a copy of the RTL folder with one power rule broken. None of the breaks changes a port, so only the
-# power rules can reject them.
+# Writes a copy of the RTL folder with one power rule or one rule of the testbench's RTL checks broken. Only the
+# early release and the slot gap also change a port, so the others can be rejected only by these rules.
 import os
 import shutil
 import sys
@@ -11,6 +11,14 @@ BREAKS = {
     "retire_gate": ("icr_retire.sv", ".enable     (retire_load || (words_left != '0) || (queue_count != 3'd0)),",
                     ".enable     (retire_load || 1'b1 || (queue_count != 3'd0)),"),
     "empty_write": ("icr_sequencer.sv", "write_phase_enable <= write_b;", "write_phase_enable <= 1'b1;"),
+    "bank_gate": ("icr_sequencer.sv", "write_phase <= close_b_valid && (close_b_read || write_b);",
+                  "write_phase <= 1'b1;"),
+    "link_gate": ("icr_fifo.sv", "    .enable     (read_clock_enable),\n    .test_enable(scan_en),",
+                  "    .enable     (read_clock_enable),\n    .test_enable(1'b1),"),
+    "release_early": ("icr_reset_sync.sv", "      first_stage <= 1'b0;\n      released    <= 1'b0;",
+                      "      released    <= 1'b0;"),
+    "slot_gap": ("icr_rowbuf.sv", "(COUNT_WIDTH'(slot) < count[tile]) ? {1'b0, slots[slot]}",
+                 "(COUNT_WIDTH'(slot) < count[tile] && !(slot == 0 && full[tile])) ? {1'b0, slots[slot]}"),
 }
 
 
