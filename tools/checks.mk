@@ -279,8 +279,9 @@ idle-breakdown-bad: $(CHECKS_NETLIST) $(CHECKS_DEF)
 
 # POWER RULES
 # The testbench's runs on the RTL with the rules of tests/icr_power_rules.sv bound in, and with the
-# testbench's own RTL checks (the slot order of every ring) turned on by ICR_RTL_CHECKS. They read
-# signals inside the design, which the sign-off bench may not, so they run here and not in it.
+# testbench's own RTL checks (reset release and the slot order of every ring) turned on by
+# ICR_RTL_CHECKS. They read signals inside the design, which the sign-off bench may not, so they run
+# here and not in it.
 POWER_RULES_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('$(CHECKS_SOURCE)/design.json'))['files']))")
 
 # $(1) RTL files, $(2) log folder
@@ -313,6 +314,10 @@ power-rules-bad:
 	$(call power_rules_reject,marker_load)
 	$(call power_rules_reject,retire_gate)
 	$(call power_rules_reject,empty_write)
+	$(call power_rules_reject,bank_gate)
+	$(call power_rules_reject,link_gate)
+	$(call power_rules_reject,release_early)
+	$(call power_rules_reject,slot_gap)
 
 # SPARES
 # The spare groups of the layout: names, contents, placement, reach, connections, a flop on every
