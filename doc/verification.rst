@@ -123,6 +123,31 @@ twelve runs pass at depth 4 and 3. A row buffer that shows slot 0 of a full ring
 both depths. With the same name, reset_core counts the clk_core resets asserted with a close in S2 and with row 255
 waiting to retire (5 and 4 on commit d10dbe1).
 
+Added after release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The staged-write case and the reset release check below came after the release 2.0 commit (5fa87f3). The release's
+own sign-off runs and the figures of the table above do not contain them.
+
+The registers run ends with six CEILING writes, each taken while no configuration transfer runs and followed by the
+first beat of a new frame. The interface document states under When requests meet that such a write, taken at
+clk_ring edge w, is staged at the third clk_core edge after edge w + 1, or one edge later, and goes into use at the edge
+that loads the next frame's first beat. The testbench waits for the answer to the write, then for the next clk_ring
+edge and five clk_core cycles more, before it offers that beat, so each of the six frames must use the new value.
+CEILING alternates between 500 and 300, and the probes of each frame sum to 400 with the stored events of the frame
+before, so the frames merge and keep in turn. The writes fall 20 to 25 clk_ring cycles after the source has emptied,
+at six phases of the ring. A configuration transfer that starts without a write delays one of them past its frame
+start, and the port then shows merges missing or extra. The registers run gives 4,208 checks in ``make bench`` on
+commit 3ad766f.
+
+Under ``ICR_RTL_CHECKS`` the testbench also checks every release of ``rst_core_n``, ``rst_link_n`` and ``rst_ring_n``
+after the first assertion. The domain's internal reset inside ``icr`` (``core_reset_n``, ``link_reset_n``,
+``ring_reset_n``) must still be asserted 1 ns after the first edge of its own clock after the pin rises and released
+1 ns after the second, as the interface document states under Reset of one domain. A release whose pin falls again
+before those edges is not judged. Each run ends with a note of the releases checked, from 3 to 34 (reset_core) at
+both depths. Like the slot order assertion, the check reads names inside the design, so only ``make power-rules`` and
+``make LEVEL=icr_d3 power-rules`` carry it.
+
 Coverage
 --------
 
@@ -245,9 +270,9 @@ that a port shows:
   instead of the next first edge, with the same address and data.
 - ``icr_sequencer.sv`` line 222, the write phase stuck at 1. The close and bank gates stay open, and only power
   changes.
-- ``icr_ring.sv`` line 234, the dirty flag's hold term inverted. Transfers then run back to back, and a write waits at
-  most one clk_ring cycle longer than behind a running transfer. Its margin to the testbench rule of 10 clk_ring cycles
-  was not measured, and it has no case.
+- ``icr_ring.sv`` line 234, the dirty flag's hold term inverted. Transfers then run back to back, so a write taken
+  with no transfer of its own waits behind one. The staged-write case of the registers run, added after release 2.0,
+  fails it at depth 4 and 3 (see Added after release 2.0).
 
 The sign-off command's run after the power rules were written, on the RTL of commit ccaa130 with the testbench
 unchanged, gave the figures of the last row of the table above again: 28 of 30 and 17 of 20, with the same five
@@ -256,16 +281,21 @@ survivors.
 Power rules
 -----------
 
-Three rules of the specification concern only power, so no port shows them:
+Five rules of the specification concern only power, so no port shows them:
 
 - a marker loads only row, tag and charge into the port register and leaves the column, the tile pair and the gather
   row as they were (Units and pipeline),
 - the RET gate is shut in every cycle in which no stored row with events loads, no word of the last row is left and
   the queue is empty (Clock structure and gating),
-- a row that closes with no kept events writes no bank (Row sequencing and the window).
+- a row that closes with no kept events writes no bank (Row sequencing and the window),
+- a bank's gate passes only edges C to C + 2 of a close, C being the edge at which the close takes effect (Clock
+  structure and gating),
+- the gate of the FIFO's link side passes a clk_link edge only during a flush, or while a word is available, held in
+  the output registers or on its way from the macro (Clock structure and gating).
 
-Each is a concurrent assertion on signals inside ``icr``, bound into the testbench and checked at every clk_core edge
-from the first core reset on. A bank write is an edge at which the bank's gate enable, memory enable and write are all
+Each is a concurrent assertion on signals inside ``icr``, bound into the testbench. The first four are checked at
+every clk_core edge from the first core reset on, the last at every edge of the gated clk_link from the first link
+reset on, outside scan shift. The bank gate and link gate rules came after the release 2.0 commit (5fa87f3). A bank write is an edge at which the bank's gate enable, memory enable and write are all
 set, and its address must have its occupancy bit set. The first access of each bank after a core reset is exempt,
 because it may repeat an access that the reset cut short after the map was cleared. Without that exemption the
 reset_core run fails at such a repeat, in banks 0 and 1 at address 106.
@@ -275,6 +305,30 @@ when every run passes. It passes on the RTL of commit ccaa130. The same files bu
 also pass, run by hand. Its bad inputs are three copies of the RTL, each with one of the three power survivors
 applied, and each copy fails all twelve runs in both simulators. The simulator goes on after a failed assertion, and
 there every run of a bad copy still ends with ``BENCH PASS`` from the port checks.
+
+After release 2.0 four more bad inputs were added. Each breaks the copy of the RTL that the rules run on, the
+derivative's own copy under ``make LEVEL=icr_d3 power-rules-bad``.
+
++----------------+------------------------------------------------+--------------------+-------------------------------+
+| bad input      | change                                         | runs failing,      | first failure                 |
+|                |                                                | depth 4 and 3      |                               |
++================+================================================+====================+===============================+
+| bank_gate      | ``write_phase`` stuck at 1, the survivor       | 12 and 12          | bank gate rule                |
+|                | ``icr_sequencer.sv`` line 222                  |                    |                               |
++----------------+------------------------------------------------+--------------------+-------------------------------+
+| link_gate      | test enable of the FIFO's read gate at 1, the  | 12 and 12          | link gate rule                |
+|                | survivor ``icr_clock_gate.sv`` line 9          |                    |                               |
++----------------+------------------------------------------------+--------------------+-------------------------------+
+| release_early  | first flop of every reset synchronizer not     | 12 and 12          | ``clk_ring reset released at  |
+|                | reset, the survivor ``icr_reset_sync.sv`` line |                    | the first edge``, with the    |
+|                | 12 in all three domains                        |                    | clk_core and clk_link checks  |
++----------------+------------------------------------------------+--------------------+-------------------------------+
+| slot_gap       | a row buffer shows slot 0 of a full ring as    | 7 and 10           | slot order assertion          |
+|                | empty                                          |                    |                               |
++----------------+------------------------------------------------+--------------------+-------------------------------+
+
+Neither of the first two nor an early release of clk_core alone changes a port, and the survivors that they copy
+still count in the sign-off figures, for the reason given under Open survivors.
 
 Checks seen to fail
 -------------------
@@ -295,7 +349,8 @@ Every check of the testbench and every own script was seen to fail once on a bad
 |                                      | registers run with 58 failures                                               |
 +--------------------------------------+------------------------------------------------------------------------------+
 | power rules                          | the three power survivors, each applied to a copy of the RTL, fail all       |
-|                                      | twelve runs                                                                  |
+|                                      | twelve runs, and the four bad inputs added after release 2.0 fail 7 to 12    |
+|                                      | runs (Power rules)                                                           |
 +--------------------------------------+------------------------------------------------------------------------------+
 | gating for idle power                | five RTL mutants of the new enables (close entry, load strobe, retire valid, |
 |                                      | retire select, column load) each fail the testbench                          |

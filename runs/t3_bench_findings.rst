@@ -185,3 +185,73 @@ Not checked
   mid-traffic was edges 15 to 21, and now gives the sweep's 15 to 31.
 - The dirty flag survivor of ``icr_ring.sv`` has no case and no measured margin.
 - The new cases ran on RTL only, not on the ECO's netlists.
+
+After release 2.0
+-----------------
+
+Three parts of a second bench effort were ported onto the bench after the release 2.0 commit (5fa87f3), so the
+release's own sign-off runs do not contain them. The RTL and the model are unchanged.
+
+- registers: six CEILING writes staged before a frame start while no configuration transfer runs (commit 3ad766f).
+  Each frame must already use the value written before it, as the interface document states under When requests
+  meet.
+- Under ``ICR_RTL_CHECKS``, each domain's internal reset must still be asserted after the first edge of its own clock
+  after the pin rises and released at the second (commit 3ad766f).
+- Two more power rules, a bank gate open only at edges C to C + 2 of a close and the FIFO's link-side gate open only
+  during a flush or with a word available, held or on its way, with four more bad inputs for the power rules check
+  (commits 7f3cc09 and c6a0dfa). The bad inputs break the copy of the RTL that the rules run on, the derivative's own
+  copy at its level.
+
+The ECO's and the derivative's bench patches were regenerated, and both apply without offset or fuzz.
+
+The dirty flag survivor (``icr_ring.sv`` line 234, hold term inverted) is now killed. Applied by hand to the block's
+and the derivative's RTL, it fails the registers run at depth 4 (25 failures) and depth 3 (41 failures), first on the
+frame after the first staged write:
+
+.. code-block:: text
+
+  BENCH FAIL 89432.9 ns: word 3840 is (row 10 col 30 tag 23 q 100) (row 10 col 90 tag 23 q 100), expected (row 10
+  col 30 tag 23 q 400) (row 10 col 90 tag 23 q 400)
+  BENCH FAIL 96561.7 ns: frame tag 24: MERGES 0, expected 4
+
+The seed 3 draw catches it in the registers run (``94,control,caught,test=registers``).
+
++-----------------------------------------+-------------------------------+-----------------------------------------+
+| run on commit c6a0dfa                   | result                        | before (T3, commit d10dbe1 or d98d098)  |
++=========================================+===============================+=========================================+
+| ``make bench``                          | 17 of 17 items, registers     | 17 of 17 items, registers 4,078 checks  |
+|                                         | 4,208 checks                  | (ccaa130)                               |
++-----------------------------------------+-------------------------------+-----------------------------------------+
+| ``make mutants``                        | 28 of 30 (1 equivalent), 17   | 28 of 30 (1 equivalent), 17 of 20       |
+|                                         | of 20, lines 98.998%,         |                                         |
+|                                         | branches 98.062%              |                                         |
++-----------------------------------------+-------------------------------+-----------------------------------------+
+| ``make eco-bench ECO=frame_status``     | bench 17 of 17, 28 of 30 (1   | 28 of 30 (1 equivalent), 17 of 20       |
+|                                         | equivalent), 17 of 20, lines  |                                         |
+|                                         | 99.01%, branches 98.077%      |                                         |
++-----------------------------------------+-------------------------------+-----------------------------------------+
+| ``make LEVEL=icr_d3 mutants``           | 28 of 30 (2 equivalent), 17   | 28 of 30 (2 equivalent), 17 of 20       |
+|                                         | of 20, lines 99.01%, branches |                                         |
+|                                         | 98.077%                       |                                         |
++-----------------------------------------+-------------------------------+-----------------------------------------+
+| derivative, seed 3 draw                 | 29 of 30 (1 set aside), 18 of | 29 of 30 (1 set aside), 17 of 20 (2     |
+|                                         | 20 (2 equivalent)             | equivalent)                             |
++-----------------------------------------+-------------------------------+-----------------------------------------+
+| ``make power-rules``,                   | all 12 runs pass at depth 4   | all 12 runs pass                        |
+| ``make LEVEL=icr_d3 power-rules``       | and 3                         |                                         |
++-----------------------------------------+-------------------------------+-----------------------------------------+
+| ``make power-rules-bad``,               | each of the 7 bad inputs      | 3 bad inputs, each rejected             |
+| ``make LEVEL=icr_d3 power-rules-bad``   | rejected at both depths       |                                         |
++-----------------------------------------+-------------------------------+-----------------------------------------+
+
+The survivors of the block's and the ECO's draws are the same five as before. The seed 3 draw keeps three: tile 0 slot
+2 of the retire unit, ``write_phase`` stuck at 1 and ``close_a_valid`` never reset. The new bad inputs for the power
+rules fail as follows (runs failing of twelve, depth 4 and 3): bank_gate 12 and 12, link_gate 12 and 12,
+release_early 12 and 12, slot_gap 7 and 10. The early release fails first on ``clk_ring reset released at the first
+edge``, and its logs also hold the clk_core and clk_link releases failing. bank_gate is the survivor ``write_phase``
+stuck at 1, link_gate the survivor at the FIFO's read gate and release_early the survivor of the core's reset
+synchronizer in all three domains. They still survive in the sign-off draws, because the sign-off bench may not reach
+inside the design.
+
+Not checked after release 2.0: the new cases ran on the RTL only, not on the ECO's netlists, and the derivative's seed
+2 draw was not run again.
