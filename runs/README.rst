@@ -134,6 +134,13 @@ only show what the tree and the hold repair must cover. Area is the standard-cel
 |      |            | cases, slot      |         |         |            |          |     |               |
 |      |            | order, survivors |         |         |            |          |     |               |
 +------+------------+------------------+---------+---------+------------+----------+-----+---------------+
+| F6   | 5fa87f3    | make signoff     | +0.334  |         | +0.089     |          | 0   | 653,073       |
+| s/o  |            | from a clean     |         |         |            |          |     |               |
+|      |            | checkout of      |         |         |            |          |     |               |
+|      |            | release 2.0,     |         |         |            |          |     |               |
+|      |            | SIGNOFF PASS     |         |         |            |          |     |               |
+|      |            | each, library    |         |         |            |          |     |               |
++------+------------+------------------+---------+---------+------------+----------+-----+---------------+
 
 Rows marked s/o are sign-off's own figures, over all path groups, with its extraction; the others are the flow's.
 After the clock tree, hold is given at the slow and the fast corner. The clock tree and routing runs use the RTL of
@@ -164,4 +171,5 @@ For release 2.0, ``k1_bad_cases.rst`` records the own checks' bad cases on the d
 ``i2_idle_breakdown.rst`` the idle power of both levels by unit and kind at the typical and slow corners, and
 ``l1_one_library.rst`` the run that puts both levels' views into one chip library, and ``t3_bench_findings.rst`` the
 testbench's cases moved from the derivative's patch, the slot order assertion and the survivors of the derivative's
-extra draws.
+extra draws. ``f6_release_2_0.rst`` records ``make signoff`` on the release 2.0 commit (F6's row gives icr_d3's
+figures, and the block's equal F3's), and ``v2_0_release.rst`` its release bars and CI.
