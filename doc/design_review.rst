@@ -253,8 +253,8 @@ the run that covers the fix.
      - minor
      - The two cases are in the block's bench, written for either depth, and the derivative's patch keeps only what
        depth 3 needs. The corners run claims only what it runs.
-     - corners and reset_ring on the block's RTL and on the ECO's netlists, and the two planted faults failing them
-       (run T3)
+     - corners and reset_ring on the block's RTL and on the ECO's netlists (run F6), and the two planted faults
+       failing them (run T3)
    * - J2
      - The survivor at ``icr_retire.sv`` line 141 rests on the claim that slot 1 of a ring never holds an event without
        slot 0. A later change that clears one slot of a ring would make the term live, and no test would notice.
