@@ -34,11 +34,11 @@ floorplan-check: $(PNR_PLACED_DEF)
 	$(PNR_CHECK) scripts/check_floorplan.tcl
 
 # CHIP LIBRARY
-# Release 1.2 of the block hands off the views of its ECO, and icr_d3 its own. The run merges both GDS into one
+# The block and icr_d3 hand off the views of their own builds. The run merges both GDS into one
 # library and compares every structure that both name, then reads both abstracts, timing views of one corner
 # and netlists in one session. A shared structure that may differ goes into LIBRARY_LISTED with its reason.
 LIBRARY_DIR := build/library
-LIBRARY_BLOCK := icr build/eco/frame_status/handoff
+LIBRARY_BLOCK := icr build/handoff
 LIBRARY_DERIVATIVE := icr_d3 build/icr_d3/handoff
 LIBRARY_CORNER := slow_1p08V_125C
 LIBRARY_LISTED ?=

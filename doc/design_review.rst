@@ -8,7 +8,8 @@ plan of release 1.1 (spare cells, a revision that metal alone can change, and th
 and E1 to E5 come from it. A fourth read the plan of release 1.2 (status bits NEW and LOST in FRAME, made in metal
 alone), and G1 to G4 come from it. A fifth read the plan of the derivative ``icr_d3`` (the block at ring depth 3 as a
 level of its own), and H1 to H6 come from it. A sixth read the derivative's first full pass (run F5) as a hand-off
-ahead of release 2.0, which carries both levels, and J1 to J7 come from it. The last column names the testbench run (``+test=``), the layout check or
+ahead of release 2.0, which carries both levels, and J1 to J7 come from it. A seventh read the plan of revision B, the
+block's next all-layer revision, and M1 to M3 come from it. The last column names the testbench run (``+test=``), the layout check or
 the run that covers the fix.
 
 .. list-table::
@@ -300,3 +301,29 @@ the run that covers the fix.
      - Every document counts standard cells of the synthesized netlist without the ten macros, the count that the
        sign-off record keeps.
      - the README's tables against ``runs/signoff.csv``
+   * - M1
+     - The derivative's build copies ``rtl/``, applies the ECO's patches and then its own. Once the ECO is folded into
+       ``rtl/``, its patches no longer apply, the revision patch looks for lines that now read ``4'd4``, CI's ECO
+       stream runs no step, and the one-library run reads the block from a folder that a clean build no longer makes.
+     - serious
+     - The fold lands in one commit with the derivative's patches made again on the folded tree, its patched RTL and
+       design file compared byte for byte with a release 2.0 build. The same commit drops the ECO's CI stream and
+       points the one-library run at the block's own hand-off folder.
+     - the byte comparison (run B2), CI on the fold commit, and ``make signoff`` on the release commit
+   * - M2
+     - The derivative takes its trunk, leaf and scan settings from the block's flow files, so a flow change for
+       revision B would rebuild its tree. It has no digest record, and a run with --record rewrites its row, so a
+       moved ``icr_d3`` could ship still reading ID 0x1C31.
+     - serious
+     - A digest record of the derivative's release 2.0 layout is committed before the first flow change, and ``make
+       signoff`` fails on a rebuilt derivative that differs from it. Every shared flow change sits behind a setting
+       whose value in the derivative's own settings reproduces release 2.0.
+     - the record and its comparison in ``make signoff``, seen to fail on a moved derivative (run K2)
+   * - M3
+     - Thirteen regions of the block end above 2.85 ns, because balancing holds every leaf near the latest. RET carries
+       no balancing delay, so with WIN and RB shortened RET becomes the latest and the block stays near 2.93 ns.
+     - serious
+     - The trunk is planned from the whole region table. The floor set by the far banks and RET comes down through the
+       trunk's wire, layers and buffers and the leaf depth below RET, WIN and RB, and every region is then balanced
+       to it. The plan is settled on the placed trial's region table before routing.
+     - the placed trial's region table and the routed clock report with spare flops in (run C3)

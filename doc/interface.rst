@@ -128,8 +128,8 @@ Registers
 ---------
 
 The register file is in the clk_ring domain. Unused bits read 0. A write to a read-only or unknown address is ignored,
-and a read of an unknown address returns 0. The table gives release 1.2. Release 1.1 has the same registers, but its
-FRAME reads 0 in bits 14:13 and its ID reads 0x1C42.
+and a read of an unknown address returns 0. The table gives revision B. Release 1.2 has the same registers with ID
+0x1C43, and release 1.1 reads 0 in FRAME bits 14:13 and 0x1C42 in ID.
 
 +------+-------------+--------+---------+-----------------------------------------------------------------------+
 | addr | name        | access | reset   | bits                                                                  |
@@ -149,14 +149,15 @@ FRAME reads 0 in bits 14:13 and its ID reads 0x1C42.
 | 0x06 | FRAME       | RO     | 0x0000  | [15] a frame has completed since the clk_ring reset, [14] LOST,       |
 |      |             |        |         | [13] NEW, [5:0] the tag of the last completed frame                   |
 +------+-------------+--------+---------+-----------------------------------------------------------------------+
-| 0x07 | ID          | RO     | 0x1C43  | [15:8] 0x1C, [7:4] ``RING_DEPTH``, [3:0] metal revision, 3 in release |
-|      |             |        |         | 1.2                                                                   |
+| 0x07 | ID          | RO     | 0x1C44  | [15:8] 0x1C, [7:4] ``RING_DEPTH``, [3:0] revision, 4 in revision B    |
+|      |             |        |         |                                                                       |
 +------+-------------+--------+---------+-----------------------------------------------------------------------+
 
-ID bits 3:0 hold the metal revision of the layout. Release 1.0 reads 1, release 1.1 reads 2 and release 1.2 reads 3, and
-every later release that changes the layout raises it by one. Bits 15:4 do not change between releases. Each of the four
-bits comes from a tie-high and tie-low pair and is set by metal and vias alone, so a change made in metal alone raises
-the revision too. Software can therefore tell apart the metal revisions of one set of base layers. The derivative
+ID bits 3:0 hold the revision of the layout. Release 1.0 reads 1, release 1.1 reads 2, release 1.2 reads 3 and
+revision B, an all-layer revision, reads 4. Every later revision raises it by one, whether it changes metal alone or
+every layer. Bits 15:4 do not change between releases. Each of the four bits comes from a tie-high and tie-low pair and
+is set by metal and vias alone, so a change made in metal alone raises the revision too. Software can therefore tell
+apart every layout of the block, including the metal revisions of one set of base layers. The derivative
 ``icr_d3`` has base layers of its own, so its revision starts again at 1, and bits 7:4 tell it apart from the block
 (see Ring depth).
 
@@ -319,7 +320,7 @@ included. Only the following values differ.
 | first kept event of a tile row that drops     | the fifth                | the fourth               |
 | slot 0 and counts in OVERFLOWS                |                          |                          |
 +-----------------------------------------------+--------------------------+--------------------------+
-| ID                                            | 0x1C43                   | 0x1C31                   |
+| ID                                            | 0x1C44                   | 0x1C31                   |
 +-----------------------------------------------+--------------------------+--------------------------+
 
 A testbench takes the depth from ID bits 7:4. Throughput and its bounds below do not depend on the depth, because a

@@ -892,7 +892,8 @@ stands the stage fails, and the change is described again with a diode of the ne
 Metal revision
 ~~~~~~~~~~~~~~
 
-ID bits 3:0 (see the interface document) give the metal revision, 2 in release 1.1 and 3 in release 1.2. Each bit is a
+ID bits 3:0 (see the interface document) give the revision, 2 in release 1.1, 3 in release 1.2 and 4 in revision B. The
+field counts every revision of the block, metal-only or all-layer. Each bit is a
 tie-high and tie-low pair behind a wrapper, as the clock gates and synchronizers are. Both ties drive a net of their own
 from synthesis on, the one that the bit does not use as a stub without a load. Both are kept through synthesis and the
 tie stage, placed beside the bit's load in the ring unit's read path and fixed there. A bit changes by moving the load

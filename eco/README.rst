@@ -116,8 +116,7 @@ open, so a spare wired in but not listed fails the check by name. The check repo
 each clock.
 
 ``make eco-bench ECO=NAME`` makes the patched copy and runs the ECO configuration's lock, design, bench, mutants and
-coverage checks, which need no layout. CI runs it for every folder under ``eco/`` that holds an ``icr.toml``, so a
-change of ``rtl/``, ``tb/`` or ``model/`` that breaks a patch or its tests fails CI.
+coverage checks, which need no layout.
 
 Sign-off configuration
 ----------------------
@@ -150,10 +149,10 @@ stays in the list unless the ECO changes a clock net.
 Status
 ------
 
-``eco/frame_status`` is the ECO of release 1.2. It adds the status bits NEW and LOST to FRAME and raises the metal
-revision to 3 (see the specification, section Release 1.2). It holds the patches of the RTL, the model and the
-testbench, the description, which wires 13 spare cells of groups 04 and 08 and moves one revision bit, and its sign-off
-configuration. ``make signoff`` makes it on the rebuilt base after the base's own sign-off.
+No ECO is under ``eco/``. The ECO of release 1.2 (``eco/frame_status``, the status bits NEW and LOST in FRAME on 13
+spare cells of release 1.1, metal revision 3) is folded into ``rtl/``, ``tb/`` and ``model/`` for revision B, whose
+revision field reads 4. Release 1.2 is built from the release 2.0 commit (5fa87f3), where that folder and the base
+record of release 1.1 still stand. An ECO on revision B starts from revision B's base and its record.
 
 Two drills in this form ran earlier on a scratch clone of release 1.1 and are not released: a metal revision 3 with
 its whole sign-off, and a spare buffer and a spare clk_ring flop wired into the ring unit (``runs/d1_drills.rst``).

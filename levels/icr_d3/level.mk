@@ -1,5 +1,4 @@
-# The derivative at ring depth 3 carries release 1.2's FRAME status bits.
-LEVEL_ECOS := frame_status
+# The derivative at ring depth 3
 RING_DEPTH := 3
 
 # The 256x48 bank macro shares the names of most of its sub-cells with the block's 256x64 but draws them with
