@@ -38,5 +38,5 @@ level-source:
 	@cp $(SYNTH_DESIGN) $(LEVEL_COPY).new/design.json
 	@mkdir -p $(LEVEL_COPY) && rsync -rc --delete $(LEVEL_COPY).new/ $(LEVEL_COPY)/ && rm -rf $(LEVEL_COPY).new
 	@echo "level $(LEVEL): sources in $(LEVEL_COPY) from rtl/, tb/, model/ and tests/ with" \
-		"$(LEVEL_ECOS:%=eco/%) and $(words $(wildcard $(LEVEL_SOURCE)/*.patch)) patches of its own"
+		"$(if $(LEVEL_ECOS),$(LEVEL_ECOS:%=eco/%) and )$(words $(wildcard $(LEVEL_SOURCE)/*.patch)) patches of its own"
 endif
