@@ -78,6 +78,51 @@ library-bad:
 		grep -q "$$fault" $(LIBRARY_BAD)/library.log || { echo "no fault found: $$fault"; exit 1; }; done
 	@echo "the library run rejects the bad inputs"
 
+# ABSTRACT AGAINST RELEASE 1.2
+# Revision B keeps release 1.2's outline, pins and obstructions. The record holds them as release 1.2's
+# hand-off LEF gives them, and the check compares the block's LEF with it. icr_d3 has an outline of its own,
+# so the check does not apply to it and its make checks says so.
+ABSTRACT_RECORD := records/abstract_release_1_2.txt
+ABSTRACT_LABEL := the hand-off LEF of release 1.2 (build/eco/frame_status/handoff/icr.lef of a build of release 2.0, commit 5fa87f3)
+ABSTRACT_BAD := $(CHECKS_DIR)/bad/abstract
+ABSTRACT_CHECK = python3 scripts/abstract_record.py $(1) $(ABSTRACT_RECORD) --check --macro $(HANDOFF_TOP)
+
+.PHONY: abstract-check abstract-check-bad abstract-record
+
+# Writes the record anew from release 1.2's LEF, named by ABSTRACT_SOURCE
+abstract-record:
+	@test -n "$(ABSTRACT_SOURCE)" || { echo "give release 1.2's hand-off LEF as ABSTRACT_SOURCE"; exit 1; }
+	python3 scripts/abstract_record.py $(ABSTRACT_SOURCE) $(ABSTRACT_RECORD) --write "$(ABSTRACT_LABEL)"
+
+ifeq ($(LEVEL),icr)
+checks: abstract-check
+checks-bad: abstract-check-bad
+
+abstract-check: $(HANDOFF_LEF)
+	$(call check_run,abstract,$(CHECKS_DIR)/abstract/check.log,$(call ABSTRACT_CHECK,$(HANDOFF_LEF)))
+
+# A copy of the LEF with its first pin moved up by 1 um must fail, with that pin named.
+abstract-check-bad: $(HANDOFF_LEF)
+	@mkdir -p $(ABSTRACT_BAD)
+	cp $(HANDOFF_LEF) $(ABSTRACT_BAD)/$(HANDOFF_TOP).lef
+	python3 tests/cases/moved_view_pin.py $(ABSTRACT_BAD)/$(HANDOFF_TOP).lef | tee $(ABSTRACT_BAD)/moved.txt
+	$(call check_rejects,abstract,$(ABSTRACT_BAD)/check.log,$(call ABSTRACT_CHECK,$(ABSTRACT_BAD)/$(HANDOFF_TOP).lef))
+	@pin=$$(sed -n 's/^moved pin \([^ ]*\) .*/\1/p' $(ABSTRACT_BAD)/moved.txt); \
+	test -n "$$pin" && grep -q "^  pin $$pin moved: " $(ABSTRACT_BAD)/check.log \
+		|| { echo "the abstract check does not name the moved pin $$pin, see $(ABSTRACT_BAD)/check.log"; exit 1; }; \
+	echo "the abstract check names the moved pin $$pin"
+else
+checks: abstract-not-applicable
+checks-bad: abstract-not-applicable
+
+.PHONY: abstract-not-applicable
+abstract-not-applicable:
+	@echo "abstract check not run for LEVEL=$(LEVEL): its outline and pins are its own, the record is release 1.2's icr"
+
+abstract-check abstract-check-bad:
+	@echo "the abstract record is release 1.2's icr, and LEVEL=$(LEVEL) has its own outline"; exit 1
+endif
+
 ci:
 	bash .ci/run
 
