@@ -51,6 +51,15 @@ above the core's south edge, where the clock trunk starts. The supply pins are 3
 height of the block, VSS from x = 40.64 um and VDD from x = 79.04 um, each net every 76.8 um, so the nets alternate
 every 38.4 um.
 
+Revision B, the next all-layer revision of the block, keeps release 1.2's outline, pin positions, pin layers and macro
+places, so the chip's floorplan and its routing to the four copies stay as they are. ``make abstract-check`` holds the
+block's hand-off LEF to a committed record of release 1.2's: the outline, each pin's direction, use, layer and
+rectangles to 1 nm, and the obstructions. Run A1 passed it on a build of the base layers of release 1.1, whose LEF is
+the same file as release 1.2's byte for byte, and saw it reject a copy with ``clk_core`` moved up by 1 um. The
+abstract closes the whole block on Metal1 to Metal5, so it does not show the macro places. The floorplan script
+places the macros by rule from the fixed outline, and the floorplan check holds their orientations and keep-outs, but
+no check yet compares their coordinates with release 1.2's.
+
 Clocks
 ------
 
