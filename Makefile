@@ -79,34 +79,40 @@ library-bad:
 	@echo "the library run rejects the bad inputs"
 
 # ABSTRACT AGAINST RELEASE 1.2
-# Revision B keeps release 1.2's outline, pins and obstructions. The record holds them as release 1.2's
-# hand-off LEF gives them, and the check compares the block's LEF with it. icr_d3 has an outline of its own,
+# Revision B keeps release 1.2's outline, pins, obstructions and macro places. The record holds them as release
+# 1.2's hand-off LEF and routed DEF give them, and the check compares the block's LEF and DEF with it. icr_d3 has an outline of its own,
 # so the check does not apply to it and its make checks says so.
 ABSTRACT_RECORD := records/abstract_release_1_2.txt
-ABSTRACT_LABEL := the hand-off LEF of release 1.2 (build/eco/frame_status/handoff/icr.lef of a build of release 2.0, commit 5fa87f3)
+ABSTRACT_LABEL := the hand-off LEF and routed DEF of release 1.2 (build/eco/frame_status/handoff/icr.lef and final.def of a build of release 2.0, commit 5fa87f3)
 ABSTRACT_BAD := $(CHECKS_DIR)/bad/abstract
-ABSTRACT_CHECK = python3 scripts/abstract_record.py $(1) $(ABSTRACT_RECORD) --check --macro $(HANDOFF_TOP)
+ABSTRACT_CHECK = python3 scripts/abstract_record.py $(1) $(ABSTRACT_RECORD) --check --macro $(HANDOFF_TOP) --def $(2)
 
 .PHONY: abstract-check abstract-check-bad abstract-record
 
-# Writes the record anew from release 1.2's LEF, named by ABSTRACT_SOURCE
+# Writes the record anew from release 1.2's LEF and DEF, named by ABSTRACT_SOURCE and ABSTRACT_SOURCE_DEF
 abstract-record:
-	@test -n "$(ABSTRACT_SOURCE)" || { echo "give release 1.2's hand-off LEF as ABSTRACT_SOURCE"; exit 1; }
-	python3 scripts/abstract_record.py $(ABSTRACT_SOURCE) $(ABSTRACT_RECORD) --write "$(ABSTRACT_LABEL)"
+	@test -n "$(ABSTRACT_SOURCE)" -a -n "$(ABSTRACT_SOURCE_DEF)" \
+		|| { echo "give release 1.2's hand-off LEF as ABSTRACT_SOURCE and its routed DEF as ABSTRACT_SOURCE_DEF"; exit 1; }
+	python3 scripts/abstract_record.py $(ABSTRACT_SOURCE) $(ABSTRACT_RECORD) --write "$(ABSTRACT_LABEL)" --def $(ABSTRACT_SOURCE_DEF)
 
 ifeq ($(LEVEL),icr)
 checks: abstract-check
 checks-bad: abstract-check-bad
 
-abstract-check: $(HANDOFF_LEF)
-	$(call check_run,abstract,$(CHECKS_DIR)/abstract/check.log,$(call ABSTRACT_CHECK,$(HANDOFF_LEF)))
+abstract-check: $(HANDOFF_LEF) $(CHECKS_DEF)
+	$(call check_run,abstract,$(CHECKS_DIR)/abstract/check.log,$(call ABSTRACT_CHECK,$(HANDOFF_LEF),$(CHECKS_DEF)))
 
-# A copy of the LEF with its first pin moved up by 1 um must fail, with that pin named.
-abstract-check-bad: $(HANDOFF_LEF)
+# A copy of the LEF with its first pin moved up by 1 um must fail, with that pin named, and so must a copy of
+# the DEF with bank 0 moved far east.
+abstract-check-bad: $(HANDOFF_LEF) $(CHECKS_DEF)
 	@mkdir -p $(ABSTRACT_BAD)
 	cp $(HANDOFF_LEF) $(ABSTRACT_BAD)/$(HANDOFF_TOP).lef
 	python3 tests/cases/moved_view_pin.py $(ABSTRACT_BAD)/$(HANDOFF_TOP).lef | tee $(ABSTRACT_BAD)/moved.txt
-	$(call check_rejects,abstract,$(ABSTRACT_BAD)/check.log,$(call ABSTRACT_CHECK,$(ABSTRACT_BAD)/$(HANDOFF_TOP).lef))
+	$(call check_rejects,abstract,$(ABSTRACT_BAD)/check.log,$(call ABSTRACT_CHECK,$(ABSTRACT_BAD)/$(HANDOFF_TOP).lef,$(CHECKS_DEF)))
+	sed -E '/^ *- banks\\\[0\\\]\.bank\.storage/s/\( ([0-9]+) /( 1\1 /' $(CHECKS_DEF) > $(ABSTRACT_BAD)/moved_macro.def
+	$(call check_rejects,abstract,$(ABSTRACT_BAD)/check_macro.log,$(call ABSTRACT_CHECK,$(HANDOFF_LEF),$(ABSTRACT_BAD)/moved_macro.def))
+	@grep -q '^  macro banks\[0\].bank.storage.* moved: ' $(ABSTRACT_BAD)/check_macro.log \
+		|| { echo "the abstract check does not name the moved bank, see $(ABSTRACT_BAD)/check_macro.log"; exit 1; }
 	@pin=$$(sed -n 's/^moved pin \([^ ]*\) .*/\1/p' $(ABSTRACT_BAD)/moved.txt); \
 	test -n "$$pin" && grep -q "^  pin $$pin moved: " $(ABSTRACT_BAD)/check.log \
 		|| { echo "the abstract check does not name the moved pin $$pin, see $(ABSTRACT_BAD)/check.log"; exit 1; }; \

@@ -56,9 +56,9 @@ places, so the chip's floorplan and its routing to the four copies stay as they 
 block's hand-off LEF to a committed record of release 1.2's: the outline, each pin's direction, use, layer and
 rectangles to 1 nm, and the obstructions. Run A1 passed it on a build of the base layers of release 1.1, whose LEF is
 the same file as release 1.2's byte for byte, and saw it reject a copy with ``clk_core`` moved up by 1 um. The
-abstract closes the whole block on Metal1 to Metal5, so it does not show the macro places. The floorplan script
-places the macros by rule from the fixed outline, and the floorplan check holds their orientations and keep-outs, but
-no check yet compares their coordinates with release 1.2's.
+abstract closes the whole block on Metal1 to Metal5, so it does not show the macro places. The record therefore also
+holds the place and orientation of each of the ten SRAM macros in release 1.2's routed DEF, and the check compares
+them with the build's DEF. A copy with bank 0 moved is rejected with the bank named.
 
 Clocks
 ------

@@ -673,13 +673,15 @@ routing layers.
 The outline, the pins and the abstract's obstructions are those of release 1.2, and revision B keeps them together
 with the macro places (see Integration notes, Outline). ``records/abstract_release_1_2.txt`` holds the abstract as
 release 1.2's hand-off LEF gives it: the die's size and origin, each pin's direction, use, layer and rectangles, and
-the obstructions with their count, bounding box and digest. It is generated from that LEF by
+the obstructions with their count, bounding box and digest. It also holds each SRAM macro's master, origin and
+orientation from release 1.2's routed DEF. It is generated from that LEF and DEF by
 ``scripts/abstract_record.py`` and committed with it, because a clean checkout holds no build of release 1.2.
 ``make abstract-check`` compares the hand-off LEF of the build with the record and fails on a pin that is missing,
 moved, on another layer or of another direction or use, on a pin that the record lacks, and on any change of the
-outline or the obstructions. The comparison is exact to the LEF's database unit of 1 nm, and the antenna figures
+outline, the obstructions or a macro's place. The comparison is exact to the LEF's database unit of 1 nm, and the antenna figures
 are not compared. The check is part of ``make checks`` for ``icr``, and ``make abstract-check-bad`` passes only when
-a copy of the LEF with one pin moved by 1 um is rejected with that pin named. ``icr_d3`` has an outline of its own,
+a copy of the LEF with one pin moved by 1 um is rejected with that pin named, and a copy of the DEF with bank 0
+moved is rejected with that bank named. ``icr_d3`` has an outline of its own,
 so the check does not apply there, and its ``make checks`` prints that it is not run.
 
 Power grid

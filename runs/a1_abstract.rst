@@ -62,5 +62,7 @@ Not run
 
 The whole ``make checks`` and ``make checks-bad`` were not run, nor the sign-off, CI or ``make eco-checks``, which
 now also holds the ECO's LEF to the record. For ``icr_d3`` only the make calls were read: its ``make checks`` prints
-that the abstract check is not run, and ``make LEVEL=icr_d3 abstract-check`` stops with an error. The check does not
-cover the macro places, which the abstract does not show.
+that the abstract check is not run, and ``make LEVEL=icr_d3 abstract-check`` stops with an error. The record did not then cover the
+macro places, which the abstract does not show. They were added after this run, from release 1.2's routed DEF, and the
+first layout of revision B passed the check with them (``10 macro places, equal to records/abstract_release_1_2.txt``),
+while a copy of its DEF with bank 0 moved was rejected with the bank named.
