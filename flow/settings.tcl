@@ -137,7 +137,9 @@ set spare_cells {
 set spare_ties {tiehi {sg13g2_tiehi L_HI high} tielo {sg13g2_tielo L_LO low}}
 set spare_high_pins {B B1}            ;# inputs on the high tie; all others on the low one
 set spare_rows 2                      ;# rows of a group, stacked
-set spare_clock_groups {}             ;# clocks that take more than one group, with their counts
+# Release 1.2 used both spare clk_ring flops of release 1.1. The ring unit takes two groups, and clk_link two
+# as well, so that each small clock keeps at least four spare flops.
+set spare_clock_groups {clk_ring 2 clk_link 2}   ;# clocks that take more than one group, with their counts
 
 # GLOBAL PLACEMENT
 # The cells fill about 0.60 of the free area, so the density leaves them evenly spread.
