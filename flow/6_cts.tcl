@@ -225,17 +225,24 @@ proc node_path {node} {
 set branched {}
 foreach gate $gates {
   set subgates {}
+  set registers {}
   foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [[$inst getMaster] getName] eq $clock_gate_master} {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[[$inst getMaster] getName] eq $clock_gate_master} {
       lappend subgates $inst
+    } else {
+      lappend registers $inst
     }
   }
-  if {[llength $subgates] < 2} {
+  if {[llength $subgates] < $branch_min_subgates} {
     continue
   }
   set placed {}
   set common {}
+  set paths {}
   foreach subgate $subgates {
     set loads {}
     foreach iterm [[[$subgate findITerm GCLK] getNet] getITerms] {
@@ -245,7 +252,16 @@ foreach gate $gates {
     }
     set node [nearest_node [centroid $loads]]
     dict lappend placed $node $subgate
-    set path [node_path $node]
+    lappend paths [node_path $node]
+  }
+  # The gate's own registers may lie far from its sub-gates (RET's queue and packer along channel L, its
+  # row registers across the strip), so their buffer can take a node of its own on the branch.
+  set direct_node ""
+  if {$branch_direct_node && [llength $registers] > 0} {
+    set direct_node [nearest_node [centroid $registers]]
+    lappend paths [node_path $direct_node]
+  }
+  foreach path $paths {
     if {$common eq ""} {
       set common $path
     } else {
@@ -256,7 +272,7 @@ foreach gate $gates {
       set common [lrange $common 0 [expr {$length - 1}]]
     }
   }
-  dict set branched [clean_name [$gate getName]] [list $gate [lindex $common end] $placed]
+  dict set branched [clean_name [$gate getName]] [list $gate [lindex $common end] $placed $direct_node]
 }
 
 # Each group hangs on the nearest trunk node, a branched gate where its paths part
@@ -339,10 +355,11 @@ dict for {node keys} $taps {
   }
 }
 
-# Pins beyond the fanout limit share extra buffers at the driver
-proc drive {net inputs point name} {
+# Pins beyond the fanout limit share extra buffers at the driver, which keeps room for other pins
+proc drive {net inputs point name {room 0}} {
+  set room [expr {$room > 0 ? $room : $::clock_fanout}]
   set level 0
-  while {[llength $inputs] > $::clock_fanout} {
+  while {[llength $inputs] > $room} {
     incr level
     set shares {}
     for {set first 0} {$first < [llength $inputs]} {incr first $::clock_fanout} {
@@ -362,7 +379,7 @@ proc drive {net inputs point name} {
 
 set branch_nets {}
 dict for {key entry} $branched {
-  lassign $entry gate common placed
+  lassign $entry gate common placed direct_node
   set gate_net [[$gate findITerm GCLK] getNet]
   set loads {}
   foreach iterm [$gate_net getITerms] {
@@ -379,7 +396,12 @@ dict for {key entry} $branched {
   lappend branch_nets $gate_net
   set branch [dict create $common [[$root findITerm X] getNet]]
   set inputs [dict create]
-  foreach node [lsort -dictionary [dict keys $placed]] {
+  set onward [dict create]
+  set ends [dict keys $placed]
+  if {$direct_node ne "" && [lsearch -exact $ends $direct_node] < 0} {
+    lappend ends $direct_node
+  }
+  foreach node [lsort -dictionary $ends] {
     set path [node_path $node]
     set path [lrange $path [lsearch -exact $path $common] end]
     foreach parent [lrange $path 0 end-1] child [lrange $path 1 end] {
@@ -387,28 +409,44 @@ dict for {key entry} $branched {
         set buffer [new_buffer $trunk_master clock_branch_${key}_$child [lindex [dict get $all_nodes $child] 0]]
         lappend trunk_insts_extra $buffer
         dict set branch $child [[$buffer findITerm X] getNet]
-        dict lappend inputs $parent [$buffer findITerm A]
+        dict lappend [expr {$branch_far_direct ? "onward" : "inputs"}] $parent [$buffer findITerm A]
       }
     }
-    foreach subgate [dict get $placed $node] {
+    foreach subgate [expr {[dict exists $placed $node] ? [dict get $placed $node] : {}}] {
       place_at $subgate [lindex [dict get $all_nodes $node] 0]
       dict lappend inputs $node [$subgate findITerm CLK]
     }
   }
   if {[llength $registers] > 0} {
-    set direct [new_buffer $tap_master clock_direct_$key [inst_centre $gate]]
+    set direct_at [expr {$direct_node eq "" ? $common : $direct_node}]
+    set direct_point [expr {$direct_node eq "" ? [inst_centre $gate] : [lindex [dict get $all_nodes $direct_node] 0]}]
+    set direct [new_buffer $tap_master clock_direct_$key $direct_point]
     foreach iterm $registers {
       $iterm connect [[$direct findITerm X] getNet]
     }
-    dict lappend inputs $common [$direct findITerm A]
+    dict lappend inputs $direct_at [$direct findITerm A]
     lappend tap_nets [[$direct findITerm X] getNet]
   }
-  dict for {node pins} $inputs {
+  # The next branch buffer takes the branch net itself, so the long wire between nodes keeps a strong driver.
+  dict for {node pins} $onward {
+    foreach pin $pins {
+      $pin connect [dict get $branch $node]
+    }
+  }
+  set branch_nodes [dict keys $inputs]
+  foreach node [dict keys $onward] {
+    if {[lsearch -exact $branch_nodes $node] < 0} {
+      lappend branch_nodes $node
+    }
+  }
+  foreach node $branch_nodes {
     set net [dict get $branch $node]
     lappend branch_nets $net
-    drive $net $pins [lindex [dict get $all_nodes $node] 0] clock_branch_${key}_${node}_tap
+    set pins [expr {[dict exists $inputs $node] ? [dict get $inputs $node] : {}}]
+    set room [expr {$clock_fanout - ([dict exists $onward $node] ? [llength [dict get $onward $node]] : 0)}]
+    drive $net $pins [lindex [dict get $all_nodes $node] 0] clock_branch_${key}_${node}_tap $room
   }
-  puts "BRANCH $key at $common to [join [dict keys $placed] {, }]"
+  puts "BRANCH $key at $common to [join [dict keys $placed] {, }][expr {$direct_node eq "" ? "" : ", registers at $direct_node"}]"
 }
 
 # A node drives the next nodes and its heads; beyond the fanout limit the heads share extra buffers.
@@ -561,6 +599,10 @@ foreach name $tap_net_names {
   }
 }
 
+# The floor that balancing aims at: each region before any delay cell
+estimate_parasitics -placement
+report_clock_regions "placement estimate, before balancing"
+
 # BALANCE
 # On the placement estimate here, and once more on the global routes
 balance_clock_leaves -placement
@@ -598,6 +640,7 @@ estimate_parasitics -placement
 check_constrained
 report_design_area
 report_clock_leaves
+report_clock_regions "placement estimate"
 report_clock_skew -setup
 report_clock_skew -hold
 timing_summary cts $build_dir/6_cts.timing.txt

@@ -90,6 +90,7 @@ check_supplies
 # REPORTS
 estimate_parasitics -global_routing
 report_clock_leaves
+report_clock_regions "global routes"
 check_constrained
 report_design_area
 timing_summary global_route $build_dir/7_global_route.timing.txt

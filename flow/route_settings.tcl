@@ -2,7 +2,7 @@
 # The clk_core trunk runs from the pin north along the west side of the strip, east at the height of
 # channel S to a junction at the strip's east edge, and on from there into channels N, S and L.
 set trunk_clock clk_core
-set trunk_buffer sg13g2_buf_8
+set trunk_buffer sg13g2_buf_16
 set trunk_spacing 600.0               ;# longest wire between two trunk buffers, um
 set trunk_inset 20.0                  ;# trunk distance from the core edge and from the strip edge, um
 set tap_buffer sg13g2_buf_4           ;# head of a group of ungated registers, or of extra taps
@@ -10,6 +10,27 @@ set clock_gate_master sg13g2_slgcp_1
 set clock_fanout 8                    ;# the library's fanout limit binds the tree too
 set leaf_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set leaf_max_skew 0.15
+
+# A gate with this many sub-gates or more stands where the trunk paths to them part and drives copies of
+# the trunk out to them. Its own registers can take the node nearest them on that branch, and the next
+# branch buffer can take the branch net directly instead of a share of the fanout buffers.
+set branch_min_subgates 1
+set branch_direct_node 1
+set branch_far_direct 1
+
+# Regions of the trunk clock by the name of the regional gate; % stands for the bank number.
+set clock_regions {
+  {^event_input\.} IN
+  {^merge\.} MRG
+  {^window\.} WIN
+  {^rowbuf\.} RB
+  {^banks\[([0-9]+)\]\.} BANK%
+  {^retire\.} RET
+  {^output_fifo\.write_gate} FW
+  {^sequencer\.occupancy_gate} OCC
+  {^sequencer\.close_gate} SEQ
+  {^ring\.core_gate} RING
+}
 
 # Near regions wait for the far ones: a group whose mean latency lies more than the tolerance ahead
 # of the latest group gets delay cells in front of its head.
@@ -49,6 +70,10 @@ set eco_setup_margin 0.22
 set eco_hold_margin 0.03
 
 # LEVEL
-if {[info exists ::env(PNR_LEVEL)] && [file exists $::env(PNR_LEVEL)/route_settings.tcl]} {
-  source $::env(PNR_LEVEL)/route_settings.tcl
+# The level's settings are read again here, because they also hold its values of the settings above.
+if {[info exists ::env(PNR_LEVEL)] && $::env(PNR_LEVEL) ne ""} {
+  source $::env(PNR_LEVEL)/settings.tcl
+  if {[file exists $::env(PNR_LEVEL)/route_settings.tcl]} {
+    source $::env(PNR_LEVEL)/route_settings.tcl
+  }
 }

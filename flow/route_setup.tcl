@@ -175,6 +175,84 @@ proc report_clock_leaves {} {
   }
 }
 
+# Latency per region of the trunk clock: the regional gate's clock pin, and the earliest and latest of
+# the register and memory clock pins below it, then the registers that no gate drives.
+proc region_of {name} {
+  foreach {pattern region} $::clock_regions {
+    if {[regexp $pattern $name -> index]} {
+      return [string map [list % $index] $region]
+    }
+  }
+  return $name
+}
+
+proc regional_heads {net} {
+  set gates {}
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq $::clock_gate_master && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend gates $inst
+    } elseif {[is_clock_sink $iterm]} {
+      lappend sinks $iterm
+    } elseif {[is_clock_repeater $inst] && [output_net $inst] ne "NULL"} {
+      lassign [regional_heads [output_net $inst]] more_gates more_sinks
+      lappend gates {*}$more_gates
+      lappend sinks {*}$more_sinks
+    }
+  }
+  return [list $gates $sinks]
+}
+
+proc report_clock_regions {label} {
+  lassign [regional_heads [[[block] findBTerm $::trunk_clock] getNet]] gates ungated
+  set rows {}
+  foreach gate $gates {
+    set region [region_of [string map {\\ ""} [$gate getName]]]
+    dict lappend rows $region [list [$gate findITerm CLK] [sinks_below [[$gate findITerm GCLK] getNet]]]
+  }
+  set order {}
+  foreach {pattern region} $::clock_regions {
+    foreach name [lsort -dictionary [dict keys $rows]] {
+      if {[regexp "^[string map {% {[0-9]+}} $region]\$" $name] && [lsearch -exact $order $name] < 0} {
+        lappend order $name
+      }
+    }
+  }
+  foreach name [dict keys $rows] {
+    if {[lsearch -exact $order $name] < 0} {
+      lappend order $name
+    }
+  }
+  puts "REGION $::trunk_clock at the slow corner, $label (ns)"
+  puts [format "REGION %-8s %6s %7s %7s %7s" region sinks gate min max]
+  set all {}
+  foreach name $order {
+    set gate_times {}
+    set times {}
+    foreach entry [dict get $rows $name] {
+      lassign $entry clock_pin sinks
+      lappend gate_times {*}[arrivals [list $clock_pin]]
+      lappend times {*}[arrivals $sinks]
+    }
+    lappend all {*}$times
+    puts [format "REGION %-8s %6d %7.3f %7.3f %7.3f" $name [llength $times] [tcl::mathfunc::max {*}$gate_times] \
+      [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+  }
+  set times [arrivals $ungated]
+  if {[llength $times] > 0} {
+    lappend all {*}$times
+    puts [format "REGION %-8s %6d %7s %7.3f %7.3f" ungated [llength $times] - [tcl::mathfunc::min {*}$times] \
+      [tcl::mathfunc::max {*}$times]]
+  }
+  set earliest [tcl::mathfunc::min {*}$all]
+  set latest [tcl::mathfunc::max {*}$all]
+  puts [format "REGION all %d sinks, insertion %.3f, skew %.3f" [llength $all] $latest [expr {$latest - $earliest}]]
+}
+
 proc inst_centre {inst} {
   set box [$inst getBBox]
   return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]

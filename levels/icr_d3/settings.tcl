@@ -19,3 +19,11 @@ set level_floorplan_targets {
   target_core {23.04 11.34 2116.80 1058.40}
   target_die_area 2310000
 }
+
+# CLOCK TREE
+# The derivative keeps release 2.0's tree: a trunk of sg13g2_buf_8, branches only below gates with two
+# sub-gates or more, the gate's own registers at the gate, and every branch pin under the fanout rule.
+set trunk_buffer sg13g2_buf_8
+set branch_min_subgates 2
+set branch_direct_node 0
+set branch_far_direct 0
