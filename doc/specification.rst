@@ -334,13 +334,14 @@ Figures and own checks).
 Clock trunk as built
 ~~~~~~~~~~~~~~~~~~~~
 
-This is the clock structure of F3, the routed layout with the spare groups and revision bits of release 1.1 that
-``make signoff`` builds from a clean checkout of commit 44a2081. Every figure in this section is from F3.
+This is the clock structure of revision B as run C3 built it on the placed layout of release 2.0 (commit 40b8883).
+Releases 1.1 to 2.0 (F3 to F6) had the earlier trunk described at the end of this section, and the derivative keeps
+it (see Clocks of icr_d3). Every figure in this section is from C3 unless another run is named.
 
 The clock tree stage builds the trunk from queries of the placed design. The channels are the gaps of more than 50 um
-between macro rows and below the lowest row, and the strip ends at the macros' west edge. On F3 the middles of channels
-L, S and N lie at y = 102.1, 541.2 and 962.3 um and the strip edge at x = 734.4 um. The trunk keeps 20 um from the
-core's west edge, from the strip edge and from the core's east edge, and has four paths:
+between macro rows and below the lowest row, and the strip ends at the macros' west edge. The middles of channels L, S
+and N lie at y = 102.1, 541.2 and 962.3 um and the strip edge at x = 734.4 um. The trunk keeps 20 um from the core's
+west edge, from the strip edge and from the core's east edge, and has four paths:
 
 - the main path from the clk_core pin on the west edge at y = 21.4 um, north 519.8 um to channel S and east 671.4 um
   to the junction at (714.4, 541.2), 1.19 mm in all,
@@ -348,43 +349,59 @@ core's west edge, from the strip edge and from the core's east edge, and has fou
 - the south path east along channel S, 1.61 mm,
 - the low path from the junction down 439.2 um to channel L and east along it, 2.05 mm.
 
-A sg13g2_buf_8 stands at the pin and then at equal steps of at most 600 um along each path, which gives steps of 595.6
-um on the main path, 507.5 um on the north path, 536.3 um on the south path and 512.0 um on the low path. A node with no
-tap at or beyond it is left out (north_4, south_3 and low_4), so the trunk has eleven buffers, named ``clock_trunk_``
-and the node, and each is legalized to a site beside its node.
+A sg13g2_buf_16 stands at the pin and then at equal steps of at most 600 um along each path, which gives steps of
+595.6 um on the main path, 507.5 um on the north path, 536.3 um on the south path and 512.0 um on the low path. A node
+with no tap at or beyond it is left out (north_4, south_3 and low_4), so the trunk has eleven buffers, named
+``clock_trunk_`` and the node, and each is legalized to a site beside its node. The sg13g2_buf_8 of the earlier trunk
+took 0.18 to 0.29 ns a step on the placement estimate, and the larger buffer brings the farthest bank gates 0.21 ns
+earlier. Steps of 400 um were slower, because the buffer's own delay dominates there.
 
-.. figure:: ../runs/f3_trunk.png
+.. figure:: ../runs/c3_trunk.png
    :width: 100%
 
-   The clk_core trunk of F3: the routed nets of the clk_core pin and of the eleven trunk buffers, labelled by node,
-   over the macros. Standard cells and the other nets are not drawn. ``make trunk-picture`` draws it with
-   ``flow/trunk_picture.tcl`` from the routed DEF, here that of the base with digest eb4fd771.
+   The clk_core trunk of C3: the routed nets of the clk_core pin and of the eleven trunk buffers, labelled by node,
+   over the macros. Standard cells, branches and the other nets are not drawn. ``make trunk-picture`` draws it with
+   ``flow/trunk_picture.tcl`` from the routed DEF.
 
 Each regional gate is placed at the trunk node nearest the centroid of its loads. The ungated registers of one unit
 share a sg13g2_buf_4 at the node nearest their centroid. A flop that drives a regional gate's enable stands at that
 gate's node with the rest of its unit's ungated flops, so each bank's enable flop is clocked beside its gate from a leaf
 balanced with its region (Design review, R9). The window's eight strobes, which drive the WIN gate and its fine gates,
-hang on main_0 instead and stand in the southwest of the strip, 0.35 to 0.63 mm (Manhattan) from the WIN gate. The
-window and row buffer gates drive gates of their own. Each of them stands where the trunk paths to its sub-gates part
-(WIN at main_1, RB at main_2), with a buf_8 beside it and buf_8 copies of the trunk out to the nodes of its sub-gates,
-because a sg13g2_slgcp_1 that drove 500 um of wire alone took 1 ns. Registers that sit under such a gate beside its
-sub-gates get a buffer of their own, so that they can be delayed like the gated branches. The ungated registers of
-clk_link beside its gate get a buffer in the same way. A node drives at most eight pins, and no node of F3 needed more.
+hang on main_0.
+
+A gate that drives gates of its own (WIN, RB and RET) stands where the trunk paths to its sub-gates and to its own
+registers part. A sg13g2_buf_16 beside it and sg13g2_buf_16 copies of the trunk carry its output out to the nodes of
+its sub-gates, because a sg13g2_slgcp_1 that drove 500 um of wire alone took 1 ns. Its own registers get a buffer at
+the node nearest their centroid on that branch, so that they can be delayed like the gated branches. Each branch
+buffer drives the next one directly, and only the pins at a node share the extra sg13g2_buf_4 that the fanout limit
+of eight asks for. The branches are:
+
+- WIN at main_0, beside its strobes and its 56 registers, with copies at main_1 and main_2 and 16 of the 32 window
+  fine gates at each,
+- RB at main_2, with copies along the north and south paths to its eight tile gates at north_1, north_3, south_1 and
+  south_2, and its 26 registers at north_2,
+- RET at main_2 with its row gate, whose 512 registers lie across the west half of the strip, and a copy through low_1
+  to the buffer of its 307 queue and packer registers at low_2.
+
+On the earlier trunk RET's gate hung on low_2, so the clock of its row gate ran out along channel L and 870 um back
+west, and its leaves were the latest of the block before balancing (2.692 ns on the placement estimate). The ungated
+registers of clk_link beside its gate get a buffer in the same way. A node drives at most eight pins, and no trunk
+node of C3 needed more.
 
 +------------+---------------+-----------------------------------------------------------------------------------------+
 | trunk node | x, y um       | what hangs on it                                                                        |
 +============+===============+=========================================================================================+
-| main_0     | 43.0, 21.4    | RING gate, the clk_core reset synchronizer, the ungated flops of the ring unit and the  |
-|            |               | window's ungated load and fill strobes, at the pin                                      |
+| main_0     | 43.0, 21.4    | WIN and RING gates, the clk_core reset synchronizer, the ungated flops of the ring unit |
+|            |               | and the window's ungated load and fill strobes, at the pin                              |
 +------------+---------------+-----------------------------------------------------------------------------------------+
-| main_1     | 118.8, 541.2  | IN, MRG and WIN gates (16 of the 32 window fine gates), the ungated flops of the input  |
-|            |               | unit and of the sequencer                                                               |
+| main_1     | 118.8, 541.2  | IN and MRG gates, 16 of the 32 window fine gates, the ungated flops of the input unit   |
+|            |               | and of the sequencer                                                                    |
 +------------+---------------+-----------------------------------------------------------------------------------------+
-| main_2     | 714.4, 541.2  | the junction: RB gate, the other 16 window fine gates                                   |
+| main_2     | 714.4, 541.2  | the junction: RB and RET gates, RET's row gate, the other 16 window fine gates          |
 +------------+---------------+-----------------------------------------------------------------------------------------+
 | north_1    | 800.9, 962.3  | BANK0 and BANK2, row buffer tile gates 0 and 2                                          |
 +------------+---------------+-----------------------------------------------------------------------------------------+
-| north_2    | 1308.4, 962.3 | the trunk and the row buffer branch on to north_3                                       |
+| north_2    | 1308.4, 962.3 | the trunk and the row buffer branch on to north_3, the row buffer's own registers       |
 +------------+---------------+-----------------------------------------------------------------------------------------+
 | north_3    | 1815.9, 962.3 | BANK1 and BANK3, row buffer tile gates 1 and 3                                          |
 +------------+---------------+-----------------------------------------------------------------------------------------+
@@ -392,86 +409,89 @@ clk_link beside its gate get a buffer in the same way. A node drives at most eig
 +------------+---------------+-----------------------------------------------------------------------------------------+
 | south_2    | 1787.0, 541.2 | BANK5 and BANK7, row buffer tile gates 5 and 7                                          |
 +------------+---------------+-----------------------------------------------------------------------------------------+
-| low_1      | 787.2, 102.1  | OCC and SEQ gates                                                                       |
+| low_1      | 787.2, 102.1  | OCC and SEQ gates, the RET branch on to low_2                                           |
 +------------+---------------+-----------------------------------------------------------------------------------------+
-| low_2      | 1299.3, 102.1 | RET and FW gates                                                                        |
+| low_2      | 1299.3, 102.1 | FW gate, RET's queue and packer registers                                               |
 +------------+---------------+-----------------------------------------------------------------------------------------+
 | low_3      | 1811.3, 102.1 | the ungated flops of the FIFO write side                                                |
 +------------+---------------+-----------------------------------------------------------------------------------------+
 
 The tree builder builds only below the taps: below every gate, below the buffers of the ungated groups, and the whole
 trees of clk_link and clk_ring. It uses sg13g2_buf_4, buf_8 and buf_16 at a fanout of at most 8, with no insertion delay
-target and no balancing of its own. Balancing is done afterwards, leaf by leaf. A leaf (a gate without sub-gates, or a
-buffer of an ungated group) whose mean latency lies more than 0.10 ns ahead of the latest leaf of its clock gets delay
-cells in front of its head, in up to six rounds. On the placement estimate the target settled at 2.647 ns for clk_core
-and 0.820 ns for clk_link, reached with 211 delay cells in four rounds. On the global routes it was 2.802 and 0.786 ns,
-with 51 more in two rounds, so F3 holds 262 (132 sg13g2_buf_2, 71 sg13g2_dlygate4sd1_1 and 59 sg13g2_dlygate4sd3_1).
-This is why the gates of IN, MRG and RING see 1.76 to 2.00 ns at their clock pins at the slow corner, while the window
-gate at main_1 sees 0.39 ns. The window's and row buffer's leaves, below their fine gates and branch buffers, are among
-the latest of clk_core, so the other regions wait for them.
+target and no balancing of its own. The leaf trees are deep because the registers of a gate are spread (a window tile's
+64 flops span 420 by 930 um), not because of the cells it picks, and a sg13g2_buf_16 root or tree or a slower slew aim
+at the registers did not bring them forward.
+
+The tree stage prints the latency of each region on the placement estimate before balancing, which is the floor that
+balancing aims at, and again after it. On C3 the floor is RB's latest leaf at 2.297 ns, ahead of RET (2.213 ns), BANK1
+(2.152 ns) and WIN (2.052 ns). Balancing is then done leaf by leaf. A leaf (a gate without sub-gates, or a buffer of an
+ungated group) whose mean latency lies more than 0.10 ns ahead of the latest leaf of its clock gets delay cells in
+front of its head, in up to six rounds. On the placement estimate the target settled at 2.276 ns for clk_core and 0.820
+ns for clk_link, reached with 186 delay cells in four rounds. On the global routes it was 2.387 and 0.787 ns, with 27
+more in two rounds, so C3 holds 213 (105 sg13g2_buf_2, 81 sg13g2_dlygate4sd1_1 and 27 sg13g2_dlygate4sd3_1).
 
 The spare flops hang on leaves of the regions around them (see Spare flops), so the sinks below include them: 94 on
 clk_core, 88 of them behind its gates, 4 on clk_link and 2 on clk_ring. The table gives the measured latency per
-region of clk_core, from the clock report of the own checks on the routed layout, with the hand-off SPEF of each
+region of clk_core on C3, from the clock report of the own checks on the routed layout, with the hand-off SPEF of each
 corner and the constraints' derates. The gate column is the latest rising arrival at the regional gate's clock pin,
-and the sinks column the earliest and latest arrival at the region's register and SRAM clock pins, in ns. The node is
-that of the regional gate.
+and the sinks column the earliest and latest arrival at the region's flop clock pins, in ns. The node is that of the
+regional gate.
 
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| region  | node    | sinks | slow   | slow sinks    | typ    | typ sinks     | fast   | fast sinks    |
+| region  | node    | flops | slow   | slow sinks    | typ    | typ sinks     | fast   | fast sinks    |
 |         |         |       | gate   |               | gate   |               | gate   |               |
 +=========+=========+=======+========+===============+========+===============+========+===============+
-| IN      | main_1  | 48    | 1.999  | 2.783 / 2.791 | 1.246  | 1.745 / 1.751 | 0.837  | 1.175 / 1.182 |
+| IN      | main_1  | 48    | 1.487  | 2.280 / 2.293 | 0.933  | 1.436 / 1.446 | 0.633  | 0.974 / 0.981 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| MRG     | main_1  | 560   | 1.764  | 2.772 / 2.806 | 1.101  | 1.740 / 1.766 | 0.741  | 1.169 / 1.195 |
+| MRG     | main_1  | 560   | 1.417  | 2.384 / 2.427 | 0.888  | 1.502 / 1.537 | 0.602  | 1.017 / 1.051 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| WIN     | main_1  | 2104  | 0.391  | 2.754 / 2.946 | 0.242  | 1.707 / 1.829 | 0.159  | 1.120 / 1.211 |
+| WIN     | main_0  | 2104  | 0.149  | 2.293 / 2.434 | 0.093  | 1.445 / 1.531 | 0.064  | 0.957 / 1.030 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| RB      | main_2  | 530   | 0.711  | 2.796 / 2.948 | 0.437  | 1.729 / 1.825 | 0.280  | 1.127 / 1.195 |
+| RB      | main_2  | 530   | 0.550  | 2.328 / 2.457 | 0.352  | 1.484 / 1.573 | 0.242  | 0.986 / 1.069 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| BANK0   | north_1 | 141   | 1.854  | 2.764 / 2.891 | 1.152  | 1.711 / 1.799 | 0.761  | 1.119 / 1.187 |
+| BANK0   | north_1 | 140   | 1.335  | 2.366 / 2.382 | 0.844  | 1.485 / 1.498 | 0.572  | 0.990 / 1.005 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| BANK1   | north_3 | 140   | 1.764  | 2.790 / 2.931 | 1.096  | 1.731 / 1.829 | 0.721  | 1.134 / 1.207 |
+| BANK1   | north_3 | 139   | 1.170  | 2.358 / 2.382 | 0.758  | 1.496 / 1.514 | 0.529  | 1.010 / 1.023 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| BANK2   | north_1 | 140   | 1.865  | 2.690 / 2.836 | 1.159  | 1.674 / 1.772 | 0.765  | 1.103 / 1.174 |
+| BANK2   | north_1 | 139   | 1.385  | 2.361 / 2.375 | 0.887  | 1.502 / 1.510 | 0.611  | 1.015 / 1.025 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| BANK3   | north_3 | 140   | 1.761  | 2.664 / 2.794 | 1.095  | 1.657 / 1.748 | 0.720  | 1.092 / 1.164 |
+| BANK3   | north_3 | 139   | 1.388  | 2.374 / 2.402 | 0.893  | 1.519 / 1.538 | 0.618  | 1.039 / 1.058 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| BANK4   | south_1 | 140   | 1.965  | 2.751 / 2.881 | 1.218  | 1.708 / 1.796 | 0.803  | 1.127 / 1.193 |
+| BANK4   | south_1 | 139   | 1.502  | 2.408 / 2.424 | 0.954  | 1.518 / 1.535 | 0.653  | 1.025 / 1.043 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| BANK5   | south_2 | 142   | 2.083  | 2.777 / 2.898 | 1.297  | 1.739 / 1.823 | 0.860  | 1.160 / 1.223 |
+| BANK5   | south_2 | 141   | 1.576  | 2.365 / 2.386 | 1.001  | 1.513 / 1.523 | 0.683  | 1.035 / 1.043 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| BANK6   | south_1 | 142   | 1.757  | 2.763 / 2.908 | 1.088  | 1.714 / 1.809 | 0.714  | 1.123 / 1.198 |
+| BANK6   | south_1 | 141   | 1.227  | 2.356 / 2.560 | 0.778  | 1.485 / 1.650 | 0.528  | 0.994 / 1.130 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| BANK7   | south_2 | 140   | 1.804  | 2.756 / 2.865 | 1.116  | 1.717 / 1.794 | 0.730  | 1.127 / 1.187 |
+| BANK7   | south_2 | 139   | 1.358  | 2.391 / 2.597 | 0.867  | 1.523 / 1.682 | 0.595  | 1.035 / 1.160 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| RET     | low_2   | 819   | 1.140  | 2.875 / 2.928 | 0.700  | 1.777 / 1.820 | 0.449  | 1.161 / 1.206 |
+| RET     | main_2  | 819   | 0.550  | 2.421 / 2.470 | 0.352  | 1.531 / 1.557 | 0.242  | 1.023 / 1.050 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| FW      | low_2   | 95    | 1.900  | 2.753 / 2.896 | 1.170  | 1.703 / 1.799 | 0.762  | 1.114 / 1.184 |
+| FW      | low_2   | 93    | 1.457  | 2.438 / 2.462 | 0.929  | 1.549 / 1.564 | 0.638  | 1.049 / 1.063 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| OCC     | low_1   | 262   | 2.033  | 2.868 / 2.876 | 1.255  | 1.780 / 1.793 | 0.823  | 1.175 / 1.191 |
+| OCC     | low_1   | 262   | 1.605  | 2.445 / 2.457 | 1.020  | 1.550 / 1.560 | 0.699  | 1.054 / 1.067 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| SEQ     | low_1   | 53    | 2.011  | 2.831 / 2.858 | 1.244  | 1.763 / 1.776 | 0.818  | 1.165 / 1.178 |
+| SEQ     | low_1   | 53    | 1.602  | 2.428 / 2.448 | 1.020  | 1.545 / 1.557 | 0.701  | 1.049 / 1.064 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| RING    | main_0  | 163   | 1.940  | 2.794 / 2.811 | 1.211  | 1.751 / 1.763 | 0.819  | 1.179 / 1.188 |
+| RING    | main_0  | 163   | 1.490  | 2.336 / 2.352 | 0.937  | 1.473 / 1.485 | 0.640  | 0.996 / 1.007 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| ungated | several | 120   |        | 2.739 / 2.890 |        | 1.706 / 1.804 |        | 1.135 / 1.205 |
+| ungated | several | 120   |        | 2.310 / 2.466 |        | 1.456 / 1.566 |        | 0.982 / 1.072 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
 
 clk_link and clk_ring have no trunk. The tree builder builds the clk_link tree from the pin on the east edge, with its
 gate (FR, at (2115.8, 11.3) um, over the link side's 160 data flops and the FIFO macros' port B) and its 28 ungated
-flops balanced against each other as above. clk_ring has no gate, and the tree builder's tree from the west pin, 21
-buffers in two levels, drives its 142 flops directly.
+flops balanced against each other as above. clk_ring has no gate, and the tree builder's tree from the west pin drives
+its 142 flops directly.
 
 +----------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| clock    | region  | sinks | slow   | slow sinks    | typ    | typ sinks     | fast   | fast sinks    |
+| clock    | region  | flops | slow   | slow sinks    | typ    | typ sinks     | fast   | fast sinks    |
 |          |         |       | gate   |               | gate   |               | gate   |               |
 +==========+=========+=======+========+===============+========+===============+========+===============+
-| clk_link | FR      | 166   | 0.038  | 0.719 / 0.848 | 0.024  | 0.464 / 0.545 | 0.016  | 0.315 / 0.375 |
+| clk_link | FR      | 164   | 0.038  | 0.831 / 0.841 | 0.024  | 0.530 / 0.541 | 0.016  | 0.360 / 0.373 |
 +----------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| clk_link | ungated | 28    |        | 0.780 / 0.783 |        | 0.486 / 0.488 |        | 0.320 / 0.322 |
+| clk_link | ungated | 28    |        | 0.776 / 0.779 |        | 0.484 / 0.486 |        | 0.318 / 0.321 |
 +----------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| clk_ring | all     | 142   |        | 0.397 / 0.413 |        | 0.249 / 0.268 |        | 0.166 / 0.186 |
+| clk_ring | all     | 142   |        | 0.398 / 0.408 |        | 0.252 / 0.261 |        | 0.166 / 0.177 |
 +----------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
 
 Insertion delay is the latest arrival at a register clock pin, flops and SRAM clock pins alike, and skew is the spread
@@ -480,32 +500,40 @@ of those arrivals, which is pessimistic against the skew of any one path.
 +----------+--------+-------+-------------+--------------+---------+------------+
 | clock    | corner | sinks | earliest ns | insertion ns | skew ns | limits ns  |
 +==========+========+=======+=============+==============+=========+============+
-| clk_core | slow   | 5879  | 2.664       | 2.948        | 0.284   | 3.0 / 0.6  |
+| clk_core | slow   | 5879  | 2.232       | 2.597        | 0.365   | 3.0 / 0.6  |
 +----------+--------+-------+-------------+--------------+---------+------------+
-| clk_core | typ    | 5879  | 1.657       | 1.829        | 0.173   | 3.0 / 0.6  |
+| clk_core | typ    | 5879  | 1.408       | 1.682        | 0.275   | 3.0 / 0.6  |
 +----------+--------+-------+-------------+--------------+---------+------------+
-| clk_core | fast   | 5879  | 1.092       | 1.223        | 0.132   | 3.0 / 0.6  |
+| clk_core | fast   | 5879  | 0.937       | 1.160        | 0.222   | 3.0 / 0.6  |
 +----------+--------+-------+-------------+--------------+---------+------------+
-| clk_link | slow   | 194   | 0.719       | 0.848        | 0.129   | 2.7 / 0.5  |
+| clk_link | slow   | 194   | 0.709       | 0.841        | 0.132   | 2.7 / 0.5  |
 +----------+--------+-------+-------------+--------------+---------+------------+
-| clk_link | typ    | 194   | 0.464       | 0.545        | 0.081   | 2.7 / 0.5  |
+| clk_link | typ    | 194   | 0.458       | 0.541        | 0.083   | 2.7 / 0.5  |
 +----------+--------+-------+-------------+--------------+---------+------------+
-| clk_link | fast   | 194   | 0.315       | 0.375        | 0.061   | 2.7 / 0.5  |
+| clk_link | fast   | 194   | 0.311       | 0.373        | 0.062   | 2.7 / 0.5  |
 +----------+--------+-------+-------------+--------------+---------+------------+
-| clk_ring | slow   | 142   | 0.397       | 0.413        | 0.016   |            |
+| clk_ring | slow   | 142   | 0.398       | 0.408        | 0.010   |            |
 +----------+--------+-------+-------------+--------------+---------+------------+
-| clk_ring | typ    | 142   | 0.249       | 0.268        | 0.019   |            |
+| clk_ring | typ    | 142   | 0.252       | 0.261        | 0.009   |            |
 +----------+--------+-------+-------------+--------------+---------+------------+
-| clk_ring | fast   | 142   | 0.166       | 0.186        | 0.021   |            |
+| clk_ring | fast   | 142   | 0.166       | 0.177        | 0.011   |            |
 +----------+--------+-------+-------------+--------------+---------+------------+
 
-The latest clk_core register sees 2.948 ns at the slow corner (in RB, with the latest of WIN 2 ps earlier), 0.052 ns
-inside the 3.0 ns limit and 0.148 ns over the 2.8 ns planned for trunk, gate and leaf in the timing budgets. Skew is
-0.284 ns of the 0.6 ns allowed. The latest spare flop sees 2.946 ns.
+The latest clk_core register sees 2.597 ns at the slow corner, 0.253 ns inside revision B's 2.85 ns and 0.203 ns inside
+the 2.8 ns planned for trunk, gate and leaf in the timing budgets. It is one of seven read data capture flops of banks
+6 and 7 (2.551 to 2.597 ns) that arrive 0.09 to 0.13 ns after the rest of their regions, and every other region ends
+at 2.470 ns or earlier. These flops set the skew, 0.365 ns of the 0.6 ns allowed. The latest spare flop sees 2.470 ns.
+
+The earlier trunk, that of F3 to F6 and of icr_d3, had sg13g2_buf_8 at the same nodes, the WIN gate at main_1 and RET
+at low_2 with its row gate wherever placement left it, and let the fanout rule put a branch's next copy behind a
+sg13g2_buf_4. On F3 its latest register saw 2.948 ns (RB, with WIN 2 ps earlier and RET at 2.928 ns) and its
+skew was 0.284 ns, with the balance target at 2.647 ns on the placement estimate and 2.802 ns on the global routes.
+Run record C3 compares the latest regions of both trunks.
 
 The gate enables are decoded in the units and registered as section Clock structure and gating states. The table gives
-sign-off's slack on F3 for the enable pin of each gate, or the worst of a group of fine gates: setup at the slow corner
-and hold at the fast corner, each the worst path into that pin, with the start of the setup path.
+sign-off's slack on F3, with the earlier trunk, for the enable pin of each gate, or the worst of a group of fine gates:
+setup at the slow corner and hold at the fast corner, each the worst path into that pin, with the start of the setup
+path. Sign-off was not run gate by gate on C3 (see below).
 
 +----------+-------+------------------------------------+------------------------------------+---------+--------+
 | region   | gates | enable                             | setup path from                    | setup   | hold   |
@@ -570,7 +598,9 @@ configuration is decoded from the beat on its way into the port register. Its 3.
 clk_core arrival at the registers. On F3 only five bank read paths of the whole block have less setup slack (see
 Closure margins). The clock report of the own checks reads only register paths into the gates, on the hand-off SPEF,
 and finds them 0.015 to 0.235 ns below sign-off's figures, with the same start points (OCC 0.567 ns, RING 0.588 ns on
-a register path and RET 1.168 ns are its lowest). ``make trunk-plan`` writes its tables, per corner and with its
+a register path and RET 1.168 ns are its lowest). On C3 its lowest are OCC 0.522 ns, RET 0.728 ns, the window's fine
+gates 0.788 ns and RING 0.887 ns. RET's gate now sees the clock 0.59 ns earlier at the junction, so its enable from
+``sequencer.close_b_row`` has that much less time. ``make trunk-plan`` writes its tables, per corner and with its
 enable slacks, to ``build/checks/clock/trunk_plan.rst``.
 
 Floorplan
@@ -719,7 +749,8 @@ junction at the strip edge, 423 um north to the middle of channel N and 1211 um 
 the buffered trunk 2.0 ns (0.69 ns/mm at the slow corner) and the gate and leaf tree 0.8 ns, so the farthest region sees
 2.8 ns against the 3.0 ns limit. The near regions are delayed to arrive no earlier than 2.2 ns, which keeps skew within
 0.6 ns. At depth 3 the same path is 2.66 mm, but the latest sinks lie in the strip (see Clocks of icr_d3). As built on
-F3, the latest clk_core register sees 2.948 ns and the earliest 2.664 ns at the slow corner (see Clock trunk as built).
+F3, the latest clk_core register sees 2.948 ns and the earliest 2.664 ns at the slow corner, and with revision B's
+trunk (run C3) 2.597 and 2.232 ns (see Clock trunk as built).
 
 Register paths on clk_core. Clock-to-output of a flop (0.35 ns) and setup (0.10 ns) take 0.45 ns, and uncertainty
 takes 0.214 ns. OCV costs 5% on each side of the clock path that launch and capture do not share. Inside one region
@@ -875,7 +906,7 @@ the tree from the start:
 The spare flops load the leaves they hang on. On F2, the layout of release 1.0, clk_core had 126 ps of insertion delay
 left at the slow corner (2.874 ns against 3.0 ns), and the spare flops must fit in that headroom. On F3, with 94 spare
 flops on the clk_core leaves, the latest clk_core register sees 2.948 ns, 52 ps inside the limit, and the latest spare
-flop 2.946 ns (see Clock trunk as built).
+flop 2.946 ns. With revision B's trunk (run C3) they see 2.597 and 2.470 ns (see Clock trunk as built).
 
 Scan does not reach the combinational spares. Their tied inputs and open outputs are not observed, and the tie cells
 and the antenna diodes have no logic to test, so their faults stay untested until a spare is wired into the design.
@@ -1219,6 +1250,12 @@ The trunk script finds its nodes from the derivative's floorplan by query, as it
 turns east at the height of channel S, 57 um nearer the pin than in the block, and runs 63 um less to the junction at
 the strip's edge, so the branches of the window's gate (at main_1) and the row buffer's gate (at main_2) are shorter.
 The tree builder then builds only the leaf trees below the taps, and the balance step delays the early groups.
+
+The derivative keeps this tree of release 2.0 when the block's trunk changes for revision B. Its own settings, which
+both the placement and the routing stages read after the block's, set the trunk buffer back to sg13g2_buf_8 and turn
+off the three branch rules of revision B (a branched gate with one sub-gate, its registers at a node of their own, and
+branch buffers on the branch net itself). Rebuilt through routing with them in run C3, its routed DEF is equal byte for
+byte to release 2.0's.
 
 .. figure:: ../runs/r5_d3_trunk.png
    :width: 600

@@ -141,6 +141,11 @@ only show what the tree and the hold repair must cover. Area is the standard-cel
 |      |            | SIGNOFF PASS     |         |         |            |          |     |               |
 |      |            | each, library    |         |         |            |          |     |               |
 +------+------------+------------------+---------+---------+------------+----------+-----+---------------+
+| C3   | 40b8883    | finish, clk_core | +0.272  |         | +0.106     | 0        | 0   |               |
+| s/o  |            | trunk of         |         |         |            |          |     |               |
+|      |            | revision B,      |         |         |            |          |     |               |
+|      |            | slack only       |         |         |            |          |     |               |
++------+------------+------------------+---------+---------+------------+----------+-----+---------------+
 
 Rows marked s/o are sign-off's own figures, over all path groups, with its extraction; the others are the flow's.
 After the clock tree, hold is given at the slow and the fast corner. The clock tree and routing runs use the RTL of
@@ -173,3 +178,5 @@ For release 2.0, ``k1_bad_cases.rst`` records the own checks' bad cases on the d
 testbench's cases moved from the derivative's patch, the slot order assertion and the survivors of the derivative's
 extra draws. ``f6_release_2_0.rst`` records ``make signoff`` on the release 2.0 commit (F6's row gives icr_d3's
 figures, and the block's equal F3's), and ``v2_0_release.rst`` its release bars and CI.
+For revision B, ``c3_trunk.rst`` records the re-planned clk_core trunk (2.597 ns at the slow corner, routed) and the
+rebuild of icr_d3 that left its layout as released.
