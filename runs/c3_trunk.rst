@@ -130,7 +130,11 @@ The derivative
 Not run, and open
 -----------------
 
-- The whole sign-off, the own checks other than the clock report, and idle power were not run on C3.
+- The whole sign-off was not run on C3. Of the own checks, the floorplan check on the layout, the spare check and the
+  gated share passed (98.0% of 5,775 flops behind gates, 94 spare flops on clk_core), and the reset and scan shift
+  simulations, idle power, its breakdown and the power rules were not run.
+- The block's base changes with the tree, so its digest no longer equals the base record of release 1.2's ECO, and
+  ``make signoff`` will report that difference until revision B's base record is written.
 - The RTL fold and the extra clk_ring spare group of revision B come from other branches and were not in this
   build. They add a few tens of cells and a spare group, so the figures above move a little after the merge.
 - The estimate still reads 0.32 ns short of the routed figure (2.276 ns balance target, 2.597 ns routed), against
