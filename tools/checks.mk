@@ -38,8 +38,8 @@ CHECKS_MODELS := -DFUNCTIONAL $(KIT_VERILOG)/sg13g2_udp.v $(KIT_VERILOG)/sg13g2_
 CHECKS_SIM = timeout $(CHECKS_TIMEOUT) poppy sim $(CHECKS_MODELS) -nospecify --threads $(CHECKS_THREADS)
 
 .PHONY: checks checks-bad floorplan-layout floorplan-layout-bad gated-share gated-share-bad reset-sim reset-sim-bad scan-shift scan-shift-bad \
-	clock-report clock-report-bad trunk-plan idle-power idle-power-bad idle-breakdown idle-breakdown-bad power-rules \
-	power-rules-bad spare-check spare-check-bad
+	clock-report clock-report-bad trunk-plan idle-power idle-power-bad idle-breakdown idle-breakdown-bad gate-fit \
+	gate-fit-bad power-rules power-rules-bad spare-check spare-check-bad
 
 # Runs a check's command into a log, shows its verdict, and fails without a PASS line.
 # $(1) check name, $(2) log, $(3) command
@@ -64,10 +64,11 @@ define check_rejects
 	echo "the $(1) check rejects the broken input"
 endef
 
-checks: floorplan-layout gated-share reset-sim scan-shift clock-report idle-power idle-breakdown power-rules spare-check
+checks: floorplan-layout gated-share reset-sim scan-shift clock-report idle-power idle-breakdown gate-fit power-rules \
+	spare-check
 
 checks-bad: floorplan-layout-bad gated-share-bad reset-sim-bad scan-shift-bad clock-report-bad idle-power-bad idle-breakdown-bad \
-	power-rules-bad spare-check-bad eco-start-bad
+	gate-fit-bad power-rules-bad spare-check-bad eco-start-bad
 
 # FLOORPLAN ON THE LAYOUT
 # CI's floorplan check on the newest layout: settings, starting utilization, outline and die box, macros,
@@ -276,6 +277,70 @@ idle-breakdown-bad: $(CHECKS_NETLIST) $(CHECKS_DEF)
 	$(call breakdown_refuses,garbled_tables,\
 		$(call breakdown_command,$(BREAKDOWN_BAD)/garbled,$(BREAKDOWN_BAD)/doubled,typ))
 	@echo "the breakdown rejects a changed window and refuses a missing or broken one"
+
+# GATE FIT
+# The idle check's two windows, gate by gate: the share of cycles in which each clock gate is open, the share
+# of its flops' edges that change no state, and the clock power below the gate that those edges take, at the
+# typical corner. It has no target. It fails when a count does not add up (a gate passing more edges than it
+# gets, a flop changing more often than it is clocked) or the totals miss the idle check's, so make
+# idle-power runs first.
+FIT_DIR = $(CHECKS_DIR)/gate_fit
+
+# $(1) folder of the activity files, $(2) output folder
+define fit_session
+FIT_DEF=$(CHECKS_DEF) FIT_SDC=$(CHECKS_SDC) FIT_SPEF=$(CHECKS_SPEF) FIT_FULL=$(1)/full.saif FIT_IDLE=$(1)/idle.saif \
+	FIT_OUT=$(2)/typ.txt timeout $(CHECKS_TIMEOUT) openroad -threads $(CHECKS_THREADS) -no_init -exit scripts/gate_fit.tcl
+endef
+
+define fit_cells
+	@mkdir -p $(2)
+	@$(call fit_session,$(1),$(2)) > $(2)/session.log 2>&1 \
+		|| { grep '^FAIL' $(2)/session.log || tail -n 5 $(2)/session.log; \
+		echo "FAIL gate_fit: can't run the timer, see $(2)/session.log"; exit 1; }
+	@grep -E '^(full|idle) window:' $(2)/session.log
+endef
+
+# $(1) folder of the activity files, $(2) folder of the cell figures
+define fit_command
+python3 scripts/gate_fit.py $(CHECKS_NETLIST) --top $(SYNTH_TOP) --power $(2)/typ.txt --full $(1)/full.saif \
+	--idle $(1)/idle.saif --check-log $(CHECKS_DIR)/power/power.log --table $(2)/table.txt
+endef
+
+gate-fit: $(CHECKS_NETLIST) $(CHECKS_DEF)
+	$(call fit_cells,$(CHECKS_DIR)/power,$(FIT_DIR))
+	$(call check_run,gate_fit,$(FIT_DIR)/gate_fit.log,$(call fit_command,$(CHECKS_DIR)/power,$(FIT_DIR)))
+	@echo "gate fit table: $(FIT_DIR)/table.txt"
+
+# A full window with one flop changing more often than it is clocked and an idle window with one gate passing
+# more edges than it gets must fail. A window without one gate's enable, and a missing window, must stop the
+# check as unable to run.
+FIT_BAD := $(CHECKS_DIR)/bad/gate_fit
+
+# $(1) name, $(2) command
+define fit_refuses
+	@$(2) > $(FIT_BAD)/$(1).log 2>&1; status=$$?; grep '^FAIL gate_fit' $(FIT_BAD)/$(1).log; \
+	if [ $$status -eq 0 ] || ! grep -q "^FAIL gate_fit: can't run" $(FIT_BAD)/$(1).log; then \
+		echo "the gate fit ran on the $(1) input, see $(FIT_BAD)/$(1).log"; exit 1; fi
+endef
+
+gate-fit-bad: $(CHECKS_NETLIST) $(CHECKS_DEF)
+	@mkdir -p $(FIT_BAD)/counts $(FIT_BAD)/no_enable $(FIT_BAD)/missing
+	python3 tests/cases/gate_fit_activity.py flop_over $(CHECKS_DIR)/power/full.saif $(FIT_BAD)/counts/full.saif
+	python3 tests/cases/gate_fit_activity.py gate_over $(CHECKS_DIR)/power/idle.saif $(FIT_BAD)/counts/idle.saif
+	$(call fit_cells,$(FIT_BAD)/counts,$(FIT_BAD)/counts)
+	$(call check_rejects,gate_fit,$(FIT_BAD)/counts/gate_fit.log,$(call fit_command,$(FIT_BAD)/counts,$(FIT_BAD)/counts))
+	@grep -qE '^  full: flop .* changes [0-9]+ times in [0-9]+ clock edges' $(FIT_BAD)/counts/gate_fit.log \
+		|| { echo "no flop fault found"; exit 1; }
+	@grep -qE '^  idle: gate .* passes [0-9]+ clock toggles of [0-9]+' $(FIT_BAD)/counts/gate_fit.log \
+		|| { echo "no gate fault found"; exit 1; }
+	python3 tests/cases/gate_fit_activity.py no_enable $(CHECKS_DIR)/power/full.saif $(FIT_BAD)/no_enable/full.saif
+	cp $(CHECKS_DIR)/power/idle.saif $(FIT_BAD)/no_enable/idle.saif
+	$(call fit_refuses,no_enable,$(call fit_command,$(FIT_BAD)/no_enable,$(FIT_BAD)/counts))
+	cp $(CHECKS_DIR)/power/full.saif $(FIT_BAD)/missing/full.saif
+	rm -f $(FIT_BAD)/missing/idle.saif
+	$(call fit_refuses,missing,$(call fit_session,$(FIT_BAD)/missing,$(FIT_BAD)/missing))
+	$(call fit_refuses,missing_tables,$(call fit_command,$(FIT_BAD)/missing,$(FIT_BAD)/counts))
+	@echo "the gate fit rejects the broken counts and refuses a window without an enable or a missing window"
 
 # POWER RULES
 # The testbench's runs on the RTL with the rules of tests/icr_power_rules.sv bound in, and with the
