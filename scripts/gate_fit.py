@@ -240,14 +240,14 @@ def unit_of(name, spares):
 # TABLES
 def format_table(title, rows, columns, first="", decimals=3):
     width = max([len(first)] + [len(str(row[0])) for row in rows]) + 2
-    lines = [title, f"{first:<{width}}" + "".join(f"{column:>11}" for column in columns)]
+    lines = [title, f"{first:<{width}}" + "".join(f"{column:>12}" for column in columns)]
     for row in rows:
         cells = []
         for value in row[1:]:
             if isinstance(value, float):
-                cells.append(f"{value:>11.{decimals}f}")
+                cells.append(f"{value:>12.{decimals}f}")
             else:
-                cells.append(f"{value:>11}")
+                cells.append(f"{value:>12}")
         lines.append(f"{str(row[0]):<{width}}" + "".join(cells))
     return lines
 
