@@ -1381,6 +1381,7 @@ idle-power script uses. Our own scripts measure what the sign-off command does n
 - the share of gated clk_core flops (at least 90%),
 - standard-cell power on blanked frames against full load (at most 15%), and its breakdown by unit and by kind at
   the typical and the slow corner, whose cells must add up to the idle check's totals,
+- how well the clock gates fit the work in the same two windows (see Gate fit), which has no target,
 - a scan shift simulation through every chain,
 - a four-state reset simulation in which no control output, and no bit of the answer to a read of FRAME, is
   unknown after reset,
@@ -1436,3 +1437,86 @@ so the share is 14.1% in ``icr_d3`` against 12.8% in the block. At the slow corn
 the typical corner, and the slow figures are given for the chip's thermal budget. All these figures come from run I2
 on the layouts of F5, with activity from a simulation without timing, and are estimates. The memories are outside
 them.
+
+Gate fit
+~~~~~~~~
+
+Revision B measures how well the clock gates fit the work, as the basis for cutting the clock power. The figures
+carry no target. ``make gate-fit`` takes the idle check's two windows (one full-load frame, 2,047 clk_core cycles,
+and one blanked frame, 1,976 cycles) and the routed netlist. Every sg13g2_slgcp_1 is a gate. A gate whose clock
+comes from the port through buffers alone is regional, and one below another gate is fine. The flops of a gate are
+those that its output reaches through buffers and inverters before the next gate. For each gate and window we
+measure:
+
+- the open share, the gate's output rising edges over the cycles of its clock,
+- the wasted share, the clock edges of its flops at which the flop's output does not toggle,
+- the clock power below the gate, which is the switching power of its output net, the power of the buffers below it
+  and the internal power of its flops' clock pins,
+- the part of that power spent on wasted edges. Each flop takes its clock pin's power and an equal share of every
+  net above it, scaled by its wasted share. An edge that reaches a shut fine gate counts as wasted too.
+
+The clock-pin power is the flop's internal power with every other pin's activity set to zero at its own duty. The
+check fails when a count does not add up: a gate that passes more edges than it gets, a gate whose input edges differ
+from its source's, a flop whose edges differ from its gate's or that changes more often than it is clocked, a gated
+clock's high time or enable time more than one or two cycles from its open edges, or totals that miss the idle
+check's or the timer's clock group by more than 0.001 mW. A missing window, gate enable, cell figure or unparsed
+line stops it as unable to run. ``make gate-fit-bad`` shows both.
+
+The figures are from run G1 (commit cf63d7a) on the block's base as built from this revision (digest eb4fd771,
+release 1.2's base without the ECO) and on ``icr_d3`` at its release 2.0 layers. They rest on a simulation without
+timing, the typical corner and the kit's extraction, and the SRAM clock pins are left out because their models are
+abstract, so every figure is an estimate.
+
++---------------------------+--------------------+--------------------+--------------------+--------------------+
+| level                     | gated edges wasted | clock power below  | wasted edges on a  | clock power below  |
+|                           | at full load       | the gates, full    | blanked frame      | the gates, blanked |
++===========================+====================+====================+====================+====================+
+| ``icr`` base              | 84.7%              | 15.28 of 17.79 mW  | 95.2%              | 0.33 of 0.34 mW    |
++---------------------------+--------------------+--------------------+--------------------+--------------------+
+| ``icr_d3``                | 84.1%              | 12.63 of 14.89 mW  | 95.0%              | 0.32 of 0.33 mW    |
++---------------------------+--------------------+--------------------+--------------------+--------------------+
+
+At full load the gates of IN, MRG and FR are open in every cycle, RB in 91%, RET in 75%, FW in 62%, the banks in
+3 of 8 cycles (37.5%), WIN in 21% and each window fine gate in 3 to 4%, while OCC stays shut and RING opens in 0.1%.
+On a blanked frame only IN (12.5%) and SEQ (37.5%) open. The table gives the gated flops by unit at full load, wasted
+share and the clock power of those edges.
+
++-------------+-------------------------------+-------------------------------+
+| unit        | ``icr`` base                  | ``icr_d3``                    |
+|             +-------+---------+-------------+-------+---------+-------------+
+|             | flops | wasted  | wasted mW   | flops | wasted  | wasted mW   |
++=============+=======+=========+=============+=======+=========+=============+
+| merge       | 541   | 71.6%   | 3.44        | 449   | 72.7%   | 2.93        |
++-------------+-------+---------+-------------+-------+---------+-------------+
+| banks       | 1,112 | 92.5%   | 4.57        | 856   | 90.4%   | 3.42        |
++-------------+-------+---------+-------------+-------+---------+-------------+
+| retire      | 794   | 90.9%   | 2.23        | 665   | 90.2%   | 1.92        |
++-------------+-------+---------+-------------+-------+---------+-------------+
+| output_fifo | 253   | 84.9%   | 1.60        | 253   | 84.9%   | 1.56        |
++-------------+-------+---------+-------------+-------+---------+-------------+
+| window      | 2,100 | 86.4%   | 0.91        | 1,584 | 82.1%   | 0.69        |
++-------------+-------+---------+-------------+-------+---------+-------------+
+| rowbuf      | 504   | 89.6%   | 0.94        | 376   | 85.3%   | 0.61        |
++-------------+-------+---------+-------------+-------+---------+-------------+
+| event_input | 48    | 99.5%   | 0.57        | 48    | 99.5%   | 0.68        |
++-------------+-------+---------+-------------+-------+---------+-------------+
+| spares      | 92    | 100%    | 0.43        | 83    | 100%    | 0.27        |
++-------------+-------+---------+-------------+-------+---------+-------------+
+| sequencer   | 307   | 94.3%   | 0.33        | 307   | 94.3%   | 0.31        |
++-------------+-------+---------+-------------+-------+---------+-------------+
+| ring        | 162   | 97.5%   | 0.00        | 162   | 97.2%   | 0.00        |
++-------------+-------+---------+-------------+-------+---------+-------------+
+| all         | 5,913 | 84.7%   | 15.01       | 4,783 | 84.1%   | 12.40       |
++-------------+-------+---------+-------------+-------+---------+-------------+
+
+The level table is larger than the sum over units because it also counts the edges that reach shut fine gates and the
+nets' share of the SRAM clock pins. The merge stage's 541 flops see every edge at full load and change at fewer than
+three in ten. The banks, RET and the row buffer change at about one edge in ten of those their gates let through, as a
+gate opens for a whole access or load and most flops below it change at one edge of it. The spare flops that hang on
+busy leaves take clock edges that never change them. On a blanked frame the gated flops waste 0.32 to 0.33 mW, mostly
+in the sequencer, while the ungated flops of the banks, the input stage, the FIFO's write side and the ring take about
+3 mW with their clock pins and their equal share of the trunk and leaves above them, nearly all of it on edges that
+change nothing. That floor is the idle share's main part. The tables list the ungated flops by clock and unit by the
+same rule. The gate and unit tables of each level are written to ``build/checks/gate_fit/table.txt`` and
+``build/icr_d3/checks/gate_fit/table.txt``. The block's figures are to be measured again on revision B's folded RTL
+and new trunk.
