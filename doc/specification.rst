@@ -1458,9 +1458,9 @@ measure:
 The clock-pin power is the flop's internal power with every other pin's activity set to zero at its own duty. The
 check fails when a count does not add up: a gate that passes more edges than it gets, a gate whose input edges differ
 from its source's, a flop whose edges differ from its gate's or that changes more often than it is clocked, a gated
-clock's high time or enable time more than one or two cycles from its open edges, or totals that miss the idle
-check's or the timer's clock group by more than 0.001 mW. A missing window, gate enable, cell figure or unparsed
-line stops it as unable to run. ``make gate-fit-bad`` shows both.
+clock's high time more than half a cycle or its enable's more than two cycles from its open edges, or totals that miss
+the idle check's or the timer's clock group by more than 0.001 mW. A missing window, gate enable, cell figure or
+unparsed line stops it as unable to run. ``make gate-fit-bad`` shows both.
 
 The figures are from run G1 (commit cf63d7a) on the block's base as built from this revision (digest eb4fd771,
 release 1.2's base without the ECO) and on ``icr_d3`` at its release 2.0 layers. They rest on a simulation without

@@ -173,3 +173,4 @@ For release 2.0, ``k1_bad_cases.rst`` records the own checks' bad cases on the d
 testbench's cases moved from the derivative's patch, the slot order assertion and the survivors of the derivative's
 extra draws. ``f6_release_2_0.rst`` records ``make signoff`` on the release 2.0 commit (F6's row gives icr_d3's
 figures, and the block's equal F3's), and ``v2_0_release.rst`` its release bars and CI.
+For revision B, ``g1_gate_fit.rst`` records the gate fit check and its bad case on the block's base and ``icr_d3``.
