@@ -181,4 +181,5 @@ figures, and the block's equal F3's), and ``v2_0_release.rst`` its release bars 
 For revision B, ``b2_fold.rst`` records the fold of release 1.2's patches and the byte comparison of the derivative's
 sources, ``k2_level_digest.rst`` the derivative's record of its released layers, ``a1_abstract.rst`` the check of the
 block's abstract against release 1.2's, and ``c3_trunk.rst`` the re-planned clk_core trunk (2.597 ns at the slow
-corner, routed, before the fold) and the rebuild of icr_d3 that left its layout as released.
+corner, routed, before the fold) and the rebuild of icr_d3 that left its layout as released, and ``g1_gate_fit.rst`` the gate fit check and its bad
+case on the block's base and ``icr_d3``.
