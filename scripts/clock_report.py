@@ -131,7 +131,16 @@ def main():
     parser.add_argument("--liberty", nargs="+", default=None)
     parser.add_argument("--table", help="file for the table of the trunk plan")
     parser.add_argument("--rst", help="file for the trunk plan's tables in reStructuredText")
+    parser.add_argument("--target", action="append", default=[], metavar="CLOCK=NS",
+                        help="a trunk plan's insertion target at the slow corner, below the limit")
     arguments = parser.parse_args()
+    targets = {}
+    for entry in arguments.target:
+        clock, _, value = entry.partition("=")
+        try:
+            targets[clock] = float(value)
+        except ValueError:
+            parser.error(f"--target {entry}: give CLOCK=NS")
 
     try:
         cells = read_cells(arguments.liberty or default_liberty())
@@ -259,6 +268,16 @@ def main():
         print(f"{'PASS' if good else 'FAIL'} clock_report: {clock} at {corner}: insertion {insertion:.3f} ns "
               f"(limit {insertion_limit:.1f}), skew {skew:.3f} ns (limit {skew_limit:.1f}), "
               f"{spare_counts[clock]} spare flops among the sinks{note}")
+    for clock, target in sorted(targets.items()):
+        found = [insertion for name, corner, insertion, _, _ in verdicts if name == clock and corner == "slow"]
+        if not found:
+            print(f"FAIL clock_report: no slow-corner insertion of {clock} to hold to its target {target:.2f} ns")
+            failed += 1
+            continue
+        good = found[0] <= target
+        failed += 0 if good else 1
+        print(f"{'PASS' if good else 'FAIL'} clock_report: {clock} at slow: insertion {found[0]:.3f} ns "
+              f"against the trunk plan's target of {target:.2f} ns{note}")
     return 1 if failed else 0
 
 
