@@ -5,6 +5,9 @@
 # one and passes only when the check rejects it.
 CHECKS_DIR ?= $(BUILD)/checks
 CHECKS_THREADS ?= 4
+
+# The trunk plans of revision B and of icr_d3 aim clk_core at 2.85 ns at the slow corner, under the 3.0 ns limit.
+CLOCK_TARGETS ?= clk_core=2.85
 CHECKS_TIMEOUT ?= 900
 CHECKS_SDC ?= constraints/icr_func.sdc
 
@@ -160,7 +163,7 @@ clock-report: $(CHECKS_CLOCK_DEF) $(CHECKS_CLOCK_SPEF)
 	$(call check_run,clock_report,$(CHECKS_DIR)/clock/report.log,\
 		python3 scripts/clock_report.py $(CHECKS_DIR)/clock/clock.v --top $(SYNTH_TOP) \
 		$(foreach corner,$(CHECKS_CORNERS),$(CHECKS_DIR)/clock/latency_$(corner).txt) \
-		--table $(CHECKS_DIR)/clock/trunk_plan.txt --rst $(CHECKS_TRUNK_PLAN))
+		--table $(CHECKS_DIR)/clock/trunk_plan.txt --rst $(CHECKS_TRUNK_PLAN) $(CLOCK_TARGETS:%=--target %))
 
 # The trunk plan's tables for the specification: latency per region at each corner, gate enables at slow
 trunk-plan: clock-report
@@ -176,7 +179,7 @@ clock-report-bad: $(CHECKS_CLOCK_DEF)
 	$(call clock_latencies,$(CHECKS_DIR)/bad/clock/slow_leaf.def,$(CHECKS_DIR)/bad/clock,)
 	$(call check_rejects,clock_report,$(CHECKS_DIR)/bad/clock/report.log,\
 		python3 scripts/clock_report.py $(CHECKS_DIR)/bad/clock/clock.v --top $(SYNTH_TOP) \
-		$(foreach corner,$(CHECKS_CORNERS),$(CHECKS_DIR)/bad/clock/latency_$(corner).txt))
+		$(foreach corner,$(CHECKS_CORNERS),$(CHECKS_DIR)/bad/clock/latency_$(corner).txt) $(CLOCK_TARGETS:%=--target %))
 
 # IDLE POWER
 # The workload run on the netlist gives the activity. Its FIGURE lines bound the two windows, which
