@@ -67,7 +67,9 @@ set route_threads 8
 # a metal-only change to reroute a few nets. Endpoints under these margins, and pins over a slew or
 # capacitance limit, are repaired on the routed database.
 set eco_setup_margin 0.22
-set eco_hold_margin 0.03
+# Revision B's flow read the hold of scan inputs into their chains 0.02 to 0.04 ns better than sign-off did,
+# which then gave 0.062 ns against release 1.2's 0.100. Hold is repaired up to 0.16 ns, which gave 0.146.
+set eco_hold_margin 0.16
 
 # LEVEL
 # The level's settings are read again here, because they also hold its values of the settings above.

@@ -27,3 +27,6 @@ set trunk_buffer sg13g2_buf_8
 set branch_min_subgates 2
 set branch_direct_node 0
 set branch_far_direct 0
+
+# The derivative keeps release 2.0's hold margin in the timing repair on the routed layout.
+set eco_hold_margin 0.03
