@@ -77,22 +77,36 @@ Clocks
 The three clocks are asynchronous to each other, and every crossing inside the block goes through a synchronizer or
 the FIFO. Inside the block clk_core runs on a planned trunk to regional clock gates, and clk_link and clk_ring on
 trees of their own (see the specification, section Clock trunk as built). Port budgets count from the mean arrival of
-the clock at the block's registers, which is given below for F3, early and late with the 5% derates, as the hand-off
-SDC files state it.
+the clock at the block's registers, which is given below for revision B (run F7), early and late with the 5% derates,
+as the hand-off SDC files state it, with release 1.2's (F3 and F4) beside it.
 
-+----------+-------------------+-------------------+-------------------+
-| clock    | slow ns           | typical ns        | fast ns           |
-+==========+===================+===================+===================+
-| clk_core | 2.558 / 2.828     | 1.591 / 1.758     | 1.051 / 1.161     |
-+----------+-------------------+-------------------+-------------------+
-| clk_link | 0.743 / 0.821     | 0.473 / 0.523     | 0.321 / 0.355     |
-+----------+-------------------+-------------------+-------------------+
-| clk_ring | 0.362 / 0.400     | 0.231 / 0.256     | 0.157 / 0.174     |
-+----------+-------------------+-------------------+-------------------+
++----------+-------------------+-------------------+-------------------+-------------------+
+| clock    | slow ns           | typical ns        | fast ns           | slow ns, release  |
+|          |                   |                   |                   | 1.2               |
++==========+===================+===================+===================+===================+
+| clk_core | 2.285 / 2.526     | 1.445 / 1.597     | 0.975 / 1.078     | 2.558 / 2.828     |
++----------+-------------------+-------------------+-------------------+-------------------+
+| clk_link | 1.189 / 1.315     | 0.751 / 0.830     | 0.505 / 0.559     | 0.743 / 0.821     |
++----------+-------------------+-------------------+-------------------+-------------------+
+| clk_ring | 0.328 / 0.362     | 0.207 / 0.228     | 0.139 / 0.153     | 0.362 / 0.400     |
++----------+-------------------+-------------------+-------------------+-------------------+
 
 The zero-suppression block sends events on clk_core, so the chip must balance its clk_core tree such that the
-neighbor's registers see the clock when the block's registers do on average, 2.693 ns after the pin at the slow
-corner on F3. The Liberty views carry the block's own tree as clock tree paths of the clock pins.
+neighbor's registers see the clock when the block's registers do on average, 2.406 ns after the pin at the slow
+corner on revision B (2.693 ns on release 1.2). The Liberty views carry the block's own tree as clock tree paths of
+the clock pins.
+
+What moved in revision B's timing views against release 1.2's:
+
+- clk_core reaches the registers about 0.29 ns earlier at the slow corner and 0.08 ns earlier at the fast corner,
+  because of the new trunk, so every clk_core port budget counts from an earlier mean arrival.
+- clk_link reaches the registers about 0.45 ns later at the slow corner and 0.18 ns later at the fast corner. Placement
+  put the link side's taken count, which the core side reads through its synchronizer, about 1.4 mm west of the link
+  gate, beside the discard logic, so the gate's leaf tree spans the south edge and the pin drives a root buffer. The
+  clk_link figures stay inside their limits (1.344 ns insertion and 0.144 ns skew against 2.7 and 0.5 ns), and the
+  chip's link serializer sees the later arrival in the views.
+- The pins, their layers, the outline, the obstructions and the macro places are release 1.2's (``make
+  abstract-check``).
 
 Resets
 ------
@@ -138,49 +152,48 @@ Port timing
 The block is signed off in two modes. In the functional mode ``scan_en`` and ``test_mode`` are 0. In the shift mode
 both are 1, every clock runs at 25 MHz (40 ns) from its own pin, every clock gate is open and the three resets are held
 released. The budgets below are the largest delay outside the block, counted from the mean clock arrival at the
-block's registers. The smallest is 0 ns on every port. The slacks are sign-off's on F3, the worst port of each group,
-setup at the slow corner and hold at the fast corner, which is the smaller hold on every group.
+block's registers. The smallest is 0 ns on every port. The slacks are those of revision B (run F7), timed with the
+project's constraints on the hand-off netlist and SPEF of each corner: the worst port of each group, setup at the slow
+corner and hold at the corner where it is smallest.
 
 +-----------------------------+----------+-----------+-----------------+-----------------+-------------------+
 | ports                       | clock    | direction | func budget     | func setup /    | shift setup /     |
 |                             |          |           |                 | hold slack ns   | hold slack ns     |
 +=============================+==========+===========+=================+=================+===================+
-| ``evt_in_valid``,           | clk_core | in        | 3.2 ns          | 0.278 / 0.173   | 32.149 / 0.173    |
+| ``evt_in_valid``,           | clk_core | in        | 3.2 ns          | 0.225 / 0.161   | 32.097 / 0.161    |
 | ``evt_in_data``             |          |           |                 |                 |                   |
 +-----------------------------+----------+-----------+-----------------+-----------------+-------------------+
-| ``evt_in_ready``            | clk_core | out       | 3.2 ns          | 2.657 / 0.310   | 34.529 / 0.310    |
+| ``evt_in_ready``            | clk_core | out       | 3.2 ns          | 2.251 / 0.395   | 34.123 / 0.395    |
 +-----------------------------+----------+-----------+-----------------+-----------------+-------------------+
-| ``link_out_valid``,         | clk_link | out       | 4.0 ns          | 4.767 / 0.169   | 33.867 / 0.169    |
+| ``link_out_valid``,         | clk_link | out       | 4.0 ns          | 4.753 / 0.182   | 33.853 / 0.182    |
 | ``link_out_data``           |          |           |                 |                 |                   |
 +-----------------------------+----------+-----------+-----------------+-----------------+-------------------+
-| ``link_out_ready``          | clk_link | in        | 4.0 ns          | 3.083 / 0.225   | 32.183 / 0.225    |
+| ``link_out_ready``          | clk_link | in        | 4.0 ns          | 2.625 / 0.192   | 31.725 / 0.192    |
 +-----------------------------+----------+-----------+-----------------+-----------------+-------------------+
-| ``ring_in_valid``,          | clk_ring | in        | 25 ns           | 21.340 / 0.196  | 11.640 / 0.196    |
+| ``ring_in_valid``,          | clk_ring | in        | 25 ns           | 18.886 / 0.169  | 9.186 / 0.169     |
 | ``ring_in_data``            |          |           |                 |                 |                   |
 +-----------------------------+----------+-----------+-----------------+-----------------+-------------------+
-| ``ring_out_valid``,         | clk_ring | out       | 25 ns           | 22.583 / 0.237  | 12.883 / 0.237    |
+| ``ring_out_valid``,         | clk_ring | out       | 25 ns           | 22.341 / 0.191  | 12.641 / 0.191    |
 | ``ring_out_data``           |          |           |                 |                 |                   |
 +-----------------------------+----------+-----------+-----------------+-----------------+-------------------+
-| ``scan_in[5:0]``            | clk_core | in        | 1.786 ns        | 3.176 / 0.153   | 26.834 / 0.153    |
+| ``scan_in[5:0]``            | clk_core | in        | 1.786 ns        | 3.477 / 0.160   | 27.134 / 0.160    |
 +-----------------------------+----------+-----------+-----------------+-----------------+-------------------+
-| ``scan_out[5:0]``           | clk_core | out       | 1.786 ns        | 2.510 / 0.322   | 26.167 / 0.322    |
+| ``scan_out[5:0]``           | clk_core | out       | 1.786 ns        | 2.014 / 0.357   | 25.672 / 0.357    |
 +-----------------------------+----------+-----------+-----------------+-----------------+-------------------+
-| ``scan_in[6]``              | clk_link | in        | 2.5 ns          | 5.805 / 0.325   | 27.405 / 0.325    |
+| ``scan_in[6]``              | clk_link | in        | 2.5 ns          | 5.998 / 0.191   | 27.598 / 0.191    |
 +-----------------------------+----------+-----------+-----------------+-----------------+-------------------+
-| ``scan_out[6]``             | clk_link | out       | 2.5 ns          | 4.601 / 0.777   | 26.201 / 0.777    |
+| ``scan_out[6]``             | clk_link | out       | 2.5 ns          | 5.180 / 0.587   | 26.780 / 0.587    |
 +-----------------------------+----------+-----------+-----------------+-----------------+-------------------+
-| ``scan_in[7]``              | clk_ring | in        | 12.5 ns         | 35.373 / 0.109  | 28.173 / 0.109    |
+| ``scan_in[7]``              | clk_ring | in        | 12.5 ns         | 35.231 / 0.166  | 28.031 / 0.166    |
 +-----------------------------+----------+-----------+-----------------+-----------------+-------------------+
-| ``scan_out[7]``             | clk_ring | out       | 12.5 ns         | 35.230 / 0.221  | 28.030 / 0.221    |
+| ``scan_out[7]``             | clk_ring | out       | 12.5 ns         | 35.204 / 0.216  | 28.004 / 0.216    |
 +-----------------------------+----------+-----------+-----------------+-----------------+-------------------+
 
 In the shift mode the event, link and ring ports keep their functional budgets and the scan ports get 10 ns, a quarter
 of the 40 ns period. ``scan_en`` and ``test_mode`` are constant in each mode and are not timed as data. The worst
-setup path through a port on F3 runs from ``evt_in_data[24]`` to the enable of the register ring's clock gate, with
-0.278 ns at the slow corner. Only five bank read paths inside the block have less slack, down to 0.179 ns (see the
-specification, section Closure margins). Timed with the hand-off SDC files and SPEF, the worst port of each group
-comes within 0.038 ns of these figures, except the ring inputs, which read 0.132 ns less (21.208 ns in the functional
-mode).
+setup path through a port on revision B starts at ``evt_in_data``, with 0.225 ns at the slow corner,
+against 0.278 ns on release 1.2. Sign-off's worst setup path inside the block is a bank read with 0.235 ns (see the
+specification, section Revision B).
 
 The event input and the link output keep their required budgets (input 3.2 ns, output 4.0 ns). The ready signals run
 against the data, and their budgets are our choice.

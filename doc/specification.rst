@@ -334,9 +334,11 @@ Figures and own checks).
 Clock trunk as built
 ~~~~~~~~~~~~~~~~~~~~
 
-This is the clock structure of revision B as run C3 built it on the placed layout of release 2.0 (commit 40b8883).
-Releases 1.1 to 2.0 (F3 to F6) had the earlier trunk described at the end of this section, and the derivative keeps
-it (see Clocks of icr_d3). Every figure in this section is from C3 unless another run is named.
+This is the clock structure of revision B as built on its own placement. Run C3 settled the plan on the placed layout
+of release 2.0 (commit 40b8883), and run F7, the release run of revision B (commit e1b702c), built it on revision B's
+placement, where some units lie elsewhere and some gates hang on other nodes. Releases 1.1 to 2.0 (F3 to F6) had the
+earlier trunk described at the end of this section, and the derivative keeps it (see Clocks of icr_d3). Trunk lengths
+and steps are C3's and F7's alike. The nodes, the balance figures and the measured latencies below are F7's.
 
 The clock tree stage builds the trunk from queries of the placed design. The channels are the gaps of more than 50 um
 between macro rows and below the lowest row, and the strip ends at the macros' west edge. The middles of channels L, S
@@ -351,53 +353,52 @@ west edge, from the strip edge and from the core's east edge, and has four paths
 
 A sg13g2_buf_16 stands at the pin and then at equal steps of at most 600 um along each path, which gives steps of
 595.6 um on the main path, 507.5 um on the north path, 536.3 um on the south path and 512.0 um on the low path. A node
-with no tap at or beyond it is left out (north_4, south_3 and low_4), so the trunk has eleven buffers, named
+with no tap at or beyond it is left out (north_4, south_3 and low_4 on C3, and low_3 as well on F7), so the trunk has eleven buffers on C3 and ten on F7, named
 ``clock_trunk_`` and the node, and each is legalized to a site beside its node. The sg13g2_buf_8 of the earlier trunk
 took 0.18 to 0.29 ns a step on the placement estimate, and the larger buffer brings the farthest bank gates 0.21 ns
 earlier. Steps of 400 um were slower, because the buffer's own delay dominates there.
 
-.. figure:: ../runs/c3_trunk.png
+.. figure:: ../runs/f7_trunk.png
    :width: 100%
 
-   The clk_core trunk of C3: the routed nets of the clk_core pin and of the eleven trunk buffers, labelled by node,
+   The clk_core trunk of F7: the routed nets of the clk_core pin and of the ten trunk buffers, labelled by node,
    over the macros. Standard cells, branches and the other nets are not drawn. ``make trunk-picture`` draws it with
    ``flow/trunk_picture.tcl`` from the routed DEF.
 
 Each regional gate is placed at the trunk node nearest the centroid of its loads. The ungated registers of one unit
 share a sg13g2_buf_4 at the node nearest their centroid. A flop that drives a regional gate's enable stands at that
 gate's node with the rest of its unit's ungated flops, so each bank's enable flop is clocked beside its gate from a leaf
-balanced with its region (Design review, R9). The window's eight strobes, which drive the WIN gate and its fine gates,
-hang on main_0.
+balanced with its region (Design review, R9).
 
 A gate that drives gates of its own (WIN, RB and RET) stands where the trunk paths to its sub-gates and to its own
 registers part. A sg13g2_buf_16 beside it and sg13g2_buf_16 copies of the trunk carry its output out to the nodes of
 its sub-gates, because a sg13g2_slgcp_1 that drove 500 um of wire alone took 1 ns. Its own registers get a buffer at
 the node nearest their centroid on that branch, so that they can be delayed like the gated branches. Each branch
 buffer drives the next one directly, and only the pins at a node share the extra sg13g2_buf_4 that the fanout limit
-of eight asks for. The branches are:
+of eight asks for. The branches on F7 are:
 
-- WIN at main_0, beside its strobes and its 56 registers, with copies at main_1 and main_2 and 16 of the 32 window
-  fine gates at each,
+- WIN at main_1, with a copy at main_2 and 16 of the 32 window fine gates at each, and its own registers at low_1,
+  where placement put them (on C3 it stood at main_0, beside its strobes),
 - RB at main_2, with copies along the north and south paths to its eight tile gates at north_1, north_3, south_1 and
   south_2, and its 26 registers at north_2,
-- RET at main_2 with its row gate, whose 512 registers lie across the west half of the strip, and a copy through low_1
-  to the buffer of its 307 queue and packer registers at low_2.
+- RET at main_2 with its row gate, whose 512 registers lie in the strip, and a copy through low_1 to the buffer of its
+  queue and packer registers at low_2.
 
 On the earlier trunk RET's gate hung on low_2, so the clock of its row gate ran out along channel L and 870 um back
 west, and its leaves were the latest of the block before balancing (2.692 ns on the placement estimate). The ungated
 registers of clk_link beside its gate get a buffer in the same way. A node drives at most eight pins, and no trunk
-node of C3 needed more.
+node of C3 or F7 needed more.
 
 +------------+---------------+-----------------------------------------------------------------------------------------+
 | trunk node | x, y um       | what hangs on it                                                                        |
 +============+===============+=========================================================================================+
-| main_0     | 43.0, 21.4    | WIN and RING gates, the clk_core reset synchronizer, the ungated flops of the ring unit |
-|            |               | and the window's ungated load and fill strobes, at the pin                              |
+| main_0     | 43.0, 21.4    | RING gate and the clk_core reset synchronizer, at the pin                               |
 +------------+---------------+-----------------------------------------------------------------------------------------+
-| main_1     | 118.8, 541.2  | IN and MRG gates, 16 of the 32 window fine gates, the ungated flops of the input unit   |
-|            |               | and of the sequencer                                                                    |
+| main_1     | 118.8, 541.2  | IN, MRG and WIN gates, 16 of the 32 window fine gates, the ungated flops of the input   |
+|            |               | unit, the ring unit and the sequencer                                                   |
 +------------+---------------+-----------------------------------------------------------------------------------------+
-| main_2     | 714.4, 541.2  | the junction: RB and RET gates, RET's row gate, the other 16 window fine gates          |
+| main_2     | 714.4, 541.2  | the junction: RB and RET gates, RET's row gate, BANK4 and BANK6, the other 16 window    |
+|            |               | fine gates                                                                              |
 +------------+---------------+-----------------------------------------------------------------------------------------+
 | north_1    | 800.9, 962.3  | BANK0 and BANK2, row buffer tile gates 0 and 2                                          |
 +------------+---------------+-----------------------------------------------------------------------------------------+
@@ -405,15 +406,14 @@ node of C3 needed more.
 +------------+---------------+-----------------------------------------------------------------------------------------+
 | north_3    | 1815.9, 962.3 | BANK1 and BANK3, row buffer tile gates 1 and 3                                          |
 +------------+---------------+-----------------------------------------------------------------------------------------+
-| south_1    | 1250.7, 541.2 | BANK4 and BANK6, row buffer tile gates 4 and 6                                          |
+| south_1    | 1250.7, 541.2 | row buffer tile gates 4 and 6                                                           |
 +------------+---------------+-----------------------------------------------------------------------------------------+
 | south_2    | 1787.0, 541.2 | BANK5 and BANK7, row buffer tile gates 5 and 7                                          |
 +------------+---------------+-----------------------------------------------------------------------------------------+
-| low_1      | 787.2, 102.1  | OCC and SEQ gates, the RET branch on to low_2                                           |
+| low_1      | 787.2, 102.1  | SEQ gate, the ungated flops of the FIFO write side and the window's own registers, the  |
+|            |               | RET branch on to low_2                                                                  |
 +------------+---------------+-----------------------------------------------------------------------------------------+
-| low_2      | 1299.3, 102.1 | FW gate, RET's queue and packer registers                                               |
-+------------+---------------+-----------------------------------------------------------------------------------------+
-| low_3      | 1811.3, 102.1 | the ungated flops of the FIFO write side                                                |
+| low_2      | 1299.3, 102.1 | FW and OCC gates, RET's queue and packer registers                                      |
 +------------+---------------+-----------------------------------------------------------------------------------------+
 
 The tree builder builds only below the taps: below every gate, below the buffers of the ungated groups, and the whole
@@ -423,16 +423,16 @@ target and no balancing of its own. The leaf trees are deep because the register
 at the registers did not bring them forward.
 
 The tree stage prints the latency of each region on the placement estimate before balancing, which is the floor that
-balancing aims at, and again after it. On C3 the floor is RB's latest leaf at 2.297 ns, ahead of RET (2.213 ns), BANK1
-(2.152 ns) and WIN (2.052 ns). Balancing is then done leaf by leaf. A leaf (a gate without sub-gates, or a buffer of an
+balancing aims at, and again after it. On F7 the floor is RB's latest leaf at 2.464 ns, ahead of RET (2.382 ns), WIN
+(2.099 ns) and BANK7 (2.024 ns). On C3, with release 2.0's placement, it was RB at 2.297 ns. Balancing is then done leaf by leaf. A leaf (a gate without sub-gates, or a buffer of an
 ungated group) whose mean latency lies more than 0.10 ns ahead of the latest leaf of its clock gets delay cells in
-front of its head, in up to six rounds. On the placement estimate the target settled at 2.276 ns for clk_core and 0.820
-ns for clk_link, reached with 186 delay cells in four rounds. On the global routes it was 2.387 and 0.787 ns, with 27
-more in two rounds, so C3 holds 213 (105 sg13g2_buf_2, 81 sg13g2_dlygate4sd1_1 and 27 sg13g2_dlygate4sd3_1).
+front of its head, in up to six rounds. On the placement estimate the target settled at 2.424 ns for clk_core and 1.291
+ns for clk_link, reached with 179 delay cells in three rounds. On the global routes it was 2.532 and 1.216 ns, with 36
+more in two rounds, so F7 holds 215 (95 sg13g2_buf_2, 73 sg13g2_dlygate4sd1_1 and 47 sg13g2_dlygate4sd3_1).
 
-The spare flops hang on leaves of the regions around them (see Spare flops), so the sinks below include them: 94 on
-clk_core, 88 of them behind its gates, 4 on clk_link and 2 on clk_ring. The table gives the measured latency per
-region of clk_core on C3, from the clock report of the own checks on the routed layout, with the hand-off SPEF of each
+The spare flops hang on leaves of the regions around them (see Spare flops), so the sinks below include them: 92 on
+clk_core, 88 of them behind its gates, 4 on clk_link and 4 on clk_ring. The table gives the measured latency per
+region of clk_core on F7, from the clock report of the own checks on the routed layout, with the hand-off SPEF of each
 corner and the constraints' derates. The gate column is the latest rising arrival at the regional gate's clock pin,
 and the sinks column the earliest and latest arrival at the region's flop clock pins, in ns. The node is that of the
 regional gate.
@@ -441,57 +441,56 @@ regional gate.
 | region  | node    | flops | slow   | slow sinks    | typ    | typ sinks     | fast   | fast sinks    |
 |         |         |       | gate   |               | gate   |               | gate   |               |
 +=========+=========+=======+========+===============+========+===============+========+===============+
-| IN      | main_1  | 48    | 1.487  | 2.280 / 2.293 | 0.933  | 1.436 / 1.446 | 0.633  | 0.974 / 0.981 |
+| IN      | main_1  | 48    | 1.877  | 2.554 / 2.560 | 1.184  | 1.612 / 1.618 | 0.812  | 1.098 / 1.104 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| MRG     | main_1  | 560   | 1.417  | 2.384 / 2.427 | 0.888  | 1.502 / 1.537 | 0.602  | 1.017 / 1.051 |
+| MRG     | main_1  | 552   | 1.512  | 2.509 / 2.536 | 0.948  | 1.581 / 1.598 | 0.643  | 1.070 / 1.085 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| WIN     | main_0  | 2104  | 0.149  | 2.293 / 2.434 | 0.093  | 1.445 / 1.531 | 0.064  | 0.957 / 1.030 |
+| WIN     | main_1  | 2108  | 0.324  | 2.473 / 2.610 | 0.210  | 1.556 / 1.657 | 0.148  | 1.029 / 1.122 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| RB      | main_2  | 530   | 0.550  | 2.328 / 2.457 | 0.352  | 1.484 / 1.573 | 0.242  | 0.986 / 1.069 |
+| RB      | main_2  | 528   | 0.790  | 2.553 / 2.628 | 0.502  | 1.618 / 1.676 | 0.341  | 1.085 / 1.143 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| BANK0   | north_1 | 140   | 1.335  | 2.366 / 2.382 | 0.844  | 1.485 / 1.498 | 0.572  | 0.990 / 1.005 |
+| BANK0   | north_1 | 141   | 1.527  | 2.567 / 2.602 | 0.974  | 1.626 / 1.649 | 0.671  | 1.095 / 1.112 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| BANK1   | north_3 | 139   | 1.170  | 2.358 / 2.382 | 0.758  | 1.496 / 1.514 | 0.529  | 1.010 / 1.023 |
+| BANK1   | north_3 | 141   | 1.724  | 2.630 / 2.653 | 1.102  | 1.676 / 1.691 | 0.759  | 1.143 / 1.156 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| BANK2   | north_1 | 139   | 1.385  | 2.361 / 2.375 | 0.887  | 1.502 / 1.510 | 0.611  | 1.015 / 1.025 |
+| BANK2   | north_1 | 143   | 1.620  | 2.578 / 2.624 | 1.033  | 1.639 / 1.682 | 0.712  | 1.121 / 1.158 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| BANK3   | north_3 | 139   | 1.388  | 2.374 / 2.402 | 0.893  | 1.519 / 1.538 | 0.618  | 1.039 / 1.058 |
+| BANK3   | north_3 | 139   | 1.718  | 2.545 / 2.583 | 1.099  | 1.630 / 1.651 | 0.757  | 1.115 / 1.133 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| BANK4   | south_1 | 139   | 1.502  | 2.408 / 2.424 | 0.954  | 1.518 / 1.535 | 0.653  | 1.025 / 1.043 |
+| BANK4   | main_2  | 140   | 1.639  | 2.561 / 2.591 | 1.036  | 1.614 / 1.643 | 0.704  | 1.086 / 1.115 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| BANK5   | south_2 | 141   | 1.576  | 2.365 / 2.386 | 1.001  | 1.513 / 1.523 | 0.683  | 1.035 / 1.043 |
+| BANK5   | south_2 | 141   | 1.735  | 2.538 / 2.564 | 1.108  | 1.621 / 1.644 | 0.764  | 1.115 / 1.134 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| BANK6   | south_1 | 141   | 1.227  | 2.356 / 2.560 | 0.778  | 1.485 / 1.650 | 0.528  | 0.994 / 1.130 |
+| BANK6   | main_2  | 139   | 1.556  | 2.491 / 2.515 | 0.982  | 1.575 / 1.588 | 0.666  | 1.062 / 1.073 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| BANK7   | south_2 | 139   | 1.358  | 2.391 / 2.597 | 0.867  | 1.523 / 1.682 | 0.595  | 1.035 / 1.160 |
+| BANK7   | south_2 | 139   | 1.349  | 2.529 / 2.574 | 0.862  | 1.607 / 1.660 | 0.593  | 1.098 / 1.148 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| RET     | main_2  | 819   | 0.550  | 2.421 / 2.470 | 0.352  | 1.531 / 1.557 | 0.242  | 1.023 / 1.050 |
+| RET     | main_2  | 820   | 0.790  | 2.533 / 2.591 | 0.502  | 1.605 / 1.660 | 0.341  | 1.075 / 1.131 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| FW      | low_2   | 93    | 1.457  | 2.438 / 2.462 | 0.929  | 1.549 / 1.564 | 0.638  | 1.049 / 1.063 |
+| FW      | low_2   | 93    | 1.810  | 2.620 / 2.628 | 1.156  | 1.679 / 1.689 | 0.798  | 1.151 / 1.163 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| OCC     | low_1   | 262   | 1.605  | 2.445 / 2.457 | 1.020  | 1.550 / 1.560 | 0.699  | 1.054 / 1.067 |
+| OCC     | low_2   | 262   | 1.705  | 2.584 / 2.599 | 1.090  | 1.644 / 1.659 | 0.754  | 1.120 / 1.136 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| SEQ     | low_1   | 53    | 1.602  | 2.428 / 2.448 | 1.020  | 1.545 / 1.557 | 0.701  | 1.049 / 1.064 |
+| SEQ     | low_1   | 51    | 1.837  | 2.640 / 2.645 | 1.160  | 1.671 / 1.677 | 0.790  | 1.137 / 1.144 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| RING    | main_0  | 163   | 1.490  | 2.336 / 2.352 | 0.937  | 1.473 / 1.485 | 0.640  | 0.996 / 1.007 |
+| RING    | main_0  | 164   | 1.688  | 2.473 / 2.481 | 1.058  | 1.556 / 1.566 | 0.720  | 1.056 / 1.068 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| ungated | several | 120   |        | 2.310 / 2.466 |        | 1.456 / 1.566 |        | 0.982 / 1.072 |
+| ungated | several | 118   |        | 2.484 / 2.578 |        | 1.557 / 1.625 |        | 1.050 / 1.113 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
 
 clk_link and clk_ring have no trunk. The tree builder builds the clk_link tree from the pin on the east edge, with its
-gate (FR, at (2115.8, 11.3) um, over the link side's 160 data flops and the FIFO macros' port B) and its 28 ungated
-flops balanced against each other as above. clk_ring has no gate, and the tree builder's tree from the west pin drives
-its 142 flops directly.
+gate (FR, at (2043.4, 26.5) um on F7, over the link side's 160 data flops and the FIFO macros' port B) and its 28
+ungated flops balanced against each other as above. On F7 placement put the link side's taken count about 1.4 mm west
+of the gate, beside the discard logic that reads it, so the gate's leaf tree spans the south edge and the pin drives a
+root buffer at x = 1583 um. clk_link then reaches its flops at 1.344 ns at the slow corner, against 0.848 ns on release
+1.2, inside its limit of 2.7 ns. clk_ring has no gate, and the tree builder's tree from the west pin drives its 146
+flops directly.
 
 +----------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
 | clock    | region  | flops | slow   | slow sinks    | typ    | typ sinks     | fast   | fast sinks    |
 |          |         |       | gate   |               | gate   |               | gate   |               |
 +==========+=========+=======+========+===============+========+===============+========+===============+
-| clk_link | FR      | 164   | 0.038  | 0.831 / 0.841 | 0.024  | 0.530 / 0.541 | 0.016  | 0.360 / 0.373 |
-+----------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| clk_link | ungated | 28    |        | 0.776 / 0.779 |        | 0.484 / 0.486 |        | 0.318 / 0.321 |
-+----------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| clk_ring | all     | 142   |        | 0.398 / 0.408 |        | 0.252 / 0.261 |        | 0.166 / 0.177 |
+| clk_ring | all     | 146   |        | 0.362 / 0.371 |        | 0.228 / 0.235 |        | 0.152 / 0.159 |
 +----------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
 
 Insertion delay is the latest arrival at a register clock pin, flops and SRAM clock pins alike, and skew is the spread
@@ -500,29 +499,30 @@ of those arrivals, which is pessimistic against the skew of any one path.
 +----------+--------+-------+-------------+--------------+---------+------------+
 | clock    | corner | sinks | earliest ns | insertion ns | skew ns | limits ns  |
 +==========+========+=======+=============+==============+=========+============+
-| clk_core | slow   | 5879  | 2.232       | 2.597        | 0.365   | 3.0 / 0.6  |
+| clk_core | slow   | 5877  | 2.371       | 2.653        | 0.283   | 3.0 / 0.6  |
 +----------+--------+-------+-------------+--------------+---------+------------+
-| clk_core | typ    | 5879  | 1.408       | 1.682        | 0.275   | 3.0 / 0.6  |
+| clk_core | typ    | 5877  | 1.490       | 1.691        | 0.201   | 3.0 / 0.6  |
 +----------+--------+-------+-------------+--------------+---------+------------+
-| clk_core | fast   | 5879  | 0.937       | 1.160        | 0.222   | 3.0 / 0.6  |
+| clk_core | fast   | 5877  | 0.999       | 1.163        | 0.164   | 3.0 / 0.6  |
 +----------+--------+-------+-------------+--------------+---------+------------+
-| clk_link | slow   | 194   | 0.709       | 0.841        | 0.132   | 2.7 / 0.5  |
+| clk_link | slow   | 194   | 1.200       | 1.344        | 0.144   | 2.7 / 0.5  |
 +----------+--------+-------+-------------+--------------+---------+------------+
-| clk_link | typ    | 194   | 0.458       | 0.541        | 0.083   | 2.7 / 0.5  |
+| clk_link | typ    | 194   | 0.761       | 0.857        | 0.096   | 2.7 / 0.5  |
 +----------+--------+-------+-------------+--------------+---------+------------+
-| clk_link | fast   | 194   | 0.311       | 0.373        | 0.062   | 2.7 / 0.5  |
+| clk_link | fast   | 194   | 0.512       | 0.581        | 0.069   | 2.7 / 0.5  |
 +----------+--------+-------+-------------+--------------+---------+------------+
-| clk_ring | slow   | 142   | 0.398       | 0.408        | 0.010   |            |
+| clk_ring | slow   | 146   | 0.362       | 0.371        | 0.009   |            |
 +----------+--------+-------+-------------+--------------+---------+------------+
-| clk_ring | typ    | 142   | 0.252       | 0.261        | 0.009   |            |
+| clk_ring | typ    | 146   | 0.228       | 0.235        | 0.007   |            |
 +----------+--------+-------+-------------+--------------+---------+------------+
-| clk_ring | fast   | 142   | 0.166       | 0.177        | 0.011   |            |
+| clk_ring | fast   | 146   | 0.152       | 0.159        | 0.007   |            |
 +----------+--------+-------+-------------+--------------+---------+------------+
 
-The latest clk_core register sees 2.597 ns at the slow corner, 0.253 ns inside revision B's 2.85 ns and 0.203 ns inside
-the 2.8 ns planned for trunk, gate and leaf in the timing budgets. It is one of seven read data capture flops of banks
-6 and 7 (2.551 to 2.597 ns) that arrive 0.09 to 0.13 ns after the rest of their regions, and every other region ends
-at 2.470 ns or earlier. These flops set the skew, 0.365 ns of the 0.6 ns allowed. The latest spare flop sees 2.470 ns.
+The latest clk_core register sees 2.653 ns at the slow corner on F7, 0.197 ns inside revision B's 2.85 ns and 0.147 ns
+inside the 2.8 ns planned for trunk, gate and leaf in the timing budgets. It is in BANK1, and SEQ (2.645 ns), FW and
+RB (2.628 ns) follow. The skew is 0.283 ns of the 0.6 ns allowed, and the latest spare flop sees 2.645 ns. On C3, with
+release 2.0's placement, the same plan gave 2.597 ns and a skew of 0.365 ns, set by seven read data capture flops of
+banks 6 and 7.
 
 The earlier trunk, that of F3 to F6 and of icr_d3, had sg13g2_buf_8 at the same nodes, the WIN gate at main_1 and RET
 at low_2 with its row gate wherever placement left it, and let the fanout rule put a branch's next copy behind a
@@ -1421,6 +1421,34 @@ routed in its first full pass, run F5. The release changes no layer of either le
   the power-rule check's bad cases now break the copy of the RTL that the level runs on (J5, run K1).
 - Cell counts are standard cells of the synthesized netlist without the ten SRAM macros, for both levels (J7).
 
+Revision B
+----------
+
+Revision B is the block's next all-layer revision, released as release 3.0 beside ``icr_d3``, which keeps its release
+2.0 layers. Its function is release 1.2's. It mends three weaknesses that metal alone could not: the latest clk_core
+register of release 1.2 saw 2.948 ns against the insertion limit of 3.0 ns, no spare flop was left on clk_ring, and the
+status bits of FRAME stood in 13 spare cells. Outline, pins and macro places are release 1.2's.
+
+- The RTL, model and testbench changes of release 1.2 are part of ``rtl/``, ``model/`` and ``tb/``, and the revision
+  field reads 4 (ID 0x1C44). The derivative's patched RTL and design file are those of release 2.0 byte for byte (run
+  B2), and its revision patch takes 4 to 1 (Design review, M1).
+- The derivative's base layers are recorded with the digest of release 2.0's build, and ``make signoff`` fails on a
+  rebuilt derivative whose digest differs (run K2). Every flow change of revision B sits behind a setting that the
+  derivative's own settings hold at its release 2.0 value (M2).
+- The spare groups are placed by the rule of release 1.1, and the ring unit and the link side take two groups each,
+  so that 92 spare flops stand on clk_core and 4 on each of clk_link and clk_ring.
+- The clk_core trunk is planned again from the whole region table (see Clock trunk as built and run C3): a
+  sg13g2_buf_16 trunk, RET's gate branched at the junction beside its row gate, and the branch buffers on the branch
+  net. The latest clk_core register is to see at most 2.85 ns at the slow corner, and the clock report holds the
+  block to that target (M3).
+- The timing repair on the routed layout takes hold up to 0.16 ns, because the flow read the scan inputs' hold into
+  their chains up to 0.04 ns better than sign-off did.
+- The gate fit (see Gate fit) is measured for revision B and the derivative, as the basis of a later cut in clock
+  power.
+
+The ECO stage, its frozen rules and its bad case start from revision B's base record. A drill on revision B's base
+raised the revision to 5 in metal and vias alone and is not released (run D3).
+
 Figures and own checks
 ----------------------
 
@@ -1514,8 +1542,10 @@ clock's high time more than half a cycle or its enable's more than two cycles fr
 the idle check's or the timer's clock group by more than 0.001 mW. A missing window, gate enable, cell figure or
 unparsed line stops it as unable to run. ``make gate-fit-bad`` shows both.
 
-The figures are from run G1 (commit cf63d7a) on the block's base as built from this revision (digest eb4fd771,
-release 1.2's base without the ECO) and on ``icr_d3`` at its release 2.0 layers. They rest on a simulation without
+The block's figures are from revision B's layout in the main build of commit e1b702c, whose routed DEF equals that of
+its release run F7 byte for byte, and the derivative's from run G1 (commit cf63d7a) on ``icr_d3`` at its release 2.0
+layers. G1 also measured the base of release 1.2 (digest eb4fd771), which gave 84.7% and 15.28 of 17.79 mW at full
+load. They rest on a simulation without
 timing, the typical corner and the kit's extraction, and the SRAM clock pins are left out because their models are
 abstract, so every figure is an estimate.
 
@@ -1523,42 +1553,43 @@ abstract, so every figure is an estimate.
 | level                     | gated edges wasted | clock power below  | wasted edges on a  | clock power below  |
 |                           | at full load       | the gates, full    | blanked frame      | the gates, blanked |
 +===========================+====================+====================+====================+====================+
-| ``icr`` base              | 84.7%              | 15.28 of 17.79 mW  | 95.2%              | 0.33 of 0.34 mW    |
+| ``icr`` revision B        | 84.7%              | 15.21 of 17.72 mW  | 95.0%              | 0.30 of 0.31 mW    |
 +---------------------------+--------------------+--------------------+--------------------+--------------------+
 | ``icr_d3``                | 84.1%              | 12.63 of 14.89 mW  | 95.0%              | 0.32 of 0.33 mW    |
 +---------------------------+--------------------+--------------------+--------------------+--------------------+
 
-At full load the gates of IN, MRG and FR are open in every cycle, RB in 91%, RET in 75%, FW in 62%, the banks in
-3 of 8 cycles (37.5%), WIN in 21% and each window fine gate in 3 to 4%, while OCC stays shut and RING opens in 0.1%.
+At full load on revision B the gates of IN, MRG and FR are open in every cycle, RB in 92%, RET in 75%, FW in 62%, SEQ
+in 50%, the banks in 3 of 8 cycles (37.5%), WIN in 20% and each window fine gate in 3 to 4%, while OCC stays shut and
+RING opens in 0.1%.
 On a blanked frame only IN (12.5%) and SEQ (37.5%) open. The table gives the gated flops by unit at full load, wasted
 share and the clock power of those edges.
 
 +-------------+-------------------------------+-------------------------------+
-| unit        | ``icr`` base                  | ``icr_d3``                    |
+| unit        | ``icr`` revision B            | ``icr_d3``                    |
 |             +-------+---------+-------------+-------+---------+-------------+
 |             | flops | wasted  | wasted mW   | flops | wasted  | wasted mW   |
 +=============+=======+=========+=============+=======+=========+=============+
-| merge       | 541   | 71.6%   | 3.44        | 449   | 72.7%   | 2.93        |
+| merge       | 541   | 71.7%   | 3.43        | 449   | 72.7%   | 2.93        |
 +-------------+-------+---------+-------------+-------+---------+-------------+
-| banks       | 1,112 | 92.5%   | 4.57        | 856   | 90.4%   | 3.42        |
+| banks       | 1,112 | 92.5%   | 4.45        | 856   | 90.4%   | 3.42        |
 +-------------+-------+---------+-------------+-------+---------+-------------+
-| retire      | 794   | 90.9%   | 2.23        | 665   | 90.2%   | 1.92        |
+| retire      | 794   | 90.9%   | 2.45        | 665   | 90.2%   | 1.92        |
 +-------------+-------+---------+-------------+-------+---------+-------------+
-| output_fifo | 253   | 84.9%   | 1.60        | 253   | 84.9%   | 1.56        |
+| output_fifo | 253   | 85.0%   | 1.67        | 253   | 84.9%   | 1.56        |
 +-------------+-------+---------+-------------+-------+---------+-------------+
-| window      | 2,100 | 86.4%   | 0.91        | 1,584 | 82.1%   | 0.69        |
+| window      | 2,100 | 86.0%   | 0.95        | 1,584 | 82.1%   | 0.69        |
 +-------------+-------+---------+-------------+-------+---------+-------------+
-| rowbuf      | 504   | 89.6%   | 0.94        | 376   | 85.3%   | 0.61        |
+| rowbuf      | 504   | 89.5%   | 0.93        | 376   | 85.3%   | 0.61        |
 +-------------+-------+---------+-------------+-------+---------+-------------+
-| event_input | 48    | 99.5%   | 0.57        | 48    | 99.5%   | 0.68        |
+| event_input | 48    | 99.5%   | 0.47        | 48    | 99.5%   | 0.68        |
 +-------------+-------+---------+-------------+-------+---------+-------------+
-| spares      | 92    | 100%    | 0.43        | 83    | 100%    | 0.27        |
+| spares      | 92    | 100%    | 0.32        | 83    | 100%    | 0.27        |
 +-------------+-------+---------+-------------+-------+---------+-------------+
-| sequencer   | 307   | 94.3%   | 0.33        | 307   | 94.3%   | 0.31        |
+| sequencer   | 307   | 94.3%   | 0.31        | 307   | 94.3%   | 0.31        |
 +-------------+-------+---------+-------------+-------+---------+-------------+
 | ring        | 162   | 97.5%   | 0.00        | 162   | 97.2%   | 0.00        |
 +-------------+-------+---------+-------------+-------+---------+-------------+
-| all         | 5,913 | 84.7%   | 15.01       | 4,783 | 84.1%   | 12.40       |
+| all         | 5,913 | 84.7%   | 15.00       | 4,783 | 84.1%   | 12.40       |
 +-------------+-------+---------+-------------+-------+---------+-------------+
 
 The level table is larger than the sum over units because it also counts the edges that reach shut fine gates and the
