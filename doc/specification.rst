@@ -353,8 +353,9 @@ west edge, from the strip edge and from the core's east edge, and has four paths
 
 A sg13g2_buf_16 stands at the pin and then at equal steps of at most 600 um along each path, which gives steps of
 595.6 um on the main path, 507.5 um on the north path, 536.3 um on the south path and 512.0 um on the low path. A node
-with no tap at or beyond it is left out (north_4, south_3 and low_4 on C3, and low_3 as well on F7), so the trunk has eleven buffers on C3 and ten on F7, named
-``clock_trunk_`` and the node, and each is legalized to a site beside its node. The sg13g2_buf_8 of the earlier trunk
+with no tap at or beyond it is left out (north_4, south_3 and low_4 on C3, and low_3 as well on F7), so the trunk has
+eleven buffers on C3 and ten on F7, named ``clock_trunk_`` and the node, and each is legalized to a site beside its
+node. The sg13g2_buf_8 of the earlier trunk
 took 0.18 to 0.29 ns a step on the placement estimate, and the larger buffer brings the farthest bank gates 0.21 ns
 earlier. Steps of 400 um were slower, because the buffer's own delay dominates there.
 
@@ -1470,39 +1471,47 @@ idle-power script uses. Our own scripts measure what the sign-off command does n
   spares that its description uses, with the spare flops left on each clock),
 - on an ECO's layout, the comparison of its hand-off views with the base's (outline, pins, obstructions, Liberty
   pins, ports and cells equal),
-- the floorplan check in CI (utilization, keep-outs, pin sides, macro orientation, chains, routing layers).
+- the floorplan check in CI (utilization, keep-outs, pin sides, macro orientation, chains, routing layers),
+- the abstract of the block against release 1.2's outline, pins, obstructions and macro places.
 
 The verification document gives the testbench's runs, coverage and mutants. The table gives the result of each own
-check on the routed layout F3, from the ``make signoff`` run on a clean checkout of commit 44a2081. The floorplan check
-runs in CI and was not part of that run, so the outline row gives the figures of the layout and sign-off's goal check.
+check on revision B's routed layout in run F7, the ``make signoff`` run on a clean checkout of commit e1b702c. Release
+1.2's figures (F3) stand beside them. The floorplan check runs in CI and on the layout with the own checks.
 
-+------------------------+------------------------+------------------------------------------------------------+
-| check                  | target                 | result on F3                                               |
-+========================+========================+============================================================+
-| outline                | die 2366.16 x 1183.14  | the fixed boxes, 2,799,499 um2 (PASS in sign-off's goal    |
-|                        | um, at most 2.8 mm2    | check), starting utilization 54.2%, 54.65% with the spare  |
-|                        |                        | groups                                                     |
-+------------------------+------------------------+------------------------------------------------------------+
-| insertion delay and    | 3.0 / 0.6 ns clk_core, | 2.948 / 0.284 ns and 0.848 / 0.129 ns at slow, PASS at     |
-| skew                   | 2.7 / 0.5 ns clk_link  | every corner, spare flops among the sinks                  |
-+------------------------+------------------------+------------------------------------------------------------+
-| gated clk_core flops   | at least 90%           | 98.0%, 114 of 5,775 design flops ungated. The 94 spare     |
-|                        |                        | flops are counted apart, 88 of them gated                  |
-+------------------------+------------------------+------------------------------------------------------------+
-| idle against full-load | at most 15%            | 12.8%, 4.128 of 32.343 mW of standard-cell power, with the |
-| power                  |                        | extracted parasitics of the layout                         |
-+------------------------+------------------------+------------------------------------------------------------+
-| scan shift             | every chain            | PASS, 8 chains, 6,203 flops of which 100 spare flops       |
-+------------------------+------------------------+------------------------------------------------------------+
-| four-state reset       | no control output      | PASS, none unknown after the last release, ``scan_out``    |
-|                        | unknown                | all 0                                                      |
-+------------------------+------------------------+------------------------------------------------------------+
-| power rules            | every run passes       | PASS, 12 runs on the RTL                                   |
-+------------------------+------------------------+------------------------------------------------------------+
-| spare cells            | a group within 150 um  | PASS, 50 groups of 16 cells, the farthest standard cell    |
-|                        | of every standard cell | 145.1 um from a group center, connections and clocks as    |
-|                        |                        | specified (94 clk_core, 4 clk_link, 2 clk_ring flops)      |
-+------------------------+------------------------+------------------------------------------------------------+
++------------------------+------------------------+-----------------------------------------------+---------------------+
+| check                  | target                 | result on F7                                  | F3                  |
++========================+========================+===============================================+=====================+
+| outline                | die 2366.16 x 1183.14  | the fixed boxes, 2,799,499 um2, starting      | the same, 54.2%     |
+|                        | um, at most 2.8 mm2    | utilization 54.1%                             |                     |
++------------------------+------------------------+-----------------------------------------------+---------------------+
+| insertion delay and    | 3.0 / 0.6 ns clk_core  | 2.653 / 0.283 ns and 1.344 / 0.144 ns at      | 2.948 / 0.284 and   |
+| skew, slow             | (2.85 ns planned), 2.7 | slow, PASS at every corner, spare flops among | 0.848 / 0.129 ns    |
+|                        | / 0.5 ns clk_link      | the sinks                                     |                     |
++------------------------+------------------------+-----------------------------------------------+---------------------+
+| gated clk_core flops   | at least 90%           | 98.0%, 114 of 5,775 design flops ungated. The | 98.0%, 94 spare     |
+|                        |                        | 92 spare flops are counted apart, 88 gated    | flops               |
++------------------------+------------------------+-----------------------------------------------+---------------------+
+| idle against full-load | at most 15%            | 12.4%, 4.030 of 32.422 mW of standard-cell    | 12.8%               |
+| power                  |                        | power, extracted parasitics; 12.4% at slow    |                     |
++------------------------+------------------------+-----------------------------------------------+---------------------+
+| gate fit               | no target              | 84.7% of gated edges change nothing at full   |                     |
+|                        |                        | load (see Gate fit)                           |                     |
++------------------------+------------------------+-----------------------------------------------+---------------------+
+| scan shift             | every chain            | PASS, 8 chains, 6,205 flops of which 100      | 6,203, 100 spare    |
+|                        |                        | spare flops                                   |                     |
++------------------------+------------------------+-----------------------------------------------+---------------------+
+| four-state reset       | no control output      | PASS, none unknown after the last release,    | PASS                |
+|                        | unknown                | FRAME's answer known                          |                     |
++------------------------+------------------------+-----------------------------------------------+---------------------+
+| power rules            | every run passes       | PASS, 12 runs on the RTL                      | PASS                |
++------------------------+------------------------+-----------------------------------------------+---------------------+
+| spare cells            | a group within 150 um  | PASS, 50 groups of 16 cells, the farthest     | 145.1 um; 94, 4 and |
+|                        | of every standard cell | standard cell 145.3 um from a group center    | 2 flops             |
+|                        |                        | (92 clk_core, 4 clk_link, 4 clk_ring flops)   |                     |
++------------------------+------------------------+-----------------------------------------------+---------------------+
+| abstract               | release 1.2's outline, | PASS, equal, 10 macro places                  |                     |
+|                        | pins and macro places  |                                               |                     |
++------------------------+------------------------+-----------------------------------------------+---------------------+
 
 Idle power by unit and kind
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -164,8 +164,8 @@ The branches that no run reaches are these:
 - the FIFO write side's case of a link request that arrives as the core ends its own flush (``icr_fifo.sv`` line 110),
 - the default arms of the write and read flush state machines (lines 116 and 234), which no legal state reaches,
 - the test-mode bypass of the reset synchronizer, which functional runs never select,
-- a snapshot that is due while an earlier one is still in flight (``icr_ring.sv`` line 315). Frame ends are more than
-  100 clk_ring cycles apart, so in legal traffic a snapshot never waits.
+- a snapshot that is due while an earlier one is still in flight (``icr_ring.sv`` line 343, line 315 before the fold of
+  revision B). Frame ends are more than 100 clk_ring cycles apart, so in legal traffic a snapshot never waits.
 
 Mutants
 -------
@@ -410,6 +410,19 @@ run fails on the ID read and the status bits. No drawn mutant fell in the new lo
 were run, and every one failed a run. Run T1 records all of this. In runs E2 and F4 the twelve runs also passed on the
 synthesized and the routed netlist of the ECO.
 
+Revision B
+----------
+
+Revision B's ``tb/`` and ``model/`` are release 1.2's patches folded in, with the revision raised to 4, and they hold
+the cases added after release 2.0 (the staged CEILING writes, the reset release check, the bank and link gate power
+rules). In run F7 (commit e1b702c) the twelve runs passed on the RTL, on the synthesized netlist and on the routed
+netlist. The mutants scored 28 of 30 (one more proved equivalent) and 17 of 20, the same as on commit ccaa130, and the
+five survivors are those listed under Open survivors (``icr_input.sv`` lines 83 and 97, ``icr_retire.sv`` lines 56
+and 154, ``icr_sequencer.sv`` line 229), with the reasons given there. Coverage is 600 of 606 lines (99.01%) and 255
+of 260 branches (98.08%), the branches not reached being those listed under Coverage. The power rules, with the slot
+order assertion, passed on the folded RTL. CI on commit e1b702c passed its 16 steps, both levels' bench, mutants and
+coverage among them.
+
 Derivative icr_d3
 -----------------
 
@@ -465,6 +478,7 @@ What was not run
 ----------------
 
 The snapshot bound of 10 clk_ring cycles is derived from the RTL and not measured, and the testbench waits twice as
-long. The testbench runs at depth 3 only on the derivative's copy. The slot order assertion runs only on the RTL. The power rules run with the own checks, on the RTL only, and are not part of CI. The ECO stage's bad start and the own checks of an ECO need a routed base and run outside CI. CI
-runs the bench, mutants and coverage of each ECO's patched copy, but builds no ECO layout. The gate-level runs of the testbench on the routed netlist belong to sign-off and are recorded with it
+long. The testbench runs at depth 3 only on the derivative's copy. The slot order assertion runs only on the RTL. The power rules run with the own checks and in CI, on the RTL only.
+The ECO stage's bad start and the own checks of an ECO need a routed base and run outside CI, and no ECO is under
+``eco/`` now. The gate-level runs of the testbench on the routed netlist belong to sign-off and are recorded with it
 in the runs.
