@@ -309,7 +309,7 @@ the run that covers the fix.
      - The fold lands in one commit with the derivative's patches made again on the folded tree, its patched RTL and
        design file compared byte for byte with a release 2.0 build. The same commit drops the ECO's CI stream and
        points the one-library run at the block's own hand-off folder.
-     - the byte comparison (run B2), CI on the fold commit, and ``make signoff`` on the release commit
+     - the byte comparison (run B2), and CI and ``make signoff`` on the release commit e1b702c (run F7)
    * - M2
      - The derivative takes its trunk, leaf and scan settings from the block's flow files, so a flow change for
        revision B would rebuild its tree. It has no digest record, and a run with --record rewrites its row, so a
@@ -318,7 +318,8 @@ the run that covers the fix.
      - A digest record of the derivative's release 2.0 layout is committed before the first flow change, and ``make
        signoff`` fails on a rebuilt derivative that differs from it. Every shared flow change sits behind a setting
        whose value in the derivative's own settings reproduces release 2.0.
-     - the record and its comparison in ``make signoff``, seen to fail on a moved derivative (run K2)
+     - the record and its comparison in ``make signoff``, seen to fail on a moved derivative (run K2) and passed in
+       run F7
    * - M3
      - Thirteen regions of the block end above 2.85 ns, because balancing holds every leaf near the latest. RET carries
        no balancing delay, so with WIN and RB shortened RET becomes the latest and the block stays near 2.93 ns.
@@ -326,4 +327,5 @@ the run that covers the fix.
      - The trunk is planned from the whole region table. The floor set by the far banks and RET comes down through the
        trunk's wire, layers and buffers and the leaf depth below RET, WIN and RB, and every region is then balanced
        to it. The plan is settled on the placed trial's region table before routing.
-     - the placed trial's region table and the routed clock report with spare flops in (run C3)
+     - the placed trial's region table and the routed clock report with spare flops in (run C3 on release 2.0's
+       placement, 2.597 ns; run F7 on revision B's, 2.653 ns)

@@ -146,6 +146,30 @@ only show what the tree and the hold repair must cover. Area is the standard-cel
 |      |            | revision B,      |         |         |            |          |     |               |
 |      |            | slack only       |         |         |            |          |     |               |
 +------+------------+------------------+---------+---------+------------+----------+-----+---------------+
+| B2   | 7a4194e    | fold of release  |         |         |            |          |     |               |
+|      |            | 1.2, sources     |         |         |            |          |     |               |
+|      |            | compared         |         |         |            |          |     |               |
++------+------------+------------------+---------+---------+------------+----------+-----+---------------+
+| K2   | 4fc01b2    | icr_d3 digest    |         |         |            |          |     |               |
+|      |            | record and its   |         |         |            |          |     |               |
+|      |            | bad case         |         |         |            |          |     |               |
++------+------------+------------------+---------+---------+------------+----------+-----+---------------+
+| A1   | f465ba4    | abstract against |         |         |            |          |     |               |
+|      |            | release 1.2      |         |         |            |          |     |               |
++------+------------+------------------+---------+---------+------------+----------+-----+---------------+
+| G1   | cf63d7a    | gate fit, base   |         |         |            |          |     |               |
+|      |            | and icr_d3       |         |         |            |          |     |               |
++------+------------+------------------+---------+---------+------------+----------+-----+---------------+
+| D3   | e1b702c    | metal-only drill | +0.235  |         | +0.146     |          |     |               |
+| s/o  | (scratch)  | on revision B,   |         |         |            |          |     |               |
+|      |            | partial          |         |         |            |          |     |               |
++------+------------+------------------+---------+---------+------------+----------+-----+---------------+
+| F7   | e1b702c    | make signoff     | +0.235  |         | +0.146     | 0        | 0   | 827,502       |
+| s/o  |            | from a clean     |         |         |            |          |     |               |
+|      |            | checkout,        |         |         |            |          |     |               |
+|      |            | revision B,      |         |         |            |          |     |               |
+|      |            | SIGNOFF PASS     |         |         |            |          |     |               |
++------+------------+------------------+---------+---------+------------+----------+-----+---------------+
 
 Rows marked s/o are sign-off's own figures, over all path groups, with its extraction; the others are the flow's.
 After the clock tree, hold is given at the slow and the fast corner. The clock tree and routing runs use the RTL of
@@ -181,5 +205,7 @@ figures, and the block's equal F3's), and ``v2_0_release.rst`` its release bars 
 For revision B, ``b2_fold.rst`` records the fold of release 1.2's patches and the byte comparison of the derivative's
 sources, ``k2_level_digest.rst`` the derivative's record of its released layers, ``a1_abstract.rst`` the check of the
 block's abstract against release 1.2's, and ``c3_trunk.rst`` the re-planned clk_core trunk (2.597 ns at the slow
-corner, routed, before the fold) and the rebuild of icr_d3 that left its layout as released, and ``g1_gate_fit.rst`` the gate fit check and its bad
-case on the block's base and ``icr_d3``.
+corner, routed, before the fold) and the rebuild of icr_d3 that left its layout as released, ``g1_gate_fit.rst`` the
+gate fit check and its bad case on the block's base and ``icr_d3``, ``d3_revision5_drill.rst`` the metal-only drill on
+revision B's base, and ``f7_release_3_0.rst`` the ``make signoff`` run on the release 3.0 commit with its release bars
+and CI (F7's row gives revision B's figures).
