@@ -309,7 +309,8 @@ the run that covers the fix.
      - The fold lands in one commit with the derivative's patches made again on the folded tree, its patched RTL and
        design file compared byte for byte with a release 2.0 build. The same commit drops the ECO's CI stream and
        points the one-library run at the block's own hand-off folder.
-     - the byte comparison (run B2), and CI and ``make signoff`` on the release commit e1b702c (run F7)
+     - the byte comparison (run B2), ``make signoff`` on the build inputs of release 3.0 (commit e1b702c, runs F7
+       and F8), and the release bars and CI on the release commit 8bc679f (run V3)
    * - M2
      - The derivative takes its trunk, leaf and scan settings from the block's flow files, so a flow change for
        revision B would rebuild its tree. It has no digest record, and a run with --record rewrites its row, so a

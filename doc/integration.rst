@@ -7,23 +7,26 @@ pins, because a ring request is addressed by hop count. The block is hardened fl
 Metal1 to Metal5, with supply pins on TopMetal1. TopMetal2 is left to the chip. A chip that trades re-hit capacity for
 area can take the derivative ``icr_d3`` instead (see Derivative icr_d3).
 
-Every figure below comes from F3, the routed layout with the spare groups and revision bits of release 1.1 that
-``make signoff`` builds from a clean checkout of commit 44a2081, with its sign-off run and own checks, unless the text
-names another source. Sign-off gave SIGNOFF PASS on F3, with 29 checks passed and 5 not applicable, and every own check
-passed.
+These notes describe revision B, the block of release 3.0 (ID 0x1C44). Every figure below comes from its routed layout
+as ``make signoff`` builds it from a clean checkout, with its sign-off run, own checks and hand-off views, unless the
+text names another source. Run F7 built it from commit e1b702c, and run F8 rebuilt it from the same build inputs on
+another machine, with the same base digest (55c7773a) and the same sign-off figures. The figures below that F7's record
+does not give were read on F8. Sign-off gave SIGNOFF PASS on both, with 29 checks passed and 5 not applicable, and every
+own check passed. Figures of release 1.2 (run F3 for its base layers) stand beside some of them.
 
 Outline
 -------
 
 The outline is fixed at 2366.16 x 1183.14 um (2.80 mm2), a 2:1 rectangle with its long side east-west. The core is
-2320.32 x 1160.46 um and starts at (23.04, 11.34) um. On F3 the standard cells and macros fill 65.0% of the core. The
-block is closed to the chip on Metal1 to Metal5 over its whole area, so the chip routes across it only on TopMetal2.
+2320.32 x 1160.46 um and starts at (23.04, 11.34) um. On revision B the standard cells and macros fill 65.6% of the core
+(65.0% on release 1.2). The block is closed to the chip on Metal1 to Metal5 over its whole area, so the chip routes
+across it only on TopMetal2.
 
 Pins
 ----
 
-Coordinates are in um from the die's southwest corner, at the pin's center on F3. Every signal pin is 0.26 um wide and
-1.0 um deep, at the die edge.
+Coordinates are in um from the die's southwest corner, at the pin's center. They are release 1.2's, which revision B
+keeps (see below). Every signal pin is 0.26 um wide and 1.0 um deep, at the die edge.
 
 +-----------------+-------+----------------------------------------------------+--------------------+-------+--------+
 | edge            | count | pins, in order from the first                      | first to last      | pitch | layer  |
@@ -45,20 +48,19 @@ Coordinates are in um from the die's southwest corner, at the pin's center on F3
 |                 |       | ``[7]``, ``scan_out[0]`` to ``[7]``                |                    |       |        |
 +-----------------+-------+----------------------------------------------------+--------------------+-------+--------+
 
-The event pins are centered over the logic strip, above the input unit. The link group sits within the height of
-channel L, next to the output register. The ring group is centered on the west edge. clk_core and rst_core_n are 10 um
-above the core's south edge, where the clock trunk starts. The supply pins are 3.2 um TopMetal1 straps over the whole
-height of the block, VSS from x = 40.64 um and VDD from x = 79.04 um, each net every 76.8 um, so the nets alternate
-every 38.4 um.
+The event pins are centered over the logic strip, above the input unit. The link group sits within the height of channel
+L, next to the output register. The ring group is centered on the west edge. clk_core and rst_core_n are 10 um above the
+core's south edge, where the clock trunk starts. The supply pins are 3.2 um TopMetal1 straps over the whole height of
+the block, VSS from x = 40.64 um and VDD from x = 79.04 um, each net every 76.8 um, so the nets alternate every 38.4 um.
 
 Revision B, the next all-layer revision of the block, keeps release 1.2's outline, pin positions, pin layers and macro
 places, so the chip's floorplan and its routing to the four copies stay as they are. ``make abstract-check`` holds the
 block's hand-off LEF to a committed record of release 1.2's: the outline, each pin's direction, use, layer and
 rectangles to 1 nm, and the obstructions. Run A1 passed it on a build of the base layers of release 1.1, whose LEF is
-the same file as release 1.2's byte for byte, and saw it reject a copy with ``clk_core`` moved up by 1 um. The
-abstract closes the whole block on Metal1 to Metal5, so it does not show the macro places. The record therefore also
-holds the place and orientation of each of the ten SRAM macros in release 1.2's routed DEF, and the check compares
-them with the build's DEF. A copy with bank 0 moved is rejected with the bank named.
+the same file as release 1.2's byte for byte, and saw it reject a copy with ``clk_core`` moved up by 1 um. The abstract
+closes the whole block on Metal1 to Metal5, so it does not show the macro places. The record therefore also holds the
+place and orientation of each of the ten SRAM macros in release 1.2's routed DEF, and the check compares them with the
+build's DEF. A copy with bank 0 moved is rejected with the bank named.
 
 Clocks
 ------
@@ -74,11 +76,11 @@ Clocks
 | ``clk_ring`` | west edge, y = 366.24 um  | 20 MHz (50.0 ns)     | the ring controller, shared by the four copies    |
 +--------------+---------------------------+----------------------+---------------------------------------------------+
 
-The three clocks are asynchronous to each other, and every crossing inside the block goes through a synchronizer or
-the FIFO. Inside the block clk_core runs on a planned trunk to regional clock gates, and clk_link and clk_ring on
-trees of their own (see the specification, section Clock trunk as built). Port budgets count from the mean arrival of
-the clock at the block's registers, which is given below for revision B (run F7), early and late with the 5% derates,
-as the hand-off SDC files state it, with release 1.2's (F3 and F4) beside it.
+The three clocks are asynchronous to each other, and every crossing inside the block goes through a synchronizer or the
+FIFO. Inside the block clk_core runs on a planned trunk to regional clock gates, and clk_link and clk_ring on trees of
+their own (see the specification, section Clock trunk as built). Port budgets count from the mean arrival of the clock
+at the block's registers, which is given below for revision B (run F7), early and late with the 5% derates, as the
+hand-off SDC files state it, with release 1.2's (F3 and F4) beside it.
 
 +----------+-------------------+-------------------+-------------------+-------------------+
 | clock    | slow ns           | typical ns        | fast ns           | slow ns, release  |
@@ -91,10 +93,9 @@ as the hand-off SDC files state it, with release 1.2's (F3 and F4) beside it.
 | clk_ring | 0.328 / 0.362     | 0.207 / 0.228     | 0.139 / 0.153     | 0.362 / 0.400     |
 +----------+-------------------+-------------------+-------------------+-------------------+
 
-The zero-suppression block sends events on clk_core, so the chip must balance its clk_core tree such that the
-neighbor's registers see the clock when the block's registers do on average, 2.406 ns after the pin at the slow
-corner on revision B (2.693 ns on release 1.2). The Liberty views carry the block's own tree as clock tree paths of
-the clock pins.
+The zero-suppression block sends events on clk_core, so the chip must balance its clk_core tree such that the neighbor's
+registers see the clock when the block's registers do on average, 2.406 ns after the pin at the slow corner on revision
+B (2.693 ns on release 1.2). The Liberty views carry the block's own tree as clock tree paths of the clock pins.
 
 What moved in revision B's timing views against release 1.2's:
 
@@ -111,9 +112,9 @@ What moved in revision B's timing views against release 1.2's:
 Resets
 ------
 
-Each reset is active low and may be asserted and released asynchronously, because the block synchronizes the release
-on its own clock. Each may be asserted alone, and the block then does what the interface document states for that
-domain, in short:
+Each reset is active low and may be asserted and released asynchronously, because the block synchronizes the release on
+its own clock. Each may be asserted alone, and the block then does what the interface document states for that domain,
+in short:
 
 +----------------+----------------------------------------------------------------------------------------------------+
 | reset alone    | what the block does                                                                                |
@@ -142,19 +143,20 @@ The configuration handshake assumes that three clk_core periods are shorter than
 clk_core reset that falls just as the ring ends a transfer. At 140 and 20 MHz that is 21.4 ns against 50 ns. The FIFO
 flush and the snapshots make no assumption on the clock ratio.
 
-Each raw reset reaches only its own synchronizer, and the constraints bound that net by one period of its clock. On F3
-sign-off reads a recovery slack of 6.741 ns for ``rst_core_n``, 9.453 ns for ``rst_link_n`` and 49.491 ns for
-``rst_ring_n`` at the slow corner.
+Each raw reset reaches only its own synchronizer, and the constraints bound that net by one period of its clock. On
+revision B the hand-off views read a slack of 6.747 ns for ``rst_core_n``, 8.876 ns for ``rst_link_n`` and 49.604 ns for
+``rst_ring_n`` at the slow corner, timed as the ports below (F8). On release 1.2 sign-off read 6.741, 9.453 and 49.491
+ns (F3).
 
 Port timing
 -----------
 
-The block is signed off in two modes. In the functional mode ``scan_en`` and ``test_mode`` are 0. In the shift mode
-both are 1, every clock runs at 25 MHz (40 ns) from its own pin, every clock gate is open and the three resets are held
-released. The budgets below are the largest delay outside the block, counted from the mean clock arrival at the
-block's registers. The smallest is 0 ns on every port. The slacks are those of revision B (run F7), timed with the
-project's constraints on the hand-off netlist and SPEF of each corner: the worst port of each group, setup at the slow
-corner and hold at the corner where it is smallest.
+The block is signed off in two modes. In the functional mode ``scan_en`` and ``test_mode`` are 0. In the shift mode both
+are 1, every clock runs at 25 MHz (40 ns) from its own pin, every clock gate is open and the three resets are held
+released. The budgets below are the largest delay outside the block, counted from the mean clock arrival at the block's
+registers. The smallest is 0 ns on every port. The slacks are those of revision B (run F7), timed with the project's
+constraints on the hand-off netlist and SPEF of each corner: the worst port of each group, setup at the slow corner and
+hold at the corner where it is smallest.
 
 +-----------------------------+----------+-----------+-----------------+-----------------+-------------------+
 | ports                       | clock    | direction | func budget     | func setup /    | shift setup /     |
@@ -190,10 +192,10 @@ corner and hold at the corner where it is smallest.
 +-----------------------------+----------+-----------+-----------------+-----------------+-------------------+
 
 In the shift mode the event, link and ring ports keep their functional budgets and the scan ports get 10 ns, a quarter
-of the 40 ns period. ``scan_en`` and ``test_mode`` are constant in each mode and are not timed as data. The worst
-setup path through a port on revision B starts at ``evt_in_data``, with 0.225 ns at the slow corner,
-against 0.278 ns on release 1.2. Sign-off's worst setup path inside the block is a bank read with 0.235 ns (see the
-specification, section Revision B).
+of the 40 ns period. ``scan_en`` and ``test_mode`` are constant in each mode and are not timed as data. The worst setup
+path through a port on revision B starts at ``evt_in_data``, with 0.225 ns at the slow corner, against 0.278 ns on
+release 1.2. Sign-off's worst setup path inside the block is a bank read with 0.235 ns (see the specification, section
+Revision B).
 
 The event input and the link output keep their required budgets (input 3.2 ns, output 4.0 ns). The ready signals run
 against the data, and their budgets are our choice.
@@ -236,10 +238,12 @@ back in the order of their requests. A request with hop 4 or more returns as a r
 which tells the controller that no copy served it. A copy in reset forwards nothing, so the loop is broken until it is
 out of reset.
 
-Each hop is a synchronous path on clk_ring between two copies. The block uses at most 23.5 ns on each side of it
-(50 ns less the 25 ns budget and 1.5 ns of uncertainty). On F3 the ring outputs keep 22.6 ns and the ring inputs
-21.3 ns of setup slack at the slow corner. The chip must close the hop with its wire and its clk_ring skew between
-neighboring copies, hold included.
+Each hop is a synchronous path on clk_ring between two copies. The block uses at most 23.5 ns on each side of it (50 ns
+less the 25 ns budget and 1.5 ns of uncertainty). On revision B the ring outputs keep 22.3 ns and the ring inputs 18.9
+ns of setup slack at the slow corner, timed as the ports above (F8). The worst input path runs from ``ring_in_data``
+through the hop decode into the ring unit's output register, about 4.2 ns of logic at the slow corner. On release 1.2
+sign-off read 22.6 and 21.3 ns (F3). The 2.4 ns between the two input readings was not traced; the input keeps 18.9 ns
+of its share. The chip must close the hop with its wire and its clk_ring skew between neighboring copies, hold included.
 
 Drivers and loads
 -----------------
@@ -266,111 +270,124 @@ Power and IR drop
 
 The block's supply pins are its TopMetal1 straps. The specification gives the block 3% of the supply as static drop,
 from these pins to any cell or macro, at the workload's power. The chip's drop from its pads to these pins adds to it,
-so the chip's grid must fit within its total budget less the block's 3%. On F3 sign-off measured 0.054% on VDD (0.65 mV,
-beside the trunk node main_1 in the strip) and 0.039% on VSS (0.47 mV, beside the trunk node south_1), static, with
-ideal supplies at the TopMetal1 pins and each instance drawing its power from sign-off's power check (21.67 mW in all,
-below). The full-rate stretch draws about twice that power, so its drop should be about twice as large, still far inside
-the 3%. That figure was not measured.
+so the chip's grid must fit within its total budget less the block's 3%. On revision B sign-off measured 0.061% on VDD
+(0.73 mV, at (23.3, 22.7) um, beside the clk_core pin and the trunk's first buffer) and 0.046% on VSS (0.55 mV, at
+(779.6, 101.8) um in channel L), static, with ideal supplies at the TopMetal1 pins and each instance drawing its power
+from sign-off's power check (21.81 mW in all, below; F8). Release 1.2 read 0.054% and 0.039% (F3). The full-rate stretch
+draws about twice that power, so its drop should be about twice as large, still far inside the 3%. That figure was not
+measured.
 
 All power figures are at the typical corner (1.20 V, 25 C) with activity from the testbench's workload run without cell
 delays, so glitch power is left out and the figures are estimates. The own idle-power check splits the run into its
 full-rate stretch and its beam-blanked frames.
 
 +----------------------------------------+-----------+-------------------------------------------------------------+
-| figure on F3                           | mW        | source                                                      |
+| figure on revision B (F8)              | mW        | source                                                      |
 +========================================+===========+=============================================================+
-| full load, standard cells              | 32.34     | own idle-power check, full-rate stretch (22.6 to 37.2 us)   |
+| full load, standard cells              | 32.42     | own idle-power check, full-rate stretch (22.6 to 37.2 us)   |
 +----------------------------------------+-----------+-------------------------------------------------------------+
-| full load, SRAMs                       | 10.62     | the same                                                    |
+| full load, SRAMs                       | 10.64     | the same                                                    |
 +----------------------------------------+-----------+-------------------------------------------------------------+
-| idle, standard cells                   | 4.13      | the same, blanked frames (52.3 to 66.5 us), 12.8% of full   |
+| idle, standard cells                   | 4.03      | the same, blanked frames (52.3 to 66.5 us), 12.4% of full   |
 |                                        |           | load against the 15% allowed                                |
 +----------------------------------------+-----------+-------------------------------------------------------------+
 | idle, SRAMs                            | 0.002     | the same                                                    |
 +----------------------------------------+-----------+-------------------------------------------------------------+
-| sign-off, whole workload               | 21.67     | sign-off's power check, averaged from 22.6 to 66.5 us over  |
+| sign-off, whole workload               | 21.81     | sign-off's power check, averaged from 22.6 to 66.5 us over  |
 |                                        |           | the full-rate stretch, the blanked frames and the traffic   |
-|                                        |           | between them (clock 7.16, SRAMs 3.56, leakage 0.01)         |
+|                                        |           | between them (clock 7.04, SRAMs 3.56, leakage 0.01)         |
 +----------------------------------------+-----------+-------------------------------------------------------------+
 
-At full load one copy therefore draws about 43.0 mW, or 36 mA at 1.2 V, and four copies about 172 mW. The chip's grid
-must carry that current into the straps of every copy.
+The clock share is the sum over the instances that sign-off's power check groups as clock (1,658), read from its table
+of instances. At full load one copy therefore draws about 43.1 mW, or 36 mA at 1.2 V, and four copies about 172 mW.
+Release 1.2 drew 21.67 mW at sign-off and 32.34 and 10.62 mW at full load (F3). The chip's grid must carry that current
+into the straps of every copy.
 
 Scan and test
 -------------
 
-Eight scan chains run from ``scan_in[k]`` to ``scan_out[k]``. No chain mixes clocks, and none holds a lockup latch, so
-a chip that joins chains of different clocks must add its own.
+Eight scan chains run from ``scan_in[k]`` to ``scan_out[k]``. No chain mixes clocks, and none holds a lockup latch, so a
+chip that joins chains of different clocks must add its own.
 
 +---------+----------+--------+---------------+
 | chain   | clock    | flops  | of them spare |
 +=========+==========+========+===============+
-| 0       | clk_core | 978    | 10            |
+| 0       | clk_core | 977    | 10            |
 +---------+----------+--------+---------------+
-| 1       | clk_core | 978    | 18            |
+| 1       | clk_core | 978    | 16            |
 +---------+----------+--------+---------------+
 | 2       | clk_core | 978    | 12            |
 +---------+----------+--------+---------------+
 | 3       | clk_core | 978    | 14            |
 +---------+----------+--------+---------------+
-| 4       | clk_core | 978    | 20            |
+| 4       | clk_core | 978    | 26            |
 +---------+----------+--------+---------------+
-| 5       | clk_core | 979    | 20            |
+| 5       | clk_core | 978    | 14            |
 +---------+----------+--------+---------------+
 | 6       | clk_link | 192    | 4             |
 +---------+----------+--------+---------------+
-| 7       | clk_ring | 142    | 2             |
+| 7       | clk_ring | 146    | 4             |
 +---------+----------+--------+---------------+
 
 Each chain holds spare flops of its clock among the design flops (see Spare cells and metal revision), 100 in all, so
-that a spare flop taken into use stays testable. The own scan shift check on F3 shifted a pattern through every chain of
-the routed netlist and got it back intact after exactly the chain length. To shift, the tester sets ``scan_en`` and
-``test_mode`` to 1, holds the three resets high and runs every clock at 25 MHz from its pin. ``scan_en`` makes every
-scan flop take its scan input and opens every clock gate through its test enable. ``test_mode`` routes each reset pin
-around its synchronizer, so the resets act directly on the flops. Both must be 0 in functional mode. A capture cycle
-with ``test_mode`` at 1 and ``scan_en`` at 0 is not one of the signed-off modes, so its timing is not checked. The SRAMs
-are not tested in this block, and their BIST pins are tied off inside.
+that a spare flop taken into use stays testable. The chains hold 6,205 flops on revision B (6,203 on release 1.2, whose
+chain 7 had 142 flops with 2 spare). The own scan shift check on F8 shifted a pattern through every chain of the routed
+netlist and got it back intact after exactly the chain length. To shift, the tester sets ``scan_en`` and ``test_mode``
+to 1, holds the three resets high and runs every clock at 25 MHz from its pin. ``scan_en`` makes every scan flop take
+its scan input and opens every clock gate through its test enable. ``test_mode`` routes each reset pin around its
+synchronizer, so the resets act directly on the flops. Both must be 0 in functional mode. A capture cycle with
+``test_mode`` at 1 and ``scan_en`` at 0 is not one of the signed-off modes, so its timing is not checked. The SRAMs are
+not tested in this block, and their BIST pins are tied off inside.
 
 Spare cells and metal revision
 ------------------------------
 
-Release 1.1 adds 50 groups of spare cells, 800 cells in all, so that a fix after the base layers are ordered can be
-made in metal and vias alone. Each group holds two scan flops, eight logic gates, two inverters, a buffer, one or two
-antenna diodes and its own tie cells. The groups stand on a grid over the standard-cell area, so that every standard
-cell has a group within 150 um (145.1 um at most on F3). The 100 spare flops are clocked and reset with the logic
-around them, 94 on clk_core, 4 on clk_link and 2 on clk_ring, and sit in the scan chains above. The other spares have
-their inputs tied and their outputs open.
+Release 1.1 added 50 groups of spare cells, 800 cells in all, so that a fix after the base layers are ordered can be
+made in metal and vias alone, and revision B places them again by the same rule. Each group holds two scan flops, eight
+logic gates, two inverters, a buffer, one or two antenna diodes and its own tie cells. The groups stand on a grid over
+the standard-cell area, so that every standard cell has a group within 150 um (145.3 um at most on revision B, F8). The
+100 spare flops are clocked and reset with the logic around them and sit in the scan chains above. On revision B two
+groups beside the ring unit and two beside the link side take the small clocks, so that 92 flops are on clk_core, 4 on
+clk_link and 4 on clk_ring, and none is in use. Release 1.1 had 94, 4 and 2, and release 1.2 used both clk_ring flops.
+The other spares have their inputs tied and their outputs open.
 
 The spares change nothing that the chip connects to. The pins, the outline, the abstract's obstructions and the
 TopMetal1 supply straps are those of release 1.0. The spare flops are clocked like the design flops, so the power and IR
 drop figures above include them.
 
-ID bits 3:0, read over the register ring, hold the metal revision. Release 1.0 reads 1 and release 1.1 reads 2, so ID
-reads 0x1C42 on release 1.1 (0x1C in bits 15:8 and the ring depth 4 in bits 7:4). Each bit is a pair of tie cells whose
-load is moved from one to the other in metal and vias alone, so a later metal-only change raises the revision without a
-new base layer, and software can tell the metal revisions of one set of base layers apart. The testbench's runs on the
-routed netlist of F3 read 0x1C42.
+ID bits 3:0, read over the register ring, hold the revision. Release 1.0 reads 1, release 1.1 reads 2, release 1.2 reads
+3 and revision B reads 4, so ID reads 0x1C44 on revision B (0x1C in bits 15:8 and the ring depth 4 in bits 7:4). The
+field counts every revision, metal-only or all-layer. Each bit is a pair of tie cells whose load is moved from one to
+the other in metal and vias alone, so a later metal-only change raises the revision without a new base layer, and
+software can tell the metal revisions of one set of base layers apart. The testbench's runs on the routed netlist of
+revision B read 0x1C44 (sign-off's gate-level check in F7 and F8).
 
 Release 1.2
 -----------
 
-Release 1.2 is a metal-only change on the base layers of release 1.1. FRAME gains two status bits, NEW and LOST, and
-ID reads 0x1C43 (metal revision 3). Software that reads the counters must use the sequence of the interface document
+Release 1.2 is a metal-only change on the base layers of release 1.1. FRAME gains two status bits, NEW and LOST, and ID
+reads 0x1C43 (metal revision 3). Software that reads the counters must use the sequence of the interface document
 (section Status bits of FRAME), which keeps a group of reads only when the last read of FRAME shows NEW at 0. The
 comparison of FRAME before and after a group, which served release 1.1, throws good counters away on release 1.2.
 Release 1.1 reads 0 in FRAME bits 14:13, and software tells the releases apart by ID.
 
-The pins, the outline, the abstract's obstructions and the TopMetal1 supply straps do not change. NEW and LOST are
-held in the two spare flops on clk_ring (group 04, beside the ring unit), so no spare flop is left on that clock. A
-later change that needs more state in the ring unit therefore needs a new base.
+The pins, the outline, the abstract's obstructions and the TopMetal1 supply straps do not change. NEW and LOST are held
+in the two spare flops on clk_ring (group 04, beside the ring unit), so no spare flop is left on that clock. A later
+change that needs more state in the ring unit therefore needs a new base.
+
+Revision B (release 3.0) is that new base. Its function and register map are release 1.2's, NEW and LOST included, so
+software reads it as it reads release 1.2 and tells the two apart by ID (0x1C44 against 0x1C43). NEW and LOST are part
+of its RTL, and all of its spare flops are free. The chip's floorplan, pins and routing to the copies do not change; the
+timing views moved as given under Clocks.
 
 Derivative icr_d3
 -----------------
 
-``icr_d3`` is the block at ring depth 3, for a chip that gives up re-hit capacity in crowded tile rows to save area.
-It has the function of release 1.2, NEW and LOST included, but a tile row of a frame keeps at most three events, and
-the fourth kept event drops the oldest one and counts in OVERFLOWS (interface document, section Ring depth). It is
-hardened as a separate level with its own layout, so the figures of F3 in these notes do not apply to it.
+``icr_d3`` is the block at ring depth 3, for a chip that gives up re-hit capacity in crowded tile rows to save area. It
+has the function of release 1.2, NEW and LOST included, but a tile row of a frame keeps at most three events, and the
+fourth kept event drops the oldest one and counts in OVERFLOWS (interface document, section Ring depth). It is hardened
+as a separate level with its own layout, so the block's figures in these notes do not apply to it. Its layers are those
+that release 2.0 signed off, rebuilt in release 3.0 to the same digest.
 
 What a chip sees differently:
 
@@ -440,14 +457,15 @@ What the chip must provide
   loads assumed.
 - The register ring loop through the four copies, with each hop closed on clk_ring, hold included.
 - VDD and VSS on TopMetal2 down onto the TopMetal1 straps, with the chip's drop within its budget less the block's 3%,
-  for about 43.0 mW a copy at full load.
+  for about 43.1 mW a copy at full load.
 - No wire of the chip on Metal1 to Metal5 over the block.
 
 Hand-off views
 --------------
 
 The Makefile builds the views from the routed database with ``make handoff``, into ``build/handoff/``. Each view has a
-stamp of its inputs' contents and is rebuilt only when they change. The views described here are those of F3.
+stamp of its inputs' contents and is rebuilt only when they change. The views described here are revision B's, as F8
+built them.
 
 +----------+----------------------------+------------------------------------------------------------------------+
 | view     | files                      | content and how it is built                                            |
@@ -477,48 +495,53 @@ stamp of its inputs' contents and is rebuilt only when they change. The views de
 
 Each view is then read back in a fresh session and held to the RTL's ports, which are taken from an elaboration of the
 RTL itself. The abstract is read with the technology alone, the netlist with every SPEF on it, and each Liberty view
-alone and then timed in a design that holds only the block. The read back checks that every view has the 190 signal
-pins of the RTL with their directions, that no loaded net lacks parasitics, and that the corners come out in order,
-slow later than typical later than fast. On F3 it passed with 66 checks. ``make handoff-bad`` passes only when the read
-back rejects a broken view of each kind (an abstract without a pin, a SPEF without a net, a fast view with slow
-delays). It was not part of the F3 run.
+alone and then timed in a design that holds only the block. The read back checks that every view has the 190 signal pins
+of the RTL with their directions, that no loaded net lacks parasitics, and that the corners come out in order, slow
+later than typical later than fast. On F8 it passed with 66 checks. ``make handoff-bad`` passes only when the read back
+rejects a broken view of each kind (an abstract without a pin, a SPEF without a net, a fast view with slow delays). It
+is not part of ``make signoff`` and was not run on revision B's views; run K1 ran it on the derivative's.
 
 The Liberty views give the clock tree inside the block, from the pin to the registers at zero input slew, and the
-shortest period that the block's own paths allow. On F3, in ns:
+shortest period that the block's own paths allow, for a rising clock at the pin with zero input slew. On revision B
+(F8), in ns:
 
 +--------+-----------------+-------------+-----------------+-------------+-----------------+-------------+
 | corner | clk_core tree   | clk_core    | clk_link tree   | clk_link    | clk_ring tree   | clk_ring    |
 |        |                 | minimum     |                 | minimum     |                 | minimum     |
 |        |                 | period      |                 | period      |                 | period      |
 +========+=================+=============+=================+=============+=================+=============+
-| slow   | 2.494 to 2.759  | 6.965       | 0.622 to 0.741  | 6.954       | 0.263 to 0.281  | 5.134       |
+| slow   | 2.208 to 2.472  | 6.911       | 1.041 to 1.176  | 6.967       | 0.237 to 0.244  | 4.423       |
 +--------+-----------------+-------------+-----------------+-------------+-----------------+-------------+
-| typ    | 1.549 to 1.711  | 4.245       | 0.406 to 0.480  | 4.171       | 0.174 to 0.193  | 3.757       |
+| typ    | 1.386 to 1.574  | 4.152       | 0.670 to 0.759  | 4.172       | 0.155 to 0.161  | 3.290       |
 +--------+-----------------+-------------+-----------------+-------------+-----------------+-------------+
-| fast   | 1.021 to 1.144  | 2.772       | 0.279 to 0.334  | 2.737       | 0.125 to 0.143  | 2.951       |
+| fast   | 0.930 to 1.080  | 2.725       | 0.457 to 0.521  | 2.735       | 0.110 to 0.117  | 2.638       |
 +--------+-----------------+-------------+-----------------+-------------+-----------------+-------------+
 
-With the hand-off SDC and propagated clocks, the outputs change 0.891 to 5.496 ns after their clock edge at the pin at
-the slow corner, 0.559 to 3.325 ns at typical and 0.372 to 2.128 ns at fast. The read back records these ranges over
-all outputs only.
+The trees are the first entries of the views' minimum and maximum clock tree arcs, and the periods their minimum period
+arcs. On release 1.2 (F3) the slow clk_core tree read 2.494 to 2.759 ns and the slow clk_link tree 0.622 to 0.741 ns,
+which is the move described under Clocks.
 
-The SPEF files come from the flow's extraction. At the slow corner the hand-off SPEF holds 657.8 pF of total net
-capacitance against 642.5 pF in sign-off's own extraction of F3, 2.4% more, and its total resistance is 0.5% lower.
+With the hand-off SDC and propagated clocks, the outputs change 0.953 to 5.662 ns after their clock edge at the pin at
+the slow corner, 0.589 to 3.472 ns at typical and 0.386 to 2.255 ns at fast (0.891 to 5.496 ns at slow on F3). The read
+back records these ranges over all outputs only.
+
+The SPEF files come from the flow's extraction. At the slow corner the hand-off SPEF holds 669.3 pF of total net
+capacitance against 654.1 pF in sign-off's own extraction of F8, 2.3% more, and its total resistance is 0.5% lower.
 
 The views cover the functional mode only, and there is no Liberty view of the shift mode. The hand-off SDC files count
 their port budgets from the mean clock arrival at the block's registers, as the block's constraints do. Each file
 carries that arrival, early and late, as measured on the netlist with its corner's SPEF, and adds it to every port
 delay. A timer adds no clock latency to a port delay, so the budgets read the same on the flat netlist and against the
 Liberty view, whose arcs hold the tree. The arrival differs by about 1.6 ns between the slow and fast corners, so each
-corner has a file of its own. The files source nothing and name no sign-off procedure or path of the build machine,
-and the read back fails when one does. It also times every data port of the netlist with each file alone and with the
-block's own constraints, and fails when a setup or hold slack differs by more than 5 ps. On F3 the largest difference
-was 2.8 ps.
+corner has a file of its own. The files source nothing and name no sign-off procedure or path of the build machine, and
+the read back fails when one does. It also times every data port of the netlist with each file alone and with the
+block's own constraints, and fails when a setup or hold slack differs by more than 5 ps. On F8 the largest difference
+was 0.05 ps (2.8 ps on F3).
 
-The views of release 1.2 are built by ``make eco-checks ECO=frame_status`` from the ECO's routed database, into
-``build/eco/frame_status/handoff/``, read back in the same way, and compared with the views of the base. On the ECO's
-layout of run E2 the outline, the pins, the obstructions, the Liberty pins of every corner, the netlist's ports and
-its cells equal the base's. What differs:
+The views of release 1.2 are built from the release 2.0 commit (5fa87f3), where ``make eco-checks ECO=frame_status``
+writes them from the ECO's routed database into ``build/eco/frame_status/handoff/``, reads them back in the same way and
+compares them with the views of release 1.1's base. On the ECO's layout of run E2 the outline, the pins, the
+obstructions, the Liberty pins of every corner, the netlist's ports and its cells equal the base's. What differs:
 
 - 39 cell pins of the netlist are on another net (the spares in use, the two answer flops and the revision bit),
 - each SPEF holds 11 more nets, and 248 nets are new or changed their total capacitance by more than 1% (the rerouted
@@ -535,18 +558,15 @@ Each level ships the views of one folder, with file names that start with its to
 +------------------------------+------------------------------------+------------------------------------------------+
 | views                        | folder                             | built by                                       |
 +==============================+====================================+================================================+
-| ``icr``, release 1.2 (ships) | ``build/eco/frame_status/handoff`` | ``make eco-checks ECO=frame_status``, from the |
-|                              |                                    | ECO's routed database                          |
+| ``icr``, revision B (ships)  | ``build/handoff``                  | ``make handoff``, from the routed database     |
 +------------------------------+------------------------------------+------------------------------------------------+
 | ``icr_d3``, metal revision 1 | ``build/icr_d3/handoff``           | ``make LEVEL=icr_d3 handoff``                  |
 | (ships)                      |                                    |                                                |
 +------------------------------+------------------------------------+------------------------------------------------+
-| ``icr``, base layers of      | ``build/handoff``                  | ``make handoff``, from the base's routed       |
-| release 1.1                  |                                    | database                                       |
-+------------------------------+------------------------------------+------------------------------------------------+
 
-``make signoff`` builds all three. The views in ``build/handoff`` are those of the base that the ECO starts from, and
-the ECO's views are compared with them. They do not ship for release 1.2, because they lack its metal change.
+``make signoff`` builds both. Revision B's views are those of its base layers, since no metal-only change stands on
+them; a later ECO on revision B writes its own views into ``build/eco/NAME/handoff`` and compares them with these.
+Release 1.2's views came from ``build/eco/frame_status/handoff`` of the release 2.0 commit.
 
 A chip library can hold the views of both shipped levels side by side:
 
@@ -565,16 +585,17 @@ A chip library can hold the views of both shipped levels side by side:
   the same when flattened, and a library holds only one structure of a name.
 
 ``make library`` merges the two shipped GDS files into one library in ``build/library``, in which each name holds one
-structure, and compares every structure that both files name, layer by layer and placement by placement. It then
-reads both abstracts, both slow timing views and both netlists in one OpenROAD session and links both tops side by
-side. It fails when a shared name holds different structures, when the merged library draws either top otherwise than
-its own GDS, or when a LEF macro, a Liberty library or cell, or a netlist module is named twice. On run L1 all 246
-shared structure names were equal, and no name clashed. A shared structure that is allowed to differ must be listed
-with its reason in a file given as ``LIBRARY_LISTED``, and none is listed.
+structure, and compares every structure that both files name, layer by layer and placement by placement. It then reads
+both abstracts, both slow timing views and both netlists in one OpenROAD session and links both tops side by side. It
+fails when a shared name holds different structures, when the merged library draws either top otherwise than its own
+GDS, or when a LEF macro, a Liberty library or cell, or a netlist module is named twice. On run L1 all 246 shared
+structure names were equal, and no name clashed. On F8, with revision B's GDS in place of release 1.2's, the same 246
+names were equal (101 only in ``icr``, 104 only in ``icr_d3``), and no name clashed. A shared structure that is allowed
+to differ must be listed with its reason in a file given as ``LIBRARY_LISTED``, and none is listed.
 
-The RTL of the two levels cannot be elaborated together. Both keep the block's module and package names below the
-top (``icr_pkg`` and fifteen modules), with different contents: ``icr_pkg`` sets ``RING_DEPTH`` to 4 or 3, which the
-units follow (the bank wrapper picks its macro by it), and ``icr_ring`` holds each level's own metal revision. A chip
+The RTL of the two levels cannot be elaborated together. Both keep the block's module and package names below the top
+(``icr_pkg`` and fifteen modules), with different contents: ``icr_pkg`` sets ``RING_DEPTH`` to 4 or 3, which the units
+follow (the bank wrapper picks its macro by it), and ``icr_ring`` holds each level's own metal revision. A chip
 therefore takes one kind of block for all four quadrants, and its RTL and simulation read that kind's sources alone. A
 library that serves chips of both kinds holds both sets of views, as above.
 
@@ -582,12 +603,12 @@ Well spacing between the bank macros
 ------------------------------------
 
 The macros of rows B and C, and of rows D and E, stand back to back at the floorplan's 2.0 um gap. The kit's KLayout
-deck, run with ``scripts/macro_gap_drc.py`` on each macro alone and on back-to-back pairs (B over C and D over E, at
-2.0 um and at gaps from 0.5 to 2.52 um), finds no NW.b1 marker. The macros' NWell stripes reach their facing edges, so
-across the gap the wells are 2.0 um apart, more than the 1.8 um that NW.b1 requires between wells of different nets.
-The deck treats the two wells as one net, so a pair breaks only the same-net spacing NW.b, and that only below a
-0.62 um gap. The kit's deck found no NW.b1 marker on the routed layout of the frozen RTL either.
+deck, run with ``scripts/macro_gap_drc.py`` on each macro alone and on back-to-back pairs (B over C and D over E, at 2.0
+um and at gaps from 0.5 to 2.52 um), finds no NW.b1 marker. The macros' NWell stripes reach their facing edges, so
+across the gap the wells are 2.0 um apart, more than the 1.8 um that NW.b1 requires between wells of different nets. The
+deck treats the two wells as one net, so a pair breaks only the same-net spacing NW.b, and that only below a 0.62 um
+gap. The kit's deck found no NW.b1 marker on the routed layout of the frozen RTL either.
 
-Sign-off's own well check reports 1,479 NW.b1 markers on F3, all inside the bank macros of rows B, C and D. They lie on
-the 1.66 um P-well strips between each macro's own NWell stripes, within about 73 um of its back edge. Sign-off does
-not count them, because the macros are black boxes to it, and its DRC group passes.
+Sign-off's own well check reports 1,479 NW.b1 markers on revision B (F8), as on F3, all inside the bank macros of rows
+B, C and D. They lie on the 1.66 um P-well strips between each macro's own NWell stripes, within about 73 um of its back
+edge. Sign-off does not count them, because the macros are black boxes to it, and its DRC group passes.

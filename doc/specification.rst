@@ -335,8 +335,8 @@ Clock trunk as built
 ~~~~~~~~~~~~~~~~~~~~
 
 This is the clock structure of revision B as built on its own placement. Run C3 settled the plan on the placed layout
-of release 2.0 (commit 40b8883), and run F7, the release run of revision B (commit e1b702c), built it on revision B's
-placement, where some units lie elsewhere and some gates hang on other nodes. Releases 1.1 to 2.0 (F3 to F6) had the
+of release 2.0 (commit 40b8883), and run F7, the release run of revision B (commit e1b702c, the build inputs of
+release 3.0), built it on revision B's placement, where some units lie elsewhere and some gates hang on other nodes. Releases 1.1 to 2.0 (F3 to F6) had the
 earlier trunk described at the end of this section, and the derivative keeps it (see Clocks of icr_d3). Trunk lengths
 and steps are C3's and F7's alike. The nodes, the balance figures and the measured latencies below are F7's.
 
@@ -600,9 +600,12 @@ clk_core arrival at the registers. On F3 only five bank read paths of the whole 
 Closure margins). The clock report of the own checks reads only register paths into the gates, on the hand-off SPEF,
 and finds them 0.015 to 0.235 ns below sign-off's figures, with the same start points (OCC 0.567 ns, RING 0.588 ns on
 a register path and RET 1.168 ns are its lowest). On C3 its lowest are OCC 0.522 ns, RET 0.728 ns, the window's fine
-gates 0.788 ns and RING 0.887 ns. RET's gate now sees the clock 0.59 ns earlier at the junction, so its enable from
-``sequencer.close_b_row`` has that much less time. ``make trunk-plan`` writes its tables, per corner and with its
-enable slacks, to ``build/checks/clock/trunk_plan.rst``.
+gates 0.788 ns and RING 0.887 ns. On revision B's routed layout (run F8, with F7's layout) they are OCC 0.251 ns,
+from ``sequencer.close_b_row[3]``, MRG 0.994 ns, the window's fine gates 1.095 ns, RET's row gate 1.252 ns and RING
+1.470 ns, every other gate above 1.49 ns; sign-off itself passes every path into them. RET's gate now sees the
+clock 0.59 ns earlier at the junction, so its enable from ``sequencer.close_b_row`` has that much less time. OCC's
+enable, from the same register, reads 0.32 ns less than on F3; why was not traced. ``make trunk-plan`` writes its
+tables, per corner and with its enable slacks, to ``build/checks/clock/trunk_plan.rst``.
 
 Floorplan
 ---------
@@ -730,11 +733,12 @@ down to these pins is outside this figure and adds to it (see the integration no
 Scan
 ----
 
-There are eight chains. On F3 chains 0 to 5 are on clk_core with 978 or 979 flops each, of which 10 to 20 are spare
-flops, chain 6 on clk_link with 192 (4 spare) and chain 7 on clk_ring with 142 (2 spare). No chain mixes clocks, so no
+There are eight chains. On revision B (runs F7 and F8) chains 0 to 5 are on clk_core with 977 or 978 flops each, of
+which 10 to 26 are spare flops, chain 6 on clk_link with 192 (4 spare) and chain 7 on clk_ring with 146 (4 spare),
+6,205 flops in all. On release 1.1's layout (F3) chain 7 had 142 flops with 2 spare. No chain mixes clocks, so no
 lockup latch is needed, and no chain ends on a synchronizer's first stage. Flops are swapped after the floorplan and
 stitched by location after the first global placement, the clk_core flops split into six areas by halving the longer
-side. The longest chain (979 flops) takes 39.2 us to load at 25 MHz. In shift mode ``scan_en`` and ``test_mode`` are
+side. The longest chain (978 flops) takes 39.1 us to load at 25 MHz. In shift mode ``scan_en`` and ``test_mode`` are
 1, every clock runs at 25 MHz from its own pin, and every clock gate is open through its test enable. ``test_mode``
 routes each reset pin around its synchronizer. The SRAMs are not tested in this block.
 
@@ -815,25 +819,28 @@ release 1.1 the worst path became a 670 um bank read, which the flow read 0.089 
 calls met is met at sign-off with room for a metal-only change to reroute a few nets. Hold into the SRAMs is repaired with
 0.10 ns from the clock tree on.
 
-Each class of path keeps the following setup margin at sign-off on F3 (slow corner, functional mode).
+Each class of path keeps the following margin at sign-off on revision B (run F8, equal to F7; slow corner and
+functional mode for setup), with release 1.2's (F3) beside it. The FIFO read margin was read with sign-off's slow
+parasitics and the block's constraints in OpenROAD's timer, since sign-off's report lists only the worst clk_link
+paths, which start at ``link_out_ready``.
 
-+------------------------------------------+-------------+-------------------------------------------------------+
-| class                                    | margin      | what sets it                                          |
-+==========================================+=============+=======================================================+
-| bank read data to the capture flops      | 0.179 ns    | 5.45 ns macro access and 0.50 ns scan flop setup, the |
-|                                          |             | worst path of the block (bank 6). Wires and buffers   |
-|                                          |             | take 0.90 ns on it at sign-off, and the flow reads    |
-|                                          |             | 0.61 to 0.83 ns on the worst path of each bank        |
-+------------------------------------------+-------------+-------------------------------------------------------+
-| event input to the ring unit's gate      | 0.278 ns    | 3.2 ns input budget and about 1.5 ns of frame decode  |
-| enable                                   |             |                                                       |
-+------------------------------------------+-------------+-------------------------------------------------------+
-| FIFO read data to the output register    | 3.066 ns    | 10 ns clk_link period                                 |
-| (clk_link)                               |             |                                                       |
-+------------------------------------------+-------------+-------------------------------------------------------+
-| hold, all corners                        | 0.100 ns    | fast corner, into an address pin of a FIFO macro,     |
-|                                          |             | after repair with the margins above                   |
-+------------------------------------------+-------------+-------------------------------------------------------+
++------------------------------------------+-------------+----------+--------------------------------------------+
+| class                                    | revision B  | F3       | what sets it on revision B                 |
++==========================================+=============+==========+============================================+
+| bank read data to the capture flops      | 0.235 ns    | 0.179 ns | 5.45 ns macro access and 0.44 ns scan flop |
+|                                          |             |          | setup, the worst path of the block (bank   |
+|                                          |             |          | 4). Wires and buffers take 0.92 ns on it   |
++------------------------------------------+-------------+----------+--------------------------------------------+
+| event input to the ring unit's gate      | 0.256 ns    | 0.278 ns | 3.2 ns input budget and the frame decode   |
+| enable                                   |             |          | from ``evt_in_data[24]``                   |
++------------------------------------------+-------------+----------+--------------------------------------------+
+| FIFO read data to the output register    | 3.037 ns    | 3.066 ns | 10 ns clk_link period, 5.58 ns macro       |
+| (clk_link)                               |             |          | access                                     |
++------------------------------------------+-------------+----------+--------------------------------------------+
+| hold, all corners and modes              | 0.146 ns    | 0.100 ns | fast corner, write pointer into an address |
+|                                          |             |          | pin of a FIFO macro, after repair with a   |
+|                                          |             |          | 0.16 ns hold margin on the routed layout   |
++------------------------------------------+-------------+----------+--------------------------------------------+
 
 The gate enables' slack is given with the trunk plan (Clock trunk as built).
 
@@ -1475,8 +1482,9 @@ idle-power script uses. Our own scripts measure what the sign-off command does n
 - the abstract of the block against release 1.2's outline, pins, obstructions and macro places.
 
 The verification document gives the testbench's runs, coverage and mutants. The table gives the result of each own
-check on revision B's routed layout in run F7, the ``make signoff`` run on a clean checkout of commit e1b702c. Release
-1.2's figures (F3) stand beside them. The floorplan check runs in CI and on the layout with the own checks.
+check on revision B's routed layout in run F7, the ``make signoff`` run on a clean checkout of commit e1b702c, the
+build inputs of release 3.0 (commit 8bc679f); run F8 repeated it with the same results. Release 1.2's figures (F3)
+stand beside them. The floorplan check runs in CI and on the layout with the own checks.
 
 +------------------------+------------------------+-----------------------------------------------+---------------------+
 | check                  | target                 | result on F7                                  | F3                  |

@@ -415,13 +415,13 @@ Revision B
 
 Revision B's ``tb/`` and ``model/`` are release 1.2's patches folded in, with the revision raised to 4, and they hold
 the cases added after release 2.0 (the staged CEILING writes, the reset release check, the bank and link gate power
-rules). In run F7 (commit e1b702c) the twelve runs passed on the RTL, on the synthesized netlist and on the routed
+rules). In runs F7 (commit e1b702c) and F8 (the same build inputs) the twelve runs passed on the RTL, on the synthesized netlist and on the routed
 netlist. The mutants scored 28 of 30 (one more proved equivalent) and 17 of 20, the same as on commit ccaa130, and the
 five survivors are those listed under Open survivors (``icr_input.sv`` lines 83 and 97, ``icr_retire.sv`` lines 56
 and 154, ``icr_sequencer.sv`` line 229), with the reasons given there. Coverage is 600 of 606 lines (99.01%) and 255
 of 260 branches (98.08%), the branches not reached being those listed under Coverage. The power rules, with the slot
 order assertion, passed on the folded RTL. CI on commit e1b702c passed its 16 steps, both levels' bench, mutants and
-coverage among them.
+coverage among them, and so did CI on the release commit 8bc679f (see the run record of release 3.0).
 
 Derivative icr_d3
 -----------------

@@ -170,6 +170,17 @@ only show what the tree and the hold repair must cover. Area is the standard-cel
 |      |            | revision B,      |         |         |            |          |     |               |
 |      |            | SIGNOFF PASS     |         |         |            |          |     |               |
 +------+------------+------------------+---------+---------+------------+----------+-----+---------------+
+| F8   | b9b9f4e    | make signoff     | +0.235  |         | +0.146     | 0        | 0   | 827,502       |
+| s/o  |            | from a clean     |         |         |            |          |     |               |
+|      |            | checkout, F7     |         |         |            |          |     |               |
+|      |            | again, record    |         |         |            |          |     |               |
+|      |            | written          |         |         |            |          |     |               |
++------+------------+------------------+---------+---------+------------+----------+-----+---------------+
+| V3   | 8bc679f    | release bars of  | +0.235  |         | +0.146     |          | 0   | 827,502       |
+| s/o  |            | icr and icr_d3,  |         |         |            |          |     |               |
+|      |            | SIGNOFF PASS     |         |         |            |          |     |               |
+|      |            | both             |         |         |            |          |     |               |
++------+------------+------------------+---------+---------+------------+----------+-----+---------------+
 
 Rows marked s/o are sign-off's own figures, over all path groups, with its extraction; the others are the flow's.
 After the clock tree, hold is given at the slow and the fast corner. The clock tree and routing runs use the RTL of
@@ -207,5 +218,6 @@ sources, ``k2_level_digest.rst`` the derivative's record of its released layers,
 block's abstract against release 1.2's, and ``c3_trunk.rst`` the re-planned clk_core trunk (2.597 ns at the slow
 corner, routed, before the fold) and the rebuild of icr_d3 that left its layout as released, ``g1_gate_fit.rst`` the
 gate fit check and its bad case on the block's base and ``icr_d3``, ``d3_revision5_drill.rst`` the metal-only drill on
-revision B's base, and ``f7_release_3_0.rst`` the ``make signoff`` run on the release 3.0 commit with its release bars
-and CI (F7's row gives revision B's figures).
+revision B's base, and ``f7_release_3_0.rst`` the ``make signoff`` runs F7 and F8 on the build inputs of release 3.0,
+the release bars V3 and CI on the release commit 8bc679f (the rows of F7, F8 and V3 give revision B's figures; V3's
+derivative bar gave release 2.0's).
