@@ -499,7 +499,9 @@ alone and then timed in a design that holds only the block. The read back checks
 of the RTL with their directions, that no loaded net lacks parasitics, and that the corners come out in order, slow
 later than typical later than fast. On F8 it passed with 66 checks. ``make handoff-bad`` passes only when the read back
 rejects a broken view of each kind (an abstract without a pin, a SPEF without a net, a fast view with slow delays). It
-is not part of ``make signoff`` and was not run on revision B's views; run K1 ran it on the derivative's.
+is not part of ``make signoff``. Run after F8 on its views of revision B, every read back rejected its broken view (the
+abstract, the netlist with the broken SPEF, the corner order, the SDC that reads the helper and the SDC with zeroed
+arrivals); run K1 ran it on the derivative's views.
 
 The Liberty views give the clock tree inside the block, from the pin to the registers at zero input slew, and the
 shortest period that the block's own paths allow, for a rising clock at the pin with zero input slew. On revision B

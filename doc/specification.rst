@@ -604,8 +604,11 @@ gates 0.788 ns and RING 0.887 ns. On revision B's routed layout (run F8, with F7
 from ``sequencer.close_b_row[3]``, MRG 0.994 ns, the window's fine gates 1.095 ns, RET's row gate 1.252 ns and RING
 1.470 ns, every other gate above 1.49 ns; sign-off itself passes every path into them. RET's gate now sees the
 clock 0.59 ns earlier at the junction, so its enable from ``sequencer.close_b_row`` has that much less time. OCC's
-enable, from the same register, reads 0.32 ns less than on F3; why was not traced. ``make trunk-plan`` writes its
-tables, per corner and with its enable slacks, to ``build/checks/clock/trunk_plan.rst``.
+enable, from ``sequencer.close_b_row[3]``, reads 0.32 ns less than on F3 in the clock report. Read with sign-off's
+slow parasitics and the block's constraints in OpenROAD's timer, the same path keeps 0.526 ns on F8, so most of the
+drop lies in the clock report's reading on the hand-off SPEF, 0.275 ns below that figure; the cause of that gap was not
+traced. ``make trunk-plan`` writes its tables, per corner and with its enable slacks, to
+``build/checks/clock/trunk_plan.rst``.
 
 Floorplan
 ---------

@@ -166,3 +166,17 @@ The two bars then ran one after the other, each with its own --out, beside F8.
 
 Both compared their 21 figures with the committed record. The own checks were not run in this clone, since F8 ran them
 on the same build inputs.
+
+After F8: bad cases of the hand-off views
+-----------------------------------------
+
+``make handoff-bad`` is not part of ``make signoff``. It ran after F8 in F8's clone, on revision B's views, and
+exited 0: each read back rejected its broken view::
+
+  broken views in build/handoff/bad: icr.lef without evt_in_data[5] and its Metal3 obstruction,
+    icr_fast_1p32V_m40C.lib with the delays of slow_1p08V_125C, icr_slow_1p08V_125C.spef without net *1
+  the lef read back rejects the broken view
+  the netlist read back rejects the broken view
+  the order read back rejects the broken view
+  the sdc read back rejects the broken view
+  the sdc_match read back rejects the broken view
