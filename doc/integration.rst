@@ -241,9 +241,11 @@ out of reset.
 Each hop is a synchronous path on clk_ring between two copies. The block uses at most 23.5 ns on each side of it (50 ns
 less the 25 ns budget and 1.5 ns of uncertainty). On revision B the ring outputs keep 22.3 ns and the ring inputs 18.9
 ns of setup slack at the slow corner, timed as the ports above (F8). The worst input path runs from ``ring_in_data``
-through the hop decode into the ring unit's output register, about 4.2 ns of logic at the slow corner. On release 1.2
-sign-off read 22.6 and 21.3 ns (F3). The 2.4 ns between the two input readings was not traced; the input keeps 18.9 ns
-of its share. The chip must close the hop with its wire and its clk_ring skew between neighboring copies, hold included.
+through the hop decode into the ring unit's output register, about 4.2 ns of logic at the slow corner. Timed in the same
+way, release 1.1's base layers, rebuilt from the release 2.0 commit with their hand-off netlist and slow SPEF, give the
+ring inputs 18.0 ns, on the same kind of path. The 22.6 and 21.3 ns that these notes gave for F3 came from another
+reading, which was not repeated. The chip must close the hop with its wire and its clk_ring skew between neighboring
+copies, hold included.
 
 Drivers and loads
 -----------------

@@ -19,7 +19,7 @@ changed (``git diff --stat e1b702c 8bc679f``). The sign-off record in ``runs/sig
 | V3   | 8bc679f          | release bars of ``signoff/icr.toml`` and                      | 17 and 16    | SIGNOFF   |
 |      |                  | ``signoff/icr_d3.toml``, fresh clone beside the lock          | min          | PASS, PASS|
 +------+------------------+---------------------------------------------------------------+--------------+-----------+
-| CI   | 8bc679f          | ``.ci/run``, fresh clone beside the lock, empty HOME          | see CI       | see CI    |
+| CI   | 8bc679f          | ``.ci/run``, fresh clone beside the lock, empty HOME          | 795 s        | 16 passed |
 +------+------------------+---------------------------------------------------------------+--------------+-----------+
 | F9   | 8bc679f          | ``make signoff JOBS=8 SIGNOFF_FLAGS=--record`` on the release | see F9       | see F9    |
 |      |                  | commit, clean clone beside the lock                           |              |           |
@@ -167,6 +167,23 @@ The two bars then ran one after the other, each with its own --out, beside F8.
 Both compared their 21 figures with the committed record. The own checks were not run in this clone, since F8 ran them
 on the same build inputs.
 
+CI
+--
+
+``.ci/run`` ran on the release commit 8bc679f in a fresh clone beside the lock folder, with an empty build folder and
+an empty HOME, after F8 and the bars had ended; ``make handoff-bad`` (below) and a timing query ran beside it for a few
+minutes. It passed all 16 steps in 795 s, against 764 s on commit e1b702c with F7 running beside it::
+
+  icr    pass   505 s  bench, mutants and coverage
+  icr    pass    83 s  placement flow
+  icr    pass    40 s  early sign-off
+  icr    pass    43 s  spare check rejects a bad input
+  icr    time   795 s  stream wall time
+  icr_d3 pass   542 s  icr_d3: bench, mutants and coverage
+  icr_d3 time   660 s  stream wall time
+  total wall time 795 s
+  16 passed, 0 failed
+
 After F8: bad cases of the hand-off views
 -----------------------------------------
 
@@ -180,3 +197,27 @@ exited 0: each read back rejected its broken view::
   the order read back rejects the broken view
   the sdc read back rejects the broken view
   the sdc_match read back rejects the broken view
+
+After F8: timing readings for the documents
+-------------------------------------------
+
+The documents' new timing figures of revision B were read on F8's build with OpenROAD's timer, the block's functional
+constraints and propagated clocks, at the slow corner:
+
++-----------------------------------------------+---------------------------------+----------------------------------+
+| path                                          | parasitics                      | slack ns                         |
++===============================================+=================================+==================================+
+| ``sequencer.close_b_row[3]`` to OCC's gate    | sign-off's slow extraction      | 0.526 (clock report: 0.251)      |
+| enable                                        |                                 |                                  |
++-----------------------------------------------+---------------------------------+----------------------------------+
+| FIFO read data (``low_ram``) to               | sign-off's slow extraction      | 3.037                            |
+| ``output_fifo.link_out_data[31]``             |                                 |                                  |
++-----------------------------------------------+---------------------------------+----------------------------------+
+| ``ring_in_data[28]`` to                       | hand-off netlist and slow SPEF  | 18.886 (18.935 with sign-off's   |
+| ``ring.ring_out_data[5]``                     |                                 | extraction)                      |
++-----------------------------------------------+---------------------------------+----------------------------------+
+
+For comparison, the base layers of release 1.1 were rebuilt from the release 2.0 commit 5fa87f3 in a scratch clone
+(synthesis, placement, routing and hand-off views at four threads; not signed off). With its hand-off netlist and slow
+SPEF and the same query, its worst ring input path, ``ring_in_data[28]`` to ``ring.ring_out_data[1]``, keeps 18.018 ns.
+After synthesis alone, without wires, the same query gives 21.154 ns on release 1.1 and 20.974 ns on revision B.
