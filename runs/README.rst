@@ -176,6 +176,11 @@ only show what the tree and the hold repair must cover. Area is the standard-cel
 |      |            | again, record    |         |         |            |          |     |               |
 |      |            | written          |         |         |            |          |     |               |
 +------+------------+------------------+---------+---------+------------+----------+-----+---------------+
+| F9   | 8bc679f    | make signoff on  | +0.235  |         | +0.146     | 0        | 0   | 827,502       |
+| s/o  |            | the release      |         |         |            |          |     |               |
+|      |            | commit, record   |         |         |            |          |     |               |
+|      |            | unchanged        |         |         |            |          |     |               |
++------+------------+------------------+---------+---------+------------+----------+-----+---------------+
 | V3   | 8bc679f    | release bars of  | +0.235  |         | +0.146     |          | 0   | 827,502       |
 | s/o  |            | icr and icr_d3,  |         |         |            |          |     |               |
 |      |            | SIGNOFF PASS     |         |         |            |          |     |               |
@@ -219,5 +224,5 @@ block's abstract against release 1.2's, and ``c3_trunk.rst`` the re-planned clk_
 corner, routed, before the fold) and the rebuild of icr_d3 that left its layout as released, ``g1_gate_fit.rst`` the
 gate fit check and its bad case on the block's base and ``icr_d3``, ``d3_revision5_drill.rst`` the metal-only drill on
 revision B's base, and ``f7_release_3_0.rst`` the ``make signoff`` runs F7 and F8 on the build inputs of release 3.0,
-the release bars V3 and CI on the release commit 8bc679f (the rows of F7, F8 and V3 give revision B's figures; V3's
-derivative bar gave release 2.0's).
+``make signoff`` on the release commit 8bc679f (F9), and the release bars V3 and CI on it (the rows of F7, F8, F9 and
+V3 give revision B's figures; the derivative's in F8, F9 and V3 were release 2.0's).

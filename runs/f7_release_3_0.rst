@@ -21,7 +21,7 @@ changed (``git diff --stat e1b702c 8bc679f``). The sign-off record in ``runs/sig
 +------+------------------+---------------------------------------------------------------+--------------+-----------+
 | CI   | 8bc679f          | ``.ci/run``, fresh clone beside the lock, empty HOME          | 795 s        | 16 passed |
 +------+------------------+---------------------------------------------------------------+--------------+-----------+
-| F9   | 8bc679f          | ``make signoff JOBS=8 SIGNOFF_FLAGS=--record`` on the release | see F9       | see F9    |
+| F9   | 8bc679f          | ``make signoff JOBS=8 SIGNOFF_FLAGS=--record`` on the release | 100 min      | exit 0    |
 |      |                  | commit, clean clone beside the lock                           |              |           |
 +------+------------------+---------------------------------------------------------------+--------------+-----------+
 
@@ -166,6 +166,30 @@ The two bars then ran one after the other, each with its own --out, beside F8.
 
 Both compared their 21 figures with the committed record. The own checks were not run in this clone, since F8 ran them
 on the same build inputs.
+
+F9: make signoff on the release commit
+--------------------------------------
+
+F9 ran ``make signoff JOBS=8 SIGNOFF_FLAGS=--record`` in a fresh clone of the release commit 8bc679f beside the lock
+folder, with an empty build folder, after CI. It took 100 minutes, with a scratch rebuild of release 1.1's base layers
+and timing queries beside it for part of that time (see the timing readings below). Its verdict lines::
+
+  HAND-OFF icr read back: 66 checks passed, see build/handoff/readback.txt
+  SIGN-OFF icr: SIGNOFF PASS icr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record, exit 0
+  OWN CHECKS icr: exit 0, see build/release/checks.log
+  BASE DIGEST: 55c7773aa0fbe6807d79e8155db450fbbd4e0a9bf98eaece1554a7e2c928ff31 built,
+               55c7773aa0fbe6807d79e8155db450fbbd4e0a9bf98eaece1554a7e2c928ff31 in tools/base_record.txt: equal
+  LEVEL icr_d3: build and judgement exit 0, see build/release/level-icr_d3.log
+  LEVEL icr_d3 layers: PASS level_digest: icr_d3 built to the released digest
+        202a4c095c8062a355b0de9330653e076b25a914f404166fb4ace730628dbbc3 (tools/base_record_icr_d3.txt), exit 0
+  HAND-OFF icr_d3 read back: 66 checks passed, see build/icr_d3/handoff/readback.txt
+  SIGN-OFF icr_d3: SIGNOFF PASS icr_d3: 29 passed; not applicable: frozen, rebuilt, levels, faults, record, exit 0
+  OWN CHECKS icr_d3: exit 0, see build/icr_d3/release/checks.log
+  LIBRARY: PASS library: icr and icr_d3 share one library, exit 0, see build/release/library.log
+
+Its sign-off figures and own check results equal F7's and F8's for both levels (30 own check lines passed for the
+block, clk_core 2.653 ns against the 2.85 ns target, idle 12.4%, gate fit 84.7%), and its --record left
+``runs/signoff.csv`` unchanged, so the committed record is the release commit's own.
 
 CI
 --
