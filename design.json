@@ -57,6 +57,7 @@
   "bench": {
     "top": "icr_tb",
     "files": [
+      "expect/icr_expected.sv",
       "model/icr_model.sv",
       "tb/icr_tb.sv"
     ],

@@ -57,6 +57,7 @@
   "bench": {
     "top": "icr_tb",
     "files": [
+      "build/icr_d3/src/expect/icr_expected.sv",
       "build/icr_d3/src/model/icr_model.sv",
       "build/icr_d3/src/tb/icr_tb.sv"
     ],

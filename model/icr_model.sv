@@ -27,7 +27,6 @@ package icr_model_pkg;
   localparam bit [7:0] ADDRESS_ID        = 8'h07;
 
   localparam bit [9:0] CEILING_RESET = 10'd600;
-  localparam bit [3:0] METAL_REVISION = 4'd4;  // ID bits 3:0, raised by every release that changes the layout
 
   function automatic bit [31:0] make_event(int row, int column, int tag, int charge);
     bit [31:0] word;
@@ -163,7 +162,7 @@ package icr_model_pkg;
     // REGISTERS
 
     function bit [15:0] identifier();
-      return {8'h1C, ring_depth[3:0], METAL_REVISION};
+      return {8'h1C, ring_depth[3:0], icr_expected_pkg::METAL_REVISION};
     endfunction
 
     function bit [15:0] read_register(bit [7:0] address);

@@ -4,7 +4,7 @@ import os
 import sys
 
 # The folders that an ECO copies and may patch; every other path stays with the project.
-COPIED = ("rtl", "tb", "model")
+COPIED = ("rtl", "tb", "model", "expect")
 
 
 def moved(value, copy):

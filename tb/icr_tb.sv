@@ -1151,7 +1151,7 @@ module icr_tb;
     join_none
   endtask
 
-  localparam bit [3:0] EXPECTED_METAL_REVISION = 4'd4;  // ID bits 3:0, set in metal
+  localparam bit [3:0] EXPECTED_METAL_REVISION = icr_expected_pkg::METAL_REVISION;  // ID bits 3:0, set in metal
 
   task automatic power_up();
     bit [15:0] identifier;
