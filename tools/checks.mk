@@ -13,7 +13,7 @@ CHECKS_SDC ?= constraints/icr_func.sdc
 
 # The testbench, model and RTL list: the project's own, or the patched copy of an ECO
 CHECKS_SOURCE ?= .
-CHECKS_BENCH := $(CHECKS_SOURCE)/model/icr_model.sv $(CHECKS_SOURCE)/tb/icr_tb.sv
+CHECKS_BENCH := $(CHECKS_SOURCE)/expect/icr_expected.sv $(CHECKS_SOURCE)/model/icr_model.sv $(CHECKS_SOURCE)/tb/icr_tb.sv
 CHECKS_TESTS ?= tests
 
 # The newest layout: the routed one once it exists, else the placed one
@@ -42,7 +42,7 @@ CHECKS_SIM = timeout $(CHECKS_TIMEOUT) poppy sim $(CHECKS_MODELS) -nospecify --t
 
 .PHONY: checks checks-bad floorplan-layout floorplan-layout-bad gated-share gated-share-bad reset-sim reset-sim-bad scan-shift scan-shift-bad \
 	clock-report clock-report-bad trunk-plan idle-power idle-power-bad idle-breakdown idle-breakdown-bad gate-fit \
-	gate-fit-bad power-rules power-rules-bad spare-check spare-check-bad
+	gate-fit-bad power-rules power-rules-bad spare-check spare-check-bad bench-faults bench-faults-bad
 
 # Runs a check's command into a log, shows its verdict, and fails without a PASS line.
 # $(1) check name, $(2) log, $(3) command
@@ -386,6 +386,21 @@ power-rules-bad:
 	$(call power_rules_reject,link_gate)
 	$(call power_rules_reject,release_early)
 	$(call power_rules_reject,slot_gap)
+
+# BENCH FAULTS
+# The testbench on copies of the RTL with one fault each (tests/cases/bench_faults.py), each caught by the run
+# that guards against it. The bad case gives the script a change that alters no function, which it must report
+# as missed.
+BENCH_FAULTS = timeout $(CHECKS_TIMEOUT) python3 tests/cases/bench_faults.py --source $(CHECKS_SOURCE) \
+	--design $(CHECKS_SOURCE)/design.json --out $(2) $(1) -- poppy sim $(CHECKS_MODELS) -nospecify --timescale 1ns/1ps \
+	--threads $(CHECKS_THREADS) --top icr_tb
+
+bench-faults: $(LEVEL_PREPARE)
+	$(call check_run,bench_faults,$(CHECKS_DIR)/bench_faults/faults.log,$(call BENCH_FAULTS,,$(CHECKS_DIR)/bench_faults))
+
+bench-faults-bad: $(LEVEL_PREPARE)
+	$(call check_rejects,bench_faults,$(CHECKS_DIR)/bad/bench_faults/faults.log,\
+		$(call BENCH_FAULTS,--faults harmless,$(CHECKS_DIR)/bad/bench_faults))
 
 # SPARES
 # The spare groups of the layout: names, contents, placement, reach, connections, a flop on every

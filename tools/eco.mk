@@ -32,7 +32,7 @@ base-record: $(BASE_RECORD)
 
 # METAL-ONLY ECO
 # make eco ECO=NAME takes eco/NAME/: its description eco.tcl, its patches (*.patch, applied in name
-# order with patch -p1 to a copy of rtl/, tb/, model/ and design.json) and its sign-off configuration
+# order with patch -p1 to a copy of rtl/, tb/, model/, expect/ and design.json) and its sign-off configuration
 # icr.toml. The copy is synthesized on its own, the description is applied to the released base, and
 # the result is signed off. The router cures antennas on the changed nets with metal bridges alone.
 # Tools or a kit that differ from the record are noted; only a different base stops the ECO.
@@ -76,7 +76,7 @@ eco-source:
 	@test -f $(ECO_SOURCE)/icr.toml || { echo "no $(ECO_SOURCE)/icr.toml"; exit 1; }
 	rm -rf $(ECO_COPY)
 	mkdir -p $(ECO_COPY)
-	cp -r rtl tb model design.json $(ECO_COPY)/
+	cp -r rtl tb model expect design.json $(ECO_COPY)/
 	@for patch in $(sort $(wildcard $(ECO_SOURCE)/*.patch)); do \
 		echo "patch $$patch"; patch -p1 -s -d $(ECO_COPY) --no-backup-if-mismatch < $$patch || exit 1; done
 	python3 scripts/eco_design.py $(ECO_COPY)

@@ -1,6 +1,6 @@
 # LEVELS
 # LEVEL=icr, the default, builds the block in build/. A derivative level builds in build/LEVEL/ from a copy
-# of the sources that make writes there: rtl/, tb/, model/ and the benches of the own checks, patched by
+# of the sources that make writes there: rtl/, tb/, model/, expect/ and the benches of the own checks, patched by
 # the ECOs whose function the level carries and then by the level's own patches, in name order. The
 # level's folder under levels/ holds the patches, its make settings (level.mk) and its flow settings,
 # which the flow reads after the block's.
@@ -29,7 +29,7 @@ export PNR_LEVEL := $(LEVEL_SOURCE)
 # their dates. A patch that no longer applies stops the build.
 level-source:
 	@rm -rf $(LEVEL_COPY).new && mkdir -p $(LEVEL_COPY).new/tests
-	@cp -r rtl tb model $(LEVEL_COPY).new/
+	@cp -r rtl tb model expect $(LEVEL_COPY).new/
 	@cp tests/*.sv $(LEVEL_COPY).new/tests/
 	@for patch in $(foreach eco,$(LEVEL_ECOS),$(sort $(wildcard eco/$(eco)/*.patch))) \
 		$(sort $(wildcard $(LEVEL_SOURCE)/*.patch)); do \
@@ -37,6 +37,6 @@ level-source:
 			|| { echo "patch $$patch does not apply"; exit 1; }; done
 	@cp $(SYNTH_DESIGN) $(LEVEL_COPY).new/design.json
 	@mkdir -p $(LEVEL_COPY) && rsync -rc --delete $(LEVEL_COPY).new/ $(LEVEL_COPY)/ && rm -rf $(LEVEL_COPY).new
-	@echo "level $(LEVEL): sources in $(LEVEL_COPY) from rtl/, tb/, model/ and tests/ with" \
+	@echo "level $(LEVEL): sources in $(LEVEL_COPY) from rtl/, tb/, model/, expect/ and tests/ with" \
 		"$(if $(LEVEL_ECOS),$(LEVEL_ECOS:%=eco/%) and )$(words $(wildcard $(LEVEL_SOURCE)/*.patch)) patches of its own"
 endif

@@ -46,7 +46,7 @@ level-digest:
 	@if [ -z "$(LEVEL_BASE_RECORD)" ]; then \
 		echo "level $(LEVEL) names no released layers (LEVEL_BASE_RECORD), so its layout is not compared"; exit 0; fi; \
 	test -f "$(LEVEL_BASE_RECORD)" || { echo "FAIL level_digest: $(LEVEL): no record $(LEVEL_BASE_RECORD)"; exit 1; }
-	@if [ -n "$(LEVEL_BASE_RECORD)" ]; then $(MAKE) --no-print-directory $(BASE_RECORD) > $(PNR_DIR)/logs/level_digest.log 2>&1 \
+	@if [ -n "$(LEVEL_BASE_RECORD)" ]; then mkdir -p $(PNR_DIR)/logs && $(MAKE) --no-print-directory $(BASE_RECORD) > $(PNR_DIR)/logs/level_digest.log 2>&1 \
 		|| { tail -n 5 $(PNR_DIR)/logs/level_digest.log; echo "FAIL level_digest: $(LEVEL): no digest of the built layout"; exit 1; }; fi
 	$(if $(LEVEL_BASE_RECORD),$(call level_digest_compare,$(BASE_RECORD),$(LEVEL_BASE_RECORD)))
 
