@@ -1105,14 +1105,16 @@ Sources and build
 ``rtl/`` and ``model/`` stay as released, because the base of release 1.2 is built from them and the ECO's
 connection changes name nets of that synthesis. ``tb/`` gains cases that test code common to both depths (see
 Release 2.0), which changes no layer. Make writes the derivative's sources into ``build/icr_d3/src``. It
-copies ``rtl/``, ``tb/``, ``model/`` and the benches of the own checks, applies the patches of ``eco/frame_status``,
+copies ``rtl/``, ``tb/``, ``model/``, ``expect/`` and the benches of the own checks, applies the patches of ``eco/frame_status``,
 and then applies the derivative's patches in ``levels/icr_d3/`` in name order:
 
 - ``01_depth.patch`` sets ``RING_DEPTH`` to 3 in ``icr_pkg``,
-- ``02_top.patch`` renames the top module to ``icr_d3``, together with its instance in the testbench and in the
-  benches of the scan shift and reset simulations,
-- ``03_revision.patch`` sets the metal revision to 1 in the ring unit, the model and the testbench,
-- ``04_bench.patch`` adds the testbench's cases that only depth 3 needs (rings that overflow at three events).
+- ``02_top.patch`` renames the top module to ``icr_d3``, together with its instance in the benches of the scan shift
+  and reset simulations,
+- ``03_revision.patch`` sets the metal revision to 1 in the ring unit's constant and in the expected revision
+  (``expect/icr_expected.sv``),
+- ``04_bench.patch`` holds every change to the testbench, and touches ``tb/`` alone: the top's new name, the ID's
+  depth of 3 and the cases that only depth 3 needs (rings that overflow at three events).
 
 No unit is copied, and a patch that no longer applies stops the build. The model and the testbench run at depth 3
 from the same copy.

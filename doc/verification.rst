@@ -7,10 +7,13 @@ an engineer who did not write the RTL. It drives clk_core at 7.1428 ns, clk_link
 with phase offsets that keep the three from lining up, and it uses only the ports of ``icr``. Every output word, every
 per-frame counter and every register read is compared with the model, and the port rules of the interface document
 are checked in every run where they apply. Every run reads the ID register after power-up and expects block code
-0x1C in bits 15:8, a ring depth of 3 or 4 in bits 7:4 and metal revision 2, that of release 1.1, in bits 3:0. The model
-takes the depth from that read, so the same testbench runs at depth 4 and depth 3. The expected revision is one
-constant in the testbench and one in the model, raised with every release that changes the layout. On the RTL of
-release 1.0, which gives revision 1, every run failed on its reads of ID and on nothing else.
+0x1C in bits 15:8, a ring depth of 3 or 4 in bits 7:4 and the expected metal revision in bits 3:0, 4 for revision B.
+The model takes the depth from that read, so the same testbench runs at depth 4 and depth 3. The expected revision
+stands in one small file, ``expect/icr_expected.sv``, which the testbench and the model read and the RTL does not. The
+RTL keeps its own constant in the ring unit, so a release that changes the layout raises both, and a layout left at
+another revision fails the ID check. ``make bench-faults`` shows this on a copy of the RTL whose revision differs
+from the expectation: the registers run fails with "ID reads 1c4b" on the block and "ID reads 1c3e" on ``icr_d3``.
+On the RTL of release 1.0, which gives revision 1, every run failed on its reads of ID and on nothing else.
 
 The sign-off command runs the twelve runs on the RTL in Verilator, from an all-ones start, together with line and
 branch coverage and its mutants. The same runs pass in the four-state simulator and, by hand, in Verilator from
@@ -426,9 +429,10 @@ coverage among them, and so did CI on the release commit 8bc679f (see the run re
 Derivative icr_d3
 -----------------
 
-The derivative's testbench is that of release 1.2, patched by ``levels/icr_d3/04_bench.patch`` on the copy that make
-builds for the level, and its model is release 1.2's, unchanged. The bench expects ID 0x1C31 and gives the model the
-depth of that read. The cases that depend on the depth live in the existing runs, and the bench derives their counts
+The derivative's testbench is the block's, patched by ``levels/icr_d3/04_bench.patch`` on the copy that make builds
+for the level. That patch holds every change to the testbench and touches ``tb/`` alone. The model is the block's,
+unchanged, and the level's revision patch sets the expected revision to 1 beside the ring unit's constant. The bench
+expects ID 0x1C31 and gives the model the depth of that read. The cases that depend on the depth live in the existing runs, and the bench derives their counts
 from the depth.
 
 +----------------------------------------+-------------------+----------------------------------------------------+
