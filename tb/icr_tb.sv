@@ -2281,6 +2281,54 @@ module icr_tb;
     check(model.frames.size() == 5 && model.frames[3].merges == 0 && model.frames[3].rehits == 0,
           "bench: frame after the blanked frames has candidates");
     check(model.total_retired == 15, $sformatf("bench: %0d events retired", model.total_retired));
+    shift_then_function();
+  endtask
+
+  // Shift mode with the block idle, then the three resets as at power-up, and traffic against the model. In the RTL
+  // scan_en opens every clock gate, while sign-off holds it at 0 on netlists, so the case must pass either way.
+  task automatic shift_then_function();
+    int sums [$];
+    int frames_before;
+    int unsigned words_before;
+    sums = {200, 450, 700};
+
+    // SHIFT MODE, with the link not taking words
+    pause_counter_watch();
+    words_before = words_received;
+    link_mode = LINK_STALLED;
+    @(negedge clk_core);
+    scan_en = 1;
+    test_mode = 1;
+    repeat (40) @(negedge clk_ring);
+    @(negedge clk_core);
+    scan_en = 0;
+    test_mode = 0;
+    check(words_received == words_before && link_out_valid === 1'b0 && evt_in_ready === 1'b1,
+          $sformatf("shift mode with the block idle: %0d words taken, link_out_valid %b, evt_in_ready %b",
+                    words_received - words_before, link_out_valid, evt_in_ready));
+    link_mode = LINK_READY;
+
+    // RESETS OF EVERY DOMAIN
+    repeat (4) @(negedge clk_ring);
+    fork
+      core_reset(35);
+      link_reset(30);
+      ring_reset(3);
+    join
+    wait_core_start("the resets after shift mode");
+    check_all_registers("after shift mode and the resets");
+    counters_checked = model.frames_done;
+    counter_watch_enable = 1;
+
+    // TRAFFIC: kept events, then probes that merge and re-hit
+    frames_before = model.frames.size();
+    sparse_frame(36, 3, 10);
+    probe_frame(37, sums, 1, 10);
+    blank_frame(38, 3);
+    send_marker(0, 39, 0);
+    finish_traffic();
+    check(model.frames.size() == frames_before + 3 && model.frames[frames_before + 1].merges > 0
+          && model.frames[frames_before + 1].rehits > 0, "bench: the probes after shift mode neither merge nor re-hit");
   endtask
 
   task automatic test_reset_core();
@@ -2535,6 +2583,70 @@ module icr_tb;
     check(link_resets == 3, $sformatf("bench: %0d clk_link resets", link_resets));
     check(!link_skip_pending, "no word came after the last clk_link reset");
     note($sformatf("%0d words lost to clk_link resets", words_lost));
+    reset_link_idle_core();
+  endtask
+
+  // Two clk_link resets while the core side's gates are shut. The first falls in a long pause of the source with the
+  // FIFO empty, so the write side sees it only through its synchronizers, and the stored rows retire after it. The
+  // second falls in a blanked frame whose retirement has filled the stalled link, so only the discard report can
+  // bring DISCARDS up.
+  task automatic reset_link_idle_core();
+    int          frames_before;
+    int          pause_beat;
+    int          stall_beat;
+    int          reset_beat;
+    int unsigned lost_before;
+
+    // PAUSE WITH THE FIFO EMPTY: frame 55 keeps one event in each of rows 96 to 135, frame 56 stops after row 99
+    frames_before = model.frames.size();
+    plan_clear();
+    for (int row = 96; row <= 135; row++) plan_add(row, 20 + 29 * (row % 8), 100);
+    plan_send(55, -1, -1);
+    begin_frame();
+    for (int row = 0; row < 100; row++) send_marker(row, 56, 0);
+    pause_beat = beats_pushed;
+    wait_beats(pause_beat);
+    while (model.words.size() > 0) @(negedge clk_link);
+    repeat (100) @(negedge clk_link);
+    lost_before = words_lost;
+    check(link_out_valid === 1'b0, "bench: a word is still on the link before the clk_link reset in the pause");
+    link_reset(6);
+    repeat (200) @(negedge clk_link);
+
+    // RESUME: the first beat merges into row 100 of frame 55, and rows 98 to 135 retire after the reset
+    send_event(100, 20 + 29 * (100 % 8), 56, 60, 0);
+    for (int row = 101; row < 256; row++) send_marker(row, 56, 0);
+    end_frame();
+    blank_frame(57, 0);
+    wait_source_empty();
+    while (model.words.size() > 0 && !link_skip_pending) @(negedge clk_link);
+    check(words_lost == lost_before && !link_skip_pending,
+          $sformatf("a clk_link reset with the FIFO empty and the source paused lost %0d words",
+                    words_lost - lost_before));
+
+    // BLANKED FRAME INTO A STALLED LINK: frame 58 keeps one event a row, frame 59 is blanked and retires them
+    sparse_frame(58, 1, 0);
+    blank_frame(59, 0);
+    stall_beat = frame_first_beat;
+    reset_beat = row_first_beat[150];
+    blank_frame(60, 0);
+    send_marker(0, 61, 0);
+    wait_beats(stall_beat);
+    link_mode = LINK_STALLED;
+    wait_beats(reset_beat);
+    check(link_out_valid === 1'b1, "bench: no word waited on the stalled link in the blanked frame");
+    link_reset(4);
+    link_mode = LINK_READY;
+    finish_traffic();
+
+    // The open frame of tag 54 ends first, so frame 56 is the third to end and frame 59 the sixth
+    check(model.frames.size() == frames_before + 7 && model.frames[frames_before + 2].merges == 1
+          && model.frames[frames_before + 5].discards > 0,
+          "bench: the pause did not end on a merge, or the blanked frame counted no discards");
+    if (model.frames.size() == frames_before + 7) begin
+      note($sformatf("clk_link reset in a blanked frame: %0d words discarded",
+                     model.frames[frames_before + 5].discards));
+    end
   endtask
 
   task automatic test_reset_ring();

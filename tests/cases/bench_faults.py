@@ -15,6 +15,32 @@ FAULTS = {
     "revision": ("icr_ring.sv", "localparam logic [3:0]  REVISION          = 4'd",
                  "localparam logic [3:0]  REVISION          = 4'd15 ^ 4'd",
                  "+test=registers", "ID reads"),
+
+    # Gating faults that the runs before the clk_link resets in a pause and in a blanked frame, and before shift
+    # mode in the blanked run, did not catch
+    "discard_gate": ("icr_merge.sv", "written_valid || frame_end || discard_valid),",
+                     "written_valid || frame_end),", "+test=reset_link", "DISCARDS 0, expected"),
+    "link_request_gated": ("icr_fifo.sv", "icr_sync #(.WIDTH(2)) write_level_sync (\n    .clk  (clk_core),",
+                           "icr_sync #(.WIDTH(2)) write_level_sync (\n    .clk  (write_clock),",
+                           "+test=reset_link", "expected (row 98 col 78 tag 55"),
+    "flush_state_gated": ("icr_fifo.sv", "  always_ff @(posedge clk_core or negedge rst_core_n) begin\n"
+                          "    if (!rst_core_n) begin\n      write_state   <= WRITE_WAIT;",
+                          "  always_ff @(posedge write_clock or negedge rst_core_n) begin\n"
+                          "    if (!rst_core_n) begin\n      write_state   <= WRITE_WAIT;",
+                          "+test=reset_link", "expected (row 98 col 78 tag 55"),
+    "shift_write": ("icr_fifo.sv", "assign write_accept       = wr_valid && wr_ready;",
+                    "assign write_accept       = (wr_valid && wr_ready) || scan_en;", "+test=blanked",
+                    "shift mode with the block idle"),
+
+    # Gating faults that earlier runs already catch
+    "skid_load": ("icr_input.sv", "assign port_load       = port_free && (skid_valid || transfer);",
+                  "assign port_load       = port_free && transfer;", "+test=close_stall", "expected (row"),
+    "counter_frame_end": ("icr_merge.sv", "written_valid || frame_end || discard_valid),",
+                          "written_valid || discard_valid),", "+test=registers", "MERGES"),
+    "flush_request_gated": ("icr_fifo.sv", "icr_sync #(.WIDTH(1)) read_level_sync (\n    .clk  (clk_link),",
+                            "icr_sync #(.WIDTH(1)) read_level_sync (\n    .clk  (read_clock),", "+test=reset_core",
+                            "evt_in_ready never rose after the clk_core reset inside a clk_ring reset"),
+
     # A fault that changes no function, for the check's own bad case
     "harmless": ("icr_ring.sv", "// CROSSING SIGNALS", "// CROSSING SIGNALS (unchanged)",
                  "+test=registers", "ID reads"),
