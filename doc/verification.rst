@@ -151,6 +151,64 @@ before those edges is not judged. Each run ends with a note of the releases chec
 both depths. Like the slot order assertion, the check reads names inside the design, so only ``make power-rules`` and
 ``make LEVEL=icr_d3 power-rules`` carry it.
 
+Cases for clock gating
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 4.0 adds fine gates below the regional ones and may gate S0's data flops, the trunk branches or the bank
+enable flops, under a testbench that is locked before the work. We applied gating faults of that kind to copies of the
+RTL and ran the twelve runs on each. Three of them passed every run, so three cases were added at the end of existing
+runs, and the bench still has twelve.
+
+- reset_link, pause with the FIFO empty. Frame 55 keeps one event in each of rows 96 to 135, and frame 56 stops after
+  row 99. Once the link has taken every word and the write side's gate is shut, ``rst_link_n`` is pulled low for six
+  cycles. After 200 clk_link cycles the source resumes with an event that merges into row 100 of frame 55, and rows
+  98 to 135 retire after the reset. No word may be lost.
+- reset_link, blanked frame into a stalled link. Frame 58 keeps one event a row, and the link stops taking words at
+  the first beat of the blanked frame 59, which retires them. At row 150 of that frame ``rst_link_n`` is pulled low for
+  four cycles. No event is in S0 to S3, so only the discard report can raise DISCARDS, which must equal the words
+  missing at the port.
+- blanked, shift mode. With the block idle and the link not taking words, ``scan_en`` and ``test_mode`` are 1 for 40
+  clk_ring cycles. No word may appear and ``evt_in_ready`` must stay 1. The three resets then follow as at power-up,
+  every register must read its reset value, and three frames with merges and re-hits must match the model. Sign-off
+  holds ``scan_en`` and ``test_mode`` at 0 on netlists, where the case is an idle stretch with resets, so it passes
+  there as well.
+
+``make bench-faults`` and ``make LEVEL=icr_d3 bench-faults`` apply each fault below and pass only when the named run
+fails with the given message. The last three were caught before the new cases, and they stay in the list so that the
+locked bench is seen to keep catching them.
+
++---------------------+------------------------------------------------+--------------+---------------------------------+
+| fault               | change                                         | run          | first failure                   |
++=====================+================================================+==============+=================================+
+| discard_gate        | the merge stage's gate without the discard     | reset_link   | ``frame tag 59: DISCARDS 0,     |
+|                     | report                                         |              | expected 146``                  |
++---------------------+------------------------------------------------+--------------+---------------------------------+
+| link_request_gated  | the write side's flush synchronizers clocked   | reset_link   | the word of row 98 of frame 55  |
+|                     | below its gate                                 |              | missing at the port             |
++---------------------+------------------------------------------------+--------------+---------------------------------+
+| flush_state_gated   | the write side's flush state clocked below its | reset_link   | the same                        |
+|                     | gate                                           |              |                                 |
++---------------------+------------------------------------------------+--------------+---------------------------------+
+| shift_write         | ``scan_en`` in the FIFO's write enable         | blanked      | ``shift mode with the block     |
+|                     |                                                |              | idle``, a word on the port      |
++---------------------+------------------------------------------------+--------------+---------------------------------+
+| skid_load           | S0 loaded on a transfer only, not from the     | close_stall  | a word out of order             |
+|                     | skid entry                                     | and 10 more  |                                 |
++---------------------+------------------------------------------------+--------------+---------------------------------+
+| counter_frame_end   | the merge stage's gate without the frame end   | registers    | MERGES of the next frame        |
+|                     |                                                | and 9 more   |                                 |
++---------------------+------------------------------------------------+--------------+---------------------------------+
+| flush_request_gated | the link side's flush synchronizer clocked     | reset_core   | ``evt_in_ready never rose after |
+|                     | below its gate                                 |              | the clk_core reset inside a     |
+|                     |                                                |              | clk_ring reset``                |
++---------------------+------------------------------------------------+--------------+---------------------------------+
+
+Other faults of the same kind change no port and are left to equivalence and the power rules: the merge stage's gate
+without the written slot's term, the close gate without the write phase, the FIFO's read gate without the spare word
+or the landing read, and both FIFO gates open only at the zeroing edge of a flush. A clk_ring reset in a blanked
+frame was not added, because the one fault that it could show, the ring gate without the configuration capture,
+already fails nine runs.
+
 Coverage
 --------
 
