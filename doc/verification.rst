@@ -156,8 +156,8 @@ Cases for clock gating
 
 Release 4.0 adds fine gates below the regional ones and may gate S0's data flops, the trunk branches or the bank
 enable flops, under a testbench that is locked before the work. We applied gating faults of that kind to copies of the
-RTL and ran the twelve runs on each. Three of them passed every run, so three cases were added at the end of existing
-runs, and the bench still has twelve.
+RTL and ran the twelve runs on each. Four that change a port passed every run, so three cases were added at the end of
+existing runs, and the bench still has twelve runs.
 
 - reset_link, pause with the FIFO empty. Frame 55 keeps one event in each of rows 96 to 135, and frame 56 stops after
   row 99. Once the link has taken every word and the write side's gate is shut, ``rst_link_n`` is pulled low for six
