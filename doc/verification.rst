@@ -156,8 +156,8 @@ Cases for clock gating
 
 Release 4.0 adds fine gates below the regional ones and may gate S0's data flops, the trunk branches or the bank
 enable flops, under a testbench that is locked before the work. We applied gating faults of that kind to copies of the
-RTL and ran the twelve runs on each. Four that change a port passed every run, so three cases were added at the end of
-existing runs, and the bench still has twelve runs.
+RTL and ran the twelve runs on each. Three that change a port passed every run, so two cases were added at the end of
+the reset_link run, and a shift-mode case at the end of the blanked run. The bench still has twelve runs.
 
 - reset_link, pause with the FIFO empty. Frame 55 keeps one event in each of rows 96 to 135, and frame 56 stops after
   row 99. Once the link has taken every word and the write side's gate is shut, ``rst_link_n`` is pulled low for six
@@ -167,11 +167,12 @@ existing runs, and the bench still has twelve runs.
   the first beat of the blanked frame 59, which retires them. At row 150 of that frame ``rst_link_n`` is pulled low for
   four cycles. No event is in S0 to S3, so only the discard report can raise DISCARDS, which must equal the words
   missing at the port.
-- blanked, shift mode. With the block idle and the link not taking words, ``scan_en`` and ``test_mode`` are 1 for 40
-  clk_ring cycles. No word may appear and ``evt_in_ready`` must stay 1. The three resets then follow as at power-up,
-  every register must read its reset value, and three frames with merges and re-hits must match the model. Sign-off
-  holds ``scan_en`` and ``test_mode`` at 0 on netlists, where the case is an idle stretch with resets, so it passes
-  there as well.
+- blanked, shift mode. With the block idle and the link not taking words, all three resets are asserted as at
+  power-up, and inside them ``scan_en`` and ``test_mode`` are 1 for 40 clk_ring cycles. No word may appear and
+  ``link_out_valid`` must stay 0. After the resets every register must read its reset value, and three frames with
+  merges and re-hits must match the model. The routed netlist's chains really shift in this case, so the resets are
+  held around the shift, as on a tester. A first version shifted outside reset and failed gate-level simulation of
+  the routed netlist in all four starts ("link_out_valid fell before its word was taken").
 
 ``make bench-faults`` and ``make LEVEL=icr_d3 bench-faults`` apply each fault below and pass only when the named run
 fails with the given message. The last three were caught before the new cases, and they stay in the list so that the
@@ -189,9 +190,6 @@ locked bench is seen to keep catching them.
 | flush_state_gated   | the write side's flush state clocked below its | reset_link   | the same                        |
 |                     | gate                                           |              |                                 |
 +---------------------+------------------------------------------------+--------------+---------------------------------+
-| shift_write         | ``scan_en`` in the FIFO's write enable         | blanked      | ``shift mode with the block     |
-|                     |                                                |              | idle``, a word on the port      |
-+---------------------+------------------------------------------------+--------------+---------------------------------+
 | skid_load           | S0 loaded on a transfer only, not from the     | close_stall  | a word out of order             |
 |                     | skid entry                                     | and 10 more  |                                 |
 +---------------------+------------------------------------------------+--------------+---------------------------------+
@@ -203,7 +201,8 @@ locked bench is seen to keep catching them.
 |                     |                                                |              | clk_ring reset``                |
 +---------------------+------------------------------------------------+--------------+---------------------------------+
 
-Other faults of the same kind change no port and are left to equivalence and the power rules: the merge stage's gate
+Other faults of the same kind change no port and are left to equivalence and the power rules: ``scan_en`` in the
+FIFO's write enable (with every domain in reset during the shift, its writes leave no word), the merge stage's gate
 without the written slot's term, the close gate without the write phase, the FIFO's read gate without the spare word
 or the landing read, and both FIFO gates open only at the zeroing edge of a flush. A clk_ring reset in a blanked
 frame was not added, because the one fault that it could show, the ring gate without the configuration capture,

@@ -2292,29 +2292,31 @@ module icr_tb;
     int unsigned words_before;
     sums = {200, 450, 700};
 
-    // SHIFT MODE, with the link not taking words
+    // SHIFT MODE inside resets of every domain, with the link not taking words. The routed netlist's chains
+    // really shift, so every domain is held in reset around the shift, as on a tester.
     pause_counter_watch();
     words_before = words_received;
     link_mode = LINK_STALLED;
-    @(negedge clk_core);
-    scan_en = 1;
-    test_mode = 1;
-    repeat (40) @(negedge clk_ring);
-    @(negedge clk_core);
-    scan_en = 0;
-    test_mode = 0;
-    check(words_received == words_before && link_out_valid === 1'b0 && evt_in_ready === 1'b1,
-          $sformatf("shift mode with the block idle: %0d words taken, link_out_valid %b, evt_in_ready %b",
-                    words_received - words_before, link_out_valid, evt_in_ready));
-    link_mode = LINK_READY;
-
-    // RESETS OF EVERY DOMAIN
     repeat (4) @(negedge clk_ring);
     fork
-      core_reset(35);
-      link_reset(30);
-      ring_reset(3);
+      core_reset(400);
+      link_reset(300);
+      ring_reset(60);
+      begin
+        repeat (2) @(negedge clk_ring);
+        @(negedge clk_core);
+        scan_en = 1;
+        test_mode = 1;
+        repeat (40) @(negedge clk_ring);
+        @(negedge clk_core);
+        scan_en = 0;
+        test_mode = 0;
+        check(words_received == words_before && link_out_valid === 1'b0,
+              $sformatf("shift mode in reset: %0d words taken, link_out_valid %b", words_received - words_before,
+                        link_out_valid));
+      end
     join
+    link_mode = LINK_READY;
     wait_core_start("the resets after shift mode");
     check_all_registers("after shift mode and the resets");
     counters_checked = model.frames_done;

@@ -16,8 +16,7 @@ FAULTS = {
                  "localparam logic [3:0]  REVISION          = 4'd15 ^ 4'd",
                  "+test=registers", "ID reads"),
 
-    # Gating faults that the runs before the clk_link resets in a pause and in a blanked frame, and before shift
-    # mode in the blanked run, did not catch
+    # Gating faults that the runs before the clk_link resets in a pause and in a blanked frame did not catch
     "discard_gate": ("icr_merge.sv", "written_valid || frame_end || discard_valid),",
                      "written_valid || frame_end),", "+test=reset_link", "DISCARDS 0, expected"),
     "link_request_gated": ("icr_fifo.sv", "icr_sync #(.WIDTH(2)) write_level_sync (\n    .clk  (clk_core),",
@@ -28,9 +27,6 @@ FAULTS = {
                           "  always_ff @(posedge write_clock or negedge rst_core_n) begin\n"
                           "    if (!rst_core_n) begin\n      write_state   <= WRITE_WAIT;",
                           "+test=reset_link", "expected (row 98 col 78 tag 55"),
-    "shift_write": ("icr_fifo.sv", "assign write_accept       = wr_valid && wr_ready;",
-                    "assign write_accept       = (wr_valid && wr_ready) || scan_en;", "+test=blanked",
-                    "shift mode with the block idle"),
 
     # Gating faults that earlier runs already catch
     "skid_load": ("icr_input.sv", "assign port_load       = port_free && (skid_valid || transfer);",
