@@ -9,8 +9,9 @@ and E1 to E5 come from it. A fourth read the plan of release 1.2 (status bits NE
 alone), and G1 to G4 come from it. A fifth read the plan of the derivative ``icr_d3`` (the block at ring depth 3 as a
 level of its own), and H1 to H6 come from it. A sixth read the derivative's first full pass (run F5) as a hand-off
 ahead of release 2.0, which carries both levels, and J1 to J7 come from it. A seventh read the plan of revision B, the
-block's next all-layer revision, and M1 to M3 come from it. The last column names the testbench run (``+test=``), the layout check or
-the run that covers the fix.
+block's next all-layer revision, and M1 to M3 come from it. An eighth read the plan of release 4.0, which cuts the clock
+power of both levels under a locked testbench, and N1 to N5 come from it. The last column names the testbench run
+(``+test=``), the layout check or the run that covers the fix.
 
 .. list-table::
    :header-rows: 1
@@ -330,3 +331,42 @@ the run that covers the fix.
        to it. The plan is settled on the placed trial's region table before routing.
      - the placed trial's region table and the routed clock report with spare flops in (run C3 on release 2.0's
        placement, 2.597 ns; run F7 on revision B's, 2.653 ns)
+   * - N1
+     - The input unit's ungated flops include ``evt_in_ready`` and the head's valid, which change at edges where no
+       beat arrives. Behind a gate enabled by ``evt_in_valid`` or an occupied skid, ready never rises after a
+       clk_core reset, so every run stops at power-up.
+     - serious
+     - Only S0's data flops go behind a gate that opens on a port load; S0's control stays on a shared ungated leaf.
+     - the trial's patch C on both levels' RTL: all twelve runs, the power rules with a rule that the gate passes every
+       port load, and the layouts through global route (run X1); the job's netlists are not built yet
+   * - N2
+     - A gate at the head of a trunk branch adds a stage on the latest region's path. With the buffer that must follow
+       it, the far banks were expected near 2.95 to 3.05 ns against the 2.85 ns plan.
+     - serious
+     - The trial builds the branch gate with the latency per region before the job plans it, and keeps the leaf gate
+       beside each bank gate as the alternative.
+     - run X1: a branch gate held open adds no sink above 2.85 ns on revision B (latest 2.485 ns on the global
+       routes), and the layouts with fine gates and branch gates give the region tables
+   * - N3
+     - The derivative's sign-off bench is built from ``tb/`` and three patches, and both levels' runs stand in their
+       design files, so a lock of ``tb/`` and ``model/`` alone would not hold either level's bench. The bench patch
+       also took the revision line as context.
+     - serious
+     - Every bench change of the derivative stands in one patch on ``tb/`` alone, the design files' run lists and RTL
+       lists are settled, and the lock holds ``tb/``, ``model/``, that patch and both design files.
+     - run T4: the patched bench against a release 3.0 build, which differs in the revision's line alone, and the
+       derivative's RTL byte for byte equal to it
+   * - N4
+     - One revision constant read by the RTL and the bench makes the ID check circular, so a layout left at the old
+       revision would pass.
+     - serious
+     - The bench and the model read the expected revision from ``expect/icr_expected.sv``, which the RTL does not
+       read. The RTL keeps its own constant.
+     - ``make bench-faults``: the registers run fails on a copy whose RTL revision differs, on both levels (run T4)
+   * - N5
+     - A spare flop takes the clock net of the nearest flop, which a fine gate may drive. A spare there is clocked only
+       when that group loads, and no buffer can be added in metal.
+     - serious
+     - Spare flops take the leaf of a regional gate or an ungated leaf, never the net of a fine gate.
+     - run X1: with the released rule 50 of 100 spare flops hung below fine gates, with the trial's rule none; the
+       job's spare check is to list each spare flop's gate

@@ -181,6 +181,14 @@ only show what the tree and the hold repair must cover. Area is the standard-cel
 |      |            | commit, record   |         |         |            |          |     |               |
 |      |            | unchanged        |         |         |            |          |     |               |
 +------+------------+------------------+---------+---------+------------+----------+-----+---------------+
+| T4   | 66d6c57    | bench for the    |         |         |            |          |     |               |
+|      |            | lock, both       |         |         |            |          |     |               |
+|      |            | digests rebuilt  |         |         |            |          |     |               |
++------+------------+------------------+---------+---------+------------+----------+-----+---------------+
+| X1   | 66d6c57    | global route,    | +0.452  | 0       | +0.067     |          |     |               |
+|      |            | gating trial     | (est.)  |         | (est.)     |          |     |               |
+|      |            | ABCD             |         |         |            |          |     |               |
++------+------------+------------------+---------+---------+------------+----------+-----+---------------+
 | V3   | 8bc679f    | release bars of  | +0.235  |         | +0.146     |          | 0   | 827,502       |
 | s/o  |            | icr and icr_d3,  |         |         |            |          |     |               |
 |      |            | SIGNOFF PASS     |         |         |            |          |     |               |
@@ -226,3 +234,7 @@ gate fit check and its bad case on the block's base and ``icr_d3``, ``d3_revisio
 revision B's base, and ``f7_release_3_0.rst`` the ``make signoff`` runs F7 and F8 on the build inputs of release 3.0,
 ``make signoff`` on the release commit 8bc679f (F9), and the release bars V3 and CI on it (the rows of F7, F8, F9 and
 V3 give revision B's figures; the derivative's in F8, F9 and V3 were release 2.0's).
+Before the clock power job of release 4.0, ``t4_bench_for_lock.rst`` records the testbench readied for its lock (the
+expected revision in ``expect/``, the derivative's bench changes in one patch on ``tb/``, the cases for gating and the
+rebuild of both levels to their digests), and ``x1_gating.rst`` the trial of fine gating on both levels through the
+global route, with revision B's frames split by part (X1's row gives the block with fine gates A to D).
