@@ -85,15 +85,30 @@ changes no port.
 
 The wall times were read beside other runs and vary with the load. The limit is 40 s.
 
-Mutants and coverage: see the CI run below.
+CI on commit f033a8d, in a clean clone with an empty HOME, passed all 19 steps in 757 s, the bench faults of both
+levels and their bad case among them. Its sign-off draws, with the new cases:
+
++--------------------------------+------------------------------+------------------------------+
+| figure                         | block                        | ``icr_d3``                   |
++================================+==============================+==============================+
+| mutants, all modules           | 28 of 30 (1 equivalent)      | 28 of 30 (2 equivalent)      |
++--------------------------------+------------------------------+------------------------------+
+| mutants, control logic         | 17 of 20                     | 17 of 20                     |
++--------------------------------+------------------------------+------------------------------+
+| coverage, lines                | 600 of 606                   | 600 of 606                   |
++--------------------------------+------------------------------+------------------------------+
+| coverage, branches             | 256 of 260 (255 before)      | 256 of 260                   |
++--------------------------------+------------------------------+------------------------------+
+
+The branch gained is the test-mode bypass of a reset synchronizer, which the shift-mode case reaches.
 
 Rebuild
 -------
 
-The RTL did not change, so neither level's layout did: ``make base-record`` rebuilt the block to digest 55c7773a and
-``make LEVEL=icr_d3 level-digest`` rebuilt the derivative to its recorded digest 202a4c09, in a build folder that
-started empty. A clean build folder showed that ``level-digest`` wrote its log before the folder existed, which is
-mended.
+The RTL did not change, so neither level's layout did. In a clean clone of commit f033a8d with an empty build folder
+(six threads), ``make base-record`` rebuilt the block to digest 55c7773a and ``make LEVEL=icr_d3 level-digest`` rebuilt
+the derivative to its recorded digest 202a4c09. The first rebuild, in an empty folder at the start of this work, showed
+that ``level-digest`` wrote its log before the folder existed, which is mended.
 
 What was not run or stays open
 ------------------------------
