@@ -163,6 +163,24 @@ proc tree_depth {sinks} {
   return $depth
 }
 
+# A spare never hangs below a fine gate, which a fix in metal could not open for it: where the nearest flop has one,
+# the spare takes the net that feeds that gate, the leaf of its regional gate or an ungated leaf.
+proc spare_net {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return $net
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] getName] ne $::clock_gate_master
+        || [regexp $::regional_gate_pattern [string map {\\ ""} [$inst getName]]]} {
+      return $net
+    }
+    set net [[$inst findITerm CLK] getNet]
+  }
+}
+
 proc clock_with_room {members point} {
   lassign $point x y
   set order [lsort -real -index 0 [lmap member $members {list [expr {hypot([lindex $member 1 0] - $x, \
@@ -173,7 +191,12 @@ proc clock_with_room {members point} {
     if {$distance > $::spare_reach} {
       break
     }
-    set net [[$flop findITerm CLK] getNet]
+    set net [spare_net $flop]
+    # A flop below a fine gate on the trunk clock would put the spare on an ungated leaf of its own, which
+    # toggles on every blanked frame, so a nearer gate's leaf is taken instead.
+    if {$net ne [[$flop findITerm CLK] getNet] && [$net getName] eq $::trunk_clock} {
+      continue
+    }
     set sinks [leaf_sinks $net [unit_of $flop]]
     set depth [tree_depth [expr {$sinks + 1}]]
     if {$depth == [tree_depth $sinks]} {
@@ -185,7 +208,7 @@ proc clock_with_room {members point} {
   }
   # Without room nearby, the shallowest leaf grows, since balancing delays it anyway.
   if {$shallowest eq ""} {
-    return [[[lindex $order 0 1] findITerm CLK] getNet]
+    return [spare_net [lindex $order 0 1]]
   }
   puts [format "  no leaf with room within reach of %.1f %.1f, one of depth %d takes the spare" $x $y \
     [lindex $shallowest 0]]
@@ -369,12 +392,70 @@ proc has_reset {inst} {
   return [expr {![tied_off [$iterm getNet]]}]
 }
 
+proc ends_chain {inst} {
+  return [expr {[has_reset $inst] && ![first_stage $inst]}]
+}
+
+proc eligible_count {order} {
+  set count 0
+  foreach inst $order {
+    incr count [ends_chain $inst]
+  }
+  return $count
+}
+
+proc centre_of {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# A chain whose region holds no such flop (fine gates can leave a chain with only flops without a reset, or only
+# flops whose reset is tied) takes one from another chain of its clock: the one nearest its own last flop, from a
+# chain that keeps at least one other.
+dict for {index entry} $chains {
+  lassign $entry clock order
+  if {[eligible_count $order] > 0} {
+    continue
+  }
+  lassign [centre_of [lindex $order end]] x y
+  set best ""
+  set best_distance 0
+  dict for {donor donor_entry} $chains {
+    lassign $donor_entry donor_clock donor_order
+    if {$donor == $index || $donor_clock ne $clock || [eligible_count $donor_order] < 2} {
+      continue
+    }
+    foreach inst $donor_order {
+      if {![ends_chain $inst]} {
+        continue
+      }
+      lassign [centre_of $inst] ix iy
+      set distance [expr {hypot($ix - $x, $iy - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best [list $donor $inst]
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq ""} {
+    stage_fail "chain $index holds no flop with a reset that is not a synchronizer's first stage, and no chain\
+      of $clock can spare one"
+  }
+  lassign $best donor inst
+  lassign [dict get $chains $donor] donor_clock donor_order
+  set at [lsearch -exact $donor_order $inst]
+  dict set chains $donor [list $donor_clock [lreplace $donor_order $at $at]]
+  dict set chains $index [list $clock [concat $order [list $inst]]]
+  puts [format "SCAN chain %d takes %s from chain %d to end on a flop that its reset clears (%.1f um away)" \
+    $index [string map {\\ ""} [$inst getName]] $donor [expr {double($best_distance) / [[block] getDbUnitsPerMicron]}]]
+}
+
 dict for {index entry} $chains {
   lassign $entry clock order
   set last [llength $order]
   while {[incr last -1] >= 0} {
     set inst [lindex $order $last]
-    if {[has_reset $inst] && ![first_stage $inst]} {
+    if {[ends_chain $inst]} {
       break
     }
   }

@@ -20,6 +20,11 @@ proc master {name} {
   return $found
 }
 
+proc is_fine_gate {inst} {
+  return [expr {[[$inst getMaster] getName] eq $::clock_gate_master
+    && ![regexp $::regional_gate_pattern [string map {\\ ""} [$inst getName]]]}]
+}
+
 proc clean_name {name} {
   return [string trim [regsub -all {[^A-Za-z0-9]+} [string map {\\ ""} $name] _] _]
 }
@@ -136,7 +141,7 @@ foreach iterm [$clock_net getITerms] {
     continue
   }
   set inst [$iterm getInst]
-  if {[[$inst getMaster] getName] eq $clock_gate_master} {
+  if {[[$inst getMaster] getName] eq $clock_gate_master && ![is_fine_gate $inst]} {
     lappend gates $inst
   } elseif {[string match $spare_prefix* [$inst getName]]} {
     lappend spare_sinks $iterm
@@ -209,11 +214,13 @@ proc nearest_node {anchor} {
   return $best
 }
 
+# Branches follow the whole trunk's nodes, also those that no tap keeps on the trunk itself
 proc node_path {node} {
+  set all [expr {[info exists ::all_nodes] ? $::all_nodes : $::nodes}]
   set path {}
   while {$node ne ""} {
     set path [linsert $path 0 $node]
-    set node [lindex [dict get $::nodes $node] 1]
+    set node [lindex [dict get $all $node] 1]
   }
   return $path
 }
@@ -231,7 +238,7 @@ foreach gate $gates {
     if {![$iterm isInputSignal]} {
       continue
     }
-    if {[[$inst getMaster] getName] eq $clock_gate_master} {
+    if {[[$inst getMaster] getName] eq $clock_gate_master && ![is_fine_gate $inst]} {
       lappend subgates $inst
     } else {
       lappend registers $inst
@@ -340,6 +347,20 @@ dict for {node keys} $taps {
       [$head findITerm CLK] disconnect
       set input [$head findITerm CLK]
     } else {
+      # A fine gate of the group is a head of its own at the node, so that its registers are balanced apart
+      # from the group's plain registers.
+      set fine_heads [lmap iterm $members {expr {[is_fine_gate [$iterm getInst]] ? $iterm : [continue]}}]
+      set members [lmap iterm $members {expr {[is_fine_gate [$iterm getInst]] ? [continue] : $iterm}}]
+      set count 0
+      foreach iterm $fine_heads {
+        $iterm disconnect
+        dict set heads ${key}_fine[incr count] [list [$iterm getInst] $iterm]
+        dict lappend taps $node ${key}_fine$count
+      }
+      if {[llength $members] == 0} {
+        dict set taps $node [lsearch -all -inline -not -exact [dict get $taps $node] $key]
+        continue
+      }
       set head [new_buffer $tap_master clock_tap_$key $point]
       foreach iterm $members {
         $iterm disconnect
@@ -389,6 +410,7 @@ dict for {key entry} $branched {
     }
   }
   set registers [lmap iterm $loads {expr {[[[$iterm getInst] getMaster] getName] ne $clock_gate_master ? $iterm : [continue]}}]
+  set fine_gates [lmap iterm $loads {expr {[is_fine_gate [$iterm getInst]] ? $iterm : [continue]}}]
   # The gate's own output is weak, so one strong buffer beside it drives the branches.
   set root [new_buffer $trunk_master clock_branch_$key [lindex [dict get $all_nodes $common] 0]]
   lappend trunk_insts_extra $root
@@ -426,6 +448,10 @@ dict for {key entry} $branched {
     }
     dict lappend inputs $direct_at [$direct findITerm A]
     lappend tap_nets [[$direct findITerm X] getNet]
+  }
+  # Fine gates below a branched gate take the branch at the node of its own registers, beside their buffer.
+  foreach iterm $fine_gates {
+    dict lappend inputs [expr {$direct_node eq "" ? $common : $direct_node}] $iterm
   }
   # The next branch buffer takes the branch net itself, so the long wire between nodes keeps a strong driver.
   dict for {node pins} $onward {
@@ -566,10 +592,71 @@ foreach inst [concat [dict values $trunk_insts] $trunk_insts_extra $branch_gates
 # can be, since the groups are balanced against each other below, and not by delaying the trees.
 foreach inst [[block] getInsts] {
   set net [expr {[[$inst getMaster] getName] eq $clock_gate_master ? [[$inst findITerm GCLK] getNet] : "NULL"}]
-  if {$net ne "NULL" && [lsearch -exact $branch_nets $net] < 0} {
+  if {$net ne "NULL" && [lsearch -exact $branch_nets $net] < 0 && ![is_fine_gate $inst]} {
     lappend tap_nets $net
   }
 }
+
+# FINE GATE LEAVES
+# Below a fine gate its registers are halved along the longer side of their spread until each part is within the
+# fanout limit, and each part gets a buffer at its centre, level by level up to a strong buffer at the gate. The tree
+# builder balanced such groups, which can be spread across the die, with detours that made every register as late
+# as the farthest.
+proc halves {entries limit} {
+  if {[llength $entries] <= $limit} {
+    return [list $entries]
+  }
+  set xs [lmap entry $entries {lindex $entry 1}]
+  set ys [lmap entry $entries {lindex $entry 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set entries [lsort -real -index $axis $entries]
+  set half [expr {[llength $entries] / 2}]
+  return [concat [halves [lrange $entries 0 [expr {$half - 1}]] $limit] [halves [lrange $entries $half end] $limit]]
+}
+
+foreach inst [[block] getInsts] {
+  if {![is_fine_gate $inst]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  set entries {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend entries [list $iterm {*}[inst_centre [$iterm getInst]]]
+    }
+  }
+  if {[llength $entries] <= $clock_fanout} {
+    continue
+  }
+  foreach entry $entries {
+    [lindex $entry 0] disconnect
+  }
+  set level 0
+  while {[llength $entries] > $clock_fanout} {
+    incr level
+    set count 0
+    set next {}
+    foreach part [halves $entries $clock_fanout] {
+      set point [list [mean [lmap entry $part {lindex $entry 1}]] [mean [lmap entry $part {lindex $entry 2}]]]
+      set buffer [new_buffer [master [lindex $leaf_buffers [expr {$level > 1}]]] \
+        clock_fine_[clean_name [$inst getName]]_${level}_[incr count] $point]
+      foreach entry $part {
+        [lindex $entry 0] connect [[$buffer findITerm X] getNet]
+      }
+      lappend next [list [$buffer findITerm A] {*}$point]
+    }
+    set entries $next
+  }
+  # The gate cell is weak, so one strong buffer beside it drives the top of the tree.
+  set root [new_buffer [master [lindex $leaf_buffers end]] clock_fine_[clean_name [$inst getName]]_root \
+    [inst_centre $inst]]
+  foreach entry $entries {
+    [lindex $entry 0] connect [[$root findITerm X] getNet]
+  }
+  [$root findITerm A] connect $net
+}
+
 foreach port {clk_link clk_ring} {
   lappend tap_nets [port_net $port]
 }
@@ -583,19 +670,23 @@ foreach name $tap_net_names {
   set net [[block] findNet $name]
   set driver [driver_of $net]
   set driver_inst [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
-  if {$driver_inst ne "NULL" && [is_clock_repeater $driver_inst]} {
+  if {$driver_inst ne "NULL" && ([is_clock_repeater $driver_inst] || [is_fine_gate $driver_inst])} {
     continue
   }
+  # Fine gates below count as sinks: a gate moved to a trunk node is too weak for the wire out to them.
   set direct 0
+  set fine 0
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [is_clock_sink $iterm]} {
       incr direct
+    } elseif {[$iterm isInputSignal] && [is_fine_gate [$iterm getInst]]} {
+      incr fine
     }
   }
-  if {$direct > 0} {
-    insert_buffer -net [get_nets [string map {\\ ""} $name]] -buffer_cell [lindex $leaf_buffers 0] \
+  if {$direct + $fine > 0} {
+    insert_buffer -net [get_nets [string map {\\ ""} $name]] -buffer_cell [lindex $leaf_buffers [expr {$fine > 0}]] \
       -buffer_name clock_leaf_[clean_name $name] -net_name clock_leaf_[clean_name $name]_net
-    puts "LEAF buffer for $name, $direct registers"
+    puts "LEAF buffer for $name, $direct registers, $fine fine gates"
   }
 }
 

@@ -95,5 +95,29 @@ check_constrained
 report_design_area
 timing_summary global_route $build_dir/7_global_route.timing.txt
 
-save_stage 7_global_route
+# GLOBAL ROUTE VIEWS
+# Layout, netlist and the global routes' parasitics, for judging power and gates before the detailed route, and the clock gating checks:
+# the worst setup at slow and hold at fast into the enable pin of each kind of gate.
+save_outputs 7_global_route
+estimate_parasitics -global_routing -spef_file $build_dir/7_global_route.spef
+set gating [open $build_dir/7_gating_checks.txt w]
+foreach {kind pattern} {regional 1 fine 0} {
+  set pins {}
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] getName] eq $clock_gate_master && [regexp $regional_gate_pattern \
+        [string map {\\ ""} [$inst getName]]] == $pattern} {
+      lappend pins [sta_pin [$inst findITerm GATE]]
+    }
+  }
+  foreach {delay corner} {max slow min fast} {
+    set worst [expr {[llength $pins] ? [find_timing_paths -path_delay $delay -corner $corner -to $pins \
+      -group_path_count 1 -sort_by_slack] : {}}]
+    set slack [expr {[llength $worst] ? [format %.3f [get_property [lindex $worst 0] slack]] : "none"}]
+    set endpoint [expr {[llength $worst] ? [get_full_name [get_property [lindex $worst 0] endpoint]] : "-"}]
+    set line "GATING $kind gates [llength $pins] [expr {$delay eq "max" ? "setup" : "hold"}] $corner slack $slack at $endpoint"
+    puts $line
+    puts $gating $line
+  }
+}
+close $gating
 stage_done global_route

@@ -11,6 +11,11 @@ set clock_fanout 8                    ;# the library's fanout limit binds the tr
 set leaf_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set leaf_max_skew 0.15
 
+# Fine gates: every gate but the regional ones, their tile gates and the branch gates, one for a single register
+# group below a regional gate or on the ungated leaves. Each drives its group as a leaf, so it is a sink of the tree
+# above it like a register, and it never heads a branch.
+set regional_gate_pattern {^(event_input\.input_gate|merge\.merge_gate|window\.window_gate|window\.entries\[\d+\]\.tiles\[\d+\]\.tile_gate|rowbuf\.rowbuf_gate|rowbuf\.tiles\[\d+\]\.tile_gate|banks\[\d+\]\.bank\.bank_gate|retire\.(retire|row)_gate|output_fifo\.(write|read)_gate|sequencer\.(close|occupancy)_gate|ring\.core_gate|(north|south)_gate)\.gate_cell$}
+
 # A gate with this many sub-gates or more stands where the trunk paths to them part and drives copies of
 # the trunk out to them. Its own registers can take the node nearest them on that branch, and the next
 # branch buffer can take the branch net directly instead of a share of the fanout buffers.

@@ -170,6 +170,10 @@ proc report_clock_leaves {} {
   dict for {key entry} [clock_leaves] {
     lassign $entry head input
     set times [arrivals [sinks_below [output_net $head]]]
+    if {[llength $times] == 0} {
+      puts "LATENCY [string map {\\ ""} $key] has no timed sinks"
+      continue
+    }
     puts [format "LATENCY %-56s sinks %4d min %.3f mean %.3f max %.3f" [string map {\\ ""} $key] [llength $times] \
       [tcl::mathfunc::min {*}$times] [mean $times] [tcl::mathfunc::max {*}$times]]
   }

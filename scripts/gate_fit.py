@@ -370,8 +370,11 @@ def main():
             if abs(high_cycles - outgoing / 2) > HIGH_TIME_CYCLES:
                 verdicts.append(f"{window}: gate {name} is high for {high_cycles:.1f} half cycles with "
                                 f"{outgoing / 2:.1f} open edges")
+            # A gate below another may see its enable high while the gate above is shut, so it opens at most as
+            # often as its enable is high.
             enabled = sum(saif.high(name, pin) for pin in enable) / period[tree.root]
-            if abs(enabled - outgoing / 2) > ENABLE_CYCLES:
+            nested = tree.parent and netlist.instances[tree.parent].master == netlist.instances[name].master
+            if (enabled - outgoing / 2 < -ENABLE_CYCLES) if nested else abs(enabled - outgoing / 2) > ENABLE_CYCLES:
                 verdicts.append(f"{window}: gate {name} opens {outgoing / 2:.0f} times with its enables high for "
                                 f"{enabled:.1f} cycles")
 

@@ -20,13 +20,5 @@ set level_floorplan_targets {
   target_die_area 2310000
 }
 
-# CLOCK TREE
-# The derivative keeps release 2.0's tree: a trunk of sg13g2_buf_8, branches only below gates with two
-# sub-gates or more, the gate's own registers at the gate, and every branch pin under the fanout rule.
-set trunk_buffer sg13g2_buf_8
-set branch_min_subgates 2
-set branch_direct_node 0
-set branch_far_direct 0
-
 # The derivative keeps release 2.0's hold margin in the timing repair on the routed layout.
 set eco_hold_margin 0.03
