@@ -68,6 +68,8 @@ module icr_fifo (
   logic         write_zero;
   logic         write_clock;
   logic         write_clock_enable;
+  logic         discard_clock;
+  logic         write_data_clock;
   logic         ram_write;
   logic [63:0]  ram_write_data;
   logic [8:0]   write_pointer;
@@ -151,13 +153,25 @@ module icr_fifo (
 
   always_ff @(posedge write_clock) begin
     ram_write      <= write_accept;
-    ram_write_data <= wr_data;
     write_pointer  <= write_pointer_next;
     if (write_zero) begin
       write_gray <= 9'd0;
     end else if (ram_write) begin
       write_gray <= to_gray(write_pointer + 9'd1);
     end
+  end
+
+  // Port A takes the data only at an edge with ram_write set, so the data
+  // register loads only the word accepted with it.
+  icr_clock_gate write_data_gate (
+    .clk        (write_clock),
+    .enable     (write_accept),
+    .test_enable(scan_en),
+    .gclk       (write_data_clock)
+  );
+
+  always_ff @(posedge write_data_clock) begin
+    ram_write_data <= wr_data;
   end
 
   // Discard report
@@ -169,10 +183,15 @@ module icr_fifo (
     end
   end
 
-  always_ff @(posedge write_clock) begin
-    if (write_state == WRITE_COUNT) begin
-      discard_count <= write_pointer - taken_copy;
-    end
+  icr_clock_gate discard_gate (
+    .clk        (write_clock),
+    .enable     (write_state == WRITE_COUNT),
+    .test_enable(scan_en),
+    .gclk       (discard_clock)
+  );
+
+  always_ff @(posedge discard_clock) begin
+    discard_count <= write_pointer - taken_copy;
   end
 
   // ===========================================================================
@@ -197,6 +216,7 @@ module icr_fifo (
   logic        held_valid;
   logic        spare_valid;
   logic [63:0] spare_data;
+  logic        spare_clock;
   logic        port_orphan;
   logic        port_keep;
   logic        port_transfer;
@@ -312,9 +332,17 @@ module icr_fifo (
     if (!port_keep) begin
       link_out_data <= spare_valid ? spare_data : ram_read_data;
     end
-    if (port_keep != spare_valid) begin
-      spare_data <= ram_read_data;
-    end
+  end
+
+  icr_clock_gate spare_gate (
+    .clk        (read_clock),
+    .enable     (port_keep != spare_valid),
+    .test_enable(scan_en),
+    .gclk       (spare_clock)
+  );
+
+  always_ff @(posedge spare_clock) begin
+    spare_data <= ram_read_data;
   end
 
   // A word left on the port by a core flush is sent but not counted

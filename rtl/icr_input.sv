@@ -32,12 +32,15 @@ module icr_input (
   logic        skid_load;
   logic        port_valid_next;
   logic        skid_valid_next;
+  logic        port_clock;
 
   logic        input_clock;
+  logic        skid_clock;
   logic        skid_valid;
   logic [31:0] skid_data;
 
   logic        frame_open;
+  logic        row_clock;
   logic        beat_seen;
   logic [7:0]  head_row;
   logic [5:0]  head_tag;
@@ -96,12 +99,20 @@ module icr_input (
   // stay still for beats that carry no event.
   assign port_event = (port_next[9:0] != 10'd0);
 
-  always_ff @(posedge clk) begin
-    if (port_load) begin
-      head_data[31:24] <= port_next[31:24];
-      head_data[15:0]  <= port_next[15:0];
-    end
-    if (port_load && port_event) begin
+  // The data flops take an edge only at a port load. Ready, the head's
+  // valid and the beat flag stay on the ungated clock, because they change
+  // at edges where no beat arrives.
+  icr_clock_gate port_gate (
+    .clk        (clk),
+    .enable     (port_load),
+    .test_enable(scan_en),
+    .gclk       (port_clock)
+  );
+
+  always_ff @(posedge port_clock) begin
+    head_data[31:24] <= port_next[31:24];
+    head_data[15:0]  <= port_next[15:0];
+    if (port_event) begin
       head_data[23:16] <= port_next[23:16];
       head_even        <= tile_next[0] ? tile_next[2:1] + 2'(last_column) : tile_next[2:1];
       head_odd         <= tile_next[0] ? tile_next[2:1] : tile_next[2:1] - 2'(first_column);
@@ -127,10 +138,15 @@ module icr_input (
 
   assign skid_load = transfer && (skid_valid || !port_free);
 
-  always_ff @(posedge input_clock) begin
-    if (skid_load) begin
-      skid_data <= evt_in_data;
-    end
+  icr_clock_gate skid_gate (
+    .clk        (input_clock),
+    .enable     (skid_load),
+    .test_enable(scan_en),
+    .gclk       (skid_clock)
+  );
+
+  always_ff @(posedge skid_clock) begin
+    skid_data <= evt_in_data;
   end
 
   // ROW AND FRAME TRACKING
@@ -145,19 +161,28 @@ module icr_input (
   always_ff @(posedge input_clock or negedge rst_n) begin
     if (!rst_n) begin
       frame_open <= 1'b0;
-      open_row   <= 8'd0;
-      open_tag   <= 6'd0;
+    end else if (issue_beat) begin
+      frame_open <= 1'b1;
+    end
+  end
+
+  icr_clock_gate row_gate (
+    .clk        (input_clock),
+    .enable     (issue_close || (issue_beat && !frame_open)),
+    .test_enable(scan_en),
+    .gclk       (row_clock)
+  );
+
+  always_ff @(posedge row_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      open_row <= 8'd0;
+      open_tag <= 6'd0;
+    end else if (issue_close) begin
+      open_row <= next_row;
+      open_tag <= next_tag;
     end else begin
-      if (issue_close) begin
-        open_row <= next_row;
-        open_tag <= next_tag;
-      end else if (issue_beat && !frame_open) begin
-        open_row <= head_row;
-        open_tag <= head_tag;
-      end
-      if (issue_beat) begin
-        frame_open <= 1'b1;
-      end
+      open_row <= head_row;
+      open_tag <= head_tag;
     end
   end
 

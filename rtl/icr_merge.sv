@@ -50,6 +50,13 @@ module icr_merge
 
   logic        head_event;
   logic        merge_clock;
+  logic        gather_clock;
+  logic        pick_clock;
+  logic        written_clock;
+  logic        merges_clock;
+  logic        rehits_clock;
+  logic        overflows_clock;
+  logic        discards_clock;
 
   // S1
   logic [7:0]  head_row;
@@ -206,7 +213,16 @@ module icr_merge
     end
   end
 
-  always_ff @(posedge merge_clock) begin
+  // S1 data is read only behind gather_event, which a beat with an event
+  // sets, so it loads only while such a beat waits in the port register.
+  icr_clock_gate gather_gate (
+    .clk        (merge_clock),
+    .enable     (head_event),
+    .test_enable(scan_en),
+    .gclk       (gather_clock)
+  );
+
+  always_ff @(posedge gather_clock) begin
     gather_match   <= candidate_match;
     gather_merged  <= candidate_merged;
     gather_under   <= candidate_under;
@@ -353,7 +369,15 @@ module icr_merge
     end
   end
 
-  always_ff @(posedge merge_clock) begin
+  // S2 data is read only behind pick_event, pick_merge or keep_valid
+  icr_clock_gate pick_gate (
+    .clk        (merge_clock),
+    .enable     (gather_event),
+    .test_enable(scan_en),
+    .gclk       (pick_clock)
+  );
+
+  always_ff @(posedge pick_clock) begin
     pick_entry  <= winner_entry;
     pick_tile   <= winner_tile;
     pick_slot   <= winner_slot;
@@ -383,7 +407,15 @@ module icr_merge
     end
   end
 
-  always_ff @(posedge merge_clock) begin
+  // Read only behind written_valid
+  icr_clock_gate written_gate (
+    .clk        (merge_clock),
+    .enable     (pick_merge),
+    .test_enable(scan_en),
+    .gclk       (written_clock)
+  );
+
+  always_ff @(posedge written_clock) begin
     written_entry <= pick_entry;
     written_tile  <= pick_tile;
     written_slot  <= pick_slot;
@@ -391,17 +423,64 @@ module icr_merge
 
   // FRAME COUNTERS
   // A count made at the frame's last close edge belongs to the new frame.
-  always_ff @(posedge merge_clock or negedge rst_n) begin
+  // Each counter is clocked only when it counts or clears.
+  icr_clock_gate merges_gate (
+    .clk        (merge_clock),
+    .enable     (frame_end || pick_merge),
+    .test_enable(scan_en),
+    .gclk       (merges_clock)
+  );
+
+  always_ff @(posedge merges_clock or negedge rst_n) begin
     if (!rst_n) begin
-      merges    <= 16'd0;
-      rehits    <= 16'd0;
-      overflows <= 16'd0;
-      discards  <= 16'd0;
+      merges <= 16'd0;
     end else begin
-      merges    <= (frame_end ? 16'd0 : merges) + {15'd0, pick_merge};
-      rehits    <= (frame_end ? 16'd0 : rehits) + {15'd0, pick_rehit};
+      merges <= (frame_end ? 16'd0 : merges) + {15'd0, pick_merge};
+    end
+  end
+
+  icr_clock_gate rehits_gate (
+    .clk        (merge_clock),
+    .enable     (frame_end || pick_rehit),
+    .test_enable(scan_en),
+    .gclk       (rehits_clock)
+  );
+
+  always_ff @(posedge rehits_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      rehits <= 16'd0;
+    end else begin
+      rehits <= (frame_end ? 16'd0 : rehits) + {15'd0, pick_rehit};
+    end
+  end
+
+  icr_clock_gate overflows_gate (
+    .clk        (merge_clock),
+    .enable     (frame_end || keep_overflow),
+    .test_enable(scan_en),
+    .gclk       (overflows_clock)
+  );
+
+  always_ff @(posedge overflows_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      overflows <= 16'd0;
+    end else begin
       overflows <= (frame_end ? 16'd0 : overflows) + {15'd0, keep_overflow};
-      discards  <= (frame_end ? 16'd0 : discards) + (discard_valid ? {7'd0, discard_count} : 16'd0);
+    end
+  end
+
+  icr_clock_gate discards_gate (
+    .clk        (merge_clock),
+    .enable     (frame_end || discard_valid),
+    .test_enable(scan_en),
+    .gclk       (discards_clock)
+  );
+
+  always_ff @(posedge discards_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      discards <= 16'd0;
+    end else begin
+      discards <= (frame_end ? 16'd0 : discards) + (discard_valid ? {7'd0, discard_count} : 16'd0);
     end
   end
 

@@ -23,6 +23,7 @@ module icr_retire
   logic                        retire_load;
   logic                        retire_clock;
   logic                        row_clock;
+  logic                        pending_clock;
 
   logic [ROW_SLOTS-1:0]        pending;
   logic [14:0]                 events [ROW_SLOTS];   // {column in tile, charge}
@@ -59,7 +60,14 @@ module icr_retire
   );
 
   // ROW BUFFER
-  always_ff @(posedge retire_clock or negedge rst_n) begin
+  icr_clock_gate pending_gate (
+    .clk        (retire_clock),
+    .enable     (load || emit),
+    .test_enable(scan_en),
+    .gclk       (pending_clock)
+  );
+
+  always_ff @(posedge pending_clock or negedge rst_n) begin
     if (!rst_n) begin
       pending    <= '0;
       words_left <= '0;
@@ -70,7 +78,7 @@ module icr_retire
         end
       end
       words_left <= load_valid ? WORDS_WIDTH'((load_count + 1'b1) >> 1) : '0;
-    end else if (emit) begin
+    end else begin
       pending    <= pending & ~first & ~second;
       words_left <= words_left - 1'b1;
     end
@@ -191,10 +199,23 @@ module icr_retire
     end
   end
 
-  always_ff @(posedge retire_clock) begin
-    if (emit) begin
-      queue[queue_write] <= word;
+  // Queue words, one gate per entry
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : queue_entries
+    logic        entry_clock;
+    logic [63:0] entry_word;
+
+    icr_clock_gate queue_gate (
+      .clk        (retire_clock),
+      .enable     (emit && (queue_write == 2'(entry))),
+      .test_enable(scan_en),
+      .gclk       (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      entry_word <= word;
     end
+
+    assign queue[entry] = entry_word;
   end
 
 endmodule

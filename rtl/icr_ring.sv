@@ -33,9 +33,9 @@ module icr_ring
   localparam logic [7:0]  ADDRESS_ID        = 8'h07;
   localparam logic [9:0]  CEILING_RESET     = 10'd600;
 
-  // Block code 0x1C, ring depth in bits 7:4, metal revision in bits 3:0 (4 for revision B)
+  // Block code 0x1C, ring depth in bits 7:4, metal revision in bits 3:0 (5 for revision 5)
   localparam logic [15:0] IDENTIFIER        = 16'h1C00 | 16'(RING_DEPTH << 4);
-  localparam logic [3:0]  REVISION          = 4'd4;
+  localparam logic [3:0]  REVISION          = 4'd5;
 
   // CROSSING SIGNALS
   logic        config_request;      // clk_ring, config_data is stable while it is high

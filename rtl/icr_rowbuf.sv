@@ -35,6 +35,7 @@ module icr_rowbuf
   for (genvar tile = 0; tile < TILES; tile++) begin : tiles
     logic                   tile_clock;
     logic [COUNT_WIDTH-1:0] position;
+    logic                   shift;
     logic [14:0]            slots [RING_DEPTH];   // {column in tile, charge}
 
     assign insert_here[tile] = insert_valid && (insert_column[7:5] == 3'(tile));
@@ -63,19 +64,30 @@ module icr_rowbuf
       .gclk       (tile_clock)
     );
 
-    always_ff @(posedge tile_clock) begin
-      if (full[tile] && !clear) begin
-        for (int slot = 0; slot < RING_DEPTH - 1; slot++) begin
-          slots[slot] <= slots[slot + 1];
+    assign shift = full[tile] && !clear;
+
+    for (genvar slot = 0; slot < RING_DEPTH; slot++) begin : slot_groups
+      logic        slot_clock;
+      logic [14:0] slot_value;
+
+      icr_clock_gate slot_gate (
+        .clk        (tile_clock),
+        .enable     (shift || (position == COUNT_WIDTH'(slot))),
+        .test_enable(scan_en),
+        .gclk       (slot_clock)
+      );
+
+      if (slot < RING_DEPTH - 1) begin : shifting
+        always_ff @(posedge slot_clock) begin
+          slot_value <= shift ? slots[slot + 1] : {insert_column[4:0], insert_charge};
         end
-        slots[RING_DEPTH - 1] <= {insert_column[4:0], insert_charge};
-      end else begin
-        for (int slot = 0; slot < RING_DEPTH; slot++) begin
-          if (position == COUNT_WIDTH'(slot)) begin
-            slots[slot] <= {insert_column[4:0], insert_charge};
-          end
+      end else begin : newest
+        always_ff @(posedge slot_clock) begin
+          slot_value <= {insert_column[4:0], insert_charge};
         end
       end
+
+      assign slots[slot] = slot_value;
     end
 
     // Bank word, empty slots zero

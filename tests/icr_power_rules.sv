@@ -75,6 +75,260 @@ module icr_power_rules;
     || icr_tb.dut.output_fifo.held_valid || icr_tb.dut.output_fifo.ram_read)
     else $error("the link gate passed an edge with no flush and no word available, held or on its way");
 
+  // FINE GATES
+  // Each fine gate must pass every edge at which a flop below it would load under the unit's own condition or
+  // change, so a shut gate only hides edges that change nothing.
+  bit core_active;
+  bit link_active;
+
+  assign core_active = armed && icr_tb.dut.core_reset_n === 1'b1;
+  assign link_active = link_armed && icr_tb.dut.link_reset_n === 1'b1;
+
+  for (genvar tile = 0; tile < 8; tile++) begin : bank_fine_gates
+    icr_gate_check control (
+      .reference  (icr_tb.clk_core),
+      .active     (core_active),
+      .gate_clock (icr_tb.dut.banks[tile].bank.control_gate.clk),
+      .gated_clock(icr_tb.dut.banks[tile].bank.control_gate.gclk),
+      .needed     (icr_tb.dut.banks[tile].bank.load_read || icr_tb.dut.banks[tile].bank.load_write)
+    );
+
+    icr_gate_check data (
+      .reference  (icr_tb.clk_core),
+      .active     (core_active),
+      .gate_clock (icr_tb.dut.banks[tile].bank.data_gate.clk),
+      .gated_clock(icr_tb.dut.banks[tile].bank.data_gate.gclk),
+      .needed     (icr_tb.dut.banks[tile].bank.load_read)
+    );
+  end
+
+  icr_gate_check retire_pending (
+    .reference  (icr_tb.clk_core),
+    .active     (core_active),
+    .gate_clock (icr_tb.dut.retire.pending_gate.clk),
+    .gated_clock(icr_tb.dut.retire.pending_gate.gclk),
+    .needed     (icr_tb.dut.retire.load || icr_tb.dut.retire.emit)
+  );
+
+  for (genvar entry = 0; entry < icr_pkg::QUEUE_DEPTH; entry++) begin : queue_fine_gates
+    icr_gate_check queue (
+      .reference  (icr_tb.clk_core),
+      .active     (core_active),
+      .gate_clock (icr_tb.dut.retire.queue_entries[entry].queue_gate.clk),
+      .gated_clock(icr_tb.dut.retire.queue_entries[entry].queue_gate.gclk),
+      .needed     (icr_tb.dut.retire.emit && icr_tb.dut.retire.queue_write == 2'(entry))
+    );
+  end
+
+  for (genvar tile = 0; tile < 8; tile++) begin : rowbuf_fine_gates
+    for (genvar slot = 0; slot < icr_pkg::RING_DEPTH; slot++) begin : slots
+      icr_gate_check slot_check (
+        .reference  (icr_tb.clk_core),
+        .active     (core_active),
+        .gate_clock (icr_tb.dut.rowbuf.tiles[tile].slot_groups[slot].slot_gate.clk),
+        .gated_clock(icr_tb.dut.rowbuf.tiles[tile].slot_groups[slot].slot_gate.gclk),
+        .needed     ((icr_tb.dut.rowbuf.full[tile] && !icr_tb.dut.rowbuf.clear)
+                     || icr_tb.dut.rowbuf.tiles[tile].position == slot)
+      );
+    end
+  end
+
+  icr_gate_check discard (
+    .reference  (icr_tb.clk_core),
+    .active     (core_active),
+    .gate_clock (icr_tb.dut.output_fifo.discard_gate.clk),
+    .gated_clock(icr_tb.dut.output_fifo.discard_gate.gclk),
+    .needed     (icr_tb.dut.output_fifo.write_state == 3'd2)
+  );
+
+  icr_gate_check spare (
+    .reference  (icr_tb.clk_link),
+    .active     (link_active),
+    .gate_clock (icr_tb.dut.output_fifo.spare_gate.clk),
+    .gated_clock(icr_tb.dut.output_fifo.spare_gate.gclk),
+    .needed     (icr_tb.dut.output_fifo.port_keep != icr_tb.dut.output_fifo.spare_valid)
+  );
+
+  icr_gate_check skid (
+    .reference  (icr_tb.clk_core),
+    .active     (core_active),
+    .gate_clock (icr_tb.dut.event_input.skid_gate.clk),
+    .gated_clock(icr_tb.dut.event_input.skid_gate.gclk),
+    .needed     (icr_tb.dut.event_input.skid_load)
+  );
+
+  icr_gate_check open_row (
+    .reference  (icr_tb.clk_core),
+    .active     (core_active),
+    .gate_clock (icr_tb.dut.event_input.row_gate.clk),
+    .gated_clock(icr_tb.dut.event_input.row_gate.gclk),
+    .needed     (icr_tb.dut.event_input.issue_close
+                 || (icr_tb.dut.event_input.issue_beat && !icr_tb.dut.event_input.frame_open))
+  );
+
+  // Counters change only when they count or clear
+  icr_gate_check merges (
+    .reference  (icr_tb.clk_core),
+    .active     (core_active),
+    .gate_clock (icr_tb.dut.merge.merges_gate.clk),
+    .gated_clock(icr_tb.dut.merge.merges_gate.gclk),
+    .needed     ((icr_tb.dut.frame_end ? 16'd0 : icr_tb.dut.merges) + {15'd0, icr_tb.dut.merge.pick_merge}
+                 != icr_tb.dut.merges)
+  );
+
+  icr_gate_check rehits (
+    .reference  (icr_tb.clk_core),
+    .active     (core_active),
+    .gate_clock (icr_tb.dut.merge.rehits_gate.clk),
+    .gated_clock(icr_tb.dut.merge.rehits_gate.gclk),
+    .needed     ((icr_tb.dut.frame_end ? 16'd0 : icr_tb.dut.rehits) + {15'd0, icr_tb.dut.merge.pick_rehit}
+                 != icr_tb.dut.rehits)
+  );
+
+  icr_gate_check overflows (
+    .reference  (icr_tb.clk_core),
+    .active     (core_active),
+    .gate_clock (icr_tb.dut.merge.overflows_gate.clk),
+    .gated_clock(icr_tb.dut.merge.overflows_gate.gclk),
+    .needed     ((icr_tb.dut.frame_end ? 16'd0 : icr_tb.dut.overflows) + {15'd0, icr_tb.dut.keep_overflow}
+                 != icr_tb.dut.overflows)
+  );
+
+  icr_gate_check discards (
+    .reference  (icr_tb.clk_core),
+    .active     (core_active),
+    .gate_clock (icr_tb.dut.merge.discards_gate.clk),
+    .gated_clock(icr_tb.dut.merge.discards_gate.gclk),
+    .needed     ((icr_tb.dut.frame_end ? 16'd0 : icr_tb.dut.discards)
+                 + (icr_tb.dut.discard_valid ? {7'd0, icr_tb.dut.discard_count} : 16'd0) != icr_tb.dut.discards)
+  );
+
+  // GATES ON A READER'S VALID
+  // These registers skip loads that no reader takes. Each shadow loads at every edge that reaches the gate, as
+  // the registers did before, and must equal them at every edge at which a reader takes them.
+  localparam int DEPTH = icr_pkg::RING_DEPTH;
+
+  logic [3*2*DEPTH*15+12+16+6+8+10-1:0] gather_shadow;
+  logic [4+8+DEPTH+10+8+10-1:0]         pick_shadow;
+  logic [4+8+DEPTH-1:0]                 written_shadow;
+  logic [63:0]                          write_data_shadow;
+
+  always @(posedge icr_tb.clk_core) begin
+    if (icr_tb.dut.merge.merge_gate.enable) begin
+      gather_shadow  <= {icr_tb.dut.merge.candidate_match, icr_tb.dut.merge.candidate_merged,
+                         icr_tb.dut.merge.candidate_under, icr_tb.dut.merge.candidate_sum,
+                         icr_tb.dut.merge.entry_select, icr_tb.dut.merge.tile_select, icr_tb.dut.merge.in_tile,
+                         icr_tb.dut.merge.head_column, icr_tb.dut.merge.head_charge};
+      pick_shadow    <= {icr_tb.dut.merge.winner_entry, icr_tb.dut.merge.winner_tile, icr_tb.dut.merge.winner_slot,
+                         icr_tb.dut.merge.winner_sum, icr_tb.dut.merge.gather_column, icr_tb.dut.merge.gather_charge};
+      written_shadow <= {icr_tb.dut.merge.pick_entry, icr_tb.dut.merge.pick_tile, icr_tb.dut.merge.pick_slot};
+    end
+    if (icr_tb.dut.output_fifo.write_gate.enable) begin
+      write_data_shadow <= icr_tb.dut.output_fifo.wr_data;
+    end
+  end
+
+  gather_taken: assert property (
+    @(posedge icr_tb.clk_core) disable iff (!core_active)
+    icr_tb.dut.merge.gather_event
+    |-> {icr_tb.dut.merge.gather_match, icr_tb.dut.merge.gather_merged, icr_tb.dut.merge.gather_under,
+         icr_tb.dut.merge.gather_sum, icr_tb.dut.merge.gather_entry, icr_tb.dut.merge.gather_tile,
+         icr_tb.dut.merge.gather_in_tile, icr_tb.dut.merge.gather_column, icr_tb.dut.merge.gather_charge}
+        === gather_shadow)
+    else $error("S1 holds other data than an ungated S1 while its event is picked");
+
+  pick_taken: assert property (
+    @(posedge icr_tb.clk_core) disable iff (!core_active)
+    icr_tb.dut.merge.pick_event
+    |-> {icr_tb.dut.merge.pick_entry, icr_tb.dut.merge.pick_tile, icr_tb.dut.merge.pick_slot,
+         icr_tb.dut.merge.pick_sum, icr_tb.dut.merge.pick_column, icr_tb.dut.merge.pick_charge} === pick_shadow)
+    else $error("S2 holds other data than an ungated S2 while its event is written back or kept");
+
+  written_taken: assert property (
+    @(posedge icr_tb.clk_core) disable iff (!core_active)
+    icr_tb.dut.merge.written_valid
+    |-> {icr_tb.dut.merge.written_entry, icr_tb.dut.merge.written_tile, icr_tb.dut.merge.written_slot}
+        === written_shadow)
+    else $error("the slot merged the cycle before differs from an ungated copy while it masks the pick");
+
+  write_data_taken: assert property (
+    @(posedge icr_tb.clk_core) disable iff (!core_active)
+    icr_tb.dut.output_fifo.ram_write |-> icr_tb.dut.output_fifo.ram_write_data === write_data_shadow)
+    else $error("the FIFO's write data differs from an ungated copy at a write of port A");
+
+  for (genvar tile = 0; tile < 8; tile++) begin : captures
+    logic [16*DEPTH-1:0] capture_shadow;
+
+    always @(posedge icr_tb.clk_core) begin
+      if (icr_tb.dut.banks[tile].bank.enable) begin
+        capture_shadow <= icr_tb.dut.banks[tile].bank.read_data;
+      end
+    end
+
+    capture_taken: assert property (
+      @(posedge icr_tb.clk_core) disable iff (!core_active)
+      |icr_tb.dut.window.load_strobe |-> icr_tb.dut.banks[tile].bank.capture_data === capture_shadow)
+      else $error("bank %0d's capture differs from an ungated capture at a window load", tile);
+  end
+
+  // PORT REGISTER
+  // The data flops of S0 sit behind a gate that opens on a port load
+  icr_gate_check port (
+    .reference  (icr_tb.clk_core),
+    .active     (core_active),
+    .gate_clock (icr_tb.dut.event_input.port_gate.clk),
+    .gated_clock(icr_tb.dut.event_input.port_gate.gclk),
+    .needed     (icr_tb.dut.event_input.port_load)
+  );
+
+  // BANK PHASE FLOPS
+  for (genvar tile = 0; tile < 8; tile++) begin : phase_gates
+    icr_gate_check phase (
+      .reference  (icr_tb.clk_core),
+      .active     (core_active),
+      .gate_clock (icr_tb.dut.banks[tile].bank.phase_gate.clk),
+      .gated_clock(icr_tb.dut.banks[tile].bank.phase_gate.gclk),
+      .needed     (icr_tb.dut.banks[tile].bank.enable_next != icr_tb.dut.banks[tile].bank.enable
+                   || icr_tb.dut.banks[tile].bank.load_read_next != icr_tb.dut.banks[tile].bank.load_read
+                   || icr_tb.dut.banks[tile].bank.load_write_next != icr_tb.dut.banks[tile].bank.load_write)
+    );
+  end
+
 endmodule
 
 bind icr_tb icr_power_rules power_rules ();
+
+// A gate's input edges are seen at the reference clock's rising edge and judged at its falling edge, when
+// the zero-delay gated clocks have settled.
+module icr_gate_check (
+  input logic reference,    // ungated clock of the domain
+  input logic active,
+  input logic gate_clock,
+  input logic gated_clock,
+  input logic needed        // before the edge: a flop below loads or changes at it
+);
+  bit reached = 0;
+  bit passed = 0;
+  bit wanted = 0;
+
+  always @(posedge gate_clock) begin
+    reached = 1;
+  end
+
+  always @(posedge gated_clock) begin
+    passed = 1;
+  end
+
+  always @(posedge reference) begin
+    wanted = needed;
+  end
+
+  always @(negedge reference) begin
+    if (active && reached && !passed && wanted) begin
+      $error("%m: the gate was shut at an edge at which a flop below it loads or changes");
+    end
+    reached = 0;
+    passed  = 0;
+    wanted  = 0;
+  end
+endmodule
