@@ -602,6 +602,13 @@ foreach inst [[block] getInsts] {
 # fanout limit, and each part gets a buffer at its centre, level by level up to a strong buffer at the gate. The tree
 # builder balanced such groups, which can be spread across the die, with detours that made every register as late
 # as the farthest.
+proc spread {entries} {
+  set xs [lmap entry $entries {lindex $entry 1}]
+  set ys [lmap entry $entries {lindex $entry 2}]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] \
+    - [tcl::mathfunc::min {*}$ys]}]
+}
+
 proc halves {entries limit} {
   if {[llength $entries] <= $limit} {
     return [list $entries]
@@ -632,14 +639,17 @@ foreach inst [[block] getInsts] {
   foreach entry $entries {
     [lindex $entry 0] disconnect
   }
+  # Each part of registers gets a buffer at its centre, the larger one where the part is spread wide, and the
+  # levels above take strong buffers with fewer loads, since their wires are the longest.
   set level 0
-  while {[llength $entries] > $clock_fanout} {
+  while {[llength $entries] > ($level == 0 ? $clock_fanout : $fine_upper_fanout)} {
     incr level
     set count 0
     set next {}
-    foreach part [halves $entries $clock_fanout] {
+    foreach part [halves $entries [expr {$level == 1 ? $clock_fanout : $fine_upper_fanout}]] {
       set point [list [mean [lmap entry $part {lindex $entry 1}]] [mean [lmap entry $part {lindex $entry 2}]]]
-      set buffer [new_buffer [master [lindex $leaf_buffers [expr {$level > 1}]]] \
+      set size [expr {$level > 1 ? 2 : [spread $part] > $fine_leaf_spread}]
+      set buffer [new_buffer [master [lindex $leaf_buffers $size]] \
         clock_fine_[clean_name [$inst getName]]_${level}_[incr count] $point]
       foreach entry $part {
         [lindex $entry 0] connect [[$buffer findITerm X] getNet]

@@ -11,6 +11,9 @@ set clock_fanout 8                    ;# the library's fanout limit binds the tr
 set leaf_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set leaf_max_skew 0.15
 
+set fine_leaf_spread 100.0            ;# um, half-perimeter of a fine gate's leaf part above which it takes the larger buffer
+set fine_upper_fanout 6               ;# loads of a buffer above the leaf level of a fine gate's tree
+
 # Fine gates: every gate but the regional ones, their tile gates and the branch gates, one for a single register
 # group below a regional gate or on the ungated leaves. Each drives its group as a leaf, so it is a sink of the tree
 # above it like a register, and it never heads a branch.

@@ -9,8 +9,9 @@ set core_size {2094.24 1047.06}
 set core_margin {22.68 11.34}
 
 # SPARES
-# Release 1.2 used both spare clk_ring flops of the block, so the ring unit gets two groups here.
-set spare_clock_groups {clk_ring 2}
+# Release 1.2 used both spare clk_ring flops of the block, so the ring unit gets two groups here, and clk_link
+# two as well, so that each small clock keeps at least four spare flops.
+set spare_clock_groups {clk_ring 2 clk_link 2}
 
 # FLOORPLAN CHECK
 # Die and core boxes in um; the rows start on the 0.48 um site grid, 0.36 um inside the margin.
