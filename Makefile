@@ -8,6 +8,7 @@ include tools/level.mk
 include tools/tools.mk
 include tools/checks.mk
 include tools/release.mk
+include tools/formal.mk
 
 .PHONY: all synth place route bench mutants coverage equiv early floorplan-check library library-bad ci signoff clean
 
