@@ -188,6 +188,10 @@ module icr_merge
       for (genvar slot = 0; slot < RING_DEPTH; slot++) begin : candidate_slots
         logic [SLOT_WIDTH-1:0] stored;
         logic                  occupied;
+        logic                  payload_clock;
+        logic                  payload_merged;
+        logic                  payload_under;
+        logic [9:0]            payload_sum;
 
         assign stored   = gather_slots[row][parity][slot];
         assign occupied = (stored[9:0] != 10'd0);
@@ -201,6 +205,27 @@ module icr_merge
         assign candidate_merged[row][parity][slot] = stored[15];
         assign candidate_under[row][parity][slot]  = cfg_merge_enable && !limit[10] && (stored[9:0] < limit[9:0]);
         assign candidate_sum[row][parity][slot]    = stored[9:0] + head_charge;
+
+        // The pick reads a candidate's payload only where its match is set,
+        // so it loads only for an occupied slot of a qualified row. The enable
+        // takes the occupied term through the window's gather selection,
+        // since no registered slot valid reaches the merge.
+        icr_clock_gate payload_gate (
+          .clk        (merge_clock),
+          .enable     (head_event && row_qualified[row] && occupied),
+          .test_enable(scan_en),
+          .gclk       (payload_clock)
+        );
+
+        always_ff @(posedge payload_clock) begin
+          payload_merged <= candidate_merged[row][parity][slot];
+          payload_under  <= candidate_under[row][parity][slot];
+          payload_sum    <= candidate_sum[row][parity][slot];
+        end
+
+        assign gather_merged[row][parity][slot] = payload_merged;
+        assign gather_under[row][parity][slot]  = payload_under;
+        assign gather_sum[row][parity][slot]    = payload_sum;
       end
     end
   end
@@ -224,9 +249,6 @@ module icr_merge
 
   always_ff @(posedge gather_clock) begin
     gather_match   <= candidate_match;
-    gather_merged  <= candidate_merged;
-    gather_under   <= candidate_under;
-    gather_sum     <= candidate_sum;
     gather_entry   <= entry_select;
     gather_tile    <= tile_select;
     gather_in_tile <= in_tile;

@@ -208,15 +208,14 @@ module icr_power_rules;
   // the registers did before, and must equal them at every edge at which a reader takes them.
   localparam int DEPTH = icr_pkg::RING_DEPTH;
 
-  logic [3*2*DEPTH*15+12+16+6+8+10-1:0] gather_shadow;
+  logic [3*2*DEPTH*3+12+16+6+8+10-1:0]  gather_shadow;
   logic [4+8+DEPTH+10+8+10-1:0]         pick_shadow;
   logic [4+8+DEPTH-1:0]                 written_shadow;
   logic [63:0]                          write_data_shadow;
 
   always @(posedge icr_tb.clk_core) begin
     if (icr_tb.dut.merge.merge_gate.enable) begin
-      gather_shadow  <= {icr_tb.dut.merge.candidate_match, icr_tb.dut.merge.candidate_merged,
-                         icr_tb.dut.merge.candidate_under, icr_tb.dut.merge.candidate_sum,
+      gather_shadow  <= {icr_tb.dut.merge.candidate_match,
                          icr_tb.dut.merge.entry_select, icr_tb.dut.merge.tile_select, icr_tb.dut.merge.in_tile,
                          icr_tb.dut.merge.head_column, icr_tb.dut.merge.head_charge};
       pick_shadow    <= {icr_tb.dut.merge.winner_entry, icr_tb.dut.merge.winner_tile, icr_tb.dut.merge.winner_slot,
@@ -231,11 +230,35 @@ module icr_power_rules;
   gather_taken: assert property (
     @(posedge icr_tb.clk_core) disable iff (!core_active)
     icr_tb.dut.merge.gather_event
-    |-> {icr_tb.dut.merge.gather_match, icr_tb.dut.merge.gather_merged, icr_tb.dut.merge.gather_under,
-         icr_tb.dut.merge.gather_sum, icr_tb.dut.merge.gather_entry, icr_tb.dut.merge.gather_tile,
+    |-> {icr_tb.dut.merge.gather_match, icr_tb.dut.merge.gather_entry, icr_tb.dut.merge.gather_tile,
          icr_tb.dut.merge.gather_in_tile, icr_tb.dut.merge.gather_column, icr_tb.dut.merge.gather_charge}
         === gather_shadow)
     else $error("S1 holds other data than an ungated S1 while its event is picked");
+
+  // A candidate's payload is taken only where its match is set
+  for (genvar row = 0; row < 3; row++) begin : payload_rows
+    for (genvar parity = 0; parity < 2; parity++) begin : payload_tiles
+      for (genvar slot = 0; slot < DEPTH; slot++) begin : payload_slots
+        logic [11:0] payload_shadow;
+
+        always @(posedge icr_tb.clk_core) begin
+          if (icr_tb.dut.merge.merge_gate.enable) begin
+            payload_shadow <= {icr_tb.dut.merge.candidate_merged[row][parity][slot],
+                               icr_tb.dut.merge.candidate_under[row][parity][slot],
+                               icr_tb.dut.merge.candidate_sum[row][parity][slot]};
+          end
+        end
+
+        payload_taken: assert property (
+          @(posedge icr_tb.clk_core) disable iff (!core_active)
+          (icr_tb.dut.merge.gather_event && |icr_tb.dut.merge.gather_match[row][parity][slot])
+          |-> {icr_tb.dut.merge.gather_merged[row][parity][slot], icr_tb.dut.merge.gather_under[row][parity][slot],
+               icr_tb.dut.merge.gather_sum[row][parity][slot]} === payload_shadow)
+          else $error("the payload of row %0d, tile parity %0d, slot %0d differs from an ungated S1 where it matches",
+                      row, parity, slot);
+      end
+    end
+  end
 
   pick_taken: assert property (
     @(posedge icr_tb.clk_core) disable iff (!core_active)

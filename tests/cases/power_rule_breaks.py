@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Writes a copy of the RTL folder with one power rule or one rule of the testbench's RTL checks broken. Only the
-# early release and the slot gap also change a port, so the others can be rejected only by these rules.
+# early release, the slot gap and the payload enable also change a port, so the others can be rejected only by
+# these rules.
 import os
 import shutil
 import sys
@@ -17,6 +18,8 @@ BREAKS = {
                   "    .enable     (read_clock_enable),\n    .test_enable(1'b1),"),
     "release_early": ("icr_reset_sync.sv", "      first_stage <= 1'b0;\n      released    <= 1'b0;",
                       "      released    <= 1'b0;"),
+    "payload_neighbor": ("icr_merge.sv", ".enable     (head_event && row_qualified[row] && occupied),",
+                         ".enable     (head_event && candidate_match[row][parity][slot][1]),"),
     "slot_gap": ("icr_rowbuf.sv", "(COUNT_WIDTH'(slot) < count[tile]) ? {1'b0, slots[slot]}",
                  "(COUNT_WIDTH'(slot) < count[tile] && !(slot == 0 && full[tile])) ? {1'b0, slots[slot]}"),
 }
