@@ -386,6 +386,7 @@ power-rules-bad:
 	$(call power_rules_reject,link_gate)
 	$(call power_rules_reject,release_early)
 	$(call power_rules_reject,slot_gap)
+	$(call power_rules_reject,payload_neighbor)
 
 # BENCH FAULTS
 # The testbench on copies of the RTL with one fault each (tests/cases/bench_faults.py), each caught by the run
