@@ -44,7 +44,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.hash
 	sed -i -E 's/(RING_DEPTH[[:space:]]*=[[:space:]]*)[0-9]+/\1$(SYNTH_DEPTH)/' $(SYNTH_COPY)/$(notdir $(SYNTH_PACKAGE))
 	test "$$(diff $(SYNTH_PACKAGE) $(SYNTH_COPY)/$(notdir $(SYNTH_PACKAGE)) | grep -c '^>')" -le 1
 	grep -q -E 'RING_DEPTH[[:space:]]*=[[:space:]]*$(SYNTH_DEPTH)\b' $(SYNTH_COPY)/$(notdir $(SYNTH_PACKAGE))
-	SYNTH_TOP=$(SYNTH_TOP) SYNTH_THREADS=$(or $(JOBS),4) gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_DEPTH) $(SYNTH_SOURCES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	SYNTH_TOP=$(SYNTH_TOP) gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_DEPTH) $(SYNTH_SOURCES) > $(SYNTH_DIR)/synth.log 2>&1 \
 		|| { tail -n 20 $(SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
 	grep -E 'FLOW-040|PROOF-001' $(SYNTH_DIR)/synth.log
 	cat $(SYNTH_REPORT)
@@ -94,7 +94,7 @@ equiv: $(SYNTH_NETLIST)
 	  echo "control_rule: off"; \
 	  echo "constants: {scan_en: 0, test_mode: 0}"; \
 	  echo "hints: ['in/stages']"; \
-	  echo "threads: $(or $(JOBS),4)"; \
+	  echo "threads: 4"; \
 	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
 	  echo "report_json: 'report.json'"; \
 	  echo "log_file: 'eqcheck.log'"; \

@@ -50,7 +50,7 @@ set_design_rules -same_polarity
 set_design_rules -needed_arms
 
 # DESIGN
-set_thread_count [expr {[info exists ::env(SYNTH_THREADS)] ? $::env(SYNTH_THREADS) : 4}]
+set_thread_count 4
 read_rtl -top $top $rtl_files
 link_design $top
 
