@@ -207,12 +207,13 @@ module icr_merge
         assign candidate_sum[row][parity][slot]    = stored[9:0] + head_charge;
 
         // The pick reads a candidate's payload only where its match is set,
-        // so it loads only for an occupied slot of a qualified row. The enable
-        // takes the occupied term through the window's gather selection,
-        // since no registered slot valid reaches the merge.
+        // so it loads only for an occupied slot of a qualified row whose tile
+        // holds a target. The enable takes the occupied term through the
+        // window's gather selection, since no registered slot valid reaches
+        // the merge.
         icr_clock_gate payload_gate (
           .clk        (merge_clock),
-          .enable     (head_event && row_qualified[row] && occupied),
+          .enable     (head_event && row_qualified[row] && occupied && (|in_tile[parity])),
           .test_enable(scan_en),
           .gclk       (payload_clock)
         );

@@ -18,7 +18,7 @@ BREAKS = {
                   "    .enable     (read_clock_enable),\n    .test_enable(1'b1),"),
     "release_early": ("icr_reset_sync.sv", "      first_stage <= 1'b0;\n      released    <= 1'b0;",
                       "      released    <= 1'b0;"),
-    "payload_neighbor": ("icr_merge.sv", ".enable     (head_event && row_qualified[row] && occupied),",
+    "payload_neighbor": ("icr_merge.sv", ".enable     (head_event && row_qualified[row] && occupied && (|in_tile[parity])),",
                          ".enable     (head_event && candidate_match[row][parity][slot][1]),"),
     "slot_gap": ("icr_rowbuf.sv", "(COUNT_WIDTH'(slot) < count[tile]) ? {1'b0, slots[slot]}",
                  "(COUNT_WIDTH'(slot) < count[tile] && !(slot == 0 && full[tile])) ? {1'b0, slots[slot]}"),
