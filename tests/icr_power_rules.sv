@@ -77,46 +77,56 @@ module icr_power_rules;
 
   // FINE GATES
   // Each fine gate must pass every edge at which a flop below it would load under the unit's own condition or
-  // change, so a shut gate only hides edges that change nothing.
+  // change, so a shut gate only hides edges that change nothing. It must also stay shut at every edge at which
+  // its registers have nothing to load, so a gate held open fails as well. Shift mode opens every gate, so
+  // neither rule is judged while scan_en is set.
   bit core_active;
   bit link_active;
+  bit core_judged;
+  bit link_judged;
 
   assign core_active = armed && icr_tb.dut.core_reset_n === 1'b1;
   assign link_active = link_armed && icr_tb.dut.link_reset_n === 1'b1;
+  assign core_judged = core_active && icr_tb.scan_en === 1'b0;
+  assign link_judged = link_active && icr_tb.scan_en === 1'b0;
 
   for (genvar tile = 0; tile < 8; tile++) begin : bank_fine_gates
     icr_gate_check control (
       .reference  (icr_tb.clk_core),
-      .active     (core_active),
+      .active     (core_judged),
       .gate_clock (icr_tb.dut.banks[tile].bank.control_gate.clk),
       .gated_clock(icr_tb.dut.banks[tile].bank.control_gate.gclk),
-      .needed     (icr_tb.dut.banks[tile].bank.load_read || icr_tb.dut.banks[tile].bank.load_write)
+      .needed     (icr_tb.dut.banks[tile].bank.load_read || icr_tb.dut.banks[tile].bank.load_write),
+      .loads      (icr_tb.dut.banks[tile].bank.load_read || icr_tb.dut.banks[tile].bank.load_write)
     );
 
     icr_gate_check data (
       .reference  (icr_tb.clk_core),
-      .active     (core_active),
+      .active     (core_judged),
       .gate_clock (icr_tb.dut.banks[tile].bank.data_gate.clk),
       .gated_clock(icr_tb.dut.banks[tile].bank.data_gate.gclk),
-      .needed     (icr_tb.dut.banks[tile].bank.load_read)
+      .needed     (icr_tb.dut.banks[tile].bank.load_read),
+      .loads      (icr_tb.dut.banks[tile].bank.load_read)
     );
   end
 
   icr_gate_check retire_pending (
     .reference  (icr_tb.clk_core),
-    .active     (core_active),
+    .active     (core_judged),
     .gate_clock (icr_tb.dut.retire.pending_gate.clk),
     .gated_clock(icr_tb.dut.retire.pending_gate.gclk),
-    .needed     (icr_tb.dut.retire.load || icr_tb.dut.retire.emit)
+    .needed     (icr_tb.dut.retire.load || icr_tb.dut.retire.emit),
+    .loads      (icr_tb.dut.retire.load || icr_tb.dut.retire.emit)
   );
 
   for (genvar entry = 0; entry < icr_pkg::QUEUE_DEPTH; entry++) begin : queue_fine_gates
     icr_gate_check queue (
       .reference  (icr_tb.clk_core),
-      .active     (core_active),
+      .active     (core_judged),
       .gate_clock (icr_tb.dut.retire.queue_entries[entry].queue_gate.clk),
       .gated_clock(icr_tb.dut.retire.queue_entries[entry].queue_gate.gclk),
-      .needed     (icr_tb.dut.retire.emit && icr_tb.dut.retire.queue_write == 2'(entry))
+      .needed     (icr_tb.dut.retire.emit && icr_tb.dut.retire.queue_write == 2'(entry)),
+      .loads      (icr_tb.dut.retire.emit && icr_tb.dut.retire.queue_write == 2'(entry))
     );
   end
 
@@ -124,10 +134,12 @@ module icr_power_rules;
     for (genvar slot = 0; slot < icr_pkg::RING_DEPTH; slot++) begin : slots
       icr_gate_check slot_check (
         .reference  (icr_tb.clk_core),
-        .active     (core_active),
+        .active     (core_judged),
         .gate_clock (icr_tb.dut.rowbuf.tiles[tile].slot_groups[slot].slot_gate.clk),
         .gated_clock(icr_tb.dut.rowbuf.tiles[tile].slot_groups[slot].slot_gate.gclk),
         .needed     ((icr_tb.dut.rowbuf.full[tile] && !icr_tb.dut.rowbuf.clear)
+                     || icr_tb.dut.rowbuf.tiles[tile].position == slot),
+        .loads      ((icr_tb.dut.rowbuf.full[tile] && !icr_tb.dut.rowbuf.clear)
                      || icr_tb.dut.rowbuf.tiles[tile].position == slot)
       );
     end
@@ -135,72 +147,81 @@ module icr_power_rules;
 
   icr_gate_check discard (
     .reference  (icr_tb.clk_core),
-    .active     (core_active),
+    .active     (core_judged),
     .gate_clock (icr_tb.dut.output_fifo.discard_gate.clk),
     .gated_clock(icr_tb.dut.output_fifo.discard_gate.gclk),
-    .needed     (icr_tb.dut.output_fifo.write_state == 3'd2)
+    .needed     (icr_tb.dut.output_fifo.write_state == 3'd2),
+    .loads      (icr_tb.dut.output_fifo.write_state == 3'd2)
   );
 
   icr_gate_check spare (
     .reference  (icr_tb.clk_link),
-    .active     (link_active),
+    .active     (link_judged),
     .gate_clock (icr_tb.dut.output_fifo.spare_gate.clk),
     .gated_clock(icr_tb.dut.output_fifo.spare_gate.gclk),
-    .needed     (icr_tb.dut.output_fifo.port_keep != icr_tb.dut.output_fifo.spare_valid)
+    .needed     (icr_tb.dut.output_fifo.port_keep != icr_tb.dut.output_fifo.spare_valid),
+    .loads      (icr_tb.dut.output_fifo.port_keep != icr_tb.dut.output_fifo.spare_valid)
   );
 
   icr_gate_check skid (
     .reference  (icr_tb.clk_core),
-    .active     (core_active),
+    .active     (core_judged),
     .gate_clock (icr_tb.dut.event_input.skid_gate.clk),
     .gated_clock(icr_tb.dut.event_input.skid_gate.gclk),
-    .needed     (icr_tb.dut.event_input.skid_load)
+    .needed     (icr_tb.dut.event_input.skid_load),
+    .loads      (icr_tb.dut.event_input.skid_load)
   );
 
   icr_gate_check open_row (
     .reference  (icr_tb.clk_core),
-    .active     (core_active),
+    .active     (core_judged),
     .gate_clock (icr_tb.dut.event_input.row_gate.clk),
     .gated_clock(icr_tb.dut.event_input.row_gate.gclk),
     .needed     (icr_tb.dut.event_input.issue_close
+                 || (icr_tb.dut.event_input.issue_beat && !icr_tb.dut.event_input.frame_open)),
+    .loads      (icr_tb.dut.event_input.issue_close
                  || (icr_tb.dut.event_input.issue_beat && !icr_tb.dut.event_input.frame_open))
   );
 
   // Counters change only when they count or clear
   icr_gate_check merges (
     .reference  (icr_tb.clk_core),
-    .active     (core_active),
+    .active     (core_judged),
     .gate_clock (icr_tb.dut.merge.merges_gate.clk),
     .gated_clock(icr_tb.dut.merge.merges_gate.gclk),
     .needed     ((icr_tb.dut.frame_end ? 16'd0 : icr_tb.dut.merges) + {15'd0, icr_tb.dut.merge.pick_merge}
-                 != icr_tb.dut.merges)
+                 != icr_tb.dut.merges),
+    .loads      (icr_tb.dut.frame_end || icr_tb.dut.merge.pick_merge)
   );
 
   icr_gate_check rehits (
     .reference  (icr_tb.clk_core),
-    .active     (core_active),
+    .active     (core_judged),
     .gate_clock (icr_tb.dut.merge.rehits_gate.clk),
     .gated_clock(icr_tb.dut.merge.rehits_gate.gclk),
     .needed     ((icr_tb.dut.frame_end ? 16'd0 : icr_tb.dut.rehits) + {15'd0, icr_tb.dut.merge.pick_rehit}
-                 != icr_tb.dut.rehits)
+                 != icr_tb.dut.rehits),
+    .loads      (icr_tb.dut.frame_end || icr_tb.dut.merge.pick_rehit)
   );
 
   icr_gate_check overflows (
     .reference  (icr_tb.clk_core),
-    .active     (core_active),
+    .active     (core_judged),
     .gate_clock (icr_tb.dut.merge.overflows_gate.clk),
     .gated_clock(icr_tb.dut.merge.overflows_gate.gclk),
     .needed     ((icr_tb.dut.frame_end ? 16'd0 : icr_tb.dut.overflows) + {15'd0, icr_tb.dut.keep_overflow}
-                 != icr_tb.dut.overflows)
+                 != icr_tb.dut.overflows),
+    .loads      (icr_tb.dut.frame_end || icr_tb.dut.keep_overflow)
   );
 
   icr_gate_check discards (
     .reference  (icr_tb.clk_core),
-    .active     (core_active),
+    .active     (core_judged),
     .gate_clock (icr_tb.dut.merge.discards_gate.clk),
     .gated_clock(icr_tb.dut.merge.discards_gate.gclk),
     .needed     ((icr_tb.dut.frame_end ? 16'd0 : icr_tb.dut.discards)
-                 + (icr_tb.dut.discard_valid ? {7'd0, icr_tb.dut.discard_count} : 16'd0) != icr_tb.dut.discards)
+                 + (icr_tb.dut.discard_valid ? {7'd0, icr_tb.dut.discard_count} : 16'd0) != icr_tb.dut.discards),
+    .loads      (icr_tb.dut.frame_end || icr_tb.dut.discard_valid)
   );
 
   // GATES ON A READER'S VALID
@@ -295,25 +316,36 @@ module icr_power_rules;
   end
 
   // PORT REGISTER
-  // The data flops of S0 sit behind a gate that opens on a port load
+  // The data flops of S0 sit behind a gate that opens on a port load, a beat from the port or from the skid. The
+  // load is rebuilt here from the handshake, so a port_load that drops the skid term fails as well.
+  logic port_load;
+
+  assign port_load = (!icr_tb.dut.event_input.head_valid || icr_tb.dut.event_input.issue_beat)
+                     && (icr_tb.dut.event_input.skid_valid
+                         || (icr_tb.dut.event_input.evt_in_valid && icr_tb.dut.event_input.evt_in_ready));
+
   icr_gate_check port (
     .reference  (icr_tb.clk_core),
-    .active     (core_active),
+    .active     (core_judged),
     .gate_clock (icr_tb.dut.event_input.port_gate.clk),
     .gated_clock(icr_tb.dut.event_input.port_gate.gclk),
-    .needed     (icr_tb.dut.event_input.port_load)
+    .needed     (port_load),
+    .loads      (port_load)
   );
 
   // BANK PHASE FLOPS
   for (genvar tile = 0; tile < 8; tile++) begin : phase_gates
     icr_gate_check phase (
       .reference  (icr_tb.clk_core),
-      .active     (core_active),
+      .active     (core_judged),
       .gate_clock (icr_tb.dut.banks[tile].bank.phase_gate.clk),
       .gated_clock(icr_tb.dut.banks[tile].bank.phase_gate.gclk),
       .needed     (icr_tb.dut.banks[tile].bank.enable_next != icr_tb.dut.banks[tile].bank.enable
                    || icr_tb.dut.banks[tile].bank.load_read_next != icr_tb.dut.banks[tile].bank.load_read
-                   || icr_tb.dut.banks[tile].bank.load_write_next != icr_tb.dut.banks[tile].bank.load_write)
+                   || icr_tb.dut.banks[tile].bank.load_write_next != icr_tb.dut.banks[tile].bank.load_write),
+      .loads      (icr_tb.dut.banks[tile].bank.enable_next || icr_tb.dut.banks[tile].bank.load_read_next
+                   || icr_tb.dut.banks[tile].bank.load_write_next || icr_tb.dut.banks[tile].bank.enable
+                   || icr_tb.dut.banks[tile].bank.load_read || icr_tb.dut.banks[tile].bank.load_write)
     );
   end
 
@@ -328,11 +360,13 @@ module icr_gate_check (
   input logic active,
   input logic gate_clock,
   input logic gated_clock,
-  input logic needed        // before the edge: a flop below loads or changes at it
+  input logic needed,       // before the edge: a flop below loads or changes at it
+  input logic loads         // before the edge: the registers below have something to load
 );
   bit reached = 0;
   bit passed = 0;
   bit wanted = 0;
+  bit allowed = 0;
 
   always @(posedge gate_clock) begin
     reached = 1;
@@ -343,15 +377,20 @@ module icr_gate_check (
   end
 
   always @(posedge reference) begin
-    wanted = needed;
+    wanted  = needed;
+    allowed = loads;
   end
 
   always @(negedge reference) begin
     if (active && reached && !passed && wanted) begin
       $error("%m: the gate was shut at an edge at which a flop below it loads or changes");
     end
+    if (active && passed && !allowed) begin
+      $error("%m: the gate passed an edge at which its registers have nothing to load");
+    end
     reached = 0;
     passed  = 0;
     wanted  = 0;
+    allowed = 0;
   end
 endmodule
