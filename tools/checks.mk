@@ -354,14 +354,15 @@ POWER_RULES_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open
 
 # $(1) RTL files, $(2) log folder
 define power_rules_sim
-timeout $(CHECKS_TIMEOUT) python3 scripts/power_rules.py --logs $(2) -- poppy sim $(CHECKS_MODELS) -nospecify \
-	--timescale 1ns/1ps --threads $(CHECKS_THREADS) -DICR_RTL_CHECKS --top icr_tb $(1) $(CHECKS_BENCH) \
-	$(CHECKS_TESTS)/icr_power_rules.sv
+timeout $(CHECKS_TIMEOUT) python3 scripts/power_rules.py --design $(CHECKS_SOURCE)/design.json --logs $(2) \
+	-- poppy sim $(CHECKS_MODELS) -nospecify --timescale 1ns/1ps --threads $(CHECKS_THREADS) -DICR_RTL_CHECKS \
+	--top icr_tb $(1) $(CHECKS_BENCH) $(CHECKS_TESTS)/icr_power_rules.sv
 endef
 
 # The break is made in a copy of the RTL that the rules run on, the level's or the ECO's copy where
 # there is one. Every file of the design must come from that folder, or the simulation would mix the
-# broken copy with unbroken files.
+# broken copy with unbroken files. A rejection counts only if a run shows the message of the rule that
+# the break is aimed at, since most breaks also upset the testbench.
 POWER_RULES_RTL_DIR := $(patsubst ./%,%,$(CHECKS_SOURCE)/rtl)
 
 # $(1) name of the break
@@ -372,13 +373,14 @@ define power_rules_reject
 	$(call check_rejects,power_rules,$(CHECKS_DIR)/bad/rules/$(1)/rules.log,\
 		$(call power_rules_sim,$(patsubst $(POWER_RULES_RTL_DIR)/%,$(CHECKS_DIR)/bad/rules/$(1)/rtl/%,$(POWER_RULES_RTL)),\
 		$(CHECKS_DIR)/bad/rules/$(1)))
+	@python3 tests/cases/power_rule_breaks.py --seen $(1) $(CHECKS_DIR)/bad/rules/$(1)
 endef
 
-power-rules:
+power-rules: $(LEVEL_PREPARE)
 	$(call check_run,power_rules,$(CHECKS_DIR)/rules/rules.log,\
 		$(call power_rules_sim,$(POWER_RULES_RTL),$(CHECKS_DIR)/rules))
 
-power-rules-bad:
+power-rules-bad: $(LEVEL_PREPARE)
 	$(call power_rules_reject,marker_load)
 	$(call power_rules_reject,retire_gate)
 	$(call power_rules_reject,empty_write)
@@ -386,6 +388,42 @@ power-rules-bad:
 	$(call power_rules_reject,link_gate)
 	$(call power_rules_reject,release_early)
 	$(call power_rules_reject,slot_gap)
+	$(call power_rules_reject,bank_control_open)
+	$(call power_rules_reject,bank_data_open)
+	$(call power_rules_reject,bank_phase_open)
+	$(call power_rules_reject,retire_pending_open)
+	$(call power_rules_reject,retire_queue_open)
+	$(call power_rules_reject,rowbuf_slot_open)
+	$(call power_rules_reject,fifo_discard_open)
+	$(call power_rules_reject,fifo_spare_open)
+	$(call power_rules_reject,input_skid_open)
+	$(call power_rules_reject,input_row_open)
+	$(call power_rules_reject,port_open)
+	$(call power_rules_reject,merges_open)
+	$(call power_rules_reject,rehits_open)
+	$(call power_rules_reject,overflows_open)
+	$(call power_rules_reject,discards_open)
+	$(call power_rules_reject,bank_control_shut)
+	$(call power_rules_reject,bank_data_shut)
+	$(call power_rules_reject,bank_phase_shut)
+	$(call power_rules_reject,retire_pending_shut)
+	$(call power_rules_reject,retire_queue_shut)
+	$(call power_rules_reject,rowbuf_slot_shut)
+	$(call power_rules_reject,fifo_discard_shut)
+	$(call power_rules_reject,fifo_spare_shut)
+	$(call power_rules_reject,input_skid_shut)
+	$(call power_rules_reject,input_row_shut)
+	$(call power_rules_reject,merges_shut)
+	$(call power_rules_reject,rehits_shut)
+	$(call power_rules_reject,overflows_shut)
+	$(call power_rules_reject,discards_shut)
+	$(call power_rules_reject,port_gate_no_skid)
+	$(call power_rules_reject,port_load_no_skid)
+	$(call power_rules_reject,gather_missed)
+	$(call power_rules_reject,pick_missed)
+	$(call power_rules_reject,written_missed)
+	$(call power_rules_reject,capture_missed)
+	$(call power_rules_reject,write_data_missed)
 	$(call power_rules_reject,payload_neighbor)
 
 # BENCH FAULTS
