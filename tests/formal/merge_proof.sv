@@ -123,12 +123,27 @@ module merge_proof
   // registers load behind it, and pick_merge and pick_rehit take it as a term.
   always_comb begin
     if (merge.gather_event) begin
-      gather_taken: assert ({merge.gather_match, merge.gather_merged, merge.gather_under, merge.gather_sum,
-                             merge.gather_entry, merge.gather_tile, merge.gather_in_tile, merge.gather_column,
-                             merge.gather_charge}
-                            == {gather_match_shadow, gather_merged_shadow, gather_under_shadow, gather_sum_shadow,
-                                gather_entry_shadow, gather_tile_shadow, gather_in_tile_shadow, gather_column_shadow,
-                                gather_charge_shadow});
+      gather_taken: assert ({merge.gather_match, merge.gather_entry, merge.gather_tile, merge.gather_in_tile,
+                             merge.gather_column, merge.gather_charge}
+                            == {gather_match_shadow, gather_entry_shadow, gather_tile_shadow, gather_in_tile_shadow,
+                                gather_column_shadow, gather_charge_shadow});
+    end
+  end
+
+  // A candidate's payload (merged, under, sum) is read only where one of
+  // its match bits is set, through eligible and the winner's sum.
+  for (genvar row = 0; row < 3; row++) begin : payload_rows
+    for (genvar parity = 0; parity < 2; parity++) begin : payload_tiles
+      for (genvar slot = 0; slot < RING_DEPTH; slot++) begin : payload_slots
+        always_comb begin
+          if (merge.gather_event && (|merge.gather_match[row][parity][slot])) begin
+            payload_taken: assert ({merge.gather_merged[row][parity][slot], merge.gather_under[row][parity][slot],
+                                    merge.gather_sum[row][parity][slot]}
+                                   == {gather_merged_shadow[row][parity][slot], gather_under_shadow[row][parity][slot],
+                                       gather_sum_shadow[row][parity][slot]});
+          end
+        end
+      end
     end
   end
 
