@@ -10,7 +10,8 @@ alone), and G1 to G4 come from it. A fifth read the plan of the derivative ``icr
 level of its own), and H1 to H6 come from it. A sixth read the derivative's first full pass (run F5) as a hand-off
 ahead of release 2.0, which carries both levels, and J1 to J7 come from it. A seventh read the plan of revision B, the
 block's next all-layer revision, and M1 to M3 come from it. An eighth read the plan of release 4.0, which cuts the clock
-power of both levels under a locked testbench, and N1 to N5 come from it. The last column names the testbench run
+power of both levels under a locked testbench, and N1 to N5 come from it, N6 to N10 from a ninth review after run X1.
+The last column names the testbench run
 (``+test=``), the layout check or the run that covers the fix.
 
 .. list-table::
@@ -370,3 +371,49 @@ power of both levels under a locked testbench, and N1 to N5 come from it. The la
      - Spare flops take the leaf of a regional gate or an ungated leaf, never the net of a fine gate.
      - run X1: with the released rule 50 of 100 spare flops hung below fine gates, with the trial's rule none; the
        job's spare check is to list each spare flop's gate
+   * - N6
+     - S0's data gate opened on a port beat misses the skid. With beat A held in the head during a close stall and B
+       in the skid, the head takes C from the skid while ``evt_in_valid`` is low, so the gate stays shut for that
+       load, ``head_valid`` rises over stale data, B leaves twice and C is lost.
+     - serious
+     - The gate's enable is the head register's own load condition, ``port_load``, a beat from the port or from the
+       skid.
+     - the locked bench's short_rows and close_stall runs on both levels' RTL (run Y2), the power rule of S0's gate,
+       which rebuilds the load from the handshake and the skid, and the bad inputs ``port_gate_no_skid`` and
+       ``port_load_no_skid`` (``make power-rules-bad``, 11 of 12 runs fail each); the netlists' gate-level runs are
+       those of the sign-off command (run Y1, block)
+   * - N7
+     - A branch gate enabled from the row's occupancy alone stays shut in the first frame with events after a reset
+       or a blanked frame, where the occupancy map is clear but the row buffer or S0 to S2 hold events of the row, so
+       kept events are never written.
+     - serious
+     - Branch gates are left out of revision 5 and ``icr_d3`` revision 2. No enable was built that is decoded a cycle
+       ahead from every source of a bank access and held through the edge that clears the phase flops.
+     - nothing to cover in these revisions; the branch gate's assertion is not written
+   * - N8
+     - The kept outline was expected to fail the floorplan check's starting utilization of 0.54 within 0.01, since
+       fine gates remove enable multiplexers.
+     - moderate
+     - The outline stays, because it is the chip's and the abstract's, and the check keeps its bar.
+     - run Y2: the check passes on both layouts (0.5328 block, 0.5313 ``icr_d3``), so there is no listed miss; CI's
+       floorplan bad case still fails on its outline, macro, pin, chain and layer faults
+   * - N9
+     - The kit's gating cell has drive 1 only, so a fine gate cannot drive a wide group's wire, and a buffer stage
+       below it adds latency.
+     - serious
+     - Each fine gate with more than eight registers drives one ``sg13g2_buf_16`` at the gate, and below it a tree of
+       leaf buffers built by halving the registers' spread. A leaf part wider than 100 um takes ``sg13g2_buf_8``.
+     - run Y2's region tables at three corners on both routed layouts: latest clk_core sink 2.744 ns (block) and
+       2.804 ns (``icr_d3``) at slow with spare flops in; the placed ``icr_d3`` before the RTL froze was not judged
+       apart
+   * - N10
+     - The first rules asked of every gate that no flop below a shut gate would change and that it stays shut with
+       nothing to load. A reader-valid gate skips loads that do change its flops, so both rules would fire in every
+       run.
+     - serious
+     - Load-condition gates keep both rules and equivalence. Reader-valid gates get a comparison with an ungated
+       shadow at every edge where the reader takes them, a bad input that misses one such load, and a unit-level
+       proof.
+     - ``make power-rules`` in all twelve runs on both levels, ``make power-rules-bad`` (44 bad inputs, each raising
+       its own rule's message), and ``make formal``: the merge, bank capture and FIFO write data proofs pass by
+       k-induction and each fails on a narrowed enable (``make formal-bad``)

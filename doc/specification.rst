@@ -331,6 +331,75 @@ is 2.363 mW against 33.574 mW at full load, or 7.0% (run record I1). That estima
 feed the 59 gates and the ungated flops every cycle, so the figure on the routed layout is higher, 12.8% on F3 (see
 Figures and own checks).
 
+Fine gates of revision 5
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision 5 of the block and revision 2 of ``icr_d3`` keep the regional gates above and add fine gates below them.
+Every fine gate is an ``icr_clock_gate`` with ``scan_en`` as its test enable, so every gate is open in shift. A
+load-condition gate opens exactly at the edges where its registers load. A reader-valid gate opens at the edges where
+its registers' reader can take them, so a register may keep a stale value that no reader takes. S0's data flops move
+behind a gate of their own, while its ready, valid and beat flags stay on the ungated leaf (Design review, N1 and N6).
+Each bank's enable and phase flops get a leaf gate beside the bank gate. There are no branch gates on the trunk
+(Design review, N7).
+
+The open shares are the gate fit's on run Y2's routed layouts, as the share of clk_core cycles in which the gate is
+open in the full-load and the blanked window. Figures for ``icr_d3`` are in parentheses where they differ.
+
++-------------------------------------------+-------+-----------+---------------------------------------+-----------------+------------+
+| gate                                      | kind  | flops     | enable                                | full open       | idle open  |
++===========================================+=======+===========+=======================================+=================+============+
+| ``event_input.port_gate``                 | load  | 38        | ``port_load``, a beat from the port   | 100%            | 12.5%      |
+|                                           |       |           | or the skid                           |                 |            |
++-------------------------------------------+-------+-----------+---------------------------------------+-----------------+------------+
+| ``event_input.skid_gate``                 | load  | 32        | ``skid_load``                         | 0%              | 0%         |
++-------------------------------------------+-------+-----------+---------------------------------------+-----------------+------------+
+| ``event_input.row_gate``                  | load  | 14        | a close, or a frame's first beat      | 12.5%           | 12.5%      |
++-------------------------------------------+-------+-----------+---------------------------------------+-----------------+------------+
+| ``merge.gather_gate``                     | read  | 124 (106) | ``head_event``; read at               | 100%            | 0%         |
+|                                           |       |           | ``gather_event``                      |                 |            |
++-------------------------------------------+-------+-----------+---------------------------------------+-----------------+------------+
+| ``merge...payload_gate`` x24 (x18)        | read  | 12        | ``head_event``, the row qualified,    | 13.0% (17.2%)   | 0%         |
+|                                           |       |           | the slot occupied and a target in its |                 |            |
+|                                           |       |           | tile parity; read where a match bit   |                 |            |
+|                                           |       |           | of the candidate is set               |                 |            |
++-------------------------------------------+-------+-----------+---------------------------------------+-----------------+------------+
+| ``merge.pick_gate``                       | read  | 44 (43)   | ``gather_event``; read at             | 100%            | 0%         |
+|                                           |       |           | ``pick_merge`` or a keep              |                 |            |
++-------------------------------------------+-------+-----------+---------------------------------------+-----------------+------------+
+| ``merge.written_gate``                    | read  | 16 (15)   | ``pick_merge``; read at               | 9.2%            | 0%         |
+|                                           |       |           | ``written_valid``                     |                 |            |
++-------------------------------------------+-------+-----------+---------------------------------------+-----------------+------------+
+| ``merge.{merges,rehits,overflows,         | load  | 16 each   | ``frame_end`` or the counter's event  | 0.05% to 12.8%  | 0%         |
+| discards}_gate``                          |       |           |                                       |                 |            |
++-------------------------------------------+-------+-----------+---------------------------------------+-----------------+------------+
+| ``rowbuf...slot_gate`` x32 (x24)          | load  | 15        | a shift, or the slot's write position | 2.9% (4.0%)     | 0%         |
++-------------------------------------------+-------+-----------+---------------------------------------+-----------------+------------+
+| ``banks[N].bank.phase_gate`` x8           | load  | 3         | ``enable_next || enable``             | 50.0%           | 0%         |
++-------------------------------------------+-------+-----------+---------------------------------------+-----------------+------------+
+| ``banks[N].bank.control_gate`` x8         | load  | 10        | ``load_read || load_write``           | 25.0%           | 0%         |
++-------------------------------------------+-------+-----------+---------------------------------------+-----------------+------------+
+| ``banks[N].bank.data_gate`` x8            | load  | 64 (48)   | ``load_read``                         | 12.5%           | 0%         |
++-------------------------------------------+-------+-----------+---------------------------------------+-----------------+------------+
+| ``banks[N].bank.capture_gate`` x8         | read  | 64 (48)   | the bank enabled with no load; read   | 12.5%           | 0%         |
+|                                           |       |           | at the window's load strobe           |                 |            |
++-------------------------------------------+-------+-----------+---------------------------------------+-----------------+------------+
+| ``retire.pending_gate``                   | load  | 37 (28)   | ``load || emit``                      | 62.3%           | 0%         |
++-------------------------------------------+-------+-----------+---------------------------------------+-----------------+------------+
+| ``retire.queue_entries[N].queue_gate`` x4 | load  | 64        | ``emit`` into that entry              | 12.5%           | 0%         |
++-------------------------------------------+-------+-----------+---------------------------------------+-----------------+------------+
+| ``output_fifo.write_data_gate``           | read  | 64        | ``write_accept``; read at port A's    | 49.9%           | 0%         |
+|                                           |       |           | write                                 |                 |            |
++-------------------------------------------+-------+-----------+---------------------------------------+-----------------+------------+
+| ``output_fifo.discard_gate``              | load  | 9         | the discard count's state             | 0%              | 0%         |
++-------------------------------------------+-------+-----------+---------------------------------------+-----------------+------------+
+| ``output_fifo.spare_gate`` (clk_link)     | load  | 64        | a spare word taken or freed           | 0%              | 0%         |
++-------------------------------------------+-------+-----------+---------------------------------------+-----------------+------------+
+
+The window's 32 tile gates, the row buffer's eight tile gates and RET's row gate are revision B's. Below a fine gate
+with more than eight registers the tree stage places one ``sg13g2_buf_16`` beside the gate and a tree of leaf buffers
+below it (Design review, N9). The gated share on run Y2 is 99.1% of 5,775 clk_core design flops in the block and
+98.9% of 4,654 in ``icr_d3``, counted behind the regional gates with the fine gates' flops inside them.
+
 Clock trunk as built
 ~~~~~~~~~~~~~~~~~~~~
 

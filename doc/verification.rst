@@ -390,6 +390,47 @@ derivative's own copy under ``make LEVEL=icr_d3 power-rules-bad``.
 Neither of the first two nor an early release of clk_core alone changes a port, and the survivors that they copy
 still count in the sign-off figures, for the reason given under Open survivors.
 
+Fine gates of revision 5
+------------------------
+
+Each fine gate is checked by its kind. A load-condition gate has two rules in ``icr_gate_check``: the gate is never
+shut at an edge where a flop below it loads or changes, and it never passes an edge at which its registers have
+nothing to load. Counters count the clear and the count as loads, and the bank phase gate counts any current or next
+phase bit. S0's rule rebuilds the head's load from the handshake and the skid instead of reading ``port_load``, so a
+``port_load`` without its skid term fails it (Design review, N6). A reader-valid gate is compared with an ungated
+shadow at every edge where its reader takes it:
+
++-----------------------------+---------------------------------------+-------------------------------------------+
+| gate                        | reader's guard                        | shadow compared                           |
++=============================+=======================================+===========================================+
+| merge gather                | ``gather_event``                      | match bits, entry, tile, column, charge   |
++-----------------------------+---------------------------------------+-------------------------------------------+
+| merge payload, per candidate| ``gather_event`` and a match bit of   | merged, under, sum                        |
+|                             | that candidate                        |                                           |
++-----------------------------+---------------------------------------+-------------------------------------------+
+| merge pick                  | ``pick_merge`` and ``keep_valid``     | slot identity and sum; column and charge  |
++-----------------------------+---------------------------------------+-------------------------------------------+
+| merge written               | ``written_valid``                     | slot identity                             |
++-----------------------------+---------------------------------------+-------------------------------------------+
+| bank capture                | the window's load strobe              | the capture word                          |
++-----------------------------+---------------------------------------+-------------------------------------------+
+| FIFO write data             | port A's write                        | the write word                            |
++-----------------------------+---------------------------------------+-------------------------------------------+
+
+None of the rules is judged during scan shift. ``make power-rules`` passes all twelve runs on both levels. ``make
+power-rules-bad`` applies 44 bad inputs, and each must make at least one run show the message of the rule it aims at.
+Every load-condition gate is held open and narrowed once, S0's enable and ``port_load`` each lose the skid term, and
+every reader-valid gate misses one load its reader takes. The discard counters' narrowed enables fail only 2 of 12
+runs, so that path is thinly exercised. A reader-valid gate held open fails no rule, because its only cost is power.
+
+``make formal`` proves the reader-valid gates per unit by k-induction (``tests/formal/``): merge at depth 12, the bank
+with its sequencer at depth 16, the FIFO at depth 24, each in under 10 s. The clock gate is a latch and an AND gate in
+the proofs, the memories' read words are free but change only at their clock edges, reset is asserted before the
+first edge, and every other input is free. A time-out or an induction that does not close is reported as undecided
+and fails the target. ``make formal-bad`` narrows one enable per unit, and each proof then fails from reset. The bank
+proof covers bank 0 only, since the other seven are identical. In the proof the capture's reader is the window's fill
+strobe, narrower than the power rule's guard of any load strobe.
+
 Checks seen to fail
 -------------------
 
