@@ -5,19 +5,19 @@ icr,bench_full_end_ns,37203
 icr,bench_full_start_ns,22584
 icr,bench_idle_end_ns,66457
 icr,bench_idle_start_ns,52345
-icr,cell_area_um2,827502
+icr,cell_area_um2,816172
 icr,core_area_um2,2.69264e+06
 icr,die_area_um2,2.7995e+06
 icr,excepted_endpoints,498
 icr,exceptions,19
-icr,hold_slack_ns,0.146154
+icr,hold_slack_ns,0.093104
 icr,max_delays_ns,67.1428
 icr,period_ns,7.1428
-icr,power_mw,21.808
-icr,setup_slack_ns,0.235294
-icr,synth_cells,30378
-icr,timed_endpoints,27055
-icr,wire_length_um,3.7681e+06
+icr,power_mw,17.5699
+icr,setup_slack_ns,0.261766
+icr,synth_cells,27498
+icr,timed_endpoints,27203
+icr,wire_length_um,3.6722e+06
 icr_d3,bench_cycles,9725
 icr_d3,bench_events_per_kcycle,1000
 icr_d3,bench_full_end_ns,37203
