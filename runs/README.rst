@@ -206,6 +206,11 @@ only show what the tree and the hold repair must cover. Area is the standard-cel
 |      |            | SIGNOFF PASS     |         |         |            |          |     |               |
 |      |            | (block)          |         |         |            |          |     |               |
 +------+------------+------------------+---------+---------+------------+----------+-----+---------------+
+| Y2   | b972323    | whole sign-off,  | +0.264  |         | +0.026     |          | 0   | 646,170       |
+| s/o  |            | working tree:    |         |         | (shift)    |          |     |               |
+|      |            | SIGNOFF PASS     |         |         |            |          |     |               |
+|      |            | (icr_d3)         |         |         |            |          |     |               |
++------+------------+------------------+---------+---------+------------+----------+-----+---------------+
 
 Rows marked s/o are sign-off's own figures, over all path groups, with its extraction; the others are the flow's.
 After the clock tree, hold is given at the slow and the fast corner. The clock tree and routing runs use the RTL of

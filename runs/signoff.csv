@@ -24,16 +24,16 @@ icr_d3,bench_full_end_ns,37203
 icr_d3,bench_full_start_ns,22584
 icr_d3,bench_idle_end_ns,66457
 icr_d3,bench_idle_start_ns,52345
-icr_d3,cell_area_um2,653073
+icr_d3,cell_area_um2,646173
 icr_d3,core_area_um2,2.19229e+06
 icr_d3,die_area_um2,2.28882e+06
 icr_d3,excepted_endpoints,498
 icr_d3,exceptions,19
-icr_d3,hold_slack_ns,0.088592
+icr_d3,hold_slack_ns,0.025991
 icr_d3,max_delays_ns,67.1428
 icr_d3,period_ns,7.1428
-icr_d3,power_mw,18.8531
-icr_d3,setup_slack_ns,0.333563
-icr_d3,synth_cells,24488
-icr_d3,timed_endpoints,22268
-icr_d3,wire_length_um,3.00343e+06
+icr_d3,power_mw,15.2836
+icr_d3,setup_slack_ns,0.263536
+icr_d3,synth_cells,22316
+icr_d3,timed_endpoints,22404
+icr_d3,wire_length_um,2.8951e+06

@@ -6,7 +6,7 @@ Revision 5 of the block and revision 2 of ``icr_d3`` carry fine clock gates belo
 merge payload gates and a new leaf tree below the fine gates. Both were built with ``make route`` at six threads in
 one build folder per level, and weighed with the idle check, the gate fit and the clock report on the routed layouts
 (typical corner for power, so every power figure is an estimate). Neither is a release: the sign-off runs below were
-made in the working tree, not from a clean clone.
+made in the working tree, not from a clean clone, although both levels' Y2 layouts pass it.
 
 What the RTL holds
 ------------------
@@ -91,6 +91,30 @@ two checks: the clock slew above, and the record, whose figures belong to revisi
 21.808 mW, ``synth_cells`` 27,264 against 30,378). Every other check passed, the mutants and gate-level simulation
 (24 of 24) included.
 
+On Y2's block layout ``signoff run signoff/icr.toml --record`` in the working tree gave SIGNOFF PASS with 29 checks
+in 31 minutes at eight threads, the record written anew::
+
+  PASS  clocks       22 of 22 items passed, 1049 s
+  PASS  gatesim      24 of 24 items passed, 1036 s
+  PASS  mutants      2 of 2 items passed, 1147 s
+  PASS  drc          3 of 3 items passed, 1873 s
+  SIGNOFF PASS icr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its own figures: setup +0.262 ns and hold +0.093 ns over every path group, mode and corner, 27,498 cells after
+synthesis, 816,170 um2 of cell area, and a workload power of 17.57 mW against release 3.0's 21.81 mW.
+
+On Y2's ``icr_d3`` layout ``signoff run signoff/icr_d3.toml --record`` then gave SIGNOFF PASS with 29 checks in 28
+minutes, its record written anew: setup +0.264 ns, 22,316 cells, 646,170 um2 and a workload power of 15.284 mW
+against release 3.0's 18.85 mW. Its hold slack is +0.026 ns, under the job's aim of +0.05 ns, on one path in shift
+mode at the fast corner, from ``banks[7].bank.data[15]`` to the data pin of bank 7's macro. In the func mode the
+least hold slack is +0.194 ns. The routed-layout hold repair of ``icr_d3`` keeps release 2.0's margin of 0.03 ns, and
+this path was not repaired further.
+
+CI (``.ci/run``) on a clean clone of commit c8700bd with an empty HOME, at three threads a stream while the
+derivative's sign-off ran beside it, passed 21 of 21 steps in 1,475 s. A first attempt failed the mutants of both
+streams with a missing proof file of the sign-off command, because the processes of an earlier CI run, stopped by
+hand, still wrote into the same folder. The second ran in a folder of its own.
+
 Open
 ----
 
@@ -98,7 +122,8 @@ Open
   attempts. Spare gates of their own, enabled by a tie that a metal fix re-straps, are the next attempt: the gate fit
   of Y1 puts 0.96 mW of full-load clock power on the block's spare flops.
 - The worst setup path (bank read into capture) before and after the capture gate, the hold repair's margins per path
-  class, and the OCC enable gap were not measured.
+  class, and the OCC enable gap were not measured. ``icr_d3``'s hold slack of +0.026 ns in shift is under the
+  +0.05 ns aim.
 - The gate fit still checks a nested gate's enable only one way (at least as many open edges as enabled cycles).
 - The specification's gate tables still describe revision B.
 - No release run: ``make signoff --record`` from a clean clone, the ECO drill and the abstract comparisons were not
