@@ -110,6 +110,17 @@ mode at the fast corner, from ``banks[7].bank.data[15]`` to the data pin of bank
 least hold slack is +0.194 ns. The routed-layout hold repair of ``icr_d3`` keeps release 2.0's margin of 0.03 ns, and
 this path was not repaired further.
 
+``make -k checks`` on both Y2 layouts passed every own check. Scan shift moved each pattern through all eight chains
+of both levels with every gate open in shift, and every chain ends on a flop that its reset clears. The four-state
+reset simulation left no control output unknown. The block's abstract (outline, pins, obstructions and macro places)
+equals release 1.2's record::
+
+  PASS scan_shift: 8 chains, 6205 flops of which 100 spares, each pattern of length + 64 bits arrived intact ...
+  PASS reset_sim: no control output unknown in the 2000 ns watched, last unknown 0.0 ns after the last release ...
+  PASS gated_share: 99.1% of 5775 clk_core design flops behind regional gates (5723 gated, target >= 90%) ...
+  PASS abstract: outline 2366.16 x 1183.14 um at 0 0, 192 pins (190 signal) with 374 rectangles ...
+  PASS gated_share: 98.9% of 4654 clk_core design flops behind regional gates (4602 gated, target >= 90%) ...
+
 CI (``.ci/run``) on a clean clone of commit c8700bd with an empty HOME, at three threads a stream while the
 derivative's sign-off ran beside it, passed 21 of 21 steps in 1,475 s. A first attempt failed the mutants of both
 streams with a missing proof file of the sign-off command, because the processes of an earlier CI run, stopped by
@@ -126,5 +137,5 @@ Open
   +0.05 ns aim.
 - The gate fit still checks a nested gate's enable only one way (at least as many open edges as enabled cycles).
 - The specification's gate tables still describe revision B.
-- No release run: ``make signoff --record`` from a clean clone, the ECO drill and the abstract comparisons were not
-  made.
+- No release run: ``make signoff --record`` from a clean clone, the ECO drill, ``icr_d3``'s abstract against release
+  2.0's, the one-library run and the release bars were not made.
