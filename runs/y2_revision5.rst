@@ -71,6 +71,10 @@ in. Slack from the flow's final timing at slow and fast.
 | starting utilization          | 0.5325         | 0.5328         |                | 0.5313         | 0.54 +- 0.01 |
 +-------------------------------+----------------+----------------+----------------+----------------+--------------+
 
+The clock gating checks on Y2's global routes (setup at slow, hold at fast, into the enable pins) keep +0.337 and
++0.502 ns on the regional gates and +0.865 and +0.322 ns on the fine gates of the block, and +0.63, +0.508, +0.931 and
++0.311 ns on ``icr_d3``. They were not reported apart on the routed layouts.
+
 On Y2 the gated share is 99.1% of 5,775 clk_core design flops in the block and 98.9% of 4,654 in ``icr_d3``, with
 88 of 90 and 80 of 80 spare flops behind regional gates. Both levels keep at least four spare flops on clk_link and
 clk_ring (block 4 and 6, ``icr_d3`` 6 and 4). The floorplan check passes on both, because the starting utilization
