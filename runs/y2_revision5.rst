@@ -125,6 +125,12 @@ equals release 1.2's record::
   PASS abstract: outline 2366.16 x 1183.14 um at 0 0, 192 pins (190 signal) with 374 rectangles ...
   PASS gated_share: 98.9% of 4654 clk_core design flops behind regional gates (4602 gated, target >= 90%) ...
 
+``make handoff`` on both Y2 layouts read back 66 of 66 checks each, and ``make library`` put both levels' GDS and
+views in one library (246 shared structures, all equal; both tops linked in one session)::
+
+  PASS gds_shared: 246 names in both, 246 equal, 0 different, 0 listed; 100 only in icr, 104 only in icr_d3
+  PASS library: icr and icr_d3 share one library
+
 CI (``.ci/run``) on a clean clone of commit c8700bd with an empty HOME, at three threads a stream while the
 derivative's sign-off ran beside it, passed 21 of 21 steps in 1,475 s. A first attempt failed the mutants of both
 streams with a missing proof file of the sign-off command, because the processes of an earlier CI run, stopped by
@@ -142,4 +148,4 @@ Open
 - The gate fit still checks a nested gate's enable only one way (at least as many open edges as enabled cycles).
 - The specification's gate tables still describe revision B.
 - No release run: ``make signoff --record`` from a clean clone, the ECO drill, ``icr_d3``'s abstract against release
-  2.0's, the one-library run and the release bars were not made.
+  2.0's and the release bars were not made.
