@@ -135,6 +135,8 @@ CI (``.ci/run``) on a clean clone of commit c8700bd with an empty HOME, at three
 derivative's sign-off ran beside it, passed 21 of 21 steps in 1,475 s. A first attempt failed the mutants of both
 streams with a missing proof file of the sign-off command, because the processes of an earlier CI run, stopped by
 hand, still wrote into the same folder. The second ran in a folder of its own.
+CI on a clean clone of commit 15049aa, at its own six threads a stream with an empty HOME, passed 21 of 21 steps in
+1,295 s.
 
 Open
 ----
