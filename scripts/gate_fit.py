@@ -370,13 +370,32 @@ def main():
             if abs(high_cycles - outgoing / 2) > HIGH_TIME_CYCLES:
                 verdicts.append(f"{window}: gate {name} is high for {high_cycles:.1f} half cycles with "
                                 f"{outgoing / 2:.1f} open edges")
-            # A gate below another may see its enable high while the gate above is shut, so it opens at most as
-            # often as its enable is high.
             enabled = sum(saif.high(name, pin) for pin in enable) / period[tree.root]
-            nested = tree.parent and netlist.instances[tree.parent].master == netlist.instances[name].master
-            if (enabled - outgoing / 2 < -ENABLE_CYCLES) if nested else abs(enabled - outgoing / 2) > ENABLE_CYCLES:
-                verdicts.append(f"{window}: gate {name} opens {outgoing / 2:.0f} times with its enables high for "
-                                f"{enabled:.1f} cycles")
+            if not tree.parent:
+                if abs(enabled - outgoing / 2) > ENABLE_CYCLES:
+                    verdicts.append(f"{window}: gate {name} opens {outgoing / 2:.0f} times with its enables high for "
+                                    f"{enabled:.1f} cycles")
+                continue
+
+            # A nested gate opens in exactly the cycles in which its enable is high and the gate above lets the
+            # edge through. The activity file holds each pin's own high time and toggles but not the time that
+            # two pins are high together, so that joint count is bounded here and not counted. It is at most the
+            # lesser of the enable's high cycles and the parent's open edges, and at least the enable's high
+            # cycles plus the parent's open edges less the clock's cycles. No tighter bound follows from these
+            # counts. The enable pins' summed high time bounds their union from above and the longest one bounds
+            # it from below.
+            parent_open = expected / 2
+            most = min(enabled, parent_open)
+            least = max(max(saif.high(name, pin) for pin in enable) / period[tree.root]
+                        + parent_open - cycles[(window, tree.root)], 0.0)
+            if outgoing / 2 > most + ENABLE_CYCLES:
+                verdicts.append(f"{window}: nested gate {name} opens {outgoing / 2:.0f} times, more than its enable "
+                                f"high for {enabled:.1f} cycles with {tree.parent} open at {parent_open:.0f} "
+                                f"allows ({most:.1f})")
+            if outgoing / 2 < least - ENABLE_CYCLES:
+                verdicts.append(f"{window}: nested gate {name} opens {outgoing / 2:.0f} times, fewer than its enable "
+                                f"high for {enabled:.1f} cycles with {tree.parent} open at {parent_open:.0f} "
+                                f"of {cycles[(window, tree.root)]:.0f} needs ({least:.1f})")
 
         # Flops: edges, changes, clock-pin power and their share of the tree above them
         power = figures[window]
@@ -555,7 +574,10 @@ def main():
         f"{window}: {percent(totals[window]['wasted'], totals[window]['edges']):.1f}% of gated edges change nothing, "
         f"{1e3 * spent[window]:.3f} of {1e3 * downstream[window]:.3f} mW below the gates on them"
         for window in WINDOWS)
-    print(f"{verdict} gate_fit: {len(gate_names)} gates, {totals['full']['flops']} flops below them; {summary} "
+    nested = sum(1 for name in gate_names if trees[name].parent)
+    print(f"{verdict} gate_fit: {len(gate_names)} gates, {totals['full']['flops']} flops below them; {summary}; "
+          f"{nested} nested gates open between enable + parent open - cycles and the lesser of enable and parent "
+          f"open, as the joint high time of enable and parent is not in the activity and is bounded, not counted "
           f"(typ, estimate)")
     return 0 if verdict == "PASS" else 1
 

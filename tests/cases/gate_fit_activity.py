@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 # Writes a broken copy of a window's activity file for the gate fit check. "flop_over" lets the first clocked
 # flop change more often than it is clocked, "gate_over" lets the first clock gate pass more edges than it
-# receives, and "no_enable" drops the enable of the first clock gate.
+# receives, and "no_enable" drops the enable of the first clock gate. "nested_over" lowers the enable of the first
+# busy nested gate below the edges that it opens, and "nested_under" holds high for the whole window the enable of
+# the first nested gate that stays shut at many of its parent's open edges.
 import re
 import sys
 
@@ -25,6 +27,27 @@ def blocks(lines):
 
 def set_toggles(lines, index, toggles):
     lines[index] = re.sub(r"\(TC \d+\)", f"(TC {toggles})", lines[index])
+
+
+def set_high(lines, index, high, duration):
+    lines[index] = re.sub(r"\(T0 \d+\) \(T1 \d+\)", f"(T0 {duration - high}) (T1 {high})", lines[index])
+
+
+def high_of(lines, index):
+    return int(ENTRY.match(lines[index].strip()).group(3))
+
+
+def clock_period(lines):
+    """Window length and clk_core period in ps."""
+    duration = None
+    for line in lines:
+        match = re.fullmatch(r"\(DURATION (\d+)\)", line.strip())
+        if match:
+            duration = int(match.group(1))
+        match = ENTRY.match(line.strip())
+        if match and match.group(1) == "clk_core" and duration:
+            return duration, duration / (int(match.group(5)) / 2)
+    return None, None
 
 
 def toggles_of(lines, index):
@@ -57,6 +80,31 @@ def main():
         gate = gates[0]
         del lines[gate["pins"]["GATE"]]
         print(f"gate {gate['name']}: enable removed")
+    elif mode in ("nested_over", "nested_under"):
+        # A regional gate sees every clk_core edge, so a gate that sees fewer sits below another.
+        duration, period = clock_period(lines)
+        widest = max(toggles_of(lines, gate["pins"]["CLK"]) for gate in gates)
+        nested = [gate for gate in gates if toggles_of(lines, gate["pins"]["CLK"]) < widest
+                  and "SCE" in gate["pins"] and high_of(lines, gate["pins"]["SCE"]) == 0]
+        if mode == "nested_over":
+            chosen = [gate for gate in nested if toggles_of(lines, gate["pins"]["GCLK"]) // 2 >= 20]
+        else:
+            chosen = [gate for gate in nested
+                      if toggles_of(lines, gate["pins"]["CLK"]) - toggles_of(lines, gate["pins"]["GCLK"]) >= 20]
+        if not period or not chosen:
+            print(f"no nested gate for {mode} in {source}")
+            return 1
+        gate = chosen[0]
+        opened = toggles_of(lines, gate["pins"]["GCLK"]) // 2
+        if mode == "nested_over":
+            high = int((opened - 10) * period)
+            set_high(lines, gate["pins"]["GATE"], high, duration)
+            print(f"nested gate {gate['name']}: opens {opened} times, enable high for {high / period:.1f} cycles")
+        else:
+            set_high(lines, gate["pins"]["GATE"], duration, duration)
+            set_toggles(lines, gate["pins"]["GATE"], 0)
+            parent = toggles_of(lines, gate["pins"]["CLK"]) // 2
+            print(f"nested gate {gate['name']}: opens {opened} of {parent} parent edges, enable high throughout")
     else:
         print(f"unknown mode {mode}")
         return 1
