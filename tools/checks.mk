@@ -285,8 +285,8 @@ idle-breakdown-bad: $(CHECKS_NETLIST) $(CHECKS_DEF)
 # The idle check's two windows, gate by gate: the share of cycles in which each clock gate is open, the share
 # of its flops' edges that change no state, and the clock power below the gate that those edges take, at the
 # typical corner. It has no target. It fails when a count does not add up (a gate passing more edges than it
-# gets, a flop changing more often than it is clocked) or the totals miss the idle check's, so make
-# idle-power runs first.
+# gets, a nested gate opening more or less often than its enable and its parent allow, a flop changing more
+# often than it is clocked) or the totals miss the idle check's, so make idle-power runs first.
 FIT_DIR = $(CHECKS_DIR)/gate_fit
 
 # $(1) folder of the activity files, $(2) output folder
@@ -315,8 +315,9 @@ gate-fit: $(CHECKS_NETLIST) $(CHECKS_DEF)
 	@echo "gate fit table: $(FIT_DIR)/table.txt"
 
 # A full window with one flop changing more often than it is clocked and an idle window with one gate passing
-# more edges than it gets must fail. A window without one gate's enable, and a missing window, must stop the
-# check as unable to run.
+# more edges than it gets must fail. So must a full window in which a nested gate opens more often than its
+# enable is high and an idle window in which a nested gate stays shut under an open parent with its enable
+# high. A window without one gate's enable, and a missing window, must stop the check as unable to run.
 FIT_BAD := $(CHECKS_DIR)/bad/gate_fit
 
 # $(1) name, $(2) command
@@ -336,6 +337,15 @@ gate-fit-bad: $(CHECKS_NETLIST) $(CHECKS_DEF)
 		|| { echo "no flop fault found"; exit 1; }
 	@grep -qE '^  idle: gate .* passes [0-9]+ clock toggles of [0-9]+' $(FIT_BAD)/counts/gate_fit.log \
 		|| { echo "no gate fault found"; exit 1; }
+	@mkdir -p $(FIT_BAD)/nested
+	python3 tests/cases/gate_fit_activity.py nested_over $(CHECKS_DIR)/power/full.saif $(FIT_BAD)/nested/full.saif
+	python3 tests/cases/gate_fit_activity.py nested_under $(CHECKS_DIR)/power/idle.saif $(FIT_BAD)/nested/idle.saif
+	$(call fit_cells,$(FIT_BAD)/nested,$(FIT_BAD)/nested)
+	$(call check_rejects,gate_fit,$(FIT_BAD)/nested/gate_fit.log,$(call fit_command,$(FIT_BAD)/nested,$(FIT_BAD)/nested))
+	@grep -qE '^  full: nested gate .* opens [0-9]+ times, more than its enable high for' $(FIT_BAD)/nested/gate_fit.log \
+		|| { echo "no nested gate opening too often found"; exit 1; }
+	@grep -qE '^  idle: nested gate .* opens [0-9]+ times, fewer than its enable high for' $(FIT_BAD)/nested/gate_fit.log \
+		|| { echo "no nested gate opening too seldom found"; exit 1; }
 	python3 tests/cases/gate_fit_activity.py no_enable $(CHECKS_DIR)/power/full.saif $(FIT_BAD)/no_enable/full.saif
 	cp $(CHECKS_DIR)/power/idle.saif $(FIT_BAD)/no_enable/idle.saif
 	$(call fit_refuses,no_enable,$(call fit_command,$(FIT_BAD)/no_enable,$(FIT_BAD)/counts))
@@ -343,7 +353,7 @@ gate-fit-bad: $(CHECKS_NETLIST) $(CHECKS_DEF)
 	rm -f $(FIT_BAD)/missing/idle.saif
 	$(call fit_refuses,missing,$(call fit_session,$(FIT_BAD)/missing,$(FIT_BAD)/missing))
 	$(call fit_refuses,missing_tables,$(call fit_command,$(FIT_BAD)/missing,$(FIT_BAD)/counts))
-	@echo "the gate fit rejects the broken counts and refuses a window without an enable or a missing window"
+	@echo "the gate fit rejects the broken counts and nested gates and refuses a window without an enable or a missing window"
 
 # POWER RULES
 # The testbench's runs on the RTL with the rules of tests/icr_power_rules.sv bound in, and with the
