@@ -7,7 +7,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from gatelevel import (CheckError, ClockTracer, Connectivity, default_liberty, read_cells, read_netlist,  # noqa: E402
-                       region_of, region_order, spare_prefix)
+                       read_power_dump, region_of, region_order, spare_prefix)
 
 WINDOWS = ["full", "idle"]
 SUM_TOLERANCE_MW = 0.001                # the idle check prints mW to three places
@@ -18,45 +18,6 @@ ENABLE_CYCLES = 2.0                     # an enable's high time against the gate
 def fail(message):
     print(f"FAIL gate_fit: can't run: {message}")
     sys.exit(2)
-
-
-# POWER LINES
-def read_power(path):
-    """Group totals, cell figures and register clock-pin figures (W) of each window."""
-    if not os.path.isfile(path):
-        fail(f"no power file {path}")
-    groups = {window: {} for window in WINDOWS}
-    cells = {window: {} for window in WINDOWS}
-    clock_pins = {window: {} for window in WINDOWS}
-    ended = False
-    with open(path, encoding="utf-8") as handle:
-        first = handle.readline().split()
-        if len(first) != 3 or first[:2] != ["corner", "typ"]:
-            fail(f"{path} is not a power file of the typical corner")
-        for number, line in enumerate(handle, start=2):
-            words = line.split()
-            try:
-                if ended:
-                    fail(f"{path}:{number}: line after the end")
-                if words == ["end"]:
-                    ended = True
-                elif len(words) == 7 and words[0] == "group" and words[1] in groups:
-                    groups[words[1]][words[2]] = [float(value) for value in words[3:]]
-                elif len(words) == 7 and words[0] == "cell" and words[1] in cells:
-                    cells[words[1]][words[2]] = (words[3], *(float(value) for value in words[4:]))
-                elif len(words) == 4 and words[0] == "clock_pin" and words[1] in clock_pins:
-                    clock_pins[words[1]][words[2]] = float(words[3])
-                else:
-                    fail(f"{path}:{number}: unparsed line: {line.strip()[:80]}")
-            except ValueError:
-                fail(f"{path}:{number}: unparsed line: {line.strip()[:80]}")
-    if not ended:
-        fail(f"{path} ends early")
-    for window in WINDOWS:
-        missing = {"total", "clock", "macro", "pad"} - set(groups[window])
-        if missing or not cells[window] or not clock_pins[window]:
-            fail(f"{path} has no {window} window")
-    return groups, cells, clock_pins
 
 
 # ACTIVITY
@@ -277,7 +238,10 @@ def main():
     if not check:
         fail(f"no verdict with figures in {arguments.check_log}")
     logged = {"idle": float(check.group(2)), "full": float(check.group(3))}
-    groups, figures, clock_pin_power = read_power(arguments.power)
+    try:
+        groups, figures, clock_pin_power = read_power_dump(arguments.power, "typ", clock_pins=True)
+    except CheckError as error:
+        fail(str(error))
     activity = {"full": Activity(arguments.full, arguments.scope), "idle": Activity(arguments.idle, arguments.scope)}
 
     try:

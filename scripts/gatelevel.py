@@ -484,3 +484,48 @@ def clock_sinks(netlist, cells):
                 if pin in instance.pins:
                     sinks.append((instance.name, pin, "macro"))
     return sinks
+
+
+# POWER DUMPS
+POWER_WINDOWS = ("full", "idle")
+
+
+def read_power_dump(path, corner, clock_pins=False):
+    """The timer's power figures (W) of the two windows: group totals, each cell's master, internal, switching and
+    leakage power and, where asked for, each register's clock-pin power."""
+    if not os.path.isfile(path):
+        raise CheckError(f"no power file {path}")
+    groups = {window: {} for window in POWER_WINDOWS}
+    cells = {window: {} for window in POWER_WINDOWS}
+    pins = {window: {} for window in POWER_WINDOWS}
+    ended = False
+    with open(path, encoding="utf-8") as handle:
+        first = handle.readline().split()
+        if len(first) != 3 or first[:2] != ["corner", corner]:
+            raise CheckError(f"{path} is not a power file of the {corner} corner")
+        for number, line in enumerate(handle, start=2):
+            words = line.split()
+            if ended:
+                raise CheckError(f"{path}:{number}: line after the end")
+            try:
+                if words == ["end"]:
+                    ended = True
+                elif len(words) == 7 and words[0] == "group" and words[1] in groups:
+                    groups[words[1]][words[2]] = [float(value) for value in words[3:]]
+                elif len(words) == 7 and words[0] == "cell" and words[1] in cells:
+                    cells[words[1]][words[2]] = (words[3], *(float(value) for value in words[4:]))
+                elif clock_pins and len(words) == 4 and words[0] == "clock_pin" and words[1] in pins:
+                    pins[words[1]][words[2]] = float(words[3])
+                else:
+                    raise ValueError
+            except ValueError:
+                raise CheckError(f"{path}:{number}: unparsed line: {line.strip()[:80]}") from None
+    if not ended:
+        raise CheckError(f"{path} ends early")
+    for window in POWER_WINDOWS:
+        missing = {"total", "clock", "macro", "pad"} - set(groups[window])
+        if missing or not cells[window] or (clock_pins and not pins[window]):
+            raise CheckError(f"{path} has no {window} window")
+    if set(cells["full"]) != set(cells["idle"]):
+        raise CheckError(f"{path}: the two windows list different cells")
+    return groups, cells, pins

@@ -6,7 +6,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from gatelevel import (CheckError, Connectivity, default_liberty, read_cells, read_netlist,  # noqa: E402
-                       region_of, region_order, spare_prefix)
+                       read_power_dump, region_of, region_order, spare_prefix)
 
 # Unit of a named instance, by the first part of its synthesis name
 UNITS = [
@@ -46,41 +46,6 @@ def unit_of_name(name, spares):
         if head == prefix:
             return unit
     return None
-
-
-# POWER LINES
-def read_power(path, corner):
-    """Group totals and cell figures (W) of each window, as the timer wrote them."""
-    if not os.path.isfile(path):
-        fail(f"no power file {path}")
-    groups = {window: {} for window in WINDOWS}
-    cells = {window: {} for window in WINDOWS}
-    ended = False
-    with open(path, encoding="utf-8") as handle:
-        first = handle.readline().split()
-        if len(first) != 3 or first[0] != "corner" or first[1] != corner:
-            fail(f"{path} is not a power file of the {corner} corner")
-        for number, line in enumerate(handle, start=2):
-            words = line.split()
-            if ended:
-                fail(f"{path}:{number}: line after the end")
-            if words == ["end"]:
-                ended = True
-            elif len(words) == 7 and words[0] == "group" and words[1] in groups:
-                groups[words[1]][words[2]] = [float(value) for value in words[3:]]
-            elif len(words) == 7 and words[0] == "cell" and words[1] in cells:
-                cells[words[1]][words[2]] = (words[3], *(float(value) for value in words[4:]))
-            else:
-                fail(f"{path}:{number}: unparsed line: {line.strip()[:80]}")
-    if not ended:
-        fail(f"{path} ends early")
-    for window in WINDOWS:
-        missing = {"total", "macro", "pad", "clock"} - set(groups[window])
-        if missing or not cells[window]:
-            fail(f"{path} has no {window} window")
-    if set(cells["full"]) != set(cells["idle"]):
-        fail(f"{path}: the two windows list different cells")
-    return groups, cells
 
 
 # ACTIVITY
@@ -376,7 +341,12 @@ def main():
         corners.append((corner, path))
     if "typ" not in [corner for corner, _ in corners]:
         fail("no power file of the typical corner, which the idle check uses")
-    power = {corner: read_power(path, corner) for corner, path in corners}
+    power = {}
+    for corner, path in corners:
+        try:
+            power[corner] = read_power_dump(path, corner)[:2]
+        except CheckError as error:
+            fail(str(error))
 
     if not os.path.isfile(arguments.check_log):
         fail(f"no idle check log {arguments.check_log}")
