@@ -16,7 +16,9 @@ instead of an extraction. ``runs/x1_gating/all.sh OUT`` runs every variant three
 below with ``runs/x1_gating/summary.py``. ``runs/x1_gating/clock_split.py`` splits the power of the two windows into
 the parts of the clock and fails when they do not add up to the timer's total within 0.001 mW. It was seen to fail on
 a copy of the gate fit's figures with one cell's power tripled (``total full: 32.443 mW, timer 32.422 mW,
-DIFFERENT``) and to refuse a copy cut short.
+DIFFERENT``) and to refuse a copy cut short. It reads the figures with the power dump reader of
+``scripts/gatelevel.py`` that the gate fit and the idle breakdown use, which stops on an unparsed line, a missing
+``end`` line or a missing window.
 
 The patches:
 

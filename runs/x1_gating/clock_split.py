@@ -9,7 +9,8 @@ import re
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts"))
-from gatelevel import CheckError, default_liberty, read_cells, read_netlist, spare_prefix  # noqa: E402
+from gatelevel import (CheckError, default_liberty, read_cells, read_netlist, read_power_dump,  # noqa: E402
+                       spare_prefix)
 from idle_breakdown import Design, trace_clocks, unit_of_name  # noqa: E402
 
 WINDOWS = ["full", "idle"]
@@ -22,31 +23,6 @@ def fail(message):
     sys.exit(2)
 
 
-def read_figures(path):
-    cells = {window: {} for window in WINDOWS}
-    pins = {window: {} for window in WINDOWS}
-    groups = {window: {} for window in WINDOWS}
-    ended = False
-    with open(path, encoding="utf-8") as handle:
-        for line in handle:
-            words = line.split()
-            if not words or words[0] == "corner":
-                continue
-            if words[0] == "end":
-                ended = True
-            elif words[0] == "group" and len(words) == 7:
-                groups[words[1]][words[2]] = [float(value) for value in words[3:]]
-            elif words[0] == "cell" and len(words) == 7:
-                cells[words[1]][words[2]] = (words[3], *(float(value) for value in words[4:]))
-            elif words[0] == "clock_pin" and len(words) == 4:
-                pins[words[1]][words[2]] = float(words[3])
-            else:
-                fail(f"unread line in {path}: {line.strip()}")
-    if not ended:
-        fail(f"{path} is cut short")
-    return cells, pins, groups
-
-
 def main():
     parser = argparse.ArgumentParser(description="standard-cell power by clock part, typical corner")
     parser.add_argument("netlist")
@@ -55,8 +31,8 @@ def main():
     parser.add_argument("--label", default="")
     arguments = parser.parse_args()
 
-    cells_power, pins_power, groups = read_figures(arguments.figures)
     try:
+        groups, cells_power, pins_power = read_power_dump(arguments.figures, "typ", clock_pins=True)
         library = read_cells(default_liberty())
         netlist = read_netlist(arguments.netlist, arguments.top)
         design = Design(netlist, library)
