@@ -87,3 +87,20 @@ final: $(ROUTE_FINAL) $(ROUTE_PICTURE) $(SPARE_PICTURE)
 spare-picture: $(SPARE_PICTURE)
 trunk-picture: $(TRUNK_PICTURE)
 gds: $(ROUTE_GDS)
+
+# BANK READ PATH
+# The worst setup path from the banks' read data into their capture registers, with full clock paths, read
+# on a routed database as the finishing stage times it. PNR_DIR may name another build's routed folder,
+# which is only read.
+BANK_READ_DIR ?= $(BUILD)/bank_read
+BANK_READ_DATABASE ?= final.odb
+
+.PHONY: bank-read-path
+bank-read-path:
+	@test -s $(PNR_DIR)/$(BANK_READ_DATABASE) -a -s $(PNR_DIR)/final.spef \
+		|| { echo "no routed database with its SPEF in $(PNR_DIR)"; exit 1; }
+	@mkdir -p $(BANK_READ_DIR)
+	@$(PNR_ENV) BANK_READ_DATABASE=$(BANK_READ_DATABASE) BANK_READ_REPORT=$(BANK_READ_DIR)/bank_read_path.rpt \
+		laypnr -threads $(PNR_THREADS) -no_init -exit scripts/bank_read_path.tcl > $(BANK_READ_DIR)/bank_read_path.log 2>&1 \
+		|| { tail -n 20 $(BANK_READ_DIR)/bank_read_path.log; exit 1; }
+	@grep -E '^(BANKS|PATH|BANK) ' $(BANK_READ_DIR)/bank_read_path.log
