@@ -211,6 +211,14 @@ only show what the tree and the hold repair must cover. Area is the standard-cel
 |      |            | SIGNOFF PASS     |         |         |            |          |     |               |
 |      |            | (icr_d3)         |         |         |            |          |     |               |
 +------+------------+------------------+---------+---------+------------+----------+-----+---------------+
+| C4   | 8bc679f    | finish, release  | +0.314  | 0       | +0.368 /   | 0        | 0   |               |
+|      |            | 3.0 rebuilt      |         |         | +0.168     |          |     |               |
+|      |            | (block)          |         |         |            |          |     |               |
++------+------------+------------------+---------+---------+------------+----------+-----+---------------+
+| C4   | 8bc679f    | finish, release  | +0.378  | 0       | +0.219 /   | 0        | 0   |               |
+|      |            | 3.0 rebuilt      |         |         | +0.109     |          |     |               |
+|      |            | (icr_d3)         |         |         |            |          |     |               |
++------+------------+------------------+---------+---------+------------+----------+-----+---------------+
 
 Rows marked s/o are sign-off's own figures, over all path groups, with its extraction; the others are the flow's.
 After the clock tree, hold is given at the slow and the fast corner. The clock tree and routing runs use the RTL of
@@ -218,7 +226,8 @@ commit 4c2035a, before the changes for idle power, with their stages run from th
 (d5e3fa9). R3's area is that of the movable cells after global routing. I1's figures are estimates on our own placed
 build, at the typical corner for power and without a clock tree.
 
-Records: ``y2_revision5.rst`` for revision 5 and ``icr_d3`` revision 2 (Y1, Y2), ``s1_depth.rst``, ``p1_placement.rst``, ``i1_idle_power.rst``, ``c1_trunk.rst``, ``r1_route.rst``,
+Records: ``y2_revision5.rst`` for revision 5 and ``icr_d3`` revision 2 (Y1, Y2), ``c4_capture_occ.rst`` for the bank
+read capture before and after the capture gate and the OCC enable gap (C4), ``s1_depth.rst``, ``p1_placement.rst``, ``i1_idle_power.rst``, ``c1_trunk.rst``, ``r1_route.rst``,
 ``r2_route.rst``, ``r3_route.rst`` (also R4), and ``freeze.rst`` for the RTL freeze, ``f1_frozen.rst`` for the layout
 of the frozen RTL, ``f2_closure.rst`` for its closure and ``n1_macro_gap.rst`` for the NW.b1 study of the macro gaps,
 ``v1_release.rst`` for the release run on commit a8c7ed4 (release 1.0), ``s2_spares.rst`` for the spare groups of
