@@ -337,6 +337,7 @@ dict for {node entry} $nodes {
 # Gates move to their tap; ungated registers get a buffer there. Enable registers stand beside their gate.
 set heads {}
 set tap_nets {}
+set ungated_taps {}
 dict for {node keys} $taps {
   set point [lindex [dict get $nodes $node] 0]
   foreach key $keys {
@@ -362,6 +363,7 @@ dict for {node keys} $taps {
         continue
       }
       set head [new_buffer $tap_master clock_tap_$key $point]
+      lappend ungated_taps $head
       foreach iterm $members {
         $iterm disconnect
         $iterm connect [[$head findITerm X] getNet]
@@ -622,35 +624,31 @@ proc halves {entries limit} {
   return [concat [halves [lrange $entries 0 [expr {$half - 1}]] $limit] [halves [lrange $entries $half end] $limit]]
 }
 
-foreach inst [[block] getInsts] {
-  if {![is_fine_gate $inst]} {
-    continue
-  }
-  set net [[$inst findITerm GCLK] getNet]
+proc leaf_tree {head net} {
   set entries {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
       lappend entries [list $iterm {*}[inst_centre [$iterm getInst]]]
     }
   }
-  if {[llength $entries] <= $clock_fanout} {
-    continue
+  if {[llength $entries] <= $::clock_fanout} {
+    return 0
   }
   foreach entry $entries {
     [lindex $entry 0] disconnect
   }
   # Each part of registers gets a buffer at its centre, the larger one where the part is spread wide, and the
   # levels above take strong buffers with fewer loads, since their wires are the longest.
+  set base clock_fine_[clean_name [$head getName]]
   set level 0
-  while {[llength $entries] > ($level == 0 ? $clock_fanout : $fine_upper_fanout)} {
+  while {[llength $entries] > ($level == 0 ? $::clock_fanout : $::fine_upper_fanout)} {
     incr level
     set count 0
     set next {}
-    foreach part [halves $entries [expr {$level == 1 ? $clock_fanout : $fine_upper_fanout}]] {
+    foreach part [halves $entries [expr {$level == 1 ? $::clock_fanout : $::fine_upper_fanout}]] {
       set point [list [mean [lmap entry $part {lindex $entry 1}]] [mean [lmap entry $part {lindex $entry 2}]]]
-      set size [expr {$level > 1 ? 2 : [spread $part] > $fine_leaf_spread}]
-      set buffer [new_buffer [master [lindex $leaf_buffers $size]] \
-        clock_fine_[clean_name [$inst getName]]_${level}_[incr count] $point]
+      set size [expr {$level > 1 ? 2 : [spread $part] > $::fine_leaf_spread}]
+      set buffer [new_buffer [master [lindex $::leaf_buffers $size]] ${base}_${level}_[incr count] $point]
       foreach entry $part {
         [lindex $entry 0] connect [[$buffer findITerm X] getNet]
       }
@@ -658,13 +656,31 @@ foreach inst [[block] getInsts] {
     }
     set entries $next
   }
-  # The gate cell is weak, so one strong buffer beside it drives the top of the tree.
-  set root [new_buffer [master [lindex $leaf_buffers end]] clock_fine_[clean_name [$inst getName]]_root \
-    [inst_centre $inst]]
+  # The head is weak, so one strong buffer beside it drives the top of the tree.
+  set root [new_buffer [master [lindex $::leaf_buffers end]] ${base}_root [inst_centre $head]]
   foreach entry $entries {
     [lindex $entry 0] connect [[$root findITerm X] getNet]
   }
   [$root findITerm A] connect $net
+  return 1
+}
+
+foreach inst [[block] getInsts] {
+  if {[is_fine_gate $inst]} {
+    leaf_tree $inst [[$inst findITerm GCLK] getNet]
+  }
+}
+
+# UNGATED LEAVES
+# The ungated registers of a unit on the trunk toggle on every edge, blanked frames included, and the tree builder
+# gave their few registers many strong buffers (29 FIFO registers took 14, seven of them driving three each). They
+# take the same halved tree as the fine gates instead.
+foreach head $ungated_taps {
+  set net [[$head findITerm X] getNet]
+  if {[leaf_tree $head $net]} {
+    set tap_nets [lsearch -all -inline -not -exact $tap_nets $net]
+    puts "UNGATED [string map {\\ ""} [$head getName]]: a halved tree of its own"
+  }
 }
 
 foreach port {clk_link clk_ring} {

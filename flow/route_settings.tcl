@@ -41,8 +41,11 @@ set clock_regions {
 }
 
 # Near regions wait for the far ones: a group whose mean latency lies more than the tolerance ahead
-# of the latest group gets delay cells in front of its head.
+# of the latest group gets delay cells in front of its head. Below a gate they go behind it, where they
+# toggle only on the edges that it lets through, for as much delay as its enable's setup slack keeps the
+# margin. The slack is read with the gate's clock pin still early, so later rounds can only add to it.
 set balance_tolerance 0.10
+set balance_gate_margin 0.30          ;# ns, setup slack kept at a gate's enable at the slow corner
 set balance_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
 set balance_rounds 6
 

@@ -114,8 +114,69 @@ proc leaf_latency {entry} {
   return [mean [arrivals [sinks_below [output_net $head]]]]
 }
 
-# Leaves that arrive early get delay cells in front of their head, as many of the largest cell that
-# fits as the gap takes, each clock against its own latest leaf. The delays are the slow corner's.
+proc enable_slack {gate} {
+  set paths [find_timing_paths -path_delay max -corner $::setup_corner -to [sta_pin [$gate findITerm GATE]] \
+    -group_path_count 1 -sort_by_slack]
+  if {[llength $paths] == 0} {
+    return 1e9
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+# Delay cells of a leaf: those in front of its head, and those right behind a gate
+proc leaf_cells {entry} {
+  lassign $entry head input
+  set cells {}
+  set net [$input getNet]
+  while {[set driver [driver_of $net]] ne "NULL" && [string match balance_* [[$driver getInst] getName]]} {
+    lappend cells [$driver getInst]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  if {[[$head getMaster] getName] eq $::clock_gate_master} {
+    set net [[$head findITerm GCLK] getNet]
+    while {1} {
+      set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+      if {[llength $loads] != 1 || ![string match balance_* [[lindex $loads 0] getName]]} {
+        break
+      }
+      lappend cells [lindex $loads 0]
+      set net [[[lindex $loads 0] findITerm X] getNet]
+    }
+  }
+  return $cells
+}
+
+# A delay cell leaves the chain: the side net that holds nothing else goes with it.
+proc drop_cell {inst} {
+  set in [[$inst findITerm A] getNet]
+  set out [[$inst findITerm X] getNet]
+  set driver [driver_of $in]
+  set touched [list [$in isDoNotTouch] [$out isDoNotTouch]]
+  $in setDoNotTouch 0
+  $out setDoNotTouch 0
+  if {[llength [$in getITerms]] == 2 && [llength [$in getBTerms]] == 0 && $driver ne "NULL"} {
+    [$inst findITerm A] disconnect
+    $driver disconnect
+    $driver connect $out
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $in
+    $out setDoNotTouch [lindex $touched 1]
+  } else {
+    set loads [lmap iterm [$out getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    odb::dbInst_destroy $inst
+    foreach iterm $loads {
+      $iterm connect $in
+    }
+    odb::dbNet_destroy $out
+    $in setDoNotTouch [lindex $touched 0]
+  }
+}
+
+# Leaves that arrive early get delay cells, as many of the largest cell that fits as the gap takes, each
+# clock against its own latest leaf. The delays are the slow corner's. Below a gate the cells go on its
+# output while its enable keeps the margin, and in front of its clock pin beyond that. The target is the
+# latest leaf without delay cells, and a leaf that its cells took past it by more than half the tolerance
+# loses the cell nearest to the excess, since a cell that drives the gate's load runs slower than listed.
 proc balance_clock_leaves {estimate} {
   set cell_delay {sg13g2_dlygate4sd3_1 0.60 sg13g2_dlygate4sd1_1 0.215 sg13g2_buf_2 0.11}
   set tolerance $::balance_tolerance
@@ -124,17 +185,48 @@ proc balance_clock_leaves {estimate} {
     estimate_parasitics $estimate
     set latency {}
     set target {}
+    set latest {}
     dict for {key entry} $leaves {
       set clock [clock_root [[lindex $entry 1] getNet]]
       set time [leaf_latency $entry]
-      dict set latency $key [list $clock $time]
-      if {![dict exists $target $clock] || $time > [dict get $target $clock]} {
+      set cells [leaf_cells $entry]
+      dict set latency $key [list $clock $time $cells]
+      if {![dict exists $latest $clock] || $time > [dict get $latest $clock]} {
+        dict set latest $clock $time
+      }
+      if {[llength $cells] == 0 && (![dict exists $target $clock] || $time > [dict get $target $clock])} {
         dict set target $clock $time
       }
     }
-    set inserted 0
+    dict for {clock time} $latest {
+      if {![dict exists $target $clock]} {
+        dict set target $clock $time
+      }
+    }
+    set removed 0
     dict for {key value} $latency {
-      lassign $value clock time
+      lassign $value clock time cells
+      set excess [expr {$time - [dict get $target $clock]}]
+      if {$excess <= $tolerance / 2 || [llength $cells] == 0} {
+        continue
+      }
+      set best ""
+      foreach inst $cells {
+        set delay [dict get $cell_delay [[$inst getMaster] getName]]
+        if {$delay < 2 * $excess && ($best eq "" || abs($delay - $excess) < abs($best_delay - $excess))} {
+          set best $inst
+          set best_delay $delay
+        }
+      }
+      if {$best ne ""} {
+        drop_cell $best
+        incr removed
+      }
+    }
+    set inserted 0
+    set behind 0
+    dict for {key value} $latency {
+      lassign $value clock time cells
       set gap [expr {[dict get $target $clock] - $time - $tolerance / 2}]
       if {$gap <= $tolerance / 2} {
         continue
@@ -145,22 +237,38 @@ proc balance_clock_leaves {estimate} {
         }
       }
       lassign [dict get $leaves $key] head input
+      set count [expr {max(1, int($gap / $delay))}]
+      set after 0
+      if {[[$head getMaster] getName] eq $::clock_gate_master} {
+        set room [expr {[enable_slack $head] - $::balance_gate_margin}]
+        set after [expr {min($count, max(0, int(floor($room / $delay))))}]
+      }
       set base balance_[string trim [regsub -all {[^A-Za-z0-9]+} [string map {\\ ""} $key] _] _]
       # A hand-built net of the trunk is held for the repairs, and free only while a pad goes in.
-      for {set index 0} {$index < max(1, int($gap / $delay))} {incr index} {
+      for {set index 0} {$index < $count} {incr index} {
         set name ${base}_$round$index
-        set held [$input getNet]
-        set touched [$held isDoNotTouch]
-        $held setDoNotTouch 0
-        insert_buffer -load_pins [sta_pin $input] -buffer_cell $cell -location [inst_centre $head] \
-          -buffer_name $name -net_name ${name}_net
-        $held setDoNotTouch $touched
+        if {$index < $after} {
+          set held [[$head findITerm GCLK] getNet]
+          set touched [$held isDoNotTouch]
+          $held setDoNotTouch 0
+          insert_buffer -net [get_nets [string map {\\ ""} [$held getName]]] -buffer_cell $cell \
+            -location [inst_centre $head] -buffer_name $name -net_name ${name}_net
+          $held setDoNotTouch $touched
+          incr behind
+        } else {
+          set held [$input getNet]
+          set touched [$held isDoNotTouch]
+          $held setDoNotTouch 0
+          insert_buffer -load_pins [sta_pin $input] -buffer_cell $cell -location [inst_centre $head] \
+            -buffer_name $name -net_name ${name}_net
+          $held setDoNotTouch $touched
+        }
         incr inserted
       }
     }
     set targets [join [lmap {clock time} $target {format "%s %.3f" $clock $time}] ", "]
-    puts "BALANCE round $round: targets $targets ns, $inserted delay cells"
-    if {$inserted == 0} {
+    puts "BALANCE round $round: targets $targets ns, $inserted delay cells, $behind of them behind gates, $removed removed"
+    if {$inserted == 0 && $removed == 0} {
       break
     }
   }
