@@ -43,7 +43,8 @@ set limits_before [limit_violations 9_eco_before]
 puts [format "ECO before: setup %.3f ns, hold %.3f ns, %d pins over a limit (margins %.2f and %.2f ns)" \
   $setup_before $hold_before $limits_before $eco_setup_margin $eco_hold_margin]
 
-if {$setup_before >= $eco_setup_margin && $hold_before >= $eco_hold_margin && $limits_before == 0} {
+set widest [tcl::mathfunc::max $eco_hold_margin {*}[dict values $eco_hold_class_margins]]
+if {$setup_before >= $eco_setup_margin && $hold_before >= $widest && $limits_before == 0} {
   puts "ECO nothing under the margins, the routed database stands"
   stage_done eco
   exit
@@ -63,8 +64,81 @@ foreach net [[block] getNets] {
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+set count_before [llength [[block] getInsts]]
 repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin [expr {max($hold_margin, $eco_hold_margin)}]
+set count_setup [llength [[block] getInsts]]
+repair_timing -hold -hold_margin $eco_hold_margin
+set count_hold [llength [[block] getInsts]]
+
+# HOLD BY PATH CLASS
+# A class whose margin lies above the repair's own gets delay cells in front of each endpoint still short of it,
+# where the endpoint's setup slack allows the cell's delay at the slow corner.
+proc hold_class {path} {
+  set pin [get_property $path endpoint]
+  set inst [get_property $pin instance]
+  if {[get_full_name $inst] eq ""} {
+    return output
+  }
+  if {[get_property $inst ref_name] in $::macro_masters} {
+    return memory
+  }
+  if {[get_property $pin lib_pin_name] in [list $::scan_data_pin $::scan_enable_pin]} {
+    return scan
+  }
+  if {[string first / [get_full_name [get_property $path startpoint]]] < 0} {
+    return port
+  }
+  return register
+}
+
+set class_delay {sg13g2_buf_2 0.04 sg13g2_dlygate4sd1_1 0.10 sg13g2_dlygate4sd3_1 0.25}
+set slow_delay {sg13g2_buf_2 0.11 sg13g2_dlygate4sd1_1 0.28 sg13g2_dlygate4sd3_1 0.70}
+set class_cells {}
+set class_left {}
+for {set round 1} {$round <= 3} {incr round} {
+  set added 0
+  set class_left {}
+  foreach path [find_timing_paths -path_delay min -corner fast -slack_max $widest -group_path_count 10000 \
+      -endpoint_path_count 1 -sort_by_slack] {
+    set kind [hold_class $path]
+    if {![dict exists $eco_hold_class_margins $kind]} {
+      continue
+    }
+    set short [expr {[dict get $eco_hold_class_margins $kind] - [get_property $path slack]}]
+    if {$short <= 0} {
+      continue
+    }
+    set pin [get_property $path endpoint]
+    set setup [find_timing_paths -path_delay max -corner $setup_corner -to $pin -group_path_count 1]
+    set room [expr {[llength $setup] ? [get_property [lindex $setup 0] slack] - $eco_setup_margin : 1e9}]
+    set cell ""
+    foreach {name delay} $class_delay {
+      if {[dict get $slow_delay $name] <= $room} {
+        set cell $name
+      }
+      if {$delay >= $short && $cell ne ""} {
+        break
+      }
+    }
+    if {$cell eq ""} {
+      dict lappend class_left $kind [get_full_name $pin]
+      continue
+    }
+    set base hold_[string trim [regsub -all {[^A-Za-z0-9]+} [get_full_name $pin] _] _]
+    insert_buffer -load_pins $pin -buffer_cell $cell -buffer_name ${base}_$round -net_name ${base}_${round}_net
+    dict incr class_cells $kind
+    incr added
+  }
+  if {$added == 0} {
+    break
+  }
+}
+puts [format "ECO hold cells: %d from the setup repair, %d from the hold repair at %.2f ns, by class %s" \
+  [expr {$count_setup - $count_before}] [expr {$count_hold - $count_setup}] $eco_hold_margin \
+  [expr {[dict size $class_cells] ? $class_cells : "none"}]]
+dict for {kind pins} $class_left {
+  puts "ECO hold class $kind: [llength $pins] endpoints left short for want of setup slack, first [lindex $pins 0]"
+}
 
 set changed 0
 foreach inst [[block] getInsts] {

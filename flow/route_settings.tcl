@@ -78,9 +78,13 @@ set route_threads 8
 # a metal-only change to reroute a few nets. Endpoints under these margins, and pins over a slew or
 # capacitance limit, are repaired on the routed database.
 set eco_setup_margin 0.22
-# Revision B's flow read the hold of scan inputs into their chains 0.02 to 0.04 ns better than sign-off did,
-# which then gave 0.062 ns against release 1.2's 0.100. Hold is repaired up to 0.16 ns, which gave 0.146.
-set eco_hold_margin 0.16
+# Hold is repaired to 0.10 ns on the routed layout, and further where a class of paths reads better in the
+# flow than at sign-off. Run Y2 measured the flow's timer against sign-off on the 140 paths of sign-off's hold
+# reports of both levels (scripts/hold_classes.py): at the fast corner the flow read memory inputs up to 0.046 ns,
+# scan inputs up to 0.066 ns and port inputs up to 0.052 ns better. Each class keeps 0.05 ns at sign-off on top;
+# no path between registers stood in those reports.
+set eco_hold_margin 0.10
+set eco_hold_class_margins {register 0.10 memory 0.10 scan 0.12 port 0.11}
 
 # LEVEL
 # The level's settings are read again here, because they also hold its values of the settings above.

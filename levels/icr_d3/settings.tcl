@@ -20,6 +20,3 @@ set level_floorplan_targets {
   target_core {23.04 11.34 2116.80 1058.40}
   target_die_area 2310000
 }
-
-# The derivative keeps release 2.0's hold margin in the timing repair on the routed layout.
-set eco_hold_margin 0.03
