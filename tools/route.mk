@@ -104,3 +104,23 @@ bank-read-path:
 		laypnr -threads $(PNR_THREADS) -no_init -exit scripts/bank_read_path.tcl > $(BANK_READ_DIR)/bank_read_path.log 2>&1 \
 		|| { tail -n 20 $(BANK_READ_DIR)/bank_read_path.log; exit 1; }
 	@grep -E '^(BANKS|PATH|BANK) ' $(BANK_READ_DIR)/bank_read_path.log
+
+# HOLD BY PATH CLASS
+# make hold-classes HOLD_SIGNOFF=FOLDER compares the flow's hold slack on the routed database with that of a sign-off
+# run's hold reports, path by path, and gives the difference per class.
+HOLD_SIGNOFF ?=
+HOLD_DIR := $(PNR_DIR)/hold_classes
+
+.PHONY: hold-classes
+hold-classes:
+	@test -n "$(HOLD_SIGNOFF)" || { echo "make hold-classes HOLD_SIGNOFF=FOLDER, a sign-off run's --out folder"; exit 1; }
+	@test -s $(PNR_DIR)/10_finish.odb -a -s $(PNR_DIR)/final.spef \
+		|| { echo "no routed database with its SPEF in $(PNR_DIR)"; exit 1; }
+	@mkdir -p $(HOLD_DIR)
+	python3 scripts/hold_classes.py paths --signoff $(HOLD_SIGNOFF) --paths $(HOLD_DIR)/paths.tsv
+	@$(PNR_ENV) HOLD_DATABASE=10_finish.odb HOLD_SPEF=$(PNR_DIR)/final.spef HOLD_MEMORIES=$(HOLD_DIR)/memories.txt \
+		HOLD_PATHS=$(HOLD_DIR)/paths.tsv HOLD_FLOW=$(HOLD_DIR)/flow.tsv \
+		laypnr -threads $(PNR_THREADS) -no_init -exit scripts/hold_classes.tcl > $(HOLD_DIR)/session.log 2>&1 \
+		|| { tail -n 20 $(HOLD_DIR)/session.log; echo "FAIL hold_classes: can't run the timer"; exit 1; }
+	python3 scripts/hold_classes.py compare --paths $(HOLD_DIR)/paths.tsv --flow $(HOLD_DIR)/flow.tsv \
+		--memories $(HOLD_DIR)/memories.txt --out $(HOLD_DIR)/table.txt
