@@ -79,12 +79,17 @@ library-bad:
 		grep -q "$$fault" $(LIBRARY_BAD)/library.log || { echo "no fault found: $$fault"; exit 1; }; done
 	@echo "the library run rejects the bad inputs"
 
-# ABSTRACT AGAINST RELEASE 1.2
-# Revision B keeps release 1.2's outline, pins, obstructions and macro places. The record holds them as release
-# 1.2's hand-off LEF and routed DEF give them, and the check compares the block's LEF and DEF with it. icr_d3 has an outline of its own,
-# so the check does not apply to it and its make checks says so.
+# ABSTRACT AGAINST THE RELEASED ONE
+# A new revision keeps its level's released outline, pins, obstructions and macro places. The record holds them as
+# the released hand-off LEF and routed DEF give them, and the check compares the level's LEF and DEF with it: release
+# 1.2's for the block, and release 2.0's for a level that names its record in its level.mk.
+ifeq ($(LEVEL),icr)
 ABSTRACT_RECORD := records/abstract_release_1_2.txt
 ABSTRACT_LABEL := the hand-off LEF and routed DEF of release 1.2 (build/eco/frame_status/handoff/icr.lef and final.def of a build of release 2.0, commit 5fa87f3)
+else
+ABSTRACT_RECORD := $(LEVEL_ABSTRACT_RECORD)
+ABSTRACT_LABEL := $(LEVEL_ABSTRACT_LABEL)
+endif
 ABSTRACT_BAD := $(CHECKS_DIR)/bad/abstract
 ABSTRACT_CHECK = python3 scripts/abstract_record.py $(1) $(ABSTRACT_RECORD) --check --macro $(HANDOFF_TOP) --def $(2)
 
@@ -92,11 +97,13 @@ ABSTRACT_CHECK = python3 scripts/abstract_record.py $(1) $(ABSTRACT_RECORD) --ch
 
 # Writes the record anew from release 1.2's LEF and DEF, named by ABSTRACT_SOURCE and ABSTRACT_SOURCE_DEF
 abstract-record:
+	@test -n "$(ABSTRACT_RECORD)" || { echo "LEVEL=$(LEVEL) names no abstract record"; exit 1; }
 	@test -n "$(ABSTRACT_SOURCE)" -a -n "$(ABSTRACT_SOURCE_DEF)" \
-		|| { echo "give release 1.2's hand-off LEF as ABSTRACT_SOURCE and its routed DEF as ABSTRACT_SOURCE_DEF"; exit 1; }
-	python3 scripts/abstract_record.py $(ABSTRACT_SOURCE) $(ABSTRACT_RECORD) --write "$(ABSTRACT_LABEL)" --def $(ABSTRACT_SOURCE_DEF)
+		|| { echo "give the released hand-off LEF as ABSTRACT_SOURCE and its routed DEF as ABSTRACT_SOURCE_DEF"; exit 1; }
+	python3 scripts/abstract_record.py $(ABSTRACT_SOURCE) $(ABSTRACT_RECORD) --write "$(ABSTRACT_LABEL)" --macro $(HANDOFF_TOP) \
+		--def $(ABSTRACT_SOURCE_DEF)
 
-ifeq ($(LEVEL),icr)
+ifneq ($(ABSTRACT_RECORD),)
 checks: abstract-check
 checks-bad: abstract-check-bad
 
@@ -124,10 +131,10 @@ checks-bad: abstract-not-applicable
 
 .PHONY: abstract-not-applicable
 abstract-not-applicable:
-	@echo "abstract check not run for LEVEL=$(LEVEL): its outline and pins are its own, the record is release 1.2's icr"
+	@echo "abstract check not run for LEVEL=$(LEVEL): its level.mk names no abstract record"
 
 abstract-check abstract-check-bad:
-	@echo "the abstract record is release 1.2's icr, and LEVEL=$(LEVEL) has its own outline"; exit 1
+	@echo "LEVEL=$(LEVEL) names no abstract record (LEVEL_ABSTRACT_RECORD)"; exit 1
 endif
 
 ci:
