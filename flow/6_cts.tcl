@@ -611,8 +611,8 @@ proc spread {entries} {
     - [tcl::mathfunc::min {*}$ys]}]
 }
 
-proc halves {entries limit} {
-  if {[llength $entries] <= $limit} {
+proc halves {entries limit {span 1e9}} {
+  if {[llength $entries] <= $limit && ([llength $entries] == 1 || [spread $entries] <= $span)} {
     return [list $entries]
   }
   set xs [lmap entry $entries {lindex $entry 1}]
@@ -621,21 +621,33 @@ proc halves {entries limit} {
     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
   set entries [lsort -real -index $axis $entries]
   set half [expr {[llength $entries] / 2}]
-  return [concat [halves [lrange $entries 0 [expr {$half - 1}]] $limit] [halves [lrange $entries $half end] $limit]]
+  return [concat [halves [lrange $entries 0 [expr {$half - 1}]] $limit $span] \
+    [halves [lrange $entries $half end] $limit $span]]
 }
 
-proc leaf_tree {head net} {
+proc leaf_tree {head net {span 1e9}} {
   set entries {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
       lappend entries [list $iterm {*}[inst_centre [$iterm getInst]]]
     }
   }
-  if {[llength $entries] <= $::clock_fanout} {
+  if {[llength $entries] <= $::clock_fanout && ($span < 1e9 || [spread $entries] <= $::fine_leaf_spread)} {
     return 0
   }
   foreach entry $entries {
     [lindex $entry 0] disconnect
+  }
+  # A few registers spread wide get one buffer at their centre, since the gate's drive of 1 gave a bank's three
+  # phase flops over 160 um a slew at the limit.
+  if {[llength $entries] <= $::clock_fanout} {
+    set point [list [mean [lmap entry $entries {lindex $entry 1}]] [mean [lmap entry $entries {lindex $entry 2}]]]
+    set buffer [new_buffer [master [lindex $::leaf_buffers 1]] clock_fine_[clean_name [$head getName]]_1_1 $point]
+    foreach entry $entries {
+      [lindex $entry 0] connect [[$buffer findITerm X] getNet]
+    }
+    [$buffer findITerm A] connect $net
+    return 1
   }
   # Each part of registers gets a buffer at its centre, the larger one where the part is spread wide, and the
   # levels above take strong buffers with fewer loads, since their wires are the longest.
@@ -645,7 +657,8 @@ proc leaf_tree {head net} {
     incr level
     set count 0
     set next {}
-    foreach part [halves $entries [expr {$level == 1 ? $::clock_fanout : $::fine_upper_fanout}]] {
+    foreach part [halves $entries [expr {$level == 1 ? $::clock_fanout : $::fine_upper_fanout}] \
+        [expr {$level == 1 ? $span : 1e9}]] {
       set point [list [mean [lmap entry $part {lindex $entry 1}]] [mean [lmap entry $part {lindex $entry 2}]]]
       set size [expr {$level > 1 ? 2 : [spread $part] > $::fine_leaf_spread}]
       set buffer [new_buffer [master [lindex $::leaf_buffers $size]] ${base}_${level}_[incr count] $point]
@@ -656,10 +669,24 @@ proc leaf_tree {head net} {
     }
     set entries $next
   }
-  # The head is weak, so one strong buffer beside it drives the top of the tree.
-  set root [new_buffer [master [lindex $::leaf_buffers end]] ${base}_root [inst_centre $head]]
+  # The head is weak, so one strong buffer beside it drives the top of the tree. Where the parts are kept within a
+  # span, a part that lies farther than a trunk step from it is reached through strong repeaters a step apart.
+  set root_point [inst_centre $head]
+  set root [new_buffer [master [lindex $::leaf_buffers end]] ${base}_root $root_point]
+  set hops 0
   foreach entry $entries {
-    [lindex $entry 0] connect [[$root findITerm X] getNet]
+    lassign $entry pin x y
+    lassign $root_point x0 y0
+    set steps [expr {$span < 1e9 ? int(ceil((abs($x - $x0) + abs($y - $y0)) / $::trunk_spacing)) : 1}]
+    set driver $root
+    for {set step 1} {$step < $steps} {incr step} {
+      set share [expr {double($step) / $steps}]
+      set repeater [new_buffer [master [lindex $::leaf_buffers end]] ${base}_hop[incr hops] \
+        [list [expr {$x0 + $share * ($x - $x0)}] [expr {$y0 + $share * ($y - $y0)}]]]
+      [$repeater findITerm A] connect [[$driver findITerm X] getNet]
+      set driver $repeater
+    }
+    $pin connect [[$driver findITerm X] getNet]
   }
   [$root findITerm A] connect $net
   return 1
@@ -674,10 +701,11 @@ foreach inst [[block] getInsts] {
 # UNGATED LEAVES
 # The ungated registers of a unit on the trunk toggle on every edge, blanked frames included, and the tree builder
 # gave their few registers many strong buffers (29 FIFO registers took 14, seven of them driving three each). They
-# take the same halved tree as the fine gates instead.
+# take the same halved tree as the fine gates instead, with leaf parts kept within a span, since a register that
+# placement put far from its unit (the FIFO's flush flag, 1.5 mm west) left a leaf buffer a 182 ps slew.
 foreach head $ungated_taps {
   set net [[$head findITerm X] getNet]
-  if {[leaf_tree $head $net]} {
+  if {[leaf_tree $head $net $ungated_part_spread]} {
     set tap_nets [lsearch -all -inline -not -exact $tap_nets $net]
     puts "UNGATED [string map {\\ ""} [$head getName]]: a halved tree of its own"
   }

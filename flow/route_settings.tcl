@@ -13,6 +13,7 @@ set leaf_max_skew 0.15
 
 set fine_leaf_spread 100.0            ;# um, half-perimeter of a fine gate's leaf part above which it takes the larger buffer
 set fine_upper_fanout 6               ;# loads of a buffer above the leaf level of a fine gate's tree
+set ungated_part_spread 300.0        ;# um, half-perimeter of an ungated group's leaf part, split further beyond it
 
 # Fine gates: every gate but the regional ones, their tile gates and the branch gates, one for a single register
 # group below a regional gate or on the ungated leaves. Each drives its group as a leaf, so it is a sink of the tree
@@ -45,7 +46,8 @@ set clock_regions {
 # toggle only on the edges that it lets through, for as much delay as its enable's setup slack keeps the
 # margin. The slack is read with the gate's clock pin still early, so later rounds can only add to it.
 set balance_tolerance 0.10
-set balance_gate_margin 0.30          ;# ns, setup slack kept at a gate's enable at the slow corner
+# The ring core gate's enable read 0.27 ns worse on the global routes than on the placement estimate in run Y3.
+set balance_gate_margin 0.45          ;# ns, setup slack kept at a gate's enable at the slow corner
 set balance_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
 set balance_rounds 6
 

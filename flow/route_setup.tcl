@@ -173,10 +173,26 @@ proc drop_cell {inst} {
 }
 
 # Leaves that arrive early get delay cells, as many of the largest cell that fits as the gap takes, each
-# clock against its own latest leaf. The delays are the slow corner's. Below a gate the cells go on its
-# output while its enable keeps the margin, and in front of its clock pin beyond that. The target is the
+# clock against its own latest leaf. The delays are the slow corner's. Below a gate that drives a buffer the cells
+# go on its output while its enable keeps the margin, and in front of its clock pin beyond that. The target is the
 # latest leaf without delay cells, and a leaf that its cells took past it by more than half the tolerance
 # loses the cell nearest to the excess, since a cell that drives the gate's load runs slower than listed.
+# A gate whose output, past its delay cells, drives a single buffer: cells behind it then drive only that buffer,
+# where beside flops they would give them the slew of a cell of drive 1 over the gate's whole load.
+proc drives_buffer {gate} {
+  set net [[$gate findITerm GCLK] getNet]
+  while {1} {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+    if {[llength $loads] != 1 || ![is_clock_repeater [lindex $loads 0]]} {
+      return 0
+    }
+    if {![string match balance_* [[lindex $loads 0] getName]]} {
+      return 1
+    }
+    set net [[[lindex $loads 0] findITerm X] getNet]
+  }
+}
+
 proc balance_clock_leaves {estimate} {
   set cell_delay {sg13g2_dlygate4sd3_1 0.60 sg13g2_dlygate4sd1_1 0.215 sg13g2_buf_2 0.11}
   set tolerance $::balance_tolerance
@@ -239,7 +255,7 @@ proc balance_clock_leaves {estimate} {
       lassign [dict get $leaves $key] head input
       set count [expr {max(1, int($gap / $delay))}]
       set after 0
-      if {[[$head getMaster] getName] eq $::clock_gate_master} {
+      if {[[$head getMaster] getName] eq $::clock_gate_master && [drives_buffer $head]} {
         set room [expr {[enable_slack $head] - $::balance_gate_margin}]
         set after [expr {min($count, max(0, int(floor($room / $delay))))}]
       }
