@@ -342,8 +342,9 @@ behind a gate of their own, while its ready, valid and beat flags stay on the un
 Each bank's enable and phase flops get a leaf gate beside the bank gate. There are no branch gates on the trunk
 (Design review, N7).
 
-The open shares are the gate fit's on run Y2's routed layouts, as the share of clk_core cycles in which the gate is
-open in the full-load and the blanked window. Figures for ``icr_d3`` are in parentheses where they differ.
+The open shares are the gate fit's on run Y3's routed layouts, the layouts of release 4.0, as the share of clk_core
+cycles in which the gate is open in the full-load and the blanked window. Run Y2's shares were the same to within
+0.1 point, since the RTL did not change. Figures for ``icr_d3`` are in parentheses where they differ.
 
 +-------------------------------------------+-------+-----------+---------------------------------------+-----------------+------------+
 | gate                                      | kind  | flops     | enable                                | full open       | idle open  |
@@ -366,11 +367,11 @@ open in the full-load and the blanked window. Figures for ``icr_d3`` are in pare
 | ``merge.pick_gate``                       | read  | 44 (43)   | ``gather_event``; read at             | 100%            | 0%         |
 |                                           |       |           | ``pick_merge`` or a keep              |                 |            |
 +-------------------------------------------+-------+-----------+---------------------------------------+-----------------+------------+
-| ``merge.written_gate``                    | read  | 16 (15)   | ``pick_merge``; read at               | 9.2%            | 0%         |
+| ``merge.written_gate``                    | read  | 16 (15)   | ``pick_merge``; read at               | 9.2% (9.1%)     | 0%         |
 |                                           |       |           | ``written_valid``                     |                 |            |
 +-------------------------------------------+-------+-----------+---------------------------------------+-----------------+------------+
 | ``merge.{merges,rehits,overflows,         | load  | 16 each   | ``frame_end`` or the counter's event  | 0.05% to 12.8%  | 0%         |
-| discards}_gate``                          |       |           |                                       |                 |            |
+| discards}_gate``                          |       |           |                                       | (to 12.6%)      |            |
 +-------------------------------------------+-------+-----------+---------------------------------------+-----------------+------------+
 | ``rowbuf...slot_gate`` x32 (x24)          | load  | 15        | a shift, or the slot's write position | 2.9% (4.0%)     | 0%         |
 +-------------------------------------------+-------+-----------+---------------------------------------+-----------------+------------+
@@ -383,11 +384,11 @@ open in the full-load and the blanked window. Figures for ``icr_d3`` are in pare
 | ``banks[N].bank.capture_gate`` x8         | read  | 64 (48)   | the bank enabled with no load; read   | 12.5%           | 0%         |
 |                                           |       |           | at the window's load strobe           |                 |            |
 +-------------------------------------------+-------+-----------+---------------------------------------+-----------------+------------+
-| ``retire.pending_gate``                   | load  | 37 (28)   | ``load || emit``                      | 62.3%           | 0%         |
+| ``retire.pending_gate``                   | load  | 37 (28)   | ``load || emit``                      | 62.3% (62.2%)   | 0%         |
 +-------------------------------------------+-------+-----------+---------------------------------------+-----------------+------------+
 | ``retire.queue_entries[N].queue_gate`` x4 | load  | 64        | ``emit`` into that entry              | 12.5%           | 0%         |
 +-------------------------------------------+-------+-----------+---------------------------------------+-----------------+------------+
-| ``output_fifo.write_data_gate``           | read  | 64        | ``write_accept``; read at port A's    | 49.9%           | 0%         |
+| ``output_fifo.write_data_gate``           | read  | 64        | ``write_accept``; read at port A's    | 49.9% (49.8%)   | 0%         |
 |                                           |       |           | write                                 |                 |            |
 +-------------------------------------------+-------+-----------+---------------------------------------+-----------------+------------+
 | ``output_fifo.discard_gate``              | load  | 9         | the discard count's state             | 0%              | 0%         |
@@ -395,10 +396,14 @@ open in the full-load and the blanked window. Figures for ``icr_d3`` are in pare
 | ``output_fifo.spare_gate`` (clk_link)     | load  | 64        | a spare word taken or freed           | 0%              | 0%         |
 +-------------------------------------------+-------+-----------+---------------------------------------+-----------------+------------+
 
-The window's 32 tile gates, the row buffer's eight tile gates and RET's row gate are revision B's. Below a fine gate
-with more than eight registers the tree stage places one ``sg13g2_buf_16`` beside the gate and a tree of leaf buffers
-below it (Design review, N9). The gated share on run Y2 is 99.1% of 5,775 clk_core design flops in the block and
-98.9% of 4,654 in ``icr_d3``, counted behind the regional gates with the fine gates' flops inside them.
+The window's 32 tile gates, the row buffer's eight tile gates and RET's row gate are revision B's. A fine gate
+drives its group as a leaf and is a sink of the tree above it. Below a fine gate with more than eight registers the
+tree stage places one ``sg13g2_buf_16`` beside the gate and a halved leaf tree below it: each level above the leaves
+drives six loads, and a leaf part spread over more than 100 um takes the larger buffer (Design review, N9). The same
+tree now serves the ungated trunk groups of more than eight registers (see Clock trunk as built). The gated share on
+run Y3 is 99.1% of 5,775 clk_core design flops in the block (5,723 gated) and 98.9% of 4,654 in ``icr_d3`` (4,602),
+counted behind the regional gates with the fine gates' flops inside them. The spare flops are counted apart, 88 of
+90 gated in the block and 80 of 80 in ``icr_d3``.
 
 Clock trunk as built
 ~~~~~~~~~~~~~~~~~~~~
