@@ -408,11 +408,11 @@ counted behind the regional gates with the fine gates' flops inside them. The sp
 Clock trunk as built
 ~~~~~~~~~~~~~~~~~~~~
 
-This is the clock structure of revision B as built on its own placement. Run C3 settled the plan on the placed layout
-of release 2.0 (commit 40b8883), and run F7, the release run of revision B (commit e1b702c, the build inputs of
-release 3.0), built it on revision B's placement, where some units lie elsewhere and some gates hang on other nodes. Releases 1.1 to 2.0 (F3 to F6) had the
-earlier trunk described at the end of this section, and the derivative keeps it (see Clocks of icr_d3). Trunk lengths
-and steps are C3's and F7's alike. The nodes, the balance figures and the measured latencies below are F7's.
+This is the clock structure of revision 5 as built in run Y3, whose layouts are those of release 4.0. The trunk plan
+is revision B's (run C3, built on release 3.0 in run F7). Y3 changed how the tree stage balances the regions and how
+it builds the trees of the ungated groups, so the nodes, balance figures and latencies below are Y3's. Releases 1.1
+to 2.0 had an earlier trunk of sg13g2_buf_8 at the same nodes, with the WIN gate at main_1 and RET at low_2. On F3 its
+latest register saw 2.948 ns, and run record C3 compares both trunks.
 
 The clock tree stage builds the trunk from queries of the placed design. The channels are the gaps of more than 50 um
 between macro rows and below the lowest row, and the strip ends at the macros' west edge. The middles of channels L, S
@@ -427,145 +427,153 @@ west edge, from the strip edge and from the core's east edge, and has four paths
 
 A sg13g2_buf_16 stands at the pin and then at equal steps of at most 600 um along each path, which gives steps of
 595.6 um on the main path, 507.5 um on the north path, 536.3 um on the south path and 512.0 um on the low path. A node
-with no tap at or beyond it is left out (north_4, south_3 and low_4 on C3, and low_3 as well on F7), so the trunk has
-eleven buffers on C3 and ten on F7, named ``clock_trunk_`` and the node, and each is legalized to a site beside its
-node. The sg13g2_buf_8 of the earlier trunk
+with no tap at or beyond it is left out. On Y3 north_4 and south_3 are left out, so the trunk has eleven buffers,
+named ``clock_trunk_`` and the node, each legalized to a site beside its node. The sg13g2_buf_8 of the earlier trunk
 took 0.18 to 0.29 ns a step on the placement estimate, and the larger buffer brings the farthest bank gates 0.21 ns
 earlier. Steps of 400 um were slower, because the buffer's own delay dominates there.
 
-.. figure:: ../runs/f7_trunk.png
+.. figure:: ../runs/y3_trunk.png
    :width: 100%
 
-   The clk_core trunk of F7: the routed nets of the clk_core pin and of the ten trunk buffers, labelled by node,
+   The clk_core trunk of Y3: the routed nets of the clk_core pin and of the eleven trunk buffers, labelled by node,
    over the macros. Standard cells, branches and the other nets are not drawn. ``make trunk-picture`` draws it with
    ``flow/trunk_picture.tcl`` from the routed DEF.
 
-Each regional gate is placed at the trunk node nearest the centroid of its loads. The ungated registers of one unit
-share a sg13g2_buf_4 at the node nearest their centroid. A flop that drives a regional gate's enable stands at that
-gate's node with the rest of its unit's ungated flops, so each bank's enable flop is clocked beside its gate from a leaf
-balanced with its region (Design review, R9).
+Each regional gate is placed at the trunk node nearest the centroid of its loads. Each bank's phase gate, the leaf
+gate of its enable and phase flops, and S0's port gate take a node in the same way. The ungated registers of one unit
+share a tap buffer at the node nearest their centroid. A flop that drives a regional gate's enable is clocked from a
+leaf balanced with its region (Design review, R9).
 
 A gate that drives gates of its own (WIN, RB and RET) stands where the trunk paths to its sub-gates and to its own
 registers part. A sg13g2_buf_16 beside it and sg13g2_buf_16 copies of the trunk carry its output out to the nodes of
 its sub-gates, because a sg13g2_slgcp_1 that drove 500 um of wire alone took 1 ns. Its own registers get a buffer at
-the node nearest their centroid on that branch, so that they can be delayed like the gated branches. Each branch
-buffer drives the next one directly, and only the pins at a node share the extra sg13g2_buf_4 that the fanout limit
-of eight asks for. The branches on F7 are:
+the node nearest their centroid on that branch. Each branch buffer drives the next one directly, and only the pins at
+a node share the extra sg13g2_buf_4 that the fanout limit of eight asks for. The branches on Y3 are:
 
-- WIN at main_1, with a copy at main_2 and 16 of the 32 window fine gates at each, and its own registers at low_1,
-  where placement put them (on C3 it stood at main_0, beside its strobes),
-- RB at main_2, with copies along the north and south paths to its eight tile gates at north_1, north_3, south_1 and
-  south_2, and its 26 registers at north_2,
-- RET at main_2 with its row gate, whose 512 registers lie in the strip, and a copy through low_1 to the buffer of its
-  queue and packer registers at low_2.
-
-On the earlier trunk RET's gate hung on low_2, so the clock of its row gate ran out along channel L and 870 um back
-west, and its leaves were the latest of the block before balancing (2.692 ns on the placement estimate). The ungated
-registers of clk_link beside its gate get a buffer in the same way. A node drives at most eight pins, and no trunk
-node of C3 or F7 needed more.
+- WIN at main_1, with a copy at main_2, its fine gates at both and its own registers at low_1,
+- RB at main_2, with copies along the north and south paths to north_2, north_3, south_1 and south_2, and its own
+  registers at south_2,
+- RET at main_2 with its row gate and fine gates, and its own registers at low_1.
 
 +------------+---------------+-----------------------------------------------------------------------------------------+
 | trunk node | x, y um       | what hangs on it                                                                        |
 +============+===============+=========================================================================================+
-| main_0     | 43.0, 21.4    | RING gate and the clk_core reset synchronizer, at the pin                               |
+| main_0     | 43.0, 21.4    | RING gate, the clk_core reset synchronizer and the sequencer's ungated flop, at the pin |
 +------------+---------------+-----------------------------------------------------------------------------------------+
-| main_1     | 118.8, 541.2  | IN, MRG and WIN gates, 16 of the 32 window fine gates, the ungated flops of the input   |
-|            |               | unit, the ring unit and the sequencer                                                   |
+| main_1     | 118.8, 541.2  | IN, MRG and WIN gates, S0's port gate, the ungated flops of the input and ring units    |
 +------------+---------------+-----------------------------------------------------------------------------------------+
-| main_2     | 714.4, 541.2  | the junction: RB and RET gates, RET's row gate, BANK4 and BANK6, the other 16 window    |
-|            |               | fine gates                                                                              |
+| main_2     | 714.4, 541.2  | the junction: RB and RET gates                                                          |
 +------------+---------------+-----------------------------------------------------------------------------------------+
-| north_1    | 800.9, 962.3  | BANK0 and BANK2, row buffer tile gates 0 and 2                                          |
+| north_1    | 800.9, 962.3  | BANK0 and BANK2, BANK0's phase gate                                                     |
 +------------+---------------+-----------------------------------------------------------------------------------------+
-| north_2    | 1308.4, 962.3 | the trunk and the row buffer branch on to north_3, the row buffer's own registers       |
+| north_2    | 1308.4, 962.3 | BANK2's phase gate                                                                      |
 +------------+---------------+-----------------------------------------------------------------------------------------+
-| north_3    | 1815.9, 962.3 | BANK1 and BANK3, row buffer tile gates 1 and 3                                          |
+| north_3    | 1815.9, 962.3 | BANK1 and BANK3 with their phase gates                                                  |
 +------------+---------------+-----------------------------------------------------------------------------------------+
-| south_1    | 1250.7, 541.2 | row buffer tile gates 4 and 6                                                           |
+| south_1    | 1250.7, 541.2 | BANK4 and BANK6 with their phase gates                                                  |
 +------------+---------------+-----------------------------------------------------------------------------------------+
-| south_2    | 1787.0, 541.2 | BANK5 and BANK7, row buffer tile gates 5 and 7                                          |
+| south_2    | 1787.0, 541.2 | BANK5 and BANK7 with their phase gates                                                  |
 +------------+---------------+-----------------------------------------------------------------------------------------+
-| low_1      | 787.2, 102.1  | SEQ gate, the ungated flops of the FIFO write side and the window's own registers, the  |
-|            |               | RET branch on to low_2                                                                  |
+| low_1      | 787.2, 102.1  | SEQ gate, the window's ungated load strobes                                             |
 +------------+---------------+-----------------------------------------------------------------------------------------+
-| low_2      | 1299.3, 102.1 | FW and OCC gates, RET's queue and packer registers                                      |
+| low_2      | 1299.3, 102.1 | OCC gate                                                                                |
++------------+---------------+-----------------------------------------------------------------------------------------+
+| low_3      | 1811.3, 102.1 | FW gate and the FIFO write side's ungated flops                                         |
 +------------+---------------+-----------------------------------------------------------------------------------------+
 
 The tree builder builds only below the taps: below every gate, below the buffers of the ungated groups, and the whole
 trees of clk_link and clk_ring. It uses sg13g2_buf_4, buf_8 and buf_16 at a fanout of at most 8, with no insertion delay
 target and no balancing of its own. The leaf trees are deep because the registers of a gate are spread (a window tile's
-64 flops span 420 by 930 um), not because of the cells it picks, and a sg13g2_buf_16 root or tree or a slower slew aim
-at the registers did not bring them forward.
+64 flops span 420 by 930 um), not because of the cells it picks. An ungated group of more than eight registers on the
+trunk takes the halved leaf tree of the fine gates instead (see Fine gates of revision 5). On Y3 these are the ring
+unit's, the window's and the FIFO write side's groups. Run Y3 found the write side's 29 registers on 14 buffers
+before, seven of them sg13g2_buf_16 driving three flops each, and its tree's idle power fell from 0.358 to 0.155 mW.
 
-The tree stage prints the latency of each region on the placement estimate before balancing, which is the floor that
-balancing aims at, and again after it. On F7 the floor is RB's latest leaf at 2.464 ns, ahead of RET (2.382 ns), WIN
-(2.099 ns) and BANK7 (2.024 ns). On C3, with release 2.0's placement, it was RB at 2.297 ns. Balancing is then done leaf by leaf. A leaf (a gate without sub-gates, or a buffer of an
-ungated group) whose mean latency lies more than 0.10 ns ahead of the latest leaf of its clock gets delay cells in
-front of its head, in up to six rounds. On the placement estimate the target settled at 2.424 ns for clk_core and 1.291
-ns for clk_link, reached with 179 delay cells in three rounds. On the global routes it was 2.532 and 1.216 ns, with 36
-more in two rounds, so F7 holds 215 (95 sg13g2_buf_2, 73 sg13g2_dlygate4sd1_1 and 47 sg13g2_dlygate4sd3_1).
+Balancing works region by region on the latencies at the slow corner. The balance target is the latest leaf without
+delay cells (a leaf is a gate without sub-gates, or a buffer of an ungated group). A leaf whose mean latency lies more
+than 0.10 ns ahead of the target gets delay cells. They go behind a gate, on its output, as far as the gate's enable
+keeps 0.30 ns of setup slack read with the gate's clock pin still early, and in front of its clock pin beyond that. A
+cell behind a gate toggles only at the edges the gate lets through. A leaf that its cells took more than half the
+tolerance past the target loses the cell nearest the excess, because a cell that drives a gate's whole load runs
+slower than its listed delay. The bank phase gates keep most of their delay in front, because their enables arrive
+late, and the ring core gate keeps all of it.
 
-The spare flops hang on leaves of the regions around them (see Spare flops), so the sinks below include them: 92 on
-clk_core, 88 of them behind its gates, 4 on clk_link and 4 on clk_ring. The table gives the measured latency per
-region of clk_core on F7, from the clock report of the own checks on the routed layout, with the hand-off SPEF of each
-corner and the constraints' derates. The gate column is the latest rising arrival at the regional gate's clock pin,
-and the sinks column the earliest and latest arrival at the region's flop clock pins, in ns. The node is that of the
-regional gate.
++------------------------+------------------+------------------+-------------+--------------+---------+
+| step on Y3             | clk_core target  | clk_link target  | cells added | behind gates | removed |
+|                        | ns               | ns               |             |              |         |
++========================+==================+==================+=============+==============+=========+
+| placement, rounds 1-4  | 2.457 to 2.449   | 1.253 to 1.251   | 431         | 293          | 0       |
++------------------------+------------------+------------------+-------------+--------------+---------+
+| global routes, round 1 | 2.469            | 1.216            | 7           | 6            | 6       |
++------------------------+------------------+------------------+-------------+--------------+---------+
+
+The fifth round on the placement estimate and the second on the global routes added nothing. Before balancing the
+latest leaf was RB's at 2.460 ns on the placement estimate, and after the global routes' round the clk_core sinks
+spanned 0.281 ns up to 2.622 ns there. The routed layout holds 432 delay cells: 193 sg13g2_buf_2, 157
+sg13g2_dlygate4sd1_1 and 82 sg13g2_dlygate4sd3_1, against 541 on run Y2, all of those in front of the leaves.
+
+The spare flops hang on leaves of the regions around them (see Spare flops): 90 on clk_core, 4 on clk_link and 6 on
+clk_ring. The table gives the measured latency per region of clk_core on Y3, from the clock report of the own checks
+on the routed layout, with the hand-off SPEF of each corner and the constraints' derates. The gate column is the latest
+rising arrival at the regional gate's clock pin, and the sinks column the earliest and latest arrival at the region's
+flop clock pins, in ns. The node is that of the regional gate.
 
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
 | region  | node    | flops | slow   | slow sinks    | typ    | typ sinks     | fast   | fast sinks    |
 |         |         |       | gate   |               | gate   |               | gate   |               |
 +=========+=========+=======+========+===============+========+===============+========+===============+
-| IN      | main_1  | 48    | 1.877  | 2.554 / 2.560 | 1.184  | 1.612 / 1.618 | 0.812  | 1.098 / 1.104 |
+| IN      | main_1  | 90    | 0.332  | 2.391 / 2.581 | 0.211  | 1.508 / 1.641 | 0.146  | 1.017 / 1.121 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| MRG     | main_1  | 552   | 1.512  | 2.509 / 2.536 | 0.948  | 1.581 / 1.598 | 0.643  | 1.070 / 1.085 |
+| MRG     | main_1  | 558   | 0.339  | 2.409 / 2.551 | 0.218  | 1.535 / 1.625 | 0.153  | 1.039 / 1.110 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| WIN     | main_1  | 2108  | 0.324  | 2.473 / 2.610 | 0.210  | 1.556 / 1.657 | 0.148  | 1.029 / 1.122 |
+| WIN     | main_1  | 2103  | 0.339  | 2.444 / 2.608 | 0.218  | 1.550 / 1.637 | 0.152  | 1.026 / 1.102 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| RB      | main_2  | 528   | 0.790  | 2.553 / 2.628 | 0.502  | 1.618 / 1.676 | 0.341  | 1.085 / 1.143 |
+| RB      | main_2  | 528   | 0.591  | 2.434 / 2.585 | 0.380  | 1.541 / 1.644 | 0.262  | 1.020 / 1.104 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| BANK0   | north_1 | 141   | 1.527  | 2.567 / 2.602 | 0.974  | 1.626 / 1.649 | 0.671  | 1.095 / 1.112 |
+| BANK0   | north_1 | 144   | 0.803  | 2.447 / 2.575 | 0.519  | 1.550 / 1.629 | 0.358  | 1.042 / 1.094 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| BANK1   | north_3 | 141   | 1.724  | 2.630 / 2.653 | 1.102  | 1.676 / 1.691 | 0.759  | 1.143 / 1.156 |
+| BANK1   | north_3 | 142   | 1.147  | 2.492 / 2.621 | 0.745  | 1.592 / 1.674 | 0.518  | 1.077 / 1.134 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| BANK2   | north_1 | 143   | 1.620  | 2.578 / 2.624 | 1.033  | 1.639 / 1.682 | 0.712  | 1.121 / 1.158 |
+| BANK2   | north_1 | 143   | 0.808  | 2.421 / 2.569 | 0.524  | 1.537 / 1.632 | 0.363  | 1.037 / 1.101 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| BANK3   | north_3 | 139   | 1.718  | 2.545 / 2.583 | 1.099  | 1.630 / 1.651 | 0.757  | 1.115 / 1.133 |
+| BANK3   | north_3 | 144   | 1.147  | 2.507 / 2.616 | 0.745  | 1.601 / 1.674 | 0.518  | 1.089 / 1.137 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| BANK4   | main_2  | 140   | 1.639  | 2.561 / 2.591 | 1.036  | 1.614 / 1.643 | 0.704  | 1.086 / 1.115 |
+| BANK4   | south_1 | 142   | 0.809  | 2.440 / 2.610 | 0.523  | 1.553 / 1.652 | 0.361  | 1.063 / 1.106 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| BANK5   | south_2 | 141   | 1.735  | 2.538 / 2.564 | 1.108  | 1.621 / 1.644 | 0.764  | 1.115 / 1.134 |
+| BANK5   | south_2 | 144   | 0.971  | 2.437 / 2.565 | 0.631  | 1.559 / 1.635 | 0.439  | 1.063 / 1.105 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| BANK6   | main_2  | 139   | 1.556  | 2.491 / 2.515 | 0.982  | 1.575 / 1.588 | 0.666  | 1.062 / 1.073 |
+| BANK6   | south_1 | 143   | 0.812  | 2.448 / 2.635 | 0.526  | 1.556 / 1.676 | 0.364  | 1.064 / 1.132 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| BANK7   | south_2 | 139   | 1.349  | 2.529 / 2.574 | 0.862  | 1.607 / 1.660 | 0.593  | 1.098 / 1.148 |
+| BANK7   | south_2 | 142   | 0.971  | 2.468 / 2.696 | 0.632  | 1.572 / 1.735 | 0.439  | 1.060 / 1.183 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| RET     | main_2  | 820   | 0.790  | 2.533 / 2.591 | 0.502  | 1.605 / 1.660 | 0.341  | 1.075 / 1.131 |
+| RET     | main_2  | 818   | 0.590  | 2.423 / 2.696 | 0.379  | 1.536 / 1.722 | 0.261  | 1.028 / 1.161 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| FW      | low_2   | 93    | 1.810  | 2.620 / 2.628 | 1.156  | 1.679 / 1.689 | 0.798  | 1.151 / 1.163 |
+| FW      | low_3   | 93    | 1.081  | 2.431 / 2.606 | 0.699  | 1.554 / 1.670 | 0.483  | 1.052 / 1.140 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| OCC     | low_2   | 262   | 1.705  | 2.584 / 2.599 | 1.090  | 1.644 / 1.659 | 0.754  | 1.120 / 1.136 |
+| OCC     | low_2   | 262   | 1.571  | 2.503 / 2.523 | 1.005  | 1.594 / 1.604 | 0.689  | 1.080 / 1.091 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| SEQ     | low_1   | 51    | 1.837  | 2.640 / 2.645 | 1.160  | 1.671 / 1.677 | 0.790  | 1.137 / 1.144 |
+| SEQ     | low_1   | 53    | 1.245  | 2.505 / 2.534 | 0.787  | 1.570 / 1.584 | 0.529  | 1.047 / 1.056 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| RING    | main_0  | 164   | 1.688  | 2.473 / 2.481 | 1.058  | 1.556 / 1.566 | 0.720  | 1.056 / 1.068 |
+| RING    | main_0  | 162   | 1.380  | 2.480 / 2.493 | 0.870  | 1.563 / 1.573 | 0.595  | 1.061 / 1.070 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| ungated | several | 118   |        | 2.484 / 2.578 |        | 1.557 / 1.625 |        | 1.050 / 1.113 |
+| ungated | several | 54    |        | 2.413 / 2.618 |        | 1.509 / 1.666 |        | 1.020 / 1.141 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
 
 clk_link and clk_ring have no trunk. The tree builder builds the clk_link tree from the pin on the east edge, with its
-gate (FR, at (2043.4, 26.5) um on F7, over the link side's 160 data flops and the FIFO macros' port B) and its 28
-ungated flops balanced against each other as above. On F7 placement put the link side's taken count about 1.4 mm west
-of the gate, beside the discard logic that reads it, so the gate's leaf tree spans the south edge and the pin drives a
-root buffer at x = 1583 um. clk_link then reaches its flops at 1.344 ns at the slow corner, against 0.848 ns on release
-1.2, inside its limit of 2.7 ns. clk_ring has no gate, and the tree builder's tree from the west pin drives its 146
-flops directly.
+gate (FR, over the link side's 160 data flops and the FIFO macros' port B) and its ungated flops balanced against each
+other as above. On Y3 the FR gate sees the clock 0.036 ns after the pin at the slow corner, and clk_link reaches its
+flops at 1.312 ns, inside its limit of 2.7 ns. clk_ring has no gate, and the tree builder's tree from the west pin
+drives its flops directly.
 
 +----------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
 | clock    | region  | flops | slow   | slow sinks    | typ    | typ sinks     | fast   | fast sinks    |
 |          |         |       | gate   |               | gate   |               | gate   |               |
 +==========+=========+=======+========+===============+========+===============+========+===============+
-| clk_ring | all     | 146   |        | 0.362 / 0.371 |        | 0.228 / 0.235 |        | 0.152 / 0.159 |
+| clk_link | FR      | 162   | 0.036  | 1.241 / 1.312 | 0.022  | 0.786 / 0.824 | 0.015  | 0.533 / 0.554 |
++----------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
+| clk_link | ungated | 30    |        | 1.178 / 1.181 |        | 0.740 / 0.742 |        | 0.496 / 0.498 |
++----------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
+| clk_ring | all     | 148   |        | 0.442 / 0.451 |        | 0.282 / 0.288 |        | 0.195 / 0.200 |
 +----------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
 
 Insertion delay is the latest arrival at a register clock pin, flops and SRAM clock pins alike, and skew is the spread
@@ -574,115 +582,89 @@ of those arrivals, which is pessimistic against the skew of any one path.
 +----------+--------+-------+-------------+--------------+---------+------------+
 | clock    | corner | sinks | earliest ns | insertion ns | skew ns | limits ns  |
 +==========+========+=======+=============+==============+=========+============+
-| clk_core | slow   | 5877  | 2.371       | 2.653        | 0.283   | 3.0 / 0.6  |
+| clk_core | slow   | 5875  | 2.391       | 2.696        | 0.306   | 3.0 / 0.6  |
 +----------+--------+-------+-------------+--------------+---------+------------+
-| clk_core | typ    | 5877  | 1.490       | 1.691        | 0.201   | 3.0 / 0.6  |
+| clk_core | typ    | 5875  | 1.508       | 1.735        | 0.227   | 3.0 / 0.6  |
 +----------+--------+-------+-------------+--------------+---------+------------+
-| clk_core | fast   | 5877  | 0.999       | 1.163        | 0.164   | 3.0 / 0.6  |
+| clk_core | fast   | 5875  | 1.017       | 1.183        | 0.166   | 3.0 / 0.6  |
 +----------+--------+-------+-------------+--------------+---------+------------+
-| clk_link | slow   | 194   | 1.200       | 1.344        | 0.144   | 2.7 / 0.5  |
+| clk_link | slow   | 194   | 1.170       | 1.312        | 0.142   | 2.7 / 0.5  |
 +----------+--------+-------+-------------+--------------+---------+------------+
-| clk_link | typ    | 194   | 0.761       | 0.857        | 0.096   | 2.7 / 0.5  |
+| clk_link | typ    | 194   | 0.730       | 0.824        | 0.094   | 2.7 / 0.5  |
 +----------+--------+-------+-------------+--------------+---------+------------+
-| clk_link | fast   | 194   | 0.512       | 0.581        | 0.069   | 2.7 / 0.5  |
+| clk_link | fast   | 194   | 0.478       | 0.554        | 0.077   | 2.7 / 0.5  |
 +----------+--------+-------+-------------+--------------+---------+------------+
-| clk_ring | slow   | 146   | 0.362       | 0.371        | 0.009   |            |
+| clk_ring | slow   | 148   | 0.442       | 0.451        | 0.009   |            |
 +----------+--------+-------+-------------+--------------+---------+------------+
-| clk_ring | typ    | 146   | 0.228       | 0.235        | 0.007   |            |
+| clk_ring | typ    | 148   | 0.282       | 0.288        | 0.006   |            |
 +----------+--------+-------+-------------+--------------+---------+------------+
-| clk_ring | fast   | 146   | 0.152       | 0.159        | 0.007   |            |
+| clk_ring | fast   | 148   | 0.195       | 0.200        | 0.005   |            |
 +----------+--------+-------+-------------+--------------+---------+------------+
 
-The latest clk_core register sees 2.653 ns at the slow corner on F7, 0.197 ns inside revision B's 2.85 ns and 0.147 ns
-inside the 2.8 ns planned for trunk, gate and leaf in the timing budgets. It is in BANK1, and SEQ (2.645 ns), FW and
-RB (2.628 ns) follow. The skew is 0.283 ns of the 0.6 ns allowed, and the latest spare flop sees 2.645 ns. On C3, with
-release 2.0's placement, the same plan gave 2.597 ns and a skew of 0.365 ns, set by seven read data capture flops of
-banks 6 and 7.
-
-The earlier trunk, that of F3 to F6 and of icr_d3, had sg13g2_buf_8 at the same nodes, the WIN gate at main_1 and RET
-at low_2 with its row gate wherever placement left it, and let the fanout rule put a branch's next copy behind a
-sg13g2_buf_4. On F3 its latest register saw 2.948 ns (RB, with WIN 2 ps earlier and RET at 2.928 ns) and its
-skew was 0.284 ns, with the balance target at 2.647 ns on the placement estimate and 2.802 ns on the global routes.
-Run record C3 compares the latest regions of both trunks.
+The latest clk_core register sees 2.696 ns at the slow corner on Y3, 0.154 ns inside the 2.85 ns target, which the
+clock report checks. BANK7 and RET share it, and BANK6 (2.635 ns) and BANK1 (2.621 ns) follow. The skew is 0.306 ns
+of the 0.6 ns allowed, and the latest spare flop sees 2.563 ns. On Y2 the same layout stage gave 2.744 ns and a skew
+of 0.336 ns, and on F7 (revision B) 2.653 and 0.283 ns.
 
 The gate enables are decoded in the units and registered as section Clock structure and gating states. The table gives
-sign-off's slack on F3, with the earlier trunk, for the enable pin of each gate, or the worst of a group of fine gates:
-setup at the slow corner and hold at the fast corner, each the worst path into that pin, with the start of the setup
-path. Sign-off was not run gate by gate on C3 (see below).
+the clock report's setup slack at the slow corner for the enable pin of each group of gates on Y3, the worst path into
+it and its start. A region's regional row includes the gates on its trunk node (the bank phase gates, S0's port gate),
+and its fine row the gates below it.
 
-+----------+-------+------------------------------------+------------------------------------+---------+--------+
-| region   | gates | enable                             | setup path from                    | setup   | hold   |
-|          |       |                                    |                                    | slow ns | fast   |
-|          |       |                                    |                                    |         | ns     |
-+==========+=======+====================================+====================================+=========+========+
-| IN       | 1     | S0 valid or skid occupied          | ``event_input.head_valid``         | 4.505   | 0.602  |
-+----------+-------+------------------------------------+------------------------------------+---------+--------+
-| MRG      | 1     | an event in S0 to S3, a slot       | ``sequencer.frame_end``            | 1.596   | 0.894  |
-|          |       | written, frame end, a discard      |                                    |         |        |
-|          |       | report                             |                                    |         |        |
-+----------+-------+------------------------------------+------------------------------------+---------+--------+
-| WIN      | 1     | load of an occupied row or into a  | ``window.load_strobe[0]``          | 2.782   | 1.162  |
-|          |       | valid entry, write-back            |                                    |         |        |
-+----------+-------+------------------------------------+------------------------------------+---------+--------+
-| WIN fine | 32    | the same per entry and tile        | ``window.fill_strobe[1]``          | 1.472   | 0.703  |
-+----------+-------+------------------------------------+------------------------------------+---------+--------+
-| RB       | 1     | kept event, close of a buffer that | ``rowbuf.count[5][2]``             | 1.570   | 1.251  |
-|          |       | holds events                       |                                    |         |        |
-+----------+-------+------------------------------------+------------------------------------+---------+--------+
-| RB fine  | 8     | the same per tile                  | ``merge.pick_event``               | 3.388   | 0.743  |
-+----------+-------+------------------------------------+------------------------------------+---------+--------+
-| BANK0    | 1     | edges C to C+2 of a close that     | ``banks[0].bank.enable``           | 5.273   | 0.462  |
-|          |       | reads or writes                    |                                    |         |        |
-+----------+-------+------------------------------------+------------------------------------+---------+--------+
-| BANK1    | 1     | the same                           | ``banks[1].bank.enable``           | 5.060   | 0.560  |
-+----------+-------+------------------------------------+------------------------------------+---------+--------+
-| BANK2    | 1     | the same                           | ``banks[2].bank.enable``           | 5.025   | 0.525  |
-+----------+-------+------------------------------------+------------------------------------+---------+--------+
-| BANK3    | 1     | the same                           | ``banks[3].bank.enable``           | 5.308   | 0.485  |
-+----------+-------+------------------------------------+------------------------------------+---------+--------+
-| BANK4    | 1     | the same                           | ``banks[4].bank.enable``           | 5.196   | 0.477  |
-+----------+-------+------------------------------------+------------------------------------+---------+--------+
-| BANK5    | 1     | the same                           | ``banks[5].bank.enable``           | 5.473   | 0.386  |
-+----------+-------+------------------------------------+------------------------------------+---------+--------+
-| BANK6    | 1     | the same                           | ``banks[6].bank.enable``           | 5.186   | 0.507  |
-+----------+-------+------------------------------------+------------------------------------+---------+--------+
-| BANK7    | 1     | the same                           | ``banks[7].bank.enable``           | 4.803   | 0.644  |
-+----------+-------+------------------------------------+------------------------------------+---------+--------+
-| RET      | 1     | load of a stored row that holds    | ``sequencer.close_b_row[5]``       | 1.345   | 0.980  |
-|          |       | events, words left, queue occupied |                                    |         |        |
-+----------+-------+------------------------------------+------------------------------------+---------+--------+
-| RET fine | 1     | load of a stored row that holds    | ``sequencer.close_b_row[5]``       | 1.803   | 0.759  |
-|          |       | events                             |                                    |         |        |
-+----------+-------+------------------------------------+------------------------------------+---------+--------+
-| FW       | 1     | word offered or pending, flush     | ``retire.queue_count[1]``          | 3.299   | 0.679  |
-+----------+-------+------------------------------------+------------------------------------+---------+--------+
-| OCC      | 1     | the closing row changes its bit    | ``sequencer.close_b_row[2]``       | 0.802   | 0.637  |
-+----------+-------+------------------------------------+------------------------------------+---------+--------+
-| SEQ      | 1     | a close issued or in S2 or S3,     | ``event_input.head_data[11]`` (S0) | 1.459   | 0.568  |
-|          |       | write phase, row 255 pending       |                                    |         |        |
-+----------+-------+------------------------------------+------------------------------------+---------+--------+
-| RING     | 1     | transfer capture, frame start,     | port ``evt_in_data[24]``           | 0.278   | 0.623  |
-|          |       | snapshot                           |                                    |         |        |
-+----------+-------+------------------------------------+------------------------------------+---------+--------+
-| FR       | 1     | word available, held or on its     | ``output_fifo.ram_read``           | 5.007   | 0.516  |
-|          |       | way, flush (clk_link)              |                                    |         |        |
-+----------+-------+------------------------------------+------------------------------------+---------+--------+
++--------+----------+-------+-----------------------------------------------+--------------------------------+----------+
+| region | gates    | count | worst gate                                    | enable from                    | slack ns |
++========+==========+=======+===============================================+================================+==========+
+| IN     | regional | 2     | ``event_input.port_gate``                     | ``event_input.open_row[0]``    | 0.578    |
++--------+----------+-------+-----------------------------------------------+--------------------------------+----------+
+| IN     | fine     | 2     | ``event_input.skid_gate``                     | ``event_input.open_row[0]``    | 0.959    |
++--------+----------+-------+-----------------------------------------------+--------------------------------+----------+
+| MRG    | regional | 1     | ``merge.merge_gate``                          | ``event_input.head_data[8]``   | 0.618    |
++--------+----------+-------+-----------------------------------------------+--------------------------------+----------+
+| MRG    | fine     | 31    | a payload gate of candidate row 0, tile 1,    | ``event_input.head_odd[1]``    | 0.567    |
+|        |          |       | slot 0                                        |                                |          |
++--------+----------+-------+-----------------------------------------------+--------------------------------+----------+
+| WIN    | regional | 1     | ``window.window_gate``                        | ``window.load_strobe[3]``      | 2.849    |
++--------+----------+-------+-----------------------------------------------+--------------------------------+----------+
+| WIN    | fine     | 32    | ``window.entries[0].tiles[0].tile_gate``      | ``window.fill_strobe[0]``      | 0.970    |
++--------+----------+-------+-----------------------------------------------+--------------------------------+----------+
+| RB     | regional | 1     | ``rowbuf.rowbuf_gate``                        | ``rowbuf.count[7][2]``         | 1.068    |
++--------+----------+-------+-----------------------------------------------+--------------------------------+----------+
+| RB     | fine     | 40    | ``rowbuf.tiles[6].slot_groups[3].slot_gate``  | ``sequencer.close_b_valid``    | 2.308    |
++--------+----------+-------+-----------------------------------------------+--------------------------------+----------+
+| BANK0  | regional | 2 x 8 | ``banks[N].bank.phase_gate``, worst BANK0     | ``rowbuf.count[7][2]``         | 0.887 to |
+| to 7   |          |       | (0.887), best BANK5 (1.629)                   |                                | 1.629    |
++--------+----------+-------+-----------------------------------------------+--------------------------------+----------+
+| BANK0  | fine     | 3 x 8 | ``banks[N].bank.capture_gate``, worst BANK1   | ``banks[N].bank.load_read``    | 3.549 to |
+| to 7   |          |       | (3.549), best BANK4 (4.407)                   |                                | 4.407    |
++--------+----------+-------+-----------------------------------------------+--------------------------------+----------+
+| RET    | regional | 1     | ``retire.retire_gate``                        | ``sequencer.close_b_row[4]``   | 1.053    |
++--------+----------+-------+-----------------------------------------------+--------------------------------+----------+
+| RET    | fine     | 6     | ``retire.row_gate``                           | ``sequencer.close_b_row[4]``   | 1.490    |
++--------+----------+-------+-----------------------------------------------+--------------------------------+----------+
+| FW     | regional | 1     | ``output_fifo.write_gate``                    | ``retire.queue_count[1]``      | 3.043    |
++--------+----------+-------+-----------------------------------------------+--------------------------------+----------+
+| FW     | fine     | 2     | ``output_fifo.write_data_gate``               | ``retire.queue_count[1]``      | 3.639    |
++--------+----------+-------+-----------------------------------------------+--------------------------------+----------+
+| OCC    | regional | 1     | ``sequencer.occupancy_gate``                  | ``sequencer.close_b_row[2]``   | 0.930    |
++--------+----------+-------+-----------------------------------------------+--------------------------------+----------+
+| SEQ    | regional | 1     | ``sequencer.close_gate``                      | ``retire.words_left[0]``       | 0.918    |
++--------+----------+-------+-----------------------------------------------+--------------------------------+----------+
+| RING   | regional | 1     | ``ring.core_gate``                            | ``event_input.open_row[0]``    | 0.971    |
++--------+----------+-------+-----------------------------------------------+--------------------------------+----------+
+| FR     | regional | 1     | ``output_fifo.read_gate`` (clk_link)          | ``output_fifo.ram_read``       | 3.934    |
++--------+----------+-------+-----------------------------------------------+--------------------------------+----------+
+| FR     | fine     | 1     | ``output_fifo.spare_gate`` (clk_link)         | port ``link_out_ready``        | 5.008    |
++--------+----------+-------+-----------------------------------------------+--------------------------------+----------+
 
-The RING gate's worst enable path starts at the event input port, because the frame start that switches the
-configuration is decoded from the beat on its way into the port register. Its 3.2 ns input budget counts from the mean
-clk_core arrival at the registers. On F3 only five bank read paths of the whole block have less setup slack (see
-Closure margins). The clock report of the own checks reads only register paths into the gates, on the hand-off SPEF,
-and finds them 0.015 to 0.235 ns below sign-off's figures, with the same start points (OCC 0.567 ns, RING 0.588 ns on
-a register path and RET 1.168 ns are its lowest). On C3 its lowest are OCC 0.522 ns, RET 0.728 ns, the window's fine
-gates 0.788 ns and RING 0.887 ns. On revision B's routed layout (run F8, with F7's layout) they are OCC 0.251 ns,
-from ``sequencer.close_b_row[3]``, MRG 0.994 ns, the window's fine gates 1.095 ns, RET's row gate 1.252 ns and RING
-1.470 ns, every other gate above 1.49 ns; sign-off itself passes every path into them. RET's gate now sees the
-clock 0.59 ns earlier at the junction, so its enable from ``sequencer.close_b_row`` has that much less time. OCC's
-enable, from ``sequencer.close_b_row[3]``, reads 0.32 ns less than on F3 in the clock report. Read with sign-off's
-slow parasitics and the block's constraints in OpenROAD's timer, the same path keeps 0.526 ns on F8, so most of the
-drop lies in the clock report's reading on the hand-off SPEF, 0.275 ns below that figure; the cause of that gap was not
-traced. ``make trunk-plan`` writes its tables, per corner and with its enable slacks, to
-``build/checks/clock/trunk_plan.rst``.
+These are the clock report's readings, which lie below sign-off's. Run C4 traced the gap on the OCC gate's enable of
+release 3.0, 0.251 ns in the clock report against 0.526 ns at sign-off. The clock report reads the kit's standard-cell
+Liberty (revision 0.1.4), whose input pins carry larger capacitance than the platform copy (revision 0.1.3) that the
+flow and sign-off read, and this accounts for 0.199 ns. The hand-off SPEF holds 2.3% more capacitance than sign-off's
+own extraction, which accounts for 0.077 ns. On Y2 the same path showed a gap of 0.245 ns. The clock report therefore
+reads enable paths 0.2 to 0.28 ns low, which is safe as a screen, and sign-off's figure is the margin. The check takes
+the early clock at the gate, so the late latencies of the region table can't be used to reckon an enable's margin.
+Sign-off's enable slacks on Y3's layouts are the release run's. ``make trunk-plan`` writes the tables, per corner and
+with the enable slacks, to ``build/checks/clock/trunk_plan.rst``.
 
 Floorplan
 ---------
