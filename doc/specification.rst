@@ -1326,87 +1326,103 @@ Clocks of icr_d3
 
 clk_core enters at the southwest corner, and the regions, gates and enables are the block's. The path to the far
 banks is shorter than the block's, but the latest sinks of the block lie in the strip (RB and WIN), whose trunk path
-shortens only a little. The trunk is therefore planned again from the derivative's own distances, the gate and leaf
-paths of WIN and RB are shortened, and the insertion headroom is set on the tree as built with the spare flops among
-its sinks (Design review, H5).
+shortens only a little. The insertion headroom is set on the tree as built with the spare flops among its sinks
+(Design review, H5).
 
-The trunk script finds its nodes from the derivative's floorplan by query, as it does for the block. The main path
-turns east at the height of channel S, 57 um nearer the pin than in the block, and runs 63 um less to the junction at
-the strip's edge, so the branches of the window's gate (at main_1) and the row buffer's gate (at main_2) are shorter.
-The tree builder then builds only the leaf trees below the taps, and the balance step delays the early groups.
+Revision 2 takes revision B's trunk plan (see Clock trunk as built), and the trunk script finds its nodes from the
+derivative's floorplan by query. The main path turns east at the height of channel S, 57 um nearer the pin than in the
+block, and runs 63 um less to the junction at (651.1, 484.6) um, so the branches of the window's and the row buffer's
+gates are shorter. Release 2.0's layers, which kept the earlier trunk of sg13g2_buf_8 under the derivative's own
+settings, are history. On run Y3 the trunk has nine sg13g2_buf_16 (main_0 to main_2, north_1, north_2, south_1,
+south_2, low_1 and low_2). WIN hangs at main_0 with its copies at main_2 and north_1, SEQ and RING also at main_0, IN
+and MRG at main_1, RB and RET at the junction, BANK0 and BANK2 at north_1, BANK1 and BANK3 at north_2, the other banks
+on the south path, OCC at low_1 and FW with the FIFO write side's ungated flops at low_2. The ungated groups of the
+FIFO write side and the ring unit take the halved leaf tree.
 
-The derivative keeps this tree of release 2.0 when the block's trunk changes for revision B. Its own settings, which
-both the placement and the routing stages read after the block's, set the trunk buffer back to sg13g2_buf_8 and turn
-off the three branch rules of revision B (a branched gate with one sub-gate, its registers at a node of their own, and
-branch buffers on the branch net itself). Rebuilt through routing with them in run C3, its routed DEF is equal byte for
-byte to release 2.0's.
+Balancing works as in the block. On the placement estimate four rounds settled the clk_core target at 2.534 ns and
+clk_link's at 1.250 ns with 436 delay cells, 301 of them behind gates. On the global routes the target fell to 2.496
+ns, because leaves whose cells had overshot lost 26 cells, and none was added. The routed layout holds 410 delay cells
+(161 sg13g2_buf_2, 138 sg13g2_dlygate4sd1_1 and 111 sg13g2_dlygate4sd3_1), against 542 on run Y2.
 
-.. figure:: ../runs/r5_d3_trunk.png
+.. figure:: ../runs/y3_d3_trunk.png
    :width: 600
 
-   The clk_core trunk of run R5, each buffer named by its node.
+   The clk_core trunk of ``icr_d3`` on run Y3, each buffer named by its node.
 
-The clock report of R5, with the extracted parasitics of each corner, gives these latencies on clk_core. The latest
-register sees 2.676 ns at the slow corner, under the 2.85 ns set for the derivative, with the 78 spare flops of
-clk_core among the sinks.
+The clock report of Y3, with the hand-off SPEF of each corner, gives these latencies on clk_core in the block's form.
+The latest register sees 2.727 ns at the slow corner, in RB, 0.123 ns under the 2.85 ns target, with the 80 spare
+flops of clk_core among the sinks (the latest of them at 2.646 ns). BANK7 (2.703 ns) and FW (2.692 ns) follow. On Y2
+the latest sink was 2.804 ns, a leaf that its own delay cells had taken past the target.
 
-+--------+--------+----------------------+----------------------+----------------------+
-| region | flops  | slow gate, min, max  | typ gate, min, max   | fast gate, min, max  |
-+========+========+======================+======================+======================+
-| IN     | 48     | 1.655, 2.460, 2.466  | 1.023, 1.533, 1.540  | 0.678, 1.021, 1.030  |
-+--------+--------+----------------------+----------------------+----------------------+
-| MRG    | 456    | 1.536, 2.539, 2.581  | 0.953, 1.594, 1.618  | 0.636, 1.073, 1.088  |
-+--------+--------+----------------------+----------------------+----------------------+
-| WIN    | 1606   | 0.558, 2.466, 2.676  | 0.341, 1.532, 1.687  | 0.222, 1.008, 1.126  |
-+--------+--------+----------------------+----------------------+----------------------+
-| RB     | 401    | 0.622, 2.483, 2.625  | 0.378, 1.534, 1.625  | 0.242, 0.993, 1.064  |
-+--------+--------+----------------------+----------------------+----------------------+
-| BANK0  | 107    | 1.745, 2.604, 2.616  | 1.082, 1.627, 1.642  | 0.718, 1.086, 1.103  |
-+--------+--------+----------------------+----------------------+----------------------+
-| BANK1  | 109    | 1.767, 2.569, 2.600  | 1.092, 1.593, 1.621  | 0.718, 1.051, 1.077  |
-+--------+--------+----------------------+----------------------+----------------------+
-| BANK2  | 107    | 1.533, 2.498, 2.517  | 0.951, 1.551, 1.562  | 0.630, 1.021, 1.029  |
-+--------+--------+----------------------+----------------------+----------------------+
-| BANK3  | 108    | 1.767, 2.642, 2.665  | 1.093, 1.640, 1.656  | 0.722, 1.079, 1.095  |
-+--------+--------+----------------------+----------------------+----------------------+
-| BANK4  | 109    | 1.638, 2.532, 2.544  | 1.015, 1.576, 1.583  | 0.672, 1.043, 1.050  |
-+--------+--------+----------------------+----------------------+----------------------+
-| BANK5  | 107    | 1.758, 2.550, 2.572  | 1.094, 1.593, 1.612  | 0.729, 1.057, 1.074  |
-+--------+--------+----------------------+----------------------+----------------------+
-| BANK6  | 107    | 1.441, 2.502, 2.523  | 0.885, 1.555, 1.573  | 0.578, 1.032, 1.047  |
-+--------+--------+----------------------+----------------------+----------------------+
-| BANK7  | 107    | 1.567, 2.560, 2.589  | 0.969, 1.587, 1.632  | 0.639, 1.046, 1.098  |
-+--------+--------+----------------------+----------------------+----------------------+
-| RET    | 676    | 0.871, 2.469, 2.578  | 0.535, 1.534, 1.602  | 0.349, 0.997, 1.056  |
-+--------+--------+----------------------+----------------------+----------------------+
-| FW     | 96     | 1.825, 2.566, 2.583  | 1.137, 1.610, 1.620  | 0.761, 1.075, 1.084  |
-+--------+--------+----------------------+----------------------+----------------------+
-| OCC    | 260    | 1.738, 2.515, 2.525  | 1.079, 1.577, 1.584  | 0.717, 1.056, 1.063  |
-+--------+--------+----------------------+----------------------+----------------------+
-| SEQ    | 51     | 1.666, 2.465, 2.476  | 1.029, 1.539, 1.545  | 0.681, 1.026, 1.032  |
-+--------+--------+----------------------+----------------------+----------------------+
-| RING   | 162    | 1.592, 2.448, 2.458  | 0.996, 1.533, 1.542  | 0.676, 1.031, 1.042  |
-+--------+--------+----------------------+----------------------+----------------------+
-| ungated| 115    | -, 2.448, 2.569      | -, 1.520, 1.591      | -, 1.014, 1.055      |
-+--------+--------+----------------------+----------------------+----------------------+
++---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
+| region  | node    | flops | slow   | slow sinks    | typ    | typ sinks     | fast   | fast sinks    |
+|         |         |       | gate   |               | gate   |               | gate   |               |
++=========+=========+=======+========+===============+========+===============+========+===============+
+| IN      | main_1  | 86    | 0.320  | 2.417 / 2.535 | 0.205  | 1.514 / 1.604 | 0.142  | 1.016 / 1.090 |
++---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
+| MRG     | main_1  | 457   | 0.323  | 2.425 / 2.621 | 0.208  | 1.538 / 1.659 | 0.145  | 1.046 / 1.125 |
++---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
+| WIN     | main_0  | 1609  | 0.144  | 2.484 / 2.620 | 0.090  | 1.572 / 1.668 | 0.061  | 1.051 / 1.135 |
++---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
+| RB      | main_2  | 394   | 0.544  | 2.522 / 2.727 | 0.347  | 1.601 / 1.751 | 0.240  | 1.071 / 1.194 |
++---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
+| BANK0   | north_1 | 110   | 0.764  | 2.520 / 2.663 | 0.495  | 1.601 / 1.679 | 0.345  | 1.081 / 1.130 |
++---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
+| BANK1   | north_2 | 110   | 0.916  | 2.529 / 2.683 | 0.596  | 1.615 / 1.706 | 0.416  | 1.108 / 1.164 |
++---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
+| BANK2   | north_1 | 112   | 0.761  | 2.498 / 2.642 | 0.493  | 1.587 / 1.681 | 0.342  | 1.079 / 1.142 |
++---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
+| BANK3   | north_2 | 110   | 0.916  | 2.527 / 2.663 | 0.596  | 1.614 / 1.698 | 0.416  | 1.111 / 1.155 |
++---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
+| BANK4   | south_1 | 111   | 0.762  | 2.529 / 2.689 | 0.494  | 1.615 / 1.711 | 0.344  | 1.103 / 1.165 |
++---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
+| BANK5   | south_2 | 111   | 0.906  | 2.509 / 2.633 | 0.590  | 1.589 / 1.689 | 0.412  | 1.080 / 1.156 |
++---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
+| BANK6   | south_1 | 111   | 0.763  | 2.481 / 2.638 | 0.494  | 1.572 / 1.682 | 0.344  | 1.070 / 1.149 |
++---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
+| BANK7   | south_2 | 111   | 0.906  | 2.471 / 2.703 | 0.590  | 1.581 / 1.736 | 0.413  | 1.076 / 1.188 |
++---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
+| RET     | main_2  | 676   | 0.544  | 2.473 / 2.624 | 0.347  | 1.575 / 1.676 | 0.240  | 1.057 / 1.135 |
++---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
+| FW      | low_2   | 97    | 0.886  | 2.610 / 2.692 | 0.579  | 1.665 / 1.722 | 0.407  | 1.132 / 1.174 |
++---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
+| OCC     | low_1   | 262   | 1.824  | 2.605 / 2.618 | 1.160  | 1.662 / 1.671 | 0.797  | 1.141 / 1.149 |
++---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
+| SEQ     | main_0  | 51    | 0.777  | 2.537 / 2.553 | 0.492  | 1.599 / 1.609 | 0.337  | 1.085 / 1.097 |
++---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
+| RING    | main_0  | 164   | 1.627  | 2.481 / 2.491 | 1.020  | 1.559 / 1.569 | 0.692  | 1.056 / 1.066 |
++---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
+| ungated | several | 52    |        | 2.472 / 2.591 |        | 1.551 / 1.647 |        | 1.051 / 1.132 |
++---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
 
-+----------+--------+---------------------+----------------------+------------------+
-| clock    | corner | insertion ns        | skew ns              | limits ns        |
-+==========+========+=====================+======================+==================+
-| clk_core | slow   | 2.676               | 0.301                | 3.0 / 0.6        |
-+----------+--------+---------------------+----------------------+------------------+
-| clk_core | fast   | 1.126               | 0.163                | 3.0 / 0.6        |
-+----------+--------+---------------------+----------------------+------------------+
-| clk_link | slow   | 1.105               | 0.174                | 2.7 / 0.5        |
-+----------+--------+---------------------+----------------------+------------------+
-| clk_link | fast   | 0.456               | 0.077                | 2.7 / 0.5        |
-+----------+--------+---------------------+----------------------+------------------+
-| clk_ring | slow   | 0.368               | 0.010                |                  |
-+----------+--------+---------------------+----------------------+------------------+
++----------+--------+-------+-------------+--------------+---------+------------+
+| clock    | corner | sinks | earliest ns | insertion ns | skew ns | limits ns  |
++==========+========+=======+=============+==============+=========+============+
+| clk_core | slow   | 4744  | 2.417       | 2.727        | 0.310   | 3.0 / 0.6  |
++----------+--------+-------+-------------+--------------+---------+------------+
+| clk_core | typ    | 4744  | 1.514       | 1.751        | 0.237   | 3.0 / 0.6  |
++----------+--------+-------+-------------+--------------+---------+------------+
+| clk_core | fast   | 4744  | 1.016       | 1.194        | 0.178   | 3.0 / 0.6  |
++----------+--------+-------+-------------+--------------+---------+------------+
+| clk_link | slow   | 196   | 1.153       | 1.348        | 0.195   | 2.7 / 0.5  |
++----------+--------+-------+-------------+--------------+---------+------------+
+| clk_link | typ    | 196   | 0.724       | 0.851        | 0.127   | 2.7 / 0.5  |
++----------+--------+-------+-------------+--------------+---------+------------+
+| clk_link | fast   | 196   | 0.481       | 0.566        | 0.085   | 2.7 / 0.5  |
++----------+--------+-------+-------------+--------------+---------+------------+
+| clk_ring | slow   | 146   | 0.367       | 0.375        | 0.008   |            |
++----------+--------+-------+-------------+--------------+---------+------------+
+| clk_ring | typ    | 146   | 0.231       | 0.238        | 0.007   |            |
++----------+--------+-------+-------------+--------------+---------+------------+
+| clk_ring | fast   | 146   | 0.154       | 0.160        | 0.007   |            |
++----------+--------+-------+-------------+--------------+---------+------------+
 
-clk_link's gated flops (166, behind the FIFO read side's gate) arrive at 1.10 ns at slow and its 28 ungated flops at
-1.01 ns, two clusters whose mean lies away from every register. The hand-off SDC therefore counts port budgets from
-the register nearest the mean, as the project's constraints do.
+clk_link's gated flops (166, behind the FIFO read side's gate) arrive at 1.269 to 1.348 ns at slow and its 28
+ungated flops at 1.239 to 1.245 ns. The hand-off SDC counts port budgets from the register nearest the mean of
+clk_link's arrivals, as the project's constraints do. The clock report's lowest enable slacks at slow on Y3 are a
+merge payload gate's (0.377 ns, from ``event_input.head_even[1]``), IN's (0.544 ns), MRG's (0.579 ns) and RET's (0.657
+ns). The clock report reads such paths low for the reasons given in Clock trunk as built, though run C4 measured the
+gap on the block only.
 
 Spare cells and scan of icr_d3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
