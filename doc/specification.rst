@@ -874,9 +874,32 @@ the flow extracts the nominal rules with the kit's via resistance. On the final 
 better than sign-off at the slow corner and hold 0.010 ns better at the fast corner. With the spare groups of
 release 1.1 the worst path became a 670 um bank read, which the flow read 0.089 ns better than sign-off, and a
 0.10 ns margin left 0.034 ns at sign-off. The ECO stage after detailed routing therefore repairs every endpoint under
-0.22 ns of setup or 0.03 ns of hold, and every pin over a slew or capacitance limit, so that a layout that the flow
-calls met is met at sign-off with room for a metal-only change to reroute a few nets. Hold into the SRAMs is repaired with
-0.10 ns from the clock tree on.
+0.22 ns of setup, and every pin over a slew or capacitance limit, so that a layout that the flow calls met is met at
+sign-off with room for a metal-only change to reroute a few nets. Hold into the SRAMs is repaired with 0.10 ns from the
+clock tree on.
+
+Hold on the routed layout is repaired to 0.10 ns, and further for each class of path that the flow's timer reads
+better than sign-off. Run Y2 timed the 140 paths of sign-off's hold reports of both levels again in the flow's timer
+(``make hold-classes``). At the fast corner the flow read memory inputs up to 0.046 ns, scan inputs up to 0.066 ns
+and port inputs up to 0.052 ns better than sign-off. Each class keeps 0.05 ns at sign-off on top of its largest
+difference, rounded up, which gives the margins of ``flow/route_settings.tcl``:
+
++-------------------------+-----------+
+| path class              | margin ns |
++=========================+===========+
+| memory input            | 0.10      |
++-------------------------+-----------+
+| scan input              | 0.12      |
++-------------------------+-----------+
+| port input              | 0.11      |
++-------------------------+-----------+
+| between registers       | 0.10      |
++-------------------------+-----------+
+
+No path between two registers stood in those reports, so that class keeps the base margin unmeasured. The classes
+replace one margin of 0.16 ns for the block and 0.03 ns for ``icr_d3``. On run Y3 the hold repair added 1,423 cells to
+the block and 1,162 to ``icr_d3``, and the class step added none, since the repair at 0.10 ns left no endpoint of a
+wider class short.
 
 Each class of path keeps the following margin at sign-off on revision B (run F8, equal to F7; slow corner and
 functional mode for setup), with release 1.2's (F3) beside it. The FIFO read margin was read with sign-off's slow
