@@ -1582,58 +1582,85 @@ idle-power script uses. Our own scripts measure what the sign-off command does n
 - the abstract of the block against release 1.2's outline, pins, obstructions and macro places.
 
 The verification document gives the testbench's runs, coverage and mutants. The table gives the result of each own
-check on revision B's routed layout in run F7, the ``make signoff`` run on a clean checkout of commit e1b702c, the
-build inputs of release 3.0 (commit 8bc679f); run F8 repeated it with the same results. Release 1.2's figures (F3)
-stand beside them. The floorplan check runs in CI and on the layout with the own checks.
+check on revision 5's routed layout of run Y3, the layout of release 4.0, from the main build. The scan shift, reset,
+power-rule and abstract results stand from run Y2's layout, on the same RTL, and were not run again on Y3's. Revision
+B's figures (F7) stand beside them. The floorplan check runs in CI and on the layout with the own checks. Power
+figures here and below are estimates at the typical corner.
 
 +------------------------+------------------------+-----------------------------------------------+---------------------+
-| check                  | target                 | result on F7                                  | F3                  |
+| check                  | target                 | result on Y3                                  | F7                  |
 +========================+========================+===============================================+=====================+
-| outline                | die 2366.16 x 1183.14  | the fixed boxes, 2,799,499 um2, starting      | the same, 54.2%     |
-|                        | um, at most 2.8 mm2    | utilization 54.1%                             |                     |
+| outline                | die 2366.16 x 1183.14  | the fixed boxes, 2,799,499 um2, starting      | the same, 54.1%     |
+|                        | um, at most 2.8 mm2    | utilization 0.5328 (PASS against 0.54 within  |                     |
+|                        |                        | 0.01)                                         |                     |
 +------------------------+------------------------+-----------------------------------------------+---------------------+
-| insertion delay and    | 3.0 / 0.6 ns clk_core  | 2.653 / 0.283 ns and 1.344 / 0.144 ns at      | 2.948 / 0.284 and   |
-| skew, slow             | (2.85 ns planned), 2.7 | slow, PASS at every corner, spare flops among | 0.848 / 0.129 ns    |
+| insertion delay and    | 3.0 / 0.6 ns clk_core  | 2.696 / 0.306 ns and 1.312 / 0.142 ns at      | 2.653 / 0.283 and   |
+| skew, slow             | (2.85 ns planned), 2.7 | slow, PASS at every corner, spare flops among | 1.344 / 0.144 ns    |
 |                        | / 0.5 ns clk_link      | the sinks                                     |                     |
 +------------------------+------------------------+-----------------------------------------------+---------------------+
-| gated clk_core flops   | at least 90%           | 98.0%, 114 of 5,775 design flops ungated. The | 98.0%, 94 spare     |
-|                        |                        | 92 spare flops are counted apart, 88 gated    | flops               |
+| gated clk_core flops   | at least 90%           | 99.1%, 52 of 5,775 design flops ungated. The  | 98.0%               |
+|                        |                        | 90 spare flops are counted apart, 88 gated    |                     |
 +------------------------+------------------------+-----------------------------------------------+---------------------+
-| idle against full-load | at most 15%            | 12.4%, 4.030 of 32.422 mW of standard-cell    | 12.8%               |
-| power                  |                        | power, extracted parasitics; 12.4% at slow    |                     |
+| idle against full-load | at most 15% (13.5%     | 12.9%, 3.178 of 24.544 mW of standard-cell    | 12.4%, 4.030 of     |
+| power                  | planned)               | power, extracted parasitics; 12.9% at slow    | 32.422 mW           |
 +------------------------+------------------------+-----------------------------------------------+---------------------+
-| gate fit               | no target              | 84.7% of gated edges change nothing at full   |                     |
+| gate fit               | no target              | 80.4% of gated edges change nothing at full   | 84.7%               |
 |                        |                        | load (see Gate fit)                           |                     |
 +------------------------+------------------------+-----------------------------------------------+---------------------+
-| scan shift             | every chain            | PASS, 8 chains, 6,205 flops of which 100      | 6,203, 100 spare    |
-|                        |                        | spare flops                                   |                     |
+| scan shift             | every chain            | PASS on Y2, 8 chains, 6,205 flops of which    | 6,205, 100 spare    |
+|                        |                        | 100 spare flops                               |                     |
 +------------------------+------------------------+-----------------------------------------------+---------------------+
-| four-state reset       | no control output      | PASS, none unknown after the last release,    | PASS                |
-|                        | unknown                | FRAME's answer known                          |                     |
+| four-state reset       | no control output      | PASS on Y2, none unknown after the last       | PASS                |
+|                        | unknown                | release, FRAME's answer known                 |                     |
 +------------------------+------------------------+-----------------------------------------------+---------------------+
 | power rules            | every run passes       | PASS, 12 runs on the RTL                      | PASS                |
 +------------------------+------------------------+-----------------------------------------------+---------------------+
-| spare cells            | a group within 150 um  | PASS, 50 groups of 16 cells, the farthest     | 145.1 um; 94, 4 and |
-|                        | of every standard cell | standard cell 145.3 um from a group center    | 2 flops             |
-|                        |                        | (92 clk_core, 4 clk_link, 4 clk_ring flops)   |                     |
+| spare cells            | a group within 150 um  | PASS, 50 groups of 16 cells, the farthest     | 145.3 um; 92, 4 and |
+|                        | of every standard cell | standard cell 145.1 um from a group center    | 4 flops             |
+|                        |                        | (90 clk_core, 4 clk_link, 6 clk_ring flops)   |                     |
 +------------------------+------------------------+-----------------------------------------------+---------------------+
-| abstract               | release 1.2's outline, | PASS, equal, 10 macro places                  |                     |
+| abstract               | release 1.2's outline, | PASS on Y2, equal, 10 macro places            | PASS                |
 |                        | pins and macro places  |                                               |                     |
 +------------------------+------------------------+-----------------------------------------------+---------------------+
+
+On ``icr_d3`` revision 2 (Y3) the floorplan check passes at a starting utilization of 0.5313, clk_core reaches 2.727 /
+0.310 ns at slow, 98.9% of 4,654 design flops are gated, and the idle share is 12.5% (2.709 of 21.617 mW; 12.4% at
+slow).
 
 Idle power by unit and kind
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The blanked frame's standard-cell power is mostly clock. In ``icr_d3`` 2.49 of its 3.92 mW is the clock network,
-2.10 mW of that the clk_core tree above the regional gates, which toggles every cycle (1.65 mW of it in the leaves of
-the ungated registers), and 0.95 mW is the clock pins of the ungated flops. Every regional gate stays shut on a
-blanked frame except those of the input stage (one edge in eight, for the row marker) and the sequencer (three edges
-in eight, for the row close). This floor does not depend on the ring depth, while full load falls by 4.5 mW at depth 3,
-so the share is 14.1% in ``icr_d3`` against 12.8% in the block. At the slow corner (1.08 V, 125 C) the shares are
-13.9% and 12.7%, because leakage rises about fourfold but stays near 1% of the blanked figure. The limit is judged at
-the typical corner, and the slow figures are given for the chip's thermal budget. All these figures come from run I2
-on the layouts of F5, with activity from a simulation without timing, and are estimates. The memories are outside
-them.
+The blanked frame's standard-cell power is mostly clock. On run Y3 the block's blanked frame takes 3.178 mW, of which
+1.629 mW is the clock network (1.566 mW in the trees and 0.065 mW in the gates) and 0.586 mW the clock pins and logic
+of the ungated flops. The clk_core trunk up to the gates takes 0.587 mW and the leaves of the ungated groups 0.554 mW,
+both on every edge. The delay cells take 0.270 mW of the blanked frame. Every regional gate stays shut on a blanked
+frame except those of the input stage (one edge in eight, for the row marker) and the sequencer (three edges in eight,
+for the row close), so the gated flops take only 0.382 mW. In ``icr_d3`` the blanked frame takes 2.709 mW, 1.313 mW of
+it clock network, with 0.501 mW in the trunk up to the gates, 0.418 mW in the ungated leaves and 0.566 mW in the
+ungated flops.
+
++----------------------------+----------------+----------------+----------------+----------------+
+| figure, mW                 | block full     | block blanked  | icr_d3 full    | icr_d3 blanked |
++============================+================+================+================+================+
+| clock network              | 8.009          | 1.629          | 7.205          | 1.313          |
++----------------------------+----------------+----------------+----------------+----------------+
+| gated flops                | 8.855          | 0.382          | 7.701          | 0.374          |
++----------------------------+----------------+----------------+----------------+----------------+
+| ungated flops              | 0.565          | 0.586          | 0.541          | 0.566          |
++----------------------------+----------------+----------------+----------------+----------------+
+| logic                      | 7.104          | 0.571          | 6.161          | 0.448          |
++----------------------------+----------------+----------------+----------------+----------------+
+| leakage                    | 0.010          | 0.010          | 0.009          | 0.009          |
++----------------------------+----------------+----------------+----------------+----------------+
+| total                      | 24.544         | 3.178          | 21.617         | 2.709          |
++----------------------------+----------------+----------------+----------------+----------------+
+
+The idle share is 12.9% in the block and 12.5% in ``icr_d3``, inside the 13.5% planned for release 4.0. At the slow
+corner (1.08 V, 125 C) the shares are 12.9% and 12.4%. The limit is judged at the typical corner, and the slow
+figures are given for the chip's thermal budget. The figures come from the idle check's windows on Y3's layouts, with
+activity from a simulation without timing, and are estimates. The memories are outside them. The breakdown by unit
+and by clock region of each level is written to ``build/checks/power/breakdown/tables.txt`` and
+``build/icr_d3/checks/power/breakdown/tables.txt``.
 
 Gate fit
 ~~~~~~~~
