@@ -1631,8 +1631,7 @@ Idle power by unit and kind
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The blanked frame's standard-cell power is mostly clock. On run Y3 the block's blanked frame takes 3.178 mW, of which
-1.629 mW is the clock network (1.566 mW in the trees and 0.065 mW in the gates) and 0.586 mW the clock pins and logic
-of the ungated flops. The clk_core trunk up to the gates takes 0.587 mW and the leaves of the ungated groups 0.554 mW,
+1.629 mW is the clock network (1.564 mW in the trees and 0.065 mW in the gates) and 0.586 mW the ungated flops. The clk_core trunk up to the gates takes 0.587 mW and the leaves of the ungated groups 0.554 mW,
 both on every edge. The delay cells take 0.270 mW of the blanked frame. Every regional gate stays shut on a blanked
 frame except those of the input stage (one edge in eight, for the row marker) and the sequencer (three edges in eight,
 for the row close), so the gated flops take only 0.382 mW. In ``icr_d3`` the blanked frame takes 2.709 mW, 1.313 mW of
@@ -1665,12 +1664,12 @@ and by clock region of each level is written to ``build/checks/power/breakdown/t
 Gate fit
 ~~~~~~~~
 
-Revision B measures how well the clock gates fit the work, as the basis for cutting the clock power. The figures
+The gate fit measures how well the clock gates fit the work, as the basis for cutting the clock power. The figures
 carry no target. ``make gate-fit`` takes the idle check's two windows (one full-load frame, 2,047 clk_core cycles,
 and one blanked frame, 1,976 cycles) and the routed netlist. Every sg13g2_slgcp_1 is a gate. A gate whose clock
-comes from the port through buffers alone is regional, and one below another gate is fine. The flops of a gate are
-those that its output reaches through buffers and inverters before the next gate. For each gate and window we
-measure:
+comes from the port through buffers alone is regional, and one below another gate is nested (fine). The flops of a
+gate are those that its output reaches through buffers and inverters before the next gate. For each gate and window
+we measure:
 
 - the open share, the gate's output rising edges over the cycles of its clock,
 - the wasted share, the clock edges of its flops at which the flop's output does not toggle,
@@ -1682,68 +1681,70 @@ measure:
 The clock-pin power is the flop's internal power with every other pin's activity set to zero at its own duty. The
 check fails when a count does not add up: a gate that passes more edges than it gets, a gate whose input edges differ
 from its source's, a flop whose edges differ from its gate's or that changes more often than it is clocked, a gated
-clock's high time more than half a cycle or its enable's more than two cycles from its open edges, or totals that miss
-the idle check's or the timer's clock group by more than 0.001 mW. A missing window, gate enable, cell figure or
-unparsed line stops it as unable to run. ``make gate-fit-bad`` shows both.
+clock's high time more than half a cycle from its open edges, or totals that miss the idle check's or the timer's
+clock group by more than 0.001 mW. A regional gate's open edges must lie within two cycles of its enable's high time.
 
-The block's figures are from revision B's layout in the main build of commit e1b702c, whose routed DEF equals that of
-its release run F7 byte for byte, and the derivative's from run G1 (commit cf63d7a) on ``icr_d3`` at its release 2.0
-layers. G1 also measured the base of release 1.2 (digest eb4fd771), which gave 84.7% and 15.28 of 17.79 mW at full
-load. They rest on a simulation without
-timing, the typical corner and the kit's extraction, and the SRAM clock pins are left out because their models are
-abstract, so every figure is an estimate.
+A nested gate opens in the cycles in which its enable is high and its parent is open. The activity file holds each
+pin's own high time but not the time that two pins are high together, so the check bounds that count both ways rather
+than counting it. A nested gate must open at most as often as the lesser of its enable's high cycles and its parent's
+open edges, and at least as often as its enable's high cycles plus its parent's open edges less the window's cycles,
+each within two cycles. No tighter bound follows from these counts. A missing window, gate enable, cell figure or
+unparsed line stops the check as unable to run. ``make gate-fit-bad`` shows each of these faults, a nested gate
+opening too often and too seldom included.
+
+On run Y3's layouts the check passes on both levels, with 138 nested gates of 165 in the block and 124 of 151 in
+``icr_d3`` inside their bounds. The figures rest on a simulation without timing, the typical corner and the kit's
+extraction, and the SRAM clock pins are left out because their models are abstract, so every figure is an estimate.
+Revision B's figures (F7 and run G1) are beside them.
 
 +---------------------------+--------------------+--------------------+--------------------+--------------------+
 | level                     | gated edges wasted | clock power below  | wasted edges on a  | clock power below  |
 |                           | at full load       | the gates, full    | blanked frame      | the gates, blanked |
 +===========================+====================+====================+====================+====================+
+| ``icr`` revision 5, Y3    | 80.4%              | 8.666 of 10.789 mW | 94.5%              | 0.398 of 0.420 mW  |
++---------------------------+--------------------+--------------------+--------------------+--------------------+
+| ``icr_d3`` revision 2, Y3 | 77.4%              | 7.366 of 9.558 mW  | 94.2%              | 0.304 of 0.324 mW  |
++---------------------------+--------------------+--------------------+--------------------+--------------------+
 | ``icr`` revision B        | 84.7%              | 15.21 of 17.72 mW  | 95.0%              | 0.30 of 0.31 mW    |
 +---------------------------+--------------------+--------------------+--------------------+--------------------+
-| ``icr_d3``                | 84.1%              | 12.63 of 14.89 mW  | 95.0%              | 0.32 of 0.33 mW    |
+| ``icr_d3`` release 2.0    | 84.1%              | 12.63 of 14.89 mW  | 95.0%              | 0.32 of 0.33 mW    |
 +---------------------------+--------------------+--------------------+--------------------+--------------------+
 
-At full load on revision B the gates of IN, MRG and FR are open in every cycle, RB in 92%, RET in 75%, FW in 62%, SEQ
-in 50%, the banks in 3 of 8 cycles (37.5%), WIN in 20% and each window fine gate in 3 to 4%, while OCC stays shut and
-RING opens in 0.1%.
-On a blanked frame only IN (12.5%) and SEQ (37.5%) open. The table gives the gated flops by unit at full load, wasted
-share and the clock power of those edges.
+The fine gates roughly halve the clock power on edges that change nothing. The share of wasted edges falls less,
+because a fine gate removes edges from flops that would mostly not have changed and leaves those at which its group
+loads. The table gives the gated flops by unit at full load on Y3, their wasted share and the clock power of those
+edges.
 
 +-------------+-------------------------------+-------------------------------+
-| unit        | ``icr`` revision B            | ``icr_d3``                    |
+| unit        | ``icr`` revision 5            | ``icr_d3`` revision 2         |
 |             +-------+---------+-------------+-------+---------+-------------+
 |             | flops | wasted  | wasted mW   | flops | wasted  | wasted mW   |
 +=============+=======+=========+=============+=======+=========+=============+
-| merge       | 541   | 71.7%   | 3.43        | 449   | 72.7%   | 2.93        |
+| merge       | 541   | 79.3%   | 1.76        | 449   | 77.3%   | 1.68        |
 +-------------+-------+---------+-------------+-------+---------+-------------+
-| banks       | 1,112 | 92.5%   | 4.45        | 856   | 90.4%   | 3.42        |
+| banks       | 1,136 | 77.2%   | 1.30        | 880   | 72.0%   | 1.07        |
 +-------------+-------+---------+-------------+-------+---------+-------------+
-| retire      | 794   | 90.9%   | 2.45        | 665   | 90.2%   | 1.92        |
+| retire      | 794   | 78.6%   | 1.02        | 665   | 74.3%   | 0.74        |
 +-------------+-------+---------+-------------+-------+---------+-------------+
-| output_fifo | 253   | 85.0%   | 1.67        | 253   | 84.9%   | 1.56        |
+| output_fifo | 253   | 79.0%   | 1.04        | 253   | 78.8%   | 1.02        |
 +-------------+-------+---------+-------------+-------+---------+-------------+
-| window      | 2,100 | 86.0%   | 0.95        | 1,584 | 82.1%   | 0.69        |
+| window      | 2,100 | 86.0%   | 0.92        | 1,584 | 82.1%   | 0.70        |
 +-------------+-------+---------+-------------+-------+---------+-------------+
-| rowbuf      | 504   | 89.5%   | 0.93        | 376   | 85.3%   | 0.61        |
+| rowbuf      | 504   | 77.7%   | 0.50        | 376   | 72.0%   | 0.46        |
 +-------------+-------+---------+-------------+-------+---------+-------------+
-| event_input | 48    | 99.5%   | 0.47        | 48    | 99.5%   | 0.68        |
+| event_input | 86    | 72.6%   | 0.40        | 86    | 72.6%   | 0.38        |
 +-------------+-------+---------+-------------+-------+---------+-------------+
-| spares      | 92    | 100%    | 0.32        | 83    | 100%    | 0.27        |
+| spares      | 90    | 100%    | 0.90        | 86    | 100%    | 0.56        |
 +-------------+-------+---------+-------------+-------+---------+-------------+
-| sequencer   | 307   | 94.3%   | 0.31        | 307   | 94.3%   | 0.31        |
+| sequencer   | 307   | 94.3%   | 0.37        | 307   | 94.3%   | 0.30        |
 +-------------+-------+---------+-------------+-------+---------+-------------+
 | ring        | 162   | 97.5%   | 0.00        | 162   | 97.2%   | 0.00        |
 +-------------+-------+---------+-------------+-------+---------+-------------+
-| all         | 5,913 | 84.7%   | 15.00       | 4,783 | 84.1%   | 12.40       |
+| all         | 5,973 | 80.4%   | 8.21        | 4,848 | 77.4%   | 6.92        |
 +-------------+-------+---------+-------------+-------+---------+-------------+
 
-The level table is larger than the sum over units because it also counts the edges that reach shut fine gates and the
-nets' share of the SRAM clock pins. The merge stage's 541 flops see every edge at full load and change at fewer than
-three in ten. The banks, RET and the row buffer change at about one edge in ten of those their gates let through, as a
-gate opens for a whole access or load and most flops below it change at one edge of it. The spare flops that hang on
-busy leaves take clock edges that never change them. On a blanked frame the gated flops waste 0.32 to 0.33 mW, mostly
-in the sequencer, while the ungated flops of the banks, the input stage, the FIFO's write side and the ring take about
-3 mW with their clock pins and their equal share of the trunk and leaves above them, nearly all of it on edges that
-change nothing. That floor is the idle share's main part. The tables list the ungated flops by clock and unit by the
-same rule. The gate and unit tables of each level are written to ``build/checks/gate_fit/table.txt`` and
-``build/icr_d3/checks/gate_fit/table.txt``. The block's figures are to be measured again on revision B's folded RTL
-and new trunk.
+The merge stage's gather and pick registers still see every edge at full load, and remain its largest share. The
+spare flops on busy regional leaves take edges that never change them. On a blanked frame the gated flops waste about
+0.3 mW, mostly in the sequencer, and the ungated flops of the FIFO's write side and the ring take most of the rest of
+the floor. The gate and unit tables of each level are written to ``build/checks/gate_fit/table.txt`` and
+``build/icr_d3/checks/gate_fit/table.txt``.
