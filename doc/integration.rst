@@ -78,9 +78,35 @@ Clocks
 
 The three clocks are asynchronous to each other, and every crossing inside the block goes through a synchronizer or the
 FIFO. Inside the block clk_core runs on a planned trunk to regional clock gates, and clk_link and clk_ring on trees of
-their own (see the specification, section Clock trunk as built). Port budgets count from the mean arrival of the clock
-at the block's registers, which is given below for revision B (run F7), early and late with the 5% derates, as the
-hand-off SDC files state it, with release 1.2's (F3 and F4) beside it.
+their own (see the specification, section Clock trunk as built). Release 4.0 builds revision 5 of the block and
+revision 2 of ``icr_d3`` on the layouts of run Y3. Their clock report gives these arrivals at the register clock pins
+(earliest / latest, and the skew between them), with the hand-off SPEF of each corner and spare flops among the sinks.
+
++----------------+----------+-----------------------+-----------------------+-----------------------+
+| level          | clock    | slow ns               | typical ns            | fast ns               |
++================+==========+=======================+=======================+=======================+
+| ``icr`` rev. 5 | clk_core | 2.391 / 2.696, 0.306  | 1.508 / 1.735, 0.227  | 1.017 / 1.183, 0.166  |
++----------------+----------+-----------------------+-----------------------+-----------------------+
+|                | clk_link | 1.170 / 1.312, 0.142  | 0.730 / 0.824, 0.094  | 0.478 / 0.554, 0.077  |
++----------------+----------+-----------------------+-----------------------+-----------------------+
+|                | clk_ring | 0.442 / 0.451, 0.009  | 0.282 / 0.288, 0.006  | 0.195 / 0.200, 0.005  |
++----------------+----------+-----------------------+-----------------------+-----------------------+
+| ``icr_d3``     | clk_core | 2.417 / 2.727, 0.310  | 1.514 / 1.751, 0.237  | 1.016 / 1.194, 0.178  |
+| rev. 2         |          |                       |                       |                       |
++----------------+----------+-----------------------+-----------------------+-----------------------+
+|                | clk_link | 1.153 / 1.348, 0.195  | 0.724 / 0.851, 0.127  | 0.481 / 0.566, 0.085  |
++----------------+----------+-----------------------+-----------------------+-----------------------+
+|                | clk_ring | 0.367 / 0.375, 0.008  | 0.231 / 0.238, 0.007  | 0.154 / 0.160, 0.007  |
++----------------+----------+-----------------------+-----------------------+-----------------------+
+
+The limits are 3.0 / 0.6 ns on clk_core and 2.7 / 0.5 ns on clk_link, and clk_core is held to 2.85 ns at slow.
+Against revision B (F7, 2.653 / 0.283 ns at slow) revision 5's latest clk_core register is 0.043 ns later, and
+clk_link's 0.032 ns earlier (1.344 ns on F7).
+
+Port budgets count from the mean arrival of the clock at the block's registers, which the hand-off SDC files state
+early and late with the 5% derates. The table below gives revision B's (run F7), with release 1.2's (F3 and F4)
+beside it. Revision 5's hand-off views are written by the release run on Y3's layouts, and the clk_core arrivals
+above lie within 0.05 ns of revision B's.
 
 +----------+-------------------+-------------------+-------------------+-------------------+
 | clock    | slow ns           | typical ns        | fast ns           | slow ns, release  |
@@ -388,8 +414,9 @@ Derivative icr_d3
 ``icr_d3`` is the block at ring depth 3, for a chip that gives up re-hit capacity in crowded tile rows to save area. It
 has the function of release 1.2, NEW and LOST included, but a tile row of a frame keeps at most three events, and the
 fourth kept event drops the oldest one and counts in OVERFLOWS (interface document, section Ring depth). It is hardened
-as a separate level with its own layout, so the block's figures in these notes do not apply to it. Its layers are those
-that release 2.0 signed off, rebuilt in release 3.0 to the same digest.
+as a separate level with its own layout, so the block's figures in these notes do not apply to it. Release 4.0 ships
+its revision 2 (ID 0x1C32), an all-layer revision with the block's fine clock gates, on the layout of run Y3. Release
+2.0's layers (metal revision 1, ID 0x1C31) stay buildable from their commit.
 
 What a chip sees differently:
 
@@ -406,13 +433,17 @@ What a chip sees differently:
 - The abstract, with its obstructions and TopMetal1 straps, is written from the derivative's routed database.
 - Power, IR drop, the clock arrivals at the registers, the port slacks and the Liberty timing are measured on the
   derivative's routed layout. The figures of the sections above are the block's and do not carry over.
-- ID reads 0x1C31, with the depth 3 in bits 7:4 and metal revision 1, its first layout, in bits 3:0. Software tells
-  the two blocks apart by ID.
+- ID reads 0x1C32 on revision 2, with the depth 3 in bits 7:4 and the revision in bits 3:0 (0x1C31 on release 2.0's
+  layers). Software tells the two blocks apart by ID.
 - The derivative has spare flops on clk_ring (six at placement, run P2), where release 1.2 of the block has none
   left.
 
-On the derivative's first routed layout (run R5) these figures were measured. Power is at the typical corner with the
-workload's activity and no cell delays, so it is an estimate, as for the block.
+On revision 2's layout (run Y3) clk_core reaches its registers at 2.417 to 2.727 ns at the slow corner (skew 0.310
+ns) and clk_link at 1.153 to 1.348 ns (0.195 ns), with the other corners in section Clocks. The own idle check gives
+21.617 mW of standard-cell power at full load and 2.709 mW on a blanked frame (12.5%), estimates at the typical
+corner. Sign-off's power, IR drop and mean clock arrivals of revision 2 are the release run's. The table gives the
+figures of the derivative's first routed layout (run R5, release 2.0's layers). Power is at the typical corner with
+the workload's activity and no cell delays, so it is an estimate, as for the block.
 
 +------------------------------------------------+----------------------------------------------------------+
 | figure                                         | R5                                                       |
