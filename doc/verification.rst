@@ -431,6 +431,14 @@ and fails the target. ``make formal-bad`` narrows one enable per unit, and each 
 proof covers bank 0 only, since the other seven are identical. In the proof the capture's reader is the window's fill
 strobe, narrower than the power rule's guard of any load strobe.
 
+The gate fit (specification, section Gate fit) checks each nested gate's open edges against its enable and its
+parent. The activity files hold no joint high time of two pins, so the count is bounded both ways: at most the lesser
+of the enable's high cycles and the parent's open edges, at least the enable's high cycles plus the parent's open
+edges less the window's cycles, each within two cycles. Before run Y3 only the lower side was checked. On Y3's layouts
+138 nested gates of the block and 124 of ``icr_d3`` lie within their bounds in both windows. ``make gate-fit-bad``
+writes a full window in which a nested gate opens more often than its enable is high and an idle window in which a
+nested gate stays shut under an open parent with its enable high, and requires the nested-gate message for each.
+
 Checks seen to fail
 -------------------
 
@@ -473,6 +481,16 @@ Every check of the testbench and every own script was seen to fail once on a bad
 |                                      | and 1.636 ns skew                                                            |
 +--------------------------------------+------------------------------------------------------------------------------+
 | idle power                           | a log whose idle window lies on the full-load stretch gives FAIL at 100%     |
++--------------------------------------+------------------------------------------------------------------------------+
+| gate fit                             | a full window with one flop changing more often than it is clocked and an    |
+|                                      | idle window with one gate passing more edges than it gets give FAIL, and so  |
+|                                      | do a nested gate opening more often than its enable is high (full window)    |
+|                                      | and one shut under an open parent with its enable high (idle window). A      |
+|                                      | window without one gate's enable, and a missing window, stop it as unable to |
+|                                      | run                                                                          |
++--------------------------------------+------------------------------------------------------------------------------+
+| hold by path class                   | ``scripts/hold_classes.py`` refuses a flow slack file without its end line   |
+|                                      | and a sign-off folder without hold reports                                   |
 +--------------------------------------+------------------------------------------------------------------------------+
 | floorplan check                      | bank 2 turned to R0, an event pin on the south edge and the scan inputs of   |
 |                                      | two chains swapped give FAIL on macros, pins and chains                      |
@@ -584,3 +602,9 @@ long. The testbench runs at depth 3 only on the derivative's copy. The slot orde
 The ECO stage's bad start and the own checks of an ECO need a routed base and run outside CI, and no ECO is under
 ``eco/`` now. The gate-level runs of the testbench on the routed netlist belong to sign-off and are recorded with it
 in the runs.
+
+Sign-off was not run on run Y3's layouts, the layouts of release 4.0, and belongs to the release run. The scan shift,
+the four-state reset simulation and the abstract check stand from run Y2's layouts of the same RTL. The gate fit bounds
+a nested gate's open edges and does not count them, since the activity holds no joint high time. The hold margin of
+paths between registers is the base margin, because no such path stood in the sign-off reports that set the class
+margins.
