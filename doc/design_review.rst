@@ -395,17 +395,17 @@ The last column names the testbench run
        fine gates remove enable multiplexers.
      - moderate
      - The outline stays, because it is the chip's and the abstract's, and the check keeps its bar.
-     - run Y2: the check passes on both layouts (0.5328 block, 0.5313 ``icr_d3``), so there is no listed miss; CI's
-       floorplan bad case still fails on its outline, macro, pin, chain and layer faults
+     - run Y3: the check passes on both layouts (starting utilization 0.5328 block, 0.5313 ``icr_d3``, as on Y2), so
+       there is no listed miss; CI's floorplan bad case still fails on its outline, macro, pin, chain and layer faults
    * - N9
      - The kit's gating cell has drive 1 only, so a fine gate cannot drive a wide group's wire, and a buffer stage
        below it adds latency.
      - serious
      - Each fine gate with more than eight registers drives one ``sg13g2_buf_16`` at the gate, and below it a tree of
        leaf buffers built by halving the registers' spread. A leaf part wider than 100 um takes ``sg13g2_buf_8``.
-     - run Y2's region tables at three corners on both routed layouts: latest clk_core sink 2.744 ns (block) and
-       2.804 ns (``icr_d3``) at slow with spare flops in; the placed ``icr_d3`` before the RTL froze was not judged
-       apart
+     - run Y3's region tables at three corners on both routed layouts (the specification's Clock trunk as built and
+       Clocks of icr_d3): latest clk_core sink 2.696 ns (block) and 2.727 ns (``icr_d3``) at slow with spare flops
+       in, against 2.744 and 2.804 ns on Y2; the placed ``icr_d3`` before the RTL froze was not judged apart
    * - N10
      - The first rules asked of every gate that no flop below a shut gate would change and that it stays shut with
        nothing to load. A reader-valid gate skips loads that do change its flops, so both rules would fire in every
