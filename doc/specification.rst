@@ -312,7 +312,10 @@ The flops below stay ungated.
 | all              | 114 of 5,775   | 98.0% of clk_core flops behind the 58 clk_core gates                     |
 +------------------+----------------+--------------------------------------------------------------------------+
 
-S0 stays ungated because an enable registered from ``evt_in_valid`` would miss the first beat after an idle cycle, and
+The table is revision B's. Revision 5 moves S0's data flops and each bank's enable and phase flops behind gates of
+their own, so on run Y3 52 of 5,775 clk_core design flops stay ungated (see Fine gates of revision 5).
+
+In revision B S0 stays ungated because an enable registered from ``evt_in_valid`` would miss the first beat after an idle cycle, and
 on a blanked frame every marker is such a beat (Design review, R3). The bank enables follow the row phase. Each bank has
 three ungated flops beside its gate (enable, load-read phase and load-write phase), decoded from the close token two
 cycles ahead. The window load strobes are built the same way. Such a flop takes its clock from a leaf balanced with its
@@ -328,8 +331,8 @@ MRG, WIN, RB, RET, OCC and the banks stay shut, because a marker brings nothing 
 window entry, retires nothing, writes no bank and changes no occupancy bit. Standard-cell power must then be at most
 15% of full load. On the placed netlist, with placement parasitics at the typical corner and no clock tree, the estimate
 is 2.363 mW against 33.574 mW at full load, or 7.0% (run record I1). That estimate leaves out the trunk and the leaves that
-feed the 59 gates and the ungated flops every cycle, so the figure on the routed layout is higher, 12.8% on F3 (see
-Figures and own checks).
+feed the 59 gates and the ungated flops every cycle, so the figure on the routed layout is higher, 12.8% on F3 and
+12.9% on revision 5's layout of run Y3 (see Figures and own checks).
 
 Fine gates of revision 5
 ~~~~~~~~~~~~~~~~~~~~~~~~
