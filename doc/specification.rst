@@ -430,7 +430,7 @@ west edge, from the strip edge and from the core's east edge, and has four paths
 
 A sg13g2_buf_16 stands at the pin and then at equal steps of at most 600 um along each path, which gives steps of
 595.6 um on the main path, 507.5 um on the north path, 536.3 um on the south path and 512.0 um on the low path. A node
-with no tap at or beyond it is left out. On Y3 north_4 and south_3 are left out, so the trunk has eleven buffers,
+with no tap at or beyond it is left out. On Y3 north_4, south_3 and low_4 are left out, so the trunk has eleven buffers,
 named ``clock_trunk_`` and the node, each legalized to a site beside its node. The sg13g2_buf_8 of the earlier trunk
 took 0.18 to 0.29 ns a step on the placement estimate, and the larger buffer brings the farthest bank gates 0.21 ns
 earlier. Steps of 400 um were slower, because the buffer's own delay dominates there.
