@@ -332,7 +332,7 @@ window entry, retires nothing, writes no bank and changes no occupancy bit. Stan
 15% of full load. On the placed netlist, with placement parasitics at the typical corner and no clock tree, the estimate
 is 2.363 mW against 33.574 mW at full load, or 7.0% (run record I1). That estimate leaves out the trunk and the leaves that
 feed the 59 gates and the ungated flops every cycle, so the figure on the routed layout is higher, 12.8% on F3 and
-12.9% on revision 5's layout of run Y3 (see Figures and own checks).
+13.2% on revision 5's layout of run Y3 (see Figures and own checks).
 
 Fine gates of revision 5
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -402,8 +402,11 @@ cycles in which the gate is open in the full-load and the blanked window. Run Y2
 The window's 32 tile gates, the row buffer's eight tile gates and RET's row gate are revision B's. A fine gate
 drives its group as a leaf and is a sink of the tree above it. Below a fine gate with more than eight registers the
 tree stage places one ``sg13g2_buf_16`` beside the gate and a halved leaf tree below it: each level above the leaves
-drives six loads, and a leaf part spread over more than 100 um takes the larger buffer (Design review, N9). The same
-tree now serves the ungated trunk groups of more than eight registers (see Clock trunk as built). The gated share on
+drives six loads, and a leaf part spread over more than 100 um takes the larger buffer (Design review, N9). A gate
+with eight registers or fewer drives them directly, unless they spread over more than 100 um (half-perimeter). Such a
+group takes one ``sg13g2_buf_8`` at its centre, because a bank's three phase flops over 160 um saw a slew at the limit
+from the gate's drive of 1. On run Y3 only BANK5's phase gate in ``icr_d3`` takes that buffer. The same tree now serves
+the ungated trunk groups of more than eight registers (see Clock trunk as built). The gated share on
 run Y3 is 99.1% of 5,775 clk_core design flops in the block (5,723 gated) and 98.9% of 4,654 in ``icr_d3`` (4,602),
 counted behind the regional gates with the fine gates' flops inside them. The spare flops are counted apart, 88 of
 90 gated in the block and 80 of 80 in ``icr_d3``.
@@ -488,32 +491,42 @@ The tree builder builds only below the taps: below every gate, below the buffers
 trees of clk_link and clk_ring. It uses sg13g2_buf_4, buf_8 and buf_16 at a fanout of at most 8, with no insertion delay
 target and no balancing of its own. The leaf trees are deep because the registers of a gate are spread (a window tile's
 64 flops span 420 by 930 um), not because of the cells it picks. An ungated group of more than eight registers on the
-trunk takes the halved leaf tree of the fine gates instead (see Fine gates of revision 5). On Y3 these are the ring
-unit's, the window's and the FIFO write side's groups. Run Y3 found the write side's 29 registers on 14 buffers
-before, seven of them sg13g2_buf_16 driving three flops each, and its tree's idle power fell from 0.358 to 0.155 mW.
+trunk takes the halved leaf tree of the fine gates instead (see Fine gates of revision 5). Its leaf parts are halved
+further until each spans at most 300 um (half-perimeter), and a buffer of the tree that lies more than a trunk step
+(600 um) from the root beside the tap is reached through ``sg13g2_buf_16`` repeaters at equal steps. On Y3 these are
+the ring unit's, the window's and the FIFO write side's groups, and only the write side needs repeaters: its flush
+flag (``output_fifo.wr_flushing``) was placed 1.5 mm west of the unit, and two repeaters
+(``clock_fine_clock_tap_output_fifo_hop1`` and ``_hop2``) carry the clock out to it. Without the span the leaf buffer
+of that flag had a clock slew of 182 ps at sign-off's typical corner. Run Y3 found the write side's 29 registers on 14
+buffers under the tree builder, seven of them sg13g2_buf_16 driving three flops each. With the halved tree and its
+repeaters the write side's ungated leaves take 0.194 mW on a blanked frame, against 0.358 mW before.
 
 Balancing works region by region on the latencies at the slow corner. The balance target is the latest leaf without
 delay cells (a leaf is a gate without sub-gates, or a buffer of an ungated group). A leaf whose mean latency lies more
-than 0.10 ns ahead of the target gets delay cells. They go behind a gate, on its output, as far as the gate's enable
-keeps 0.30 ns of setup slack read with the gate's clock pin still early, and in front of its clock pin beyond that. A
-cell behind a gate toggles only at the edges the gate lets through. A leaf that its cells took more than half the
-tolerance past the target loses the cell nearest the excess, because a cell that drives a gate's whole load runs
-slower than its listed delay. The bank phase gates keep most of their delay in front, because their enables arrive
-late, and the ring core gate keeps all of it.
+than 0.10 ns ahead of the target gets delay cells. Where a gate drives a single buffer, the cells go behind it, on its
+output, as far as the gate's enable keeps 0.45 ns of setup slack read with the gate's clock pin still early, and in
+front of its clock pin beyond that. A gate that drives its flops directly takes all its cells in front, because a
+cell of drive 1 behind it would give the flops the slew of the gate's whole load. A cell behind a gate toggles only at
+the edges the gate lets through. A leaf that its cells took more than half the tolerance past the target loses the
+cell nearest the excess, because a cell that drives a gate's whole load runs slower than its listed delay. The margin
+was 0.30 ns until the ring core gate's enable read 0.27 ns worse on the global routes than on the placement estimate.
+On Y3 the bank phase gates, which drive their three flops directly, keep all their delay in front, and the ring core
+gate keeps one of its four cells behind it.
 
 +------------------------+------------------+------------------+-------------+--------------+---------+
 | step on Y3             | clk_core target  | clk_link target  | cells added | behind gates | removed |
 |                        | ns               | ns               |             |              |         |
 +========================+==================+==================+=============+==============+=========+
-| placement, rounds 1-4  | 2.457 to 2.449   | 1.253 to 1.251   | 431         | 293          | 0       |
+| placement, rounds 1-4  | 2.457 to 2.447   | 1.253 to 1.251   | 432         | 274          | 0       |
 +------------------------+------------------+------------------+-------------+--------------+---------+
-| global routes, round 1 | 2.469            | 1.216            | 7           | 6            | 6       |
+| global routes, round 1 | 2.475            | 1.214            | 7           | 5            | 7       |
 +------------------------+------------------+------------------+-------------+--------------+---------+
 
 The fifth round on the placement estimate and the second on the global routes added nothing. Before balancing the
 latest leaf was RB's at 2.460 ns on the placement estimate, and after the global routes' round the clk_core sinks
-spanned 0.281 ns up to 2.622 ns there. The routed layout holds 432 delay cells: 193 sg13g2_buf_2, 157
-sg13g2_dlygate4sd1_1 and 82 sg13g2_dlygate4sd3_1, against 541 on run Y2, all of those in front of the leaves.
+spanned 0.362 ns up to 2.687 ns there. The routed layout holds 432 delay cells: 193 sg13g2_buf_2, 157
+sg13g2_dlygate4sd1_1 and 82 sg13g2_dlygate4sd3_1, against 541 on run Y2, all of those in front of the leaves. Of
+Y3's 432, 275 stand behind a gate and 157 in front.
 
 The spare flops hang on leaves of the regions around them (see Spare flops): 90 on clk_core, 4 on clk_link and 6 on
 clk_ring. The table gives the measured latency per region of clk_core on Y3, from the clock report of the own checks
@@ -525,58 +538,58 @@ flop clock pins, in ns. The node is that of the regional gate.
 | region  | node    | flops | slow   | slow sinks    | typ    | typ sinks     | fast   | fast sinks    |
 |         |         |       | gate   |               | gate   |               | gate   |               |
 +=========+=========+=======+========+===============+========+===============+========+===============+
-| IN      | main_1  | 90    | 0.332  | 2.391 / 2.581 | 0.211  | 1.508 / 1.641 | 0.146  | 1.017 / 1.121 |
+| IN      | main_1  | 90    | 0.331  | 2.354 / 2.526 | 0.211  | 1.495 / 1.608 | 0.146  | 1.016 / 1.098 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| MRG     | main_1  | 558   | 0.339  | 2.409 / 2.551 | 0.218  | 1.535 / 1.625 | 0.153  | 1.039 / 1.110 |
+| MRG     | main_1  | 558   | 0.339  | 2.420 / 2.591 | 0.218  | 1.533 / 1.647 | 0.152  | 1.037 / 1.122 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| WIN     | main_1  | 2103  | 0.339  | 2.444 / 2.608 | 0.218  | 1.550 / 1.637 | 0.152  | 1.026 / 1.102 |
+| WIN     | main_1  | 2103  | 0.339  | 2.434 / 2.616 | 0.218  | 1.545 / 1.639 | 0.152  | 1.022 / 1.098 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| RB      | main_2  | 528   | 0.591  | 2.434 / 2.585 | 0.380  | 1.541 / 1.644 | 0.262  | 1.020 / 1.104 |
+| RB      | main_2  | 528   | 0.587  | 2.436 / 2.585 | 0.377  | 1.535 / 1.645 | 0.259  | 1.016 / 1.105 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| BANK0   | north_1 | 144   | 0.803  | 2.447 / 2.575 | 0.519  | 1.550 / 1.629 | 0.358  | 1.042 / 1.094 |
+| BANK0   | north_1 | 144   | 0.793  | 2.435 / 2.585 | 0.510  | 1.539 / 1.631 | 0.349  | 1.031 / 1.090 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| BANK1   | north_3 | 142   | 1.147  | 2.492 / 2.621 | 0.745  | 1.592 / 1.674 | 0.518  | 1.077 / 1.134 |
+| BANK1   | north_3 | 142   | 1.138  | 2.484 / 2.620 | 0.736  | 1.584 / 1.669 | 0.508  | 1.068 / 1.127 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| BANK2   | north_1 | 143   | 0.808  | 2.421 / 2.569 | 0.524  | 1.537 / 1.632 | 0.363  | 1.037 / 1.101 |
+| BANK2   | north_1 | 143   | 0.796  | 2.410 / 2.566 | 0.513  | 1.527 / 1.627 | 0.351  | 1.026 / 1.093 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| BANK3   | north_3 | 144   | 1.147  | 2.507 / 2.616 | 0.745  | 1.601 / 1.674 | 0.518  | 1.089 / 1.137 |
+| BANK3   | north_3 | 144   | 1.138  | 2.463 / 2.604 | 0.736  | 1.570 / 1.663 | 0.508  | 1.073 / 1.129 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| BANK4   | south_1 | 142   | 0.809  | 2.440 / 2.610 | 0.523  | 1.553 / 1.652 | 0.361  | 1.063 / 1.106 |
+| BANK4   | south_1 | 142   | 0.796  | 2.447 / 2.588 | 0.513  | 1.550 / 1.635 | 0.351  | 1.038 / 1.090 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| BANK5   | south_2 | 144   | 0.971  | 2.437 / 2.565 | 0.631  | 1.559 / 1.635 | 0.439  | 1.063 / 1.105 |
+| BANK5   | south_2 | 144   | 0.961  | 2.430 / 2.552 | 0.623  | 1.551 / 1.624 | 0.430  | 1.051 / 1.094 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| BANK6   | south_1 | 143   | 0.812  | 2.448 / 2.635 | 0.526  | 1.556 / 1.676 | 0.364  | 1.064 / 1.132 |
+| BANK6   | south_1 | 143   | 0.799  | 2.460 / 2.627 | 0.516  | 1.560 / 1.669 | 0.353  | 1.062 / 1.125 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| BANK7   | south_2 | 142   | 0.971  | 2.468 / 2.696 | 0.632  | 1.572 / 1.735 | 0.439  | 1.060 / 1.183 |
+| BANK7   | south_2 | 142   | 0.961  | 2.462 / 2.696 | 0.623  | 1.566 / 1.733 | 0.430  | 1.052 / 1.179 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| RET     | main_2  | 818   | 0.590  | 2.423 / 2.696 | 0.379  | 1.536 / 1.722 | 0.261  | 1.028 / 1.161 |
+| RET     | main_2  | 818   | 0.587  | 2.405 / 2.683 | 0.377  | 1.525 / 1.712 | 0.259  | 1.021 / 1.153 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| FW      | low_3   | 93    | 1.081  | 2.431 / 2.606 | 0.699  | 1.554 / 1.670 | 0.483  | 1.052 / 1.140 |
+| FW      | low_3   | 93    | 1.080  | 2.432 / 2.616 | 0.700  | 1.556 / 1.680 | 0.485  | 1.055 / 1.149 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| OCC     | low_2   | 262   | 1.571  | 2.503 / 2.523 | 1.005  | 1.594 / 1.604 | 0.689  | 1.080 / 1.091 |
+| OCC     | low_2   | 262   | 1.568  | 2.500 / 2.523 | 1.006  | 1.595 / 1.605 | 0.691  | 1.084 / 1.092 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| SEQ     | low_1   | 53    | 1.245  | 2.505 / 2.534 | 0.787  | 1.570 / 1.584 | 0.529  | 1.047 / 1.056 |
+| SEQ     | low_1   | 53    | 1.479  | 2.517 / 2.549 | 0.931  | 1.576 / 1.593 | 0.625  | 1.050 / 1.061 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| RING    | main_0  | 162   | 1.380  | 2.480 / 2.493 | 0.870  | 1.563 / 1.573 | 0.595  | 1.061 / 1.070 |
+| RING    | main_0  | 162   | 1.589  | 2.442 / 2.452 | 0.996  | 1.537 / 1.545 | 0.677  | 1.044 / 1.051 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| ungated | several | 54    |        | 2.413 / 2.618 |        | 1.509 / 1.666 |        | 1.020 / 1.141 |
+| ungated | several | 54    |        | 2.426 / 2.759 |        | 1.516 / 1.759 |        | 1.023 / 1.209 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
 
 clk_link and clk_ring have no trunk. The tree builder builds the clk_link tree from the pin on the east edge, with its
 gate (FR, over the link side's 160 data flops and the FIFO macros' port B) and its ungated flops balanced against each
-other as above. On Y3 the FR gate sees the clock 0.036 ns after the pin at the slow corner, and clk_link reaches its
-flops at 1.312 ns, inside its limit of 2.7 ns. clk_ring has no gate, and the tree builder's tree from the west pin
+other as above. On Y3 the FR gate sees the clock 0.032 ns after the pin at the slow corner, and clk_link reaches its
+flops at 1.301 ns, inside its limit of 2.7 ns. clk_ring has no gate, and the tree builder's tree from the west pin
 drives its flops directly.
 
 +----------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
 | clock    | region  | flops | slow   | slow sinks    | typ    | typ sinks     | fast   | fast sinks    |
 |          |         |       | gate   |               | gate   |               | gate   |               |
 +==========+=========+=======+========+===============+========+===============+========+===============+
-| clk_link | FR      | 162   | 0.036  | 1.241 / 1.312 | 0.022  | 0.786 / 0.824 | 0.015  | 0.533 / 0.554 |
+| clk_link | FR      | 162   | 0.032  | 1.232 / 1.301 | 0.020  | 0.781 / 0.818 | 0.013  | 0.530 / 0.552 |
 +----------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| clk_link | ungated | 30    |        | 1.178 / 1.181 |        | 0.740 / 0.742 |        | 0.496 / 0.498 |
+| clk_link | ungated | 30    |        | 1.170 / 1.172 |        | 0.735 / 0.737 |        | 0.493 / 0.495 |
 +----------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| clk_ring | all     | 148   |        | 0.442 / 0.451 |        | 0.282 / 0.288 |        | 0.195 / 0.200 |
+| clk_ring | all     | 148   |        | 0.440 / 0.449 |        | 0.282 / 0.287 |        | 0.193 / 0.198 |
 +----------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
 
 Insertion delay is the latest arrival at a register clock pin, flops and SRAM clock pins alike, and skew is the spread
@@ -585,29 +598,30 @@ of those arrivals, which is pessimistic against the skew of any one path.
 +----------+--------+-------+-------------+--------------+---------+------------+
 | clock    | corner | sinks | earliest ns | insertion ns | skew ns | limits ns  |
 +==========+========+=======+=============+==============+=========+============+
-| clk_core | slow   | 5875  | 2.391       | 2.696        | 0.306   | 3.0 / 0.6  |
+| clk_core | slow   | 5875  | 2.354       | 2.759        | 0.404   | 3.0 / 0.6  |
 +----------+--------+-------+-------------+--------------+---------+------------+
-| clk_core | typ    | 5875  | 1.508       | 1.735        | 0.227   | 3.0 / 0.6  |
+| clk_core | typ    | 5875  | 1.495       | 1.759        | 0.264   | 3.0 / 0.6  |
 +----------+--------+-------+-------------+--------------+---------+------------+
-| clk_core | fast   | 5875  | 1.017       | 1.183        | 0.166   | 3.0 / 0.6  |
+| clk_core | fast   | 5875  | 1.016       | 1.209        | 0.193   | 3.0 / 0.6  |
 +----------+--------+-------+-------------+--------------+---------+------------+
-| clk_link | slow   | 194   | 1.170       | 1.312        | 0.142   | 2.7 / 0.5  |
+| clk_link | slow   | 194   | 1.161       | 1.301        | 0.140   | 2.7 / 0.5  |
 +----------+--------+-------+-------------+--------------+---------+------------+
-| clk_link | typ    | 194   | 0.730       | 0.824        | 0.094   | 2.7 / 0.5  |
+| clk_link | typ    | 194   | 0.725       | 0.818        | 0.093   | 2.7 / 0.5  |
 +----------+--------+-------+-------------+--------------+---------+------------+
-| clk_link | fast   | 194   | 0.478       | 0.554        | 0.077   | 2.7 / 0.5  |
+| clk_link | fast   | 194   | 0.475       | 0.552        | 0.077   | 2.7 / 0.5  |
 +----------+--------+-------+-------------+--------------+---------+------------+
-| clk_ring | slow   | 148   | 0.442       | 0.451        | 0.009   |            |
+| clk_ring | slow   | 148   | 0.440       | 0.449        | 0.008   |            |
 +----------+--------+-------+-------------+--------------+---------+------------+
-| clk_ring | typ    | 148   | 0.282       | 0.288        | 0.006   |            |
+| clk_ring | typ    | 148   | 0.282       | 0.287        | 0.005   |            |
 +----------+--------+-------+-------------+--------------+---------+------------+
-| clk_ring | fast   | 148   | 0.195       | 0.200        | 0.005   |            |
+| clk_ring | fast   | 148   | 0.193       | 0.198        | 0.005   |            |
 +----------+--------+-------+-------------+--------------+---------+------------+
 
-The latest clk_core register sees 2.696 ns at the slow corner on Y3, 0.154 ns inside the 2.85 ns target, which the
-clock report checks. BANK7 and RET share it, and BANK6 (2.635 ns) and BANK1 (2.621 ns) follow. The skew is 0.306 ns
-of the 0.6 ns allowed, and the latest spare flop sees 2.563 ns. On Y2 the same layout stage gave 2.744 ns and a skew
-of 0.336 ns, and on F7 (revision B) 2.653 and 0.283 ns.
+The latest clk_core register sees 2.759 ns at the slow corner on Y3, 0.091 ns inside the 2.85 ns target, which the
+clock report checks. It is the FIFO's flush flag (``output_fifo.wr_flushing``), an ungated flop at the end of the
+write side's two repeaters. BANK7 (2.696 ns) and RET (2.683 ns) follow. The skew is 0.404 ns of the 0.6 ns allowed,
+and the latest spare flop sees 2.556 ns. On Y2 the same layout stage gave 2.744 ns and a skew of 0.336 ns, and on F7
+(revision B) 2.653 and 0.283 ns.
 
 The gate enables are decoded in the units and registered as section Clock structure and gating states. The table gives
 the clock report's setup slack at the slow corner for the enable pin of each group of gates on Y3, the worst path into
@@ -617,46 +631,46 @@ and its fine row the gates below it.
 +--------+----------+-------+-----------------------------------------------+--------------------------------+----------+
 | region | gates    | count | worst gate                                    | enable from                    | slack ns |
 +========+==========+=======+===============================================+================================+==========+
-| IN     | regional | 2     | ``event_input.port_gate``                     | ``event_input.open_row[0]``    | 0.578    |
+| IN     | regional | 2     | ``event_input.port_gate``                     | ``event_input.open_row[0]``    | 1.059    |
 +--------+----------+-------+-----------------------------------------------+--------------------------------+----------+
-| IN     | fine     | 2     | ``event_input.skid_gate``                     | ``event_input.open_row[0]``    | 0.959    |
+| IN     | fine     | 2     | ``event_input.skid_gate``                     | ``event_input.open_row[0]``    | 1.034    |
 +--------+----------+-------+-----------------------------------------------+--------------------------------+----------+
-| MRG    | regional | 1     | ``merge.merge_gate``                          | ``event_input.head_data[8]``   | 0.618    |
+| MRG    | regional | 1     | ``merge.merge_gate``                          | ``event_input.head_data[8]``   | 0.834    |
 +--------+----------+-------+-----------------------------------------------+--------------------------------+----------+
-| MRG    | fine     | 31    | a payload gate of candidate row 0, tile 1,    | ``event_input.head_odd[1]``    | 0.567    |
-|        |          |       | slot 0                                        |                                |          |
+| MRG    | fine     | 31    | a payload gate of candidate row 0, tile 0,    | ``event_input.gather_row[0]``  | 0.591    |
+|        |          |       | slot 1                                        |                                |          |
 +--------+----------+-------+-----------------------------------------------+--------------------------------+----------+
-| WIN    | regional | 1     | ``window.window_gate``                        | ``window.load_strobe[3]``      | 2.849    |
+| WIN    | regional | 1     | ``window.window_gate``                        | ``window.load_strobe[3]``      | 2.884    |
 +--------+----------+-------+-----------------------------------------------+--------------------------------+----------+
-| WIN    | fine     | 32    | ``window.entries[0].tiles[0].tile_gate``      | ``window.fill_strobe[0]``      | 0.970    |
+| WIN    | fine     | 32    | ``window.entries[0].tiles[6].tile_gate``      | ``window.fill_strobe[0]``      | 0.865    |
 +--------+----------+-------+-----------------------------------------------+--------------------------------+----------+
-| RB     | regional | 1     | ``rowbuf.rowbuf_gate``                        | ``rowbuf.count[7][2]``         | 1.068    |
+| RB     | regional | 1     | ``rowbuf.rowbuf_gate``                        | ``rowbuf.count[3][1]``         | 1.219    |
 +--------+----------+-------+-----------------------------------------------+--------------------------------+----------+
-| RB     | fine     | 40    | ``rowbuf.tiles[6].slot_groups[3].slot_gate``  | ``sequencer.close_b_valid``    | 2.308    |
+| RB     | fine     | 40    | ``rowbuf.tiles[7].slot_groups[3].slot_gate``  | ``sequencer.close_b_valid``    | 2.351    |
 +--------+----------+-------+-----------------------------------------------+--------------------------------+----------+
-| BANK0  | regional | 2 x 8 | ``banks[N].bank.phase_gate``, worst BANK0     | ``rowbuf.count[7][2]``         | 0.887 to |
-| to 7   |          |       | (0.887), best BANK5 (1.629)                   |                                | 1.629    |
+| BANK0  | regional | 2 x 8 | ``banks[N].bank.phase_gate``, worst BANK2     | ``sequencer.close_a_row[0]``   | 0.950 to |
+| to 7   |          |       | (0.950), best BANK7 (1.761)                   |                                | 1.761    |
 +--------+----------+-------+-----------------------------------------------+--------------------------------+----------+
-| BANK0  | fine     | 3 x 8 | ``banks[N].bank.capture_gate``, worst BANK1   | ``banks[N].bank.load_read``    | 3.549 to |
-| to 7   |          |       | (3.549), best BANK4 (4.407)                   |                                | 4.407    |
+| BANK0  | fine     | 3 x 8 | ``banks[N].bank.capture_gate``, worst BANK1   | ``banks[N].bank.load_read``    | 3.598 to |
+| to 7   |          |       | (3.598), best BANK4 (4.298)                   |                                | 4.298    |
 +--------+----------+-------+-----------------------------------------------+--------------------------------+----------+
-| RET    | regional | 1     | ``retire.retire_gate``                        | ``sequencer.close_b_row[4]``   | 1.053    |
+| RET    | regional | 1     | ``retire.retire_gate``                        | ``sequencer.close_b_row[4]``   | 0.955    |
 +--------+----------+-------+-----------------------------------------------+--------------------------------+----------+
-| RET    | fine     | 6     | ``retire.row_gate``                           | ``sequencer.close_b_row[4]``   | 1.490    |
+| RET    | fine     | 6     | ``retire.row_gate``                           | ``sequencer.close_b_row[4]``   | 1.625    |
 +--------+----------+-------+-----------------------------------------------+--------------------------------+----------+
-| FW     | regional | 1     | ``output_fifo.write_gate``                    | ``retire.queue_count[1]``      | 3.043    |
+| FW     | regional | 1     | ``output_fifo.write_gate``                    | ``retire.queue_count[1]``      | 3.169    |
 +--------+----------+-------+-----------------------------------------------+--------------------------------+----------+
-| FW     | fine     | 2     | ``output_fifo.write_data_gate``               | ``retire.queue_count[1]``      | 3.639    |
+| FW     | fine     | 2     | ``output_fifo.write_data_gate``               | ``retire.queue_count[1]``      | 3.756    |
 +--------+----------+-------+-----------------------------------------------+--------------------------------+----------+
-| OCC    | regional | 1     | ``sequencer.occupancy_gate``                  | ``sequencer.close_b_row[2]``   | 0.930    |
+| OCC    | regional | 1     | ``sequencer.occupancy_gate``                  | ``sequencer.close_b_row[2]``   | 0.715    |
 +--------+----------+-------+-----------------------------------------------+--------------------------------+----------+
-| SEQ    | regional | 1     | ``sequencer.close_gate``                      | ``retire.words_left[0]``       | 0.918    |
+| SEQ    | regional | 1     | ``sequencer.close_gate``                      | ``retire.words_left[0]``       | 0.978    |
 +--------+----------+-------+-----------------------------------------------+--------------------------------+----------+
-| RING   | regional | 1     | ``ring.core_gate``                            | ``event_input.open_row[0]``    | 0.971    |
+| RING   | regional | 1     | ``ring.core_gate``                            | ``event_input.open_row[0]``    | 1.058    |
 +--------+----------+-------+-----------------------------------------------+--------------------------------+----------+
-| FR     | regional | 1     | ``output_fifo.read_gate`` (clk_link)          | ``output_fifo.ram_read``       | 3.934    |
+| FR     | regional | 1     | ``output_fifo.read_gate`` (clk_link)          | ``output_fifo.ram_read``       | 3.988    |
 +--------+----------+-------+-----------------------------------------------+--------------------------------+----------+
-| FR     | fine     | 1     | ``output_fifo.spare_gate`` (clk_link)         | port ``link_out_ready``        | 5.008    |
+| FR     | fine     | 1     | ``output_fifo.spare_gate`` (clk_link)         | port ``link_out_ready``        | 4.807    |
 +--------+----------+-------+-----------------------------------------------+--------------------------------+----------+
 
 These are the clock report's readings, which lie below sign-off's. Run C4 traced the gap on the OCC gate's enable of
@@ -666,6 +680,10 @@ flow and sign-off read, and this accounts for 0.199 ns. The hand-off SPEF holds 
 own extraction, which accounts for 0.077 ns. On Y2 the same path showed a gap of 0.245 ns. The clock report therefore
 reads enable paths 0.2 to 0.28 ns low, which is safe as a screen, and sign-off's figure is the margin. The check takes
 the early clock at the gate, so the late latencies of the region table can't be used to reckon an enable's margin.
+The flow's own gating check on Y3's global routes (``build/pnr/7_gating_checks.txt``) reads the ring core gate's
+enable lowest among the 59 regional gates, at 0.284 ns of setup slack at slow (0.641 ns in ``icr_d3``), and a merge
+payload gate's lowest among the 106 fine gates, at 0.666 ns (S0's port gate among ``icr_d3``'s 92, at 0.571 ns). Its
+lowest hold slack at fast is 0.311 ns in the block and 0.31 ns in ``icr_d3``, both at a bank phase gate.
 Sign-off's enable slacks on Y3's layouts are the release run's. ``make trunk-plan`` writes the tables, per corner and
 with the enable slacks, to ``build/checks/clock/trunk_plan.rst``.
 
@@ -1384,63 +1402,63 @@ the latest sink was 2.804 ns, a leaf that its own delay cells had taken past the
 | region  | node    | flops | slow   | slow sinks    | typ    | typ sinks     | fast   | fast sinks    |
 |         |         |       | gate   |               | gate   |               | gate   |               |
 +=========+=========+=======+========+===============+========+===============+========+===============+
-| IN      | main_1  | 86    | 0.320  | 2.417 / 2.535 | 0.205  | 1.514 / 1.604 | 0.142  | 1.016 / 1.090 |
+| IN      | main_1  | 86    | 0.318  | 2.415 / 2.548 | 0.203  | 1.513 / 1.608 | 0.142  | 1.015 / 1.092 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| MRG     | main_1  | 457   | 0.323  | 2.425 / 2.621 | 0.208  | 1.538 / 1.659 | 0.145  | 1.046 / 1.125 |
+| MRG     | main_1  | 457   | 0.321  | 2.431 / 2.630 | 0.207  | 1.543 / 1.662 | 0.144  | 1.044 / 1.126 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| WIN     | main_0  | 1609  | 0.144  | 2.484 / 2.620 | 0.090  | 1.572 / 1.668 | 0.061  | 1.051 / 1.135 |
+| WIN     | main_0  | 1609  | 0.145  | 2.494 / 2.645 | 0.091  | 1.574 / 1.679 | 0.063  | 1.049 / 1.138 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| RB      | main_2  | 394   | 0.544  | 2.522 / 2.727 | 0.347  | 1.601 / 1.751 | 0.240  | 1.071 / 1.194 |
+| RB      | main_2  | 394   | 0.542  | 2.533 / 2.737 | 0.347  | 1.613 / 1.757 | 0.240  | 1.075 / 1.197 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| BANK0   | north_1 | 110   | 0.764  | 2.520 / 2.663 | 0.495  | 1.601 / 1.679 | 0.345  | 1.081 / 1.130 |
+| BANK0   | north_1 | 110   | 0.763  | 2.533 / 2.665 | 0.496  | 1.611 / 1.682 | 0.346  | 1.087 / 1.132 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| BANK1   | north_2 | 110   | 0.916  | 2.529 / 2.683 | 0.596  | 1.615 / 1.706 | 0.416  | 1.108 / 1.164 |
+| BANK1   | north_2 | 110   | 0.913  | 2.536 / 2.683 | 0.596  | 1.624 / 1.707 | 0.416  | 1.104 / 1.162 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| BANK2   | north_1 | 112   | 0.761  | 2.498 / 2.642 | 0.493  | 1.587 / 1.681 | 0.342  | 1.079 / 1.142 |
+| BANK2   | north_1 | 112   | 0.760  | 2.493 / 2.632 | 0.494  | 1.586 / 1.675 | 0.343  | 1.079 / 1.146 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| BANK3   | north_2 | 110   | 0.916  | 2.527 / 2.663 | 0.596  | 1.614 / 1.698 | 0.416  | 1.111 / 1.155 |
+| BANK3   | north_2 | 110   | 0.913  | 2.547 / 2.657 | 0.596  | 1.626 / 1.697 | 0.416  | 1.120 / 1.155 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| BANK4   | south_1 | 111   | 0.762  | 2.529 / 2.689 | 0.494  | 1.615 / 1.711 | 0.344  | 1.103 / 1.165 |
+| BANK4   | south_1 | 111   | 0.763  | 2.528 / 2.681 | 0.497  | 1.618 / 1.709 | 0.346  | 1.105 / 1.161 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| BANK5   | south_2 | 111   | 0.906  | 2.509 / 2.633 | 0.590  | 1.589 / 1.689 | 0.412  | 1.080 / 1.156 |
+| BANK5   | south_2 | 111   | 0.906  | 2.513 / 2.653 | 0.592  | 1.615 / 1.697 | 0.414  | 1.108 / 1.166 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| BANK6   | south_1 | 111   | 0.763  | 2.481 / 2.638 | 0.494  | 1.572 / 1.682 | 0.344  | 1.070 / 1.149 |
+| BANK6   | south_1 | 111   | 0.763  | 2.533 / 2.642 | 0.497  | 1.618 / 1.685 | 0.346  | 1.103 / 1.151 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| BANK7   | south_2 | 111   | 0.906  | 2.471 / 2.703 | 0.590  | 1.581 / 1.736 | 0.413  | 1.076 / 1.188 |
+| BANK7   | south_2 | 111   | 0.906  | 2.522 / 2.690 | 0.592  | 1.606 / 1.733 | 0.414  | 1.101 / 1.188 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| RET     | main_2  | 676   | 0.544  | 2.473 / 2.624 | 0.347  | 1.575 / 1.676 | 0.240  | 1.057 / 1.135 |
+| RET     | main_2  | 676   | 0.542  | 2.486 / 2.652 | 0.347  | 1.583 / 1.681 | 0.240  | 1.071 / 1.137 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| FW      | low_2   | 97    | 0.886  | 2.610 / 2.692 | 0.579  | 1.665 / 1.722 | 0.407  | 1.132 / 1.174 |
+| FW      | low_2   | 97    | 0.889  | 2.562 / 2.639 | 0.582  | 1.637 / 1.692 | 0.409  | 1.116 / 1.157 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| OCC     | low_1   | 262   | 1.824  | 2.605 / 2.618 | 1.160  | 1.662 / 1.671 | 0.797  | 1.141 / 1.149 |
+| OCC     | low_1   | 262   | 1.826  | 2.612 / 2.625 | 1.162  | 1.666 / 1.677 | 0.798  | 1.142 / 1.153 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| SEQ     | main_0  | 51    | 0.777  | 2.537 / 2.553 | 0.492  | 1.599 / 1.609 | 0.337  | 1.085 / 1.097 |
+| SEQ     | main_0  | 51    | 1.366  | 2.516 / 2.534 | 0.864  | 1.586 / 1.600 | 0.593  | 1.078 / 1.092 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| RING    | main_0  | 164   | 1.627  | 2.481 / 2.491 | 1.020  | 1.559 / 1.569 | 0.692  | 1.056 / 1.066 |
+| RING    | main_0  | 164   | 1.730  | 2.530 / 2.540 | 1.083  | 1.588 / 1.597 | 0.734  | 1.073 / 1.082 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| ungated | several | 52    |        | 2.472 / 2.591 |        | 1.551 / 1.647 |        | 1.051 / 1.132 |
+| ungated | several | 52    |        | 2.472 / 2.706 |        | 1.551 / 1.724 |        | 1.051 / 1.189 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
 
 +----------+--------+-------+-------------+--------------+---------+------------+
 | clock    | corner | sinks | earliest ns | insertion ns | skew ns | limits ns  |
 +==========+========+=======+=============+==============+=========+============+
-| clk_core | slow   | 4744  | 2.417       | 2.727        | 0.310   | 3.0 / 0.6  |
+| clk_core | slow   | 4744  | 2.415       | 2.737        | 0.322   | 3.0 / 0.6  |
 +----------+--------+-------+-------------+--------------+---------+------------+
-| clk_core | typ    | 4744  | 1.514       | 1.751        | 0.237   | 3.0 / 0.6  |
+| clk_core | typ    | 4744  | 1.513       | 1.757        | 0.244   | 3.0 / 0.6  |
 +----------+--------+-------+-------------+--------------+---------+------------+
-| clk_core | fast   | 4744  | 1.016       | 1.194        | 0.178   | 3.0 / 0.6  |
+| clk_core | fast   | 4744  | 1.015       | 1.197        | 0.182   | 3.0 / 0.6  |
 +----------+--------+-------+-------------+--------------+---------+------------+
-| clk_link | slow   | 196   | 1.153       | 1.348        | 0.195   | 2.7 / 0.5  |
+| clk_link | slow   | 196   | 1.130       | 1.334        | 0.203   | 2.7 / 0.5  |
 +----------+--------+-------+-------------+--------------+---------+------------+
-| clk_link | typ    | 196   | 0.724       | 0.851        | 0.127   | 2.7 / 0.5  |
+| clk_link | typ    | 196   | 0.710       | 0.842        | 0.132   | 2.7 / 0.5  |
 +----------+--------+-------+-------------+--------------+---------+------------+
-| clk_link | fast   | 196   | 0.481       | 0.566        | 0.085   | 2.7 / 0.5  |
+| clk_link | fast   | 196   | 0.473       | 0.559        | 0.087   | 2.7 / 0.5  |
 +----------+--------+-------+-------------+--------------+---------+------------+
-| clk_ring | slow   | 146   | 0.367       | 0.375        | 0.008   |            |
+| clk_ring | slow   | 146   | 0.368       | 0.376        | 0.008   |            |
 +----------+--------+-------+-------------+--------------+---------+------------+
-| clk_ring | typ    | 146   | 0.231       | 0.238        | 0.007   |            |
+| clk_ring | typ    | 146   | 0.232       | 0.239        | 0.006   |            |
 +----------+--------+-------+-------------+--------------+---------+------------+
-| clk_ring | fast   | 146   | 0.154       | 0.160        | 0.007   |            |
+| clk_ring | fast   | 146   | 0.155       | 0.161        | 0.005   |            |
 +----------+--------+-------+-------------+--------------+---------+------------+
 
 clk_link's gated flops (166, behind the FIFO read side's gate) arrive at 1.269 to 1.348 ns at slow and its 28
