@@ -918,9 +918,9 @@ difference, rounded up, which gives the margins of ``flow/route_settings.tcl``:
 +-------------------------+-----------+
 
 No path between two registers stood in those reports, so that class keeps the base margin unmeasured. The classes
-replace one margin of 0.16 ns for the block and 0.03 ns for ``icr_d3``. On run Y3 the hold repair added 1,423 cells to
-the block and 1,162 to ``icr_d3``, and the class step added none, since the repair at 0.10 ns left no endpoint of a
-wider class short.
+replace one margin of 0.16 ns for the block and 0.03 ns for ``icr_d3``. On run Y3 the hold repair at 0.10 ns added 1,431
+cells to the block and 1,163 to ``icr_d3``, and the class step added one more on each level, for an endpoint of the
+scan input class.
 
 Each class of path keeps the following margin at sign-off on revision B (run F8, equal to F7; slow corner and
 functional mode for setup), with release 1.2's (F3) beside it. The FIFO read margin was read with sign-off's slow
@@ -1381,12 +1381,14 @@ settings, are history. On run Y3 the trunk has nine sg13g2_buf_16 (main_0 to mai
 south_2, low_1 and low_2). WIN hangs at main_0 with its copies at main_2 and north_1, SEQ and RING also at main_0, IN
 and MRG at main_1, RB and RET at the junction, BANK0 and BANK2 at north_1, BANK1 and BANK3 at north_2, the other banks
 on the south path, OCC at low_1 and FW with the FIFO write side's ungated flops at low_2. The ungated groups of the
-FIFO write side and the ring unit take the halved leaf tree.
+FIFO write side and the ring unit take the halved leaf tree, and the write side's tree reaches its far part through
+one repeater (``clock_fine_clock_tap_output_fifo_hop1``).
 
 Balancing works as in the block. On the placement estimate four rounds settled the clk_core target at 2.534 ns and
-clk_link's at 1.250 ns with 436 delay cells, 301 of them behind gates. On the global routes the target fell to 2.496
-ns, because leaves whose cells had overshot lost 26 cells, and none was added. The routed layout holds 410 delay cells
-(161 sg13g2_buf_2, 138 sg13g2_dlygate4sd1_1 and 111 sg13g2_dlygate4sd3_1), against 542 on run Y2.
+clk_link's at 1.250 ns with 440 delay cells, 278 of them behind gates. On the global routes the target fell to 2.528
+ns, because leaves whose cells had overshot lost 9 cells, and none was added. The routed layout holds 431 delay cells
+(183 sg13g2_buf_2, 137 sg13g2_dlygate4sd1_1 and 111 sg13g2_dlygate4sd3_1, 271 of them behind gates), against 542 on
+run Y2.
 
 .. figure:: ../runs/y3_d3_trunk.png
    :width: 600
@@ -1394,8 +1396,9 @@ ns, because leaves whose cells had overshot lost 26 cells, and none was added. T
    The clk_core trunk of ``icr_d3`` on run Y3, each buffer named by its node.
 
 The clock report of Y3, with the hand-off SPEF of each corner, gives these latencies on clk_core in the block's form.
-The latest register sees 2.727 ns at the slow corner, in RB, 0.123 ns under the 2.85 ns target, with the 80 spare
-flops of clk_core among the sinks (the latest of them at 2.646 ns). BANK7 (2.703 ns) and FW (2.692 ns) follow. On Y2
+The latest register sees 2.737 ns at the slow corner, in RB, 0.113 ns under the 2.85 ns target, with the 80 spare
+flops of clk_core among the sinks (the latest of them at 2.660 ns). The FIFO's flush flag, on the ungated leaves
+(2.706 ns), and BANK7 (2.690 ns) follow. On Y2
 the latest sink was 2.804 ns, a leaf that its own delay cells had taken past the target.
 
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
@@ -1461,11 +1464,11 @@ the latest sink was 2.804 ns, a leaf that its own delay cells had taken past the
 | clk_ring | fast   | 146   | 0.155       | 0.161        | 0.005   |            |
 +----------+--------+-------+-------------+--------------+---------+------------+
 
-clk_link's gated flops (166, behind the FIFO read side's gate) arrive at 1.269 to 1.348 ns at slow and its 28
-ungated flops at 1.239 to 1.245 ns. The hand-off SDC counts port budgets from the register nearest the mean of
-clk_link's arrivals, as the project's constraints do. The clock report's lowest enable slacks at slow on Y3 are a
-merge payload gate's (0.377 ns, from ``event_input.head_even[1]``), IN's (0.544 ns), MRG's (0.579 ns) and RET's (0.657
-ns). The clock report reads such paths low for the reasons given in Clock trunk as built, though run C4 measured the
+clk_link's gated flops (166, behind the FIFO read side's gate) arrive at 1.253 to 1.334 ns at slow and its 28
+ungated flops at 1.222 to 1.227 ns. The hand-off SDC counts port budgets from the register nearest the mean of
+clk_link's arrivals, as the project's constraints do. The clock report's lowest enable slacks at slow on Y3 are S0's
+port gate's (0.499 ns, from ``event_input.open_row[1]``), MRG's (0.666 ns), a merge payload gate's (0.672 ns, from
+``event_input.head_odd[1]``) and the row gate's of IN (0.849 ns). The clock report reads such paths low for the reasons given in Clock trunk as built, though run C4 measured the
 gap on the block only.
 
 Spare cells and scan of icr_d3
