@@ -1618,15 +1618,15 @@ figures here and below are estimates at the typical corner.
 |                        | um, at most 2.8 mm2    | utilization 0.5328 (PASS against 0.54 within  |                     |
 |                        |                        | 0.01)                                         |                     |
 +------------------------+------------------------+-----------------------------------------------+---------------------+
-| insertion delay and    | 3.0 / 0.6 ns clk_core  | 2.696 / 0.306 ns and 1.312 / 0.142 ns at      | 2.653 / 0.283 and   |
+| insertion delay and    | 3.0 / 0.6 ns clk_core  | 2.759 / 0.404 ns and 1.301 / 0.140 ns at      | 2.653 / 0.283 and   |
 | skew, slow             | (2.85 ns planned), 2.7 | slow, PASS at every corner, spare flops among | 1.344 / 0.144 ns    |
 |                        | / 0.5 ns clk_link      | the sinks                                     |                     |
 +------------------------+------------------------+-----------------------------------------------+---------------------+
 | gated clk_core flops   | at least 90%           | 99.1%, 52 of 5,775 design flops ungated. The  | 98.0%               |
 |                        |                        | 90 spare flops are counted apart, 88 gated    |                     |
 +------------------------+------------------------+-----------------------------------------------+---------------------+
-| idle against full-load | at most 15% (13.5%     | 12.9%, 3.178 of 24.544 mW of standard-cell    | 12.4%, 4.030 of     |
-| power                  | planned)               | power, extracted parasitics; 12.9% at slow    | 32.422 mW           |
+| idle against full-load | at most 15% (13.5%     | 13.2%, 3.244 of 24.640 mW of standard-cell    | 12.4%, 4.030 of     |
+| power                  | planned)               | power, extracted parasitics; 13.1% at slow    | 32.422 mW           |
 +------------------------+------------------------+-----------------------------------------------+---------------------+
 | gate fit               | no target              | 80.4% of gated edges change nothing at full   | 84.7%               |
 |                        |                        | load (see Gate fit)                           |                     |
@@ -1647,39 +1647,41 @@ figures here and below are estimates at the typical corner.
 |                        | pins and macro places  |                                               |                     |
 +------------------------+------------------------+-----------------------------------------------+---------------------+
 
-On ``icr_d3`` revision 2 (Y3) the floorplan check passes at a starting utilization of 0.5313, clk_core reaches 2.727 /
-0.310 ns at slow, 98.9% of 4,654 design flops are gated, and the idle share is 12.5% (2.709 of 21.617 mW; 12.4% at
+On ``icr_d3`` revision 2 (Y3) the floorplan check passes at a starting utilization of 0.5313, clk_core reaches 2.737 /
+0.322 ns at slow, 98.9% of 4,654 design flops are gated, and the idle share is 13.0% (2.831 of 21.743 mW; 12.9% at
 slow).
 
 Idle power by unit and kind
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The blanked frame's standard-cell power is mostly clock. On run Y3 the block's blanked frame takes 3.178 mW, of which
-1.629 mW is the clock network (1.564 mW in the trees and 0.065 mW in the gates) and 0.586 mW the ungated flops. The clk_core trunk up to the gates takes 0.587 mW and the leaves of the ungated groups 0.554 mW,
-both on every edge. The delay cells take 0.270 mW of the blanked frame. Every regional gate stays shut on a blanked
+The blanked frame's standard-cell power is mostly clock. On run Y3 the block's blanked frame takes 3.244 mW, of which
+1.726 mW is the clock network (1.661 mW in the trees and 0.066 mW in the gates) and 0.587 mW the ungated flops. The
+clk_core trunk up to the gates takes 0.653 mW and the leaves of the ungated groups 0.591 mW, both on every edge. The
+delay cells take 0.331 mW of the blanked frame, summed over the cells in the per-cell power file of the breakdown. Every regional gate stays shut on a blanked
 frame except those of the input stage (one edge in eight, for the row marker) and the sequencer (three edges in eight,
-for the row close), so the gated flops take only 0.382 mW. In ``icr_d3`` the blanked frame takes 2.709 mW, 1.313 mW of
-it clock network, with 0.501 mW in the trunk up to the gates, 0.418 mW in the ungated leaves and 0.566 mW in the
-ungated flops.
+for the row close), so the gated flops take only 0.382 mW. In ``icr_d3`` the blanked frame takes 2.831 mW, 1.426 mW of
+it clock network, with 0.579 mW in the trunk up to the gates, 0.456 mW in the ungated leaves and 0.566 mW in the
+ungated flops. Its delay cells take 0.391 mW.
 
 +----------------------------+----------------+----------------+----------------+----------------+
 | figure, mW                 | block full     | block blanked  | icr_d3 full    | icr_d3 blanked |
 +============================+================+================+================+================+
-| clock network              | 8.009          | 1.629          | 7.205          | 1.313          |
+| clock network              | 8.077          | 1.726          | 7.339          | 1.426          |
 +----------------------------+----------------+----------------+----------------+----------------+
-| gated flops                | 8.855          | 0.382          | 7.701          | 0.374          |
+| gated flops                | 8.859          | 0.382          | 7.700          | 0.374          |
 +----------------------------+----------------+----------------+----------------+----------------+
-| ungated flops              | 0.565          | 0.586          | 0.541          | 0.566          |
+| ungated flops              | 0.567          | 0.587          | 0.542          | 0.566          |
 +----------------------------+----------------+----------------+----------------+----------------+
-| logic                      | 7.104          | 0.571          | 6.161          | 0.448          |
+| logic                      | 7.128          | 0.538          | 6.154          | 0.456          |
 +----------------------------+----------------+----------------+----------------+----------------+
 | leakage                    | 0.010          | 0.010          | 0.009          | 0.009          |
 +----------------------------+----------------+----------------+----------------+----------------+
-| total                      | 24.544         | 3.178          | 21.617         | 2.709          |
+| total                      | 24.640         | 3.244          | 21.744         | 2.831          |
 +----------------------------+----------------+----------------+----------------+----------------+
 
-The idle share is 12.9% in the block and 12.5% in ``icr_d3``, inside the 13.5% planned for release 4.0. At the slow
-corner (1.08 V, 125 C) the shares are 12.9% and 12.4%. The limit is judged at the typical corner, and the slow
+The idle share is 13.2% in the block and 13.0% in ``icr_d3``, inside the 13.5% planned for release 4.0. The idle
+check reads ``icr_d3``'s full load as 21.743 mW, and the breakdown's columns sum to 21.744 mW. At the slow corner
+(1.08 V, 125 C) the shares are 13.1% and 12.9%. The limit is judged at the typical corner, and the slow
 figures are given for the chip's thermal budget. The figures come from the idle check's windows on Y3's layouts, with
 activity from a simulation without timing, and are estimates. The memories are outside them. The breakdown by unit
 and by clock region of each level is written to ``build/checks/power/breakdown/tables.txt`` and
@@ -1725,9 +1727,9 @@ Revision B's figures (F7 and run G1) are beside them.
 | level                     | gated edges wasted | clock power below  | wasted edges on a  | clock power below  |
 |                           | at full load       | the gates, full    | blanked frame      | the gates, blanked |
 +===========================+====================+====================+====================+====================+
-| ``icr`` revision 5, Y3    | 80.4%              | 8.666 of 10.789 mW | 94.5%              | 0.398 of 0.420 mW  |
+| ``icr`` revision 5, Y3    | 80.4%              | 8.640 of 10.754 mW | 94.5%              | 0.393 of 0.415 mW  |
 +---------------------------+--------------------+--------------------+--------------------+--------------------+
-| ``icr_d3`` revision 2, Y3 | 77.4%              | 7.366 of 9.558 mW  | 94.2%              | 0.304 of 0.324 mW  |
+| ``icr_d3`` revision 2, Y3 | 77.4%              | 7.388 of 9.576 mW  | 94.2%              | 0.302 of 0.322 mW  |
 +---------------------------+--------------------+--------------------+--------------------+--------------------+
 | ``icr`` revision B        | 84.7%              | 15.21 of 17.72 mW  | 95.0%              | 0.30 of 0.31 mW    |
 +---------------------------+--------------------+--------------------+--------------------+--------------------+
@@ -1746,17 +1748,17 @@ edges.
 +=============+=======+=========+=============+=======+=========+=============+
 | merge       | 541   | 79.3%   | 1.76        | 449   | 77.3%   | 1.68        |
 +-------------+-------+---------+-------------+-------+---------+-------------+
-| banks       | 1,136 | 77.2%   | 1.30        | 880   | 72.0%   | 1.07        |
+| banks       | 1,136 | 77.2%   | 1.28        | 880   | 72.0%   | 1.06        |
 +-------------+-------+---------+-------------+-------+---------+-------------+
 | retire      | 794   | 78.6%   | 1.02        | 665   | 74.3%   | 0.74        |
 +-------------+-------+---------+-------------+-------+---------+-------------+
 | output_fifo | 253   | 79.0%   | 1.04        | 253   | 78.8%   | 1.02        |
 +-------------+-------+---------+-------------+-------+---------+-------------+
-| window      | 2,100 | 86.0%   | 0.92        | 1,584 | 82.1%   | 0.70        |
+| window      | 2,100 | 86.0%   | 0.92        | 1,584 | 82.1%   | 0.71        |
 +-------------+-------+---------+-------------+-------+---------+-------------+
-| rowbuf      | 504   | 77.7%   | 0.50        | 376   | 72.0%   | 0.46        |
+| rowbuf      | 504   | 77.7%   | 0.50        | 376   | 72.0%   | 0.47        |
 +-------------+-------+---------+-------------+-------+---------+-------------+
-| event_input | 86    | 72.6%   | 0.40        | 86    | 72.6%   | 0.38        |
+| event_input | 86    | 72.6%   | 0.39        | 86    | 72.6%   | 0.39        |
 +-------------+-------+---------+-------------+-------+---------+-------------+
 | spares      | 90    | 100%    | 0.90        | 86    | 100%    | 0.56        |
 +-------------+-------+---------+-------------+-------+---------+-------------+
@@ -1764,11 +1766,11 @@ edges.
 +-------------+-------+---------+-------------+-------+---------+-------------+
 | ring        | 162   | 97.5%   | 0.00        | 162   | 97.2%   | 0.00        |
 +-------------+-------+---------+-------------+-------+---------+-------------+
-| all         | 5,973 | 80.4%   | 8.21        | 4,848 | 77.4%   | 6.92        |
+| all         | 5,973 | 80.4%   | 8.18        | 4,848 | 77.4%   | 6.92        |
 +-------------+-------+---------+-------------+-------+---------+-------------+
 
 The merge stage's gather and pick registers still see every edge at full load, and remain its largest share. The
-spare flops on busy regional leaves take edges that never change them. On a blanked frame the gated flops waste about
-0.3 mW, mostly in the sequencer, and the ungated flops of the FIFO's write side and the ring take most of the rest of
+spare flops on busy regional leaves take edges that never change them. On a blanked frame the gated flops waste 0.39 mW in
+the block and 0.30 mW in ``icr_d3``, mostly in the sequencer, and the ungated flops of the FIFO's write side and the ring take most of the rest of
 the floor. The gate and unit tables of each level are written to ``build/checks/gate_fit/table.txt`` and
 ``build/icr_d3/checks/gate_fit/table.txt``.
