@@ -85,28 +85,29 @@ revision 2 of ``icr_d3`` on the layouts of run Y3. Their clock report gives thes
 +----------------+----------+-----------------------+-----------------------+-----------------------+
 | level          | clock    | slow ns               | typical ns            | fast ns               |
 +================+==========+=======================+=======================+=======================+
-| ``icr`` rev. 5 | clk_core | 2.391 / 2.696, 0.306  | 1.508 / 1.735, 0.227  | 1.017 / 1.183, 0.166  |
+| ``icr`` rev. 5 | clk_core | 2.354 / 2.759, 0.404  | 1.495 / 1.759, 0.264  | 1.016 / 1.209, 0.193  |
 +----------------+----------+-----------------------+-----------------------+-----------------------+
-|                | clk_link | 1.170 / 1.312, 0.142  | 0.730 / 0.824, 0.094  | 0.478 / 0.554, 0.077  |
+|                | clk_link | 1.161 / 1.301, 0.140  | 0.725 / 0.818, 0.093  | 0.475 / 0.552, 0.077  |
 +----------------+----------+-----------------------+-----------------------+-----------------------+
-|                | clk_ring | 0.442 / 0.451, 0.009  | 0.282 / 0.288, 0.006  | 0.195 / 0.200, 0.005  |
+|                | clk_ring | 0.440 / 0.449, 0.008  | 0.282 / 0.287, 0.005  | 0.193 / 0.198, 0.005  |
 +----------------+----------+-----------------------+-----------------------+-----------------------+
-| ``icr_d3``     | clk_core | 2.417 / 2.727, 0.310  | 1.514 / 1.751, 0.237  | 1.016 / 1.194, 0.178  |
+| ``icr_d3``     | clk_core | 2.415 / 2.737, 0.322  | 1.513 / 1.757, 0.244  | 1.015 / 1.197, 0.182  |
 | rev. 2         |          |                       |                       |                       |
 +----------------+----------+-----------------------+-----------------------+-----------------------+
-|                | clk_link | 1.153 / 1.348, 0.195  | 0.724 / 0.851, 0.127  | 0.481 / 0.566, 0.085  |
+|                | clk_link | 1.130 / 1.334, 0.203  | 0.710 / 0.842, 0.132  | 0.473 / 0.559, 0.087  |
 +----------------+----------+-----------------------+-----------------------+-----------------------+
-|                | clk_ring | 0.367 / 0.375, 0.008  | 0.231 / 0.238, 0.007  | 0.154 / 0.160, 0.007  |
+|                | clk_ring | 0.368 / 0.376, 0.008  | 0.232 / 0.239, 0.006  | 0.155 / 0.161, 0.005  |
 +----------------+----------+-----------------------+-----------------------+-----------------------+
 
 The limits are 3.0 / 0.6 ns on clk_core and 2.7 / 0.5 ns on clk_link, and clk_core is held to 2.85 ns at slow.
-Against revision B (F7, 2.653 / 0.283 ns at slow) revision 5's latest clk_core register is 0.043 ns later, and
-clk_link's 0.032 ns earlier (1.344 ns on F7).
+Against revision B (F7, 2.653 / 0.283 ns at slow) revision 5's latest clk_core register is 0.106 ns later, and
+clk_link's 0.043 ns earlier (1.344 ns on F7). The latest clk_core register is the FIFO's flush flag, an ungated flop
+that placement puts far from its unit (see the specification, section Clock trunk as built).
 
 Port budgets count from the mean arrival of the clock at the block's registers, which the hand-off SDC files state
 early and late with the 5% derates. The table below gives revision B's (run F7), with release 1.2's (F3 and F4)
-beside it. Revision 5's hand-off views are written by the release run on Y3's layouts, and the clk_core arrivals
-above lie within 0.05 ns of revision B's.
+beside it. Revision 5's hand-off views are written by the release run on Y3's layouts. At slow the clk_core
+arrivals above start 0.016 ns earlier than revision B's and end 0.106 ns later.
 
 +----------+-------------------+-------------------+-------------------+-------------------+
 | clock    | slow ns           | typical ns        | fast ns           | slow ns, release  |
@@ -438,9 +439,9 @@ What a chip sees differently:
 - The derivative has spare flops on clk_ring (six at placement, run P2), where release 1.2 of the block has none
   left.
 
-On revision 2's layout (run Y3) clk_core reaches its registers at 2.417 to 2.727 ns at the slow corner (skew 0.310
-ns) and clk_link at 1.153 to 1.348 ns (0.195 ns), with the other corners in section Clocks. The own idle check gives
-21.617 mW of standard-cell power at full load and 2.709 mW on a blanked frame (12.5%), estimates at the typical
+On revision 2's layout (run Y3) clk_core reaches its registers at 2.415 to 2.737 ns at the slow corner (skew 0.322
+ns) and clk_link at 1.130 to 1.334 ns (0.203 ns), with the other corners in section Clocks. The own idle check gives
+21.743 mW of standard-cell power at full load and 2.831 mW on a blanked frame (13.0%), estimates at the typical
 corner. Sign-off's power, IR drop and mean clock arrivals of revision 2 are the release run's. The table gives the
 figures of the derivative's first routed layout (run R5, release 2.0's layers). Power is at the typical corner with
 the workload's activity and no cell delays, so it is an estimate, as for the block.
