@@ -402,10 +402,13 @@ The last column names the testbench run
        below it adds latency.
      - serious
      - Each fine gate with more than eight registers drives one ``sg13g2_buf_16`` at the gate, and below it a tree of
-       leaf buffers built by halving the registers' spread. A leaf part wider than 100 um takes ``sg13g2_buf_8``.
+       leaf buffers built by halving the registers' spread. A leaf part wider than 100 um takes ``sg13g2_buf_8``, and
+       so does a group of eight registers or fewer spread over more than 100 um, as one buffer at its centre. Delay
+       cells go behind a gate only where it drives a buffer, as far as its enable keeps 0.45 ns.
      - run Y3's region tables at three corners on both routed layouts (the specification's Clock trunk as built and
-       Clocks of icr_d3): latest clk_core sink 2.696 ns (block) and 2.727 ns (``icr_d3``) at slow with spare flops
-       in, against 2.744 and 2.804 ns on Y2; the placed ``icr_d3`` before the RTL froze was not judged apart
+       Clocks of icr_d3): latest clk_core sink 2.759 ns (block, the FIFO's ungated flush flag) and 2.737 ns
+       (``icr_d3``) at slow with spare flops in, against 2.744 and 2.804 ns on Y2; the placed ``icr_d3`` before the
+       RTL froze was not judged apart
    * - N10
      - The first rules asked of every gate that no flop below a shut gate would change and that it stays shut with
        nothing to load. A reader-valid gate skips loads that do change its flops, so both rules would fire in every
