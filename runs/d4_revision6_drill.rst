@@ -1,0 +1,65 @@
+D4: metal-only drill on revision 5's base
+=========================================
+
+The drill puts a clk_core spare flop into use and raises the ID revision from 5 to 6 in metal alone, on the base of
+release 4.0 (run Y3's layout of the block, base record f7c3000c in ``tools/base_record.txt``). It ran in the main
+build with ``make eco ECO=revision6`` at four threads, from a copy of ``runs/d4_revision6/`` placed under ``eco/``
+for the run. It is not released, and ``eco/`` holds no ECO of the design, so ``make signoff`` does not make it.
+
+Description
+-----------
+
+The revision moves from 5 (0101) to 6 (0110): bit 0 goes to its low tie and bit 1 to its high tie. The spare flop
+``spare_29_flop_0`` hangs on the same clock leaf as ``sequencer.occupancy[116]``, behind the sequencer's occupancy
+gate, and shares its reset. The drill clones that register: the spare takes its next state and drives two of its
+three loads, while its output already continues the scan chain::
+
+  revision 0 0
+  revision 1 1
+  disconnect spare_29_flop_0 D
+  connect spare_29_flop_0 D _21554_
+  disconnect _26994_ B1
+  connect _26994_ B1 scan_spare_29_flop_0
+  disconnect _26831_ A2
+  connect _26831_ A2 scan_spare_29_flop_0
+
+The patch raises the revision in the ring unit and the expectation together (``01_revision.patch``); the testbench,
+model and ``design.json`` are unchanged. The configuration (``icr.toml``) includes the locked limits and the shared
+settings, compares the layout with the base's DEF and holds goals of 0 cells added, removed, moved and resized.
+
+Results
+-------
+
+The stage gave::
+
+  ECO start equals the released base (f7c3000c8f7ac626185e07cdd92d23e68b42e4575ad9a8352d5c534c759ff66e)
+  ECO revision bit 0 to 0: 1 pins from ring.revision\[0\].revision_bit.high to ring.revision\[0\].revision_bit.low
+  ECO revision bit 1 to 1: 1 pins from ring.revision\[1\].revision_bit.low to ring.revision\[1\].revision_bit.high
+  ECO cells_added 0
+  ECO cells_removed 0
+  ECO cells_moved 0
+  ECO cells_resized 0
+  ECO nets_rerouted 8
+  ECO antenna violations 0, router markers 0
+
+Sign-off ran with ``--only`` while the release run used most of the machine::
+
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  design       14 of 14 items passed, 1 s
+  PASS  placement    3 of 3 items passed, 209 s
+  PASS  antenna      1 of 1 items passed, 230 s
+  PASS  frozen       6 of 6 items passed, 258 s
+  PASS  electrical   19 of 19 items passed, 294 s
+  PASS  slack        36 of 36 items passed, 294 s
+  PASS  bench        17 of 17 items passed, 344 s
+  PASS  routing      6 of 6 items passed, 395 s
+  PASS  equiv        6 of 6 items passed, 403 s
+  PASS  lvs          11 of 11 items passed, 426 s
+  PASS  rtl          7 of 7 items passed, 462 s
+  PASS  goals        6 of 6 items passed, 0 s
+  SIGNOFF PARTIAL icr (not signed off): 13 passed
+
+Equivalence proved all 6,116 registers' next states equal to the synthesis of the patched copy, the cloned
+occupancy bit included, and the testbench, which compares ID with the expectation at every power-up, passed on
+the patched RTL at revision 6. Setup is +0.171 ns and hold +0.096 ns
+over every mode and corner. Frozen's figures were 0 cells added, removed, resized and moved and 8 nets rerouted.
