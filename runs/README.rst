@@ -219,6 +219,18 @@ only show what the tree and the hold repair must cover. Area is the standard-cel
 |      |            | 3.0 rebuilt      |         |         | +0.109     |          |     |               |
 |      |            | (icr_d3)         |         |         |            |          |     |               |
 +------+------------+------------------+---------+---------+------------+----------+-----+---------------+
+| Y3   | a89d1dc    | finish, delay    | +0.243  | 0       | +0.222 /   | 0        | 0   |               |
+|      |            | behind gates,    |         |         | +0.115     |          |     |               |
+|      |            | halved ungated   |         |         |            |          |     |               |
+|      |            | trees (block)    |         |         |            |          |     |               |
++------+------------+------------------+---------+---------+------------+----------+-----+---------------+
+| Y3   | a89d1dc    | finish, the same | +0.370  | 0       | +0.223 /   | 0        | 0   |               |
+|      |            | (icr_d3)         |         |         | +0.124     |          |     |               |
++------+------------+------------------+---------+---------+------------+----------+-----+---------------+
+| D4   | a89d1dc    | metal-only drill | +0.171  |         | +0.096     |          |     |               |
+| s/o  |            | on revision 5,   |         |         |            |          |     |               |
+|      |            | partial          |         |         |            |          |     |               |
++------+------------+------------------+---------+---------+------------+----------+-----+---------------+
 
 Rows marked s/o are sign-off's own figures, over all path groups, with its extraction; the others are the flow's.
 After the clock tree, hold is given at the slow and the fast corner. The clock tree and routing runs use the RTL of
@@ -226,7 +238,9 @@ commit 4c2035a, before the changes for idle power, with their stages run from th
 (d5e3fa9). R3's area is that of the movable cells after global routing. I1's figures are estimates on our own placed
 build, at the typical corner for power and without a clock tree.
 
-Records: ``y2_revision5.rst`` for revision 5 and ``icr_d3`` revision 2 (Y1, Y2), ``c4_capture_occ.rst`` for the bank
+Records: ``y2_revision5.rst`` for revision 5 and ``icr_d3`` revision 2 (Y1, Y2), ``y3_revision5.rst`` for the third
+power attempt and the hold margins by path class (Y3, the layouts of release 4.0), ``d4_revision6_drill.rst`` for the
+metal-only drill on release 4.0's base (D4, its description in ``d4_revision6/``), ``c4_capture_occ.rst`` for the bank
 read capture before and after the capture gate and the OCC enable gap (C4), ``s1_depth.rst``, ``p1_placement.rst``, ``i1_idle_power.rst``, ``c1_trunk.rst``, ``r1_route.rst``,
 ``r2_route.rst``, ``r3_route.rst`` (also R4), and ``freeze.rst`` for the RTL freeze, ``f1_frozen.rst`` for the layout
 of the frozen RTL, ``f2_closure.rst`` for its closure and ``n1_macro_gap.rst`` for the NW.b1 study of the macro gaps,
