@@ -63,3 +63,16 @@ Equivalence proved all 6,116 registers' next states equal to the synthesis of th
 occupancy bit included, and the testbench, which compares ID with the expectation at every power-up, passed on
 the patched RTL at revision 6. Setup is +0.171 ns and hold +0.096 ns
 over every mode and corner. Frozen's figures were 0 cells added, removed, resized and moved and 8 nets rerouted.
+
+``make eco-checks ECO=revision6`` built the drill's hand-off views, compared them with the base's (outline, 192 pins,
+obstructions, Liberty pins and 47,158 cells equal) and saw the view comparison reject a moved pin. It then stopped at
+its reset simulation's bad case: that case takes the reset off the first spare flop that the description wires up and
+expects the four-state simulation to find FRAME's answer unknown, which held for release 1.2's status bits but not for
+a cloned occupancy bit, whose unknown value does not reach a watched output in the 2,000 ns window. The check itself
+passed on the drill's netlist. The own checks after it in ``eco-checks`` (scan shift, spares, clock report, idle power)
+did not run on the drill, and the bad case's choice of flop stands open.
+
+Not checked
+-----------
+
+DRC, gate-level simulation, mutants, coverage, power, IR drop, clocks and crossings did not run on the drill.
