@@ -105,24 +105,23 @@ clk_link's 0.043 ns earlier (1.344 ns on F7). The latest clk_core register is th
 that placement puts far from its unit (see the specification, section Clock trunk as built).
 
 Port budgets count from the mean arrival of the clock at the block's registers, which the hand-off SDC files state
-early and late with the 5% derates. The table below gives revision B's (run F7), with release 1.2's (F3 and F4)
-beside it. Revision 5's hand-off views are written by the release run on Y3's layouts. At slow the clk_core
-arrivals above start 0.016 ns earlier than revision B's and end 0.106 ns later.
+early and late with the 5% derates. The table gives revision 5's (run R4), with release 1.2's (F3 and F4) beside it.
 
 +----------+-------------------+-------------------+-------------------+-------------------+
 | clock    | slow ns           | typical ns        | fast ns           | slow ns, release  |
 |          |                   |                   |                   | 1.2               |
 +==========+===================+===================+===================+===================+
-| clk_core | 2.285 / 2.526     | 1.445 / 1.597     | 0.975 / 1.078     | 2.558 / 2.828     |
+| clk_core | 2.244 / 2.480     | 1.418 / 1.567     | 0.951 / 1.051     | 2.558 / 2.828     |
 +----------+-------------------+-------------------+-------------------+-------------------+
-| clk_link | 1.189 / 1.315     | 0.751 / 0.830     | 0.505 / 0.559     | 0.743 / 0.821     |
+| clk_link | 1.139 / 1.259     | 0.704 / 0.778     | 0.475 / 0.525     | 0.743 / 0.821     |
 +----------+-------------------+-------------------+-------------------+-------------------+
-| clk_ring | 0.328 / 0.362     | 0.207 / 0.228     | 0.139 / 0.153     | 0.362 / 0.400     |
+| clk_ring | 0.396 / 0.438     | 0.253 / 0.280     | 0.175 / 0.193     | 0.362 / 0.400     |
 +----------+-------------------+-------------------+-------------------+-------------------+
 
 The zero-suppression block sends events on clk_core, so the chip must balance its clk_core tree such that the neighbor's
-registers see the clock when the block's registers do on average, 2.406 ns after the pin at the slow corner on revision
-B (2.693 ns on release 1.2). The Liberty views carry the block's own tree as clock tree paths of the clock pins.
+registers see the clock when the block's registers do on average, 2.362 ns after the pin at the slow corner on revision
+5 (2.406 ns on revision B, 2.693 ns on release 1.2). ``icr_d3`` revision 2's views give 2.308 / 2.551 ns for clk_core
+at slow (mean 2.430 ns). The Liberty views carry the block's own tree as clock tree paths of the clock pins.
 
 What moved in revision B's timing views against release 1.2's:
 

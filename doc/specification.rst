@@ -1631,10 +1631,10 @@ figures here and below are estimates at the typical corner.
 | gate fit               | no target              | 80.4% of gated edges change nothing at full   | 84.7%               |
 |                        |                        | load (see Gate fit)                           |                     |
 +------------------------+------------------------+-----------------------------------------------+---------------------+
-| scan shift             | every chain            | PASS on Y2, 8 chains, 6,205 flops of which    | 6,205, 100 spare    |
+| scan shift             | every chain            | PASS on R4, 8 chains, 6,205 flops of which    | 6,205, 100 spare    |
 |                        |                        | 100 spare flops                               |                     |
 +------------------------+------------------------+-----------------------------------------------+---------------------+
-| four-state reset       | no control output      | PASS on Y2, none unknown after the last       | PASS                |
+| four-state reset       | no control output      | PASS on R4, none unknown after the last       | PASS                |
 |                        | unknown                | release, FRAME's answer known                 |                     |
 +------------------------+------------------------+-----------------------------------------------+---------------------+
 | power rules            | every run passes       | PASS, 12 runs on the RTL                      | PASS                |
@@ -1643,7 +1643,7 @@ figures here and below are estimates at the typical corner.
 |                        | of every standard cell | standard cell 145.1 um from a group center    | 4 flops             |
 |                        |                        | (90 clk_core, 4 clk_link, 6 clk_ring flops)   |                     |
 +------------------------+------------------------+-----------------------------------------------+---------------------+
-| abstract               | release 1.2's outline, | PASS on Y2, equal, 10 macro places            | PASS                |
+| abstract               | release 1.2's outline, | PASS on R4, equal, 10 macro places            | PASS                |
 |                        | pins and macro places  |                                               |                     |
 +------------------------+------------------------+-----------------------------------------------+---------------------+
 

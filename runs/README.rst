@@ -231,6 +231,20 @@ only show what the tree and the hold repair must cover. Area is the standard-cel
 | s/o  |            | on revision 5,   |         |         |            |          |     |               |
 |      |            | partial          |         |         |            |          |     |               |
 +------+------------+------------------+---------+---------+------------+----------+-----+---------------+
+| R4   | a89d1dc    | make signoff     | +0.171  |         | +0.096     | 0        | 0   | 786,010       |
+| s/o  |            | from a clean     |         |         |            |          |     |               |
+|      |            | clone, SIGNOFF   |         |         |            |          |     |               |
+|      |            | PASS (block)     |         |         |            |          |     |               |
++------+------------+------------------+---------+---------+------------+----------+-----+---------------+
+| R4   | a89d1dc    | the same,        | +0.310  |         | +0.100     | 0        | 0   | 644,350       |
+| s/o  |            | SIGNOFF PASS     |         |         |            |          |     |               |
+|      |            | (icr_d3)         |         |         |            |          |     |               |
++------+------------+------------------+---------+---------+------------+----------+-----+---------------+
+| V4   | c569350    | release bars of  | +0.171  |         | +0.096     |          | 0   | 786,010       |
+| s/o  |            | icr and icr_d3,  |         |         |            |          |     |               |
+|      |            | SIGNOFF PASS     |         |         |            |          |     |               |
+|      |            | both             |         |         |            |          |     |               |
++------+------------+------------------+---------+---------+------------+----------+-----+---------------+
 
 Rows marked s/o are sign-off's own figures, over all path groups, with its extraction; the others are the flow's.
 After the clock tree, hold is given at the slow and the fast corner. The clock tree and routing runs use the RTL of
@@ -240,7 +254,8 @@ build, at the typical corner for power and without a clock tree.
 
 Records: ``y2_revision5.rst`` for revision 5 and ``icr_d3`` revision 2 (Y1, Y2), ``y3_revision5.rst`` for the third
 power attempt and the hold margins by path class (Y3, the layouts of release 4.0), ``d4_revision6_drill.rst`` for the
-metal-only drill on release 4.0's base (D4, its description in ``d4_revision6/``), ``c4_capture_occ.rst`` for the bank
+metal-only drill on release 4.0's base (D4, its description in ``d4_revision6/``), ``r4_release_4_0.rst`` for
+``make signoff`` on the build inputs of release 4.0 (R4), its release bars (V4) and CI, ``c4_capture_occ.rst`` for the bank
 read capture before and after the capture gate and the OCC enable gap (C4), ``s1_depth.rst``, ``p1_placement.rst``, ``i1_idle_power.rst``, ``c1_trunk.rst``, ``r1_route.rst``,
 ``r2_route.rst``, ``r3_route.rst`` (also R4), and ``freeze.rst`` for the RTL freeze, ``f1_frozen.rst`` for the layout
 of the frozen RTL, ``f2_closure.rst`` for its closure and ``n1_macro_gap.rst`` for the NW.b1 study of the macro gaps,
