@@ -18,10 +18,10 @@ all: place
 synth: $(SYNTH_NETLIST)
 
 bench: $(LEVEL_PREPARE)
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench -j $(JOBS)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_DEFINES) --only lock,design,bench --out $(BUILD)/signoff/bench -j $(JOBS)
 
 mutants: $(LEVEL_PREPARE)
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/mutants -j $(JOBS)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_DEFINES) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/mutants -j $(JOBS)
 
 # BACK END
 place: $(PNR_PLACED_DEF)
@@ -29,7 +29,7 @@ place: $(PNR_PLACED_DEF)
 route: final gds
 
 early: $(PNR_PLACED_DEF)
-	signoff run $(SIGNOFF_CONFIG) --early $(PNR_PLACED_DEF) --out $(BUILD)/signoff/early -j $(JOBS)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_DEFINES) --early $(PNR_PLACED_DEF) --out $(BUILD)/signoff/early -j $(JOBS)
 
 floorplan-check: $(PNR_PLACED_DEF)
 	$(PNR_CHECK) scripts/check_floorplan.tcl

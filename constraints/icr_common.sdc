@@ -59,17 +59,17 @@ foreach {bits clock} {{0 1 2 3 4 5} clk_core {6} clk_link {7} clk_ring} {
 # before its request is seen. Hold across is left to the synchronizers. The link and the ring never meet.
 
 # FIFO write pointer and flush request, into the link side
-set_max_delay 7.1428 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_link]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_link]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_link]
 
 # FIFO read pointer, flush acknowledge and link request, into the core side
-set_max_delay 7.1428 -ignore_clock_latency -from [get_clocks clk_link] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_link] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_link] -to [get_clocks clk_core]
 
 # Counter snapshots and their request, into the ring
-set_max_delay 7.1428 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
 
 # Configuration values and their request, into the core
-set_max_delay 7.1428 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]

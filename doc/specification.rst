@@ -1048,8 +1048,9 @@ stands the stage fails, and the change is described again with a diode of the ne
 Metal revision
 ~~~~~~~~~~~~~~
 
-ID bits 3:0 (see the interface document) give the revision, 2 in release 1.1, 3 in release 1.2 and 4 in revision B. The
-field counts every revision of the block, metal-only or all-layer. Each bit is a
+ID bits 3:0 (see the interface document) give the revision, 2 in release 1.1, 3 in release 1.2, 4 in revision B and 5
+in revision 5. The field counts every revision of the block, metal-only or all-layer, and ``icr_160`` shares it (see
+Revision field of both grades). Each bit is a
 tie-high and tie-low pair behind a wrapper, as the clock gates and synchronizers are. Both ties drive a net of their own
 from synthesis on, the one that the bit does not use as a stub without a load. Both are kept through synthesis and the
 tie stage, placed beside the bit's load in the ring unit's read path and fixed there. A bit changes by moving the load
@@ -1580,6 +1581,73 @@ status bits of FRAME stood in 13 spare cells. Outline, pins and macro places are
 
 The ECO stage, its frozen rules and its bad case start from revision B's base record. A drill on revision B's base
 raised the revision to 5 in metal and vias alone and is not released (run D3).
+
+Speed grade icr_160
+-------------------
+
+``icr_160`` is the block at 160 MHz, for the chip's grade that reads the sensor at 78,125 frames per second with
+eight core cycles per sensor row. It is a level of its own beside ``icr`` and ``icr_d3``, with the top module
+``icr_160``: the block's function at ring depth 4, its ports, outline, pins and macro places, so that the chip can
+place either grade in the same slot. It is in trial and not signed off.
+
+Clocks and constraints
+~~~~~~~~~~~~~~~~~~~~~~
+
+clk_core runs at 6.25 ns with a setup uncertainty of 0.1875 ns (3%). clk_link (100 MHz), clk_ring (20 MHz), the
+shift mode (25 MHz) and every port budget keep the block's values in nanoseconds, since the neighbors do not change.
+Each crossing is bounded by the faster period of its two clocks, so the bound falls to 6.25 ns, in both modes.
+
+The mode files of a level set the core period and its uncertainty and then read the shared constraints:
+
++----------------------------+--------------------------+-----------------------------+
+| level                      | func, shift, flow        | clk_core period, setup unc. |
++============================+==========================+=============================+
+| ``icr``, ``icr_d3``        | ``icr_func.sdc`` ...     | 7.1428 ns, 0.2143 ns        |
++----------------------------+--------------------------+-----------------------------+
+| ``icr_160``                | ``icr_160_func.sdc`` ... | 6.25 ns, 0.1875 ns          |
++----------------------------+--------------------------+-----------------------------+
+
+The shared files (``icr_func_mode.sdc``, ``icr_shift_mode.sdc``, ``icr_flow_mode.sdc`` and ``icr_common.sdc``) read
+the period from the mode file, so the block and ``icr_d3`` build from them to their release 4.0 digests. Synthesis,
+placement, the hand-off views and the own checks (clock report, idle check, gate fit, floorplan check) read the mode
+files of the level that they build.
+
+Sources and build
+~~~~~~~~~~~~~~~~~
+
+The level builds in its own folder from a copy of the sources with three patches: ``01_top.patch`` names the top
+``icr_160`` in the RTL and in the own checks' benches, ``02_revision.patch`` sets the metal revision to 8 in the ring
+unit's constant and in the expected revision, and ``03_bench.patch`` changes the module name of the device under test
+and nothing else. The design file lists the block's twelve runs, each with ``+period_ns=6.25``, so the gate-level
+runs clock the netlist at the level's period. The bench's probes inside the design keep their names. A trial of the
+level is a folder of patches and SDC lines under ``runs/`` that apply after the level's own (``make LEVEL=icr_160
+TRIAL=FOLDER``) and builds in a folder of its own.
+
+The level uses the block's cells and macros, so every structure that it shares with the block in one chip library is
+the kit's. Only its top is its own.
+
+Revision field of both grades
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both grades read depth 4 in ID bits 7:4, so the revision in bits 3:0 tells them apart. The field is allocated as
+follows:
+
++----------+---------------------------------------------------------------------------------------------+
+| value    | use                                                                                         |
++==========+=============================================================================================+
+| 0        | not allocated                                                                               |
++----------+---------------------------------------------------------------------------------------------+
+| 1 to 5   | ``icr`` revisions as released: 1 release 1.0, 2 release 1.1, 3 release 1.2, 4 revision B, 5 |
+|          | revision 5                                                                                  |
++----------+---------------------------------------------------------------------------------------------+
+| 6, 7     | ``icr`` metal revisions on revision 5 (6 read by drill D4, not shipped)                     |
++----------+---------------------------------------------------------------------------------------------+
+| 8        | ``icr_160``, its first revision (ID 0x1C48)                                                 |
++----------+---------------------------------------------------------------------------------------------+
+| 9 to 15  | ``icr_160`` metal revisions and later revisions                                             |
++----------+---------------------------------------------------------------------------------------------+
+
+``icr_d3`` reads depth 3 and keeps its own count (2 in its revision 2, ID 0x1C32).
 
 Figures and own checks
 ----------------------

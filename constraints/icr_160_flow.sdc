@@ -1,0 +1,2 @@
+source [file join [file dirname [info script]] icr_160_func.sdc]
+source [file join [file dirname [info script]] icr_flow_mode.sdc]

@@ -1,0 +1,12 @@
+# The block at 160 MHz. It keeps the block's ring depth, outline, pins and macro places, with clk_core at 6.25 ns in every mode file.
+RING_DEPTH := 4
+LEVEL_CONSTRAINTS := icr_160
+
+# The block's outline and abstract, which the chip places in the same slot as either grade
+LEVEL_ABSTRACT_RECORD := records/abstract_release_1_2.txt
+LEVEL_ABSTRACT_LABEL := the hand-off LEF and routed DEF of the block's release 1.2
+
+# The level uses the block's cells and macros, so the structures it shares with the block in one chip library are
+# the kit's, and none is named apart.
+GDS_OWN_MACROS :=
+GDS_OWN_SUFFIX :=

@@ -1,0 +1,7 @@
+[[mode]]
+name = "func"
+sdc = ["constraints/icr_160_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/icr_160_shift.sdc"]

@@ -1,0 +1,14 @@
+# The block at 160 MHz, a level of its own beside icr, from the patched copy of the sources in its build folder. Its
+# modes read the level's own constraints; every other setting is the block's.
+include = ["signoff/icr_160.limits.toml", "signoff/icr.common.toml", "signoff/icr_160.modes.toml"]
+design = "$design"
+
+# A trial of the level builds in a folder of its own, with a copy of the design file that names it.
+[vars]
+build = "build/icr_160"
+design = "designs/icr_160.json"
+
+[files]
+synth = "$build/synth/icr_160.v"
+def = "$build/pnr/final.def"
+gds = "$build/pnr/final.gds"
