@@ -9,7 +9,7 @@ CHECKS_THREADS ?= 4
 # The trunk plans of revision B and of icr_d3 aim clk_core at 2.85 ns at the slow corner, under the 3.0 ns limit.
 CLOCK_TARGETS ?= clk_core=2.85
 CHECKS_TIMEOUT ?= 900
-CHECKS_SDC ?= constraints/icr_func.sdc
+CHECKS_SDC ?= $(LEVEL_SDC_FUNC)
 
 # The testbench, model and RTL list: the project's own, or the patched copy of an ECO
 CHECKS_SOURCE ?= .

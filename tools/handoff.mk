@@ -9,7 +9,7 @@ HANDOFF_SOURCE ?= $(PNR_DIR)/final
 HANDOFF_DATABASE := $(HANDOFF_SOURCE).odb
 HANDOFF_TOP := $(SYNTH_TOP)
 # The constraints of each mode, which every level shares
-HANDOFF_MODE_SDC := constraints/icr
+HANDOFF_MODE_SDC := constraints/$(LEVEL_CONSTRAINTS)
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES := func shift
 HANDOFF_VIEW_MODE := func

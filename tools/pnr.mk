@@ -5,8 +5,8 @@
 PNR_DIR ?= $(BUILD)/pnr
 PNR_THREADS ?= 4
 PNR_NETLIST ?= $(SYNTH_NETLIST)
-PNR_SDC ?= constraints/icr_flow.sdc
-PNR_SDC_FILES := $(PNR_SDC) $(wildcard constraints/*.sdc)
+PNR_SDC ?= $(LEVEL_SDC_FLOW)
+PNR_SDC_FILES := $(PNR_SDC) $(wildcard constraints/*.sdc) $(TRIAL_SDC)
 PNR_COMMON := flow/settings.tcl flow/setup.tcl $(wildcard $(PNR_LEVEL)/settings.tcl)
 PNR_TOOL = laypnr --version
 PNR_ENV = PNR_BUILD=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC)

@@ -124,3 +124,20 @@ hold-classes:
 		|| { tail -n 20 $(HOLD_DIR)/session.log; echo "FAIL hold_classes: can't run the timer"; exit 1; }
 	python3 scripts/hold_classes.py compare --paths $(HOLD_DIR)/paths.tsv --flow $(HOLD_DIR)/flow.tsv \
 		--memories $(HOLD_DIR)/memories.txt --out $(HOLD_DIR)/table.txt
+
+# SLACK BY CLASS
+# Setup slack at the slow corner by path class (bank read, gate enables by region and from ports, event input,
+# merge loop, crossings, the rest) on one stage's database: the placed one by default, or CLASS_STAGE. Paths
+# under CLASS_SLACK_MAX ns are read.
+CLASS_STAGE ?= 5_detail_place
+CLASS_SLACK_MAX ?= 10.0
+CLASS_DIR := $(BUILD)/slack_classes
+
+.PHONY: slack-classes
+slack-classes: $(PNR_DIR)/$(CLASS_STAGE).odb
+	@mkdir -p $(CLASS_DIR)
+	@$(PNR_ENV) CLASS_DATABASE=$(CLASS_STAGE).odb CLASS_REPORT=$(CLASS_DIR)/$(CLASS_STAGE).tsv CLASS_SLACK_MAX=$(CLASS_SLACK_MAX) \
+		laypnr -threads $(PNR_THREADS) -no_init -exit scripts/slack_classes.tcl > $(CLASS_DIR)/$(CLASS_STAGE).log 2>&1 \
+		|| { tail -n 20 $(CLASS_DIR)/$(CLASS_STAGE).log; echo "FAIL slack_classes: can't run the timer"; exit 1; }
+	@grep -E '^(CLASS|CLASSES) ' $(CLASS_DIR)/$(CLASS_STAGE).log
+	@grep -q '^CLASSES ' $(CLASS_DIR)/$(CLASS_STAGE).log || { echo "FAIL slack_classes: no table"; exit 1; }

@@ -26,14 +26,14 @@ SYNTH_COPY := $(SYNTH_DIR)/rtl
 SYNTH_SOURCES := $(addprefix $(SYNTH_COPY)/,$(notdir $(SYNTH_RTL)))
 SYNTH_DEPTH := $(or $(RING_DEPTH),$(shell sed -n -E 's/.*RING_DEPTH[[:space:]]*=[[:space:]]*([0-9]+).*/\1/p' $(SYNTH_PACKAGE) | head -n 1))
 
-SYNTH_INPUTS := $(SYNTH_RTL) $(wildcard constraints/*.sdc) tools/synth.tcl
+SYNTH_INPUTS := $(SYNTH_RTL) $(wildcard constraints/*.sdc) $(TRIAL_SDC) tools/synth.tcl
 SYNTH_HASH = $(shell cat $(SYNTH_INPUTS) | sha256sum | cut -d ' ' -f 1)
 
 .PHONY: synth-hash equiv
 
 $(SYNTH_DIR)/inputs.hash: synth-hash $(LEVEL_PREPARE)
 	@mkdir -p $(@D)
-	@echo "$(SYNTH_HASH) depth $(SYNTH_DEPTH)$(if $(filter-out icr,$(SYNTH_TOP)), top $(SYNTH_TOP))" > $@.new
+	@echo "$(SYNTH_HASH) depth $(SYNTH_DEPTH)$(if $(filter-out icr,$(SYNTH_TOP)), top $(SYNTH_TOP))$(if $(filter-out icr,$(LEVEL_CONSTRAINTS)), constraints $(LEVEL_CONSTRAINTS))" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # The copy of the package must differ in the depth alone.
@@ -44,7 +44,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.hash
 	sed -i -E 's/(RING_DEPTH[[:space:]]*=[[:space:]]*)[0-9]+/\1$(SYNTH_DEPTH)/' $(SYNTH_COPY)/$(notdir $(SYNTH_PACKAGE))
 	test "$$(diff $(SYNTH_PACKAGE) $(SYNTH_COPY)/$(notdir $(SYNTH_PACKAGE)) | grep -c '^>')" -le 1
 	grep -q -E 'RING_DEPTH[[:space:]]*=[[:space:]]*$(SYNTH_DEPTH)\b' $(SYNTH_COPY)/$(notdir $(SYNTH_PACKAGE))
-	SYNTH_TOP=$(SYNTH_TOP) gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_DEPTH) $(SYNTH_SOURCES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	SYNTH_TOP=$(SYNTH_TOP) SYNTH_SDC=$(LEVEL_SDC_FUNC) gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_DEPTH) $(SYNTH_SOURCES) > $(SYNTH_DIR)/synth.log 2>&1 \
 		|| { tail -n 20 $(SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
 	grep -E 'FLOW-040|PROOF-001' $(SYNTH_DIR)/synth.log
 	cat $(SYNTH_REPORT)

@@ -86,7 +86,7 @@ if {[llength $revision_nets] != [llength $revision_ties]} {
 set_dont_touch $revision_ties
 set_dont_touch $revision_nets
 
-read_sdc -read_dir /opt/signoff constraints/icr_func.sdc
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # A late derate 5% above layout's leaves room for what placement and the tree lose.
 set_layout_estimate -figures {derate 0.05}
