@@ -14,13 +14,21 @@ if {[scan $database %d stage] == 1 && $stage <= 5} {
   read_constraints_on_tree
 }
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-estimate_parasitics -placement
+if {$stage >= 7} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 
 # PATH CLASSES
 # Each endpoint counts once, in the class of its worst path. Clock gate enables and the event input are also
 # searched from the ports alone, so that a port-started path behind a worse register path is seen.
 proc plain {name} {
   return [string map {\\ ""} $name]
+}
+
+proc clock_name {clock} {
+  return [expr {$clock eq "" ? "" : [get_property $clock full_name]}]
 }
 
 proc is_gate_pin {name} {
@@ -49,8 +57,8 @@ if {[llength $bank_instances] == 0} {
 proc path_class {path_end} {
   set start [plain [get_full_name [get_property $path_end startpoint]]]
   set end [plain [get_full_name [get_property $path_end endpoint]]]
-  set launch [get_property [get_property $path_end startpoint_clock] full_name]
-  set capture [get_property [get_property $path_end endpoint_clock] full_name]
+  set launch [clock_name [get_property $path_end startpoint_clock]]
+  set capture [clock_name [get_property $path_end endpoint_clock]]
   set from_port [expr {[string first / $start] < 0}]
   if {$launch ne $capture && $launch ne "" && $capture ne ""} {
     return crossing
@@ -108,6 +116,21 @@ foreach path_end $paths {
     }
   }
 }
+
+# Every endpoint under the aim of +0.10 ns, by class
+set aim 0.10
+set channel [open [file rootname $report].paths.tsv w]
+puts $channel "class\tslack\tstart\tend"
+foreach path_end $paths {
+  set slack [get_property $path_end slack]
+  set key "[path_class $path_end],[get_full_name [get_property $path_end endpoint]]"
+  if {$slack < $aim && ![info exists listed($key)]} {
+    set listed($key) 1
+    puts $channel [format "%s\t%.3f\t%s\t%s" [path_class $path_end] $slack \
+      [plain [get_full_name [get_property $path_end startpoint]]] [plain [get_full_name [get_property $path_end endpoint]]]]
+  }
+}
+close $channel
 
 set channel [open $report w]
 puts $channel "class\tworst slack\tfailing endpoints\tworst start\tworst end"
