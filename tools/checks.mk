@@ -187,7 +187,7 @@ clock-report-bad: $(CHECKS_CLOCK_DEF)
 define power_run
 	@mkdir -p $(2)
 	@$(CHECKS_SIM) $(1) $(CHECKS_BENCH) $(CHECKS_TESTS)/power_dump.sv --top icr_tb --top power_dump \
-		+test=workload +vcd=$(2)/workload.vcd > $(2)/workload.log 2>&1 \
+		+test=workload $(LEVEL_BENCH_PLUSARGS) +vcd=$(2)/workload.vcd > $(2)/workload.log 2>&1 \
 		|| { tail -n 5 $(2)/workload.log; echo "FAIL idle_power: can't run the workload, see $(2)/workload.log"; exit 1; }
 endef
 

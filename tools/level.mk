@@ -68,6 +68,9 @@ endif
 # block's. A trial's SDC lines follow the level's in files that its build folder holds.
 LEVEL_CONSTRAINTS ?= icr
 SIGNOFF_DEFINES ?=
+
+# The own checks' workload runs at the level's core period, which the level's design file gives every bench run.
+LEVEL_BENCH_PLUSARGS ?=
 ifeq ($(TRIAL_SDC),)
 LEVEL_SDC_FUNC := constraints/$(LEVEL_CONSTRAINTS)_func.sdc
 LEVEL_SDC_FLOW := constraints/$(LEVEL_CONSTRAINTS)_flow.sdc
