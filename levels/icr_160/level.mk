@@ -10,3 +10,6 @@ LEVEL_ABSTRACT_LABEL := the hand-off LEF and routed DEF of the block's release 1
 # the kit's, and none is named apart.
 GDS_OWN_MACROS :=
 GDS_OWN_SUFFIX :=
+
+# The own checks' workload at the level's core period, as in its design file
+LEVEL_BENCH_PLUSARGS := +period_ns=6.25
