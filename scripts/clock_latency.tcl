@@ -16,16 +16,17 @@ if {![file exists $::env(CLOCK_DEF)]} {
 }
 
 # CORNERS
-# Library suffixes of cells and memories
+# Library suffixes of cells and memories, and the scale of the typical extraction's capacitance. The
+# scales are the hand-off views', which take the maximum and minimum wires of sign-off's corners.
 set corner_views {
-  slow {slow_1p08V_125C slow_1p08V_125C}
-  typ {typ_1p20V_25C typ_1p20V_25C}
-  fast {fast_1p32V_m40C fast_1p32V_m55C}
+  slow {slow_1p08V_125C slow_1p08V_125C 1.12}
+  typ {typ_1p20V_25C typ_1p20V_25C 1.00}
+  fast {fast_1p32V_m40C fast_1p32V_m55C 0.88}
 }
 if {![dict exists $corner_views $corner]} {
   check_fail "unknown corner $corner"
 }
-lassign [dict get $corner_views $corner] cell_suffix macro_suffix
+lassign [dict get $corner_views $corner] cell_suffix macro_suffix capacitance_scale
 
 proc view {master kind suffix} {
   foreach folder [list $::kit_dir $::sram_dir] {
@@ -37,7 +38,9 @@ proc view {master kind suffix} {
 }
 
 # DESIGN
-read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_suffix.lib
+# The cells' Liberty is the flow platform's copy, which placement, the tree builder, repair and sign-off
+# read. The kit's newer copy gives larger pin capacitance and read enable paths about 0.2 ns slow.
+read_liberty $kit_dir/lib/sg13g2_stdcell_$cell_suffix.lib
 foreach master $macro_masters {
   read_liberty [view $master lib _$macro_suffix.lib]
 }
@@ -49,8 +52,6 @@ foreach master $macro_masters {
 if {[catch {read_def $::env(CLOCK_DEF)} message]} {
   check_fail "reading the layout: $message"
 }
-read_sdc $::env(CLOCK_SDC)
-set_propagated_clock [all_clocks]
 
 # The report traces the tree in this netlist, written from the same layout
 if {[info exists ::env(CLOCK_NETLIST)] && $::env(CLOCK_NETLIST) ne ""} {
@@ -58,7 +59,9 @@ if {[info exists ::env(CLOCK_NETLIST)] && $::env(CLOCK_NETLIST) ne ""} {
 }
 
 # PARASITICS
-# Extracted ones when given, else an estimate from placement, which the report marks.
+# A routed layout is extracted here with the flow's rules and via resistances, and its capacitance scaled
+# to the corner as the hand-off SPEF is. A given SPEF is read as it stands, and a layout without routes
+# gets a placement estimate, which the report marks.
 set routed 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] eq "CLOCK" || [string match clk_* [$net getName]]} {
@@ -68,13 +71,60 @@ foreach net [[ord::get_db_block] getNets] {
     }
   }
 }
-if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
-  read_spef $::env(CLOCK_SPEF)
+set extract [expr {[info exists ::env(CLOCK_EXTRACT)] && $::env(CLOCK_EXTRACT) eq "1"}]
+set given_spef [expr {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""}]
+if {$extract} {
+  if {!$routed} {
+    check_fail "extraction asked for, but $::env(CLOCK_DEF) has no routed clock nets"
+  }
+  dict for {name ohms} $cut_resistance {
+    [[ord::get_db_tech] findLayer $name] setResistance $ohms
+  }
+  if {[catch {extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules} message]} {
+    check_fail "extraction: $message"
+  }
+  set spef [file rootname $::env(CLOCK_DUMP)].spef
+  write_spef $spef.typical
+  set source [open $spef.typical]
+  set target [open $spef w]
+  set scaled 0
+  while {[gets $source line] >= 0} {
+    if {!$scaled && [string match {\*C_UNIT *} $line]} {
+      if {![regexp {^\*C_UNIT\s+1(\.0*)?\s+PF\s*$} $line]} {
+        check_fail "unexpected capacitance unit in the extraction: $line"
+      }
+      set line "*C_UNIT $capacitance_scale PF"
+      set scaled 1
+    }
+    puts $target $line
+  }
+  close $source
+  close $target
+  file delete $spef.typical
+  if {!$scaled} {
+    check_fail "no capacitance unit in the extraction"
+  }
+  set parasitics "extracted"
+} elseif {$given_spef} {
+  set spef $::env(CLOCK_SPEF)
   set parasitics "extracted"
 } else {
   source $layer_rc
   estimate_parasitics -placement
   set parasitics [expr {$routed ? "placement estimate on a routed layout" : "placement estimate"}]
+}
+if {$parasitics eq "extracted"} {
+  read_spef $spef
+}
+
+# CONSTRAINTS
+# As the routing stages read them: with the tree built, port budgets count from the mean register
+# arrival at this corner, not from an ideal edge, which left port-started enables 2.4 ns too good.
+set ::clock_tree_built 1
+read_sdc $::env(CLOCK_SDC)
+set_propagated_clock [all_clocks]
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  puts "port budgets of [string map {, " count from "} $key]"
 }
 
 # LATENCY AT CLOCK PINS
