@@ -13,6 +13,8 @@ LIMITS = {
     "clk_link": (2.7, 0.5),
 }
 CORNERS = ("slow", "typ", "fast")
+# Every gate enable meets its clock gating setup check at these corners
+ENABLE_CORNERS = ("slow", "fast")
 CORNER_NAMES = {"slow": "slow corner (1.08 V, 125 C)", "typ": "typical corner (1.20 V, 25 C)",
                 "fast": "fast corner (1.32 V, -40 C)"}
 
@@ -178,8 +180,9 @@ def main():
             corners[corner] = (parasitics, latency, enables)
         if sorted(corners) != sorted(CORNERS):
             raise CheckError(f"corners {sorted(corners)}, expected {', '.join(CORNERS)}")
-        if arguments.rst and not corners["slow"][2]:
-            raise CheckError("no gate enables at the slow corner")
+        for corner in ENABLE_CORNERS:
+            if gates and not corners[corner][2]:
+                raise CheckError(f"no gate enables at the {corner} corner")
     except CheckError as error:
         print(f"FAIL clock_report: can't run: {error}")
         return 2
@@ -268,6 +271,19 @@ def main():
         print(f"{'PASS' if good else 'FAIL'} clock_report: {clock} at {corner}: insertion {insertion:.3f} ns "
               f"(limit {insertion_limit:.1f}), skew {skew:.3f} ns (limit {skew_limit:.1f}), "
               f"{spare_counts[clock]} spare flops among the sinks{note}")
+    for corner in ENABLE_CORNERS:
+        timed = {name: entry for name, entry in corners[corner][2].items() if entry is not None}
+        late = sorted((entry[0], name, entry[1]) for name, entry in timed.items() if entry[0] < 0)
+        failed += 1 if late else 0
+        if late:
+            print(f"FAIL clock_report: gate enables at {corner}: {len(late)} of {len(timed)} miss the gating check{note}")
+            for slack, name, start in late[:10]:
+                print(f"  {name} at {corner}: {slack:.3f} ns from {start}")
+        elif timed:
+            slack, start = min(timed.values())
+            worst = min(timed, key=lambda name: timed[name][0])
+            print(f"PASS clock_report: gate enables at {corner}: {len(timed)} timed, worst {slack:.3f} ns at {worst} "
+                  f"from {start}{note}")
     for clock, target in sorted(targets.items()):
         found = [insertion for name, corner, insertion, _, _ in verdicts if name == clock and corner == "slow"]
         if not found:
