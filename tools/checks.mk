@@ -24,11 +24,11 @@ CHECKS_SPEF ?= $(wildcard $(PNR_DIR)/$(CHECKS_STAGE).spef)
 CHECKS_CHAINS ?= $(PNR_DIR)/scan_chains.txt
 
 # The clock report needs a built tree: the routed layout, else the one after clock tree synthesis. The
-# routed layout is timed with the hand-off SPEF of each corner, and the other with a placement estimate.
+# routed layout is extracted in each corner's session, and the other gets a placement estimate.
 CHECKS_CLOCK_STAGE ?= $(firstword $(if $(wildcard $(PNR_DIR)/final.def),final) $(if $(wildcard $(PNR_DIR)/6_cts.def),6_cts))
 CHECKS_CLOCK_DEF ?= $(if $(CHECKS_CLOCK_STAGE),$(PNR_DIR)/$(CHECKS_CLOCK_STAGE).def)
 CHECKS_CORNERS := slow typ fast
-CHECKS_CLOCK_SPEF ?= $(if $(filter final,$(CHECKS_CLOCK_STAGE)),$(HANDOFF_SPEF))
+CHECKS_CLOCK_EXTRACT ?= $(if $(filter final,$(CHECKS_CLOCK_STAGE)),1)
 CHECKS_TRUNK_PLAN := $(CHECKS_DIR)/clock/trunk_plan.rst
 
 # Gate-level simulation: the kit's cell and memory models, four states, no timing
@@ -142,24 +142,23 @@ scan-shift-bad: $(CHECKS_NETLIST) $(CHECKS_DIR)/scan/chains.f
 		--top scan_shift_tb)
 
 # CLOCK REPORT
-# One timer session a corner, then the table of the trunk plan from the three. The SPEF files, when
-# given, are those of the corners in order.
+# One timer session a corner, then the table of the trunk plan from the three. $(1) layout, $(2) folder,
+# $(3) 1 to extract the routed layout, $(4) constraints
 define clock_latencies
 	@test -n "$(1)" || { echo "FAIL clock_report: can't run: no layout after clock tree synthesis"; exit 1; }
 	@mkdir -p $(2)
 	@for corner in $(CHECKS_CORNERS); do \
 		netlist=$$([ $$corner = slow ] && echo $(2)/clock.v); \
-		spef=$$(echo "$(join $(addsuffix :,$(CHECKS_CORNERS)),$(3))" | tr ' ' '\n' | sed -n "s/^$$corner://p"); \
-		CLOCK_DEF=$(1) CLOCK_CORNER=$$corner CLOCK_SDC=$(CHECKS_SDC) CLOCK_SPEF=$$spef CLOCK_NETLIST=$$netlist \
-		CLOCK_DUMP=$(2)/latency_$$corner.txt timeout $(CHECKS_TIMEOUT) openroad -no_init -exit \
+		CLOCK_DEF=$(1) CLOCK_CORNER=$$corner CLOCK_SDC=$(4) CLOCK_EXTRACT=$(3) CLOCK_NETLIST=$$netlist \
+		CLOCK_DUMP=$(2)/latency_$$corner.txt timeout $(CHECKS_TIMEOUT) openroad -threads $(CHECKS_THREADS) -no_init -exit \
 		scripts/clock_latency.tcl > $(2)/latency_$$corner.log 2>&1 \
 		|| { grep '^FAIL' $(2)/latency_$$corner.log || tail -n 5 $(2)/latency_$$corner.log; \
 		echo "FAIL clock_report: can't run at $$corner, see $(2)/latency_$$corner.log"; exit 1; }; \
 	done
 endef
 
-clock-report: $(CHECKS_CLOCK_DEF) $(CHECKS_CLOCK_SPEF)
-	$(call clock_latencies,$(CHECKS_CLOCK_DEF),$(CHECKS_DIR)/clock,$(CHECKS_CLOCK_SPEF))
+clock-report: $(CHECKS_CLOCK_DEF)
+	$(call clock_latencies,$(CHECKS_CLOCK_DEF),$(CHECKS_DIR)/clock,$(CHECKS_CLOCK_EXTRACT),$(CHECKS_SDC))
 	$(call check_run,clock_report,$(CHECKS_DIR)/clock/report.log,\
 		python3 scripts/clock_report.py $(CHECKS_DIR)/clock/clock.v --top $(SYNTH_TOP) \
 		$(foreach corner,$(CHECKS_CORNERS),$(CHECKS_DIR)/clock/latency_$(corner).txt) \
@@ -170,16 +169,29 @@ trunk-plan: clock-report
 	@test -s $(CHECKS_TRUNK_PLAN)
 	@echo "trunk plan: $(CHECKS_TRUNK_PLAN)"
 
+# Bank 5's leaf buffers swapped for delay cells must fail on skew. Then the same layout, with the event input's
+# bit 24 given 1.5 ns more of input delay, must fail on the ring core gate's enable, which that bit reaches
+# through the frame decode.
+CLOCK_BAD_DIR := $(CHECKS_DIR)/bad/clock
+CLOCK_LATE_GATE := ring.core_gate.gate_cell
+
 clock-report-bad: $(CHECKS_CLOCK_DEF)
 	@test -n "$(CHECKS_CLOCK_DEF)" || { echo "no layout after clock tree synthesis"; exit 1; }
-	@mkdir -p $(CHECKS_DIR)/bad/clock
-	CLOCK_BAD_SOURCE=$(CHECKS_CLOCK_DEF) CLOCK_BAD_DEF=$(CHECKS_DIR)/bad/clock/slow_leaf.def \
-		CLOCK_BAD_NETLIST=$(CHECKS_DIR)/bad/clock/slow_leaf.v openroad -no_init -exit tests/cases/slow_clock_leaf.tcl \
-		> $(CHECKS_DIR)/bad/clock/make.log 2>&1 || { tail -n 5 $(CHECKS_DIR)/bad/clock/make.log; exit 1; }
-	$(call clock_latencies,$(CHECKS_DIR)/bad/clock/slow_leaf.def,$(CHECKS_DIR)/bad/clock,)
-	$(call check_rejects,clock_report,$(CHECKS_DIR)/bad/clock/report.log,\
-		python3 scripts/clock_report.py $(CHECKS_DIR)/bad/clock/clock.v --top $(SYNTH_TOP) \
-		$(foreach corner,$(CHECKS_CORNERS),$(CHECKS_DIR)/bad/clock/latency_$(corner).txt) $(CLOCK_TARGETS:%=--target %))
+	@mkdir -p $(CLOCK_BAD_DIR)
+	CLOCK_BAD_SOURCE=$(CHECKS_CLOCK_DEF) CLOCK_BAD_DEF=$(CLOCK_BAD_DIR)/slow_leaf.def \
+		CLOCK_BAD_NETLIST=$(CLOCK_BAD_DIR)/slow_leaf.v openroad -no_init -exit tests/cases/slow_clock_leaf.tcl \
+		> $(CLOCK_BAD_DIR)/make.log 2>&1 || { tail -n 5 $(CLOCK_BAD_DIR)/make.log; exit 1; }
+	$(call clock_latencies,$(CLOCK_BAD_DIR)/slow_leaf.def,$(CLOCK_BAD_DIR),$(CHECKS_CLOCK_EXTRACT),$(CHECKS_SDC))
+	$(call check_rejects,clock_report,$(CLOCK_BAD_DIR)/report.log,\
+		python3 scripts/clock_report.py $(CLOCK_BAD_DIR)/clock.v --top $(SYNTH_TOP) \
+		$(foreach corner,$(CHECKS_CORNERS),$(CLOCK_BAD_DIR)/latency_$(corner).txt) $(CLOCK_TARGETS:%=--target %))
+	$(call clock_latencies,$(CHECKS_CLOCK_DEF),$(CLOCK_BAD_DIR)/late_enable,$(CHECKS_CLOCK_EXTRACT),tests/cases/late_event_bit.sdc)
+	$(call check_rejects,clock_report,$(CLOCK_BAD_DIR)/late_enable/report.log,\
+		python3 scripts/clock_report.py $(CLOCK_BAD_DIR)/late_enable/clock.v --top $(SYNTH_TOP) \
+		$(foreach corner,$(CHECKS_CORNERS),$(CLOCK_BAD_DIR)/late_enable/latency_$(corner).txt) $(CLOCK_TARGETS:%=--target %))
+	@grep -q '^  $(CLOCK_LATE_GATE) at slow: -' $(CLOCK_BAD_DIR)/late_enable/report.log \
+		|| { echo "the clock report does not name $(CLOCK_LATE_GATE) late, see $(CLOCK_BAD_DIR)/late_enable/report.log"; exit 1; }
+	@echo "the clock report names $(CLOCK_LATE_GATE) late"
 
 # IDLE POWER
 # The workload run on the netlist gives the activity. Its FIGURE lines bound the two windows, which
