@@ -35,9 +35,13 @@ foreach master $macro_masters {
   }
 }
 read_def $::env(GATE_DEF)
+read_spef $::env(GATE_SPEF)
+
+# CONSTRAINTS
+# Read on the built tree, so that port budgets count from the mean register arrival as at sign-off
+set ::clock_tree_built 1
 read_sdc $::env(GATE_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(GATE_SPEF)
 
 # ENABLE PATH
 set gate [get_cells -quiet $::env(GATE_INSTANCE)]

@@ -1,5 +1,6 @@
 # Figures of one path in a full_clock_expanded report. The launch and capture clock pins are the first
-# lines on the start and end instances in each half of the path.
+# lines on the start and end instances in each half of the path, and a port launches at the clock
+# arrival that its input delay counts from.
 proc report_point {line} {
   set words [regexp -all -inline {\S+} $line]
   set edge [lsearch -regexp $words {^[\^v]$}]
@@ -33,6 +34,12 @@ proc path_figures {report} {
     regexp {^\s*([-0-9.]+)\s+data required time} $line -> required
     regexp {^\s*([-0-9.]+)\s+slack} $line -> slack
 
+    # A port's launch is the clock arrival that its input delay counts from
+    if {$half eq "launch" && ![info exists launch_pin] &&
+        [regexp {^\s*([-0-9.]+)\s+([-0-9.]+)\s+[\^v]\s+input external delay} $line -> delay time]} {
+      set launch_pin $start
+      set launch_time [expr {$time - $delay}]
+    }
     lassign [report_point $line] time pin
     if {$pin eq ""} {
       continue
