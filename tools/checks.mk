@@ -169,9 +169,10 @@ trunk-plan: clock-report
 	@test -s $(CHECKS_TRUNK_PLAN)
 	@echo "trunk plan: $(CHECKS_TRUNK_PLAN)"
 
-# Bank 5's leaf buffers swapped for delay cells must fail on skew. Then the same layout, with the event input's
-# bit 24 given 1.5 ns more of input delay, must fail on the ring core gate's enable, which that bit reaches
-# through the frame decode.
+# Bank 5's leaf buffers swapped for delay cells must fail on skew. That copy is timed on a placement estimate,
+# because its wires no longer meet the new cells' pins and its extraction can't be read. Then the routed
+# layout, with the event input's bit 24 given 1.5 ns more of input delay, must fail on the ring core gate's
+# enable, which that bit reaches through the frame decode.
 CLOCK_BAD_DIR := $(CHECKS_DIR)/bad/clock
 CLOCK_LATE_GATE := ring.core_gate.gate_cell
 
@@ -181,7 +182,7 @@ clock-report-bad: $(CHECKS_CLOCK_DEF)
 	CLOCK_BAD_SOURCE=$(CHECKS_CLOCK_DEF) CLOCK_BAD_DEF=$(CLOCK_BAD_DIR)/slow_leaf.def \
 		CLOCK_BAD_NETLIST=$(CLOCK_BAD_DIR)/slow_leaf.v openroad -no_init -exit tests/cases/slow_clock_leaf.tcl \
 		> $(CLOCK_BAD_DIR)/make.log 2>&1 || { tail -n 5 $(CLOCK_BAD_DIR)/make.log; exit 1; }
-	$(call clock_latencies,$(CLOCK_BAD_DIR)/slow_leaf.def,$(CLOCK_BAD_DIR),$(CHECKS_CLOCK_EXTRACT),$(CHECKS_SDC))
+	$(call clock_latencies,$(CLOCK_BAD_DIR)/slow_leaf.def,$(CLOCK_BAD_DIR),,$(CHECKS_SDC))
 	$(call check_rejects,clock_report,$(CLOCK_BAD_DIR)/report.log,\
 		python3 scripts/clock_report.py $(CLOCK_BAD_DIR)/clock.v --top $(SYNTH_TOP) \
 		$(foreach corner,$(CHECKS_CORNERS),$(CLOCK_BAD_DIR)/latency_$(corner).txt) $(CLOCK_TARGETS:%=--target %))
