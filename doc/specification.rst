@@ -624,68 +624,81 @@ and the latest spare flop sees 2.556 ns. On Y2 the same layout stage gave 2.744 
 (revision B) 2.653 and 0.283 ns.
 
 The gate enables are decoded in the units and registered as section Clock structure and gating states. The table gives
-the clock report's setup slack at the slow corner for the enable pin of each group of gates on Y3, the worst path into
-it and its start. A region's regional row includes the gates on its trunk node (the bank phase gates, S0's port gate),
-and its fine row the gates below it.
+the clock report's setup slack at the slow corner for the enable pin of each group of gates on Y3's layout, the worst
+path into it and its start, as run C5 read them. A region's regional row includes the gates on its trunk node (the bank
+phase gates, S0's port gate), and its fine row the gates below it.
 
 +--------+----------+-------+-----------------------------------------------+--------------------------------+----------+
 | region | gates    | count | worst gate                                    | enable from                    | slack ns |
 +========+==========+=======+===============================================+================================+==========+
-| IN     | regional | 2     | ``event_input.port_gate``                     | ``event_input.open_row[0]``    | 1.059    |
+| IN     | regional | 2     | ``event_input.port_gate``                     | port ``evt_in_valid``          | 0.865    |
 +--------+----------+-------+-----------------------------------------------+--------------------------------+----------+
-| IN     | fine     | 2     | ``event_input.skid_gate``                     | ``event_input.open_row[0]``    | 1.034    |
+| IN     | fine     | 2     | ``event_input.skid_gate``                     | port ``evt_in_valid``          | 1.009    |
 +--------+----------+-------+-----------------------------------------------+--------------------------------+----------+
-| MRG    | regional | 1     | ``merge.merge_gate``                          | ``event_input.head_data[8]``   | 0.834    |
+| MRG    | regional | 1     | ``merge.merge_gate``                          | ``event_input.head_data[8]``   | 0.990    |
 +--------+----------+-------+-----------------------------------------------+--------------------------------+----------+
-| MRG    | fine     | 31    | a payload gate of candidate row 0, tile 0,    | ``event_input.gather_row[0]``  | 0.591    |
-|        |          |       | slot 1                                        |                                |          |
+| MRG    | fine     | 31    | a payload gate of candidate row 2, tile 1,    | ``event_input.head_odd[1]``    | 0.825    |
+|        |          |       | slot 3                                        |                                |          |
 +--------+----------+-------+-----------------------------------------------+--------------------------------+----------+
-| WIN    | regional | 1     | ``window.window_gate``                        | ``window.load_strobe[3]``      | 2.884    |
+| WIN    | regional | 1     | ``window.window_gate``                        | ``window.load_strobe[3]``      | 2.939    |
 +--------+----------+-------+-----------------------------------------------+--------------------------------+----------+
-| WIN    | fine     | 32    | ``window.entries[0].tiles[6].tile_gate``      | ``window.fill_strobe[0]``      | 0.865    |
+| WIN    | fine     | 32    | ``window.entries[0].tiles[0].tile_gate``      | ``window.fill_strobe[0]``      | 1.065    |
 +--------+----------+-------+-----------------------------------------------+--------------------------------+----------+
-| RB     | regional | 1     | ``rowbuf.rowbuf_gate``                        | ``rowbuf.count[3][1]``         | 1.219    |
+| RB     | regional | 1     | ``rowbuf.rowbuf_gate``                        | ``rowbuf.count[3][1]``         | 1.359    |
 +--------+----------+-------+-----------------------------------------------+--------------------------------+----------+
-| RB     | fine     | 40    | ``rowbuf.tiles[7].slot_groups[3].slot_gate``  | ``sequencer.close_b_valid``    | 2.351    |
+| RB     | fine     | 40    | ``rowbuf.tiles[7].slot_groups[3].slot_gate``  | ``sequencer.close_b_valid``    | 2.541    |
 +--------+----------+-------+-----------------------------------------------+--------------------------------+----------+
-| BANK0  | regional | 2 x 8 | ``banks[N].bank.phase_gate``, worst BANK2     | ``sequencer.close_a_row[0]``   | 0.950 to |
-| to 7   |          |       | (0.950), best BANK7 (1.761)                   |                                | 1.761    |
+| BANK0  | regional | 2 x 8 | ``banks[N].bank.phase_gate``, worst BANK2     | ``sequencer.close_a_row[0]``   | 1.197 to |
+| to 7   |          |       | (1.197), best BANK7 (1.999)                   |                                | 1.999    |
 +--------+----------+-------+-----------------------------------------------+--------------------------------+----------+
-| BANK0  | fine     | 3 x 8 | ``banks[N].bank.capture_gate``, worst BANK1   | ``banks[N].bank.load_read``    | 3.598 to |
-| to 7   |          |       | (3.598), best BANK4 (4.298)                   |                                | 4.298    |
+| BANK0  | fine     | 3 x 8 | ``banks[N].bank.capture_gate``, worst BANK1   | ``banks[N].bank.load_read``    | 3.701 to |
+| to 7   |          |       | (3.701), best BANK4 (4.378)                   |                                | 4.378    |
 +--------+----------+-------+-----------------------------------------------+--------------------------------+----------+
-| RET    | regional | 1     | ``retire.retire_gate``                        | ``sequencer.close_b_row[4]``   | 0.955    |
+| RET    | regional | 1     | ``retire.retire_gate``                        | ``sequencer.close_b_row[4]``   | 1.127    |
 +--------+----------+-------+-----------------------------------------------+--------------------------------+----------+
-| RET    | fine     | 6     | ``retire.row_gate``                           | ``sequencer.close_b_row[4]``   | 1.625    |
+| RET    | fine     | 6     | ``retire.row_gate``                           | ``sequencer.close_b_row[4]``   | 1.812    |
 +--------+----------+-------+-----------------------------------------------+--------------------------------+----------+
-| FW     | regional | 1     | ``output_fifo.write_gate``                    | ``retire.queue_count[1]``      | 3.169    |
+| FW     | regional | 1     | ``output_fifo.write_gate``                    | ``retire.queue_count[1]``      | 3.280    |
 +--------+----------+-------+-----------------------------------------------+--------------------------------+----------+
-| FW     | fine     | 2     | ``output_fifo.write_data_gate``               | ``retire.queue_count[1]``      | 3.756    |
+| FW     | fine     | 2     | ``output_fifo.write_data_gate``               | ``retire.queue_count[1]``      | 3.874    |
 +--------+----------+-------+-----------------------------------------------+--------------------------------+----------+
-| OCC    | regional | 1     | ``sequencer.occupancy_gate``                  | ``sequencer.close_b_row[2]``   | 0.715    |
+| OCC    | regional | 1     | ``sequencer.occupancy_gate``                  | ``sequencer.close_b_row[2]``   | 0.967    |
 +--------+----------+-------+-----------------------------------------------+--------------------------------+----------+
-| SEQ    | regional | 1     | ``sequencer.close_gate``                      | ``retire.words_left[0]``       | 0.978    |
+| SEQ    | regional | 1     | ``sequencer.close_gate``                      | ``retire.words_left[0]``       | 1.214    |
 +--------+----------+-------+-----------------------------------------------+--------------------------------+----------+
-| RING   | regional | 1     | ``ring.core_gate``                            | ``event_input.open_row[0]``    | 1.058    |
+| RING   | regional | 1     | ``ring.core_gate``                            | port ``evt_in_data[24]``       | 0.175    |
 +--------+----------+-------+-----------------------------------------------+--------------------------------+----------+
-| FR     | regional | 1     | ``output_fifo.read_gate`` (clk_link)          | ``output_fifo.ram_read``       | 3.988    |
+| FR     | regional | 1     | ``output_fifo.read_gate`` (clk_link)          | ``output_fifo.ram_read``       | 4.248    |
 +--------+----------+-------+-----------------------------------------------+--------------------------------+----------+
-| FR     | fine     | 1     | ``output_fifo.spare_gate`` (clk_link)         | port ``link_out_ready``        | 4.807    |
+| FR     | fine     | 1     | ``output_fifo.spare_gate`` (clk_link)         | port ``link_out_ready``        | 3.614    |
 +--------+----------+-------+-----------------------------------------------+--------------------------------+----------+
 
-These are the clock report's readings, which lie below sign-off's. Run C4 traced the gap on the OCC gate's enable of
-release 3.0, 0.251 ns in the clock report against 0.526 ns at sign-off. The clock report reads the kit's standard-cell
-Liberty (revision 0.1.4), whose input pins carry larger capacitance than the platform copy (revision 0.1.3) that the
-flow and sign-off read, and this accounts for 0.199 ns. The hand-off SPEF holds 2.3% more capacitance than sign-off's
-own extraction, which accounts for 0.077 ns. On Y2 the same path showed a gap of 0.245 ns. The clock report therefore
-reads enable paths 0.2 to 0.28 ns low, which is safe as a screen, and sign-off's figure is the margin. The check takes
-the early clock at the gate, so the late latencies of the region table can't be used to reckon an enable's margin.
-The flow's own gating check on Y3's global routes (``build/pnr/7_gating_checks.txt``) reads the ring core gate's
-enable lowest among the 59 regional gates, at 0.284 ns of setup slack at slow (0.641 ns in ``icr_d3``), and a merge
-payload gate's lowest among the 106 fine gates, at 0.666 ns (S0's port gate among ``icr_d3``'s 92, at 0.571 ns). Its
-lowest hold slack at fast is 0.311 ns in the block and 0.31 ns in ``icr_d3``, both at a bank phase gate.
-Sign-off's enable slacks on Y3's layouts are the release run's. ``make trunk-plan`` writes the tables, per corner and
-with the enable slacks, to ``build/checks/clock/trunk_plan.rst``.
+The clock report times the routed layout as sign-off does. It reads the flow platform's cell Liberty, extracts the
+layout in each corner's session with the flow's rules and via resistances, with capacitance scaled by 1.12 at slow and
+0.88 at fast as in the hand-off SPEF, and reads the constraints with the tree built, so that the port budgets count from
+the mean register arrival. On Y3's layout, rebuilt in run C5, its enable slacks equal those of sign-off's timing group
+on all 165 gates at the slow and fast corners, with the same start, to the fourth decimal. The report fails when an
+enable misses its gating check at either corner. Before C5 the report was off in two ways:
+
+- It read the kit's standard-cell Liberty (revision 0.1.4), whose input pins carry larger capacitance than the
+  platform copy (revision 0.1.3), and the hand-off SPEF, which holds 2.3% more capacitance than sign-off's own
+  extraction. Run C4 measured 0.199 and 0.077 ns of this on the OCC gate's enable of release 3.0. On Y3 the report read
+  the enables that start at registers 0.028 to 0.274 ns below sign-off at slow (median 0.142 ns), and 0.012 to
+  0.139 ns below at fast.
+- It read the constraints before the clocks were propagated, so that an input port's delay counted from an ideal edge
+  instead of the reference register's arrival (2.47 ns at slow). The four enables that start at ports read that much too
+  good, and at slow the report showed register paths in place of three of them. It read the ring core gate at 1.058 ns
+  from ``event_input.open_row[0]``, where sign-off reads 0.175 ns from ``evt_in_data[24]``, and S0's port gate at
+  1.059 ns against 0.865 ns from ``evt_in_valid``. At fast it read the ring core gate at 3.299 ns against 2.310 ns.
+
+The check takes the early clock at the gate, so the late latencies of the region table can't be used to reckon an
+enable's margin. The flow's own gating check on Y3's global routes (``build/pnr/7_gating_checks.txt``) reads the ring
+core gate's enable lowest among the 59 regional gates, at 0.284 ns of setup slack at slow (0.641 ns in ``icr_d3``), and
+a merge payload gate's lowest among the 106 fine gates, at 0.666 ns (S0's port gate among ``icr_d3``'s 92, at
+0.571 ns). Its lowest hold slack at fast is 0.311 ns in the block and 0.31 ns in ``icr_d3``, both at a bank phase gate.
+The latency tables above are the earlier report's, on the kit's Liberty and the hand-off SPEF. On the same layout run
+C5's report gives clk_core 2.731 ns latest and 0.404 ns skew at slow, and clk_link 1.278 and 0.136 ns.
+``make trunk-plan`` writes the tables, per corner and with the enable slacks, to ``build/checks/clock/trunk_plan.rst``.
 
 Floorplan
 ---------
@@ -1469,8 +1482,9 @@ clk_link's gated flops (166, behind the FIFO read side's gate) arrive at 1.253 t
 ungated flops at 1.222 to 1.227 ns. The hand-off SDC counts port budgets from the register nearest the mean of
 clk_link's arrivals, as the project's constraints do. The clock report's lowest enable slacks at slow on Y3 are S0's
 port gate's (0.499 ns, from ``event_input.open_row[1]``), MRG's (0.666 ns), a merge payload gate's (0.672 ns, from
-``event_input.head_odd[1]``) and the row gate's of IN (0.849 ns). The clock report reads such paths low for the reasons given in Clock trunk as built, though run C4 measured the
-gap on the block only.
+``event_input.head_odd[1]``) and the row gate's of IN (0.849 ns). These are the clock report's readings before run C5,
+on the kit's Liberty and the hand-off SPEF with the port budgets counted from an ideal edge (see Clock trunk as built).
+Run C5 read the block again and not ``icr_d3``.
 
 Spare cells and scan of icr_d3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
