@@ -477,8 +477,10 @@ Every check of the testbench and every own script was seen to fail once on a bad
 +--------------------------------------+------------------------------------------------------------------------------+
 | scan shift simulation                | one scan input of chain 3 moved one flop ahead gives FAIL at cycle 959       |
 +--------------------------------------+------------------------------------------------------------------------------+
-| clock report                         | bank 5 leaf buffers swapped for delay cells give FAIL at 4.725 ns insertion  |
-|                                      | and 1.636 ns skew                                                            |
+| clock report                         | bank 5 leaf buffers swapped for delay cells give FAIL at 5.176 ns insertion  |
+|                                      | and 2.749 ns skew (placement estimate), and the routed layout with 1.5 ns    |
+|                                      | more input delay on evt_in_data[24] gives FAIL on the ring core gate's       |
+|                                      | enable at -1.325 ns at slow (run C5)                                         |
 +--------------------------------------+------------------------------------------------------------------------------+
 | idle power                           | a log whose idle window lies on the full-load stretch gives FAIL at 100%     |
 +--------------------------------------+------------------------------------------------------------------------------+
