@@ -245,6 +245,15 @@ only show what the tree and the hold repair must cover. Area is the standard-cel
 |      |            | SIGNOFF PASS     |         |         |            |          |     |               |
 |      |            | both             |         |         |            |          |     |               |
 +------+------------+------------------+---------+---------+------------+----------+-----+---------------+
+| C5   | e787ef5    | finish, release  | +0.243  | 0       | +0.222 /   | 0        | 0   |               |
+|      |            | 4.0 rebuilt,     |         |         | +0.115     |          |     |               |
+|      |            | clock report     |         |         |            |          |     |               |
+|      |            | with sign-off's  |         |         |            |          |     |               |
+|      |            | reading          |         |         |            |          |     |               |
++------+------------+------------------+---------+---------+------------+----------+-----+---------------+
+| C5   | e787ef5    | timing checks    | +0.171  |         | +0.096     |          |     |               |
+| s/o  |            | only, partial    |         |         |            |          |     |               |
++------+------------+------------------+---------+---------+------------+----------+-----+---------------+
 
 Rows marked s/o are sign-off's own figures, over all path groups, with its extraction; the others are the flow's.
 After the clock tree, hold is given at the slow and the fast corner. The clock tree and routing runs use the RTL of
@@ -256,7 +265,9 @@ Records: ``y2_revision5.rst`` for revision 5 and ``icr_d3`` revision 2 (Y1, Y2),
 power attempt and the hold margins by path class (Y3, the layouts of release 4.0), ``d4_revision6_drill.rst`` for the
 metal-only drill on release 4.0's base (D4, its description in ``d4_revision6/``), ``r4_release_4_0.rst`` for
 ``make signoff`` on the build inputs of release 4.0 (R4), its release bars (V4) and CI, ``c4_capture_occ.rst`` for the bank
-read capture before and after the capture gate and the OCC enable gap (C4), ``s1_depth.rst``, ``p1_placement.rst``, ``i1_idle_power.rst``, ``c1_trunk.rst``, ``r1_route.rst``,
+read capture before and after the capture gate and the OCC enable gap (C4), ``c5_clock_report.rst`` for the clock
+report brought to sign-off's reading of the enables on release 4.0 rebuilt (C5),
+``s1_depth.rst``, ``p1_placement.rst``, ``i1_idle_power.rst``, ``c1_trunk.rst``, ``r1_route.rst``,
 ``r2_route.rst``, ``r3_route.rst`` (also R4), and ``freeze.rst`` for the RTL freeze, ``f1_frozen.rst`` for the layout
 of the frozen RTL, ``f2_closure.rst`` for its closure and ``n1_macro_gap.rst`` for the NW.b1 study of the macro gaps,
 ``v1_release.rst`` for the release run on commit a8c7ed4 (release 1.0), ``s2_spares.rst`` for the spare groups of
