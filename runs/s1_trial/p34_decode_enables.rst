@@ -115,7 +115,9 @@ The runs at 7.1428 ns were made on the block's RTL with each trial's patches, in
 bound in. ``early_enable_check.sv`` compares each registered enable and ``head_event`` with the expression that it
 replaces at every clk_core edge after a core reset (34,949 edges in the registers run). On a copy whose
 ``retire_open`` drops its queue term it fired (``early enable: retire_open differs``) and the workload run failed.
-The signoff bench (``make bench``) was not run on the trials.
+``make LEVEL=icr_160 TRIAL=runs/s1_trial/p34_combined bench JOBS=3`` passed the lock and design checks and 14 of
+17 bench items. It failed the same three runs at the same times (workload 61402.9 ns, registers 215661.7 ns,
+dense_sparse 33202.9 ns), in the signoff simulator. It was not run on the plain level or on the other two trials.
 
 Slack by class
 --------------
@@ -281,6 +283,6 @@ What remains
 - S0's port and skid gates, enabled from ``evt_in_valid``, read 0.66 to 0.87 ns after global routing on the trials
   with P4 and 0.31 to 0.48 ns on P3 alone. They are judged at sign-off, which was not run.
 - The interface's rule for a register write against a frame's first beat must change with P4, as stated above.
-- Not run: the signoff bench on the trials, mutants, equivalence, detailed routing, the clock report with routed
+- Not run: the signoff bench on the plain level, P4 and P3 alone, mutants, equivalence, detailed routing, the clock report with routed
   parasitics and sign-off's gating check. The placement fragment is not wired into the flow, since a trial folder
   applies only patches and SDC.
