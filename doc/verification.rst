@@ -605,8 +605,8 @@ The ECO stage's bad start and the own checks of an ECO need a routed base and ru
 ``eco/`` now. The gate-level runs of the testbench on the routed netlist belong to sign-off and are recorded with it
 in the runs.
 
-Sign-off was not run on run Y3's layouts, the layouts of release 4.0, and belongs to the release run. The scan shift,
-the four-state reset simulation and the abstract check stand from run Y2's layouts of the same RTL. The gate fit bounds
-a nested gate's open edges and does not count them, since the activity holds no joint high time. The hold margin of
-paths between registers is the base margin, because no such path stood in the sign-off reports that set the class
-margins.
+Run R4 signed off run Y3's layouts, the layouts of release 4.0, with SIGNOFF PASS on both levels, and the release
+bars of run V4 passed on its build. R4 also ran the own checks on both routed layouts, the scan shift, the four-state
+reset simulation and the abstract check among them, and all of them passed. The gate fit bounds a nested gate's open
+edges and does not count them, since the activity holds no joint high time. The hold margin of paths between
+registers is the base margin, because no such path stood in the sign-off reports that set the class margins.
