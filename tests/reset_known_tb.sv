@@ -84,28 +84,38 @@ module reset_known_tb;
     release_ns = $realtime;
   end
 
-  // FRAME READ
-  // One read of FRAME at hop 0 once the outputs have settled. Its answer holds every status bit of the
-  // register, so a status flop that its reset misses shows as an unknown answer.
+  // REGISTER READS
+  // Reads of FRAME and then ID at hop 0 once the outputs have settled. FRAME's answer holds every status bit of
+  // the register, so a status flop that its reset misses shows as an unknown answer. ID's answer holds the revision
+  // bits, which every metal revision moves to other ties, so a bit left without its tie shows the same way.
   localparam logic [7:0] ADDRESS_FRAME = 8'h06;
+  localparam logic [7:0] ADDRESS_ID    = 8'h07;
   logic [31:0] frame_answer;
-  bit          frame_answered = 0;
+  logic [31:0] id_answer;
+  int          answers = 0;
 
-  initial begin
-    wait (release_ns > 0.0);
-    #(SETTLE_NS);
+  task automatic read_register(logic [7:0] address);
     @(negedge clk_ring);
-    ring_in_data  = {4'd0, 1'b0, 1'b0, 2'b00, ADDRESS_FRAME, 16'd0};
+    ring_in_data  = {4'd0, 1'b0, 1'b0, 2'b00, address, 16'd0};
     ring_in_valid = 1;
     @(negedge clk_ring);
     ring_in_valid = 0;
     ring_in_data  = '0;
+  endtask
+
+  initial begin
+    wait (release_ns > 0.0);
+    #(SETTLE_NS);
+    read_register(ADDRESS_FRAME);
+    repeat (3) @(negedge clk_ring);
+    read_register(ADDRESS_ID);
   end
 
   always @(negedge clk_ring) begin
-    if (ring_out_valid === 1'b1 && !frame_answered) begin
-      frame_answer   = ring_out_data;
-      frame_answered = 1;
+    if (ring_out_valid === 1'b1) begin
+      if (answers == 0) frame_answer = ring_out_data;
+      if (answers == 1) id_answer = ring_out_data;
+      answers++;
     end
   end
 
@@ -151,17 +161,21 @@ module reset_known_tb;
       end
       if (last_unknown[index] - release_ns > known_after) known_after = last_unknown[index] - release_ns;
     end
-    if (!frame_answered || $isunknown(frame_answer)) begin
-      $display("  the answer to a read of FRAME is %s (%h)", frame_answered ? "unknown" : "missing", frame_answer);
+    if (answers < 1 || $isunknown(frame_answer)) begin
+      $display("  the answer to a read of FRAME is %s (%h)", answers < 1 ? "missing" : "unknown", frame_answer);
       failed = 1;
     end
-    values = $sformatf("evt_in_ready %b, link_out_valid %b, ring_out_valid %b, scan_out %b, FRAME answer %h",
-                       evt_in_ready, link_out_valid, ring_out_valid, scan_out, frame_answer);
+    if (answers < 2 || $isunknown(id_answer)) begin
+      $display("  the answer to a read of ID is %s (%h)", answers < 2 ? "missing" : "unknown", id_answer);
+      failed = 1;
+    end
+    values = $sformatf("evt_in_ready %b, link_out_valid %b, ring_out_valid %b, scan_out %b, FRAME answer %h, ID answer %h",
+                       evt_in_ready, link_out_valid, ring_out_valid, scan_out, frame_answer, id_answer);
     if (failed || samples == 0) begin
       $display("FAIL reset_sim: a control output is unknown after reset (%s)", values);
       $error("control output unknown");
     end else begin
-      $display("PASS reset_sim: no control output unknown in the %0.0f ns watched, last unknown %0.1f ns after the last release, FRAME read back known (%s)",
+      $display("PASS reset_sim: no control output unknown in the %0.0f ns watched, last unknown %0.1f ns after the last release, FRAME and ID read back known (%s)",
                WATCH_NS, known_after, values);
     end
     $finish;
