@@ -125,15 +125,19 @@ ECO_COMPARE_BAD := $(ECO_DIR)/handoff_bad
 
 .PHONY: eco-checks eco-views-compare eco-views-compare-bad eco-picture eco-reset-sim-bad eco-idle-breakdown
 
-# The first spare flop that the description wires up loses its reset in a copy of the ECO's netlist, and the
-# reset simulation must then find the answer to a read of FRAME unknown.
-ECO_RESET_FLOP = $(shell grep -oE '^connect spare_[0-9]+_flop_[0-9]+ D ' $(ECO_SOURCE)/eco.tcl | head -n 1 | cut -d ' ' -f 2)
+# Every metal revision moves revision bits, so the ties that the description moves them to are left open in a
+# copy of the ECO's netlist, and the reset simulation must then find the answer to a read of ID unknown. A
+# description that moves no bit has both ties of all four bits opened.
+ECO_REVISION_BITS = $(shell sed -nE 's/^[[:space:]]*revision[[:space:]]+([0-9]+)[[:space:]]+([01])[[:space:]]*(\#.*)?$$/\1=\2/p' $(ECO_SOURCE)/eco.tcl)
 eco-reset-sim-bad:
-	@test -n "$(ECO_RESET_FLOP)" || { echo "ECO $(ECO) wires up no spare flop, so there is no reset to take away"; exit 1; }
+	@test -f $(ECO_DIR)/final.v || { echo "no ECO netlist $(ECO_DIR)/final.v: make eco ECO=$(ECO) first"; exit 1; }
 	@mkdir -p $(ECO_DIR)/checks/bad
-	python3 tests/cases/lost_reset.py $(ECO_DIR)/final.v $(ECO_DIR)/checks/bad/lost_reset.v $(ECO_RESET_FLOP)
+	python3 tests/cases/open_revision.py $(ECO_DIR)/final.v $(ECO_DIR)/checks/bad/open_revision.v \
+		$(or $(strip $(ECO_REVISION_BITS)),0 1 2 3)
 	$(call check_rejects,reset_sim,$(ECO_DIR)/checks/bad/reset_sim.log,\
-		$(CHECKS_SIM) $(ECO_DIR)/checks/bad/lost_reset.v tests/reset_known_tb.sv --top reset_known_tb)
+		$(CHECKS_SIM) $(ECO_DIR)/checks/bad/open_revision.v tests/reset_known_tb.sv --top reset_known_tb)
+	@grep -q '^  the answer to a read of ID is unknown' $(ECO_DIR)/checks/bad/reset_sim.log \
+		|| { echo "the reset simulation failed for another reason, see $(ECO_DIR)/checks/bad/reset_sim.log"; exit 1; }
 
 # The ECO's views against the base's: outline, pins, obstructions, Liberty pins, ports and cells must be
 # equal; connections, parasitics and antenna figures are listed.
