@@ -1677,7 +1677,7 @@ idle-power script uses. Our own scripts measure what the sign-off command does n
   the typical and the slow corner, whose cells must add up to the idle check's totals,
 - how well the clock gates fit the work in the same two windows (see Gate fit), which has no target,
 - a scan shift simulation through every chain,
-- a four-state reset simulation in which no control output, and no bit of the answer to a read of FRAME, is
+- a four-state reset simulation in which no control output, and no bit of the answers to reads of FRAME and ID, is
   unknown after reset,
 - the testbench's runs on the RTL with assertions on the marker load, the RET gate and the bank writes,
 - the spare check (groups, placement, reach, connections and clocks of the spare cells, and on an ECO's layout the

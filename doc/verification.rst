@@ -469,8 +469,10 @@ Every check of the testbench and every own script was seen to fail once on a bad
 | four-state reset simulation          | a FIFO state register with its reset tied off gives FAIL with evt_in_ready   |
 |                                      | and link_out_valid unknown                                                   |
 +--------------------------------------+------------------------------------------------------------------------------+
-| reset simulation of an ECO           | the NEW flop (``spare_04_flop_0``) of release 1.2 with its reset tied off    |
-|                                      | gives FAIL on the answer to the read of FRAME (0x0406X000)                   |
+| reset simulation of an ECO           | the ties that the description moves the revision bits to, left open in the   |
+|                                      | ECO's netlist, give FAIL on the answer to the read of ID (0x04071C4X on      |
+|                                      | drill D4). A spare flop without reset gave FAIL only where it reached FRAME  |
+|                                      | (release 1.2's NEW flop) and passed on D4's cloned occupancy bit             |
 +--------------------------------------+------------------------------------------------------------------------------+
 | hand-off views of an ECO against the | the ECO's LEF with the clk_core pin moved up by 1 um gives FAIL on lef_pins  |
 | base                                 |                                                                              |
