@@ -72,6 +72,68 @@ a cloned occupancy bit, whose unknown value does not reach a watched output in t
 passed on the drill's netlist. The own checks after it in ``eco-checks`` (scan shift, spares, clock report, idle power)
 did not run on the drill, and the bad case's choice of flop stands open.
 
+Own checks with the revision bits as the bad case
+-------------------------------------------------
+
+A spare flop without reset is seen only where its value reaches a watched output, and a cloned occupancy bit behind
+a closed gate never does. What every metal revision has in common is the revision field, so the reset simulation now
+reads ID after FRAME, and the bad case leaves open the ties that the description moves the revision bits to (bits 0
+and 1 on D4). We ran the drill again on 24 December 2026 on commit 4a93870, in a build whose base
+``make route`` rebuilt to f7c3000c, with ``make eco ECO=revision6`` and then ``make eco-checks ECO=revision6`` at two
+threads (the base's route at three, its detail routing and repair at the router's default of eight). The stage gave
+the same figures as above (0 cells added, removed, moved and resized, 8 nets rerouted). The bad case now gives::
+
+  revision bit 0: tie of 0 left open, \ring.revision[0].revision_bit.low keeps 1 loads and no driver
+  revision bit 1: tie of 1 left open, \ring.revision[1].revision_bit.high keeps 1 loads and no driver
+    the answer to a read of ID is unknown (04071c4X)
+  FAIL reset_sim: a control output is unknown after reset (..., FRAME answer 04060000, ID answer 04071c4X)
+  the reset_sim check rejects the broken input
+
+The spare flop without reset still passes the new reads, and the open ties pass the reads of FRAME alone, so the
+read of ID is what rejects the bad case. ``make eco-checks`` ran to its end with exit 0. Its own checks run before
+the view comparison and the bad cases, and only the spare picture follows the bad case. The results:
+
++--------------------------------+------------------------------------------------------------+
+| check                          | result on D4                                               |
++================================+============================================================+
+| floorplan on the layout        | PASS, 0 of 8 checks failed                                 |
++--------------------------------+------------------------------------------------------------+
+| gated share                    | PASS, 99.1% of 5,775 clk_core design flops                 |
++--------------------------------+------------------------------------------------------------+
+| reset simulation               | PASS, FRAME and ID answers known (04060000, 04071c46)      |
++--------------------------------+------------------------------------------------------------+
+| reset simulation, bad case     | rejected, ID answer unknown                                |
++--------------------------------+------------------------------------------------------------+
+| scan shift                     | PASS, 8 chains, 6,205 flops of which 100 spares            |
++--------------------------------+------------------------------------------------------------+
+| clock report                   | PASS, clk_core 2.759 ns and skew 0.404 ns at slow,         |
+|                                | clk_link 1.301 and 0.140 ns                                |
++--------------------------------+------------------------------------------------------------+
+| idle power and its breakdown   | PASS, 3.244 of 24.640 mW, 13.2% (typical, estimate)        |
++--------------------------------+------------------------------------------------------------+
+| gate fit                       | PASS, 165 gates, 80.4% of gated edges idle at full load    |
++--------------------------------+------------------------------------------------------------+
+| power rules                    | PASS, 12 runs                                              |
++--------------------------------+------------------------------------------------------------+
+| spares                         | PASS, ``spare_29_flop_0`` in use, 89 clk_core, 4 clk_link  |
+|                                | and 6 clk_ring flops left                                  |
++--------------------------------+------------------------------------------------------------+
+| abstract                       | PASS, equal to release 1.2's record                        |
++--------------------------------+------------------------------------------------------------+
+| views against the base's       | PASS, 192 pins, 47,158 cells, 0 differ                     |
++--------------------------------+------------------------------------------------------------+
+| views, bad case                | rejected, lef_pins differ on clk_core                      |
++--------------------------------+------------------------------------------------------------+
+| spare picture                  | written                                                    |
++--------------------------------+------------------------------------------------------------+
+
+The same bad case was rejected on two scratch descriptions applied to this base, one that moves bit 1 alone in the
+form of drill D3 (ID 0x1C47) and one that clones the occupancy bit without moving a bit (all four bits opened), and
+the reset simulation passed on both before the break. D3 itself no longer builds, since its description moves bit 0
+to 1 and the stage refuses it on revision 5 ("revision bit 0 reads 1 already"). The sign-off of this run, with the
+same ``--only`` list as above, passed 12 of its 13 checks at the same setup and hold figures and failed the lock,
+because the lock now holds ``signoff/icr_160.limits.toml``, which this commit does not have.
+
 Not checked
 -----------
 
