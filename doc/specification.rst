@@ -1688,9 +1688,9 @@ idle-power script uses. Our own scripts measure what the sign-off command does n
 - the abstract of the block against release 1.2's outline, pins, obstructions and macro places.
 
 The verification document gives the testbench's runs, coverage and mutants. The table gives the result of each own
-check on revision 5's routed layout of run Y3, the layout of release 4.0, from the main build. The scan shift, reset,
-power-rule and abstract results stand from run Y2's layout, on the same RTL, and were not run again on Y3's. Revision
-B's figures (F7) stand beside them. The floorplan check runs in CI and on the layout with the own checks. Power
+check on revision 5's routed layout of run Y3, the layout of release 4.0, from the main build. Run R4 ran every own
+check again on that layout, scan shift, reset, power rules and abstract among them, and each passed. Revision B's
+figures (F7) stand beside them. The floorplan check runs in CI and on the layout with the own checks. Power
 figures here and below are estimates at the typical corner.
 
 +------------------------+------------------------+-----------------------------------------------+---------------------+

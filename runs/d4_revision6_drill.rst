@@ -69,8 +69,9 @@ obstructions, Liberty pins and 47,158 cells equal) and saw the view comparison r
 its reset simulation's bad case: that case takes the reset off the first spare flop that the description wires up and
 expects the four-state simulation to find FRAME's answer unknown, which held for release 1.2's status bits but not for
 a cloned occupancy bit, whose unknown value does not reach a watched output in the 2,000 ns window. The check itself
-passed on the drill's netlist. The own checks after it in ``eco-checks`` (scan shift, spares, clock report, idle power)
-did not run on the drill, and the bad case's choice of flop stands open.
+passed on the drill's netlist. In the order of ``eco-checks`` as it stands now, the scan shift, spares, clock report
+and idle power come before the bad case and only the spare picture after it, so the bad case's choice of flop was
+what stood open (see the next section).
 
 Own checks with the revision bits as the bad case
 -------------------------------------------------
