@@ -144,6 +144,9 @@ module icr_tb;
 
   // CLOCKS
 
+  localparam real LINK_PERIOD_NS = 10.0;
+  localparam real RING_PERIOD_NS = 50.0;
+
   // Odd phase offsets keep the three clocks from lining up
   initial begin
     clk_core = 0;
@@ -151,6 +154,7 @@ module icr_tb;
     if (!$value$plusargs("period_ns=%f", core_period)) begin
       note("no +period_ns given, clk_core runs at 7.1428 ns");
     end
+    read_ratio_periods();
     #1.3;
     forever begin
       #(core_period / 2.0);
@@ -162,7 +166,7 @@ module icr_tb;
     clk_link = 0;
     #2.9;
     forever begin
-      #5.0;
+      #(LINK_PERIOD_NS / 2.0);
       clk_link = ~clk_link;
     end
   end
@@ -171,10 +175,61 @@ module icr_tb;
     clk_ring = 0;
     #11.7;
     forever begin
-      #25.0;
+      #(RING_PERIOD_NS / 2.0);
       clk_ring = ~clk_ring;
     end
   end
+
+  // CLOCK RATIO
+
+  // Figures that mix clock domains are derived from these periods, which are the clocks' own. The bad cases of
+  // those figures feed other periods in with +ratio_core_ns, +ratio_link_ns and +ratio_ring_ns.
+  real ratio_core_ns = 0;
+  real ratio_link_ns = LINK_PERIOD_NS;
+  real ratio_ring_ns = RING_PERIOD_NS;
+
+  localparam real FIFO_WORDS = 256.0;
+  localparam real PACE_MARGIN = 1.1;            // a row pace may be measured 10% above its figure
+  localparam real NEVER = 1.0e9;
+
+  function automatic void read_ratio_periods();
+    bit given;
+    ratio_core_ns = core_period;
+    given = $value$plusargs("ratio_core_ns=%f", ratio_core_ns);
+    given |= $value$plusargs("ratio_link_ns=%f", ratio_link_ns);
+    given |= $value$plusargs("ratio_ring_ns=%f", ratio_ring_ns);
+    if (given) begin
+      note($sformatf("clock-ratio figures derived from %0.4f, %0.4f and %0.4f ns, not from the clocks", ratio_core_ns,
+                     ratio_link_ns, ratio_ring_ns));
+    end
+  endfunction
+
+  // Words that the link takes per clk_core cycle with link_out_ready at 1
+  function automatic real link_words_per_cycle();
+    return ratio_core_ns / ratio_link_ns;
+  endfunction
+
+  function automatic real core_to_ring(real core_cycles);
+    return core_cycles * ratio_core_ns / ratio_ring_ns;
+  endfunction
+
+  function automatic real ring_to_core(real ring_cycles);
+    return ring_cycles * ratio_ring_ns / ratio_core_ns;
+  endfunction
+
+  // Rows that retire the given words every given cycles fill an empty FIFO after this many rows
+  function automatic real fifo_fill_rows(real words, real cycles);
+    real surplus;
+    surplus = words - cycles * link_words_per_cycle();
+    return surplus > 0.0 ? FIFO_WORDS / surplus : NEVER;
+  endfunction
+
+  // Cycles per row once the FIFO is full: the link's pace, or one word per cycle when the link is faster
+  function automatic real full_fifo_pace(real words);
+    real link_pace;
+    link_pace = words / link_words_per_cycle();
+    return link_pace > words ? link_pace : words;
+  endfunction
 
   // WATCHDOG
 
@@ -238,7 +293,7 @@ module icr_tb;
   real             frame_end_time = 0;
 
   // A frame that ends just before a clk_core reset may lose its snapshot with the core's counters
-  localparam real  SNAPSHOT_WINDOW_NS = 500.0;  // 10 clk_ring cycles from the beat that ends the frame
+  localparam real  SNAPSHOT_WINDOW_NS = 10 * RING_PERIOD_NS;  // from the beat that ends the frame
   real             frame_ended_at [$];
   real             core_reset_time [$];
   int unsigned     snapshots_lost_to_reset = 0;
@@ -407,12 +462,12 @@ module icr_tb;
   end
 
   always @(negedge rst_link_n) begin
-    #2.0;
+    #(LINK_PERIOD_NS / 5.0);
     check(link_out_valid === 1'b0, "link_out_valid did not fall at the assertion of rst_link_n");
   end
 
   always @(negedge rst_ring_n) begin
-    #10.0;
+    #(RING_PERIOD_NS / 5.0);
     check(ring_out_valid === 1'b0, "ring_out_valid did not fall at the assertion of rst_ring_n");
   end
 
@@ -1560,9 +1615,15 @@ module icr_tb;
   // STATUS BITS OF FRAME
 
   // A snapshot reaches the registers within 10 clk_ring cycles of its frame's end, so a read of FRAME is judged
-  // against the model only when no frame has ended for 16 cycles and none ends for the next 80 beats, which take
-  // over 11 cycles.
-  localparam real SNAPSHOT_SETTLE_NS = 800.0;
+  // against the model only when no frame has ended for 16 cycles and none ends in the beats of the next 11 cycles,
+  // counted at one beat per clk_core cycle with 3 to spare (81 beats at 140 MHz, 91 at 160 MHz).
+  function automatic real snapshot_settle_ns();
+    return 16 * ratio_ring_ns;
+  endfunction
+
+  function automatic int snapshot_settle_beats();
+    return int'($ceil(ring_to_core(11))) + 3;
+  endfunction
 
   int unsigned status_tag = 24;
   int unsigned status_frame_index = 0;
@@ -1577,9 +1638,10 @@ module icr_tb;
   bit          slow_poll_stop = 0;
 
   function automatic bit snapshot_settled();
-    if ($realtime - frame_end_time < SNAPSHOT_SETTLE_NS) return 0;
+    if ($realtime - frame_end_time < snapshot_settle_ns()) return 0;
     foreach (frame_start_beats[index]) begin
-      if (frame_start_beats[index] >= beats_accepted && frame_start_beats[index] < beats_accepted + 80) return 0;
+      if (frame_start_beats[index] >= beats_accepted
+          && frame_start_beats[index] < beats_accepted + snapshot_settle_beats()) return 0;
     end
     return 1;
   endfunction
@@ -1798,9 +1860,10 @@ module icr_tb;
 
     pause_counter_watch();
 
-    // The open frame holds row 0 alone, so its end closes 255 rows before the snapshot
+    // The open frame holds row 0 alone, so its end closes 255 rows of three cycles each before the snapshot, which
+    // then takes 10 clk_ring cycles. The wait adds 30 more (150 clk_ring cycles at 140 MHz, 136 at 160 MHz).
     status_snapshot();
-    repeat (150) @(negedge clk_ring);
+    repeat (int'($ceil(core_to_ring(255 * 3))) + 10 + 30) @(negedge clk_ring);
     status_read("read after the frame of row 0 alone", value);
 
     // READ AFTER EACH SNAPSHOT, THEN A SECOND READ
@@ -1914,10 +1977,11 @@ module icr_tb;
     power_up();
     link_mode = LINK_READY;
 
-    // the counters are read by a poll every 400 clk_ring cycles instead, slower than a frame's 294
+    // The counters are read by a poll every 2800 clk_core cycles instead, slower than a frame's 2048: 400 clk_ring
+    // cycles at 140 MHz and 350 at 160 MHz, so that the polls fall at the same points of the frames.
     pause_counter_watch();
     fork
-      slow_poll(400);
+      slow_poll($rtoi(core_to_ring(2800) + 0.5));
     join_none
 
     // rows 240 to 255 stored first, so that the stretch crosses a frame boundary with retirement
@@ -1950,6 +2014,8 @@ module icr_tb;
     rate = events * 1000 / cycles;
     $display("FIGURE events_per_kcycle %0d", rate);
     check(rate == 1000, $sformatf("full load accepted %0d events in %0d cycles", events, cycles));
+    check(fifo_fill_rows(4, 8) > 512, $sformatf("bench: full-load rows fill the FIFO after %0.0f rows",
+                                                fifo_fill_rows(4, 8)));
     shown = 0;
     for (int beat = preload_last + 1; beat <= full_last && shown < 5; beat++) begin
       if (accept_cycle[beat] - accept_cycle[beat - 1] != 1) begin
@@ -2228,7 +2294,11 @@ module icr_tb;
     send_marker(0, 27, 0);
     finish_traffic();
 
-    // three-beat rows: no stall inside a frame, at most two cycles where rows 254 and 255 retire together
+    // Three-beat rows: no stall inside a frame, at most two cycles where rows 254 and 255 retire together. Frames 1
+    // and 2 retire two words a row, which the link outpaces at 140 MHz and trails by 0.125 word a row at 160 MHz, so
+    // the FIFO must not fill within their 512 rows.
+    check(fifo_fill_rows(2, 3) > 512,
+          $sformatf("bench: three-beat rows fill the FIFO after %0.0f rows, inside the rows checked", fifo_fill_rows(2, 3)));
     for (int frame = 0; frame < 3; frame++) begin
       longint row_stalls;
       longint boundary;
@@ -2298,9 +2368,11 @@ module icr_tb;
     words_before = words_received;
     link_mode = LINK_STALLED;
     repeat (4) @(negedge clk_ring);
+    // The core's and the link's resets last about as long as the ring's 60 cycles (400 and 300 cycles of their own
+    // clocks at 140 MHz), past the shift's 2 + 40 clk_ring cycles.
     fork
-      core_reset(400);
-      link_reset(300);
+      core_reset(int'($ceil(ring_to_core(57))));
+      link_reset(int'($ceil(60 * ratio_ring_ns / ratio_link_ns)));
       ring_reset(60);
       begin
         repeat (2) @(negedge clk_ring);
@@ -2309,6 +2381,8 @@ module icr_tb;
         test_mode = 1;
         repeat (40) @(negedge clk_ring);
         @(negedge clk_core);
+        check(rst_core_n === 1'b0 && rst_link_n === 1'b0 && rst_ring_n === 1'b0,
+              "bench: a reset was released before the end of shift mode");
         scan_en = 0;
         test_mode = 0;
         check(words_received == words_before && link_out_valid === 1'b0,
@@ -2993,15 +3067,19 @@ module icr_tb;
     send_marker(0, 8, 0);
     finish_traffic();
 
-    // the interface document expects 4 cycles per row at once and 5.6 once the FIFO is full
+    // The interface document expects 4 cycles per row at once, and the link's pace once the FIFO is full (5.6 at
+    // 140 MHz, 6.4 at 160 MHz). The dense rows fill it from row 2 on, before row 235.
     early = cycles_per_row(first + 3 * 2, first + 3 * 40, 38);
     late = cycles_per_row(first + 3 * 235, first + 3 * 255, 20);
+    check(2 + fifo_fill_rows(4, 4) < 235,
+          $sformatf("bench: four words a row fill the FIFO only at row %0.0f, after row 235", 2 + fifo_fill_rows(4, 4)));
     stalled = stalls_between(first, last);
     dropped = stalled > 0 ? "dropped" : "never dropped";
     note($sformatf("three-beat rows behind a dense frame: evt_in_ready %s, %0d stall cycles, %0.2f cycles per row at rows 2 to 40, %0.2f at rows 235 to 255",
                    dropped, stalled, early, late));
     check(early <= 4.4, $sformatf("rows 2 to 40 took %0.2f cycles per row, the bound gives 4", early));
-    check(late <= 6.2, $sformatf("rows 235 to 255 took %0.2f cycles per row, the link gives 5.6", late));
+    check(late <= PACE_MARGIN * full_fifo_pace(4),
+          $sformatf("rows 235 to 255 took %0.2f cycles per row, the link gives %0.1f", late, full_fifo_pace(4)));
   endtask
 
   // MAIN
