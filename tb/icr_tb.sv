@@ -1853,6 +1853,7 @@ module icr_tb;
     bit [31:0] answers [$];
     bit [15:0] value;
     int        capture_index;
+    int        last_capture;
     int        read_at;
     int        start;
     bit        torn;
@@ -1903,17 +1904,23 @@ module icr_tb;
     status_capture_index = capture_index;
 
     // LOST AT THE SNAPSHOT'S EDGE: with one snapshot unread, FRAME is written at every edge across the next one,
-    // which shows the bits without clearing them, and read once near the capture edge found above. A read at that
-    // edge leaves NEW at 1 and LOST at 0.
-    for (int shift = -1; shift <= 1; shift++) begin
-      status_read("read before an unread snapshot", value);
-      status_snapshot();
-      read_at = status_capture_index + shift;
-      if (read_at < 0) read_at = 0;
-      words.delete();
-      repeat (20) words.push_back(ring_word(0, 1, 0, ADDRESS_FRAME, 16'h0000));
-      words[read_at] = ring_word(0, 0, 0, ADDRESS_FRAME, 16'h0000);
-      status_stream(words, answers, capture_index);
+    // which shows the bits without clearing them, and read once near the capture edge of the stream before. A read
+    // at that edge leaves NEW at 1 and LOST at 0. When the snapshot's clk_core cycles end close to a clk_ring edge,
+    // as at 160 MHz, the capture moves by one answer from stream to stream, so the three reads are repeated up to
+    // twice until one is taken at the capture edge.
+    last_capture = status_capture_index;
+    for (int round = 0; round < 3 && status_edge_lost_reads == 0; round++) begin
+      for (int shift = -1; shift <= 1; shift++) begin
+        status_read("read before an unread snapshot", value);
+        status_snapshot();
+        read_at = last_capture + shift;
+        if (read_at < 0) read_at = 0;
+        words.delete();
+        repeat (20) words.push_back(ring_word(0, 1, 0, ADDRESS_FRAME, 16'h0000));
+        words[read_at] = ring_word(0, 0, 0, ADDRESS_FRAME, 16'h0000);
+        status_stream(words, answers, capture_index);
+        last_capture = capture_index;
+      end
     end
 
     // A SNAPSHOT INSIDE A GROUP OF READS (Design review, G4): groups of FRAME, MERGES, REHITS and OVERFLOWS back to
