@@ -2,7 +2,6 @@ module reset_known_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam real CORE_HALF = 7.1428 / 2.0;
   localparam real LINK_HALF = 5.0;
   localparam real RING_HALF = 25.0;
   localparam real ASSERT_NS = 200.0;
@@ -48,10 +47,14 @@ module reset_known_tb;
   );
 
   // CLOCKS
-  // Phase offsets keep the three clocks from lining up
+  // Phase offsets keep the three clocks from lining up. clk_core takes the level's period from +period_ns.
+  real core_half = 7.1428 / 2.0;
+
   initial begin
+    real period;
+    if ($value$plusargs("period_ns=%f", period)) core_half = period / 2.0;
     #1.3;
-    forever #(CORE_HALF) clk_core = ~clk_core;
+    forever #(core_half) clk_core = ~clk_core;
   end
 
   initial begin
@@ -135,7 +138,7 @@ module reset_known_tb;
 
   // Sampled a quarter period after every clk_core edge, between the clocks' edges
   always @(clk_core) begin
-    #(CORE_HALF / 2.0);
+    #(core_half / 2.0);
     samples++;
     for (int index = 0; index < 4; index++) begin
       if (unknown(index)) last_unknown[index] = $realtime;
