@@ -42,7 +42,7 @@ CHECKS_SIM = timeout $(CHECKS_TIMEOUT) poppy sim $(CHECKS_MODELS) -nospecify --t
 
 .PHONY: checks checks-bad floorplan-layout floorplan-layout-bad gated-share gated-share-bad reset-sim reset-sim-bad scan-shift scan-shift-bad \
 	clock-report clock-report-bad trunk-plan idle-power idle-power-bad idle-breakdown idle-breakdown-bad gate-fit \
-	gate-fit-bad power-rules power-rules-bad spare-check spare-check-bad bench-faults bench-faults-bad
+	gate-fit-bad power-rules power-rules-bad spare-check spare-check-bad bench-faults bench-faults-bad bench-bounds-bad
 
 # Runs a check's command into a log, shows its verdict, and fails without a PASS line.
 # $(1) check name, $(2) log, $(3) command
@@ -463,6 +463,18 @@ bench-faults: $(LEVEL_PREPARE)
 bench-faults-bad: $(LEVEL_PREPARE)
 	$(call check_rejects,bench_faults,$(CHECKS_DIR)/bad/bench_faults/faults.log,\
 		$(call BENCH_FAULTS,--faults harmless,$(CHECKS_DIR)/bad/bench_faults))
+
+# BENCH BOUNDS
+# The testbench with wrong periods fed into its clock-ratio figures (tests/cases/bench_bounds.py), while the
+# clocks keep theirs. Each run must fail on the check that its figure guards. The control case derives the
+# figures from the clocks, and the script must report it as not failing.
+BENCH_BOUNDS = timeout $(CHECKS_TIMEOUT) python3 tests/cases/bench_bounds.py --design $(CHECKS_SOURCE)/design.json \
+	--out $(2) $(1) -- poppy sim $(CHECKS_MODELS) -nospecify --timescale 1ns/1ps --threads $(CHECKS_THREADS) --top icr_tb
+
+bench-bounds-bad: $(LEVEL_PREPARE)
+	$(call check_run,bench_bounds,$(CHECKS_DIR)/bad/bench_bounds/bounds.log,$(call BENCH_BOUNDS,,$(CHECKS_DIR)/bad/bench_bounds))
+	$(call check_rejects,bench_bounds,$(CHECKS_DIR)/bad/bench_bounds/control.log,\
+		$(call BENCH_BOUNDS,--cases control,$(CHECKS_DIR)/bad/bench_bounds/control))
 
 # SPARES
 # The spare groups of the layout: names, contents, placement, reach, connections, a flop on every
