@@ -4,7 +4,8 @@ Interface of the icr block
 The block takes 32-bit events on a valid/ready input on clk_core and sends 64-bit words of two events on a valid/ready
 output on clk_link. A register ring on clk_ring configures it and reads its counters. Everything a testbench needs to
 check the block from its ports is given here. The derivative ``icr_d3`` is the same block at ring depth 3, and section
-Ring depth gives what differs.
+Ring depth gives what differs. Figures that depend on the ratio of the clocks are given for clk_core at 140 MHz and at
+160 MHz (6.25 ns), the clock of the faster speed grade, with clk_link and clk_ring unchanged (see Throughput).
 
 Ports
 -----
@@ -164,9 +165,10 @@ apart every layout of the block, including the metal revisions of one set of bas
 Status bits of FRAME
 --------------------
 
-Software that polls the counters more slowly than frames end (one frame every 14.7 us, about 294 clk_ring cycles)
-must know whether the counters are new and whether a snapshot was overwritten before it was read. The tag wraps after
-64 frames, in under a millisecond, so it cannot tell. Two read-only bits of FRAME do.
+Software that polls the counters more slowly than frames end (one frame every 14.7 us at 140 MHz and 12.8 us at
+160 MHz, about 294 and 256 clk_ring cycles) must know whether the counters are new and whether a snapshot was
+overwritten before it was read. The tag wraps after 64 frames, in under a millisecond, so it cannot tell. Two read-only
+bits of FRAME do.
 
 +-----------+------+------------------------------------------------------------+------------------------+
 | bit       | name | set                                                        | cleared                |
@@ -354,10 +356,35 @@ left, w - (b - 3) <= 3, which is w <= b. At the frame boundary the close of row 
 when row 254's last word moves (one cycle later if row 254 is empty), so rows 254 and 255 share the time of the two
 closes after it.
 
-The last condition depends on the link. With ``link_out_ready`` at 1 the link takes one word per clk_link cycle, 0.714
-word per core cycle. Rows that retire w words every b cycles fill the 256-word FIFO from empty after about
-256 / (w/b - 0.714) cycles when w/b exceeds 0.714. Sensor rows last eight cycles and retire at most four words, 0.5 word
-per cycle, so the FIFO never fills while the link runs at full rate.
+The last condition depends on the link. With ``link_out_ready`` at 1 the link takes one word per clk_link cycle, so
+L = Tcore / Tlink words per core cycle, where Tcore and Tlink are the periods of clk_core and clk_link. Rows that retire
+w words every b cycles fill the 256-word FIFO from empty after about 256 / (w/b - L) cycles when w/b exceeds L. Sensor
+rows last eight cycles and retire at most four words, 0.5 word per cycle, so the FIFO never fills while the link runs
+at full rate, as long as L is at least 0.5 (clk_core at 200 MHz or slower).
+
++----------------------------------------------+--------------------+-----------------------+-----------------------+
+| figure                                       | formula            | clk_core at 140 MHz   | clk_core at 160 MHz   |
++==============================================+====================+=======================+=======================+
+| words the link takes per core cycle          | L = Tcore / Tlink  | 0.714                 | 0.625                 |
++----------------------------------------------+--------------------+-----------------------+-----------------------+
+| events per second at full load               | 1 / Tcore          | 140 M                 | 160 M                 |
++----------------------------------------------+--------------------+-----------------------+-----------------------+
+| link busy at full load (0.5 word per cycle)  | 0.5 / L            | 70%                   | 80%                   |
++----------------------------------------------+--------------------+-----------------------+-----------------------+
+| cycles per row once the FIFO is full         | w / L              | 1.4 w, 5.6 for w = 4  | 1.6 w, 6.4 for w = 4  |
++----------------------------------------------+--------------------+-----------------------+-----------------------+
+| cycles until the FIFO is full at one word    | 256 / (1 - L)      | about 900             | about 680             |
+| per cycle                                    |                    |                       |                       |
++----------------------------------------------+--------------------+-----------------------+-----------------------+
+| words gained per cycle by three-beat rows    | 2/3 - L            | none (the link is     | 0.042, full after     |
+| over stored rows of two words                |                    | faster)               | about 2,048 rows      |
++----------------------------------------------+--------------------+-----------------------+-----------------------+
+| a frame of 256 rows of eight cycles          | 2048 Tcore         | 14.6 us, 293 clk_ring | 12.8 us, 256 clk_ring |
+|                                              |                    | cycles                | cycles                |
++----------------------------------------------+--------------------+-----------------------+-----------------------+
+| 256 closes of three cycles, the least time   | 768 Tcore          | 5.5 us, 110 clk_ring  | 4.8 us, 96 clk_ring   |
+| between two snapshots                        |                    | cycles                | cycles                |
++----------------------------------------------+--------------------+-----------------------+-----------------------+
 
 When a condition fails, rows take longer:
 
@@ -368,15 +395,18 @@ When a condition fails, rows take longer:
 +--------------------------------------+--------------------------------------------------------------------------+
 | w > b, FIFO with room                | w (the retire unit moves one word per cycle)                             |
 +--------------------------------------+--------------------------------------------------------------------------+
-| FIFO full                            | w / 0.714, the link's pace                                               |
+| FIFO full                            | w / L, the link's pace                                                   |
 +--------------------------------------+--------------------------------------------------------------------------+
 
 For example, three-beat rows behind a dense frame (eight events, so four words, per stored row) take four cycles per
-row at first. At one word per cycle against 0.714 the FIFO fills after about 256 / 0.286 = 900 cycles, and from then on
-rows take 5.6 cycles. A stored frame with at most six events per row lets three-beat rows run at full rate.
+row at first. At one word per cycle against L the FIFO fills after about 256 / (1 - L) cycles, 900 at 140 MHz and 680
+at 160 MHz, and from then on rows take 4 / L cycles, 5.6 and 6.4. A stored frame with at most six events per row lets
+three-beat rows run at full rate while the FIFO has room. At 140 MHz the link keeps up with three-beat rows over stored
+rows of up to four events, two words every three cycles. At 160 MHz it does not, and such rows fill the FIFO after
+about 2,048 rows, eight frames.
 
 A word written into an empty FIFO reaches the link port at the fifth clk_link edge after the write, 51 to 57 ns after
-the clk_core edge at which the FIFO took it.
+the clk_core edge at which the FIFO took it, as seen with clk_core at 140 MHz.
 
 Reset of one domain
 -------------------
@@ -388,13 +418,19 @@ few cycles of its clock and then pull it low.
 Assertion acts at once, between clock edges. When ``rst_core_n`` falls, ``evt_in_ready`` is 0 before the next
 clk_core edge, and no beat is taken at that edge. In the same way ``link_out_valid`` is 0 as soon as ``rst_link_n``
 falls, and ``ring_out_valid`` as soon as ``rst_ring_n`` falls. The testbench samples each output a short time after
-the pin falls (1.8 ns for clk_core, 2 ns for clk_link and 10 ns for clk_ring), with the pin falling just after a
-falling edge of its own clock.
+the pin falls (a quarter of the period for clk_core, 1.8 ns at 140 MHz and 1.6 ns at 160 MHz, 2 ns for clk_link and
+10 ns for clk_ring), with the pin falling just after a falling edge of its own clock.
 
 In the tables, "edge n" is the n-th rising edge of the named clock after the event in the row above, unless a row
 says otherwise. A two-flop synchronizer shows a level at its second edge, or at its third if the first flop misses
 setup in silicon, which RTL simulation never shows. Gray pointers, macro control registers and handshake data keep
 their values through another domain's reset.
+
+The edge numbers given below for one reset length count the edges of one clock across steps of another, and hold with
+clk_core at 140 MHz. At 160 MHz a step of clk_link or clk_ring spans more clk_core edges. In a directed RTL simulation
+of run T5, after a clk_core reset of three cycles or of 30 ns, the write side ran again three to four clk_core edges
+later than at 140 MHz and the fresh configuration was in use three to four edges later. After a clk_link reset of
+three cycles the link side ran at the same clk_link edge and the core side two clk_core edges later.
 
 The FIFO's capacity of 256 words counts every word written and not yet taken at the port, including up to three
 words in the link side's read-ahead (the port register, a spare register and the macro's output). A flush zeroes the
@@ -446,7 +482,9 @@ Counted from the pin, ``evt_in_ready`` is 0 at clk_core edges 1 to 10 after ``rs
 domains do, and it can first be 1 at edge 11. The release is at edge 2. The core sees the acknowledge at edge 4 at the
 earliest, which needs a link side that acknowledged during the reset. It zeroes its pointer and ends its request at
 edge 7, and the write side runs at edge 10. ``evt_in_ready`` is a flop that rises only after that. In the RTL
-simulations of the testbench it rose at edges 15 to 31 after resets in mid-traffic and at edge 31 at power-up.
+simulations of the testbench it rose at edges 15 to 31 after resets in mid-traffic and at edge 31 at power-up with
+clk_core at 140 MHz, and at edges 15 to 34 and at edge 38 at 160 MHz, where the steps that wait for clk_link and
+clk_ring span more clk_core edges.
 
 A reset of clk_link alone, with the core running:
 
@@ -551,9 +589,10 @@ of FRAME shows whether a snapshot fell inside a group of reads (see Status bits 
 A snapshot reaches the registers within 10 clk_ring cycles of the close of the frame's row 255, which issues with the
 next frame's first beat. The request crosses a two-flop synchronizer and the ring side writes at the next edge, about
 four clk_ring cycles in all. Behind a snapshot still in flight it takes about seven. Two snapshots are at least 256
-closes apart, three core cycles each, which is over 100 clk_ring cycles, so in legal traffic a snapshot never waits
-for another. The beat issues a few core cycles after it is accepted unless admission holds it (see Throughput), so
-with the link taking words a testbench can read the counters 10 clk_ring cycles after that beat is accepted.
+closes apart, three core cycles each, which is 110 clk_ring cycles at 140 MHz and 96 at 160 MHz, so in legal traffic a
+snapshot never waits for another. The beat issues a few core cycles after it is accepted unless admission holds it (see
+Throughput), so with the link taking words a testbench can read the counters 10 clk_ring cycles after that beat is
+accepted.
 
 A frame that repeats its tag. A beat with the open frame's tag and a row below the open row starts a new frame, as
 stated under Function. The stored frame then has the new frame's own tag, not one less, so the new frame finds no
