@@ -1,19 +1,19 @@
 Verification
 ============
 
-We verify the block at its ports against a sequential reference model. The model follows the function of the
-interface document beat by beat and keeps the register file. The testbench was written from the interface document by
-an engineer who did not write the RTL. It drives clk_core at 7.1428 ns, clk_link at 10.0 ns and clk_ring at 50.0 ns
-with phase offsets that keep the three from lining up, and it uses only the ports of ``icr``. Every output word, every
-per-frame counter and every register read is compared with the model, and the port rules of the interface document
-are checked in every run where they apply. Every run reads the ID register after power-up and expects block code
-0x1C in bits 15:8, a ring depth of 3 or 4 in bits 7:4 and the expected metal revision in bits 3:0, 4 for revision B.
-The model takes the depth from that read, so the same testbench runs at depth 4 and depth 3. The expected revision
-stands in one small file, ``expect/icr_expected.sv``, which the testbench and the model read and the RTL does not. The
-RTL keeps its own constant in the ring unit, so a release that changes the layout raises both, and a layout left at
-another revision fails the ID check. ``make bench-faults`` shows this on a copy of the RTL whose revision differs
-from the expectation: the registers run fails with "ID reads 1c4b" on the block and "ID reads 1c3e" on ``icr_d3``.
-On the RTL of release 1.0, which gives revision 1, every run failed on its reads of ID and on nothing else.
+We verify the block at its ports against a sequential reference model. The model follows the function of the interface
+document beat by beat and keeps the register file. The testbench was written from the interface document by an engineer
+who did not write the RTL. It drives clk_core at the period of ``+period_ns`` (7.1428 ns unless given), clk_link at 10.0
+ns and clk_ring at 50.0 ns with phase offsets that keep the three from lining up, and it uses only the ports of ``icr``.
+Every output word, every per-frame counter and every register read is compared with the model, and the port rules of the
+interface document are checked in every run where they apply. Every run reads the ID register after power-up and expects
+block code 0x1C in bits 15:8, a ring depth of 3 or 4 in bits 7:4 and the expected metal revision in bits 3:0, 4 for
+revision B. The model takes the depth from that read, so the same testbench runs at depth 4 and depth 3. The expected
+revision stands in one small file, ``expect/icr_expected.sv``, which the testbench and the model read and the RTL does
+not. The RTL keeps its own constant in the ring unit, so a release that changes the layout raises both, and a layout
+left at another revision fails the ID check. ``make bench-faults`` shows this on a copy of the RTL whose revision
+differs from the expectation: the registers run fails with "ID reads 1c4b" on the block and "ID reads 1c3e" on
+``icr_d3``. On the RTL of release 1.0, which gives revision 1, every run failed on its reads of ID and on nothing else.
 
 The sign-off command runs the twelve runs on the RTL in Verilator, from an all-ones start, together with line and
 branch coverage and its mutants. The same runs pass in the four-state simulator and, by hand, in Verilator from
@@ -88,7 +88,7 @@ The figures are those of the sign-off command's runs on the RTL of commit ccaa13
    * - dense_sparse
      - A dense frame of eight events per row, then three-beat rows
      - 3.97 cycles per row at rows 2 to 40 and 5.60 at rows 235 to 255, against 4 and 5.6 from the interface
-       document
+       document (6.40 against 6.4 with clk_core at 160 MHz)
      - 1,602
 
 The port rules checked in every run are the following.
@@ -107,11 +107,103 @@ The port rules checked in every run are the following.
 - After a clk_link reset, the words missing at the port equal the increase of DISCARDS, and after a clk_core reset the
   link sends only a prefix of the words expected before it.
 - Rows of three or more beats at one beat per cycle never see ``evt_in_ready`` at 0 inside a frame, and at most two
-  stall cycles at a frame start.
+  stall cycles at a frame start, while the FIFO has room.
 - The counters of a frame that repeats the tag before it are read 20 clk_ring cycles after the next frame's first beat
   is accepted, twice the bound of the interface document.
 - A frame whose ending beat was accepted at most 10 clk_ring cycles before a clk_core reset may lose its snapshot,
   as the interface document states under Reset of one domain. The run notes each such frame.
+
+Figures from the clock periods
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every figure of the testbench that mixes clock domains is derived from the three periods: clk_core from
+``+period_ns``, clk_link and clk_ring from the testbench's own constants (10 ns and 50 ns). The derivations stand in the
+section CLOCK RATIO of the testbench and beside the runs that use them. L is the link's words per clk_core cycle, the
+clk_core period over the clk_link period. At 140 MHz every bound equals the fixed value that it replaces or is tighter,
+and the stimulus is unchanged.
+
++-------------------------------------+-------------------+-----------------------------+--------+---------+---------+
+| figure                              | run               | derivation                  | fixed  | 140 MHz | 160 MHz |
+|                                     |                   |                             | before |         |         |
++=====================================+===================+=============================+========+=========+=========+
+| cycles per row at rows 235 to 255,  | dense_sparse      | 1.1 x 4 / L (the link's     | 6.2    | 6.16    | 7.04    |
+| upper bound                         |                   | pace, or 1.1 x 4 if faster) |        |         |         |
++-------------------------------------+-------------------+-----------------------------+--------+---------+---------+
+| row at which four-word rows fill    | dense_sparse      | 2 + 256 / (4 - 4 L), before | none   | 226     | 173     |
+| the FIFO                            |                   | row 235                     |        |         |         |
++-------------------------------------+-------------------+-----------------------------+--------+---------+---------+
+| rows until three-beat rows over     | short_rows        | 256 / (2 - 3 L), over 512   | none   | never   | 2,048   |
+| two-word rows fill the FIFO         |                   |                             |        |         |         |
++-------------------------------------+-------------------+-----------------------------+--------+---------+---------+
+| rows until full-load rows fill the  | workload          | 256 / (4 - 8 L), over 512   | none   | never   | never   |
+| FIFO                                |                   |                             |        |         |         |
++-------------------------------------+-------------------+-----------------------------+--------+---------+---------+
+| slow poll of the counters, clk_ring | workload          | 2,800 clk_core cycles,      | 400    | 400     | 350     |
+| cycles                              |                   | rounded                     |        |         |         |
++-------------------------------------+-------------------+-----------------------------+--------+---------+---------+
+| beats in which no frame may start   | workload,         | 11 clk_ring cycles in       | 80     | 81      | 91      |
+| before a judged read of FRAME       | registers         | clk_core cycles, rounded    |        |         |         |
+|                                     |                   | up, plus 3                  |        |         |         |
++-------------------------------------+-------------------+-----------------------------+--------+---------+---------+
+| wait after the frame of row 0       | registers         | 765 clk_core cycles in      | 150    | 150     | 136     |
+| alone, clk_ring cycles              |                   | clk_ring cycles, rounded    |        |         |         |
+|                                     |                   | up, plus 10 and 30          |        |         |         |
++-------------------------------------+-------------------+-----------------------------+--------+---------+---------+
+| clk_core reset around shift mode,   | blanked           | 57 clk_ring cycles, rounded | 400    | 400     | 456     |
+| clk_core cycles                     |                   | up                          |        |         |         |
++-------------------------------------+-------------------+-----------------------------+--------+---------+---------+
+| clk_link reset around shift mode,   | blanked           | 60 clk_ring cycles          | 300    | 300     | 300     |
+| clk_link cycles                     |                   |                             |        |         |         |
++-------------------------------------+-------------------+-----------------------------+--------+---------+---------+
+
+The three guards on the FIFO and a check that every reset still holds at the end of shift mode are new. They fail when
+the period makes a run unable to show what it claims, instead of failing the design. The settle rule also keeps
+its 16 clk_ring cycles since the last frame end.
+
+In the registers run, the capture edge of a snapshot is found by a stream of reads, and three later streams each read
+FRAME once near it, with a snapshot unread, to show a read taken at the capture edge. At 140 MHz the capture falls at
+the same answer in every stream. At 160 MHz the clk_core part of the snapshot's way ends close to a clk_ring edge, the
+capture moves between answers 2 and 3 from stream to stream, and none of the three reads met it. Each read is now placed
+beside the capture of the stream before, and the three are repeated up to twice until one meets it. At 140 MHz this
+gives the same reads as before.
+
+``make bench-bounds-bad`` (``tests/cases/bench_bounds.py``) runs the testbench with wrong periods fed into these
+figures through ``+ratio_core_ns``, ``+ratio_link_ns`` and ``+ratio_ring_ns``, while the clocks keep theirs, and passes
+only when each run fails on the check that its figure guards. A control run at 160 MHz with the figures derived from
+its clocks must pass.
+
++-------------------+----------------------------------------+--------------------------------------------------------+
+| case              | run and wrong period                   | first failure                                          |
++===================+========================================+========================================================+
+| link_pace         | dense_sparse at 160 MHz, figures of    | ``rows 235 to 255 took 6.40 cycles per row, the link   |
+|                   | 140 MHz                                | gives 5.6``                                            |
++-------------------+----------------------------------------+--------------------------------------------------------+
+| dense_fill        | dense_sparse, clk_core taken as 8 ns   | ``bench: four words a row fill the FIFO only at row    |
+|                   |                                        | 322, after row 235``                                   |
++-------------------+----------------------------------------+--------------------------------------------------------+
+| short_rows_fill   | short_rows, 4.5 ns                     | ``bench: three-beat rows fill the FIFO after 394 rows, |
+|                   |                                        | inside the rows checked``                              |
++-------------------+----------------------------------------+--------------------------------------------------------+
+| full_load_fill    | workload, 4 ns                         | ``bench: full-load rows fill the FIFO after 320 rows`` |
++-------------------+----------------------------------------+--------------------------------------------------------+
+| slow_poll         | workload, 5 ns, a poll every 280       | ``bench: the slow poll did not see both NEW alone and  |
+|                   | clk_ring cycles                        | LOST``                                                 |
++-------------------+----------------------------------------+--------------------------------------------------------+
+| closes_wait       | registers, 1 ns                        | ``read after the frame of row 0 alone: FRAME reads     |
+|                   |                                        | 801e, the model expects a01f``                         |
++-------------------+----------------------------------------+--------------------------------------------------------+
+| settle            | registers, clk_ring taken as 5 ns      | ``first read after snapshot 0: FRAME reads 801f, the   |
+|                   |                                        | model expects a018``                                   |
++-------------------+----------------------------------------+--------------------------------------------------------+
+| shift_core_reset  | blanked, clk_core taken as 20 ns       | ``bench: a reset was released before the end of shift  |
+|                   |                                        | mode``                                                 |
++-------------------+----------------------------------------+--------------------------------------------------------+
+| shift_link_reset  | blanked, clk_link taken as 20 ns       | the same                                               |
++-------------------+----------------------------------------+--------------------------------------------------------+
+
+The settle case fails on the rule's 16 clk_ring cycles, which the wrong clk_ring period shortens together with its
+beat count. No run of the twelve reaches a frame start within the beat count of a judged read, so the beat count alone
+was not seen to fail.
 
 Slot order assertion
 ~~~~~~~~~~~~~~~~~~~~
@@ -225,7 +317,8 @@ The branches that no run reaches are these:
 - the default arms of the write and read flush state machines (lines 116 and 234), which no legal state reaches,
 - the test-mode bypass of the reset synchronizer, which functional runs never select,
 - a snapshot that is due while an earlier one is still in flight (``icr_ring.sv`` line 343, line 315 before the fold of
-  revision B). Frame ends are more than 100 clk_ring cycles apart, so in legal traffic a snapshot never waits.
+  revision B). Frame ends are at least 110 clk_ring cycles apart at 140 MHz and 96 at 160 MHz, so in legal traffic a
+  snapshot never waits.
 
 Mutants
 -------
@@ -602,7 +695,8 @@ What was not run
 ----------------
 
 The snapshot bound of 10 clk_ring cycles is derived from the RTL and not measured, and the testbench waits twice as
-long. The testbench runs at depth 3 only on the derivative's copy. The slot order assertion runs only on the RTL. The power rules run with the own checks and in CI, on the RTL only.
+long. With clk_core at 160 MHz the twelve runs were run on the RTL in Verilator only, not in the four-state simulator
+and not on netlists. The testbench runs at depth 3 only on the derivative's copy. The slot order assertion runs only on the RTL. The power rules run with the own checks and in CI, on the RTL only.
 The ECO stage's bad start and the own checks of an ECO need a routed base and run outside CI, and no ECO is under
 ``eco/`` now. The gate-level runs of the testbench on the routed netlist belong to sign-off and are recorded with it
 in the runs.
