@@ -254,6 +254,11 @@ only show what the tree and the hold repair must cover. Area is the standard-cel
 | C5   | e787ef5    | timing checks    | +0.171  |         | +0.096     |          |     |               |
 | s/o  |            | only, partial    |         |         |            |          |     |               |
 +------+------------+------------------+---------+---------+------------+----------+-----+---------------+
+| T5   | cea523a    | testbench at     |         |         |            |          |     |               |
+|      |            | 7.1428 and 6.25  |         |         |            |          |     |               |
+|      |            | ns, clock-ratio  |         |         |            |          |     |               |
+|      |            | figures derived  |         |         |            |          |     |               |
++------+------------+------------------+---------+---------+------------+----------+-----+---------------+
 
 Rows marked s/o are sign-off's own figures, over all path groups, with its extraction; the others are the flow's.
 After the clock tree, hold is given at the slow and the fast corner. The clock tree and routing runs use the RTL of
@@ -304,3 +309,5 @@ Before the clock power job of release 4.0, ``t4_bench_for_lock.rst`` records the
 expected revision in ``expect/``, the derivative's bench changes in one patch on ``tb/``, the cases for gating and the
 rebuild of both levels to their digests), and ``x1_gating.rst`` the trial of fine gating on both levels through the
 global route, with revision B's frames split by part (X1's row gives the block with fine gates A to D).
+Before the 160 MHz grade, ``t5_bench_periods.rst`` records the testbench's figures that mix clock domains derived from
+the periods, its twelve runs at 7.1428 and 6.25 ns and the bad cases of the derived figures (T5).
