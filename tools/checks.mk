@@ -116,13 +116,13 @@ gated-share-bad: $(CHECKS_NETLIST)
 # RESET SIMULATION
 reset-sim: $(CHECKS_NETLIST)
 	$(call check_run,reset_sim,$(CHECKS_DIR)/reset/sim.log,\
-		$(CHECKS_SIM) $(CHECKS_NETLIST) $(CHECKS_TESTS)/reset_known_tb.sv --top reset_known_tb)
+		$(CHECKS_SIM) $(CHECKS_NETLIST) $(CHECKS_TESTS)/reset_known_tb.sv --top reset_known_tb $(LEVEL_BENCH_PLUSARGS))
 
 reset-sim-bad: $(CHECKS_NETLIST)
 	@mkdir -p $(CHECKS_DIR)/bad
 	python3 tests/cases/lost_reset.py $(CHECKS_NETLIST) $(CHECKS_DIR)/bad/lost_reset.v
 	$(call check_rejects,reset_sim,$(CHECKS_DIR)/bad/reset_sim.log,\
-		$(CHECKS_SIM) $(CHECKS_DIR)/bad/lost_reset.v $(CHECKS_TESTS)/reset_known_tb.sv --top reset_known_tb)
+		$(CHECKS_SIM) $(CHECKS_DIR)/bad/lost_reset.v $(CHECKS_TESTS)/reset_known_tb.sv --top reset_known_tb $(LEVEL_BENCH_PLUSARGS))
 
 # SCAN SHIFT
 $(CHECKS_DIR)/scan/chains.f: $(CHECKS_CHAINS) scripts/scan_chain_args.py
