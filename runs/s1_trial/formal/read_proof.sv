@@ -1,0 +1,178 @@
+module read_proof
+  import icr_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+  input  logic                  cfg_ready,
+  input  logic                  fifo_flushing,
+  input  logic                  head_valid,
+  input  logic                  close_needed,
+  input  logic                  close_rides,
+  input  logic [7:0]            open_row,
+  input  logic [5:0]            open_tag,
+  input  logic                  retire_can_take,
+  input  logic                  retire_free,
+  input  logic                  rowbuf_nonempty,
+  input  logic                  pick_keep,
+  input  logic [3:0]            entry_valid,
+  input  logic [BANK_WIDTH-1:0] write_data
+);
+
+  logic                  started = 1'b0;
+  logic                  issue_close;
+  logic                  bank_enable_next;
+  logic                  bank_load_read_next;
+  logic [7:0]            bank_read_address;
+  logic                  bank_read_enable;
+  logic                  bank_load_write_next;
+  logic [7:0]            bank_write_address;
+  logic                  bank_write_enable;
+  logic                  bank_prefetch_next;
+  logic                  bank_capture_next;
+  logic [BANK_WIDTH-1:0] bank_data;
+
+  // The sequencer with its inputs free, and one bank
+  icr_sequencer sequencer (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .scan_en             (scan_en),
+    .cfg_ready           (cfg_ready),
+    .fifo_flushing       (fifo_flushing),
+    .input_enable        (),
+    .head_valid          (head_valid),
+    .close_needed        (close_needed),
+    .close_rides         (close_rides),
+    .open_row            (open_row),
+    .open_tag            (open_tag),
+    .retire_can_take     (retire_can_take),
+    .retire_free         (retire_free),
+    .issue_beat          (),
+    .issue_close         (issue_close),
+    .rowbuf_nonempty     (rowbuf_nonempty),
+    .pick_keep           (pick_keep),
+    .entry_valid         (entry_valid),
+    .close_now           (),
+    .close_next          (),
+    .close_next_entry    (),
+    .load_occupied       (),
+    .load_tag            (),
+    .frame_end           (),
+    .frame_tag           (),
+    .retire_load         (),
+    .retire_entry        (),
+    .retire_valid        (),
+    .retire_row          (),
+    .bank_enable_next    (bank_enable_next),
+    .bank_load_read_next (bank_load_read_next),
+    .bank_read_address   (bank_read_address),
+    .bank_read_enable    (bank_read_enable),
+    .bank_load_write_next(bank_load_write_next),
+    .bank_write_address  (bank_write_address),
+    .bank_write_enable   (bank_write_enable)
+`ifdef PREFETCH
+    ,
+    .bank_prefetch_next  (bank_prefetch_next),
+    .bank_capture_next   (bank_capture_next)
+`else
+    ,
+    .bank_capture_next   (bank_capture_next)
+`endif
+  );
+
+  icr_bank bank (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .enable_next    (bank_enable_next),
+    .load_read_next (bank_load_read_next),
+    .read_address   (bank_read_address),
+    .read_enable    (bank_read_enable),
+    .load_write_next(bank_load_write_next),
+    .write_address  (bank_write_address),
+    .write_enable   (bank_write_enable),
+`ifdef PREFETCH
+    .prefetch_next  (bank_prefetch_next),
+    .capture_next   (bank_capture_next),
+    .write_data     (write_data),
+    .prefetch_data  (bank_data)
+`else
+    .capture_next   (bank_capture_next),
+    .write_data     (write_data),
+    .capture_data   (bank_data)
+`endif
+  );
+
+  // ASSUMPTIONS
+  // Reset is asserted before the first edge and is free after it. Functional mode holds scan_en low. The
+  // sequencer's other inputs are free at every step.
+  always_ff @(posedge clk) begin
+    started <= 1'b1;
+  end
+
+  always_comb begin
+    if (!started) begin
+      assume (!rst_n);
+    end
+    assume (!scan_en);
+  end
+
+  // EDGES OF THE BANK
+  // Sampled before each clk edge: the gate passes the edge when its enable is set, the macro is accessed
+  // when its memory enable is set too, and the capture registers load when their phase is set.
+  logic access;
+  logic read;
+  logic capture;
+
+  assign access  = bank.enable && bank.memory_enable;
+  assign read    = access && bank.read;
+  assign capture = bank.enable && bank.load_capture;
+
+  // The first access after a reset may repeat the one that the reset cut short
+  logic repeat_allowed;
+  logic read_last;
+  logic read_earlier;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      repeat_allowed <= 1'b1;
+      read_last      <= 1'b0;
+      read_earlier   <= 1'b0;
+    end else begin
+      if (bank.enable) begin
+        repeat_allowed <= 1'b0;
+      end
+      read_last    <= read && !repeat_allowed;
+      read_earlier <= read_last;
+    end
+  end
+
+  // PROPERTY
+  always_ff @(posedge clk) begin
+    if (started && rst_n) begin
+      no_access_between: assert (!(read_last && access));
+      capture_second: assert (!(read_earlier && !capture));
+      capture_only_second: assert (!(capture && !read_earlier));
+    end
+  end
+
+  // LEMMA
+  // A read stays in the control registers only while the bank's gate is open for it, or after a reset until the
+  // first edge that the gate passes. Induction cannot see back to the reset, so this is proved beside the property.
+  always_comb begin
+    if (started && rst_n) begin
+      read_held: assert (!(bank.memory_enable && bank.read) || bank.enable || repeat_allowed);
+    end
+  end
+
+`ifdef PREFETCH
+  // A read's phase flops are set only beside the write's, whose own term keeps the close gate open
+  always_comb begin
+    if (started && rst_n) begin
+      read_phase_held: assert (!sequencer.read_phase || sequencer.write_phase);
+      read_late_held: assert (!sequencer.read_late || sequencer.write_late);
+    end
+  end
+`endif
+
+endmodule
