@@ -40,6 +40,7 @@ proc gate_pins {gate} {
 }
 
 set phase_flops [data_pins {^banks\[\d+\]\.bank\.(enable|load_[a-z]+)\$.*/D$}]
+set control_flops [data_pins {^banks\[\d+\]\.bank\.(address\[\d+\]|memory_enable|read|write|data\[\d+\])\$.*/D$}]
 set capture_flops [data_pins {^banks\[\d+\]\.bank\.capture_data\[\d+\]\$.*/D$}]
 set prefetch_flops [data_pins {^banks\[\d+\]\.bank\.prefetch_data\[\d+\]\$.*/D$}]
 set window_flops [data_pins {^window\..*/D$}]
@@ -106,6 +107,7 @@ group "phase gate enables from the row buffer" [list -from [unit_starts rowbuf] 
 group "phase gate enables from the merge unit" [list -from [unit_starts merge] -to [gate_pins phase_gate]]
 group "phase flops" [list -to $phase_flops]
 group "phase flops from the input unit" [list -from $issue_starts -to $phase_flops]
+group "control and write data registers" [list -to $control_flops]
 foreach gate {bank_gate control_gate data_gate capture_gate prefetch_gate} {
   if {[llength [gate_pins $gate]] > 0} {
     group "$gate enables" [list -to [gate_pins $gate]]
