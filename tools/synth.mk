@@ -44,8 +44,11 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.hash
 	sed -i -E 's/(RING_DEPTH[[:space:]]*=[[:space:]]*)[0-9]+/\1$(SYNTH_DEPTH)/' $(SYNTH_COPY)/$(notdir $(SYNTH_PACKAGE))
 	test "$$(diff $(SYNTH_PACKAGE) $(SYNTH_COPY)/$(notdir $(SYNTH_PACKAGE)) | grep -c '^>')" -le 1
 	grep -q -E 'RING_DEPTH[[:space:]]*=[[:space:]]*$(SYNTH_DEPTH)\b' $(SYNTH_COPY)/$(notdir $(SYNTH_PACKAGE))
-	SYNTH_TOP=$(SYNTH_TOP) SYNTH_SDC=$(LEVEL_SDC_FUNC) gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_DEPTH) $(SYNTH_SOURCES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	SYNTH_TOP=$(SYNTH_TOP) SYNTH_SDC=$(LEVEL_SDC_FUNC) SYNTH_SDC_DIRS="$(abspath constraints) $(sort $(abspath $(dir $(TRIAL_SDC))))" \
+		gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_DEPTH) $(SYNTH_SOURCES) > $(SYNTH_DIR)/synth.log 2>&1 \
 		|| { tail -n 20 $(SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
+	@! grep -m 1 "SDC-002.* couldn't read " $(SYNTH_DIR)/synth.log || { echo "synthesis could not read a constraint file"; \
+		rm -f $@; exit 1; }
 	grep -E 'FLOW-040|PROOF-001' $(SYNTH_DIR)/synth.log
 	cat $(SYNTH_REPORT)
 

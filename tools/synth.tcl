@@ -86,7 +86,13 @@ if {[llength $revision_nets] != [llength $revision_ties]} {
 set_dont_touch $revision_ties
 set_dont_touch $revision_nets
 
-read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+# A trial's constraints are a file in its build folder that sources the level's and its own by full path, so
+# those folders are named as readable too.
+set sdc_dirs [list /opt/signoff]
+if {[info exists ::env(SYNTH_SDC_DIRS)]} {
+    lappend sdc_dirs {*}$::env(SYNTH_SDC_DIRS)
+}
+read_sdc {*}[concat {*}[lmap dir $sdc_dirs {list -read_dir $dir}]] $::env(SYNTH_SDC)
 
 # A late derate 5% above layout's leaves room for what placement and the tree lose.
 set_layout_estimate -figures {derate 0.05}
