@@ -198,8 +198,7 @@ Both candidates close the bank read class with about 4 ns to spare. The new path
 row through the occupancy lookup and the issue to the phase gates and phase flops of all eight banks, reads +0.759
 and +0.937 ns after global route. It is the worst bank enable of (a), but it is better than the worst bank enable of
 the plain level (+0.539 ns, from ``close_a_row`` through the S2 lookup that (a) no longer has) and than that of (b)
-(+0.612 ns). The clock tree builder places delay cells ahead of the phase gates, which is why their enables keep more
-slack after the tree than before it.
+(+0.612 ns).
 
 The clk_core totals differ through the event input and the ring core gate from the ports, which neither patch
 touches. Across five builds of the same logic in this trial, the event input class read from -0.03 to -0.92 ns after
@@ -232,8 +231,8 @@ Size and power
 | full-load power added at typical (estimate)    |              | under 0.01 mW      | 1.2 to 1.5 mW      |
 +------------------------------------------------+--------------+--------------------+--------------------+
 
-(a) adds one phase flop per bank and one sequencer flop, and removes one flop (the registered write enable), and the
-bank clock still passes three edges for a close that reads and writes. (b) adds the 512 prefetch flops, their eight
+(a) adds one phase flop per bank and two sequencer flops (the read phase and the registered lookup), and removes the
+registered write enable. The bank clock still passes three edges for a close that reads and writes. (b) adds the 512 prefetch flops, their eight
 gates and the sequencer's second stage. Its area is 5.95% of the standard cells, two thirds of the about 9% that the
 plan leaves to all of the speed work before the starting utilization passes 0.55. Its power is an estimate at the
 typical corner from run I2's breakdown of ``icr_d3``, where the window's gated flops took 0.677 mW for 384 flops
@@ -250,8 +249,8 @@ We take (a) for the job:
 - It closes the bank read with the least change: 9 flops, 0.15% of standard-cell area and no measurable power, where
   (b) costs 538 flops, 5.95% of the area and about half of the power allowance.
 - Its new enable path from the issuing close has +0.76 ns at the phase gates and +0.94 ns at the phase flops after
-  global route, more than the 0.45 ns enable margin of the trunk plan and more than the worst bank enable of the
-  plain level.
+  global route, more than the 0.45 ns that the tree's balancing keeps on a gate's enable and more than the worst bank
+  enable of the plain level.
 - The frame boundary keeps its staged rows, and the window keeps its one load per close from the capture registers,
   so the specification changes only in the bank schedule table and the memory section's read and write edges.
 
