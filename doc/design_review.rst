@@ -11,6 +11,7 @@ level of its own), and H1 to H6 come from it. A sixth read the derivative's firs
 ahead of release 2.0, which carries both levels, and J1 to J7 come from it. A seventh read the plan of revision B, the
 block's next all-layer revision, and M1 to M3 come from it. An eighth read the plan of release 4.0, which cuts the clock
 power of both levels under a locked testbench, and N1 to N5 come from it, N6 to N10 from a ninth review after run X1.
+A tenth read the plan of the speed grade ``icr_160``, the block at 160 MHz as a third level, and P1 to P5 come from it.
 The last column names the testbench run
 (``+test=``), the layout check or the run that covers the fix.
 
@@ -420,3 +421,54 @@ The last column names the testbench run
      - ``make power-rules`` in all twelve runs on both levels, ``make power-rules-bad`` (44 bad inputs, each raising
        its own rule's message), and ``make formal``: the merge, bank capture and FIFO write data proofs pass by
        k-induction and each fails on a narrowed enable (``make formal-bad``)
+   * - P1
+     - A second cycle for the bank read does not fit the three-cycle close. With the capture moved to the second edge
+       after the read at C+1, it falls at C+3, when the next close of a three-beat row already takes the capture
+       registers into the window. Spacing closes four cycles apart stalls every three-beat row.
+     - serious
+     - Closes stay three cycles apart. The read is launched at C with the bank enables decoded a cycle earlier from
+       the issuing close, or a second set of capture registers reads a row further ahead. The per-edge schedule is
+       written before the RTL changes, and a trial weighs both.
+     - run S1: the per-edge schedule of both candidates; short_rows and close_stall at 6.25 ns on each with no stall
+       in rows 2 to 255; the read check and a k-induction proof per candidate, each failing on a capture one edge
+       early; the read launched at C chosen (bank read -0.533 to +4.525 ns at global route). The netlist runs and
+       the lock come with the job
+   * - P2
+     - The testbench allowed 6.2 core cycles per row behind a full FIFO, where the link gives 6.4 at 160 MHz, and
+       its snapshot settle rule assumed that 80 beats outlast 11 clk_ring cycles. Every sign-off of the new level
+       would fail on the bench whatever the design did.
+     - serious
+     - Every figure that depends on a clock ratio is derived from the periods that the bench runs with, the bench is
+       run at 6.25 ns on revision 5's RTL, and only then locked with the new level's patch and design file.
+     - run T5: the twelve runs pass at 7.1428 ns on both released levels and at 6.25 ns on revision 5's RTL, and
+       ``make bench-bounds-bad`` (in CI) fails each derived figure on a wrong period; the lock is the job's
+   * - P3
+     - A registered enable of a payload gate, decoded before the edge, sees the window's old slots after a close
+       loads a new row, so a payload register whose slot now holds an event stays shut and the pick reads stale
+       sums. Load enables on the 288 payload flops would cost about 2.4 mW at 160 MHz.
+     - moderate
+     - Early registered enables only where the close pipeline knows the condition a cycle ahead (bank phases, window
+       load strobes, OCC, RET, SEQ). The merge and payload gates keep same-cycle enables, placed beside their
+       gather selection or given load enables with their power; every gate's method is listed.
+     - run S1, trial P3: the power rules in all twelve runs at 6.25 ns with P3 and P4, a check that each registered
+       enable equals the one it replaces (seen to fail on a RET enable without its queue term), and the gate list
+       with each enable's method; sign-off's gating checks come with the job
+   * - P4
+     - A frame decode registered behind S0 loads the in-use configuration one edge after the frame's first beat
+       gathers, so with CEILING written from 600 to 300 a pair that sums to 450 merges under the old ceiling, and
+       the first event of a frame with MERGE_EN off merges.
+     - serious
+     - S1 takes the staged values when the head beat opens a new frame, found by the close's own test against the
+       open tag and row, and the in-use registers and the ring unit's gate load at the edge that issues that beat.
+     - run S1, trial P4: the registers run at both periods, and a copy that switches one edge late fails it on the
+       pair summing to 450; the netlist runs come with the job
+   * - P5
+     - The clock report read the constraints before the clocks were propagated, so enables launched from the event
+       pins read about 2.4 ns too good: the ring core gate at 1.058 ns from a register, against sign-off's 0.256 ns
+       from ``evt_in_data[24]``.
+     - moderate
+     - The report reads the constraints on the built tree, as the routing stages do, with the flow's library and the
+       routed layout extracted at each corner, and the specification's statement of its offset is corrected.
+     - run C5: the report's enable slacks equal sign-off's on all 165 gates at slow and fast on release 4.0's
+       layout (the ring core gate at 0.175 ns from ``evt_in_data[24]``), and ``make clock-report-bad`` fails it on a
+       late event bit
