@@ -1602,7 +1602,9 @@ Speed grade icr_160
 ``icr_160`` is the block at 160 MHz, for the chip's grade that reads the sensor at 78,125 frames per second with
 eight core cycles per sensor row. It is a level of its own beside ``icr`` and ``icr_d3``, with the top module
 ``icr_160``: the block's function at ring depth 4, its ports, outline, pins and macro places, so that the chip can
-place either grade in the same slot. It is in trial and not signed off.
+place either grade in the same slot. Throughput stays 1000 events per 1000 core cycles, now 160 M events/s. The
+level is in trial and not signed off: it builds from revision 5's RTL, which misses 6.25 ns in three classes (run
+S1), and the schedule and enables below are the changes that its own RTL will carry.
 
 Clocks and constraints
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1639,6 +1641,64 @@ TRIAL=FOLDER``) and builds in a folder of its own.
 
 The level uses the block's cells and macros, so every structure that it shares with the block in one chip library is
 the kit's. Only its top is its own.
+
+Bank schedule at 6.25 ns
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 6.25 ns the bank read does not fit one cycle: 5.45 ns of macro access at slow, 0.50 ns of scan flop setup and
+about 0.9 ns of wire and buffers against 6.06 ns. Closes must stay three cycles apart, since three-beat rows run
+without a stall. ``icr_160`` will therefore launch the read at the close edge C instead of C+1, with the bank enables
+decoded a cycle earlier from the issuing close, and give the read two cycles to its capture (Design review, P1). The
+occupancy bit of row r+4 is looked up once at the issue and registered beside the close token.
+
++-------+--------------------------------+-------------------------------------+-----------------------+-----------------------+
+| edge  | bank gate                      | macro and control registers         | capture registers     | window                |
++=======+================================+=====================================+=======================+=======================+
+| C-1   | passes if row r+4 is occupied, | read of row r+4 loaded from the     | take row r+3          | strobe of entry       |
+|       | enable from the issuing close  | token in S2                         |                       | (r-1) mod 4           |
++-------+--------------------------------+-------------------------------------+-----------------------+-----------------------+
+| C     | passes                         | read of row r+4 launched, write of  | hold row r+3          | entry (r-1) mod 4     |
+|       |                                | row r loaded                        |                       | takes row r+3         |
++-------+--------------------------------+-------------------------------------+-----------------------+-----------------------+
+| C+1   | held back                      | no edge, read data held             | hold row r+3          |                       |
++-------+--------------------------------+-------------------------------------+-----------------------+-----------------------+
+| C+2   | passes                         | write of row r, or the next close's | take row r+4, two     |                       |
+|       |                                | read                                | cycles after the read |                       |
++-------+--------------------------------+-------------------------------------+-----------------------+-----------------------+
+| C+3   | next close                     |                                     |                       | entry r mod 4 takes   |
+|       |                                |                                     |                       | row r+4               |
++-------+--------------------------------+-------------------------------------+-----------------------+-----------------------+
+
+The bank sees no access between a read and its capture. A multicycle of 2 for setup and 1 for hold covers the
+macros' read data pins into the capture registers only, in the func mode. Its property (no access on that bank
+between the read and its capture, capture only at the second edge, scan_en low, with the stale access repeated after
+a clk_core reset allowed) is asserted in the bench's RTL checks and proved per bank by k-induction, each seen to
+fail on a capture one edge early. Run S1 weighed this schedule against a second set of 512 capture registers reading
+a row further ahead, which costs 5.95% of cell area.
+
+Gate enables at 6.25 ns
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A pin of the event input will reach only S0's registers, the skid and the ready logic. The frame decode moves behind
+S0 without a stage: S1 takes the staged configuration when the head beat opens a new frame, found by the close's
+own test against the open tag and row, and the in-use registers and the ring unit's gate load at the edge that
+issues that beat (Design review, P4). Gate enables follow one of three methods (Design review, P3):
+
++------------------------------------------------+-------------------------------------------------------------+
+| gates                                          | enable                                                      |
++================================================+=============================================================+
+| bank phase, OCC, RET, SEQ, the window's tile   | registered beside the gate a cycle ahead, from the close    |
+| gates                                          | pipeline; SEQ keeps the head beat's close request           |
+|                                                | same-cycle                                                  |
++------------------------------------------------+-------------------------------------------------------------+
+| merge, gather and the 24 payload gates         | same-cycle, since they depend on the beat in S0 and on the  |
+|                                                | window as the coming edge leaves it; placed beside their    |
+|                                                | gather selection                                            |
++------------------------------------------------+-------------------------------------------------------------+
+| every other gate                               | as in revision 5, same-cycle from registers; S0's port and  |
+|                                                | skid gates from ``evt_in_valid``, kept only if sign-off's   |
+|                                                | gating check leaves them margin                             |
++------------------------------------------------+-------------------------------------------------------------+
 
 Revision field of both grades
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
