@@ -1672,9 +1672,10 @@ occupancy bit of row r+4 is looked up once at the issue and registered beside th
 The bank sees no access between a read and its capture. A multicycle of 2 for setup and 1 for hold covers the
 macros' read data pins into the capture registers only, in the func mode. Its property (no access on that bank
 between the read and its capture, capture only at the second edge, scan_en low, with the stale access repeated after
-a clk_core reset allowed) is asserted in the bench's RTL checks and proved per bank by k-induction, each seen to
-fail on a capture one edge early. Run S1 weighed this schedule against a second set of 512 capture registers reading
-a row further ahead, which costs 5.95% of cell area.
+a clk_core reset allowed) is to be asserted in all twelve runs and proved per bank by k-induction, each seen to fail
+on a capture one edge early. In run S1 the trial's RTL checks carried the assertion, and the proof passed for the
+sequencer with one bank. S1 weighed this schedule against a second set of 512 capture registers reading a row
+further ahead, which costs 5.95% of cell area.
 
 Gate enables at 6.25 ns
 ~~~~~~~~~~~~~~~~~~~~~~~
