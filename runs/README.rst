@@ -259,6 +259,13 @@ only show what the tree and the hold repair must cover. Area is the standard-cel
 |      |            | ns, clock-ratio  |         |         |            |          |     |               |
 |      |            | figures derived  |         |         |            |          |     |               |
 +------+------------+------------------+---------+---------+------------+----------+-----+---------------+
+| S1   | 600cd98    | icr_160 at 6.25  | -0.242  | -3.913  |            |          |     | 498,412       |
+|      |            | ns, detailed     |         |         |            |          |     | (synthesis)   |
+|      |            | placement        |         |         |            |          |     |               |
++------+------------+------------------+---------+---------+------------+----------+-----+---------------+
+| S1   | 600cd98    | icr_160 at 6.25  | -0.564  | -8.196  | +0.092 /   | 0        |     |               |
+|      |            | ns, global route |         |         | +0.061     |          |     |               |
++------+------------+------------------+---------+---------+------------+----------+-----+---------------+
 
 Rows marked s/o are sign-off's own figures, over all path groups, with its extraction; the others are the flow's.
 After the clock tree, hold is given at the slow and the fast corner. The clock tree and routing runs use the RTL of
@@ -271,7 +278,10 @@ power attempt and the hold margins by path class (Y3, the layouts of release 4.0
 metal-only drill on release 4.0's base (D4, its description in ``d4_revision6/``), ``r4_release_4_0.rst`` for
 ``make signoff`` on the build inputs of release 4.0 (R4), its release bars (V4) and CI, ``c4_capture_occ.rst`` for the bank
 read capture before and after the capture gate and the OCC enable gap (C4), ``c5_clock_report.rst`` for the clock
-report brought to sign-off's reading of the enables on release 4.0 rebuilt (C5),
+report brought to sign-off's reading of the enables on release 4.0 rebuilt (C5), ``t5_bench_periods.rst`` for the
+bench's clock-ratio figures derived from the periods (T5), ``s1_icr_160_trial.rst`` for the level ``icr_160`` at
+6.25 ns and its trial fixes (S1 of ``icr_160``, with the trials' own records in ``s1_trial/``; the earlier S1 is the
+synthesis at both depths),
 ``s1_depth.rst``, ``p1_placement.rst``, ``i1_idle_power.rst``, ``c1_trunk.rst``, ``r1_route.rst``,
 ``r2_route.rst``, ``r3_route.rst`` (also R4), and ``freeze.rst`` for the RTL freeze, ``f1_frozen.rst`` for the layout
 of the frozen RTL, ``f2_closure.rst`` for its closure and ``n1_macro_gap.rst`` for the NW.b1 study of the macro gaps,
