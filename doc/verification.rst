@@ -691,12 +691,38 @@ they now stand in ``tb/`` (corners frames I and J, and reset_ring), and the deri
 needs. On the depth-4 RTL, row 0 taken as having a row above fails corners and a ring reset released an edge early
 fails reset_ring. Run T3 records this and the answers to the survivors of the extra draws.
 
+Speed grade icr_160
+-------------------
+
+The level's bench is the block's, patched by ``levels/icr_160/03_bench.patch``, which changes the module name of the
+device under test and nothing else, and its design file gives every run ``+period_ns=6.25``. The revision patch
+sets the expected revision to 8, so the bench expects ID 0x1C48. The probes inside the design keep their names.
+
+On revision 5's RTL at 6.25 ns (run S1) the bench passes 17 of 17 items through sign-off's bench, all twelve runs
+with the clock-ratio figures derived for 160 MHz, and the power rules pass in all twelve runs. The trials of run S1
+carry checks of their own, each seen to fail once:
+
++-------------------------------------------+------------------------------------------+-------------------------------+
+| check                                     | runs                                     | seen to fail on               |
++===========================================+==========================================+===============================+
+| bank read property: no access between a   | RTL runs with ``ICR_RTL_CHECKS``, both   | a capture one edge early, in  |
+| read and its capture, capture at the      | P1 candidates; k-induction at depth 24   | the run and in the proof      |
+| second edge, scan_en low                  | on the sequencer with one bank           |                               |
++-------------------------------------------+------------------------------------------+-------------------------------+
+| each early registered enable equals the   | twelve runs at 7.1428 ns on P3 and P4    | a RET enable without its      |
+| same-cycle enable it replaces             |                                          | queue term                    |
++-------------------------------------------+------------------------------------------+-------------------------------+
+| configuration switch at a frame's first   | registers run at both periods on P4      | a copy of P4 that switches    |
+| beat                                      |                                          | one edge late                 |
++-------------------------------------------+------------------------------------------+-------------------------------+
+
 What was not run
 ----------------
 
 The snapshot bound of 10 clk_ring cycles is derived from the RTL and not measured, and the testbench waits twice as
-long. With clk_core at 160 MHz the twelve runs were run on the RTL in Verilator only, not in the four-state simulator
-and not on netlists. The testbench runs at depth 3 only on the derivative's copy. The slot order assertion runs only on the RTL. The power rules run with the own checks and in CI, on the RTL only.
+long. With clk_core at 160 MHz the twelve runs were run on the RTL only, in Verilator and with the power rules in the
+four-state simulator, and not on netlists; mutants and coverage were not drawn at 160 MHz. No ``icr_160`` layout
+was routed or signed off. The testbench runs at depth 3 only on the derivative's copy. The slot order assertion runs only on the RTL. The power rules run with the own checks and in CI, on the RTL only.
 The ECO stage's bad start and the own checks of an ECO need a routed base and run outside CI, and no ECO is under
 ``eco/`` now. The gate-level runs of the testbench on the routed netlist belong to sign-off and are recorded with it
 in the runs.
