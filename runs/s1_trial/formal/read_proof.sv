@@ -15,6 +15,10 @@ module read_proof
   input  logic                  retire_free,
   input  logic                  rowbuf_nonempty,
   input  logic                  pick_keep,
+`ifdef EARLY_ENABLES
+  input  logic                  pick_merge,
+  input  logic                  gather_event,
+`endif
   input  logic [3:0]            entry_valid,
   input  logic [BANK_WIDTH-1:0] write_data
 );
@@ -22,6 +26,7 @@ module read_proof
   logic                  started = 1'b0;
   logic                  issue_close;
   logic                  bank_enable_next;
+  logic                  bank_enable_after;
   logic                  bank_load_read_next;
   logic [7:0]            bank_read_address;
   logic                  bank_read_enable;
@@ -51,6 +56,12 @@ module read_proof
     .issue_close         (issue_close),
     .rowbuf_nonempty     (rowbuf_nonempty),
     .pick_keep           (pick_keep),
+`ifdef EARLY_ENABLES
+    .pick_merge          (pick_merge),
+    .gather_event        (gather_event),
+    .retire_take_next    (),
+    .bank_enable_after   (bank_enable_after),
+`endif
     .entry_valid         (entry_valid),
     .close_now           (),
     .close_next          (),
@@ -85,6 +96,9 @@ module read_proof
     .rst_n          (rst_n),
     .scan_en        (scan_en),
     .enable_next    (bank_enable_next),
+`ifdef EARLY_ENABLES
+    .enable_after   (bank_enable_after),
+`endif
     .load_read_next (bank_load_read_next),
     .read_address   (bank_read_address),
     .read_enable    (bank_read_enable),
@@ -164,6 +178,18 @@ module read_proof
       read_held: assert (!(bank.memory_enable && bank.read) || bank.enable || repeat_allowed);
     end
   end
+
+`ifdef EARLY_ENABLES
+  // The registered gate enables cover every flop of the close pipeline and of the bank's phase that is set, so
+  // neither gate holds back the edge that clears it
+  always_comb begin
+    if (started && rst_n) begin
+      close_open_held: assert (sequencer.close_open || !(sequencer.close_a_valid || sequencer.close_b_valid
+                                                         || sequencer.write_phase || sequencer.read_phase));
+      phase_open_held: assert (bank.phase_open || !(sequencer.write_phase || bank.enable));
+    end
+  end
+`endif
 
 `ifdef PREFETCH
   // A read's phase flops are set only beside the write's, whose own term keeps the close gate open
