@@ -721,8 +721,9 @@ What was not run
 
 The snapshot bound of 10 clk_ring cycles is derived from the RTL and not measured, and the testbench waits twice as
 long. With clk_core at 160 MHz the twelve runs were run on the RTL only, in Verilator and with the power rules in the
-four-state simulator, and not on netlists; mutants and coverage were not drawn at 160 MHz. No ``icr_160`` layout
-was routed or signed off. The testbench runs at depth 3 only on the derivative's copy. The slot order assertion runs only on the RTL. The power rules run with the own checks and in CI, on the RTL only.
+four-state simulator, and not on netlists. Sign-off's mutant draw and coverage ran on revision 5's RTL at 160 MHz in
+CI (30 of 30 and 17 of 20 caught, 99.0% of lines and 98.4% of branches), but not on the trials' RTL. No ``icr_160``
+layout was routed or signed off. The testbench runs at depth 3 only on the derivative's copy. The slot order assertion runs only on the RTL. The power rules run with the own checks and in CI, on the RTL only.
 The ECO stage's bad start and the own checks of an ECO need a routed base and run outside CI, and no ECO is under
 ``eco/`` now. The gate-level runs of the testbench on the routed netlist belong to sign-off and are recorded with it
 in the runs.

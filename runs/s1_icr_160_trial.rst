@@ -176,3 +176,86 @@ only the large steps are the fixes' own: P1 closes the bank read by over 4 ns, P
 configuration and the ring unit's gate, and P3 lifts every registered enable by 0.5 to 4.4 ns and the merge gate by
 0.6 ns. P1 (a) costs 9 flops and 0.15% of cell area and is the one the job should take; (b) costs 538 flops, 5.95% of
 cell area (starting utilization 0.5444) and about 1.2 to 1.5 mW.
+
+All three fixes together
+------------------------
+
+P1 (a) does not apply on top of P3, since both move the bank enables a cycle ahead. ``s1_trial/s1_combined`` stacks
+P4, P3 and P1 (a) reworked: the phase gate's registered enable follows the new schedule, and the issuing close's read,
+known only in its own cycle, joins it beside the gate, so the gate's enable still equals the same-cycle one before
+every edge. ``s1_combined_g`` adds one more fix for the path that the stack left lowest, the issuing close's bank
+enable through the 256-way occupancy lookup: the lookup moves one close earlier into a flop. Its record
+(``s1_trial/s1_combined.rst``) has every gate region at both stages.
+
+Both builds pass the bench (17 of 17 items at 6.25 ns), the power rules and the bank read check in all twelve runs,
+the early-enable check, and the bank read proof by k-induction at depth 24 with its bad variant failing from reset.
+Short_rows has no stall in rows 2 to 255.
+
++--------------------------------+-------------+-------------+-------------+-------------+
+| class, global route            | plain       | P3 and P4   | all three   | all three   |
+|                                |             |             |             | and 04      |
++================================+=============+=============+=============+=============+
+| bank read into capture         | -0.533 (17) | -0.075 (5)  | +4.012      | +3.420      |
++--------------------------------+-------------+-------------+-------------+-------------+
+| event input                    | -0.501 (11) | +0.209      | +0.085      | +0.277      |
++--------------------------------+-------------+-------------+-------------+-------------+
+| ring core gate from a port     | -0.624 (1)  | none        | none        | none        |
++--------------------------------+-------------+-------------+-------------+-------------+
+| S0 port and skid gates (port)  | +0.735      | +0.671      | +0.593      | +0.371      |
++--------------------------------+-------------+-------------+-------------+-------------+
+| bank phase gates               | +0.539      | +4.738      | +0.461      | +0.928      |
++--------------------------------+-------------+-------------+-------------+-------------+
+| payload gates                  | +0.348      | +0.153      | +0.341      | +0.490      |
++--------------------------------+-------------+-------------+-------------+-------------+
+| merge gate                     | +0.352      | +1.112      | +1.357      | +0.975      |
++--------------------------------+-------------+-------------+-------------+-------------+
+| merge loop                     | +0.352      | +0.143      | +0.133      | +0.465      |
++--------------------------------+-------------+-------------+-------------+-------------+
+| crossings                      | +4.412      | +4.114      | +3.926      | +3.906      |
++--------------------------------+-------------+-------------+-------------+-------------+
+| rest                           | -0.198 (5)  | -0.246 (10) | +0.096      | +0.508      |
++--------------------------------+-------------+-------------+-------------+-------------+
+
++---------------------------------+--------------+--------------+--------------+
+|                                 | plain        | all three    | all three    |
+|                                 |              |              | and 04       |
++=================================+==============+==============+==============+
+| cells                           | 27,526       | 28,008       | 27,916       |
++---------------------------------+--------------+--------------+--------------+
+| flops                           | 6,105        | 6,130        | 6,131        |
++---------------------------------+--------------+--------------+--------------+
+| starting utilization            | 0.5334       | 0.5352       | 0.5345       |
++---------------------------------+--------------+--------------+--------------+
+| full load, typical (estimate)   | 28.106 mW    | 29.628 mW    | 29.583 mW    |
++---------------------------------+--------------+--------------+--------------+
+| blanked frame and idle share    | 3.465 mW,    | 3.915 mW,    | 4.064 mW,    |
+|                                 | 12.3%        | 13.2%        | 13.7%        |
++---------------------------------+--------------+--------------+--------------+
+| hold at global route, slow /    | +0.092 /     | +0.011 /     | +0.210 /     |
+| fast                            | +0.061       | +0.054       | +0.090       |
++---------------------------------+--------------+--------------+--------------+
+
+With the three fixes no class fails at placement or after global route, and with 04 no path is under the +0.10 ns
+aim. Every class is then within 5% of the period (0.31 ns), the bar for starting detailed routing. Full-load power
+stays under the aim of 30.98 mW on both builds (1.35 and 1.40 mW under), and the idle share of 13.7% with 04 is over
+the aim of 13.5% and under the limit of 15%, most of its rise in the clock tree and buffers, which move from build to
+build. The power figures are estimates at the typical corner from the router's wire estimate, without hold repair.
+
+What remains
+------------
+
+- The merge's gather sums into the payload registers failed on every build before the three fixes stood together and
+  read +0.13 to +0.19 ns on the stack; they are the next class to watch.
+- The event input's worst path is now S0's own tile decode (+0.085 to +0.277 ns), and S0's port gate from
+  ``evt_in_valid`` needs sign-off's gating check.
+- The bank-into-window popcount (+0.645 ns) and the merge loop (+0.133 to +0.465 ns) stay one cycle.
+- Hold of the stack read +0.011 ns at slow after global route, under the budget of +0.05 ns, which the hold repair
+  on the routed layout is there to settle.
+- Classes that no patch touches moved by up to 0.9 ns between builds, so differences of a few tenths between columns
+  are placement, not the patches.
+- The interface's rule for a register write against a frame boundary changes in one point with P4 and must be
+  revised before P4 goes into the RTL.
+- Not run on any trial: detailed routing, extraction, sign-off's timing and gating checks, the clock report,
+  equivalence and gate-level runs, and the idle breakdown. The plain level ran through CI's steps (bench, mutants
+  and coverage at 6.25 ns, power rules, bench faults, placement, equivalence, early sign-off, floorplan check).
+
