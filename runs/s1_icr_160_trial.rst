@@ -18,8 +18,12 @@ their recorded digests::
   BASE digest f7c3000c8f7ac626185e07cdd92d23e68b42e4575ad9a8352d5c534c759ff66e, instances 131919, macros 10, ...
   PASS level_digest: icr_d3 built to the released digest 289c1ba56a843f7e221b31bfc670d266b981e0f1609c5b5395f6f57b7c4e9b1e
 
+After the synthesis script learned to read a trial's constraints (commit 743eabf), both were built again: the
+block's netlist came out byte for byte the same, so no layout stage ran again, and ``icr_d3`` rebuilt to its digest.
 ``make early`` passed lock, sdc, constrained and exceptions on the block and on ``icr_160`` (crossing and core
-reset bounds of 7.1428 and 6.25 ns).
+reset bounds of 7.1428 and 6.25 ns). CI on commit 92eb07f, a fresh clone with an empty HOME, passed 29 of 29 steps in
+1,527 s, with ``icr_160`` in a stream of its own: bench, mutants and coverage at 6.25 ns, power rules, bench faults,
+placement, equivalence, early sign-off and the floorplan check.
 
 The plain level
 ---------------
