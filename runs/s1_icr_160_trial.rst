@@ -118,8 +118,9 @@ The clock tree stage's region table at the slow corner, from its placement estim
 
 The own checks read the level's constraints. The clock report on the tree stage's layout (``make LEVEL=icr_160
 clock-report``, a placement estimate, since no routed layout exists) reads the ring core gate at -0.943 ns from
-``evt_in_data[24]``, where the block's tree stage reads -0.021 ns from ``evt_in_data[25]`` at 7.1428 ns; the
-difference is the 0.893 ns of period and 0.027 ns of uncertainty. On that estimate the report's clk_core insertion is
+``evt_in_data[24]``, where the block's tree stage reads -0.021 ns from ``evt_in_data[25]`` at 7.1428 ns. The
+shorter period takes 0.893 ns of the difference, the smaller uncertainty gives 0.027 ns back, and the other 0.056 ns
+is the other placement. On that estimate the report's clk_core insertion is
 2.996 ns at slow for ``icr_160`` and 3.271 ns for the block, whose routed layout reads 2.731 ns (run C5), so the tree
 stage's estimate judges neither tree.
 
