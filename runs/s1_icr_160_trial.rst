@@ -38,7 +38,10 @@ The bench (all twelve runs at ``+period_ns=6.25`` through sign-off's bench, ``ma
 pass in all twelve runs at 6.25 ns on the combined trial of P3 and P4.
 
 Setup slack by class (``make LEVEL=icr_160 slack-classes``), worst slack with failing endpoints in parentheses.
-Placement times ideal clocks; global route times the built tree with the constraints read on it. The block's row is
+Placement times ideal clocks; global route times the built tree with the constraints read on it and the stage's own
+parasitics. The table's session opens the saved stage afresh, and its port-started paths read up to 0.16 ns apart
+from the stage's own summary (the ring core gate at -0.624 ns here, -0.564 ns in the stage's gating line; on trial
+P1 (a) the summary read worse). The cause was not traced. The block's row is
 the same stage of the block at 7.1428 ns, from the main build.
 
 +---------------------------------+---------------+---------------+---------------+------------------------------------------------+
@@ -127,9 +130,9 @@ stage's estimate judges neither tree.
 Global routing has no overflow (89 edges over the adjusted capacity with free tracks). Hold at global route is
 +0.061 ns at the fast corner.
 
-Full-load power of the plain level at global route (``make LEVEL=icr_160 route-estimate idle-power
-CHECKS_STAGE=7_global_route``, the workload simulated at 6.25 ns on the globally routed netlist, the router's wire
-estimate, typical corner)::
+Full-load power of the plain level at global route (``make LEVEL=icr_160 idle-power CHECKS_STAGE=7_global_route
+CHECKS_SPEF=build/icr_160/pnr/7_global_route_slow.spef``, which reads the layout, netlist and wire estimate that the
+global route stage writes, with the workload simulated at 6.25 ns on that netlist, typical corner)::
 
   PASS idle_power: idle 3.465 mW is 12.3% of full load 28.106 mW, standard cells (limit 15%)
 

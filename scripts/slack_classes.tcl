@@ -14,8 +14,16 @@ if {[scan $database %d stage] == 1 && $stage <= 5} {
   read_constraints_on_tree
 }
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+# A globally routed stage is read with the parasitics that the stage itself wrote from its routes, one file
+# per corner, so that the table agrees with the stage's own timing summary.
 if {$stage >= 7} {
-  estimate_parasitics -global_routing
+  foreach corner [dict keys $corners] {
+    set spef $build_dir/[file rootname $database]_$corner.spef
+    if {![file exists $spef]} {
+      stage_fail "no parasitics of the global routes for corner $corner ($spef)"
+    }
+    read_spef -corner $corner $spef
+  }
 } else {
   estimate_parasitics -placement
 }

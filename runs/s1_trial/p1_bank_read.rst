@@ -267,8 +267,35 @@ Not run
   of this trial), not in the sign-off bench, whose netlist runs cannot see inside the design. No gate-level
   simulation was run.
 - The proof uses the proofs' own model of the gating cell and a macro whose read word is free at every edge.
-- The power of (b) is an estimate from another level's figures at typical. Neither candidate's power was measured.
+- The power of (b) was first an estimate from another level's figures at typical; the next section measures both.
 - The multicycle fragment names the 256x64 macro, so it serves ring depth 4 only.
 - The trial builds were first synthesized without clocks, because synthesis could not read the trial's constraint
   wrapper. The synthesis script now reads the constraints and trial folders and stops on a constraint file that it
   cannot read. All figures above are from the rebuilt trials, and the plain level's netlist did not change.
+
+After the bench's figures were derived
+--------------------------------------
+
+With the bench deriving its clock-ratio figures from the periods (run T5), both candidates pass the sign-off bench at
+6.25 ns, 17 of 17 items with all twelve runs. The idle check then ran on each candidate's globally routed layout
+(``make LEVEL=icr_160 TRIAL=... global-route idle-power CHECKS_STAGE=7_global_route``), the workload
+simulated at 6.25 ns on that netlist, with the router's wire estimate at the typical corner:
+
++------------------------------+--------------+--------------+--------------+
+|                              | icr_160      | (a)          | (b)          |
++==============================+==============+==============+==============+
+| full load, estimate          | 28.106 mW    | 29.493 mW    | 30.342 mW    |
++------------------------------+--------------+--------------+--------------+
+| blanked frame, idle share    | 3.465 mW,    | 3.830 mW,    | 3.763 mW,    |
+|                              | 12.3%        | 13.0%        | 12.4%        |
++------------------------------+--------------+--------------+--------------+
+| cells without a unit's name  | 17.209 mW    | 18.496 mW    | 18.598 mW    |
+| (tree and repair), full load |              |              |              |
++------------------------------+--------------+--------------+--------------+
+
+The named units change by less than 0.03 mW between the three builds. Nearly all of (a)'s 1.39 mW over the plain
+level is in the cells without a unit's name, the clock tree and the repair's buffers, which move from build to build
+(run S1 saw the same on the stacked trials). (b) reads 0.85 mW over (a), the prefetch and its leaves, below the
+earlier estimate of 1.2 to 1.5 mW. These builds' clk_core slack at global route, -1.216 ns on (a) and -0.332 ns on
+(b), comes from the event input and ring gate paths that neither candidate touches.
+

@@ -84,7 +84,11 @@ to 7 and the class script were run on it in a folder of their own.
 Bench and power rules
 ---------------------
 
-The bench in this tree is not yet derived for 6.25 ns, and the plain level fails three runs at that period on
+Once the bench derived its clock-ratio figures from the periods (run T5), ``make LEVEL=icr_160
+TRIAL=runs/s1_trial/p34_combined power-rules`` passed all twelve runs at 6.25 ns, as did the plain level's. The rest
+of this section is from before that change.
+
+The bench in this tree was not yet derived for 6.25 ns, and the plain level failed three runs at that period on
 figures that depend on the clock ratio. Each trial fails exactly these three, at the same simulated times, and no
 rule of ``tests/icr_power_rules.sv`` fires.
 

@@ -317,7 +317,7 @@ Cells, flops and area are synthesis's counts, and the utilization is the floorpl
 (``make ... floorplan-check``, 8 of 8 checks passed on both builds). The flops of S1 are those of P3+P4 and candidate (a)'s, less the lookup flop
 that both had.
 
-The power figures are estimates: ``make LEVEL=icr_160 TRIAL=... route-estimate idle-power CHECKS_STAGE=7_global_route
+The power figures are estimates: ``make LEVEL=icr_160 TRIAL=... idle-power CHECKS_STAGE=7_global_route
 CHECKS_SPEF=build/.../pnr/7_global_route_slow.spef``, the workload run on the globally routed netlist weighed at the
 typical corner with the router's estimate of the wires, the same method as the plain level's figures. Full load is
 29.63 mW on S1 and 29.58 mW on S1 + 04, under the 30.98 mW that the plan allows. The idle shares pass the 15% limit,
