@@ -141,15 +141,3 @@ slack-classes: $(PNR_DIR)/$(CLASS_STAGE).odb
 		|| { tail -n 20 $(CLASS_DIR)/$(CLASS_STAGE).log; echo "FAIL slack_classes: can't run the timer"; exit 1; }
 	@grep -E '^(CLASS|CLASSES) ' $(CLASS_DIR)/$(CLASS_STAGE).log
 	@grep -q '^CLASSES ' $(CLASS_DIR)/$(CLASS_STAGE).log || { echo "FAIL slack_classes: no table"; exit 1; }
-
-# ROUTE ESTIMATE
-# A globally routed stage written as the own checks read a layout (DEF, netlist and the router's estimate as
-# SPEF for each corner), so that the idle check can weigh a trial before detailed routing:
-# make route-estimate idle-power CHECKS_STAGE=7_global_route CHECKS_SPEF=$(PNR_DIR)/7_global_route_slow.spef
-ESTIMATE_STAGE ?= 7_global_route
-
-.PHONY: route-estimate
-route-estimate: $(PNR_DIR)/$(ESTIMATE_STAGE).odb
-	@$(PNR_ENV) ESTIMATE_STAGE=$(ESTIMATE_STAGE) laypnr -threads $(PNR_THREADS) -no_init -exit scripts/route_estimate.tcl \
-		> $(PNR_DIR)/logs/route_estimate.log 2>&1 || { tail -n 20 $(PNR_DIR)/logs/route_estimate.log; exit 1; }
-	@grep '^ESTIMATE ' $(PNR_DIR)/logs/route_estimate.log
