@@ -4,6 +4,6 @@
 // this file.
 package icr_expected_pkg;
 
-  localparam bit [3:0] METAL_REVISION = 4'd5;  // ID bits 3:0 of revision 5
+  localparam bit [3:0] METAL_REVISION = 4'd6;  // ID bits 3:0 of revision 6
 
 endpackage

@@ -33,9 +33,9 @@ module icr_ring
   localparam logic [7:0]  ADDRESS_ID        = 8'h07;
   localparam logic [9:0]  CEILING_RESET     = 10'd600;
 
-  // Block code 0x1C, ring depth in bits 7:4, metal revision in bits 3:0 (5 for revision 5)
+  // Block code 0x1C, ring depth in bits 7:4, metal revision in bits 3:0 (6 for revision 6)
   localparam logic [15:0] IDENTIFIER        = 16'h1C00 | 16'(RING_DEPTH << 4);
-  localparam logic [3:0]  REVISION          = 4'd5;
+  localparam logic [3:0]  REVISION          = 4'd6;
 
   // CROSSING SIGNALS
   logic        config_request;      // clk_ring, config_data is stable while it is high
@@ -254,6 +254,8 @@ module icr_ring
   logic        snapshot_acknowledge_sync;
   logic        config_capture;
   logic        config_fresh;
+  logic [1:0]  config_settle;       // both set once config_request_sync shows a level sampled after the reset
+  logic        config_armed;        // config_request was seen low after the reset
   logic        snapshot_idle;
   logic        snapshot_start;
   logic        hold_valid;
@@ -270,13 +272,28 @@ module icr_ring
     .q    ({config_request_sync, snapshot_acknowledge_sync})
   );
 
+  // A transfer already up when the core leaves reset may have started before a write that the ring side
+  // took during the reset. Only a transfer whose request rises after the core has seen it low counts as
+  // fresh, and an earlier one is staged and acknowledged, after which the ring side sends another.
   assign config_capture = config_request_sync && !config_acknowledge;
-  assign config_fresh   = config_capture && config_data[11] && fetch_request;
+  assign config_fresh   = config_capture && config_data[11] && fetch_request && config_armed;
 
   // A new snapshot waits for the configuration after a core reset, which
   // comes only after the ring has stopped sampling an aborted request.
   assign snapshot_idle  = cfg_ready && !snapshot_request && !snapshot_acknowledge_sync;
   assign snapshot_start = snapshot_idle && (hold_valid || snap_valid);
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      config_settle <= 2'b00;
+      config_armed  <= 1'b0;
+    end else begin
+      config_settle <= {config_settle[0], 1'b1};
+      if (config_settle[1] && !config_request_sync) begin
+        config_armed <= 1'b1;
+      end
+    end
+  end
 
   // Handshake levels
   always_ff @(posedge clk_core or negedge rst_core_n) begin
