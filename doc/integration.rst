@@ -159,7 +159,8 @@ in short:
 |                | flight completes or is abandoned whole.                                                            |
 +----------------+----------------------------------------------------------------------------------------------------+
 
-The chip must keep the other two clocks running while one domain leaves reset. A clk_core reset ends only after a flush
+The chip must keep the other two clocks running while one domain leaves reset. A clock may stop while its own domain
+is held in reset. A clk_core reset ends only after a flush
 acknowledged by clk_link and a configuration transfer from clk_ring, and a clk_link reset ends only after a flush
 acknowledged by clk_core. In the workload run on the routed netlist, ``evt_in_ready`` rose 30 clk_core cycles after
 ``rst_core_n`` at power-up. With ``test_mode`` at 1 the reset pins reach the flops directly, so the tester controls
@@ -484,7 +485,8 @@ What the chip must provide
 
 - clk_core at 140 MHz to the pin at the southwest corner, balanced with the zero-suppression block as given under
   Clocks, and clk_link at 100 MHz and clk_ring at 20 MHz to their pins, each from a driver no weaker than sg13g2_buf_8.
-- The three resets, each asserted alone or together, with the other clocks running while one domain leaves reset.
+- The three resets, each asserted alone or together, with the other clocks running while one domain leaves reset. A
+  clock may stop while its own domain is held in reset.
 - ``scan_en`` and ``test_mode`` held at 0 in functional mode, and the shift conditions of the section above in test.
 - The neighbors' timing within the port budgets, against the mean clock arrivals above, and within the drivers and
   loads assumed.

@@ -129,7 +129,7 @@ Registers
 ---------
 
 The register file is in the clk_ring domain. Unused bits read 0. A write to a read-only or unknown address is ignored,
-and a read of an unknown address returns 0. The table gives revision B. Release 1.2 has the same registers with ID
+and a read of an unknown address returns 0. The table gives release 5.0. Release 1.2 has the same registers with ID
 0x1C43, and release 1.1 reads 0 in FRAME bits 14:13 and 0x1C42 in ID.
 
 +------+-------------+--------+---------+-----------------------------------------------------------------------+
@@ -150,17 +150,18 @@ and a read of an unknown address returns 0. The table gives revision B. Release 
 | 0x06 | FRAME       | RO     | 0x0000  | [15] a frame has completed since the clk_ring reset, [14] LOST,       |
 |      |             |        |         | [13] NEW, [5:0] the tag of the last completed frame                   |
 +------+-------------+--------+---------+-----------------------------------------------------------------------+
-| 0x07 | ID          | RO     | 0x1C44  | [15:8] 0x1C, [7:4] ``RING_DEPTH``, [3:0] revision, 4 in revision B    |
-|      |             |        |         |                                                                       |
+| 0x07 | ID          | RO     | 0x1C46  | [15:8] 0x1C, [7:4] ``RING_DEPTH``, [3:0] revision. 0x1C46 on ``icr``, |
+|      |             |        |         | 0x1C33 on ``icr_d3`` and 0x1C48 on ``icr_160``                        |
 +------+-------------+--------+---------+-----------------------------------------------------------------------+
 
-ID bits 3:0 hold the revision of the layout. Release 1.0 reads 1, release 1.1 reads 2, release 1.2 reads 3 and
-revision B, an all-layer revision, reads 4. Every later revision raises it by one, whether it changes metal alone or
-every layer. Bits 15:4 do not change between releases. Each of the four bits comes from a tie-high and tie-low pair and
+ID bits 3:0 hold the revision of the layout. Release 1.0 reads 1, release 1.1 reads 2, release 1.2 reads 3,
+revision B (release 3.0), an all-layer revision, reads 4, release 4.0 reads 5 and release 5.0 reads 6. Every later
+revision raises it by one, whether it changes metal alone or every layer. Bits 15:4 do not change between releases. Each of the four bits comes from a tie-high and tie-low pair and
 is set by metal and vias alone, so a change made in metal alone raises the revision too. Software can therefore tell
 apart every layout of the block, including the metal revisions of one set of base layers. The derivative
 ``icr_d3`` has base layers of its own, so its revision starts again at 1, and bits 7:4 tell it apart from the block
-(see Ring depth).
+(see Ring depth). The faster grade ``icr_160`` has the block's depth, so the block keeps revisions 1 to 7 and
+``icr_160`` starts at 8.
 
 Status bits of FRAME
 --------------------
@@ -228,7 +229,8 @@ is a registered copy of ``ring_in_valid``.
 | request, hop 0, read               | the word goes on with response 1 and data set to the register's value   |
 +------------------------------------+-------------------------------------------------------------------------+
 
-A reserved field is passed on as received, and an answer keeps hop 0 and the write bit as received. While
+A reserved field is passed on as received, and an answer keeps hop 0 and the write bit as received. A cycle with
+``ring_in_valid`` at 0 carries no word: no register is written or read, and NEW and LOST are not cleared. While
 ``rst_ring_n`` is low the node takes nothing and ``ring_out_valid`` is 0. Of the words after the pin rises, those at
 the first two clk_ring edges are lost and those from the fourth edge on are taken. The third edge depends on the
 synchronizer (taken in RTL simulation).
@@ -293,7 +295,8 @@ example blanked frames of markers.
 
 Counters. MERGES, REHITS and OVERFLOWS count the events of one frame. When its row 255 closes, they are copied to the
 registers together with the frame's tag in FRAME, and cleared. DISCARDS counts the FIFO words dropped by resets of
-clk_link during the frame and is copied and cleared at the same time. All four count modulo 65,536. In legal traffic
+clk_link during the frame and is copied and cleared at the same time. A count added after the beat that ends a frame
+is accepted and before that frame's snapshot lands may fall in either frame. All four count modulo 65,536. In legal traffic
 a frame holds at most 2,048 events, so the first three never wrap.
 
 Configuration. MERGE_EN and CEILING in use change only at the start of a frame, to the values last written over the
@@ -304,26 +307,28 @@ Ring depth
 ----------
 
 ``RING_DEPTH`` is the number of slots that one tile row of the stored frame holds. The block ``icr`` has depth 4. The
-derivative ``icr_d3`` has depth 3, with the ports, formats, registers, timing and function of release 1.2, NEW and LOST
-included. Only the following values differ.
+derivative ``icr_d3`` has depth 3, with the block's ports, formats, registers, timing and function. Only the
+following values differ. The faster grade ``icr_160`` has the block's depth and differs from it in its clk_core
+period, its top module and its ID.
 
-+-----------------------------------------------+--------------------------+--------------------------+
-| item                                          | ``icr``, release 1.2     | ``icr_d3``, first layout |
-+===============================================+==========================+==========================+
-| top module                                    | ``icr``                  | ``icr_d3``               |
-+-----------------------------------------------+--------------------------+--------------------------+
-| ``RING_DEPTH``                                | 4                        | 3                        |
-+-----------------------------------------------+--------------------------+--------------------------+
-| bank word                                     | 64 bits, slots 0 to 3    | 48 bits, slots 0 to 2    |
-+-----------------------------------------------+--------------------------+--------------------------+
-| kept events that one tile row of a frame      | 4                        | 3                        |
-| holds                                         |                          |                          |
-+-----------------------------------------------+--------------------------+--------------------------+
-| first kept event of a tile row that drops     | the fifth                | the fourth               |
-| slot 0 and counts in OVERFLOWS                |                          |                          |
-+-----------------------------------------------+--------------------------+--------------------------+
-| ID                                            | 0x1C44                   | 0x1C31                   |
-+-----------------------------------------------+--------------------------+--------------------------+
++--------------------------------------------+------------------------+------------------------+------------------------+
+| item                                       | ``icr``                | ``icr_d3``             | ``icr_160``            |
+|                                            | release 5.0            | release 5.0            | in trial               |
++============================================+========================+========================+========================+
+| top module                                 | ``icr``                | ``icr_d3``             | ``icr_160``            |
++--------------------------------------------+------------------------+------------------------+------------------------+
+| ``RING_DEPTH``                             | 4                      | 3                      | 4                      |
++--------------------------------------------+------------------------+------------------------+------------------------+
+| bank word                                  | 64 bits, slots 0 to 3  | 48 bits, slots 0 to 2  | 64 bits, slots 0 to 3  |
++--------------------------------------------+------------------------+------------------------+------------------------+
+| kept events that one tile row of a frame   | 4                      | 3                      | 4                      |
+| holds                                      |                        |                        |                        |
++--------------------------------------------+------------------------+------------------------+------------------------+
+| first kept event of a tile row that drops  | the fifth              | the fourth             | the fifth              |
+| slot 0 and counts in OVERFLOWS             |                        |                        |                        |
++--------------------------------------------+------------------------+------------------------+------------------------+
+| ID                                         | 0x1C46                 | 0x1C33                 | 0x1C48                 |
++--------------------------------------------+------------------------+------------------------+------------------------+
 
 A testbench takes the depth from ID bits 7:4. Throughput and its bounds below do not depend on the depth, because a
 sensor row sends at most eight events and a stored row therefore still fills at most four output words.
@@ -342,7 +347,7 @@ For rows of b beats offered back to back, one beat per cycle, ``evt_in_ready`` s
 following hold:
 
 - b is at least 3,
-- every retiring stored row holds at most 2b events, so that its w words satisfy w <= b,
+- every retiring stored row other than row 255 holds at most 2b events, so that its w words satisfy w <= b,
 - at the frame boundary, where the close of row 255 retires rows 254 and 255, max(w254, 1) + w255 <= 2b,
 - the FIFO never refuses a word.
 
@@ -473,9 +478,10 @@ A reset of clk_core alone, with the link running:
 ``evt_in_ready`` rises at the second clk_core edge after both the write side runs and the fresh values are in use, and
 the first beat can be taken at the next edge. That beat opens a frame at its own row with no stored frame, so its
 events are only kept. The word left on the port is sent once but is outside the FIFO's count. The words dropped by
-this reset are not counted anywhere, because the counters restart too. A snapshot that has not reached the registers
-when ``rst_core_n`` falls is lost with the core's state, and the registers keep what they held, with NEW and LOST
-unchanged. The snapshot of a frame can therefore be lost when the beat that ended it was accepted at most 10
+this reset are not counted anywhere, because the counters restart too. A snapshot whose request the ring side has
+begun to synchronize when ``rst_core_n`` falls still lands whole, by the second clk_ring edge after the fall. Any other
+snapshot that has not reached the registers is lost with the core's state, and the registers keep what they held,
+with NEW and LOST unchanged. The snapshot of a frame can therefore be lost when the beat that ended it was accepted at most 10
 clk_ring cycles before the assertion (see When requests meet).
 
 Counted from the pin, ``evt_in_ready`` is 0 at clk_core edges 1 to 10 after ``rst_core_n`` rises, whatever the other
@@ -519,7 +525,8 @@ A reset of clk_ring alone:
   under the ring protocol. Words sent to the block meanwhile are lost, including those for later blocks.
 - The register file returns to its reset values, and the first read after the release returns them.
 - The ring side waits three cycles after the release before it starts a handshake. At clk_ring edge 6 after the pin
-  rises it sends the reset values of CONTROL and CEILING, and the core takes them at its next frame start.
+  rises it sends CONTROL and CEILING as the register file then holds them, and the core takes them at its next frame
+  start.
 - A snapshot whose request is still up is then taken whole. One taken before the reset is lost with the register file.
   A configuration transfer that the core had begun to take completes with the old data, which was held still. The
   core never uses a mix of old and new bits.
