@@ -152,6 +152,58 @@ foreach iterm [$clock_net getITerms] {
   }
 }
 
+# An ungated register that placement put more than a trunk step from the rest of its unit joins the unit of
+# the nearest ungated register elsewhere, as a spare flop does below. Left in its own unit it took that unit's
+# balancing delay and then the repeaters out to it (the FIFO's flush flag, 1.6 mm west of the write side, was
+# the latest clk_core register by 0.14 ns). A register that drives a gate's enable stays beside its gate.
+proc drives_enable {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      foreach load [[$iterm getNet] getITerms] {
+        if {[[[$load getInst] getMaster] getName] eq $::clock_gate_master && [[$load getMTerm] getName] eq "GATE"} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+set far {}
+dict for {unit iterms} $loose {
+  set plain [lmap iterm $iterms {expr {[is_fine_gate [$iterm getInst]] ? [continue] : $iterm}}]
+  if {[llength $plain] < 3} {
+    continue
+  }
+  lassign [centroid [lmap iterm $plain {$iterm getInst}]] centre_x centre_y
+  foreach iterm $plain {
+    lassign [inst_centre [$iterm getInst]] x y
+    if {abs($x - $centre_x) + abs($y - $centre_y) > $trunk_spacing && ![drives_enable [$iterm getInst]]} {
+      lappend far $iterm
+      dict set loose $unit [lsearch -all -inline -not -exact [dict get $loose $unit] $iterm]
+    }
+  }
+}
+foreach iterm $far {
+  lassign [inst_centre [$iterm getInst]] x y
+  set best ""
+  dict for {unit iterms} $loose {
+    foreach other $iterms {
+      if {[is_fine_gate [$other getInst]]} {
+        continue
+      }
+      lassign [inst_centre [$other getInst]] other_x other_y
+      set distance [expr {hypot($other_x - $x, $other_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $unit
+        set best_distance $distance
+      }
+    }
+  }
+  dict lappend loose $best $iterm
+  puts [format "FAR %s joins %s, %.0f um away" [string map {\\ ""} [[$iterm getInst] getName]] $best $best_distance]
+}
+
 # A spare flop joins the unit of the nearest ungated register.
 set registers $loose
 foreach iterm $spare_sinks {
@@ -477,16 +529,34 @@ dict for {key entry} $branched {
   puts "BRANCH $key at $common to [join [dict keys $placed] {, }][expr {$direct_node eq "" ? "" : ", registers at $direct_node"}]"
 }
 
-# A node drives the next nodes and its heads; beyond the fanout limit the heads share extra buffers.
+# A node drives the next nodes and its heads; beyond the fanout limit the heads share extra buffers. The
+# heads with the most registers below them stay on the node itself, since their deeper trees end latest and
+# set the target that balancing delays every other leaf to. A bank's phase gate with three registers can
+# take the extra stage; a row buffer's branch cannot.
+proc head_sinks {entry} {
+  lassign $entry head input
+  set net [output_net $head]
+  return [expr {$net eq "NULL" ? 0 : [llength [sinks_below $net]]}]
+}
+
 dict for {node entry} $nodes {
   set net [[[dict get $trunk_insts $node] findITerm X] getNet]
   set children [llength [$net getITerms]]
-  set inputs {}
-  foreach key [expr {[dict exists $taps $node] ? [dict get $taps $node] : {}}] {
-    lappend inputs [lindex [dict get $heads $key] 1]
-  }
+  set keys [expr {[dict exists $taps $node] ? [dict get $taps $node] : {}}]
+  set ranked [lsort -integer -decreasing -index 1 [lmap key $keys {list $key [head_sinks [dict get $heads $key]]}]]
+  set inputs [lmap pair $ranked {lindex [dict get $heads [lindex $pair 0]] 1}]
   set room [expr {$clock_fanout - ($children - 1)}]
   if {[llength $inputs] > $room} {
+    set direct [expr {$room - 1}]
+    while {$direct > 0 && $direct + int(ceil(double([llength $inputs] - $direct) / $clock_fanout)) > $room} {
+      incr direct -1
+    }
+    foreach input [lrange $inputs 0 [expr {$direct - 1}]] {
+      $input connect $net
+    }
+    puts "NODE $node: heads [join [lmap pair [lrange $ranked 0 [expr {$direct - 1}]] {lindex $pair 0}] {, }] on the node,\
+      [expr {[llength $inputs] - $direct}] more behind extra buffers"
+    set inputs [lrange $inputs $direct end]
     set point [lindex $entry 0]
     set count 0
     while {[llength $inputs] > 0} {
