@@ -212,10 +212,13 @@ still while the request is up and is never cleared by one domain's reset.
   ring side writes all five registers at one edge, two to three clk_ring cycles later. One holding register waits
   behind a snapshot in flight. A third snapshot overwrites the held one, so the oldest and the latest survive. A
   snapshot takes about six clk_ring and six clk_core cycles, far less than a frame.
-- A reset of clk_core sets a fetch request. The ring side answers with a transfer marked fresh, and the core puts
-  those values into use at once and only then raises its ready. The values in use then always equal the registers,
-  including a write acknowledged while the core was in reset (Design review, C2). A transfer that was already in
-  flight is staged but does not count as fresh.
+- A reset of clk_core sets a fetch request, and the ring side marks a transfer fresh while it sees that request. The
+  core puts a fresh transfer's values into use at once and only then raises its ready. It counts a transfer as fresh
+  only when the request rose after the core, out of reset, saw it low. A transfer whose request is already up when
+  the core leaves reset may have started before a write that the ring side took during the reset, so the core stages
+  and acknowledges it, and the ring side then sends the next one, still marked fresh. The values in use then always
+  equal the registers, including every write acknowledged before ``rst_core_n`` rose (Design review, C2). A transfer
+  not marked fresh is only staged.
 
 A reset of one side may leave the other acting on a stale synchronizer value for up to three of its own cycles. The
 configuration handshake therefore assumes that three clk_core periods are shorter than one clk_ring period (21.4 ns
@@ -1061,8 +1064,8 @@ stands the stage fails, and the change is described again with a diode of the ne
 Metal revision
 ~~~~~~~~~~~~~~
 
-ID bits 3:0 (see the interface document) give the revision, 2 in release 1.1, 3 in release 1.2, 4 in revision B and 5
-in revision 5. The field counts every revision of the block, metal-only or all-layer, and ``icr_160`` shares it (see
+ID bits 3:0 (see the interface document) give the revision, 2 in release 1.1, 3 in release 1.2, 4 in revision B, 5
+in revision 5 and 6 in revision 6. The field counts every revision of the block, metal-only or all-layer, and ``icr_160`` shares it (see
 Revision field of both grades). Each bit is a
 tie-high and tie-low pair behind a wrapper, as the clock gates and synchronizers are. Both ties drive a net of their own
 from synthesis on, the one that the bit does not use as a stub without a load. Both are kept through synthesis and the
@@ -1712,17 +1715,18 @@ follows:
 +==========+=============================================================================================+
 | 0        | not allocated                                                                               |
 +----------+---------------------------------------------------------------------------------------------+
-| 1 to 5   | ``icr`` revisions as released: 1 release 1.0, 2 release 1.1, 3 release 1.2, 4 revision B, 5 |
-|          | revision 5                                                                                  |
+| 1 to 6   | ``icr`` revisions as released: 1 release 1.0, 2 release 1.1, 3 release 1.2, 4 revision B    |
+|          | (release 3.0), 5 revision 5 (release 4.0), 6 revision 6 (release 5.0)                       |
 +----------+---------------------------------------------------------------------------------------------+
-| 6, 7     | ``icr`` metal revisions on revision 5 (6 read by drill D4, not shipped)                     |
+| 7        | an ``icr`` metal revision on revision 6                                                     |
 +----------+---------------------------------------------------------------------------------------------+
 | 8        | ``icr_160``, its first revision (ID 0x1C48)                                                 |
 +----------+---------------------------------------------------------------------------------------------+
 | 9 to 15  | ``icr_160`` metal revisions and later revisions                                             |
 +----------+---------------------------------------------------------------------------------------------+
 
-``icr_d3`` reads depth 3 and keeps its own count (2 in its revision 2, ID 0x1C32).
+``icr_d3`` reads depth 3 and keeps its own count (3 in its revision 3, ID 0x1C33). Drill D4 read 6 on revision 5's
+base in metal alone and was not shipped, so no shipped layout other than revision 6 reads 0x1C46.
 
 Figures and own checks
 ----------------------

@@ -1,7 +1,7 @@
 # The derivative at ring depth 3
 RING_DEPTH := 3
 
-# Release 2.0's layers, which the derivative keeps while the block changes
+# Release 5.0's layers of the derivative (revision 3)
 LEVEL_BASE_RECORD := tools/base_record_icr_d3.txt
 
 # Release 2.0's outline, pins, obstructions and macro places, which later revisions keep
