@@ -710,7 +710,7 @@ proc leaf_tree {head net {span 1e9}} {
   }
   # A few registers spread wide get one buffer at their centre, since the gate's drive of 1 gave a bank's three
   # phase flops over 160 um a slew at the limit.
-  if {[llength $entries] <= $::clock_fanout} {
+  if {[llength $entries] <= $::clock_fanout && [spread $entries] <= $::fine_part_spread} {
     set point [list [mean [lmap entry $entries {lindex $entry 1}]] [mean [lmap entry $entries {lindex $entry 2}]]]
     set buffer [new_buffer [master [lindex $::leaf_buffers 1]] clock_fine_[clean_name [$head getName]]_1_1 $point]
     foreach entry $entries {
@@ -720,15 +720,18 @@ proc leaf_tree {head net {span 1e9}} {
     return 1
   }
   # Each part of registers gets a buffer at its centre, the larger one where the part is spread wide, and the
-  # levels above take strong buffers with fewer loads, since their wires are the longest.
+  # levels above take strong buffers with fewer loads, since their wires are the longest. A part is also split
+  # until it spans at most the part spread: a bank's address flop that placement put 770 um from the other four
+  # of its part gave their sg13g2_buf_8 a slew of 340 ps at the typical corner.
   set base clock_fine_[clean_name [$head getName]]
   set level 0
-  while {[llength $entries] > ($level == 0 ? $::clock_fanout : $::fine_upper_fanout)} {
+  while {[llength $entries] > ($level == 0 ? $::clock_fanout : $::fine_upper_fanout)
+      || ($level == 0 && [spread $entries] > $::fine_part_spread)} {
     incr level
     set count 0
     set next {}
     foreach part [halves $entries [expr {$level == 1 ? $::clock_fanout : $::fine_upper_fanout}] \
-        [expr {$level == 1 ? $span : 1e9}]] {
+        [expr {$level == 1 ? min($span, $::fine_part_spread) : 1e9}]] {
       set point [list [mean [lmap entry $part {lindex $entry 1}]] [mean [lmap entry $part {lindex $entry 2}]]]
       set size [expr {$level > 1 ? 2 : [spread $part] > $::fine_leaf_spread}]
       set buffer [new_buffer [master [lindex $::leaf_buffers $size]] ${base}_${level}_[incr count] $point]

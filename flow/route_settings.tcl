@@ -14,6 +14,7 @@ set leaf_max_skew 0.15
 set fine_leaf_spread 100.0            ;# um, half-perimeter of a fine gate's leaf part above which it takes the larger buffer
 set fine_upper_fanout 6               ;# loads of a buffer above the leaf level of a fine gate's tree
 set ungated_part_spread 300.0        ;# um, half-perimeter of an ungated group's leaf part, split further beyond it
+set fine_part_spread 300.0           ;# um, the same for a fine gate's leaf part
 
 # Fine gates: every gate but the regional ones, their tile gates and the branch gates, one for a single register
 # group below a regional gate or on the ungated leaves. Each drives its group as a leaf, so it is a sink of the tree
