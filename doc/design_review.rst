@@ -105,7 +105,9 @@ The last column names the testbench run
        register.
      - serious
      - Every clk_core reset ends with a fresh transfer of CONTROL and CEILING, loaded before ``evt_in_ready`` rises.
-     - reset_core
+       Only a transfer whose request rises after the core, out of reset, has seen it low counts as fresh, so a write
+       taken during the reset is in the values loaded.
+     - reset_core, reset_core_config
    * - C3
      - A dense frame followed by three-beat rows. Each close retires four words at one word per cycle, and the FIFO
        fills against the link, so rows stalled that the stated bound called free.

@@ -1599,6 +1599,25 @@ status bits of FRAME stood in 13 spare cells. Outline, pins and macro places are
 The ECO stage, its frozen rules and its bad case start from revision B's base record. A drill on revision B's base
 raised the revision to 5 in metal and vias alone and is not released (run D3).
 
+Release 5.0
+-----------
+
+Release 5.0 is the block's revision 6 (ID 0x1C46) and ``icr_d3``'s revision 3 (ID 0x1C33), both with new layers and
+with the outline, pins and macro places of release 4.0. Its function differs in one point. A CONTROL or CEILING write
+that the ring side takes while clk_core is in reset is now in the values that the core loads before ``evt_in_ready``
+rises (see Register ring and Design review, C2). In release 4.0 the core loaded a transfer that the ring side had
+started during the reset, and such a write went into use only at a later frame start. The change costs three clk_core
+flops in the ring unit.
+
+The layout flow changed in three places, each found on revision 6's first layout (run R6):
+
+- At a trunk node whose heads exceed the fanout limit, only the heads with the fewest registers below them share the
+  extra sg13g2_buf_4, and the rest stay on the node. Before, every head of such a node took the extra stage.
+- An ungated register that placement puts more than a trunk step from the rest of its unit joins the group of the
+  nearest ungated register of another unit.
+- The ECO stage on the routed layout extracts its result and gives an endpoint that is still short of its class's
+  hold margin a delay cell, at either corner, with only those nets routed again.
+
 Speed grade icr_160
 -------------------
 
@@ -1606,8 +1625,9 @@ Speed grade icr_160
 eight core cycles per sensor row. It is a level of its own beside ``icr`` and ``icr_d3``, with the top module
 ``icr_160``: the block's function at ring depth 4, its ports, outline, pins and macro places, so that the chip can
 place either grade in the same slot. Throughput stays 1000 events per 1000 core cycles, now 160 M events/s. The
-level is in trial and not signed off: it builds from revision 5's RTL, which misses 6.25 ns in three classes (run
-S1), and the schedule and enables below are the changes that its own RTL will carry.
+level is in trial and not signed off. It builds from the block's RTL, revision 6's since release 5.0, and run S1
+timed revision 5's, which misses 6.25 ns in three classes. The schedule and enables below are the changes that its
+own RTL will carry.
 
 Clocks and constraints
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1627,9 +1647,8 @@ The mode files of a level set the core period and its uncertainty and then read 
 +----------------------------+--------------------------+-----------------------------+
 
 The shared files (``icr_func_mode.sdc``, ``icr_shift_mode.sdc``, ``icr_flow_mode.sdc`` and ``icr_common.sdc``) read
-the period from the mode file, so the block and ``icr_d3`` build from them to their release 4.0 digests. Synthesis,
-placement, the hand-off views and the own checks (clock report, idle check, gate fit, floorplan check) read the mode
-files of the level that they build.
+the period from the mode file. Synthesis, placement, the hand-off views and the own checks (clock report, idle
+check, gate fit, floorplan check) read the mode files of the level that they build.
 
 Sources and build
 ~~~~~~~~~~~~~~~~~
