@@ -72,7 +72,10 @@ global_route -congestion_report_file $build_dir/7_congestion.rpt -verbose
 
 # The new routes move slew and hold a little. The few cells that their repair adds are placed,
 # and the whole route is made once more, since an incremental one left an edge over its tracks.
+# They also move the clock wires that the first balance read (on revision 6 bank 3's macro clock leaf came
+# out 0.24 ns early), so the leaves are balanced once more on them.
 estimate_parasitics -global_routing
+balance_clock_leaves -global_routing
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
