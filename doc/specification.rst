@@ -408,20 +408,17 @@ tree stage places one ``sg13g2_buf_16`` beside the gate and a halved leaf tree b
 drives six loads, and a leaf part spread over more than 100 um takes the larger buffer (Design review, N9). A gate
 with eight registers or fewer drives them directly, unless they spread over more than 100 um (half-perimeter). Such a
 group takes one ``sg13g2_buf_8`` at its centre, because a bank's three phase flops over 160 um saw a slew at the limit
-from the gate's drive of 1. On run Y3 only BANK5's phase gate in ``icr_d3`` takes that buffer. The same tree now serves
-the ungated trunk groups of more than eight registers (see Clock trunk as built). The gated share on
-run Y3 is 99.1% of 5,775 clk_core design flops in the block (5,723 gated) and 98.9% of 4,654 in ``icr_d3`` (4,602),
-counted behind the regional gates with the fine gates' flops inside them. The spare flops are counted apart, 88 of
-90 gated in the block and 80 of 80 in ``icr_d3``.
+from the gate's drive of 1. On run R6 no gate takes that buffer, and a group spread over more than 300 um is split into
+parts (see Clock trunk as built). The same tree now serves the ungated trunk groups of more than eight registers. The
+gated share on run Y3 is 99.1% of 5,775 clk_core design flops in the block (5,723 gated) and 98.9% of 4,654 in
+``icr_d3`` (4,602), counted behind the regional gates with the fine gates' flops inside them. The spare flops are
+counted apart, 88 of 90 gated in the block and 80 of 80 in ``icr_d3``.
 
 Clock trunk as built
 ~~~~~~~~~~~~~~~~~~~~
 
-This is the clock structure of revision 5 as built in run Y3, whose layouts are those of release 4.0. The trunk plan
-is revision B's (run C3, built on release 3.0 in run F7). Y3 changed how the tree stage balances the regions and how
-it builds the trees of the ungated groups, so the nodes, balance figures and latencies below are Y3's. Releases 1.1
-to 2.0 had an earlier trunk of sg13g2_buf_8 at the same nodes, with the WIN gate at main_1 and RET at low_2. On F3 its
-latest register saw 2.948 ns, and run record C3 compares both trunks.
+This is the clock structure of revision 6 as built in run R6, whose layouts are those of release 5.0. The trunk plan
+is revision B's, and run record C3 compares it with the earlier trunk of sg13g2_buf_8 at the same nodes.
 
 The clock tree stage builds the trunk from queries of the placed design. The channels are the gaps of more than 50 um
 between macro rows and below the lowest row, and the strip ends at the macros' west edge. The middles of channels L, S
@@ -436,56 +433,75 @@ west edge, from the strip edge and from the core's east edge, and has four paths
 
 A sg13g2_buf_16 stands at the pin and then at equal steps of at most 600 um along each path, which gives steps of
 595.6 um on the main path, 507.5 um on the north path, 536.3 um on the south path and 512.0 um on the low path. A node
-with no tap at or beyond it is left out. On Y3 north_4, south_3 and low_4 are left out, so the trunk has eleven buffers,
+with no tap at or beyond it is left out. On R6 north_4, south_3 and low_4 are left out, so the trunk has eleven buffers,
 named ``clock_trunk_`` and the node, each legalized to a site beside its node. The sg13g2_buf_8 of the earlier trunk
 took 0.18 to 0.29 ns a step on the placement estimate, and the larger buffer brings the farthest bank gates 0.21 ns
 earlier. Steps of 400 um were slower, because the buffer's own delay dominates there.
 
-.. figure:: ../runs/y3_trunk.png
+.. figure:: ../runs/r6_trunk.png
    :width: 100%
 
-   The clk_core trunk of Y3: the routed nets of the clk_core pin and of the eleven trunk buffers, labelled by node,
-   over the macros. Standard cells, branches and the other nets are not drawn. ``make trunk-picture`` draws it with
-   ``flow/trunk_picture.tcl`` from the routed DEF.
+   The clk_core trunk of R6: the routed nets of the clk_core pin, of the eleven trunk buffers and of the extra buffers
+   at main_1 and main_2, labelled by node, over the macros. Standard cells, branches and the other nets are not drawn.
+   ``make trunk-picture`` draws it with ``flow/trunk_picture.tcl`` from the routed DEF.
 
 Each regional gate is placed at the trunk node nearest the centroid of its loads. Each bank's phase gate, the leaf
 gate of its enable and phase flops, and S0's port gate take a node in the same way. The ungated registers of one unit
 share a tap buffer at the node nearest their centroid. A flop that drives a regional gate's enable is clocked from a
 leaf balanced with its region (Design review, R9).
 
+An ungated register that placement puts more than a trunk step (600 um) from the centroid of its unit's ungated
+registers joins the group of the nearest ungated register of another unit. Left in its own unit, it would take that
+unit's balancing delay and then repeaters out to it. A register that drives a gate's enable stays beside its gate. On
+R6 the rule moves one register, the FIFO's flush flag (``output_fifo.wr_flushing``), into the ring unit's group at
+main_1, 38 um from the nearest ring register. It was the latest clk_core register on Y3 (2.759 ns at slow) and now
+sees 2.501 ns.
+
 A gate that drives gates of its own (WIN, RB and RET) stands where the trunk paths to its sub-gates and to its own
 registers part. A sg13g2_buf_16 beside it and sg13g2_buf_16 copies of the trunk carry its output out to the nodes of
 its sub-gates, because a sg13g2_slgcp_1 that drove 500 um of wire alone took 1 ns. Its own registers get a buffer at
-the node nearest their centroid on that branch. Each branch buffer drives the next one directly, and only the pins at
-a node share the extra sg13g2_buf_4 that the fanout limit of eight asks for. The branches on Y3 are:
+the node nearest their centroid on that branch, and its fine gates take the branch at that node. Each branch buffer
+drives the next one directly, and only the pins at a node share the extra sg13g2_buf_4 that the fanout limit of eight
+asks for. The branches on R6 are:
 
-- WIN at main_1, with a copy at main_2, its fine gates at both and its own registers at low_1,
-- RB at main_2, with copies along the north and south paths to north_2, north_3, south_1 and south_2, and its own
-  registers at south_2,
-- RET at main_2 with its row gate and fine gates, and its own registers at low_1.
+- WIN at main_1, with a copy at main_2, its tile gates at both and its own registers at north_1,
+- RB at main_2, with copies at north_1 to north_3 and south_1 to south_3, its tile gates at north_2, north_3, south_1,
+  south_2 and south_3, and its own registers at south_2,
+- RET at main_2 with its row gate, and its own registers and fine gates at low_2.
+
+A trunk node drives the next nodes and its heads, eight pins at most. Where the heads exceed that, those with the
+fewest registers below them share an extra sg13g2_buf_4 and the rest stay on the node. The heads with the most
+registers have the deepest trees, which end latest and set the target that balancing delays every other leaf to. On
+R6 two nodes take an extra buffer:
+
+- main_1 keeps the IN, MRG, WIN and SEQ gates, S0's port gate and the ring unit's group, and its extra buffer drives
+  the ungated groups of the input, sequencer and window units,
+- main_2 keeps the RB, RET and BANK6 gates and BANK6's phase gate, and its extra buffer drives the phase gates of
+  BANK0, BANK2 and BANK4.
 
 +------------+---------------+-----------------------------------------------------------------------------------------+
 | trunk node | x, y um       | what hangs on it                                                                        |
 +============+===============+=========================================================================================+
-| main_0     | 43.0, 21.4    | RING gate, the clk_core reset synchronizer and the sequencer's ungated flop, at the pin |
+| main_0     | 43.0, 21.4    | OCC and RING gates and the clk_core reset synchronizer, at the pin                      |
 +------------+---------------+-----------------------------------------------------------------------------------------+
-| main_1     | 118.8, 541.2  | IN, MRG and WIN gates, S0's port gate, the ungated flops of the input and ring units    |
+| main_1     | 118.8, 541.2  | IN, MRG, WIN and SEQ gates, S0's port gate, the ungated flops of the input, ring,       |
+|            |               | sequencer and window units                                                              |
 +------------+---------------+-----------------------------------------------------------------------------------------+
-| main_2     | 714.4, 541.2  | the junction: RB and RET gates                                                          |
+| main_2     | 714.4, 541.2  | the junction: RB, RET and BANK6 gates, phase gates of BANK0, BANK2, BANK4 and BANK6     |
 +------------+---------------+-----------------------------------------------------------------------------------------+
-| north_1    | 800.9, 962.3  | BANK0 and BANK2, BANK0's phase gate                                                     |
+| north_1    | 800.9, 962.3  | BANK0 and BANK2                                                                         |
 +------------+---------------+-----------------------------------------------------------------------------------------+
-| north_2    | 1308.4, 962.3 | BANK2's phase gate                                                                      |
+| north_2    | 1308.4, 962.3 | no tap                                                                                  |
 +------------+---------------+-----------------------------------------------------------------------------------------+
-| north_3    | 1815.9, 962.3 | BANK1 and BANK3 with their phase gates                                                  |
+| north_3    | 1815.9, 962.3 | BANK1 with its phase gate                                                               |
 +------------+---------------+-----------------------------------------------------------------------------------------+
-| south_1    | 1250.7, 541.2 | BANK4 and BANK6 with their phase gates                                                  |
+| south_1    | 1250.7, 541.2 | BANK4                                                                                   |
 +------------+---------------+-----------------------------------------------------------------------------------------+
-| south_2    | 1787.0, 541.2 | BANK5 and BANK7 with their phase gates                                                  |
+| south_2    | 1787.0, 541.2 | BANK3, BANK5 and BANK7 with their phase gates                                           |
 +------------+---------------+-----------------------------------------------------------------------------------------+
-| low_1      | 787.2, 102.1  | SEQ gate, the window's ungated load strobes                                             |
+| low_1      | 787.2, 102.1  | no tap                                                                                  |
 +------------+---------------+-----------------------------------------------------------------------------------------+
-| low_2      | 1299.3, 102.1 | OCC gate                                                                                |
+| low_2      | 1299.3, 102.1 | no tap                                                                                  |
 +------------+---------------+-----------------------------------------------------------------------------------------+
 | low_3      | 1811.3, 102.1 | FW gate and the FIFO write side's ungated flops                                         |
 +------------+---------------+-----------------------------------------------------------------------------------------+
@@ -494,15 +510,16 @@ The tree builder builds only below the taps: below every gate, below the buffers
 trees of clk_link and clk_ring. It uses sg13g2_buf_4, buf_8 and buf_16 at a fanout of at most 8, with no insertion delay
 target and no balancing of its own. The leaf trees are deep because the registers of a gate are spread (a window tile's
 64 flops span 420 by 930 um), not because of the cells it picks. An ungated group of more than eight registers on the
-trunk takes the halved leaf tree of the fine gates instead (see Fine gates of revision 5). Its leaf parts are halved
-further until each spans at most 300 um (half-perimeter), and a buffer of the tree that lies more than a trunk step
-(600 um) from the root beside the tap is reached through ``sg13g2_buf_16`` repeaters at equal steps. On Y3 these are
-the ring unit's, the window's and the FIFO write side's groups, and only the write side needs repeaters: its flush
-flag (``output_fifo.wr_flushing``) was placed 1.5 mm west of the unit, and two repeaters
-(``clock_fine_clock_tap_output_fifo_hop1`` and ``_hop2``) carry the clock out to it. Without the span the leaf buffer
-of that flag had a clock slew of 182 ps at sign-off's typical corner. Run Y3 found the write side's 29 registers on 14
-buffers under the tree builder, seven of them sg13g2_buf_16 driving three flops each. With the halved tree and its
-repeaters the write side's ungated leaves take 0.194 mW on a blanked frame, against 0.358 mW before.
+trunk takes the halved leaf tree of the fine gates instead (see Fine gates of revision 5).
+
+A leaf part of a fine gate's tree or of an ungated group's tree is halved further until it spans at most 300 um
+(half-perimeter), and a fine gate with eight registers or fewer that spread over more than 300 um is split the same
+way. Without that limit a bank 1 address flop 770 um from the other four flops of its part gave their sg13g2_buf_8 a
+clock slew of 340 ps at sign-off's typical corner. A part of an ungated group that lies more than a trunk step from
+the root beside its tap is reached through ``sg13g2_buf_16`` repeaters at equal steps. On R6 the ring unit's and the
+FIFO write side's groups take the halved tree, and neither needs a repeater now that the flush flag has left the write
+side. BANK3's phase gate splits its three flops, which spread over more than 300 um, into two parts, and BANK1's far
+address flop (``address[6]``) takes a part of its own, about 1 mm from the root of its control gate's tree.
 
 Balancing works region by region on the latencies at the slow corner. The balance target is the latest leaf without
 delay cells (a leaf is a gate without sub-gates, or a buffer of an ungated group). A leaf whose mean latency lies more
@@ -512,27 +529,36 @@ front of its clock pin beyond that. A gate that drives its flops directly takes 
 cell of drive 1 behind it would give the flops the slew of the gate's whole load. A cell behind a gate toggles only at
 the edges the gate lets through. A leaf that its cells took more than half the tolerance past the target loses the
 cell nearest the excess, because a cell that drives a gate's whole load runs slower than its listed delay. The margin
-was 0.30 ns until the ring core gate's enable read 0.27 ns worse on the global routes than on the placement estimate.
-On Y3 the bank phase gates, which drive their three flops directly, keep all their delay in front, and the ring core
-gate keeps one of its four cells behind it.
+of 0.45 ns is wide because the ring core gate's enable read 0.27 ns worse on the global routes than on the placement
+estimate.
 
-+------------------------+------------------+------------------+-------------+--------------+---------+
-| step on Y3             | clk_core target  | clk_link target  | cells added | behind gates | removed |
-|                        | ns               | ns               |             |              |         |
-+========================+==================+==================+=============+==============+=========+
-| placement, rounds 1-4  | 2.457 to 2.447   | 1.253 to 1.251   | 432         | 274          | 0       |
-+------------------------+------------------+------------------+-------------+--------------+---------+
-| global routes, round 1 | 2.475            | 1.214            | 7           | 5            | 7       |
-+------------------------+------------------+------------------+-------------+--------------+---------+
+The tree stage balances on the placement estimate, and the global route stage twice more. The first pass reads the
+stage's first whole route, and the cells that it adds and removes are routed incrementally. The second pass reads the
+whole route made after the antenna repair, which replaces those incremental routes (without it, bank 3's macro clock
+leaf of revision 6 came out 0.24 ns early). Timing repair then places its few cells, and a last whole route gives the
+routes that detailed routing follows. On R6 the bank phase gates, which drive their three flops directly, keep all
+their delay in front, except BANK3's, which drives the buffer of its two parts and has three of its five cells behind
+it. The ring core gate keeps all five of its cells in front.
 
-The fifth round on the placement estimate and the second on the global routes added nothing. Before balancing the
-latest leaf was RB's at 2.460 ns on the placement estimate, and after the global routes' round the clk_core sinks
-spanned 0.362 ns up to 2.687 ns there. The routed layout holds 432 delay cells: 193 sg13g2_buf_2, 157
-sg13g2_dlygate4sd1_1 and 82 sg13g2_dlygate4sd3_1, against 541 on run Y2, all of those in front of the leaves. Of
-Y3's 432, 275 stand behind a gate and 157 in front.
++--------------------------------+------------------+------------------+-------------+--------------+---------+
+| step on R6                     | clk_core target  | clk_link target  | cells added | behind gates | removed |
+|                                | ns               | ns               |             |              |         |
++================================+==================+==================+=============+==============+=========+
+| placement, rounds 1-5          | 2.586 to 2.573   | 1.170 to 1.168   | 451         | 302          | 0       |
++--------------------------------+------------------+------------------+-------------+--------------+---------+
+| global routes 1, rounds 1-2    | 2.583            | 1.156            | 1           | 0            | 28      |
++--------------------------------+------------------+------------------+-------------+--------------+---------+
+| global routes 2, round 1       | 2.577            | 1.155            | 2           | 1            | 7       |
++--------------------------------+------------------+------------------+-------------+--------------+---------+
+
+The sixth round on the placement estimate, the third of the first pass on the global routes and the second of the
+second pass changed nothing. Before balancing the latest leaf was RB's at 2.599 ns on the placement estimate, and
+after the tree stage the clk_core sinks spanned 0.274 ns up to 2.663 ns there. The routed layout holds 419 delay
+cells: 154 sg13g2_buf_2, 162 sg13g2_dlygate4sd1_1 and 103 sg13g2_dlygate4sd3_1. Of these, 274 stand behind a gate and
+145 in front.
 
 The spare flops hang on leaves of the regions around them (see Spare flops): 90 on clk_core, 4 on clk_link and 6 on
-clk_ring. The table gives the measured latency per region of clk_core on Y3, from the clock report of the own checks
+clk_ring. The table gives the measured latency per region of clk_core on R6, from the clock report of the own checks
 on the routed layout, with the hand-off SPEF of each corner and the constraints' derates. The gate column is the latest
 rising arrival at the regional gate's clock pin, and the sinks column the earliest and latest arrival at the region's
 flop clock pins, in ns. The node is that of the regional gate.
@@ -541,58 +567,58 @@ flop clock pins, in ns. The node is that of the regional gate.
 | region  | node    | flops | slow   | slow sinks    | typ    | typ sinks     | fast   | fast sinks    |
 |         |         |       | gate   |               | gate   |               | gate   |               |
 +=========+=========+=======+========+===============+========+===============+========+===============+
-| IN      | main_1  | 90    | 0.331  | 2.354 / 2.526 | 0.211  | 1.495 / 1.608 | 0.146  | 1.016 / 1.098 |
+| IN      | main_1  | 86    | 0.337  | 2.417 / 2.628 | 0.216  | 1.509 / 1.669 | 0.149  | 1.007 / 1.142 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| MRG     | main_1  | 558   | 0.339  | 2.420 / 2.591 | 0.218  | 1.533 / 1.647 | 0.152  | 1.037 / 1.122 |
+| MRG     | main_1  | 559   | 0.342  | 2.460 / 2.614 | 0.219  | 1.548 / 1.648 | 0.153  | 1.042 / 1.114 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| WIN     | main_1  | 2103  | 0.339  | 2.434 / 2.616 | 0.218  | 1.545 / 1.639 | 0.152  | 1.022 / 1.098 |
+| WIN     | main_1  | 2108  | 0.328  | 2.484 / 2.612 | 0.207  | 1.559 / 1.655 | 0.142  | 1.027 / 1.123 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| RB      | main_2  | 528   | 0.587  | 2.436 / 2.585 | 0.377  | 1.535 / 1.645 | 0.259  | 1.016 / 1.105 |
+| RB      | main_2  | 526   | 0.599  | 2.526 / 2.672 | 0.379  | 1.602 / 1.685 | 0.257  | 1.057 / 1.127 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| BANK0   | north_1 | 144   | 0.793  | 2.435 / 2.585 | 0.510  | 1.539 / 1.631 | 0.349  | 1.031 / 1.090 |
+| BANK0   | north_1 | 145   | 0.823  | 2.503 / 2.633 | 0.527  | 1.583 / 1.664 | 0.361  | 1.065 / 1.126 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| BANK1   | north_3 | 142   | 1.138  | 2.484 / 2.620 | 0.736  | 1.584 / 1.669 | 0.508  | 1.068 / 1.127 |
+| BANK1   | north_3 | 144   | 1.126  | 2.527 / 2.828 | 0.725  | 1.611 / 1.843 | 0.501  | 1.096 / 1.277 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| BANK2   | north_1 | 143   | 0.796  | 2.410 / 2.566 | 0.513  | 1.527 / 1.627 | 0.351  | 1.026 / 1.093 |
+| BANK2   | north_1 | 142   | 0.823  | 2.500 / 2.630 | 0.527  | 1.577 / 1.658 | 0.361  | 1.057 / 1.134 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| BANK3   | north_3 | 144   | 1.138  | 2.463 / 2.604 | 0.736  | 1.570 / 1.663 | 0.508  | 1.073 / 1.129 |
+| BANK3   | south_2 | 143   | 0.977  | 2.467 / 2.657 | 0.629  | 1.588 / 1.719 | 0.433  | 1.085 / 1.183 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| BANK4   | south_1 | 142   | 0.796  | 2.447 / 2.588 | 0.513  | 1.550 / 1.635 | 0.351  | 1.038 / 1.090 |
+| BANK4   | south_1 | 142   | 0.823  | 2.492 / 2.647 | 0.526  | 1.579 / 1.669 | 0.360  | 1.061 / 1.132 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| BANK5   | south_2 | 144   | 0.961  | 2.430 / 2.552 | 0.623  | 1.551 / 1.624 | 0.430  | 1.051 / 1.094 |
+| BANK5   | south_2 | 142   | 0.977  | 2.578 / 2.675 | 0.629  | 1.635 / 1.698 | 0.433  | 1.100 / 1.144 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| BANK6   | south_1 | 143   | 0.799  | 2.460 / 2.627 | 0.516  | 1.560 / 1.669 | 0.353  | 1.062 / 1.125 |
+| BANK6   | main_2  | 144   | 0.594  | 2.485 / 2.813 | 0.375  | 1.556 / 1.836 | 0.253  | 1.038 / 1.271 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| BANK7   | south_2 | 142   | 0.961  | 2.462 / 2.696 | 0.623  | 1.566 / 1.733 | 0.430  | 1.052 / 1.179 |
+| BANK7   | south_2 | 142   | 0.976  | 2.461 / 2.670 | 0.628  | 1.556 / 1.714 | 0.432  | 1.046 / 1.165 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| RET     | main_2  | 818   | 0.587  | 2.405 / 2.683 | 0.377  | 1.525 / 1.712 | 0.259  | 1.021 / 1.153 |
+| RET     | main_2  | 820   | 0.599  | 2.502 / 2.603 | 0.379  | 1.593 / 1.649 | 0.257  | 1.060 / 1.109 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| FW      | low_3   | 93    | 1.080  | 2.432 / 2.616 | 0.700  | 1.556 / 1.680 | 0.485  | 1.055 / 1.149 |
+| FW      | low_3   | 93    | 1.109  | 2.518 / 2.597 | 0.716  | 1.612 / 1.655 | 0.497  | 1.101 / 1.127 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| OCC     | low_2   | 262   | 1.568  | 2.500 / 2.523 | 1.006  | 1.595 / 1.605 | 0.691  | 1.084 / 1.092 |
+| OCC     | main_0  | 262   | 1.777  | 2.542 / 2.557 | 1.113  | 1.600 / 1.612 | 0.757  | 1.088 / 1.098 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| SEQ     | low_1   | 53    | 1.479  | 2.517 / 2.549 | 0.931  | 1.576 / 1.593 | 0.625  | 1.050 / 1.061 |
+| SEQ     | main_1  | 53    | 1.602  | 2.517 / 2.540 | 1.013  | 1.585 / 1.602 | 0.693  | 1.077 / 1.091 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| RING    | main_0  | 162   | 1.589  | 2.442 / 2.452 | 0.996  | 1.537 / 1.545 | 0.677  | 1.044 / 1.051 |
+| RING    | main_0  | 162   | 1.803  | 2.590 / 2.597 | 1.128  | 1.622 / 1.628 | 0.766  | 1.096 / 1.103 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| ungated | several | 54    |        | 2.426 / 2.759 |        | 1.516 / 1.759 |        | 1.023 / 1.209 |
+| ungated | several | 55    |        | 2.491 / 2.596 |        | 1.557 / 1.640 |        | 1.042 / 1.127 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
 
 clk_link and clk_ring have no trunk. The tree builder builds the clk_link tree from the pin on the east edge, with its
 gate (FR, over the link side's 160 data flops and the FIFO macros' port B) and its ungated flops balanced against each
-other as above. On Y3 the FR gate sees the clock 0.032 ns after the pin at the slow corner, and clk_link reaches its
-flops at 1.301 ns, inside its limit of 2.7 ns. clk_ring has no gate, and the tree builder's tree from the west pin
+other as above. On R6 the FR gate sees the clock 0.185 ns after the pin at the slow corner, and clk_link reaches its
+flops at 1.201 ns, inside its limit of 2.7 ns. clk_ring has no gate, and the tree builder's tree from the west pin
 drives its flops directly.
 
 +----------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
 | clock    | region  | flops | slow   | slow sinks    | typ    | typ sinks     | fast   | fast sinks    |
 |          |         |       | gate   |               | gate   |               | gate   |               |
 +==========+=========+=======+========+===============+========+===============+========+===============+
-| clk_link | FR      | 162   | 0.032  | 1.232 / 1.301 | 0.020  | 0.781 / 0.818 | 0.013  | 0.530 / 0.552 |
+| clk_link | FR      | 164   | 0.185  | 1.144 / 1.201 | 0.115  | 0.718 / 0.762 | 0.077  | 0.483 / 0.512 |
 +----------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| clk_link | ungated | 30    |        | 1.170 / 1.172 |        | 0.735 / 0.737 |        | 0.493 / 0.495 |
+| clk_link | ungated | 28    |        | 1.140 / 1.147 |        | 0.711 / 0.714 |        | 0.477 / 0.480 |
 +----------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| clk_ring | all     | 148   |        | 0.440 / 0.449 |        | 0.282 / 0.287 |        | 0.193 / 0.198 |
+| clk_ring | all     | 148   |        | 0.373 / 0.380 |        | 0.235 / 0.240 |        | 0.154 / 0.161 |
 +----------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
 
 Insertion delay is the latest arrival at a register clock pin, flops and SRAM clock pins alike, and skew is the spread
@@ -601,107 +627,96 @@ of those arrivals, which is pessimistic against the skew of any one path.
 +----------+--------+-------+-------------+--------------+---------+------------+
 | clock    | corner | sinks | earliest ns | insertion ns | skew ns | limits ns  |
 +==========+========+=======+=============+==============+=========+============+
-| clk_core | slow   | 5875  | 2.354       | 2.759        | 0.404   | 3.0 / 0.6  |
+| clk_core | slow   | 5878  | 2.417       | 2.828        | 0.411   | 3.0 / 0.6  |
 +----------+--------+-------+-------------+--------------+---------+------------+
-| clk_core | typ    | 5875  | 1.495       | 1.759        | 0.264   | 3.0 / 0.6  |
+| clk_core | typ    | 5878  | 1.509       | 1.843        | 0.333   | 3.0 / 0.6  |
 +----------+--------+-------+-------------+--------------+---------+------------+
-| clk_core | fast   | 5875  | 1.016       | 1.209        | 0.193   | 3.0 / 0.6  |
+| clk_core | fast   | 5878  | 1.007       | 1.277        | 0.270   | 3.0 / 0.6  |
 +----------+--------+-------+-------------+--------------+---------+------------+
-| clk_link | slow   | 194   | 1.161       | 1.301        | 0.140   | 2.7 / 0.5  |
+| clk_link | slow   | 194   | 1.032       | 1.201        | 0.169   | 2.7 / 0.5  |
 +----------+--------+-------+-------------+--------------+---------+------------+
-| clk_link | typ    | 194   | 0.725       | 0.818        | 0.093   | 2.7 / 0.5  |
+| clk_link | typ    | 194   | 0.643       | 0.762        | 0.118   | 2.7 / 0.5  |
 +----------+--------+-------+-------------+--------------+---------+------------+
-| clk_link | fast   | 194   | 0.475       | 0.552        | 0.077   | 2.7 / 0.5  |
+| clk_link | fast   | 194   | 0.428       | 0.512        | 0.085   | 2.7 / 0.5  |
 +----------+--------+-------+-------------+--------------+---------+------------+
-| clk_ring | slow   | 148   | 0.440       | 0.449        | 0.008   |            |
+| clk_ring | slow   | 148   | 0.373       | 0.380        | 0.007   |            |
 +----------+--------+-------+-------------+--------------+---------+------------+
-| clk_ring | typ    | 148   | 0.282       | 0.287        | 0.005   |            |
+| clk_ring | typ    | 148   | 0.235       | 0.240        | 0.005   |            |
 +----------+--------+-------+-------------+--------------+---------+------------+
-| clk_ring | fast   | 148   | 0.193       | 0.198        | 0.005   |            |
+| clk_ring | fast   | 148   | 0.154       | 0.161        | 0.006   |            |
 +----------+--------+-------+-------------+--------------+---------+------------+
 
-The latest clk_core register sees 2.759 ns at the slow corner on Y3, 0.091 ns inside the 2.85 ns target, which the
-clock report checks. It is the FIFO's flush flag (``output_fifo.wr_flushing``), an ungated flop at the end of the
-write side's two repeaters. BANK7 (2.696 ns) and RET (2.683 ns) follow. The skew is 0.404 ns of the 0.6 ns allowed,
-and the latest spare flop sees 2.556 ns. On Y2 the same layout stage gave 2.744 ns and a skew of 0.336 ns, and on F7
-(revision B) 2.653 and 0.283 ns.
+The latest clk_core register sees 2.828 ns at the slow corner on R6, 0.022 ns inside the 2.85 ns target, which the
+clock report checks. It is BANK1's far address flop (``banks[1].bank.address[6]``) on its own leaf part. Two capture
+flops of BANK6 (2.813 and 2.812 ns) follow, and every other register sees 2.689 ns or less. The skew is 0.411 ns of the
+0.6 ns allowed, and the latest spare flop sees 2.655 ns.
 
 The gate enables are decoded in the units and registered as section Clock structure and gating states. The table gives
-the clock report's setup slack at the slow corner for the enable pin of each group of gates on Y3's layout, the worst
-path into it and its start, as run C5 read them. A region's regional row includes the gates on its trunk node (the bank
-phase gates, S0's port gate), and its fine row the gates below it.
+the clock report's setup slack at the slow corner for the enable pin of each group of gates on R6's layout, the worst
+path into it and its start. A region's regional row includes the gates on its trunk node (the bank phase gates, S0's
+port gate), and its fine row the gates below it. At the fast corner the lowest enable slack is the ring core gate's,
+at 2.399 ns.
 
-+--------+----------+-------+-----------------------------------------------+--------------------------------+----------+
-| region | gates    | count | worst gate                                    | enable from                    | slack ns |
-+========+==========+=======+===============================================+================================+==========+
-| IN     | regional | 2     | ``event_input.port_gate``                     | port ``evt_in_valid``          | 0.865    |
-+--------+----------+-------+-----------------------------------------------+--------------------------------+----------+
-| IN     | fine     | 2     | ``event_input.skid_gate``                     | port ``evt_in_valid``          | 1.009    |
-+--------+----------+-------+-----------------------------------------------+--------------------------------+----------+
-| MRG    | regional | 1     | ``merge.merge_gate``                          | ``event_input.head_data[8]``   | 0.990    |
-+--------+----------+-------+-----------------------------------------------+--------------------------------+----------+
-| MRG    | fine     | 31    | a payload gate of candidate row 2, tile 1,    | ``event_input.head_odd[1]``    | 0.825    |
-|        |          |       | slot 3                                        |                                |          |
-+--------+----------+-------+-----------------------------------------------+--------------------------------+----------+
-| WIN    | regional | 1     | ``window.window_gate``                        | ``window.load_strobe[3]``      | 2.939    |
-+--------+----------+-------+-----------------------------------------------+--------------------------------+----------+
-| WIN    | fine     | 32    | ``window.entries[0].tiles[0].tile_gate``      | ``window.fill_strobe[0]``      | 1.065    |
-+--------+----------+-------+-----------------------------------------------+--------------------------------+----------+
-| RB     | regional | 1     | ``rowbuf.rowbuf_gate``                        | ``rowbuf.count[3][1]``         | 1.359    |
-+--------+----------+-------+-----------------------------------------------+--------------------------------+----------+
-| RB     | fine     | 40    | ``rowbuf.tiles[7].slot_groups[3].slot_gate``  | ``sequencer.close_b_valid``    | 2.541    |
-+--------+----------+-------+-----------------------------------------------+--------------------------------+----------+
-| BANK0  | regional | 2 x 8 | ``banks[N].bank.phase_gate``, worst BANK2     | ``sequencer.close_a_row[0]``   | 1.197 to |
-| to 7   |          |       | (1.197), best BANK7 (1.999)                   |                                | 1.999    |
-+--------+----------+-------+-----------------------------------------------+--------------------------------+----------+
-| BANK0  | fine     | 3 x 8 | ``banks[N].bank.capture_gate``, worst BANK1   | ``banks[N].bank.load_read``    | 3.701 to |
-| to 7   |          |       | (3.701), best BANK4 (4.378)                   |                                | 4.378    |
-+--------+----------+-------+-----------------------------------------------+--------------------------------+----------+
-| RET    | regional | 1     | ``retire.retire_gate``                        | ``sequencer.close_b_row[4]``   | 1.127    |
-+--------+----------+-------+-----------------------------------------------+--------------------------------+----------+
-| RET    | fine     | 6     | ``retire.row_gate``                           | ``sequencer.close_b_row[4]``   | 1.812    |
-+--------+----------+-------+-----------------------------------------------+--------------------------------+----------+
-| FW     | regional | 1     | ``output_fifo.write_gate``                    | ``retire.queue_count[1]``      | 3.280    |
-+--------+----------+-------+-----------------------------------------------+--------------------------------+----------+
-| FW     | fine     | 2     | ``output_fifo.write_data_gate``               | ``retire.queue_count[1]``      | 3.874    |
-+--------+----------+-------+-----------------------------------------------+--------------------------------+----------+
-| OCC    | regional | 1     | ``sequencer.occupancy_gate``                  | ``sequencer.close_b_row[2]``   | 0.967    |
-+--------+----------+-------+-----------------------------------------------+--------------------------------+----------+
-| SEQ    | regional | 1     | ``sequencer.close_gate``                      | ``retire.words_left[0]``       | 1.214    |
-+--------+----------+-------+-----------------------------------------------+--------------------------------+----------+
-| RING   | regional | 1     | ``ring.core_gate``                            | port ``evt_in_data[24]``       | 0.175    |
-+--------+----------+-------+-----------------------------------------------+--------------------------------+----------+
-| FR     | regional | 1     | ``output_fifo.read_gate`` (clk_link)          | ``output_fifo.ram_read``       | 4.248    |
-+--------+----------+-------+-----------------------------------------------+--------------------------------+----------+
-| FR     | fine     | 1     | ``output_fifo.spare_gate`` (clk_link)         | port ``link_out_ready``        | 3.614    |
-+--------+----------+-------+-----------------------------------------------+--------------------------------+----------+
++--------+----------+-------+-----------------------------------------------+---------------------------------+----------+
+| region | gates    | count | worst gate                                    | enable from                     | slack ns |
++========+==========+=======+===============================================+=================================+==========+
+| IN     | regional | 2     | ``event_input.port_gate``                     | port ``evt_in_valid``           | 1.776    |
++--------+----------+-------+-----------------------------------------------+---------------------------------+----------+
+| IN     | fine     | 2     | ``event_input.skid_gate``                     | ``sequencer.pending_last``      | 1.153    |
++--------+----------+-------+-----------------------------------------------+---------------------------------+----------+
+| MRG    | regional | 1     | ``merge.merge_gate``                          | ``output_fifo.discard_valid``   | 1.131    |
++--------+----------+-------+-----------------------------------------------+---------------------------------+----------+
+| MRG    | fine     | 31    | a payload gate of candidate row 2, tile 0,    | ``event_input.head_even[1]``    | 0.670    |
+|        |          |       | slot 3                                        |                                 |          |
++--------+----------+-------+-----------------------------------------------+---------------------------------+----------+
+| WIN    | regional | 1     | ``window.window_gate``                        | ``merge.pick_merge``            | 2.731    |
++--------+----------+-------+-----------------------------------------------+---------------------------------+----------+
+| WIN    | fine     | 32    | ``window.entries[0].tiles[0].tile_gate``      | ``window.fill_strobe[0]``       | 1.294    |
++--------+----------+-------+-----------------------------------------------+---------------------------------+----------+
+| RB     | regional | 1     | ``rowbuf.rowbuf_gate``                        | ``rowbuf.count[5][0]``          | 1.040    |
++--------+----------+-------+-----------------------------------------------+---------------------------------+----------+
+| RB     | fine     | 40    | ``rowbuf.tiles[1].slot_groups[1].slot_gate``  | ``sequencer.close_b_valid``     | 2.401    |
++--------+----------+-------+-----------------------------------------------+---------------------------------+----------+
+| BANK0  | regional | 2 x 8 | ``banks[N].bank.phase_gate``, worst BANK3     | ``sequencer.close_a_row[3]``    | 0.806 to |
+| to 7   |          |       | (0.806), best BANK6 (1.494)                   |                                 | 1.494    |
++--------+----------+-------+-----------------------------------------------+---------------------------------+----------+
+| BANK0  | fine     | 3 x 8 | ``banks[N].bank.capture_gate`` or             | ``banks[N].bank.load_read``     | 3.144 to |
+| to 7   |          |       | ``data_gate``, worst BANK0 (3.144), best      |                                 | 4.514    |
+|        |          |       | BANK4 (4.514)                                 |                                 |          |
++--------+----------+-------+-----------------------------------------------+---------------------------------+----------+
+| RET    | regional | 1     | ``retire.retire_gate``                        | ``sequencer.close_b_row[3]``    | 0.836    |
++--------+----------+-------+-----------------------------------------------+---------------------------------+----------+
+| RET    | fine     | 6     | ``retire.pending_gate``                       | ``sequencer.close_b_row[3]``    | 0.992    |
++--------+----------+-------+-----------------------------------------------+---------------------------------+----------+
+| FW     | regional | 1     | ``output_fifo.write_gate``                    | ``retire.queue_count[1]``       | 3.326    |
++--------+----------+-------+-----------------------------------------------+---------------------------------+----------+
+| FW     | fine     | 2     | ``output_fifo.write_data_gate``               | ``retire.queue_count[1]``       | 3.654    |
++--------+----------+-------+-----------------------------------------------+---------------------------------+----------+
+| OCC    | regional | 1     | ``sequencer.occupancy_gate``                  | ``sequencer.close_b_row[3]``    | 0.940    |
++--------+----------+-------+-----------------------------------------------+---------------------------------+----------+
+| SEQ    | regional | 1     | ``sequencer.close_gate``                      | ``sequencer.pending_last``      | 1.515    |
++--------+----------+-------+-----------------------------------------------+---------------------------------+----------+
+| RING   | regional | 1     | ``ring.core_gate``                            | port ``evt_in_data[25]``        | 0.403    |
++--------+----------+-------+-----------------------------------------------+---------------------------------+----------+
+| FR     | regional | 1     | ``output_fifo.read_gate`` (clk_link)          | ``output_fifo.read_pointer[0]`` | 3.971    |
++--------+----------+-------+-----------------------------------------------+---------------------------------+----------+
+| FR     | fine     | 1     | ``output_fifo.spare_gate`` (clk_link)         | port ``link_out_ready``         | 3.473    |
++--------+----------+-------+-----------------------------------------------+---------------------------------+----------+
 
 The clock report times the routed layout as sign-off does. It reads the flow platform's cell Liberty, extracts the
 layout in each corner's session with the flow's rules and via resistances, with capacitance scaled by 1.12 at slow and
-0.88 at fast as in the hand-off SPEF, and reads the constraints with the tree built, so that the port budgets count from
-the mean register arrival. On Y3's layout, rebuilt in run C5, its enable slacks equal those of sign-off's timing group
-on all 165 gates at the slow and fast corners, with the same start, to the fourth decimal. The report fails when an
-enable misses its gating check at either corner. Before C5 the report was off in two ways:
-
-- It read the kit's standard-cell Liberty (revision 0.1.4), whose input pins carry larger capacitance than the
-  platform copy (revision 0.1.3), and the hand-off SPEF, which holds 2.3% more capacitance than sign-off's own
-  extraction. Run C4 measured 0.199 and 0.077 ns of this on the OCC gate's enable of release 3.0. On Y3 the report read
-  the enables that start at registers 0.028 to 0.274 ns below sign-off at slow (median 0.142 ns), and 0.012 to
-  0.139 ns below at fast.
-- It read the constraints before the clocks were propagated, so that an input port's delay counted from an ideal edge
-  instead of the reference register's arrival (2.47 ns at slow). The four enables that start at ports read that much too
-  good, and at slow the report showed register paths in place of three of them. It read the ring core gate at 1.058 ns
-  from ``event_input.open_row[0]``, where sign-off reads 0.175 ns from ``evt_in_data[24]``, and S0's port gate at
-  1.059 ns against 0.865 ns from ``evt_in_valid``. At fast it read the ring core gate at 3.299 ns against 2.310 ns.
+0.88 at fast as in the hand-off SPEF, and reads the constraints with the tree built, so that the port budgets count
+from the mean register arrival. On revision 5's layout its enable slacks equalled those of sign-off's timing group on
+all 165 gates at the slow and fast corners, with the same start, to the fourth decimal (run C5). The report fails when
+an enable misses its gating check at either corner.
 
 The check takes the early clock at the gate, so the late latencies of the region table can't be used to reckon an
-enable's margin. The flow's own gating check on Y3's global routes (``build/pnr/7_gating_checks.txt``) reads the ring
-core gate's enable lowest among the 59 regional gates, at 0.284 ns of setup slack at slow (0.641 ns in ``icr_d3``), and
-a merge payload gate's lowest among the 106 fine gates, at 0.666 ns (S0's port gate among ``icr_d3``'s 92, at
-0.571 ns). Its lowest hold slack at fast is 0.311 ns in the block and 0.31 ns in ``icr_d3``, both at a bank phase gate.
-The latency tables above are the earlier report's, on the kit's Liberty and the hand-off SPEF. On the same layout run
-C5's report gives clk_core 2.731 ns latest and 0.404 ns skew at slow, and clk_link 1.278 and 0.136 ns.
-``make trunk-plan`` writes the tables, per corner and with the enable slacks, to ``build/checks/clock/trunk_plan.rst``.
+enable's margin. The flow's own gating check on R6's global routes (``build/pnr/7_gating_checks.txt``) reads the ring
+core gate's enable lowest among the 59 regional gates, at 0.445 ns of setup slack at slow (also 0.445 ns in
+``icr_d3``), and a merge payload gate's lowest among the 106 fine gates, at 0.541 ns (also a merge payload gate's among
+``icr_d3``'s 92, at 0.324 ns). Its lowest hold slack at fast is 0.273 ns in the block and 0.238 ns in ``icr_d3``, both
+at a bank phase gate. ``make trunk-plan`` writes the tables, per corner and with the enable slacks, to
+``build/checks/clock/trunk_plan.rst``.
 
 Floorplan
 ---------
@@ -1386,108 +1401,110 @@ Clocks of icr_d3
 ~~~~~~~~~~~~~~~~
 
 clk_core enters at the southwest corner, and the regions, gates and enables are the block's. The path to the far
-banks is shorter than the block's, but the latest sinks of the block lie in the strip (RB and WIN), whose trunk path
-shortens only a little. The insertion headroom is set on the tree as built with the spare flops among its sinks
-(Design review, H5).
+banks is shorter than the block's, but the row buffer's leaves in the strip, the latest before balancing on both
+levels, gain little, because their trunk path shortens only a little. The insertion headroom is set on the tree as
+built with the spare flops among its sinks (Design review, H5).
 
-Revision 2 takes revision B's trunk plan (see Clock trunk as built), and the trunk script finds its nodes from the
+Revision 3 takes revision B's trunk plan (see Clock trunk as built), and the trunk script finds its nodes from the
 derivative's floorplan by query. The main path turns east at the height of channel S, 57 um nearer the pin than in the
 block, and runs 63 um less to the junction at (651.1, 484.6) um, so the branches of the window's and the row buffer's
-gates are shorter. Release 2.0's layers, which kept the earlier trunk of sg13g2_buf_8 under the derivative's own
-settings, are history. On run Y3 the trunk has nine sg13g2_buf_16 (main_0 to main_2, north_1, north_2, south_1,
-south_2, low_1 and low_2). WIN hangs at main_0 with its copies at main_2 and north_1, SEQ and RING also at main_0, IN
-and MRG at main_1, RB and RET at the junction, BANK0 and BANK2 at north_1, BANK1 and BANK3 at north_2, the other banks
-on the south path, OCC at low_1 and FW with the FIFO write side's ungated flops at low_2. The ungated groups of the
-FIFO write side and the ring unit take the halved leaf tree, and the write side's tree reaches its far part through
-one repeater (``clock_fine_clock_tap_output_fifo_hop1``).
+gates are shorter. On run R6 the trunk has ten sg13g2_buf_16 (main_0 to main_2, north_1 to north_3, south_1, south_2,
+low_1 and low_2). RING hangs at main_0 with the clk_core reset synchronizer, IN and MRG at main_1 with S0's port gate
+and the ungated flops of the input, ring and sequencer units, and WIN, RB and RET at the junction with the window's
+load strobes. BANK0 hangs at north_1, BANK2 at north_2, BANK1 and BANK3 at north_3, BANK4 and BANK6 at south_1, BANK5
+and BANK7 at south_2, OCC and SEQ at low_1, and FW with the FIFO write side's ungated flops at low_2. The phase gates
+of BANK0 and BANK2 take north_1, those of the odd banks south_1, and those of BANK4 and BANK6 the junction, where they
+share its extra sg13g2_buf_4. WIN's tile gates stand at the junction and north_1 and its own registers at low_1. RB's
+tile gates stand at the junction, north_1, north_3, south_1 and south_2 and its own registers at south_1, and RET's
+own registers at low_1. The far-register rule moves no register. The ungated groups of the FIFO write side and the
+ring unit take the halved leaf tree, and neither needs a repeater.
 
-Balancing works as in the block. On the placement estimate four rounds settled the clk_core target at 2.534 ns and
-clk_link's at 1.250 ns with 440 delay cells, 278 of them behind gates. On the global routes the target fell to 2.528
-ns, because leaves whose cells had overshot lost 9 cells, and none was added. The routed layout holds 431 delay cells
-(183 sg13g2_buf_2, 137 sg13g2_dlygate4sd1_1 and 111 sg13g2_dlygate4sd3_1, 271 of them behind gates), against 542 on
-run Y2.
+Balancing works as in the block. On the placement estimate five rounds settled the clk_core target at 2.604 ns and
+clk_link's at 1.313 ns with 478 delay cells, 321 of them behind gates. The first pass on the global routes moved the
+targets to 2.650 and 1.285 ns, with 17 cells added (13 behind gates) and 2 removed, and the second moved them to 2.632
+and 1.339 ns, with 11 removed and none added. The routed layout holds 482 delay cells (191 sg13g2_buf_2, 192
+sg13g2_dlygate4sd1_1 and 99 sg13g2_dlygate4sd3_1, 321 of them behind gates). The bank phase gates and the ring core
+gate keep all their cells in front.
 
-.. figure:: ../runs/y3_d3_trunk.png
+.. figure:: ../runs/r6_d3_trunk.png
    :width: 600
 
-   The clk_core trunk of ``icr_d3`` on run Y3, each buffer named by its node.
+   The clk_core trunk of ``icr_d3`` on run R6, each buffer named by its node.
 
-The clock report of Y3, with the hand-off SPEF of each corner, gives these latencies on clk_core in the block's form.
-The latest register sees 2.737 ns at the slow corner, in RB, 0.113 ns under the 2.85 ns target, with the 80 spare
-flops of clk_core among the sinks (the latest of them at 2.660 ns). The FIFO's flush flag, on the ungated leaves
-(2.706 ns), and BANK7 (2.690 ns) follow. On Y2
-the latest sink was 2.804 ns, a leaf that its own delay cells had taken past the target.
+The clock report of R6, with the hand-off SPEF of each corner, gives these latencies on clk_core in the block's form.
+The latest register sees 2.761 ns at the slow corner, a write data flop of the FIFO (``output_fifo.ram_write_data``) in
+FW, 0.089 ns under the 2.85 ns target, with the 82 spare flops of clk_core among the sinks (the latest of them at
+2.691 ns). MRG (2.751 ns) and RB (2.731 ns) follow.
 
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
 | region  | node    | flops | slow   | slow sinks    | typ    | typ sinks     | fast   | fast sinks    |
 |         |         |       | gate   |               | gate   |               | gate   |               |
 +=========+=========+=======+========+===============+========+===============+========+===============+
-| IN      | main_1  | 86    | 0.318  | 2.415 / 2.548 | 0.203  | 1.513 / 1.608 | 0.142  | 1.015 / 1.092 |
+| IN      | main_1  | 88    | 0.308  | 2.512 / 2.654 | 0.196  | 1.573 / 1.678 | 0.136  | 1.056 / 1.141 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| MRG     | main_1  | 457   | 0.321  | 2.431 / 2.630 | 0.207  | 1.543 / 1.662 | 0.144  | 1.044 / 1.126 |
+| MRG     | main_1  | 460   | 0.311  | 2.527 / 2.751 | 0.199  | 1.587 / 1.745 | 0.138  | 1.062 / 1.181 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| WIN     | main_0  | 1609  | 0.145  | 2.494 / 2.645 | 0.091  | 1.574 / 1.679 | 0.063  | 1.049 / 1.138 |
+| WIN     | main_2  | 1608  | 0.535  | 2.550 / 2.671 | 0.340  | 1.600 / 1.679 | 0.233  | 1.049 / 1.119 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| RB      | main_2  | 394   | 0.542  | 2.533 / 2.737 | 0.347  | 1.613 / 1.757 | 0.240  | 1.075 / 1.197 |
+| RB      | main_2  | 396   | 0.535  | 2.507 / 2.731 | 0.340  | 1.576 / 1.734 | 0.233  | 1.047 / 1.171 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| BANK0   | north_1 | 110   | 0.763  | 2.533 / 2.665 | 0.496  | 1.611 / 1.682 | 0.346  | 1.087 / 1.132 |
+| BANK0   | north_1 | 112   | 0.744  | 2.559 / 2.678 | 0.478  | 1.615 / 1.694 | 0.327  | 1.081 / 1.137 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| BANK1   | north_2 | 110   | 0.913  | 2.536 / 2.683 | 0.596  | 1.624 / 1.707 | 0.416  | 1.104 / 1.162 |
+| BANK1   | north_3 | 110   | 1.048  | 2.539 / 2.661 | 0.678  | 1.622 / 1.706 | 0.470  | 1.104 / 1.167 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| BANK2   | north_1 | 112   | 0.760  | 2.493 / 2.632 | 0.494  | 1.586 / 1.675 | 0.343  | 1.079 / 1.146 |
+| BANK2   | north_2 | 110   | 0.913  | 2.515 / 2.708 | 0.588  | 1.593 / 1.710 | 0.404  | 1.072 / 1.159 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| BANK3   | north_2 | 110   | 0.913  | 2.547 / 2.657 | 0.596  | 1.626 / 1.697 | 0.416  | 1.120 / 1.155 |
+| BANK3   | north_3 | 110   | 1.048  | 2.590 / 2.708 | 0.678  | 1.643 / 1.721 | 0.469  | 1.123 / 1.163 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| BANK4   | south_1 | 111   | 0.763  | 2.528 / 2.681 | 0.497  | 1.618 / 1.709 | 0.346  | 1.105 / 1.161 |
+| BANK4   | south_1 | 110   | 0.746  | 2.589 / 2.693 | 0.481  | 1.628 / 1.716 | 0.332  | 1.100 / 1.167 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| BANK5   | south_2 | 111   | 0.906  | 2.513 / 2.653 | 0.592  | 1.615 / 1.697 | 0.414  | 1.108 / 1.166 |
+| BANK5   | south_2 | 110   | 0.885  | 2.576 / 2.701 | 0.573  | 1.640 / 1.708 | 0.398  | 1.109 / 1.154 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| BANK6   | south_1 | 111   | 0.763  | 2.533 / 2.642 | 0.497  | 1.618 / 1.685 | 0.346  | 1.103 / 1.151 |
+| BANK6   | south_1 | 112   | 0.748  | 2.487 / 2.609 | 0.483  | 1.585 / 1.665 | 0.334  | 1.077 / 1.134 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| BANK7   | south_2 | 111   | 0.906  | 2.522 / 2.690 | 0.592  | 1.606 / 1.733 | 0.414  | 1.101 / 1.188 |
+| BANK7   | south_2 | 111   | 0.885  | 2.495 / 2.635 | 0.573  | 1.586 / 1.703 | 0.398  | 1.074 / 1.168 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| RET     | main_2  | 676   | 0.542  | 2.486 / 2.652 | 0.347  | 1.583 / 1.681 | 0.240  | 1.071 / 1.137 |
+| RET     | main_2  | 677   | 0.535  | 2.549 / 2.685 | 0.340  | 1.618 / 1.715 | 0.233  | 1.070 / 1.163 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| FW      | low_2   | 97    | 0.889  | 2.562 / 2.639 | 0.582  | 1.637 / 1.692 | 0.409  | 1.116 / 1.157 |
+| FW      | low_2   | 94    | 0.855  | 2.642 / 2.761 | 0.552  | 1.674 / 1.748 | 0.381  | 1.131 / 1.176 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| OCC     | low_1   | 262   | 1.826  | 2.612 / 2.625 | 1.162  | 1.666 / 1.677 | 0.798  | 1.142 / 1.153 |
+| OCC     | low_1   | 262   | 1.771  | 2.620 / 2.633 | 1.120  | 1.655 / 1.670 | 0.761  | 1.122 / 1.139 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| SEQ     | main_0  | 51    | 1.366  | 2.516 / 2.534 | 0.864  | 1.586 / 1.600 | 0.593  | 1.078 / 1.092 |
+| SEQ     | low_1   | 51    | 0.965  | 2.617 / 2.622 | 0.615  | 1.654 / 1.659 | 0.418  | 1.122 / 1.127 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| RING    | main_0  | 164   | 1.730  | 2.530 / 2.540 | 1.083  | 1.588 / 1.597 | 0.734  | 1.073 / 1.082 |
+| RING    | main_0  | 162   | 1.781  | 2.547 / 2.556 | 1.116  | 1.600 / 1.607 | 0.758  | 1.084 / 1.091 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
-| ungated | several | 52    |        | 2.472 / 2.706 |        | 1.551 / 1.724 |        | 1.051 / 1.189 |
+| ungated | several | 56    |        | 2.570 / 2.663 |        | 1.616 / 1.691 |        | 1.102 / 1.160 |
 +---------+---------+-------+--------+---------------+--------+---------------+--------+---------------+
 
 +----------+--------+-------+-------------+--------------+---------+------------+
 | clock    | corner | sinks | earliest ns | insertion ns | skew ns | limits ns  |
 +==========+========+=======+=============+==============+=========+============+
-| clk_core | slow   | 4744  | 2.415       | 2.737        | 0.322   | 3.0 / 0.6  |
+| clk_core | slow   | 4749  | 2.486       | 2.761        | 0.275   | 3.0 / 0.6  |
 +----------+--------+-------+-------------+--------------+---------+------------+
-| clk_core | typ    | 4744  | 1.513       | 1.757        | 0.244   | 3.0 / 0.6  |
+| clk_core | typ    | 4749  | 1.572       | 1.748        | 0.176   | 3.0 / 0.6  |
 +----------+--------+-------+-------------+--------------+---------+------------+
-| clk_core | fast   | 4744  | 1.015       | 1.197        | 0.182   | 3.0 / 0.6  |
+| clk_core | fast   | 4749  | 1.047       | 1.181        | 0.134   | 3.0 / 0.6  |
 +----------+--------+-------+-------------+--------------+---------+------------+
-| clk_link | slow   | 196   | 1.130       | 1.334        | 0.203   | 2.7 / 0.5  |
+| clk_link | slow   | 194   | 1.233       | 1.362        | 0.129   | 2.7 / 0.5  |
 +----------+--------+-------+-------------+--------------+---------+------------+
-| clk_link | typ    | 196   | 0.710       | 0.842        | 0.132   | 2.7 / 0.5  |
+| clk_link | typ    | 194   | 0.769       | 0.853        | 0.084   | 2.7 / 0.5  |
 +----------+--------+-------+-------------+--------------+---------+------------+
-| clk_link | fast   | 196   | 0.473       | 0.559        | 0.087   | 2.7 / 0.5  |
+| clk_link | fast   | 194   | 0.509       | 0.575        | 0.066   | 2.7 / 0.5  |
 +----------+--------+-------+-------------+--------------+---------+------------+
-| clk_ring | slow   | 146   | 0.368       | 0.376        | 0.008   |            |
+| clk_ring | slow   | 146   | 0.361       | 0.372        | 0.011   |            |
 +----------+--------+-------+-------------+--------------+---------+------------+
-| clk_ring | typ    | 146   | 0.232       | 0.239        | 0.006   |            |
+| clk_ring | typ    | 146   | 0.228       | 0.236        | 0.008   |            |
 +----------+--------+-------+-------------+--------------+---------+------------+
-| clk_ring | fast   | 146   | 0.155       | 0.161        | 0.005   |            |
+| clk_ring | fast   | 146   | 0.152       | 0.160        | 0.008   |            |
 +----------+--------+-------+-------------+--------------+---------+------------+
 
-clk_link's gated flops (166, behind the FIFO read side's gate) arrive at 1.253 to 1.334 ns at slow and its 28
-ungated flops at 1.222 to 1.227 ns. The hand-off SDC counts port budgets from the register nearest the mean of
-clk_link's arrivals, as the project's constraints do. The clock report's lowest enable slacks at slow on Y3 are S0's
-port gate's (0.499 ns, from ``event_input.open_row[1]``), MRG's (0.666 ns), a merge payload gate's (0.672 ns, from
-``event_input.head_odd[1]``) and the row gate's of IN (0.849 ns). These are the clock report's readings before run C5,
-on the kit's Liberty and the hand-off SPEF with the port budgets counted from an ideal edge (see Clock trunk as built).
-Run C5 read the block again and not ``icr_d3``.
+clk_link's gated flops (164, behind the FIFO read side's gate) arrive at 1.233 to 1.362 ns at slow and its 28
+ungated flops at 1.308 to 1.316 ns. The hand-off SDC counts port budgets from the register nearest the mean of
+clk_link's arrivals, as the project's constraints do. The clock report's lowest enable slacks at slow on R6 are the
+ring core gate's (0.272 ns, from port ``evt_in_data[27]``), a merge payload gate's (0.513 ns, from
+``event_input.gather_row[0]``), S0's port gate's (0.583 ns, from port ``evt_in_valid``) and BANK3's phase gate's
+(1.089 ns, from ``sequencer.close_a_row[1]``). At the fast corner the lowest is the ring core gate's, at 2.341 ns.
 
 Spare cells and scan of icr_d3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1784,9 +1801,9 @@ figures here and below are estimates at the typical corner.
 |                        | um, at most 2.8 mm2    | utilization 0.5328 (PASS against 0.54 within  |                     |
 |                        |                        | 0.01)                                         |                     |
 +------------------------+------------------------+-----------------------------------------------+---------------------+
-| insertion delay and    | 3.0 / 0.6 ns clk_core  | 2.759 / 0.404 ns and 1.301 / 0.140 ns at      | 2.653 / 0.283 and   |
-| skew, slow             | (2.85 ns planned), 2.7 | slow, PASS at every corner, spare flops among | 1.344 / 0.144 ns    |
-|                        | / 0.5 ns clk_link      | the sinks                                     |                     |
+| insertion delay and    | 3.0 / 0.6 ns clk_core  | on R6, 2.828 / 0.411 ns and 1.201 / 0.169 ns  | 2.653 / 0.283 and   |
+| skew, slow             | (2.85 ns planned), 2.7 | at slow, PASS at every corner, spare flops    | 1.344 / 0.144 ns    |
+|                        | / 0.5 ns clk_link      | among the sinks                               |                     |
 +------------------------+------------------------+-----------------------------------------------+---------------------+
 | gated clk_core flops   | at least 90%           | 99.1%, 52 of 5,775 design flops ungated. The  | 98.0%               |
 |                        |                        | 90 spare flops are counted apart, 88 gated    |                     |
@@ -1813,9 +1830,9 @@ figures here and below are estimates at the typical corner.
 |                        | pins and macro places  |                                               |                     |
 +------------------------+------------------------+-----------------------------------------------+---------------------+
 
-On ``icr_d3`` revision 2 (Y3) the floorplan check passes at a starting utilization of 0.5313, clk_core reaches 2.737 /
-0.322 ns at slow, 98.9% of 4,654 design flops are gated, and the idle share is 13.0% (2.831 of 21.743 mW; 12.9% at
-slow).
+On ``icr_d3`` revision 2 (Y3) the floorplan check passes at a starting utilization of 0.5313, 98.9% of 4,654 design
+flops are gated, and the idle share is 13.0% (2.831 of 21.743 mW; 12.9% at slow). On revision 3 (R6) clk_core reaches
+2.761 / 0.275 ns at slow.
 
 Idle power by unit and kind
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
