@@ -1626,12 +1626,15 @@ rises (see Register ring and Design review, C2). In release 4.0 the core loaded 
 started during the reset, and such a write went into use only at a later frame start. The change costs three clk_core
 flops in the ring unit.
 
-The layout flow changed in three places, each found on revision 6's first layout (run R6):
+The layout flow changed in five places, each found on one of revision 6's layouts in run R6:
 
 - At a trunk node whose heads exceed the fanout limit, only the heads with the fewest registers below them share the
   extra sg13g2_buf_4, and the rest stay on the node. Before, every head of such a node took the extra stage.
 - An ungated register that placement puts more than a trunk step from the rest of its unit joins the group of the
   nearest ungated register of another unit.
+- A fine gate's leaf parts are split until each spans at most 300 um, as the ungated groups' parts are.
+- The global route stage balances the clock leaves a second time, on the whole route that follows the antenna
+  repair, since the first balance reads incremental routes that the whole route replaces.
 - The ECO stage on the routed layout extracts its result and gives an endpoint that is still short of its class's
   hold margin a delay cell, at either corner, with only those nets routed again.
 
