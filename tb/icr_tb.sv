@@ -273,6 +273,8 @@ module icr_tb;
   int unsigned     core_starts_after_link = 0;
   int unsigned     core_starts_after_ring = 0;
   int unsigned     ready_high_at_assertion = 0;
+  longint unsigned core_start_cycle = 0;        // clk_core cycle at which evt_in_ready was first seen after a reset
+  int              core_start_edge = 0;         // clk_core edge after rst_core_n rose at which it rose
 
   bit [31:0]       source_data [$];
   int              source_gap [$];
@@ -366,6 +368,8 @@ module icr_tb;
     // first rise after a clk_core reset
     if (core_start_pending && rst_core_n === 1'b1 && evt_in_ready === 1'b1) begin
       core_start_pending = 0;
+      core_start_cycle = core_cycle;
+      core_start_edge = core_age + 1;
       if (link_held_in_start) core_starts_after_link++;
       if (ring_held_in_start) core_starts_after_ring++;
       note($sformatf("clk_core reset %0d: evt_in_ready rose at clk_core edge %0d after rst_core_n rose%s%s", core_resets - 1,
@@ -932,6 +936,29 @@ module icr_tb;
         fail_check("clk_ring reset not released at the second edge");
       end
       releases_checked++;
+    end
+  end
+
+  // The clk_core edge after rst_core_n rises at which the configuration from the ring side is in use, noted in the
+  // configuration run only
+  bit fresh_notes = 0;
+  int fresh_edge = -1;
+
+  always @(posedge rst_core_n) begin
+    if (release_armed[0]) fresh_edge = 0;
+  end
+
+  always @(posedge clk_core) begin
+    if (fresh_edge >= 0) begin
+      fresh_edge++;
+      #0.1;
+      if (rst_core_n === 1'b1 && dut.cfg_ready === 1'b1) begin
+        if (fresh_notes) begin
+          note($sformatf("clk_core reset %0d: the fresh configuration was in use at clk_core edge %0d after rst_core_n rose",
+                         core_resets - 1, fresh_edge));
+        end
+        fresh_edge = -1;
+      end
     end
   end
 
@@ -3089,7 +3116,377 @@ module icr_tb;
           $sformatf("rows 235 to 255 took %0.2f cycles per row, the link gives %0.1f", late, full_fifo_pace(4)));
   endtask
 
+  // CONFIGURATION ACROSS A CORE RESET
+
+  // Frame T holds eight events in row 255 alone, so it opens the first frame after a clk_core reset there, and frame
+  // T+1 follows at once with a probe on each of them from row 254. The sums run from 150 to 500 in steps of 50, so
+  // the merges of T+1 give MERGE_EN and the ceiling in use to the nearest step.
+  localparam int   PROBE_STORED_CHARGE = 100;
+  localparam int   CONFIG_HOLD = 1000000;             // a clk_core reset that the case releases itself
+  localparam int   CONFIG_NO_RING_RESET = 1000;
+  localparam int   CONFIG_START_CYCLES = 12;          // frame T+1 after evt_in_ready: eight beats and a frame start
+  localparam real  CONFIG_WRITE_RULE_RING_CYCLES = 10.0;  // a write this long before a frame start is in use anyway
+
+  int              config_tag = 0;
+  int unsigned     config_cases = 0;
+  int unsigned     config_inside_window = 0;          // cases whose frame T+1 began that soon after the last write
+  bit              config_last_inside = 0;
+  int              config_latest_start = 0;
+  int              config_ready_first = 1000000;
+  int              config_ready_last = 0;
+
+  function automatic int probe_charge(int tile);
+    return 50 * (tile + 1);
+  endfunction
+
+  function automatic int probe_merges(bit [10:0] values);
+    int count;
+    count = 0;
+    for (int tile = 0; tile < 8; tile++) begin
+      if (values[10] && PROBE_STORED_CHARGE + probe_charge(tile) < int'(values[9:0])) count++;
+    end
+    return count;
+  endfunction
+
+  // Ceilings of 0, 6, 3 and 5 merges, none with the 8 of the reset value
+  function automatic int ceiling_step(int index);
+    case (index % 4)
+      0: return 100;
+      1: return 425;
+      2: return 275;
+      default: return 375;
+    endcase
+  endfunction
+
+  // The next step after the ceiling in use whose count differs from those of the values in use and of the registers
+  function automatic bit [15:0] fresh_ceiling(bit allow_none);
+    int start;
+    int avoid_use;
+    int avoid_registers;
+    int step;
+    int count;
+    start = 0;
+    for (int index = 0; index < 4; index++) begin
+      if (ceiling_step(index) == int'(model.ceiling)) start = index + 1;
+    end
+    avoid_use = probe_merges({model.merge_enable, model.ceiling});
+    avoid_registers = probe_merges({model.merge_enable_register, model.ceiling_register});
+    for (int index = start; index < start + 4; index++) begin
+      step = ceiling_step(index);
+      count = probe_merges({1'b1, 10'(step)});
+      if (count != avoid_use && count != avoid_registers && (allow_none || count != 0)) return 16'(step);
+    end
+    return 16'(ceiling_step(start));
+  endfunction
+
+  function automatic void push_config_frames(int tag);
+    begin_frame();
+    for (int tile = 0; tile < 8; tile++) send_event(255, 32 * tile + 5, tag, PROBE_STORED_CHARGE, 0);
+    end_frame();
+    begin_frame();
+    for (int row = 0; row < 254; row++) send_marker(row, (tag + 1) % 64, 0);
+    for (int tile = 0; tile < 8; tile++) send_event(254, 32 * tile + 5, (tag + 1) % 64, probe_charge(tile), 0);
+    send_marker(255, (tag + 1) % 64, 0);
+    end_frame();
+    begin_frame();
+    send_marker(0, (tag + 2) % 64, 0);
+  endfunction
+
+  // One clk_core reset that falls just after a falling clk_core edge, a few ns after rising clk_ring edge 0, and rises
+  // at the first falling clk_core edge after rising clk_ring edge ring_edges, or after hold_cycles clk_core cycles if
+  // that is not 0. A write planned for edge k is taken by the node at rising clk_ring edge k, before the fall for k up
+  // to 0. A clk_ring reset planned for edge k is asserted at the falling clk_ring edge after it.
+  task automatic config_case(string what, int ring_edges, int hold_cycles, int write_edges [$],
+                             bit [7:0] write_addresses [$], bit [15:0] write_values [$], int ring_reset_edge,
+                             int ring_reset_cycles);
+    bit [10:0]   in_use;
+    bit [10:0]   registers;
+    bit [10:0]   before_last_change;
+    bit [10:0]   expected;
+    bit [10:0]   others [$];
+    int          first_edge;
+    int          last_edge;
+    int          first_beat;
+    int unsigned frames_before;
+    int unsigned resets_before;
+    int          sent;
+    int          waited;
+    int          expected_merges;
+    int          start_cycles;
+    real         last_write_time;
+    real         write_to_frame;
+    bit [15:0]   merges;
+    bit [15:0]   rehits;
+
+    pause_counter_watch();
+    ring_lock();
+    first_edge = 1;
+    foreach (write_edges[index]) begin
+      if (write_edges[index] < first_edge) first_edge = write_edges[index];
+    end
+    if (ring_reset_edge + 1 < first_edge) first_edge = ring_reset_edge + 1;
+    last_edge = hold_cycles > 0 ? 1 : ring_edges;
+    in_use = {model.merge_enable, model.ceiling};
+    registers = {model.merge_enable_register, model.ceiling_register};
+    before_last_change = registers;
+    sent = 0;
+    last_write_time = -1.0;
+    first_beat = 0;
+    frames_before = 0;
+    resets_before = core_resets;
+
+    // the step for edge k runs just after rising clk_ring edge k - 1
+    @(posedge clk_ring);
+    for (int ring_edge = first_edge; ring_edge <= last_edge; ring_edge++) begin
+      bit wrote;
+      wrote = 0;
+      if (ring_edge == 1) begin
+        core_reset_request = hold_cycles > 0 ? hold_cycles : CONFIG_HOLD;
+        while (core_resets == resets_before) @(negedge clk_core);
+        first_beat = beats_pushed;
+        frames_before = model.frames_done;
+        push_config_frames(config_tag);
+      end
+      if (ring_edge - 1 == ring_reset_edge) ring_reset_request = ring_reset_cycles;
+      foreach (write_edges[index]) begin
+        if (write_edges[index] == ring_edge) begin
+          ring_send_word.push_back(ring_word(0, 1, 0, write_addresses[index], write_values[index]));
+          sent++;
+          wrote = 1;
+        end
+      end
+      @(posedge clk_ring);
+      if (wrote) last_write_time = $realtime;
+      if ({model.merge_enable_register, model.ceiling_register} != registers) begin
+        before_last_change = registers;
+        registers = {model.merge_enable_register, model.ceiling_register};
+      end
+    end
+    if (hold_cycles == 0) core_reset_hold = 0;
+    while (rst_core_n !== 1'b1) @(negedge clk_core);
+    check(core_resets == resets_before + 1, $sformatf("bench: %s made %0d clk_core resets", what,
+                                                      core_resets - resets_before));
+    ring_wait_answers(sent);
+    ring_unlock();
+    while (rst_ring_n !== 1'b1 || ring_age < 3) @(negedge clk_ring);
+    counter_watch_enable = 1;
+
+    wait_core_start(what);
+    wait_source_empty();
+    waited = 0;
+    while ((counters_checked < model.frames_done || counter_watch_busy || model.words.size() > 0) && waited < 2000) begin
+      @(negedge clk_ring);
+      waited++;
+    end
+    check(model.frames_done == frames_before + 2 && counters_checked == model.frames_done && model.words.size() == 0,
+          $sformatf("%s: frames T and T+1 did not finish", what));
+    if (model.frames_done != frames_before + 2) return;
+
+    // the values that the core must use, and those that it could use by mistake
+    expected = {model.merge_enable_register, model.ceiling_register};
+    expected_merges = probe_merges(expected);
+    others.push_back(in_use);
+    others.push_back(before_last_change);
+    others.push_back({1'b1, CEILING_RESET});
+    check(model.frames[frames_before + 1].merges == expected_merges
+          && model.frames[frames_before + 1].rehits == 8 - expected_merges,
+          $sformatf("bench: %s: the model gives %0d merges in frame T+1, the probes %0d", what,
+                    model.frames[frames_before + 1].merges, expected_merges));
+    foreach (others[index]) begin
+      if (others[index] != expected) begin
+        check(probe_merges(others[index]) != expected_merges,
+              $sformatf("bench: %s: frame T+1 cannot tell CONTROL %0d and CEILING %0d from CONTROL %0d and CEILING %0d",
+                        what, expected[10], expected[9:0], others[index][10], others[index][9:0]));
+      end
+    end
+
+    register_read(ADDRESS_MERGES, merges);
+    register_read(ADDRESS_REHITS, rehits);
+    check(merges == expected_merges && rehits == 8 - expected_merges,
+          $sformatf("%s: frame tag %0d counted %0d merges and %0d re-hits, expected %0d and %0d, so CONTROL %0d and CEILING %0d were not in use after the clk_core reset",
+                    what, (config_tag + 1) % 64, merges, rehits, expected_merges, 8 - expected_merges, expected[10],
+                    expected[9:0]));
+
+    // frame T+1 must start before a write taken in the reset could arrive as an ordinary staged transfer
+    start_cycles = int'(accept_cycle[first_beat + 8] - core_start_cycle);
+    check(start_cycles <= CONFIG_START_CYCLES,
+          $sformatf("bench: %s: frame T+1 began %0d clk_core cycles after evt_in_ready rose", what, start_cycles));
+    write_to_frame = last_write_time < 0.0 ? -1.0 : (accept_time[first_beat + 8] - last_write_time) / ratio_ring_ns;
+    config_last_inside = write_to_frame >= 0.0 && write_to_frame < CONFIG_WRITE_RULE_RING_CYCLES;
+    if (config_last_inside) config_inside_window++;
+    if (start_cycles > config_latest_start) config_latest_start = start_cycles;
+    if (core_start_edge < config_ready_first) config_ready_first = core_start_edge;
+    if (core_start_edge > config_ready_last) config_ready_last = core_start_edge;
+    note($sformatf("%s: evt_in_ready at clk_core edge %0d after rst_core_n rose, frame T+1 %0d cycles later%s, CONTROL %0d and CEILING %0d in use",
+                   what, core_start_edge, start_cycles,
+                   write_to_frame < 0.0 ? "" : $sformatf(" and %0.1f clk_ring cycles after the last write",
+                                                          write_to_frame),
+                   expected[10], expected[9:0]));
+    config_tag = (config_tag + 3) % 64;
+    config_cases++;
+  endtask
+
+  // One write of a register at each clk_ring edge of a clk_core reset in turn, from the first after the fall to the
+  // last before the release
+  task automatic config_sweep(int ring_edges, bit [7:0] address);
+    for (int ring_edge = 1; ring_edge <= ring_edges; ring_edge++) begin
+      int        edges [$];
+      bit [7:0]  addresses [$];
+      bit [15:0] values [$];
+      edges = {ring_edge};
+      addresses = {address};
+      values = {address == ADDRESS_CEILING ? fresh_ceiling(1) : {15'd0, !model.merge_enable}};
+      config_case($sformatf("%s %0d taken at clk_ring edge %0d of %0d", address == ADDRESS_CEILING ? "CEILING" : "CONTROL",
+                            values[0], ring_edge, ring_edges), ring_edges, 0, edges, addresses, values, CONFIG_NO_RING_RESET, 0);
+      if (ring_edge == ring_edges) begin
+        check(config_last_inside, $sformatf("bench: frame T+1 began 10 clk_ring cycles or more after a write at the last edge of %0d",
+                                            ring_edges));
+      end
+    end
+  endtask
+
+  task automatic test_reset_core_config();
+    int        edges [$];
+    bit [7:0]  addresses [$];
+    bit [15:0] values [$];
+    int        none [$];
+    bit [7:0]  no_addresses [$];
+    bit [15:0] no_values [$];
+    int        hold_30ns;
+    int unsigned cases;
+    if (model == null) power_up();
+    link_phases_stop = 1;
+    link_mode = LINK_READY;
+    none = {};
+    no_addresses = {};
+    no_values = {};
+
+    // RESETS WITH THE RING IDLE
+    guarded_register_write(ADDRESS_CONTROL, 16'h0001);
+    guarded_register_write(ADDRESS_CEILING, 16'd275);
+    hold_30ns = int'($ceil(30.0 / ratio_core_ns));
+    config_case("a clk_core reset of 3 cycles with the ring idle", 0, 3, none, no_addresses, no_values,
+                CONFIG_NO_RING_RESET, 0);
+    config_case($sformatf("a clk_core reset of %0d cycles (30 ns) with the ring idle", hold_30ns), 0, hold_30ns, none,
+                no_addresses, no_values, CONFIG_NO_RING_RESET, 0);
+    config_case("a clk_core reset across 16 clk_ring edges with the ring idle", 16, 0, none, no_addresses, no_values,
+                CONFIG_NO_RING_RESET, 0);
+
+    // ONE WRITE AT EACH EDGE OF A SHORT AND A LONG RESET
+    config_sweep(3, ADDRESS_CEILING);
+    config_sweep(16, ADDRESS_CEILING);
+    guarded_register_write(ADDRESS_CEILING, 16'd425);
+    config_sweep(3, ADDRESS_CONTROL);
+    config_sweep(16, ADDRESS_CONTROL);
+
+    // A TRANSFER IN FLIGHT AT THE ASSERTION: CEILING taken up to five clk_ring edges before the fall
+    guarded_register_write(ADDRESS_CONTROL, 16'h0001);
+    for (int ring_edge = -5; ring_edge <= 0; ring_edge++) begin
+      edges = {ring_edge};
+      addresses = {ADDRESS_CEILING};
+      values = {fresh_ceiling(1)};
+      config_case($sformatf("CEILING %0d taken at clk_ring edge %0d of a reset across 16", values[0], ring_edge), 16, 0,
+                  edges, addresses, values, CONFIG_NO_RING_RESET, 0);
+    end
+    for (int ring_edge = -1; ring_edge <= 0; ring_edge++) begin
+      edges = {ring_edge};
+      addresses = {ADDRESS_CEILING};
+      values = {fresh_ceiling(1)};
+      config_case($sformatf("CEILING %0d taken at clk_ring edge %0d of a reset across 3", values[0], ring_edge), 3, 0,
+                  edges, addresses, values, CONFIG_NO_RING_RESET, 0);
+    end
+
+    // SEVERAL WRITES: CEILING at every edge, the last one counts, then CEILING and CONTROL at two edges
+    edges = {};
+    addresses = {};
+    values = {};
+    for (int ring_edge = 1; ring_edge <= 16; ring_edge++) begin
+      edges.push_back(ring_edge);
+      addresses.push_back(ADDRESS_CEILING);
+      values.push_back(ceiling_step(ring_edge));
+    end
+    config_case("CEILING taken at each clk_ring edge of 16", 16, 0, edges, addresses, values, CONFIG_NO_RING_RESET, 0);
+    guarded_register_write(ADDRESS_CONTROL, 16'h0000);
+    edges = {4, 12};
+    addresses = {ADDRESS_CEILING, ADDRESS_CONTROL};
+    values = {fresh_ceiling(0), 16'h0001};
+    config_case($sformatf("CEILING %0d at clk_ring edge 4 and CONTROL 1 at edge 12 of 16", values[0]), 16, 0, edges,
+                addresses, values, CONFIG_NO_RING_RESET, 0);
+
+    // A CLK_RING RESET BEFORE THE CORE RESET, whose fall comes one to seven clk_ring cycles after the ring's release
+    for (int age = 1; age <= 7; age += 2) begin
+      for (int late = 0; late < 2; late++) begin
+        pause_counter_watch();
+        ring_reset(3);
+        while (!(rst_ring_n === 1'b1 && ring_age >= age)) @(posedge clk_ring);
+        edges = {late ? 16 : 1};
+        addresses = {ADDRESS_CEILING};
+        values = {fresh_ceiling(0)};
+        config_case($sformatf("CEILING %0d taken at clk_ring edge %0d of 16, the fall at clk_ring edge %0d after a clk_ring reset",
+                              values[0], edges[0], age + 1), 16, 0, edges, addresses, values, CONFIG_NO_RING_RESET, 0);
+      end
+    end
+
+    // A CLK_RING RESET INSIDE THE CORE RESET, writes from the fourth clk_ring edge after its release
+    for (int ring_edge = 8; ring_edge <= 16; ring_edge += 2) begin
+      edges = {ring_edge};
+      if (ring_edge % 4 == 2) begin
+        addresses = {ADDRESS_CONTROL};
+        values = {16'h0000};
+      end else begin
+        addresses = {ADDRESS_CEILING};
+        values = {fresh_ceiling(0)};
+      end
+      config_case($sformatf("%s %0d taken at clk_ring edge %0d of 16 after a clk_ring reset at edges 1 to 4",
+                            addresses[0] == ADDRESS_CEILING ? "CEILING" : "CONTROL", values[0], ring_edge), 16, 0, edges,
+                  addresses, values, 1, 3);
+    end
+    guarded_register_write(ADDRESS_CEILING, 16'd275);
+    config_case("a clk_core reset of 10 cycles inside a clk_ring reset of 30 cycles", 0, 10, none, no_addresses,
+                no_values, -3, 30);
+
+    // A CLK_RING RESET FROM INSIDE THE CORE RESET TO AFTER ITS RELEASE: the write is lost and the reset values hold
+    for (int ring_edge = 8; ring_edge <= 15; ring_edge += 3) begin
+      guarded_register_write(ADDRESS_CEILING, 16'd275);
+      edges = {3};
+      addresses = {ADDRESS_CEILING};
+      values = {fresh_ceiling(0)};
+      config_case($sformatf("CEILING %0d taken at clk_ring edge 3 of 16, clk_ring reset from edge %0d to after the release",
+                            values[0], ring_edge), 16, 0, edges, addresses, values, ring_edge, 18 - ring_edge);
+    end
+
+    // the stored frame T+1 of the last case leaves behind a blank frame
+    for (int row = 1; row < 256; row++) send_marker(row, (config_tag + 63) % 64, 0);
+    send_marker(0, config_tag, 0);
+    finish_traffic();
+
+    cases = 3 + 2 * (3 + 16) + 6 + 2 + 2 + 8 + 5 + 1 + 3;
+    check(config_cases == cases, $sformatf("bench: %0d configuration cases finished, expected %0d", config_cases, cases));
+    note($sformatf("%0d clk_core resets with CONTROL and CEILING checked, evt_in_ready at clk_core edges %0d to %0d after rst_core_n rose, frame T+1 at most %0d cycles later, %0d frames T+1 within 10 clk_ring cycles of the last write",
+                   config_cases, config_ready_first, config_ready_last, config_latest_start, config_inside_window));
+  endtask
+
   // MAIN
+
+  string then_name;
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "random": test_random();
+      "corners": test_corners();
+      "short_rows": test_short_rows();
+      "blanked": test_blanked();
+      "reset_core": test_reset_core();
+      "reset_link": test_reset_link();
+      "reset_ring": test_reset_ring();
+      "registers": test_registers();
+      "close_stall": test_close_stall();
+      "dense_sparse": test_dense_sparse();
+      "reset_core_config": test_reset_core_config();
+      default: fail_check($sformatf("unknown test '%s'", name));
+    endcase
+  endtask
 
   initial begin
     $timeformat(-9, 1, " ns", 12);
@@ -3102,20 +3499,18 @@ module icr_tb;
     void'($urandom(seed));
     $display("NOTE test %s, seed %0d", test_name, seed);
 
-    case (test_name)
-      "workload": test_workload();
-      "random": test_random();
-      "corners": test_corners();
-      "short_rows": test_short_rows();
-      "blanked": test_blanked();
-      "reset_core": test_reset_core();
-      "reset_link": test_reset_link();
-      "reset_ring": test_reset_ring();
-      "registers": test_registers();
-      "close_stall": test_close_stall();
-      "dense_sparse": test_dense_sparse();
-      default: fail_check($sformatf("unknown test '%s'", test_name));
-    endcase
+    // A run may go on with a second test, so that the sign-off list of twelve runs can hold one more
+    if (!$value$plusargs("then=%s", then_name)) begin
+      then_name = "";
+    end
+`ifdef ICR_RTL_CHECKS
+    fresh_notes = test_name == "reset_core_config" || then_name == "reset_core_config";
+`endif
+    run_test(test_name);
+    if (then_name != "") begin
+      $display("NOTE then test %s", then_name);
+      run_test(then_name);
+    end
     finish_run();
   end
 
