@@ -73,7 +73,7 @@
       "+test=blanked",
       "+test=reset_core",
       "+test=reset_link",
-      "+test=reset_ring",
+      "+test=reset_ring +then=reset_core_config",
       "+test=registers",
       "+test=close_stall",
       "+test=dense_sparse"

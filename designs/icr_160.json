@@ -73,7 +73,7 @@
       "+test=blanked +period_ns=6.25",
       "+test=reset_core +period_ns=6.25",
       "+test=reset_link +period_ns=6.25",
-      "+test=reset_ring +period_ns=6.25",
+      "+test=reset_ring +then=reset_core_config +period_ns=6.25",
       "+test=registers +period_ns=6.25",
       "+test=close_stall +period_ns=6.25",
       "+test=dense_sparse +period_ns=6.25"
