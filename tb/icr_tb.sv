@@ -3326,133 +3326,161 @@ module icr_tb;
     config_cases++;
   endtask
 
-  // One write of a register at each clk_ring edge of a clk_core reset in turn, from the first after the fall to the
-  // last before the release
-  task automatic config_sweep(int ring_edges, bit [7:0] address);
-    for (int ring_edge = 1; ring_edge <= ring_edges; ring_edge++) begin
-      int        edges [$];
-      bit [7:0]  addresses [$];
-      bit [15:0] values [$];
-      edges = {ring_edge};
-      addresses = {address};
-      values = {address == ADDRESS_CEILING ? fresh_ceiling(1) : {15'd0, !model.merge_enable}};
-      config_case($sformatf("%s %0d taken at clk_ring edge %0d of %0d", address == ADDRESS_CEILING ? "CEILING" : "CONTROL",
-                            values[0], ring_edge, ring_edges), ring_edges, 0, edges, addresses, values, CONFIG_NO_RING_RESET, 0);
-      if (ring_edge == ring_edges) begin
-        check(config_last_inside, $sformatf("bench: frame T+1 began 10 clk_ring cycles or more after a write at the last edge of %0d",
-                                            ring_edges));
+  // THE CASES
+  // config_plan sets up case number index from the values in the model at that moment, so that every written value
+  // can be told apart from those in use before it. Each case runs through one call of config_case.
+  localparam int   CONFIG_CASES = 68;
+
+  string           case_what;
+  int              case_ring_edges;
+  int              case_hold;
+  int              case_ring_reset_edge;
+  int              case_ring_reset_cycles;
+  int              case_ring_before;            // clk_ring reset released this many cycles before, -1 for none
+  bit              case_window;                 // the write at the last edge must fall inside the write rule's window
+  int              case_edges [$];
+  bit [7:0]        case_addresses [$];
+  bit [15:0]       case_values [$];
+  bit [7:0]        setup_addresses [$];         // written before the case, with no frame near
+  bit [15:0]       setup_values [$];
+
+  function automatic void case_write(int ring_edge, bit [7:0] address, bit [15:0] value);
+    case_edges.push_back(ring_edge);
+    case_addresses.push_back(address);
+    case_values.push_back(value);
+  endfunction
+
+  function automatic string register_name(bit [7:0] address);
+    return address == ADDRESS_CEILING ? "CEILING" : "CONTROL";
+  endfunction
+
+  function automatic void config_plan(int index);
+    int hold_30ns;
+    int offset;
+    case_what = "";
+    case_ring_edges = 16;
+    case_hold = 0;
+    case_ring_reset_edge = CONFIG_NO_RING_RESET;
+    case_ring_reset_cycles = 0;
+    case_ring_before = -1;
+    case_window = 0;
+    case_edges = {};
+    case_addresses = {};
+    case_values = {};
+    setup_addresses = {};
+    setup_values = {};
+
+    // RESETS WITH THE RING IDLE
+    if (index < 3) begin
+      if (index == 0) begin
+        setup_addresses = {ADDRESS_CONTROL, ADDRESS_CEILING};
+        setup_values = {16'h0001, 16'd275};
       end
+      hold_30ns = int'($ceil(30.0 / ratio_core_ns));
+      case_hold = index == 0 ? 3 : (index == 1 ? hold_30ns : 0);
+      case_what = index == 0 ? "a clk_core reset of 3 cycles with the ring idle"
+                : index == 1 ? $sformatf("a clk_core reset of %0d cycles (30 ns) with the ring idle", hold_30ns)
+                : "a clk_core reset across 16 clk_ring edges with the ring idle";
+
+    // ONE WRITE AT EACH EDGE OF A RESET ACROSS 3 AND ACROSS 16 CLK_RING EDGES, CEILING AND THEN CONTROL
+    end else if (index < 41) begin
+      bit [7:0] address;
+      offset = (index - 3) % 19;
+      address = index < 22 ? ADDRESS_CEILING : ADDRESS_CONTROL;
+      if (index == 22) begin
+        setup_addresses = {ADDRESS_CEILING};
+        setup_values = {16'd425};
+      end
+      case_ring_edges = offset < 3 ? 3 : 16;
+      case_write(offset < 3 ? offset + 1 : offset - 2, address,
+                 address == ADDRESS_CEILING ? fresh_ceiling(1) : {15'd0, !model.merge_enable});
+      case_window = offset == 2 || offset == 18;
+      case_what = $sformatf("%s %0d taken at clk_ring edge %0d of %0d", register_name(address), case_values[0],
+                            case_edges[0], case_ring_edges);
+
+    // A TRANSFER IN FLIGHT AT THE ASSERTION: CEILING taken up to five clk_ring edges before the fall
+    end else if (index < 49) begin
+      if (index == 41) begin
+        setup_addresses = {ADDRESS_CONTROL};
+        setup_values = {16'h0001};
+      end
+      case_ring_edges = index < 47 ? 16 : 3;
+      case_write(index < 47 ? index - 46 : index - 48, ADDRESS_CEILING, fresh_ceiling(1));
+      case_what = $sformatf("CEILING %0d taken at clk_ring edge %0d of a reset across %0d", case_values[0],
+                            case_edges[0], case_ring_edges);
+
+    // SEVERAL WRITES: CEILING at every edge, the last one counts, then CEILING and CONTROL at two edges
+    end else if (index == 49) begin
+      for (int ring_edge = 1; ring_edge <= 16; ring_edge++) begin
+        case_write(ring_edge, ADDRESS_CEILING, ceiling_step(ring_edge));
+      end
+      case_what = "CEILING taken at each clk_ring edge of 16";
+    end else if (index == 50) begin
+      setup_addresses = {ADDRESS_CONTROL};
+      setup_values = {16'h0000};
+      case_write(4, ADDRESS_CEILING, fresh_ceiling(0));
+      case_write(12, ADDRESS_CONTROL, 16'h0001);
+      case_what = $sformatf("CEILING %0d at clk_ring edge 4 and CONTROL 1 at edge 12 of 16", case_values[0]);
+
+    // A CLK_RING RESET BEFORE THE CORE RESET, which falls two to eight clk_ring edges after the ring's release
+    end else if (index < 59) begin
+      case_ring_before = 1 + 2 * ((index - 51) / 2);
+      case_write((index - 51) % 2 == 1 ? 16 : 1, ADDRESS_CEILING, fresh_ceiling(0));
+      case_what = $sformatf("CEILING %0d taken at clk_ring edge %0d of 16, the fall at clk_ring edge %0d after a clk_ring reset",
+                            case_values[0], case_edges[0], case_ring_before + 1);
+
+    // A CLK_RING RESET INSIDE THE CORE RESET, writes from the fourth clk_ring edge after its release
+    end else if (index < 64) begin
+      offset = 8 + 2 * (index - 59);
+      case_ring_reset_edge = 1;
+      case_ring_reset_cycles = 3;
+      if (offset % 4 == 2) case_write(offset, ADDRESS_CONTROL, 16'h0000);
+      else case_write(offset, ADDRESS_CEILING, fresh_ceiling(0));
+      case_what = $sformatf("%s %0d taken at clk_ring edge %0d of 16 after a clk_ring reset at edges 1 to 4",
+                            register_name(case_addresses[0]), case_values[0], offset);
+    end else if (index == 64) begin
+      setup_addresses = {ADDRESS_CEILING};
+      setup_values = {16'd275};
+      case_hold = 10;
+      case_ring_reset_edge = -3;
+      case_ring_reset_cycles = 30;
+      case_what = "a clk_core reset of 10 cycles inside a clk_ring reset of 30 cycles";
+
+    // A CLK_RING RESET FROM INSIDE THE CORE RESET TO AFTER ITS RELEASE: the write is lost and the reset values hold
+    end else begin
+      offset = 8 + 3 * (index - 65);
+      setup_addresses = {ADDRESS_CEILING};
+      setup_values = {16'd275};
+      case_ring_reset_edge = offset;
+      case_ring_reset_cycles = 18 - offset;
     end
-  endtask
+  endfunction
 
   task automatic test_reset_core_config();
-    int        edges [$];
-    bit [7:0]  addresses [$];
-    bit [15:0] values [$];
-    int        none [$];
-    bit [7:0]  no_addresses [$];
-    bit [15:0] no_values [$];
-    int        hold_30ns;
-    int unsigned cases;
     if (model == null) power_up();
     link_phases_stop = 1;
     link_mode = LINK_READY;
-    none = {};
-    no_addresses = {};
-    no_values = {};
 
-    // RESETS WITH THE RING IDLE
-    guarded_register_write(ADDRESS_CONTROL, 16'h0001);
-    guarded_register_write(ADDRESS_CEILING, 16'd275);
-    hold_30ns = int'($ceil(30.0 / ratio_core_ns));
-    config_case("a clk_core reset of 3 cycles with the ring idle", 0, 3, none, no_addresses, no_values,
-                CONFIG_NO_RING_RESET, 0);
-    config_case($sformatf("a clk_core reset of %0d cycles (30 ns) with the ring idle", hold_30ns), 0, hold_30ns, none,
-                no_addresses, no_values, CONFIG_NO_RING_RESET, 0);
-    config_case("a clk_core reset across 16 clk_ring edges with the ring idle", 16, 0, none, no_addresses, no_values,
-                CONFIG_NO_RING_RESET, 0);
-
-    // ONE WRITE AT EACH EDGE OF A SHORT AND A LONG RESET
-    config_sweep(3, ADDRESS_CEILING);
-    config_sweep(16, ADDRESS_CEILING);
-    guarded_register_write(ADDRESS_CEILING, 16'd425);
-    config_sweep(3, ADDRESS_CONTROL);
-    config_sweep(16, ADDRESS_CONTROL);
-
-    // A TRANSFER IN FLIGHT AT THE ASSERTION: CEILING taken up to five clk_ring edges before the fall
-    guarded_register_write(ADDRESS_CONTROL, 16'h0001);
-    for (int ring_edge = -5; ring_edge <= 0; ring_edge++) begin
-      edges = {ring_edge};
-      addresses = {ADDRESS_CEILING};
-      values = {fresh_ceiling(1)};
-      config_case($sformatf("CEILING %0d taken at clk_ring edge %0d of a reset across 16", values[0], ring_edge), 16, 0,
-                  edges, addresses, values, CONFIG_NO_RING_RESET, 0);
-    end
-    for (int ring_edge = -1; ring_edge <= 0; ring_edge++) begin
-      edges = {ring_edge};
-      addresses = {ADDRESS_CEILING};
-      values = {fresh_ceiling(1)};
-      config_case($sformatf("CEILING %0d taken at clk_ring edge %0d of a reset across 3", values[0], ring_edge), 3, 0,
-                  edges, addresses, values, CONFIG_NO_RING_RESET, 0);
-    end
-
-    // SEVERAL WRITES: CEILING at every edge, the last one counts, then CEILING and CONTROL at two edges
-    edges = {};
-    addresses = {};
-    values = {};
-    for (int ring_edge = 1; ring_edge <= 16; ring_edge++) begin
-      edges.push_back(ring_edge);
-      addresses.push_back(ADDRESS_CEILING);
-      values.push_back(ceiling_step(ring_edge));
-    end
-    config_case("CEILING taken at each clk_ring edge of 16", 16, 0, edges, addresses, values, CONFIG_NO_RING_RESET, 0);
-    guarded_register_write(ADDRESS_CONTROL, 16'h0000);
-    edges = {4, 12};
-    addresses = {ADDRESS_CEILING, ADDRESS_CONTROL};
-    values = {fresh_ceiling(0), 16'h0001};
-    config_case($sformatf("CEILING %0d at clk_ring edge 4 and CONTROL 1 at edge 12 of 16", values[0]), 16, 0, edges,
-                addresses, values, CONFIG_NO_RING_RESET, 0);
-
-    // A CLK_RING RESET BEFORE THE CORE RESET, whose fall comes one to seven clk_ring cycles after the ring's release
-    for (int age = 1; age <= 7; age += 2) begin
-      for (int late = 0; late < 2; late++) begin
+    for (int index = 0; index < CONFIG_CASES; index++) begin
+      config_plan(index);
+      foreach (setup_addresses[setup]) guarded_register_write(setup_addresses[setup], setup_values[setup]);
+      if (index >= 65) begin
+        // the written value depends on the setup write
+        case_write(3, ADDRESS_CEILING, fresh_ceiling(0));
+        case_what = $sformatf("CEILING %0d taken at clk_ring edge 3 of 16, clk_ring reset from edge %0d to after the release",
+                              case_values[0], case_ring_reset_edge);
+      end
+      if (case_ring_before >= 0) begin
         pause_counter_watch();
         ring_reset(3);
-        while (!(rst_ring_n === 1'b1 && ring_age >= age)) @(posedge clk_ring);
-        edges = {late ? 16 : 1};
-        addresses = {ADDRESS_CEILING};
-        values = {fresh_ceiling(0)};
-        config_case($sformatf("CEILING %0d taken at clk_ring edge %0d of 16, the fall at clk_ring edge %0d after a clk_ring reset",
-                              values[0], edges[0], age + 1), 16, 0, edges, addresses, values, CONFIG_NO_RING_RESET, 0);
+        while (!(rst_ring_n === 1'b1 && ring_age >= case_ring_before)) @(posedge clk_ring);
       end
-    end
-
-    // A CLK_RING RESET INSIDE THE CORE RESET, writes from the fourth clk_ring edge after its release
-    for (int ring_edge = 8; ring_edge <= 16; ring_edge += 2) begin
-      edges = {ring_edge};
-      if (ring_edge % 4 == 2) begin
-        addresses = {ADDRESS_CONTROL};
-        values = {16'h0000};
-      end else begin
-        addresses = {ADDRESS_CEILING};
-        values = {fresh_ceiling(0)};
+      config_case(case_what, case_ring_edges, case_hold, case_edges, case_addresses, case_values, case_ring_reset_edge,
+                  case_ring_reset_cycles);
+      if (case_window) begin
+        check(config_last_inside, $sformatf("bench: frame T+1 began 10 clk_ring cycles or more after a write at the last edge of %0d",
+                                            case_ring_edges));
       end
-      config_case($sformatf("%s %0d taken at clk_ring edge %0d of 16 after a clk_ring reset at edges 1 to 4",
-                            addresses[0] == ADDRESS_CEILING ? "CEILING" : "CONTROL", values[0], ring_edge), 16, 0, edges,
-                  addresses, values, 1, 3);
-    end
-    guarded_register_write(ADDRESS_CEILING, 16'd275);
-    config_case("a clk_core reset of 10 cycles inside a clk_ring reset of 30 cycles", 0, 10, none, no_addresses,
-                no_values, -3, 30);
-
-    // A CLK_RING RESET FROM INSIDE THE CORE RESET TO AFTER ITS RELEASE: the write is lost and the reset values hold
-    for (int ring_edge = 8; ring_edge <= 15; ring_edge += 3) begin
-      guarded_register_write(ADDRESS_CEILING, 16'd275);
-      edges = {3};
-      addresses = {ADDRESS_CEILING};
-      values = {fresh_ceiling(0)};
-      config_case($sformatf("CEILING %0d taken at clk_ring edge 3 of 16, clk_ring reset from edge %0d to after the release",
-                            values[0], ring_edge), 16, 0, edges, addresses, values, ring_edge, 18 - ring_edge);
     end
 
     // the stored frame T+1 of the last case leaves behind a blank frame
@@ -3460,32 +3488,29 @@ module icr_tb;
     send_marker(0, config_tag, 0);
     finish_traffic();
 
-    cases = 3 + 2 * (3 + 16) + 6 + 2 + 2 + 8 + 5 + 1 + 3;
-    check(config_cases == cases, $sformatf("bench: %0d configuration cases finished, expected %0d", config_cases, cases));
+    check(config_cases == CONFIG_CASES, $sformatf("bench: %0d configuration cases finished, expected %0d", config_cases,
+                                                  CONFIG_CASES));
     note($sformatf("%0d clk_core resets with CONTROL and CEILING checked, evt_in_ready at clk_core edges %0d to %0d after rst_core_n rose, frame T+1 at most %0d cycles later, %0d frames T+1 within 10 clk_ring cycles of the last write",
                    config_cases, config_ready_first, config_ready_last, config_latest_start, config_inside_window));
   endtask
 
   // MAIN
 
+  // The configuration run is a process of its own, so that its cases are not compiled into the one function that
+  // holds every other test, which slows the build of the bench far more than its size would.
+  event  config_start;
+  event  config_done;
   string then_name;
 
-  task automatic run_test(string name);
-    case (name)
-      "workload": test_workload();
-      "random": test_random();
-      "corners": test_corners();
-      "short_rows": test_short_rows();
-      "blanked": test_blanked();
-      "reset_core": test_reset_core();
-      "reset_link": test_reset_link();
-      "reset_ring": test_reset_ring();
-      "registers": test_registers();
-      "close_stall": test_close_stall();
-      "dense_sparse": test_dense_sparse();
-      "reset_core_config": test_reset_core_config();
-      default: fail_check($sformatf("unknown test '%s'", name));
-    endcase
+  initial begin
+    @(config_start);
+    test_reset_core_config();
+    -> config_done;
+  end
+
+  task automatic run_reset_core_config();
+    -> config_start;
+    @(config_done);
   endtask
 
   initial begin
@@ -3498,18 +3523,35 @@ module icr_tb;
     end
     void'($urandom(seed));
     $display("NOTE test %s, seed %0d", test_name, seed);
-
-    // A run may go on with a second test, so that the sign-off list of twelve runs can hold one more
     if (!$value$plusargs("then=%s", then_name)) begin
       then_name = "";
     end
 `ifdef ICR_RTL_CHECKS
     fresh_notes = test_name == "reset_core_config" || then_name == "reset_core_config";
 `endif
-    run_test(test_name);
-    if (then_name != "") begin
+
+    case (test_name)
+      "workload": test_workload();
+      "random": test_random();
+      "corners": test_corners();
+      "short_rows": test_short_rows();
+      "blanked": test_blanked();
+      "reset_core": test_reset_core();
+      "reset_link": test_reset_link();
+      "reset_ring": test_reset_ring();
+      "registers": test_registers();
+      "close_stall": test_close_stall();
+      "dense_sparse": test_dense_sparse();
+      "reset_core_config": run_reset_core_config();
+      default: fail_check($sformatf("unknown test '%s'", test_name));
+    endcase
+
+    // A run may go on with the configuration run, so that the sign-off list of twelve runs can hold it
+    if (then_name == "reset_core_config") begin
       $display("NOTE then test %s", then_name);
-      run_test(then_name);
+      run_reset_core_config();
+    end else if (then_name != "") begin
+      fail_check($sformatf("unknown test '%s' after +then", then_name));
     end
     finish_run();
   end
