@@ -22,6 +22,8 @@ CASES = {
     "settle": ("+test=registers +ratio_ring_ns=5.0", "first read after snapshot 0: FRAME reads"),
     "shift_core_reset": ("+test=blanked +ratio_core_ns=20.0", "bench: a reset was released before the end of shift mode"),
     "shift_link_reset": ("+test=blanked +ratio_link_ns=20.0", "bench: a reset was released before the end of shift mode"),
+    "config_window": ("+test=reset_core_config +ratio_ring_ns=5.0",
+                      "bench: frame T+1 began 10 clk_ring cycles or more after a write at the last edge"),
 
     # figures derived from the clocks, for the check's own bad case
     "control": ("+test=dense_sparse +period_ns=6.25", "rows 235 to 255 took"),

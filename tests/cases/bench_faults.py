@@ -37,6 +37,13 @@ FAULTS = {
                             "icr_sync #(.WIDTH(1)) read_level_sync (\n    .clk  (read_clock),", "+test=reset_core",
                             "evt_in_ready never rose after the clk_core reset inside a clk_ring reset"),
 
+    # A configuration transfer already up when the core leaves its reset taken as fresh, so that a write taken late
+    # in a long clk_core reset reaches the core only as a staged transfer, after the next frame has started
+    "config_fresh_unarmed": ("icr_ring.sv",
+                             "assign config_fresh   = config_capture && config_data[11] && fetch_request && config_armed;",
+                             "assign config_fresh   = config_capture && config_data[11] && fetch_request;",
+                             "+test=reset_core_config", "were not in use after the clk_core reset"),
+
     # A fault that changes no function, for the check's own bad case
     "harmless": ("icr_ring.sv", "// CROSSING SIGNALS", "// CROSSING SIGNALS (unchanged)",
                  "+test=registers", "ID reads"),
