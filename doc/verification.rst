@@ -91,6 +91,36 @@ The figures are those of the sign-off command's runs on the RTL of commit ccaa13
        document (6.40 against 6.4 with clk_core at 160 MHz)
      - 1,602
 
+The reset_core_config run checks which CONTROL and CEILING the core uses after a clk_core reset. Each of its 68 cases
+asserts ``rst_core_n`` just after a falling clk_core edge and releases it at the first falling clk_core edge after a
+chosen clk_ring edge, so the cases follow the clock periods of the run. The source then offers a frame with eight events
+in row 255 alone, which opens the first frame after the reset there, and straight behind it a frame with one event on
+each of them in row 254. The pairs sum to 150 to 500 in steps of 50, so the merges and re-hits of the second frame give
+MERGE_EN and the ceiling in use. The model judges every word and counter of each case, as in the other runs, and the run
+also reads MERGES and REHITS itself and names the values that were expected. Each value written differs in that count
+from the values in use before the reset, from the reset values (1 and 600) and from the value before the last write, and
+the run checks this of its own stimulus. The cases are:
+
+- CEILING, and then CONTROL, written at each clk_ring edge of a reset across 3 and across 16 clk_ring edges, from the
+  first edge after the fall to the last before the release,
+- CEILING written up to five clk_ring edges before the fall, so that a transfer is in flight at the assertion,
+- CEILING written at all 16 edges of one reset, and CEILING and CONTROL at edges 4 and 12 of another,
+- a clk_ring reset released two to eight clk_ring edges before the fall, one inside the core reset with writes from
+  the fourth clk_ring edge after its release, and one from inside the core reset to after its release, after which
+  the reset values must be in use,
+- resets of 3 cycles and of 30 ns with the ring idle, one across 16 clk_ring edges without a write, and one of 10
+  cycles inside a clk_ring reset of 30 cycles.
+
+The second frame must start within 12 clk_core cycles of ``evt_in_ready`` rising. After a write near the release it
+then starts less than 10 clk_ring cycles after the write, where the write rule of the interface document would allow
+either value and only the rule for a clk_core reset decides. The run checks this for the write at the last edge of
+each sweep, and ``make bench-bounds-bad`` shows the check failing with clk_ring taken as 5 ns (case
+``config_window``). The sign-off list holds at most twelve runs, so the design files run reset_core_config behind
+reset_ring in one run (``+test=reset_ring +then=reset_core_config``), and each of the two still runs alone.
+``make bench-faults`` takes a transfer that is already up when the core leaves its reset as fresh (fault
+``config_fresh_unarmed``) and expects this run to fail with "were not in use after the clk_core reset". Alone, the
+run gives 3,133 checks at 7.1428 ns and at 6.25 ns.
+
 The port rules checked in every run are the following.
 
 - While ``link_out_valid`` is 1 and the word is not taken, valid and data stay unchanged, except at a clk_link reset.
@@ -155,6 +185,13 @@ and the stimulus is unchanged.
 | clk_link reset around shift mode,   | blanked           | 60 clk_ring cycles          | 300    | 300     | 300     |
 | clk_link cycles                     |                   |                             |        |         |         |
 +-------------------------------------+-------------------+-----------------------------+--------+---------+---------+
+| clk_core reset of 30 ns, clk_core   | reset_core_config | 30 ns, rounded up           | none   | 5       | 5       |
+| cycles                              |                   |                             |        |         |         |
++-------------------------------------+-------------------+-----------------------------+--------+---------+---------+
+| time from a write to the next frame | reset_core_config | measured ns over the        | none   | 10      | 10      |
+| start, below which only the reset   |                   | clk_ring period             |        |         |         |
+| rule decides, clk_ring cycles       |                   |                             |        |         |         |
++-------------------------------------+-------------------+-----------------------------+--------+---------+---------+
 
 The three guards on the FIFO and a check that every reset still holds at the end of shift mode are new. They fail when
 the period makes a run unable to show what it claims, instead of failing the design. The settle rule also keeps
@@ -199,6 +236,9 @@ its clocks must pass.
 |                   |                                        | mode``                                                 |
 +-------------------+----------------------------------------+--------------------------------------------------------+
 | shift_link_reset  | blanked, clk_link taken as 20 ns       | the same                                               |
++-------------------+----------------------------------------+--------------------------------------------------------+
+| config_window     | reset_core_config, clk_ring taken as   | ``bench: frame T+1 began 10 clk_ring cycles or more    |
+|                   | 5 ns                                   | after a write at the last edge of 3``                  |
 +-------------------+----------------------------------------+--------------------------------------------------------+
 
 The settle case fails on the rule's 16 clk_ring cycles, which the wrong clk_ring period shortens together with its
