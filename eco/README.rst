@@ -152,7 +152,14 @@ Status
 No ECO is under ``eco/``. The ECO of release 1.2 (``eco/frame_status``, the status bits NEW and LOST in FRAME on 13
 spare cells of release 1.1, metal revision 3) is folded into ``rtl/``, ``tb/`` and ``model/`` for revision B, whose
 revision field reads 4. Release 1.2 is built from the release 2.0 commit (5fa87f3), where that folder and the base
-record of release 1.1 still stand. An ECO on revision B starts from revision B's base and its record.
+record of release 1.1 still stand. An ECO on revision 6 (release 5.0) starts from revision 6's base and its record
+in ``tools/base_record.txt``.
+
+The drill D4 on revision 5's base (release 4.0), a metal revision 6 with a spare clk_core flop wired in, is described
+in ``runs/d4_revision6/``, outside ``eco/``, so that neither the build nor CI makes it. It runs at commit 0e813fe,
+where ``tools/base_record.txt`` holds revision 5's record: copy the folder to ``eco/revision6`` there and run ``make
+eco ECO=revision6`` (``runs/d4_revision6_drill.rst``). Revision 6's base differs, so the drill's cell names do not
+apply to it.
 
 Two drills in this form ran earlier on a scratch clone of release 1.1 and are not released: a metal revision 3 with
 its whole sign-off, and a spare buffer and a spare clk_ring flop wired into the ring unit (``runs/d1_drills.rst``).
