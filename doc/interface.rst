@@ -434,7 +434,8 @@ their values through another domain's reset.
 The edge numbers given below for one reset length count the edges of one clock across steps of another, and hold with
 clk_core at 140 MHz. At 160 MHz a step of clk_link or clk_ring spans more clk_core edges. In a directed RTL simulation
 of run T5, after a clk_core reset of three cycles or of 30 ns, the write side ran again three to four clk_core edges
-later than at 140 MHz and the fresh configuration was in use three to four edges later. After a clk_link reset of
+later than at 140 MHz. In the reset_core_config run the fresh configuration after such a reset with the ring idle was
+in use five edges later (edges 32 and 30 after ``rst_core_n`` rose, against 27 and 25). After a clk_link reset of
 three cycles the link side ran at the same clk_link edge and the core side two clk_core edges later.
 
 The FIFO's capacity of 256 words counts every word written and not yet taken at the port, including up to three
@@ -469,10 +470,12 @@ A reset of clk_core alone, with the link running:
 | clk_core 3 edges later        | the write side runs again (clk_core edge 16 after the release for a reset of    |
 |                               | three cycles)                                                                   |
 +-------------------------------+---------------------------------------------------------------------------------+
-| fresh transfer loaded         | CONTROL and CEILING from the register file are in use (clk_core edge 20 after   |
-|                               | the release for a 30 ns pulse with the ring idle). The ring side starts the     |
-|                               | transfer during the reset, so after a reset longer than three clk_ring cycles   |
-|                               | it is loaded a few edges after the release.                                     |
+| fresh transfer loaded         | CONTROL and CEILING from the register file are in use. The core loads only a    |
+|                               | transfer whose request rises after it has seen the request low, so a transfer   |
+|                               | that the ring side started during the reset is staged and acknowledged, and the |
+|                               | next one is loaded. In RTL simulation at 140 MHz the values were in use at      |
+|                               | clk_core edge 25 after ``rst_core_n`` rose for a 30 ns pulse with the ring      |
+|                               | idle, and at edges 44 to 52 after a reset across 16 clk_ring edges.             |
 +-------------------------------+---------------------------------------------------------------------------------+
 
 ``evt_in_ready`` rises at the second clk_core edge after both the write side runs and the fresh values are in use, and
@@ -488,9 +491,10 @@ Counted from the pin, ``evt_in_ready`` is 0 at clk_core edges 1 to 10 after ``rs
 domains do, and it can first be 1 at edge 11. The release is at edge 2. The core sees the acknowledge at edge 4 at the
 earliest, which needs a link side that acknowledged during the reset. It zeroes its pointer and ends its request at
 edge 7, and the write side runs at edge 10. ``evt_in_ready`` is a flop that rises only after that. In the RTL
-simulations of the testbench it rose at edges 15 to 31 after resets in mid-traffic and at edge 31 at power-up with
-clk_core at 140 MHz, and at edges 15 to 34 and at edge 38 at 160 MHz, where the steps that wait for clk_link and
-clk_ring span more clk_core edges.
+simulations of the testbench it rose at edges 15 to 54 after resets in mid-traffic and at edge 31 at power-up with
+clk_core at 140 MHz, and at edges 16 to 61 and at edge 38 at 160 MHz, where the steps that wait for clk_link and
+clk_ring span more clk_core edges. A reset longer than about three clk_ring cycles takes the second transfer and
+gives the later figures (46 to 54 at 140 MHz).
 
 A reset of clk_link alone, with the core running:
 
@@ -546,8 +550,8 @@ discard is reported. In RTL simulation, for a clk_core reset of 10 cycles inside
 ``evt_in_ready`` rose 15 clk_link cycles after ``rst_link_n`` rose.
 
 A clk_core reset while clk_ring is in reset. When ``rst_ring_n`` is low at any time while ``rst_core_n`` is low, the
-fresh configuration can only be the ring side's first transfer after its own release, which it sends at clk_ring
-edge 6 after ``rst_ring_n`` rises. ``evt_in_ready`` stays 0 until then, and the bound of edge 11 after ``rst_core_n``
+fresh configuration can only be a transfer that the ring side starts after its own release. When the core has left
+its reset by then, it is the first, which the ring side sends at clk_ring edge 6 after ``rst_ring_n`` rises. ``evt_in_ready`` stays 0 until then, and the bound of edge 11 after ``rst_core_n``
 rises holds as well. The configuration in use is then the register file's reset value (CONTROL 0x0001, CEILING 600),
 whatever was written before the clk_ring reset. In RTL simulation, for a clk_core reset of 10 cycles inside a clk_ring
 reset of 30 cycles, ``evt_in_ready`` rose between clk_ring edges 6 and 7, four clk_core edges after edge 6.
@@ -580,6 +584,10 @@ For a testbench:
 
 Both registers travel in one transfer, but a write of CONTROL and a later write of CEILING may take effect at
 different frame starts.
+
+A register write and a clk_core reset. A write of CONTROL or CEILING that the node takes before ``rst_core_n`` rises,
+during the reset or before it, is in the values in use when ``evt_in_ready`` rises, so the first frame after the reset
+uses it. A write taken after ``rst_core_n`` rises follows the rule above.
 
 FIFO full and empty at once after a flush. While a flush runs, the write side refuses words as if full and the link
 side reads nothing as if empty, and neither uses its synchronized copy of the other pointer. After a clk_core reset the
