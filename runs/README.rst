@@ -266,6 +266,27 @@ only show what the tree and the hold repair must cover. Area is the standard-cel
 | S1   | 600cd98    | icr_160 at 6.25  | -0.564  | -8.196  | +0.092 /   | 0        |     |               |
 |      |            | ns, global route |         |         | +0.061     |          |     |               |
 +------+------------+------------------+---------+---------+------------+----------+-----+---------------+
+| R6   | aae81c7    | revision 6,      | +0.204  |         | +0.020     |          |     |               |
+| s/o  |            | release 4.0's    |         |         |            |          |     |               |
+|      |            | flow, partial    |         |         |            |          |     |               |
++------+------------+------------------+---------+---------+------------+----------+-----+---------------+
+| R6   | 3a71fd9    | revision 6, flow | +0.260  |         | +0.071     |          |     |               |
+| s/o  |            | of release 5.0,  |         |         |            |          |     |               |
+|      |            | partial          |         |         |            |          |     |               |
++------+------------+------------------+---------+---------+------------+----------+-----+---------------+
+| R6   | 3a71fd9    | icr_d3 revision  | +0.163  |         | +0.095     |          |     |               |
+| s/o  |            | 3, the same,     |         |         |            |          |     |               |
+|      |            | partial          |         |         |            |          |     |               |
++------+------------+------------------+---------+---------+------------+----------+-----+---------------+
+| R6   | 9bdbb02    | make signoff     | +0.260  |         | +0.071     | 0        | 0   | 795,555       |
+| s/o  |            | from a clean     |         |         |            |          |     |               |
+|      |            | clone, SIGNOFF   |         |         |            |          |     |               |
+|      |            | PASS (block)     |         |         |            |          |     |               |
++------+------------+------------------+---------+---------+------------+----------+-----+---------------+
+| R6   | 9bdbb02    | the same,        | +0.163  |         | +0.095     | 0        | 0   | 651,210       |
+| s/o  |            | SIGNOFF PASS     |         |         |            |          |     |               |
+|      |            | (icr_d3)         |         |         |            |          |     |               |
++------+------------+------------------+---------+---------+------------+----------+-----+---------------+
 
 Rows marked s/o are sign-off's own figures, over all path groups, with its extraction; the others are the flow's.
 After the clock tree, hold is given at the slow and the fast corner. The clock tree and routing runs use the RTL of
@@ -273,7 +294,8 @@ commit 4c2035a, before the changes for idle power, with their stages run from th
 (d5e3fa9). R3's area is that of the movable cells after global routing. I1's figures are estimates on our own placed
 build, at the typical corner for power and without a clock tree.
 
-Records: ``y2_revision5.rst`` for revision 5 and ``icr_d3`` revision 2 (Y1, Y2), ``y3_revision5.rst`` for the third
+Records: ``r6_release_5_0.rst`` for release 5.0, the layout of revision 6 and ``icr_d3`` revision 3 with the flow's
+changes and ``make signoff`` from a clean clone (R6), ``y2_revision5.rst`` for revision 5 and ``icr_d3`` revision 2 (Y1, Y2), ``y3_revision5.rst`` for the third
 power attempt and the hold margins by path class (Y3, the layouts of release 4.0), ``d4_revision6_drill.rst`` for the
 metal-only drill on release 4.0's base (D4, its description in ``d4_revision6/``), ``r4_release_4_0.rst`` for
 ``make signoff`` on the build inputs of release 4.0 (R4), its release bars (V4) and CI, ``c4_capture_occ.rst`` for the bank

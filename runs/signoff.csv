@@ -5,35 +5,35 @@ icr,bench_full_end_ns,37203
 icr,bench_full_start_ns,22584
 icr,bench_idle_end_ns,66457
 icr,bench_idle_start_ns,52345
-icr,cell_area_um2,786014
+icr,cell_area_um2,795555
 icr,core_area_um2,2.69264e+06
 icr,die_area_um2,2.7995e+06
 icr,excepted_endpoints,498
 icr,exceptions,19
-icr,hold_slack_ns,0.095517
+icr,hold_slack_ns,0.071275
 icr,max_delays_ns,67.1428
 icr,period_ns,7.1428
-icr,power_mw,16.9716
-icr,setup_slack_ns,0.171468
-icr,synth_cells,27498
-icr,timed_endpoints,27203
-icr,wire_length_um,3.66131e+06
+icr,power_mw,17.1736
+icr,setup_slack_ns,0.259673
+icr,synth_cells,27375
+icr,timed_endpoints,27216
+icr,wire_length_um,3.87396e+06
 icr_d3,bench_cycles,9725
 icr_d3,bench_events_per_kcycle,1000
 icr_d3,bench_full_end_ns,37203
 icr_d3,bench_full_start_ns,22584
 icr_d3,bench_idle_end_ns,66457
 icr_d3,bench_idle_start_ns,52345
-icr_d3,cell_area_um2,644348
+icr_d3,cell_area_um2,651208
 icr_d3,core_area_um2,2.19229e+06
 icr_d3,die_area_um2,2.28882e+06
 icr_d3,excepted_endpoints,498
 icr_d3,exceptions,19
-icr_d3,hold_slack_ns,0.099676
+icr_d3,hold_slack_ns,0.094773
 icr_d3,max_delays_ns,67.1428
 icr_d3,period_ns,7.1428
-icr_d3,power_mw,14.9303
-icr_d3,setup_slack_ns,0.309527
-icr_d3,synth_cells,22316
-icr_d3,timed_endpoints,22404
-icr_d3,wire_length_um,2.8905e+06
+icr_d3,power_mw,15.1704
+icr_d3,setup_slack_ns,0.163027
+icr_d3,synth_cells,22276
+icr_d3,timed_endpoints,22417
+icr_d3,wire_length_um,2.98246e+06
