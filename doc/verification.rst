@@ -761,15 +761,16 @@ What was not run
 
 The snapshot bound of 10 clk_ring cycles is derived from the RTL and not measured, and the testbench waits twice as
 long. With clk_core at 160 MHz the twelve runs were run on the RTL only, in Verilator and with the power rules in the
-four-state simulator, and not on netlists. Sign-off's mutant draw and coverage ran on revision 5's RTL at 160 MHz in
+four-state simulator, and not on netlists. Sign-off's mutant draw and coverage ran on revision 6's RTL at 160 MHz in
 CI (30 of 30 and 17 of 20 caught, 99.0% of lines and 98.4% of branches), but not on the trials' RTL. No ``icr_160``
 layout was routed or signed off. The testbench runs at depth 3 only on the derivative's copy. The slot order assertion runs only on the RTL. The power rules run with the own checks and in CI, on the RTL only.
 The ECO stage's bad start and the own checks of an ECO need a routed base and run outside CI, and no ECO is under
 ``eco/`` now. The gate-level runs of the testbench on the routed netlist belong to sign-off and are recorded with it
 in the runs.
 
-Run R4 signed off run Y3's layouts, the layouts of release 4.0, with SIGNOFF PASS on both levels, and the release
-bars of run V4 passed on its build. R4 also ran the own checks on both routed layouts, the scan shift, the four-state
-reset simulation and the abstract check among them, and all of them passed. The gate fit bounds a nested gate's open
+Run R6 signed off the layouts of release 5.0 (revision 6 and ``icr_d3`` revision 3) with SIGNOFF PASS on both levels,
+the gate-level runs of reset_core_config on the synthesized and routed netlists included. R6 also ran the own checks
+on both routed layouts, the scan shift, the four-state reset simulation and the abstract check among them, and all of
+them passed. The release bars (``signoff run --release``) were not run on R6's build. The gate fit bounds a nested gate's open
 edges and does not count them, since the activity holds no joint high time. The hold margin of paths between
 registers is the base margin, because no such path stood in the sign-off reports that set the class margins.
