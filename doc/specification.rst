@@ -316,7 +316,7 @@ The flops below stay ungated.
 +------------------+----------------+--------------------------------------------------------------------------+
 
 The table is revision B's. Revision 5 moves S0's data flops and each bank's enable and phase flops behind gates of
-their own, so on run Y3 52 of 5,775 clk_core design flops stay ungated (see Fine gates of revision 5).
+their own, so on run R6 55 of 5,778 clk_core design flops stay ungated (see Fine gates of revision 5).
 
 In revision B S0 stays ungated because an enable registered from ``evt_in_valid`` would miss the first beat after an idle cycle, and
 on a blanked frame every marker is such a beat (Design review, R3). The bank enables follow the row phase. Each bank has
@@ -335,7 +335,7 @@ window entry, retires nothing, writes no bank and changes no occupancy bit. Stan
 15% of full load. On the placed netlist, with placement parasitics at the typical corner and no clock tree, the estimate
 is 2.363 mW against 33.574 mW at full load, or 7.0% (run record I1). That estimate leaves out the trunk and the leaves that
 feed the 59 gates and the ungated flops every cycle, so the figure on the routed layout is higher, 12.8% on F3 and
-13.2% on revision 5's layout of run Y3 (see Figures and own checks).
+13.2% on revision 5's layout of run Y3 and 12.8% on revision 6's of run R6 (see Figures and own checks).
 
 Fine gates of revision 5
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -410,9 +410,9 @@ with eight registers or fewer drives them directly, unless they spread over more
 group takes one ``sg13g2_buf_8`` at its centre, because a bank's three phase flops over 160 um saw a slew at the limit
 from the gate's drive of 1. On run R6 no gate takes that buffer, and a group spread over more than 300 um is split into
 parts (see Clock trunk as built). The same tree now serves the ungated trunk groups of more than eight registers. The
-gated share on run Y3 is 99.1% of 5,775 clk_core design flops in the block (5,723 gated) and 98.9% of 4,654 in
+gated share on run R6 is 99.0% of 5,778 clk_core design flops in the block (5,723 gated) and 98.8% of 4,657 in
 ``icr_d3`` (4,602), counted behind the regional gates with the fine gates' flops inside them. The spare flops are
-counted apart, 88 of 90 gated in the block and 80 of 80 in ``icr_d3``.
+counted apart, 90 of 90 gated in the block and 81 of 82 in ``icr_d3``.
 
 Clock trunk as built
 ~~~~~~~~~~~~~~~~~~~~
@@ -1792,36 +1792,35 @@ idle-power script uses. Our own scripts measure what the sign-off command does n
 - the abstract of the block against release 1.2's outline, pins, obstructions and macro places.
 
 The verification document gives the testbench's runs, coverage and mutants. The table gives the result of each own
-check on revision 5's routed layout of run Y3, the layout of release 4.0, from the main build. Run R4 ran every own
-check again on that layout, scan shift, reset, power rules and abstract among them, and each passed. Revision B's
-figures (F7) stand beside them. The floorplan check runs in CI and on the layout with the own checks. Power
+check on revision 6's routed layout in run R6, the layout of release 5.0, from a clean clone. Revision B's figures
+(F7) stand beside them. The floorplan check runs in CI and on the layout with the own checks. Power
 figures here and below are estimates at the typical corner.
 
 +------------------------+------------------------+-----------------------------------------------+---------------------+
-| check                  | target                 | result on Y3                                  | F7                  |
+| check                  | target                 | result on R6                                  | F7                  |
 +========================+========================+===============================================+=====================+
 | outline                | die 2366.16 x 1183.14  | the fixed boxes, 2,799,499 um2, starting      | the same, 54.1%     |
-|                        | um, at most 2.8 mm2    | utilization 0.5328 (PASS against 0.54 within  |                     |
+|                        | um, at most 2.8 mm2    | utilization 0.5332 (PASS against 0.54 within  |                     |
 |                        |                        | 0.01)                                         |                     |
 +------------------------+------------------------+-----------------------------------------------+---------------------+
-| insertion delay and    | 3.0 / 0.6 ns clk_core  | on R6, 2.828 / 0.411 ns and 1.201 / 0.169 ns  | 2.653 / 0.283 and   |
+| insertion delay and    | 3.0 / 0.6 ns clk_core  | 2.828 / 0.411 ns and 1.201 / 0.169 ns         | 2.653 / 0.283 and   |
 | skew, slow             | (2.85 ns planned), 2.7 | at slow, PASS at every corner, spare flops    | 1.344 / 0.144 ns    |
 |                        | / 0.5 ns clk_link      | among the sinks                               |                     |
 +------------------------+------------------------+-----------------------------------------------+---------------------+
-| gated clk_core flops   | at least 90%           | 99.1%, 52 of 5,775 design flops ungated. The  | 98.0%               |
-|                        |                        | 90 spare flops are counted apart, 88 gated    |                     |
+| gated clk_core flops   | at least 90%           | 99.0%, 55 of 5,778 design flops ungated. The  | 98.0%               |
+|                        |                        | 90 spare flops are counted apart, 90 gated    |                     |
 +------------------------+------------------------+-----------------------------------------------+---------------------+
-| idle against full-load | at most 15% (13.5%     | 13.2%, 3.244 of 24.640 mW of standard-cell    | 12.4%, 4.030 of     |
-| power                  | planned)               | power, extracted parasitics; 13.1% at slow    | 32.422 mW           |
+| idle against full-load | at most 15% (13.5%     | 12.8%, 3.187 of 24.971 mW of standard-cell    | 12.4%, 4.030 of     |
+| power                  | planned)               | power, extracted parasitics; 12.7% at slow    | 32.422 mW           |
 +------------------------+------------------------+-----------------------------------------------+---------------------+
-| gate fit               | no target              | 80.4% of gated edges change nothing at full   | 84.7%               |
+| gate fit               | no target              | 80.3% of gated edges change nothing at full   | 84.7%               |
 |                        |                        | load (see Gate fit)                           |                     |
 +------------------------+------------------------+-----------------------------------------------+---------------------+
-| scan shift             | every chain            | PASS on R4, 8 chains, 6,205 flops of which    | 6,205, 100 spare    |
-|                        |                        | 100 spare flops                               |                     |
+| scan shift             | every chain            | PASS, 8 chains, 6,208 flops of which 100      | 6,205, 100 spare    |
+|                        |                        | spare flops                                   |                     |
 +------------------------+------------------------+-----------------------------------------------+---------------------+
-| four-state reset       | no control output      | PASS on R4, none unknown after the last       | PASS                |
-|                        | unknown                | release, FRAME's answer known                 |                     |
+| four-state reset       | no control output      | PASS, none unknown after the last release,    | PASS                |
+|                        | unknown                | FRAME's and ID's answers known                |                     |
 +------------------------+------------------------+-----------------------------------------------+---------------------+
 | power rules            | every run passes       | PASS, 12 runs on the RTL                      | PASS                |
 +------------------------+------------------------+-----------------------------------------------+---------------------+
@@ -1829,13 +1828,13 @@ figures here and below are estimates at the typical corner.
 |                        | of every standard cell | standard cell 145.1 um from a group center    | 4 flops             |
 |                        |                        | (90 clk_core, 4 clk_link, 6 clk_ring flops)   |                     |
 +------------------------+------------------------+-----------------------------------------------+---------------------+
-| abstract               | release 1.2's outline, | PASS on R4, equal, 10 macro places            | PASS                |
+| abstract               | release 1.2's outline, | PASS, equal, 10 macro places                  | PASS                |
 |                        | pins and macro places  |                                               |                     |
 +------------------------+------------------------+-----------------------------------------------+---------------------+
 
-On ``icr_d3`` revision 2 (Y3) the floorplan check passes at a starting utilization of 0.5313, 98.9% of 4,654 design
-flops are gated, and the idle share is 13.0% (2.831 of 21.743 mW; 12.9% at slow). On revision 3 (R6) clk_core reaches
-2.761 / 0.275 ns at slow.
+On ``icr_d3`` revision 3 (R6) the floorplan check passes at a starting utilization of 0.5315, 98.8% of 4,657 design
+flops are gated, the idle share is 13.4% (2.952 of 22.056 mW; 13.3% at slow), and clk_core reaches 2.761 / 0.275 ns
+at slow.
 
 Idle power by unit and kind
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
