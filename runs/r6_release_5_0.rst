@@ -124,7 +124,7 @@ which read the block's latest register 0.03 ns later than C5 does. ``runs/signof
 wrote.
 
 CI (``.ci/run``, a fresh clone beside the lock, empty HOME) passed 29 of 29 on commit c1df5c0, whose build inputs are
-9bdbb02's, in 1,737 s beside the release run.
+9bdbb02's, in 1,737 s beside the release run, and 29 of 29 on commit 9439b44, with R6's records, in 1,416 s.
 
 What was not run
 ----------------
