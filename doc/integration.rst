@@ -155,8 +155,9 @@ in short:
 |                | 1 unless the held retirement stops admission.                                                      |
 +----------------+----------------------------------------------------------------------------------------------------+
 | ``rst_ring_n`` | The node neither accepts nor forwards, so the ring loop is broken until the release. The register  |
-|                | file returns to its reset values, which clk_core takes at the next frame start. A transfer in      |
-|                | flight completes or is abandoned whole.                                                            |
+|                | file returns to its reset values, and clk_core takes the register file, as it stands at clk_ring   |
+|                | edge 6 after the release, at its next frame start. A transfer in flight completes or is abandoned  |
+|                | whole.                                                                                             |
 +----------------+----------------------------------------------------------------------------------------------------+
 
 The chip must keep the other two clocks running while one domain leaves reset. A clock may stop while its own domain

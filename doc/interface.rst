@@ -491,7 +491,7 @@ Counted from the pin, ``evt_in_ready`` is 0 at clk_core edges 1 to 10 after ``rs
 domains do, and it can first be 1 at edge 11. The release is at edge 2. The core sees the acknowledge at edge 4 at the
 earliest, which needs a link side that acknowledged during the reset. It zeroes its pointer and ends its request at
 edge 7, and the write side runs at edge 10. ``evt_in_ready`` is a flop that rises only after that. In the RTL
-simulations of the testbench it rose at edges 15 to 54 after resets in mid-traffic and at edge 31 at power-up with
+simulations of the testbench it rose at edges 14 to 54 after resets in mid-traffic and at edge 31 at power-up with
 clk_core at 140 MHz, and at edges 16 to 61 and at edge 38 at 160 MHz, where the steps that wait for clk_link and
 clk_ring span more clk_core edges. A reset longer than about three clk_ring cycles takes the second transfer and
 gives the later figures (46 to 54 at 140 MHz).
@@ -550,11 +550,13 @@ discard is reported. In RTL simulation, for a clk_core reset of 10 cycles inside
 ``evt_in_ready`` rose 15 clk_link cycles after ``rst_link_n`` rose.
 
 A clk_core reset while clk_ring is in reset. When ``rst_ring_n`` is low at any time while ``rst_core_n`` is low, the
-fresh configuration can only be a transfer that the ring side starts after its own release. When the core has left
-its reset by then, it is the first, which the ring side sends at clk_ring edge 6 after ``rst_ring_n`` rises. ``evt_in_ready`` stays 0 until then, and the bound of edge 11 after ``rst_core_n``
-rises holds as well. The configuration in use is then the register file's reset value (CONTROL 0x0001, CEILING 600),
-whatever was written before the clk_ring reset. In RTL simulation, for a clk_core reset of 10 cycles inside a clk_ring
-reset of 30 cycles, ``evt_in_ready`` rose between clk_ring edges 6 and 7, four clk_core edges after edge 6.
+fresh configuration can only be a transfer that the ring side starts after its own release. When the core has left its
+reset by then, it is the first, which the ring side sends at clk_ring edge 6 after ``rst_ring_n`` rises.
+``evt_in_ready`` stays 0 until then, and the bound of edge 11 after ``rst_core_n`` rises holds as well. The
+configuration in use is then the reset values (CONTROL 0x0001, CEILING 600) with every write taken after
+``rst_ring_n`` rose and before that transfer starts, which is after both pins have risen. A write taken before the
+clk_ring reset is lost. In RTL simulation, for a clk_core reset of 10 cycles inside a clk_ring reset of 30 cycles,
+``evt_in_ready`` rose between clk_ring edges 6 and 7, four clk_core edges after edge 6.
 
 When requests meet
 ------------------
@@ -586,8 +588,8 @@ Both registers travel in one transfer, but a write of CONTROL and a later write 
 different frame starts.
 
 A register write and a clk_core reset. A write of CONTROL or CEILING that the node takes before ``rst_core_n`` rises,
-during the reset or before it, is in the values in use when ``evt_in_ready`` rises, so the first frame after the reset
-uses it. A write taken after ``rst_core_n`` rises follows the rule above.
+during the reset or before it, is in the values in use when ``evt_in_ready`` rises unless a clk_ring reset follows it,
+so the first frame after the reset uses it. A write taken after ``rst_core_n`` rises follows the rule above.
 
 FIFO full and empty at once after a flush. While a flush runs, the write side refuses words as if full and the link
 side reads nothing as if empty, and neither uses its synchronized copy of the other pointer. After a clk_core reset the

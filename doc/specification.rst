@@ -241,8 +241,9 @@ is one such flush.
 - clk_link alone drops the port word and the read-ahead and holds ``link_out_valid`` low through the flush. The core
   side holds retirement meanwhile and adds the words written and not taken at the port to DISCARDS. ``evt_in_ready``
   stays up unless the held retirement stops admission.
-- clk_ring alone makes the node neither accept nor forward and returns the register file to its reset values, which
-  clk_core takes at the next frame start. A transfer in flight completes or is abandoned whole.
+- clk_ring alone makes the node neither accept nor forward and returns the register file to its reset values, and
+  clk_core takes the register file, as it stands at clk_ring edge 6 after the release, at its next frame start. A
+  transfer in flight completes or is abandoned whole.
 
 The interface document gives each sequence cycle by cycle.
 

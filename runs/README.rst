@@ -287,6 +287,11 @@ only show what the tree and the hold repair must cover. Area is the standard-cel
 | s/o  |            | SIGNOFF PASS     |         |         |            |          |     |               |
 |      |            | (icr_d3)         |         |         |            |          |     |               |
 +------+------------+------------------+---------+---------+------------+----------+-----+---------------+
+| T6   | d695399    | testbench, three |         |         |            |          |     |               |
+|      |            | levels, resets   |         |         |            |          |     |               |
+|      |            | of clk_core and  |         |         |            |          |     |               |
+|      |            | clk_ring         |         |         |            |          |     |               |
++------+------------+------------------+---------+---------+------------+----------+-----+---------------+
 
 Rows marked s/o are sign-off's own figures, over all path groups, with its extraction; the others are the flow's.
 After the clock tree, hold is given at the slow and the fast corner. The clock tree and routing runs use the RTL of
@@ -301,7 +306,8 @@ metal-only drill on release 4.0's base (D4, its description in ``d4_revision6/``
 ``make signoff`` on the build inputs of release 4.0 (R4), its release bars (V4) and CI, ``c4_capture_occ.rst`` for the bank
 read capture before and after the capture gate and the OCC enable gap (C4), ``c5_clock_report.rst`` for the clock
 report brought to sign-off's reading of the enables on release 4.0 rebuilt (C5), ``t5_bench_periods.rst`` for the
-bench's clock-ratio figures derived from the periods (T5), ``s1_icr_160_trial.rst`` for the level ``icr_160`` at
+bench's clock-ratio figures derived from the periods (T5), ``t6_reset_overlap.rst`` for the configuration after
+overlapping clk_core and clk_ring resets, documents against the bench (T6), ``s1_icr_160_trial.rst`` for the level ``icr_160`` at
 6.25 ns and its trial fixes (S1 of ``icr_160``, with the trials' own records in ``s1_trial/``; the earlier S1 is the
 synthesis at both depths),
 ``s1_depth.rst``, ``p1_placement.rst``, ``i1_idle_power.rst``, ``c1_trunk.rst``, ``r1_route.rst``,
