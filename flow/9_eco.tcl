@@ -132,7 +132,17 @@ proc add_class_cells {label corners} {
         continue
       }
       set base hold_[string trim [regsub -all {[^A-Za-z0-9]+} $name _] _]
+      # A spare flop is under dont_touch, which also refuses a cell in front of its scan input. The cell goes on
+      # the net and leaves the flop as it is, so the flag is lifted for the insertion only.
+      set load_inst [[block] findInst [get_full_name [get_property $pin instance]]]
+      set held [expr {$load_inst ne "NULL" && [$load_inst isDoNotTouch]}]
+      if {$held} {
+        $load_inst setDoNotTouch 0
+      }
       insert_buffer -load_pins $pin -buffer_cell $cell -buffer_name ${base}_$label$round -net_name ${base}_$label${round}_net
+      if {$held} {
+        $load_inst setDoNotTouch 1
+      }
       dict incr ::class_cells $kind
       incr added
     }
