@@ -13,7 +13,16 @@ if {$place_timing_driven} {
   lappend options -timing_driven
 }
 source [file join [file dirname [info script]] spares.tcl]
+set capture_regions {}
+if {[llength $capture_region_masters] > 0} {
+  source [file join [file dirname [info script]] capture_regions.tcl]
+}
 global_placement {*}$options
+
+# The strips hold the capture registers for this placement only; legalization and repair later go on without them.
+foreach region $capture_regions {
+  odb::dbRegion_destroy $region
+}
 
 # Revision ties beside their loads, fixed
 source [file join [file dirname [info script]] revision.tcl]

@@ -765,6 +765,28 @@ proc leaf_tree {head net {span 1e9}} {
   return 1
 }
 
+# A fine gate with a few registers close together can still lie far from them, and its weak drive then takes the
+# whole wire: a bank's phase gate 430 um from its four flops gave them a slew of 0.95 ns. Such a gate moves to their
+# centre, beyond the reach that the level sets.
+foreach inst [[block] getInsts] {
+  if {![is_fine_gate $inst] || [$inst getPlacementStatus] eq "LOCKED"} {
+    continue
+  }
+  set loads [lmap iterm [[[$inst findITerm GCLK] getNet] getITerms] \
+    {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+  if {[llength $loads] == 0 || [llength $loads] > $clock_fanout} {
+    continue
+  }
+  set point [centroid $loads]
+  lassign [inst_centre $inst] x y
+  set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+  if {$distance > $fine_gate_reach} {
+    place_at $inst $point
+    puts [format "FINE gate %s moved %.1f um to its %d registers" [string map {\\ ""} [$inst getName]] $distance \
+      [llength $loads]]
+  }
+}
+
 foreach inst [[block] getInsts] {
   if {[is_fine_gate $inst]} {
     leaf_tree $inst [[$inst findITerm GCLK] getNet]

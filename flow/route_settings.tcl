@@ -15,6 +15,7 @@ set fine_leaf_spread 100.0            ;# um, half-perimeter of a fine gate's lea
 set fine_upper_fanout 6               ;# loads of a buffer above the leaf level of a fine gate's tree
 set ungated_part_spread 300.0        ;# um, half-perimeter of an ungated group's leaf part, split further beyond it
 set fine_part_spread 300.0           ;# um, the same for a fine gate's leaf part
+set fine_gate_reach 1e9              ;# um, a fine gate farther than this from its few registers moves to them
 
 # Fine gates: every gate but the regional ones, their tile gates and the branch gates, one for a single register
 # group below a regional gate or on the ungated leaves. Each drives its group as a leaf, so it is a sink of the tree

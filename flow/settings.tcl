@@ -147,6 +147,8 @@ set place_density 0.62
 set place_padding 1                   ;# sites each side of a cell
 set place_timing_driven 1
 set channel_max_density 55            ;# percent, over channels N, S and L during global placement
+set capture_region_masters {}         ;# macros whose read data registers stay beside their pin edge in global placement
+set capture_region_depth 15.0         ;# um, depth of that strip beyond the pin edge keep-out
 
 # DETAILED PLACEMENT
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
