@@ -30,12 +30,13 @@ $(PNR_DIR)/$(1).odb: $(PNR_DIR)/$(1).hash
 	@echo "placement stage $(1)"
 	@$(PNR_RUN) flow/$(1).tcl > $(PNR_DIR)/logs/$(1).log 2>&1 \
 		|| { tail -n 20 $(PNR_DIR)/logs/$(1).log; exit 1; }
-	@grep -E '^(OUTLINE|STRIP|CHANNEL|CONSTANTS|SCAN|SPARES|CHAIN|REVISION|SETUP|TARGET|STAGE)' $(PNR_DIR)/logs/$(1).log || true
+	@grep -E '^(OUTLINE|STRIP|CHANNEL|CONSTANTS|SCAN|SPARES|CAPTURE|CHAIN|REVISION|SETUP|TARGET|STAGE)' $(PNR_DIR)/logs/$(1).log || true
 endef
 
 $(eval $(call pnr_stage,1_floorplan,$(PNR_NETLIST) $(PNR_SDC_FILES)))
 $(eval $(call pnr_stage,2_scan_swap,$(PNR_DIR)/1_floorplan.odb flow/power_grid.tcl))
-$(eval $(call pnr_stage,3_global_place,$(PNR_DIR)/2_scan_swap.odb flow/spares.tcl flow/revision.tcl $(PNR_SDC_FILES)))
+$(eval $(call pnr_stage,3_global_place,$(PNR_DIR)/2_scan_swap.odb flow/spares.tcl flow/capture_regions.tcl flow/revision.tcl \
+	$(PNR_SDC_FILES)))
 $(eval $(call pnr_stage,4_scan_stitch,$(PNR_DIR)/3_global_place.odb flow/route_settings.tcl))
 $(eval $(call pnr_stage,5_detail_place,$(PNR_DIR)/4_scan_stitch.odb $(PNR_SDC_FILES)))
 

@@ -29,7 +29,7 @@ $(PNR_DIR)/$(1).odb: $(PNR_DIR)/$(1).hash
 	@echo "routing stage $(1)"
 	@$(PNR_ENV) laypnr -threads $(3) -no_init -exit flow/$(1).tcl > $(PNR_DIR)/logs/$(1).log 2>&1 \
 		|| { tail -n 20 $(PNR_DIR)/logs/$(1).log; exit 1; }
-	@grep -E '^(FLOORPLAN|CONSTANTS|TAP|BRANCH|BALANCE|REGION|LATENCY|BACK|ROUTE|SETUP|HOLD|LIMITS|ANTENNA|DRC|ECO|STAGE)' \
+	@grep -E '^(FLOORPLAN|CONSTANTS|TAP|BRANCH|FINE|BALANCE|REGION|LATENCY|BACK|ROUTE|SETUP|HOLD|LIMITS|ANTENNA|DRC|ECO|STAGE)' \
 		$(PNR_DIR)/logs/$(1).log | grep -v '^LATENCY' || true
 endef
 
