@@ -54,7 +54,6 @@ reason = "scan chains are swapped and stitched after the floorplan; the RTL hold
 
 [power]
 mode = "func"
-workload = "test=workload"
 from_ns = "full_start_ns"
 to_ns = "idle_end_ns"
 

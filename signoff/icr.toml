@@ -11,3 +11,7 @@ build = "build"
 synth = "$build/synth/icr.v"
 def = "$build/pnr/final.def"
 gds = "$build/pnr/final.gds"
+
+# Power over the bench's workload run
+[power]
+workload = "test=workload"

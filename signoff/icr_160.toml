@@ -1,5 +1,6 @@
 # The block at 160 MHz, a level of its own beside icr, from the patched copy of the sources in its build folder. Its
-# modes read the level's own constraints; every other setting is the block's.
+# modes read the level's own constraints and its power check reads the workload run at its period; every other
+# setting is the block's.
 include = ["signoff/icr_160.limits.toml", "signoff/icr.common.toml", "signoff/icr_160.modes.toml"]
 design = "$design"
 
@@ -7,6 +8,10 @@ design = "$design"
 [vars]
 build = "build/icr_160"
 design = "designs/icr_160.json"
+
+# Power over the bench's workload run, which runs at the level's period
+[power]
+workload = "test=workload,period_ns=6.25"
 
 [files]
 synth = "$build/synth/icr_160.v"
