@@ -449,6 +449,43 @@ power-rules-bad: $(LEVEL_PREPARE)
 	$(call power_rules_reject,write_data_missed)
 	$(call power_rules_reject,payload_neighbor)
 
+# BANK READ AND EARLY ENABLES
+# A level whose power rules check the bank read and its early registered enables names broken copies of its RTL in
+# BANK_READ_BAD, each a patch tests/cases/LEVEL/NAME.patch, with the message of the check that it is aimed at in
+# BANK_READ_MESSAGE_NAME. The power rules run on each copy must fail, and at least one run must show that message.
+BANK_READ_BAD ?=
+BANK_READ_BAD_DIR := $(CHECKS_DIR)/bad/bank_read
+
+# $(1) name of the broken copy
+define bank_read_reject
+	@test -n "$(BANK_READ_MESSAGE_$(1))" || { echo "no message named for $(1) (BANK_READ_MESSAGE_$(1))"; exit 1; }
+	@test -z "$(filter-out $(POWER_RULES_RTL_DIR)/%,$(POWER_RULES_RTL))" \
+		|| { echo "design files outside $(POWER_RULES_RTL_DIR): $(filter-out $(POWER_RULES_RTL_DIR)/%,$(POWER_RULES_RTL))"; exit 1; }
+	@rm -rf $(BANK_READ_BAD_DIR)/$(1) && mkdir -p $(BANK_READ_BAD_DIR)/$(1) \
+		&& cp -r $(POWER_RULES_RTL_DIR) $(BANK_READ_BAD_DIR)/$(1)/rtl
+	@patch -p1 -s -d $(BANK_READ_BAD_DIR)/$(1) --no-backup-if-mismatch < tests/cases/$(LEVEL)/$(1).patch \
+		|| { echo "tests/cases/$(LEVEL)/$(1).patch does not apply to the level's RTL"; exit 1; }
+	$(call check_rejects,power_rules,$(BANK_READ_BAD_DIR)/$(1)/rules.log,\
+		$(call power_rules_sim,$(patsubst $(POWER_RULES_RTL_DIR)/%,$(BANK_READ_BAD_DIR)/$(1)/rtl/%,$(POWER_RULES_RTL)),\
+		$(BANK_READ_BAD_DIR)/$(1)))
+	@runs=$$(ls $(BANK_READ_BAD_DIR)/$(1)/test_*.log | wc -l); \
+	hits=$$(grep -l "$(BANK_READ_MESSAGE_$(1))" $(BANK_READ_BAD_DIR)/$(1)/test_*.log | wc -l); \
+	test "$$hits" -gt 0 || { echo "$(1): no run of $$runs shows \"$(BANK_READ_MESSAGE_$(1))\""; exit 1; }; \
+	echo "$(1): $$hits of $$runs runs show \"$(BANK_READ_MESSAGE_$(1))\""
+endef
+
+.PHONY: bank-read-bad $(BANK_READ_BAD:%=bank-read-bad-%)
+ifneq ($(BANK_READ_BAD),)
+bank-read-bad: $(BANK_READ_BAD:%=bank-read-bad-%)
+	@echo "the power rules reject every broken copy: $(BANK_READ_BAD)"
+
+$(BANK_READ_BAD:%=bank-read-bad-%): bank-read-bad-%: $(LEVEL_PREPARE)
+	$(call bank_read_reject,$*)
+else
+bank-read-bad:
+	@echo "LEVEL=$(LEVEL) names no broken copies for the bank read check (BANK_READ_BAD)"; exit 1
+endif
+
 # BENCH FAULTS
 # The testbench on copies of the RTL with one fault each (tests/cases/bench_faults.py), each caught by the run
 # that guards against it. The bad case gives the script a change that alters no function, which it must report
