@@ -13,3 +13,9 @@ GDS_OWN_SUFFIX :=
 
 # The own checks' workload at the level's core period, as in its design file
 LEVEL_BENCH_PLUSARGS := +period_ns=6.25
+
+# The level's power rules check the bank read behind the read data multicycle and the early registered enables.
+# make bank-read-bad runs them on these broken copies of the RTL, each of which must raise its check's message.
+BANK_READ_BAD := early_capture phase_without_read
+BANK_READ_MESSAGE_early_capture := bank read: bank
+BANK_READ_MESSAGE_phase_without_read := early enable: bank
