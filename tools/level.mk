@@ -1,9 +1,9 @@
 # LEVELS
 # LEVEL=icr, the default, builds the block in build/. A derivative level builds in build/LEVEL/ from a copy
-# of the sources that make writes there: rtl/, tb/, model/, expect/ and the benches of the own checks, patched by
-# the ECOs whose function the level carries and then by the level's own patches, in name order. The
-# level's folder under levels/ holds the patches, its make settings (level.mk) and its flow settings,
-# which the flow reads after the block's.
+# of the sources that make writes there: rtl/, tb/, model/, expect/, the benches of the own checks and the
+# proofs, patched by the ECOs whose function the level carries and then by the level's own patches, in name
+# order. The level's folder under levels/ holds the patches, its make settings (level.mk) and its flow
+# settings, which the flow reads after the block's.
 LEVEL ?= icr
 SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 LEVEL_SOURCE := levels/$(LEVEL)
@@ -50,6 +50,7 @@ level-source:
 	@rm -rf $(LEVEL_COPY).new && mkdir -p $(LEVEL_COPY).new/tests
 	@cp -r rtl tb model expect $(LEVEL_COPY).new/
 	@cp tests/*.sv $(LEVEL_COPY).new/tests/
+	@cp -r tests/formal $(LEVEL_COPY).new/tests/
 	@for patch in $(foreach eco,$(LEVEL_ECOS),$(sort $(wildcard eco/$(eco)/*.patch))) \
 		$(sort $(wildcard $(LEVEL_SOURCE)/*.patch)) $(TRIAL_PATCHES); do \
 		patch -p1 -s -d $(LEVEL_COPY).new --no-backup-if-mismatch < $$patch \
