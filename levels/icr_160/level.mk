@@ -19,3 +19,14 @@ LEVEL_BENCH_PLUSARGS := +period_ns=6.25
 BANK_READ_BAD := early_capture phase_without_read
 BANK_READ_MESSAGE_early_capture := bank read: bank
 BANK_READ_MESSAGE_phase_without_read := early enable: bank
+
+# The early enables and the bank read at the close change the sequencer, the banks and the merge unit's ports, so
+# the unit proofs run on the level's copy, with harnesses that its patches fit to them. The bank capture loads at
+# the second edge after the read and at no other, so its broken enable drops the edges without a write. That miss
+# needs a row written and read back and shows at step 19, so the level's bank proof runs at depth 24.
+FORMAL_LEVEL_UNITS := merge bank fifo
+FORMAL_LEVEL_BAD_EDIT_bank := s/\.enable     (load_capture),/.enable     (load_capture \&\& memory_enable),/
+
+# The bank read property behind the read data multicycle, proved on the sequencer with one bank
+FORMAL_READ := tests/formal/bank_read.sby
+FORMAL_READ_BAD := early_capture
