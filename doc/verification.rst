@@ -648,6 +648,10 @@ Every check of the testbench and every own script was seen to fail once on a bad
 +--------------------------------------+------------------------------------------------------------------------------+
 | ID read                              | the release 1.0 RTL (revision 1) fails every run on its reads of ID          |
 +--------------------------------------+------------------------------------------------------------------------------+
+| bank read and early enables of       | a capture one edge early and phase gates without the issuing close's read    |
+| ``icr_160``                          | each fail all twelve runs on their own rule, and the capture one edge early  |
+|                                      | fails the bank read proof from reset (Speed grade icr_160)                   |
++--------------------------------------+------------------------------------------------------------------------------+
 
 Release 1.2
 -----------
@@ -738,32 +742,170 @@ The level's bench is the block's, patched by ``levels/icr_160/03_bench.patch``, 
 device under test and nothing else, and its design file gives every run ``+period_ns=6.25``. The revision patch
 sets the expected revision to 8, so the bench expects ID 0x1C48. The probes inside the design keep their names.
 
-On revision 5's RTL at 6.25 ns (run S1) the bench passes 17 of 17 items through sign-off's bench, all twelve runs
-with the clock-ratio figures derived for 160 MHz, and the power rules pass in all twelve runs. The trials of run S1
-carry checks of their own, each seen to fail once:
+The level's RTL moves the frame decode behind S0, registers the gate enables a cycle early where the close pipeline
+knows them, launches the bank read at the close with its capture two edges later, and looks up the occupancy of
+row r + 4 one close ahead (patches 04 to 07). The registers run switches CEILING and MERGE_EN at frame starts, so it
+covers the frame decode at the port. The bank gate rule of the power rules allows edges C - 1 to C + 2 of a close,
+and the write data gate follows the write.
 
-+-------------------------------------------+------------------------------------------+-------------------------------+
-| check                                     | runs                                     | seen to fail on               |
-+===========================================+==========================================+===============================+
-| bank read property: no access between a   | RTL runs with ``ICR_RTL_CHECKS``, both   | a capture one edge early, in  |
-| read and its capture, capture at the      | P1 candidates; k-induction at depth 24   | the run and in the proof      |
-| second edge, scan_en low                  | on the sequencer with one bank           |                               |
-+-------------------------------------------+------------------------------------------+-------------------------------+
-| each early registered enable equals the   | twelve runs at 7.1428 ns on P3 and P4    | a RET enable without its      |
-| same-cycle enable it replaces             |                                          | queue term                    |
-+-------------------------------------------+------------------------------------------+-------------------------------+
-| configuration switch at a frame's first   | registers run at both periods on P4      | a copy of P4 that switches    |
-| beat                                      |                                          | one edge late                 |
-+-------------------------------------------+------------------------------------------+-------------------------------+
+Bank read and early enables
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two rules of the level's RTL concern only timing and power, so no port shows them. The level's power rules
+(``levels/icr_160/08_bank_read_check.patch``) check both at every clk_core edge from the first core reset on:
+
+- Bank read. The macros' read data pins carry a multicycle of 2 for setup and 1 for hold into the capture registers.
+  In every bank the capture registers take a read at the second edge after it and at no other edge, and the bank sees
+  no access at the edge between. Scan shift is not judged, and neither is the first access after a core reset, which
+  may repeat the one that the reset cut short.
+- Early enables. Each enable that is registered a cycle ahead equals the same-cycle enable that it replaces before
+  every edge: OCC, RET, the close gate, the window's fill gates, the head's event flag and each bank's phase gate.
+  The phase gate adds the issuing close's read to its registered part, which must equal ``load_a``, ``write_phase``
+  or the enable.
+
+A run that captures no read or never sets an early enable fails as well. ``make LEVEL=icr_160 power-rules`` passes
+all twelve runs on commit 08a5dd6:
+
++-------------------------------+---------------------------+-----------------------------+
+| run                           | reads captured at the     | edges compared, with an     |
+|                               | second edge               | early enable set            |
++===============================+===========================+=============================+
+| workload                      | 4,224                     | 9,753, 6,955                |
++-------------------------------+---------------------------+-----------------------------+
+| random, seed 1                | 8,912                     | 9,417, 7,666                |
++-------------------------------+---------------------------+-----------------------------+
+| random, seed 2                | 8,992                     | 9,113, 7,523                |
++-------------------------------+---------------------------+-----------------------------+
+| corners                       | 856                       | 9,864, 6,639                |
++-------------------------------+---------------------------+-----------------------------+
+| short_rows                    | 12,280                    | 6,108, 5,382                |
++-------------------------------+---------------------------+-----------------------------+
+| blanked                       | 4,192                     | 8,826, 5,872                |
++-------------------------------+---------------------------+-----------------------------+
+| reset_core                    | 59,744                    | 73,140, 69,220              |
++-------------------------------+---------------------------+-----------------------------+
+| reset_link                    | 8,440                     | 12,084, 9,111               |
++-------------------------------+---------------------------+-----------------------------+
+| reset_ring, reset_core_config | 5,864                     | 77,578, 41,276              |
++-------------------------------+---------------------------+-----------------------------+
+| registers                     | 15,864                    | 35,448, 25,037              |
++-------------------------------+---------------------------+-----------------------------+
+| close_stall                   | 4,096                     | 10,460, 9,338               |
++-------------------------------+---------------------------+-----------------------------+
+| dense_sparse                  | 4,096                     | 5,241, 4,119                |
++-------------------------------+---------------------------+-----------------------------+
+
+``make LEVEL=icr_160 bank-read-bad`` runs the power rules on two broken copies of the level's RTL
+(``tests/cases/icr_160``) and passes only when the runs fail and show the message of the check aimed at:
+
++---------------------+-----------------------------------------------+-----------+----------------------------------+
+| broken copy         | change                                        | runs      | first failure                    |
+|                     |                                               | failing   |                                  |
++=====================+===============================================+===========+==================================+
+| early_capture       | the capture and the bank enable one edge      | 12 of 12  | ``bank read: bank 0 has an       |
+|                     | early, at the edge after the read             |           | access at the edge after a       |
+|                     |                                               |           | read`` (corners and blanked:     |
+|                     |                                               |           | a capture with no read two edges |
+|                     |                                               |           | before)                          |
++---------------------+-----------------------------------------------+-----------+----------------------------------+
+| phase_without_read  | each bank's phase gate without the issuing    | 12 of 12  | ``early enable: bank 0 phase     |
+|                     | close's read                                  |           | gate enable differs``            |
++---------------------+-----------------------------------------------+-----------+----------------------------------+
+
+Every run on the early capture still ends with ``BENCH PASS`` from the port checks. Without the issuing close's read
+every run also fails at the port and on other gate rules.
+
+Proofs on the level's RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make LEVEL=icr_160 formal-read`` proves the bank read property by k-induction at depth 24 on the level's sequencer
+with bank 0 (``tests/formal/bank_read.sby``), with scan_en held low and every other input free. Three lemmas are
+proved beside it: a read stays in the macro's control registers only while the bank's gate is open or after a reset
+until its first edge, and the registered enables of the close gate and of the phase gate cover every flop under them
+that is set. ``make LEVEL=icr_160 formal-read-bad`` runs it on the early capture copy, which fails from reset at step
+23 (``capture_only_second``).
+
+The block's unit proofs do not fit the level's ports as they stand: an input left unconnected is free in the proof,
+and the merge and bank proofs then fail at steps 3 and 15. ``levels/icr_160/09_unit_proofs.patch`` fits the harnesses
+in the level's copy, and ``make LEVEL=icr_160 formal-level`` runs them there. The merge harness takes the head's
+event flag as the input unit makes it, from the charge loaded with the beat, which the early-enable rule checks in
+all twelve runs. The bank proof needs more. In the level the window's load flag rises at the read, two edges before
+the capture, and an ungated capture would load again at the first edge of the next close, before the window takes
+the row. It equals the gated one only if the macro keeps its read word through edges without a read, which the
+kit's model does, so the level's bank model for the proofs changes its word only at a read. With that, the cycle
+after a read left out of the idle capture check and five lemmas (the gates' registered enables as above, a phase set
+only with the enable, the captured word equal to the macro's until the next read, and no held read with a capture
+waiting), the proof closes at depth 24. ``make LEVEL=icr_160 formal-level-bad`` narrows one enable per unit.
+
++-------------+-------+----------------------------------------------+-------------------------------------------+
+| proof       | depth | broken enable                                | broken copy                               |
++=============+=======+==============================================+===========================================+
+| merge       | 12    | gather gate without the second of two events | fails from reset at step 5                |
++-------------+-------+----------------------------------------------+-------------------------------------------+
+| bank        | 24    | capture only at edges with a write           | fails from reset at step 19               |
++-------------+-------+----------------------------------------------+-------------------------------------------+
+| FIFO        | 24    | write data without the second of two words   | fails from reset at step 17               |
++-------------+-------+----------------------------------------------+-------------------------------------------+
+| bank read   | 24    | capture one edge early                       | fails from reset at step 23               |
++-------------+-------+----------------------------------------------+-------------------------------------------+
+
+Each proof closes in under 10 s. CI's ``icr_160`` stream runs the power rules, ``bank-read-bad`` and the four proof
+targets, about one minute more at three threads.
+
+Sign-off's bench and mutants
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On commit af1a1c6 ``make LEVEL=icr_160 bench JOBS=3`` passes the lock (2 of 2 items), the design (14 of 14) and the
+bench (17 of 17), the twelve runs at 6.25 ns with 1000 events per 1000 cycles in the workload. ``make LEVEL=icr_160
+mutants JOBS=3`` on the same commit gives:
+
++------------------+---------------------------------------------------+------+
+| measure          | result                                            | bar  |
++==================+===================================================+======+
+| lines            | 649 of 655, 99.08%                                | 90%  |
++------------------+---------------------------------------------------+------+
+| branches         | 268 of 272, 98.53%                                | 90%  |
++------------------+---------------------------------------------------+------+
+| mutants, all     | 29 of 30 caught, 96.7%, 2 more proved equivalent  | 85%  |
++------------------+---------------------------------------------------+------+
+| mutants, control | 18 of 20 caught, 90%, 3 more proved equivalent    | 70%  |
++------------------+---------------------------------------------------+------+
+
+The branches not reached are the FIFO write side's link request at the end of the core's flush, the default arms of
+both flush state machines and a snapshot due while an earlier one is in flight, as under Coverage. Each survivor was
+applied by hand to a copy of the level's RTL and run through the twelve runs with the power rules, as ``make
+LEVEL=icr_160 power-rules`` runs them:
+
++----------------------------------------+----------------------------------------------------------------------+
+| survivor                               | twelve runs with the power rules                                     |
++========================================+======================================================================+
+| ``icr_input.sv`` line 87, charge bit 4 | every run fails on the marker rule and on the head's event flag,     |
+| stuck at 1 in the event test of the    | and every run passes at the port                                     |
+| port register                          |                                                                      |
++----------------------------------------+----------------------------------------------------------------------+
+| ``icr_input.sv`` line 112,             | every run fails on the head's event flag, and every run passes at    |
+| ``head_valid`` stuck at 1 in the       | the port                                                             |
+| head's event flag                      |                                                                      |
++----------------------------------------+----------------------------------------------------------------------+
+| ``icr_ring.sv`` line 294, the hold     | every run passes                                                     |
+| term of ``config_armed`` inverted      |                                                                      |
++----------------------------------------+----------------------------------------------------------------------+
+
+The first two change nothing at the port in any run, and they count as survivors for the reason given under Open
+survivors. With the third, ``config_armed`` toggles at every clk_core edge until the core sees the configuration
+request low after its two settling edges. By the RTL this changes no output. The request reaches the core through a
+two-flop synchronizer that the same reset clears, so its first capture comes after the second edge, when the
+toggling flag is 0 as the unchanged one is, and only that one capture falls before the request is seen low. From
+then on both flags are set. The sign-off command's proof of equivalence cuts instances out, the synchronizer among
+them, which is likely why it stays a survivor.
 
 What was not run
 ----------------
 
 The snapshot bound of 10 clk_ring cycles is derived from the RTL and not measured, and the testbench waits twice as
 long. With clk_core at 160 MHz the twelve runs were run on the RTL only, in Verilator and with the power rules in the
-four-state simulator, and not on netlists. Sign-off's mutant draw and coverage ran on revision 6's RTL at 160 MHz in
-CI (30 of 30 and 17 of 20 caught, 99.0% of lines and 98.4% of branches), but not on the trials' RTL. No ``icr_160``
-layout was routed or signed off. The testbench runs at depth 3 only on the derivative's copy. The slot order assertion runs only on the RTL. The power rules run with the own checks and in CI, on the RTL only.
+four-state simulator, and not on netlists. Its bank read proof and unit proofs cover bank 0 only, since the other
+seven banks are the same module. No ``icr_160`` layout was routed or signed off. The testbench runs at depth 3 only on the derivative's copy. The slot order assertion runs only on the RTL. The power rules run with the own checks and in CI, on the RTL only.
 The ECO stage's bad start and the own checks of an ECO need a routed base and run outside CI, and no ECO is under
 ``eco/`` now. The gate-level runs of the testbench on the routed netlist belong to sign-off and are recorded with it
 in the runs.
