@@ -13,7 +13,7 @@ source [file join [file dirname [info script]] icr_func_mode.sdc]
 # chip that times the block through that view finds no pin here, and the exception is left out there.
 set bank_macros [get_cells -quiet -hierarchical -filter "ref_name == RM_IHPSG13_1P_256x64_c2_bm_bist" *]
 set bank_read_data [get_pins -quiet -of_objects $bank_macros -filter "direction == output"]
-if {[llength $bank_read_data] > 0} {
+if {$bank_read_data ne ""} {
   # Read data captured at the second edge after the read
   set_multicycle_path 2 -setup -through $bank_read_data
   # Hold against the launching edge
