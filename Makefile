@@ -91,7 +91,8 @@ ABSTRACT_RECORD := $(LEVEL_ABSTRACT_RECORD)
 ABSTRACT_LABEL := $(LEVEL_ABSTRACT_LABEL)
 endif
 ABSTRACT_BAD := $(CHECKS_DIR)/bad/abstract
-ABSTRACT_CHECK = python3 scripts/abstract_record.py $(1) $(ABSTRACT_RECORD) --check --macro $(HANDOFF_TOP) --def $(2)
+ABSTRACT_CHECK = python3 scripts/abstract_record.py $(1) $(ABSTRACT_RECORD) --check --macro $(HANDOFF_TOP) --def $(2) \
+	$(if $(LEVEL_ABSTRACT_MACRO),--recorded-macro $(LEVEL_ABSTRACT_MACRO))
 
 .PHONY: abstract-check abstract-check-bad abstract-record
 

@@ -189,10 +189,11 @@ def shape_list(shapes_list, most=3):
     return text + (f" and {len(shapes_list) - most} more" if len(shapes_list) > most else "")
 
 
-def differences(record, abstract):
+def differences(record, abstract, recorded_macro=None):
     found = []
-    if abstract["macro"] != record["macro"]:
-        found.append(f"macro {abstract['macro']}, recorded {record['macro']}")
+    expected = recorded_macro or abstract["macro"]
+    if expected != record["macro"]:
+        found.append(f"macro {expected}, recorded {record['macro']}")
     for key in ("size", "origin"):
         if abstract[key] != record[key]:
             found.append(f"outline {key} {box_text(abstract[key])}, recorded {box_text(record[key])}")
@@ -268,6 +269,8 @@ def main():
     mode.add_argument("--write", metavar="SOURCE", help="write the record; SOURCE names the LEF in its first line")
     mode.add_argument("--check", action="store_true")
     parser.add_argument("--macro", default="icr")
+    parser.add_argument("--recorded-macro", help="the macro that the record was written for, where a level takes "
+                        "another design's slot under its own name")
     parser.add_argument("--def", dest="layout", help="routed DEF whose SRAM macro places are recorded or compared")
     options = parser.parse_args()
 
@@ -281,7 +284,7 @@ def main():
                   + (f", {len(places)} macro places" if places else ""))
             return 0
         record = read_record(options.record)
-        found = differences(record, abstract)
+        found = differences(record, abstract, options.recorded_macro)
         if places is not None:
             found += place_differences(record, places)
     except (OSError, ValueError, RecordError) as error:

@@ -2,9 +2,11 @@
 RING_DEPTH := 4
 LEVEL_CONSTRAINTS := icr_160
 
-# The block's outline and abstract, which the chip places in the same slot as either grade
+# The block's outline and abstract, which the chip places in the same slot as either grade. The record was written
+# for the block's macro icr, and the check compares everything else with it under the level's own name.
 LEVEL_ABSTRACT_RECORD := records/abstract_release_1_2.txt
 LEVEL_ABSTRACT_LABEL := the hand-off LEF and routed DEF of the block's release 1.2
+LEVEL_ABSTRACT_MACRO := icr
 
 # The level uses the block's cells and macros, so the structures it shares with the block in one chip library are
 # the kit's, and none is named apart.
