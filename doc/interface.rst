@@ -309,7 +309,8 @@ Ring depth
 ``RING_DEPTH`` is the number of slots that one tile row of the stored frame holds. The block ``icr`` has depth 4. The
 derivative ``icr_d3`` has depth 3, with the block's ports, formats, registers, timing and function. Only the
 following values differ. The faster grade ``icr_160`` has the block's depth and differs from it in its clk_core
-period, its top module and its ID.
+period, its top module and its ID, and in two points of timing inside the block, the bank read and the edge at which
+a frame's first beat takes new register values (see When requests meet).
 
 +--------------------------------------------+------------------------+------------------------+------------------------+
 | item                                       | ``icr``                | ``icr_d3``             | ``icr_160``            |
@@ -571,7 +572,8 @@ writes address r at edge C + 2, and the next close comes no earlier than C + 3, 
 edge. Address a is read four closes before it is written, so every read returns the stored frame's row (or, for rows 0
 to 3 read at the end of a frame, the open frame's own rows, which become the stored frame), never a row of the frame
 being written. The capture registers take the read data at C + 2, the edge of the write, from the macro's output,
-which holds the read word until the next read.
+which holds the read word until the next read. In ``icr_160`` the read of address r + 4 comes at edge C, the bank has
+no access at C + 1, and the capture registers take the word at C + 2, two cycles after the read.
 
 A register write and a frame boundary. A write taken by the node at clk_ring edge w is in the core, staged, at the
 third clk_core edge after clk_ring edge w + 1, or one edge later when the synchronizer's first flop misses. If a
@@ -586,6 +588,11 @@ For a testbench:
 
 Both registers travel in one transfer, but a write of CONTROL and a later write of CEILING may take effect at
 different frame starts.
+
+In ``icr_160`` the staged values go into use at the edge that issues a new frame's first beat from the port register,
+and that beat gathers with them. A first beat that waits in the port register while new values are staged therefore
+uses them. For a testbench the second rule above reads: a frame whose first beat issued from the port register before
+the write was taken uses the old value.
 
 A register write and a clk_core reset. A write of CONTROL or CEILING that the node takes before ``rst_core_n`` rises,
 during the reset or before it, is in the values in use when ``evt_in_ready`` rises unless a clk_ring reset follows it,

@@ -1645,10 +1645,10 @@ Speed grade icr_160
 ``icr_160`` is the block at 160 MHz, for the chip's grade that reads the sensor at 78,125 frames per second with
 eight core cycles per sensor row. It is a level of its own beside ``icr`` and ``icr_d3``, with the top module
 ``icr_160``: the block's function at ring depth 4, its ports, outline, pins and macro places, so that the chip can
-place either grade in the same slot. Throughput stays 1000 events per 1000 core cycles, now 160 M events/s. The
-level is in trial and not signed off. It builds from the block's RTL, revision 6's since release 5.0, and run S1
-timed revision 5's, which misses 6.25 ns in three classes. The schedule and enables below are the changes that its
-own RTL will carry.
+place either grade in the same slot. Throughput stays 1000 events per 1000 core cycles, now 160 M events/s. Its RTL
+is the block's revision 6 with four changes of its own, the bank schedule and the gate enables below. Run S1 found
+that the block's RTL misses 6.25 ns in three classes (bank read, event input and the merge's gather) and chose these
+changes.
 
 Clocks and constraints
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1674,13 +1674,35 @@ check, gate fit, floorplan check) read the mode files of the level that they bui
 Sources and build
 ~~~~~~~~~~~~~~~~~
 
-The level builds in its own folder from a copy of the sources with three patches: ``01_top.patch`` names the top
-``icr_160`` in the RTL and in the own checks' benches, ``02_revision.patch`` sets the metal revision to 8 in the ring
-unit's constant and in the expected revision, and ``03_bench.patch`` changes the module name of the device under test
-and nothing else. The design file lists the block's twelve runs, each with ``+period_ns=6.25``, so the gate-level
-runs clock the netlist at the level's period. The bench's probes inside the design keep their names. A trial of the
-level is a folder of patches and SDC lines under ``runs/`` that apply after the level's own (``make LEVEL=icr_160
-TRIAL=FOLDER``) and builds in a folder of its own.
+The level builds in its own folder from a copy of the sources with the patches of ``levels/icr_160``:
+
++--------------------------------+----------------------------------------------------------------------------------+
+| patch                          | change                                                                           |
++================================+==================================================================================+
+| ``01_top.patch``               | the top ``icr_160`` in the RTL and in the own checks' benches                    |
++--------------------------------+----------------------------------------------------------------------------------+
+| ``02_revision.patch``          | metal revision 8 in the ring unit's constant and in the expected revision        |
++--------------------------------+----------------------------------------------------------------------------------+
+| ``03_bench.patch``             | the module name of the device under test, and nothing else                       |
++--------------------------------+----------------------------------------------------------------------------------+
+| ``04_frame_decode.patch``      | frame decode behind S0 (Design review, P4)                                       |
++--------------------------------+----------------------------------------------------------------------------------+
+| ``05_early_enables.patch``     | registered early enables (Design review, P3)                                     |
++--------------------------------+----------------------------------------------------------------------------------+
+| ``06_read_at_close.patch``     | the read launched at the close edge, capture two edges later, and the power      |
+|                                | rules of the new bank phases (Design review, P1)                                 |
++--------------------------------+----------------------------------------------------------------------------------+
+| ``07_read_lookup_ahead.patch`` | the occupancy of row r+4 registered one close ahead                              |
++--------------------------------+----------------------------------------------------------------------------------+
+| ``08_bank_read_check.patch``   | the bank read and early-enable assertions in the power rules                     |
++--------------------------------+----------------------------------------------------------------------------------+
+| ``09_unit_proofs.patch``       | the unit proofs' harnesses fitted to the level's ports                           |
++--------------------------------+----------------------------------------------------------------------------------+
+
+The design file lists the block's twelve runs, each with ``+period_ns=6.25``, so the gate-level runs clock the netlist
+at the level's period. The bench's probes inside the design keep their names. A trial of the level is a folder of
+patches and SDC lines that apply after the level's own (``make LEVEL=icr_160 TRIAL=FOLDER``) and builds in a folder
+of its own.
 
 The level uses the block's cells and macros, so every structure that it shares with the block in one chip library is
 the kit's. Only its top is its own.
@@ -1690,9 +1712,9 @@ Bank schedule at 6.25 ns
 
 At 6.25 ns the bank read does not fit one cycle: 5.45 ns of macro access at slow, 0.50 ns of scan flop setup and
 about 0.9 ns of wire and buffers against 6.06 ns. Closes must stay three cycles apart, since three-beat rows run
-without a stall. ``icr_160`` will therefore launch the read at the close edge C instead of C+1, with the bank enables
-decoded a cycle earlier from the issuing close, and give the read two cycles to its capture (Design review, P1). The
-occupancy bit of row r+4 is looked up once at the issue and registered beside the close token.
+without a stall. ``icr_160`` therefore launches the read at the close edge C instead of C+1, with the bank enables
+decoded a cycle earlier from the issuing close, and gives the read two cycles to its capture (Design review, P1). The
+occupancy bit of row r+4 is looked up one close ahead and registered beside the close token.
 
 +-------+--------------------------------+-------------------------------------+-----------------------+-----------------------+
 | edge  | bank gate                      | macro and control registers         | capture registers     | window                |
@@ -1715,16 +1737,20 @@ occupancy bit of row r+4 is looked up once at the issue and registered beside th
 The bank sees no access between a read and its capture. A multicycle of 2 for setup and 1 for hold covers the
 macros' read data pins into the capture registers only, in the func mode. Its property (no access on that bank
 between the read and its capture, capture only at the second edge, scan_en low, with the stale access repeated after
-a clk_core reset allowed) is to be asserted in all twelve runs and proved per bank by k-induction, each seen to fail
-on a capture one edge early. In run S1 the trial's RTL checks carried the assertion, and the proof passed for the
-sequencer with one bank. S1 weighed this schedule against a second set of 512 capture registers reading a row
-further ahead, which costs 5.95% of cell area.
+a clk_core reset allowed) is asserted in the power rules of all twelve runs for every bank and proved by k-induction
+at depth 24 on the sequencer with bank 0. Both fail on a capture one edge early. S1 weighed this schedule against a
+second set of 512 capture registers reading a row further ahead, which costs 5.95% of cell area.
+
+Since the read has two cycles, timing no longer holds a bank's capture registers at its macro. During global
+placement they are kept in a strip 15 um deep along the macro's pin edge, beyond its keep-out, so that their gate's
+tree stays short. A fine gate that placement leaves more than 100 um from its few registers is moved to them before
+its leaf is built.
 
 Gate enables at 6.25 ns
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A pin of the event input will reach only S0's registers, the skid and the ready logic. The frame decode moves behind
-S0 without a stage: S1 takes the staged configuration when the head beat opens a new frame, found by the close's
+A pin of the event input reaches only S0's registers, the skid and the ready logic. The frame decode sits behind S0
+without a stage: S1 takes the staged configuration when the head beat opens a new frame, found by the close's
 own test against the open tag and row, and the in-use registers and the ring unit's gate load at the edge that
 issues that beat (Design review, P4). Gate enables follow one of three methods (Design review, P3):
 
@@ -1736,12 +1762,11 @@ issues that beat (Design review, P4). Gate enables follow one of three methods (
 |                                                | same-cycle                                                  |
 +------------------------------------------------+-------------------------------------------------------------+
 | merge, gather and the 24 payload gates         | same-cycle, since they depend on the beat in S0 and on the  |
-|                                                | window as the coming edge leaves it; placed beside their    |
-|                                                | gather selection                                            |
+|                                                | window as the coming edge leaves it; placed by the placer   |
+|                                                | like every other gate                                       |
 +------------------------------------------------+-------------------------------------------------------------+
-| every other gate                               | as in revision 5, same-cycle from registers; S0's port and  |
-|                                                | skid gates from ``evt_in_valid``, kept only if sign-off's   |
-|                                                | gating check leaves them margin                             |
+| every other gate                               | as in revision 6, same-cycle from registers; S0's port and  |
+|                                                | skid gates from ``evt_in_valid``                            |
 +------------------------------------------------+-------------------------------------------------------------+
 
 Revision field of both grades
