@@ -314,7 +314,7 @@ a frame's first beat takes new register values (see When requests meet).
 
 +--------------------------------------------+------------------------+------------------------+------------------------+
 | item                                       | ``icr``                | ``icr_d3``             | ``icr_160``            |
-|                                            | release 5.0            | release 5.0            | in trial               |
+|                                            | release 5.0            | release 5.0            | release 5.1            |
 +============================================+========================+========================+========================+
 | top module                                 | ``icr``                | ``icr_d3``             | ``icr_160``            |
 +--------------------------------------------+------------------------+------------------------+------------------------+

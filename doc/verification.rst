@@ -903,12 +903,15 @@ What was not run
 ----------------
 
 The snapshot bound of 10 clk_ring cycles is derived from the RTL and not measured, and the testbench waits twice as
-long. With clk_core at 160 MHz the twelve runs were run on the RTL only, in Verilator and with the power rules in the
-four-state simulator, and not on netlists. Its bank read proof and unit proofs cover bank 0 only, since the other
-seven banks are the same module. No ``icr_160`` layout was routed or signed off. The testbench runs at depth 3 only on the derivative's copy. The slot order assertion runs only on the RTL. The power rules run with the own checks and in CI, on the RTL only.
+long. At 160 MHz the bank read proof and the unit proofs cover bank 0 only, since the other seven banks are the same
+module. The testbench runs at depth 3 only on the derivative's copy. The slot order assertion runs only on the RTL.
+The power rules run with the own checks and in CI, on the RTL only.
 The ECO stage's bad start and the own checks of an ECO need a routed base and run outside CI, and no ECO is under
 ``eco/`` now. The gate-level runs of the testbench on the routed netlist belong to sign-off and are recorded with it
 in the runs.
+
+Run R7 signed off ``icr_160`` revision 8 with SIGNOFF PASS, the twelve gate-level runs on its synthesized and routed
+netlists at 6.25 ns included (24 of 24), and ran its own checks on the routed layout, all passing.
 
 Run R6 signed off the layouts of release 5.0 (revision 6 and ``icr_d3`` revision 3) with SIGNOFF PASS on both levels,
 the gate-level runs of reset_core_config on the synthesized and routed netlists included. R6 also ran the own checks

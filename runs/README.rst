@@ -292,6 +292,23 @@ only show what the tree and the hold repair must cover. Area is the standard-cel
 |      |            | of clk_core and  |         |         |            |          |     |               |
 |      |            | clk_ring         |         |         |            |          |     |               |
 +------+------------+------------------+---------+---------+------------+----------+-----+---------------+
+| R7   | 43ffed8    | icr_160,         | -0.487  |         | +0.111     |          |     |               |
+|      |            | revision 6's     |         |         |            |          |     |               |
+|      |            | RTL, ECO stage   |         |         |            |          |     |               |
++------+------------+------------------+---------+---------+------------+----------+-----+---------------+
+| R7   | c0a2968    | icr_160, the     | -0.465  | -4.144  | +0.123 /   | 0        |     |               |
+|      |            | four fixes,      |         |         | -0.074     |          |     |               |
+|      |            | global route     |         |         |            |          |     |               |
++------+------------+------------------+---------+---------+------------+----------+-----+---------------+
+| R7   | 2e52a4e    | icr_160, capture | +0.255  | 0       | -0.003     | 0        |     |               |
+|      |            | strips, global   |         |         | (fast)     |          |     |               |
+|      |            | route            |         |         |            |          |     |               |
++------+------------+------------------+---------+---------+------------+----------+-----+---------------+
+| R7   | 25c1d83    | make signoff     | +0.250  |         | +0.107     | 0        | 0   | 802,730       |
+| s/o  |            | from a clean     |         |         |            |          |     |               |
+|      |            | clone, SIGNOFF   |         |         |            |          |     |               |
+|      |            | PASS (icr_160)   |         |         |            |          |     |               |
++------+------------+------------------+---------+---------+------------+----------+-----+---------------+
 
 Rows marked s/o are sign-off's own figures, over all path groups, with its extraction; the others are the flow's.
 After the clock tree, hold is given at the slow and the fast corner. The clock tree and routing runs use the RTL of
@@ -299,7 +316,8 @@ commit 4c2035a, before the changes for idle power, with their stages run from th
 (d5e3fa9). R3's area is that of the movable cells after global routing. I1's figures are estimates on our own placed
 build, at the typical corner for power and without a clock tree.
 
-Records: ``r6_release_5_0.rst`` for release 5.0, the layout of revision 6 and ``icr_d3`` revision 3 with the flow's
+Records: ``r7_icr_160.rst`` for the layout and sign-off of ``icr_160`` revision 8 beside the other two levels (R7),
+``r6_release_5_0.rst`` for release 5.0, the layout of revision 6 and ``icr_d3`` revision 3 with the flow's
 changes and ``make signoff`` from a clean clone (R6), ``y2_revision5.rst`` for revision 5 and ``icr_d3`` revision 2 (Y1, Y2), ``y3_revision5.rst`` for the third
 power attempt and the hold margins by path class (Y3, the layouts of release 4.0), ``d4_revision6_drill.rst`` for the
 metal-only drill on release 4.0's base (D4, its description in ``d4_revision6/``), ``r4_release_4_0.rst`` for
