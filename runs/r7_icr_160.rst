@@ -82,6 +82,10 @@ same flow before the release run, came out at its released digest::
 The block's sign-off figures equal R6's (setup +0.260 ns, hold +0.071 ns, 17.17 mW over the workload), and
 ``runs/signoff.csv`` kept its rows.
 
+CI (``.ci/run``, a fresh clone of 25c1d83 beside the lock, empty HOME) passed 34 of 34 steps in 2,369 s beside the
+release run, the five new steps of the ``icr_160`` stream among them (bank read and early-enable checks on broken
+copies, the bank read proof and its broken copy, the unit proofs on the level's RTL and their broken enables).
+
 Sign-off's worst paths on ``icr_160``::
 
   setup/func/slow_1p08V_125C 0.25039 ns, sequencer.close_entry[0] to retire.pending[17]
