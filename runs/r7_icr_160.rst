@@ -60,8 +60,8 @@ Release run
 -----------
 
 ``make signoff JOBS=8 SIGNOFF_FLAGS=--record`` ran on a clean clone of commit 25c1d83 beside the lock, with an empty
-build folder and an empty HOME, the levels in turn (CI ran beside it for its first 40 minutes). The block's part and
-``icr_160``'s::
+build folder and an empty HOME, the levels in turn, in about 230 minutes (CI ran beside it for its first 40). Make
+stopped on no error, and every status that it tests was 0::
 
   HAND-OFF icr read back: 66 checks passed
   SIGN-OFF icr: SIGNOFF PASS icr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record, exit 0
@@ -71,16 +71,16 @@ build folder and an empty HOME, the levels in turn (CI ran beside it for its fir
   LEVEL icr_160 layers: level icr_160 names no released layers (LEVEL_BASE_RECORD), so its layout is not compared
   HAND-OFF icr_160 read back: 66 checks passed
   SIGN-OFF icr_160: SIGNOFF PASS icr_160: 29 passed; not applicable: frozen, rebuilt, levels, faults, record, exit 0
-  OWN CHECKS icr_160: exit 0, 32 checks passing
+  OWN CHECKS icr_160: exit 0
+  LEVEL icr_d3: build and judgement exit 0
+  LEVEL icr_d3 layers: PASS level_digest: icr_d3 built to the released digest ba949a36...4d9d
+  HAND-OFF icr_d3 read back: 66 checks passed
+  SIGN-OFF icr_d3: SIGNOFF PASS icr_d3: 29 passed; not applicable: frozen, rebuilt, levels, faults, record, exit 0
+  OWN CHECKS icr_d3: exit 0
+  LIBRARY: PASS library: icr and icr_d3 share one library, exit 0
 
-``icr_d3``'s part, which the release run takes last, was still running when this record was written: its sign-off
-had passed 27 checks, with DRC, the goals and the record still to come. Its layout, built in the main build with the
-same flow before the release run, came out at its released digest::
-
-  PASS level_digest: icr_d3 built to the released digest ba949a36...4d9d (tools/base_record_icr_d3.txt)
-
-The block's sign-off figures equal R6's (setup +0.260 ns, hold +0.071 ns, 17.17 mW over the workload), and
-``runs/signoff.csv`` kept its rows.
+The block's and ``icr_d3``'s sign-off figures equal R6's (setup +0.260 and +0.163 ns, hold +0.071 and +0.095 ns),
+and ``runs/signoff.csv`` kept their rows.
 
 CI (``.ci/run``, a fresh clone of 25c1d83 beside the lock, empty HOME) passed 34 of 34 steps in 2,369 s beside the
 release run, the five new steps of the ``icr_160`` stream among them (bank read and early-enable checks on broken
@@ -120,6 +120,7 @@ What was not run, and what stays open
 -------------------------------------
 
 - The release bars (``--release``) were not run on any level.
+- The one-library run takes the views of the block and ``icr_d3`` only, not ``icr_160``'s.
 - Three mutants survive on ``icr_160``: two in the input unit that the power rules catch and the bench does not,
   and one in the ring unit that may change no output. No case was added for them.
 - The bank read proof covers the sequencer with bank 0. The other seven banks are held by the power rules'
